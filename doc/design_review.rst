@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each finding below gives the failing case, its severity, the fix
+(or the reason for none) and the test or run that covers it. Test names are
+the testbench runs of the Lavender-RWV verification plan; a run named here
+that has not passed yet is listed as open in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The eight tracks of a group finish together. With one engine slot per
+       cycle, the last-served failing track is granted in cycle 9 and its
+       request rises in cycle 15.
+     - serious
+     - Premultiplied syndrome state, so the last symbol of every track is
+       checked by compares in the verdict stage, and a per-track last
+       mismatch compare.
+     - run ``test=latency``: eight tracks in phase, one failing at each
+       position, latency at most 12
+   * - R2
+     - A dropout destroys the sync mark of set s+1, which is noticed only at
+       the header of s+2, or never if rck then stops.
+     - serious
+     - Flywheel framing at 3,904 bits, the pair closed at its expected end as
+       HEADER_LOST with set = previous + 1, parallel relock, and a 64-cycle
+       time-out that closes a truncated pair.
+     - run ``test=framing``: a corrupted sync mark, and rck stopped in
+       mid-pair
+   * - R3
+     - One set fails on all 32 tracks. The later requests leave after cycle 12
+       yet target s+F, which is already committed.
+     - serious
+     - Reports carry their age, and the search starts at s+F+1 when the
+       request can no longer leave by cycle 12.
+     - run ``test=burst``: the 32-track burst, every target checked against
+       its commit time
+   * - R4
+     - A core reset alone leaves a counter read waiting for ever, and an even
+       number of toggles leaves the shadows at their reset values.
+     - serious
+     - Four-phase handshakes idle in both reset states, a synchronized
+       core-in-reset status that ends counter reads with ERROR, the whole
+       configuration resent after either reset, minimum reset lengths.
+     - run ``test=resets``: each reset alone, in mid-traffic and in each
+       cycle of each handshake, and an access right after each reset
+   * - R5
+     - In shift mode a 0 shifted into a reset synchronizer clears its domain
+       in mid-shift.
+     - serious
+     - rwv_reset_sync passes its input through in shift mode, and both reset
+       ports are held inactive there.
+     - scan shift simulation through every chain, no reset pin toggling
+   * - R6
+     - With ``req_ready`` low for 257 sets, a queued rewrite and one 256 sets
+       later take the same slot, and a longer stall loses verdicts uncounted.
+     - serious
+     - A commit deadline on every queue entry, expired entries dropped and
+       counted at the head, a full queue drops and counts at the allocator
+       without stalling reports, one pending verdict per track.
+     - run ``test=stall``: ``req_ready`` low past the queue depth and past
+       256 set times
+   * - R7
+     - With one rck cycle per FIFO entry, four entries fill at full rate.
+     - serious
+     - Entries of two rck cycles, and a safe depth derived in the
+       specification, below which FIFO_DEPTH is never set.
+     - run ``test=fifo``: all tracks at full rate with the rck phase swept,
+       with the RTL assertion that no write meets a full FIFO
+   * - R8
+     - A row tagged 20 and left alone for 256 sets matches set 276 again.
+     - minor
+     - Rows age in set times and are empty after 16 set times.
+     - run ``test=stall``: a row left for 256 set times is found free
+   * - R9
+     - With data 0.4 ns behind the clock at the slow corner, setup keeps
+       0.08 ns.
+     - minor
+     - The lanes aim at data 0.15 ns ahead of the clock at the capture flops.
+     - the lane report at both corners, after the clock tree
+   * - R10
+     - The SRAM read access and the input hold time were understated.
+     - minor
+     - Figures corrected, the macro clock offset stated, hold buffers
+       budgeted.
+     - routed timing of the bank paths at both corners
+   * - R11
+     - After one ``req_ready`` drop every rewrite passes the single-port SRAM,
+       at half rate.
+     - minor
+     - Eight flop entries ahead of the SRAM, which is used only on overflow.
+     - run ``test=stall``: bursts with ``req_ready`` toggling
+   * - R12
+     - A passing pair with mismatches below the threshold is never counted.
+     - minor
+     - Count-only reports, behind failed ones at every stage.
+     - run ``test=workload``: THRESHOLD above zero, counters read over AHB
+   * - R13
+     - At a lag of 3.5 pairs the echo of s+4 retags the slot halfway through
+       the compare of s, and every pair fails.
+     - minor
+     - The reference is lost only when the echo overwrites a word not yet
+       compared.
+     - run ``test=lag``: lags of 1, 3 and 3.5 pairs
+   * - R14
+     - A 5.1 ns insertion appears to break the 4.6 ns request output delay.
+     - none
+     - None needed. Port budgets count from the mean clock arrival at the
+       registers. The top trunk runs on wide Metal4 and Metal5 from the
+       middle of the north edge.
+     - the top's port timing after the clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A locked track whose valid lane stops for good while writing goes on
+       reports one truncated pair, and then the later sets written to it get
+       no verdict and are lost unreported.
+     - serious
+     - Open. The proposed fix (close one failed pair per set time after a
+       truncation, counting the set number on) needs the set time in the
+       partition, which the partition's port list does not carry.
+     - none yet; listed as open
+   * - C2
+     - With track 6 off in TRACK_ENABLE, a failure of track 5 is rewritten to
+       track 6.
+     - serious
+     - Tracks off in TRACK_ENABLE count as occupied in every row of the
+       search.
+     - run ``test=cases``: track 6 disabled, track 5 fails, target track 7
+   * - C3
+     - A write dropout leaves an older recording whose valid header (set 76)
+       is taken as the set number, which reports the wrong set and retags a
+       live row of the occupancy table.
+     - serious
+     - A header's set number is accepted only if one of the track's echo tags
+       holds it. Otherwise the pair counts on from the last accepted set and
+       is flagged HEADER_LOST.
+     - run ``test=cases``: an old header in the readback
+   * - C4
+     - hresetn during a configuration transfer clears the hclk configuration
+       flops while the core loads its shadows, so the core takes a mix of old
+       and reset bits.
+     - serious
+     - Each transfer's data come from a holding register that its domain's
+       reset does not clear, loaded only while the handshake is idle, in both
+       directions.
+     - run ``test=resets``: hresetn in each cycle of a configuration transfer

@@ -1,0 +1,571 @@
+Lavender-RWV interface
+======================
+
+This document gives what is seen at the ports of both levels, the tape format
+on the lanes, the report and request formats and the AHB-Lite registers. It is
+written so that a testbench can be built from it alone. Sizes and clocks are
+derived in the specification (Lavender-RWV specification, sections "Clocks"
+and "Sizing").
+
+Conventions
+-----------
+
+All control inputs are sampled on the rising edge of their clock. A
+valid/ready port transfers in every rising edge of clk_core in which both
+valid and ready are high. A port that drives valid keeps valid and its data
+stable until the transfer. Bit vectors are little-endian (bit 0 is the LSB).
+Set numbers count modulo 256, and set arithmetic (s + F and so on) is modulo
+256 too. Track t of group g is global track 8g + t.
+
+Tape format
+-----------
+
+Each track carries an unbroken sequence of pairs. A pair is 488 bytes
+(3,904 bits): an 8-byte header and 480 data bytes.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - value
+   * - 0 to 3
+     - sync mark
+     - 0x1ACFFC1D, byte 0 = 0x1A
+   * - 4
+     - set number
+     - 0 to 255
+   * - 5
+     - track number
+     - 0 to 31 (global track)
+   * - 6 to 7
+     - header check
+     - CRC-16 over bytes 4 and 5, byte 6 is the high byte
+
+The header check is CRC-16/CCITT-FALSE: polynomial 0x1021, initial value
+0xFFFF, no reflection, no final XOR, taken over byte 4 then byte 5.
+
+Data byte 2k (k = 0 to 239) is symbol k of codeword A and byte 2k+1 is
+symbol k of codeword B. Both are RS(240,234) over GF(256) with primitive
+polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D), alpha = 0x02 and generator
+roots alpha^0 to alpha^5. Symbol 0 is the highest-order coefficient of the
+received polynomial, so syndrome j is
+S_j = r_0 alpha^(239 j) + r_1 alpha^(238 j) + ... + r_239.
+A codeword is good when S_0 to S_5 are all zero.
+
+Bits go MSB first. On the lanes, bit 7 of byte 0 of the header is the first
+bit of a pair. In the stream of valid bits, pairs follow each other with no
+gap, so a sync mark starts exactly 3,904 valid bits after the previous one.
+
+Readback lanes
+--------------
+
+Each track has one data lane ``rd_data[t]`` and one valid lane
+``rd_valid[t]``, double data rate on its group's rck. A bit is taken on each
+rising and each falling edge of rck, the rising-edge bit first. A bit counts
+only where its valid lane is high on the same edge. The lanes are
+center-aligned: data and valid are stable from 1.1 ns before to 1.1 ns after
+each rck edge at the pins. At 100 MHz a track carries 200 Mbit/s and a pair
+takes 19.52 us, or 2,342 clk_core cycles.
+
+The lanes of one group may carry the tracks at any phase to each other. rck
+may stop at any time, which leaves the open pairs truncated (see "Verdicts").
+
+Write-echo stream
+-----------------
+
+Each group has one write-echo port on clk_core: ``we<g>_data[15:0]``,
+``we<g>_track[2:0]`` and ``we<g>_valid``. It carries each track's stream as
+written, header included, as 16-bit words aligned to the pair start (the first
+byte in bits 15:8). A pair is 244 words: 4 header words and 240 data words,
+data word k holding byte pair k (byte 2k in bits 15:8). The words of the eight
+tracks interleave freely, at most one word per clk_core cycle, and a word is
+taken in every cycle in which ``we<g>_valid`` is high. There is no ready: the
+port never stalls.
+
+The partition holds four written pairs per track (slots 0 to 3, slot = set
+mod 4). The readback of a pair must start between one and just under four
+pairs after its echo starts (the readback lag). A written copy is
+lost word by word as the echo of set s+4 overwrites slot s mod 4.
+
+Verdicts
+--------
+
+Each track's framer finds every pair in its readback and gives it one verdict.
+
+A pair passes when all twelve syndromes are zero, its header was read, its
+written copy is held, and its mismatched byte count is at most
+``THRESHOLD``. Any other pair fails. A passing pair with no mismatched byte
+gives no report. A passing pair with mismatched bytes gives a count-only
+report. A failed pair gives a failed report.
+
+Header acceptance. While a track is unlocked, the framer searches every bit
+position for the sync mark and takes a header whose check is right, whose
+track number equals the lane's global track, and whose set number is held in
+one of the track's four echo tags. It is then locked. While locked, it expects
+the next sync mark exactly 3,904 valid bits after the previous one. If the
+mark, the check, the track number or the tag test fails there, the pair is
+still opened at that bit, with set number previous + 1 and the flag
+HEADER_LOST, and it closes at its expected last bit. Meanwhile the framer
+searches every other bit position. A header accepted there (all four tests)
+closes the open pair at once as truncated, and a new pair starts at the found
+header.
+
+Truncation. A pair that receives no valid bit for 64 clk_core cycles is closed
+as truncated (flag TRUNCATED), and the track is unlocked.
+
+Reference. The written copy of set s on track t is held while the echo tag of
+slot s mod 4 holds s when the pair's header is accepted, and no word of that
+slot that the comparator has not yet used is overwritten before the pair
+closes. A pair without its written copy has the flag NO_REFERENCE and a
+mismatch count of 0.
+
+Mismatches. Every data byte is compared with the written byte. The count is
+0 to 480.
+
+Disable. While ``cfg_enable`` (register CTRL.ENABLE) is 0, verdicts are
+discarded and no report is made. Framing and echo tracking go on.
+
+Report flags (``rpt_flags``, and the low five bits in ``req_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - SYNDROME
+     - a syndrome of codeword A or B is not zero
+   * - 1
+     - MISMATCH
+     - the mismatch count is above THRESHOLD
+   * - 2
+     - NO_REFERENCE
+     - the written copy was not held
+   * - 3
+     - HEADER_LOST
+     - the pair was opened by count, without a good header
+   * - 4
+     - TRUNCATED
+     - the pair closed early
+   * - 5
+     - FAILED
+     - any of bits 0 to 4; 0 marks a count-only report
+
+A truncated pair also carries SYNDROME and MISMATCH as its partial data give
+them.
+
+Latency
+-------
+
+Cycle 0 is the clk_core cycle in which the FIFO entry holding a pair's last
+data bit is read (for a truncated pair, the cycle in which the time-out
+expires). With no other report competing, the queue empty and ``req_ready``
+high, ``req_valid`` for the pair's rewrite is high by cycle 12. The design
+gives cycle 8 (Lavender-RWV specification, "Latency").
+
+Seen from the ports, cycle 0 is found as follows. The capture logic gathers
+two rck cycles (four bit times) into one FIFO entry. The rck domain leaves
+reset on the second rising rck edge after ``rst_n`` rises, and the first entry
+holds the bits of the two rck cycles that follow that edge; entries then
+follow each other every two rck cycles, whether or not their bits are valid.
+An entry is written at the rising rck edge that ends its second rck cycle (E).
+Its write pointer passes two clk_core synchronizer stages, at the first two
+rising clk_core edges after E (C1, C2), and the entry is read in the cycle
+that starts at C2. That cycle is cycle 0. Since a pair is 976 entries of four
+bits, a stream whose valid bits start at an entry boundary and have no gaps
+puts every pair's last bit in the last bit time of an entry.
+
+Partition rwv_group ports
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low; reaches the rck domain through a synchronizer
+   * - rck
+     - in
+     - 1
+     -
+     - forwarded readback clock, 100 MHz DDR
+   * - rd_data, rd_valid
+     - in
+     - 8, 8
+     - rck, both edges
+     - readback lanes of tracks 8g to 8g+7 (bit t = track 8g + t)
+   * - we_data, we_track, we_valid
+     - in
+     - 16, 3, 1
+     - clk_core
+     - write-echo stream
+   * - rpt_valid, rpt_ready
+     - out, in
+     - 1, 1
+     - clk_core
+     - report port, valid/ready
+   * - rpt_set
+     - out
+     - 8
+     - clk_core
+     - set number of the pair
+   * - rpt_track
+     - out
+     - 3
+     - clk_core
+     - track within the group
+   * - rpt_mismatch
+     - out
+     - 9
+     - clk_core
+     - mismatched bytes, 0 to 480
+   * - rpt_flags
+     - out
+     - 6
+     - clk_core
+     - flags as above
+   * - rpt_age
+     - out
+     - 4
+     - clk_core
+     - clk_core cycles since cycle 0 of the pair, saturating at 15
+   * - cfg_enable
+     - in
+     - 1
+     - clk_core
+     - verdicts are reported while 1
+   * - cfg_threshold
+     - in
+     - 9
+     - clk_core
+     - mismatch threshold
+   * - group_id
+     - in
+     - 2
+     - static
+     - g, tied at the top
+   * - scan_clk, scan_en, scan_mode
+     - in
+     - 1 each
+     -
+     - scan clock and controls
+   * - scan_in, scan_out
+     - in, out
+     - 4, 4
+     - scan_clk
+     - four scan chains
+
+The partition drives the report port from a register. It holds one pending
+verdict per track. Failed verdicts are sent before count-only ones, and among
+equals the lowest track number waiting longest goes first (round robin). A
+report's age counts on while it waits. ``rpt_ready`` may be low for any time,
+and a verdict that finds its track's pending verdict still unsent replaces it
+and is lost (the top keeps ``rpt_ready`` low for at most a few cycles, so this
+does not arise in use).
+
+Top rwv_top ports
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - clk_core, rst_n
+     - in
+     - 1, 1
+     -
+     - core clock and core reset (active low, asynchronous assertion)
+   * - hclk, hresetn
+     - in
+     - 1, 1
+     -
+     - AHB clock, 60 MHz, and AHB reset (active low)
+   * - rck0 to rck3
+     - in
+     - 1 each
+     -
+     - forwarded readback clocks, group g on rck<g>
+   * - rd_data, rd_valid
+     - in
+     - 32, 32
+     - rck<t/8>, both edges
+     - readback lanes, bit t = track t
+   * - we0_data to we3_data
+     - in
+     - 16 each
+     - clk_core
+     - write-echo words of group g
+   * - we0_track to we3_track
+     - in
+     - 3 each
+     - clk_core
+     - track within the group
+   * - we0_valid to we3_valid
+     - in
+     - 1 each
+     - clk_core
+     - word valid
+   * - req_valid, req_ready
+     - out, in
+     - 1, 1
+     - clk_core
+     - rewrite request to the formatter, valid/ready
+   * - req_data
+     - out
+     - 40
+     - clk_core
+     - the request, see below
+   * - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - ahb_hrdata, ahb_hreadyout, ahb_hresp
+     - out
+     - 32, 1, 1
+     - hclk
+     - AHB-Lite slave outputs
+   * - scan_clk, scan_en, scan_mode
+     - in
+     - 1 each
+     -
+     - scan clock and controls
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - scan_clk
+     - sixteen scan chains
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
+1, every flop is clocked by ``scan_clk``, and ``rst_n`` and ``hresetn`` must
+be held high.
+
+Rewrite request
+---------------
+
+.. list-table:: ``req_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:32
+     - target set
+   * - 31:27
+     - target track (0 to 31)
+   * - 26:19
+     - failed set
+   * - 18:14
+     - failed track (0 to 31)
+   * - 13:5
+     - mismatch count
+   * - 4:0
+     - failure flags (report flags 4:0)
+
+``req_valid`` and ``req_data`` come from a register and hold until taken.
+Requests leave in the order in which they were allocated.
+
+Allocation
+----------
+
+The scheduler keeps an occupancy table of 16 rows, row r for the sets whose
+number is r modulo 16, with 32 track bits, an 8-bit set tag and an age in set
+times. A row counts as empty for set x when its tag is not x or its age is 16
+set times or more. The age of every row counts up by one each ``SET_TIME``
+clk_core cycles (a free-running divider that ``rst_n`` clears), and saturates
+at 16.
+
+Failed reports are granted one per cycle. For a failed pair of set s on global
+track t, with age a (in clk_core cycles since cycle 0) in the cycle of its
+allocation:
+
+#. The first candidate set is x0 = s + F if a + 1 <= 12, else s + F + 1.
+   F is ``FLIGHT``.
+#. For x = x0, x0 + 1, ..., x0 + 15, a slot (x, u) is free when row x mod 16 is
+   empty for x or its bit u is 0, u is not t, and u is set in
+   ``TRACK_ENABLE``.
+#. In the first x that has a free slot, the track u chosen is the first free
+   one in the order t+1, t+2, ..., 31, 0, ..., t-1.
+#. The slot is marked in the same cycle. A row that was empty for x is retagged
+   to x, cleared, given age 0 and then marked.
+
+A later allocation in the next cycle sees the mark. A failed pair with no free
+slot in the 16 sets is dropped and counted in DROP_NO_SLOT. A failed pair
+that finds the queue full is dropped and counted in DROP_QUEUE_FULL, and
+marks nothing. Count-only reports allocate nothing.
+
+Each request carries a deadline: the cycle by which set x is committed, which
+is the allocation cycle plus (12 - a - 1) plus (x - s - F) times SET_TIME
+clk_core cycles. A request still queued after its deadline is dropped at the
+head of the queue and counted in DROP_EXPIRED. Deadlines are kept modulo
+2^24 cycles, so a request held for more than 2^23 cycles (69.9 ms) is
+misjudged; this is an accepted limit.
+
+The queue holds 520 requests: 8 in flops and 512 in the queue banks. With the
+queue empty, a request reaches ``req_valid`` in the cycle after its
+allocation.
+
+Report arbitration
+------------------
+
+The top takes each partition's reports into a buffer of two entries, so that
+``rpt_ready`` can come from a register and a partition can still send one
+report per cycle. One report is granted per cycle over all four partitions:
+failed reports before count-only ones, round robin among partitions of equal
+kind. The time from ``rpt_valid`` to grant is at most four cycles for a failed
+report when fewer than four failed reports wait.
+
+Error counters
+--------------
+
+Each track t has a failed-pair counter, incremented by each failed report of
+track t, and a mismatched-byte counter, increased by the mismatch count of
+every report of track t (failed or count-only). Both are 16 bits and
+saturate at 0xFFFF. The three drop counters are 16 bits and saturate.
+``rst_n`` clears all counters. Counters are read over AHB. A report and a
+counter read that meet in one cycle both take effect: the read returns the
+value from before the report.
+
+AHB-Lite registers
+------------------
+
+The port is an AHB-Lite slave on hclk with 12 address bits. Only word
+transfers (``ahb_hsize`` = 2) to word-aligned addresses are defined. Any other
+size gives an ERROR response (two cycles, ``ahb_hreadyout`` low in the first).
+Addresses not listed read as 0 and ignore writes, with an OKAY response.
+Writes to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0
+     - bit 0 ENABLE
+   * - 0x004
+     - FLIGHT
+     - RW
+     - 0x4
+     - bits 3:0 F, 1 to 15 (0 is taken as 1)
+   * - 0x008
+     - SET_TIME
+     - RW
+     - 0x926 (2342)
+     - bits 15:0, clk_core cycles per set, 64 or more
+   * - 0x00C
+     - THRESHOLD
+     - RW
+     - 0x0
+     - bits 8:0
+   * - 0x010
+     - TRACK_ENABLE
+     - RW
+     - 0xFFFFFFFF
+     - bit t enables track t as a rewrite target
+   * - 0x014
+     - STATUS
+     - RO
+     -
+     - bit 0 CORE_RESET (the core is in reset), bit 1 CONFIG_BUSY (a
+       configuration transfer is under way or waiting)
+   * - 0x020
+     - DROP_NO_SLOT
+     - RO
+     - 0
+     - bits 15:0
+   * - 0x024
+     - DROP_QUEUE_FULL
+     - RO
+     - 0
+     - bits 15:0
+   * - 0x028
+     - DROP_EXPIRED
+     - RO
+     - 0
+     - bits 15:0
+   * - 0x100 + 4t
+     - FAIL_COUNT[t]
+     - RO
+     - 0
+     - bits 15:0, t = 0 to 31
+   * - 0x200 + 4t
+     - MISMATCH_COUNT[t]
+     - RO
+     - 0
+     - bits 15:0, t = 0 to 31
+
+Configuration and status registers answer with zero wait states. Counter
+registers (0x020 to 0x028, 0x100 to 0x17C, 0x200 to 0x27C) are read from the
+core through a request and acknowledge handshake: ``ahb_hreadyout`` stays low
+until the value arrives, typically 6 to 10 hclk cycles. A counter read while
+the core is in reset, or one during which the core enters reset, ends at once
+with an ERROR response.
+
+Configuration transfer. Every write to CTRL, FLIGHT, SET_TIME, THRESHOLD or
+TRACK_ENABLE starts a transfer of the whole configuration into the core's
+shadow registers. A write during a transfer is sent by the next transfer. The
+core uses the new values from the cycle after the transfer arrives, which is
+at most 12 clk_core cycles plus 4 hclk cycles after the write's data phase.
+After either reset ends, the whole configuration is sent again, so the core's
+shadows always end equal to the AHB registers. The core's shadows reset to the
+register reset values.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - meanwhile
+   * - rst_n
+     - 32 clk_core cycles
+     - partitions (capture and FIFO write sides through their own
+       synchronizer once rck runs), scheduler, queue, counters, shadows
+     - ``req_valid`` is low. AHB configuration writes are taken and sent
+       after the reset. Counter reads end with ERROR. STATUS reads give
+       CORE_RESET = 1
+   * - hresetn
+     - 16 hclk cycles
+     - AHB registers (back to reset values) and the hclk side of both
+       handshakes
+     - The core goes on with its shadows. After the reset ends, the reset
+       values are sent to the core
+   * - both
+     - as above
+     - everything
+     -
+
+Both resets assert asynchronously and release through synchronizers. A reset
+held for its minimum length clears every pipeline and handshake behind it
+whatever their state. No port takes a transfer while the logic behind it is in
+reset: ``req_valid`` and ``rpt_valid`` are low, write-echo words and lane bits
+are ignored, and AHB answers as stated above. The first clk_core cycle after
+the core's synchronized reset ends (two clk_core cycles after ``rst_n`` rises)
+accepts write-echo words, and the first hclk cycle after the AHB side's reset
+ends (two hclk cycles after ``hresetn`` rises) accepts a transfer.

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Project test: sign-off function checks, the partition's flow through global
+# placement, early constraint checks on both levels and the floorplan targets.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${NUM_CORES:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# function checks at both levels
+step group-function signoff run signoff/rwv_group.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-group
+step top-function signoff run signoff/rwv_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-top
+
+# partition flow through global placement, with its own stop conditions
+step group-place make group-place NUM_CORES="$jobs"
+step group-targets make group-check-targets
+
+# constraints on both levels before routing
+step group-early signoff run signoff/rwv_group.toml --early build/rwv_group/results/ihp-sg13g2/rwv_group/base/3_3_place_gp.odb -j "$jobs" --out build/signoff/ci-group-early
+step top-synth make top-synth NUM_CORES="$jobs"
+step top-early signoff run signoff/rwv_top.toml --early build/rwv_top/results/ihp-sg13g2/rwv_top/base/1_synth.v -j "$jobs" --out build/signoff/ci-top-early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
