@@ -7,6 +7,7 @@
     "rtl/rwv_clock_mux.sv",
     "rtl/rwv_clock_inv.sv",
     "rtl/rwv_clock_gate.sv",
+    "rtl/rwv_arbiter.sv",
     "rtl/rwv_bank.sv",
     "rtl/rwv_queue_bank.sv",
     "rtl/rwv_lane_capture.sv",
@@ -21,36 +22,101 @@
     "rtl/rwv_allocator.sv",
     "rtl/rwv_rewrite_queue.sv",
     "rtl/rwv_request_port.sv",
+    "rtl/rwv_config_shadow.sv",
+    "rtl/rwv_counter_fetch.sv",
     "rtl/rwv_ahb_regs.sv",
     "rtl/rwv_error_counters.sv",
     "rtl/rwv_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "rck0", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "rck1", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "rck2", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "rck3", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "hclk", "period_ns": 16.667, "target_ns": 16.667},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "rck0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rck1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rck2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rck3",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rwv_tb",
-    "files": ["model/rwv_model_pkg.sv", "tb/rwv_tb.sv"],
+    "files": [
+      "model/rwv_model_pkg.sv",
+      "tb/rwv_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=framing +seed=2",
+      "+test=allocation +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset_sweep +seed=6"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rwv_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "rwv_group",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rwv_top/config.mk", "sdc": ["constraints/rwv_top.func.sdc"]},
-  "goal": {"figure": "bench_max_fail_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rwv_top/config.mk",
+    "sdc": [
+      "constraints/rwv_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_fail_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

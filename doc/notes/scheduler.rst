@@ -1,0 +1,209 @@
+Rewrite scheduler and top
+=========================
+
+The scheduler at the top turns failed reports from the four partitions into
+rewrite requests. A report passes through four registered stages: the
+arbiter's input buffer, the grant register, the allocator's preparation
+register and the request register. With nothing in the way, a report that a
+partition drives in cycle 4 is in its input buffer in cycle 5, granted in
+cycle 6, allocated and marked in cycle 7, and ``req_valid`` is high in
+cycle 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instance
+     - role
+   * - ``rwv_report_arbiter``
+     - ``u_report_arbiter``
+     - two-entry buffer per partition, registered ``rpt_ready``, one grant per
+       cycle into the grant register
+   * - ``rwv_allocator``
+     - ``u_allocator``
+     - preparation register, occupancy table, one search and mark per cycle,
+       the cycle counter and the set-time divider
+   * - ``rwv_rewrite_queue``
+     - ``u_rewrite_queue``
+     - bypass, deadline pipeline, eight flop entries, ``u_queue_bank0`` and
+       ``u_queue_bank1``
+   * - ``rwv_request_port``
+     - ``u_request_port``
+     - ``req_valid`` and ``req_data`` registers
+
+Signals between the units
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - grant_valid, grant_set[7:0], grant_track[4:0], grant_mismatch[8:0],
+       grant_flags[5:0], grant_age[3:0]
+     - arbiter, allocator and error counters
+     - the granted report, registered, with the global track and the age in
+       the grant cycle. Count-only reports are granted too, for the counters
+   * - alloc_valid, alloc_request[39:0]
+     - allocator, queue
+     - a slot was marked this cycle (late in the cycle), and the request in
+       the ``req_data`` format
+   * - alloc_deadline_base[23:0], alloc_first_set[7:0]
+     - allocator, queue
+     - allocation cycle + 11 - a, and s + F, from which the queue forms the
+       deadline
+   * - cycle_count[23:0]
+     - allocator, queue
+     - free-running clk_core cycle counter, cleared by reset
+   * - full
+     - queue, allocator
+     - registered. An allocation that finds it high marks nothing
+   * - out_valid, out_request[39:0], out_ready
+     - queue, request port
+     - the next request, with ``out_ready`` = not ``req_valid`` or
+       ``req_ready``
+   * - drop_no_slot, drop_queue_full, drop_expired
+     - allocator and queue, error counters
+     - one-cycle events, registered
+
+Allocation
+----------
+
+The table has 16 rows of 32 busy bits, a tag and an age. The low four bits of
+a row's tag always equal the row number, because row r only ever holds sets
+with x mod 16 = r. We keep only the high four bits. Ages are five bits and
+stop at 16, which means empty. Reset sets every age to 16.
+
+The allocation is split over two cycles. In the grant cycle the preparation
+logic forms, from the grant register alone, the age in the allocation cycle
+(grant age + 1), the first candidate set x0, s + F, the deadline base, the
+mask of the tracks above the failing one and the mask of allowed tracks
+(enabled and not the failing one). It also decides, for every row, whether the row will be empty for its candidate set
+(the set in x0 to x0 + 15 that falls in that row). This depends on the table,
+which the allocation in the same cycle may change, but only one row can be
+retagged, and its new tag is known early. Both answers are formed in advance
+and the late retag picks one. An assertion compares the stored flags with the
+table in every cycle.
+
+In the allocation cycle every row is searched in parallel. A slot is free
+where the row is empty or its bit is 0, and the track is enabled and is not
+the failing one. Each row finds its lowest free track above the failing track
+and its lowest free track overall with two binary priority-encoder trees, and
+takes the first if there is one, so that the order is t+1, ..., 31, 0, ...,
+t-1 without a rotator. The same two-encoder trick over the rows' any-free bits,
+with the rows from x0 mod 16 upwards first, picks the earliest candidate set.
+The mark, the clear and retag of an empty row and the new age are written at
+the end of the cycle.
+
+For example, track 13 fails in set 40 with F = 4 and is granted with age 6.
+The allocation cycle sees a = 7, and 7 + 1 <= 12, so x0 = 44 and the search
+starts in row 12. If row 12 is tagged 28, it is empty for set 44, so track 14
+is free, the row is retagged 44 with age 0 and bit 14 set, and the request
+carries target set 44, track 14.
+
+The allocation path runs from the stored row-empty flags and busy bits through
+the free mask (about 2 levels), the 32-input OR per row (about 4), the cyclic
+row pick (about 6) and the row enable, decode and next-state logic (about
+4), about 16 to 18 gate levels. The per-row track encoders (about 10 levels
+after the free mask) run beside the row pick. The request fields add about
+4 levels after the row pick, and they go only to the request register and the
+queue's first register. With the kit's slow Liberty view and no wires, the
+mapped allocator meets 8.333 ns with about 0.6 ns left before buffering.
+
+Deadline and queue
+------------------
+
+The deadline needs (x - s - F) times SET_TIME, which does not affect the
+table, so the queue forms it in the cycle after the allocation. The queue has
+a two-register input pipeline: the first register holds the request with the
+deadline base and s + F, the second the finished 64-bit entry (deadline in
+bits 63:40, request in bits 39:0). The second register drives the bank pins
+directly.
+
+An allocation that finds nothing held goes straight to the request register
+when that register can take it. Otherwise it enters the input pipeline and
+then the eight flop entries, as long as the banks hold nothing and no bank
+read is in flight, else the banks. Bank writes take the single port first,
+and a bank read is made in any other cycle in which the banks hold entries
+and the flops have room for it and the reads in flight. Read data come two
+cycles after the read and go straight into the flops. The flops fill first,
+so with the head held the queue is full at exactly 520 entries. The full flag
+also rises when the banks together with the input pipeline would take no
+more, which before 520 entries can only happen after a long unbroken run of
+bank writes that kept the flops from refilling.
+
+The head is dropped when the cycle counter has passed its deadline, one drop
+per cycle, and the drop is counted. An entry is only judged at the head, so an
+entry still in the input pipeline or in the request register is never
+dropped. The request register holds its request until it is taken, as the
+valid/ready rule requires, even after the deadline has passed.
+
+Throughput. A burst of failed pairs with ``req_ready`` high leaves at one
+request per cycle through the bypass. After ``req_ready`` falls for a cycle,
+later requests take the queue path, which adds three cycles of latency but
+still moves one request per cycle until the flops overflow into the banks.
+
+Decisions
+---------
+
+Preparation cycle. The allocation is one cycle after the grant register,
+which is where the latency plan puts it. That cycle is used to prepare
+everything that depends only on the report, and the row-empty flags.
+
+Configuration timing. FLIGHT and TRACK_ENABLE are read in the grant cycle,
+one cycle before the allocation, and SET_TIME in the cycle after it, for the
+deadline. A configuration transfer that arrives in between is therefore seen
+one cycle late by that one request. FLIGHT = 0 is taken as 1 here as well.
+
+Age at allocation. The age a is the grant register's age plus one, saturating
+at 15. The partition's report leaves with age 4, the input buffer adds one and
+the grant register one, so an uncontended report is allocated at a = 7.
+
+Divider. The set-time divider counts 0 to SET_TIME - 1 from reset and steps
+the ages in the cycle after it wraps. A row retagged in a cycle in which the
+ages step gets age 0.
+
+Drops. A failed report with no free slot counts DROP_NO_SLOT. One that finds
+a slot while the queue is full counts DROP_QUEUE_FULL. Neither marks the
+table, and each drop is counted once. The full flag is the registered value
+at the start of the allocation cycle.
+
+Arbitration. The arbiter keeps one round-robin pointer, moved past every
+granted partition. While failed reports wait only they are granted, so the
+pointer then rotates among them. Only buffer heads compete, so a failed report
+behind a count-only one in the same buffer waits one grant.
+
+Scan at the top. In RTL the top's scan outputs are the partitions' chain
+outputs. The top's own flops are stitched into the sixteen chains by the scan
+insertion step.
+
+Verification
+------------
+
+The unit testbenches are in ``tests/unit`` and run with Verilator
+(``--binary --timing --assert``) from ``tests/unit/run_scheduler.sh``, which
+takes an output folder and fails on any build error, ERROR line or assertion. The queue testbench uses the kit's SRAM
+model with ``FUNCTIONAL`` defined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - covers
+   * - ``rwv_allocator_tb``
+     - the allocation rule against a plain model: the example above, 32
+       failures of one set back to back, late reports, 20,000 cycles of random
+       reports with random enable masks, FLIGHT values and full flags, a table
+       filled until DROP_NO_SLOT, and rows aged out with SET_TIME = 64,
+       including a set 256 later than a stale tag
+   * - ``rwv_rewrite_queue_tb``
+     - queue and request port against an ordered model: a burst of 20 at one
+       per cycle, a burst of 20 with ``req_ready`` toggling, 200 entries
+       through the banks, full at 520, deadline drops, and 200,000 cycles of
+       random traffic. Every drop must be past its deadline and every request
+       loaded from the head must not be
+   * - ``rwv_scheduler_tb``
+     - arbiter, allocator, queue and request port together: the cycle-8
+       latency, a 32-report burst at one request per cycle, and four
+       partitions sending at once

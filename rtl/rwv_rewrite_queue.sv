@@ -1,0 +1,279 @@
+// Rewrite queue of 520 entries between the allocator and the request port.
+// An allocation that finds the queue empty goes straight out. Otherwise it
+// gets its deadline in a two-register input pipeline and is appended to eight
+// flop entries, or to the 512 bank entries once the flops are full or the banks
+// already hold older entries. The banks refill the flops in cycles without a
+// bank write. The head is dropped and counted once its deadline has passed.
+module rwv_rewrite_queue (
+  input  logic        clk,
+  // verilator lint_off SYNCASYNCNET
+  // The assertions sample the asynchronous reset as an ordinary signal.
+  input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
+
+  input  logic [15:0] cfg_set_time,
+  input  logic [23:0] cycle_count,
+
+  // allocator
+  input  logic        alloc_valid,
+  input  logic [39:0] alloc_request,
+  input  logic [23:0] alloc_deadline_base,
+  input  logic [7:0]  alloc_first_set,
+  output logic        full,
+
+  // request port
+  output logic        out_valid,
+  output logic [39:0] out_request,
+  input  logic        out_ready,
+
+  output logic        drop_expired
+);
+
+  localparam int FLOP_ENTRIES = 8;
+  localparam int BANK_ENTRIES = 512;
+  localparam int CAPACITY = FLOP_ENTRIES + BANK_ENTRIES;
+
+  typedef struct packed {
+    logic [23:0] deadline;
+    logic [39:0] request;
+  } entry_t;
+
+  // occupancy
+  logic        empty;
+  logic [9:0]  held;
+
+  // input pipeline
+  logic        step_valid;
+  logic [39:0] step_request;
+  logic [23:0] step_base;
+  logic [7:0]  step_first_set;
+  logic        stage_valid;
+  entry_t      stage_entry;
+
+  // flop entries
+  entry_t [FLOP_ENTRIES-1:0] flop_entry;
+  logic [2:0]  flop_read;
+  logic [2:0]  flop_write;
+  logic [3:0]  flop_count;
+
+  // bank entries
+  logic [8:0]  bank_read;
+  logic [8:0]  bank_write;
+  logic [9:0]  bank_count;
+  logic [1:0]  read_pending;
+  entry_t      bank_data;
+
+  // head and output
+  entry_t      head;
+  logic        head_valid;
+  logic        head_late;
+  logic        head_expired;
+  logic        bypass;
+  logic        accept;
+  logic        pop;
+
+  assign head = flop_entry[flop_read];
+  assign head_valid = (flop_count != 4'd0);
+  assign head_expired = head_valid && head_late;
+
+  assign out_valid = empty ? alloc_valid : (head_valid && !head_expired);
+  assign out_request = empty ? alloc_request : head.request;
+
+  assign bypass = empty && out_ready;
+  assign accept = alloc_valid && !bypass;
+  assign pop = head_valid && (head_expired || out_ready);
+
+  // deadline
+  logic [4:0]  steps;
+  logic [20:0] step_time;
+  logic [23:0] deadline;
+
+  assign steps = 5'(step_request[39:32] - step_first_set);
+  assign step_time = 21'(steps * cfg_set_time);
+  assign deadline = step_base + {3'd0, step_time};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_request <= '0;
+      step_base <= '0;
+      step_first_set <= '0;
+      stage_valid <= 1'b0;
+      stage_entry <= '0;
+    end else begin
+      step_valid <= accept;
+      if (accept) begin
+        step_request <= alloc_request;
+        step_base <= alloc_deadline_base;
+        step_first_set <= alloc_first_set;
+      end
+      stage_valid <= step_valid;
+      if (step_valid) begin
+        stage_entry <= '{deadline: deadline, request: step_request};
+      end
+    end
+  end
+
+  // Entries go to the flops only while the banks hold nothing older. Bank
+  // writes take the port first, and reads fill the flops in the gaps, with
+  // room kept for the two reads that may be in flight.
+  logic       direct;
+  logic       fill;
+  logic       bank_write_enable;
+  logic       bank_read_enable;
+  logic [3:0] flop_claim;
+
+  assign flop_claim = flop_count + {3'd0, read_pending[0]} + {3'd0, read_pending[1]};
+  assign direct = stage_valid && bank_count == 10'd0 && read_pending == 2'b00
+                  && flop_count != 4'(FLOP_ENTRIES);
+  assign bank_write_enable = stage_valid && !direct;
+  assign bank_read_enable = !bank_write_enable && bank_count != 10'd0
+                            && flop_claim < 4'(FLOP_ENTRIES);
+  assign fill = read_pending[1];
+
+  rwv_queue_bank u_queue_bank0 (
+    .clk(clk),
+    .enable(bank_write_enable || bank_read_enable),
+    .write(bank_write_enable),
+    .address(bank_write_enable ? bank_write : bank_read),
+    .write_data(stage_entry[31:0]),
+    .read_data(bank_data[31:0])
+  );
+
+  rwv_queue_bank u_queue_bank1 (
+    .clk(clk),
+    .enable(bank_write_enable || bank_read_enable),
+    .write(bank_write_enable),
+    .address(bank_write_enable ? bank_write : bank_read),
+    .write_data(stage_entry[63:32]),
+    .read_data(bank_data[63:32])
+  );
+
+  // pointers and counts
+  logic   flop_push;
+  entry_t flop_input;
+
+  assign flop_push = direct || fill;
+  assign flop_input = fill ? bank_data : stage_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flop_entry <= '0;
+      flop_read <= '0;
+      flop_write <= '0;
+      flop_count <= '0;
+      bank_read <= '0;
+      bank_write <= '0;
+      bank_count <= '0;
+      read_pending <= '0;
+    end else begin
+      if (flop_push) begin
+        flop_entry[flop_write] <= flop_input;
+        flop_write <= flop_write + 3'd1;
+      end
+      if (pop) begin
+        flop_read <= flop_read + 3'd1;
+      end
+      case ({flop_push, pop})
+        2'b10: flop_count <= flop_count + 4'd1;
+        2'b01: flop_count <= flop_count - 4'd1;
+        default: flop_count <= flop_count;
+      endcase
+
+      if (bank_write_enable) begin
+        bank_write <= bank_write + 9'd1;
+      end
+      if (bank_read_enable) begin
+        bank_read <= bank_read + 9'd1;
+      end
+      bank_count <= bank_count + {9'd0, bank_write_enable} - {9'd0, bank_read_enable};
+      read_pending <= {read_pending[0], bank_read_enable};
+    end
+  end
+
+  // The deadline test of the next head is made one cycle ahead, against
+  // cycle_count + 1, for the three entries that can be the head then. The
+  // late pop only selects among them, which keeps the 24-bit compare out of
+  // the req_ready path.
+  function automatic logic late_next(input logic [23:0] limit, input logic [23:0] now);
+    logic signed [23:0] margin;
+    margin = limit + ~now;
+    return margin < 24'sd0;
+  endfunction
+
+  logic late_kept;
+  logic late_following;
+  logic late_input;
+
+  assign late_kept = late_next(head.deadline, cycle_count);
+  assign late_following = late_next(flop_entry[flop_read + 3'd1].deadline, cycle_count);
+  assign late_input = late_next(flop_input.deadline, cycle_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_late <= 1'b0;
+    end else if (pop) begin
+      head_late <= (flop_count == 4'd1) ? late_input : late_following;
+    end else begin
+      head_late <= (flop_count == 4'd0) ? late_input : late_kept;
+    end
+  end
+
+  // Full and empty are registered, and the late accept and pop only pick
+  // among answers formed from the registered counts. The queue is full when
+  // the banks, together with the entries still in the input pipeline, would
+  // take no more. The flops fill first, so this is 520 held entries when the
+  // head does not move, and it can come a little earlier only while the
+  // flops wait for their refill behind a long run of bank writes.
+  logic [9:0] bank_next;
+  logic       bank_full_kept;
+  logic       bank_full_added;
+
+  assign bank_next = bank_count + {9'd0, bank_write_enable} - {9'd0, bank_read_enable}
+                     + {9'd0, step_valid};
+  assign bank_full_kept = (bank_next >= 10'(BANK_ENTRIES));
+  assign bank_full_added = (bank_next >= 10'(BANK_ENTRIES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      empty <= 1'b1;
+      full <= 1'b0;
+      drop_expired <= 1'b0;
+    end else begin
+      case ({accept, pop})
+        2'b10: held <= held + 10'd1;
+        2'b01: held <= held - 10'd1;
+        default: held <= held;
+      endcase
+      if (accept) begin
+        empty <= 1'b0;
+        full <= bank_full_added;
+      end else begin
+        empty <= (held == 10'd0) || (held == 10'd1 && pop);
+        full <= bank_full_kept;
+      end
+      drop_expired <= head_valid && head_expired;
+    end
+  end
+
+  // occupancy is consistent and within bounds
+  assert property (@(posedge clk) disable iff (!rst_n)
+    held == 10'(step_valid) + 10'(stage_valid) + 10'(flop_count) + 10'(read_pending[0])
+            + 10'(read_pending[1]) + bank_count);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    held <= 10'(CAPACITY) && flop_claim <= 4'(FLOP_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !bank_write_enable || bank_count < 10'(BANK_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(accept && full));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    empty == (held == 10'd0));
+
+  // Order: an entry passes older ones neither by the bypass nor into the flops
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(bypass && alloc_valid) || held == 10'd0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !direct || (bank_count == 10'd0 && read_pending == 2'b00 && !fill));
+
+endmodule
