@@ -1,0 +1,203 @@
+Lavender-RWV verification
+=========================
+
+The top-level testbench ``rwv_tb`` (``tb/rwv_tb.sv``) drives rwv_top only at
+its ports and checks every result against the reference model in
+``model/rwv_model_pkg.sv``. Both were written from the Lavender-RWV interface
+document alone. The model holds the GF(256) arithmetic, the RS(240,234)
+encoder and syndromes, the CRC-16/CCITT-FALSE header check, the pair and
+header builder, the expected flags of a pair, the request format and the
+occupancy table of the scheduler with its first-candidate rule and deadlines.
+The bench runs the model's self-test at the start of every run (CRC check
+value 0x29B1 of "123456789", encode then zero syndromes, one flipped byte
+gives non-zero syndromes).
+
+The bench is built with Verilator (``--binary --timing``) from the design
+files and then ``model/rwv_model_pkg.sv`` and ``tb/rwv_tb.sv``, in that
+order. Each run is selected by ``+test=NAME`` with ``+seed=N``, and
+``+period_ns`` sets the clk_core period (8.333 ns). ``+verbose`` lists every
+expected report and every request. A run passes when its last line is
+``BENCH PASS``. Every error prints a line starting with ``BENCH FAIL``, and a
+watchdog ends a run after 400 us of simulated time.
+
+Stimulus
+--------
+
+Every pair is built from random messages encoded into two valid RS codewords,
+with a correct header. A pair can then be changed on the tape side (byte
+errors, so the syndromes and the compare both fail), on the echo side only (the
+tape holds a good codeword but the written copy differs, so only the compare
+fails), in its sync mark, in its header (an old recording with a valid header
+of set s - 100, whose echo is never sent), or cut short. The bench knows the
+expected flags and mismatch count of every pair before the run starts.
+
+The lanes are driven at 100 MHz DDR with data and valid changing a quarter
+period before each rck edge, so they are centered on both edges. Each group's
+rck has its own phase, and the framing run uses rck periods of 9.92, 9.96,
+10.04 and 10.08 ns so that every phase against clk_core is passed through many
+times. Before its first real pair each track carries one pair whose set was
+never echoed, which the framer must not accept.
+
+The write-echo words of a pair are paced at the line rate (16 bit times per
+word) and start a chosen lag before the pair's readback. The four echo ports
+pick the most overdue track in every cycle. When the core enters reset, each
+track's echo stream drops the rest of the pair it was sending and starts again
+at the next pair boundary, because a partial pair after a reset cannot be
+aligned by the echo writer. While the core is in reset the ports carry random
+words with valid high, which must be ignored.
+
+All inputs are driven at the falling edge of their clock, and all outputs are
+sampled there, so the bench has no races with the design's rising edges.
+``ahb_hready`` is tied to ``ahb_hreadyout``.
+
+How cycle 0 is measured
+-----------------------
+
+The bench counts the rising rck edges of each group from the rising edge of
+rst_n (R1, R2 and so on, zero while rst_n is low). A bit driven at rising edge
+Rk or at the falling edge after it belongs to FIFO entry j = (k - 3) / 2,
+which is written at rising edge R(5 + 2j). The bench notes that edge for the
+last bit of every pair and takes cycle 0 as the clk_core cycle that starts at
+the second rising clk_core edge strictly after it. For a truncated pair the
+same rule gives the read cycle of the last entry holding a valid bit, and
+cycle 0 is 64 cycles later. Latency is the first cycle in which ``req_valid``
+is high with the pair's request minus cycle 0. Edges that fall on the same
+picosecond are resolved as "not after".
+
+As an example, if rst_n rises at 400.0 ns and rck0 rises at 401.1, 411.1,
+421.1 ns and so on, R2 is at 411.1 ns. The first entry holds the bits at
+421.1, 426.1, 431.1 and 436.1 ns and is written at 441.1 ns. With clk_core
+rising at 441.0, 449.3 and 457.7 ns, C1 is 449.3 ns and cycle 0 starts at
+457.7 ns.
+
+A failed pair is counted as uncontended when no other report is expected
+within 16 cycles of its cycle 0, req_valid was low in cycle 0 and req_ready
+stayed high from cycle 0 on. Its latency must be at most 12, and the worst
+one of the workload run is printed as ``FIGURE fail_latency_cycles``.
+
+Checks
+------
+
+Every request is matched to the oldest expected failed pair of the same set
+and track whose deadline still allows it. The bench then checks:
+
+- the mismatch count and flags exactly (SYNDROME is not checked on a
+  truncated pair, whose partial syndromes are not defined)
+- that the target track is not the failed track and is set in TRACK_ENABLE,
+  and that the target set lies within s + F to s + F + 16
+- that a request presented after cycle 12 with the port free does not target
+  set s + F
+- that the request enters the output register no later than one cycle after
+  its deadline, cycle 0 + 11 + (x - s - F) x SET_TIME
+- the exact target against the occupancy table. When req_ready has been high
+  for 20 cycles the request was allocated in the cycle before it appeared, so
+  its age a is known and the single expected target is checked. Otherwise
+  both first-candidate sets are allowed
+- that req_valid and req_data hold until the transfer, and that req_valid is
+  low while the core is in reset
+
+At the end of a run every counter is read over AHB and compared with the sum
+over the expected reports since the last core reset. The number of failed
+pairs that left no request must equal the sum of the three drop counters. In
+the framing, reset and sweep runs, where req_ready stays high, every failed
+pair must have left a request. A request for set s + F allocated with little
+slack can expire legitimately when req_ready is low, so the workload and
+backpressure runs allow drops as long as they are counted. Pairs that end while the
+configuration is changing or around a core reset may or may not be
+reported. They are marked optional, and if reported they are checked in full.
+
+The burst rate is the number of cycles from the first ``req_valid`` of a
+burst to its last transfer, divided by the number of requests less one, with
+req_ready high throughout. The worst burst of the workload run is printed as
+``FIGURE rewrite_cycles``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it does and checks
+     - covers
+   * - ``+test=workload +seed=1``
+     - All 32 tracks at full rate with the echo leading by 1.25 pairs, groups
+       a quarter pair apart, THRESHOLD 2, background AHB reads. Four pairs
+       per track: one failing track per group (each track position once over
+       the run), random failures and count-only pairs with req_ready high 80%
+       of the time, all eight tracks of each group failing together. All
+       requests, all counters, latency and burst figures
+     - workload, R1, R11, R12
+   * - ``+test=framing +seed=2``
+     - Readback lags of 1, 3, 3.5 and 2 pairs with the rck periods swept.
+       A corrupted sync mark (HEADER_LOST, set previous + 1, latency), a lane
+       going quiet in mid-pair and rck0 stopped for 2 us in mid-pair
+       (TRUNCATED), an old recording in place of a pair whose echo was not
+       sent (HEADER_LOST and NO_REFERENCE with set previous + 1), THRESHOLD 3
+       with count-only pairs and a syndrome failure below the threshold.
+       Every other pair must pass
+     - R2, R7, R12, R13, old recording
+   * - ``+test=allocation +seed=3``
+     - SET_TIME 64. Track 5 fails with track 6 disabled (target track 7), and
+       track 29 with tracks 30, 31 and 0 disabled. Set 50 fails on all 32
+       tracks at once with F = 7. Set 49 fails again on track 6 after 36 set
+       times, when the row of set 53 has aged out (target track 7 again).
+       Twenty failures of set 52 with only track 31 enabled and F = 15, so
+       DROP_NO_SLOT counts the rest
+     - R3, R8, enable mask, DROP_NO_SLOT
+   * - ``+test=backpressure +seed=4``
+     - SET_TIME 64 and FLIGHT 0 (taken as 1). Bursts of 8 and 16 with
+       req_ready toggling every cycle, and one of 8 with a single low cycle.
+       Then req_ready is held low for about 30 us while every track sends
+       short pairs that each close by time-out (about 600 failed pairs, more
+       than the queue holds). After release no stale request may leave,
+       DROP_EXPIRED must count, and every failed pair must be counted in
+       FAIL_COUNT and either leave or be counted as a drop. Normal pairs after
+       the table has aged are checked against the model again
+     - R6, R11
+   * - ``+test=reset +seed=5``
+     - Both resets, then a write sampled at the second hclk edge after
+       hresetn rises (ignored), one at the third (taken), and an echo pair
+       starting in the first cycle that takes echo words. hresetn alone in
+       mid-traffic (registers back to reset values, reports stop because
+       ENABLE is 0). rst_n alone in mid-traffic: STATUS.CORE_RESET, a counter
+       read ending with ERROR, a write taken during the reset and then used by
+       the core, counters cleared, an echo pair starting in the first cycle,
+       and relocking
+     - R4, resets in traffic, first access after each reset
+   * - ``+test=reset_sweep +seed=6``
+     - From random traffic and AHB writes, both resets at their minimum
+       lengths together. rst_n (32 cycles) started in each of 24 clk_core
+       cycles of a configuration transfer and in each of 12 hclk cycles of a
+       counter read. hresetn (16 cycles) in each of 12 hclk cycles of a
+       counter read, and in every second clk_core cycle of a configuration
+       transfer. Afterwards the registers, STATUS and the core's behaviour
+       (no reports with ENABLE 0, then targets and flags with the reset values
+       of FLIGHT, TRACK_ENABLE and THRESHOLD) are checked
+     - R4, resets at minimum length, hresetn during a configuration transfer
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the protocol models in ``model/murphi/`` becomes a
+directed case of the run whose resources it touches (allocation or
+backpressure), or a run of its own if none fits. Six runs are in use, so six
+more can be added within the limit of twelve.
+
+What is not checked
+-------------------
+
+- The arbitration order between partitions and between tracks is not checked
+  directly, only through latency, the burst rate and the order that the
+  occupancy table implies.
+- rpt_age and the report ports of the partitions are internal to rwv_top and
+  are seen only through the allocation age rule.
+- The SYNDROME flag of a truncated pair.
+- Counter saturation at 0xFFFF, and deadlines older than 2^23 cycles.
+- The row age limit is tested at 16 to 36 set times, not at exactly 256 set
+  times after the last use of a row, since 256 set times at the smallest
+  SET_TIME are 137 us.
+- Whether a configuration transfer cut by hresetn gives the old or the new
+  values in the few cycles before the reset values arrive. Only the end state
+  is checked.
+- Scan shift, which has its own simulation.

@@ -1,0 +1,386 @@
+// Reference model of the Lavender-RWV block, as seen at the ports of rwv_top
+package rwv_model_pkg;
+
+  localparam int PAIR_BYTES = 488;
+  localparam int PAIR_BITS = 3904;
+  localparam int DATA_BYTES = 480;
+  localparam int CODE_SYMBOLS = 240;
+  localparam int MESSAGE_SYMBOLS = 234;
+  localparam int PARITY_SYMBOLS = 6;
+  localparam int ECHO_WORDS = 244;
+  localparam int ROWS = 16;
+  localparam int TRACKS = 32;
+  localparam int LATENCY_LIMIT = 12;
+
+  // flag bits
+  localparam int FLAG_SYNDROME = 0;
+  localparam int FLAG_MISMATCH = 1;
+  localparam int FLAG_NO_REFERENCE = 2;
+  localparam int FLAG_HEADER_LOST = 3;
+  localparam int FLAG_TRUNCATED = 4;
+  localparam int FLAG_FAILED = 5;
+
+  typedef logic [7:0] pair_bytes_t[PAIR_BYTES];
+  typedef logic [7:0] data_bytes_t[DATA_BYTES];
+  typedef logic [7:0] codeword_t[CODE_SYMBOLS];
+  typedef logic [7:0] syndromes_t[PARITY_SYMBOLS];
+
+  // GF(256) over x^8 + x^4 + x^3 + x^2 + 1
+
+  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+    logic [7:0] product;
+    product = 8'h00;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i])
+        product ^= a;
+      a = a[7] ? ((a << 1) ^ 8'h1D) : (a << 1);
+    end
+    return product;
+  endfunction
+
+  function automatic logic [7:0] alpha_power(int exponent);
+    logic [7:0] result;
+    result = 8'h01;
+    exponent = exponent % 255;
+    if (exponent < 0)
+      exponent += 255;
+    for (int i = 0; i < exponent; i++)
+      result = gf_mul(result, 8'h02);
+    return result;
+  endfunction
+
+  // generator coefficients, g[6] = 1 is the leading term
+  function automatic void generator(output logic [7:0] g[PARITY_SYMBOLS + 1]);
+    logic [7:0] root;
+    foreach (g[k])
+      g[k] = 8'h00;
+    g[0] = 8'h01;
+    for (int j = 0; j < PARITY_SYMBOLS; j++) begin
+      root = alpha_power(j);
+      for (int k = PARITY_SYMBOLS; k > 0; k--)
+        g[k] = g[k - 1] ^ gf_mul(g[k], root);
+      g[0] = gf_mul(g[0], root);
+    end
+  endfunction
+
+  // RS(240,234) systematic encoder
+
+  function automatic void rs_encode(ref codeword_t codeword);
+    logic [7:0] g[PARITY_SYMBOLS + 1];
+    logic [7:0] remainder[PARITY_SYMBOLS];
+    logic [7:0] feedback;
+    generator(g);
+    foreach (remainder[k])
+      remainder[k] = 8'h00;
+    for (int i = 0; i < MESSAGE_SYMBOLS; i++) begin
+      feedback = codeword[i] ^ remainder[PARITY_SYMBOLS - 1];
+      for (int k = PARITY_SYMBOLS - 1; k > 0; k--)
+        remainder[k] = remainder[k - 1] ^ gf_mul(feedback, g[k]);
+      remainder[0] = gf_mul(feedback, g[0]);
+    end
+    for (int k = 0; k < PARITY_SYMBOLS; k++)
+      codeword[MESSAGE_SYMBOLS + k] = remainder[PARITY_SYMBOLS - 1 - k];
+  endfunction
+
+  // symbol 0 is the highest-order coefficient
+  function automatic void rs_syndromes(ref codeword_t codeword, output syndromes_t syndromes);
+    logic [7:0] root;
+    for (int j = 0; j < PARITY_SYMBOLS; j++) begin
+      root = alpha_power(j);
+      syndromes[j] = 8'h00;
+      for (int i = 0; i < CODE_SYMBOLS; i++)
+        syndromes[j] = gf_mul(syndromes[j], root) ^ codeword[i];
+    end
+  endfunction
+
+  function automatic bit codeword_good(ref codeword_t codeword);
+    syndromes_t syndromes;
+    rs_syndromes(codeword, syndromes);
+    foreach (syndromes[j])
+      if (syndromes[j] != 8'h00)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // both codewords of a pair's data bytes
+  function automatic bit data_good(ref data_bytes_t data);
+    codeword_t codeword_a;
+    codeword_t codeword_b;
+    for (int k = 0; k < CODE_SYMBOLS; k++) begin
+      codeword_a[k] = data[2 * k];
+      codeword_b[k] = data[2 * k + 1];
+    end
+    return codeword_good(codeword_a) && codeword_good(codeword_b);
+  endfunction
+
+  // CRC-16/CCITT-FALSE
+
+  function automatic logic [15:0] crc16_update(logic [15:0] crc, logic [7:0] data);
+    crc ^= {data, 8'h00};
+    for (int i = 0; i < 8; i++)
+      crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] header_check(logic [7:0] set_number, logic [7:0] track);
+    logic [15:0] crc;
+    crc = crc16_update(16'hFFFF, set_number);
+    return crc16_update(crc, track);
+  endfunction
+
+  // pair and header
+
+  function automatic void build_header(ref pair_bytes_t pair, input logic [7:0] set_number, input logic [7:0] track);
+    logic [15:0] check;
+    check = header_check(set_number, track);
+    pair[0] = 8'h1A;
+    pair[1] = 8'hCF;
+    pair[2] = 8'hFC;
+    pair[3] = 8'h1D;
+    pair[4] = set_number;
+    pair[5] = track;
+    pair[6] = check[15:8];
+    pair[7] = check[7:0];
+  endfunction
+
+  function automatic void build_pair(ref pair_bytes_t pair, input logic [7:0] set_number, input logic [7:0] track,
+                                     ref data_bytes_t data);
+    build_header(pair, set_number, track);
+    for (int i = 0; i < DATA_BYTES; i++)
+      pair[8 + i] = data[i];
+  endfunction
+
+  function automatic logic [15:0] echo_word(ref pair_bytes_t pair, input int index);
+    return {pair[2 * index], pair[2 * index + 1]};
+  endfunction
+
+  // random source, xorshift32
+
+  class random_source;
+    logic [31:0] state;
+
+    function new(int unsigned seed);
+      state = seed ^ 32'h9E3779B9;
+      if (state == 0)
+        state = 32'h1;
+      repeat (8)
+        void'(next());
+    endfunction
+
+    function logic [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % limit);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // two random RS codewords interleaved into 480 data bytes
+  function automatic void random_data(random_source source, ref data_bytes_t data);
+    codeword_t codeword_a;
+    codeword_t codeword_b;
+    for (int k = 0; k < MESSAGE_SYMBOLS; k++) begin
+      codeword_a[k] = 8'(source.next());
+      codeword_b[k] = 8'(source.next());
+    end
+    rs_encode(codeword_a);
+    rs_encode(codeword_b);
+    for (int k = 0; k < CODE_SYMBOLS; k++) begin
+      data[2 * k] = codeword_a[k];
+      data[2 * k + 1] = codeword_b[k];
+    end
+  endfunction
+
+  // request format
+
+  function automatic logic [39:0] make_request(logic [7:0] target_set, logic [4:0] target_track,
+                                               logic [7:0] failed_set, logic [4:0] failed_track,
+                                               logic [8:0] mismatches, logic [4:0] flags);
+    return {target_set, target_track, failed_set, failed_track, mismatches, flags};
+  endfunction
+
+  function automatic string request_text(logic [39:0] request);
+    return $sformatf("target %0d/%0d failed %0d/%0d mismatches %0d flags %02h",
+                     request[39:32], request[31:27], request[26:19], request[18:14], request[13:5], request[4:0]);
+  endfunction
+
+  // Occupancy table of the rewrite scheduler. Row ages are kept as the cycle
+  // of the last retag, since the set-time divider's phase is not visible at
+  // the ports; a row counts as empty from 16 set times after its retag, and a
+  // look-up within one set time of that edge is counted as ambiguous.
+  class allocation_model;
+    logic [31:0] row_tracks[ROWS];
+    logic [7:0] row_tag[ROWS];
+    longint row_retag[ROWS];
+    bit row_used[ROWS];
+    int flight;
+    int set_time;
+    logic [31:0] track_enable;
+    int ambiguous;
+
+    function new();
+      flight = 4;
+      set_time = 2342;
+      track_enable = 32'hFFFF_FFFF;
+      clear();
+    endfunction
+
+    function void clear();
+      for (int r = 0; r < ROWS; r++) begin
+        row_tracks[r] = 32'h0;
+        row_tag[r] = 8'h00;
+        row_retag[r] = 0;
+        row_used[r] = 1'b0;
+      end
+      ambiguous = 0;
+    endfunction
+
+    function int effective_flight();
+      return (flight % 16 == 0) ? 1 : flight % 16;
+    endfunction
+
+    function bit row_empty(int row, logic [7:0] set_number, longint cycle);
+      longint elapsed;
+      if (!row_used[row] || row_tag[row] != set_number)
+        return 1'b1;
+      elapsed = cycle - row_retag[row];
+      if (elapsed > longint'(15 * set_time) && elapsed < longint'(17 * set_time))
+        ambiguous++;
+      return elapsed >= longint'(16 * set_time);
+    endfunction
+
+    function logic [7:0] first_candidate(logic [7:0] failed_set, int age);
+      return failed_set + 8'(effective_flight()) + ((age + 1 <= LATENCY_LIMIT) ? 8'd0 : 8'd1);
+    endfunction
+
+    // first free slot from the first candidate set
+    function bit search(logic [7:0] failed_set, int failed_track, int age, longint cycle,
+                        output logic [7:0] target_set, output int target_track);
+      logic [7:0] start;
+      logic [31:0] taken;
+      int u;
+      start = first_candidate(failed_set, age);
+      target_set = start;
+      target_track = 0;
+      for (int i = 0; i < ROWS; i++) begin
+        target_set = start + 8'(i);
+        taken = row_empty(int'(target_set[3:0]), target_set, cycle) ? 32'h0 : row_tracks[target_set[3:0]];
+        for (int k = 1; k < TRACKS; k++) begin
+          u = (failed_track + k) % TRACKS;
+          if (!taken[u] && track_enable[u]) begin
+            target_track = u;
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void mark(logic [7:0] target_set, int target_track, longint cycle);
+      int row;
+      row = int'(target_set[3:0]);
+      if (row_empty(row, target_set, cycle)) begin
+        row_tag[row] = target_set;
+        row_tracks[row] = 32'h0;
+        row_retag[row] = cycle;
+        row_used[row] = 1'b1;
+      end
+      row_tracks[row][target_track] = 1'b1;
+    endfunction
+
+    function bit slot_taken(logic [7:0] target_set, int target_track, longint cycle);
+      int row;
+      row = int'(target_set[3:0]);
+      return !row_empty(row, target_set, cycle) && row_tracks[row][target_track];
+    endfunction
+
+    // commit deadline of a request, in clk_core cycles
+    function longint deadline(longint allocation_cycle, int age, logic [7:0] failed_set, logic [7:0] target_set);
+      logic [7:0] distance;
+      distance = target_set - failed_set - 8'(effective_flight());
+      return allocation_cycle + longint'(LATENCY_LIMIT - age - 1) + longint'(distance) * longint'(set_time);
+    endfunction
+  endclass
+
+  // expected report of a pair from what was written and what was read
+  function automatic logic [5:0] verdict_flags(bit syndrome, int mismatches, int threshold, bit no_reference,
+                                               bit header_lost, bit truncated);
+    logic [5:0] flags;
+    flags = 6'h00;
+    flags[FLAG_SYNDROME] = syndrome;
+    flags[FLAG_MISMATCH] = !no_reference && mismatches > threshold;
+    flags[FLAG_NO_REFERENCE] = no_reference;
+    flags[FLAG_HEADER_LOST] = header_lost;
+    flags[FLAG_TRUNCATED] = truncated;
+    flags[FLAG_FAILED] = |flags[4:0];
+    return flags;
+  endfunction
+
+  // model self-test, returns the number of errors
+  function automatic int self_test(random_source source);
+    int errors;
+    data_bytes_t data;
+    codeword_t codeword;
+    syndromes_t syndromes;
+    logic [15:0] crc;
+    string text;
+    int position;
+    logic [7:0] error_value;
+    errors = 0;
+
+    // CRC check value of "123456789"
+    text = "123456789";
+    crc = 16'hFFFF;
+    for (int i = 0; i < text.len(); i++)
+      crc = crc16_update(crc, text[i]);
+    if (crc != 16'h29B1) begin
+      $display("BENCH FAIL model CRC-16 check value %04h, expected 29b1", crc);
+      errors++;
+    end
+
+    // alpha has order 255
+    if (alpha_power(255) != 8'h01 || alpha_power(8) != 8'h1D || alpha_power(1) != 8'h02) begin
+      $display("BENCH FAIL model GF(256) powers");
+      errors++;
+    end
+
+    // encode, then every syndrome is zero
+    for (int trial = 0; trial < 4; trial++) begin
+      random_data(source, data);
+      if (!data_good(data)) begin
+        $display("BENCH FAIL model encoded pair has non-zero syndromes");
+        errors++;
+      end
+      for (int k = 0; k < CODE_SYMBOLS; k++)
+        codeword[k] = data[2 * k];
+      position = source.below(CODE_SYMBOLS);
+      error_value = 8'(1 + source.below(255));
+      codeword[position] ^= error_value;
+      rs_syndromes(codeword, syndromes);
+      if (syndromes[0] == 0 || syndromes[1] == 0 || syndromes[5] == 0) begin
+        $display("BENCH FAIL model one byte error left a zero syndrome");
+        errors++;
+      end
+    end
+
+    // the all-zero message has a zero codeword
+    foreach (codeword[k])
+      codeword[k] = 8'h00;
+    codeword[MESSAGE_SYMBOLS - 1] = 8'h01;
+    rs_encode(codeword);
+    if (!codeword_good(codeword)) begin
+      $display("BENCH FAIL model unit message does not encode to a codeword");
+      errors++;
+    end
+    return errors;
+  endfunction
+
+endpackage

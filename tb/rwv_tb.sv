@@ -1,0 +1,1929 @@
+// Self-checking testbench of rwv_top
+`timescale 1ns / 1ps
+
+module rwv_tb;
+  import rwv_model_pkg::*;
+
+  // run limits
+  localparam int AHB_WAIT_LIMIT = 24;
+  localparam int CONFIG_WAIT_LIMIT = 60;
+  localparam int ERROR_PRINT_LIMIT = 40;
+  localparam int NO_RECORD = -1;
+
+  // slot word on a lane queue: {record + 1, stop, last, valid, data}
+  localparam int SLOT_DATA = 0;
+  localparam int SLOT_VALID = 1;
+  localparam int SLOT_LAST = 2;
+  localparam int SLOT_STOP = 3;
+
+  // req_ready policies
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_TOGGLE = 3;
+  localparam int READY_DROP_ONCE = 4;
+
+  // register offsets
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_FLIGHT = 12'h004;
+  localparam logic [11:0] ADDR_SET_TIME = 12'h008;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h00C;
+  localparam logic [11:0] ADDR_TRACK_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_DROP_NO_SLOT = 12'h020;
+  localparam logic [11:0] ADDR_DROP_QUEUE_FULL = 12'h024;
+  localparam logic [11:0] ADDR_DROP_EXPIRED = 12'h028;
+  localparam logic [11:0] ADDR_FAIL_COUNT = 12'h100;
+  localparam logic [11:0] ADDR_MISMATCH_COUNT = 12'h200;
+
+  typedef struct {
+    int track;
+    int group;
+    logic [7:0] set_number;
+    bit syndrome;
+    int mismatches;
+    bit header_lost;
+    bit no_reference;
+    bit truncated;
+    bit echo_broken;
+    bit readback_broken;
+    bit timed;
+    longint cycle0;
+    bit finalized;
+    bit optional;
+    bit expect_failed;
+    bit expect_count_only;
+    logic [5:0] flags;
+    bit matched;
+    longint first_valid;
+    longint transfer_cycle;
+    int burst;
+    longint end_ps;
+    longint echo_first;
+  } pair_record_t;
+
+  typedef struct {
+    longint due;
+    logic [15:0] word;
+    int index;
+    int record;
+  } echo_item_t;
+
+  typedef struct {
+    int read_errors;
+    int echo_errors;
+    bit bad_sync;
+    bit old_header;
+    int truncate_bits;
+    bit stop_rck;
+    int burst;
+  } pair_spec_t;
+
+  // DUT ports
+  logic clk_core;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic rck_level[4];
+  logic lane_data[32];
+  logic lane_valid[32];
+  logic [31:0] rd_data;
+  logic [31:0] rd_valid;
+  logic [15:0] we_data[4];
+  logic [2:0] we_track[4];
+  logic we_valid[4];
+  logic req_valid;
+  logic req_ready;
+  logic [39:0] req_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [15:0] scan_out;
+
+  for (genvar t = 0; t < 32; t++) begin : g_lanes
+    assign rd_data[t] = lane_data[t];
+    assign rd_valid[t] = lane_valid[t];
+  end
+
+  // single slave, so HREADY is the slave's own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  rwv_top dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .rck0(rck_level[0]),
+    .rck1(rck_level[1]),
+    .rck2(rck_level[2]),
+    .rck3(rck_level[3]),
+    .rd_data(rd_data),
+    .rd_valid(rd_valid),
+    .we0_data(we_data[0]),
+    .we0_track(we_track[0]),
+    .we0_valid(we_valid[0]),
+    .we1_data(we_data[1]),
+    .we1_track(we_track[1]),
+    .we1_valid(we_valid[1]),
+    .we2_data(we_data[2]),
+    .we2_track(we_track[2]),
+    .we2_valid(we_valid[2]),
+    .we3_data(we_data[3]),
+    .we3_track(we_track[3]),
+    .we3_valid(we_valid[3]),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_clk(1'b0),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  int unsigned seed;
+  random_source source;
+  allocation_model model;
+  int errors;
+  pair_record_t records[$];
+  logic [31:0] lane_queue[32][$];
+  echo_item_t echo_queue[32][$];
+
+  // clocks
+  longint core_period_ps;
+  longint core_origin_ps;
+  longint hclk_period_ps;
+  longint hclk_origin_ps;
+  longint rck_half_ps[4];
+  longint rck_phase_ps[4];
+  longint rck_stop_ps[4];
+  longint cycle;
+  longint hclk_cycle;
+
+  // reset tracking
+  longint core_accept_cycle;
+  longint last_core_reset_cycle;
+  int rise_count[4];
+  int pending_entry_end[4][$];
+  int pending_entry_record[4][$];
+  logic [31:0] slot_now[32];
+  bit echo_resync[32];
+
+  // core configuration as the bench expects it
+  bit core_enable;
+  int core_threshold;
+  longint config_settled_cycle;
+  longint config_changed_cycle;
+
+  // AHB register images
+  logic [31:0] reg_ctrl;
+  logic [31:0] reg_flight;
+  logic [31:0] reg_set_time;
+  logic [31:0] reg_threshold;
+  logic [31:0] reg_track_enable;
+
+  // request port monitor
+  int ready_policy;
+  int ready_percent;
+  bit presented;
+  longint present_cycle;
+  logic [39:0] present_data;
+  longint last_ready_low_cycle;
+  int requests_seen;
+  int uncontended_seen;
+  int worst_latency;
+  real worst_rewrite;
+  int bursts_measured;
+  bit check_stale;
+  longint model_valid_from;
+  bit figures_wanted;
+  int force_echo_track;
+  bit echo_junk;
+  bit verbose;
+  int drop_at;
+  bit drop_done;
+  bit ready_ring[4096];
+  bit transfer_ring[4096];
+
+  // --------------------------------------------------------------------
+  // time and error utilities
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  task automatic wait_until(longint target_ps);
+    longint current;
+    current = now_ps();
+    if (target_ps > current)
+      #(real'(target_ps - current) / 1000.0);
+  endtask
+
+  function automatic longint core_edge_after(longint time_ps);
+    if (time_ps < core_origin_ps)
+      return 0;
+    return (time_ps - core_origin_ps) / core_period_ps + 1;
+  endfunction
+
+  function automatic longint core_edge_time(longint index);
+    return core_origin_ps + index * core_period_ps;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT)
+      $display("BENCH FAIL %0t ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(negedge clk_core);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count)
+      @(negedge hclk);
+  endtask
+
+  // --------------------------------------------------------------------
+  // clocks
+
+  initial begin : core_clock
+    longint k;
+    clk_core = 1'b0;
+    cycle = 0;
+    k = 0;
+    wait (core_period_ps > 0);
+    forever begin
+      wait_until(core_edge_time(k));
+      clk_core = 1'b1;
+      cycle = k;
+      wait_until(core_edge_time(k) + core_period_ps / 2);
+      clk_core = 1'b0;
+      k++;
+    end
+  end
+
+  initial begin : ahb_clock
+    longint k;
+    hclk = 1'b0;
+    hclk_cycle = 0;
+    k = 0;
+    wait (hclk_period_ps > 0);
+    forever begin
+      wait_until(hclk_origin_ps + k * hclk_period_ps);
+      hclk = 1'b1;
+      hclk_cycle = k;
+      wait_until(hclk_origin_ps + k * hclk_period_ps + hclk_period_ps / 2);
+      hclk = 1'b0;
+      k++;
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // readback lanes
+
+  // Drives one group: data change a quarter period before each rck edge,
+  // the edge, then the bookkeeping of which FIFO entry took each bit.
+  task automatic run_lanes(int group);
+    longint edge_time;
+    bit level;
+    int track;
+    logic [31:0] slot;
+    level = 1'b0;
+    edge_time = rck_phase_ps[group];
+    forever begin
+      wait_until(edge_time - rck_half_ps[group] / 2);
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * group + i;
+        if (lane_queue[track].size() > 0)
+          slot = lane_queue[track].pop_front();
+        else
+          slot = {31'h0, source.next() & 32'h1} & 32'h1;
+        slot_now[track] = slot;
+        lane_data[track] = slot[SLOT_DATA];
+        lane_valid[track] = slot[SLOT_VALID];
+      end
+      wait_until(edge_time);
+      level = !level;
+      rck_level[group] = level;
+      lane_edge(group, level);
+      edge_time += rck_half_ps[group];
+      if (level && rck_stop_ps[group] > 0 && rise_count[group] >= 5 && rise_count[group] % 2 == 1) begin
+        edge_time += rck_stop_ps[group];
+        rck_stop_ps[group] = 0;
+      end
+    end
+  endtask
+
+  task automatic lane_edge(int group, bit rising);
+    int track;
+    int record;
+    int entry;
+    longint read_cycle;
+    logic [31:0] slot;
+    if (rising) begin
+      if (rst_n)
+        rise_count[group]++;
+      else
+        rise_count[group] = 0;
+    end
+    if (!rst_n) begin
+      while (pending_entry_end[group].size() > 0) begin
+        void'(pending_entry_end[group].pop_front());
+        record = pending_entry_record[group].pop_front();
+        records[record].readback_broken = 1'b1;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      track = 8 * group + i;
+      slot = slot_now[track];
+      record = int'(slot[31:8]) - 1;
+      if (record < 0)
+        continue;
+      if (!rst_n || rise_count[group] < 3) begin
+        if (slot[SLOT_VALID])
+          records[record].readback_broken = 1'b1;
+        continue;
+      end
+      if (slot[SLOT_STOP])
+        rck_stop_ps[group] = 2000 * 1000;
+      if (slot[SLOT_LAST]) begin
+        entry = (rise_count[group] - 3) / 2;
+        pending_entry_end[group].push_back(5 + 2 * entry);
+        pending_entry_record[group].push_back(record);
+      end
+    end
+
+    // entry written at this edge: read in the cycle that starts at the second core edge after it
+    if (rising) begin
+      while (pending_entry_end[group].size() > 0 && pending_entry_end[group][0] <= rise_count[group]) begin
+        void'(pending_entry_end[group].pop_front());
+        record = pending_entry_record[group].pop_front();
+        read_cycle = core_edge_after(now_ps()) + 1;
+        records[record].timed = 1'b1;
+        records[record].cycle0 = records[record].truncated ? read_cycle + 64 : read_cycle;
+        finalize(record);
+      end
+    end
+  endtask
+
+  // expected outcome of a pair, fixed once its cycle 0 is known
+  function automatic void finalize(int record);
+    pair_record_t r;
+    r = records[record];
+    r.finalized = 1'b1;
+    r.flags = verdict_flags(r.syndrome, r.mismatches, core_threshold, r.no_reference, r.header_lost, r.truncated);
+    r.expect_failed = core_enable && r.flags[FLAG_FAILED];
+    r.expect_count_only = core_enable && !r.flags[FLAG_FAILED] && r.mismatches > 0 && !r.no_reference;
+    r.optional = r.echo_broken || r.readback_broken || r.echo_first < last_core_reset_cycle
+                 || r.cycle0 <= config_settled_cycle + 4 && r.cycle0 + 16 >= config_changed_cycle;
+    records[record] = r;
+    if (verbose && (r.expect_failed || r.expect_count_only || r.optional))
+      $display("pair track %0d set %0d cycle 0 at %0d: flags %02h mismatches %0d%s%s", r.track, r.set_number,
+               r.cycle0, r.flags, r.mismatches, r.expect_failed ? " failed" : " count-only",
+               r.optional ? " optional" : "");
+  endfunction
+
+  // --------------------------------------------------------------------
+  // write-echo ports
+
+  function automatic bit core_accepts();
+    return rst_n && cycle >= core_accept_cycle;
+  endfunction
+
+  always @(negedge clk_core) begin : echo_drivers
+    int best;
+    int track;
+    echo_item_t item;
+    for (int g = 0; g < 4; g++) begin
+      best = -1;
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        if (!core_accepts())
+          echo_resync[track] = 1'b1;
+        while (core_accepts() && echo_resync[track] && echo_queue[track].size() > 0
+               && echo_queue[track][0].index != 0) begin
+          item = echo_queue[track].pop_front();
+          records[item.record].echo_broken = 1'b1;
+        end
+        if (core_accepts() && echo_queue[track].size() > 0 && echo_queue[track][0].index == 0)
+          echo_resync[track] = 1'b0;
+        if (echo_queue[track].size() > 0 && echo_queue[track][0].due <= cycle)
+          if (best < 0 || echo_queue[track][0].due < echo_queue[8 * g + best][0].due)
+            best = i;
+      end
+      if (force_echo_track >= 0 && force_echo_track / 8 == g && core_accepts()) begin
+        track = force_echo_track;
+        while (echo_queue[track].size() > 0 && echo_queue[track][0].index != 0) begin
+          item = echo_queue[track].pop_front();
+          records[item.record].echo_broken = 1'b1;
+        end
+        echo_resync[track] = 1'b0;
+        if (echo_queue[track].size() > 0) begin
+          best = track % 8;
+          echo_queue[track][0].due = cycle;
+          $display("echo of track %0d starts in cycle %0d, the first after the core reset", track, cycle);
+        end
+        force_echo_track = -1;
+      end
+      if (best >= 0) begin
+        item = echo_queue[8 * g + best].pop_front();
+        if (item.index == 0 && records[item.record].echo_first < 0)
+          records[item.record].echo_first = cycle;
+        if (!core_accepts())
+          records[item.record].echo_broken = 1'b1;
+        we_valid[g] = 1'b1;
+        we_track[g] = 3'(best);
+        we_data[g] = item.word;
+      end else if (echo_junk) begin
+        we_valid[g] = source.chance(70);
+        we_track[g] = 3'(source.next());
+        we_data[g] = 16'(source.next());
+      end else begin
+        we_valid[g] = 1'b0;
+        we_track[g] = 3'(source.next());
+        we_data[g] = 16'(source.next());
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // stream building
+
+  function automatic longint slot_time(int group, longint slot);
+    return rck_phase_ps[group] + slot * rck_half_ps[group];
+  endfunction
+
+  function automatic pair_spec_t clean_spec();
+    pair_spec_t spec;
+    spec.read_errors = 0;
+    spec.echo_errors = 0;
+    spec.bad_sync = 1'b0;
+    spec.old_header = 1'b0;
+    spec.truncate_bits = 0;
+    spec.stop_rck = 1'b0;
+    spec.burst = -1;
+    return spec;
+  endfunction
+
+  function automatic void push_idle(int track, longint until_slot);
+    while (longint'(lane_queue[track].size()) < until_slot)
+      lane_queue[track].push_back(32'h0 | (source.next() & 32'h1));
+  endfunction
+
+  // Appends one pair to a track: lane bits from slot start_slot, echo words
+  // paced at the line rate and leading by lag pairs. Returns the record.
+  function automatic int add_pair(int track, longint start_slot, logic [7:0] set_number, real lag, pair_spec_t spec);
+    pair_record_t r;
+    data_bytes_t written;
+    data_bytes_t readback;
+    pair_bytes_t echo_pair;
+    pair_bytes_t read_pair;
+    int group;
+    int record;
+    int position;
+    int last_bit;
+    bit used[DATA_BYTES];
+    longint echo_start_ps;
+    longint word_ps;
+    echo_item_t item;
+    logic [31:0] slot;
+
+    group = track / 8;
+    record = records.size();
+    random_data(source, written);
+    readback = written;
+    foreach (used[i])
+      used[i] = 1'b0;
+
+    // byte errors on tape, and echo-only differences
+    for (int e = 0; e < spec.read_errors + spec.echo_errors; e++) begin
+      do
+        position = source.below(spec.truncate_bits > 0 ? 16 : DATA_BYTES);
+      while (used[position]);
+      used[position] = 1'b1;
+      if (e < spec.read_errors)
+        readback[position] ^= 8'(1 + source.below(255));
+      else
+        written[position] ^= 8'(1 + source.below(255));
+    end
+    build_pair(echo_pair, set_number, 8'(track), written);
+    build_pair(read_pair, spec.old_header ? set_number - 8'd100 : set_number, 8'(track), readback);
+    if (spec.bad_sync)
+      read_pair[1] ^= 8'h10;
+
+    r.track = track;
+    r.group = group;
+    r.set_number = set_number;
+    r.syndrome = !data_good(readback);
+    r.mismatches = spec.old_header ? 0 : spec.read_errors + spec.echo_errors;
+    r.header_lost = spec.bad_sync || spec.old_header;
+    r.no_reference = spec.old_header;
+    r.truncated = spec.truncate_bits > 0;
+    r.echo_broken = 1'b0;
+    r.readback_broken = 1'b0;
+    r.timed = 1'b0;
+    r.cycle0 = 0;
+    r.finalized = 1'b0;
+    r.optional = 1'b0;
+    r.expect_failed = 1'b0;
+    r.expect_count_only = 1'b0;
+    r.flags = 6'h00;
+    r.matched = 1'b0;
+    r.first_valid = 0;
+    r.transfer_cycle = 0;
+    r.burst = spec.burst;
+    r.echo_first = spec.old_header ? 64'h7FFF_FFFF_FFFF : -1;
+    last_bit = (spec.truncate_bits > 0) ? spec.truncate_bits - 1 : PAIR_BITS - 1;
+    r.end_ps = slot_time(group, start_slot + last_bit);
+    records.push_back(r);
+
+    // lane bits, MSB first
+    push_idle(track, start_slot);
+    for (int b = 0; b <= last_bit; b++) begin
+      slot = 32'h0;
+      slot[SLOT_DATA] = read_pair[b / 8][7 - b % 8];
+      slot[SLOT_VALID] = 1'b1;
+      slot[SLOT_LAST] = (b == last_bit);
+      slot[SLOT_STOP] = (b == last_bit) && spec.stop_rck;
+      slot[31:8] = 24'(record + 1);
+      lane_queue[track].push_back(slot);
+    end
+
+    // echo words
+    if (!spec.old_header) begin
+      word_ps = 16 * rck_half_ps[group];
+      echo_start_ps = slot_time(group, start_slot) - longint'(lag * real'(PAIR_BITS * rck_half_ps[group]));
+      for (int w = 0; w < ECHO_WORDS; w++) begin
+        item.due = core_edge_after(echo_start_ps + w * word_ps);
+        item.word = echo_word(echo_pair, w);
+        item.index = w;
+        item.record = record;
+        echo_queue[track].push_back(item);
+      end
+    end
+    return record;
+  endfunction
+
+  function automatic longint next_slot(int track);
+    return longint'(lane_queue[track].size());
+  endfunction
+
+  // --------------------------------------------------------------------
+  // request port
+
+  function automatic int ready_value();
+    case (ready_policy)
+      READY_RANDOM: return source.chance(ready_percent);
+      READY_LOW: return 0;
+      READY_TOGGLE: return int'(cycle % 2 == 0);
+      READY_DROP_ONCE: begin
+        if (requests_seen == drop_at && !drop_done) begin
+          drop_done = 1'b1;
+          return 0;
+        end
+        return 1;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  always @(negedge clk_core) begin : request_monitor
+    bit ready;
+    if (!rst_n || cycle < core_accept_cycle) begin
+      if (req_valid === 1'b1)
+        fail("req_valid high while the core is in reset");
+      presented = 1'b0;
+      req_ready = 1'(ready_value());
+    end else begin
+      ready = 1'(ready_value());
+      req_ready = ready;
+      ready_ring[cycle % 4096] = ready;
+      transfer_ring[cycle % 4096] = ready && (req_valid === 1'b1);
+      if (!ready)
+        last_ready_low_cycle = cycle;
+      if (req_valid === 1'b1) begin
+        if (!presented) begin
+          presented = 1'b1;
+          present_cycle = cycle;
+          present_data = req_data;
+        end else if (req_data !== present_data) begin
+          fail($sformatf("req_data changed before its transfer: %s", request_text(req_data)));
+          present_data = req_data;
+        end
+        if (ready) begin
+          take_request(present_data, present_cycle, cycle);
+          presented = 1'b0;
+        end
+      end else if (req_valid !== 1'b0) begin
+        fail("req_valid unknown");
+      end else if (presented) begin
+        fail("req_valid fell before its transfer");
+        presented = 1'b0;
+      end
+    end
+  end
+
+  // cycle history of the port, for the uncontended test
+  bit valid_history[256];
+  always @(negedge clk_core) valid_history[cycle % 256] = (req_valid === 1'b1);
+
+  function automatic bit contended(int record);
+    longint c0;
+    c0 = records[record].cycle0;
+    foreach (records[i]) begin
+      if (i == record || !records[i].finalized)
+        continue;
+      if (!(records[i].expect_failed || records[i].expect_count_only || records[i].optional))
+        continue;
+      if (records[i].cycle0 + 16 >= c0 && records[i].cycle0 <= c0 + 16)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Several pairs of one set and track can wait at once; dropped requests
+  // leave gaps, so take the oldest pair whose deadline still allows this one.
+  function automatic int find_record(logic [7:0] set_number, int track, longint first_valid, longint slack);
+    int oldest;
+    int fresh;
+    oldest = NO_RECORD;
+    fresh = NO_RECORD;
+    foreach (records[i])
+      if (records[i].finalized && !records[i].matched && records[i].track == track
+          && records[i].set_number == set_number
+          && (records[i].expect_failed || records[i].optional) && records[i].cycle0 < first_valid) begin
+        if (oldest == NO_RECORD || records[i].cycle0 < records[oldest].cycle0)
+          oldest = i;
+        if (records[i].cycle0 + LATENCY_LIMIT + slack >= first_valid
+            && (fresh == NO_RECORD || records[i].cycle0 < records[fresh].cycle0))
+          fresh = i;
+      end
+    return (fresh != NO_RECORD) ? fresh : oldest;
+  endfunction
+
+  function automatic void take_request(logic [39:0] request, longint first_valid, longint transfer);
+    logic [7:0] target_set;
+    int target_track;
+    logic [7:0] failed_set;
+    int failed_track;
+    int mismatches;
+    logic [4:0] flags;
+    int record;
+    pair_record_t r;
+    int age;
+    bit direct;
+    bit found;
+    logic [7:0] expected_set;
+    int expected_track;
+    logic [7:0] other_set;
+    int other_track;
+    bit other_found;
+    logic [4:0] expected_flags;
+    longint deadline;
+    int latency;
+
+    target_set = request[39:32];
+    target_track = int'(request[31:27]);
+    failed_set = request[26:19];
+    failed_track = int'(request[18:14]);
+    mismatches = int'(request[13:5]);
+    flags = request[4:0];
+    requests_seen++;
+    if (verbose)
+      $display("request cycle %0d (presented %0d): %s", transfer, first_valid, request_text(request));
+
+    record = find_record(failed_set, failed_track, first_valid,
+                         longint'(8'(target_set - failed_set - 8'(model.effective_flight()))) * model.set_time);
+    if (record == NO_RECORD) begin
+      fail($sformatf("request for no failed pair: %s", request_text(request)));
+      return;
+    end
+    r = records[record];
+    r.matched = 1'b1;
+    r.first_valid = first_valid;
+    r.transfer_cycle = transfer;
+    records[record] = r;
+
+    // report contents
+    expected_flags = r.flags[4:0];
+    if (r.truncated) begin
+      expected_flags[FLAG_SYNDROME] = flags[FLAG_SYNDROME];
+    end
+    if (flags !== expected_flags || mismatches != (r.no_reference ? 0 : r.mismatches))
+      fail($sformatf("request %s, expected mismatches %0d flags %02h", request_text(request),
+                     r.no_reference ? 0 : r.mismatches, expected_flags));
+
+    // latency of an uncontended pair
+    latency = int'(first_valid - r.cycle0);
+    if (!r.optional && r.timed && !contended(record) && last_ready_low_cycle < r.cycle0
+        && !valid_history[r.cycle0 % 256] && first_valid - r.cycle0 < 200) begin
+      uncontended_seen++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("track %0d set %0d: req_valid in cycle %0d after cycle 0, limit %0d",
+                       failed_track, failed_set, latency, LATENCY_LIMIT));
+    end
+
+    // independent rules of the target
+    if (target_track == failed_track)
+      fail($sformatf("target on the failed track: %s", request_text(request)));
+    if (!model.track_enable[target_track])
+      fail($sformatf("target track disabled in TRACK_ENABLE: %s", request_text(request)));
+    if (8'(target_set - failed_set - 8'(model.effective_flight())) > 8'd16)
+      fail($sformatf("target set outside the search window: %s", request_text(request)));
+    if (target_set == failed_set + 8'(model.effective_flight()) && latency > LATENCY_LIMIT
+        && last_ready_low_cycle < first_valid - 20)
+      fail($sformatf("target set s+F for a request that left in cycle %0d: %s", latency, request_text(request)));
+
+    // commit deadline; a request already in the output register is held there
+    deadline = r.cycle0 + LATENCY_LIMIT - 1
+               + longint'(8'(target_set - failed_set - 8'(model.effective_flight()))) * model.set_time;
+    if (check_stale && first_valid > deadline + 1)
+      fail($sformatf("request presented in cycle %0d after its deadline %0d: %s", first_valid, deadline,
+                     request_text(request)));
+
+    // allocation reference
+    if (first_valid < model_valid_from)
+      return;
+    direct = (last_ready_low_cycle < first_valid - 20);
+    age = int'(first_valid - 1 - r.cycle0);
+    if (direct) begin
+      found = model.search(failed_set, failed_track, age, first_valid - 1, expected_set, expected_track);
+      if (!found || expected_set != target_set || expected_track != target_track)
+        fail($sformatf("%s, reference target %0d/%0d (age %0d)%s", request_text(request), expected_set,
+                       expected_track, age, found ? "" : " none free"));
+    end else begin
+      found = model.search(failed_set, failed_track, 0, first_valid - 1, expected_set, expected_track);
+      other_found = model.search(failed_set, failed_track, LATENCY_LIMIT, first_valid - 1, other_set, other_track);
+      if (!((found && expected_set == target_set && expected_track == target_track)
+            || (other_found && other_set == target_set && other_track == target_track)))
+        fail($sformatf("%s, reference target %0d/%0d or %0d/%0d", request_text(request), expected_set,
+                       expected_track, other_set, other_track));
+    end
+    if (model.slot_taken(target_set, target_track, first_valid - 1))
+      fail($sformatf("slot given twice: %s", request_text(request)));
+    model.mark(target_set, 5'(target_track), first_valid - 1);
+  endfunction
+
+  // --------------------------------------------------------------------
+  // AHB-Lite master
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                            output int waits, output bit aborted);
+    bit first_error;
+    first_error = 1'b0;
+    aborted = 1'b0;
+    error = 1'b0;
+    waits = 0;
+    read_data = 32'h0;
+    @(negedge hclk);
+    while (ahb_hreadyout !== 1'b1 && hresetn) begin
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail("AHB slave never ready for an address phase");
+        aborted = 1'b1;
+        return;
+      end
+      @(negedge hclk);
+    end
+    waits = 0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = 12'(source.next());
+    ahb_hsize = 3'd2;
+    ahb_hwdata = write_data;
+    while (ahb_hreadyout !== 1'b1) begin
+      if (!hresetn) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (ahb_hresp === 1'b1)
+        first_error = 1'b1;
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB transfer to %03h hangs", address));
+        aborted = 1'b1;
+        return;
+      end
+      @(negedge hclk);
+    end
+    if (!hresetn) begin
+      aborted = 1'b1;
+      return;
+    end
+    read_data = ahb_hrdata;
+    error = (ahb_hresp === 1'b1);
+    if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
+      fail("ahb_hresp unknown");
+    if (error && !first_error)
+      fail($sformatf("ERROR response to %03h without its first cycle", address));
+    if (!error && first_error)
+      fail($sformatf("first ERROR cycle to %03h without the second", address));
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_access(1'b1, address, data, 3'd2, unused, error, waits, aborted);
+    if (!aborted && error)
+      fail($sformatf("ERROR response to a write of %03h", address));
+    if (!aborted && waits != 0)
+      fail($sformatf("write of %03h took %0d wait states", address, waits));
+    if (!aborted)
+      case (address)
+        ADDR_CTRL: reg_ctrl = data & 32'h1;
+        ADDR_FLIGHT: reg_flight = data & 32'hF;
+        ADDR_SET_TIME: reg_set_time = data & 32'hFFFF;
+        ADDR_THRESHOLD: reg_threshold = data & 32'h1FF;
+        ADDR_TRACK_ENABLE: reg_track_enable = data;
+        default: ;
+      endcase
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    int waits;
+    bit aborted;
+    ahb_access(1'b0, address, 32'h0, 3'd2, data, error, waits, aborted);
+    if (aborted)
+      error = 1'b1;
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    bit error;
+    ahb_read(address, data, error);
+    if (error || data !== expected)
+      fail($sformatf("%s reads %08h%s, expected %08h", name, data, error ? " with ERROR" : "", expected));
+  endtask
+
+  function automatic void reset_register_images();
+    reg_ctrl = 32'h0;
+    reg_flight = 32'h4;
+    reg_set_time = 32'd2342;
+    reg_threshold = 32'h0;
+    reg_track_enable = 32'hFFFF_FFFF;
+  endfunction
+
+  // Waits until STATUS shows the core out of reset and no transfer pending,
+  // then takes the register images as the core's configuration.
+  task automatic wait_config();
+    logic [31:0] status;
+    bit error;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status, error);
+      polls++;
+    end while ((error || status[1] || status[0]) && polls < CONFIG_WAIT_LIMIT);
+    if (polls >= CONFIG_WAIT_LIMIT)
+      fail("STATUS.CONFIG_BUSY never falls");
+    adopt_config();
+  endtask
+
+  function automatic void adopt_config();
+    core_enable = reg_ctrl[0];
+    core_threshold = int'(reg_threshold);
+    model.flight = int'(reg_flight);
+    model.set_time = int'(reg_set_time);
+    model.track_enable = reg_track_enable;
+    config_settled_cycle = cycle;
+  endfunction
+
+  task automatic configure(bit enable, int flight, int set_time, int threshold, logic [31:0] track_enable);
+    config_changed_cycle = cycle;
+    config_settled_cycle = cycle + 1000;
+    if (reg_flight != 32'(flight))
+      ahb_write(ADDR_FLIGHT, 32'(flight));
+    if (reg_set_time != 32'(set_time))
+      ahb_write(ADDR_SET_TIME, 32'(set_time));
+    if (reg_threshold != 32'(threshold))
+      ahb_write(ADDR_THRESHOLD, 32'(threshold));
+    if (reg_track_enable != track_enable)
+      ahb_write(ADDR_TRACK_ENABLE, track_enable);
+    ahb_write(ADDR_CTRL, 32'(enable));
+    wait_config();
+  endtask
+
+  // --------------------------------------------------------------------
+  // resets
+
+  // Releases rst_n away from any rck edge and notes the first cycle that takes an echo word.
+  task automatic release_core_reset();
+    longint release_ps;
+    bit clash;
+    release_ps = now_ps() + 1;
+    do begin
+      clash = 1'b0;
+      for (int g = 0; g < 4; g++)
+        if ((release_ps - rck_phase_ps[g]) % rck_half_ps[g] < 20)
+          clash = 1'b1;
+      if ((release_ps - core_origin_ps) % core_period_ps < 20)
+        clash = 1'b1;
+      if (clash)
+        release_ps += 7;
+    end while (clash);
+    wait_until(release_ps);
+    rst_n = 1'b1;
+    core_accept_cycle = core_edge_after(release_ps) + 1;
+    last_core_reset_cycle = core_accept_cycle;
+    config_changed_cycle = cycle;
+    config_settled_cycle = cycle + 400;
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_accept_cycle = 64'h7FFF_FFFF_FFFF;
+    core_enable = 1'b0;
+    core_threshold = 0;
+    model.clear();
+    model.flight = 4;
+    model.set_time = 2342;
+    model.track_enable = 32'hFFFF_FFFF;
+  endtask
+
+  // --------------------------------------------------------------------
+  // counters
+
+  task automatic check_counters(logic [31:0] tracks, int drops_expected);
+    int fail_min;
+    int fail_max;
+    int mismatch_min;
+    int mismatch_max;
+    logic [31:0] value;
+    bit error;
+    int drops;
+    int unmatched;
+    int failed_total;
+    failed_total = 0;
+    for (int t = 0; t < 32; t++) begin
+      fail_min = 0;
+      fail_max = 0;
+      mismatch_min = 0;
+      mismatch_max = 0;
+      foreach (records[i]) begin
+        if (records[i].track != t || !records[i].finalized || records[i].cycle0 < last_core_reset_cycle)
+          continue;
+        if (records[i].matched || (!records[i].optional && records[i].expect_failed)) begin
+          fail_min++;
+          fail_max++;
+          mismatch_min += records[i].no_reference ? 0 : records[i].mismatches;
+          mismatch_max += records[i].no_reference ? 0 : records[i].mismatches;
+        end else if (!records[i].optional && records[i].expect_count_only) begin
+          mismatch_min += records[i].mismatches;
+          mismatch_max += records[i].mismatches;
+        end else if (records[i].optional) begin
+          if (records[i].flags[FLAG_FAILED])
+            fail_max++;
+          mismatch_max += records[i].no_reference ? 0 : records[i].mismatches;
+        end
+      end
+      failed_total += fail_min;
+      if (!tracks[t])
+        continue;
+      ahb_read(ADDR_FAIL_COUNT + 12'(4 * t), value, error);
+      if (error || int'(value) < fail_min || int'(value) > fail_max)
+        fail($sformatf("FAIL_COUNT[%0d] reads %0d%s, expected %0d to %0d", t, value, error ? " with ERROR" : "",
+                       fail_min, fail_max));
+      ahb_read(ADDR_MISMATCH_COUNT + 12'(4 * t), value, error);
+      if (error || int'(value) < mismatch_min || int'(value) > mismatch_max)
+        fail($sformatf("MISMATCH_COUNT[%0d] reads %0d%s, expected %0d to %0d", t, value,
+                       error ? " with ERROR" : "", mismatch_min, mismatch_max));
+    end
+
+    // every failed pair leaves as a request or is counted as a drop
+    unmatched = 0;
+    foreach (records[i])
+      if (records[i].finalized && !records[i].optional && records[i].expect_failed && !records[i].matched
+          && records[i].cycle0 >= last_core_reset_cycle) begin
+        unmatched++;
+        if (drops_expected == 0)
+          fail($sformatf("no request for failed pair set %0d track %0d (cycle 0 at %0d)", records[i].set_number,
+                         records[i].track, records[i].cycle0));
+      end
+    drops = 0;
+    ahb_read(ADDR_DROP_NO_SLOT, value, error);
+    drops += int'(value);
+    $display("DROP_NO_SLOT %0d", value);
+    ahb_read(ADDR_DROP_QUEUE_FULL, value, error);
+    drops += int'(value);
+    $display("DROP_QUEUE_FULL %0d", value);
+    ahb_read(ADDR_DROP_EXPIRED, value, error);
+    drops += int'(value);
+    $display("DROP_EXPIRED %0d", value);
+    if (drops_expected >= 0 && drops != unmatched)
+      fail($sformatf("%0d failed pairs left no request, drop counters sum to %0d", unmatched, drops));
+  endtask
+
+  // --------------------------------------------------------------------
+  // run control
+
+  task automatic start_clocks();
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    core_origin_ps = 1000;
+    hclk_origin_ps = 1371;
+    hclk_period_ps = 16667;
+    for (int g = 0; g < 4; g++) begin
+      rck_half_ps[g] = 5000;
+      rck_phase_ps[g] = 1113 + 2477 * g;
+      rck_stop_ps[g] = 0;
+    end
+    core_period_ps = longint'(period_ns * 1000.0 + 0.5);
+  endtask
+
+  task automatic start_lanes();
+    fork
+      run_lanes(0);
+      run_lanes(1);
+      run_lanes(2);
+      run_lanes(3);
+    join_none
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_until(400 * 1000);
+    hresetn = 1'b1;
+    release_core_reset();
+    hclk_cycles(3);
+    wait (cycle > core_accept_cycle + 2);
+  endtask
+
+  task automatic finish_run();
+    if (model.ambiguous > 0)
+      $display("note: %0d occupancy look-ups within a set time of the age limit", model.ambiguous);
+    $display("requests %0d, uncontended failed pairs %0d, records %0d", requests_seen, uncontended_seen,
+             records.size());
+    if (figures_wanted && uncontended_seen == 0)
+      fail("no uncontended failed pair to measure");
+    if (uncontended_seen > 0)
+      $display("FIGURE fail_latency_cycles %0d", worst_latency);
+    if (bursts_measured > 0)
+      $display("FIGURE rewrite_cycles %0.3f", worst_rewrite);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // worst cycles per request over the bursts of a run
+  task automatic measure_bursts(int bursts);
+    longint first;
+    longint last;
+    int count;
+    int expected;
+    real rate;
+    for (int b = 0; b < bursts; b++) begin
+      first = -1;
+      last = -1;
+      count = 0;
+      expected = 0;
+      foreach (records[i])
+        if (records[i].burst == b)
+          expected++;
+      foreach (records[i])
+        if (records[i].burst == b && records[i].matched) begin
+          count++;
+          if (first < 0 || records[i].first_valid < first)
+            first = records[i].first_valid;
+          if (records[i].transfer_cycle > last)
+            last = records[i].transfer_cycle;
+        end
+      if (count < 2 || count != expected) begin
+        fail($sformatf("burst %0d has %0d requests for %0d failed pairs", b, count, expected));
+        continue;
+      end
+      rate = real'(last - first) / real'(count - 1);
+      bursts_measured++;
+      $display("burst %0d: %0d requests from cycle %0d to %0d, %0.3f cycles each", b, count, first, last, rate);
+      if (rate > worst_rewrite)
+        worst_rewrite = rate;
+      if (rate > 1.0)
+        fail($sformatf("burst %0d: %0.3f cycles per request, limit 1.0", b, rate));
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // tests
+
+  // lane bits of a pair whose echo is never sent, so no header of it is accepted
+  function automatic void push_unechoed_pair(int track, logic [7:0] set_number);
+    data_bytes_t data;
+    pair_bytes_t pair;
+    random_data(source, data);
+    build_pair(pair, set_number, 8'(track), data);
+    for (int b = 0; b < PAIR_BITS; b++)
+      lane_queue[track].push_back({30'h0, 1'b1, pair[b / 8][7 - b % 8]});
+  endfunction
+
+  function automatic longint latest_end_ps();
+    longint latest;
+    latest = 0;
+    foreach (records[i])
+      if (records[i].end_ps > latest)
+        latest = records[i].end_ps;
+    return latest;
+  endfunction
+
+  function automatic longint slots_for_us(real microseconds);
+    return longint'(microseconds * 1000.0 * 1000.0 / 5000.0);
+  endfunction
+
+  // background AHB traffic: status and counter reads that must complete
+  task automatic ahb_background(longint until_ps);
+    logic [31:0] value;
+    bit error;
+    while (now_ps() < until_ps) begin
+      ahb_read(ADDR_STATUS, value, error);
+      if (error || value[0] || value[1])
+        fail($sformatf("STATUS reads %08h in traffic", value));
+      ahb_read(ADDR_FAIL_COUNT + 12'(4 * source.below(32)), value, error);
+      if (error)
+        fail("counter read in traffic ends with ERROR");
+      ahb_read(ADDR_MISMATCH_COUNT + 12'(4 * source.below(32)), value, error);
+      if (error)
+        fail("counter read in traffic ends with ERROR");
+      hclk_cycles(60 + source.below(60));
+    end
+  endtask
+
+  task automatic ready_window(longint from_ps, longint to_ps, int policy, int percent);
+    wait_until(from_ps);
+    ready_policy = policy;
+    ready_percent = percent;
+    wait_until(to_ps);
+    ready_policy = READY_HIGH;
+  endtask
+
+  // -------- workload: all tracks, random failures, bursts and lone failures
+
+  task automatic test_workload();
+    real lag;
+    int pairs;
+    longint first_slot;
+    longint offset;
+    int track;
+    int record;
+    int pick;
+    pair_spec_t spec;
+    longint window_end[4];
+    logic [7:0] first_set;
+    lag = 1.25;
+    pairs = 4;
+    first_set = 8'd10;
+    figures_wanted = 1'b1;
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    for (int g = 0; g < 4; g++) begin
+      offset = g * 976;
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot + offset - PAIR_BITS - 64);
+        push_unechoed_pair(track, first_set - 8'd2);
+        for (int n = 0; n < pairs; n++) begin
+          spec = clean_spec();
+          case (n)
+            0: if (i == g) spec.read_errors = 1;
+            2: begin
+              spec.read_errors = 1 + source.below(4);
+              spec.burst = g;
+            end
+            3: if (i == g + 4) spec.echo_errors = 3 + source.below(3);
+            default: begin
+              pick = source.below(100);
+              if (pick < 25)
+                spec.read_errors = 1 + source.below(4);
+              else if (pick < 45)
+                spec.echo_errors = 3 + source.below(4);
+              else if (pick < 70)
+                spec.echo_errors = 1 + source.below(2);
+            end
+          endcase
+          record = add_pair(track, first_slot + offset + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+          if (n == 1 && i == 0)
+            window_end[g] = records[record].end_ps;
+        end
+      end
+    end
+
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 4, 2342, 2, 32'hFFFF_FFFF);
+    fork
+      ahb_background(latest_end_ps());
+      for (int g = 0; g < 4; g++)
+        ready_window(window_end[g] - 1500 * 1000, window_end[g] + 1500 * 1000, READY_RANDOM, 80);
+    join
+    wait_until(latest_end_ps() + 2000 * 1000);
+    ready_policy = READY_HIGH;
+    core_cycles(64);
+
+    // with req_ready low at random a request for set s + F can expire, so drops are allowed but must be counted
+    check_counters(32'hFFFF_FFFF, -1);
+    measure_bursts(4);
+  endtask
+
+  // -------- framing: lags, lost headers, truncation, old recordings, phase sweep
+
+  task automatic test_framing();
+    real lag[4];
+    int pairs[4];
+    longint first_slot;
+    int track;
+    int record;
+    pair_spec_t spec;
+    logic [7:0] first_set;
+    lag = '{1.0, 3.0, 3.5, 2.0};
+    pairs = '{4, 2, 2, 3};
+    first_set = 8'd200;
+
+    // rck periods 9.92 to 10.08 ns sweep each group's phase against clk_core
+    rck_half_ps = '{4960, 4980, 5020, 5040};
+    for (int g = 0; g < 4; g++) begin
+      first_slot = longint'((lag[g] * 19.52 + 3.0) * 1000.0 * 1000.0 / real'(rck_half_ps[g]));
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot - PAIR_BITS - 16 - 4 * i);
+        push_unechoed_pair(track, first_set - 8'd2);
+        for (int n = 0; n < pairs[g]; n++) begin
+          spec = clean_spec();
+          if (g == 0 && i == 2 && n == 2)
+            spec.bad_sync = 1'b1;
+          if (g == 0 && n == 3) begin
+            spec.truncate_bits = 64 + 16 * 100;
+            spec.stop_rck = (i == 0);
+          end
+          if (g == 0 && i == 5 && n == 1)
+            spec.echo_errors = 2;
+          if (g == 0 && i == 6 && n == 1)
+            spec.read_errors = 3;
+          if (g == 1 && i == 3 && n == 1)
+            spec.truncate_bits = 64 + 16 * 50;
+          if (g == 1 && i == 4 && n == 0)
+            spec.echo_errors = 4;
+          if (g == 2 && i == 0 && n == 1)
+            spec.echo_errors = 1;
+          if (g == 3 && i == 5 && n == 1)
+            spec.old_header = 1'b1;
+          if (g == 3 && i == 1 && n == 2)
+            spec.read_errors = 5;
+          record = add_pair(track, first_slot - 4 * i + n * PAIR_BITS, first_set + 8'(n), lag[g], spec);
+        end
+      end
+    end
+
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 4, 2342, 3, 32'hFFFF_FFFF);
+    fork
+      ahb_background(latest_end_ps());
+    join
+    wait_until(latest_end_ps() + 3000 * 1000);
+    core_cycles(64);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
+  // -------- allocation: one set failing on every track, enable mask, row ageing, no free slot
+
+  task automatic test_allocation();
+    real lag;
+    longint first_slot;
+    int track;
+    int record;
+    pair_spec_t spec;
+    logic [7:0] set_number;
+    longint phase_end[4];
+    lag = 1.1;
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot - PAIR_BITS - 16);
+        push_unechoed_pair(track, 8'd30);
+        for (int n = 0; n < 4; n++) begin
+          spec = clean_spec();
+          set_number = 8'd49 + 8'(n);
+          case (n)
+            0: begin
+              if (track == 5 || track == 29)
+                spec.read_errors = 2;
+              if (track == 6)
+                set_number = 8'd48;
+            end
+            1: spec.read_errors = 1 + source.below(3);
+            2: if (track == 6) begin
+              spec.read_errors = 1;
+              set_number = 8'd49;
+            end
+            default: if (track < 20)
+              spec.echo_errors = 1 + source.below(5);
+          endcase
+          record = add_pair(track, first_slot + n * PAIR_BITS, set_number, lag, spec);
+          if (track == 0)
+            phase_end[n] = records[record].end_ps;
+        end
+      end
+
+    start_lanes();
+    initial_reset();
+
+    // track 5 fails with track 6 disabled: target track 7; track 29 wraps past 31 and 0
+    configure(1'b1, 4, 64, 0, ~(32'h1 << 6) & ~(32'h1 << 30) & ~(32'h1 << 31) & ~32'h1);
+    wait_until(phase_end[0] + 2000 * 1000);
+
+    // every track fails set 50
+    configure(1'b1, 7, 64, 0, 32'hFFFF_FFFF);
+    wait_until(phase_end[1] + 2000 * 1000);
+
+    // track 6 fails set 49 again: the row of set 53 has aged out, so track 7 is free
+    configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
+    wait_until(phase_end[2] + 2000 * 1000);
+
+    // twenty failures of set 52 for the sixteen slots of track 31
+    configure(1'b1, 15, 64, 0, 32'h8000_0000);
+    wait_until(phase_end[3] + 3000 * 1000);
+    core_cycles(64);
+    check_counters(32'hFFFF_FFFF, -1);
+  endtask
+
+  // -------- backpressure: bursts with req_ready toggling, long stall with a flood
+
+  task automatic add_flood(int track, longint start_slot, longint end_slot, logic [7:0] set_number,
+                           longint echo_start_ps);
+    data_bytes_t data;
+    pair_bytes_t pair;
+    pair_record_t r;
+    echo_item_t item;
+    int record;
+    logic [31:0] slot;
+    longint word_ps;
+    random_data(source, data);
+    build_pair(pair, set_number, 8'(track), data);
+
+    // the echo of the set, once
+    word_ps = 16 * rck_half_ps[track / 8];
+    records.push_back(records[0]);
+    record = records.size() - 1;
+    records[record].track = track;
+    records[record].finalized = 1'b0;
+    records[record].end_ps = 0;
+    records[record].burst = -1;
+    for (int w = 0; w < ECHO_WORDS; w++) begin
+      item.due = core_edge_after(echo_start_ps + w * word_ps);
+      item.word = echo_word(pair, w);
+      item.index = w;
+      item.record = record;
+      echo_queue[track].push_back(item);
+    end
+
+    // short pairs of that set, each closed by a gap of more than 64 cycles
+    while (next_slot(track) + 96 + 160 < end_slot) begin
+      push_idle(track, (next_slot(track) < start_slot) ? start_slot : next_slot(track));
+      r = records[0];
+      r.track = track;
+      r.group = track / 8;
+      r.set_number = set_number;
+      r.syndrome = 1'b1;
+      r.mismatches = 0;
+      r.header_lost = 1'b0;
+      r.no_reference = 1'b0;
+      r.truncated = 1'b1;
+      r.echo_broken = 1'b0;
+      r.readback_broken = 1'b0;
+      r.timed = 1'b0;
+      r.finalized = 1'b0;
+      r.matched = 1'b0;
+      r.burst = -1;
+      r.echo_first = 64'h7FFF_FFFF_FFFF;
+      r.end_ps = slot_time(track / 8, next_slot(track) + 95);
+      records.push_back(r);
+      record = records.size() - 1;
+      for (int b = 0; b < 96; b++) begin
+        slot = {24'(record + 1), 4'h0, 4'h0};
+        slot[SLOT_DATA] = pair[b / 8][7 - b % 8];
+        slot[SLOT_VALID] = 1'b1;
+        slot[SLOT_LAST] = (b == 95);
+        lane_queue[track].push_back(slot);
+      end
+      push_idle(track, next_slot(track) + 150 + source.below(16));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    real lag;
+    longint first_slot;
+    longint flood_slot;
+    longint flood_end_slot;
+    longint late_slot;
+    int track;
+    int record;
+    pair_spec_t spec;
+    longint burst_end[4];
+    longint flood_start_ps;
+    longint flood_end_ps;
+    logic [31:0] value;
+    bit error;
+    lag = 1.1;
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    flood_slot = first_slot + 2 * PAIR_BITS;
+    flood_end_slot = flood_slot + slots_for_us(24.0);
+    late_slot = flood_end_slot + slots_for_us(12.0);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot - PAIR_BITS - 16);
+        push_unechoed_pair(track, 8'd100);
+        spec = clean_spec();
+        spec.read_errors = 1 + source.below(2);
+        spec.burst = (g < 2) ? g : 2;
+        record = add_pair(track, first_slot + ((g == 1) ? 1200 : (g >= 2) ? 2400 : 0), 8'd120 + 8'(20 * g), lag,
+                          spec);
+        if (i == 0)
+          burst_end[g] = records[record].end_ps;
+        add_flood(track, flood_slot, flood_end_slot, 8'd121, slot_time(g, first_slot));
+        spec = clean_spec();
+        if (i == 2 || i == 7)
+          spec.read_errors = 1;
+        record = add_pair(track, late_slot + 3000 * g, 8'd122, 1.5, spec);
+      end
+    flood_start_ps = slot_time(0, flood_slot);
+    flood_end_ps = slot_time(0, flood_end_slot);
+
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 0, 64, 0, 32'hFFFF_FFFF);
+
+    // a burst of 8 with req_ready toggling, one with a single low cycle, one of 16 toggling
+    ready_window(burst_end[0] - 200 * 1000, burst_end[0] + 2000 * 1000, READY_TOGGLE, 50);
+    measure_burst_rate(0, 1'b1);
+    drop_at = requests_seen + 5;
+    drop_done = 1'b0;
+    ready_window(burst_end[1] - 200 * 1000, burst_end[1] + 2000 * 1000, READY_DROP_ONCE, 100);
+    measure_burst_rate(1, 1'b0);
+    ready_window(burst_end[2] - 200 * 1000, burst_end[2] + 2000 * 1000, READY_TOGGLE, 50);
+    measure_burst_rate(2, 1'b1);
+
+    // stall through most of the flood; the allocation reference is off until every row has aged
+    wait_until(flood_start_ps - 2000 * 1000);
+    ready_policy = READY_LOW;
+    model_valid_from = 64'h7FFF_FFFF_FFFF;
+    wait_until(flood_end_ps - 5000 * 1000);
+    ready_policy = READY_HIGH;
+    wait_until(flood_end_ps + 2000 * 1000);
+    core_cycles(17 * 64 + 16);
+    model.clear();
+    model_valid_from = cycle;
+    ahb_read(ADDR_DROP_EXPIRED, value, error);
+    if (error || value == 0)
+      fail($sformatf("DROP_EXPIRED reads %0d after the stall", value));
+
+    wait_until(latest_end_ps() + 2000 * 1000);
+    core_cycles(64);
+    check_counters(32'hFFFF_FFFF, -1);
+  endtask
+
+  // cycles with req_ready high and no transfer inside a burst
+  task automatic measure_burst_rate(int burst, bit toggling);
+    longint first;
+    longint last;
+    int count;
+    int bubbles;
+    first = -1;
+    last = -1;
+    count = 0;
+    foreach (records[i])
+      if (records[i].burst == burst && records[i].matched) begin
+        count++;
+        if (first < 0 || records[i].first_valid < first)
+          first = records[i].first_valid;
+        if (records[i].transfer_cycle > last)
+          last = records[i].transfer_cycle;
+      end
+    if (count == 0) begin
+      fail($sformatf("burst %0d gave no request", burst));
+      return;
+    end
+    bubbles = 0;
+    for (longint c = first; c <= last; c++)
+      if (ready_ring[c % 4096] && !transfer_ring[c % 4096])
+        bubbles++;
+    $display("burst %0d: %0d requests in cycles %0d to %0d, %0d ready cycles without a transfer", burst, count,
+             first, last, bubbles);
+    if (!toggling && bubbles > 2)
+      fail($sformatf("burst %0d: %0d cycles with req_ready high and no request", burst, bubbles));
+    if (!toggling)
+      $display("FIGURE drop_burst_idle_cycles %0d", bubbles);
+    if (toggling && last - first > 2 * count + 8)
+      fail($sformatf("burst %0d of %0d requests took %0d cycles with req_ready toggling", burst, count,
+                     last - first));
+    if (toggling)
+      $display("FIGURE toggle_burst%0d_cycles %0.3f", burst, real'(last - first) / real'(count));
+  endtask
+
+  // -------- resets
+
+  task automatic expect_registers(string when);
+    expect_read(ADDR_CTRL, reg_ctrl, {"CTRL ", when});
+    expect_read(ADDR_FLIGHT, reg_flight, {"FLIGHT ", when});
+    expect_read(ADDR_SET_TIME, reg_set_time, {"SET_TIME ", when});
+    expect_read(ADDR_THRESHOLD, reg_threshold, {"THRESHOLD ", when});
+    expect_read(ADDR_TRACK_ENABLE, reg_track_enable, {"TRACK_ENABLE ", when});
+  endtask
+
+  // Two pipelined writes around the end of the AHB reset: the one sampled at
+  // the second hclk edge after hresetn rises is still in reset and is
+  // ignored, the next one is taken.
+  task automatic release_ahb_reset(logic [31:0] flight);
+    longint rise_ps;
+    rise_ps = now_ps();
+    hresetn = 1'b1;
+    reset_register_images();
+    wait_until(hclk_origin_ps + ((rise_ps - hclk_origin_ps) / hclk_period_ps + 1) * hclk_period_ps + 10);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = ADDR_THRESHOLD;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hwdata = 32'h55;
+    ahb_haddr = ADDR_FLIGHT;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = flight;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("write in the first cycle after the AHB reset is not answered OKAY at once");
+    @(negedge hclk);
+    reg_flight = flight & 32'hF;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    echo_junk = 1'b1;
+    assert_core_reset();
+    core_cycles(cycles);
+    release_core_reset();
+    wait (cycle >= core_accept_cycle);
+    echo_junk = 1'b0;
+  endtask
+
+  task automatic test_reset();
+    real lag;
+    longint first_slot;
+    longint offset;
+    int track;
+    int record;
+    pair_spec_t spec;
+    longint pair_end[5];
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    lag = 1.1;
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    for (int g = 0; g < 4; g++) begin
+      offset = g * 976;
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot + offset - PAIR_BITS - 64);
+        push_unechoed_pair(track, 8'd58);
+        for (int n = 0; n < 5; n++) begin
+          spec = clean_spec();
+          if (i == 1 || i == 6)
+            spec.read_errors = 1 + source.below(2);
+          if (i == 3)
+            spec.echo_errors = 2 + n % 3;
+          record = add_pair(track, first_slot + offset + n * PAIR_BITS, 8'd60 + 8'(n), lag, spec);
+          if (track == 0)
+            pair_end[n] = records[record].end_ps;
+        end
+      end
+    end
+    start_lanes();
+
+    // both resets, then an access in the first cycle after each
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    echo_junk = 1'b1;
+    wait_until(400 * 1000);
+    release_ahb_reset(32'h9);
+    expect_registers("after the AHB reset");
+    force_echo_track = 0;
+    release_core_reset();
+    wait (cycle >= core_accept_cycle);
+    echo_junk = 1'b0;
+    configure(1'b1, 5, 2342, 3, ~32'h0404_0404);
+
+    // AHB reset alone in mid-traffic: the reset values reach the core, so reports stop
+    wait_until(pair_end[1] + 1500 * 1000);
+    hresetn = 1'b0;
+    config_changed_cycle = cycle;
+    config_settled_cycle = cycle + 1000;
+    fork
+      begin
+        ahb_access(1'b1, ADDR_THRESHOLD, 32'h77, 3'd2, value, error, waits, aborted);
+      end
+    join_none
+    hclk_cycles(20);
+    release_ahb_reset(32'h9);
+    expect_registers("after the AHB reset in traffic");
+    wait_config();
+    wait_until(pair_end[1] + 976 * 5000 + 2000 * 1000);
+    configure(1'b1, 9, 2342, 3, ~32'h0000_4002);
+
+    // core reset alone in mid-traffic
+    wait_until(pair_end[1] + 2 * 976 * 5000 + 1500 * 1000);
+    echo_junk = 1'b1;
+    assert_core_reset();
+    core_cycles(4);
+    expect_read(ADDR_STATUS, 32'h1, "STATUS in the core reset");
+    ahb_access(1'b0, ADDR_FAIL_COUNT + 12'd4, 32'h0, 3'd2, value, error, waits, aborted);
+    if (!error || waits > 4)
+      fail($sformatf("counter read in the core reset: %s after %0d wait states", error ? "ERROR" : "OKAY", waits));
+    ahb_write(ADDR_THRESHOLD, 32'h1);
+    core_cycles(40);
+    force_echo_track = 9;
+    release_core_reset();
+    wait (cycle >= core_accept_cycle);
+    echo_junk = 1'b0;
+
+    // CORE_RESET reaches hclk through a synchronizer, so a read right at the release may still end in ERROR
+    hclk_cycles(4);
+    expect_read(ADDR_FAIL_COUNT + 12'd4, 32'h0, "FAIL_COUNT[1] after the core reset");
+    wait_config();
+    if (model.flight != 9 || core_threshold != 1)
+      fail("configuration images lost over the core reset");
+
+    wait_until(latest_end_ps() + 2000 * 1000);
+    core_cycles(64);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
+  // random traffic and AHB writes before a reset
+  task automatic random_activity(int microseconds);
+    logic [31:0] value;
+    bit error;
+    echo_junk = 1'b1;
+    for (int t = 0; t < 32; t++)
+      repeat (microseconds * 200)
+        lane_queue[t].push_back({30'h0, 1'(source.chance(80)), 1'(source.next())});
+    repeat (microseconds * 4) begin
+      case (source.below(4))
+        0: ahb_write(ADDR_THRESHOLD, 32'(source.below(512)));
+        1: ahb_write(ADDR_TRACK_ENABLE, source.next());
+        2: ahb_read(ADDR_FAIL_COUNT + 12'(4 * source.below(32)), value, error);
+        default: ahb_write(ADDR_FLIGHT, 32'(source.below(16)));
+      endcase
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    real lag;
+    longint first_slot;
+    int track;
+    int record;
+    pair_spec_t spec;
+    longint pair_end[3];
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    longint start_ps;
+    start_lanes();
+    initial_reset();
+
+    // both resets at their minimum lengths from a random state
+    random_activity(3);
+    fork
+      begin
+        assert_core_reset();
+        core_cycles(32);
+        release_core_reset();
+      end
+      begin
+        hresetn = 1'b0;
+        hclk_cycles(16);
+        hresetn = 1'b1;
+        reset_register_images();
+      end
+    join
+    hclk_cycles(2);
+    wait (cycle >= core_accept_cycle);
+    echo_junk = 1'b0;
+    expect_registers("after both resets");
+    wait_config();
+    expect_read(ADDR_FAIL_COUNT + 12'd20, 32'h0, "FAIL_COUNT[5] after both resets");
+    expect_read(ADDR_DROP_EXPIRED, 32'h0, "DROP_EXPIRED after both resets");
+
+    // core reset in each cycle of a configuration transfer
+    for (int k = 0; k < 24; k++) begin
+      ahb_write(ADDR_THRESHOLD, 32'(k + 1));
+      core_cycles(k);
+      core_reset_pulse(32);
+      wait_config();
+      expect_read(ADDR_STATUS, 32'h0, "STATUS after the core reset");
+      expect_read(ADDR_THRESHOLD, 32'(k + 1), "THRESHOLD after the core reset");
+    end
+
+    // core reset in each cycle of a counter read
+    for (int k = 0; k < 12; k++) begin
+      fork
+        begin
+          ahb_access(1'b0, ADDR_MISMATCH_COUNT + 12'(4 * k), 32'h0, 3'd2, value, error, waits, aborted);
+          if (aborted || (!error && value != 0))
+            fail($sformatf("counter read with the core reset %0d cycles in: %08h", k, value));
+        end
+        begin
+          hclk_cycles(k);
+          core_reset_pulse(32);
+        end
+      join
+      wait_config();
+    end
+
+    // traffic for the probes
+    lag = 1.1;
+    start_ps = now_ps() + 2000 * 1000;
+    first_slot = (start_ps - rck_phase_ps[0]) / 5000 + slots_for_us(lag * 19.52 + 1.0);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot - 32);
+        for (int n = 0; n < 3; n++) begin
+          spec = clean_spec();
+          if (track == 3 || track == 12 || track == 21 || track == 30)
+            spec.read_errors = 2;
+          if (track == 7)
+            spec.echo_errors = 3;
+          record = add_pair(track, first_slot + n * PAIR_BITS, 8'd90 + 8'(n), lag, spec);
+          if (track == 0)
+            pair_end[n] = records[record].end_ps;
+        end
+      end
+
+    // AHB reset in each cycle of a counter read; the core goes on
+    for (int k = 0; k < 12; k++) begin
+      fork
+        ahb_access(1'b0, ADDR_FAIL_COUNT + 12'(4 * k), 32'h0, 3'd2, value, error, waits, aborted);
+        begin
+          hclk_cycles(k);
+          hresetn = 1'b0;
+          hclk_cycles(16);
+          hresetn = 1'b1;
+          reset_register_images();
+        end
+      join
+      hclk_cycles(2);
+      expect_read(ADDR_FAIL_COUNT + 12'(4 * k), 32'h0, "counter after an AHB reset");
+    end
+    configure(1'b1, 11, 2342, 4, ~32'h0000_0010);
+    wait_until(pair_end[0] + 1000 * 1000);
+
+    // AHB reset in each cycle of a configuration transfer: the core ends with the reset values
+    for (int k = 0; k < 24; k += 2) begin
+      config_changed_cycle = cycle;
+      config_settled_cycle = cycle + 1000;
+      ahb_write(ADDR_FLIGHT, 32'(6 + k % 5));
+      ahb_write(ADDR_CTRL, 32'h1);
+      core_cycles(k);
+      hresetn = 1'b0;
+      hclk_cycles(16);
+      hresetn = 1'b1;
+      reset_register_images();
+      hclk_cycles(2);
+      wait_config();
+      expect_registers("after an AHB reset in a configuration transfer");
+    end
+    wait_until(pair_end[1] + 1000 * 1000);
+    configure(1'b1, 4, 2342, 0, 32'hFFFF_FFFF);
+    wait_until(latest_end_ps() + 2000 * 1000);
+    core_cycles(64);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
+  initial begin : main
+    int watchdog_us;
+    errors = 0;
+    records.delete();
+    for (int t = 0; t < 32; t++) begin
+      lane_queue[t].delete();
+      echo_queue[t].delete();
+      lane_data[t] = 1'b0;
+      lane_valid[t] = 1'b0;
+      slot_now[t] = 32'h0;
+      echo_resync[t] = 1'b1;
+    end
+    for (int g = 0; g < 4; g++) begin
+      rck_level[g] = 1'b0;
+      rise_count[g] = 0;
+      we_valid[g] = 1'b0;
+      we_data[g] = 16'h0;
+      we_track[g] = 3'h0;
+    end
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    req_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'h0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 32'h0;
+    core_accept_cycle = 64'h7FFF_FFFF_FFFF;
+    last_core_reset_cycle = 0;
+    core_enable = 1'b0;
+    core_threshold = 0;
+    config_settled_cycle = 0;
+    config_changed_cycle = 0;
+    ready_policy = READY_HIGH;
+    ready_percent = 100;
+    presented = 1'b0;
+    present_cycle = 0;
+    present_data = 40'h0;
+    last_ready_low_cycle = -1000;
+    requests_seen = 0;
+    uncontended_seen = 0;
+    worst_latency = 0;
+    worst_rewrite = 0.0;
+    bursts_measured = 0;
+    check_stale = 1'b1;
+    model_valid_from = 0;
+    figures_wanted = 1'b0;
+    force_echo_track = -1;
+    echo_junk = 1'b0;
+    foreach (valid_history[i])
+      valid_history[i] = 1'b0;
+    reset_register_images();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+      watchdog_us = 400;
+    verbose = $test$plusargs("verbose");
+    source = new(seed);
+    model = new();
+    if (self_test(source) != 0)
+      errors++;
+
+    fork
+      begin
+        #(real'(watchdog_us) * 1000.0);
+        $display("BENCH FAIL watchdog after %0d us in test %s", watchdog_us, test_name);
+        $finish;
+      end
+    join_none
+
+    start_clocks();
+    case (test_name)
+      "workload": test_workload();
+      "framing": test_framing();
+      "allocation": test_allocation();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
