@@ -28,7 +28,7 @@ First review
      - Premultiplied syndrome state, so the last symbol of every track is
        checked by compares in the verdict stage, and a per-track last
        mismatch compare.
-     - run ``test=latency``: eight tracks in phase, one failing at each
+     - run ``test=workload``: eight tracks in phase, one failing at each
        position, latency at most 12
    * - R2
      - A dropout destroys the sync mark of set s+1, which is noticed only at
@@ -37,16 +37,16 @@ First review
      - Flywheel framing at 3,904 bits, the pair closed at its expected end as
        HEADER_LOST with set = previous + 1, parallel relock, and a 64-cycle
        time-out that closes a truncated pair.
-     - run ``test=framing``: a corrupted sync mark, and rck stopped in
-       mid-pair
+     - run ``test=framing``: a corrupted sync mark, a lane quiet in
+       mid-pair, and rck stopped in mid-pair
    * - R3
      - One set fails on all 32 tracks. The later requests leave after cycle 12
        yet target s+F, which is already committed.
      - serious
      - Reports carry their age, and the search starts at s+F+1 when the
        request can no longer leave by cycle 12.
-     - run ``test=burst``: the 32-track burst, every target checked against
-       its commit time
+     - run ``test=allocation``: set 50 failing on all 32 tracks, every
+       target checked against its commit time
    * - R4
      - A core reset alone leaves a counter read waiting for ever, and an even
        number of toggles leaves the shadows at their reset values.
@@ -54,8 +54,9 @@ First review
      - Four-phase handshakes idle in both reset states, a synchronized
        core-in-reset status that ends counter reads with ERROR, the whole
        configuration resent after either reset, minimum reset lengths.
-     - run ``test=resets``: each reset alone, in mid-traffic and in each
-       cycle of each handshake, and an access right after each reset
+     - runs ``test=reset`` and ``test=reset_sweep``: each reset alone, in
+       mid-traffic and in each cycle of each handshake, and an access right
+       after each reset
    * - R5
      - In shift mode a 0 shifted into a reset synchronizer clears its domain
        in mid-shift.
@@ -70,20 +71,22 @@ First review
      - A commit deadline on every queue entry, expired entries dropped and
        counted at the head, a full queue drops and counts at the allocator
        without stalling reports, one pending verdict per track.
-     - run ``test=stall``: ``req_ready`` low past the queue depth and past
-       256 set times
+     - run ``test=backpressure``: ``req_ready`` low past the queue depth,
+       with deadlines expiring
    * - R7
      - With one rck cycle per FIFO entry, four entries fill at full rate.
      - serious
      - Entries of two rck cycles, and a safe depth derived in the
        specification, below which FIFO_DEPTH is never set.
-     - run ``test=fifo``: all tracks at full rate with the rck phase swept,
-       with the RTL assertion that no write meets a full FIFO
+     - run ``test=framing``: all tracks at full rate with rck at 9.92 to
+       10.08 ns, so the phase sweeps, under the RTL assertion that no write
+       meets a full FIFO
    * - R8
      - A row tagged 20 and left alone for 256 sets matches set 276 again.
      - minor
      - Rows age in set times and are empty after 16 set times.
-     - run ``test=stall``: a row left for 256 set times is found free
+     - run ``test=allocation``: a row left for 72 set times with its set
+       number repeated is found free (not yet 256)
    * - R9
      - With data 0.4 ns behind the clock at the slow corner, setup keeps
        0.08 ns.
@@ -101,19 +104,21 @@ First review
        at half rate.
      - minor
      - Eight flop entries ahead of the SRAM, which is used only on overflow.
-     - run ``test=stall``: bursts with ``req_ready`` toggling
+     - runs ``test=workload`` and ``test=backpressure``: bursts with
+       ``req_ready`` toggling
    * - R12
      - A passing pair with mismatches below the threshold is never counted.
      - minor
      - Count-only reports, behind failed ones at every stage.
-     - run ``test=workload``: THRESHOLD above zero, counters read over AHB
+     - runs ``test=workload`` and ``test=framing``: THRESHOLD above zero,
+       counters read over AHB
    * - R13
      - At a lag of 3.5 pairs the echo of s+4 retags the slot halfway through
        the compare of s, and every pair fails.
      - minor
      - The reference is lost only when the echo overwrites a word not yet
        compared.
-     - run ``test=lag``: lags of 1, 3 and 3.5 pairs
+     - run ``test=framing``: lags of 1, 2, 3 and 3.5 pairs
    * - R14
      - A 5.1 ns insertion appears to break the 4.6 ns request output delay.
      - none
@@ -149,7 +154,8 @@ Second review
      - serious
      - Tracks off in TRACK_ENABLE count as occupied in every row of the
        search.
-     - run ``test=cases``: track 6 disabled, track 5 fails, target track 7
+     - run ``test=allocation``: track 6 disabled, track 5 fails, target
+       track 7
    * - C3
      - A write dropout leaves an older recording whose valid header (set 76)
        is taken as the set number, which reports the wrong set and retags a
@@ -158,7 +164,7 @@ Second review
      - A header's set number is accepted only if one of the track's echo tags
        holds it. Otherwise the pair counts on from the last accepted set and
        is flagged HEADER_LOST.
-     - run ``test=cases``: an old header in the readback
+     - run ``test=framing``: an old recording's header in the readback
    * - C4
      - hresetn during a configuration transfer clears the hclk configuration
        flops while the core loads its shadows, so the core takes a mix of old
@@ -167,4 +173,5 @@ Second review
      - Each transfer's data come from a holding register that its domain's
        reset does not clear, loaded only while the handshake is idle, in both
        directions.
-     - run ``test=resets``: hresetn in each cycle of a configuration transfer
+     - run ``test=reset_sweep``: hresetn in each cycle of a configuration
+       transfer

@@ -84,7 +84,9 @@ taken in every cycle in which ``we<g>_valid`` is high. There is no ready: the
 port never stalls.
 
 The partition holds four written pairs per track (slots 0 to 3, slot = set
-mod 4). The readback of a pair must start between one and just under four
+mod 4). After a core reset the echo writer finds each track's next header
+again, so an echo stream that restarts at a pair boundary is taken up at once
+and a partial pair is ignored. The readback of a pair must start between one and just under four
 pairs after its echo starts (the readback lag). A written copy is
 lost word by word as the echo of set s+4 overwrites slot s mod 4.
 
@@ -160,16 +162,18 @@ Latency
 -------
 
 Cycle 0 is the clk_core cycle in which the FIFO entry holding a pair's last
-data bit is read (for a truncated pair, the cycle in which the time-out
-expires). With no other report competing, the queue empty and ``req_ready``
+data bit is read. For a truncated pair it is the cycle in which the time-out
+expires, 64 cycles after the read of the last entry that held a valid bit. With no other report competing, the queue empty and ``req_ready``
 high, ``req_valid`` for the pair's rewrite is high by cycle 12. The design
 gives cycle 8 (Lavender-RWV specification, "Latency").
 
 Seen from the ports, cycle 0 is found as follows. The capture logic gathers
 two rck cycles (four bit times) into one FIFO entry. The rck domain leaves
-reset on the second rising rck edge after ``rst_n`` rises, and the first entry
-holds the bits of the two rck cycles that follow that edge; entries then
-follow each other every two rck cycles, whether or not their bits are valid.
+reset on the second rising rck edge after ``rst_n`` rises (R2, counting R1 as
+the first), and the first entry holds the bits taken at R3, the falling edge
+after it, R4 and the falling edge after that. Entries then follow each other
+every two rck cycles, whether or not their bits are valid, so entry j is
+written at R(5 + 2j).
 An entry is written at the rising rck edge that ends its second rck cycle (E).
 Its write pointer passes two clk_core synchronizer stages, at the first two
 rising clk_core edges after E (C1, C2), and the entry is read in the cycle
@@ -413,8 +417,16 @@ marks nothing. Count-only reports allocate nothing.
 
 Each request carries a deadline: the cycle by which set x is committed, which
 is the allocation cycle plus (12 - a - 1) plus (x - s - F) times SET_TIME
-clk_core cycles. A request still queued after its deadline is dropped at the
-head of the queue and counted in DROP_EXPIRED. Deadlines are kept modulo
+clk_core cycles. A queued request is presented on ``req_valid`` only if its
+deadline has not passed in the first cycle of its presentation. Otherwise it
+is dropped at the head of the queue and counted in DROP_EXPIRED, one request
+per cycle, also while ``req_ready`` is low. Once presented, a request holds
+until it is taken, even past its deadline.
+
+FLIGHT and TRACK_ENABLE are read in the arbiter's grant cycle and SET_TIME in
+the cycle after the allocation, so a request that meets a configuration change
+may see it one cycle late. When no slot is free, the drop counts in
+DROP_NO_SLOT whether or not the queue is full. Deadlines are kept modulo
 2^24 cycles, so a request held for more than 2^23 cycles (69.9 ms) is
 misjudged; this is an accepted limit.
 
@@ -520,7 +532,10 @@ Writes to read-only registers are ignored.
 Configuration and status registers answer with zero wait states. Counter
 registers (0x020 to 0x028, 0x100 to 0x17C, 0x200 to 0x27C) are read from the
 core through a request and acknowledge handshake: ``ahb_hreadyout`` stays low
-until the value arrives, typically 6 to 10 hclk cycles. A counter read while
+until the value arrives, 4 to 8 wait states. Unused bits of every register
+read as 0. A word access to an address that is not word-aligned is treated as
+an unlisted address. FLIGHT reads back the value written, and the core takes
+0 as 1. A counter read while
 the core is in reset, or one during which the core enters reset, ends at once
 with an ERROR response.
 
@@ -528,7 +543,13 @@ Configuration transfer. Every write to CTRL, FLIGHT, SET_TIME, THRESHOLD or
 TRACK_ENABLE starts a transfer of the whole configuration into the core's
 shadow registers. A write during a transfer is sent by the next transfer. The
 core uses the new values from the cycle after the transfer arrives, which is
-at most 12 clk_core cycles plus 4 hclk cycles after the write's data phase.
+at most 12 clk_core cycles plus 4 hclk cycles after the write's data phase
+when no transfer is under way, and up to 9 hclk and 9 clk_core cycles more
+when one is. CONFIG_BUSY is 1 from the write until the core holds the values,
+and it stays 1 while the core is in reset and until the resend after the
+reset has arrived. CORE_RESET follows ``rst_n`` two to three hclk cycles
+late, so a counter read in the first four hclk cycles after the core's reset
+ends can still end with ERROR.
 After either reset ends, the whole configuration is sent again, so the core's
 shadows always end equal to the AHB registers. The core's shadows reset to the
 register reset values.
