@@ -142,7 +142,7 @@ that pair as truncated, as the interface requires. A header found after such
 a pair has closed, before the next frame's bit 63, starts the new pair with no
 report, because no pair is open there.
 
-The time-out counts entries without a valid bit and acts at the 64th. It
+The time-out counts cycles without a valid bit and acts in the 64th. It
 closes an open pair as truncated and unlocks the track, also when no pair is
 open. If the track is locked and 1 to 63 bits of the next frame have arrived,
 that frame counts as an opened pair with set previous + 1 and HEADER_LOST,
@@ -245,14 +245,32 @@ Clock gates
 Tests
 -----
 
-``tests/unit/rwv_syndrome_tb.sv`` feeds RS(240,234) codewords, encoded in
-the testbench with the generator of roots alpha^0 to alpha^5, through one
-engine for all eight tracks in random interleaving, and checks T_j + r_239
-against syndromes computed in software, for good words and for words with
-one corrupted byte. ``tests/unit/rwv_framer_tb.sv`` drives entries straight
-into a framer and checks the event sequence and timing for pairs with good
-headers, a corrupted sync mark, a set number without a tag, a stream that
-stops inside data and one that stops inside a header, and slips of one to
-five bits at two entry rates. Both build with
-``verilator --binary --timing --assert`` and end with a PASS line, or stop
-with ``$fatal``.
+``tests/unit/run_partition_core.sh`` builds and runs three testbenches with
+Verilator, the kit's cell models and the SRAM's functional model. Every
+testbench also has a bad-input run that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - what it checks
+   * - ``rwv_syndrome_tb``
+     - RS(240,234) codewords encoded in the testbench (generator roots
+       alpha^0 to alpha^5) go through one engine for all eight tracks in
+       random interleaving; T_j + r_239 must equal the syndromes computed in
+       software, for good words and for words with one corrupted byte
+   * - ``rwv_framer_tb``
+     - entries are driven straight into a framer at two entry rates; the
+       event sequence, set and flags at each close, and the close timing
+       (two cycles after the pop, 66 cycles after the last valid bit for a
+       time-out) are checked for good headers, a corrupted sync mark, an
+       untagged set, a stop inside data, a stop inside a header, and slips of
+       one to five bits
+   * - ``rwv_group_tb``
+     - the whole partition with eight tracks in phase and the echo 1.02 to
+       3.97 pairs ahead; planted faults must give exactly the expected
+       reports with age 4, two cycles after the close, also with thresholds
+       of 1 and 2, with ``rpt_ready`` toggling and with ``cfg_enable`` low.
+       An echo faster than the line rate at a lag of 3.95 pairs overwrites
+       the first set before it is read, and those pairs must report
+       NO_REFERENCE. A lag of 4.1 pairs must fail

@@ -65,6 +65,8 @@ run PASS group +lag=2.2 +random_ready
 run PASS group +threshold=1
 run PASS group +threshold=2
 run PASS group +disable
+run PASS group +lag=3.95 +fast_echo
+run FAIL group +lag=2.5 +fast_echo
 run FAIL group +break
 run FAIL group +lag=4.1
 

@@ -27,7 +27,6 @@ module rwv_group_tb;
   localparam int PAIRS = 5;
   localparam int FIRST_SET = 250;
   localparam real PAIR_NS = 3904.0 * 5.0;
-  localparam real WORD_NS = 80.0;
 
   always #4.1667 clk_core = ~clk_core;
   always #5 rck = ~rck;
@@ -171,6 +170,7 @@ module rwv_group_tb;
   // of the eight tracks in consecutive cycles
   realtime start_ns;
   real     lag_pairs = 1.5;
+  real     word_ns = 80.0;
 
   initial begin : echo
     @(posedge rst_n);
@@ -178,16 +178,20 @@ module rwv_group_tb;
     start_ns = $realtime + 200.0;
     for (int pair = 0; pair < PAIRS; pair++) begin
       for (int w = 0; w < 244; w++) begin
-        while ($realtime < start_ns + pair * PAIR_NS + w * WORD_NS) @(posedge clk_core);
+        while ($realtime < start_ns + pair * PAIR_NS + w * word_ns) @(posedge clk_core);
         for (int track = 0; track < 8; track++) begin
           @(negedge clk_core);
           we_valid = 1'b1;
           we_track = 3'(track);
           we_data = {written[track][pair][2*w], written[track][pair][2*w + 1]};
         end
-        @(negedge clk_core);
-        we_valid = 1'b0;
+        if (word_ns >= 80.0) begin
+          @(negedge clk_core);
+          we_valid = 1'b0;
+        end
       end
+      @(negedge clk_core);
+      we_valid = 1'b0;
     end
   end
 
@@ -214,11 +218,13 @@ module rwv_group_tb;
     rd_valid = '0;
   end
 
-  // Reports. With rpt_ready high a report leaves two cycles after its
-  // pair's close, with age 4; a waiting one carries the cycles it waited.
+  // Reports. With rpt_ready high and the port free, a report leaves two
+  // cycles after its pair's close with age 4; a waiting one carries the
+  // cycles it waited.
   int   cycle = 0;
   int   close_cycle [8];
   int   errors = 0;
+  int   previous_report = -2;
   logic random_ready = 1'b0;
 
   always @(negedge clk_core) begin
@@ -236,10 +242,12 @@ module rwv_group_tb;
       observed.push_back($sformatf("%0d %0d %02x %0d", rpt_track, rpt_set, rpt_flags, rpt_mismatch));
       $display("report track %0d set %0d flags %02x mismatch %0d age %0d", rpt_track, rpt_set,
                rpt_flags, rpt_mismatch, rpt_age);
-      if (rpt_age != 4'(waited + 2 > 15 ? 15 : waited + 2) || !random_ready && waited != 2) begin
+      if (rpt_age != 4'(waited + 2 > 15 ? 15 : waited + 2)
+          || !random_ready && previous_report != cycle - 1 && waited != 2) begin
         $display("FAIL report of track %0d: age %0d, %0d cycles after the close", rpt_track, rpt_age, waited);
         errors++;
       end
+      previous_report = cycle;
     end
   end
 
@@ -258,6 +266,18 @@ module rwv_group_tb;
       for (int pair = 0; pair < PAIRS; pair++) build_pair(track, pair);
     end
     plant_faults();
+    // An echo faster than the line rate at a lag just under four pairs
+    // overwrites set FIRST_SET before it is read, so those pairs lose their
+    // written copy.
+    if ($test$plusargs("fast_echo")) begin : fast_echo
+      string kept [$];
+      word_ns = 8 * 8.3333;
+      foreach (expected[i]) begin
+        if (expected[i].substr(0, 4) != $sformatf("4 %0d", FIRST_SET)) kept.push_back(expected[i]);
+      end
+      expected = kept;
+      for (int track = 0; track < 8; track++) expected.push_back($sformatf("%0d %0d 24 0", track, FIRST_SET));
+    end
     if ($test$plusargs("disable")) begin
       cfg_enable = 1'b0;
       expected.delete();
