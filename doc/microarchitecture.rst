@@ -149,14 +149,26 @@ Framer events (per track t, clk_core, registered in the framer):
      - byte pair index 0 to 239 of the open pair is complete (pulse). Index
        239 is the last byte pair
    * - pair_close, pair_truncated
-     - the pair is closed (pulse). For a full pair this is the cycle of byte
-       pair 239, cycle 1 of the latency table. A truncated close may come
-       with no byte pair
+     - the pair is closed (pulse), in the cycle of byte pair 239 for a full
+       pair. A truncated close may come with no byte pair
+   * - byte_next
+     - a byte pair will be complete in the next cycle, which raises the
+       engine request a cycle early so that the grant can be registered
+
+The framer registers each entry that it pops, so byte pair 239 and
+pair_close are seen in cycle 2 of the latency table, and the last compares,
+the twelve syndrome compares and the verdict are all made in that cycle. The
+pair attributes (set, HEADER_LOST, reference) hold from pair_open to the next
+one. Within one cycle the order is byte pair, open, close, and an open that
+would follow a close in the same cycle goes out one cycle later. The relock
+search runs while unlocked and during a HEADER_LOST pair.
 
 Syndrome engines. Each engine keeps T_j[t] (j = 0 to 5, t = 0 to 7, 8 bits
-each), cleared at pair_open. A round-robin arbiter in rwv_group picks one
-track per cycle among those with a byte pair 0 to 238 waiting, and both
-engines update that track: T_j = (T_j + r) alpha^j. Byte pair 239 is not sent
+each). A round-robin arbiter (``rwv_arbiter``) in rwv_group picks one track
+per cycle among those with a byte pair 0 to 238 waiting, with a registered
+grant, and both engines update that track: T_j = (T_j + r) alpha^j, taking 0
+in place of the stored state for byte pair 0 of a pair, so that the state of
+the last pair survives for its compares. Byte pair 239 is not sent
 to the engines. In the cycle of the last byte pair the verdict compares
 T_j[t] with the last symbol for each j (twelve 8-bit compares per track); a
 syndrome is zero when T_j equals the last symbol. A waiting byte pair is
@@ -181,19 +193,25 @@ Echo writer to comparator and framer (per track t and slot b):
      - write request to bank b, from registers. At most one per cycle over
        all banks
 
-Comparator. For each track it holds the bank word in use and prefetches the
-next one, and compares byte_a and byte_b with the written bytes as each byte
+Comparator. It makes one bank read per cycle for the whole partition, behind
+the echo writer's writes, onto one return bus. For each track it holds the
+bank word in use and prefetches the next one, and compares byte_a and byte_b with the written bytes as each byte
 pair comes, keeping a mismatch count (0 to 480). A word can be read only once
 the echo has written it. The reference of a pair is lost when its slot is
 retagged and the echo then writes a word that the comparator has not yet
-read. The last byte pair's compare is done per track in the close cycle, so
-that the count is final in cycle 2.
+read, which is detected at the bank write port. A byte pair that has to wait
+more than one byte-pair time for its word gives NO_REFERENCE. The last byte
+pair's compare is done per track in the close cycle, and the comparator hands
+the verdict the count before that compare and the compare's own result, so
+that the threshold test does not wait for the adder.
 
 Verdict. In cycle 2 the verdict for track t is formed from the twelve last
 compares, the mismatch count against cfg_threshold, the reference and the
 framer flags, and it is registered in cycle 3 as the track's pending verdict.
-The report register takes the oldest waiting failed verdict (round robin by
-track), else a count-only one, and drives rpt_* from cycle 4. Age counts from
+The report register takes the oldest waiting failed verdict (ties to the
+lower track), else the oldest count-only one, and drives rpt_* from cycle 4.
+When cfg_enable falls, the pending verdicts are cleared, and a report already
+in the report register stays until it is taken. Age counts from
 cycle 0 (the report leaves with rpt_age = 4 when nothing waits).
 
 Top rwv_top
@@ -234,7 +252,9 @@ Top rwv_top
    * - u_ahb_regs
      - rwv_ahb_regs
      - AHB-Lite slave, configuration registers and transfer, counter read
-       handshake, STATUS
+       handshake, STATUS; contains ``u_config_shadow`` (rwv_config_shadow,
+       the core's shadow registers) and ``u_counter_fetch``
+       (rwv_counter_fetch, the core side of the counter read)
    * - u_error_counters
      - rwv_error_counters
      - per-track and drop counters
