@@ -402,15 +402,20 @@ allocation:
 
 #. The first candidate set is x0 = s + F if a + 1 <= 12, else s + F + 1.
    F is ``FLIGHT``.
-#. For x = x0, x0 + 1, ..., x0 + 15, a slot (x, u) is free when row x mod 16 is
-   empty for x or its bit u is 0, u is not t, and u is set in
-   ``TRACK_ENABLE``.
+#. For x = x0, x0 + 1, ..., s + F + 14 (15 sets for a report in time, 14 for a
+   late one), a slot (x, u) is free when row x mod 16 is empty for x or its
+   bit u is 0, u is not t, and u is set in ``TRACK_ENABLE``. The search stops
+   at s + F + 14 because the rows of s + F - 1 and s + F can still hold live
+   bookings of the reports of the set before and of this set, and a search
+   that reached them would retag them (Lavender-RWV protocol models,
+   counterexamples 1 and 2).
 #. In the first x that has a free slot, the track u chosen is the first free
    one in the order t+1, t+2, ..., 31, 0, ..., t-1.
 #. The slot is marked in the same cycle. A row that was empty for x is retagged
    to x, cleared, given age 0 and then marked.
 
-A later allocation in the next cycle sees the mark. A failed pair with no free
+A later allocation in the next cycle sees the mark. After ``rst_n`` every row
+is empty. A failed pair with no free
 slot in the 16 sets is dropped and counted in DROP_NO_SLOT. A failed pair
 that finds the queue full is dropped and counted in DROP_QUEUE_FULL, and
 marks nothing. Count-only reports allocate nothing.
@@ -430,7 +435,12 @@ DROP_NO_SLOT whether or not the queue is full. Deadlines are kept modulo
 2^24 cycles, so a request held for more than 2^23 cycles (69.9 ms) is
 misjudged; this is an accepted limit.
 
-The queue holds 520 requests: 8 in flops and 512 in the queue banks. With the
+The queue holds 520 requests: 8 in flops and 512 in the queue banks. It can
+report full a few entries early while the bank part is full and a flop entry
+waits for its refill, because a new request must not pass older ones. A
+request left in the request register while ``req_ready`` stays low for about
+256 set times names a live set again; the formatter must discard a request
+for a set it has already committed. With the
 queue empty, a request reaches ``req_valid`` in the cycle after its
 allocation.
 
@@ -439,7 +449,11 @@ Report arbitration
 
 The top takes each partition's reports into a buffer of two entries, so that
 ``rpt_ready`` can come from a register and a partition can still send one
-report per cycle. One report is granted per cycle over all four partitions:
+report per cycle. Only the head of each buffer competes, so a count-only
+report at the head holds a failed report of the same partition behind it for
+one cycle. The top counts a report's age on from ``rpt_age`` in four bits,
+saturating at 15, so the deadline of a report that waited more than 15
+cycles in all is later than its set's real commit by the excess. One report is granted per cycle over all four partitions:
 failed reports before count-only ones, round robin among partitions of equal
 kind. The time from ``rpt_valid`` to grant is at most four cycles for a failed
 report when fewer than four failed reports wait.

@@ -315,6 +315,8 @@ Lavender-RWV protocol models document.
 Known limits
 ------------
 
+* A report's age saturates at 15 cycles, so a request whose report waited
+  longer carries a deadline later than its set's commit by the excess.
 * Deadlines are kept modulo 2^24 clk_core cycles, so a request held in the
   queue for more than 2^23 cycles (69.9 ms) is misjudged.
 * A track whose readback stops for good while writing goes on is reported

@@ -134,6 +134,7 @@ module rwv_allocator (
   logic [TRACKS-1:0]         stage_allowed;
   logic [TRACKS-1:0]         stage_after_track;
   logic [ROWS-1:0]           stage_row_empty;
+  logic [ROWS-1:0]           stage_row_searched;
 
   // preparation of the next allocation
   logic [3:0]                flight;
@@ -145,6 +146,7 @@ module rwv_allocator (
   logic [TRACKS-1:0]         next_allowed;
   logic [TRACKS-1:0]         next_after_track;
   logic [23:0]               next_deadline_base;
+  logic [ROWS-1:0]           next_row_searched;
 
   assign flight = (cfg_flight == 4'd0) ? 4'd1 : cfg_flight;
   assign next_age = (grant_age == 4'd15) ? 4'd15 : grant_age + 4'd1;
@@ -158,6 +160,18 @@ module rwv_allocator (
     for (int u = 0; u < TRACKS; u++) begin
       next_allowed[u] = cfg_track_enable[u] && grant_track != 5'(u);
       next_after_track[u] = (5'(u) > grant_track);
+    end
+  end
+
+  // The search ends at s + F + 14. Its rows then never alias the row of
+  // s + F - 1 or s + F, which can still hold live bookings of reports from
+  // the set before or of earlier reports of this set.
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      next_row_searched[r] = 4'(r) != (next_first_set[3:0] - 4'd1);
+      if (next_late && 4'(r) == next_first_set[3:0]) begin
+        next_row_searched[r] = 1'b0;
+      end
     end
   end
 
@@ -187,7 +201,7 @@ module rwv_allocator (
 
       // The row-empty flag enters after the wide OR to keep its fanout off
       // the row pick.
-      row_any[r] = stage_row_empty[r] ? any_allowed : |(~slot_busy[r] & stage_allowed);
+      row_any[r] = stage_row_searched[r] && (stage_row_empty[r] ? any_allowed : |(~slot_busy[r] & stage_allowed));
       row_from_start[r] = (4'(r) >= stage_start_set[3:0]);
 
       // Cyclic order from the failing track: first take the lowest free
@@ -304,6 +318,7 @@ module rwv_allocator (
       stage_allowed <= '0;
       stage_after_track <= '0;
       stage_row_empty <= '1;
+      stage_row_searched <= '0;
     end else begin
       stage_valid <= grant_valid && grant_flags[rwv_pkg::FLAG_FAILED];
       stage_set <= grant_set;
@@ -316,6 +331,7 @@ module rwv_allocator (
       stage_allowed <= next_allowed;
       stage_after_track <= next_after_track;
       stage_row_empty <= next_row_empty;
+      stage_row_searched <= next_row_searched;
     end
   end
 

@@ -76,7 +76,8 @@ module rwv_allocator_tb;
 
     if (pending_valid) begin
       x0 = (pending_set + pending_flight + ((pending_age + 1 <= LIMIT) ? 0 : 1)) % 256;
-      for (int i = 0; i < 16 && !found; i++) begin
+      // the search ends at s + F + 14
+      for (int i = 0; i < ((pending_age + 1 <= LIMIT) ? 15 : 14) && !found; i++) begin
         int x;
         x = (x0 + i) % 256;
         row = x % 16;
