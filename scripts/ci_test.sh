@@ -29,11 +29,10 @@ step group-function signoff run signoff/rwv_group.toml --only lock,design,bench,
 step top-function signoff run signoff/rwv_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-top
 
 # partition flow through global placement, with its own stop conditions
-step group-place make group-place NUM_CORES="$jobs"
-step group-targets make group-check-targets
+step group-place make group-place
 
 # constraints on both levels before routing
-step group-early signoff run signoff/rwv_group.toml --early build/rwv_group/results/ihp-sg13g2/rwv_group/base/3_3_place_gp.odb -j "$jobs" --out build/signoff/ci-group-early
+step group-early signoff run signoff/rwv_group.toml --early build/rwv_group/results/3_place.odb -j "$jobs" --out build/signoff/ci-group-early
 step top-synth make top-synth NUM_CORES="$jobs"
 step top-early signoff run signoff/rwv_top.toml --early build/rwv_top/results/ihp-sg13g2/rwv_top/base/1_synth.v -j "$jobs" --out build/signoff/ci-top-early
 

@@ -1,0 +1,89 @@
+{
+  "top": "rwv_group",
+  "files": [
+    "rtl/rwv_pkg.sv",
+    "rtl/rwv_sync.sv",
+    "rtl/rwv_reset_sync.sv",
+    "rtl/rwv_clock_mux.sv",
+    "rtl/rwv_clock_inv.sv",
+    "rtl/rwv_clock_gate.sv",
+    "rtl/rwv_arbiter.sv",
+    "rtl/rwv_bank.sv",
+    "rtl/rwv_lane_capture.sv",
+    "rtl/rwv_elastic_fifo.sv",
+    "rtl/rwv_echo_writer.sv",
+    "rtl/rwv_framer.sv",
+    "rtl/rwv_syndrome.sv",
+    "rtl/rwv_comparator.sv",
+    "rtl/rwv_verdict.sv",
+    "rtl/rwv_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "rck",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rwv_tb",
+    "files": [
+      "rtl/rwv_queue_bank.sv",
+      "rtl/rwv_report_arbiter.sv",
+      "rtl/rwv_allocator.sv",
+      "rtl/rwv_rewrite_queue.sv",
+      "rtl/rwv_request_port.sv",
+      "rtl/rwv_config_shadow.sv",
+      "rtl/rwv_counter_fetch.sv",
+      "rtl/rwv_ahb_regs.sv",
+      "rtl/rwv_error_counters.sv",
+      "rtl/rwv_top.sv",
+      "model/rwv_model_pkg.sv",
+      "tb/rwv_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rwv_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rwv_group/config.mk",
+    "sdc": [
+      "constraints/rwv_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

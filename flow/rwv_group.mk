@@ -1,0 +1,108 @@
+# Partition rwv_group: synthesis to placement, checks and the abstract for the top
+#
+# Each stage keeps a stamp with a hash of its inputs' content and settings,
+# and the stage before it, and reruns when that hash changes.
+
+PROJECT_ROOT := $(CURDIR)
+GROUP_BUILD := $(PROJECT_ROOT)/build/rwv_group
+GROUP_FLOW := $(PROJECT_ROOT)/flow/rwv_group
+GROUP_STAMPS := $(GROUP_BUILD)/stamps
+GROUP_RESULTS := $(GROUP_BUILD)/results
+GROUP_CORES ?= 6
+GROUP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rwv_group.json"))["files"]))'))
+GROUP_SDC := $(wildcard $(PROJECT_ROOT)/constraints/rwv_group.*)
+
+GROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(GROUP_FLOW)/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	GROUP_RTL="$(GROUP_RTL)" \
+	WORK_HOME=$(GROUP_BUILD) \
+	RESULTS_DIR=$(GROUP_RESULTS) \
+	LOG_DIR=$(GROUP_BUILD)/logs \
+	OBJECTS_DIR=$(GROUP_BUILD)/objects \
+	REPORTS_DIR=$(GROUP_BUILD)/reports \
+	NUM_CORES=$(GROUP_CORES)
+
+GROUP_OPENROAD = openroad -no_init -threads $(GROUP_CORES) -exit
+
+# Synthesis reads only the settings above the floorplan's in config.mk.
+GROUP_SYNTH_INPUTS = $(GROUP_RTL) $(PROJECT_ROOT)/designs/rwv_group.json $(GROUP_SDC) \
+	<(sed '/^. floorplan$$/q' $(GROUP_FLOW)/config.mk)
+GROUP_FLOORPLAN_INPUTS = $(GROUP_STAMPS)/synth $(GROUP_FLOW)/config.mk $(GROUP_SDC) \
+	$(GROUP_FLOW)/pins.tcl $(GROUP_FLOW)/scan_replace.tcl $(GROUP_FLOW)/macros.tcl $(GROUP_FLOW)/pdn.tcl
+GROUP_PLACE_INPUTS = $(GROUP_STAMPS)/floorplan $(GROUP_FLOW)/config.mk $(GROUP_SDC) \
+	$(GROUP_FLOW)/scan_stitch.tcl $(GROUP_FLOW)/supplies.tcl $(GROUP_FLOW)/place_checks.tcl \
+	$(GROUP_FLOW)/check_targets.tcl
+GROUP_ABSTRACT_INPUTS = $(GROUP_STAMPS)/place $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl
+
+# $(1) stage, $(2) inputs, $(3) commands
+define group_stage
+	@mkdir -p $(GROUP_STAMPS)
+	@hash=$$( (cat $(2) || echo missing; echo "$(GROUP_RTL) $(FLOW_HOME) $(PDK_ROOT)") | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(GROUP_STAMPS)/$(1) ] && [ "$$(cat $(GROUP_STAMPS)/$(1))" = "$$hash" ]; then \
+		echo "rwv_group $(1): up to date"; \
+	else \
+		rm -f $(GROUP_STAMPS)/$(1) && \
+		$(3) && \
+		echo $$hash > $(GROUP_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: group-synth group-floorplan group-place group-check group-timing group-image group-abstract group-early group-clean
+
+group-synth:
+	$(call group_stage,synth,$(GROUP_SYNTH_INPUTS),\
+		$(GROUP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+		python3 $(GROUP_FLOW)/cell_count.py $(GROUP_BUILD)/reports/synth_stat.txt)
+
+group-floorplan: group-synth
+	$(call group_stage,floorplan,$(GROUP_FLOORPLAN_INPUTS),\
+		$(GROUP_ORFS) do-floorplan)
+
+group-place: group-floorplan
+	$(call group_stage,place,$(GROUP_PLACE_INPUTS),\
+		$(GROUP_ORFS) do-place && \
+		for mode in func shift; do \
+			CHECK_MODE=$$mode $(GROUP_OPENROAD) $(GROUP_FLOW)/place_checks.tcl || exit 1; \
+		done && \
+		$(GROUP_OPENROAD) $(GROUP_FLOW)/check_targets.tcl)
+
+# The checks alone, on the placed database as it stands
+group-check:
+	for mode in func shift; do \
+		CHECK_MODE=$$mode $(GROUP_OPENROAD) $(GROUP_FLOW)/place_checks.tcl || exit 1; \
+	done
+	$(GROUP_OPENROAD) $(GROUP_FLOW)/check_targets.tcl
+
+# One session for each corner, so that no view gets another corner's delays.
+group-abstract: group-place
+	$(call group_stage,abstract,$(GROUP_ABSTRACT_INPUTS),\
+		mkdir -p $(GROUP_BUILD)/abstract && \
+		cd $(PROJECT_ROOT) && \
+		for corner in slow fast typ; do \
+			ABSTRACT_CORNER=$$corner $(GROUP_OPENROAD) $(GROUP_FLOW)/abstract.tcl || exit 1; \
+		done)
+
+# placed timing by clock, both modes, at the slow corner
+group-timing: group-place
+	cd $(PROJECT_ROOT) && for stage in 3_3_place_gp 3_place; do \
+		for mode in func shift; do \
+			TIMING_STAGE=$$stage TIMING_MODE=$$mode $(GROUP_OPENROAD) $(GROUP_FLOW)/place_timing.tcl \
+				> $(GROUP_BUILD)/reports/timing_$${stage}_$$mode.log || exit 1; \
+			grep WNS $(GROUP_BUILD)/reports/timing_$${stage}_$$mode.log; \
+		done; \
+	done
+
+# picture of the placed partition for the run records
+group-image: group-place
+	echo "read_db $(GROUP_RESULTS)/3_place.odb; write_def $(GROUP_BUILD)/objects/3_place.def" > $(GROUP_BUILD)/objects/write_def.tcl
+	$(GROUP_OPENROAD) $(GROUP_BUILD)/objects/write_def.tcl
+	klayout -b -r $(GROUP_FLOW)/layout_image.py -rd def_file=$(GROUP_BUILD)/objects/3_place.def \
+		-rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+		-rd image=$(GROUP_BUILD)/reports/3_place.png
+
+group-early: group-place
+	signoff run signoff/rwv_group.toml --early $(GROUP_RESULTS)/3_place.odb --out build/rwv_group/early -j 4
+
+group-clean:
+	rm -rf $(GROUP_BUILD)

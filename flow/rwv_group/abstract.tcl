@@ -1,0 +1,34 @@
+# Abstract of the placed partition for the top: one corner per session
+
+set corner $::env(ABSTRACT_CORNER)
+set results build/rwv_group/results
+set out build/rwv_group/abstract
+if {[info exists ::env(ABSTRACT_BUILD)]} {
+    set results $::env(ABSTRACT_BUILD)/results
+    set out $::env(ABSTRACT_BUILD)/abstract
+}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+set libraries [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib] \
+    typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib]]
+
+foreach library [dict get $libraries $corner] {
+    read_liberty $library
+}
+read_db $results/3_place.odb
+source $platform/setRC.tcl
+
+# The view is written from the functional SDC with scan_en free and without
+# driving cells, so that every port keeps its arcs and no arc holds a driver.
+set abstract_view 1
+set ::env(RWV_SCAN_EN_FREE) 1
+read_sdc constraints/rwv_group.func.sdc
+set_clock_latency -source 0 [all_clocks]
+estimate_parasitics -placement
+
+write_timing_model -library_name rwv_group_$corner -cell_name rwv_group $out/rwv_group_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/rwv_group.lef
+}

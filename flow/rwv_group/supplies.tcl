@@ -1,0 +1,2 @@
+# Supply pins of the cells that placement and repair added
+global_connect
