@@ -229,8 +229,10 @@ rewrite per cycle.
 Floorplan
 ---------
 
-The partition is about 1,960 x 980 um (2:1), from 52% utilization at the
-floorplan with the scan netlist. The four banks take about a third of the core
+The partition was planned at about 1,960 x 980 um (2:1), from 52%
+utilization at the floorplan with the scan netlist. The logic came out larger
+than planned, and the same rule applied to the first synthesis of the full RTL
+gives 2,248.32 x 1,134.00 um (run record rwv_group placement, run 1). The four banks take about a third of the core
 and sit in two rows whose pins face one central logic band. The lower row is
 mirrored (pins up) just above a south strip, and the upper row is unmirrored
 (pins down) near the north edge. A west column of about 330 um beside both
@@ -297,12 +299,20 @@ Scan and size
 -------------
 
 Every flop becomes a scan flop (sg13g2_sdfrbp). A partition has four chains of
-about 1,000 flops, and top chain k runs through partition k/4's chain k mod 4
+about 1,400 flops (1,398, 1,398, 1,398 and 1,396 in the first placement), and top chain k runs through partition k/4's chain k mod 4
 and then a segment of the top's own flops. Lockup latches join domains, and
-no chain ends on a synchronizer's first stage. The estimates are 16,000 cells
-per partition and 10,000 at the top, about 74,000 placed. FIFO_DEPTH is set
-from the first synthesis to come nearest to them. The counts measured at each
-synthesis are in the run records.
+no chain ends on a synchronizer's first stage. The estimates were 16,000 cells
+per partition and 10,000 at the top, about 74,000 placed. The first synthesis
+of the full partition gave 42,862 cells (33,430 without the buffers that ABC
+leaves), with 5,590 flops, and the top's own logic about 19,200. Most of the
+partition's flops are in the comparator's word registers, the echo writer's
+packing registers and the two syndrome engines. FIFO_DEPTH was set from that
+count: 8 is the nearest accepted depth to the estimate (16 adds about 550
+flops), and it is also the smallest safe one. The counts of each synthesis are
+in the run records.
+
+The partition's ``group_id`` pins are tied at the top and are timed as static
+inputs.
 
 Protocol models
 ---------------
