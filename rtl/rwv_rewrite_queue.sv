@@ -3,7 +3,8 @@
 // gets its deadline in a two-register input pipeline and is appended to eight
 // flop entries, or to the 512 bank entries once the flops are full or the banks
 // already hold older entries. The banks refill the flops in cycles without a
-// bank write. The head is dropped and counted once its deadline has passed.
+// bank write. The oldest entry, wherever it is, feeds the request port, and a
+// queued entry that would be presented after its deadline is dropped instead.
 module rwv_rewrite_queue (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
@@ -47,8 +48,12 @@ module rwv_rewrite_queue (
   logic [39:0] step_request;
   logic [23:0] step_base;
   logic [7:0]  step_first_set;
+  logic        step_base_early;
+  logic        step_base_near;
+  logic [23:0] step_margin;
   logic        stage_valid;
   entry_t      stage_entry;
+  logic        stage_late;
 
   // flop entries
   entry_t [FLOP_ENTRIES-1:0] flop_entry;
@@ -67,21 +72,47 @@ module rwv_rewrite_queue (
   entry_t      head;
   logic        head_valid;
   logic        head_late;
-  logic        head_expired;
+  logic        bank_idle;
+  logic        from_head;
+  logic        from_stage;
+  logic        from_step;
+  logic        step_in_time;
+  logic        queued_valid;
+  logic [39:0] queued_request;
   logic        bypass;
   logic        accept;
   logic        pop;
+  logic        stage_take;
+  logic        step_take;
+  logic        remove;
+  logic        expire;
 
   assign head = flop_entry[flop_read];
   assign head_valid = (flop_count != 4'd0);
-  assign head_expired = head_valid && head_late;
 
-  assign out_valid = empty ? alloc_valid : (head_valid && !head_expired);
-  assign out_request = empty ? alloc_request : head.request;
+  // The oldest entry is the flop head, else nothing while the banks hold
+  // entries, else the second pipeline register, else the first.
+  assign bank_idle = (bank_count == 10'd0) && (read_pending == 2'b00);
+  assign from_head = head_valid;
+  assign from_stage = !head_valid && bank_idle && stage_valid;
+  assign from_step = !head_valid && bank_idle && !stage_valid && step_valid;
+
+  assign queued_valid = (from_head && !head_late) || (from_stage && !stage_late)
+                        || (from_step && step_in_time);
+  assign queued_request = from_head ? head.request
+                          : from_stage ? stage_entry.request
+                          : step_request;
+
+  assign out_valid = empty ? alloc_valid : queued_valid;
+  assign out_request = empty ? alloc_request : queued_request;
 
   assign bypass = empty && out_ready;
   assign accept = alloc_valid && !bypass;
-  assign pop = head_valid && (head_expired || out_ready);
+  assign pop = from_head && (head_late || out_ready);
+  assign stage_take = from_stage && (stage_late || out_ready);
+  assign step_take = from_step && step_in_time && out_ready;
+  assign remove = pop || stage_take || step_take;
+  assign expire = (from_head && head_late) || (from_stage && stage_late);
 
   // deadline
   logic [4:0]  steps;
@@ -92,24 +123,57 @@ module rwv_rewrite_queue (
   assign step_time = 21'(steps * cfg_set_time);
   assign deadline = step_base + {3'd0, step_time};
 
+  // Every deadline test is made a cycle ahead, for the cycle in which the
+  // entry would be presented, which is two cycles after the test.
+  function automatic logic late_next(input logic [23:0] limit, input logic [23:0] now);
+    logic signed [23:0] margin;
+    margin = limit - now - 24'd2;
+    return margin < 24'sd0;
+  endfunction
+
+  // The first register's full deadline is not ready in time, so an entry is
+  // loaded from there only when its base alone is in time, or when it targets
+  // a later set than s + F and SET_TIME is at least 64. Anything else waits
+  // one cycle for the exact test in the second register. With the allocator's
+  // base this holds back only entries allocated at age 10 or more.
+  logic signed [23:0] base_margin;
+
+  assign base_margin = alloc_deadline_base - cycle_count - 24'd2;
+  assign step_in_time = step_base_early
+                        || (step_base_near && steps != 5'd0 && cfg_set_time >= 16'd64);
+
+  // The stage test adds the set offset to a margin taken a cycle earlier, so
+  // only one carry chain follows the multiplier.
+  logic signed [23:0] stage_margin;
+
+  assign stage_margin = step_margin + {3'd0, step_time};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
       step_request <= '0;
       step_base <= '0;
       step_first_set <= '0;
+      step_base_early <= 1'b0;
+      step_base_near <= 1'b0;
+      step_margin <= '0;
       stage_valid <= 1'b0;
       stage_entry <= '0;
+      stage_late <= 1'b0;
     end else begin
       step_valid <= accept;
       if (accept) begin
         step_request <= alloc_request;
         step_base <= alloc_deadline_base;
         step_first_set <= alloc_first_set;
+        step_base_early <= (base_margin >= 24'sd0);
+        step_base_near <= (base_margin >= -24'sd64);
+        step_margin <= base_margin - 24'd1;
       end
-      stage_valid <= step_valid;
+      stage_valid <= step_valid && !step_take;
       if (step_valid) begin
         stage_entry <= '{deadline: deadline, request: step_request};
+        stage_late <= (stage_margin < 24'sd0);
       end
     end
   end
@@ -124,8 +188,7 @@ module rwv_rewrite_queue (
   logic [3:0] flop_claim;
 
   assign flop_claim = flop_count + {3'd0, read_pending[0]} + {3'd0, read_pending[1]};
-  assign direct = stage_valid && bank_count == 10'd0 && read_pending == 2'b00
-                  && flop_count != 4'(FLOP_ENTRIES);
+  assign direct = stage_valid && bank_idle && flop_count != 4'(FLOP_ENTRIES);
   assign bank_write_enable = stage_valid && !direct;
   assign bank_read_enable = !bank_write_enable && bank_count != 10'd0
                             && flop_claim < 4'(FLOP_ENTRIES);
@@ -150,10 +213,15 @@ module rwv_rewrite_queue (
   );
 
   // pointers and counts
+  logic   flop_load;
   logic   flop_push;
   entry_t flop_input;
 
-  assign flop_push = direct || fill;
+  // A stage entry that the request port takes is still written into the
+  // empty flops, but the write pointer does not move. This keeps req_ready
+  // away from the 512 entry enables and the bank pins.
+  assign flop_load = direct || fill;
+  assign flop_push = flop_load && !stage_take;
   assign flop_input = fill ? bank_data : stage_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,8 +235,10 @@ module rwv_rewrite_queue (
       bank_count <= '0;
       read_pending <= '0;
     end else begin
-      if (flop_push) begin
+      if (flop_load) begin
         flop_entry[flop_write] <= flop_input;
+      end
+      if (flop_push) begin
         flop_write <= flop_write + 3'd1;
       end
       if (pop) begin
@@ -191,16 +261,8 @@ module rwv_rewrite_queue (
     end
   end
 
-  // The deadline test of the next head is made one cycle ahead, against
-  // cycle_count + 1, for the three entries that can be the head then. The
-  // late pop only selects among them, which keeps the 24-bit compare out of
-  // the req_ready path.
-  function automatic logic late_next(input logic [23:0] limit, input logic [23:0] now);
-    logic signed [23:0] margin;
-    margin = limit + ~now;
-    return margin < 24'sd0;
-  endfunction
-
+  // The late pop only selects among the tests of the three entries that can
+  // be the head next, which keeps the 24-bit compare out of the req_ready path.
   logic late_kept;
   logic late_following;
   logic late_input;
@@ -241,7 +303,7 @@ module rwv_rewrite_queue (
       full <= 1'b0;
       drop_expired <= 1'b0;
     end else begin
-      case ({accept, pop})
+      case ({accept, remove})
         2'b10: held <= held + 10'd1;
         2'b01: held <= held - 10'd1;
         default: held <= held;
@@ -250,10 +312,10 @@ module rwv_rewrite_queue (
         empty <= 1'b0;
         full <= bank_full_added;
       end else begin
-        empty <= (held == 10'd0) || (held == 10'd1 && pop);
+        empty <= (held == 10'd0) || (held == 10'd1 && remove);
         full <= bank_full_kept;
       end
-      drop_expired <= head_valid && head_expired;
+      drop_expired <= expire;
     end
   end
 
@@ -275,5 +337,18 @@ module rwv_rewrite_queue (
     !(bypass && alloc_valid) || held == 10'd0);
   assert property (@(posedge clk) disable iff (!rst_n)
     !direct || (bank_count == 10'd0 && read_pending == 2'b00 && !fill));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !stage_take || (flop_count == 4'd0 && !bank_write_enable && !fill));
+
+  // A queued entry handed out is still in time in its first cycle on req_valid
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(from_stage && out_ready && !stage_late)
+    || !late_next(stage_entry.deadline, cycle_count - 24'd1));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(from_head && out_ready && !head_late) || !late_next(head.deadline, cycle_count - 24'd1));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !step_take || !late_next(deadline, cycle_count - 24'd1));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !step_valid || (stage_margin < 24'sd0) == late_next(deadline, cycle_count));
 
 endmodule

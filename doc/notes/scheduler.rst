@@ -26,7 +26,7 @@ cycle 8.
    * - ``rwv_rewrite_queue``
      - ``u_rewrite_queue``
      - bypass, deadline pipeline, eight flop entries, ``u_queue_bank0`` and
-       ``u_queue_bank1``
+       ``u_queue_bank1``, the deadline test of the oldest entry
    * - ``rwv_request_port``
      - ``u_request_port``
      - ``req_valid`` and ``req_data`` registers
@@ -133,16 +133,54 @@ also rises when the banks together with the input pipeline would take no
 more, which before 520 entries can only happen after a long unbroken run of
 bank writes that kept the flops from refilling.
 
-The head is dropped when the cycle counter has passed its deadline, one drop
-per cycle, and the drop is counted. An entry is only judged at the head, so an
-entry still in the input pipeline or in the request register is never
-dropped. The request register holds its request until it is taken, as the
-valid/ready rule requires, even after the deadline has passed.
+The request register is fed from the oldest entry, wherever it is: the flop
+head, else nothing while the banks hold entries, else the second pipeline
+register, else the first. An entry taken from a pipeline register skips the
+rest of the queue. So after ``req_ready`` falls for one cycle the register is
+reloaded in the very next cycle from the first pipeline register, and a burst
+goes on at one request per cycle with no idle cycle. With ``req_ready``
+toggling every other cycle, one request leaves in every cycle with
+``req_ready`` high, which is one request per two cycles.
 
-Throughput. A burst of failed pairs with ``req_ready`` high leaves at one
-request per cycle through the bypass. After ``req_ready`` falls for a cycle,
-later requests take the queue path, which adds three cycles of latency but
-still moves one request per cycle until the flops overflow into the banks.
+Deadline rule. A queued entry is loaded into the request register only if its
+deadline has not passed in the cycle after the load, which is its first cycle
+on ``req_valid`` (that cycle <= deadline). Otherwise it is dropped where it
+stands and counted, one drop per cycle, also while ``req_ready`` is low. A
+request already in the request register holds until it is taken, as the
+valid/ready rule requires, even after its deadline has passed. Requests that
+take the bypass are not tested. They reach ``req_valid`` in the cycle after
+the allocation, which is one cycle past the deadline only for set s + F at
+age 11, and that is still cycle 12.
+
+For example, a request is allocated in cycle 100 with deadline 103 while
+``req_ready`` is low. It is in the first pipeline register in cycle 101. If
+``req_ready`` is high then, it is loaded and presented in cycle 102. If
+``req_ready`` stays low until cycle 103, the entry has reached the flops, and
+a load in cycle 103 would present it in cycle 104, after its deadline. It is
+dropped in cycle 103 instead.
+
+Every test is made in the cycle before it is used, against the cycle count
+plus two, and registered. The late ``req_ready`` then only selects among
+finished answers, which keeps the 24-bit compares out of that path. Because
+the counter is free-running, the look-ahead is exact. The flop head's flag is
+chosen among the tests of the three entries that can be the head next (the
+kept head, the one behind it and the entry being written). The second
+pipeline register's flag is formed with its deadline, from a margin (deadline
+base minus cycle count) taken in the allocation cycle, so that only one
+carry chain follows the multiplier.
+
+The first pipeline register has no finished deadline yet, so it is loaded
+from there only when its deadline base alone is in time, or when the target
+lies at least one set after s + F, the base is less than 64 cycles late and
+SET_TIME is at least 64. An entry that fails this test moves on to the second
+register and is tested exactly there, one cycle later. With the allocator's
+base of allocation cycle + 11 - a this only happens for an entry allocated at
+age 10 or more, and in that case it costs one idle cycle but never a request
+that could have been presented in time.
+
+An entry that the request register takes from the second pipeline register
+is still written into the flops, which are empty then, but the write pointer does not move. The entry
+enables and the bank pins therefore never depend on ``req_ready``.
 
 Decisions
 ---------
@@ -199,11 +237,18 @@ model with ``FUNCTIONAL`` defined.
        including a set 256 later than a stale tag
    * - ``rwv_rewrite_queue_tb``
      - queue and request port against an ordered model: a burst of 20 at one
-       per cycle, a burst of 20 with ``req_ready`` toggling, 200 entries
+       per cycle, a burst of 20 with ``req_ready`` toggling, bursts of 8 with
+       ``req_ready`` low for one cycle at every position (no idle cycle
+       allowed), a burst of 16 with ``req_ready`` toggling (no idle cycle),
+       deadlines at the edge after stalls of one to four cycles, 200 entries
        through the banks, full at 520, deadline drops, and 200,000 cycles of
-       random traffic. Every drop must be past its deadline and every request
-       loaded from the head must not be
+       random traffic. A queued request must be in time in its first cycle on
+       ``req_valid``, a dropped one must not, and at least one queued request
+       must be presented exactly in the cycle of its deadline
    * - ``rwv_scheduler_tb``
      - arbiter, allocator, queue and request port together: the cycle-8
-       latency, a 32-report burst at one request per cycle, and four
-       partitions sending at once
+       latency, a 32-report burst at one request per cycle from four
+       partitions sending at once, the same burst with ``req_ready`` low for
+       one cycle and with ``req_ready`` toggling. Neither may leave a cycle
+       with ``req_ready`` high and nothing presented, except right after an
+       expired drop

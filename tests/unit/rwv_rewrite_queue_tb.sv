@@ -68,6 +68,8 @@ module rwv_rewrite_queue_tb;
   int          bank_writes;
   int          last_sent;
   bit          drop_seen;
+  bit          edge_test;
+  int          presented_margin [$];
 
   function automatic bit passed(logic [23:0] deadline, logic [23:0] now);
     logic [23:0] margin;
@@ -95,7 +97,8 @@ module rwv_rewrite_queue_tb;
         end else begin
           entry_t entry;
           entry = model.pop_front();
-          if (!passed(entry.deadline, cycle_count - 24'd1)) begin
+          // dropped in the previous cycle, so it would have been presented now
+          if (!passed(entry.deadline, cycle_count)) begin
             $display("ERROR %0d: entry %0d dropped before its deadline %0d", cycle_count,
                      entry.request[31:0], entry.deadline);
             errors++;
@@ -115,10 +118,13 @@ module rwv_rewrite_queue_tb;
                      entry.request);
             errors++;
           end
-          if (!u_queue.empty && passed(entry.deadline, cycle_count)) begin
-            $display("ERROR %0d: entry %0d loaded after its deadline %0d", cycle_count,
-                     entry.request[31:0], entry.deadline);
+          if (!u_queue.empty && passed(entry.deadline, cycle_count + 24'd1)) begin
+            $display("ERROR %0d: entry %0d presented in cycle %0d after its deadline %0d",
+                     cycle_count, entry.request[31:0], cycle_count + 24'd1, entry.deadline);
             errors++;
+          end
+          if (edge_test && !u_queue.empty) begin
+            presented_margin.push_back(int'(entry.deadline - (cycle_count + 24'd1)));
           end
           loaded++;
         end
@@ -168,6 +174,37 @@ module rwv_rewrite_queue_tb;
     end
   endtask
 
+  // A burst of one allocation per cycle. With toggle set, req_ready is low in
+  // every even cycle, else only in cycle low_cycle. Bubbles are cycles with
+  // req_ready high and nothing presented, from the first presentation to the
+  // last transfer of the burst.
+  task automatic burst(int count, bit toggle, int low_cycle, output int bubbles, output int span);
+    int  target;
+    int  first;
+    int  last;
+    int  i;
+    bit  idle [$];
+    target = sent + count;
+    first = -1;
+    last = -1;
+    i = 0;
+    while (sent < target) begin
+      offer(i < count, 1000);
+      req_ready = toggle ? i[0] : (i != low_cycle);
+      @(negedge clk);
+      #3.5;
+      if (req_valid && first < 0) first = i;
+      if (req_valid && req_ready) last = i;
+      idle.push_back(req_ready && !req_valid);
+      i++;
+    end
+    bubbles = 0;
+    for (int c = first; c <= last; c++) bubbles += int'(idle[c]);
+    span = last - first + 1;
+    req_ready = 1'b1;
+    settle(3);
+  endtask
+
   initial begin
     int first_cycle;
     int burst_sent;
@@ -199,12 +236,36 @@ module rwv_rewrite_queue_tb;
     drain();
     check(sent == 40, "toggled burst lost requests");
 
+    // burst of 8 with req_ready low for one cycle: no idle ready cycle
+    for (int low = 0; low < 8; low++) begin
+      int bubbles;
+      int span;
+      burst(8, 1'b0, low, bubbles, span);
+      $display("burst of 8, req_ready low in cycle %0d: %0d idle cycles, %0d cycles", low,
+               bubbles, span);
+      check(bubbles == 0, $sformatf("%0d idle cycles after req_ready fell in cycle %0d", bubbles,
+                                    low));
+      if (low == 3) $display("FIGURE drop_burst_idle_cycles %0d", bubbles);
+    end
+
+    // bursts with req_ready toggling: one transfer in every ready cycle
+    begin
+      int bubbles;
+      int span;
+      burst(16, 1'b1, 0, bubbles, span);
+      $display("FIGURE toggle_burst_cycles %0.3f", real'(span) / 16.0);
+      check(bubbles == 0, $sformatf("%0d idle cycles in the toggled burst", bubbles));
+    end
+    drain();
+    check(sent == 40 + 8 * 8 + 16, "bursts lost requests");
+
     // overflow into the banks, order kept
     req_ready = 1'b0;
+    burst_sent = sent;
     for (int n = 0; n < 200; n++) offer(1'b1, 100000);
     check(u_queue.bank_count > 150, "overflow did not reach the banks");
     drain();
-    check(sent == 240, "overflow lost requests");
+    check(sent - burst_sent == 200, "overflow lost requests");
 
     // full at 520 entries behind the request register
     req_ready = 1'b0;
@@ -213,6 +274,34 @@ module rwv_rewrite_queue_tb;
     check(full, "queue not full");
     check(accepted - burst_sent == 521, $sformatf("full after %0d", accepted - burst_sent));
     drain();
+
+    // Deadline edge: after stalls of one to four cycles, bursts of requests
+    // with every deadline near their presentation. Those presented must be in
+    // time, and one presented exactly at its deadline shows that the rule is
+    // not pessimistic.
+    edge_test = 1'b1;
+    for (int margin = 0; margin < 8; margin++) begin
+      for (int stall = 1; stall <= 4; stall++) begin
+        offer(1'b1, 1000);
+        for (int n = 0; n < stall + 3; n++) begin
+          offer(1'b1, margin);
+          req_ready = (n >= stall);
+        end
+        settle(8);
+      end
+    end
+    drain();
+    edge_test = 1'b0;
+    begin
+      int closest;
+      closest = 1000;
+      foreach (presented_margin[i]) begin
+        if (presented_margin[i] < closest) closest = presented_margin[i];
+      end
+      check(closest == 0, $sformatf("closest queued presentation %0d cycles before the deadline",
+                                    closest));
+    end
+    check(dropped > 0, "no drop at the deadline edge");
 
     // deadlines passing while req_ready is low
     req_ready = 1'b0;
@@ -237,6 +326,7 @@ module rwv_rewrite_queue_tb;
     $display("accepted %0d, loaded %0d, sent %0d, dropped %0d, bank writes %0d",
              accepted, loaded, sent, dropped, bank_writes);
     check(accepted == loaded + dropped && loaded == sent, "requests lost");
+    check(bank_writes > 0 && dropped > 0, "random traffic reached neither the banks nor a drop");
     if (errors == 0) $display("PASS rwv_rewrite_queue_tb");
     else $display("FAIL rwv_rewrite_queue_tb, %0d errors", errors);
     $finish;

@@ -103,9 +103,23 @@ module rwv_scheduler_tb;
   int          first_request;
   int          last_request;
   logic [39:0] seen [$];
+  bit          ready_log [int];
+  bit          valid_log [int];
+  bit          drop_log [int];
+  int          first_presented;
+  int          expired;
 
   always @(posedge clk) begin
     if (rst_n) cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      ready_log[cycle] = req_ready;
+      valid_log[cycle] = req_valid;
+      drop_log[cycle] = drop_expired;
+      if (req_valid && first_presented < 0) first_presented = cycle;
+    end
   end
 
   always @(posedge clk) begin
@@ -126,6 +140,11 @@ module rwv_scheduler_tb;
         rpt_age[p] <= (rpt_age[p] == 4'd15) ? 4'd15 : rpt_age[p] + 4'd1;
       end
     end
+    if (drop_expired) expired++;
+    if (drop_no_slot || drop_queue_full) begin
+      $display("ERROR cycle %0d: allocation dropped", cycle);
+      errors++;
+    end
     if (req_valid && req_ready) begin
       if (requests == 0) first_request = cycle;
       last_request = cycle;
@@ -141,16 +160,47 @@ module rwv_scheduler_tb;
     end
   endtask
 
+  // Cycles with req_ready high and nothing presented, from the first
+  // presentation to the last transfer. A cycle after an expired drop does not
+  // count, because the queue tests one entry per cycle.
+  function automatic int idle_cycles();
+    int count;
+    count = 0;
+    for (int c = first_presented; c <= last_request; c++) begin
+      if (ready_log[c] && !valid_log[c] && !drop_log[c]) count++;
+    end
+    return count;
+  endfunction
+
+  // 32 failures of one set, eight per partition, all sent at once
+  task automatic send_burst(int set);
+    seen.delete();
+    requests = 0;
+    expired = 0;
+    first_presented = -1;
+    for (int t = 0; t < 8; t++) begin
+      for (int p = 0; p < 4; p++) pending[p].push_back('{set: set, track: t, failed: 1});
+    end
+  endtask
+
   task automatic wait_idle();
     do @(posedge clk); while (rpt_valid != 0 || pending[0].size() + pending[1].size()
-                              + pending[2].size() + pending[3].size() != 0);
+                              + pending[2].size() + pending[3].size() != 0
+                              || !u_rewrite_queue.empty || req_valid);
     repeat (10) @(posedge clk);
   endtask
+
+  initial begin
+    repeat (20000) @(posedge clk);
+    $display("ERROR cycle %0d: time-out", cycle);
+    $finish;
+  end
 
   initial begin
     int start;
     errors = 0;
     cycle = 0;
+    first_presented = -1;
     requests = 0;
     repeat (3) @(posedge clk);
     #0.5;
@@ -177,11 +227,8 @@ module rwv_scheduler_tb;
     wait_idle();
     check(requests == 0, "request for a count-only report");
 
-    // 32 failures of one set, eight per partition, all sent at once
-    seen.delete();
-    for (int t = 0; t < 8; t++) begin
-      for (int p = 0; p < 4; p++) pending[p].push_back('{set: 70, track: t, failed: 1});
-    end
+    // 32 failures of one set at once
+    send_burst(70);
     wait_idle();
     check(requests == 32, $sformatf("%0d requests for 32 failures", requests));
     $display("FIGURE rewrite_cycles %0.2f", real'(last_request - first_request + 1) / requests);
@@ -192,6 +239,34 @@ module rwv_scheduler_tb;
       end
       check(seen[i][31:27] != seen[i][18:14], "request to the failing track");
     end
+
+    // the same burst with req_ready low for one cycle in the middle
+    send_burst(100);
+    do @(negedge clk); while (requests < 12);
+    req_ready = 1'b0;
+    @(negedge clk);
+    req_ready = 1'b1;
+    wait_idle();
+    $display("burst with one low cycle: %0d requests, %0d expired", requests, expired);
+    check(requests + expired == 32, $sformatf("%0d requests for 32 failures", requests));
+    $display("FIGURE drop_burst_idle_cycles %0d", idle_cycles());
+    check(idle_cycles() == 0, $sformatf("%0d idle cycles after one cycle of req_ready low",
+                                        idle_cycles()));
+
+    // and with req_ready toggling
+    send_burst(130);
+    repeat (100) begin
+      @(negedge clk);
+      req_ready = !req_ready;
+    end
+    req_ready = 1'b1;
+    wait_idle();
+    $display("burst with req_ready toggling: %0d requests, %0d expired", requests, expired);
+    check(requests + expired == 32, $sformatf("%0d requests for 32 failures", requests));
+    $display("FIGURE toggle_burst_cycles %0.3f",
+             real'(last_request - first_presented + 1) / requests);
+    check(idle_cycles() == 0, $sformatf("%0d idle cycles with req_ready toggling",
+                                        idle_cycles()));
 
     if (errors == 0) $display("PASS rwv_scheduler_tb");
     else $display("FAIL rwv_scheduler_tb, %0d errors", errors);
