@@ -426,7 +426,13 @@ clk_core cycles. A queued request is presented on ``req_valid`` only if its
 deadline has not passed in the first cycle of its presentation. Otherwise it
 is dropped at the head of the queue and counted in DROP_EXPIRED, one request
 per cycle, also while ``req_ready`` is low. Once presented, a request holds
-until it is taken, even past its deadline.
+until it is taken, even past its deadline. A request that takes the bypass
+of an empty queue is not tested, so one allocated at age 11 for s + F is
+presented in cycle 12, one cycle past its deadline, as the latency rule
+allows. The request register is reloaded in every cycle in which ``req_ready``
+takes a request and another one waits, so a burst loses no cycle after
+``req_ready`` drops, and with ``req_ready`` high every other cycle one request
+leaves per two cycles.
 
 FLIGHT and TRACK_ENABLE are read in the arbiter's grant cycle and SET_TIME in
 the cycle after the allocation, so a request that meets a configuration change
