@@ -94,7 +94,11 @@
       "+test=allocation +seed=3",
       "+test=backpressure +seed=4",
       "+test=reset +seed=5",
-      "+test=reset_sweep +seed=6"
+      "+test=reset_sweep +seed=6",
+      "+test=arbitration +seed=7",
+      "+test=refrepeat +seed=8",
+      "+test=arbitration +seed=7 +rck_phase_ps=1113",
+      "+test=workload +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

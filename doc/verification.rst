@@ -17,7 +17,7 @@ files and then ``model/rwv_model_pkg.sv`` and ``tb/rwv_tb.sv``, in that
 order. Each run is selected by ``+test=NAME`` with ``+seed=N``, and
 ``+period_ns`` sets the clk_core period (8.333 ns). ``+verbose`` lists every
 expected report and every request. A run passes when its last line is
-``BENCH PASS``. Every error prints a line starting with ``BENCH FAIL``, and a
+``BENCH PASS``. Every error prints a line starting with ``BENCH FAIL``. A failing run stops 20 us after its first error, and a
 watchdog ends a run after 400 us of simulated time.
 
 Stimulus
@@ -93,8 +93,33 @@ and track whose deadline still allows it. The bench then checks:
   for 20 cycles the request was allocated in the cycle before it appeared, so
   its age a is known and the single expected target is checked. Otherwise
   both first-candidate sets are allowed
-- that req_valid and req_data hold until the transfer, and that req_valid is
-  low while the core is in reset
+- that req_valid and req_data hold until the transfer, that req_valid is
+  low while the core is in reset, and that no request of a pair read before
+  a core reset appears after it
+
+When several pairs close in the same cycle, their requests must leave one
+per cycle in grant order. The i-th request of such a burst (counting from 0)
+must be presented no later than the run's uncontended latency plus i after
+the latest cycle 0 of the burst, which holds only if count-only reports never
+hold back a failed one. Within a partition the tracks of a burst must leave in
+rotation (ascending track numbers starting anywhere), and while all four
+partitions have failed reports waiting, any four consecutive requests must
+come from four different partitions. As an example, with the lone failure
+at latency 8 and 32 tracks failing together, the last request is due by
+cycle 39.
+
+The rpt_age of the partitions is seen through the first candidate set. The
+bench counts the requests allocated at age 11 (which must target s + F) and
+at age 12 (which must target s + F + 1), and the arbitration run fails if
+either count is zero.
+
+While a configuration transfer is cut by hresetn, a request allocated
+between the write and the release of hresetn may use the old or the new
+FLIGHT, and from the release on also the reset value 4. The bench takes the
+value whose reference target the request meets, and fails the request if
+none does. Pairs that close from 16 cycles before the release to 64 cycles
+after it are optional, and later ones must give no report because the
+reset value of ENABLE is 0.
 
 At the end of a run every counter is read over AHB and compared with the sum
 over the expected reports since the last core reset. The number of failed
@@ -143,8 +168,12 @@ Runs
        tracks at once with F = 7. Set 49 fails again on track 6 after 36 set
        times, when the row of set 53 has aged out (target track 7 again).
        Twenty failures of set 52 with only track 31 enabled and F = 15, so
-       DROP_NO_SLOT counts the rest
-     - R3, R8, enable mask, DROP_NO_SLOT
+       DROP_NO_SLOT counts the rest. Track 12 carries 470 echo-only
+       differences in every pair, so MISMATCH_COUNT[12] ends above 2,560.
+       Finally set 70 fails twice on track 12, 262 set times apart, and both
+       must get slot 74/13, since the row of set 74 is left alone for more
+       than 256 set times
+     - R3, R8, enable mask, DROP_NO_SLOT, row age
    * - ``+test=backpressure +seed=4``
      - SET_TIME 64 and FLIGHT 0 (taken as 1). Bursts of 8 and 16 with
        req_ready toggling every cycle, and one of 8 with a single low cycle.
@@ -160,10 +189,11 @@ Runs
        hresetn rises (ignored), one at the third (taken), and an echo pair
        starting in the first cycle that takes echo words. hresetn alone in
        mid-traffic (registers back to reset values, reports stop because
-       ENABLE is 0). rst_n alone in mid-traffic: STATUS.CORE_RESET, a counter
-       read ending with ERROR, a write taken during the reset and then used by
-       the core, counters cleared, an echo pair starting in the first cycle,
-       and relocking
+       ENABLE is 0). rst_n alone in mid-traffic with a request held in the
+       output register (req_ready low): STATUS.CORE_RESET, a counter read
+       ending with ERROR, a write taken during the reset and then used by the
+       core, counters cleared, no request from before the reset, an echo pair
+       starting in the first cycle, and relocking
      - R4, resets in traffic, first access after each reset
    * - ``+test=reset_sweep +seed=6``
      - From random traffic and AHB writes, both resets at their minimum
@@ -175,29 +205,78 @@ Runs
        (no reports with ENABLE 0, then targets and flags with the reset values
        of FLIGHT, TRACK_ENABLE and THRESHOLD) are checked
      - R4, resets at minimum length, hresetn during a configuration transfer
+   * - ``+test=arbitration +seed=7``
+     - All groups on one rck phase (``+rck_phase_ps``, 3.59 ns by default)
+       with FLIGHT 6 and THRESHOLD 2. A lone failure on track 9 gives the
+       uncontended latency. Then group 0 fails on tracks 4 to 7 while every
+       other track sends a count-only report, all 32 tracks fail together,
+       and group 3 fails while the others send count-only reports. Burst
+       order and latency, allocations at ages 11 and 12. A write with
+       ``ahb_hsel`` low must be ignored. Two FLIGHT writes (6 to 11) are cut
+       by hresetn after 1 and 6 hclk cycles while 32 failures close about 5
+       cycles apart
+     - report arbitration, rpt_age, hresetn during a transfer
+   * - ``+test=refrepeat +seed=8``
+     - Sets 49, 50, 49 and 51 on every track with the echo leading by 1.1
+       pairs and THRESHOLD 1, with two, one or no echo-only differences per
+       track and a tape error on the second set 49 of every fourth track.
+       Every pair must keep its reference
+     - reference rule for a repeated set number
+   * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
+     - As the arbitration run, on the rck phase of the other runs
+     - write edge close to a clk_core edge
 
 Protocol model counterexamples
 ------------------------------
 
 Each counterexample of the protocol models in ``model/murphi/`` becomes a
-directed case of the run whose resources it touches (allocation or
-backpressure), or a run of its own if none fits. Six runs are in use, so six
-more can be added within the limit of twelve.
+directed case of the run whose resources it touches (allocation,
+backpressure or arbitration), or a run of its own if none fits. Nine runs are
+in use, so three more can be added within the limit of twelve.
+
+The protocol models have reported four counterexamples and a short row age
+limit: a late search reaching a live row, a retag of the previous set's row,
+a full queue with a free flop entry, a failed verdict held over a set time
+(a partition case), and a row emptied 15 set times and 1 cycle after its
+retag. Their directed tests are not in the bench yet. Most of them check
+rules that the models propose to change (the end of the search window, the
+row age limit and the full-queue rule), so the expected outcome depends on
+how the interface settles them.
+
+Known misses
+------------
+
+Two runs fail on the RTL and are listed in ``tb/pending``:
+
+- ``+test=refrepeat +seed=8``. The first pair of set 49 is reported with
+  NO_REFERENCE and a mismatch count of 0 on every track, although the echo of
+  the second set 49 only overwrites words that the comparator has used.
+- ``+test=arbitration +seed=7 +rck_phase_ps=1113``. With all groups on this
+  rck phase the write edge of the last entry of set 22 falls 0.1 ns after a
+  clk_core edge. The requests of that burst come one cycle earlier than the
+  cycle-0 rule allows, and the request allocated at age 11 by that rule gets
+  set s + F + 1. The run with the default phase of 3.59 ns passes. It is not
+  yet settled whether the bench's edge rule or the partition's timing is at
+  fault.
+
+The mutant check of sign-off needs every run to pass with no mutant on, so
+while these misses stand it ends in an error, and the mutant figures are
+taken with the two runs left out of the plusargs list.
 
 What is not checked
 -------------------
 
-- The arbitration order between partitions and between tracks is not checked
-  directly, only through latency, the burst rate and the order that the
-  occupancy table implies.
-- rpt_age and the report ports of the partitions are internal to rwv_top and
-  are seen only through the allocation age rule.
+- The order of reports that do not close in the same cycle, and the order
+  among count-only reports, which leave no request.
+- The report ports of the partitions are seen only through requests and
+  counters.
 - The SYNDROME flag of a truncated pair.
-- Counter saturation at 0xFFFF, and deadlines older than 2^23 cycles.
-- The row age limit is tested at 16 to 36 set times, not at exactly 256 set
-  times after the last use of a row, since 256 set times at the smallest
-  SET_TIME are 137 us.
-- Whether a configuration transfer cut by hresetn gives the old or the new
-  values in the few cycles before the reset values arrive. Only the end state
-  is checked.
+- Counter saturation at 0xFFFF. A track takes at least 2.6 ms of readback
+  (about 70 s of simulation) to collect 65,535 mismatched bytes, and the drop
+  counters need a similar time.
+- Deadlines older than 2^23 cycles.
+- During a transfer cut by hresetn only FLIGHT is observed, not the other
+  fields.
+- A counter read and a report of the same track in one cycle are met only by
+  chance in the background reads.
 - Scan shift, which has its own simulation.

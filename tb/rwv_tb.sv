@@ -182,6 +182,7 @@ module rwv_tb;
   // reset tracking
   longint core_accept_cycle;
   longint last_core_reset_cycle;
+  longint core_reset_assert_cycle;
   int rise_count[4];
   int pending_entry_end[4][$];
   int pending_entry_record[4][$];
@@ -223,6 +224,17 @@ module rwv_tb;
   bit drop_done;
   bit ready_ring[4096];
   bit transfer_ring[4096];
+
+  // first-candidate rule around the age limit
+  int allocated_at_limit;
+  int allocated_past_limit;
+
+  // FLIGHT values allowed while a configuration transfer is cut by hresetn
+  int window_flights[$];
+  longint window_start_cycle;
+  longint window_release_cycle;
+  longint window_end_cycle;
+  int window_requests;
 
   // --------------------------------------------------------------------
   // time and error utilities
@@ -396,7 +408,9 @@ module rwv_tb;
     r.expect_failed = core_enable && r.flags[FLAG_FAILED];
     r.expect_count_only = core_enable && !r.flags[FLAG_FAILED] && r.mismatches > 0 && !r.no_reference;
     r.optional = r.echo_broken || r.readback_broken || r.echo_first < last_core_reset_cycle
-                 || r.cycle0 <= config_settled_cycle + 4 && r.cycle0 + 16 >= config_changed_cycle;
+                 || r.cycle0 <= config_settled_cycle + 4 && r.cycle0 + 16 >= config_changed_cycle
+                 || window_release_cycle > 0 && r.cycle0 + 16 >= window_release_cycle
+                    && r.cycle0 <= window_end_cycle;
     records[record] = r;
     if (verbose && (r.expect_failed || r.expect_count_only || r.optional))
       $display("pair track %0d set %0d cycle 0 at %0d: flags %02h mismatches %0d%s%s", r.track, r.set_number,
@@ -682,7 +696,44 @@ module rwv_tb;
     return (fresh != NO_RECORD) ? fresh : oldest;
   endfunction
 
+  // While a cut transfer is open the core may hold the old or the new FLIGHT,
+  // so the request is checked with the value whose reference target it meets.
   function automatic void take_request(logic [39:0] request, longint first_valid, longint transfer);
+    int kept_flight;
+    int chosen;
+    int candidates[$];
+    logic [7:0] expected_set;
+    int expected_track;
+    if (window_flights.size() == 0 || first_valid - 1 < window_start_cycle || first_valid - 1 > window_end_cycle) begin
+      check_request(request, first_valid, transfer);
+      return;
+    end
+    window_requests++;
+    kept_flight = model.flight;
+    chosen = -1;
+    candidates = window_flights;
+    if (first_valid - 1 >= window_release_cycle)
+      candidates.push_back(4);
+    foreach (candidates[i]) begin
+      model.flight = candidates[i];
+      for (int age = 0; age <= LATENCY_LIMIT; age += LATENCY_LIMIT)
+        if (chosen < 0
+            && model.search(request[26:19], int'(request[18:14]), age, first_valid - 1, expected_set, expected_track)
+            && expected_set == request[39:32] && expected_track == int'(request[31:27]))
+          chosen = candidates[i];
+    end
+    if (chosen < 0) begin
+      fail($sformatf("request during a cut configuration transfer fits no allowed FLIGHT: %s", request_text(request)));
+      chosen = window_flights[0];
+    end else if (verbose) begin
+      $display("request during the cut transfer taken with FLIGHT %0d", chosen);
+    end
+    model.flight = chosen;
+    check_request(request, first_valid, transfer);
+    model.flight = kept_flight;
+  endfunction
+
+  function automatic void check_request(logic [39:0] request, longint first_valid, longint transfer);
     logic [7:0] target_set;
     int target_track;
     logic [7:0] failed_set;
@@ -720,6 +771,8 @@ module rwv_tb;
       return;
     end
     r = records[record];
+    if (r.cycle0 < core_reset_assert_cycle && first_valid > core_reset_assert_cycle)
+      fail($sformatf("request from before the core reset: %s", request_text(request)));
     r.matched = 1'b1;
     r.first_valid = first_valid;
     r.transfer_cycle = transfer;
@@ -774,6 +827,10 @@ module rwv_tb;
       if (!found || expected_set != target_set || expected_track != target_track)
         fail($sformatf("%s, reference target %0d/%0d (age %0d)%s", request_text(request), expected_set,
                        expected_track, age, found ? "" : " none free"));
+      if (age + 1 == LATENCY_LIMIT)
+        allocated_at_limit++;
+      if (age == LATENCY_LIMIT)
+        allocated_past_limit++;
     end else begin
       found = model.search(failed_set, failed_track, 0, first_valid - 1, expected_set, expected_track);
       other_found = model.search(failed_set, failed_track, LATENCY_LIMIT, first_valid - 1, other_set, other_track);
@@ -880,6 +937,23 @@ module rwv_tb;
       error = 1'b1;
   endtask
 
+  // a write with HSEL low, as one to another slave on the bus
+  task automatic unselected_write(logic [11:0] address, logic [31:0] data);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("unselected transfer is answered");
+  endtask
+
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, string name);
     logic [31:0] data;
     bit error;
@@ -964,6 +1038,7 @@ module rwv_tb;
 
   task automatic assert_core_reset();
     rst_n = 1'b0;
+    core_reset_assert_cycle = cycle;
     core_accept_cycle = 64'h7FFF_FFFF_FFFF;
     core_enable = 1'b0;
     core_threshold = 0;
@@ -1352,11 +1427,20 @@ module rwv_tb;
             default: if (track < 20)
               spec.echo_errors = 1 + source.below(5);
           endcase
+          if (track == 12)
+            spec.echo_errors = 470;
           record = add_pair(track, first_slot + n * PAIR_BITS, set_number, lag, spec);
           if (track == 0)
             phase_end[n] = records[record].end_ps;
         end
       end
+
+    // set 70 fails twice on track 12, 262 set times apart
+    spec = clean_spec();
+    spec.read_errors = 1;
+    spec.echo_errors = 470;
+    void'(add_pair(12, next_slot(12) + slots_for_us(6.0), 8'd70, lag, spec));
+    void'(add_pair(12, next_slot(12) + 262 * 64 * core_period_ps / rck_half_ps[1], 8'd70, lag, spec));
 
     start_lanes();
     initial_reset();
@@ -1376,6 +1460,10 @@ module rwv_tb;
     // twenty failures of set 52 for the sixteen slots of track 31
     configure(1'b1, 15, 64, 0, 32'h8000_0000);
     wait_until(phase_end[3] + 3000 * 1000);
+
+    // the row of set 74 is left alone for 262 set times, so the second failure of set 70 gets slot 74/13 again
+    configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
+    wait_until(latest_end_ps() + 2000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, -1);
   endtask
@@ -1667,7 +1755,11 @@ module rwv_tb;
     configure(1'b1, 9, 2342, 3, ~32'h0000_4002);
 
     // core reset alone in mid-traffic
+    wait_until(pair_end[1] + 2 * 976 * 5000 - 500 * 1000);
+    ready_policy = READY_LOW;
     wait_until(pair_end[1] + 2 * 976 * 5000 + 1500 * 1000);
+    if (req_valid !== 1'b1)
+      fail("no request held in the output register before the core reset");
     echo_junk = 1'b1;
     assert_core_reset();
     core_cycles(4);
@@ -1678,6 +1770,7 @@ module rwv_tb;
     ahb_write(ADDR_THRESHOLD, 32'h1);
     core_cycles(40);
     force_echo_track = 9;
+    ready_policy = READY_HIGH;
     release_core_reset();
     wait (cycle >= core_accept_cycle);
     echo_junk = 1'b0;
@@ -1836,6 +1929,238 @@ module rwv_tb;
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
+  // Requests of a burst whose pairs closed together leave one per cycle in
+  // grant order. Count-only reports never hold back a failed one, each
+  // partition's tracks rotate, and with every partition busy any four
+  // consecutive requests come from all four.
+  task automatic check_burst_order(int burst, int base_latency, bit partitions_rotate);
+    int order[$];
+    int tracks[$];
+    int expected;
+    int position;
+    int descents;
+    int groups_seen;
+    longint latest_cycle0;
+    pair_record_t r;
+    expected = 0;
+    latest_cycle0 = 0;
+    foreach (records[i])
+      if (records[i].burst == burst) begin
+        expected++;
+        if (records[i].cycle0 > latest_cycle0)
+          latest_cycle0 = records[i].cycle0;
+        if (records[i].matched) begin
+          position = 0;
+          while (position < order.size() && records[order[position]].first_valid < records[i].first_valid)
+            position++;
+          order.insert(position, i);
+        end
+      end
+    if (expected == 0 || order.size() != expected) begin
+      fail($sformatf("burst %0d has %0d requests for %0d failed pairs", burst, order.size(), expected));
+      return;
+    end
+
+    foreach (order[k]) begin
+      r = records[order[k]];
+      if (r.first_valid > latest_cycle0 + base_latency + k)
+        fail($sformatf("burst %0d: request %0d (track %0d set %0d) in cycle %0d, limit %0d", burst, k, r.track,
+                       r.set_number, r.first_valid - latest_cycle0, base_latency + k));
+    end
+
+    // tracks of a partition in rotation
+    for (int g = 0; g < 4; g++) begin
+      tracks.delete();
+      foreach (order[k])
+        if (records[order[k]].group == g)
+          tracks.push_back(records[order[k]].track % 8);
+      descents = 0;
+      for (int k = 1; k < tracks.size(); k++)
+        if (tracks[k] < tracks[k - 1])
+          descents++;
+      if (descents > 1 || descents == 1 && tracks[tracks.size() - 1] > tracks[0])
+        fail($sformatf("burst %0d: tracks of group %0d leave in order %p, not in rotation", burst, g, tracks));
+    end
+
+    if (partitions_rotate)
+      for (int k = 0; k + 3 < order.size(); k++) begin
+        groups_seen = 0;
+        for (int j = 0; j < 4; j++)
+          groups_seen |= 1 << records[order[k + j]].group;
+        if (groups_seen != 15)
+          fail($sformatf("burst %0d: requests %0d to %0d come from groups %04b", burst, k, k + 3, groups_seen));
+      end
+    $display("burst %0d: %0d requests in cycles %0d to %0d after the last cycle 0", burst, order.size(),
+             records[order[0]].first_valid - latest_cycle0, records[order[order.size() - 1]].first_valid - latest_cycle0);
+  endtask
+
+  // Writes FLIGHT and cuts its transfer with hresetn after a few hclk cycles.
+  // Until the reset values arrive the core may use the old or the new value.
+  // They bring ENABLE 0, so pairs that close later must give no report.
+  task automatic cut_transfer(longint start_ps, int delay, int new_flight);
+    wait_until(start_ps);
+    window_start_cycle = cycle;
+    window_release_cycle = 64'h7FFF_FFFF_FFFF;
+    window_end_cycle = 64'h7FFF_FFFF_FFFF;
+    window_flights = '{model.flight, new_flight};
+    window_requests = 0;
+    ahb_write(ADDR_FLIGHT, 32'(new_flight));
+    hclk_cycles(delay);
+    hresetn = 1'b0;
+    hclk_cycles(16);
+    hresetn = 1'b1;
+    window_release_cycle = cycle;
+    window_end_cycle = cycle + 64;
+    reset_register_images();
+    hclk_cycles(2);
+    wait_config();
+    wait (cycle > window_end_cycle + 200);
+    $display("cut transfer after %0d hclk cycles: %0d requests between the write and the reset values", delay,
+             window_requests);
+    if (window_requests == 0)
+      fail("no request during the cut configuration transfer");
+    window_flights.delete();
+  endtask
+
+  // -------- arbitration: report order, waiting ages, configuration cut by hresetn
+
+  task automatic test_arbitration();
+    real lag;
+    longint first_slot;
+    longint start_slot;
+    int track;
+    int record;
+    int base_latency;
+    pair_spec_t spec;
+    longint pair_end[6];
+    longint cut_start[2];
+    logic [7:0] first_set;
+    int common_phase;
+    lag = 1.1;
+    first_set = 8'd20;
+
+    // every group on one rck phase, so that their pairs close in the same cycle
+    if (!$value$plusargs("rck_phase_ps=%d", common_phase))
+      common_phase = 3590;
+    for (int g = 0; g < 4; g++)
+      rck_phase_ps[g] = common_phase;
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot - PAIR_BITS - 16);
+        push_unechoed_pair(track, first_set - 8'd2);
+        for (int n = 0; n < 6; n++) begin
+          spec = clean_spec();
+          start_slot = first_slot + n * PAIR_BITS;
+          case (n)
+            0: if (track == 9)
+              spec.read_errors = 2;
+            1: if (g == 0 && i >= 4) begin
+              spec.read_errors = 1;
+              spec.burst = 0;
+            end else begin
+              spec.echo_errors = 1 + source.below(2);
+            end
+            2: begin
+              spec.read_errors = 1 + source.below(2);
+              spec.burst = 1;
+            end
+            3: if (g == 3) begin
+              spec.read_errors = 1;
+              spec.burst = 2;
+            end else if (i % 2 == 0) begin
+              spec.echo_errors = 2;
+            end
+            default: begin
+              spec.read_errors = 1;
+              start_slot += 8 * track;
+            end
+          endcase
+          record = add_pair(track, start_slot, first_set + 8'(n), lag, spec);
+          if (track == 0)
+            pair_end[n] = records[record].end_ps;
+          if (track == 6 && n >= 4)
+            cut_start[n - 4] = records[record].end_ps;
+        end
+      end
+
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
+    unselected_write(ADDR_THRESHOLD, 32'h1AB);
+    expect_read(ADDR_THRESHOLD, 32'h2, "THRESHOLD after a write to another slave");
+
+    // a lone failure gives the uncontended latency that the bursts build on
+    wait_until(pair_end[0] + 1000 * 1000);
+    base_latency = worst_latency;
+    if (uncontended_seen == 0)
+      fail("the lone failed pair gave no uncontended latency");
+
+    // failed before count-only, rotation among tracks and partitions, ages past the limit
+    wait_until(pair_end[3] + 1000 * 1000);
+    check_burst_order(0, base_latency, 1'b0);
+    check_burst_order(1, base_latency, 1'b1);
+    check_burst_order(2, base_latency, 1'b0);
+    $display("allocations at age %0d: %0d, at age %0d: %0d", LATENCY_LIMIT - 1, allocated_at_limit, LATENCY_LIMIT,
+             allocated_past_limit);
+    if (allocated_at_limit == 0 || allocated_past_limit == 0)
+      fail("the bursts gave no allocation on both sides of the age limit");
+
+    // hresetn cuts a FLIGHT transfer while the pairs close four to five cycles apart
+    cut_transfer(cut_start[0], 1, 11);
+    configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
+    cut_transfer(cut_start[1], 6, 11);
+    wait_until(latest_end_ps() + 2000 * 1000);
+    core_cycles(64);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
+  // -------- refrepeat: a set number repeats two pairs later at a readback lag of 1.1 pairs
+
+  task automatic test_refrepeat();
+    real lag;
+    longint first_slot;
+    int track;
+    pair_spec_t spec;
+    logic [7:0] sets[4];
+    lag = 1.1;
+    sets = '{8'd49, 8'd50, 8'd49, 8'd51};
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot - PAIR_BITS - 16);
+        push_unechoed_pair(track, 8'd30);
+        for (int n = 0; n < 4; n++) begin
+          spec = clean_spec();
+          if (i % 4 == 1)
+            spec.echo_errors = 2;
+          if (i % 4 == 2)
+            spec.echo_errors = 1;
+          if (i % 4 == 3 && n == 2)
+            spec.read_errors = 1;
+          void'(add_pair(track, first_slot + n * PAIR_BITS, sets[n], lag, spec));
+        end
+      end
+
+    // the echo of the second set 49 overwrites slot 1 only behind the first one's compare
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 4, 2342, 1, 32'hFFFF_FFFF);
+    wait_until(latest_end_ps() + 2000 * 1000);
+    core_cycles(64);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
+
+  // a failing run stops 20 us after its first error
+  initial begin : early_stop
+    wait (errors > 0);
+    #20000;
+    finish_run();
+  end
+
   initial begin : main
     int watchdog_us;
     errors = 0;
@@ -1866,6 +2191,7 @@ module rwv_tb;
     ahb_hwdata = 32'h0;
     core_accept_cycle = 64'h7FFF_FFFF_FFFF;
     last_core_reset_cycle = 0;
+    core_reset_assert_cycle = -1;
     core_enable = 1'b0;
     core_threshold = 0;
     config_settled_cycle = 0;
@@ -1886,6 +2212,13 @@ module rwv_tb;
     figures_wanted = 1'b0;
     force_echo_track = -1;
     echo_junk = 1'b0;
+    allocated_at_limit = 0;
+    allocated_past_limit = 0;
+    window_flights.delete();
+    window_start_cycle = 0;
+    window_release_cycle = 0;
+    window_end_cycle = 0;
+    window_requests = 0;
     foreach (valid_history[i])
       valid_history[i] = 1'b0;
     reset_register_images();
@@ -1918,6 +2251,8 @@ module rwv_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
+      "arbitration": test_arbitration();
+      "refrepeat": test_refrepeat();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
