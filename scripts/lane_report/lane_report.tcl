@@ -1,0 +1,168 @@
+# Readback lane skew and rck insertion at the capture flops, one corner a session
+# Run from the project root by lane_report.sh, which sets the LANE_* variables.
+
+set level $env(LANE_LEVEL)
+set corner $env(LANE_CORNER)
+set window $env(LANE_WINDOW)
+set insertion_limit $env(LANE_INSERTION)
+set estimate [expr {$env(LANE_SPEFS) eq ""}]
+
+# libraries of the corner
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner_names [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $corner_names $corner] cell_view sram_view
+read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+}
+
+# design and parasitics
+if {$estimate} {
+    # Before the tree there is no SPEF: wires are estimated from placement.
+    read_db $env(LANE_DB)
+    source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+} else {
+    foreach netlist $env(LANE_NETLISTS) {
+        read_verilog $netlist
+    }
+    link_design $env(LANE_DESIGN)
+    # each entry: instance path (empty for the top) and SPEF
+    foreach {instance spef} $env(LANE_SPEFS) {
+        if {$instance eq "-"} {
+            read_spef $spef
+        } else {
+            read_spef -path $instance $spef
+        }
+    }
+}
+
+# The committed SDC gives clocks, case analysis and drivers. The lanes then
+# get a zero input delay on both edges, so that a data arrival is the path
+# delay from the pin. Before the tree the clocks are still propagated, through
+# the placed clock net.
+set clock_tree_built [expr {!$estimate}]
+source $env(LANE_SDC)
+set_propagated_clock [all_clocks]
+if {$estimate} {
+    estimate_parasitics -placement
+}
+
+proc lane_clock {level track} {
+    if {$level eq "group"} {
+        return rck
+    }
+    return rck[expr {$track / 8}]
+}
+
+set lane_count [expr {$level eq "group" ? 8 : 32}]
+foreach kind {rd_data rd_valid} {
+    for {set track 0} {$track < $lane_count} {incr track} {
+        set port [get_ports "$kind\[$track\]"]
+        set clock [get_clocks [lane_clock $level $track]]
+        set_input_delay 0 -clock $clock $port
+        set_input_delay 0 -clock $clock -clock_fall -add_delay $port
+    }
+}
+
+# Setup paths pair late data with an early clock, hold paths early data with
+# a late clock, so the two give both ends of each lane's skew. All numbers
+# are taken before any other query, which would free the path objects.
+set rows {}
+foreach kind {rd_data rd_valid} {
+    for {set track 0} {$track < $lane_count} {incr track} {
+        set port [get_ports "$kind\[$track\]"]
+        set flops [dict create]
+        foreach delay {max min} {
+            foreach path_end [find_timing_paths -from $port -path_delay $delay \
+                                  -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set data [$path_end path]
+                set clock [$path_end target_clk_path]
+                set flop [get_full_name [[$path_end pin] instance]]
+                set data_delay [expr {([$data arrival] - [[$data start_path] arrival]) * 1e9}]
+                set clock_arrival [expr {[$clock arrival] * 1e9}]
+                set clock_delay [expr {$clock_arrival - [[$clock start_path] arrival] * 1e9}]
+                set boundary ""
+                foreach pin [$clock pins] {
+                    if {[regexp {^(u_group\d)/} [get_full_name $pin] -> partition]} {
+                        set boundary [get_full_name $pin]
+                    }
+                }
+                dict set flops $flop $delay [list $data_delay $clock_delay $clock_arrival $boundary]
+            }
+        }
+        lappend rows [list "$kind\[$track\]" $flops]
+    }
+}
+
+# At the top, the insertion counts from the partition's rck pin. The arrival
+# at the first cell behind it is read for both edges, and the edge that lies
+# less than half a period before the flop's clock arrival is the one.
+proc partition_entry {boundary clock_arrival} {
+    set best ""
+    foreach edge {rise fall} {
+        foreach delay {max min} {
+            set arrival [get_property [get_pins $boundary] arrival_${delay}_$edge]
+            if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+            set offset [expr {fmod($clock_arrival - $arrival + 100.0, 5.0)}]
+            if {$best eq "" || $offset < $best} {
+                set best $offset
+            }
+        }
+    }
+    return $best
+}
+
+puts ""
+if {$estimate} {
+    puts "PRE-TREE ESTIMATE: placement parasitics and the clock net as placed, no tree; the figures are estimates only"
+}
+puts "lane report, $level, $corner corner: data minus rck arrival at each capture flop (skew) within +/-$window ns, rck insertion at most $insertion_limit ns"
+puts [format "%-14s %-46s %9s %9s %10s" lane "capture flop" "skew min" "skew max" "insertion"]
+set misses 0
+set flop_count 0
+foreach row $rows {
+    lassign $row lane flops
+    if {[dict size $flops] != 2} {
+        puts "MISS $lane reaches [dict size $flops] capture flops, two are expected"
+        incr misses
+    }
+    dict for {flop figures} $flops {
+        incr flop_count
+        if {![dict exists $figures max] || ![dict exists $figures min]} {
+            puts "MISS $lane -> $flop has no setup or no hold path"
+            incr misses
+            continue
+        }
+        lassign [dict get $figures max] late_data early_clock clock_arrival boundary
+        lassign [dict get $figures min] early_data late_clock
+        set late [expr {$late_data - $early_clock}]
+        set early [expr {$early_data - $late_clock}]
+        if {$level eq "group"} {
+            set insertion $late_clock
+        } elseif {$boundary eq ""} {
+            puts "MISS $lane -> $flop: its clock path enters no partition"
+            incr misses
+            continue
+        } else {
+            set insertion [expr {[partition_entry $boundary $clock_arrival] + $late_clock - $early_clock}]
+        }
+        set mark ""
+        if {$late > $window || $early < -$window || $insertion > $insertion_limit} {
+            set mark "  MISS"
+            incr misses
+        }
+        puts [format "%-14s %-46s %9.3f %9.3f %10.3f%s" $lane $flop $early $late $insertion $mark]
+    }
+}
+puts "$flop_count capture flops, $misses out of window"
+if {$flop_count != 4 * $lane_count} {
+    puts "LANES FAIL: [expr {4 * $lane_count}] capture flops expected"
+    exit 1
+}
+if {$misses > 0} {
+    puts "LANES FAIL"
+    exit 1
+}
+puts "LANES PASS"
