@@ -1,13 +1,96 @@
 include = "signoff/rwv_top.limits.toml"
 design = "design.json"
 
+# The partition's views; -D partition_views=... points at another build
+[vars]
+partition_views = "build/rwv_group/abstract"
+
 [files]
-synth = "build/rwv_top/results/1_synth.v"
+synth = "build/rwv_top/results/1_2_yosys.v"
 odb = "build/rwv_top/results/6_final.odb"
 gds = "build/rwv_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rwv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rwv_top.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The partition, hardened once and placed four times
+[[macro]]
+name = "rwv_group"
+lef = "$partition_views/rwv_group.lef"
+gds = "build/rwv_group/results/6_final.gds"
+lib = { slow = "$partition_views/rwv_group_slow.lib", typical = "$partition_views/rwv_group_typ.lib", fast = "$partition_views/rwv_group_fast.lib" }
+
+# Board side of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports idle on the core clock outside shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Tester side in shift, a quarter of the scan period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops and are stitched into the partitions' chains after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through u_core_reset_sync and u_ahb_reset_sync; the partitions synchronize rst_n themselves"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "held high while shifting, and the reset synchronizers pass their input through"
+
+# Configuration and counter handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.config_request", "u_ahb_regs.count_request"]
+reason = "four-phase requests from hclk, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.config_acknowledge", "u_ahb_regs.count_acknowledge"]
+reason = "four-phase acknowledges from clk_core, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "CORE_RESET status into hclk, which ends a counter read with ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.hold_*", "u_ahb_regs.count_select", "u_ahb_regs.u_counter_fetch.hold"]
+reason = "holding registers, loaded only while their handshake is idle and read after the synchronized request or acknowledge"

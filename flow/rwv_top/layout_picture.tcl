@@ -1,0 +1,43 @@
+# Dump the placed top as rectangles for layout_picture.py, from the repository root
+
+set work [expr {[info exists ::env(TOP_WORK)] ? $::env(TOP_WORK) : "build/rwv_top"}]
+read_db $work/results/3_place.odb
+set block [ord::get_db_block]
+set out [open $work/reports/layout_boxes.txt w]
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind [expr {[$master getName] eq "rwv_group" ? "partition" : "bank"}]
+  } elseif {[$master findMTerm SCD] ne "NULL"} {
+    set kind flop
+  } else {
+    set kind cell
+  }
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $out "keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        puts $out "strap [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+}
+close $out

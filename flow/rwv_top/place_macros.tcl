@@ -1,0 +1,98 @@
+# Partitions and queue banks, found by master
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_y1 [$core yMax]
+set die_x1 [[$block getDieArea] xMax]
+set site_width [expr {round(0.48 * $micron)}]
+set row_height [expr {round(3.78 * $micron)}]
+
+proc snap {value origin pitch} {
+  return [expr {$origin + $pitch * int(floor(double($value - $origin) / $pitch))}]
+}
+
+set partitions {}
+set queue_banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "rwv_group"} {
+    lappend partitions [list [$inst getName] $inst]
+  } else {
+    lappend queue_banks [list [$inst getName] $inst]
+  }
+}
+if {[llength $partitions] != 4 || [llength $queue_banks] != 2} {
+  utl::error FLW 1 "expected 4 partitions and 2 queue banks, found [llength $partitions] and [llength $queue_banks]"
+}
+
+# Partitions in a row, group 3 at the west. Their x is a multiple of 3.36 um,
+# on both the 0.48 um cell grid and the 0.42 um grid of their Metal4 pins.
+set partition_pitch [expr {round(3.36 * $micron)}]
+set channel [expr {round($::env(PARTITION_CHANNEL) * $micron)}]
+set side [expr {round($::env(PARTITION_SIDE) * $micron)}]
+set south [expr {round($::env(SOUTH_STRIP) * $micron)}]
+set partition_y [expr {[snap [expr {$south - 1}] $core_y0 $row_height] + $row_height}]
+set x $side
+foreach entry [lsort -decreasing -index 0 $partitions] {
+  set inst [lindex $entry 1]
+  set x [snap $x 0 $partition_pitch]
+  $inst setOrient R0
+  $inst setLocation $x $partition_y
+  $inst setPlacementStatus LOCKED
+  puts "[$inst getName] at [expr {$x / double($micron)}] [expr {$partition_y / double($micron)}]"
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$x + $width + $channel}]
+}
+set partition_top [expr {$partition_y + [[[lindex $partitions 0 1] getMaster] getHeight]}]
+
+# Queue banks against the north edge on both sides of the middle, pins down.
+# The gap between them holds the top logic under the north pins.
+set middle [expr {$die_x1 / 2}]
+set bank_gap [expr {round(480 * $micron)}]
+set bank_top [expr {$core_y1 - round(10.0 * $micron)}]
+foreach entry [lsort -index 0 $queue_banks] east {0 1} {
+  set inst [lindex $entry 1]
+  set master [$inst getMaster]
+  set y [expr {$bank_top - [$master getHeight]}]
+  set y [expr {$core_y0 + $row_height * int(($y - $core_y0) / $row_height)}]
+  if {$east} {
+    set x [snap [expr {$middle + $bank_gap / 2}] $core_x0 $site_width]
+  } else {
+    set x [snap [expr {$middle - $bank_gap / 2 - [$master getWidth]}] $core_x0 $site_width]
+  }
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  puts "[$inst getName] at [expr {$x / double($micron)}] [expr {$y / double($micron)}]"
+}
+
+# Keep-outs: the channels and side strips beside the partitions, and a halo
+# around each bank
+set edges [list [$core xMin]]
+foreach entry [lsort -decreasing -index 0 $partitions] {
+  set box [[lindex $entry 1] getBBox]
+  lappend edges [$box xMin] [$box xMax]
+}
+lappend edges [$core xMax]
+foreach {x0 x1} $edges {
+  if {$x1 > $x0} {
+    set blockage [odb::dbBlockage_create $block $x0 $partition_y $x1 $partition_top]
+  }
+}
+set halo [expr {round(10.0 * $micron)}]
+foreach entry $queue_banks {
+  set box [[lindex $entry 1] getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $row_height}] \
+    [expr {[$box xMax] + $halo}] [expr {min([$box yMax] + $halo, $core_y1)}]
+}
+
+# The strip under the partitions is for the port buffers of the lanes and the
+# write-echo inputs. Global placement would spread top logic into it, so it is
+# blocked here and opened again once port_buffers.tcl has moved the buffers in.
+odb::dbBlockage_create $block [$core xMin] $core_y0 [$core xMax] $partition_y

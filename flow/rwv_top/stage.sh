@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Content stamp of one rwv_top stage: the previous stage's stamp, every input
+# file by content, and the settings in STAGE_SETTINGS.
+# usage: stage.sh check|record NAME PREVIOUS_STAMP FILE...
+# check keeps the digest that it computed, and record stores that one, so that
+# a file edited while the stage runs makes the next run redo the stage.
+set -euo pipefail
+
+action=$1
+name=$2
+previous=$3
+shift 3
+stamp="$TOP_STAMPS/$name.sha256"
+
+digest=$(
+  {
+    if [ -n "$previous" ]; then
+      cat "$previous"
+    fi
+    for file in "$@"; do
+      if [ ! -f "$file" ]; then
+        echo "rwv_top $name: missing input $file" >&2
+        exit 1
+      fi
+      printf '%s ' "$(basename "$file")"
+      sha256sum < "$file"
+    done
+    printf '%s\n' "${STAGE_SETTINGS:-}"
+  } | sha256sum | cut -d' ' -f1
+)
+
+case $action in
+  check)
+    if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
+      echo "rwv_top $name: up to date"
+      exit 0
+    fi
+    echo "rwv_top $name: inputs changed"
+    rm -f "$stamp"
+    mkdir -p "$TOP_STAMPS"
+    echo "$digest" > "$stamp.pending"
+    exit 1
+    ;;
+  record)
+    mv "$stamp.pending" "$stamp"
+    ;;
+esac
