@@ -1,0 +1,39 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(slow_1p08V_125C) with 5% derates and the specification's uncertainties,
+setup WNS and TNS of clk_core; hold at the fast corner once there is a tree.
+Area is the placed standard-cell area without macros. A dash means the stage
+did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - rwv_group_place_1
+     - rwv_group
+     - detailed placement, ideal clocks
+     - -0.226
+     - -1.83
+     - -
+     - -
+     - -
+     - 1,285,484 (51.9% with banks)
+   * - rwv_top_place_1
+     - rwv_top
+     - detailed placement, ideal clocks
+     - -11.54
+     - -5,052
+     - -0.28, slow corner, before repair
+     - -
+     - -
+     - 457,940 (20.0% of the free core)
