@@ -21,6 +21,7 @@ module rwv_comparator
   input  logic [7:0][7:0]      byte_b,
   input  logic [7:0][3:0]      tag_valid,
   input  logic [7:0][3:0][7:0] tag_set,
+  input  logic [7:0][3:0]      tag_load,
   input  logic [7:0][3:0][5:0] echo_words,
   input  logic [3:0]           bank_write,
   input  logic [3:0][8:0]      bank_write_address,
@@ -67,10 +68,14 @@ module rwv_comparator
 
     assign slot[track] = pair_set[track][1:0];
 
-    // slot still tagged with this pair's set
+    // slot still holds this pair's copy
+    logic retag;
+    logic own_copy;
     logic held;
 
-    assign held = tag_valid[track][slot[track]] && tag_set[track][slot[track]] == pair_set[track];
+    assign retag = tag_load[track][slot[track]];
+    assign held = own_copy && !retag && tag_valid[track][slot[track]]
+                  && tag_set[track][slot[track]] == pair_set[track];
 
     // byte pair compare
     logic        active;
@@ -140,6 +145,7 @@ module rwv_comparator
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         open <= 1'b0;
+        own_copy <= 1'b0;
         reference <= 1'b0;
         pending <= 1'b0;
         requested <= 1'b0;
@@ -150,6 +156,7 @@ module rwv_comparator
         epoch[track] <= 1'b0;
       end else if (pair_open[track]) begin
         open <= !pair_close[track];
+        own_copy <= !retag;
         reference <= pair_reference[track];
         pending <= 1'b0;
         requested <= 1'b0;
@@ -161,6 +168,9 @@ module rwv_comparator
       end else begin
         if (pair_close[track]) begin
           open <= 1'b0;
+        end
+        if (retag) begin
+          own_copy <= 1'b0;
         end
         reference <= reference_next;
         pending <= pending_next;

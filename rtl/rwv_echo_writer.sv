@@ -16,6 +16,7 @@ module rwv_echo_writer
   input  logic [1:0]           group_id,
   output logic [7:0][3:0]      tag_valid,
   output logic [7:0][3:0][7:0] tag_set,
+  output logic [7:0][3:0]      tag_load,
   output logic [7:0][3:0][5:0] echo_words,
   output logic [3:0]           bank_write,
   output logic [3:0][8:0]      bank_write_address,
@@ -275,16 +276,20 @@ module rwv_echo_writer
     assign pack[track] = pack_words;
   end
 
-  // slot tags
+  // Slot tags. tag_load marks the first cycle of every new tag, because a
+  // header that repeats the slot's set number leaves tag_set unchanged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
       tag_set <= '0;
+      tag_load <= '0;
     end else begin
+      tag_load <= '0;
       for (int track = 0; track < 8; track++) begin
         if (accept[track]) begin
           tag_valid[track][candidate_set[track][1:0]] <= 1'b1;
           tag_set[track][candidate_set[track][1:0]] <= candidate_set[track];
+          tag_load[track][candidate_set[track][1:0]] <= 1'b1;
         end
       end
     end

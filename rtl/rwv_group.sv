@@ -237,6 +237,7 @@ module rwv_group
   // echo writer
   logic [7:0][3:0]      tag_valid;
   logic [7:0][3:0][7:0] tag_set;
+  logic [7:0][3:0]      tag_load;
   logic [7:0][3:0][5:0] echo_words;
   logic [3:0]           bank_write;
   logic [3:0][8:0]      bank_write_address;
@@ -252,6 +253,7 @@ module rwv_group
     .group_id(group_id),
     .tag_valid(tag_valid),
     .tag_set(tag_set),
+    .tag_load(tag_load),
     .echo_words(echo_words),
     .bank_write(bank_write),
     .bank_write_address(bank_write_address),
@@ -613,6 +615,7 @@ module rwv_group
     .byte_b(byte_b),
     .tag_valid(tag_valid),
     .tag_set(tag_set),
+    .tag_load(tag_load),
     .echo_words(echo_words),
     .bank_write(bank_write),
     .bank_write_address(bank_write_address),

@@ -98,7 +98,7 @@ below. All event outputs are registers except ``byte_next``.
 
 The echo writer's outputs are taken with the shapes given in the partition
 inputs note: ``tag_valid[track][slot]``, ``tag_set[track][slot]``,
-``echo_words[track][slot]``, ``bank_write[bank]``,
+``tag_load[track][slot]``, ``echo_words[track][slot]``, ``bank_write[bank]``,
 ``bank_write_address[bank]`` = {track, word} and ``bank_write_data[bank]``.
 A bank word holds byte pairs 4w to 4w+3 of one pair, byte pair 4w+i in bits
 63-16i down to 48-16i, byte A in the upper half.
@@ -174,7 +174,7 @@ Comparator
 
 Per track the comparator holds two word registers, indexed by the low bit of
 the word number. It asks for word ``issued`` while that word is at most one
-ahead of the word in use and, while the slot still holds the pair's set,
+ahead of the word in use and, while the slot still holds the pair's copy,
 ``echo_words`` shows it written. After a retag the remaining words are still
 read until one is overwritten. One read per cycle is issued for the whole
 partition, round robin over the tracks. A read waits in a request register
@@ -182,9 +182,20 @@ while the echo writer writes its bank, and counts as read only when issued.
 Read data come back on one bus two cycles later, and a per-track epoch bit
 drops data that return after a new pair opened.
 
+The slot holds the pair's copy while its tag equals the pair's set and no
+``tag_load`` has come for the slot since the open. The tag compare alone is
+not enough, because a set number can repeat in the same slot two pairs later.
+Take sets 49, 50, 49 at a readback lag of 1.1 pairs. The echo of the second
+49 starts when the first one has been read to 0.9 of its length. The tag
+still reads 49 but ``echo_words`` falls to 0, so a comparator that only
+compared tags would stop reading, and the next byte pair would clear the
+reference. With ``tag_load`` the retag is seen, the last words are read from
+the old copy, and the new copy's writes land only on words already read.
+A ``tag_load`` in the open cycle itself also counts as a retag.
+
 Overwrites are seen at the bank port. A write to the track's row of the
 pair's bank, at a word not yet issued, while the slot no longer holds the
-pair's set, clears the reference. ``echo_words`` is used only to tell when a
+pair's copy, clears the reference. ``echo_words`` is used only to tell when a
 word may be read.
 
 A byte pair whose word is not there yet waits and is compared when the word
@@ -273,4 +284,6 @@ testbench also has a bad-input run that must fail.
        of 1 and 2, with ``rpt_ready`` toggling and with ``cfg_enable`` low.
        An echo faster than the line rate at a lag of 3.95 pairs overwrites
        the first set before it is read, and those pairs must report
-       NO_REFERENCE. A lag of 4.1 pairs must fail
+       NO_REFERENCE. With pair 2 carrying the set of pair 0 again, at lags
+       of 1.1 and 1.3 pairs, the old copy must still be compared to its end
+       and give no NO_REFERENCE. A lag of 4.1 pairs must fail

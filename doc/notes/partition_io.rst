@@ -78,6 +78,10 @@ output.
      - out
      - logic [7:0][3:0][7:0]
      - ``[track][slot]``, set number held in the slot
+   * - tag_load
+     - out
+     - logic [7:0][3:0]
+     - ``[track][slot]``, high in the first cycle of a new tag
    * - echo_words
      - out
      - logic [7:0][3:0][5:0]
@@ -125,6 +129,13 @@ pointer synchronizer, with no register in between. An entry written at edge
 E is therefore read in the clk_core cycle that starts at C2, the second
 clk_core edge after E.
 
+The RTL simulation has no clock delays, so C1 is simply the first clk_core
+edge in simulated time after E, however close. For example, with E at
+83,041.304 ns and clk_core edges at 83,041.923 ns and 83,049.374 ns, the
+first synchronizer stage takes the new pointer at 83,041.923 ns and the entry
+is popped in the cycle that starts at 83,049.374 ns. A testbench that works
+out cycle 0 must use the edge times it actually drives, not nominal ones.
+
 Echo writer
 -----------
 
@@ -137,6 +148,11 @@ the header restarts the search, and a word equal to 0x1ACF is taken as a new
 word 0. Acceptance sets ``tag_valid`` and ``tag_set`` of slot set mod 4 and
 clears its ``echo_words``. For word 3 on the port in cycle n, the new tag is
 seen from cycle n + 3, before any data word of the pair is packed.
+
+``tag_load`` is high in cycle n + 3 only. We need it because a set number can
+come back in the same slot two pairs later (49, 50, 49), and then
+``tag_set`` does not change. The comparator uses it to tell that the slot no
+longer holds the copy its open pair started with.
 
 The header check is compared in the classification stage, against the set of
 the track's last word 2. We do this to keep the 8:1 set mux and the CRC tree

@@ -63,6 +63,7 @@ build echo --top-module rwv_echo_writer_tb \
 run PASS echo
 run PASS echo +burst
 run FAIL echo +corrupt
+run FAIL echo +miss_load
 
 build bank -DFUNCTIONAL --top-module rwv_bank_tb \
   rtl/rwv_bank.sv rtl/rwv_queue_bank.sv tests/unit/rwv_bank_tb.sv $srams

@@ -66,6 +66,8 @@ run PASS group +threshold=1
 run PASS group +threshold=2
 run PASS group +disable
 run PASS group +lag=3.95 +fast_echo
+run PASS group +lag=1.1 +repeat_set
+run PASS group +lag=1.3 +repeat_set
 run FAIL group +lag=2.5 +fast_echo
 run FAIL group +break
 run FAIL group +lag=4.1

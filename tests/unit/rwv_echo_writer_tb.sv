@@ -10,6 +10,7 @@ module rwv_echo_writer_tb;
   logic [1:0]           group_id = 2'd2;
   logic [7:0][3:0]      tag_valid;
   logic [7:0][3:0][7:0] tag_set;
+  logic [7:0][3:0]      tag_load;
   logic [7:0][3:0][5:0] echo_words;
   logic [3:0]           bank_write;
   logic [3:0][8:0]      bank_write_address;
@@ -25,6 +26,7 @@ module rwv_echo_writer_tb;
     .group_id(group_id),
     .tag_valid(tag_valid),
     .tag_set(tag_set),
+    .tag_load(tag_load),
     .echo_words(echo_words),
     .bank_write(bank_write),
     .bank_write_address(bank_write_address),
@@ -138,6 +140,7 @@ module rwv_echo_writer_tb;
   int model_words [8][4];
   bit model_valid [8][4];
   int model_slot [8];
+  bit model_load [8][4];
   int errors = 0;
   int writes_seen = 0;
   int accepts_seen = 0;
@@ -174,6 +177,10 @@ module rwv_echo_writer_tb;
           if (model_valid[t][s] && tag_set[t][s] !== expected_tag[t][s]) begin
             fail($sformatf("tag_set[%0d][%0d] %0d expected %0d", t, s, tag_set[t][s], expected_tag[t][s]));
           end
+          if (tag_load[t][s] !== model_load[t][s]) begin
+            fail($sformatf("tag_load[%0d][%0d] %0b expected %0b", t, s, tag_load[t][s], model_load[t][s]));
+          end
+          model_load[t][s] = 1'b0;
           if (echo_words[t][s] !== 6'(model_valid[t][s] ? model_words[t][s] : 0)) begin
             fail($sformatf("echo_words[%0d][%0d] %0d expected %0d", t, s, echo_words[t][s], model_words[t][s]));
           end
@@ -216,6 +223,7 @@ module rwv_echo_writer_tb;
           back_to_back++;
         end
         model_valid[registered_track][registered_word.set[1:0]] = 1'b1;
+        model_load[registered_track][registered_word.set[1:0]] = !$test$plusargs("miss_load");
         model_words[registered_track][registered_word.set[1:0]] = 0;
         expected_tag[registered_track][registered_word.set[1:0]] = registered_word.set;
       end
@@ -243,7 +251,8 @@ module rwv_echo_writer_tb;
     burst = $test$plusargs("burst");
 
     // track 3 (global 19): garbage, sets 250 and 251, a bad check at 252,
-    // then 253 to 3 across the wrap of the set number and the slots
+    // then 253 to 3 across the wrap of the set number and the slots, and 2
+    // once more
     add_garbage(3, 13);
     add_pair(3, 8'd250, 1'b1, 0);
     add_pair(3, 8'd251, 1'b1, 0);
@@ -251,6 +260,7 @@ module rwv_echo_writer_tb;
     for (int s = 253; s < 260; s++) begin
       add_pair(3, 8'(s), 1'b1, 0);
     end
+    add_pair(3, 8'd2, 1'b1, 0);
 
     // track 6 (global 22): a false start on the mark, a header with the
     // wrong track number, a broken mark, then sets 7 to 12
@@ -320,7 +330,7 @@ module rwv_echo_writer_tb;
     end
     $display("accepted headers %0d (%0d with words 2 and 3 back to back), bank writes %0d, cycles %0d",
              accepts_seen, back_to_back, writes_seen, cycles);
-    if (accepts_seen != 15 || writes_seen != 15 * 60) begin
+    if (accepts_seen != 16 || writes_seen != 16 * 60) begin
       fail("wrong number of headers or writes");
     end
     if (errors == 0) begin

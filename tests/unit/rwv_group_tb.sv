@@ -97,6 +97,13 @@ module rwv_group_tb;
     return crc;
   endfunction
 
+  // With +repeat_set pair 2 carries the set of pair 0 again, in the same slot
+  bit repeat_set = 1'b0;
+
+  function automatic int set_of(input int pair);
+    return (repeat_set && pair == 2) ? FIRST_SET % 256 : (FIRST_SET + pair) % 256;
+  endfunction
+
   // pairs as read back and as written, per track and pair
   logic [7:0] readback [8][PAIRS][488];
   logic [7:0] written [8][PAIRS][488];
@@ -105,7 +112,7 @@ module rwv_group_tb;
     logic [7:0] codeword [2][240];
     logic [7:0] set;
     logic [15:0] check;
-    set = 8'(FIRST_SET + pair);
+    set = 8'(set_of(pair));
     check = header_check({set, 3'b000, GROUP, 3'(track)});
     for (int c = 0; c < 2; c++) begin
       logic [7:0] parity [6];
@@ -144,7 +151,7 @@ module rwv_group_tb;
   task automatic plant_faults();
     // a read byte differs: syndrome and one mismatch
     readback[2][2][8 + 100] ^= 8'h40;
-    expected.push_back($sformatf("2 %0d %02x 1", (FIRST_SET + 2) % 256, threshold > 0 ? 8'h21 : 8'h23));
+    expected.push_back($sformatf("2 %0d %02x 1", set_of(2), threshold > 0 ? 8'h21 : 8'h23));
 
     // two written bytes differ: mismatch, or count-only at a threshold of 2
     written[5][3][8 + 333] ^= 8'h01;
@@ -260,6 +267,7 @@ module rwv_group_tb;
     void'($value$plusargs("lag=%f", lag_pairs));
     void'($value$plusargs("threshold=%d", threshold));
     random_ready = $test$plusargs("random_ready");
+    repeat_set = $test$plusargs("repeat_set");
     cfg_threshold = 9'(threshold);
     build_generator();
     for (int track = 0; track < 8; track++) begin
