@@ -34,7 +34,7 @@ step group-place make group-place
 # constraints on both levels before routing
 step group-early signoff run signoff/rwv_group.toml --early build/rwv_group/results/3_place.odb -j "$jobs" --out build/signoff/ci-group-early
 step top-synth make top-synth NUM_CORES="$jobs"
-step top-early signoff run signoff/rwv_top.toml --early build/rwv_top/results/ihp-sg13g2/rwv_top/base/1_synth.v -j "$jobs" --out build/signoff/ci-top-early
+step top-early signoff run signoff/rwv_top.toml --early build/rwv_top/results/1_2_yosys.v -j "$jobs" --out build/signoff/ci-top-early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
