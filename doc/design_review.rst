@@ -144,10 +144,12 @@ Second review
        reports one truncated pair, and then the later sets written to it get
        no verdict and are lost unreported.
      - serious
-     - Open. The proposed fix (close one failed pair per set time after a
-       truncation, counting the set number on) needs the set time in the
-       partition, which the partition's port list does not carry.
-     - none yet; listed as open
+     - After a truncation the framer closes one failed pair per pair
+       period, counting the set number on, until valid bits return. The
+       partition's ports carry no set time, so the framer uses the pair
+       period it measured while locked.
+     - unit test ``rwv_group_tb +dead_track``; a top-level run is still to
+       be added
    * - C2
      - With track 6 off in TRACK_ENABLE, a failure of track 5 is rewritten to
        track 6.

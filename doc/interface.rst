@@ -116,6 +116,22 @@ header.
 Truncation. A pair that receives no valid bit for 64 clk_core cycles is closed
 as truncated (flag TRUNCATED), and the track is unlocked.
 
+Dead track. Once a locked track has had a pair closed as truncated by the
+time-out, the framer goes on counting pair periods. Each time a whole pair
+period passes with no valid bit on the lane, it opens and closes one pair
+numbered previous + 1 with the flags HEADER_LOST and TRUNCATED (and SYNDROME,
+as for any truncated pair). Its reference follows the tag test of that set
+number, and its mismatch count is 0. Cycle 0 of such a pair is the cycle in
+which its period ends, so the k-th one has its cycle 0 exactly k periods after
+cycle 0 of the truncated pair. This goes on until a valid bit arrives (the
+unlocked search then goes on as usual) or until ``rst_n``. The pair period is
+the number of clk_core cycles between the last two pair opens of the locked
+track that lie one pair apart, 2,342 or 2,343 at the nominal rate. If the
+track has opened only one pair since it locked, 2,342 is used. Periods longer
+than 4,096 cycles count as 4,096. A time-out that closes no pair starts no
+count, and the set during which valid bits return is usually not reported,
+because its header is missed and its own dead pair is not yet due.
+
 Reference. The written copy of set s on track t is held while the echo tag of
 slot s mod 4 holds s when the pair's header is accepted, and no word of that
 slot that the comparator has not yet used is overwritten before the pair

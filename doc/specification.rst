@@ -329,6 +329,6 @@ Known limits
   longer carries a deadline later than its set's commit by the excess.
 * Deadlines are kept modulo 2^24 clk_core cycles, so a request held in the
   queue for more than 2^23 cycles (69.9 ms) is misjudged.
-* A track whose readback stops for good while writing goes on is reported
-  once, as a truncated pair. The sets written to it afterwards get no
-  verdict (second review, case C1, open).
+* A track whose valid bits stop exactly at a pair boundary closes no pair by
+  time-out, so its dead-track count does not start and the sets written to
+  it afterwards get no verdict.

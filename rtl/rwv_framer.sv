@@ -3,6 +3,8 @@
 // header. Unlocked, or after a lost header, any window that passes starts a
 // pair; locked, the header is expected 3,904 bits after the previous one,
 // and a failed one still opens a pair numbered previous + 1 with HEADER_LOST.
+// When a locked track times out, one truncated pair per measured pair period
+// is sent for the sets still written to it, until a valid bit comes back.
 module rwv_framer
   import rwv_pkg::*;
 (
@@ -31,6 +33,7 @@ module rwv_framer
   localparam int HEADER_BITS = 64;
   localparam int HISTORY_BITS = HEADER_BITS - 1;
   localparam int LAST_BIT = PAIR_BITS - 1;
+  localparam int PAIR_CYCLES = 2342;
 
   // CRC-16/CCITT-FALSE over set and track bytes
   function automatic logic [15:0] header_check(input logic [15:0] message);
@@ -238,6 +241,49 @@ module rwv_framer
     end
   end
 
+  // Dead track. The period counter restarts on the registered open and
+  // truncated close, to keep the header logic out of its load. A flywheel open
+  // is stored a cycle late as well, so the stored count is the period minus
+  // one, and a dead pair is due when count_next reaches it.
+  logic        dead;
+  logic        dead_open;
+  logic        flywheel_open;
+  logic [11:0] period_count;
+  logic [11:0] period_last;
+  logic [11:0] count_next;
+
+  assign count_next = period_count + 1'b1;
+  assign dead_open = dead && bit_count == 3'd0 && count_next == period_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dead <= 1'b0;
+      flywheel_open <= 1'b0;
+      period_count <= '0;
+      period_last <= 12'(PAIR_CYCLES - 1);
+    end else begin
+      flywheel_open <= decision;
+
+      if (expire_close || expire_header) begin
+        dead <= 1'b1;
+      end else if (bit_count != 3'd0) begin
+        dead <= 1'b0;
+      end
+
+      if (pair_open || pair_truncated) begin
+        period_count <= '0;
+      end else if (period_count != '1) begin
+        period_count <= count_next;
+      end
+
+      if (!locked && bit_count != 3'd0) begin
+        period_last <= 12'(PAIR_CYCLES - 1);
+      end else if (flywheel_open) begin
+        period_last <= period_count;
+      end
+    end
+  end
+
   // events of this entry
   logic [7:0] next_set;
   logic       next_reference;
@@ -248,10 +294,10 @@ module rwv_framer
 
   assign next_set = last_set + 1'b1;
   assign next_reference = tag_valid[next_set[1:0]] && tag_set[next_set[1:0]] == next_set;
-  assign close_now = last_bit || (relock && relock_in_data) || expire_close || expire_header;
-  assign truncate_now = (relock && relock_in_data) || expire_close || expire_header;
+  assign close_now = last_bit || (relock && relock_in_data) || expire_close || expire_header || dead_open;
+  assign truncate_now = (relock && relock_in_data) || expire_close || expire_header || dead_open;
   assign defer_open = relock && (last_bit || relock_in_data);
-  assign open_now = decision || (relock && !defer_open) || expire_header;
+  assign open_now = decision || (relock && !defer_open) || expire_header || dead_open;
 
   // frame state
   logic [2:0]  bits_after_relock;
@@ -292,7 +338,7 @@ module rwv_framer
         last_set <= window_set[relock_window];
       end else if (decision && decision_good) begin
         last_set <= window_set[decision_window];
-      end else if (decision || expire_header) begin
+      end else if (decision || expire_header || dead_open) begin
         last_set <= next_set;
       end
     end
@@ -344,7 +390,7 @@ module rwv_framer
         pair_set <= window_set[decision_window];
         pair_header_lost <= 1'b0;
         pair_reference <= 1'b1;
-      end else if (decision || expire_header) begin
+      end else if (decision || expire_header || dead_open) begin
         pair_set <= next_set;
         pair_header_lost <= 1'b1;
         pair_reference <= next_reference;

@@ -60,7 +60,8 @@ the report in cycle 4, the verdict is formed in the close cycle itself.
      - ``rpt_*`` driven with ``rpt_age`` = 4
 
 A truncated pair follows the same table, with cycle 0 the cycle in which its
-time-out expires.
+time-out expires. A dead pair (see "Dead track" below) has cycle 0 in the
+cycle in which its pair period runs out.
 
 Signals between the units
 -------------------------
@@ -148,6 +149,38 @@ open. If the track is locked and 1 to 63 bits of the next frame have arrived,
 that frame counts as an opened pair with set previous + 1 and HEADER_LOST,
 sent as a pair that opens and closes in the same cycle, flagged TRUNCATED.
 With no bit of the next frame, nothing is reported.
+
+Dead track
+----------
+
+When a lane's valid bit stops for good, the sets still written to that track
+find no header, so without extra logic they would get no verdict at all. We
+therefore keep counting pair periods after a time-out that closed a pair of a
+locked track, whether in data or in the next header. Every time a whole
+period passes with no valid bit, the framer sends a dead pair: set previous +
+1, HEADER_LOST and TRUNCATED, opened and closed in the same cycle, with the
+reference from the tag test of that set. The first dead pair closes one
+period after the truncated close, and the next ones follow a period apart,
+until a valid bit arrives or reset. A valid bit ends the dead track, and the
+unlocked search goes on as usual. A time-out that closes no pair (the lane
+stopped exactly at the end of a pair) does not start one.
+
+The partition does not see the configured set time, so the framer measures
+the period itself. A 12-bit counter restarts on the registered ``pair_open``
+and on a registered truncated close. Each open at bit 63 of an expected frame
+stores the count reached since the open before it, which is the period minus
+one. Until the track has made such an open since it locked, the nominal
+2,342 cycles are used (a local parameter of the framer), and any valid bit
+while unlocked loads the nominal value again. The counter saturates at
+4,095, so a line slower than that sends a dead pair every 4,096 cycles.
+
+Take track 5 at the nominal rate, locked, with its valid lane going low in
+the middle of set 20. Set 20 closes truncated 64 cycles after its last valid
+bit. Sets 21, 22 and so on then close 2,342 or 2,343 cycles apart (the
+measured value depends on the entry phase at the last two opens), and each
+reports HEADER_LOST, TRUNCATED and SYNDROME, plus NO_REFERENCE once its set
+has no echo tag. The comparator gives a count of 0 for these pairs, as for
+any pair that opens and closes in one cycle.
 
 Syndrome engines
 ----------------
@@ -276,7 +309,11 @@ testbench also has a bad-input run that must fail.
        (two cycles after the pop, 66 cycles after the last valid bit for a
        time-out) are checked for good headers, a corrupted sync mark, an
        untagged set, a stop inside data, a stop inside a header, and slips of
-       one to five bits
+       one to five bits. After a stop for good, at both rates, the dead pairs
+       must close exactly one measured period apart, counted from the
+       truncated close, and stop when bits come back. A stop in a header one
+       pair after a lock must use the nominal 2,342 cycles. ``+wrong_period``
+       expects one cycle more and must fail
    * - ``rwv_group_tb``
      - the whole partition with eight tracks in phase and the echo 1.02 to
        3.97 pairs ahead; planted faults must give exactly the expected
@@ -286,4 +323,8 @@ testbench also has a bad-input run that must fail.
        the first set before it is read, and those pairs must report
        NO_REFERENCE. With pair 2 carrying the set of pair 0 again, at lags
        of 1.1 and 1.3 pairs, the old copy must still be compared to its end
-       and give no NO_REFERENCE. A lag of 4.1 pairs must fail
+       and give no NO_REFERENCE. Track 7 stops inside pair 3, and its next
+       set must follow as a dead pair. With ``+dead_track`` track 5 stops
+       inside pair 1 while its echo goes on, and sets 252 to 255 must be
+       reported as dead pairs 2,342 or 2,343 cycles apart, set 255 with
+       NO_REFERENCE. A lag of 4.1 pairs must fail

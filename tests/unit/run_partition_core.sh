@@ -56,6 +56,7 @@ for seed in 1 2 3; do
   run PASS framer +verilator+seed+$seed
 done
 run FAIL framer +break
+run FAIL framer +wrong_period
 
 build group -DFUNCTIONAL --top-module rwv_group_tb $group tests/unit/rwv_group_tb.sv $cells $sram
 for lag in 1.02 1.5 2.5 3.5 3.97; do
@@ -68,6 +69,8 @@ run PASS group +disable
 run PASS group +lag=3.95 +fast_echo
 run PASS group +lag=1.1 +repeat_set
 run PASS group +lag=1.3 +repeat_set
+run PASS group +lag=1.5 +dead_track
+run PASS group +lag=3.5 +dead_track +random_ready
 run FAIL group +lag=2.5 +fast_echo
 run FAIL group +break
 run FAIL group +lag=4.1

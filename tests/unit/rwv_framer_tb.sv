@@ -136,14 +136,20 @@ module rwv_framer_tb;
   // monitor: bytes, then opens, then closes within one cycle
   int last_valid_cycle = 0;
   int closes = 0;
+  int open_at [$];
+  int close_at [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!entry_empty && entry_data[3:0] != 4'h0) last_valid_cycle <= cycle;
     if (byte_valid) observed.push_back($sformatf("byte %0d %02x %02x", byte_index, byte_a, byte_b));
-    if (pair_open) observed.push_back($sformatf("open %0d %0d %0d", pair_set, pair_header_lost, pair_reference));
+    if (pair_open) begin
+      observed.push_back($sformatf("open %0d %0d %0d", pair_set, pair_header_lost, pair_reference));
+      open_at.push_back(cycle);
+    end
     if (pair_close) begin
       int id;
+      close_at.push_back(cycle);
       observed.push_back($sformatf("close %0d %0d %0d", pair_truncated, pair_set, pair_header_lost));
       id = closes < close_due.size() ? close_due[closes] : -2;
       if (id >= 0 && !pair_truncated && (!last_pop.exists(id) || last_pop[id] != cycle - 2)) begin
@@ -177,12 +183,52 @@ module rwv_framer_tb;
     expected.delete();
     observed.delete();
     close_due.delete();
+    open_at.delete();
+    close_at.delete();
     closes = 0;
   endtask
 
   task automatic settle();
     wait (stream.size() == 0);
     repeat (TRUNCATE_CYCLES + 20) @(posedge clk);
+  endtask
+
+  // After a locked track's stream stops, a pair with the next set number,
+  // HEADER_LOST and TRUNCATED must open and close every pair period, counted
+  // from the truncated close. The period is the one between the last two
+  // opens, or 2,342 cycles when the track opened only one pair since it
+  // locked.
+  task automatic expect_dead(input int first_set, input int count, input logic measured);
+    int truncated_at;
+    int period;
+    int opens [$];
+    int first;
+    wait (stream.size() == 0);
+    repeat (TRUNCATE_CYCLES + 20) @(posedge clk);
+    truncated_at = close_at[$];
+    foreach (open_at[i]) begin
+      if (open_at[i] < truncated_at) opens.push_back(open_at[i]);
+    end
+    period = measured ? opens[$] - opens[$-1] : 2342;
+    if ($test$plusargs("wrong_period")) period++;
+    for (int k = 0; k < count; k++) begin
+      logic [7:0] set;
+      set = 8'(first_set + k);
+      expected.push_back($sformatf("open %0d 1 %0d", set, tag_valid[set[1:0]] && tag_set[set[1:0]] == set));
+      expected.push_back($sformatf("close 1 %0d 1", set));
+      close_due.push_back(-3);
+    end
+    repeat (truncated_at + count * period + period / 2 - cycle) @(posedge clk);
+    first = close_at.size() - count;
+    for (int k = 1; k <= count; k++) begin
+      int at;
+      at = first + k - 1 >= 0 ? close_at[first + k - 1] : -1;
+      if (at != truncated_at + k * period) begin
+        $display("FAIL dead pair %0d closed in cycle %0d, expected %0d (period %0d)", k, at,
+                 truncated_at + k * period, period);
+        errors++;
+      end
+    end
   endtask
 
   task automatic garbage(input int count);
@@ -234,7 +280,24 @@ module rwv_framer_tb;
       compare($sformatf("slip %0d", slip));
     end
 
-    // the stream stops inside a header
+    // The valid bits stop for good inside set 6. Sets 7, 8 and 9 follow as
+    // dead pairs (only set 7 is tagged), then the bits come back and the
+    // track relocks on set 5.
+    for (int rate = 0; rate < 2; rate++) begin
+      entry_rate = rate == 0 ? 45 : 100;
+      valid_rate = rate == 0 ? 90 : 100;
+      garbage(41);
+      push_pair(8'd4, 1'b0, 1'b1, 1'b1);
+      push_pair(8'd5, 1'b0, 1'b1, 1'b1);
+      push_pair(8'd6, 1'b0, 1'b1, 1'b1, 200);
+      expect_dead(7, 3, 1'b1);
+      garbage(30);
+      push_pair(8'd5, 1'b0, 1'b1, 1'b1);
+      settle();
+      compare($sformatf("dead track %0d", rate));
+    end
+
+    // the stream stops inside a header, one pair after a lock
     entry_rate = 45;
     valid_rate = 85;
     push_pair(8'd6, 1'b0, 1'b1, 1'b1);
@@ -243,7 +306,7 @@ module rwv_framer_tb;
     expected.push_back("open 7 1 1");
     expected.push_back("close 1 7 1");
     close_due.push_back(-1);
-    settle();
+    expect_dead(8, 1, 1'b0);
     compare("stop in header");
 
     if (errors != 0) begin

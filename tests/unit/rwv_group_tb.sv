@@ -144,9 +144,9 @@ module rwv_group_tb;
   // faults and the reports they give, as "track set flags mismatch"
   string expected [$];
   string observed [$];
-  int    stop_track = -1;
-  int    stop_bit = 0;
+  int    stop_bit [8] = '{default: -1};
   int    threshold = 0;
+  bit    dead_track = 1'b0;
 
   task automatic plant_faults();
     // a read byte differs: syndrome and one mismatch
@@ -154,9 +154,11 @@ module rwv_group_tb;
     expected.push_back($sformatf("2 %0d %02x 1", set_of(2), threshold > 0 ? 8'h21 : 8'h23));
 
     // two written bytes differ: mismatch, or count-only at a threshold of 2
-    written[5][3][8 + 333] ^= 8'h01;
-    written[5][3][8 + 334] ^= 8'h01;
-    expected.push_back($sformatf("5 %0d %02x 2", (FIRST_SET + 3) % 256, threshold > 1 ? 8'h00 : 8'h22));
+    if (!dead_track) begin
+      written[5][3][8 + 333] ^= 8'h01;
+      written[5][3][8 + 334] ^= 8'h01;
+      expected.push_back($sformatf("5 %0d %02x 2", (FIRST_SET + 3) % 256, threshold > 1 ? 8'h00 : 8'h22));
+    end
 
     // both written bytes of the last byte pair differ
     written[4][0][8 + 478] ^= 8'h80;
@@ -167,10 +169,24 @@ module rwv_group_tb;
     readback[6][1][1] ^= 8'h10;
     expected.push_back($sformatf("6 %0d 28 0", (FIRST_SET + 1) % 256));
 
-    // track 7 stops inside the data of pair 3: truncated with syndrome
-    stop_track = 7;
-    stop_bit = 3 * 3904 + 64 + 16 * 77 + 5;
+    // Track 7 stops inside the data of pair 3: truncated with syndrome. The
+    // next set follows as a dead pair, and the run ends about 0.1 pair
+    // periods (2.3 us) before a second one would close.
+    stop_bit[7] = 3 * 3904 + 64 + 16 * 77 + 5;
     expected.push_back($sformatf("7 %0d 31 0", (FIRST_SET + 3) % 256));
+    expected.push_back($sformatf("7 %0d 39 0", (FIRST_SET + 4) % 256));
+
+    // With +dead_track track 5 stops inside pair 1 while its echo goes on,
+    // and the run is one pair longer. Sets 252 to 254 are dead pairs with
+    // their written copy, and 255 was never echoed. Track 7 gets set 255 too.
+    if (dead_track) begin
+      stop_bit[5] = 3904 + 64 + 16 * 100 + 9;
+      expected.push_back($sformatf("5 %0d 31 0", (FIRST_SET + 1) % 256));
+      for (int pair = 2; pair <= PAIRS; pair++) begin
+        expected.push_back($sformatf("5 %0d %s 0", (FIRST_SET + pair) % 256, pair < PAIRS ? "39" : "3d"));
+      end
+      expected.push_back($sformatf("7 %0d 3d 0", (FIRST_SET + 5) % 256));
+    end
   endtask
 
   // echo: word w of a pair at w word times after the pair's start, the words
@@ -216,7 +232,7 @@ module rwv_group_tb;
         int position;
         pair = bit_number / 3904;
         position = bit_number % 3904;
-        rd_valid[track] = !(track == stop_track && bit_number >= stop_bit);
+        rd_valid[track] = stop_bit[track] < 0 || bit_number < stop_bit[track];
         rd_data[track] = readback[track][pair][position / 8][7 - position % 8];
       end
     end
@@ -230,6 +246,7 @@ module rwv_group_tb;
   // cycles it waited.
   int   cycle = 0;
   int   close_cycle [8];
+  bit   close_truncated [8];
   int   errors = 0;
   int   previous_report = -2;
   logic random_ready = 1'b0;
@@ -240,8 +257,18 @@ module rwv_group_tb;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    // dead pairs follow each other at the measured pair period, 2,342 or
+    // 2,343 cycles at this line rate
     for (int track = 0; track < 8; track++) begin
-      if (dut.pair_close[track]) close_cycle[track] = cycle;
+      if (dut.pair_close[track]) begin
+        if (dut.pair_truncated[track] && close_truncated[track]
+            && (cycle - close_cycle[track] < 2342 || cycle - close_cycle[track] > 2343)) begin
+          $display("FAIL track %0d: truncated closes %0d cycles apart", track, cycle - close_cycle[track]);
+          errors++;
+        end
+        close_cycle[track] = cycle;
+        close_truncated[track] = dut.pair_truncated[track];
+      end
     end
     if (rpt_valid && rpt_ready) begin
       int waited;
@@ -268,6 +295,7 @@ module rwv_group_tb;
     void'($value$plusargs("threshold=%d", threshold));
     random_ready = $test$plusargs("random_ready");
     repeat_set = $test$plusargs("repeat_set");
+    dead_track = $test$plusargs("dead_track");
     cfg_threshold = 9'(threshold);
     build_generator();
     for (int track = 0; track < 8; track++) begin
@@ -294,7 +322,7 @@ module rwv_group_tb;
 
     repeat (40) @(posedge clk_core);
     rst_n = 1'b1;
-    #((PAIRS + lag_pairs) * PAIR_NS + 5000.0);
+    #((PAIRS + lag_pairs + (dead_track ? 1 : 0)) * PAIR_NS + 5000.0);
 
     expected.sort();
     observed.sort();
