@@ -1,10 +1,11 @@
 // Rewrite slot allocator with the 16-set by 32-track occupancy table.
-// A granted failed report is prepared in one cycle (first candidate set,
-// track masks, deadline base, and whether each row is empty for its candidate
-// set) and allocated in the next: every row is searched in parallel for its
-// first free track after the failing one, the earliest candidate row with a
-// free slot is taken, and the slot is marked in the same cycle, so the
-// following allocation sees it without a stall or bypass.
+// A granted failed report passes two preparation stages and is allocated in
+// the third cycle. The first stage works from the report alone (candidate
+// sets, track masks, deadline base). The second searches every row of the
+// table for its first free track, both as the table stands and as it will
+// stand if the allocation in progress takes its slot in that row. The
+// allocation cycle then only picks the earliest candidate row and marks the
+// slot, so the next allocation sees the mark without a stall.
 module rwv_allocator (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
@@ -61,6 +62,45 @@ module rwv_allocator (
     return {any[0], index[0]};
   endfunction
 
+  // Lowest and second lowest set row as {any, index, two, index}
+  function automatic logic [9:0] first_two_rows(input logic [ROWS-1:0] bits);
+    logic [ROWS-1:0]      one;
+    logic [ROWS-1:0]      two;
+    logic [ROWS-1:0][3:0] first;
+    logic [ROWS-1:0][3:0] second;
+    one = bits;
+    two = '0;
+    first = '0;
+    second = '0;
+    for (int level = 0; level < 4; level++) begin
+      for (int node = 0; node < (ROWS >> (level + 1)); node++) begin
+        if (one[2 * node]) begin
+          first[node] = first[2 * node];
+          if (two[2 * node]) begin
+            second[node] = second[2 * node];
+          end else begin
+            second[node] = first[2 * node + 1] | (4'd1 << level);
+          end
+        end else begin
+          first[node] = first[2 * node + 1] | (4'd1 << level);
+          second[node] = second[2 * node + 1] | (4'd1 << level);
+        end
+        two[node] = two[2 * node] || (one[2 * node] && one[2 * node + 1])
+                    || (!one[2 * node] && two[2 * node + 1]);
+        one[node] = one[2 * node] || one[2 * node + 1];
+      end
+    end
+    return {one[0], first[0], two[0], second[0]};
+  endfunction
+
+  function automatic logic [ROWS-1:0] rows_below(input logic [3:0] row);
+    logic [ROWS-1:0] below;
+    for (int r = 0; r < ROWS; r++) begin
+      below[r] = 4'(r) < row;
+    end
+    return below;
+  endfunction
+
   function automatic logic [ROWS-1:0] first_row(input logic [ROWS-1:0] bits);
     logic [ROWS-1:0] seen;
     seen = bits;
@@ -68,15 +108,6 @@ module rwv_allocator (
       seen = seen | (seen << step);
     end
     return bits & ~(seen << 1);
-  endfunction
-
-  function automatic logic [3:0] encode_row(input logic [ROWS-1:0] onehot);
-    logic [3:0] index;
-    index = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      index = index | ({4{onehot[r]}} & 4'(r));
-    end
-    return index;
   endfunction
 
   // Row r holds sets x with x mod 16 = r, so the low nibble of a tag is the
@@ -97,8 +128,10 @@ module rwv_allocator (
   logic [15:0] set_count;
   logic [16:0] set_count_next;
   logic        set_tick;
+  logic        tick_next;
 
   assign set_count_next = {1'b0, set_count} + 17'd1;
+  assign tick_next = (set_count_next >= {1'b0, cfg_set_time});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,7 +140,7 @@ module rwv_allocator (
       set_tick <= 1'b0;
     end else begin
       cycle_count <= cycle_count + 24'd1;
-      if (set_count_next >= {1'b0, cfg_set_time}) begin
+      if (tick_next) begin
         set_count <= '0;
         set_tick <= 1'b1;
       end else begin
@@ -121,152 +154,146 @@ module rwv_allocator (
   logic [ROWS-1:0][TRACKS-1:0] slot_busy;
   logic [ROWS-1:0][3:0]        row_tag;
   logic [ROWS-1:0][4:0]        row_age;
+  logic [ROWS-1:0]             row_gone;
 
-  // allocation stage registers
-  logic                      stage_valid;
-  logic [7:0]                stage_set;
-  logic [4:0]                stage_track;
-  logic [8:0]                stage_mismatch;
-  logic [4:0]                stage_flags;
-  logic [7:0]                stage_first_set;
-  logic [7:0]                stage_start_set;
-  logic [23:0]               stage_deadline_base;
-  logic [TRACKS-1:0]         stage_allowed;
-  logic [TRACKS-1:0]         stage_after_track;
-  logic [ROWS-1:0]           stage_row_empty;
-  logic [ROWS-1:0]           stage_row_searched;
+  // report stage, in the grant cycle
+  logic [3:0]           flight;
+  logic [3:0]           grant_alloc_age;
+  logic                 grant_late;
+  logic [7:0]           grant_first_set;
+  logic [7:0]           grant_start_set;
+  logic [ROWS-1:0]      grant_searched;
+  logic [ROWS-1:0]      grant_from_start;
+  logic [TRACKS-1:0]    grant_allowed;
+  logic [TRACKS-1:0]    grant_after;
 
-  // preparation of the next allocation
-  logic [3:0]                flight;
-  logic [3:0]                next_age;
-  logic                      next_late;
-  logic [7:0]                next_first_set;
-  logic [7:0]                next_start_set;
-  logic [ROWS-1:0][3:0]      next_row_set;
-  logic [TRACKS-1:0]         next_allowed;
-  logic [TRACKS-1:0]         next_after_track;
-  logic [23:0]               next_deadline_base;
-  logic [ROWS-1:0]           next_row_searched;
-
+  // The allocation is two cycles after the grant, so the age there is the
+  // grant age plus two.
   assign flight = (cfg_flight == 4'd0) ? 4'd1 : cfg_flight;
-  assign next_age = (grant_age == 4'd15) ? 4'd15 : grant_age + 4'd1;
-  assign next_late = ({1'b0, next_age} + 5'd1) > 5'(rwv_pkg::REPORT_LIMIT);
-  assign next_first_set = grant_set + {4'd0, flight};
-  assign next_start_set = next_first_set + {7'd0, next_late};
-  assign next_row_set = row_sets(next_start_set);
-  assign next_deadline_base = cycle_count + 24'(rwv_pkg::REPORT_LIMIT) - {20'd0, next_age};
-
-  always_comb begin
-    for (int u = 0; u < TRACKS; u++) begin
-      next_allowed[u] = cfg_track_enable[u] && grant_track != 5'(u);
-      next_after_track[u] = (5'(u) > grant_track);
-    end
-  end
+  assign grant_alloc_age = (grant_age >= 4'd13) ? 4'd15 : grant_age + 4'd2;
+  assign grant_late = ({1'b0, grant_alloc_age} + 5'd1) > 5'(rwv_pkg::REPORT_LIMIT);
+  assign grant_first_set = grant_set + {4'd0, flight};
+  assign grant_start_set = grant_first_set + {7'd0, grant_late};
 
   // The search ends at s + F + 14. Its rows then never alias the row of
   // s + F - 1 or s + F, which can still hold live bookings of reports from
   // the set before or of earlier reports of this set.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      next_row_searched[r] = 4'(r) != (next_first_set[3:0] - 4'd1);
-      if (next_late && 4'(r) == next_first_set[3:0]) begin
-        next_row_searched[r] = 1'b0;
+      grant_searched[r] = 4'(r) != (grant_first_set[3:0] - 4'd1);
+      if (grant_late && 4'(r) == grant_first_set[3:0]) begin
+        grant_searched[r] = 1'b0;
       end
+      grant_from_start[r] = (4'(r) >= grant_start_set[3:0]);
+    end
+    for (int u = 0; u < TRACKS; u++) begin
+      grant_allowed[u] = cfg_track_enable[u] && grant_track != 5'(u);
+      grant_after[u] = (5'(u) > grant_track);
     end
   end
 
-  // search
-  logic [ROWS-1:0][3:0]        row_set;
-  logic                        any_allowed;
-  logic [ROWS-1:0][TRACKS-1:0] slot_free;
-  logic [ROWS-1:0][5:0]        choice_after;
-  logic [ROWS-1:0][5:0]        choice_any;
-  logic [ROWS-1:0][4:0]        row_track;
-  logic [ROWS-1:0][TRACKS-1:0] row_choice;
-  logic [ROWS-1:0]             row_any;
-  logic [ROWS-1:0]             row_from_start;
-  logic [ROWS-1:0]             row_select;
-  logic                        found;
-  logic                        take;
-  logic                        mark;
-  logic [ROWS-1:0]             row_mark;
-  logic [ROWS-1:0]             retag;
+  logic                 prep_valid;
+  logic [7:0]           prep_set;
+  logic [4:0]           prep_track;
+  logic [8:0]           prep_mismatch;
+  logic [4:0]           prep_flags;
+  logic [7:0]           prep_first_set;
+  logic [23:0]          prep_deadline_base;
+  logic [ROWS-1:0][3:0] prep_row_set;
+  logic [ROWS-1:0]      prep_searched;
+  logic [ROWS-1:0]      prep_from_start;
+  logic [TRACKS-1:0]    prep_allowed;
+  logic [TRACKS-1:0]    prep_after;
 
-  assign row_set = row_sets(stage_start_set);
-  assign any_allowed = |stage_allowed;
-
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      slot_free[r] = (stage_row_empty[r] ? {TRACKS{1'b1}} : ~slot_busy[r]) & stage_allowed;
-
-      // The row-empty flag enters after the wide OR to keep its fanout off
-      // the row pick.
-      row_any[r] = stage_row_searched[r] && (stage_row_empty[r] ? any_allowed : |(~slot_busy[r] & stage_allowed));
-      row_from_start[r] = (4'(r) >= stage_start_set[3:0]);
-
-      // Cyclic order from the failing track: first take the lowest free
-      // track above it, and only when there is none the lowest overall.
-      choice_after[r] = lowest_track(slot_free[r] & stage_after_track);
-      choice_any[r] = lowest_track(slot_free[r]);
-      if (choice_after[r][5]) begin
-        row_track[r] = choice_after[r][4:0];
-      end else begin
-        row_track[r] = choice_any[r][4:0];
-      end
-      for (int u = 0; u < TRACKS; u++) begin
-        row_choice[r][u] = (row_track[r] == 5'(u));
-      end
-    end
-  end
-
-  // Same two-encoder order over the rows, starting at the first candidate row
-  always_comb begin
-    if (|(row_any & row_from_start)) begin
-      row_select = first_row(row_any & row_from_start);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+      prep_set <= '0;
+      prep_track <= '0;
+      prep_mismatch <= '0;
+      prep_flags <= '0;
+      prep_first_set <= '0;
+      prep_deadline_base <= '0;
+      prep_row_set <= '0;
+      prep_searched <= '0;
+      prep_from_start <= '0;
+      prep_allowed <= '0;
+      prep_after <= '0;
     end else begin
-      row_select = first_row(row_any);
+      prep_valid <= grant_valid && grant_flags[rwv_pkg::FLAG_FAILED];
+      prep_set <= grant_set;
+      prep_track <= grant_track;
+      prep_mismatch <= grant_mismatch;
+      prep_flags <= grant_flags[4:0];
+      prep_first_set <= grant_first_set;
+      prep_deadline_base <= cycle_count + 24'(rwv_pkg::REPORT_LIMIT + 1) - {20'd0, grant_alloc_age};
+      prep_row_set <= row_sets(grant_start_set);
+      prep_searched <= grant_searched;
+      prep_from_start <= grant_from_start;
+      prep_allowed <= grant_allowed;
+      prep_after <= grant_after;
     end
   end
 
-  // A row is selected only when it has a free slot, so the row enables
-  // need not wait for the found flag.
-  assign found = |row_any;
-  assign take = stage_valid && !queue_full;
-  assign mark = take && found;
+  // allocation stage registers
+  logic                   stage_valid;
+  logic [7:0]             stage_set;
+  logic [4:0]             stage_track;
+  logic [8:0]             stage_mismatch;
+  logic [4:0]             stage_flags;
+  logic [7:0]             stage_first_set;
+  logic [23:0]            stage_deadline_base;
+  logic [ROWS-1:0][3:0]   stage_row_set;
+  logic [ROWS-1:0]        stage_searched;
+  logic [ROWS-1:0]        stage_from_start;
+  logic [TRACKS-1:0]      stage_allowed;
+  logic [TRACKS-1:0]      stage_after;
+  logic [ROWS-1:0]        stage_empty;
+  logic [ROWS-1:0]        stage_same;
+  logic [ROWS-1:0][5:0]   stage_first;
+  logic [ROWS-1:0][5:0]   stage_first_marked;
+  logic [5:0]             stage_first_empty;
+  logic [ROWS-1:0]        stage_pick;
+  logic [ROWS-1:0]        stage_pick_second;
+  logic [ROWS-1:0]        stage_before;
+  logic                   stage_one;
+  logic                   stage_two;
 
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      row_mark[r] = take && row_select[r];
-      retag[r] = row_mark[r] && stage_row_empty[r];
-    end
-  end
+  // the allocation before
+  logic [ROWS-1:0]        last_mark;
+  logic [ROWS-1:0]        last_retag;
 
-  // request fields
-  logic [4:0] target_track;
-  logic [3:0] target_high;
+  // row state in the allocation cycle
+  logic [ROWS-1:0][5:0]   row_first;
+  logic [ROWS-1:0]        row_any;
+  logic [ROWS-1:0][4:0]   row_track;
+  logic [ROWS-1:0]        row_empty;
 
-  always_comb begin
-    target_track = '0;
-    target_high = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      target_track = target_track | ({5{row_select[r]}} & row_track[r]);
-      target_high = target_high | ({4{row_select[r]}} & row_set[r]);
-    end
-  end
+  // The table stage sees the table before the allocation now in progress.
+  // That allocation changes at most the row it marks, so in the allocation
+  // cycle each row chooses among three answers prepared here: the table as
+  // it was, the row with this allocation's slot taken (same candidate set),
+  // and the row emptied by a retag to another set (all allowed tracks).
+  function automatic logic [5:0] first_free(input logic [TRACKS-1:0] free,
+                                            input logic [TRACKS-1:0] after);
+    logic [5:0] above;
+    logic [5:0] lowest;
+    above = lowest_track(free & after);
+    lowest = lowest_track(free);
+    return above[5] ? above : lowest;
+  endfunction
 
-  assign alloc_valid = mark;
-  assign alloc_request = {target_high, encode_row(row_select), target_track,
-                          stage_set, stage_track, stage_mismatch, stage_flags};
-  assign alloc_deadline_base = stage_deadline_base;
-  assign alloc_first_set = stage_first_set;
-
-  // Row emptiness for the next allocation is found here, one cycle early,
-  // against the table as this cycle leaves it. Only the retag of the row
-  // marked now is late, so it selects between two precomputed answers.
-  logic [ROWS-1:0][4:0] age_kept;
-  logic [ROWS-1:0]      empty_kept;
-  logic [ROWS-1:0]      empty_retagged;
-  logic [ROWS-1:0]      next_row_empty;
+  logic [ROWS-1:0][4:0]        age_kept;
+  logic [ROWS-1:0]             empty_kept;
+  logic [ROWS-1:0][TRACKS-1:0] free_kept;
+  logic [ROWS-1:0][TRACKS-1:0] taken_now;
+  logic [ROWS-1:0][5:0]        next_first;
+  logic [ROWS-1:0][5:0]        next_first_marked;
+  logic [ROWS-1:0]             next_same;
+  logic [ROWS-1:0]             next_candidate;
+  logic [ROWS-1:0]             next_pick;
+  logic [ROWS-1:0]             next_pick_second;
+  logic [ROWS-1:0]             next_before;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -275,9 +302,213 @@ module rwv_allocator (
       end else begin
         age_kept[r] = row_age[r];
       end
-      empty_kept[r] = (age_kept[r] == AGE_EMPTY) || (row_tag[r] != next_row_set[r]);
-      empty_retagged[r] = (row_set[r] != next_row_set[r]);
-      next_row_empty[r] = retag[r] ? empty_retagged[r] : empty_kept[r];
+      empty_kept[r] = (row_gone[r] && !last_retag[r]) || (row_tag[r] != prep_row_set[r]);
+      free_kept[r] = (empty_kept[r] ? {TRACKS{1'b1}} : ~slot_busy[r]) & prep_allowed;
+      for (int u = 0; u < TRACKS; u++) begin
+        taken_now[r][u] = (row_track[r] == 5'(u));
+      end
+      next_first[r] = first_free(free_kept[r], prep_after);
+      next_first_marked[r] = first_free(free_kept[r] & ~taken_now[r], prep_after);
+      next_same[r] = (prep_row_set[r] == stage_row_set[r]);
+      next_candidate[r] = prep_searched[r]
+                          && (empty_kept[r] ? |prep_allowed : |(~slot_busy[r] & prep_allowed));
+    end
+  end
+
+  // First and second candidate row of the table as it stands, in the search
+  // order, and the rows that come before the first. Only the row marked now
+  // can change, and the allocation cycle compares it against these. Index
+  // trees are used here because a one-hot priority chain maps into a ripple.
+  logic [9:0] ordered_rows;
+  logic [9:0] wrapped_rows;
+  logic       next_one;
+  logic [3:0] next_row;
+  logic       next_two;
+  logic [3:0] next_row_second;
+
+  always_comb begin
+    ordered_rows = first_two_rows(next_candidate & prep_from_start);
+    wrapped_rows = first_two_rows(next_candidate & ~prep_from_start);
+    next_one = ordered_rows[9] || wrapped_rows[9];
+    if (ordered_rows[9]) begin
+      next_row = ordered_rows[8:5];
+      next_before = prep_from_start & rows_below(ordered_rows[8:5]);
+    end else if (wrapped_rows[9]) begin
+      next_row = wrapped_rows[8:5];
+      next_before = prep_from_start | rows_below(wrapped_rows[8:5]);
+    end else begin
+      next_row = '0;
+      next_before = '1;
+    end
+    if (ordered_rows[4]) begin
+      next_two = 1'b1;
+      next_row_second = ordered_rows[3:0];
+    end else if (ordered_rows[9]) begin
+      next_two = wrapped_rows[9];
+      next_row_second = wrapped_rows[8:5];
+    end else begin
+      next_two = wrapped_rows[4];
+      next_row_second = wrapped_rows[3:0];
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      next_pick[r] = next_one && next_row == 4'(r);
+      next_pick_second[r] = next_two && next_row_second == 4'(r);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_set <= '0;
+      stage_track <= '0;
+      stage_mismatch <= '0;
+      stage_flags <= '0;
+      stage_first_set <= '0;
+      stage_deadline_base <= '0;
+      stage_row_set <= '0;
+      stage_searched <= '0;
+      stage_from_start <= '0;
+      stage_allowed <= '0;
+      stage_after <= '0;
+      stage_empty <= '1;
+      stage_same <= '0;
+      stage_first <= '0;
+      stage_first_marked <= '0;
+      stage_first_empty <= '0;
+      stage_pick <= '0;
+      stage_pick_second <= '0;
+      stage_before <= '0;
+      stage_one <= 1'b0;
+      stage_two <= 1'b0;
+    end else begin
+      stage_valid <= prep_valid;
+      stage_set <= prep_set;
+      stage_track <= prep_track;
+      stage_mismatch <= prep_mismatch;
+      stage_flags <= prep_flags;
+      stage_first_set <= prep_first_set;
+      stage_deadline_base <= prep_deadline_base;
+      stage_row_set <= prep_row_set;
+      stage_searched <= prep_searched;
+      stage_from_start <= prep_from_start;
+      stage_allowed <= prep_allowed;
+      stage_after <= prep_after;
+      stage_empty <= empty_kept;
+      stage_same <= next_same;
+      stage_first <= next_first;
+      stage_first_marked <= next_first_marked;
+      stage_first_empty <= first_free(prep_allowed, prep_after);
+      stage_pick <= next_pick;
+      stage_pick_second <= next_pick_second;
+      stage_before <= next_before;
+      stage_one <= next_one;
+      stage_two <= next_two;
+    end
+  end
+
+  // search
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (last_retag[r] && !stage_same[r]) begin
+        row_first[r] = stage_first_empty;
+      end else if (last_mark[r] && stage_same[r]) begin
+        row_first[r] = stage_first_marked[r];
+      end else begin
+        row_first[r] = stage_first[r];
+      end
+      row_any[r] = stage_searched[r] && row_first[r][5];
+      row_track[r] = row_first[r][4:0];
+      row_empty[r] = last_retag[r] ? !stage_same[r] : stage_empty[r];
+    end
+  end
+
+  // Row pick. Only the row marked in the cycle before can differ from the
+  // prepared pick: it wins if it lies before the prepared first row and has
+  // a free slot now, and the second row takes over if it was the first row
+  // and has no free slot left.
+  logic            changed_any;
+  logic            changed_before;
+  logic            changed_first;
+  logic [ROWS-1:0] row_select;
+  logic [4:0]      target_track;
+  logic [3:0]      target_high;
+  logic [3:0]      target_row;
+
+  assign changed_any = |(last_mark & row_any);
+  assign changed_before = |(last_mark & stage_before);
+  assign changed_first = |(last_mark & stage_pick);
+
+  always_comb begin
+    if ((changed_before || changed_first) && changed_any) begin
+      row_select = last_mark;
+    end else if (changed_first) begin
+      row_select = stage_pick_second;
+    end else begin
+      row_select = stage_pick;
+    end
+  end
+
+  // The request fields of the three possible rows are formed beside the
+  // pick and chosen at the end, to keep them off the row select.
+  logic [12:0] fields_changed;
+  logic [12:0] fields_first;
+  logic [12:0] fields_second;
+
+  always_comb begin
+    fields_changed = '0;
+    fields_first = '0;
+    fields_second = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      fields_changed = fields_changed
+                       | ({13{last_mark[r]}} & {stage_row_set[r], 4'(r), row_track[r]});
+      fields_first = fields_first
+                     | ({13{stage_pick[r]}} & {stage_row_set[r], 4'(r), stage_first[r][4:0]});
+      fields_second = fields_second
+                      | ({13{stage_pick_second[r]}} & {stage_row_set[r], 4'(r), stage_first[r][4:0]});
+    end
+    if ((changed_before || changed_first) && changed_any) begin
+      {target_high, target_row, target_track} = fields_changed;
+    end else if (changed_first) begin
+      {target_high, target_row, target_track} = fields_second;
+    end else begin
+      {target_high, target_row, target_track} = fields_first;
+    end
+  end
+
+  // mark
+  logic            found;
+  logic            take;
+  logic            mark;
+  logic [ROWS-1:0] row_mark;
+  logic [ROWS-1:0] retag;
+
+  assign found = (changed_any && (changed_before || changed_first))
+                 || (changed_first ? stage_two : stage_one);
+  assign take = stage_valid && !queue_full;
+  assign mark = take && found;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_mark[r] = take && row_select[r];
+      retag[r] = row_mark[r] && row_empty[r];
+    end
+  end
+
+  assign alloc_valid = mark;
+  assign alloc_request = {target_high, target_row, target_track,
+                          stage_set, stage_track, stage_mismatch, stage_flags};
+  assign alloc_deadline_base = stage_deadline_base;
+  assign alloc_first_set = stage_first_set;
+
+  // Whether a row's age reaches 16 with the next cycle's step is found a
+  // cycle early, which keeps the wide fanout of the step flag out of the
+  // table stage. A retag in this cycle overrides it there.
+  logic [ROWS-1:0] row_gone_next;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_gone_next[r] = (age_kept[r] == AGE_EMPTY)
+                         || (tick_next && age_kept[r] == AGE_EMPTY - 5'd1);
     end
   end
 
@@ -289,49 +520,24 @@ module rwv_allocator (
       for (int r = 0; r < ROWS; r++) begin
         row_age[r] <= AGE_EMPTY;
       end
+      row_gone <= '1;
+      last_mark <= '0;
+      last_retag <= '0;
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         if (row_mark[r]) begin
-          slot_busy[r] <= (stage_row_empty[r] ? {TRACKS{1'b0}} : slot_busy[r]) | row_choice[r];
+          slot_busy[r] <= (row_empty[r] ? {TRACKS{1'b0}} : slot_busy[r]) | taken_now[r];
         end
         if (retag[r]) begin
-          row_tag[r] <= row_set[r];
+          row_tag[r] <= stage_row_set[r];
           row_age[r] <= '0;
         end else begin
           row_age[r] <= age_kept[r];
         end
       end
-    end
-  end
-
-  // stage registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_set <= '0;
-      stage_track <= '0;
-      stage_mismatch <= '0;
-      stage_flags <= '0;
-      stage_first_set <= '0;
-      stage_start_set <= '0;
-      stage_deadline_base <= '0;
-      stage_allowed <= '0;
-      stage_after_track <= '0;
-      stage_row_empty <= '1;
-      stage_row_searched <= '0;
-    end else begin
-      stage_valid <= grant_valid && grant_flags[rwv_pkg::FLAG_FAILED];
-      stage_set <= grant_set;
-      stage_track <= grant_track;
-      stage_mismatch <= grant_mismatch;
-      stage_flags <= grant_flags[4:0];
-      stage_first_set <= next_first_set;
-      stage_start_set <= next_start_set;
-      stage_deadline_base <= next_deadline_base;
-      stage_allowed <= next_allowed;
-      stage_after_track <= next_after_track;
-      stage_row_empty <= next_row_empty;
-      stage_row_searched <= next_row_searched;
+      last_mark <= row_mark;
+      last_retag <= retag;
+      row_gone <= row_gone_next;
     end
   end
 
@@ -347,39 +553,51 @@ module rwv_allocator (
   end
 
   // assertions
-  logic              chosen_busy;
-  logic              chosen_row_empty;
-  logic [TRACKS-1:0] chosen_choice;
+  logic [ROWS-1:0]             check_empty;
+  logic [ROWS-1:0][TRACKS-1:0] check_free;
+  logic [ROWS-1:0][5:0]        check_first;
+  logic [ROWS-1:0]             check_any;
+  logic [ROWS-1:0]             check_select;
+  logic [ROWS-1:0]             row_gone_check;
 
   always_comb begin
-    chosen_busy = 1'b0;
-    chosen_row_empty = 1'b0;
-    chosen_choice = '0;
     for (int r = 0; r < ROWS; r++) begin
-      chosen_choice = chosen_choice | ({TRACKS{row_select[r]}} & row_choice[r]);
-      chosen_busy = chosen_busy | (row_select[r] && |(slot_busy[r] & row_choice[r]));
-      chosen_row_empty = chosen_row_empty | (row_select[r] && stage_row_empty[r]);
+      check_empty[r] = (row_age[r] == AGE_EMPTY) || (row_tag[r] != stage_row_set[r]);
+      check_free[r] = (check_empty[r] ? {TRACKS{1'b1}} : ~slot_busy[r]) & stage_allowed;
+      check_first[r] = first_free(check_free[r], stage_after);
+      check_any[r] = stage_searched[r] && check_first[r][5];
+      row_gone_check[r] = (age_kept[r] == AGE_EMPTY);
+    end
+    if (|(check_any & stage_from_start)) begin
+      check_select = first_row(check_any & stage_from_start);
+    end else begin
+      check_select = first_row(check_any);
     end
   end
 
-  // one slot per allocation
+  // one slot per allocation, in the earliest row with a free slot
   assert property (@(posedge clk) disable iff (!rst_n)
-    (row_select & (row_select - 16'd1)) == 16'd0);
+    row_select == check_select);
   assert property (@(posedge clk) disable iff (!rst_n)
-    !mark || (chosen_choice & (chosen_choice - 32'd1)) == 32'd0);
+    found == (row_select != 16'd0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !found || row_select[target_row]);
 
-  // a marked slot of a live row is never chosen again
   assert property (@(posedge clk) disable iff (!rst_n)
-    !mark || chosen_row_empty || !chosen_busy);
+    (row_gone & ~last_retag) == row_gone_check);
 
   // never the failing track, never a disabled one
   assert property (@(posedge clk) disable iff (!rst_n)
     !mark || (target_track != stage_track && stage_allowed[target_track]));
 
-  // the precomputed row state matches the table
+  // The prepared row state matches a search of the table as it stands
   for (genvar r = 0; r < ROWS; r++) begin : g_row_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      stage_row_empty[r] == (row_age[r] == AGE_EMPTY || row_tag[r] != row_set[r]));
+      row_empty[r] == check_empty[r]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      row_first[r][5] == check_first[r][5]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !row_first[r][5] || row_track[r] == check_first[r][4:0]);
   end
 
 endmodule

@@ -63,7 +63,6 @@ module rwv_report_arbiter (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head_valid[p] = (count[p] != 2'd0);
       head_failed[p] = head[p].flags[rwv_pkg::FLAG_FAILED];
     end
   end
@@ -85,9 +84,11 @@ module rwv_report_arbiter (
         head[p] <= '0;
         tail[p] <= '0;
         count[p] <= '0;
+        head_valid[p] <= 1'b0;
         rpt_ready[p] <= 1'b0;
       end else begin
         count[p] <= count_next;
+        head_valid[p] <= (count_next != 2'd0);
         rpt_ready[p] <= (count_next != 2'd2);
 
         if (pop) begin
@@ -128,14 +129,15 @@ module rwv_report_arbiter (
     end
   end
 
-  report_t chosen;
+  // The heads are aged before the grant mux, beside the round robin
+  report_t    chosen;
   logic [1:0] chosen_group;
 
   always_comb begin
     chosen = '0;
     chosen_group = '0;
     for (int p = 0; p < 4; p++) begin
-      chosen = chosen | ({$bits(report_t){grant_select[p]}} & head[p]);
+      chosen = chosen | ({$bits(report_t){grant_select[p]}} & aged(head[p]));
       chosen_group = chosen_group | ({2{grant_select[p]}} & 2'(p));
     end
   end
@@ -156,10 +158,8 @@ module rwv_report_arbiter (
         grant_track <= {chosen_group, chosen.track};
         grant_mismatch <= chosen.mismatch;
         grant_flags <= chosen.flags;
-        grant_age <= aged(chosen).age;
-        for (int p = 0; p < 4; p++) begin
-          after_last[p] <= (2'(p) > chosen_group);
-        end
+        grant_age <= chosen.age;
+        after_last <= {|grant_select[2:0], |grant_select[1:0], grant_select[0], 1'b0};
       end
     end
   end
@@ -168,5 +168,7 @@ module rwv_report_arbiter (
     (grant_select & (grant_select - 4'd1)) == 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n)
     (grant_select & ~head_valid) == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid == {count[3] != 2'd0, count[2] != 2'd0, count[1] != 2'd0, count[0] != 2'd0});
 
 endmodule

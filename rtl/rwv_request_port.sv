@@ -20,9 +20,7 @@ module rwv_request_port (
       req_data <= '0;
     end else if (in_ready) begin
       req_valid <= in_valid;
-      if (in_valid) begin
-        req_data <= in_request;
-      end
+      req_data <= in_request;
     end
   end
 

@@ -114,14 +114,23 @@ module rwv_rewrite_queue (
   assign remove = pop || stage_take || step_take;
   assign expire = (from_head && head_late) || (from_stage && stage_late);
 
-  // deadline
-  logic [4:0]  steps;
-  logic [20:0] step_time;
-  logic [23:0] deadline;
+  // Deadline. The product of the set offset (at most 14 here, 31 by width)
+  // and SET_TIME is written as shifted partial products, so that it and the
+  // base add up in one carry-save tree with a single carry chain.
+  logic [4:0]        steps;
+  logic [4:0][23:0]  step_part;
+  logic [23:0]       deadline;
 
   assign steps = 5'(step_request[39:32] - step_first_set);
-  assign step_time = 21'(steps * cfg_set_time);
-  assign deadline = step_base + {3'd0, step_time};
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      step_part[k] = steps[k] ? (24'(cfg_set_time) << k) : 24'd0;
+    end
+  end
+
+  assign deadline = step_base + step_part[0] + step_part[1] + step_part[2] + step_part[3]
+                    + step_part[4];
 
   // Every deadline test is made a cycle ahead, for the cycle in which the
   // entry would be presented, which is two cycles after the test.
@@ -146,7 +155,8 @@ module rwv_rewrite_queue (
   // only one carry chain follows the multiplier.
   logic signed [23:0] stage_margin;
 
-  assign stage_margin = step_margin + {3'd0, step_time};
+  assign stage_margin = step_margin + step_part[0] + step_part[1] + step_part[2] + step_part[3]
+                        + step_part[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,15 +171,15 @@ module rwv_rewrite_queue (
       stage_entry <= '0;
       stage_late <= 1'b0;
     end else begin
+      // The entry is loaded in every cycle, so that the late accept only
+      // reaches step_valid.
       step_valid <= accept;
-      if (accept) begin
-        step_request <= alloc_request;
-        step_base <= alloc_deadline_base;
-        step_first_set <= alloc_first_set;
-        step_base_early <= (base_margin >= 24'sd0);
-        step_base_near <= (base_margin >= -24'sd64);
-        step_margin <= base_margin - 24'd1;
-      end
+      step_request <= alloc_request;
+      step_base <= alloc_deadline_base;
+      step_first_set <= alloc_first_set;
+      step_base_early <= (base_margin >= 24'sd0);
+      step_base_near <= (base_margin >= -24'sd64);
+      step_margin <= base_margin - 24'd1;
       stage_valid <= step_valid && !step_take;
       if (step_valid) begin
         stage_entry <= '{deadline: deadline, request: step_request};

@@ -2,12 +2,12 @@ Rewrite scheduler and top
 =========================
 
 The scheduler at the top turns failed reports from the four partitions into
-rewrite requests. A report passes through four registered stages: the
-arbiter's input buffer, the grant register, the allocator's preparation
-register and the request register. With nothing in the way, a report that a
-partition drives in cycle 4 is in its input buffer in cycle 5, granted in
-cycle 6, allocated and marked in cycle 7, and ``req_valid`` is high in
-cycle 8.
+rewrite requests. A report passes through five registered stages: the
+arbiter's input buffer, the grant register, the allocator's report and table
+stage registers, and the request register. With nothing in the way, a report
+that a partition drives in cycle 4 is in its input buffer in cycle 5, granted
+in cycle 6, prepared in cycle 7, allocated and marked in cycle 8, and
+``req_valid`` is high in cycle 9. The latency limit is 12.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,8 @@ cycle 8.
        cycle into the grant register
    * - ``rwv_allocator``
      - ``u_allocator``
-     - preparation register, occupancy table, one search and mark per cycle,
-       the cycle counter and the set-time divider
+     - report and table stages, occupancy table, one row pick and mark per
+       cycle, the cycle counter and the set-time divider
    * - ``rwv_rewrite_queue``
      - ``u_rewrite_queue``
      - bypass, deadline pipeline, eight flop entries, ``u_queue_bank0`` and
@@ -75,51 +75,81 @@ a row's tag always equal the row number, because row r only ever holds sets
 with x mod 16 = r. We keep only the high four bits. Ages are five bits and
 stop at 16, which means empty. Reset sets every age to 16.
 
-The allocation is split over two cycles. In the grant cycle the preparation
-logic forms, from the grant register alone, the age in the allocation cycle
-(grant age + 1), the first candidate set x0, s + F, the deadline base, the
-mask of the tracks above the failing one and the mask of allowed tracks
-(enabled and not the failing one). It also decides, for every row, whether the row will be empty for its candidate set
-(the set in x0 to x0 + 15 that falls in that row). This depends on the table,
-which the allocation in the same cycle may change, but only one row can be
-retagged, and its new tag is known early. Both answers are formed in advance
-and the late retag picks one. An assertion compares the stored flags with the
-table in every cycle.
+The allocation is split over three cycles. In the grant cycle the report
+stage forms, from the grant register alone, the age in the allocation cycle
+(grant age + 2), the first candidate set x0, s + F, the deadline base, each
+row's candidate set (the set in x0 to x0 + 15 that falls in that row), the
+rows searched, the row order as a mask of the rows from x0 mod 16 upwards,
+the mask of the tracks above the failing one and the mask of allowed tracks
+(enabled and not the failing one).
 
-In the allocation cycle every row is searched in parallel. A slot is free
-where the row is empty or its bit is 0, and the track is enabled and is not
-the failing one. Each row finds its lowest free track above the failing track
-and its lowest free track overall with two binary priority-encoder trees, and
-takes the first if there is one, so that the order is t+1, ..., 31, 0, ...,
-t-1 without a rotator. The same two-encoder trick over the rows' any-free bits,
-with the rows from x0 mod 16 upwards first, picks the earliest candidate set.
-The mark, the clear and retag of an empty row and the new age are written at
-the end of the cycle.
+In the next cycle the table stage searches every row in parallel, against the
+table as it stands at the start of that cycle. A slot is free where the row
+is empty for its candidate set or its bit is 0, and the track is allowed.
+Each row finds its lowest free track above the failing track and its lowest
+free track overall with two binary priority trees, and takes the first if
+there is one, so that the order is t+1, ..., 31, 0, ..., t-1 without a
+rotator. The stage then picks the first and the second candidate row in the
+search order with two index trees (rows from x0 mod 16 upwards first, then
+the others), and the mask of rows that come before the first.
+
+The table stage does not see the allocation that runs in the same cycle, but
+that allocation changes at most the row it marks. So for every row the stage
+prepares three answers, and the allocation cycle picks one with the
+registered mark and retag of the cycle before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row in the cycle before
+     - answer used
+   * - not marked, or marked for another set without a retag
+     - the row as it was
+   * - marked for the same candidate set
+     - the row with that allocation's slot taken (each row's choice of
+       track is known early in the cycle, so the search can run on it)
+   * - retagged to another set
+     - an empty row (all allowed tracks, shared by all rows)
+
+Only the marked row can differ from the prepared row pick. It is taken if it
+comes before the prepared first row, or is that row, and still has a free
+slot. If it was the first row and has no free slot left, the second row is
+taken. Otherwise the prepared first row is taken. The allocation cycle thus
+holds no priority chain, only 16-input AND-OR terms and a three-way choice.
+The request fields of the three possible rows are formed beside that choice
+and selected at the end. The mark, the clear and retag of an empty row and
+the new age are written at the end of the cycle.
 
 For example, track 13 fails in set 40 with F = 4 and is granted with age 6.
-The allocation cycle sees a = 7, and 7 + 1 <= 12, so x0 = 44 and the search
+The allocation cycle sees a = 8, and 8 + 1 <= 12, so x0 = 44 and the search
 starts in row 12. If row 12 is tagged 28, it is empty for set 44, so track 14
 is free, the row is retagged 44 with age 0 and bit 14 set, and the request
-carries target set 44, track 14.
+carries target set 44, track 14. If the next report fails on track 12 of
+set 40 and track 13 is disabled, its table stage ran while row 12 still held
+tag 28 and found track 14 first. The allocation cycle takes the answer with
+slot (44, 14) taken instead, which is track 15.
 
-The allocation path runs from the stored row-empty flags and busy bits through
-the free mask (about 2 levels), the 32-input OR per row (about 4), the cyclic
-row pick (about 6) and the row enable, decode and next-state logic (about
-4), about 16 to 18 gate levels. The per-row track encoders (about 10 levels
-after the free mask) run beside the row pick. The request fields add about
-4 levels after the row pick, and they go only to the request register and the
-queue's first register. With the kit's slow Liberty view and no wires, the
-mapped allocator meets 8.333 ns with about 0.6 ns left before buffering.
+Whether a row is old enough to be empty (age 16 after this cycle's step) is
+registered a cycle early, so that the step flag does not fan out into the
+table stage. A retag in the cycle before overrides the flag.
+
+Assertions compare every row's answer, the row pick and the row-empty flag
+with a plain search of the table in every cycle.
 
 Deadline and queue
 ------------------
 
 The deadline needs (x - s - F) times SET_TIME, which does not affect the
-table, so the queue forms it in the cycle after the allocation. The queue has
-a two-register input pipeline: the first register holds the request with the
-deadline base and s + F, the second the finished 64-bit entry (deadline in
+table, so the queue forms it in the cycle after the allocation. The product is
+written as five shifted partial products of SET_TIME, one per bit of the set
+offset, so that they and the deadline base add up in one carry-save tree with
+a single carry chain. The late-test margin is formed the same way. The queue
+has a two-register input pipeline: the first register holds the request with
+the deadline base and s + F, the second the finished 64-bit entry (deadline in
 bits 63:40, request in bits 39:0). The second register drives the bank pins
-directly.
+directly. The first register loads in every cycle and only its valid flag
+waits for the allocation result, so the mark's late found flag does not reach
+about 100 enables.
 
 An allocation that finds nothing held goes straight to the request register
 when that register can take it. Otherwise it enters the input pipeline and
@@ -182,21 +212,70 @@ An entry that the request register takes from the second pipeline register
 is still written into the flops, which are empty then, but the write pointer does not move. The entry
 enables and the bank pins therefore never depend on ``req_ready``.
 
+Timing
+------
+
+We check the four units together with a small placement: Yosys with the
+flow's area-oriented ABC script, a 2,000 x 250 um block (the units do not fit
+the 900 x 250 um first tried), timing-driven global placement at density 0.60
+as in the top's flow, ``repair_design`` and placement parasitics, at the slow
+corner with 0.25 ns setup uncertainty and a 5% late derate on 8.333 ns.
+Inputs and outputs go through registers, and the queue banks are replaced by
+registers. Slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - one preparation cycle
+     - two preparation cycles
+   * - table search to the request register
+     - -0.735
+     - 1.424
+   * - FLIGHT to the preparation registers
+     - -0.036
+     - 2.427
+   * - table search to the mark
+     - -0.962
+     - 1.620
+   * - arbiter round robin to the grant register
+     - 1.967
+     - 3.553
+   * - deadline to the queue's late flag
+     - 0.378
+     - 2.410
+   * - deadline to the queue's second register
+     - -0.023
+     - 1.455
+   * - worst of the four units
+     - -0.962
+     - 1.183
+
+The worst path now ends in the table stage's second row pick. The same
+placement without timing-driven global placement leaves the cells at their
+smallest size and is far slower (worst slack -8.62 ns before, -4.81 ns
+after), so it only serves to compare versions. The allocator grew from about
+9,500 to 15,300 cells, mostly the second track search of every row and the
+table stage registers.
+
 Decisions
 ---------
 
-Preparation cycle. The allocation is one cycle after the grant register,
-which is where the latency plan puts it. That cycle is used to prepare
-everything that depends only on the report, and the row-empty flags.
+Preparation cycles. The allocation is two cycles after the grant register,
+one cycle later than the latency plan puts it. We spend one of the four spare
+cycles there, because a single preparation cycle held the search of the
+table, the row pick and the mark in one cycle (about 16 to 18 gate levels plus
+fanout), which misses 8.333 ns once placed. The first cycle prepares everything
+that depends only on the report, the second searches the table.
 
 Configuration timing. FLIGHT and TRACK_ENABLE are read in the grant cycle,
-one cycle before the allocation, and SET_TIME in the cycle after it, for the
+two cycles before the allocation, and SET_TIME in the cycle after it, for the
 deadline. A configuration transfer that arrives in between is therefore seen
 one cycle late by that one request. FLIGHT = 0 is taken as 1 here as well.
 
-Age at allocation. The age a is the grant register's age plus one, saturating
+Age at allocation. The age a is the grant register's age plus two, saturating
 at 15. The partition's report leaves with age 4, the input buffer adds one and
-the grant register one, so an uncontended report is allocated at a = 7.
+the grant register one, so an uncontended report is allocated at a = 8.
 
 Divider. The set-time divider counts 0 to SET_TIME - 1 from reset and steps
 the ages in the cycle after it wraps. A row retagged in a cycle in which the
@@ -210,7 +289,14 @@ at the start of the allocation cycle.
 Arbitration. The arbiter keeps one round-robin pointer, moved past every
 granted partition. While failed reports wait only they are granted, so the
 pointer then rotates among them. Only buffer heads compete, so a failed report
-behind a count-only one in the same buffer waits one grant.
+behind a count-only one in the same buffer waits one grant. The buffer's
+valid flag is a register of its own, the heads are aged before the grant mux,
+and the pointer is loaded from the grant select directly, which keeps the
+round robin and the grant mux short.
+
+Request register. ``req_data`` loads whenever the register can take a
+request, valid or not, so that the late valid of a bypassed allocation only
+reaches ``req_valid``.
 
 Scan at the top. In RTL the top's scan outputs are the partitions' chain
 outputs. The top's own flops are stitched into the sixteen chains by the scan
@@ -230,7 +316,8 @@ model with ``FUNCTIONAL`` defined.
    * - testbench
      - covers
    * - ``rwv_allocator_tb``
-     - the allocation rule against a plain model: the example above, 32
+     - the allocation rule against a plain model that allocates two cycles
+       after the grant: the example above, 32
        failures of one set back to back, late reports, 20,000 cycles of random
        reports with random enable masks, FLIGHT values and full flags, a table
        filled until DROP_NO_SLOT, and rows aged out with SET_TIME = 64,
@@ -246,7 +333,7 @@ model with ``FUNCTIONAL`` defined.
        ``req_valid``, a dropped one must not, and at least one queued request
        must be presented exactly in the cycle of its deadline
    * - ``rwv_scheduler_tb``
-     - arbiter, allocator, queue and request port together: the cycle-8
+     - arbiter, allocator, queue and request port together: the cycle-9
        latency, a 32-report burst at one request per cycle from four
        partitions sending at once, the same burst with ``req_ready`` low for
        one cycle and with ``req_ready`` toggling. Neither may leave a cycle

@@ -37,7 +37,15 @@ module rwv_allocator_tb;
   int          divider;
   bit          tick;
 
-  // model pipeline: the grant seen at a rising edge is allocated one cycle later
+  // model pipeline: the grant seen at a rising edge is allocated two cycles later
+  bit          prep_valid;
+  int          prep_set;
+  int          prep_track;
+  int          prep_mismatch;
+  int          prep_flags;
+  int          prep_age;
+  int          prep_flight;
+  logic [31:0] prep_enable;
   bit          pending_valid;
   int          pending_set;
   int          pending_track;
@@ -150,15 +158,23 @@ module rwv_allocator_tb;
     tick = (divider + 1 >= cfg_set_time);
     divider = tick ? 0 : divider + 1;
 
-    // the grant now on the inputs is allocated next cycle
-    pending_valid = grant_valid && grant_flags[5];
-    pending_set = grant_set;
-    pending_track = grant_track;
-    pending_mismatch = grant_mismatch;
-    pending_flags = grant_flags[4:0];
-    pending_age = (grant_age == 15) ? 15 : grant_age + 1;
-    pending_flight = (cfg_flight == 0) ? 1 : cfg_flight;
-    pending_enable = cfg_track_enable;
+    // the grant now on the inputs is allocated two cycles later
+    pending_valid = prep_valid;
+    pending_set = prep_set;
+    pending_track = prep_track;
+    pending_mismatch = prep_mismatch;
+    pending_flags = prep_flags;
+    pending_age = prep_age;
+    pending_flight = prep_flight;
+    pending_enable = prep_enable;
+    prep_valid = grant_valid && grant_flags[5];
+    prep_set = grant_set;
+    prep_track = grant_track;
+    prep_mismatch = grant_mismatch;
+    prep_flags = grant_flags[4:0];
+    prep_age = (grant_age >= 13) ? 15 : grant_age + 2;
+    prep_flight = (cfg_flight == 0) ? 1 : cfg_flight;
+    prep_enable = cfg_track_enable;
   endtask
 
   always @(negedge clk) begin
@@ -216,7 +232,7 @@ module rwv_allocator_tb;
     idle(2);
 
     // late reports start one set later
-    for (int t = 0; t < 8; t++) grant(90, t, 1, 11 + t % 4);
+    for (int t = 0; t < 8; t++) grant(90, t, 1, 10 + t % 4);
     idle(2);
 
     // random traffic with random masks, flights and a full queue now and then

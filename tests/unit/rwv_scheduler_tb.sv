@@ -207,14 +207,14 @@ module rwv_scheduler_tb;
     rst_n = 1'b1;
     repeat (5) @(posedge clk);
 
-    // Latency: the report is on the port from cycle 4, req_valid by cycle 8.
+    // Latency: the report is on the port from cycle 4, req_valid by cycle 9.
     // Track 13 (group 1, track 5) fails in set 40 with F = 4.
     pending[1].push_back('{set: 40, track: 5, failed: 1});
     do @(negedge clk); while (!rpt_valid[1]);
     start = cycle;
     do @(negedge clk); while (!req_valid);
     $display("FIGURE scheduler_latency_cycles %0d", 4 + cycle - start);
-    check(4 + cycle - start == 8, "request not in cycle 8");
+    check(4 + cycle - start == 9, "request not in cycle 9");
     check(req_data[39:27] == {8'd44, 5'd14} && req_data[26:14] == {8'd40, 5'd13},
           $sformatf("example request %h", req_data));
     wait_idle();
