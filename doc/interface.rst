@@ -181,7 +181,7 @@ Cycle 0 is the clk_core cycle in which the FIFO entry holding a pair's last
 data bit is read. For a truncated pair it is the cycle in which the time-out
 expires, 64 cycles after the read of the last entry that held a valid bit. With no other report competing, the queue empty and ``req_ready``
 high, ``req_valid`` for the pair's rewrite is high by cycle 12. The design
-gives cycle 8 (Lavender-RWV specification, "Latency").
+gives cycle 9 (Lavender-RWV specification, "Latency").
 
 Seen from the ports, cycle 0 is found as follows. The capture logic gathers
 two rck cycles (four bit times) into one FIFO entry. The rck domain leaves

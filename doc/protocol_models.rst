@@ -113,7 +113,9 @@ three sets s, s+1 and s+2.
      - one step
      - 3
    * - latency slack (cycles)
-     - 4 (allocation at cycle 7, limit 11)
+     - 3 (allocation at cycle 8, limit 11; the models were run when the
+       allocation was planned at cycle 7, and the scaled model's slack of
+       one cycle covers both)
      - free
      - 1
    * - report buffer per partition

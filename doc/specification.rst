@@ -59,8 +59,8 @@ committed.
 Example. Track 13 (group 1, track 5) fails in set 40 with F = 4. The report
 leaves the partition in cycle 4 with age 4 and is granted in cycle 6. The
 allocator finds row 44 mod 16 = 12 empty for set 44, rotates it to start at
-track 14, and takes slot (44, 14). ``req_valid`` rises in cycle 8 with target
-set 44 and track 14.
+track 14, and takes slot (44, 14) in cycle 8. ``req_valid`` rises in cycle 9
+with target set 44 and track 14.
 
 Line rate and engine load
 -------------------------
@@ -86,9 +86,10 @@ empty:
    * - cycle
      - stage
    * - 1
-     - last byte pair complete in the framer
+     - the popped entry is registered in the framer
    * - 2
-     - last-symbol syndrome compares and last mismatch compare, per track
+     - last byte pair complete, last-symbol syndrome compares and last
+       mismatch compare, per track, verdict formed
    * - 3
      - verdict registered
    * - 4
@@ -98,13 +99,19 @@ empty:
    * - 6
      - arbiter grant
    * - 7
-     - allocation, table marked
+     - allocation preparation from the grant alone (candidate rows, masks,
+       deadline base)
    * - 8
+     - allocation preparation against the table, then allocation, table
+       marked
+   * - 9
      - request register drives ``req_valid``
 
 The limit is 12 cycles, because the formatter commits each set's track map
-that far ahead, so four cycles are left for registers that the long top
-wires may need. A report that waits carries its age, and the allocator starts
+that far ahead. The plan of the architecture had the allocation in cycle 7,
+but its search did not fit one cycle at the slow corner once placed, so a
+second preparation stage was added and three cycles are left for registers
+that the long top wires may need. A report that waits carries its age, and the allocator starts
 at s + F + 1 when the request can no longer leave by cycle 12.
 
 Elastic FIFO depth

@@ -72,8 +72,11 @@ rising at 441.0, 449.3 and 457.7 ns, C1 is 449.3 ns and cycle 0 starts at
 
 A failed pair is counted as uncontended when no other report is expected
 within 16 cycles of its cycle 0, req_valid was low in cycle 0 and req_ready
-stayed high from cycle 0 on. Its latency must be at most 12, and the worst
-one of the workload run is printed as ``FIGURE fail_latency_cycles``.
+stayed high from cycle 0 on. Its latency must be at most 12, which is the
+interface's limit, and exactly 8, which is what the interface gives for the
+design. A request that takes the queue instead of its bypass arrives a cycle
+later, so the second test catches an empty flag that is wrong. The worst
+latency of the workload run is printed as ``FIGURE fail_latency_cycles``.
 
 Checks
 ------
@@ -167,23 +170,29 @@ Runs
        track 29 with tracks 30, 31 and 0 disabled. Set 50 fails on all 32
        tracks at once with F = 7. Set 49 fails again on track 6 after 36 set
        times, when the row of set 53 has aged out (target track 7 again).
-       Twenty failures of set 52 with only track 31 enabled and F = 15, so
-       DROP_NO_SLOT counts the rest. Track 12 carries 470 echo-only
-       differences in every pair, so MISMATCH_COUNT[12] ends above 2,560.
+       Twenty failures of set 52 with only track 31 enabled and F = 15 take
+       the fifteen slots of the window, and DROP_NO_SLOT counts the rest.
+       Track 12 carries 470 echo-only differences in every pair, so
+       MISMATCH_COUNT[12] ends above 2,560. Then the search window cases of
+       the protocol models and a retag of a row with older marks (see below).
        Finally set 70 fails twice on track 12, 262 set times apart, and both
        must get slot 74/13, since the row of set 74 is left alone for more
        than 256 set times
-     - R3, R8, enable mask, DROP_NO_SLOT, row age
+     - R3, R8, enable mask, DROP_NO_SLOT, row age, search window
    * - ``+test=backpressure +seed=4``
      - SET_TIME 64 and FLIGHT 0 (taken as 1). Bursts of 8 and 16 with
        req_ready toggling every cycle, and one of 8 with a single low cycle.
-       Then req_ready is held low for about 30 us while every track sends
-       short pairs that each close by time-out (about 600 failed pairs, more
-       than the queue holds). After release no stale request may leave,
-       DROP_EXPIRED must count, and every failed pair must be counted in
-       FAIL_COUNT and either leave or be counted as a drop. Normal pairs after
-       the table has aged are checked against the model again
-     - R6, R11
+       Then SET_TIME goes to 65535 and req_ready is held low for about 27 us,
+       with one high cycle near the end, while every track sends short pairs
+       that each close by time-out (about 600 failed pairs). Even tracks send
+       set 121 and odd ones set 129, whose windows retag each other's rows,
+       so the queue fills and DROP_QUEUE_FULL must count. After release about
+       500 queued requests leave, each checked for its failed pair, flags,
+       window and deadline, with no slot given twice. DROP_EXPIRED must
+       count, and every failed pair must be counted in FAIL_COUNT and either
+       leave or be counted as a drop. Normal pairs after the table has aged
+       at SET_TIME 64 are checked against the model again
+     - R6, R11, queue banks, full queue
    * - ``+test=reset +seed=5``
      - Both resets, then a write sampled at the second hclk edge after
        hresetn rises (ignored), one at the third (taken), and an echo pair
@@ -225,23 +234,62 @@ Runs
    * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
      - As the arbitration run, on the rck phase of the other runs
      - write edge close to a clk_core edge
+   * - ``+test=scan +seed=9``
+     - All 32 tracks fail set 40 together on one rck phase, with req_ready
+       low so that requests wait in the queue. Ten cycles after the last
+       cycle 0, while the partitions still hold verdicts, scan_mode rises
+       with both functional clocks low and rst_n falls. req_valid must fall
+       with no clock edge. rst_n rises in scan mode, and with scan_en at 0 a
+       write and two reads over AHB are clocked by scan_clk alone. After 40
+       more scan_clk cycles the bench returns to functional mode. No request
+       and no count may come from the pairs before the reset, THRESHOLD must
+       hold the value written on scan_clk, and STATUS and every counter must
+       read 0 apart from the new configuration
+     - scan clock muxes, reset synchronizer bypass
 
 Protocol model counterexamples
 ------------------------------
 
-Each counterexample of the protocol models in ``model/murphi/`` becomes a
-directed case of the run whose resources it touches (allocation,
-backpressure or arbitration), or a run of its own if none fits. Nine runs are
-in use, so three more can be added within the limit of twelve.
+The counterexamples of the protocol models in ``model/murphi/`` are directed
+cases of the allocation and backpressure runs, checked against the
+interface's present rules. Every search ends at s + F + 14, so an in-time
+report searches 15 sets and a late one 14, and the reference model searches
+the same window.
 
-The protocol models have reported four counterexamples and a short row age
-limit: a late search reaching a live row, a retag of the previous set's row,
-a full queue with a free flop entry, a failed verdict held over a set time
-(a partition case), and a row emptied 15 set times and 1 cycle after its
-retag. Their directed tests are not in the bench yet. Most of them check
-rules that the models propose to change (the end of the search window, the
-row age limit and the full-queue rule), so the expected outcome depends on
-how the interface settles them.
+Late search and previous-set row. With F = 4, SET_TIME 64 and only track 31
+enabled, short pairs close by time-out: set 99 on track 20, two microseconds
+later set 100 on 18 tracks at once, and two microseconds after that set 99 on
+track 21. Track 20 takes slot 103/31. The 18 reports of set 100 are granted
+one per cycle, so the later ones are allocated past the age limit and search
+from 105. Together they fill 104 to 118, and three find no slot. A late
+search that went on to 119 or 120 would retag the row of 103 or of the live
+104, and the model would see a request it does not expect. The second pair of
+set 99 searches 103 to 117 and must find nothing, because the row of 103 still
+holds the first booking. DROP_NO_SLOT must grow by exactly 4 over these
+cases. Every request is checked for its exact target, since req_ready stays
+high.
+
+Retag with old marks. Then, with every track enabled, track 29 fails set 130
+twice. Its first candidate 134 shares the row of 118, which holds track 31,
+so the first pair retags the row and takes 134/30, and the second must take
+134/31. A retag that kept the old marks would give 134/0.
+
+Full queue. In the backpressure run the queue fills while the flood goes on,
+and one cycle of req_ready makes room for a single entry. The interface
+states that the queue may report full a few entries early and that a pair
+that finds it full is dropped into DROP_QUEUE_FULL and marks nothing, so the
+bench requires DROP_QUEUE_FULL to count and every failed pair to leave
+either a request with its own data or a drop.
+
+Failed verdict held over a set time. This needs ``rpt_ready`` held low for a
+whole pair, which only a partition testbench can do. At the top the
+partitions' reports wait at most about 32 cycles (all tracks failing at
+once), and the arbitration and scan runs check that none of them is lost.
+
+The short row age limit is not tested. The interface keeps a limit of 16
+set times, and a case that books a row just before a divider step and again
+at the end of the set time 14 later needs the divider's phase, which the
+ports do not show.
 
 Known misses
 ------------
@@ -263,6 +311,26 @@ The mutant check of sign-off needs every run to pass with no mutant on, so
 while these misses stand it ends in an error, and the mutant figures are
 taken with the two runs left out of the plusargs list.
 
+Mutants
+-------
+
+Some surviving mutants change nothing that the ports can show:
+
+- A stuck or inverted bit in one of the unrolled compares of the row order
+  of the allocator can leave the compare's result unchanged for every start
+  row. Flipping bit 2 of the start row in the compare of row 7 is one case,
+  because ``7 >= x`` depends on bit 3 of x alone.
+- A lost reset on the syndrome state of a track. A pair's first symbol
+  starts the state from zero, and a truncated pair carries SYNDROME in any
+  case.
+- A lost reset on a falling-edge data capture flop. Its value is replaced
+  at the first falling rck edge, before the first entry is written, and it
+  counts only where its valid flop, which is reset, is high.
+
+A counter read meeting a report of another track whose number differs only
+in bit 4 needs the read and the grant in exactly adjacent cycles. The
+background reads meet it only by chance.
+
 What is not checked
 -------------------
 
@@ -278,5 +346,8 @@ What is not checked
 - During a transfer cut by hresetn only FLIGHT is observed, not the other
   fields.
 - A counter read and a report of the same track in one cycle are met only by
-  chance in the background reads.
-- Scan shift, which has its own simulation.
+  chance in the background reads, and the values of those reads are not
+  checked.
+- Scan shift, which has its own simulation. The scan run clocks the logic
+  on scan_clk with scan_en at 0 only, so the netlist's chains stay out of
+  the way.
