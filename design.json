@@ -62,7 +62,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -98,7 +98,7 @@
       "+test=arbitration +seed=7",
       "+test=refrepeat +seed=8",
       "+test=arbitration +seed=7 +rck_phase_ps=1113",
-      "+test=workload +seed=7"
+      "+test=scan +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

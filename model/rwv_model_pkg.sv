@@ -11,6 +11,7 @@ package rwv_model_pkg;
   localparam int ROWS = 16;
   localparam int TRACKS = 32;
   localparam int LATENCY_LIMIT = 12;
+  localparam int LAST_SET_OFFSET = 14;
 
   // flag bits
   localparam int FLAG_SYNDROME = 0;
@@ -261,16 +262,24 @@ package rwv_model_pkg;
       return failed_set + 8'(effective_flight()) + ((age + 1 <= LATENCY_LIMIT) ? 8'd0 : 8'd1);
     endfunction
 
+    // The rows of s + F - 1 and s + F may still hold live bookings, so no
+    // search goes past s + F + 14.
+    function logic [7:0] last_searched(logic [7:0] failed_set);
+      return failed_set + 8'(effective_flight()) + 8'(LAST_SET_OFFSET);
+    endfunction
+
     // first free slot from the first candidate set
     function bit search(logic [7:0] failed_set, int failed_track, int age, longint cycle,
                         output logic [7:0] target_set, output int target_track);
       logic [7:0] start;
+      logic [7:0] span;
       logic [31:0] taken;
       int u;
       start = first_candidate(failed_set, age);
       target_set = start;
       target_track = 0;
-      for (int i = 0; i < ROWS; i++) begin
+      span = last_searched(failed_set) - start;
+      for (int i = 0; i <= int'(span); i++) begin
         target_set = start + 8'(i);
         taken = row_empty(int'(target_set[3:0]), target_set, cycle) ? 32'h0 : row_tracks[target_set[3:0]];
         for (int k = 1; k < TRACKS; k++) begin

@@ -22,6 +22,7 @@ module rwv_tb;
   localparam int READY_LOW = 2;
   localparam int READY_TOGGLE = 3;
   localparam int READY_DROP_ONCE = 4;
+  localparam int READY_PULSE = 5;
 
   // register offsets
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -105,6 +106,9 @@ module rwv_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
+  logic scan_clk;
+  logic scan_en;
+  logic scan_mode;
   logic [15:0] scan_out;
 
   for (genvar t = 0; t < 32; t++) begin : g_lanes
@@ -151,9 +155,9 @@ module rwv_tb;
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
-    .scan_clk(1'b0),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -611,6 +615,10 @@ module rwv_tb;
       READY_RANDOM: return source.chance(ready_percent);
       READY_LOW: return 0;
       READY_TOGGLE: return int'(cycle % 2 == 0);
+      READY_PULSE: begin
+        ready_policy = READY_LOW;
+        return 1;
+      end
       READY_DROP_ONCE: begin
         if (requests_seen == drop_at && !drop_done) begin
           drop_done = 1'b1;
@@ -1392,6 +1400,71 @@ module rwv_tb;
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
+  function automatic longint slot_at(int group, longint time_ps);
+    return (time_ps - rck_phase_ps[group] + rck_half_ps[group] - 1) / rck_half_ps[group];
+  endfunction
+
+  // The echo of one set on a track, one word per cycle from echo_start_ps,
+  // then short pairs of that set that end at the given times and close by
+  // time-out. Each is a failed pair with TRUNCATED and SYNDROME.
+  function automatic void add_short_pairs(int track, logic [7:0] set_number, longint echo_start_ps,
+                                          longint end_ps[$]);
+    data_bytes_t data;
+    pair_bytes_t pair;
+    pair_record_t r;
+    echo_item_t item;
+    int group;
+    int record;
+    longint last_slot;
+    logic [31:0] slot;
+    group = track / 8;
+    random_data(source, data);
+    build_pair(pair, set_number, 8'(track), data);
+    records.push_back(records[0]);
+    record = records.size() - 1;
+    records[record].track = track;
+    records[record].finalized = 1'b0;
+    records[record].end_ps = 0;
+    records[record].burst = -1;
+    for (int w = 0; w < ECHO_WORDS; w++) begin
+      item.due = core_edge_after(echo_start_ps) + w;
+      item.word = echo_word(pair, w);
+      item.index = w;
+      item.record = record;
+      echo_queue[track].push_back(item);
+    end
+
+    foreach (end_ps[k]) begin
+      last_slot = slot_at(group, end_ps[k]);
+      push_idle(track, last_slot - 95);
+      r = records[0];
+      r.track = track;
+      r.group = group;
+      r.set_number = set_number;
+      r.syndrome = 1'b1;
+      r.mismatches = 0;
+      r.header_lost = 1'b0;
+      r.no_reference = 1'b0;
+      r.truncated = 1'b1;
+      r.echo_broken = 1'b0;
+      r.readback_broken = 1'b0;
+      r.timed = 1'b0;
+      r.finalized = 1'b0;
+      r.matched = 1'b0;
+      r.burst = -1;
+      r.echo_first = 64'h7FFF_FFFF_FFFF;
+      r.end_ps = slot_time(group, last_slot);
+      records.push_back(r);
+      for (int b = 0; b < 96; b++) begin
+        slot = {24'(records.size()), 8'h0};
+        slot[SLOT_DATA] = pair[b / 8][7 - b % 8];
+        slot[SLOT_VALID] = 1'b1;
+        slot[SLOT_LAST] = (b == 95);
+        lane_queue[track].push_back(slot);
+      end
+    end
+  endfunction
+
   // -------- allocation: one set failing on every track, enable mask, row ageing, no free slot
 
   task automatic test_allocation();
@@ -1402,6 +1475,10 @@ module rwv_tb;
     pair_spec_t spec;
     logic [7:0] set_number;
     longint phase_end[4];
+    longint case_start_ps;
+    logic [31:0] value;
+    bit error;
+    int no_slot_before;
     lag = 1.1;
     first_slot = slots_for_us(lag * 19.52 + 3.0);
     for (int g = 0; g < 4; g++)
@@ -1435,11 +1512,23 @@ module rwv_tb;
         end
       end
 
+    // Short pairs for the protocol model cases, with only track 31 enabled:
+    // set 99 fails on track 20, then set 100 on 18 tracks at once, so that the
+    // late ones search from s + F + 1, and set 99 again on track 21. Then
+    // track 29 fails set 130 twice with every track enabled.
+    case_start_ps = phase_end[3] + 14000 * 1000;
+    for (int t = 0; t < 22; t++)
+      if (t != 12 && t != 13)
+        add_short_pairs(t, (t >= 20) ? 8'd99 : 8'd100, phase_end[3] + 1000 * 1000,
+                        '{case_start_ps + ((t == 21) ? 4000 : (t == 20) ? 0 : 2000) * 1000});
+    add_short_pairs(29, 8'd130, phase_end[3] + 1000 * 1000,
+                    '{case_start_ps + 8000 * 1000, case_start_ps + 10000 * 1000});
+
     // set 70 fails twice on track 12, 262 set times apart
     spec = clean_spec();
     spec.read_errors = 1;
     spec.echo_errors = 470;
-    void'(add_pair(12, next_slot(12) + slots_for_us(6.0), 8'd70, lag, spec));
+    void'(add_pair(12, slot_at(1, case_start_ps + 25000 * 1000), 8'd70, lag, spec));
     void'(add_pair(12, next_slot(12) + 262 * 64 * core_period_ps / rck_half_ps[1], 8'd70, lag, spec));
 
     start_lanes();
@@ -1457,12 +1546,29 @@ module rwv_tb;
     configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
     wait_until(phase_end[2] + 2000 * 1000);
 
-    // twenty failures of set 52 for the sixteen slots of track 31
+    // twenty failures of set 52 for the fifteen slots of track 31
     configure(1'b1, 15, 64, 0, 32'h8000_0000);
     wait_until(phase_end[3] + 3000 * 1000);
 
-    // the row of set 74 is left alone for 262 set times, so the second failure of set 70 gets slot 74/13 again
+    // Slots 103 to 118 of track 31 fill up. A late search never reaches the
+    // live row of s + F, and no search retags the row of s + F - 1 that set
+    // 99 holds, so three pairs of set 100 and the second pair of set 99 find
+    // no slot.
+    configure(1'b1, 4, 64, 0, 32'h8000_0000);
+    ahb_read(ADDR_DROP_NO_SLOT, value, error);
+    no_slot_before = int'(value);
+    wait_until(case_start_ps + 6000 * 1000);
+    ahb_read(ADDR_DROP_NO_SLOT, value, error);
+    if (error || int'(value) != no_slot_before + 4)
+      fail($sformatf("DROP_NO_SLOT went from %0d to %0d over the search window cases, expected 4 more",
+                     no_slot_before, value));
+
+    // Set 130 retags the row of 118 to 134 with track 30, and the second pair
+    // must find track 31 free there.
     configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
+    wait_until(case_start_ps + 12000 * 1000);
+
+    // the row of set 74 is left alone for 262 set times, so the second failure of set 70 gets slot 74/13 again
     wait_until(latest_end_ps() + 2000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, -1);
@@ -1562,7 +1668,7 @@ module rwv_tb;
                           spec);
         if (i == 0)
           burst_end[g] = records[record].end_ps;
-        add_flood(track, flood_slot, flood_end_slot, 8'd121, slot_time(g, first_slot));
+        add_flood(track, flood_slot, flood_end_slot, (i % 2 == 0) ? 8'd121 : 8'd129, slot_time(g, first_slot));
         spec = clean_spec();
         if (i == 2 || i == 7)
           spec.read_errors = 1;
@@ -1585,19 +1691,30 @@ module rwv_tb;
     ready_window(burst_end[2] - 200 * 1000, burst_end[2] + 2000 * 1000, READY_TOGGLE, 50);
     measure_burst_rate(2, 1'b1);
 
-    // stall through most of the flood; the allocation reference is off until every row has aged
+    // Stall through the flood with SET_TIME at its maximum, so that only
+    // requests for s + F expire. Sets 121 and 129 retag each other's rows,
+    // which frees slots beyond the table's 512 and fills the queue. One cycle
+    // of req_ready makes room while the flood goes on. The allocation
+    // reference is off until every row has aged.
+    configure(1'b1, 0, 65535, 0, 32'hFFFF_FFFF);
     wait_until(flood_start_ps - 2000 * 1000);
     ready_policy = READY_LOW;
     model_valid_from = 64'h7FFF_FFFF_FFFF;
-    wait_until(flood_end_ps - 5000 * 1000);
+    wait_until(flood_end_ps - 4000 * 1000);
+    ready_policy = READY_PULSE;
+    wait_until(flood_end_ps + 1000 * 1000);
     ready_policy = READY_HIGH;
-    wait_until(flood_end_ps + 2000 * 1000);
+    wait_until(flood_end_ps + 8000 * 1000);
+    configure(1'b1, 0, 64, 0, 32'hFFFF_FFFF);
     core_cycles(17 * 64 + 16);
     model.clear();
     model_valid_from = cycle;
     ahb_read(ADDR_DROP_EXPIRED, value, error);
     if (error || value == 0)
       fail($sformatf("DROP_EXPIRED reads %0d after the stall", value));
+    ahb_read(ADDR_DROP_QUEUE_FULL, value, error);
+    if (error || value == 0)
+      fail($sformatf("DROP_QUEUE_FULL reads %0d after the stall, so the queue never filled", value));
 
     wait_until(latest_end_ps() + 2000 * 1000);
     core_cycles(64);
@@ -2153,6 +2270,132 @@ module rwv_tb;
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
+  // -------- scan: a core reset in scan mode in the middle of a burst, AHB on scan_clk
+
+  task automatic scan_pulse(int count);
+    repeat (count) begin
+      #20;
+      scan_clk = 1'b1;
+      #20;
+      scan_clk = 1'b0;
+    end
+  endtask
+
+  // Both functional clocks are low when scan_mode moves, so the clock muxes
+  // give no short pulse to the core or the AHB side.
+  task automatic set_scan_mode(bit value);
+    do
+      @(negedge clk_core);
+    while (hclk !== 1'b0);
+    #0.1;
+    scan_mode = value;
+  endtask
+
+  task automatic scan_ahb_write(logic [11:0] address, logic [31:0] data);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    scan_pulse(1);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    if (ahb_hreadyout !== 1'b1)
+      fail($sformatf("write of %03h on scan_clk takes wait states", address));
+    scan_pulse(1);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("write of %03h on scan_clk is not answered OKAY", address));
+  endtask
+
+  task automatic scan_ahb_read(logic [11:0] address, logic [31:0] expected, string name);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    scan_pulse(1);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    #1;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== expected)
+      fail($sformatf("%s on scan_clk reads %08h (ready %b, resp %b), expected %08h", name, ahb_hrdata,
+                     ahb_hreadyout, ahb_hresp, expected));
+    scan_pulse(1);
+  endtask
+
+  task automatic test_scan();
+    real lag;
+    longint first_slot;
+    int track;
+    int record;
+    int first_record;
+    pair_spec_t spec;
+    longint burst_end;
+    longint latest_cycle0;
+    lag = 1.1;
+    for (int g = 0; g < 4; g++)
+      rck_phase_ps[g] = 3590;
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    first_record = -1;
+    for (int t = 0; t < 32; t++) begin
+      push_idle(t, first_slot - PAIR_BITS - 16);
+      push_unechoed_pair(t, 8'd38);
+      spec = clean_spec();
+      spec.read_errors = 1 + source.below(2);
+      spec.echo_errors = t % 3;
+      record = add_pair(t, first_slot, 8'd40, lag, spec);
+      if (first_record < 0)
+        first_record = record;
+      burst_end = records[record].end_ps;
+    end
+
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
+
+    // requests pile up behind a held request register while the partitions still hold verdicts
+    wait_until(burst_end - 1000 * 1000);
+    ready_policy = READY_LOW;
+    wait (records[records.size() - 1].finalized);
+    latest_cycle0 = 0;
+    for (int i = first_record; i < records.size(); i++)
+      if (records[i].cycle0 > latest_cycle0)
+        latest_cycle0 = records[i].cycle0;
+    wait (cycle >= latest_cycle0 + 10);
+
+    // rst_n in scan mode resets every domain at once, with no clock edge
+    set_scan_mode(1'b1);
+    assert_core_reset();
+    #1;
+    if (req_valid !== 1'b0)
+      fail("req_valid stays high after rst_n falls in scan mode");
+    #100;
+    rst_n = 1'b1;
+    scan_pulse(4);
+    if (req_valid !== 1'b0)
+      fail("req_valid rises after a core reset in scan mode");
+
+    // the AHB side runs on scan_clk too
+    scan_ahb_write(ADDR_THRESHOLD, 32'h5A);
+    reg_threshold = 32'h5A;
+    scan_ahb_read(ADDR_THRESHOLD, 32'h5A, "THRESHOLD");
+    scan_ahb_read(ADDR_CTRL, 32'h1, "CTRL");
+    scan_pulse(40);
+    set_scan_mode(1'b0);
+    core_accept_cycle = cycle + 2;
+    last_core_reset_cycle = core_accept_cycle;
+    ready_policy = READY_HIGH;
+
+    // nothing from before the reset may be reported or counted
+    wait_config();
+    expect_registers("after the core reset in scan mode");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after the core reset in scan mode");
+    core_cycles(200);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
 
   // a failing run stops 20 us after its first error
   initial begin : early_stop
@@ -2182,6 +2425,9 @@ module rwv_tb;
     end
     rst_n = 1'b0;
     hresetn = 1'b0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
     req_ready = 1'b0;
     ahb_hsel = 1'b0;
     ahb_haddr = 12'h0;
@@ -2253,6 +2499,7 @@ module rwv_tb;
       "reset_sweep": test_reset_sweep();
       "arbitration": test_arbitration();
       "refrepeat": test_refrepeat();
+      "scan": test_scan();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
