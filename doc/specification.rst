@@ -270,11 +270,15 @@ the lanes of tracks 7 down to 0 (``rd_data[t]`` then ``rd_valid[t]``) with
 ``we_valid``.
 
 The top die holds the four partitions in a row along the south edge, group 3
-at the west, with 40 um channels between them and a north strip of about
-250 um. The queue banks sit in that strip on either side of its middle, pins
-down towards the top logic, which lies under the request and AHB pins in the
-middle of the north edge. The die is then about 8,120 x 1,270 um. The exact
-outlines follow the partition's placement and are given with the run records.
+at the west, with 40 um channels between them and a north strip. The queue
+banks sit in that strip on either side of its middle, pins down towards the
+top logic, which lies under the request and AHB pins in the middle of the
+north edge. The plan had a strip of about 250 um and a die of about
+8,120 x 1,270 um. The top logic came out at more than twice its estimate, and
+spread along a 250 um strip its allocator paths crossed 4 mm of wire, so the
+strip is 500 um tall and the top logic is held to a block 2,400 um wide
+(run record rwv_top placement, run 2). With the partition's outline this gives
+a die of 9,273.60 x 1,674.12 um.
 
 Clock trees
 -----------

@@ -37,3 +37,12 @@ did not produce the figure.
      - -
      - -
      - 457,940 (20.0% of the free core)
+   * - rwv_top_place_2
+     - rwv_top
+     - detailed placement, ideal clocks
+     - +0.465 (lanes -1.87 to -2.19 against the partition's pre-tree view)
+     - 0
+     - -0.487, slow corner, before repair
+     - 0 (scratch global route)
+     - -
+     - 505,098 (11.0% of the free core, 51% in the logic block)

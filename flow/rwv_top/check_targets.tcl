@@ -436,6 +436,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Top logic in one block under the north pins. Registers stay inside it, with
+# 20 um for legalization, and at most 1% of the other logic lies outside.
+# Buffers and tie cells may sit anywhere along the wires to the partitions.
+set logic_half [expr {[setting flow/rwv_top/config.mk TOP_LOGIC_WIDTH] * $micron / 2 + 20 * $micron}]
+set registers_outside 0
+set logic_outside 0
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock] || ![$inst isPlaced] || [$box yMin] < $partition_top} {
+    continue
+  }
+  if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  set outside [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle) > $logic_half}]
+  if {[$master findMTerm SCD] ne "NULL"} {
+    incr registers_outside $outside
+  } else {
+    incr logic_cells
+    incr logic_outside $outside
+  }
+}
+puts "top logic outside its block: $registers_outside registers, $logic_outside of $logic_cells other cells"
+if {$registers_outside} {
+  miss "$registers_outside registers outside the top logic's block"
+}
+if {$logic_outside > 0.01 * $logic_cells} {
+  miss "$logic_outside logic cells outside the top logic's block"
+}
+
 # Legal placement and connected supplies
 if {[catch {check_placement} message]} {
   miss "placement: $message"

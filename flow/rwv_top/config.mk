@@ -41,7 +41,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export PARTITION_CHANNEL = 40
 export PARTITION_SIDE = 80
 export SOUTH_STRIP = 40
-export NORTH_STRIP = 250
+
+# The top logic, about 505,000 um2 once placed, is kept to one block of
+# TOP_LOGIC_WIDTH under the north pins. With a north strip of 500 um the block
+# has about 0.99 mm2 of rows beside and under the queue banks and their halos,
+# so it starts near 51% and leaves room for the clock tree and timing repair.
+export NORTH_STRIP = 500
+export TOP_LOGIC_WIDTH = 2400
 export CORE_INSET_X = 10.08
 export CORE_INSET_Y = 11.34
 PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PARTITION_LEF) 2>/dev/null)

@@ -4,12 +4,14 @@ import pya
 colors = {
     "partition": "#b0b0b0", "bank": "#5b8bd0", "keepout": "#f2d7a6", "strap": "#e8c0c0",
     "cell": "#3a9a4a", "flop": "#c04040", "pin": "#000000", "die": "#ffffff",
+    "allocator": "#f09020", "arbiter": "#8040c0", "queue": "#1a3a8a",
 }
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("rwv_top")
 layers = {}
-for number, kind in enumerate(["die", "strap", "keepout", "partition", "bank", "cell", "flop", "pin"]):
+for number, kind in enumerate(["die", "strap", "keepout", "partition", "bank", "cell", "flop",
+                                "allocator", "arbiter", "queue", "pin"]):
     layers[kind] = layout.layer(number + 1, 0)
 scale = 1.0
 with open(boxes) as handle:

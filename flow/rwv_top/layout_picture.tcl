@@ -13,6 +13,11 @@ foreach inst [$block getInsts] {
     set kind [expr {[$master getName] eq "rwv_group" ? "partition" : "bank"}]
   } elseif {[$master findMTerm SCD] ne "NULL"} {
     set kind flop
+    foreach {prefix unit} {u_allocator. allocator u_report_arbiter. arbiter u_rewrite_queue. queue} {
+      if {[string first $prefix [$inst getName]] == 0} {
+        set kind $unit
+      }
+    }
   } else {
     set kind cell
   }

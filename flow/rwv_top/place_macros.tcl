@@ -92,6 +92,15 @@ foreach entry $queue_banks {
     [expr {[$box xMax] + $halo}] [expr {min([$box yMax] + $halo, $core_y1)}]
 }
 
+# The north strip beside the top logic's block is closed for global placement
+# only. global_place_done.tcl opens it again, so that repair can still buffer
+# the long wires to the outer partitions' north pins.
+set logic_half [expr {round($::env(TOP_LOGIC_WIDTH) * $micron / 2)}]
+set logic_west [snap [expr {$middle - $logic_half}] $core_x0 $site_width]
+set logic_east [snap [expr {$middle + $logic_half}] $core_x0 $site_width]
+odb::dbBlockage_create $block [$core xMin] $partition_top $logic_west $core_y1
+odb::dbBlockage_create $block $logic_east $partition_top [$core xMax] $core_y1
+
 # The strip under the partitions is for the port buffers of the lanes and the
 # write-echo inputs. Global placement would spread top logic into it, so it is
 # blocked here and opened again once port_buffers.tcl has moved the buffers in.
