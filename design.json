@@ -95,10 +95,10 @@
       "+test=backpressure +seed=4",
       "+test=reset +seed=5",
       "+test=reset_sweep +seed=6",
-      "+test=arbitration +seed=7",
       "+test=refrepeat +seed=8",
       "+test=arbitration +seed=7 +rck_phase_ps=1113",
-      "+test=scan +seed=9"
+      "+test=scan +seed=9",
+      "+test=dead_track +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,11 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=framing +seed=2",
+      "+test=reset +seed=5",
+      "+test=refrepeat +seed=8",
+      "+test=dead_track +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

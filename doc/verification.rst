@@ -58,7 +58,12 @@ rst_n (R1, R2 and so on, zero while rst_n is low). A bit driven at rising edge
 Rk or at the falling edge after it belongs to FIFO entry j = (k - 3) / 2,
 which is written at rising edge R(5 + 2j). The bench notes that edge for the
 last bit of every pair and takes cycle 0 as the clk_core cycle that starts at
-the second rising clk_core edge strictly after it. For a truncated pair the
+the second rising clk_core edge strictly after it. The bench keeps its times
+in whole picoseconds, and ``+period_ns`` is taken to the nearest picosecond
+(8.333 ns gives 8,333 ps). The current time is read into a ``real`` before it
+is converted, because inside the conversion the simulator reads ``$realtime``
+as the whole-nanosecond ``$time``, which put the bench's clk_core edges up to
+1 ns off. For a truncated pair the
 same rule gives the read cycle of the last entry holding a valid bit, and
 cycle 0 is 64 cycles later. Latency is the first cycle in which ``req_valid``
 is high with the pair's request minus cycle 0. Edges that fall on the same
@@ -69,6 +74,11 @@ As an example, if rst_n rises at 400.0 ns and rck0 rises at 401.1, 411.1,
 421.1, 426.1, 431.1 and 436.1 ns and is written at 441.1 ns. With clk_core
 rising at 441.0, 449.3 and 457.7 ns, C1 is 449.3 ns and cycle 0 starts at
 457.7 ns.
+
+The design gives ``req_valid`` in cycle 9 for an uncontended failed pair (it
+allocates in cycle 8). The bench does not rely on this number. It measures the
+uncontended latency of each run, checks it against the limit of 12, and builds
+the burst checks on the measured value.
 
 A failed pair is counted as uncontended when no other report is expected
 within 16 cycles of its cycle 0, req_valid was low in cycle 0 and req_ready
@@ -105,8 +115,8 @@ hold back a failed one. Within a partition the tracks of a burst must leave in
 rotation (ascending track numbers starting anywhere), and while all four
 partitions have failed reports waiting, any four consecutive requests must
 come from four different partitions. As an example, with the lone failure
-at latency 8 and 32 tracks failing together, the last request is due by
-cycle 39.
+at latency 9 and 32 tracks failing together, the last request is due by
+cycle 40.
 
 The rpt_age of the partitions is seen through the first candidate set. The
 bench counts the requests allocated at age 11 (which must target s + F) and
@@ -211,8 +221,9 @@ Runs
        (no reports with ENABLE 0, then targets and flags with the reset values
        of FLIGHT, TRACK_ENABLE and THRESHOLD) are checked
      - R4, resets at minimum length, hresetn during a configuration transfer
-   * - ``+test=arbitration +seed=7``
-     - All groups on one rck phase (``+rck_phase_ps``, 3.59 ns by default)
+   * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
+     - All groups on one rck phase (``+rck_phase_ps``, 1.113 ns here, which
+       puts an entry's write edge 0.1 ns after a clk_core edge)
        with FLIGHT 6 and THRESHOLD 2. A lone failure on track 9 gives the
        uncontended latency. Then group 0 fails on tracks 4 to 7 while every
        other track sends a count-only report, all 32 tracks fail together,
@@ -221,16 +232,14 @@ Runs
        ``ahb_hsel`` low must be ignored. Two FLIGHT writes (6 to 11) are cut
        by hresetn after 1 and 6 hclk cycles while 32 failures close about 5
        cycles apart
-     - report arbitration, rpt_age, hresetn during a transfer
+     - report arbitration, rpt_age, hresetn during a transfer, a write edge
+       close to a clk_core edge
    * - ``+test=refrepeat +seed=8``
      - Sets 49, 50, 49 and 51 on every track with the echo leading by 1.1
        pairs and THRESHOLD 1, with two, one or no echo-only differences per
        track and a tape error on the second set 49 of every fourth track.
        Every pair must keep its reference
      - reference rule for a repeated set number
-   * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
-     - As the arbitration run, on the rck phase of the other runs
-     - write edge close to a clk_core edge
    * - ``+test=scan +seed=9``
      - All 32 tracks fail set 40 together on one rck phase, with req_ready
        low so that requests wait in the queue. Ten cycles after the last
@@ -243,6 +252,41 @@ Runs
        hold the value written on scan_clk, and STATUS and every counter must
        read 0 apart from the new configuration
      - scan clock muxes, reset synchronizer bypass
+   * - ``+test=dead_track +seed=10``
+     - Tracks 5 and 13 die in mid-pair of set 20 and return at set 26, track
+       13 with its echo stopped after set 23 (see "Dead tracks")
+     - dead track
+
+Dead tracks
+-----------
+
+When a truncated pair closes by time-out, the bench starts counting pair
+periods for its track, as the framer does. The k-th dead pair has set number
+s + k, the flags HEADER_LOST and TRUNCATED (SYNDROME is not checked, as for
+any truncated pair), a mismatch count of 0, and its cycle 0 is k periods
+after cycle 0 of the truncated pair. NO_REFERENCE follows the echo tag of set
+s + k, which the bench tracks from the first word of every echo pair it
+sends. A dead pair within 300 cycles of a tag change may carry either value.
+
+The period is the distance between the bench's opens of the last two pairs
+since lock, each timed by the read cycle of the entry that holds the pair's
+first bit, or 2,342 cycles if only one pair was seen. Periods above 4,096
+count as 4,096. Counting stops at the read cycle of the first valid bit after
+the truncated pair. A dead pair due within 2 cycles of that read is optional.
+Dead pairs whose period is not 2,342 or 2,343 (a gap in the valid bits before
+the truncated pair) are optional and not timed, and so are the ones that fall
+due while the counters are read at the end of a run.
+
+The dead-track run checks the rule directly. Groups 0 and 1 carry sets 16 to
+27 at rck 10.00 ns with the echo leading by 1.5 pairs. Track 5 reads sets 16
+to 19 clean, and its valid lane falls for good after bit 1,664 of set 20 and
+rises again at the first header bit of set 26. Track 5 must leave exactly six
+requests: set 20 with flags 0x11, then sets 21 to 25 with flags 0x19, whose
+``req_valid`` must come 1 to 12 cycles after cycle 0 of set 20 plus k x P,
+with one P (2,342 or 2,343) for all five. Track 13 does the same, but its
+echo stops after set 23, so its sets 24 and 25 carry 0x1D. Its sets 26 and
+27 have no echo and must give nothing. Every request also goes through the
+common checks, so its target follows the allocation rule.
 
 Protocol model counterexamples
 ------------------------------
@@ -291,22 +335,16 @@ ports do not show.
 Known misses
 ------------
 
-Two runs fail on the RTL and are listed in ``tb/pending``:
+No run fails on the RTL now (run on the top, ``signoff run signoff/rwv_top.toml
+--only design,bench``). Two runs were listed misses earlier and pass now:
+``+test=refrepeat +seed=8`` after the comparator's retag fix, and the
+arbitration run at ``+rck_phase_ps=1113`` after the bench's time reading was
+fixed (its clk_core edges had been up to 1 ns off). The arbitration run now
+uses that rck phase only, which keeps the edge case and saves a run.
 
-- ``+test=refrepeat +seed=8``. The first pair of set 49 is reported with
-  NO_REFERENCE and a mismatch count of 0 on every track, although the echo of
-  the second set 49 only overwrites words that the comparator has used.
-- ``+test=arbitration +seed=7 +rck_phase_ps=1113``. With all groups on this
-  rck phase the write edge of the last entry of set 22 falls 0.1 ns after a
-  clk_core edge. The requests of that burst come one cycle earlier than the
-  cycle-0 rule allows, and the request allocated at age 11 by that rule gets
-  set s + F + 1. The run with the default phase of 3.59 ns passes. It is not
-  yet settled whether the bench's edge rule or the partition's timing is at
-  fault.
-
-The mutant check of sign-off needs every run to pass with no mutant on, so
-while these misses stand it ends in an error, and the mutant figures are
-taken with the two runs left out of the plusargs list.
+The runs took 53 s together in the last sign-off run, made on a loaded
+machine, against the 40 s that the sign-off bench asks for. This stands as an
+open item until the runs are shortened.
 
 Mutants
 -------
@@ -336,10 +374,10 @@ What is not checked
 - The report ports of the partitions are seen only through requests and
   counters.
 - The SYNDROME flag of a truncated pair.
-- That an uncontended latency equals the 8 cycles the design gives. Every
-  run measures 8, but a lone failure that follows a 50 us gap after a
-  32-track burst at the rck phase of 3.59 ns measures 9, which is not yet
-  explained, so only the limit of 12 is checked.
+- That an uncontended latency equals the 9 cycles the design gives. Only
+  the limit of 12 is checked.
+- The exact period of a dead track after a gap in the valid bits, and dead
+  pairs that fall due within 2 cycles of the returning valid bit.
 - Counter saturation at 0xFFFF. A track takes at least 2.6 ms of readback
   (about 70 s of simulation) to collect 65,535 mismatched bytes, and the drop
   counters need a similar time.

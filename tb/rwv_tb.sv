@@ -15,6 +15,13 @@ module rwv_tb;
   localparam int SLOT_VALID = 1;
   localparam int SLOT_LAST = 2;
   localparam int SLOT_STOP = 3;
+  localparam int SLOT_FIRST = 4;
+
+  // dead track
+  localparam int PAIR_PERIOD = 2342;
+  localparam int PERIOD_LIMIT = 4096;
+  localparam int DEAD_MARGIN = 2;
+  localparam int TAG_MARGIN = 300;
 
   // req_ready policies
   localparam int READY_HIGH = 0;
@@ -61,6 +68,9 @@ module rwv_tb;
     int burst;
     longint end_ps;
     longint echo_first;
+    bit reference_either;
+    longint open_cycle;
+    logic [4:0] seen_flags;
   } pair_record_t;
 
   typedef struct {
@@ -193,6 +203,23 @@ module rwv_tb;
   logic [31:0] slot_now[32];
   bit echo_resync[32];
 
+  // pair opens and dead-track counting per track
+  int pending_open_end[4][$];
+  int pending_open_record[4][$];
+  int opens_since_lock[32];
+  longint last_open[32];
+  longint open_period[32];
+  bit dead_active[32];
+  int dead_parent[32];
+  longint dead_base[32];
+  longint dead_period[32];
+  bit dead_exact[32];
+  int dead_count[32];
+  int dead_valid_end[32];
+  longint dead_valid_cycle[32];
+  int tag_set[32][4];
+  longint tag_change[32][4];
+
   // core configuration as the bench expects it
   bit core_enable;
   int core_threshold;
@@ -214,6 +241,7 @@ module rwv_tb;
   logic [39:0] present_data;
   longint last_ready_low_cycle;
   int requests_seen;
+  int requests_by_track[32];
   int uncontended_seen;
   int worst_latency;
   real worst_rewrite;
@@ -243,8 +271,12 @@ module rwv_tb;
   // --------------------------------------------------------------------
   // time and error utilities
 
+  // Inside this cast the simulator reads $realtime as the whole-ns $time, so
+  // take it into a real first. The cast itself rounds to the nearest ps.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   task automatic wait_until(longint target_ps);
@@ -364,6 +396,8 @@ module rwv_tb;
         rise_count[group] = 0;
     end
     if (!rst_n) begin
+      pending_open_end[group].delete();
+      pending_open_record[group].delete();
       while (pending_entry_end[group].size() > 0) begin
         void'(pending_entry_end[group].pop_front());
         record = pending_entry_record[group].pop_front();
@@ -374,6 +408,8 @@ module rwv_tb;
       track = 8 * group + i;
       slot = slot_now[track];
       record = int'(slot[31:8]) - 1;
+      if (rst_n && rise_count[group] >= 3 && slot[SLOT_VALID] && dead_active[track] && dead_valid_end[track] < 0)
+        dead_valid_end[track] = 5 + 2 * ((rise_count[group] - 3) / 2);
       if (record < 0)
         continue;
       if (!rst_n || rise_count[group] < 3) begin
@@ -383,6 +419,11 @@ module rwv_tb;
       end
       if (slot[SLOT_STOP])
         rck_stop_ps[group] = 2000 * 1000;
+      if (slot[SLOT_FIRST]) begin
+        entry = (rise_count[group] - 3) / 2;
+        pending_open_end[group].push_back(5 + 2 * entry);
+        pending_open_record[group].push_back(record);
+      end
       if (slot[SLOT_LAST]) begin
         entry = (rise_count[group] - 3) / 2;
         pending_entry_end[group].push_back(5 + 2 * entry);
@@ -392,16 +433,133 @@ module rwv_tb;
 
     // entry written at this edge: read in the cycle that starts at the second core edge after it
     if (rising) begin
+      read_cycle = core_edge_after(now_ps()) + 1;
+      while (pending_open_end[group].size() > 0 && pending_open_end[group][0] <= rise_count[group]) begin
+        void'(pending_open_end[group].pop_front());
+        note_open(pending_open_record[group].pop_front(), read_cycle);
+      end
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * group + i;
+        if (dead_active[track] && dead_valid_end[track] >= 0 && dead_valid_end[track] <= rise_count[group]
+            && dead_valid_cycle[track] < 0)
+          dead_valid_cycle[track] = read_cycle;
+      end
       while (pending_entry_end[group].size() > 0 && pending_entry_end[group][0] <= rise_count[group]) begin
         void'(pending_entry_end[group].pop_front());
         record = pending_entry_record[group].pop_front();
-        read_cycle = core_edge_after(now_ps()) + 1;
         records[record].timed = 1'b1;
         records[record].cycle0 = records[record].truncated ? read_cycle + 64 : read_cycle;
         finalize(record);
+        if (records[record].truncated)
+          start_dead_count(record);
       end
     end
   endtask
+
+  // --------------------------------------------------------------------
+  // dead track
+
+  // Pair opens are timed by the entry of the pair's first bit. Only the
+  // difference of two opens is used, so the framer's own offset cancels.
+  function automatic void note_open(int record, longint open_cycle);
+    int track;
+    track = records[record].track;
+    records[record].open_cycle = open_cycle;
+
+    // Opens of one lock lie a pair period apart, stretched by less than 64
+    // cycles for each quiet stretch, since 64 idle cycles unlock the track. A
+    // longer gap means the track was unlocked, so this open starts a new lock.
+    if (opens_since_lock[track] > 0 && open_cycle - last_open[track] > PAIR_PERIOD + PAIR_PERIOD / 16 + 64)
+      opens_since_lock[track] = 0;
+    if (opens_since_lock[track] > 0)
+      open_period[track] = open_cycle - last_open[track];
+    opens_since_lock[track]++;
+    last_open[track] = open_cycle;
+  endfunction
+
+  function automatic void start_dead_count(int record);
+    int track;
+    track = records[record].track;
+    dead_active[track] = 1'b1;
+    dead_parent[track] = record;
+    dead_base[track] = records[record].cycle0;
+    dead_period[track] = (opens_since_lock[track] >= 2) ? open_period[track] : PAIR_PERIOD;
+    if (dead_period[track] > PERIOD_LIMIT)
+      dead_period[track] = PERIOD_LIMIT;
+    dead_exact[track] = opens_since_lock[track] < 2 || open_period[track] == PAIR_PERIOD
+                        || open_period[track] == PAIR_PERIOD + 1;
+    dead_count[track] = 1;
+    dead_valid_end[track] = -1;
+    dead_valid_cycle[track] = -1;
+    opens_since_lock[track] = 0;
+    if (verbose)
+      $display("track %0d dead count from cycle %0d, period %0d", track, dead_base[track], dead_period[track]);
+  endfunction
+
+  function automatic void stop_dead_counts();
+    foreach (dead_active[t]) begin
+      dead_active[t] = 1'b0;
+      opens_since_lock[t] = 0;
+      for (int k = 0; k < 4; k++) begin
+        tag_set[t][k] = -1;
+        tag_change[t][k] = cycle;
+      end
+    end
+  endfunction
+
+  // Adds the dead pairs of a track that are due by the horizon. One that
+  // closes near the returning valid bit may or may not come, so it is optional.
+  function automatic void add_dead_pairs(int track, longint horizon, bit force_optional);
+    longint due;
+    longint valid;
+    int parent;
+    int record;
+    int slot;
+    pair_record_t r;
+    while (dead_active[track]) begin
+      due = dead_base[track] + dead_count[track] * dead_period[track];
+      valid = dead_valid_cycle[track];
+      if (valid >= 0 && valid < due - DEAD_MARGIN) begin
+        dead_active[track] = 1'b0;
+        return;
+      end
+      if (due > horizon)
+        return;
+      parent = dead_parent[track];
+      r = records[parent];
+      r.set_number = records[parent].set_number + 8'(dead_count[track]);
+      r.syndrome = 1'b1;
+      r.mismatches = 0;
+      r.header_lost = 1'b1;
+      r.truncated = 1'b1;
+      slot = int'(r.set_number) % 4;
+      r.no_reference = tag_set[track][slot] != int'(r.set_number);
+      r.reference_either = tag_change[track][slot] + TAG_MARGIN > due && tag_change[track][slot] < due + TAG_MARGIN;
+      r.echo_broken = 1'b0;
+      r.readback_broken = 1'b0;
+      r.timed = dead_exact[track];
+      r.cycle0 = due;
+      r.matched = 1'b0;
+      r.burst = -1;
+      r.echo_first = 64'h7FFF_FFFF_FFFF;
+      r.end_ps = now_ps();
+      r.open_cycle = due;
+      records.push_back(r);
+      record = records.size() - 1;
+      finalize(record);
+      if (records[parent].optional || force_optional || !dead_exact[track] || valid >= 0)
+        records[record].optional = 1'b1;
+      dead_count[track]++;
+      if (valid >= 0)
+        dead_active[track] = 1'b0;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin : dead_pairs
+    if (rst_n)
+      for (int t = 0; t < 32; t++)
+        add_dead_pairs(t, cycle - DEAD_MARGIN - 1, 1'b0);
+  end
 
   // expected outcome of a pair, fixed once its cycle 0 is known
   function automatic void finalize(int record);
@@ -468,6 +626,10 @@ module rwv_tb;
         item = echo_queue[8 * g + best].pop_front();
         if (item.index == 0 && records[item.record].echo_first < 0)
           records[item.record].echo_first = cycle;
+        if (item.index == 0 && core_accepts()) begin
+          tag_set[8 * g + best][records[item.record].set_number % 4] = int'(records[item.record].set_number);
+          tag_change[8 * g + best][records[item.record].set_number % 4] = cycle;
+        end
         if (!core_accepts())
           records[item.record].echo_broken = 1'b1;
         we_valid[g] = 1'b1;
@@ -572,6 +734,8 @@ module rwv_tb;
     r.transfer_cycle = 0;
     r.burst = spec.burst;
     r.echo_first = spec.old_header ? 64'h7FFF_FFFF_FFFF : -1;
+    r.reference_either = 1'b0;
+    r.open_cycle = -1;
     last_bit = (spec.truncate_bits > 0) ? spec.truncate_bits - 1 : PAIR_BITS - 1;
     r.end_ps = slot_time(group, start_slot + last_bit);
     records.push_back(r);
@@ -584,6 +748,7 @@ module rwv_tb;
       slot[SLOT_VALID] = 1'b1;
       slot[SLOT_LAST] = (b == last_bit);
       slot[SLOT_STOP] = (b == last_bit) && spec.stop_rck;
+      slot[SLOT_FIRST] = (b == 0);
       slot[31:8] = 24'(record + 1);
       lane_queue[track].push_back(slot);
     end
@@ -782,15 +947,18 @@ module rwv_tb;
     if (r.cycle0 < core_reset_assert_cycle && first_valid > core_reset_assert_cycle)
       fail($sformatf("request from before the core reset: %s", request_text(request)));
     r.matched = 1'b1;
+    r.seen_flags = flags;
+    requests_by_track[failed_track]++;
     r.first_valid = first_valid;
     r.transfer_cycle = transfer;
     records[record] = r;
 
     // report contents
     expected_flags = r.flags[4:0];
-    if (r.truncated) begin
+    if (r.truncated)
       expected_flags[FLAG_SYNDROME] = flags[FLAG_SYNDROME];
-    end
+    if (r.reference_either)
+      expected_flags[FLAG_NO_REFERENCE] = flags[FLAG_NO_REFERENCE];
     if (flags !== expected_flags || mismatches != (r.no_reference ? 0 : r.mismatches))
       fail($sformatf("request %s, expected mismatches %0d flags %02h", request_text(request),
                      r.no_reference ? 0 : r.mismatches, expected_flags));
@@ -1051,6 +1219,7 @@ module rwv_tb;
     core_enable = 1'b0;
     core_threshold = 0;
     model.clear();
+    stop_dead_counts();
     model.flight = 4;
     model.set_time = 2342;
     model.track_enable = 32'hFFFF_FFFF;
@@ -1070,6 +1239,10 @@ module rwv_tb;
     int unmatched;
     int failed_total;
     failed_total = 0;
+
+    // dead pairs that may close while the counters are read
+    for (int t = 0; t < 32; t++)
+      add_dead_pairs(t, cycle + 4000, 1'b1);
     for (int t = 0; t < 32; t++) begin
       fail_min = 0;
       fail_max = 0;
@@ -1144,7 +1317,7 @@ module rwv_tb;
       rck_phase_ps[g] = 1113 + 2477 * g;
       rck_stop_ps[g] = 0;
     end
-    core_period_ps = longint'(period_ns * 1000.0 + 0.5);
+    core_period_ps = longint'(period_ns * 1000.0);
   endtask
 
   task automatic start_lanes();
@@ -1423,6 +1596,7 @@ module rwv_tb;
     records.push_back(records[0]);
     record = records.size() - 1;
     records[record].track = track;
+    records[record].set_number = set_number;
     records[record].finalized = 1'b0;
     records[record].end_ps = 0;
     records[record].burst = -1;
@@ -1460,6 +1634,7 @@ module rwv_tb;
         slot[SLOT_DATA] = pair[b / 8][7 - b % 8];
         slot[SLOT_VALID] = 1'b1;
         slot[SLOT_LAST] = (b == 95);
+        slot[SLOT_FIRST] = (b == 0);
         lane_queue[track].push_back(slot);
       end
     end
@@ -1593,6 +1768,7 @@ module rwv_tb;
     records.push_back(records[0]);
     record = records.size() - 1;
     records[record].track = track;
+    records[record].set_number = set_number;
     records[record].finalized = 1'b0;
     records[record].end_ps = 0;
     records[record].burst = -1;
@@ -1631,6 +1807,7 @@ module rwv_tb;
         slot[SLOT_DATA] = pair[b / 8][7 - b % 8];
         slot[SLOT_VALID] = 1'b1;
         slot[SLOT_LAST] = (b == 95);
+        slot[SLOT_FIRST] = (b == 0);
         lane_queue[track].push_back(slot);
       end
       push_idle(track, next_slot(track) + 150 + source.below(16));
@@ -2139,6 +2316,117 @@ module rwv_tb;
     window_flights.delete();
   endtask
 
+  // -------- dead track: the readback of one track dies in mid-pair and returns later
+
+  // Replaces the lane bits of a record by idle slots, so only its echo is sent.
+  function automatic void silence_lane(int track, longint from_slot);
+    for (longint k = from_slot; k < lane_queue[track].size(); k++)
+      lane_queue[track][k] = 32'h0 | (source.next() & 32'h1);
+  endfunction
+
+  // Checks one dead track: the truncated set, then one dead pair per period
+  // with a single period for all of them, then nothing.
+  function automatic void check_dead_track(int track, logic [7:0] truncated_set, int dead_pairs, int echoed_dead);
+    int truncated;
+    int found;
+    longint base;
+    longint first_valid[$];
+    logic [4:0] expected;
+    bit fits[2];
+    truncated = NO_RECORD;
+    foreach (records[i])
+      if (records[i].track == track && records[i].set_number == truncated_set && records[i].truncated
+          && !records[i].header_lost)
+        truncated = i;
+    if (truncated == NO_RECORD || !records[truncated].matched) begin
+      fail($sformatf("track %0d: no request for the truncated set %0d", track, truncated_set));
+      return;
+    end
+    base = records[truncated].cycle0;
+    if (records[truncated].seen_flags != 5'h11)
+      fail($sformatf("track %0d set %0d: flags %02h, expected 11", track, truncated_set,
+                     records[truncated].seen_flags));
+    for (int k = 1; k <= dead_pairs; k++) begin
+      found = NO_RECORD;
+      foreach (records[i])
+        if (records[i].track == track && records[i].set_number == truncated_set + 8'(k) && records[i].matched)
+          found = i;
+      if (found == NO_RECORD) begin
+        fail($sformatf("track %0d: no request for dead set %0d", track, truncated_set + 8'(k)));
+        return;
+      end
+      expected = (k <= echoed_dead) ? 5'h19 : 5'h1D;
+      if (records[found].seen_flags != expected)
+        fail($sformatf("track %0d dead set %0d: flags %02h, expected %02h", track, records[found].set_number,
+                       records[found].seen_flags, expected));
+      first_valid.push_back(records[found].first_valid);
+    end
+
+    // one period for every dead pair, and req_valid within the limit of each cycle 0
+    fits = '{1'b1, 1'b1};
+    for (int p = 0; p < 2; p++)
+      foreach (first_valid[i])
+        if (first_valid[i] <= base + (i + 1) * (PAIR_PERIOD + p)
+            || first_valid[i] > base + (i + 1) * (PAIR_PERIOD + p) + LATENCY_LIMIT)
+          fits[p] = 1'b0;
+    if (!fits[0] && !fits[1])
+      foreach (first_valid[i])
+        fail($sformatf("track %0d dead set %0d: req_valid %0d cycles after the truncated pair's cycle 0 %0d",
+                       track, truncated_set + 8'(i + 1), first_valid[i] - base, base));
+    $display("track %0d: truncated set %0d cycle 0 at %0d, dead pairs presented in cycles %0p", track,
+             truncated_set, base, first_valid);
+    if (requests_by_track[track] != dead_pairs + 1)
+      fail($sformatf("track %0d left %0d requests, expected %0d", track, requests_by_track[track], dead_pairs + 1));
+  endfunction
+
+  task automatic test_dead_track();
+    real lag;
+    longint first_slot;
+    longint start_slot;
+    longint silent_from;
+    int track;
+    int record;
+    pair_spec_t spec;
+    logic [7:0] first_set;
+    lag = 1.5;
+    first_set = 8'd16;
+    first_slot = slots_for_us(lag * 19.52 + 3.0);
+
+    // track 5 dies in set 20 and returns with set 26; track 13 also loses its echo after set 23
+    for (int g = 0; g < 2; g++)
+      for (int i = 0; i < 8; i++) begin
+        track = 8 * g + i;
+        push_idle(track, first_slot - PAIR_BITS - 16);
+        push_unechoed_pair(track, first_set - 8'd2);
+        for (int n = 0; n < 12; n++) begin
+          spec = clean_spec();
+          start_slot = first_slot + n * PAIR_BITS;
+          if ((track == 5 || track == 13) && n == 4)
+            spec.truncate_bits = 64 + 16 * 100;
+          if (track == 13 && n >= 8) begin
+            if (n >= 10) begin
+              push_idle(track, start_slot);
+              push_unechoed_pair(track, first_set + 8'(n));
+            end
+            continue;
+          end
+          silent_from = next_slot(track);
+          record = add_pair(track, start_slot, first_set + 8'(n), lag, spec);
+          if ((track == 5 || track == 13) && n >= 5 && n <= 9)
+            silence_lane(track, silent_from);
+        end
+      end
+
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 4, 2342, 0, 32'hFFFF_FFFF);
+    wait_until(latest_end_ps() + 3000 * 1000);
+    core_cycles(64);
+    check_dead_track(5, first_set + 8'd4, 5, 5);
+    check_dead_track(13, first_set + 8'd4, 5, 3);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
   // -------- arbitration: report order, waiting ages, configuration cut by hresetn
 
   task automatic test_arbitration();
@@ -2478,6 +2766,7 @@ module rwv_tb;
     verbose = $test$plusargs("verbose");
     source = new(seed);
     model = new();
+    stop_dead_counts();
     if (self_test(source) != 0)
       errors++;
 
@@ -2500,6 +2789,7 @@ module rwv_tb;
       "arbitration": test_arbitration();
       "refrepeat": test_refrepeat();
       "scan": test_scan();
+      "dead_track": test_dead_track();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
