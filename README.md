@@ -17,15 +17,49 @@ logic band, the capture and FIFO logic in the west column above the lane pins.
 
 ## Status
 
-This is the trial netlist: the full RTL of both levels, the testbench, the
-protocol models, the constraints of both modes and both levels placed at full
-size. Neither level is routed or signed off yet. `STATUS_TABLE`
+This is the trial netlist of the full design: the RTL of both levels at full
+size, the testbench and reference model, the protocol models, the
+constraints of both modes, and both levels placed with the scan netlist. The
+partition has also been through its clock tree and routing (run records
+rwv_group routing 1 and 2). Neither level is signed off: no `signoff run`
+of every check has passed, and the open items stand in `signoff/pending` and
+below. The RTL is not frozen.
+
+| target | the specification's limit | measured | run |
+|---|---|---|---|
+| failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | bench, `test=workload` |
+| burst of failed pairs | 1.0 cycle per request | 1.0 | bench, `test=workload` |
+| clk_core setup, partition, placed (slow, OCV, uncertainty) | about -0.42 ns at this stage | -0.226 ns | rwv_group_place_1 |
+| clk_core setup, top, placed | about -0.42 ns at this stage | +0.465 ns | rwv_top_place_2 |
+| lanes at the top, placed | met | -1.87 to -2.19 ns against the partition's pre-tree view | rwv_top_place_2 |
+| clk_core insertion, partition | 5.1 ns flat across both levels | 2.67 ns mean, 0.47 ns spread (slow, after the tree) | rwv_group_route_2 |
+| rck insertion to the capture flops | 1.0 ns | 0.90 ns rising, 0.57 ns falling (slow, after the tree) | rwv_group_route_2 |
+| lane data minus rck at the capture flops | within +/-0.4 ns | not measured after the tree; fails before it | own lane report, pre-tree |
+| partition cells at first synthesis | 32,000 planned (48,000 allowed) | 42,862 (33,430 without buffers) | rwv_group_place_1 |
+| top cells at synthesis | 20,000 planned (30,000 allowed) | 25,164 (23,024 without buffers) before the allocator's second stage | rwv_top_place_1 |
+| partition utilization at the floorplan | 52% | 50.3% (51.9% placed) | rwv_group_place_1 |
+| channels between partitions | at most 40 um | 39.84 um | rwv_top_place_2 |
+| static IR drop | 2% partition, 1% top | not run | |
+| mutants caught | 26 of 30, 14 of 20 in control | top 21 of 30, 16 of 20 (before the last bench changes) | bench mutant run |
+
+The partition's outline is 2,248.32 x 1,134.00 um and the top's die
+9,273.60 x 1,674.12 um, both larger than the plan because the logic came out
+at about twice its estimate. FIFO_DEPTH is 8. Figures in this table come from
+the runs named, made from the commits that carry their run records.
+
+Open, besides sign-off itself: the partition's full sign-off run, the top's
+clock tree and routing, the lane report and flat timing after the tree, the
+top's scan chains through the partitions with lockup latches, coverage, IR
+drop and DRC/LVS, the mutant bars, and the bench's 55 s against its 40 s
+budget. `make signoff` fails at the top until the top is routed.
+`doc/design_review.rst` lists each review finding with its test.
 
 ## Using it
 
 | command | what it does |
 |---|---|
 | `make test` | the CI test: `signoff run --only lock,design,bench,mutants` on both levels, the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
+| `make signoff` | every level from synthesis to GDS, `signoff run` on each and the project's own checks (X check, scan shift, lane report) |
 | `make group-place`, `make top-place` | a level's flow through placement (ORFS, databases under `build/`) |
 | `make group-abstract` | LEF and Liberty of the placed partition for the top |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; outside CI) |
@@ -49,5 +83,6 @@ present. `build/` may be a link to a folder outside the checkout.
 | doc/design_review.rst | review findings with their fixes and the tests that cover them |
 | doc/protocol_models.rst | the Murphi models, their results and counterexamples |
 | doc/verification.rst | the testbench, its runs and what is not checked |
+| doc/own_checks.rst | the project's own checks beside sign-off |
 | doc/notes/ | design decisions of each group of units |
 | runs/ | the runs table and a record of each run that decided something |
