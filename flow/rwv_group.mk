@@ -1,4 +1,4 @@
-# Partition rwv_group: synthesis to placement, checks and the abstract for the top
+# Partition rwv_group: synthesis to GDS, checks, sign-off and the abstract for the top
 #
 # Each stage keeps a stamp with a hash of its inputs' content and settings,
 # and the stage before it, and reruns when that hash changes.
@@ -25,15 +25,30 @@ GROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 GROUP_OPENROAD = openroad -no_init -threads $(GROUP_CORES) -exit
 
-# Synthesis reads only the settings above the floorplan's in config.mk.
-GROUP_SYNTH_INPUTS = $(GROUP_RTL) $(PROJECT_ROOT)/designs/rwv_group.json $(GROUP_SDC) \
+# Synthesis reads only the settings above the floorplan's in config.mk, and
+# only the top, files and include folders of the design description, so that
+# a change to the bench's runs doesn't rebuild the layout.
+GROUP_SYNTH_INPUTS = $(GROUP_RTL) $(GROUP_SDC) \
+	<(python3 -c 'import json; d = json.load(open("$(PROJECT_ROOT)/designs/rwv_group.json")); print(d["top"], d["files"], d["inc"])') \
 	<(sed '/^. floorplan$$/q' $(GROUP_FLOW)/config.mk)
-GROUP_FLOORPLAN_INPUTS = $(GROUP_STAMPS)/synth $(GROUP_FLOW)/config.mk $(GROUP_SDC) \
+# Floorplan and placement read only the settings above the clock tree's.
+GROUP_PLACE_CONFIG = <(sed '/^\# clock tree$$/,$$d' $(GROUP_FLOW)/config.mk | sed '$${/^$$/d}')
+GROUP_FLOORPLAN_INPUTS = $(GROUP_STAMPS)/synth $(GROUP_PLACE_CONFIG) $(GROUP_SDC) \
 	$(GROUP_FLOW)/pins.tcl $(GROUP_FLOW)/scan_replace.tcl $(GROUP_FLOW)/macros.tcl $(GROUP_FLOW)/pdn.tcl
-GROUP_PLACE_INPUTS = $(GROUP_STAMPS)/floorplan $(GROUP_FLOW)/config.mk $(GROUP_SDC) \
+GROUP_PLACE_INPUTS = $(GROUP_STAMPS)/floorplan $(GROUP_PLACE_CONFIG) $(GROUP_SDC) \
 	$(GROUP_FLOW)/scan_stitch.tcl $(GROUP_FLOW)/supplies.tcl $(GROUP_FLOW)/place_checks.tcl \
 	$(GROUP_FLOW)/check_targets.tcl
-GROUP_ABSTRACT_INPUTS = $(GROUP_STAMPS)/place $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl
+# The clock tree and global route read only the settings above detailed routing's.
+GROUP_CTS_CONFIG = <(sed '/^\# detailed route and final report$$/,$$d' $(GROUP_FLOW)/config.mk | sed '$${/^$$/d}')
+GROUP_CTS_INPUTS = $(GROUP_STAMPS)/place $(GROUP_CTS_CONFIG) $(GROUP_SDC) \
+	$(GROUP_FLOW)/rck_capture.tcl $(GROUP_FLOW)/cts_repair.tcl $(GROUP_FLOW)/layer_rc.tcl \
+	$(GROUP_FLOW)/shift_hold.tcl $(GROUP_FLOW)/clock_report.tcl
+GROUP_GRT_INPUTS = $(GROUP_STAMPS)/cts $(GROUP_CTS_CONFIG) $(GROUP_FLOW)/route_setup.tcl \
+	$(GROUP_FLOW)/layer_rc.tcl
+GROUP_ROUTE_INPUTS = $(GROUP_STAMPS)/grt $(GROUP_FLOW)/config.mk $(GROUP_FLOW)/detail_route_setup.tcl
+GROUP_FINAL_INPUTS = $(GROUP_STAMPS)/route $(GROUP_FLOW)/config.mk $(GROUP_FLOW)/clock_report.tcl
+# The abstract comes from the routed database once it exists, else from the placed one.
+GROUP_ABSTRACT_INPUTS = $(GROUP_STAMPS)/place $(wildcard $(GROUP_STAMPS)/final) $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl
 
 # $(1) stage, $(2) inputs, $(3) commands
 define group_stage
@@ -48,7 +63,8 @@ define group_stage
 	fi
 endef
 
-.PHONY: group-synth group-floorplan group-place group-check group-timing group-image group-abstract group-early group-clean
+.PHONY: group-synth group-floorplan group-place group-check group-timing group-image group-abstract group-early group-clean \
+	group-cts group-grt group-route group-final group-signoff
 
 group-synth:
 	$(call group_stage,synth,$(GROUP_SYNTH_INPUTS),\
@@ -66,6 +82,40 @@ group-place: group-floorplan
 			CHECK_MODE=$$mode $(GROUP_OPENROAD) $(GROUP_FLOW)/place_checks.tcl || exit 1; \
 		done && \
 		$(GROUP_OPENROAD) $(GROUP_FLOW)/check_targets.tcl)
+
+# Clock tree, timing repair at both corners, shift-mode hold repair, then insertion by branch
+group-cts: group-place
+	$(call group_stage,cts,$(GROUP_CTS_INPUTS),\
+		$(GROUP_ORFS) do-cts && \
+		$(GROUP_OPENROAD) $(GROUP_FLOW)/shift_hold.tcl > $(GROUP_BUILD)/logs/4_2_shift_hold.log && \
+		grep 'worst slack' $(GROUP_BUILD)/logs/4_2_shift_hold.log && \
+		for corner in slow fast; do \
+			CLOCK_STAGE=4_cts CLOCK_CORNER=$$corner $(GROUP_OPENROAD) $(GROUP_FLOW)/clock_report.tcl \
+				> $(GROUP_BUILD)/reports/clocks_4_cts_$$corner.log || exit 1; \
+			grep -E 'pins|offset' $(GROUP_BUILD)/reports/clocks_4_cts_$$corner.log; \
+		done)
+
+group-grt: group-cts
+	$(call group_stage,grt,$(GROUP_GRT_INPUTS),\
+		$(GROUP_ORFS) do-5_1_grt)
+
+group-route: group-grt
+	$(call group_stage,route,$(GROUP_ROUTE_INPUTS),\
+		$(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+group-final: group-route
+	$(call group_stage,final,$(GROUP_FINAL_INPUTS),\
+		$(GROUP_ORFS) do-finish && \
+		$(GROUP_ORFS) do-gds && \
+		for corner in slow fast; do \
+			CLOCK_STAGE=6_final CLOCK_CORNER=$$corner $(GROUP_OPENROAD) $(GROUP_FLOW)/clock_report.tcl \
+				> $(GROUP_BUILD)/reports/clocks_6_final_$$corner.log || exit 1; \
+			grep -E 'pins|offset' $(GROUP_BUILD)/reports/clocks_6_final_$$corner.log; \
+		done)
+
+# every check of sign-off on the final layout
+group-signoff: group-final
+	signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j $(GROUP_CORES)
 
 # The checks alone, on the placed database as it stands
 group-check:
@@ -93,13 +143,15 @@ group-timing: group-place
 		done; \
 	done
 
-# picture of the placed partition for the run records
+# picture of the partition for the run records, placed unless GROUP_IMAGE_STAGE=6_final
+GROUP_IMAGE_STAGE ?= 3_place
 group-image: group-place
-	echo "read_db $(GROUP_RESULTS)/3_place.odb; write_def $(GROUP_BUILD)/objects/3_place.def" > $(GROUP_BUILD)/objects/write_def.tcl
+	echo "read_db $(GROUP_RESULTS)/$(GROUP_IMAGE_STAGE).odb; write_def $(GROUP_BUILD)/objects/$(GROUP_IMAGE_STAGE).def" > $(GROUP_BUILD)/objects/write_def.tcl
 	$(GROUP_OPENROAD) $(GROUP_BUILD)/objects/write_def.tcl
-	klayout -b -r $(GROUP_FLOW)/layout_image.py -rd def_file=$(GROUP_BUILD)/objects/3_place.def \
+	klayout -b -r $(GROUP_FLOW)/layout_image.py -rd def_file=$(GROUP_BUILD)/objects/$(GROUP_IMAGE_STAGE).def \
 		-rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
-		-rd image=$(GROUP_BUILD)/reports/3_place.png
+		-rd image=$(GROUP_BUILD)/reports/$(GROUP_IMAGE_STAGE).png \
+		-rd routed=$(if $(filter 3_place,$(GROUP_IMAGE_STAGE)),0,1)
 
 group-early: group-place
 	signoff run signoff/rwv_group.toml --early $(GROUP_RESULTS)/3_place.odb --out build/rwv_group/early -j 4

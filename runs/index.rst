@@ -46,3 +46,21 @@ did not produce the figure.
      - 0 (scratch global route)
      - -
      - 505,098 (11.0% of the free core, 51% in the logic block)
+   * - rwv_group_route_1
+     - rwv_group
+     - detailed route clean, antennas repaired; no final report (the RTL changed)
+     - -0.02 (flow, global route)
+     - -0.02
+     - +0.05 (flow estimate)
+     - 0
+     - 0 (router)
+     - 1,382,739 (56% with banks)
+   * - rwv_group_route_2
+     - rwv_group
+     - GDS; sign-off run without the benches, with drc, lvs, rtl, power and ir unfinished
+     - -0.140 (sign-off)
+     - -1.74
+     - +0.122 func, +0.020 shift (sign-off, fast)
+     - 0
+     - 0 (router; deck unfinished)
+     - 1,426,223 (58% with banks)

@@ -74,6 +74,13 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The capture flops sit on their own short branch of rck at the pin, and the
+# FIFO write sides on a deeper one, so the capture flops arrive 1.5 to 1.9 ns
+# before rck's mean. The lanes are timed against the rck pin.
+[[timing.offset]]
+name = ["u_lane_capture.data_rise[*", "u_lane_capture.valid_rise[*", "u_lane_capture.data_fall[*", "u_lane_capture.valid_fall[*"]
+reason = "capture flops clocked apart from the rest of rck for pin timing of the DDR lanes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

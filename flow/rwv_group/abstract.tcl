@@ -1,4 +1,4 @@
-# Abstract of the placed partition for the top: one corner per session
+# Abstract of the partition for the top: one corner per session
 
 set corner $::env(ABSTRACT_CORNER)
 set results build/rwv_group/results
@@ -17,16 +17,36 @@ set libraries [dict create \
 foreach library [dict get $libraries $corner] {
     read_liberty $library
 }
-read_db $results/3_place.odb
+
+# The routed database is the default source once it exists. Its views carry
+# the clock tree's latency and the extracted parasitics. ABSTRACT_SOURCE=3_place
+# gives the placed estimate with ideal clocks.
+set stage 3_place
+if {[file exists $results/6_final.odb]} {
+    set stage 6_final
+}
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+    set stage $::env(ABSTRACT_SOURCE)
+}
+puts "abstract from $stage"
+read_db $results/$stage.odb
 source $platform/setRC.tcl
+if {$stage eq "6_final"} {
+    read_spef $results/6_final.spef
+}
 
 # The view is written from the functional SDC with scan_en free and without
 # driving cells, so that every port keeps its arcs and no arc holds a driver.
 set abstract_view 1
 set ::env(RWV_SCAN_EN_FREE) 1
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/rwv_group.func.sdc
 set_clock_latency -source 0 [all_clocks]
-estimate_parasitics -placement
+if {$stage ne "6_final"} {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name rwv_group_$corner -cell_name rwv_group $out/rwv_group_$corner.lib
 if {$corner eq "slow"} {

@@ -51,3 +51,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree
+# The Liberty fanout limit of 8 binds clock nets too, hence the cluster size.
+export PRE_CTS_TCL = $(GROUP_DIR)/rck_capture.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GROUP_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(GROUP_DIR)/route_setup.tcl
+
+# fill and final
+# Decap cells break M1.b in the kit's deck, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# detailed route and final report
+# Detailed routing stops after ten passes rather than spend 4 minutes a pass
+# on markers that don't move. The route's DRC report lists any left.
+export PRE_DETAIL_ROUTE_TCL = $(GROUP_DIR)/detail_route_setup.tcl
+export DETAILED_ROUTE_END_ITERATION = 10
+# Sign-off analyses the drop itself, so the final report skips its own.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

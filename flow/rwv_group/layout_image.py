@@ -21,6 +21,15 @@ colours = {
     "Metal5": 0x40a040,
     "TopMetal1": 0xc08000,
 }
+# A routed layout is shown by its wiring, since fill hides every outline.
+if globals().get("routed", "0") == "1":
+    colours = {
+        "Metal2": 0x7090d0,
+        "Metal3": 0xd07070,
+        "Metal4": 0x70b070,
+        "Metal5": 0xb0b040,
+        "TopMetal1": 0xc08000,
+    }
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()

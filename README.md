@@ -20,8 +20,10 @@ logic band, the capture and FIFO logic in the west column above the lane pins.
 This is the trial netlist of the full design: the RTL of both levels at full
 size, the testbench and reference model, the protocol models, the
 constraints of both modes, and both levels placed with the scan netlist. The
-partition has also been through its clock tree and routing (run records
-rwv_group routing 1 and 2). Neither level is signed off: no `signoff run`
+partition has also been through its clock tree and routing to a GDS and a
+first sign-off run, which misses setup by 0.14 ns and a few slew,
+capacitance, fanout and clock-slew limits (run record rwv_group routing 2,
+rows in `signoff/pending`). Neither level is signed off: no `signoff run`
 of every check has passed, and the open items stand in `signoff/pending` and
 below. The RTL is not frozen.
 
@@ -32,8 +34,10 @@ below. The RTL is not frozen.
 | clk_core setup, partition, placed (slow, OCV, uncertainty) | about -0.42 ns at this stage | -0.226 ns | rwv_group_place_1 |
 | clk_core setup, top, placed | about -0.42 ns at this stage | +0.465 ns | rwv_top_place_2 |
 | lanes at the top, placed | met | -1.87 to -2.19 ns against the partition's pre-tree view | rwv_top_place_2 |
-| clk_core insertion, partition | 5.1 ns flat across both levels | 2.67 ns mean, 0.47 ns spread (slow, after the tree) | rwv_group_route_2 |
-| rck insertion to the capture flops | 1.0 ns | 0.90 ns rising, 0.57 ns falling (slow, after the tree) | rwv_group_route_2 |
+| clk_core setup, partition, routed (sign-off, slow) | 0 | -0.140 ns, 21 endpoints | rwv_group_route_2 |
+| hold, partition, routed (sign-off, fast) | 0 | +0.122 ns func, +0.020 ns shift | rwv_group_route_2 |
+| clk_core insertion, partition | 5.1 ns flat across both levels | 2.35 ns mean, 0.53 ns spread (slow, final layout) | rwv_group_route_2 |
+| rck insertion to the capture flops | 1.0 ns | 0.85 ns rising, 0.56 ns falling (slow, final layout) | rwv_group_route_2 |
 | lane data minus rck at the capture flops | within +/-0.4 ns | not measured after the tree; fails before it | own lane report, pre-tree |
 | partition cells at first synthesis | 32,000 planned (48,000 allowed) | 42,862 (33,430 without buffers) | rwv_group_place_1 |
 | top cells at synthesis | 20,000 planned (30,000 allowed) | 25,164 (23,024 without buffers) before the allocator's second stage | rwv_top_place_1 |
@@ -47,7 +51,8 @@ The partition's outline is 2,248.32 x 1,134.00 um and the top's die
 at about twice its estimate. FIFO_DEPTH is 8. Figures in this table come from
 the runs named, made from the commits that carry their run records.
 
-Open, besides sign-off itself: the partition's full sign-off run, the top's
+Open, besides sign-off itself: the partition's remaining checks (the benches
+on its netlists, coverage, DRC, LVS, power and IR drop), the top's
 clock tree and routing, the lane report and flat timing after the tree, the
 top's scan chains through the partitions with lockup latches, coverage, IR
 drop and DRC/LVS, the mutant bars, and the bench's 55 s against its 40 s
