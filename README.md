@@ -63,7 +63,7 @@ budget. `make signoff` fails at the top until the top is routed.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,mutants` on both levels, the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
+| `make test` | the CI test: `signoff run --only lock,design,bench` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
 | `make signoff` | every level from synthesis to GDS, `signoff run` on each and the project's own checks (X check, scan shift, lane report) |
 | `make group-place`, `make top-place` | a level's flow through placement (ORFS, databases under `build/`) |
 | `make group-abstract` | LEF and Liberty of the placed partition for the top |
