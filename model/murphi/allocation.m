@@ -115,7 +115,7 @@ var
   -- bookings until their deadline, one ghost row per table row
   booking: array[RowId] of Booking;
 
--- helpers
+-- functions
 
 function partition_of(t: TrackId): PartitionId;
 begin

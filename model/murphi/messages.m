@@ -84,7 +84,7 @@ var
   -- failed reports and requests not yet delivered or counted as a drop
   inflight: 0..MAX_INFLIGHT;
 
--- helpers
+-- functions
 
 function partition_of(t: TrackId): PartitionId;
 begin
