@@ -39,8 +39,8 @@ below. The RTL is not frozen.
 | clk_core insertion, partition | 5.1 ns flat across both levels | 2.35 ns mean, 0.53 ns spread (slow, final layout) | rwv_group_route_2 |
 | rck insertion to the capture flops | 1.0 ns | 0.85 ns rising, 0.56 ns falling (slow, final layout) | rwv_group_route_2 |
 | lane data minus rck at the capture flops | within +/-0.4 ns | not measured after the tree; fails before it | own lane report, pre-tree |
-| partition cells at first synthesis | 32,000 planned (48,000 allowed) | 42,862 (33,430 without buffers) | rwv_group_place_1 |
-| top cells at synthesis | 20,000 planned (30,000 allowed) | 25,164 (23,024 without buffers) before the allocator's second stage | rwv_top_place_1 |
+| partition cells at first synthesis | 16,000 estimated, 32,000 in the limits (48,000 allowed) | 42,862 (33,430 without buffers) | rwv_group_place_1 |
+| top cells at synthesis | 10,000 estimated, 20,000 in the limits (30,000 allowed) | 25,164 (23,024 without buffers) before the allocator's second stage | rwv_top_place_1 |
 | partition utilization at the floorplan | 52% | 50.3% (51.9% placed) | rwv_group_place_1 |
 | channels between partitions | at most 40 um | 39.84 um | rwv_top_place_2 |
 | static IR drop | 2% partition, 1% top | not run | |
