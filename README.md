@@ -44,7 +44,7 @@ below. The RTL is not frozen.
 | partition utilization at the floorplan | 52% | 50.3% (51.9% placed) | rwv_group_place_1 |
 | channels between partitions | at most 40 um | 39.84 um | rwv_top_place_2 |
 | static IR drop | 2% partition, 1% top | not run | |
-| mutants caught | 26 of 30, 14 of 20 in control | top 21 of 30 and 16 of 20 (before the last bench changes); partition 23 of 30, control bar met | `signoff run --only mutants` at each level |
+| mutants caught | 26 of 30, 14 of 20 in control | top 20 of 30, control bar met; partition 23 of 30, control bar met | `signoff run --only mutants` at each level |
 
 The partition's outline is 2,248.32 x 1,134.00 um and the top's die
 9,273.60 x 1,674.12 um, both larger than the plan because the logic came out
