@@ -8,6 +8,7 @@ all: signoff
 
 include flow/rwv_group.mk
 include flow/rwv_top.mk
+include flow/handoff.mk
 
 test:
 	scripts/ci_test.sh
