@@ -1,15 +1,17 @@
 Lavender-RWV own sign-off checks
 ================================
 
-The sign-off command does not judge three of the targets that this design
+The sign-off command does not judge four of the targets that this design
 depends on: that every control output is defined after reset, that the scan
-chains shift end to end without touching a reset, and that the readback lanes
-meet their skew window at the capture flops. We run one short script for each
-as part of ``make signoff``. Each takes its inputs as arguments, so that it can
-be pointed at any level's files, and exits non-zero when anything is missed or
-when it cannot run (a missing tool, file or report line, a crash or a
-time-out). Results go to ``build/own_checks/`` unless ``OWN_CHECKS_DIR`` names
-another folder.
+chains shift end to end without touching a reset, that the readback lanes
+meet their skew window at the capture flops, and that the chip meets timing
+and its core clock tree targets when the top and its partitions are timed as
+one netlist. We run one short script for each as part of ``make signoff``.
+Each takes its inputs as arguments, so that it can be pointed at any level's
+files, and exits non-zero when anything is missed or when it cannot run (a
+missing tool, file or report line, a crash or a time-out). Results go to
+``build/own_checks/`` unless ``OWN_CHECKS_DIR`` names another folder. The
+timing scripts run OpenSTA with two threads.
 
 Both simulations use the kit's cell and SRAM models
 (``sg13g2_stdcell.v``, ``sg13g2_udp.v`` and the SRAM models with
@@ -38,19 +40,39 @@ Commands
    * - scan shift, partition
      - ``scripts/scan_shift/scan_shift.sh GROUP.odb`` (or ``GROUP.v``)
    * - scan shift, top
-     - ``scripts/scan_shift/scan_shift.sh TOP.v GROUP.v``
+     - ``scripts/scan_shift/scan_shift.sh TOP.odb GROUP.odb`` (or netlists)
    * - lane report, partition
      - ``scripts/lane_report/lane_report.sh group GROUP.odb GROUP_SLOW.spef GROUP_FAST.spef``
    * - lane report, top
      - ``scripts/lane_report/lane_report.sh top TOP.odb TOP_SLOW.spef TOP_FAST.spef GROUP.odb GROUP_SLOW.spef GROUP_FAST.spef``
+   * - flat timing
+     - ``scripts/flat_timing/flat_timing.sh TOP.odb TOP_SLOW.spef TOP_FAST.spef GROUP.odb GROUP_SLOW.spef GROUP_FAST.spef``
 
-For the final files these are the synthesized netlists
-``build/rwv_group/results/1_2_yosys.v`` and
-``build/rwv_top/results/1_2_yosys.v`` for the X check, the routed databases
-``6_final.odb`` of both levels for the others, and the SPEF of each corner
-that the sign-off run extracts (``build/signoff/NAME/parasitics/slow.spef``
-and ``fast.spef``). The X check can equally be given netlists written from
-the routed databases.
+Wherever a SPEF is given, a netlist (``.v``) can stand in for the database.
+The netlist and the SPEF of a level must come from the same layout, and the
+sign-off run renames a few instances when it exports the layout that it
+extracts. So we take the database that the sign-off run of each level wrote
+beside its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - file
+   * - layout
+     - ``build/rwv_group/signoff/layout/final.odb``, and likewise under
+       ``build/rwv_top/signoff``
+   * - SPEF, slow corner
+     - ``parasitics/slow_1p08V_125C.spef`` in the same folder
+   * - SPEF, fast corner
+     - ``parasitics/fast_1p32V_m40C.spef`` in the same folder
+   * - scan shift
+     - ``results/6_final.odb`` of each level's build
+   * - X check
+     - ``results/1_2_yosys.v`` of each level's build
+
+The top's files exist only after the top's sign-off run, so the top's
+checks run after it.
 
 Four-state X check
 ------------------
@@ -113,14 +135,22 @@ Scan shift
 ----------
 
 ``scripts/scan_shift/`` checks the stitched chains of the scan netlist in
-shift mode. Given a database, it writes the netlist with OpenROAD. Given a top
-and its partition netlists, it flattens them with Yosys (the cells read from
-Liberty as black boxes). ``chains.py`` then traces each chain from
+shift mode. A database is written out as a netlist with OpenROAD first. A top
+and its partitions are flattened into one netlist with Yosys (the cells read
+from Liberty as black boxes). ``chains.py`` then traces each chain from
 ``scan_in[k]`` through ``SCD`` and ``Q`` of each scan flop, through buffers,
-inverters and lockup latches, to ``scan_out[k]``. It fails when a chain
-branches, loops or ends elsewhere, when any flop is on no chain, and when no
-scan flop has its scan input connected, which it reports as chains not
-stitched yet. The lengths traced here are the ones the simulation must see.
+inverters and lockup latches (``D`` to ``Q``), to ``scan_out[k]``. It fails
+when a chain branches, loops or ends elsewhere, when any flop is on no chain,
+and when no scan flop has its scan input connected, which it reports as chains
+not stitched yet. The lengths traced here are the ones the simulation must
+see. A lockup latch adds no bit, because it is open while its clock is low
+and passes the new value of the flop before it within the same cycle.
+
+At the top, chain k runs through partition k/4's chain k mod 4, then a lockup
+latch (``scan_lockup_k``, sg13g2_dllrq_1, its gate on the partition's
+clk_core branch and its reset tied high), then the top's own segment. The
+partition's chain 0 holds one more lockup latch of its own, where it leaves
+the rck domain.
 
 The simulation holds ``scan_mode``, ``scan_en``, ``rst_n`` and ``hresetn``
 high and runs ``scan_clk`` at 40 ns. A partition gets ``scan_clk`` on its
@@ -134,8 +164,10 @@ before the shift starts and none may change during it (design review finding
 R5, reset synchronizers pass their input through in shift).
 
 Limit: the check covers shift only. Capture and the test coverage of the
-chains are not simulated. At the top it has not been run on a stitched
-netlist yet.
+chains are not simulated. The kit's latch model has no timing, so a lockup
+latch on the wrong clock phase shows only if it holds the bit for a whole
+cycle. Whether the latch really closes the hold race is left to the shift
+mode's timing.
 
 Lane report
 -----------
@@ -164,11 +196,15 @@ arrival at the flop).
      - the partition's rck pin
 
 The partition has 16 lanes (32 capture flops) and the top 64 (128). A lane
-that does not reach exactly two capture flops fails. At the top the insertion
-is counted from the first cell inside the partition on the clock path, whose
-arrival is read for both edges, and the edge that lies less than half an rck
-period before the flop's clock is taken. ``LANE_WINDOW`` and
-``LANE_INSERTION`` change the limits.
+that does not reach exactly two capture flops fails.
+
+At the top the partition's rck pin has no timing node of its own, so the
+insertion is counted from the first pin behind it on the flop's clock path,
+the input of ``rck_port_buffer``. The short wire from the pin to that buffer
+is left out. Both arrivals are late ones. The falling-edge flops are on an
+inverted branch, so of the two edges at the entry pin we take the one that
+lies less than half an rck period before the flop's clock. ``LANE_WINDOW``
+and ``LANE_INSERTION`` change the limits.
 
 Given a database alone, the script reads it in OpenROAD with placement
 estimates of the wires in place of SPEF. The output then starts with
@@ -177,12 +213,82 @@ estimates of the wires in place of SPEF. The output then starts with
 Limit: the 0.4 ns window holds the capture tree and the lane wiring inside
 the block. The board's own skew and the channel's eye are not in it.
 
+Flat timing
+-----------
+
+The sign-off command times the top through the partition's Liberty view, so
+its slack leaves out the paths inside the partitions, and its clock figures
+count only the top's own flops. The core tree targets, though, hold across the
+hierarchy: at most 5.1 ns of insertion from the top's ``clk_core`` pin to any
+flop or SRAM, and at most 0.7 ns of skew between any two of them.
+``scripts/flat_timing/`` checks both, and the slack of the whole chip, in
+OpenSTA with everything flat.
+
+Each corner gets its own session, slow and then fast, with the kit's cell and
+SRAM views of that corner. The script links the top's netlist to the
+partition's netlist, reads the top's SPEF and then the partition's SPEF once
+for each ``rwv_group`` instance with ``read_spef -path``. A net that has
+loads but no parasitics fails the run, since it means that a SPEF does not
+belong to its netlist. Floating outputs (unused ``Q_N`` pins and the tree's
+dummy loads) are listed by OpenSTA as unannotated and are skipped.
+
+The constraints are the top's functional SDC with ``clock_tree_built`` set,
+so that clocks are propagated and the port delays count from the mean
+clk_core arrival. Flat, that mean includes the partitions' flops, so port
+slack here is not the port budget that the sign-off judges. Paths that start
+or end at a port are therefore listed in rows of their own (``clk_core
+ports``) and do not fail the run. The lanes are covered by the lane report. The top's SDC sees the
+partitions through their abstract and holds none of their internal
+exceptions. We add the one that matters flat: the FIFO crossings between
+each rck and clk_core get the partition's bound (``crossing_max`` read from
+the partition's functional SDC, 8.0 ns, as a max delay without clock latency
+and a hold false path, both ways). Without it the Gray pointers are timed as
+synchronous paths and fail by tens of nanoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured on
+   * - setup and hold slack, by capture clock
+     - no negative slack
+     - the worst path to every endpoint, recovery, removal and max delay
+       paths included, port paths aside
+   * - clk_core insertion
+     - at most 5.1 ns
+     - the late arrival at every flop and SRAM clock pin on clk_core
+   * - arrival spread
+     - at most 0.7 ns
+     - the latest minus the earliest arrival over the same pins
+   * - pair skew
+     - at most 0.7 ns
+     - the launch and capture pins of the worst setup and the worst hold
+       path to each flop and SRAM on clk_core
+
+Arrivals carry the SDC's 5% derates. The spread and the pair skew are taken
+once from the late arrivals and once from the early ones, never mixed, and
+the larger counts. A pair skew is therefore what a CTS report shows for those
+two pins (a launch flop at 4.80 ns and a capture flop at 5.30 ns give
+0.50 ns), and the on-chip variation between them is left to the slack.
+Clock gates and the scan lockup latches are not sinks here. The latches sit
+early on the tree on purpose, and only the shift uses their paths. The report
+lists the arrival range of the top's own sinks and of each partition apart,
+which shows at once whether the top's tree is balanced against the
+partitions' insertion. ``FLAT_INSERTION`` and ``FLAT_SKEW`` change the
+limits.
+
+Limit: only the functional mode is timed flat. Shift mode, the typical
+corner and the other clocks' trees are left to each level's sign-off.
+
 Last runs
 ---------
 
-The last runs were made on the partition placed through scan stitching
-(``build/rwv_group/results/3_place.odb``) and on the synthesized netlists of
-both levels. No clock tree and no SPEF exist yet.
+The X checks and the partition's scan shift ran on the synthesized netlists
+and on the partition placed through scan stitching. The other runs took the
+routed top (``6_final.odb``, extracted by a sign-off run limited to the
+``parasitics`` check) with the partition of an older RTL (the
+``layout/final.odb`` and the two SPEF of its own sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -201,43 +307,113 @@ both levels. No clock tree and no SPEF exist yet.
      - pass, chains of 1,398, 1,398, 1,398 and 1,396 flops (5,590), one
        lockup latch in chain 0, no edge on any of the 1,117 reset nets
    * - scan shift, top
-     - ``rwv_top`` and ``rwv_group`` ``1_2_yosys.v``
-     - fail as expected: chains not stitched (25,772 plain flops)
+     - routed top with the routed partition
+     - pass, 16 chains of 1,650 to 1,710 flops (27,289 in all), 20 lockup
+       latches, no edge on any of the 5,442 reset nets, 1,966 scan_clk cycles
    * - lane report, partition
-     - ``3_place.odb``, pre-tree estimate
-     - fail, 32 of 32 flops out of window at the slow corner and 28 of 32 at
-       the fast corner
+     - routed partition
+     - fail at the slow corner (32 of 32 flops out of window), pass at the
+       fast corner
+   * - lane report, top
+     - routed top with the routed partition
+     - fail at the slow corner (128 of 128 out of window), pass at the fast
+       corner
+   * - flat timing
+     - routed top with the routed partition
+     - fail, clock tree targets met, negative slack at both corners
 
-The lane report shows what the capture tree has to fix. Before the tree the
-whole rck domain hangs on the placed ``rck_clk`` net, and the lanes have no
-delay yet:
+The lanes arrive too early at the slow corner on both levels, by up to
+0.33 ns beyond the window on the rising-edge flops. The rck insertion is
+within its limit. The partition's own figures match the sign-off's hold
+report of the same layout within 15 ps (for ``rd_data[0]`` into
+``data_rise[0]`` an rck insertion of 0.904 against 0.894 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - flops
+     - skew (ns)
+     - insertion (ns)
+   * - partition
+     - slow
+     - rising edge
+     - -0.80 to -0.67
+     - 0.90
+   * - partition
+     - slow
+     - falling edge
+     - -0.48 to -0.39
+     - 0.58
+   * - partition
+     - fast
+     - rising edge
+     - -0.30 to -0.24
+     - 0.34
+   * - partition
+     - fast
+     - falling edge
+     - -0.20 to -0.16
+     - 0.24
+   * - top
+     - slow
+     - rising edge
+     - -0.73 to -0.55
+     - 0.90 to 0.91
+   * - top
+     - slow
+     - falling edge
+     - -0.44 to -0.27
+     - 0.61 to 0.63
+   * - top
+     - fast
+     - rising edge
+     - -0.27 to -0.20
+     - 0.34 to 0.35
+   * - top
+     - fast
+     - falling edge
+     - -0.18 to -0.11
+     - 0.24 to 0.26
+
+Flat, the core tree meets its targets at both corners, and the top's own
+sinks lie within the partitions' range:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - flops
-     - skew (ns)
+     - top sinks (ns)
+     - partition sinks (ns)
      - insertion (ns)
+     - spread (ns)
+     - pair skew, setup and hold (ns)
    * - slow
-     - rising edge
-     - -4.37 to -2.49
-     - 3.45 to 4.57
-   * - slow
-     - falling edge
-     - -0.93 to -0.37
-     - 0.89 to 1.04
+     - 4.48 to 4.86
+     - 4.24 to 4.86
+     - 4.86
+     - 0.62
+     - 0.37, 0.37
    * - fast
-     - rising edge
-     - -2.39 to -0.90
-     - 1.35 to 2.51
-   * - fast
-     - falling edge
-     - -0.51 to -0.15
-     - 0.40 to 0.56
+     - 1.90 to 2.10
+     - 1.89 to 2.24
+     - 2.24
+     - 0.35
+     - 0.22, 0.22
 
-Each script was also seen to fail on a bad input, made as a copy in the build
-folder:
+The slack does not. Port paths aside, the slow corner misses setup on
+clk_core (-0.314 ns, 280 endpoints), worst from ``symbol_update[2]`` to
+``u_syndrome_a.state[12]`` inside ``u_group2``. The partition's own sign-off
+has the same path at -0.140 ns, so the partition misses it already. The fast
+corner misses hold on clk_core (-0.011 ns, 8 endpoints) and on rck3
+(-0.001 ns, 1 endpoint). Of the port paths, which are left to the sign-off,
+hclk setup is at -0.162 ns at the slow corner.
+
+Each script was also seen to fail on a bad input. The two bad top netlists
+were derived from the top after its clock tree, in the build folder, with the
+``sed`` scripts in ``tests/cases/own_checks/`` (for example
+``sed -f tests/cases/own_checks/scan_top_reset_bypass.sed rwv_top.v``).
 
 .. list-table::
    :header-rows: 1
@@ -260,21 +436,35 @@ folder:
    * - scan shift, partition
      - ``2_floorplan.odb`` (scan flops placed, not stitched)
      - fail, chains not stitched (5,590 scan flops with an open scan input)
+   * - scan shift, top
+     - ``scan_top_reset_bypass.sed``, the top's core reset synchronizer
+       bypass held on its synchronized input
+     - fail, 1,785 reset edges during the shift, the first bit out after
+       1,541 or 1,542 cycles on the 15 chains that end in core flops
+   * - scan shift, top
+     - ``scan_top_lockup_closed.sed``, the lockup latch of chain 5 held
+       closed
+     - fail, chain 5 never gives a bit (256 of 256 wrong), the other 15
+       chains pass
    * - lane report, partition
      - limits of +/-5 ns and 5 ns, then the real ones
      - pass with 0 of 32 out of window, then fail as above
+   * - flat timing
+     - the partition's ``6_final.v`` from the flow in place of the sign-off
+       database that its SPEF was extracted from
+     - fail, 88 driven nets without parasitics
+   * - flat timing
+     - the routed top with limits of 4.5 ns and 0.3 ns, against its run
+       with the real ones
+     - the insertion (4.86 ns), the spread (0.62 ns) and both pair skews
+       (0.37 ns) added to the misses at the slow corner, the spread
+       (0.35 ns) at the fast corner
 
 A single flop in the partition's report path with its reset tied high does
 not fail the X check. The verdict and report registers clear within the
 first clock cycles of reset while ``cfg_enable`` is 0, so the X never reaches
 ``rpt_valid``.
 
-The final runs, on the routed databases of both levels with their slow and
-fast SPEF, are still to be made. The top's lane report and the top's scan
-shift have not run on real inputs yet. The lane report's SPEF path was only
-exercised once, on a SPEF that OpenROAD wrote from its placement estimate.
-It ran through and found the same 32 flops, but its rck insertion came out
-lower than the estimate's own session (0.32 against 0.89 ns on the falling
-edge at the slow corner), and the cause was not found. The figures of the
-first run with extracted SPEF should be compared with the sign-off timing
-report before they are trusted.
+The top's checks have run only with the partition of an older RTL, and its
+figures should be taken again once the partition's current run is routed
+and signed off.

@@ -2,7 +2,8 @@
 # Readback lane skew and rck insertion, slow and fast corner
 #   lane_report.sh group GROUP.odb [GROUP_SLOW.spef GROUP_FAST.spef]
 #   lane_report.sh top TOP.odb TOP_SLOW.spef TOP_FAST.spef GROUP.odb GROUP_SLOW.spef GROUP_FAST.spef
-# Without SPEF the partition is judged from placement estimates.
+# With SPEF a netlist (.v) may stand in for a database. Without SPEF the
+# partition is judged from placement estimates.
 # LANE_WINDOW (0.4 ns) and LANE_INSERTION (1.0 ns) set the limits.
 set -euo pipefail
 
@@ -35,17 +36,22 @@ cd "$root"
 
 # netlist of a database, for the flat timing in sta
 write_netlist() {
+  case $1 in
+    *.odb) ;;
+    *) cp "$1" "$2"; return ;;
+  esac
   printf 'read_db %s\nwrite_verilog %s\n' "$1" "$2" > "$out/write_$3.tcl"
-  openroad -no_init -threads 3 -exit "$out/write_$3.tcl" > "$out/write_$3.log" 2>&1 \
+  openroad -no_init -threads 2 -exit "$out/write_$3.tcl" > "$out/write_$3.log" 2>&1 \
     || { tail "$out/write_$3.log"; fail "openroad could not write $2"; }
 }
 
-tool=(sta -no_init -threads 3 -exit)
+tool=(sta -no_init -threads 2 -exit)
 export LANE_DB= LANE_NETLISTS= LANE_DESIGN=rwv_$level
 declare -A spefs
 if [ $level = group ] && [ $# -eq 1 ]; then
+  case $1 in *.odb) ;; *) fail "an estimate needs a database" ;; esac
   export LANE_DB=$1
-  tool=(openroad -no_init -threads 3 -exit)
+  tool=(openroad -no_init -threads 2 -exit)
 elif [ $level = group ]; then
   write_netlist "$1" "$out/rwv_group.v" group
   LANE_NETLISTS=$out/rwv_group.v

@@ -83,35 +83,43 @@ foreach kind {rd_data rd_valid} {
                 set data_delay [expr {([$data arrival] - [[$data start_path] arrival]) * 1e9}]
                 set clock_arrival [expr {[$clock arrival] * 1e9}]
                 set clock_delay [expr {$clock_arrival - [[$clock start_path] arrival] * 1e9}]
-                set boundary ""
+                # first pin of the clock path inside a partition, in
+                # whichever order the path lists its pins
+                set flop_clock [get_full_name [$clock pin]]
+                set inside {}
                 foreach pin [$clock pins] {
-                    if {[regexp {^(u_group\d)/} [get_full_name $pin] -> partition]} {
-                        set boundary [get_full_name $pin]
+                    if {[regexp {^u_group\d/} [get_full_name $pin]]} {
+                        lappend inside [get_full_name $pin]
                     }
                 }
-                dict set flops $flop $delay [list $data_delay $clock_delay $clock_arrival $boundary]
+                if {[get_full_name [lindex [$clock pins] 0]] eq $flop_clock} {
+                    set boundary [lindex $inside end]
+                } else {
+                    set boundary [lindex $inside 0]
+                }
+                dict set flops $flop $delay [list $data_delay $clock_delay $flop_clock $boundary]
             }
         }
         lappend rows [list "$kind\[$track\]" $flops]
     }
 }
 
-# At the top, the insertion counts from the partition's rck pin. The arrival
-# at the first cell behind it is read for both edges, and the edge that lies
-# less than half a period before the flop's clock arrival is the one.
-proc partition_entry {boundary clock_arrival} {
-    set best ""
+# At the top, the insertion counts from the partition's rck pin, read at the
+# first pin behind it on the clock path. Both arrivals are late ones. Of the
+# two edges at that pin, the one that lies less than half an rck period
+# before the flop's clock is the one that clocks the flop, since the
+# falling-edge flops sit on an inverted branch.
+proc partition_insertion {boundary flop_clock half_period} {
+    set flop_arrival [get_property [get_pins $flop_clock] arrival_max_rise]
     foreach edge {rise fall} {
-        foreach delay {max min} {
-            set arrival [get_property [get_pins $boundary] arrival_${delay}_$edge]
-            if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
-            set offset [expr {fmod($clock_arrival - $arrival + 100.0, 5.0)}]
-            if {$best eq "" || $offset < $best} {
-                set best $offset
-            }
+        set arrival [get_property [get_pins $boundary] arrival_max_$edge]
+        if {![string is double -strict $arrival] || ![string is double -strict $flop_arrival]} continue
+        set insertion [expr {$flop_arrival - $arrival}]
+        if {$insertion >= 0 && $insertion < $half_period} {
+            return $insertion
         }
     }
-    return $best
+    return ""
 }
 
 puts ""
@@ -135,7 +143,7 @@ foreach row $rows {
             incr misses
             continue
         }
-        lassign [dict get $figures max] late_data early_clock clock_arrival boundary
+        lassign [dict get $figures max] late_data early_clock flop_clock boundary
         lassign [dict get $figures min] early_data late_clock
         set late [expr {$late_data - $early_clock}]
         set early [expr {$early_data - $late_clock}]
@@ -146,7 +154,13 @@ foreach row $rows {
             incr misses
             continue
         } else {
-            set insertion [expr {[partition_entry $boundary $clock_arrival] + $late_clock - $early_clock}]
+            set half_period [expr {[get_property [get_clocks [lane_clock $level 0]] period] / 2.0}]
+            set insertion [partition_insertion $boundary $flop_clock $half_period]
+            if {$insertion eq ""} {
+                puts "MISS $lane -> $flop: no rck edge at $boundary within half a period of the flop's clock"
+                incr misses
+                continue
+            }
         }
         set mark ""
         if {$late > $window || $early < -$window || $insertion > $insertion_limit} {

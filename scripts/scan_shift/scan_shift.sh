@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a scan-stitched netlist in Icarus
-#   scan_shift.sh DESIGN.odb                 netlist written from the database
-#   scan_shift.sh NETLIST.v [NETLIST.v ...]  first file the top, the rest its partitions
-# Output goes to $OWN_CHECKS_DIR/scan_shift/NAME (default build/own_checks).
+#   scan_shift.sh DESIGN.odb|DESIGN.v                   one level
+#   scan_shift.sh TOP.odb|TOP.v GROUP.odb|GROUP.v ...   the top and its partitions, flattened
+# Output goes to $OWN_CHECKS_DIR/scan_shift/NAME, or NAME_flat for a top with
+# its partitions (default build/own_checks).
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-[ $# -ge 1 ] || { echo "usage: scan_shift.sh DESIGN.odb | NETLIST.v [NETLIST.v ...]" >&2; exit 2; }
+[ $# -ge 1 ] || { sed -n '3,4p' "$0" >&2; exit 2; }
 name=$(basename "${1%.*}")
+[ $# -eq 1 ] || name=${name}_flat
 out=${OWN_CHECKS_DIR:-$root/build/own_checks}/scan_shift/$name
 time_limit=${SCAN_SHIFT_TIMEOUT:-1800}
 
@@ -29,37 +31,42 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 
+# netlist of each database
+netlists=()
+for design in "$@"; do
+  case $design in
+    *.odb)
+      netlist=$out/netlist_${#netlists[@]}.v
+      printf 'read_db %s\nwrite_verilog %s\n' "$design" "$netlist" > "${netlist%.v}.tcl"
+      openroad -no_init -threads 2 -exit "${netlist%.v}.tcl" > "${netlist%.v}.log" 2>&1 \
+        || { tail "${netlist%.v}.log"; fail "openroad could not write the netlist of $design"; }
+      netlists+=("$netlist")
+      ;;
+    *) netlists+=("$design") ;;
+  esac
+done
+
 # one flat netlist
 flat=$out/flat.v
-case $1 in
-  *.odb)
-    [ $# -eq 1 ] || fail "a database comes alone"
-    printf 'read_db %s\nwrite_verilog %s\n' "$1" "$flat" > "$out/write_netlist.tcl"
-    openroad -no_init -threads 3 -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
-      || { tail "$out/write_netlist.log"; fail "openroad could not write the netlist"; }
-    ;;
-  *)
-    if [ $# -eq 1 ]; then
-      cp "$1" "$flat"
-    else
-      # The cells stay black boxes so that yosys keeps them as they are.
-      top=$(sed -n 's/^ *module \([^ (]*\).*/\1/p' "$1" | head -1)
-      {
-        for view in sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C \
-            sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C \
-            sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C; do
-          echo "read_liberty -lib $PDK_ROOT/ihp-sg13g2/libs.ref/$view.lib"
-        done
-        for netlist in "$@"; do echo "read_verilog $netlist"; done
-        echo "hierarchy -check -top $top"
-        echo "flatten; opt_clean -purge"
-        echo "write_verilog -noattr $flat"
-      } > "$out/flatten.ys"
-      yosys -q -s "$out/flatten.ys" > "$out/flatten.log" 2>&1 \
-        || { tail "$out/flatten.log"; fail "yosys could not flatten the netlists"; }
-    fi
-    ;;
-esac
+if [ $# -eq 1 ]; then
+  cp "${netlists[0]}" "$flat"
+else
+  # The cells stay black boxes so that yosys keeps them as they are.
+  top=$(sed -n 's/^ *module \([^ (]*\).*/\1/p' "${netlists[0]}" | head -1)
+  {
+    for view in sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C \
+        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C \
+        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C; do
+      echo "read_liberty -lib $PDK_ROOT/ihp-sg13g2/libs.ref/$view.lib"
+    done
+    for netlist in "${netlists[@]}"; do echo "read_verilog $netlist"; done
+    echo "hierarchy -check -top $top"
+    echo "flatten; opt_clean -purge"
+    echo "write_verilog -noattr $flat"
+  } > "$out/flatten.ys"
+  yosys -q -s "$out/flatten.ys" > "$out/flatten.log" 2>&1 \
+    || { tail "$out/flatten.log"; fail "yosys could not flatten the netlists"; }
+fi
 [ -s "$flat" ] || fail "no netlist written"
 
 # A partition gets scan_clk on its clk_core pin, since the top muxes it there.
