@@ -274,6 +274,8 @@ module rwv_allocator (
   // cycle each row chooses among three answers prepared here: the table as
   // it was, the row with this allocation's slot taken (same candidate set),
   // and the row emptied by a retag to another set (all allowed tracks).
+  // A row marked without a retag in the cycle its age steps to 16 is empty
+  // for the next allocation, mark included, so it keeps the first answer.
   function automatic logic [5:0] first_free(input logic [TRACKS-1:0] free,
                                             input logic [TRACKS-1:0] after);
     logic [5:0] above;
@@ -411,7 +413,7 @@ module rwv_allocator (
     for (int r = 0; r < ROWS; r++) begin
       if (last_retag[r] && !stage_same[r]) begin
         row_first[r] = stage_first_empty;
-      end else if (last_mark[r] && stage_same[r]) begin
+      end else if (last_mark[r] && stage_same[r] && (last_retag[r] || !stage_empty[r])) begin
         row_first[r] = stage_first_marked[r];
       end else begin
         row_first[r] = stage_first[r];
