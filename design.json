@@ -92,9 +92,9 @@
       "+test=workload +seed=1",
       "+test=framing +seed=2",
       "+test=allocation +seed=3",
-      "+test=backpressure +seed=4",
+      "+test=backpressure +seed=4 +hclk_ps=16500",
       "+test=reset +seed=5",
-      "+test=reset_sweep +seed=6",
+      "+test=reset_sweep +seed=6 +hclk_ps=16500",
       "+test=refrepeat +seed=8",
       "+test=arbitration +seed=7 +rck_phase_ps=1113",
       "+test=scan +seed=9",

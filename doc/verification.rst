@@ -12,31 +12,46 @@ The bench runs the model's self-test at the start of every run (CRC check
 value 0x29B1 of "123456789", encode then zero syndromes, one flipped byte
 gives non-zero syndromes).
 
+The same bench signs off the partition. Its sign-off runs five of the ten
+runs and finds rwv_group as ``rwv_tb.dut.u_group0`` (and the three other
+instances).
+
 The bench is built with Verilator (``--binary --timing``) from the design
 files and then ``model/rwv_model_pkg.sv`` and ``tb/rwv_tb.sv``, in that
 order. Each run is selected by ``+test=NAME`` with ``+seed=N``, and
 ``+period_ns`` sets the clk_core period (8.333 ns). ``+verbose`` lists every
 expected report and every request. A run passes when its last line is
-``BENCH PASS``. Every error prints a line starting with ``BENCH FAIL``. A failing run stops 20 us after its first error, and a
-watchdog ends a run after 400 us of simulated time.
+``BENCH PASS``. Every error prints a line starting with ``BENCH FAIL``. A
+failing run stops 5 us after its first error, and a watchdog ends a run that
+goes on for about a quarter longer than it should (``+watchdog_us`` sets
+another limit).
 
-Stimulus
---------
+Clocks and stimulus
+-------------------
+
+clk_core runs at 8.333 ns and hclk at twice that, with every hclk edge on a
+clk_core falling edge, so the AHB side never samples on a core edge. The four
+rck clocks run at 10 ns, a quarter period apart (1.113, 3.613, 6.113 and
+8.613 ns). Lane data change a quarter period before each rck edge, so they
+are centered on both edges, and a group's data change falls on the next
+group's edge. This keeps the number of simulator time steps low, which
+makes the runs about 1.6 times faster. ``+hclk_ps`` gives hclk another
+period (16.5 ns in the backpressure and sweep runs), so that the two clocks
+slide past each other and a counter read meets every phase.
 
 Every pair is built from random messages encoded into two valid RS codewords,
 with a correct header. A pair can then be changed on the tape side (byte
-errors, so the syndromes and the compare both fail), on the echo side only (the
-tape holds a good codeword but the written copy differs, so only the compare
-fails), in its sync mark, in its header (an old recording with a valid header
-of set s - 100, whose echo is never sent), or cut short. The bench knows the
-expected flags and mismatch count of every pair before the run starts.
+errors, so the syndromes and the compare both fail), on the echo side only
+(the tape holds a good codeword but the written copy differs, so only the
+compare fails), in its sync mark, in its header (an old recording with a
+valid header of set s - 100, whose echo is never sent), cut short, or moved
+by a slip of one to three bits (see "Slips"). The bench knows the expected
+flags and mismatch count of every pair before the run starts.
 
-The lanes are driven at 100 MHz DDR with data and valid changing a quarter
-period before each rck edge, so they are centered on both edges. Each group's
-rck has its own phase, and the framing run uses rck periods of 9.92, 9.96,
-10.04 and 10.08 ns so that every phase against clk_core is passed through many
-times. Before its first real pair each track carries one pair whose set was
-never echoed, which the framer must not accept.
+The framing run uses rck periods of 9.92, 9.96, 10.04 and 10.08 ns, so that
+every phase against clk_core is passed through many times. Before its first
+real pair each track carries one pair whose set was never echoed, which the
+framer must not accept.
 
 The write-echo words of a pair are paced at the line rate (16 bit times per
 word) and start a chosen lag before the pair's readback. The four echo ports
@@ -58,16 +73,15 @@ rst_n (R1, R2 and so on, zero while rst_n is low). A bit driven at rising edge
 Rk or at the falling edge after it belongs to FIFO entry j = (k - 3) / 2,
 which is written at rising edge R(5 + 2j). The bench notes that edge for the
 last bit of every pair and takes cycle 0 as the clk_core cycle that starts at
-the second rising clk_core edge strictly after it. The bench keeps its times
-in whole picoseconds, and ``+period_ns`` is taken to the nearest picosecond
-(8.333 ns gives 8,333 ps). The current time is read into a ``real`` before it
-is converted, because inside the conversion the simulator reads ``$realtime``
-as the whole-nanosecond ``$time``, which put the bench's clk_core edges up to
-1 ns off. For a truncated pair the
-same rule gives the read cycle of the last entry holding a valid bit, and
-cycle 0 is 64 cycles later. Latency is the first cycle in which ``req_valid``
-is high with the pair's request minus cycle 0. Edges that fall on the same
-picosecond are resolved as "not after".
+the second rising clk_core edge strictly after it. Times are kept in whole
+picoseconds, and ``+period_ns`` is taken to the nearest picosecond (8.333 ns
+gives 8,333 ps). The current time is read into a ``real`` before it is
+converted, because inside the conversion the simulator reads ``$realtime`` as
+the whole-nanosecond ``$time``. For a truncated pair the same rule gives the
+read cycle of the last entry holding a valid bit, and cycle 0 is 64 cycles
+later. Latency is the first cycle in which ``req_valid`` is high with the
+pair's request minus cycle 0. Edges that fall on the same picosecond are
+resolved as "not after".
 
 As an example, if rst_n rises at 400.0 ns and rck0 rises at 401.1, 411.1,
 421.1 ns and so on, R2 is at 411.1 ns. The first entry holds the bits at
@@ -78,12 +92,10 @@ rising at 441.0, 449.3 and 457.7 ns, C1 is 449.3 ns and cycle 0 starts at
 The design gives ``req_valid`` in cycle 9 for an uncontended failed pair (it
 allocates in cycle 8). The bench does not rely on this number. It measures the
 uncontended latency of each run, checks it against the limit of 12, and builds
-the burst checks on the measured value.
-
-A failed pair is counted as uncontended when no other report is expected
-within 16 cycles of its cycle 0, req_valid was low in cycle 0 and req_ready
-stayed high from cycle 0 on. Its latency must be at most 12, and the worst
-one of the workload run is printed as ``FIGURE fail_latency_cycles``.
+the burst checks on the measured value. A failed pair is counted as
+uncontended when no other report is expected within 16 cycles of its cycle 0,
+req_valid was low in cycle 0 and req_ready stayed high from cycle 0 on. The
+worst one of the workload run is printed as ``FIGURE fail_latency_cycles``.
 
 Checks
 ------
@@ -106,17 +118,23 @@ and track whose deadline still allows it. The bench then checks:
 - that req_valid and req_data hold until the transfer, that req_valid is
   low while the core is in reset, and that no request of a pair read before
   a core reset appears after it
+- that every counter read that ends OKAY takes 4 to 8 wait states
+
+The model keeps row ages in set times summed over every change of SET_TIME,
+so a row booked at SET_TIME 64 has aged out when SET_TIME later goes to 8300.
+A look-up within one set time of the age limit is counted as ambiguous and
+printed, since the divider's phase is not visible.
 
 When several pairs close in the same cycle, their requests must leave one
 per cycle in grant order. The i-th request of such a burst (counting from 0)
 must be presented no later than the run's uncontended latency plus i after
 the latest cycle 0 of the burst, which holds only if count-only reports never
-hold back a failed one. Within a partition the tracks of a burst must leave in
-rotation (ascending track numbers starting anywhere), and while all four
-partitions have failed reports waiting, any four consecutive requests must
-come from four different partitions. As an example, with the lone failure
-at latency 9 and 32 tracks failing together, the last request is due by
-cycle 40.
+hold back a failed one. Within a partition the tracks of a burst that close
+in the same cycle must leave in rotation (ascending track numbers starting
+anywhere), and while all four partitions have failed reports waiting, any
+four consecutive requests must come from four different partitions. As an
+example, with the lone failure at latency 9 and 32 tracks failing together,
+the last request is due by cycle 40.
 
 The rpt_age of the partitions is seen through the first candidate set. The
 bench counts the requests allocated at age 11 (which must target s + F) and
@@ -137,8 +155,8 @@ pairs that left no request must equal the sum of the three drop counters. In
 the framing, reset and sweep runs, where req_ready stays high, every failed
 pair must have left a request. A request for set s + F allocated with little
 slack can expire legitimately when req_ready is low, so the workload and
-backpressure runs allow drops as long as they are counted. Pairs that end while the
-configuration is changing or around a core reset may or may not be
+backpressure runs allow drops as long as they are counted. Pairs that end
+while the configuration is changing or around a core reset may or may not be
 reported. They are marked optional, and if reported they are checked in full.
 
 The burst rate is the number of cycles from the first ``req_valid`` of a
@@ -160,17 +178,20 @@ Runs
        a quarter pair apart, THRESHOLD 2, background AHB reads. Four pairs
        per track: one failing track per group (each track position once over
        the run), random failures and count-only pairs with req_ready high 80%
-       of the time, all eight tracks of each group failing together. All
-       requests, all counters, latency and burst figures
+       of the time, all eight tracks of each group failing together. From
+       the third pair on, track 1 of every group runs one FIFO entry late, so
+       in the group's burst it waits behind the seven others and its report
+       leaves at age 15. All requests, all counters, latency and burst
+       figures
      - workload, R1, R11, R12
    * - ``+test=framing +seed=2``
      - Readback lags of 1, 3, 3.5 and 2 pairs with the rck periods swept.
-       A corrupted sync mark (HEADER_LOST, set previous + 1, latency), a lane
-       going quiet in mid-pair and rck0 stopped for 2 us in mid-pair
-       (TRUNCATED), an old recording in place of a pair whose echo was not
-       sent (HEADER_LOST and NO_REFERENCE with set previous + 1), THRESHOLD 3
-       with count-only pairs and a syndrome failure below the threshold.
-       Every other pair must pass
+       Corrupted sync marks on two pairs in a row (HEADER_LOST, sets
+       previous + 1 and + 2, latency), a lane going quiet in mid-pair and
+       rck0 stopped for 2 us in mid-pair (TRUNCATED), an old recording in
+       place of a pair whose echo was not sent (HEADER_LOST and NO_REFERENCE
+       with set previous + 1), THRESHOLD 3 with count-only pairs and a
+       syndrome failure below the threshold. Every other pair must pass
      - R2, R7, R12, R13, old recording
    * - ``+test=allocation +seed=3``
      - SET_TIME 64. Track 5 fails with track 6 disabled (target track 7), and
@@ -181,12 +202,12 @@ Runs
        the fifteen slots of the window, and DROP_NO_SLOT counts the rest.
        Track 12 carries 470 echo-only differences in every pair, so
        MISMATCH_COUNT[12] ends above 2,560. Then the search window cases of
-       the protocol models and a retag of a row with older marks (see below).
-       Finally set 70 fails twice on track 12, 262 set times apart, and both
-       must get slot 74/13, since the row of set 74 is left alone for more
-       than 256 set times
-     - R3, R8, enable mask, DROP_NO_SLOT, row age, search window
-   * - ``+test=backpressure +seed=4``
+       the protocol models, a retag of a row with older marks and a double
+       retag (see below). Set 70 fails twice on track 12, 42 set times
+       apart, and both must get slot 74/13. Last, the queue head case at
+       SET_TIME 8300 (see below)
+     - R3, R8, enable mask, DROP_NO_SLOT, row age, search window, retags
+   * - ``+test=backpressure +seed=4 +hclk_ps=16500``
      - SET_TIME 64 and FLIGHT 0 (taken as 1). Bursts of 8 and 16 with
        req_ready toggling every cycle, and one of 8 with a single low cycle.
        Then SET_TIME goes to 65535 and req_ready is held low for about 27 us,
@@ -198,20 +219,25 @@ Runs
        window and deadline, with no slot given twice. DROP_EXPIRED must
        count, and every failed pair must be counted in FAIL_COUNT and either
        leave or be counted as a drop. Normal pairs after the table has aged
-       at SET_TIME 64 are checked against the model again
-     - R6, R11, queue banks, full queue
+       at SET_TIME 64 are checked against the model again. Last, the counter
+       reads beside reports (see below)
+     - R6, R11, queue banks, full queue, counter read port
    * - ``+test=reset +seed=5``
      - Both resets, then a write sampled at the second hclk edge after
        hresetn rises (ignored), one at the third (taken), and an echo pair
        starting in the first cycle that takes echo words. hresetn alone in
        mid-traffic (registers back to reset values, reports stop because
        ENABLE is 0). rst_n alone in mid-traffic with a request held in the
-       output register (req_ready low): STATUS.CORE_RESET, a counter read
-       ending with ERROR, a write taken during the reset and then used by the
-       core, counters cleared, no request from before the reset, an echo pair
-       starting in the first cycle, and relocking
-     - R4, resets in traffic, first access after each reset
-   * - ``+test=reset_sweep +seed=6``
+       output register (req_ready low): STATUS reads CORE_RESET and
+       CONFIG_BUSY, a counter read ends with ERROR, a write taken during the
+       reset is then used by the core, counters are cleared, no request comes
+       from before the reset, an echo pair starts in the first cycle, and
+       the tracks relock. After this reset, track 11's echo carries sixteen
+       words of false header starts ahead of its next pair, which must be
+       taken up as usual
+     - R4, resets in traffic, first access after each reset, echo header
+       search
+   * - ``+test=reset_sweep +seed=6 +hclk_ps=16500``
      - From random traffic and AHB writes, both resets at their minimum
        lengths together. rst_n (32 cycles) started in each of 24 clk_core
        cycles of a configuration transfer and in each of 12 hclk cycles of a
@@ -223,23 +249,35 @@ Runs
      - R4, resets at minimum length, hresetn during a configuration transfer
    * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
      - All groups on one rck phase (``+rck_phase_ps``, 1.113 ns here, which
-       puts an entry's write edge 0.1 ns after a clk_core edge)
-       with FLIGHT 6 and THRESHOLD 2. A lone failure on track 9 gives the
-       uncontended latency. Then group 0 fails on tracks 4 to 7 while every
-       other track sends a count-only report, all 32 tracks fail together,
-       and group 3 fails while the others send count-only reports. Burst
-       order and latency, allocations at ages 11 and 12. A write with
-       ``ahb_hsel`` low must be ignored. Two FLIGHT writes (6 to 11) are cut
-       by hresetn after 1 and 6 hclk cycles while 32 failures close about 5
-       cycles apart
+       puts an entry's write edge 0.1 ns after a clk_core edge) with FLIGHT 6
+       and THRESHOLD 2. A lone failure on track 9 gives the uncontended
+       latency. Then group 0 fails on tracks 4 to 7 and, an entry later,
+       track 0, while every other track sends a count-only report. All 32
+       tracks fail together, with group 0's tracks spread over four entries.
+       Group 3 fails while the others send count-only reports, with track 24
+       an entry after the seven others, so that it waits four cycles and is
+       allocated at age 12. Meanwhile group 0's count-only reports of tracks
+       4 to 6, then 2, then 0 an entry apart wait behind the failed ones, so
+       tracks 2 and 0 wait together with the higher one older. Burst order
+       and latency, allocations at ages 11 and 12. A write with ``ahb_hsel``
+       low must be ignored. Two FLIGHT writes (6 to 11) are cut by hresetn
+       after 1 and 6 hclk cycles while 32 failures close about 5 cycles
+       apart
      - report arbitration, rpt_age, hresetn during a transfer, a write edge
        close to a clk_core edge
    * - ``+test=refrepeat +seed=8``
      - Sets 49, 50, 49 and 51 on every track with the echo leading by 1.1
        pairs and THRESHOLD 1, with two, one or no echo-only differences per
        track and a tape error on the second set 49 of every fourth track.
-       Every pair must keep its reference
-     - reference rule for a repeated set number
+       Every pair must keep its reference. The tracks start at every bit
+       position of a FIFO entry, and tracks 1, 2 and 4 of every group slip
+       before their second pair (see "Slips"). Set 51 fails on every track
+       of group 0 and, an entry later, on group 1's tracks but its clean
+       track 7, with tracks 1 and 9 later still. Their 15 requests must
+       leave one per cycle, and tracks 1 and 9 are allocated past the age
+       limit after waiting six cycles or more in their partitions
+     - reference rule for a repeated set number, slips, byte alignment,
+       long waits in a partition
    * - ``+test=scan +seed=9``
      - All 32 tracks fail set 40 together on one rck phase, with req_ready
        low so that requests wait in the queue. Ten cycles after the last
@@ -253,9 +291,33 @@ Runs
        read 0 apart from the new configuration
      - scan clock muxes, reset synchronizer bypass
    * - ``+test=dead_track +seed=10``
-     - Tracks 5 and 13 die in mid-pair of set 20 and return at set 26, track
-       13 with its echo stopped after set 23 (see "Dead tracks")
+     - Tracks 5 and 13 die in mid-pair of set 18 and return at set 22, track
+       13 with its echo stopped after set 19 (see "Dead tracks")
      - dead track
+
+The partition's sign-off runs workload, framing, reset, refrepeat and
+dead_track.
+
+Slips
+-----
+
+A slip is a few extra valid bits on a lane just before a header, as when a
+bit is read twice. The framer misses the header where it expects it and
+opens a pair by count (set previous + 1, HEADER_LOST). The header found one
+to three bits later closes that pair at once as truncated, and its own pair
+starts there. The bench expects a failed report with flags HEADER_LOST and
+TRUNCATED (SYNDROME not checked), no mismatch and the reference of set
+previous + 1, which is the slipped pair's own set. Its cycle 0 is taken as
+the read cycle of the entry that holds the found header's last bit, for the
+deadline check only, since the interface gives no latency rule for this
+close. The slipped pair itself must then pass as usual, and so must every
+later pair on the new bit alignment.
+
+In the refrepeat run each track's pairs start at their own bit position
+within a FIFO entry, so that every alignment of a byte pair against an entry
+occurs. Tracks 1, 2 and 4 of every group slip by one to three bits before
+set 50, from a start that puts the missed header's last bit in the second
+place of an entry.
 
 Dead tracks
 -----------
@@ -278,18 +340,22 @@ the truncated pair) are optional and not timed, and so are the ones that fall
 due while the counters are read at the end of a run.
 
 The dead-track run checks the rule directly. Groups 0 and 1 carry sets 16 to
-27 at rck 10.00 ns with the echo leading by 1.5 pairs. Track 5 reads sets 16
-to 19 clean, and its valid lane falls for good after bit 1,664 of set 20 and
-rises again at the first header bit of set 26. Track 5 must leave exactly six
-requests: set 20 with flags 0x11, then sets 21 to 25 with flags 0x19, whose
-``req_valid`` must come 1 to 12 cycles after cycle 0 of set 20 plus k x P,
-with one P (2,342 or 2,343) for all five. Track 13 does the same, but its
-echo stops after set 23, so its sets 24 and 25 carry 0x1D. Its sets 26 and
-27 have no echo and must give nothing. Every request also goes through the
-common checks, so its target follows the allocation rule.
+23 at rck 10.00 ns with the echo leading by 1.5 pairs. Track 5 reads sets 16
+and 17 clean, and its valid lane falls for good after bit 1,664 of set 18 and
+rises again at the first header bit of set 22. Track 5 must leave exactly
+four requests: set 18 with flags 0x11, then sets 19 to 21 with flags 0x19,
+whose ``req_valid`` must come 1 to 12 cycles after cycle 0 of set 18 plus
+k x P, with one P (2,342 or 2,343) for all three. Track 13 does the same, but
+its echo stops after set 19, so its sets 20 and 21 carry 0x1D. Its sets 22
+and 23 have no echo and must give nothing. Every request also goes through
+the common checks, so its target follows the allocation rule.
 
-Protocol model counterexamples
-------------------------------
+In the allocation run the short pairs of the protocol model cases leave
+their tracks dead, and their dead pairs are checked as above until a few
+valid bits end the counts, 20 us after the cases start.
+
+Protocol model counterexamples and scheduler cases
+--------------------------------------------------
 
 The counterexamples of the protocol models in ``model/murphi/`` are directed
 cases of the allocation and backpressure runs, checked against the
@@ -315,6 +381,20 @@ twice. Its first candidate 134 shares the row of 118, which holds track 31,
 so the first pair retags the row and takes 134/30, and the second must take
 134/31. A retag that kept the old marks would give 134/0.
 
+Double retag. Set 147 fails on track 3 and books 151/4 in row 7. Two
+microseconds later set 163 on track 2 and set 147 on track 3 close together
+and are allocated in consecutive cycles. The first retags row 7 to 167 and
+takes 167/3, and the second finds the row tagged 167, retags it back to 151
+with no marks and must take 151/4 again. A search that used the row as it
+stood before the first retag would give 151/5.
+
+Queue head deadline. With SET_TIME 8300, F = 4 and only track 31 enabled,
+set 180 fails on tracks 24 and 25 in the same cycle while req_ready is low
+for 4 us. The first request (184/31) waits in the output register and the
+second (185/31, deadline about 8,300 cycles ahead) at the head of the queue,
+where its deadline passes 8,192 cycles ahead. Both must leave once req_ready
+rises.
+
 Full queue. In the backpressure run the queue fills while the flood goes on,
 and one cycle of req_ready makes room for a single entry. The interface
 states that the queue may report full a few entries early and that a pair
@@ -332,39 +412,163 @@ set times, and a case that books a row just before a divider step and again
 at the end of the set time 14 later needs the divider's phase, which the
 ports do not show.
 
-Known misses
-------------
+Counter reads beside reports
+----------------------------
 
-No run fails on the RTL now (run on the top, ``signoff run signoff/rwv_top.toml
---only design,bench``). Two runs were listed misses earlier and pass now:
-``+test=refrepeat +seed=8`` after the comparator's retag fix, and the
-arbitration run at ``+rck_phase_ps=1113`` after the bench's time reading was
-fixed (its clk_core edges had been up to 1 ns off). The arbitration run now
-uses that rck phase only, which keeps the edge case and saves a run.
+At the end of the backpressure run, tracks 16 to 31 each send one short pair
+of set 122, whose tag is still held, 1.2 us apart, so every report is
+counted alone. For the k-th of them the bench starts a read of the counter of
+track k (16 lower) k / 2 cycles after its cycle 0. Together with hclk
+sliding against clk_core, this sweeps the read's core cycle over the cycle
+in which the report is counted. Each read must give
+track k's own value. FAIL_COUNT is read unless the two tracks' values could
+be mistaken for each other, and then MISMATCH_COUNT.
 
-The runs took 53 s together in the last sign-off run, made on a loaded
-machine, against the 40 s that the sign-off bench asks for. This stands as an
-open item until the runs are shortened.
+Coverage
+--------
+
+Both levels are measured by the sign-off's coverage check over the runs of
+their own list. Before the runs of this version were added, the top reached
+98.67% of lines (1,334 of 1,352) and 98.14% of branches (474 of 483), and the
+partition 97.49% of lines (621 of 637) and 96.09% of branches (221 of 230),
+in ``signoff run ... --only design,bench,coverage --out build/verif/t_cov``
+and ``build/verif/g_cov``. The runs below were started with this version.
+At the top the coverage check gives no figure, because the backpressure run
+fails on a design assertion (see "Known misses").
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - run
+   * - rwv_top
+     - not judged
+     - not judged
+     - ``signoff run signoff/rwv_top.toml --only design,bench,coverage,mutants --out build/verif/t_final``
+   * - rwv_group
+     - see the run
+     - see the run
+     - ``signoff run signoff/rwv_group.toml --only design,bench,coverage,mutants --out build/verif/g_final``
+
+What is left is listed in ``coverage/uncovered.txt`` of each run. At the top
+these are the saturation of a mismatch counter at 0xFFFF, which needs about
+2.6 ms of readback, and the default arm of the counter select for select
+codes above 66, which no counter address produces. No exclusion is used.
+
+The echo writer's header search is reached by the false starts of the reset
+run, the deferred open of a relocked pair by the slips, and the grant of a
+lower track behind an older higher one by the late tracks of the workload
+and refrepeat runs.
 
 Mutants
 -------
 
-Some surviving mutants change nothing that the ports can show:
+Each level draws 30 mutants over all modules and 20 more in control logic.
+The bars are 26 of 30 and 14 of 20. The last complete sign-off runs caught
+20 of 30 at the top and 23 of 30 in the partition. Each of their survivors
+was then run alone against the same mutant netlists with this version. From
+those runs the top should catch 24 of 30 and the partition 26 of 30 and 18
+of 20 in control logic. The full runs below were not finished when this was
+written.
 
-- A stuck or inverted bit in one of the unrolled compares of the row order
-  of the allocator can leave the compare's result unchanged for every start
-  row. Flipping bit 2 of the start row in the compare of row 7 is one case,
-  because ``7 >= x`` depends on bit 3 of x alone.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - run
+   * - rwv_top
+     - 24 of 30 expected
+     - 17 of 20 or more
+     - ``build/verif/t_final``
+   * - rwv_group
+     - 26 of 30 expected
+     - 18 of 20 expected
+     - ``build/verif/g_final``
+
+Mutants that earlier runs left alive are now caught by these cases:
+
+- A retag that used the row as it stood before a retag in the cycle before
+  (allocator, row 7): the double retag of the allocation run.
+- A lost bit 13 in the queue head's deadline margin: the queue head case at
+  SET_TIME 8300.
+- A grant of track 0 beside an older pending track 2 (verdict of group 0):
+  the count-only reports of group 0 that wait behind group 3's burst in the
+  arbitration run, which merge into one report and leave track 0's
+  mismatches uncounted.
+- The staged counter read that ignores bit 4 of the track: the counter reads
+  beside reports of the backpressure run.
+- A lost set increment on a missed header (framer of track 7): the two
+  corrupted sync marks in a row of the framing run.
+- The pending age of track 1 that wraps at 8: tracks 1 and 9 of the
+  refrepeat run, which wait six cycles or more and must be allocated past
+  the age limit.
+- A report from a clean pair with its reference (track 7): the count-only
+  report holds group 1's failed reports behind it, and the refrepeat run's
+  15 requests no longer leave one per cycle.
+- The framer's search after a missed header, its set increment with bit 7
+  forced and its choice of the data window on a relock: the slips.
+
+The survivors change nothing that the ports can show, or only outside what
+the interface defines:
+
 - A lost reset on the syndrome state of a track. A pair's first symbol
   starts the state from zero, and a truncated pair carries SYNDROME in any
   case.
-- A lost reset on a falling-edge data capture flop. Its value is replaced
-  at the first falling rck edge, before the first entry is written, and it
+- A lost reset on a falling-edge data capture flop. Its value is replaced at
+  the first falling rck edge, before the first entry is written, and it
   counts only where its valid flop, which is reset, is high.
+- An inverted bit in the comparator's read arbiter pointer. It only changes
+  the order of the bank reads, which run far ahead of the bytes.
+- A lost reset on the valid flag of a report buffer head at the top. After a
+  core reset the buffer grants a few all-zero count-only reports, which
+  allocate nothing and add nothing to any counter.
+- The counter fetch's value flag stuck at 1. The acknowledge rises one core
+  cycle early, but the holding register has the value before hclk samples
+  it, so only the number of wait states moves, within 4 to 8.
+- Bit 2 of a report age in the verdict's grant mux of group 3. The
+  arbitration run takes track 24's report at a pending age of 7 and
+  allocates it at age 12, yet the mutant leaves every request unchanged,
+  which is not understood yet.
+- The rck clock mux of the partition stuck on rck in scan mode. It shows
+  only in how lanes are sampled while scan_mode is 1, which the interface
+  does not define.
+- The comparator's word flag that is not cleared after a word's last byte
+  pair (partition). The next word is always read long before its bytes
+  arrive unless the echo falls behind the readback of its own pair.
+- The framer's history clock gate enable stuck at 1, and its data window
+  test that ignores the lock. The history does not change without a valid
+  bit, and the position is 0 whenever the track is unlocked.
 
-A counter read meeting a report of another track whose number differs only
-in bit 4 needs the read and the grant in exactly adjacent cycles. The
-background reads meet it only by chance.
+Run time
+--------
+
+The ten runs take 1,444 us of simulated time together, against 1,643 us
+before the dead-track run, the allocation run's 262 set times and the
+backpressure run's late pairs were shortened. With the clocks on shared time
+steps the simulator runs at 36 to 62 us/s, against 29 to 36 us/s before.
+On a build like the sign-off's (``-O1``) on a loaded machine the ten runs
+took 29 s in all, against 55 s before.
+
+Known misses
+------------
+
+``+test=backpressure +seed=4 +hclk_ps=16500`` fails on the design's
+assertion at line 599 of ``rtl/rwv_allocator.sv`` (row 11) in cycle 17,554,
+one cycle after the allocation of track 24's short pair of set 122 (request
+123/25). Every request and counter of the run matched the reference model up
+to there, and the run passes on the netlist without assertions. The
+assertion compares the prepared first track of a row with a search of the
+table as it stands, and it fails only with hclk sliding against clk_core,
+which moves the set-time divider against the allocations.
+
+When the core enters reset, STATUS.CONFIG_BUSY
+rises one hclk cycle after CORE_RESET, so a STATUS read in that cycle gives
+0x1, although the interface has CONFIG_BUSY at 1 while the core is in reset.
+The reset run reads STATUS eight cycles into the reset and expects 0x3.
 
 What is not checked
 -------------------
@@ -372,8 +576,10 @@ What is not checked
 - The order of reports that do not close in the same cycle, and the order
   among count-only reports, which leave no request.
 - The report ports of the partitions are seen only through requests and
-  counters.
-- The SYNDROME flag of a truncated pair.
+  counters. A passing pair with no mismatch must give no report, and only a
+  partition testbench sees one that does.
+- The SYNDROME flag of a truncated pair, and the latency of a pair closed by
+  a slip.
 - That an uncontended latency equals the 9 cycles the design gives. Only
   the limit of 12 is checked.
 - The exact period of a dead track after a gap in the valid bits, and dead
@@ -384,9 +590,9 @@ What is not checked
 - Deadlines older than 2^23 cycles.
 - During a transfer cut by hresetn only FLIGHT is observed, not the other
   fields.
-- A counter read and a report of the same track in one cycle are met only by
-  chance in the background reads, and the values of those reads are not
-  checked.
+- An echo stream that falls behind the readback of its own pair. The
+  interface bounds only the start of the echo, and a word that comes later
+  than a byte pair time after its bytes loses the reference in the design.
 - Scan shift, which has its own simulation. The scan run clocks the logic
   on scan_clk with scan_en at 0 only, so the netlist's chains stay out of
-  the way.
+  the way, and the lanes are not driven on scan_clk.

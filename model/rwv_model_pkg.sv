@@ -213,32 +213,47 @@ package rwv_model_pkg;
                      request[39:32], request[31:27], request[26:19], request[18:14], request[13:5], request[4:0]);
   endfunction
 
-  // Occupancy table of the rewrite scheduler. Row ages are kept as the cycle
-  // of the last retag, since the set-time divider's phase is not visible at
-  // the ports; a row counts as empty from 16 set times after its retag, and a
-  // look-up within one set time of that edge is counted as ambiguous.
+  // Occupancy table of the rewrite scheduler. Row ages are kept as the set
+  // times elapsed at the last retag, since the set-time divider's phase is
+  // not visible at the ports; a row counts as empty from 16 set times after
+  // its retag, and a look-up within one set time of that edge is counted as
+  // ambiguous. Set times are summed over changes of SET_TIME.
   class allocation_model;
     logic [31:0] row_tracks[ROWS];
     logic [7:0] row_tag[ROWS];
-    longint row_retag[ROWS];
+    real row_retag[ROWS];
     bit row_used[ROWS];
     int flight;
     int set_time;
+    real elapsed_sets;
+    longint elapsed_cycle;
     logic [31:0] track_enable;
     int ambiguous;
 
     function new();
       flight = 4;
       set_time = 2342;
+      elapsed_sets = 0.0;
+      elapsed_cycle = 0;
       track_enable = 32'hFFFF_FFFF;
       clear();
+    endfunction
+
+    function real set_times(longint cycle);
+      return elapsed_sets + real'(cycle - elapsed_cycle) / real'(set_time);
+    endfunction
+
+    function void change_set_time(int value, longint cycle);
+      elapsed_sets = set_times(cycle);
+      elapsed_cycle = cycle;
+      set_time = value;
     endfunction
 
     function void clear();
       for (int r = 0; r < ROWS; r++) begin
         row_tracks[r] = 32'h0;
         row_tag[r] = 8'h00;
-        row_retag[r] = 0;
+        row_retag[r] = 0.0;
         row_used[r] = 1'b0;
       end
       ambiguous = 0;
@@ -249,13 +264,13 @@ package rwv_model_pkg;
     endfunction
 
     function bit row_empty(int row, logic [7:0] set_number, longint cycle);
-      longint elapsed;
+      real age;
       if (!row_used[row] || row_tag[row] != set_number)
         return 1'b1;
-      elapsed = cycle - row_retag[row];
-      if (elapsed > longint'(15 * set_time) && elapsed < longint'(17 * set_time))
+      age = set_times(cycle) - row_retag[row];
+      if (age > 15.0 && age < 17.0)
         ambiguous++;
-      return elapsed >= longint'(16 * set_time);
+      return age >= 16.0;
     endfunction
 
     function logic [7:0] first_candidate(logic [7:0] failed_set, int age);
@@ -299,7 +314,7 @@ package rwv_model_pkg;
       if (row_empty(row, target_set, cycle)) begin
         row_tag[row] = target_set;
         row_tracks[row] = 32'h0;
-        row_retag[row] = cycle;
+        row_retag[row] = set_times(cycle);
         row_used[row] = 1'b1;
       end
       row_tracks[row][target_track] = 1'b1;

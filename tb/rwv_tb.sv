@@ -8,6 +8,15 @@ module rwv_tb;
   localparam int AHB_WAIT_LIMIT = 24;
   localparam int CONFIG_WAIT_LIMIT = 60;
   localparam int ERROR_PRINT_LIMIT = 40;
+
+  // watchdogs in us of simulated time
+  localparam int WATCHDOG_ALLOCATION = 280;
+  localparam int WATCHDOG_BACKPRESSURE = 210;
+  localparam int WATCHDOG_DEAD_TRACK = 255;
+  localparam int WATCHDOG_ARBITRATION = 195;
+  localparam int WATCHDOG_RESET = 190;
+  localparam int WATCHDOG_SCAN = 80;
+  localparam int WATCHDOG_OTHER = 170;
   localparam int NO_RECORD = -1;
 
   // slot word on a lane queue: {record + 1, stop, last, valid, data}
@@ -71,6 +80,7 @@ module rwv_tb;
     bit reference_either;
     longint open_cycle;
     logic [4:0] seen_flags;
+    bit relocked;
   } pair_record_t;
 
   typedef struct {
@@ -88,6 +98,7 @@ module rwv_tb;
     int truncate_bits;
     bit stop_rck;
     int burst;
+    int slip_bits;
   } pair_spec_t;
 
   // DUT ports
@@ -180,6 +191,7 @@ module rwv_tb;
   int errors;
   pair_record_t records[$];
   logic [31:0] lane_queue[32][$];
+  pair_bytes_t echoed_pair[32];
   echo_item_t echo_queue[32][$];
 
   // clocks
@@ -244,6 +256,7 @@ module rwv_tb;
   int requests_by_track[32];
   int uncontended_seen;
   int worst_latency;
+  int best_latency;
   real worst_rewrite;
   int bursts_measured;
   bit check_stale;
@@ -251,11 +264,15 @@ module rwv_tb;
   bit figures_wanted;
   int force_echo_track;
   bit echo_junk;
+  logic [15:0] false_start[$];
+  int false_start_track;
   bit verbose;
   int drop_at;
   bit drop_done;
   bit ready_ring[4096];
   bit transfer_ring[4096];
+
+  int counter_waits[16];
 
   // first-candidate rule around the age limit
   int allocated_at_limit;
@@ -447,10 +464,10 @@ module rwv_tb;
       while (pending_entry_end[group].size() > 0 && pending_entry_end[group][0] <= rise_count[group]) begin
         void'(pending_entry_end[group].pop_front());
         record = pending_entry_record[group].pop_front();
-        records[record].timed = 1'b1;
-        records[record].cycle0 = records[record].truncated ? read_cycle + 64 : read_cycle;
+        records[record].timed = !records[record].relocked;
+        records[record].cycle0 = records[record].truncated && !records[record].relocked ? read_cycle + 64 : read_cycle;
         finalize(record);
-        if (records[record].truncated)
+        if (records[record].truncated && !records[record].relocked)
           start_dead_count(record);
       end
     end
@@ -622,7 +639,12 @@ module rwv_tb;
         end
         force_echo_track = -1;
       end
-      if (best >= 0) begin
+      if (core_accepts() && false_start.size() > 0 && false_start_track / 8 == g
+          && (echo_queue[false_start_track].size() == 0 || echo_queue[false_start_track][0].due > cycle + 4)) begin
+        we_valid[g] = 1'b1;
+        we_track[g] = 3'(false_start_track % 8);
+        we_data[g] = false_start.pop_front();
+      end else if (best >= 0) begin
         item = echo_queue[8 * g + best].pop_front();
         if (item.index == 0 && records[item.record].echo_first < 0)
           records[item.record].echo_first = cycle;
@@ -663,6 +685,7 @@ module rwv_tb;
     spec.truncate_bits = 0;
     spec.stop_rck = 1'b0;
     spec.burst = -1;
+    spec.slip_bits = 0;
     return spec;
   endfunction
 
@@ -688,6 +711,7 @@ module rwv_tb;
     longint word_ps;
     echo_item_t item;
     logic [31:0] slot;
+    int lost;
 
     group = track / 8;
     record = records.size();
@@ -736,12 +760,33 @@ module rwv_tb;
     r.echo_first = spec.old_header ? 64'h7FFF_FFFF_FFFF : -1;
     r.reference_either = 1'b0;
     r.open_cycle = -1;
+    r.relocked = 1'b0;
     last_bit = (spec.truncate_bits > 0) ? spec.truncate_bits - 1 : PAIR_BITS - 1;
-    r.end_ps = slot_time(group, start_slot + last_bit);
+    push_idle(track, start_slot);
+    r.end_ps = slot_time(group, next_slot(track) + spec.slip_bits + last_bit);
     records.push_back(r);
 
+    // A slip of a few bits before the header: the header is missed where it
+    // is expected, a pair set previous + 1 is opened by count, and the header
+    // found a few bits on closes it at once as truncated. That pair has no
+    // data byte yet, and it ends at the found header's last bit.
+    lost = NO_RECORD;
+    if (spec.slip_bits > 0) begin
+      r.header_lost = 1'b1;
+      r.truncated = 1'b1;
+      r.syndrome = 1'b1;
+      r.mismatches = 0;
+      r.no_reference = 1'b0;
+      r.relocked = 1'b1;
+      r.echo_first = 64'h7FFF_FFFF_FFFF;
+      r.end_ps = slot_time(group, next_slot(track) + spec.slip_bits + 63);
+      records.push_back(r);
+      lost = records.size() - 1;
+      repeat (spec.slip_bits)
+        lane_queue[track].push_back({30'h0, 1'b1, 1'(source.next())});
+    end
+
     // lane bits, MSB first
-    push_idle(track, start_slot);
     for (int b = 0; b <= last_bit; b++) begin
       slot = 32'h0;
       slot[SLOT_DATA] = read_pair[b / 8][7 - b % 8];
@@ -750,11 +795,16 @@ module rwv_tb;
       slot[SLOT_STOP] = (b == last_bit) && spec.stop_rck;
       slot[SLOT_FIRST] = (b == 0);
       slot[31:8] = 24'(record + 1);
+      if (lost != NO_RECORD && b == 63) begin
+        slot[SLOT_LAST] = 1'b1;
+        slot[31:8] = 24'(lost + 1);
+      end
       lane_queue[track].push_back(slot);
     end
 
     // echo words
     if (!spec.old_header) begin
+      echoed_pair[track] = echo_pair;
       word_ps = 16 * rck_half_ps[group];
       echo_start_ps = slot_time(group, start_slot) - longint'(lag * real'(PAIR_BITS * rck_half_ps[group]));
       for (int w = 0; w < ECHO_WORDS; w++) begin
@@ -970,6 +1020,8 @@ module rwv_tb;
       uncontended_seen++;
       if (latency > worst_latency)
         worst_latency = latency;
+      if (latency < best_latency)
+        best_latency = latency;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("track %0d set %0d: req_valid in cycle %0d after cycle 0, limit %0d",
                        failed_track, failed_set, latency, LATENCY_LIMIT));
@@ -1111,7 +1163,18 @@ module rwv_tb;
     ahb_access(1'b0, address, 32'h0, 3'd2, data, error, waits, aborted);
     if (aborted)
       error = 1'b1;
+    if (!error && is_counter(address)) begin
+      counter_waits[waits > 15 ? 15 : waits]++;
+      if (waits < 4 || waits > 8)
+        fail($sformatf("counter read of %03h took %0d wait states", address, waits));
+    end
   endtask
+
+  function automatic bit is_counter(logic [11:0] address);
+    return address >= ADDR_DROP_NO_SLOT && address <= ADDR_DROP_EXPIRED
+           || address >= ADDR_FAIL_COUNT && address < ADDR_FAIL_COUNT + 12'h80
+           || address >= ADDR_MISMATCH_COUNT && address < ADDR_MISMATCH_COUNT + 12'h80;
+  endfunction
 
   // a write with HSEL low, as one to another slave on the bus
   task automatic unselected_write(logic [11:0] address, logic [31:0] data);
@@ -1166,7 +1229,7 @@ module rwv_tb;
     core_enable = reg_ctrl[0];
     core_threshold = int'(reg_threshold);
     model.flight = int'(reg_flight);
-    model.set_time = int'(reg_set_time);
+    model.change_set_time(int'(reg_set_time), cycle);
     model.track_enable = reg_track_enable;
     config_settled_cycle = cycle;
   endfunction
@@ -1221,12 +1284,82 @@ module rwv_tb;
     model.clear();
     stop_dead_counts();
     model.flight = 4;
-    model.set_time = 2342;
+    model.change_set_time(2342, cycle);
     model.track_enable = 32'hFFFF_FFFF;
   endtask
 
   // --------------------------------------------------------------------
   // counters
+
+  // counter values of a track over the finalized pairs since the last core reset
+  function automatic void expected_counts(int track, output int fail_min, output int fail_max,
+                                          output int mismatch_min, output int mismatch_max);
+    fail_min = 0;
+    fail_max = 0;
+    mismatch_min = 0;
+    mismatch_max = 0;
+    foreach (records[i]) begin
+      if (records[i].track != track || !records[i].finalized || records[i].cycle0 < last_core_reset_cycle)
+        continue;
+      if (records[i].matched || (!records[i].optional && records[i].expect_failed)) begin
+        fail_min++;
+        fail_max++;
+        mismatch_min += records[i].no_reference ? 0 : records[i].mismatches;
+        mismatch_max += records[i].no_reference ? 0 : records[i].mismatches;
+      end else if (!records[i].optional && records[i].expect_count_only) begin
+        mismatch_min += records[i].mismatches;
+        mismatch_max += records[i].mismatches;
+      end else if (records[i].optional) begin
+        if (records[i].flags[FLAG_FAILED])
+          fail_max++;
+        mismatch_max += records[i].no_reference ? 0 : records[i].mismatches;
+      end
+    end
+  endfunction
+
+  // Reads the counter of track t - 16 around the cycle in which the report
+  // of a lone failed pair on track t is counted, each at its own offset from
+  // cycle 0. The read must give track t - 16's own value.
+  task automatic probe_counters(int probes[$], int first_offset);
+    int track;
+    int other;
+    int fail_min;
+    int fail_max;
+    int mismatch_min;
+    int mismatch_max;
+    int next_min;
+    int next_max;
+    int unused_min;
+    int unused_max;
+    bit use_mismatch;
+    logic [31:0] value;
+    bit error;
+    foreach (probes[k]) begin
+      track = records[probes[k]].track;
+      other = track - 16;
+      wait (records[probes[k]].finalized);
+      expected_counts(other, fail_min, fail_max, mismatch_min, mismatch_max);
+      expected_counts(track, next_min, next_max, unused_min, unused_max);
+      use_mismatch = next_max + 1 >= fail_min && next_min + 1 <= fail_max;
+      while (cycle < records[probes[k]].cycle0 + first_offset + k / 2)
+        @(negedge clk_core);
+      if (verbose)
+        $display("probe of track %0d at cycle 0 + %0d: %s, expected fail %0d mismatch %0d, track %0d fail %0d mismatch %0d",
+                 other, cycle - records[probes[k]].cycle0, use_mismatch ? "MISMATCH_COUNT" : "FAIL_COUNT", fail_min,
+                 mismatch_min, track, next_min, unused_min);
+      if (use_mismatch) begin
+        ahb_read(ADDR_MISMATCH_COUNT + 12'(4 * other), value, error);
+        if (error || int'(value) < mismatch_min || int'(value) > mismatch_max)
+          fail($sformatf("MISMATCH_COUNT[%0d] reads %0d beside a report of track %0d, expected %0d", other, value,
+                         track, mismatch_min));
+      end else begin
+        ahb_read(ADDR_FAIL_COUNT + 12'(4 * other), value, error);
+        if (error || int'(value) < fail_min || int'(value) > fail_max)
+          fail($sformatf("FAIL_COUNT[%0d] reads %0d beside a report of track %0d, expected %0d", other, value,
+                         track, fail_min));
+      end
+    end
+  endtask
 
   task automatic check_counters(logic [31:0] tracks, int drops_expected);
     int fail_min;
@@ -1244,27 +1377,7 @@ module rwv_tb;
     for (int t = 0; t < 32; t++)
       add_dead_pairs(t, cycle + 4000, 1'b1);
     for (int t = 0; t < 32; t++) begin
-      fail_min = 0;
-      fail_max = 0;
-      mismatch_min = 0;
-      mismatch_max = 0;
-      foreach (records[i]) begin
-        if (records[i].track != t || !records[i].finalized || records[i].cycle0 < last_core_reset_cycle)
-          continue;
-        if (records[i].matched || (!records[i].optional && records[i].expect_failed)) begin
-          fail_min++;
-          fail_max++;
-          mismatch_min += records[i].no_reference ? 0 : records[i].mismatches;
-          mismatch_max += records[i].no_reference ? 0 : records[i].mismatches;
-        end else if (!records[i].optional && records[i].expect_count_only) begin
-          mismatch_min += records[i].mismatches;
-          mismatch_max += records[i].mismatches;
-        end else if (records[i].optional) begin
-          if (records[i].flags[FLAG_FAILED])
-            fail_max++;
-          mismatch_max += records[i].no_reference ? 0 : records[i].mismatches;
-        end
-      end
+      expected_counts(t, fail_min, fail_max, mismatch_min, mismatch_max);
       failed_total += fail_min;
       if (!tracks[t])
         continue;
@@ -1310,14 +1423,23 @@ module rwv_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
     core_origin_ps = 1000;
-    hclk_origin_ps = 1371;
-    hclk_period_ps = 16667;
+    core_period_ps = longint'(period_ns * 1000.0);
+
+    // Every hclk edge falls on a clk_core falling edge, and the four rck
+    // phases a quarter period apart share their time steps, which cuts the
+    // simulator's time steps by about three.
+    hclk_period_ps = 2 * core_period_ps;
+    hclk_origin_ps = core_origin_ps + core_period_ps / 2;
+
+    // Another hclk period lets the two clocks slide past each other, so the
+    // counter read handshake meets every phase.
+    if ($value$plusargs("hclk_ps=%d", hclk_period_ps))
+      hclk_origin_ps = 1371;
     for (int g = 0; g < 4; g++) begin
       rck_half_ps[g] = 5000;
-      rck_phase_ps[g] = 1113 + 2477 * g;
+      rck_phase_ps[g] = 1113 + 2500 * g;
       rck_stop_ps[g] = 0;
     end
-    core_period_ps = longint'(period_ns * 1000.0);
   endtask
 
   task automatic start_lanes();
@@ -1344,6 +1466,8 @@ module rwv_tb;
       $display("note: %0d occupancy look-ups within a set time of the age limit", model.ambiguous);
     $display("requests %0d, uncontended failed pairs %0d, records %0d", requests_seen, uncontended_seen,
              records.size());
+    $display("counter read wait states %p, uncontended latency %0d to %0d", counter_waits, best_latency,
+             worst_latency);
     if (figures_wanted && uncontended_seen == 0)
       fail("no uncontended failed pair to measure");
     if (uncontended_seen > 0)
@@ -1489,7 +1613,8 @@ module rwv_tb;
                 spec.echo_errors = 1 + source.below(2);
             end
           endcase
-          record = add_pair(track, first_slot + offset + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+          record = add_pair(track, first_slot + offset + n * PAIR_BITS + ((i == 1 && n >= 2) ? 4 : 0),
+                            first_set + 8'(n), lag, spec);
           if (n == 1 && i == 0)
             window_end[g] = records[record].end_ps;
         end
@@ -1537,7 +1662,7 @@ module rwv_tb;
         push_unechoed_pair(track, first_set - 8'd2);
         for (int n = 0; n < pairs[g]; n++) begin
           spec = clean_spec();
-          if (g == 0 && i == 2 && n == 2)
+          if (g == 0 && (i == 2 && n == 2 || i == 7 && (n == 1 || n == 2)))
             spec.bad_sync = 1'b1;
           if (g == 0 && n == 3) begin
             spec.truncate_bits = 64 + 16 * 100;
@@ -1579,9 +1704,11 @@ module rwv_tb;
 
   // The echo of one set on a track, one word per cycle from echo_start_ps,
   // then short pairs of that set that end at the given times and close by
-  // time-out. Each is a failed pair with TRUNCATED and SYNDROME.
-  function automatic void add_short_pairs(int track, logic [7:0] set_number, longint echo_start_ps,
-                                          longint end_ps[$]);
+  // time-out. Each is a failed pair with TRUNCATED and SYNDROME. With a
+  // negative echo_start_ps no echo is sent and the short pairs carry the
+  // pair last echoed on the track. Returns the record of the last one.
+  function automatic int add_short_pairs(int track, logic [7:0] set_number, longint echo_start_ps,
+                                         longint end_ps[$]);
     data_bytes_t data;
     pair_bytes_t pair;
     pair_record_t r;
@@ -1593,6 +1720,8 @@ module rwv_tb;
     group = track / 8;
     random_data(source, data);
     build_pair(pair, set_number, 8'(track), data);
+    if (echo_start_ps < 0)
+      pair = echoed_pair[track];
     records.push_back(records[0]);
     record = records.size() - 1;
     records[record].track = track;
@@ -1600,7 +1729,7 @@ module rwv_tb;
     records[record].finalized = 1'b0;
     records[record].end_ps = 0;
     records[record].burst = -1;
-    for (int w = 0; w < ECHO_WORDS; w++) begin
+    for (int w = 0; w < ECHO_WORDS && echo_start_ps >= 0; w++) begin
       item.due = core_edge_after(echo_start_ps) + w;
       item.word = echo_word(pair, w);
       item.index = w;
@@ -1627,6 +1756,7 @@ module rwv_tb;
       r.matched = 1'b0;
       r.burst = -1;
       r.echo_first = 64'h7FFF_FFFF_FFFF;
+      r.relocked = 1'b0;
       r.end_ps = slot_time(group, last_slot);
       records.push_back(r);
       for (int b = 0; b < 96; b++) begin
@@ -1638,6 +1768,7 @@ module rwv_tb;
         lane_queue[track].push_back(slot);
       end
     end
+    return records.size() - 1;
   endfunction
 
   // -------- allocation: one set failing on every track, enable mask, row ageing, no free slot
@@ -1654,6 +1785,7 @@ module rwv_tb;
     logic [31:0] value;
     bit error;
     int no_slot_before;
+    longint queue_case_ps;
     lag = 1.1;
     first_slot = slots_for_us(lag * 19.52 + 3.0);
     for (int g = 0; g < 4; g++)
@@ -1694,17 +1826,39 @@ module rwv_tb;
     case_start_ps = phase_end[3] + 14000 * 1000;
     for (int t = 0; t < 22; t++)
       if (t != 12 && t != 13)
-        add_short_pairs(t, (t >= 20) ? 8'd99 : 8'd100, phase_end[3] + 1000 * 1000,
-                        '{case_start_ps + ((t == 21) ? 4000 : (t == 20) ? 0 : 2000) * 1000});
-    add_short_pairs(29, 8'd130, phase_end[3] + 1000 * 1000,
-                    '{case_start_ps + 8000 * 1000, case_start_ps + 10000 * 1000});
+        void'(add_short_pairs(t, (t >= 20) ? 8'd99 : 8'd100, phase_end[3] + 1000 * 1000,
+                        '{case_start_ps + ((t == 21) ? 4000 : (t == 20) ? 0 : 2000) * 1000}));
+    void'(add_short_pairs(29, 8'd130, phase_end[3] + 1000 * 1000,
+                    '{case_start_ps + 8000 * 1000, case_start_ps + 10000 * 1000}));
 
-    // set 70 fails twice on track 12, 262 set times apart
+    // Sets 16 apart in consecutive cycles. Set 147 books 151/4, then set 163
+    // on track 2 retags that row to 167, and set 147 again on track 3, granted
+    // in the next cycle, must retag it back with no old marks and take 151/4.
+    void'(add_short_pairs(3, 8'd147, case_start_ps + 11000 * 1000,
+                    '{case_start_ps + 14000 * 1000, case_start_ps + 16000 * 1000}));
+    void'(add_short_pairs(2, 8'd163, case_start_ps + 11000 * 1000, '{case_start_ps + 16000 * 1000}));
+
+    // A few valid bits end the dead-track counts of the short pairs' tracks
+    for (int t = 0; t < 30; t++)
+      if (t < 22 && t != 12 && t != 13 || t == 29) begin
+        push_idle(t, slot_at(t / 8, case_start_ps + 20000 * 1000));
+        repeat (8)
+          lane_queue[t].push_back({30'h0, 1'b1, 1'(source.next())});
+      end
+
+    // set 70 fails twice on track 12, 42 set times apart
     spec = clean_spec();
     spec.read_errors = 1;
     spec.echo_errors = 470;
     void'(add_pair(12, slot_at(1, case_start_ps + 25000 * 1000), 8'd70, lag, spec));
-    void'(add_pair(12, next_slot(12) + 262 * 64 * core_period_ps / rck_half_ps[1], 8'd70, lag, spec));
+    void'(add_pair(12, next_slot(12) + 42 * 64 * core_period_ps / rck_half_ps[1], 8'd70, lag, spec));
+
+    // Two failures of set 180 with only track 31 enabled and SET_TIME 8300.
+    // The second one targets 185 and waits at the queue head while req_ready
+    // is low, with its deadline passing 8,192 cycles ahead.
+    queue_case_ps = slot_time(1, next_slot(12)) + 5000 * 1000;
+    void'(add_short_pairs(24, 8'd180, queue_case_ps - 3000 * 1000, '{queue_case_ps}));
+    void'(add_short_pairs(25, 8'd180, queue_case_ps - 3000 * 1000, '{queue_case_ps}));
 
     start_lanes();
     initial_reset();
@@ -1743,11 +1897,30 @@ module rwv_tb;
     configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
     wait_until(case_start_ps + 12000 * 1000);
 
-    // the row of set 74 is left alone for 262 set times, so the second failure of set 70 gets slot 74/13 again
+    // The row of set 74 ages out in 42 set times, so the second failure of
+    // set 70 gets slot 74/13 again.
+    wait_until(queue_case_ps - 3000 * 1000);
+    configure(1'b1, 4, 8300, 0, 32'h8000_0000);
+    wait_until(queue_case_ps - 1000 * 1000);
+    ready_policy = READY_LOW;
+    wait_until(queue_case_ps + 3000 * 1000);
+    ready_policy = READY_HIGH;
     wait_until(latest_end_ps() + 2000 * 1000);
     core_cycles(64);
+    expect_requests(24, 8'd180, 1);
+    expect_requests(25, 8'd180, 1);
     check_counters(32'hFFFF_FFFF, -1);
   endtask
+
+  function automatic void expect_requests(int track, logic [7:0] set_number, int count);
+    int seen;
+    seen = 0;
+    foreach (records[i])
+      if (records[i].track == track && records[i].set_number == set_number && records[i].matched)
+        seen++;
+    if (seen != count)
+      fail($sformatf("track %0d set %0d left %0d requests, expected %0d", track, set_number, seen, count));
+  endfunction
 
   // -------- backpressure: bursts with req_ready toggling, long stall with a flood
 
@@ -1799,6 +1972,7 @@ module rwv_tb;
       r.matched = 1'b0;
       r.burst = -1;
       r.echo_first = 64'h7FFF_FFFF_FFFF;
+      r.relocked = 1'b0;
       r.end_ps = slot_time(track / 8, next_slot(track) + 95);
       records.push_back(r);
       record = records.size() - 1;
@@ -1826,6 +2000,8 @@ module rwv_tb;
     longint burst_end[4];
     longint flood_start_ps;
     longint flood_end_ps;
+    longint probe_start_ps;
+    int probes[$];
     logic [31:0] value;
     bit error;
     lag = 1.1;
@@ -1849,8 +2025,13 @@ module rwv_tb;
         spec = clean_spec();
         if (i == 2 || i == 7)
           spec.read_errors = 1;
-        record = add_pair(track, late_slot + 3000 * g, 8'd122, 1.5, spec);
+        record = add_pair(track, late_slot + 1000 * g, 8'd122, 1.5, spec);
       end
+
+    // lone short pairs of set 122, whose tag is still held, on tracks 16 to 31
+    probe_start_ps = slot_time(3, late_slot + 3000 + PAIR_BITS) + 2000 * 1000;
+    for (int k = 0; k < 16; k++)
+      probes.push_back(add_short_pairs(16 + k, 8'd122, -1, '{probe_start_ps + k * 1200 * 1000}));
     flood_start_ps = slot_time(0, flood_slot);
     flood_end_ps = slot_time(0, flood_end_slot);
 
@@ -1893,6 +2074,7 @@ module rwv_tb;
     if (error || value == 0)
       fail($sformatf("DROP_QUEUE_FULL reads %0d after the stall, so the queue never filled", value));
 
+    probe_counters(probes, 0);
     wait_until(latest_end_ps() + 2000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, -1);
@@ -2056,8 +2238,8 @@ module rwv_tb;
       fail("no request held in the output register before the core reset");
     echo_junk = 1'b1;
     assert_core_reset();
-    core_cycles(4);
-    expect_read(ADDR_STATUS, 32'h1, "STATUS in the core reset");
+    core_cycles(8);
+    expect_read(ADDR_STATUS, 32'h3, "STATUS in the core reset");
     ahb_access(1'b0, ADDR_FAIL_COUNT + 12'd4, 32'h0, 3'd2, value, error, waits, aborted);
     if (!error || waits > 4)
       fail($sformatf("counter read in the core reset: %s after %0d wait states", error ? "ERROR" : "OKAY", waits));
@@ -2065,6 +2247,12 @@ module rwv_tb;
     core_cycles(40);
     force_echo_track = 9;
     ready_policy = READY_HIGH;
+
+    // Track 11 gets the start of a header several times over before its next
+    // pair, which must be taken up as usual.
+    false_start_track = 11;
+    false_start = '{16'h1234, 16'h1ACF, 16'h1ACF, 16'h5555, 16'h1ACF, 16'hFC1D, 16'h1ACF, 16'hFC1D, 16'h5555,
+                    16'h1ACF, 16'hFC1D, 16'h770B, 16'h1ACF, 16'hFC1D, 16'h770B, 16'h5555};
     release_core_reset();
     wait (cycle >= core_accept_cycle);
     echo_junk = 1'b0;
@@ -2235,6 +2423,7 @@ module rwv_tb;
     int descents;
     int groups_seen;
     longint latest_cycle0;
+    longint first_cycle0;
     pair_record_t r;
     expected = 0;
     latest_cycle0 = 0;
@@ -2262,11 +2451,15 @@ module rwv_tb;
                        r.set_number, r.first_valid - latest_cycle0, base_latency + k));
     end
 
-    // tracks of a partition in rotation
+    // tracks of a partition that close together leave in rotation
     for (int g = 0; g < 4; g++) begin
       tracks.delete();
+      first_cycle0 = -1;
       foreach (order[k])
-        if (records[order[k]].group == g)
+        if (records[order[k]].group == g && (first_cycle0 < 0 || records[order[k]].cycle0 < first_cycle0))
+          first_cycle0 = records[order[k]].cycle0;
+      foreach (order[k])
+        if (records[order[k]].group == g && records[order[k]].cycle0 == first_cycle0)
           tracks.push_back(records[order[k]].track % 8);
       descents = 0;
       for (int k = 1; k < tracks.size(); k++)
@@ -2392,19 +2585,19 @@ module rwv_tb;
     first_set = 8'd16;
     first_slot = slots_for_us(lag * 19.52 + 3.0);
 
-    // track 5 dies in set 20 and returns with set 26; track 13 also loses its echo after set 23
+    // track 5 dies in set 18 and returns with set 22; track 13 also loses its echo after set 19
     for (int g = 0; g < 2; g++)
       for (int i = 0; i < 8; i++) begin
         track = 8 * g + i;
         push_idle(track, first_slot - PAIR_BITS - 16);
         push_unechoed_pair(track, first_set - 8'd2);
-        for (int n = 0; n < 12; n++) begin
+        for (int n = 0; n < 8; n++) begin
           spec = clean_spec();
           start_slot = first_slot + n * PAIR_BITS;
-          if ((track == 5 || track == 13) && n == 4)
+          if ((track == 5 || track == 13) && n == 2)
             spec.truncate_bits = 64 + 16 * 100;
-          if (track == 13 && n >= 8) begin
-            if (n >= 10) begin
+          if (track == 13 && n >= 4) begin
+            if (n >= 6) begin
               push_idle(track, start_slot);
               push_unechoed_pair(track, first_set + 8'(n));
             end
@@ -2412,7 +2605,7 @@ module rwv_tb;
           end
           silent_from = next_slot(track);
           record = add_pair(track, start_slot, first_set + 8'(n), lag, spec);
-          if ((track == 5 || track == 13) && n >= 5 && n <= 9)
+          if ((track == 5 || track == 13) && n >= 3 && n <= 5)
             silence_lane(track, silent_from);
         end
       end
@@ -2422,12 +2615,37 @@ module rwv_tb;
     configure(1'b1, 4, 2342, 0, 32'hFFFF_FFFF);
     wait_until(latest_end_ps() + 3000 * 1000);
     core_cycles(64);
-    check_dead_track(5, first_set + 8'd4, 5, 5);
-    check_dead_track(13, first_set + 8'd4, 5, 3);
+    check_dead_track(5, first_set + 8'd2, 3, 3);
+    check_dead_track(13, first_set + 8'd2, 3, 1);
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
   // -------- arbitration: report order, waiting ages, configuration cut by hresetn
+
+  // Lane delays in bit times. From the third pair on, group 0's tracks close
+  // in four steps an entry apart (4 to 6, 2, 0, then 1, 3 and 7), so that
+  // while group 3's burst holds the count-only reports back, track 2 and
+  // track 0 wait together with the higher one older. In group 3's burst,
+  // track 24 closes an entry after the seven others, waits four cycles and
+  // is allocated at age 12.
+  function automatic int lane_delay(int track, int n);
+    if (n == 1)
+      return (track == 0) ? 4 : 0;
+    if (n < 2)
+      return 0;
+    case (track)
+      0: return 8;
+      1, 3, 7: return 12;
+      2: return 4;
+      default: ;
+    endcase
+    if (n < 3)
+      return 0;
+    case (track)
+      24: return 4;
+      default: return 0;
+    endcase
+  endfunction
 
   task automatic test_arbitration();
     real lag;
@@ -2458,10 +2676,11 @@ module rwv_tb;
         for (int n = 0; n < 6; n++) begin
           spec = clean_spec();
           start_slot = first_slot + n * PAIR_BITS;
+          start_slot += lane_delay(track, n);
           case (n)
             0: if (track == 9)
               spec.read_errors = 2;
-            1: if (g == 0 && i >= 4) begin
+            1: if (g == 0 && (i >= 4 || i == 0)) begin
               spec.read_errors = 1;
               spec.burst = 0;
             end else begin
@@ -2474,7 +2693,7 @@ module rwv_tb;
             3: if (g == 3) begin
               spec.read_errors = 1;
               spec.burst = 2;
-            end else if (i % 2 == 0) begin
+            end else if (i % 2 == 0 || track == 5) begin
               spec.echo_errors = 2;
             end
             default: begin
@@ -2523,9 +2742,34 @@ module rwv_tb;
 
   // -------- refrepeat: a set number repeats two pairs later at a readback lag of 1.1 pairs
 
+  // place (0 to 3) of lane slot k within its FIFO entry, with rst_n
+  // released just after 400 ns
+  function automatic int entry_position(int group, longint k);
+    longint first_rise;
+    first_rise = slot_at(group, 400 * 1000 + 1);
+    if (first_rise % 2 != 0)
+      first_rise++;
+    return int'((k - first_rise - 4) % 4 + 4) % 4;
+  endfunction
+
+  // Entries by which the last pairs of groups 0 and 1 close late. Group 0
+  // fails on every track and group 1 an entry later, behind its clean track
+  // 7, so the two groups' failed reports leave in one run with no idle cycle.
+  // Tracks 1 and 9 close later still and wait behind the others.
+  function automatic int final_delay(int track);
+    case (track)
+      1, 8, 10, 11, 12, 13, 14: return 1;
+      9: return 3;
+      default: return 0;
+    endcase
+  endfunction
+
   task automatic test_refrepeat();
     real lag;
     longint first_slot;
+    longint shift;
+    longint start_slot;
+    longint last_slot;
     int track;
     pair_spec_t spec;
     logic [7:0] sets[4];
@@ -2535,7 +2779,14 @@ module rwv_tb;
     for (int g = 0; g < 4; g++)
       for (int i = 0; i < 8; i++) begin
         track = 8 * g + i;
-        push_idle(track, first_slot - PAIR_BITS - 16);
+
+        // Tracks start at every bit position of an entry. Tracks 1, 2 and 4
+        // slip by one to three bits before their second pair, with the last
+        // bit of the missed header in the second place of an entry.
+        shift = i % 4;
+        if (i == 1 || i == 2 || i == 4)
+          shift = (5 - entry_position(g, first_slot + PAIR_BITS + 63)) % 4;
+        push_idle(track, first_slot + shift - PAIR_BITS - 16);
         push_unechoed_pair(track, 8'd30);
         for (int n = 0; n < 4; n++) begin
           spec = clean_spec();
@@ -2545,7 +2796,21 @@ module rwv_tb;
             spec.echo_errors = 1;
           if (i % 4 == 3 && n == 2)
             spec.read_errors = 1;
-          void'(add_pair(track, first_slot + n * PAIR_BITS, sets[n], lag, spec));
+          if (n == 3 && (g == 0 || g == 1 && i != 7)) begin
+            spec.read_errors = 1;
+            spec.burst = 0;
+          end
+          if (n == 1 && (i == 1 || i == 2))
+            spec.slip_bits = 1 + (g + i) % 3;
+          if (n == 1 && i == 4)
+            spec.slip_bits = 1 + g % 2;
+          start_slot = first_slot + shift + n * PAIR_BITS;
+          if (n == 3 && g < 2) begin
+            last_slot = first_slot + n * PAIR_BITS + PAIR_BITS + 8;
+            last_slot += (7 - entry_position(g, last_slot)) % 4 + 4 * final_delay(track);
+            start_slot = last_slot - (PAIR_BITS - 1);
+          end
+          void'(add_pair(track, start_slot, sets[n], lag, spec));
         end
       end
 
@@ -2555,6 +2820,7 @@ module rwv_tb;
     configure(1'b1, 4, 2342, 1, 32'hFFFF_FFFF);
     wait_until(latest_end_ps() + 2000 * 1000);
     core_cycles(64);
+    measure_bursts(1);
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
@@ -2572,10 +2838,10 @@ module rwv_tb;
   // Both functional clocks are low when scan_mode moves, so the clock muxes
   // give no short pulse to the core or the AHB side.
   task automatic set_scan_mode(bit value);
-    do
+    do begin
       @(negedge clk_core);
-    while (hclk !== 1'b0);
-    #0.1;
+      #0.1;
+    end while (hclk !== 1'b0);
     scan_mode = value;
   endtask
 
@@ -2685,10 +2951,10 @@ module rwv_tb;
   endtask
 
 
-  // a failing run stops 20 us after its first error
+  // a failing run stops 5 us after its first error
   initial begin : early_stop
     wait (errors > 0);
-    #20000;
+    #5000;
     finish_run();
   end
 
@@ -2746,6 +3012,8 @@ module rwv_tb;
     figures_wanted = 1'b0;
     force_echo_track = -1;
     echo_junk = 1'b0;
+    false_start.delete();
+    false_start_track = -1;
     allocated_at_limit = 0;
     allocated_past_limit = 0;
     window_flights.delete();
@@ -2755,14 +3023,27 @@ module rwv_tb;
     window_requests = 0;
     foreach (valid_history[i])
       valid_history[i] = 1'b0;
+    foreach (counter_waits[i])
+      counter_waits[i] = 0;
+    best_latency = 1000;
     reset_register_images();
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // A hanging run ends a quarter past its usual length, which keeps
+    // mutant runs short.
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-      watchdog_us = 400;
+      case (test_name)
+        "allocation": watchdog_us = WATCHDOG_ALLOCATION;
+        "backpressure": watchdog_us = WATCHDOG_BACKPRESSURE;
+        "dead_track": watchdog_us = WATCHDOG_DEAD_TRACK;
+        "arbitration": watchdog_us = WATCHDOG_ARBITRATION;
+        "reset": watchdog_us = WATCHDOG_RESET;
+        "scan": watchdog_us = WATCHDOG_SCAN;
+        default: watchdog_us = WATCHDOG_OTHER;
+      endcase
     verbose = $test$plusargs("verbose");
     source = new(seed);
     model = new();
