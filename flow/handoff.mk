@@ -7,11 +7,11 @@ CHANNEL_HEIGHT ?= 100
 
 handoff: handoff-group handoff-top handoff-channel
 
-handoff-group: group-final group-abstract
+handoff-group: group-eco group-abstract
 	mkdir -p $(HANDOFF_DIR)/rwv_group
-	cp build/rwv_group/results/6_final.gds $(HANDOFF_DIR)/rwv_group/rwv_group.gds
-	cp build/rwv_group/results/6_final.v $(HANDOFF_DIR)/rwv_group/rwv_group.v
-	cp build/rwv_group/results/6_final.spef $(HANDOFF_DIR)/rwv_group/rwv_group.spef
+	cp build/rwv_group/eco/results/6_final.gds $(HANDOFF_DIR)/rwv_group/rwv_group.gds
+	cp build/rwv_group/eco/results/6_final.v $(HANDOFF_DIR)/rwv_group/rwv_group.v
+	cp build/rwv_group/eco/results/6_final.spef $(HANDOFF_DIR)/rwv_group/rwv_group.spef
 	cp build/rwv_group/abstract/rwv_group.lef build/rwv_group/abstract/rwv_group_*.lib $(HANDOFF_DIR)/rwv_group/
 	cp constraints/rwv_group.func.sdc constraints/rwv_group.shift.sdc constraints/rwv_group.common.tcl \
 	  $(HANDOFF_DIR)/rwv_group/

@@ -37,18 +37,19 @@ GROUP_FLOORPLAN_INPUTS = $(GROUP_STAMPS)/synth $(GROUP_PLACE_CONFIG) $(GROUP_SDC
 	$(GROUP_FLOW)/pins.tcl $(GROUP_FLOW)/scan_replace.tcl $(GROUP_FLOW)/macros.tcl $(GROUP_FLOW)/pdn.tcl
 GROUP_PLACE_INPUTS = $(GROUP_STAMPS)/floorplan $(GROUP_PLACE_CONFIG) $(GROUP_SDC) \
 	$(GROUP_FLOW)/scan_stitch.tcl $(GROUP_FLOW)/supplies.tcl $(GROUP_FLOW)/place_checks.tcl \
-	$(GROUP_FLOW)/check_targets.tcl
+	$(GROUP_FLOW)/check_targets.tcl $(GROUP_FLOW)/slew_limit.tcl
 # The clock tree and global route read only the settings above detailed routing's.
 GROUP_CTS_CONFIG = <(sed '/^\# detailed route and final report$$/,$$d' $(GROUP_FLOW)/config.mk | sed '$${/^$$/d}')
 GROUP_CTS_INPUTS = $(GROUP_STAMPS)/place $(GROUP_CTS_CONFIG) $(GROUP_SDC) \
 	$(GROUP_FLOW)/rck_capture.tcl $(GROUP_FLOW)/cts_repair.tcl $(GROUP_FLOW)/layer_rc.tcl \
-	$(GROUP_FLOW)/shift_hold.tcl $(GROUP_FLOW)/clock_report.tcl
+	$(GROUP_FLOW)/shift_hold.tcl $(GROUP_FLOW)/clock_report.tcl $(GROUP_FLOW)/clock_fanout.tcl \
+	$(GROUP_FLOW)/slew_limit.tcl $(GROUP_FLOW)/port_buffers.tcl
 GROUP_GRT_INPUTS = $(GROUP_STAMPS)/cts $(GROUP_CTS_CONFIG) $(GROUP_FLOW)/route_setup.tcl \
-	$(GROUP_FLOW)/layer_rc.tcl
+	$(GROUP_FLOW)/layer_rc.tcl $(GROUP_FLOW)/route_repair.tcl $(GROUP_FLOW)/slew_limit.tcl
 GROUP_ROUTE_INPUTS = $(GROUP_STAMPS)/grt $(GROUP_FLOW)/config.mk $(GROUP_FLOW)/detail_route_setup.tcl
 GROUP_FINAL_INPUTS = $(GROUP_STAMPS)/route $(GROUP_FLOW)/config.mk $(GROUP_FLOW)/clock_report.tcl
 # The abstract comes from the routed database once it exists, else from the placed one.
-GROUP_ABSTRACT_INPUTS = $(GROUP_STAMPS)/place $(wildcard $(GROUP_STAMPS)/final) $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl
+GROUP_ABSTRACT_INPUTS = $(GROUP_STAMPS)/place $(wildcard $(GROUP_STAMPS)/final $(GROUP_STAMPS)/eco) $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl
 
 # $(1) stage, $(2) inputs, $(3) commands
 define group_stage
@@ -64,7 +65,7 @@ define group_stage
 endef
 
 .PHONY: group-synth group-floorplan group-place group-check group-timing group-image group-abstract group-early group-clean \
-	group-cts group-grt group-route group-final group-signoff
+	group-cts group-grt group-route group-final group-eco group-signoff
 
 group-synth:
 	$(call group_stage,synth,$(GROUP_SYNTH_INPUTS),\
@@ -113,8 +114,24 @@ group-final: group-route
 			grep -E 'pins|offset' $(GROUP_BUILD)/reports/clocks_6_final_$$corner.log; \
 		done)
 
+# Bank input slew ECO on the routed database, then the final report and GDS
+# of the patched database in build/rwv_group/eco
+GROUP_ECO := $(GROUP_BUILD)/eco
+GROUP_ECO_INPUTS = $(GROUP_STAMPS)/final $(GROUP_FLOW)/eco_bank_slew.tcl $(GROUP_FLOW)/config.mk
+group-eco: group-final
+	$(call group_stage,eco,$(GROUP_ECO_INPUTS),\
+		mkdir -p $(GROUP_ECO)/results $(GROUP_ECO)/logs $(GROUP_ECO)/reports $(GROUP_ECO)/objects && \
+		cd $(PROJECT_ROOT) && ECO_RESULTS=$(GROUP_ECO)/results ECO_REPORTS=$(GROUP_ECO)/reports \
+			ECO_SPEF=$(GROUP_RESULTS)/6_final.spef \
+			$(GROUP_OPENROAD) $(GROUP_FLOW)/eco_bank_slew.tcl > $(GROUP_ECO)/logs/6_0_eco.log && \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+			DESIGN_CONFIG=$(GROUP_FLOW)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) GROUP_RTL="$(GROUP_RTL)" \
+			WORK_HOME=$(GROUP_ECO) RESULTS_DIR=$(GROUP_ECO)/results LOG_DIR=$(GROUP_ECO)/logs \
+			OBJECTS_DIR=$(GROUP_ECO)/objects REPORTS_DIR=$(GROUP_ECO)/reports NUM_CORES=$(GROUP_CORES) \
+			do-6_report do-gds)
+
 # every check of sign-off on the final layout
-group-signoff: group-final
+group-signoff: group-eco
 	signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j $(GROUP_CORES)
 
 # The checks alone, on the placed database as it stands

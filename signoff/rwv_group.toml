@@ -1,10 +1,15 @@
 include = "signoff/rwv_group.limits.toml"
 design = "designs/rwv_group.json"
 
+# The layout is the routed database after the bank input ECO (make group-eco);
+# -D layout=... points at another copy of it
+[vars]
+layout = "build/rwv_group/eco/results"
+
 [files]
 synth = "build/rwv_group/results/1_2_yosys.v"
-odb = "build/rwv_group/results/6_final.odb"
-gds = "build/rwv_group/results/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -3,6 +3,9 @@
 set corner $::env(ABSTRACT_CORNER)
 set results build/rwv_group/results
 set out build/rwv_group/abstract
+if {[file exists build/rwv_group/eco/results/6_final.odb]} {
+    set results build/rwv_group/eco/results
+}
 if {[info exists ::env(ABSTRACT_BUILD)]} {
     set results $::env(ABSTRACT_BUILD)/results
     set out $::env(ABSTRACT_BUILD)/abstract
@@ -18,7 +21,7 @@ foreach library [dict get $libraries $corner] {
     read_liberty $library
 }
 
-# The routed database is the default source once it exists. Its views carry
+# The routed database, after its ECO, is the default source once it exists. Its views carry
 # the clock tree's latency and the extracted parasitics. ABSTRACT_SOURCE=3_place
 # gives the placed estimate with ideal clocks.
 set stage 3_place

@@ -19,6 +19,7 @@ set utilization_target 52.0
 set utilization_tolerance 3.0
 set placed_utilization_max 65.0
 set west_column 330.0
+set strip_cells_max 50
 set chain_count 4
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
@@ -80,6 +81,32 @@ foreach inst [$block getInsts] {
 }
 if {$banks != 4} {
     fail "$banks macros placed, expected 4"
+}
+
+# no logic between the banks and the south and north edges
+set bank_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend bank_boxes [$inst getBBox]
+    }
+}
+if {[llength $bank_boxes]} {
+    set bank_x0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMin}]]
+    set bank_y0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]]
+    set bank_y1 [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMax}]]
+    set outside 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > $bank_x0 && ([$box yMax] <= $bank_y0 || [$box yMin] >= $bank_y1)} {
+            incr outside
+        }
+    }
+    puts "cells beside the banks' outer edges: $outside"
+    if {$outside > $strip_cells_max} {
+        fail "$outside cells between the banks and the south or north edge, at most $strip_cells_max"
+    }
 }
 
 # pins: side and order
@@ -231,6 +258,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
                 fail "chain $k ends on $target"
             }
             break
+        }
+        if {[string match "sg13g2_dllrq*" [[$target getMaster] getName]] && [string match "*stage1*" $last]} {
+            fail "chain $k feeds its lockup latch from a synchronizer's first stage ($last)"
         }
         set name [$target getName]
         if {[dict exists $flops $name]} {

@@ -45,6 +45,10 @@ export PDN_TCL = $(GROUP_DIR)/pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GROUP_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(GROUP_DIR)/supplies.tcl
+export PRE_RESIZE_TCL = $(GROUP_DIR)/slew_limit.tcl
+# Capacitance repair leaves 20% for the estimate, which read 5 to 15% low on
+# the long port and bank wires of run 2.
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -60,10 +64,12 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GROUP_DIR)/cts_repair.tcl
-export SETUP_SLACK_MARGIN = 0.05
+# The margin serves repair at global route; the tree's repair sets its own.
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(GROUP_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GROUP_DIR)/route_repair.tcl
 
 # fill and final
 # Decap cells break M1.b in the kit's deck, so the rows get plain fill.

@@ -59,3 +59,20 @@ foreach {index x y orientation} $plan {
     puts [format "bank %d: %s at (%.2f, %.2f) %s" $index [$inst getName] \
         [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] [$inst getOrient]]
 }
+
+# Keep global placement out of the strips between the banks and the core's
+# south and north edges. The banks block every routing layer, so a net from
+# there to the band detours round the west end of the bank row, 1.4 mm of wire
+# for 0.23 mm of estimate on one net of run 2. The blockages are soft, so
+# legalization, the clock tree and repair can still use the rows.
+set bank_x0 [expr {$west_x - $halo}]
+set strips [list \
+    $bank_x0 $core_y0 $core_x1 [expr {$lower_y - $halo}] \
+    $bank_x0 [expr {$upper_y + $bank_height + $halo}] $core_x1 $core_y1]
+foreach {x0 y0 x1 y1} $strips {
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+    $blockage setSoft
+    puts [format "placement blockage (%.2f, %.2f) to (%.2f, %.2f)" $x0 $y0 $x1 $y1]
+}

@@ -13,6 +13,7 @@ set units [$block getDbUnitsPerMicron]
 set row_height 3.78
 set core_y0 [[$block getCoreArea] yMin]
 set buffer_master [$db findMaster sg13g2_buf_4]
+set lane_delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 
 proc pin_x {block name} {
     set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
@@ -76,6 +77,14 @@ set fifo_buffer [odb::dbInst_create $block $buffer_master rck_fifo_buffer]
 [$fifo_buffer findITerm A] connect $rise_net
 [$fifo_buffer findITerm X] connect $fifo_net
 
+# The capture tree and the lane delay cells stay where they are put, because
+# a move of 300 um loaded the rising mux with 74 fF and made the rising
+# branch 0.3 ns later than the falling one. Each lane gets a delay cell in
+# place of its input buffer, so that its data arrive about 0.15 ns ahead
+# of the capture clock at both corners.
+set fixed [list $rise_mux $fall_mux $inverter $fifo_buffer]
+set lane_delays {}
+
 # Rows from the core's south edge: lane input buffers, four rows of capture
 # flops (data and valid of each edge), then muxes and capture buffers.
 set rows [dict create rise_data 1 rise_valid 2 fall_data 3 fall_valid 4]
@@ -97,6 +106,7 @@ foreach edge {rise fall} {
                 set x [pin_x $block "rd_${kind}\[$lane\]"]
                 lappend xs $x
                 place_at $flop $x [dict get $rows ${edge}_$kind]
+                lappend fixed $flop
 
                 # the lane's input buffer
                 foreach iterm [[[$flop findITerm D] getNet] getITerms] {
@@ -104,13 +114,19 @@ foreach edge {rise fall} {
                     if {![$iterm isOutputSignal] || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} continue
                     set input [[$driver findITerm A] getNet]
                     if {$input ne "NULL" && [llength [$input getBTerms]]} {
+                        if {[[$driver getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
+                            $driver swapMaster $lane_delay_master
+                        }
                         place_at $driver $x 0
+                        lappend fixed $driver
+                        lappend lane_delays $driver
                     }
                 }
             }
         }
         place_at $buffer [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
             [expr {$edge eq "rise" ? 5 : 6}]
+        lappend fixed $buffer
     }
 }
 place_at $rise_mux $rck_x 5
@@ -140,6 +156,12 @@ foreach port {rck scan_clk} {
 global_connect
 detailed_placement
 check_placement -verbose
+foreach inst [lsort -unique $fixed] {
+    $inst setPlacementStatus FIRM
+}
+foreach inst [lsort -unique $lane_delays] {
+    $inst setDoNotTouch 1
+}
 
 # The tree builder times rck from the FIFO buffer in this session only. The
 # SDC read after the tree restores it at the port.

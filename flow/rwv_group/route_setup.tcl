@@ -25,3 +25,4 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 source [file join [file dirname [info script]] layer_rc.tcl]
+source [file join [file dirname [info script]] slew_limit.tcl]

@@ -77,9 +77,23 @@ proc scan_q_net {block inst} {
     return $net
 }
 
-# A synchronizer's first stage may go metastable, so no chain ends on one.
+# A synchronizer's first stage may go metastable, so no chain ends on one,
+# and none feeds the lockup latch either.
 proc first_stage {inst} {
     return [string match "*stage1*" [$inst getName]]
+}
+
+# the last flop that is no first stage moved to the end of a segment
+proc end_off_first_stage {flops} {
+    set last [expr {[llength $flops] - 1}]
+    if {![first_stage [lindex $flops $last]]} {
+        return $flops
+    }
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        set candidate [lindex $flops $i]
+        if {$candidate ne "lockup" && ![first_stage $candidate]} break
+    }
+    return [concat [lreplace $flops $i $i] [list $candidate]]
 }
 
 # flops by domain
@@ -93,6 +107,7 @@ foreach inst [$block getInsts] {
     dict lappend domains $domain $inst
 }
 set rck_flops [concat [scan_order [dict get $domains rck_fall] $units $stripe_height] [scan_order [dict get $domains rck] $units $stripe_height]]
+set rck_flops [end_off_first_stage $rck_flops]
 set core_flops [scan_order [dict get $domains clk_core] $units $stripe_height]
 set total [expr {[llength $rck_flops] + [llength $core_flops]}]
 set length [expr {int(ceil($total / double($chain_count)))}]
@@ -116,16 +131,7 @@ set buffer_master [$db findMaster sg13g2_buf_2]
 for {set k 0} {$k < $chain_count} {incr k} {
     set chain [lindex $chains $k]
 
-    # keep the end off a first stage
-    set last [expr {[llength $chain] - 1}]
-    if {[first_stage [lindex $chain $last]]} {
-        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-            set candidate [lindex $chain $i]
-            if {$candidate ne "lockup" && ![first_stage $candidate]} break
-        }
-        set chain [lreplace $chain $i $i]
-        lappend chain $candidate
-    }
+    set chain [end_off_first_stage $chain]
 
     set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
     if {$previous eq "NULL"} {

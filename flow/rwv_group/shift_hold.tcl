@@ -22,11 +22,16 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rwv_group.shift.sdc
 source flow/rwv_group/layer_rc.tcl
+source flow/rwv_group/slew_limit.tcl
 estimate_parasitics -placement
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 
 report_worst_slack -min
 repair_timing -hold -hold_margin 0.05
+
+# slews after the delay cells, as in the functional repair
+estimate_parasitics -placement
+repair_design -cap_margin 20 -match_cell_footprint
 detailed_placement
 check_placement -verbose
 global_connect
