@@ -1,6 +1,6 @@
-# rwv_top flow: synthesis, floorplan and placement through ORFS
+# rwv_top flow: synthesis to GDS through ORFS
 
-TOP_CORES := 4
+TOP_CORES ?= 6
 TOP_WORK := $(CURDIR)/build/rwv_top
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG := $(CURDIR)/flow/rwv_top/config.mk
@@ -13,6 +13,7 @@ TOP_PARTITION_TARGET ?= group-abstract
 PARTITION_LEF ?= $(CURDIR)/build/rwv_group/abstract/rwv_group.lef
 PARTITION_LIB_SLOW ?= $(CURDIR)/build/rwv_group/abstract/rwv_group_slow.lib
 PARTITION_LIB_FAST ?= $(CURDIR)/build/rwv_group/abstract/rwv_group_fast.lib
+PARTITION_GDS ?= $(CURDIR)/build/rwv_group/results/6_final.gds
 TOP_ROOT := $(CURDIR)
 include flow/rwv_top/rtl.mk
 
@@ -33,7 +34,8 @@ TOP_FLOORPLAN_INPUTS := $(PARTITION_LEF) $(addprefix $(TOP_HOOKS)/,place_macros.
 TOP_PLACE_INPUTS := $(PARTITION_LIB_FAST) $(addprefix $(TOP_HOOKS)/,global_place_done.tcl \
   port_buffers.tcl stitch_scan.tcl)
 
-.PHONY: top-synth top-floorplan top-place top-check top-timing top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing \
+  top-route-picture top-early
 
 top-synth: $(TOP_PARTITION_TARGET)
 	@$(TOP_STAGE) check synth "" $(TOP_SYNTH_INPUTS) || \
@@ -49,6 +51,8 @@ top-place: top-floorplan
 	@$(TOP_STAGE) check place $(TOP_STAMPS)/floorplan.sha256 $(TOP_PLACE_INPUTS) || \
 	  ( $(TOP_ORFS) clean_place && $(TOP_ORFS) place && \
 	    $(TOP_STAGE) record place $(TOP_STAMPS)/floorplan.sha256 $(TOP_PLACE_INPUTS) )
+
+include $(TOP_HOOKS)/stages.mk
 
 TOP_SCRIPT_ENV := TOP_WORK=$(TOP_WORK) TOP_ODB=$(TOP_WORK)/results/3_place.odb \
   PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) FLOW_HOME=$(FLOW_HOME)

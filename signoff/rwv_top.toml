@@ -1,14 +1,17 @@
 include = "signoff/rwv_top.limits.toml"
 design = "design.json"
 
-# The partition's views; -D partition_views=... points at another build
+# The partition's views and GDS, and the top's results; -D points any of
+# them at another build
 [vars]
 partition_views = "build/rwv_group/abstract"
+partition_gds = "build/rwv_group/eco/results/6_final.gds"
+top_results = "build/rwv_top/results"
 
 [files]
-synth = "build/rwv_top/results/1_2_yosys.v"
-odb = "build/rwv_top/results/6_final.odb"
-gds = "build/rwv_top/results/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,7 +31,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "rwv_group"
 lef = "$partition_views/rwv_group.lef"
-gds = "build/rwv_group/results/6_final.gds"
+gds = "$partition_gds"
 lib = { slow = "$partition_views/rwv_group_slow.lib", typical = "$partition_views/rwv_group_typ.lib", fast = "$partition_views/rwv_group_fast.lib" }
 
 # Board side of every port
@@ -60,6 +63,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops and are stitched into the partitions' chains after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain leaves a partition for the top's own flops, clocked by the inverted partition clock"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans"]
+reason = "AHB-Lite: HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the register port answers BUSY as IDLE"
 
 # Resets
 [[crossing]]

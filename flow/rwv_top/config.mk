@@ -6,7 +6,7 @@ export TOP_HOOKS := $(TOP_ROOT)/flow/rwv_top
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = rwv_top
 export DESIGN_NICKNAME = rwv_top
-export NUM_CORES ?= 4
+export NUM_CORES ?= 6
 
 # Partition abstract. rwv_top.mk points these at the partition's build.
 export PARTITION_LEF ?= $(TOP_ROOT)/build/rwv_group/abstract/rwv_group.lef
@@ -83,7 +83,5 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree, for the later stages
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+# Clock tree, routing and GDS
+include $(TOP_HOOKS)/backend.mk

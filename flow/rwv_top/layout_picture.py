@@ -4,14 +4,14 @@ import pya
 colors = {
     "partition": "#b0b0b0", "bank": "#5b8bd0", "keepout": "#f2d7a6", "strap": "#e8c0c0",
     "cell": "#3a9a4a", "flop": "#c04040", "pin": "#000000", "die": "#ffffff",
-    "allocator": "#f09020", "arbiter": "#8040c0", "queue": "#1a3a8a",
+    "allocator": "#f09020", "arbiter": "#8040c0", "queue": "#1a3a8a", "clock": "#e000e0",
 }
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("rwv_top")
 layers = {}
 for number, kind in enumerate(["die", "strap", "keepout", "partition", "bank", "cell", "flop",
-                                "allocator", "arbiter", "queue", "pin"]):
+                                "allocator", "arbiter", "queue", "clock", "pin"]):
     layers[kind] = layout.layer(number + 1, 0)
 scale = 1.0
 with open(boxes) as handle:
@@ -20,6 +20,9 @@ with open(boxes) as handle:
         x0, y0, x1, y1 = (int(value) for value in values)
         if kind == "pin":
             x0, x1 = x0 - 3000, x1 + 3000
+            y0, y1 = y0 - 6000, y1 + 6000
+        elif kind == "clock":
+            x0, x1 = x0 - 6000, x1 + 6000
             y0, y1 = y0 - 6000, y1 + 6000
         top.shapes(layers[kind]).insert(pya.Box(x0, y0, x1, y1))
 

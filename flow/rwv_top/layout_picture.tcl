@@ -1,7 +1,7 @@
-# Dump the placed top as rectangles for layout_picture.py, from the repository root
+# Dump the top as rectangles for layout_picture.py, from the repository root
 
 set work [expr {[info exists ::env(TOP_WORK)] ? $::env(TOP_WORK) : "build/rwv_top"}]
-read_db $work/results/3_place.odb
+read_db [expr {[info exists ::env(TOP_PICTURE_ODB)] ? $::env(TOP_PICTURE_ODB) : "$work/results/3_place.odb"}]
 set block [ord::get_db_block]
 set out [open $work/reports/layout_boxes.txt w]
 set die [$block getDieArea]
@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
         set kind $unit
       }
     }
+  } elseif {[regexp {^(clock_trunk_|clkbuf_|core_clock_|ahb_clock_)} [$inst getName]]} {
+    set kind clock
+  } elseif {[string match sg13g2_fill* [$master getName]]} {
+    continue
   } else {
     set kind cell
   }

@@ -1,10 +1,13 @@
 # Scan chains after global placement. Top chain k enters partition k/4 as
-# its chain k mod 4, and the partition's scan output then runs through a
-# segment of the top's own flops, ordered by location, to scan_out[k].
+# its chain k mod 4, and the partition's scan output then passes a lockup
+# latch and a segment of the top's own flops, ordered by location, to
+# scan_out[k].
 
 set block [ord::get_db_block]
 set chains 16
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 
 # Clock domain of a flop: the clock mux that its clock net comes from
 proc clock_domain {inst} {
@@ -49,6 +52,11 @@ proc port_net {name} {
     }
   }
   return $net
+}
+
+# Just above a partition pin, inside the north strip
+proc location_near {box} {
+  return [list [$box xMin] [expr {[$box yMax] + 4000}]]
 }
 
 proc location {inst} {
@@ -142,11 +150,33 @@ foreach chain [lsort -integer [dict keys $segments]] {
     utl::error FLW 12 "u_group$group scan_out[expr {$chain % 4}] is not connected"
   }
 
-  # partition output into the first flop
+  # partition output into the lockup latch
   set entry_net [odb::dbNet_create $block scan_chain${chain}_entry]
   $partition_out disconnect
   $partition_out connect $entry_net
-  set previous $entry_net
+
+  # The last flop of the partition's chain sits at the end of the
+  # partition's own tree, about 2.4 ns behind its clk_core pin at the slow
+  # corner, and the top's segment is on another tree (or on hclk). The
+  # latch is open while the partition's clock is low, so it holds the bit
+  # through the high phase and neither side can race the other.
+  set partition_clock [[$partition findITerm clk_core] getNet]
+  set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+  set tie [odb::dbInst_create $block $tie_master scan_lockup_${chain}_tie]
+  set high [odb::dbNet_create $block scan_lockup_${chain}_high]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $entry_net
+  [$latch findITerm GATE_N] connect $partition_clock
+  set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+  [$latch findITerm Q] connect $previous
+  foreach inst [list $latch $tie] {
+    foreach supply {VDD VSS} {
+      [$inst findITerm $supply] connect [$block findNet $supply]
+    }
+    $inst setLocation {*}[location_near [$partition_out getBBox]]
+    $inst setPlacementStatus PLACED
+  }
   foreach member $members {
     set inst [lindex $member 2]
     [$inst findITerm SCD] connect $previous
@@ -167,5 +197,5 @@ foreach chain [lsort -integer [dict keys $segments]] {
   [$buffer findITerm VSS] connect [$block findNet VSS]
   $buffer setLocation {*}[location $tail]
   $buffer setPlacementStatus PLACED
-  puts "scan chain $chain: u_group$group chain [expr {$chain % 4}], then [llength $members] [clock_domain $tail] flops"
+  puts "scan chain $chain: u_group$group chain [expr {$chain % 4}], lockup latch, then [llength $members] [clock_domain $tail] flops"
 }

@@ -1,0 +1,100 @@
+# After the clock tree: register roots delayed to the partitions' flops,
+# banks on the register tree, then timing repair
+
+source $::env(TOP_HOOKS)/clock_tools.tcl
+source $::env(TOP_HOOKS)/layer_rc.tcl
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Register roots
+# The top's flops are aimed 0.15 ns inside the latest partition flop at the
+# slow corner, so that they fall within the partitions' own spread. Delay
+# gates take the coarse part and buffers the rest, added at the root net
+# one at a time with the timing measured again after each.
+set tree_path [partition_tree_path $::env(PARTITION_LIB_SLOW)]
+set partition_pins [get_pins u_group*/clk_core]
+set partition_mean [clock_mean $partition_pins]
+set register_target [expr {$partition_mean + [dict get $tree_path max] - 0.15}]
+
+proc delay_root {net_name clock target label} {
+  set net [[ord::get_db_block] findNet $net_name]
+  for {set count 0} {$count < 40} {incr count} {
+    estimate_parasitics -placement
+    set mean [clock_mean [top_clock_pins $clock]]
+    set gap [expr {$target - $mean}]
+    if {$gap < 0.05} {
+      break
+    }
+    set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    insert_on_net $net $master ${label}_delay_$count
+  }
+  puts [format "%s: %d delay cells, register mean %.3f ns against %.3f" $label $count $mean $target]
+}
+delay_root core_clock_registers clk_core $register_target core_clock
+set core_mean [clock_mean [top_clock_pins clk_core]]
+# AHB flops share scan_clk in shift, where the scan-out ports are timed
+# from one mean arrival, so they follow the core flops.
+delay_root ahb_clock_registers hclk $core_mean ahb_clock
+
+# Queue banks
+# Each bank gets a buffer of its own, fed from the core tree net whose
+# arrival puts the bank's A_CLK about 0.2 ns ahead of the top's flops. The
+# early clock gives the read path time and eases hold on the bank inputs,
+# which have over 5 ns of setup slack.
+set bank_target [expr {$core_mean - 0.2}]
+set bank_buffer_delay 0.15
+foreach entry $::bank_clock_pins {
+  lassign $entry bank
+  set pin [$bank findITerm A_CLK]
+  lassign [iterm_xy $pin] x y
+  set best ""
+  set best_error 1e9
+  foreach net [clock_tree_nets [[ord::get_db_block] findNet core_clock_registers]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [net_loads $net]] >= 8} {
+      continue
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 400000} {
+      continue
+    }
+    set error [expr {abs([iterm_arrival $driver] + $bank_buffer_delay - $bank_target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 40 "no core tree net near [$bank getName]"
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] \
+    [$bank getName]_clock_buffer]
+  set bank_net [odb::dbNet_create [ord::get_db_block] [$bank getName]_clock]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $bank_net
+  $pin connect $bank_net
+  $buffer setLocation [expr {$x - 2000}] [expr {$y - 8000}]
+  $buffer setPlacementStatus PLACED
+  puts "[$bank getName] A_CLK from [$best getName]"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_groups clk_core
+
+# Repair
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_groups clk_core

@@ -1,0 +1,50 @@
+# rwv_top clock tree, routing and GDS stages, each with a content stamp
+
+TOP_CTS_INPUTS := $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) constraints/rwv_top.func.sdc \
+  $(addprefix $(TOP_HOOKS)/,backend.mk clock_trunk.tcl cts_repair.tcl clock_tools.tcl layer_rc.tcl)
+TOP_GRT_INPUTS := $(addprefix $(TOP_HOOKS)/,routing.mk route_setup.tcl layer_rc.tcl)
+TOP_ROUTE_INPUTS := $(TOP_HOOKS)/detail_route_setup.tcl
+TOP_FINAL_INPUTS := $(PARTITION_GDS)
+TOP_CLOCK_ENV = TOP_WORK=$(TOP_WORK) TOP_HOOKS=$(TOP_HOOKS) FLOW_HOME=$(FLOW_HOME) \
+  TOP_SDC=$(CURDIR)/constraints/rwv_top.func.sdc PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) \
+  PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
+
+# Flat insertion and skew of the core tree, one corner per session
+define top_clock_report
+	for corner in slow fast; do \
+	  $(TOP_CLOCK_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner openroad -exit -no_init \
+	    -threads $(TOP_CORES) $(TOP_HOOKS)/clock_report.tcl > $(TOP_WORK)/reports/clocks_$(1)_$$corner.log \
+	    || exit 1; \
+	  grep -E 'flat|offset' $(TOP_WORK)/reports/clocks_$(1)_$$corner.log; \
+	done
+endef
+
+top-cts: top-place
+	@$(TOP_STAGE) check cts $(TOP_STAMPS)/place.sha256 $(TOP_CTS_INPUTS) || \
+	  ( $(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
+	    $(call top_clock_report,4_cts) && \
+	    $(TOP_STAGE) record cts $(TOP_STAMPS)/place.sha256 $(TOP_CTS_INPUTS) )
+
+top-grt: top-cts
+	@$(TOP_STAGE) check grt $(TOP_STAMPS)/cts.sha256 $(TOP_GRT_INPUTS) || \
+	  ( $(TOP_ORFS) clean_route && $(TOP_ORFS) do-5_1_grt && \
+	    $(TOP_STAGE) record grt $(TOP_STAMPS)/cts.sha256 $(TOP_GRT_INPUTS) )
+
+top-route: top-grt
+	@$(TOP_STAGE) check route $(TOP_STAMPS)/grt.sha256 $(TOP_ROUTE_INPUTS) || \
+	  ( $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(TOP_STAGE) record route $(TOP_STAMPS)/grt.sha256 $(TOP_ROUTE_INPUTS) )
+
+top-final: top-route
+	@$(TOP_STAGE) check final $(TOP_STAMPS)/route.sha256 $(TOP_FINAL_INPUTS) || \
+	  ( $(TOP_ORFS) PARTITION_GDS=$(PARTITION_GDS) do-finish && \
+	    $(TOP_ORFS) PARTITION_GDS=$(PARTITION_GDS) do-gds && \
+	    $(call top_clock_report,6_final) && \
+	    $(TOP_STAGE) record final $(TOP_STAMPS)/route.sha256 $(TOP_FINAL_INPUTS) )
+
+# The routed top's picture
+top-route-picture: top-final
+	$(TOP_SCRIPT_ENV) TOP_PICTURE_ODB=$(TOP_WORK)/results/6_final.odb openroad -exit -no_init $(TOP_HOOKS)/layout_picture.tcl
+	klayout -b -r $(TOP_HOOKS)/layout_picture.py -rd boxes=$(TOP_WORK)/reports/layout_boxes.txt \
+	  -rd png=$(TOP_WORK)/reports/layout_routed.png
+
