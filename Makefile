@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all test model signoff own-checks top-signoff clean
+.PHONY: all test model signoff own-checks top-signoff top-own-checks clean
 all: signoff
 
 include flow/rwv_group.mk
@@ -17,19 +17,29 @@ model:
 	model/murphi/run.sh
 
 # Every level from a clean checkout, the sign-off command and the project's own checks
-signoff: group-signoff own-checks top-signoff
+signoff: group-signoff own-checks top-signoff top-own-checks
 
-own-checks: group-final top-synth
+SIGNOFF_SLOW := parasitics/slow_1p08V_125C.spef
+SIGNOFF_FAST := parasitics/fast_1p32V_m40C.spef
+GROUP_SO := build/rwv_group/signoff
+TOP_SO := build/rwv_top/signoff
+GROUP_FLAT := $(GROUP_SO)/layout/final.odb $(GROUP_SO)/$(SIGNOFF_SLOW) $(GROUP_SO)/$(SIGNOFF_FAST)
+TOP_FLAT := $(TOP_SO)/layout/final.odb $(TOP_SO)/$(SIGNOFF_SLOW) $(TOP_SO)/$(SIGNOFF_FAST)
+
+own-checks: group-signoff top-synth
 	scripts/xcheck/xcheck.sh group build/rwv_group/results/1_2_yosys.v
 	scripts/xcheck/xcheck.sh top build/rwv_top/results/1_2_yosys.v build/rwv_group/results/1_2_yosys.v
-	scripts/scan_shift/scan_shift.sh build/rwv_group/results/6_final.odb
-	scripts/lane_report/lane_report.sh group build/rwv_group/results/6_final.odb \
-	  build/rwv_group/signoff/parasitics/slow.spef build/rwv_group/signoff/parasitics/fast.spef
+	scripts/scan_shift/scan_shift.sh build/rwv_group/eco/results/6_final.odb
+	scripts/lane_report/lane_report.sh group $(GROUP_FLAT)
 
-# The top is placed but not yet routed, so its sign-off cannot run and fails.
-top-signoff: top-place
-	@test -f build/rwv_top/results/6_final.odb || { echo "rwv_top: no routed database, sign-off not run"; exit 1; }
-	signoff run signoff/rwv_top.toml --out build/rwv_top/signoff -j $(NUM_CORES)
+top-signoff: top-final
+	signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(NUM_CORES)
+
+# The top's own checks read the top's extraction, so they follow its sign-off run
+top-own-checks: top-signoff
+	scripts/scan_shift/scan_shift.sh build/rwv_top/results/6_final.odb build/rwv_group/eco/results/6_final.odb
+	scripts/lane_report/lane_report.sh top $(TOP_FLAT) $(GROUP_FLAT)
+	scripts/flat_timing/flat_timing.sh $(TOP_FLAT) $(GROUP_FLAT)
 
 clean:
 	rm -rf build/rwv_group build/rwv_top build/signoff

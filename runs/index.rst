@@ -64,3 +64,21 @@ did not produce the figure.
      - 0
      - 0 (router; deck unfinished)
      - 1,426,223 (58% with banks)
+   * - rwv_group_route_3
+     - rwv_group
+     - GDS, then the bank input ECO; complete sign-off run started, unfinished (equiv, routing, macros, placement, bench, lvs passed; slack passed before the ECO)
+     - +0.062 (sign-off)
+     - 0
+     - +0.038 func, +0.044 shift (sign-off, fast)
+     - 0
+     - 0 (router; deck unfinished)
+     - 1,438,408 (58% with banks)
+   * - rwv_top_route_1
+     - rwv_top
+     - GDS merged with the older partition; sign-off run unfinished (lock, design, size, equiv passed)
+     - -0.052 (flow, global route)
+     - -
+     - +0.051 (flow, global route)
+     - 0
+     - 0 (router; deck unfinished)
+     - 35,734 cells

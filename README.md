@@ -17,15 +17,17 @@ logic band, the capture and FIFO logic in the west column above the lane pins.
 
 ## Status
 
-This is the trial netlist of the full design: the RTL of both levels at full
-size, the testbench and reference model, the protocol models, the
-constraints of both modes, and both levels placed with the scan netlist. The
-partition has also been through its clock tree and routing to a GDS and a
-first sign-off run, which misses setup by 0.14 ns and a few slew,
-capacitance, fanout and clock-slew limits (run record rwv_group routing 2,
-rows in `signoff/pending`). Neither level is signed off: no `signoff run`
-of every check has passed, and the open items stand in `signoff/pending` and
-below. The RTL is not frozen.
+Both levels have been routed to GDS (run records rwv_group routing 3 and
+rwv_top routing 1). Neither is signed off: the complete `signoff run` of
+both levels was started on those layouts and did not finish, and the open
+items stand in `signoff/pending`. The partition's setup now passes at
+sign-off (+0.062 ns). The top misses the specification's 0.7 ns clock skew
+across the hierarchy (0.81 ns flat, slow corner), and the lanes miss their
++/-0.4 ns window at the slow corner on the older partition. The capture tree
+fix for the lanes is in the flow but has been run only to placement. The
+allocator's last RTL change (a row that ages out in the cycle it is marked)
+came from a failing bench run. The top was routed before it, so the top's
+layout must be built again from this RTL. RTL freeze is not declared.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -34,8 +36,10 @@ below. The RTL is not frozen.
 | clk_core setup, partition, placed (slow, OCV, uncertainty) | about -0.42 ns at this stage | -0.226 ns | rwv_group_place_1 |
 | clk_core setup, top, placed | about -0.42 ns at this stage | +0.465 ns | rwv_top_place_2 |
 | lanes at the top, placed | met | -1.87 to -2.19 ns against the partition's pre-tree view | rwv_top_place_2 |
-| clk_core setup, partition, routed (sign-off, slow) | 0 | -0.140 ns, 21 endpoints | rwv_group_route_2 |
-| hold, partition, routed (sign-off, fast) | 0 | +0.122 ns func, +0.020 ns shift | rwv_group_route_2 |
+| clk_core setup, partition, routed (sign-off, slow) | 0 | +0.062 ns | rwv_group_route_3 |
+| hold, partition, routed (sign-off, fast) | 0 | +0.038 ns func, +0.044 ns shift | rwv_group_route_3 |
+| clk_core insertion, flat across both levels | 5.1 ns | 4.864 ns slow (own flat timing, older partition) | rwv_top_route_1 |
+| clk_core skew across the hierarchy | 0.7 ns | 0.81 ns slow (flow's clock report), 0.622 ns spread by own flat timing | rwv_top_route_1 |
 | clk_core insertion, partition | 5.1 ns flat across both levels | 2.35 ns mean, 0.53 ns spread (slow, final layout) | rwv_group_route_2 |
 | rck insertion to the capture flops | 1.0 ns | 0.85 ns rising, 0.56 ns falling (slow, final layout) | rwv_group_route_2 |
 | lane data minus rck at the capture flops | within +/-0.4 ns | not measured after the tree; fails before it | own lane report, pre-tree |
