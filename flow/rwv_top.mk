@@ -13,7 +13,7 @@ TOP_PARTITION_TARGET ?= group-abstract
 PARTITION_LEF ?= $(CURDIR)/build/rwv_group/abstract/rwv_group.lef
 PARTITION_LIB_SLOW ?= $(CURDIR)/build/rwv_group/abstract/rwv_group_slow.lib
 PARTITION_LIB_FAST ?= $(CURDIR)/build/rwv_group/abstract/rwv_group_fast.lib
-PARTITION_GDS ?= $(CURDIR)/build/rwv_group/results/6_final.gds
+PARTITION_GDS ?= $(CURDIR)/build/rwv_group/eco/results/6_final.gds
 TOP_ROOT := $(CURDIR)
 include flow/rwv_top/rtl.mk
 

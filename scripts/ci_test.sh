@@ -24,10 +24,11 @@ step() {
   fi
 }
 
-# Function checks at both levels. Mutants run at the top, whose RTL holds
-# the partition's too, because each level's mutant run rebuilds the bench.
-step group-function signoff run signoff/rwv_group.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-group
-step top-function signoff run signoff/rwv_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-top
+# Function checks and bench coverage at both levels. Mutants run at the
+# top, whose RTL holds the partition's too, because each level's mutant
+# run rebuilds the bench.
+step group-function signoff run signoff/rwv_group.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci-group
+step top-function signoff run signoff/rwv_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top
 
 # partition flow through global placement, with its own stop conditions
 step group-place make group-place

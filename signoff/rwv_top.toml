@@ -1,11 +1,12 @@
 include = "signoff/rwv_top.limits.toml"
 design = "design.json"
 
-# The partition's views and GDS, and the top's results; -D points any of
-# them at another build
+# The partition's views, GDS and sign-off report, and the top's results.
+# -D points any of them at another build.
 [vars]
 partition_views = "build/rwv_group/abstract"
 partition_gds = "build/rwv_group/eco/results/6_final.gds"
+partition_report = "build/rwv_group/signoff/report.json"
 top_results = "build/rwv_top/results"
 
 [files]
@@ -32,6 +33,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "rwv_group"
 lef = "$partition_views/rwv_group.lef"
 gds = "$partition_gds"
+report = "$partition_report"
 lib = { slow = "$partition_views/rwv_group_slow.lib", typical = "$partition_views/rwv_group_typ.lib", fast = "$partition_views/rwv_group_fast.lib" }
 
 # Board side of every port

@@ -85,9 +85,12 @@ set fifo_buffer [odb::dbInst_create $block $buffer_master rck_fifo_buffer]
 set fixed [list $rise_mux $fall_mux $inverter $fifo_buffer]
 set lane_delays {}
 
-# Rows from the core's south edge: lane input buffers, four rows of capture
-# flops (data and valid of each edge), then muxes and capture buffers.
-set rows [dict create rise_data 1 rise_valid 2 fall_data 3 fall_valid 4]
+# Rows from the core's south edge: lane input buffers, eight rows of capture
+# flops, then muxes and capture buffers. Each kind of flop takes two rows,
+# even lanes in the first and odd lanes in the second, because lanes of one
+# kind are only 16.8 um apart and a flop is up to 19.2 um wide. Resizing a
+# held flop then leaves room beside it.
+set rows [dict create rise_data 1 rise_valid 3 fall_data 5 fall_valid 7]
 foreach edge {rise fall} {
     set mux_net [expr {$edge eq "rise" ? $rise_net : $fall_net}]
     foreach half {west east} lanes {{7 6 5 4} {3 2 1 0}} {
@@ -105,7 +108,7 @@ foreach edge {rise fall} {
                 $clock_pin connect $net
                 set x [pin_x $block "rd_${kind}\[$lane\]"]
                 lappend xs $x
-                place_at $flop $x [dict get $rows ${edge}_$kind]
+                place_at $flop $x [expr {[dict get $rows ${edge}_$kind] + $lane % 2}]
                 lappend fixed $flop
 
                 # the lane's input buffer
@@ -125,14 +128,14 @@ foreach edge {rise fall} {
             }
         }
         place_at $buffer [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-            [expr {$edge eq "rise" ? 5 : 6}]
+            [expr {$edge eq "rise" ? 9 : 10}]
         lappend fixed $buffer
     }
 }
-place_at $rise_mux $rck_x 5
-place_at $inverter $rck_x 6
-place_at $fall_mux [expr {$rck_x + 6 * $units}] 6
-place_at $fifo_buffer $rck_x 7
+place_at $rise_mux $rck_x 9
+place_at $inverter $rck_x 10
+place_at $fall_mux [expr {$rck_x + 6 * $units}] 10
+place_at $fifo_buffer $rck_x 11
 
 # Both clock ports meet two cells, the muxes or the inverter, so each gets a
 # buffer of its own at the pin, as every switching port must.

@@ -8,14 +8,20 @@ source $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # Register roots
-# The top's flops are aimed 0.15 ns inside the latest partition flop at the
-# slow corner, so that they fall within the partitions' own spread. Delay
-# gates take the coarse part and buffers the rest, added at the root net
-# one at a time with the timing measured again after each.
+# The top's flops are aimed at the middle of the partitions' flops at the
+# slow corner. Routing made the trunks 0.28 ns faster than their estimate
+# and the register tree only 0.11 ns faster (route 1), so the aim is 0.17 ns
+# earlier than that middle. Delay gates take the coarse part and buffers the
+# rest, added at the root net one at a time with the timing measured again
+# after each.
 set tree_path [partition_tree_path $::env(PARTITION_LIB_SLOW)]
 set partition_pins [get_pins u_group*/clk_core]
 set partition_mean [clock_mean $partition_pins]
-set register_target [expr {$partition_mean + [dict get $tree_path max] - 0.15}]
+set trunk_routing_gain 0.17
+set partition_middle [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2.0}]
+set register_target [expr {$partition_mean + $partition_middle - $trunk_routing_gain}]
+puts [format "partition pins %.3f ns, tree path %.3f to %.3f ns, register target %.3f ns" \
+  $partition_mean [dict get $tree_path min] [dict get $tree_path max] $register_target]
 
 proc delay_root {net_name clock target label} {
   set net [[ord::get_db_block] findNet $net_name]
