@@ -20,7 +20,6 @@ set request_inputs [get_ports req_ready]
 set request_outputs [get_ports {req_valid req_data[*]}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set scan_outputs [get_ports {scan_out[*]}]
 
 # Core clock
 create_clock -name clk_core -period 8.333 [get_ports clk_core]
@@ -40,8 +39,12 @@ set_clock_uncertainty 0.5 [get_clocks hclk]
 # Scan is off in this mode, so the clock muxes pass clk_core and hclk and the
 # reset synchronizers are not bypassed.
 set_case_analysis 0 [get_ports scan_mode]
-# Shift enable held off, so the scan inputs of the flops are not timed here
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that its net is buffered and the shift
+# paths between neighbouring flops get hold repair with the functional ones.
+if {![info exists ::env(RWV_SCAN_EN_FREE)] || !$::env(RWV_SCAN_EN_FREE)} {
+  # Shift enable held off, so the scan inputs of the flops are not timed here
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The tester holds scan_clk low outside shift, so the partitions' scan clock
 # pins carry no clock in this mode
 set_case_analysis 0 [get_ports scan_clk]
@@ -90,8 +93,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_input_delay {*}$core_outside -min 0.0 $port
   }
 }
-set_output_delay {*}$core_outside -max 2.0 $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
 # AHB-Lite
 set ahb_outside [at_mean_arrival hclk]
@@ -99,6 +100,18 @@ set_input_delay {*}$ahb_outside -max $ahb_max $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max $ahb_max $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
+
+# Scan outputs, idle in this mode. Chain 0 ends in the AHB flops, so
+# scan_out[0] is timed on hclk and the others on clk_core.
+set ahb_scan_output [get_ports {scan_out[0]}]
+set core_scan_outputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_output_delay {*}$ahb_outside -max 2.0 $ahb_scan_output
+set_output_delay {*}$ahb_outside -min 0.0 $ahb_scan_output
+set_output_delay {*}$core_outside -max 2.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # Configuration and counter handshakes between hclk and clk_core. The data
 # sit in a holding register for at least two cycles of the receiving clock

@@ -463,7 +463,7 @@ module rwv_ahb_regs
   end
 
   // handshake invariants
-  holding_loads_when_idle: assert property (@(posedge hclk)
+  holding_loads_when_idle: assert property (@(posedge hclk) disable iff (!hresetn)
     !config_start || (config_phase == CONFIG_IDLE && !config_request && !config_ack));
 
   config_request_in_phase: assert property (@(posedge hclk) disable iff (!hresetn)

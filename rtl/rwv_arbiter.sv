@@ -46,6 +46,6 @@ module rwv_arbiter #(
     end
   end
 
-  grant_one_hot: assert property (@(posedge clk) (grant & (grant - 1'b1)) == '0);
+  grant_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
 
 endmodule

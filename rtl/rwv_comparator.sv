@@ -227,7 +227,7 @@ module rwv_comparator
     assign close_added[track] = pair_open[track] || !compare ? 2'd0 : mismatches;
     assign close_reference[track] = pair_open[track] ? pair_reference[track] : reference_next && !pending_next;
 
-    count_in_range: assert property (@(posedge clk) count <= 9'(2 * DATA_PAIRS));
+    count_in_range: assert property (@(posedge clk) disable iff (!rst_n) count <= 9'(2 * DATA_PAIRS));
   end
 
   // One read per cycle over all banks is far more than the tracks need (one

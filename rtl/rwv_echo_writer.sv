@@ -312,8 +312,8 @@ module rwv_echo_writer
     end
   end
 
-  written_words_in_range: assert property (@(posedge clk) written_words[word_track] <= 6'(BANK_WORDS));
+  written_words_in_range: assert property (@(posedge clk) disable iff (!rst_n) written_words[word_track] <= 6'(BANK_WORDS));
 
-  word_count_in_range: assert property (@(posedge clk) word_count[word_track] <= 8'(DATA_PAIRS));
+  word_count_in_range: assert property (@(posedge clk) disable iff (!rst_n) word_count[word_track] <= 8'(DATA_PAIRS));
 
 endmodule

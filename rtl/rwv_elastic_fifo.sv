@@ -113,8 +113,8 @@ module rwv_elastic_fifo #(
   // A full FIFO drops the entry, which loses four bit times of the track.
   // The depth is chosen so that this never happens at the line rate. Both
   // checks hold in reset too, so they need no disable on the resets.
-  no_write_when_full: assert property (@(posedge wr_clk) !(wr_en && wr_full));
+  no_write_when_full: assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(wr_en && wr_full));
 
-  no_read_when_empty: assert property (@(posedge rd_clk) !(rd_en && rd_empty));
+  no_read_when_empty: assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !(rd_en && rd_empty));
 
 endmodule

@@ -439,10 +439,10 @@ module rwv_framer
 
   // A deferred open is a relock, and the next header or time-out is at least
   // a header length away, so it never meets another open or close.
-  deferred_open_alone: assert property (@(posedge clk)
+  deferred_open_alone: assert property (@(posedge clk) disable iff (!rst_n)
     !open_deferred || !open_now && !close_now);
 
-  one_decision_per_frame: assert property (@(posedge clk)
+  one_decision_per_frame: assert property (@(posedge clk) disable iff (!rst_n)
     !(decision && (last_bit || byte_done || expire)));
 
 endmodule

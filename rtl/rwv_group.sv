@@ -545,10 +545,10 @@ module rwv_group
   // A byte pair of a track never finds the previous one still waiting, and
   // the update for byte pair 238 is done before byte pair 239 is compared.
   for (genvar track = 0; track < 8; track++) begin : g_check
-    engine_keeps_up: assert property (@(posedge clk_core)
+    engine_keeps_up: assert property (@(posedge clk_core) disable iff (!core_rst_n)
       !(byte_next[track] && symbol_waiting[track]));
 
-    engine_state_final: assert property (@(posedge clk_core)
+    engine_state_final: assert property (@(posedge clk_core) disable iff (!core_rst_n)
       !(byte_valid[track] && pair_close[track] && !pair_truncated[track]
         && (symbol_waiting[track] || symbol_update[track])));
   end

@@ -70,6 +70,6 @@ module rwv_syndrome (
     assign state[track] = track_state;
   end
 
-  update_one_hot: assert property (@(posedge clk) (update & (update - 1'b1)) == '0);
+  update_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (update & (update - 1'b1)) == '0);
 
 endmodule

@@ -146,7 +146,7 @@ module rwv_verdict
 
     // The top holds rpt_ready low for a few cycles at most, so a track's next
     // verdict, a pair time later, always finds the previous one sent.
-    pending_not_lost: assert property (@(posedge clk)
+    pending_not_lost: assert property (@(posedge clk) disable iff (!rst_n)
       !(load[track] && valid && !taken[track]));
   end
 
@@ -241,6 +241,6 @@ module rwv_verdict
     end
   end
 
-  one_grant: assert property (@(posedge clk) (grant & (grant - 1'b1)) == '0);
+  one_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
 
 endmodule

@@ -77,17 +77,20 @@ names = ["ahb_htrans"]
 reason = "AHB-Lite: HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the register port answers BUSY as IDLE"
 
 # Resets
+# The partitions synchronize rst_n themselves, which their own crossings
+# check covers, so at this level their pin ends the reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_group*"]
+modes = ["func"]
+reason = "each partition's rst_n pin feeds its own reset synchronizer, judged by the partition's crossings check"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous assertion, release through u_core_reset_sync and u_ahb_reset_sync; the partitions synchronize rst_n themselves"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "held high while shifting, and the reset synchronizers pass their input through"
 
 # Configuration and counter handshakes
 [[crossing]]
@@ -102,7 +105,7 @@ reason = "four-phase acknowledges from clk_core, held until the request falls"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n"]
+from = ["u_core_reset_sync.u_sync.q"]
 reason = "CORE_RESET status into hclk, which ends a counter read with ERROR"
 
 [[crossing]]

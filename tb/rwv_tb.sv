@@ -103,9 +103,13 @@ module rwv_tb;
 
   // DUT ports
   logic clk_core;
-  logic rst_n;
+  // Both resets start high and fall at time zero, so that the falling edge
+  // clears every flop as the reset level does at power-up. A reset that
+  // starts low from a random initial value gives no edge, and the flops
+  // then keep that value until the first clock edge.
+  logic rst_n = 1'b1;
   logic hclk;
-  logic hresetn;
+  logic hresetn = 1'b1;
   logic rck_level[4];
   logic lane_data[32];
   logic lane_valid[32];

@@ -23,6 +23,8 @@ export VERILOG_FILES ?= $(TOP_RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = rwv_group
 export SDC_FILE = $(TOP_ROOT)/constraints/rwv_top.func.sdc
+# scan_en free in the flow's sessions: its net gets buffered and the shift paths hold repair
+export RWV_SCAN_EN_FREE = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIER_SEPARATOR = .
