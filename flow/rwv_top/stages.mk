@@ -1,7 +1,8 @@
 # rwv_top clock tree, routing and GDS stages, each with a content stamp
 
 TOP_CTS_INPUTS := $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) constraints/rwv_top.func.sdc \
-  $(addprefix $(TOP_HOOKS)/,backend.mk clock_trunk.tcl cts_repair.tcl clock_tools.tcl layer_rc.tcl)
+  constraints/rwv_top.shift.sdc \
+  $(addprefix $(TOP_HOOKS)/,backend.mk clock_trunk.tcl cts_repair.tcl clock_tools.tcl layer_rc.tcl shift_hold.tcl)
 TOP_GRT_INPUTS := $(addprefix $(TOP_HOOKS)/,routing.mk route_setup.tcl layer_rc.tcl)
 TOP_ROUTE_INPUTS := $(TOP_HOOKS)/detail_route_setup.tcl
 TOP_FINAL_INPUTS := $(PARTITION_GDS)
@@ -22,6 +23,9 @@ endef
 top-cts: top-place
 	@$(TOP_STAGE) check cts $(TOP_STAMPS)/place.sha256 $(TOP_CTS_INPUTS) || \
 	  ( $(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
+	    $(TOP_CLOCK_ENV) openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/shift_hold.tcl \
+	      > $(TOP_WORK)/logs/4_2_shift_hold.log && \
+	    grep 'worst slack' $(TOP_WORK)/logs/4_2_shift_hold.log && \
 	    $(call top_clock_report,4_cts) && \
 	    $(TOP_STAGE) record cts $(TOP_STAMPS)/place.sha256 $(TOP_CTS_INPUTS) )
 
