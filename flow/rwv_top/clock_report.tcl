@@ -55,9 +55,14 @@ proc arrivals {pins} {
 set flops [arrivals [top_clock_pins clk_core]]
 set banks [arrivals [get_pins *u_queue_bank*/A_CLK]]
 set partition_pins [arrivals [get_pins u_group*/clk_core]]
+# Flat timing of route 2's routed netlists put the partitions' flops 0.35 ns
+# later at the slow corner than the pin plus the view's clock tree path, and
+# within 0.03 ns of it at the fast corner. The report adds that lag.
+set view_lag [dict get {slow 0.35 fast 0.0} $corner]
 set partition_flops {}
 foreach value $partition_pins {
-  lappend partition_flops [expr {$value + [dict get $tree_path min]}] [expr {$value + [dict get $tree_path max]}]
+  lappend partition_flops [expr {$value + [dict get $tree_path min] + $view_lag}] \
+    [expr {$value + [dict get $tree_path max] + $view_lag}]
 }
 
 lassign [summary "clk_core top registers" $flops] flop_min flop_mean flop_max

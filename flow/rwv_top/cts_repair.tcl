@@ -9,17 +9,19 @@ estimate_parasitics -placement
 
 # Register roots
 # The top's flops are aimed at the middle of the partitions' flops at the
-# slow corner. Routing made the trunks 0.28 ns faster than their estimate
-# and the register tree only 0.11 ns faster (route 1), so the aim is 0.17 ns
-# earlier than that middle. Delay gates take the coarse part and buffers the
-# rest, added at the root net one at a time with the timing measured again
-# after each.
+# slow corner. On route 2 the aim was 0.17 ns before the middle that the
+# timing view gives, and in flat timing of both routed netlists the top's
+# flops came out 0.52 ns before the partitions' middle, since those flops
+# sat 0.35 ns later behind the top's trunk than the view's clock tree path.
+# The aim is now the view's middle plus that lag. Delay gates take the
+# coarse part and buffers the rest, added at the root net one at a time
+# with the timing measured again after each.
 set tree_path [partition_tree_path $::env(PARTITION_LIB_SLOW)]
 set partition_pins [get_pins u_group*/clk_core]
 set partition_mean [clock_mean $partition_pins]
-set trunk_routing_gain 0.17
+set view_lag 0.35
 set partition_middle [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2.0}]
-set register_target [expr {$partition_mean + $partition_middle - $trunk_routing_gain}]
+set register_target [expr {$partition_mean + $partition_middle + $view_lag}]
 puts [format "partition pins %.3f ns, tree path %.3f to %.3f ns, register target %.3f ns" \
   $partition_mean [dict get $tree_path min] [dict get $tree_path max] $register_target]
 

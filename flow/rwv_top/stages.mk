@@ -2,10 +2,10 @@
 
 TOP_CTS_INPUTS := $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) constraints/rwv_top.func.sdc \
   constraints/rwv_top.shift.sdc \
-  $(addprefix $(TOP_HOOKS)/,backend.mk clock_trunk.tcl cts_repair.tcl clock_tools.tcl layer_rc.tcl shift_hold.tcl)
+  $(addprefix $(TOP_HOOKS)/,backend.mk clock_trunk.tcl cts_repair.tcl clock_tools.tcl layer_rc.tcl shift_hold.tcl clock_report.tcl)
 TOP_GRT_INPUTS := $(addprefix $(TOP_HOOKS)/,routing.mk route_setup.tcl layer_rc.tcl)
 TOP_ROUTE_INPUTS := $(TOP_HOOKS)/detail_route_setup.tcl
-TOP_FINAL_INPUTS := $(PARTITION_GDS)
+TOP_FINAL_INPUTS := $(PARTITION_GDS) $(TOP_HOOKS)/clock_report.tcl
 TOP_CLOCK_ENV = TOP_WORK=$(TOP_WORK) TOP_HOOKS=$(TOP_HOOKS) FLOW_HOME=$(FLOW_HOME) \
   TOP_SDC=$(CURDIR)/constraints/rwv_top.func.sdc PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) \
   PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
