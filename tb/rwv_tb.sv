@@ -102,13 +102,14 @@ module rwv_tb;
   } pair_spec_t;
 
   // DUT ports
-  logic clk_core;
   // Both resets start high and fall at time zero, so that the falling edge
   // clears every flop as the reset level does at power-up. A reset that
   // starts low from a random initial value gives no edge, and the flops
-  // then keep that value until the first clock edge.
+  // then keep that value until the first clock edge. The clocks start low,
+  // so that no monitor sees a falling clock edge at time zero.
+  logic clk_core = 1'b0;
   logic rst_n = 1'b1;
-  logic hclk;
+  logic hclk = 1'b0;
   logic hresetn = 1'b1;
   logic rck_level[4];
   logic lane_data[32];

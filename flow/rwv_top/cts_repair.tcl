@@ -13,15 +13,18 @@ estimate_parasitics -placement
 # timing view gives, and in flat timing of both routed netlists the top's
 # flops came out 0.52 ns before the partitions' middle, since those flops
 # sat 0.35 ns later behind the top's trunk than the view's clock tree path.
-# The aim is now the view's middle plus that lag. Delay gates take the
+# The aim is now the view's middle plus that lag, less 0.1 ns: with the
+# full lag the first try of route 3 put the top's latest flop at 5.146 ns
+# after the tree, over the 5.1 ns insertion limit. Delay gates take the
 # coarse part and buffers the rest, added at the root net one at a time
 # with the timing measured again after each.
 set tree_path [partition_tree_path $::env(PARTITION_LIB_SLOW)]
 set partition_pins [get_pins u_group*/clk_core]
 set partition_mean [clock_mean $partition_pins]
 set view_lag 0.35
+set insertion_margin 0.1
 set partition_middle [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2.0}]
-set register_target [expr {$partition_mean + $partition_middle + $view_lag}]
+set register_target [expr {$partition_mean + $partition_middle + $view_lag - $insertion_margin}]
 puts [format "partition pins %.3f ns, tree path %.3f to %.3f ns, register target %.3f ns" \
   $partition_mean [dict get $tree_path min] [dict get $tree_path max] $register_target]
 

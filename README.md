@@ -17,60 +17,67 @@ logic band, the capture and FIFO logic in the west column above the lane pins.
 
 ## Status
 
-Both levels have been routed to GDS (run records rwv_group routing 3 and
-rwv_top routing 1). Neither is signed off: the complete `signoff run` of
-both levels was started on those layouts and did not finish, and the open
-items stand in `signoff/pending`. The partition's setup now passes at
-sign-off (+0.062 ns). The top misses the specification's 0.7 ns clock skew
-across the hierarchy (0.81 ns flat, slow corner), and the lanes miss their
-+/-0.4 ns window at the slow corner on the older partition. The capture tree
-fix for the lanes is in the flow but has been run only to placement. The
-allocator's last RTL change (a row that ages out in the cycle it is marked)
-came from a failing bench run. The top was routed before it, so the top's
-layout must be built again from this RTL. RTL freeze is not declared.
+RTL freeze is declared at the commit that carries the partition's route 4
+and the top's route 2 records. The last RTL changes were the allocator's
+prepared answer for a row that ages out in the cycle it is marked (a failing
+bench run) and reset qualifiers on the assertions (sign-off's gate
+simulation failed on them at the first clock edge from a random initial
+state). Later RTL changes need a failing test or report of their own.
+
+The outlines that the 52% starting utilization and the 40 um channels give:
+
+| level | width (um) | height (um) | area (mm2) |
+|---|---|---|---|
+| partition `rwv_group` | 2,248.32 | 1,134.00 | 2.550 |
+| top `rwv_top` (die) | 9,273.60 | 1,674.12 | 15.525 |
+
+Both levels have been routed to GDS and taken through a complete
+`signoff run` in both modes (run records rwv_group_route_4 and
+rwv_top_route_2). Neither is signed off. PARTITION_VERDICT TOP_VERDICT The
+open items stand in `signoff/pending` with their figures. The top's flow has
+since been changed for its misses (scan enable buffering, shift-mode hold
+repair, the register clock aim) and not yet run again.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
 | failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | bench, `test=workload` |
 | burst of failed pairs | 1.0 cycle per request | 1.0 | bench, `test=workload` |
-| clk_core setup, partition, placed (slow, OCV, uncertainty) | about -0.42 ns at this stage | -0.226 ns | rwv_group_place_1 |
-| clk_core setup, top, placed | about -0.42 ns at this stage | +0.465 ns | rwv_top_place_2 |
-| lanes at the top, placed | met | -1.87 to -2.19 ns against the partition's pre-tree view | rwv_top_place_2 |
-| clk_core setup, partition, routed (sign-off, slow) | 0 | +0.062 ns | rwv_group_route_3 |
-| hold, partition, routed (sign-off, fast) | 0 | +0.038 ns func, +0.044 ns shift | rwv_group_route_3 |
-| clk_core insertion, flat across both levels | 5.1 ns | 4.864 ns slow (own flat timing, older partition) | rwv_top_route_1 |
-| clk_core skew across the hierarchy | 0.7 ns | 0.81 ns slow (flow's clock report), 0.622 ns spread by own flat timing | rwv_top_route_1 |
-| clk_core insertion, partition | 5.1 ns flat across both levels | 2.35 ns mean, 0.53 ns spread (slow, final layout) | rwv_group_route_2 |
-| rck insertion to the capture flops | 1.0 ns | 0.85 ns rising, 0.56 ns falling (slow, final layout) | rwv_group_route_2 |
-| lane data minus rck at the capture flops | within +/-0.4 ns | not measured after the tree; fails before it | own lane report, pre-tree |
-| partition cells at first synthesis | 16,000 estimated, 32,000 in the limits (48,000 allowed) | 42,862 (33,430 without buffers) | rwv_group_place_1 |
-| top cells at synthesis | 10,000 estimated, 20,000 in the limits (30,000 allowed) | 25,164 (23,024 without buffers) before the allocator's second stage | rwv_top_place_1 |
-| partition utilization at the floorplan | 52% | 50.3% (51.9% placed) | rwv_group_place_1 |
+| clk_core setup, partition (sign-off, slow) | 0 | +0.242 ns | rwv_group_route_4 |
+| hold, partition (sign-off, fast) | 0 | +0.017 ns func, +0.175 ns shift (slow) | rwv_group_route_4 |
+| clk_core setup, top (sign-off, slow) | 0 | +0.209 ns | rwv_top_route_2 |
+| hold, top (sign-off) | 0 | +0.001 ns func (fast); -0.206 ns shift (slow), pending | rwv_top_route_2 |
+| clk_core insertion, flat across both levels | 5.1 ns | 5.034 ns slow (own flat timing) | rwv_top_route_2 |
+| clk_core skew across the hierarchy | 0.7 ns | 0.917 ns slow (own flat timing), pending | rwv_top_route_2 |
+| clk_core insertion, partition alone | 5.1 ns flat | 2.314 ns mean, 0.346 ns spread (slow) | rwv_group_route_4 |
+| rck insertion to the capture flops | 1.0 ns | 0.647 ns at the top, 0.602 ns in the partition (slow) | own lane report, rwv_top_route_2 |
+| lane data minus rck at the capture flops | within +/-0.4 ns | -0.008 to +0.272 ns slow, +0.011 to +0.117 ns fast, all 128 | own lane report, rwv_top_route_2 |
+| partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 44,946 | rwv_group_route_4 (sign-off figure) |
+| partition utilization at the floorplan | 52% | 50.3% | rwv_group_place_1 |
 | channels between partitions | at most 40 um | 39.84 um | rwv_top_place_2 |
-| static IR drop | 2% partition, 1% top | not run | |
-| mutants caught | 26 of 30, 14 of 20 in control | top 20 of 30, control bar met; partition 23 of 30, control bar met | `signoff run --only mutants` at each level |
+| static IR drop | 2% partition, 1% top | pass at both levels (sign-off ir) | rwv_group_route_4, rwv_top_route_2 |
+| partition power, workload | | 45.9 mW | rwv_group_route_4 |
+| line and branch coverage | 90% | pass at both levels (sign-off coverage) | rwv_group_route_4, rwv_top_route_2 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 24 of 30 (pending) and 16 of 20 | sign-off mutants |
 
-The partition's outline is 2,248.32 x 1,134.00 um and the top's die
-9,273.60 x 1,674.12 um, both larger than the plan because the logic came out
-at about twice its estimate. FIFO_DEPTH is 8. Figures in this table come from
-the runs named, made from the commits that carry their run records.
+FIFO_DEPTH is 8. Figures in this table come from the runs named, made from
+the commits that carry their run records.
 
-Open, besides sign-off itself: the partition's remaining checks (the benches
-on its netlists, coverage, DRC, LVS, power and IR drop), the top's
-clock tree and routing, the lane report and flat timing after the tree, the
-top's scan chains through the partitions with lockup latches, coverage, IR
-drop and DRC/LVS, the mutant bars, and the bench's 55 s against its 40 s
-budget. `make signoff` fails at the top until the top is routed.
-`doc/design_review.rst` lists each review finding with its test.
+Sign-off's checks are the project's sign-off. Beside them the project runs
+its own checks (doc/own_checks.rst) for what the command does not measure:
+the lane report, flat timing across the hierarchy, scan shift through every
+chain, a four-state simulation after reset, and the floorplan and scan
+target checks in the flow. `doc/design_review.rst` lists each review
+finding with its test.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
-| `make signoff` | every level from synthesis to GDS, `signoff run` on each and the project's own checks (X check, scan shift, lane report) |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
+| `make signoff` | every level from synthesis to GDS, `signoff run` on each and the project's own checks (X check, scan shift, lane report, flat timing) |
+| `make handoff` | hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) and the channel block's black box |
 | `make group-place`, `make top-place` | a level's flow through placement (ORFS, databases under `build/`) |
-| `make group-abstract` | LEF and Liberty of the placed partition for the top |
+| `make group-abstract` | LEF and one Liberty view per corner of the partition for the top, from its latest layout |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; outside CI) |
 | `tests/unit/run*.sh DIR` | unit testbenches of single units |
 
