@@ -82,3 +82,21 @@ did not produce the figure.
      - 0
      - 0 (router; deck unfinished)
      - 35,734 cells
+   * - rwv_group_route_4
+     - rwv_group
+     - GDS and the bank input ECO from run 3's placement with the lane capture tree held in place; complete sign-off run
+     - +0.242 (sign-off)
+     - 0
+     - +0.017 func, +0.175 shift (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 838,680 (sign-off cell area)
+   * - rwv_top_route_2
+     - rwv_top
+     - GDS on partition route 4's views and GDS; complete sign-off run
+     - +0.209 (sign-off)
+     - 0
+     - +0.001 func, -0.206 shift (sign-off)
+     - 0
+     - DRC_TOP
+     - 38,000 cells placed

@@ -110,9 +110,78 @@ Sign-off
 --------
 
 ``signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j 6``
-on the ECO database, every check and mode.
+on the ECO database, every check and mode, on eight to fifteen shared
+cores (about 95 minutes a run).
 
-SIGNOFF_TABLE
+Two complete runs were made. The first ended::
+
+  SIGNOFF FAIL rwv_group (not signed off): 24 passed; failed: mutants, gatesim, clocks, electrical, record
+
+Electrical, clocks and mutants failed only because their pending rows no
+longer had anything under them, so the rows were removed. Gate simulation
+failed in every run with a random initial state::
+
+  fail synth/test=framing,seed=2: fails from seed3, ones: %Error: rwv_allocator.sv:588: Assertion failed in rwv_tb.dut.u_allocator
+
+The RTL bench failed the same way with ``+verilator+rand+reset+2
++verilator+seed+3``, at the first clock edge (1 ns). A reset that starts
+low from a random value has no falling edge, so the flops behind it keep
+their random value until the first clock edge, where the assertions sample
+it. The bench's resets now start high and fall at time zero, and every RTL
+assertion is disabled during its reset (14 had no ``disable iff``). The
+second run, with ``--record``, ended::
+
+  SIGNOFF FAIL rwv_group (not signed off): 27 passed; failed: gatesim
+
+Its gate simulation failed only from an all-ones start::
+
+  fail synth/test=workload,seed=1: fails from ones: BENCH FAIL 0 ns cycle 0: req_valid high while the core is in reset
+
+A clock that starts high from its initial value falls at time zero, and the
+request monitor runs on that edge before the reset has reached the request
+register. The bench's clocks now start low. The RTL bench then passed from
+seed 1, seed 3 and all-ones starts (``test=workload``), and gate simulation
+was run again on its own (``--only gatesim``): GATESIM_RESULT
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 2
+     - figure or note
+   * - lock, design, size, placement, structure, antenna, crossings, grid,
+       parasitics, corners, equiv, macros, routing, exceptions,
+       constrained, sdc, rtl
+     - pass
+     -
+   * - electrical
+     - pass
+     - worst bank input slew 0.473 ns (0.595)
+   * - slack
+     - pass
+     - setup +0.242 ns, hold +0.017 ns
+   * - clocks
+     - pass
+     -
+   * - bench, coverage
+     - pass
+     - 10 of 10 runs; line and branch coverage over 90%
+   * - power, ir
+     - pass
+     - 45.9 mW in the workload
+   * - lvs, drc
+     - pass
+     - GDS of the ECO database
+   * - mutants
+     - pass
+     - 26 of 30 (one equivalent and one set aside by rule are redrawn),
+       control 19 of 20
+   * - gatesim
+     - fail
+     - all-ones start only, bench fixed since (above)
+   * - record
+     - written
+     - 15 figures in ``runs/signoff.csv``
 
 Timing by mode and corner (worst slack of ``setup.rpt`` and ``hold.rpt``):
 

@@ -164,13 +164,31 @@ Own checks
        -0.258 ns on 20 clk_core port paths at the slow corner; hold
        -0.043 ns on 15 ``req_data`` outputs, -0.003 ns at a queue bank
        input, -0.004 ns at a scan input inside each partition (fast)
-   * - scan shift, 16 chains
-     - SCAN_RESULT
+   * - scan shift, 16 chains through the partitions
+     - pass: 27,289 scan flops, 1,966 scan_clk cycles, no reset pin edge
+       on 5,444 nets
+   * - four-state simulation after reset (synthesized netlists)
+     - pass: no unknown control output in 428 clk_core and 214 hclk cycles
+
+A first try of the next run
+---------------------------
+
+With those fixes the top was started again in a scratch folder. Its tree
+stage failed its own clock check, since the full 0.35 ns of lag put the
+top's latest flop past the insertion limit, and repair after the tree ended
+at -0.74 ns of setup::
+
+  partition pins 2.445 ns, tree path 1.838 to 2.211 ns, register target 4.819 ns
+  4_cts    slow  clk_core flat               3757  min  4.626  mean  4.932  max  5.146  spread  0.520 ns
+  MISS 4_cts slow flat insertion 5.146 ns over 5.1 ns
+
+The shift hold repair of that try read -0.08 ns and ended at +0.20 ns. The
+aim is now 0.1 ns earlier, and the stage was started again.
 
 Not run or not checked
 ----------------------
 
 The flow changes above (free ``scan_en``, shift hold repair, the later
-register aim) have not been taken through a run of the top. The stricter
+register aim) have not been taken through a complete run of the top. The stricter
 antenna deck of the kit was not run on the GDS. The hand-off targets were
 not run on this layout.
