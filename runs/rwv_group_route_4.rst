@@ -110,8 +110,8 @@ Sign-off
 --------
 
 ``signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j 6``
-on the ECO database, every check and mode, on eight to fifteen shared
-cores (about 95 minutes a run).
+on the ECO database, every check and mode, with six jobs on a shared
+machine (about 95 minutes a run).
 
 Two complete runs were made. The first ended::
 

@@ -94,7 +94,43 @@ Sign-off
 ``signoff run signoff/rwv_top.toml --out build/rwv_top/signoff -j 8``, every
 check and mode, on the commit that carries this record's flow.
 
-SIGNOFF_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or first failure
+   * - lock, design, size, structure, placement, equiv, parasitics,
+       corners, grid, antenna, clocks, constrained, sdc, routing, rtl,
+       macros, bench, coverage, power, ir
+     - pass
+     - the partitions' inputs have no antenna values in the LEF, so the
+       antenna check leaves them out
+   * - slack
+     - fail
+     - shift hold -0.206 ns (below); functional setup and hold pass
+   * - electrical
+     - fail
+     - ``scan_en`` slew 119.8 ns on 3,946 pins (below)
+   * - crossings
+     - fail
+     - configuration (below)
+   * - exceptions
+     - fail
+     - one exception without a comment of its own (below)
+   * - lvs
+     - fail
+     - only the stale pending row for the partition's inside
+   * - mutants
+     - open
+     - 24 of 30 (bar 26), control 16 of 20
+   * - gatesim
+     - fail
+     - the bench and assertions before their reset fixes (see partition
+       route 4); GATESIM_TOP
+   * - drc, levels, record
+     - DRC_STATE
+     - levels needs the partition's run to pass; this run was not recorded
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +219,35 @@ at -0.74 ns of setup::
   MISS 4_cts slow flat insertion 5.146 ns over 5.1 ns
 
 The shift hold repair of that try read -0.08 ns and ended at +0.20 ns. The
-aim is now 0.1 ns earlier, and the stage was started again.
+aim is now 0.1 ns earlier, and the stage was started again. That run
+(``build/rwv_top_r3``, uncommitted) reached GDS with a clean detailed
+route. Its own clock report gives 4.322 to 4.912 ns at the slow corner (flat
+skew 0.590 ns with the lag, insertion 4.912 ns) and a skew of 0.346 ns at
+the fast corner. Global route ended at -0.276 ns of setup.
+
+A partial sign-off run on it (``-D top_results=build/rwv_top_r3/results
+--only parasitics,slack,electrical,crossings,exceptions,clocks``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - crossings, exceptions, clocks, parasitics
+     - pass
+   * - slack
+     - setup passes; shift hold passes (the pending row then fails as
+       stale); functional hold -0.016 ns at the fast corner on 2 endpoints
+       (``u_ahb_regs.count_select[1]`` into the scan input of
+       ``u_ahb_regs.status_settle[1]``)
+   * - electrical
+     - ``scan_en`` is buffered; slew still over on 9 pins at the slow corner,
+       worst 4.716 ns at the antenna diode ``partition_antenna_382/A``
+       (2.507); ``scan_lockup_11/Q`` drives 347.8 fF (300)
+
+The new hold misses are scan paths that the free ``scan_en`` now times in
+the functional SDC, and the slews sit on nets into the partition pins that
+the pin diodes load. Neither was looked into further this session.
 
 Not run or not checked
 ----------------------

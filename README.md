@@ -33,10 +33,18 @@ The outlines that the 52% starting utilization and the 40 um channels give:
 
 Both levels have been routed to GDS and taken through a complete
 `signoff run` in both modes (run records rwv_group_route_4 and
-rwv_top_route_2). Neither is signed off. PARTITION_VERDICT TOP_VERDICT The
+rwv_top_route_2). Neither is signed off. The partition's recorded run
+passed every check but gate simulation, which failed only from an all-ones
+start (a bench clock that fell at time zero, fixed since). The top's run
+failed shift-mode hold (-0.206 ns), the slew of an unbuffered `scan_en`,
+crossings and exceptions (configuration, mended and passing in `--only`
+runs on the same layout), gate simulation (the bench before its reset
+fixes) and a stale LVS pending row, with the mutant bar open. The
 open items stand in `signoff/pending` with their figures. The top's flow has
 since been changed for its misses (scan enable buffering, shift-mode hold
-repair, the register clock aim) and not yet run again.
+repair, the register clock aim). A third top layout from that flow was
+routed, and a partial sign-off run on it is described in the route 2
+record; its complete run is still to come.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
