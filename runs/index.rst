@@ -98,5 +98,5 @@ did not produce the figure.
      - 0
      - +0.001 func, -0.206 shift (sign-off)
      - 0
-     - DRC_TOP
+     - 0 (router; sign-off drc unfinished)
      - 38,000 cells placed

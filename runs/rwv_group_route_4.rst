@@ -141,7 +141,13 @@ A clock that starts high from its initial value falls at time zero, and the
 request monitor runs on that edge before the reset has reached the request
 register. The bench's clocks now start low. The RTL bench then passed from
 seed 1, seed 3 and all-ones starts (``test=workload``), and gate simulation
-was run again on its own (``--only gatesim``): GATESIM_RESULT
+was run again on its own (``--only gatesim``, same layout):
+
+  PASS  gatesim      10 of 10 items passed, 3017 s
+
+Every check of sign-off has now passed on this layout, gate simulation in a
+run of its own. A complete recorded run with the fixed bench is still to be
+made.
 
 .. list-table::
    :header-rows: 1

@@ -127,10 +127,13 @@ check and mode, on the commit that carries this record's flow.
    * - gatesim
      - fail
      - the bench and assertions before their reset fixes (see partition
-       route 4); GATESIM_TOP
+       route 4); run again on its own with the fixed bench and RTL on the same
+       layout: ``PASS gatesim 20 of 20``
    * - drc, levels, record
-     - DRC_STATE
-     - levels needs the partition's run to pass; this run was not recorded
+     - not finished
+     - six of the seven parts of the deck had ended when this record was
+       written, the seventh after more than two hours; levels needs the
+       partition's run to pass; this run was not made with ``--record``
 
 .. list-table::
    :header-rows: 1

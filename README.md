@@ -35,11 +35,13 @@ Both levels have been routed to GDS and taken through a complete
 `signoff run` in both modes (run records rwv_group_route_4 and
 rwv_top_route_2). Neither is signed off. The partition's recorded run
 passed every check but gate simulation, which failed only from an all-ones
-start (a bench clock that fell at time zero, fixed since). The top's run
+start (a bench clock that fell at time zero). With the bench fixed, gate
+simulation passed in a run of its own on the same layout. The top's run
 failed shift-mode hold (-0.206 ns), the slew of an unbuffered `scan_en`,
 crossings and exceptions (configuration, mended and passing in `--only`
 runs on the same layout), gate simulation (the bench before its reset
-fixes) and a stale LVS pending row, with the mutant bar open. The
+fixes, passing in a run of its own since) and a stale LVS pending row, with
+the mutant bar open and its DRC unfinished. The
 open items stand in `signoff/pending` with their figures. The top's flow has
 since been changed for its misses (scan enable buffering, shift-mode hold
 repair, the register clock aim). A third top layout from that flow was
