@@ -65,6 +65,14 @@ All inputs are driven at the falling edge of their clock, and all outputs are
 sampled there, so the bench has no races with the design's rising edges.
 ``ahb_hready`` is tied to ``ahb_hreadyout``.
 
+Both resets start high and fall at time zero, and both clocks start low.
+Gate simulation starts every flop from a random value or from all ones, and
+a reset that starts low has no falling edge, so the flops behind it would
+keep that value until the first clock edge, where the design's assertions
+sample it. The falling edge at time zero clears them as the reset level does
+in silicon. Every assertion in the RTL is also disabled while its reset is
+asserted.
+
 How cycle 0 is measured
 -----------------------
 
