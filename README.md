@@ -31,9 +31,11 @@ The outlines that the 52% starting utilization and the 40 um channels give:
 | partition `rwv_group` | 2,248.32 | 1,134.00 | 2.550 |
 | top `rwv_top` (die) | 9,273.60 | 1,674.12 | 15.525 |
 
-Both levels have been routed to GDS and taken through a complete
-`signoff run` in both modes (run records rwv_group_route_4 and
-rwv_top_route_2). Neither is signed off. The partition's recorded run
+Both levels have been routed to GDS and taken through `signoff run` with
+every check in both modes (run records rwv_group_route_4 and
+rwv_top_route_2). The partition's run is complete and recorded. The top's
+DRC had not finished when these records were written, so its report lacks
+drc, levels and record. Neither is signed off. The partition's recorded run
 passed every check but gate simulation, which failed only from an all-ones
 start (a bench clock that fell at time zero). With the bench fixed, gate
 simulation passed in a run of its own on the same layout. The top's run
@@ -41,7 +43,7 @@ failed shift-mode hold (-0.206 ns), the slew of an unbuffered `scan_en`,
 crossings and exceptions (configuration, mended and passing in `--only`
 runs on the same layout), gate simulation (the bench before its reset
 fixes, passing in a run of its own since) and a stale LVS pending row, with
-the mutant bar open and its DRC unfinished. The
+the mutant bar open. The
 open items stand in `signoff/pending` with their figures. The top's flow has
 since been changed for its misses (scan enable buffering, shift-mode hold
 repair, the register clock aim). A third top layout from that flow was
