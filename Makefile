@@ -32,12 +32,12 @@ own-checks: group-signoff top-synth
 	scripts/scan_shift/scan_shift.sh build/rwv_group/eco/results/6_final.odb
 	scripts/lane_report/lane_report.sh group $(GROUP_FLAT)
 
-top-signoff: top-final
+top-signoff: top-eco
 	signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(NUM_CORES)
 
 # The top's own checks read the top's extraction, so they follow its sign-off run
 top-own-checks: top-signoff
-	scripts/scan_shift/scan_shift.sh build/rwv_top/results/6_final.odb build/rwv_group/eco/results/6_final.odb
+	scripts/scan_shift/scan_shift.sh build/rwv_top/eco/results/6_final.odb build/rwv_group/eco/results/6_final.odb
 	scripts/lane_report/lane_report.sh top $(TOP_FLAT) $(GROUP_FLAT)
 	scripts/flat_timing/flat_timing.sh $(TOP_FLAT) $(GROUP_FLAT)
 

@@ -1,18 +1,20 @@
 include = "signoff/rwv_top.limits.toml"
 design = "design.json"
 
-# The partition's views, GDS and sign-off report, and the top's results.
+# The partition's views, GDS and sign-off report, the top's synthesis and
+# its layout, which is the routed database after the ECO stage (make top-eco).
 # -D points any of them at another build.
 [vars]
 partition_views = "build/rwv_group/abstract"
 partition_gds = "build/rwv_group/eco/results/6_final.gds"
 partition_report = "build/rwv_group/signoff/report.json"
 top_results = "build/rwv_top/results"
+top_layout = "build/rwv_top/eco/results"
 
 [files]
 synth = "$top_results/1_2_yosys.v"
-odb = "$top_results/6_final.odb"
-gds = "$top_results/6_final.gds"
+odb = "$top_layout/6_final.odb"
+gds = "$top_layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -19,6 +19,15 @@ define top_clock_report
 	  grep -E 'flat|offset' $(TOP_WORK)/reports/clocks_$(1)_$$corner.log; \
 	done
 endef
+# The same for the build in folder $(1), stage $(2)
+define top_clock_report_in
+	for corner in slow fast; do \
+	  $(TOP_CLOCK_ENV) TOP_WORK=$(1) CLOCK_STAGE=$(2) CLOCK_CORNER=$$corner openroad -exit -no_init \
+	    -threads $(TOP_CORES) $(TOP_HOOKS)/clock_report.tcl > $(1)/reports/clocks_$(2)_$$corner.log \
+	    || exit 1; \
+	  grep -E 'flat|offset' $(1)/reports/clocks_$(2)_$$corner.log; \
+	done
+endef
 
 top-cts: top-place
 	@$(TOP_STAGE) check cts $(TOP_STAMPS)/place.sha256 $(TOP_CTS_INPUTS) || \
@@ -52,3 +61,26 @@ top-route-picture: top-final
 	klayout -b -r $(TOP_HOOKS)/layout_picture.py -rd boxes=$(TOP_WORK)/reports/layout_boxes.txt \
 	  -rd png=$(TOP_WORK)/reports/layout_routed.png
 
+
+# ECO on the routed top (eco_final.tcl): sign-off's extraction of the routed
+# database, then the edits, the final report and the GDS in $(TOP_WORK)/eco.
+# Sign-off reads the layout from there.
+TOP_ECO := $(TOP_WORK)/eco
+TOP_ECO_INPUTS := $(TOP_HOOKS)/eco_final.tcl $(TOP_HOOKS)/layer_rc.tcl $(TOP_HOOKS)/fastroute.tcl \
+  signoff/rwv_top.toml signoff/rwv_top.limits.toml
+TOP_ECO_ORFS := $(TOP_ORFS) WORK_HOME=$(TOP_ECO) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
+  REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects PARTITION_GDS=$(PARTITION_GDS)
+
+top-eco: top-final
+	@$(TOP_STAGE) check eco $(TOP_STAMPS)/final.sha256 $(TOP_ECO_INPUTS) || \
+	  ( rm -rf $(TOP_ECO) && \
+	    mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects && \
+	    { signoff run signoff/rwv_top.toml -D top_layout=$(TOP_WORK)/results --only parasitics \
+	        --out $(TOP_ECO)/extraction -j $(TOP_CORES) > $(TOP_ECO)/logs/6_0_extraction.log; \
+	      grep -q '^PASS  parasitics' $(TOP_ECO)/logs/6_0_extraction.log; } && \
+	    $(TOP_CLOCK_ENV) ECO_RESULTS=$(TOP_ECO)/results ECO_REPORTS=$(TOP_ECO)/reports \
+	      ECO_PARASITICS=$(TOP_ECO)/extraction/parasitics MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	      openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/eco_final.tcl > $(TOP_ECO)/logs/6_0_eco.log && \
+	    $(TOP_ECO_ORFS) do-6_report && $(TOP_ECO_ORFS) do-gds && \
+	    $(call top_clock_report_in,$(TOP_ECO),6_final) && \
+	    $(TOP_STAGE) record eco $(TOP_STAMPS)/final.sha256 $(TOP_ECO_INPUTS) )

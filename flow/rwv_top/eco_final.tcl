@@ -1,0 +1,195 @@
+# ECO on the routed top: scan_mode buffering, load repair and fast-corner hold
+
+# Route 3's first sign-off read three kinds of miss that the flow left:
+# - scan_mode is held by case analysis in every mode, so the flow never
+#   buffered its port; it runs 7 mm to the four partitions, the two clock
+#   muxes and the two reset bypass muxes (9 pins over the slew limit, the
+#   worst 4.716 ns against 2.507 at the slow corner);
+# - the last global-route repair read scan_lockup_11/Q below the Liberty
+#   default of 300 fF, sign-off's extraction read 347.8 fF;
+# - two scan inputs in u_ahb_regs missed hold by 0.016 ns at the fast corner.
+# This stage reads sign-off's own extraction of the routed database (one
+# SPEF a corner), buffers scan_mode at its port and at each partition pin,
+# repairs slew and load with a 20% margin, repairs hold with the flow's
+# 0.05 ns margin, and routes only the nets whose pins changed. Placed cells
+# stay where they are; only new cells are legalised.
+
+set work $::env(TOP_WORK)
+set results $work/results
+set eco $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set parasitics $::env(ECO_PARASITICS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+
+define_corners slow fast
+foreach {corner cells sram_lib partition_lib} [list \
+    slow sg13g2_stdcell_slow_1p08V_125C ${sram}_slow_1p08V_125C.lib $::env(PARTITION_LIB_SLOW) \
+    fast sg13g2_stdcell_fast_1p32V_m40C ${sram}_fast_1p32V_m55C.lib $::env(PARTITION_LIB_FAST)] {
+    read_liberty -corner $corner $platform/lib/$cells.lib
+    read_liberty -corner $corner $sram_lib
+    read_liberty -corner $corner $partition_lib
+}
+read_db $results/6_final.odb
+source $::env(TOP_HOOKS)/layer_rc.tcl
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+set ::clock_tree_built 1
+# The flow's SDC: scan_en free, so that scan inputs are timed in one pass
+set ::env(RWV_SCAN_EN_FREE) 1
+read_sdc $::env(TOP_SDC)
+# scan_mode stays constant in every mode, but its net must meet slew and
+# load like any other, and the resizer leaves constant nets alone.
+unset_case_analysis [get_ports scan_mode]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc report_stage {title} {
+    puts "== $title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -violators -format end
+}
+report_stage "before the ECO"
+
+# Pins of each net before any edit, so that only nets whose pins change are
+# routed again.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set signature [dict create]
+foreach net [$block getNets] {
+    dict set signature [$net getName] [net_signature $net]
+}
+
+remove_fillers
+source $::env(TOP_HOOKS)/fastroute.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Hold first, on sign-off's extraction of the nets as they stand.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+detailed_placement
+
+# Driver pins over their slew or load limit on that extraction
+sta::with_output_to_variable violations {
+    report_check_types -max_slew -max_capacitance -violators -format end
+}
+set repair_nets {}
+foreach line [split $violations "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] ne "scan_mode" && [lsearch -exact $repair_nets [get_full_name $net]] < 0} {
+        lappend repair_nets [get_full_name $net]
+    }
+}
+
+# scan_mode: a buffer under the port for every load, then one beside each
+# partition pin for the pin and its antenna diode.
+set port [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {([$port xMin] + [$port xMax]) / 2.0 / $units}]
+set y [expr {[$core yMax] / double($units) - 10.0}]
+insert_buffer -net scan_mode -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+    -buffer_name eco_scan_mode_root -net_name eco_scan_mode_trunk
+# insert_buffer appends a number to the names that it is given
+set root [[lindex [[$block findNet scan_mode] getITerms] 0] getInst]
+lappend repair_nets [[[$root findITerm X] getNet] getName]
+set count 0
+foreach pin [get_pins u_group*/scan_mode] {
+    set net [get_nets -of_objects $pin]
+    set loads [list $pin]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    # the diode that route_setup.tcl put beside this pin
+    foreach diode [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[string match partition_antenna_* [get_full_name $diode]]} {
+            set diode_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $diode]] getLocation] 0]
+            if {abs($diode_x - [$box xMin]) < 5 * $units} {
+                lappend loads $diode
+            }
+        }
+    }
+    set x [expr {[$box xMin] / double($units) + 4.0}]
+    set y [expr {[$box yMax] / double($units) + 8.0}]
+    insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+        -buffer_name eco_scan_mode_buffer_$count -net_name eco_scan_mode_$count
+    puts "scan_mode: a buffer for [get_full_name $pin] and [expr {[llength $loads] - 1}] diode(s), net [get_full_name [get_nets -of_objects $pin]]"
+    lappend repair_nets [get_full_name [get_nets -of_objects $pin]]
+    incr count
+}
+
+# Those nets get repeaters and buffers on the placement estimate of their
+# wires, with a 20% margin for the gap between that estimate and
+# sign-off's extraction.
+estimate_parasitics -placement
+foreach name $repair_nets {
+    puts "repair of net $name"
+    rsz::repair_net_cmd [get_nets $name] 0 20 20
+}
+detailed_placement
+check_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+report_stage "after placement of the ECO, on the placement estimate"
+
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $signature $name] || [dict get $signature $name] ne [net_signature $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "nets routed again: $touched"
+global_connect
+global_route -end_incremental
+
+set route_args [list -droute_end_iter 20 -verbose 1]
+detailed_route {*}$route_args -output_drc $reports/eco_route_drc.rpt
+# New long wires can break the antenna rule: repair and route again.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    if {![string is integer -strict $violations]} {
+        error "check_antennas gave no count: $violations"
+    }
+    puts "antenna round $round: $violations violating nets"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas
+    detailed_route {*}$route_args -output_drc $reports/eco_route_drc_$round.rpt
+}
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+check_placement
+global_connect
+
+write_db $eco/6_1_fill.odb
+file copy -force $results/6_final.sdc $eco/6_1_fill.sdc
+puts "eco: $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"
