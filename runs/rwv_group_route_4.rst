@@ -146,8 +146,20 @@ was run again on its own (``--only gatesim``, same layout):
   PASS  gatesim      10 of 10 items passed, 3017 s
 
 Every check of sign-off has now passed on this layout, gate simulation in a
-run of its own. A complete recorded run with the fixed bench is still to be
-made.
+run of its own.
+
+A third complete run, recorded, on the same layout with the fixed bench and
+the RTL whose assertions carry reset qualifiers
+(``signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j 6
+--record``) ended::
+
+  SIGNOFF PASS rwv_group: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures equal run 2's, so runs/signoff.csv did not change. The layout was
+not built again for that RTL: the stages' content stamps changed with the
+RTL files, and synthesis of the new RTL gave a netlist and database
+byte-identical to this run's (``1_2_yosys.v``, ``1_synth.odb``), with every
+other stage input unchanged, so the stamps were renewed without a rebuild.
 
 .. list-table::
    :header-rows: 1
