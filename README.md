@@ -90,6 +90,7 @@ finding with its test.
 | `make handoff` | hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) and the channel block's black box |
 | `make group-place`, `make top-place` | a level's flow through placement (ORFS, databases under `build/`) |
 | `make group-abstract` | LEF and one Liberty view per corner of the partition for the top, from its latest layout |
+| `make group-eco`, `make top-eco` | a level's scripted ECO on its routed database (bank input slews; scan_mode buffering, load and hold repair on sign-off's own extraction), whose layout sign-off reads |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; outside CI) |
 | `tests/unit/run*.sh DIR` | unit testbenches of single units |
 
