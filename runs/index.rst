@@ -84,7 +84,7 @@ did not produce the figure.
      - 35,734 cells
    * - rwv_group_route_4
      - rwv_group
-     - GDS and the bank input ECO from run 3's placement with the lane capture tree held in place; complete sign-off run
+     - GDS and the bank input ECO from run 3's placement with the lane capture tree held in place; three complete sign-off runs, the third recorded and SIGNOFF PASS
      - +0.242 (sign-off)
      - 0
      - +0.017 func, +0.175 shift (sign-off)
@@ -100,3 +100,12 @@ did not produce the figure.
      - 0
      - 0 (router; sign-off drc unfinished)
      - 38,000 cells placed
+   * - rwv_top_route_3
+     - rwv_top
+     - GDS from synthesis on partition route 4, then the top's ECO stage (scan_mode buffering, one load buffer, 2 hold cells); complete recorded sign-off run ended SIGNOFF OPEN, mutants the only open check
+     - +0.072 (sign-off)
+     - 0
+     - +0.068 func, +0.105 shift (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 39,046 cells placed (sign-off figure)

@@ -31,24 +31,16 @@ The outlines that the 52% starting utilization and the 40 um channels give:
 | partition `rwv_group` | 2,248.32 | 1,134.00 | 2.550 |
 | top `rwv_top` (die) | 9,273.60 | 1,674.12 | 15.525 |
 
-Both levels have been routed to GDS and taken through `signoff run` with
-every check in both modes (run records rwv_group_route_4 and
-rwv_top_route_2). The partition's run is complete and recorded. The top's
-DRC had not finished when these records were written, so its report lacks
-drc, levels and record. Neither is signed off. The partition's recorded run
-passed every check but gate simulation, which failed only from an all-ones
-start (a bench clock that fell at time zero). With the bench fixed, gate
-simulation passed in a run of its own on the same layout. The top's run
-failed shift-mode hold (-0.206 ns), the slew of an unbuffered `scan_en`,
-crossings and exceptions (configuration, mended and passing in `--only`
-runs on the same layout), gate simulation (the bench before its reset
-fixes, passing in a run of its own since) and a stale LVS pending row, with
-the mutant bar open. The
-open items stand in `signoff/pending` with their figures. The top's flow has
-since been changed for its misses (scan enable buffering, shift-mode hold
-repair, the register clock aim). A third top layout from that flow was
-routed, and a partial sign-off run on it is described in the route 2
-record; its complete run is still to come.
+Both levels have been routed to GDS and taken through complete, recorded
+`signoff run`s with every check in both modes (run records
+rwv_group_route_4 and rwv_top_route_3). The partition is signed off:
+`SIGNOFF PASS rwv_group: 28 passed`. The top's complete recorded run (route 3, after its ECO) ended
+`SIGNOFF OPEN rwv_top (not signed off): 29 passed; open: mutants`: every
+check passed, drc, lvs and levels included, but the mutant bar (24 of 30
+against 26), which stands in `signoff/pending`. So the top is not signed
+off. Flat timing, the project's own check, misses the hierarchy skew
+(0.754 ns against 0.7) and is pending too; an earlier register aim read
+0.619 ns on a scratch layout (route 3 record).
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -56,20 +48,21 @@ record; its complete run is still to come.
 | burst of failed pairs | 1.0 cycle per request | 1.0 | bench, `test=workload` |
 | clk_core setup, partition (sign-off, slow) | 0 | +0.242 ns | rwv_group_route_4 |
 | hold, partition (sign-off, fast) | 0 | +0.017 ns func, +0.175 ns shift (slow) | rwv_group_route_4 |
-| clk_core setup, top (sign-off, slow) | 0 | +0.209 ns | rwv_top_route_2 |
-| hold, top (sign-off) | 0 | +0.001 ns func (fast); -0.206 ns shift (slow), pending | rwv_top_route_2 |
-| clk_core insertion, flat across both levels | 5.1 ns | 5.034 ns slow (own flat timing) | rwv_top_route_2 |
-| clk_core skew across the hierarchy | 0.7 ns | 0.917 ns slow (own flat timing), pending | rwv_top_route_2 |
+| clk_core setup, top (sign-off, slow) | 0 | +0.072 ns | rwv_top_route_3 |
+| hold, top (sign-off) | 0 | +0.068 ns func, +0.105 ns shift (fast) | rwv_top_route_3 |
+| clk_core insertion, flat across both levels | 5.1 ns | 5.046 ns slow (own flat timing) | rwv_top_route_3 |
+| clk_core skew across the hierarchy | 0.7 ns | 0.754 ns slow (own flat timing), pending; 0.619 ns on a scratch layout with an earlier aim, not yet a run of record | rwv_top_route_3 |
 | clk_core insertion, partition alone | 5.1 ns flat | 2.314 ns mean, 0.346 ns spread (slow) | rwv_group_route_4 |
-| rck insertion to the capture flops | 1.0 ns | 0.647 ns at the top, 0.602 ns in the partition (slow) | own lane report, rwv_top_route_2 |
-| lane data minus rck at the capture flops | within +/-0.4 ns | -0.008 to +0.272 ns slow, +0.011 to +0.117 ns fast, all 128 | own lane report, rwv_top_route_2 |
+| rck insertion to the capture flops | 1.0 ns | 0.600 ns at the top, 0.602 ns in the partition (slow) | own lane report, rwv_top_route_3 |
+| lane data minus rck at the capture flops | within +/-0.4 ns | +0.039 to +0.272 ns slow, +0.033 to +0.118 ns fast, all 128 | own lane report, rwv_top_route_3 |
 | partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 44,946 | rwv_group_route_4 (sign-off figure) |
 | partition utilization at the floorplan | 52% | 50.3% | rwv_group_place_1 |
 | channels between partitions | at most 40 um | 39.84 um | rwv_top_place_2 |
-| static IR drop | 2% partition, 1% top | pass at both levels (sign-off ir) | rwv_group_route_4, rwv_top_route_2 |
+| static IR drop | 2% partition, 1% top | pass at both levels (sign-off ir) | rwv_group_route_4, rwv_top_route_3 |
 | partition power, workload | | 45.9 mW | rwv_group_route_4 |
-| line and branch coverage | 90% | pass at both levels (sign-off coverage) | rwv_group_route_4, rwv_top_route_2 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 24 of 30 (pending) and 16 of 20 | sign-off mutants |
+| top power, workload (its own cells and banks; the partitions by their own runs) | | 225.6 mW | rwv_top_route_3 (sign-off figure) |
+| line and branch coverage | 90% | pass at both levels (sign-off coverage) | rwv_group_route_4, rwv_top_route_3 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 24 of 30 (pending) and 17 of 20 | rwv_group_route_4, rwv_top_route_3 |
 
 FIFO_DEPTH is 8. Figures in this table come from the runs named, made from
 the commits that carry their run records.
