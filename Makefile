@@ -32,7 +32,8 @@ own-checks: group-signoff top-synth
 	scripts/scan_shift/scan_shift.sh build/rwv_group/eco/results/6_final.odb
 	scripts/lane_report/lane_report.sh group $(GROUP_FLAT)
 
-top-signoff: top-eco
+# The top's levels check reads the partition's sign-off report.
+top-signoff: top-eco group-signoff
 	signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(NUM_CORES)
 
 # The top's own checks read the top's extraction, so they follow its sign-off run

@@ -48,8 +48,8 @@ GROUP_GRT_INPUTS = $(GROUP_STAMPS)/cts $(GROUP_CTS_CONFIG) $(GROUP_FLOW)/route_s
 	$(GROUP_FLOW)/layer_rc.tcl $(GROUP_FLOW)/route_repair.tcl $(GROUP_FLOW)/slew_limit.tcl
 GROUP_ROUTE_INPUTS = $(GROUP_STAMPS)/grt $(GROUP_FLOW)/config.mk $(GROUP_FLOW)/detail_route_setup.tcl
 GROUP_FINAL_INPUTS = $(GROUP_STAMPS)/route $(GROUP_FLOW)/config.mk $(GROUP_FLOW)/clock_report.tcl
-# The abstract comes from the routed database once it exists, else from the placed one.
-GROUP_ABSTRACT_INPUTS = $(GROUP_STAMPS)/place $(wildcard $(GROUP_STAMPS)/final $(GROUP_STAMPS)/eco) $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl
+# The abstract comes from the routed database after its ECO.
+GROUP_ABSTRACT_INPUTS = $(GROUP_STAMPS)/eco $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl
 
 # $(1) stage, $(2) inputs, $(3) commands
 define group_stage
@@ -114,16 +114,23 @@ group-final: group-route
 			grep -E 'pins|offset' $(GROUP_BUILD)/reports/clocks_6_final_$$corner.log; \
 		done)
 
-# Bank input slew ECO on the routed database, then the final report and GDS
-# of the patched database in build/rwv_group/eco
+# ECO on the routed database (eco_final.tcl): sign-off's extraction of the
+# routed layout, bank input slew and fast-corner hold, then the final report
+# and GDS of the patched database in build/rwv_group/eco
 GROUP_ECO := $(GROUP_BUILD)/eco
-GROUP_ECO_INPUTS = $(GROUP_STAMPS)/final $(GROUP_FLOW)/eco_bank_slew.tcl $(GROUP_FLOW)/config.mk
+GROUP_ECO_INPUTS = $(GROUP_STAMPS)/final $(GROUP_FLOW)/eco_final.tcl $(GROUP_FLOW)/config.mk \
+	signoff/rwv_group.toml signoff/rwv_group.limits.toml
 group-eco: group-final
 	$(call group_stage,eco,$(GROUP_ECO_INPUTS),\
+		rm -rf $(GROUP_ECO) && \
 		mkdir -p $(GROUP_ECO)/results $(GROUP_ECO)/logs $(GROUP_ECO)/reports $(GROUP_ECO)/objects && \
-		cd $(PROJECT_ROOT) && ECO_RESULTS=$(GROUP_ECO)/results ECO_REPORTS=$(GROUP_ECO)/reports \
-			ECO_SPEF=$(GROUP_RESULTS)/6_final.spef \
-			$(GROUP_OPENROAD) $(GROUP_FLOW)/eco_bank_slew.tcl > $(GROUP_ECO)/logs/6_0_eco.log && \
+		cd $(PROJECT_ROOT) && \
+		{ signoff run signoff/rwv_group.toml -D layout=$(GROUP_RESULTS) --only parasitics \
+			--out $(GROUP_ECO)/extraction -j $(GROUP_CORES) > $(GROUP_ECO)/logs/6_0_extraction.log; \
+		  grep -q '^PASS  parasitics' $(GROUP_ECO)/logs/6_0_extraction.log; } && \
+		ECO_RESULTS=$(GROUP_ECO)/results ECO_REPORTS=$(GROUP_ECO)/reports \
+			ECO_PARASITICS=$(GROUP_ECO)/extraction/parasitics \
+			$(GROUP_OPENROAD) $(GROUP_FLOW)/eco_final.tcl > $(GROUP_ECO)/logs/6_0_eco.log && \
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 			DESIGN_CONFIG=$(GROUP_FLOW)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) GROUP_RTL="$(GROUP_RTL)" \
 			WORK_HOME=$(GROUP_ECO) RESULTS_DIR=$(GROUP_ECO)/results LOG_DIR=$(GROUP_ECO)/logs \
@@ -142,12 +149,19 @@ group-check:
 	$(GROUP_OPENROAD) $(GROUP_FLOW)/check_targets.tcl
 
 # One session for each corner, so that no view gets another corner's delays.
-group-abstract: group-place
+# The top is built on the routed partition's views.
+group-abstract: group-eco
 	$(call group_stage,abstract,$(GROUP_ABSTRACT_INPUTS),\
-		mkdir -p $(GROUP_BUILD)/abstract && \
+		rm -rf $(GROUP_BUILD)/abstract && mkdir -p $(GROUP_BUILD)/abstract && \
 		cd $(PROJECT_ROOT) && \
+		if [ -f $(GROUP_STAMPS)/eco ]; then \
+			signoff run signoff/rwv_group.toml --only parasitics --out $(GROUP_BUILD)/abstract_extraction \
+				-j $(GROUP_CORES) > $(GROUP_BUILD)/abstract/extraction.log; \
+			grep -q '^PASS  parasitics' $(GROUP_BUILD)/abstract/extraction.log || exit 1; \
+		fi && \
 		for corner in slow fast typ; do \
-			ABSTRACT_CORNER=$$corner $(GROUP_OPENROAD) $(GROUP_FLOW)/abstract.tcl || exit 1; \
+			ABSTRACT_CORNER=$$corner ABSTRACT_PARASITICS=$(GROUP_BUILD)/abstract_extraction/parasitics \
+				$(GROUP_OPENROAD) $(GROUP_FLOW)/abstract.tcl || exit 1; \
 		done)
 
 # placed timing by clock, both modes, at the slow corner

@@ -34,8 +34,11 @@ if {[info exists ::env(ABSTRACT_SOURCE)]} {
 puts "abstract from $stage"
 read_db $results/$stage.odb
 source $platform/setRC.tcl
+# A routed view takes sign-off's extraction at its own corner. The flow's
+# single SPEF read the partition's clock tree about 4% short of it.
 if {$stage eq "6_final"} {
-    read_spef $results/6_final.spef
+    set spef [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+    read_spef $::env(ABSTRACT_PARASITICS)/$spef.spef
 }
 
 # The view is written from the functional SDC with scan_en free and without

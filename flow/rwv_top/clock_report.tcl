@@ -1,6 +1,9 @@
 # Flat insertion and skew of the core tree, one corner per session.
 # A partition's flops are its clk_core pin's arrival plus the view's clock
-# tree path, whose min and max bound them.
+# tree path, whose min and max bound them, under the SDC's late derate.
+# CLOCK_PARASITICS names a folder of sign-off's extraction, one SPEF a corner;
+# without it the stage's own SPEF or the placement estimate is read.
+# CLOCK_REPORT_ONLY=1 reports a miss without failing.
 
 set corner $::env(CLOCK_CORNER)
 set stage $::env(CLOCK_STAGE)
@@ -17,6 +20,12 @@ foreach library [concat [dict get $libraries $corner] [list $partition_lib]] {
 read_db $results/$stage.odb
 source $platform/setRC.tcl
 set spef $results/$stage.spef
+if {[info exists ::env(CLOCK_PARASITICS)]} {
+  set spef $::env(CLOCK_PARASITICS)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+  if {![file exists $spef]} {
+    utl::error FLW 44 "no extraction at $spef"
+  }
+}
 if {[file exists $spef]} {
   read_spef $spef
 } else {
@@ -55,14 +64,10 @@ proc arrivals {pins} {
 set flops [arrivals [top_clock_pins clk_core]]
 set banks [arrivals [get_pins *u_queue_bank*/A_CLK]]
 set partition_pins [arrivals [get_pins u_group*/clk_core]]
-# Flat timing of route 2's routed netlists put the partitions' flops 0.35 ns
-# later at the slow corner than the pin plus the view's clock tree path, and
-# within 0.03 ns of it at the fast corner. The report adds that lag.
-set view_lag [dict get {slow 0.35 fast 0.0} $corner]
 set partition_flops {}
 foreach value $partition_pins {
-  lappend partition_flops [expr {$value + [dict get $tree_path min] + $view_lag}] \
-    [expr {$value + [dict get $tree_path max] + $view_lag}]
+  lappend partition_flops [expr {$value + [dict get $tree_path min] * $::late_derate}] \
+    [expr {$value + [dict get $tree_path max] * $::late_derate}]
 }
 
 lassign [summary "clk_core top registers" $flops] flop_min flop_mean flop_max
@@ -90,6 +95,6 @@ if {$all_max - $all_min > $skew_limit} {
   puts [format "MISS %s %s flat skew %.3f ns over %.1f ns" $stage $corner [expr {$all_max - $all_min}] $skew_limit]
   incr misses
 }
-if {$misses} {
+if {$misses && !([info exists ::env(CLOCK_REPORT_ONLY)] && $::env(CLOCK_REPORT_ONLY))} {
   exit 1
 }

@@ -73,21 +73,30 @@ proc top_clock_pins {clock} {
   return $pins
 }
 
-# Clock tree path of the partition view's clk_core pin: min and max over
-# rise and fall
+# Clock tree path of the partition view's clk_core pin to its rising-edge
+# flops: min and max of the rise arcs
 proc partition_tree_path {library} {
   set handle [open $library]
   set text [read $handle]
   close $handle
-  regexp {pin\("clk_core"\)(.*?)pin\(} $text -> clock_pin
+  if {![regexp {pin\("clk_core"\)(.*?)pin\(} $text -> clock_pin]} {
+    utl::error FLW 42 "no clk_core pin in $library"
+  }
   set path [dict create]
   foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    regexp $pattern $clock_pin -> rise fall
-    dict set path $kind [expr {$kind eq "min" ? min($rise, $fall) : max($rise, $fall)}]
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $clock_pin -> rise]} {
+      utl::error FLW 43 "no $kind clock tree path on clk_core in $library"
+    }
+    dict set path $kind $rise
   }
   return $path
 }
+
+# The timer puts the SDC's late derate on the top's cells and wires but not
+# on a view's clock tree path, while flat timing derates the partition's own
+# tree too. Both tree reports scale the view's path by it.
+set ::late_derate 1.05
 
 # Put a cell between a net and all of its loads
 proc insert_on_net {net master name} {

@@ -9,22 +9,19 @@ estimate_parasitics -placement
 
 # Register roots
 # The top's flops are aimed at the middle of the partitions' flops at the
-# slow corner. On route 2 the aim was 0.17 ns before the middle that the
-# timing view gives, and in flat timing of both routed netlists the top's
-# flops came out 0.52 ns before the partitions' middle, since those flops
-# sat 0.35 ns later behind the top's trunk than the view's clock tree path.
-# The aim is now the view's middle plus that lag, less 0.1 ns: with the
-# full lag the first try of route 3 put the top's latest flop at 5.146 ns
-# after the tree, over the 5.1 ns insertion limit. Delay gates take the
+# slow corner: the mean of the partition pins plus the middle of the view's
+# clock tree path under the SDC's late derate. The views are written from
+# sign-off's extraction, and flat timing of route 3 matched this model
+# within 0.04 ns once the top was read with that extraction too. Route 3
+# aimed 0.25 ns later by an older fit, and its top flops set the flat
+# spread (0.754 ns) and the insertion (5.046 ns). Delay gates take the
 # coarse part and buffers the rest, added at the root net one at a time
 # with the timing measured again after each.
 set tree_path [partition_tree_path $::env(PARTITION_LIB_SLOW)]
 set partition_pins [get_pins u_group*/clk_core]
 set partition_mean [clock_mean $partition_pins]
-set view_lag 0.35
-set insertion_margin 0.1
-set partition_middle [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2.0}]
-set register_target [expr {$partition_mean + $partition_middle + $view_lag - $insertion_margin}]
+set partition_middle [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2.0 * $::late_derate}]
+set register_target [expr {$partition_mean + $partition_middle}]
 puts [format "partition pins %.3f ns, tree path %.3f to %.3f ns, register target %.3f ns" \
   $partition_mean [dict get $tree_path min] [dict get $tree_path max] $register_target]
 

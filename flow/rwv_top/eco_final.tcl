@@ -87,6 +87,71 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Partition clock legs
+# The trunk's four legs to the partitions' clk_core pins have equal wire and
+# buffer counts, yet routed they differ. On route 3, sign-off's extraction
+# read the pins at 2.409, 2.463, 2.247 and 2.265 ns (slow corner), since the
+# legs through the top's logic carry more coupling, and the early pair left
+# its flops 0.2 ns before the others in flat timing. Each leg more than
+# 0.06 ns before the latest gets buffers beside its pin, for the pin and its
+# antenna diode, chosen by the measured arrival after each try. scan_mode
+# is held at 0 meanwhile, so that only the functional clock reaches the pins.
+set_case_analysis 0 [get_ports scan_mode]
+set leg_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc leg_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+set latest 0.0
+foreach pin [get_pins u_group*/clk_core] {
+    set latest [expr {max($latest, [leg_arrival $pin])}]
+}
+set leg_count 0
+foreach pin [get_pins u_group*/clk_core] {
+    set before [leg_arrival $pin]
+    for {set step 0} {$step < 3 && $latest - [leg_arrival $pin] > 0.06} {incr step} {
+        set net [get_nets -of_objects $pin]
+        set loads [list $pin]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        foreach diode [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[string match partition_antenna_* [get_full_name $diode]]} {
+                set diode_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $diode]] getLocation] 0]
+                if {abs($diode_x - [$box xMin]) < 5 * $units} {
+                    lappend loads $diode
+                }
+            }
+        }
+        set x [expr {[$box xMin] / double($units) + 6.0}]
+        set y [expr {[$box yMax] / double($units) + 14.0}]
+        set name eco_leg_buffer_$leg_count
+        insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+            -buffer_name $name -net_name eco_leg_$leg_count
+        incr leg_count
+        set iterms [[[sta::sta_to_db_pin $pin] getNet] getITerms]
+        set buffer ""
+        foreach iterm $iterms {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+        set best ""
+        set best_error 1e9
+        foreach master $leg_masters {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            set error [expr {abs($latest - [leg_arrival $pin])}]
+            if {$error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        puts [format "clock leg %s: %s, %.3f ns" [get_full_name $pin] $best [leg_arrival $pin]]
+    }
+    puts [format "clock leg %s: %.3f ns before, %.3f ns after, latest %.3f ns" \
+        [get_full_name $pin] $before [leg_arrival $pin] $latest]
+}
+unset_case_analysis [get_ports scan_mode]
+
 # Hold first, on sign-off's extraction of the nets as they stand.
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
 detailed_placement
@@ -192,4 +257,4 @@ global_connect
 
 write_db $eco/6_1_fill.odb
 file copy -force $results/6_final.sdc $eco/6_1_fill.sdc
-puts "eco: $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"
+puts "eco: $leg_count clock leg buffers, $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"

@@ -10,19 +10,22 @@ TOP_CLOCK_ENV = TOP_WORK=$(TOP_WORK) TOP_HOOKS=$(TOP_HOOKS) FLOW_HOME=$(FLOW_HOM
   TOP_SDC=$(CURDIR)/constraints/rwv_top.func.sdc PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) \
   PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
 
-# Flat insertion and skew of the core tree, one corner per session
+# Flat insertion and skew of the core tree, one corner per session; $(2)
+# adds settings. Before the ECO the routed legs are not yet balanced, so the
+# final stage only reports.
 define top_clock_report
 	for corner in slow fast; do \
-	  $(TOP_CLOCK_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner openroad -exit -no_init \
+	  $(TOP_CLOCK_ENV) $(2) CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner openroad -exit -no_init \
 	    -threads $(TOP_CORES) $(TOP_HOOKS)/clock_report.tcl > $(TOP_WORK)/reports/clocks_$(1)_$$corner.log \
 	    || exit 1; \
 	  grep -E 'flat|offset' $(TOP_WORK)/reports/clocks_$(1)_$$corner.log; \
 	done
 endef
-# The same for the build in folder $(1), stage $(2)
+# The same for the build in folder $(1), stage $(2), on sign-off's
+# extraction in folder $(3)
 define top_clock_report_in
 	for corner in slow fast; do \
-	  $(TOP_CLOCK_ENV) TOP_WORK=$(1) CLOCK_STAGE=$(2) CLOCK_CORNER=$$corner openroad -exit -no_init \
+	  $(TOP_CLOCK_ENV) TOP_WORK=$(1) CLOCK_STAGE=$(2) CLOCK_CORNER=$$corner CLOCK_PARASITICS=$(3) openroad -exit -no_init \
 	    -threads $(TOP_CORES) $(TOP_HOOKS)/clock_report.tcl > $(1)/reports/clocks_$(2)_$$corner.log \
 	    || exit 1; \
 	  grep -E 'flat|offset' $(1)/reports/clocks_$(2)_$$corner.log; \
@@ -52,7 +55,7 @@ top-final: top-route
 	@$(TOP_STAGE) check final $(TOP_STAMPS)/route.sha256 $(TOP_FINAL_INPUTS) || \
 	  ( $(TOP_ORFS) PARTITION_GDS=$(PARTITION_GDS) do-finish && \
 	    $(TOP_ORFS) PARTITION_GDS=$(PARTITION_GDS) do-gds && \
-	    $(call top_clock_report,6_final) && \
+	    $(call top_clock_report,6_final,CLOCK_REPORT_ONLY=1) && \
 	    $(TOP_STAGE) record final $(TOP_STAMPS)/route.sha256 $(TOP_FINAL_INPUTS) )
 
 # The routed top's picture
@@ -82,5 +85,8 @@ top-eco: top-final
 	      ECO_PARASITICS=$(TOP_ECO)/extraction/parasitics MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	      openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/eco_final.tcl > $(TOP_ECO)/logs/6_0_eco.log && \
 	    $(TOP_ECO_ORFS) do-6_report && $(TOP_ECO_ORFS) do-gds && \
-	    $(call top_clock_report_in,$(TOP_ECO),6_final) && \
+	    { signoff run signoff/rwv_top.toml -D top_layout=$(TOP_ECO)/results --only parasitics \
+	        --out $(TOP_ECO)/final_extraction -j $(TOP_CORES) > $(TOP_ECO)/logs/6_2_extraction.log; \
+	      grep -q '^PASS  parasitics' $(TOP_ECO)/logs/6_2_extraction.log; } && \
+	    $(call top_clock_report_in,$(TOP_ECO),6_final,$(TOP_ECO)/final_extraction/parasitics) && \
 	    $(TOP_STAGE) record eco $(TOP_STAMPS)/final.sha256 $(TOP_ECO_INPUTS) )

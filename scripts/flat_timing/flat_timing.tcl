@@ -6,15 +6,20 @@ set insertion_limit $env(FLAT_INSERTION)
 set skew_limit $env(FLAT_SKEW)
 
 # libraries of the corner
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The standard cells come from the flow's platform, as in the flow and in
+# sign-off. The kit's own copy in libs.ref is a later revision whose delays
+# differ by a few per cent, which read route 3's hclk port path 0.12 ns worse
+# than sign-off did. The platform holds the partition's SRAM too; the top's
+# queue bank is only in the kit.
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_names [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $corner_names $corner] cell_view sram_view
-read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
-}
+read_liberty $platform/$cell_view.lib
+read_liberty $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_view.lib
+read_liberty $kit/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_view.lib
 
 # netlists, linked through the partition instances
 foreach netlist $env(FLAT_NETLISTS) {

@@ -1,5 +1,8 @@
-# Bank input slew ECO on the routed partition
+# ECO on the routed partition: bank input slew and fast-corner hold
 
+# Both edits read sign-off's own extraction of the routed database, one SPEF
+# a corner.
+#
 # A hold delay cell in front of a bank input can also drive a long branch to
 # other loads, and the estimate at global route reads such a wire low enough
 # to pass the bank's 0.595 ns. Here the bank inputs are timed with the flow's
@@ -13,12 +16,18 @@ set reports $::env(ECO_REPORTS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty ${sram}_slow_1p08V_125C.lib
+define_corners slow fast
+foreach {corner cells sram_view} {slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $platform/lib/$cells.lib
+    read_liberty -corner $corner ${sram}_$sram_view.lib
+}
 read_db $results/6_final.odb
-read_spef $::env(ECO_SPEF)
+source $platform/setRC.tcl
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 set ::clock_tree_built 1
-set ::env(RWV_SCAN_EN_FREE) 0
+# scan_en free, so that the scan inputs get hold repair with the rest
+set ::env(RWV_SCAN_EN_FREE) 1
 read_sdc constraints/rwv_group.func.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -35,6 +44,24 @@ foreach pin [get_pins u_bank*.u_sram/A_*] {
 }
 if {![llength $targets]} {
     puts "no bank input within 20% of its slew limit"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Pins of each net before any edit
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set signature [dict create]
+foreach net [$block getNets] {
+    dict set signature [$net getName] [net_signature $net]
 }
 
 remove_fillers
@@ -54,7 +81,6 @@ foreach inst [$block getInsts] {
 }
 
 set count 0
-set touched {}
 foreach name $targets {
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
@@ -75,31 +101,47 @@ foreach name $targets {
     insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 \
         -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
         -buffer_name eco_bank_buffer_$count -net_name eco_bank_net_$count
-    lappend touched [sta::sta_to_db_net $net]
     puts "[get_full_name $driver] -> eco_bank_buffer_$count for [llength $loads] loads"
 }
 
+# Hold at the fast corner, on sign-off's extraction of the nets as they stand
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+
 detailed_placement
+check_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+set touched 0
 foreach net [$block getNets] {
-    if {[string match "eco_bank_net_*" [$net getName]]} {
-        lappend touched $net
+    set name [$net getName]
+    if {![dict exists $signature $name] || [dict get $signature $name] ne [net_signature $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
     }
 }
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+puts "nets routed again: $touched"
 global_connect
 global_route -end_incremental
 
-detailed_route -droute_end_iter 10 \
-    -output_drc $reports/eco_route_drc.rpt -verbose 1
-check_antennas
+set route_args [list -droute_end_iter 20 -verbose 1]
+detailed_route {*}$route_args -output_drc $reports/eco_route_drc.rpt
+# New long wires can break the antenna rule: repair and route again.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    if {![string is integer -strict $violations]} {
+        error "check_antennas gave no count: $violations"
+    }
+    puts "antenna round $round: $violations violating nets"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas
+    detailed_route {*}$route_args -output_drc $reports/eco_route_drc_$round.rpt
+}
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 check_placement
@@ -107,4 +149,6 @@ global_connect
 
 write_db $eco/6_1_fill.odb
 file copy -force $results/6_final.sdc $eco/6_1_fill.sdc
-puts "eco: $count buffers at bank inputs"
+puts "eco: $count buffers at bank inputs, [rsz::hold_buffer_count] hold buffers"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
