@@ -64,7 +64,7 @@ define group_stage
 	fi
 endef
 
-.PHONY: group-synth group-floorplan group-place group-check group-timing group-image group-abstract group-early group-clean \
+.PHONY: group-synth group-floorplan group-place group-check group-timing group-image group-abstract group-abstract-placed group-early group-clean \
 	group-cts group-grt group-route group-final group-eco group-signoff
 
 group-synth:
@@ -161,6 +161,17 @@ group-abstract: group-eco
 		fi && \
 		for corner in slow fast typ; do \
 			ABSTRACT_CORNER=$$corner ABSTRACT_PARASITICS=$(GROUP_BUILD)/abstract_extraction/parasitics \
+				$(GROUP_OPENROAD) $(GROUP_FLOW)/abstract.tcl || exit 1; \
+		done)
+
+# Views of the placed partition with ideal clocks, for an early top (the CI
+# test synthesizes the top on them)
+group-abstract-placed: group-place
+	$(call group_stage,abstract_placed,$(GROUP_STAMPS)/place $(GROUP_SDC) $(GROUP_FLOW)/abstract.tcl,\
+		rm -rf $(GROUP_BUILD)/abstract_placed && mkdir -p $(GROUP_BUILD)/abstract_placed && \
+		cd $(PROJECT_ROOT) && \
+		for corner in slow fast typ; do \
+			ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=3_place ABSTRACT_OUT=$(GROUP_BUILD)/abstract_placed \
 				$(GROUP_OPENROAD) $(GROUP_FLOW)/abstract.tcl || exit 1; \
 		done)
 

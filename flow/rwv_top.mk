@@ -25,9 +25,12 @@ TOP_ORFS := $(MAKE) --no-print-directory \
   OBJECTS_DIR=$(TOP_WORK)/objects $(TOP_SETTINGS)
 TOP_STAGE = TOP_STAMPS=$(TOP_STAMPS) STAGE_SETTINGS='$(TOP_SETTINGS)' $(TOP_HOOKS)/stage.sh
 
+# Synthesis reads only the top, files and include folders of the design
+# description, so that a change to the bench's runs doesn't rebuild the layout.
+TOP_DESIGN_RTL := $(TOP_STAMPS)/design_rtl.txt
 TOP_SYNTH_INPUTS := $(TOP_RTL_FILES) $(PARTITION_LIB_SLOW) $(TOP_CONFIG) \
   constraints/rwv_top.func.sdc flow/rwv_top.mk \
-  $(TOP_HOOKS)/rtl.mk $(TOP_HOOKS)/top_files.py $(TOP_DESIGN_JSON)
+  $(TOP_HOOKS)/rtl.mk $(TOP_HOOKS)/top_files.py $(TOP_DESIGN_RTL)
 TOP_FLOORPLAN_INPUTS := $(PARTITION_LEF) $(addprefix $(TOP_HOOKS)/,place_macros.tcl place_pins.tcl \
   macro_place_done.tcl place_read_registers.tcl \
   scan_replace.tcl pdn.tcl pdn_release.tcl make_tracks.tcl fastroute.tcl)
@@ -38,6 +41,8 @@ TOP_PLACE_INPUTS := $(PARTITION_LIB_FAST) $(addprefix $(TOP_HOOKS)/,global_place
   top-route-picture top-early
 
 top-synth: $(TOP_PARTITION_TARGET)
+	@mkdir -p $(TOP_STAMPS) && python3 -c 'import json; d = json.load(open("$(TOP_DESIGN_JSON)")); print(d["top"], d["files"], d["inc"])' \
+	  > $(TOP_DESIGN_RTL)
 	@$(TOP_STAGE) check synth "" $(TOP_SYNTH_INPUTS) || \
 	  ( $(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && \
 	    $(TOP_STAGE) record synth "" $(TOP_SYNTH_INPUTS) )

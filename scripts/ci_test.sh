@@ -35,8 +35,14 @@ step group-place make group-place
 
 # constraints on both levels before routing
 step group-early signoff run signoff/rwv_group.toml --early build/rwv_group/results/3_place.odb -j "$jobs" --out build/signoff/ci-group-early
-step top-synth make top-synth NUM_CORES="$jobs"
-step top-early signoff run signoff/rwv_top.toml --early build/rwv_top/results/1_2_yosys.v -j "$jobs" --out build/signoff/ci-top-early
+# The top is synthesized on the placed partition's views here, since the
+# release flow's views need the routed partition.
+placed=build/rwv_group/abstract_placed
+step top-synth make top-synth NUM_CORES="$jobs" TOP_PARTITION_TARGET=group-abstract-placed \
+  PARTITION_LEF="$PWD/$placed/rwv_group.lef" PARTITION_LIB_SLOW="$PWD/$placed/rwv_group_slow.lib" \
+  PARTITION_LIB_FAST="$PWD/$placed/rwv_group_fast.lib"
+step top-early signoff run signoff/rwv_top.toml --early build/rwv_top/results/1_2_yosys.v -D partition_views=$placed \
+  -j "$jobs" --out build/signoff/ci-top-early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

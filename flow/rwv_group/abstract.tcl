@@ -1,14 +1,18 @@
 # Abstract of the partition for the top: one corner per session
 
 set corner $::env(ABSTRACT_CORNER)
-set results build/rwv_group/results
-set out build/rwv_group/abstract
-if {[file exists build/rwv_group/eco/results/6_final.odb]} {
-    set results build/rwv_group/eco/results
+# The routed database after its ECO carries the clock tree's latency and the
+# extracted parasitics. ABSTRACT_SOURCE=3_place gives the placed estimate
+# with ideal clocks instead.
+set stage 6_final
+set results build/rwv_group/eco/results
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+    set stage $::env(ABSTRACT_SOURCE)
+    set results build/rwv_group/results
 }
-if {[info exists ::env(ABSTRACT_BUILD)]} {
-    set results $::env(ABSTRACT_BUILD)/results
-    set out $::env(ABSTRACT_BUILD)/abstract
+set out build/rwv_group/abstract
+if {[info exists ::env(ABSTRACT_OUT)]} {
+    set out $::env(ABSTRACT_OUT)
 }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -21,21 +25,11 @@ foreach library [dict get $libraries $corner] {
     read_liberty $library
 }
 
-# The routed database, after its ECO, is the default source once it exists. Its views carry
-# the clock tree's latency and the extracted parasitics. ABSTRACT_SOURCE=3_place
-# gives the placed estimate with ideal clocks.
-set stage 3_place
-if {[file exists $results/6_final.odb]} {
-    set stage 6_final
-}
-if {[info exists ::env(ABSTRACT_SOURCE)]} {
-    set stage $::env(ABSTRACT_SOURCE)
-}
 puts "abstract from $stage"
 read_db $results/$stage.odb
 source $platform/setRC.tcl
 # A routed view takes sign-off's extraction at its own corner. The flow's
-# single SPEF read the partition's clock tree about 4% short of it.
+# single SPEF read the partition's clock tree about 2% short of it.
 if {$stage eq "6_final"} {
     set spef [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
     read_spef $::env(ABSTRACT_PARASITICS)/$spef.spef
