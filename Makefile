@@ -16,8 +16,18 @@ test:
 model:
 	model/murphi/run.sh
 
-# Every level from a clean checkout, the sign-off command and the project's own checks
-signoff: group-signoff own-checks top-signoff top-own-checks
+# Every level from a clean checkout, the sign-off command and the project's own
+# checks. Once the partition's views exist, its sign-off and own checks run
+# beside the top's flow, each in a make of its own, so that the flow's stages
+# stay in order. GROUP_CORES and TOP_CORES threads run side by side, then the
+# top's sign-off takes TOP_SIGNOFF_CORES.
+TOP_SIGNOFF_CORES ?= 14
+signoff:
+	$(MAKE) group-abstract
+	$(MAKE) group-signoff own-checks & partition=$$!; \
+	$(MAKE) top-eco; top=$$?; \
+	wait $$partition && [ $$top -eq 0 ]
+	$(MAKE) top-signoff top-own-checks
 
 SIGNOFF_SLOW := parasitics/slow_1p08V_125C.spef
 SIGNOFF_FAST := parasitics/fast_1p32V_m40C.spef
@@ -26,18 +36,23 @@ TOP_SO := build/rwv_top/signoff
 GROUP_FLAT := $(GROUP_SO)/layout/final.odb $(GROUP_SO)/$(SIGNOFF_SLOW) $(GROUP_SO)/$(SIGNOFF_FAST)
 TOP_FLAT := $(TOP_SO)/layout/final.odb $(TOP_SO)/$(SIGNOFF_SLOW) $(TOP_SO)/$(SIGNOFF_FAST)
 
-own-checks: group-signoff top-synth
+# The partition's own checks read its sign-off run's layout and extraction.
+own-checks: $(GROUP_SO)/report.json
 	scripts/xcheck/xcheck.sh group build/rwv_group/results/1_2_yosys.v
-	scripts/xcheck/xcheck.sh top build/rwv_top/results/1_2_yosys.v build/rwv_group/results/1_2_yosys.v
 	scripts/scan_shift/scan_shift.sh build/rwv_group/eco/results/6_final.odb
 	scripts/lane_report/lane_report.sh group $(GROUP_FLAT)
 
-# The top's levels check reads the partition's sign-off report.
-top-signoff: top-eco group-signoff
-	signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(NUM_CORES)
+# The top's levels check reads the partition's sign-off report, which a
+# missing report makes group-signoff write first.
+$(GROUP_SO)/report.json:
+	$(MAKE) group-signoff
+
+top-signoff: top-eco $(GROUP_SO)/report.json
+	signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(TOP_SIGNOFF_CORES)
 
 # The top's own checks read the top's extraction, so they follow its sign-off run
 top-own-checks: top-signoff
+	scripts/xcheck/xcheck.sh top build/rwv_top/results/1_2_yosys.v build/rwv_group/results/1_2_yosys.v
 	scripts/scan_shift/scan_shift.sh build/rwv_top/eco/results/6_final.odb build/rwv_group/eco/results/6_final.odb
 	scripts/lane_report/lane_report.sh top $(TOP_FLAT) $(GROUP_FLAT)
 	scripts/flat_timing/flat_timing.sh $(TOP_FLAT) $(GROUP_FLAT)

@@ -224,8 +224,15 @@ flop or SRAM, and at most 0.7 ns of skew between any two of them.
 ``scripts/flat_timing/`` checks both, and the slack of the whole chip, in
 OpenSTA with everything flat.
 
-Each corner gets its own session, slow and then fast, with the kit's cell and
-SRAM views of that corner. The script links the top's netlist to the
+Each corner gets its own session, slow and then fast, with the cell and SRAM
+views of that corner that the flow and the sign-off read: the platform's
+standard-cell Liberty and partition SRAM, and the kit's queue bank, which the
+platform lacks. The kit's own standard-cell Liberty in ``libs.ref`` is a later
+revision whose delays differ by a few per cent. Read with it, route 3 lost
+0.125 ns on an hclk port path (``ahb_haddr[10]`` to
+``u_ahb_regs.count_select[3]``, -0.053 ns against the sign-off's +0.072 ns)
+and 0.021 ns of hold inside each partition (-0.004 ns against the partition's
+own +0.017 ns). With the platform's views both equal the sign-off's figures. The script links the top's netlist to the
 partition's netlist, reads the top's SPEF and then the partition's SPEF once
 for each ``rwv_group`` instance with ``read_spef -path``. A net that has
 loads but no parasitics fails the run, since it means that a SPEF does not
