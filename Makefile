@@ -23,11 +23,13 @@ model:
 # top's sign-off takes TOP_SIGNOFF_CORES.
 TOP_SIGNOFF_CORES ?= 14
 signoff:
+	mkdir -p build && echo "$$(date -u +%FT%TZ) make signoff start" >> build/stage_times.log
 	$(MAKE) group-abstract
 	$(MAKE) group-signoff own-checks & partition=$$!; \
 	$(MAKE) top-eco; top=$$?; \
 	wait $$partition && [ $$top -eq 0 ]
 	$(MAKE) top-signoff top-own-checks
+	echo "$$(date -u +%FT%TZ) make signoff end" >> build/stage_times.log
 
 SIGNOFF_SLOW := parasitics/slow_1p08V_125C.spef
 SIGNOFF_FAST := parasitics/fast_1p32V_m40C.spef
@@ -48,7 +50,9 @@ $(GROUP_SO)/report.json:
 	$(MAKE) group-signoff
 
 top-signoff: top-eco $(GROUP_SO)/report.json
-	signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(TOP_SIGNOFF_CORES)
+	start=$$(date +%s); signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(TOP_SIGNOFF_CORES); \
+	status=$$?; echo "$$(date -u +%FT%TZ) rwv_top signoff $$(( $$(date +%s) - start ))" >> build/rwv_top/stage_times.log; \
+	exit $$status
 
 # The top's own checks read the top's extraction, so they follow its sign-off run
 top-own-checks: top-signoff

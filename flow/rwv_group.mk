@@ -58,9 +58,10 @@ define group_stage
 	if [ -f $(GROUP_STAMPS)/$(1) ] && [ "$$(cat $(GROUP_STAMPS)/$(1))" = "$$hash" ]; then \
 		echo "rwv_group $(1): up to date"; \
 	else \
-		rm -f $(GROUP_STAMPS)/$(1) && \
+		rm -f $(GROUP_STAMPS)/$(1) && start=$$(date +%s) && \
 		$(3) && \
-		echo $$hash > $(GROUP_STAMPS)/$(1); \
+		echo $$hash > $(GROUP_STAMPS)/$(1) && \
+		echo "$$(date -u +%FT%TZ) rwv_group $(1) $$(( $$(date +%s) - start ))" >> $(GROUP_BUILD)/stage_times.log; \
 	fi
 endef
 
@@ -139,7 +140,9 @@ group-eco: group-final
 
 # every check of sign-off on the final layout
 group-signoff: group-eco
-	signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j $(GROUP_CORES)
+	start=$$(date +%s); signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j $(GROUP_CORES); \
+	status=$$?; echo "$$(date -u +%FT%TZ) rwv_group signoff $$(( $$(date +%s) - start ))" >> $(GROUP_BUILD)/stage_times.log; \
+	exit $$status
 
 # The checks alone, on the placed database as it stands
 group-check:

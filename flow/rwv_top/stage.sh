@@ -39,9 +39,17 @@ case $action in
     rm -f "$stamp"
     mkdir -p "$TOP_STAMPS"
     echo "$digest" > "$stamp.pending"
+    date +%s > "$stamp.start"
     exit 1
     ;;
   record)
     mv "$stamp.pending" "$stamp"
+    # wall time of the stage, for the release run's record
+    if [ -f "$stamp.start" ]; then
+      seconds=$(( $(date +%s) - $(cat "$stamp.start") ))
+      echo "rwv_top $name: done in $seconds s"
+      echo "$(date -u +%FT%TZ) rwv_top $name $seconds" >> "$TOP_STAMPS/../stage_times.log"
+      rm -f "$stamp.start"
+    fi
     ;;
 esac
