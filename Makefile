@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all test model signoff own-checks top-signoff top-own-checks clean
+.PHONY: all test model signoff own-checks top-signoff top-own-checks lane-doc clean
 all: signoff
 
 include flow/rwv_group.mk
@@ -60,6 +60,12 @@ top-own-checks: top-signoff
 	scripts/scan_shift/scan_shift.sh build/rwv_top/eco/results/6_final.odb build/rwv_group/eco/results/6_final.odb
 	scripts/lane_report/lane_report.sh top $(TOP_FLAT) $(GROUP_FLAT)
 	scripts/flat_timing/flat_timing.sh $(TOP_FLAT) $(GROUP_FLAT)
+
+# Lane report table of the top into doc/lane_report.rst, from the files of
+# the last sign-off runs of both levels; LANE_RUN names the run in its first
+# line. It reads those files and starts no sign-off run.
+lane-doc: $(TOP_FLAT) $(GROUP_FLAT)
+	LANE_RUN="$(LANE_RUN)" LANE_COPY=doc/lane_report.rst scripts/lane_report/lane_report.sh top $(TOP_FLAT) $(GROUP_FLAT)
 
 clean:
 	rm -rf build/rwv_group build/rwv_top build/signoff

@@ -4,7 +4,9 @@
 #   lane_report.sh top TOP.odb TOP_SLOW.spef TOP_FAST.spef GROUP.odb GROUP_SLOW.spef GROUP_FAST.spef
 # With SPEF a netlist (.v) may stand in for a database. Without SPEF the
 # partition is judged from placement estimates.
-# LANE_WINDOW (0.4 ns) and LANE_INSERTION (1.0 ns) set the limits.
+# LANE_WINDOW (0.4 ns) and LANE_INSERTION (1.0 ns) set the limits. The table
+# lane_report.rst names the run given in LANE_RUN. LANE_COPY names a file
+# (from the project root) that gets the table when both corners pass.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -20,10 +22,11 @@ export LANE_LEVEL=$level
 export LANE_WINDOW=${LANE_WINDOW:-0.4}
 export LANE_INSERTION=${LANE_INSERTION:-1.0}
 export LANE_SDC=${LANE_SDC:-constraints/rwv_$level.func.sdc}
+export LANE_RUN=${LANE_RUN:-unnamed run}
 
 fail() { echo "LANES FAIL ($level): $*"; exit 1; }
 
-for tool in openroad sta timeout; do
+for tool in openroad sta timeout python3; do
   command -v $tool >/dev/null || fail "$tool is not on PATH"
 done
 shift
@@ -72,17 +75,44 @@ else
 fi
 
 status=0
+results=()
 for corner in slow fast; do
-  export LANE_CORNER=$corner LANE_SPEFS=${spefs[$corner]:-}
+  export LANE_CORNER=$corner LANE_SPEFS=${spefs[$corner]:-} LANE_ROWS=$out/$corner.rows
   run=0
   timeout "$time_limit" "${tool[@]}" "$here/lane_report.tcl" > "$out/$corner.log" 2>&1 || run=$?
   sed -n '/^PRE-TREE\|^lane report/,$p' "$out/$corner.log"
   if [ $run -eq 124 ]; then
     echo "LANES FAIL ($level, $corner): timed out after $time_limit s"
+    results+=(--result $corner=timeout)
   elif ! grep -q "^LANES PASS" "$out/$corner.log"; then
     grep -q "^lane report" "$out/$corner.log" || tail -15 "$out/$corner.log"
     echo "LANES FAIL ($level, $corner): see $out/$corner.log"
   fi
-  grep -q "^LANES PASS" "$out/$corner.log" && [ $run -eq 0 ] || status=1
+  if grep -q "^LANES PASS" "$out/$corner.log" && [ $run -eq 0 ]; then
+    results+=(--result $corner=pass)
+  else
+    status=1
+  fi
 done
+
+# table of both corners
+inputs=()
+for file in "$@"; do
+  inputs+=("${file#$root/}")
+done
+[ -n "$LANE_SPEFS" ] || results+=(--estimate)
+if python3 "$here/lane_table.py" "${results[@]}" "$out" "${inputs[@]}"; then
+  echo "table: $out/lane_report.rst"
+else
+  echo "LANES FAIL ($level): the table could not be written"
+  status=1
+fi
+if [ -n "${LANE_COPY:-}" ]; then
+  if [ $status -eq 0 ]; then
+    cp "$out/lane_report.rst" "$LANE_COPY" || fail "could not copy the table to $LANE_COPY"
+    echo "table copied to $LANE_COPY"
+  else
+    echo "table not copied to $LANE_COPY, because the check failed"
+  fi
+fi
 exit $status

@@ -8,15 +8,18 @@ set insertion_limit $env(LANE_INSERTION)
 set estimate [expr {$env(LANE_SPEFS) eq ""}]
 
 # libraries of the corner
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow's and the sign-off's standard-cell Liberty is the platform's; the
+# kit's copy in libs.ref is a later revision with other delays. The queue
+# bank's view is only in the kit.
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_names [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $corner_names $corner] cell_view sram_view
-read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
-}
+read_liberty $platform/$cell_view.lib
+read_liberty $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_view.lib
+read_liberty $kit/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_view.lib
 
 # design and parasitics
 if {$estimate} {
@@ -97,7 +100,8 @@ foreach kind {rd_data rd_valid} {
                 } else {
                     set boundary [lindex $inside 0]
                 }
-                dict set flops $flop $delay [list $data_delay $clock_delay $flop_clock $boundary]
+                set edge [dict get {^ rise v fall} [[$path_end target_clk_edge] transition]]
+                dict set flops $flop $delay [list $data_delay $clock_delay $flop_clock $boundary $edge]
             }
         }
         lappend rows [list "$kind\[$track\]" $flops]
@@ -130,35 +134,38 @@ puts "lane report, $level, $corner corner: data minus rck arrival at each captur
 puts [format "%-14s %-46s %9s %9s %10s" lane "capture flop" "skew min" "skew max" "insertion"]
 set misses 0
 set flop_count 0
+set table_rows {}
+proc miss {text} {
+    global misses table_rows
+    puts "MISS $text"
+    lappend table_rows [list miss $text]
+    incr misses
+}
 foreach row $rows {
     lassign $row lane flops
     if {[dict size $flops] != 2} {
-        puts "MISS $lane reaches [dict size $flops] capture flops, two are expected"
-        incr misses
+        miss "$lane reaches [dict size $flops] capture flops, two are expected"
     }
     dict for {flop figures} $flops {
         incr flop_count
         if {![dict exists $figures max] || ![dict exists $figures min]} {
-            puts "MISS $lane -> $flop has no setup or no hold path"
-            incr misses
+            miss "$lane -> $flop has no setup or no hold path"
             continue
         }
-        lassign [dict get $figures max] late_data early_clock flop_clock boundary
+        lassign [dict get $figures max] late_data early_clock flop_clock boundary edge
         lassign [dict get $figures min] early_data late_clock
         set late [expr {$late_data - $early_clock}]
         set early [expr {$early_data - $late_clock}]
         if {$level eq "group"} {
             set insertion $late_clock
         } elseif {$boundary eq ""} {
-            puts "MISS $lane -> $flop: its clock path enters no partition"
-            incr misses
+            miss "$lane -> $flop: its clock path enters no partition"
             continue
         } else {
             set half_period [expr {[get_property [get_clocks [lane_clock $level 0]] period] / 2.0}]
             set insertion [partition_insertion $boundary $flop_clock $half_period]
             if {$insertion eq ""} {
-                puts "MISS $lane -> $flop: no rck edge at $boundary within half a period of the flop's clock"
-                incr misses
+                miss "$lane -> $flop: no rck edge at $boundary within half a period of the flop's clock"
                 continue
             }
         }
@@ -168,9 +175,20 @@ foreach row $rows {
             incr misses
         }
         puts [format "%-14s %-46s %9.3f %9.3f %10.3f%s" $lane $flop $early $late $insertion $mark]
+        lappend table_rows [list flop $lane $edge $early_data $late_data $early_clock $late_clock \
+                                $early $late $insertion [expr {$mark ne ""}]]
     }
 }
 puts "$flop_count capture flops, $misses out of window"
+
+# figures for the table, one tab-separated line a flop or a miss
+if {[info exists env(LANE_ROWS)]} {
+    set rows_file [open $env(LANE_ROWS) w]
+    foreach row $table_rows {
+        puts $rows_file [join $row \t]
+    }
+    close $rows_file
+}
 if {$flop_count != 4 * $lane_count} {
     puts "LANES FAIL: [expr {4 * $lane_count}] capture flops expected"
     exit 1
