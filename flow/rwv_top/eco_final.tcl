@@ -69,6 +69,15 @@ set signature [dict create]
 foreach net [$block getNets] {
     dict set signature [$net getName] [net_signature $net]
 }
+# Master and place of each instance, so that the nets of a resized or moved
+# cell are routed again too
+proc inst_signature {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set placement [dict create]
+foreach inst [$block getInsts] {
+    dict set placement [$inst getName] [inst_signature $inst]
+}
 
 remove_fillers
 source $::env(TOP_HOOKS)/fastroute.tcl
@@ -152,7 +161,19 @@ foreach pin [get_pins u_group*/clk_core] {
 }
 unset_case_analysis [get_ports scan_mode]
 
-# Hold first, on sign-off's extraction of the nets as they stand.
+# Setup, only where sign-off's extraction leaves less than 0.02 ns. Resized
+# cells are unlocked, so that legalisation can make room for them.
+set setup_margin 0.02
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+    foreach inst $locked {
+        if {[lindex [dict get $placement [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Hold, on sign-off's extraction of the nets as they stand
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
 detailed_placement
 
@@ -221,15 +242,29 @@ foreach inst $locked {
 }
 report_stage "after placement of the ECO, on the placement estimate"
 
-set touched 0
+set changed {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $signature $name] || [dict get $signature $name] ne [net_signature $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
+        lappend changed $net
     }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placement $name] && [dict get $placement $name] eq [inst_signature $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend changed $net
+        }
+    }
+}
+set touched 0
+foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
 }
 puts "nets routed again: $touched"
 global_connect
