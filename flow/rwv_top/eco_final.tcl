@@ -259,6 +259,22 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A detailed route that stopped at a pin without an access point (DRT-1231)
+# names the pin. The stage then runs this script again with that pin's net
+# in ECO_REROUTE_PINS, whose wires go too, as the router needs.
+if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
+    set handle [open $::env(ECO_REROUTE_PINS)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [$inst findITerm [string range $name [expr {$slash + 1}] end]] eq "NULL"} {
+            error "no pin $name to route again"
+        }
+        lappend changed [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        puts "routed again for its pin access: $name"
+    }
+    close $handle
+}
 set touched 0
 foreach net [lsort -unique $changed] {
     if {[$net getWire] ne "NULL"} {

@@ -81,9 +81,16 @@ top-eco: top-final
 	    { signoff run signoff/rwv_top.toml -D top_layout=$(TOP_WORK)/results --only parasitics \
 	        --out $(TOP_ECO)/extraction -j $(TOP_CORES) > $(TOP_ECO)/logs/6_0_extraction.log; \
 	      grep -q '^PASS  parasitics' $(TOP_ECO)/logs/6_0_extraction.log; } && \
-	    $(TOP_CLOCK_ENV) ECO_RESULTS=$(TOP_ECO)/results ECO_REPORTS=$(TOP_ECO)/reports \
-	      ECO_PARASITICS=$(TOP_ECO)/extraction/parasitics MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	      openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/eco_final.tcl > $(TOP_ECO)/logs/6_0_eco.log && \
+	    for attempt in 1 2 3; do \
+	      $(TOP_CLOCK_ENV) ECO_RESULTS=$(TOP_ECO)/results ECO_REPORTS=$(TOP_ECO)/reports \
+	        ECO_PARASITICS=$(TOP_ECO)/extraction/parasitics MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	        ECO_REROUTE_PINS=$(TOP_ECO)/reroute_pins.txt \
+	        openroad -exit -no_init -threads $(TOP_CORES) $(TOP_HOOKS)/eco_final.tcl > $(TOP_ECO)/logs/6_0_eco.log \
+	        && break; \
+	      grep -o 'DRT-1231\] Pin [^ ]*' $(TOP_ECO)/logs/6_0_eco.log | cut -d' ' -f3 >> $(TOP_ECO)/reroute_pins.txt || exit 1; \
+	      cp $(TOP_ECO)/logs/6_0_eco.log $(TOP_ECO)/logs/6_0_eco_attempt_$$attempt.log; \
+	      [ $$attempt -lt 3 ] || exit 1; \
+	    done && \
 	    $(TOP_ECO_ORFS) do-6_report && $(TOP_ECO_ORFS) do-gds && \
 	    { signoff run signoff/rwv_top.toml -D top_layout=$(TOP_ECO)/results --only parasitics \
 	        --out $(TOP_ECO)/final_extraction -j $(TOP_CORES) > $(TOP_ECO)/logs/6_2_extraction.log; \
