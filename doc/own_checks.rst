@@ -241,12 +241,17 @@ dummy loads) are listed by OpenSTA as unannotated and are skipped.
 
 The constraints are the top's functional SDC with ``clock_tree_built`` set,
 so that clocks are propagated and the port delays count from the mean
-clk_core arrival. Flat, that mean includes the partitions' flops, so port
-slack here is not the port budget that the sign-off judges. Paths that start
-or end at a port are therefore listed in rows of their own (``clk_core
-ports``) and do not fail the run. The lanes are covered by the lane report. The top's SDC sees the
-partitions through their abstract and holds none of their internal
-exceptions. We add the one that matters flat: the FIFO crossings between
+arrival of each clock's registers. Flat, the clk_core mean takes in the
+partitions' 20,568 flops beside the top's 3,749, while the sign-off, which
+sees each partition as a Liberty cell, takes the top's registers alone. The
+flow aims the top's registers at the middle of the partitions' flops, so the
+two references stay close (route 4: a mean of 4.356 ns over every sink
+against 4.347 ns over the top's own, slow corner), and port paths are judged
+like the others. They are listed in rows of their own (``clk_core ports``),
+so that a port budget shows apart. The lanes are covered by the lane report.
+The hclk registers are all in the top, so the hclk port rows have the
+sign-off's reference exactly. The top's SDC sees the partitions through
+their abstract and holds none of their internal exceptions. We add the one that matters flat: the FIFO crossings between
 each rck and clk_core get the partition's bound (``crossing_max`` read from
 the partition's functional SDC, 8.0 ns, as a max delay without clock latency
 and a hold false path, both ways). Without it the Gray pointers are timed as
@@ -466,6 +471,16 @@ were derived from the top after its clock tree, in the build folder, with the
      - the insertion (4.86 ns), the spread (0.62 ns) and both pair skews
        (0.37 ns) added to the misses at the slow corner, the spread
        (0.35 ns) at the fast corner
+   * - flat timing
+     - ``flat_ahb_budget.sed`` on the top's functional SDC (AHB input
+       budget 8.5 ns in place of 8.3), route 4
+     - fail, hclk port setup -0.155 ns on 3 endpoints at the slow corner;
+       the same layout passes with the real SDC
+   * - lane report, top
+     - ``lane_top_slow_data5.sed``, a delay cell in place of the input
+       buffer of ``rd_data[5]``, route 3
+     - fail, ``rd_data[5]`` at +0.503 to +0.800 ns at the slow corner (2 of
+       128 out of window), table not copied
 
 A single flop in the partition's report path with its reset tied high does
 not fail the X check. The verdict and report registers clear within the

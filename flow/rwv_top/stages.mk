@@ -58,9 +58,9 @@ top-final: top-route
 	    $(call top_clock_report,6_final,CLOCK_REPORT_ONLY=1) && \
 	    $(TOP_STAGE) record final $(TOP_STAMPS)/route.sha256 $(TOP_FINAL_INPUTS) )
 
-# The routed top's picture
-top-route-picture: top-final
-	$(TOP_SCRIPT_ENV) TOP_PICTURE_ODB=$(TOP_WORK)/results/6_final.odb openroad -exit -no_init $(TOP_HOOKS)/layout_picture.tcl
+# The routed top's picture, after its ECO
+top-route-picture: top-eco
+	$(TOP_SCRIPT_ENV) TOP_PICTURE_ODB=$(TOP_WORK)/eco/results/6_final.odb openroad -exit -no_init $(TOP_HOOKS)/layout_picture.tcl
 	klayout -b -r $(TOP_HOOKS)/layout_picture.py -rd boxes=$(TOP_WORK)/reports/layout_boxes.txt \
 	  -rd png=$(TOP_WORK)/reports/layout_routed.png
 

@@ -137,6 +137,14 @@ proc paths_by_clock {delay} {
 lassign [paths_by_clock max] setup setup_pairs
 lassign [paths_by_clock min] hold hold_pairs
 
+proc tcl::mathfunc::sum {args} {
+    set total 0.0
+    foreach value $args {
+        set total [expr {$total + $value}]
+    }
+    return $total
+}
+
 # clk_core arrival at every flop and macro clock pin, by level. Every core
 # sink is a rising-edge one, which the latency report below confirms. The
 # scan lockup latches hang early on the tree on purpose and are left out, as
@@ -201,9 +209,11 @@ if {[llength $unannotated] > 0} {
     lappend misses "parasitics missing on [llength $unannotated] nets"
 }
 
-# Port paths count from the mean clk_core arrival, which flat takes over the
-# partitions' flops too. They are listed apart and not judged, since the
-# port budgets are the sign-off's.
+# Port paths count from the mean arrival of their clock's registers, which
+# flat takes over the partitions' flops too, where sign-off sees only the
+# top's. They are listed apart, so that a port budget shows on its own row,
+# and judged like the rest: with the top's registers aimed at the middle of
+# the partitions' flops the two references differ by a few picoseconds.
 puts ""
 puts [format "%-16s %10s %11s %8s %10s %11s %8s" "capture" "setup WNS" "setup TNS" "failing" "hold WNS" "hold TNS" "failing"]
 set worst_ends {}
@@ -215,9 +225,7 @@ foreach clock [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
             lappend row [format "%10.3f %11.3f %8d" $wns $tns $count]
             if {$count > 0} {
                 lappend worst_ends "worst $check endpoint on $clock: $worst"
-                if {![string match "* ports" $clock]} {
-                    lappend misses "$check on $clock"
-                }
+                lappend misses "$check on $clock"
             }
         } else {
             lappend row [format "%10s %11s %8s" - - -]
@@ -231,7 +239,7 @@ foreach line $worst_ends {
 
 puts ""
 puts "clk_core arrival from the clk_core pin (ns), late and early"
-puts [format "%-10s %7s %9s %9s %9s %9s" level sinks "late min" "late max" "early min" "early max"]
+puts [format "%-10s %7s %9s %9s %9s %9s %9s" level sinks "late min" "late max" "early min" "early max" "mean"]
 set all_late {}
 set all_early {}
 set latest {}
@@ -249,9 +257,14 @@ dict for {region sinks} $regions {
     if {$latest eq "" || [lindex $last 0] > [lindex $latest 0]} {
         set latest $last
     }
-    puts [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f" $region [llength $sinks] \
+    set mean [expr {([tcl::mathfunc::sum {*}$late] + [tcl::mathfunc::sum {*}$early]) / (2.0 * [llength $sinks])}]
+    puts [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f %9.3f" $region [llength $sinks] \
               [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-              [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+              [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $mean]
+}
+if {[llength $all_late] > 0} {
+    puts [format "mean over every sink %.3f ns, the port reference here" \
+              [expr {([tcl::mathfunc::sum {*}$all_late] + [tcl::mathfunc::sum {*}$all_early]) / (2.0 * [llength $all_late])}]]
 }
 if {[llength $unclocked] > 0} {
     puts "[llength $unclocked] clk_core sinks without an arrival, e.g. [join [lrange $unclocked 0 4] {, }]"
