@@ -186,11 +186,35 @@ foreach line [split $violations "\n"] {
     if {![string match "*VIOLATED*" $line]} continue
     set name [lindex $line 0]
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [get_nets -of_objects $pin]
-    if {[get_full_name $net] ne "scan_mode" && [lsearch -exact $repair_nets [get_full_name $net]] < 0} {
-        lappend repair_nets [get_full_name $net]
+    if {$pin ne ""} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net $name
+    } else {
+        error "no pin or port $name in the violators' report"
     }
+    if {$net ne "scan_mode" && [lsearch -exact $repair_nets $net] < 0} {
+        lappend repair_nets $net
+    }
+}
+
+# Queue bank inputs within 15% of the banks' 0.595 ns slew limit get a
+# buffer beside the pin. Route 4 read A_DIN[18] of bank 1 at 0.610 ns on
+# sign-off's extraction, where the placement estimate that repair_net works
+# on read it well inside its margin.
+set bank_limit 0.5952
+set bank_count 0
+foreach pin [get_pins u_rewrite_queue.u_queue_bank*.u_sram/A_*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.85 * $bank_limit} continue
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {[$box yMin] / double($units) - 6.0}]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+        -location [list $x $y] -buffer_name eco_bank_buffer_$bank_count -net_name eco_bank_net_$bank_count
+    puts [format "bank input %s: %.3f ns, a buffer beside it" [get_full_name $pin] $slew]
+    incr bank_count
 }
 
 # scan_mode: a buffer under the port for every load, then one beside each
@@ -308,4 +332,4 @@ global_connect
 
 write_db $eco/6_1_fill.odb
 file copy -force $results/6_final.sdc $eco/6_1_fill.sdc
-puts "eco: $leg_count clock leg buffers, $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"
+puts "eco: $leg_count clock leg buffers, $bank_count bank input buffers, $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"
