@@ -1,7 +1,6 @@
 # Timing view and abstract of the routed top, one corner per session
 
 set corner $::env(ABSTRACT_CORNER)
-set top_results $::env(TOP_RESULTS)
 set out $::env(HANDOFF_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -14,8 +13,10 @@ foreach library [dict get $libraries $corner] {
     read_liberty $library
 }
 
-read_db $top_results/6_final.odb
-read_spef $top_results/6_final.spef
+# Sign-off's extraction at this corner, on the database that it extracted
+read_db $::env(TOP_ODB)
+read_spef $::env(ABSTRACT_SPEF)
+puts "rwv_top $corner: [file tail $::env(TOP_ODB)] with [file tail $::env(ABSTRACT_SPEF)]"
 
 # The functional SDC without driving cells, so that no arc of the view holds
 # the board-side driver of the clock port
