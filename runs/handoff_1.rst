@@ -226,7 +226,7 @@ Findings
   these arcs until this is understood.
 * The channel block's LEF has only the 148 north pins, so ``clk_core`` and
   ``line_clk0`` to ``line_clk3`` of its stub and Liberty have no pin yet.
-* The SDCs of both levels source the sign-off helper for
+* The SDCs of both levels source the sign-off command's SDC procedures for
   ``at_mean_arrival``, and their port budgets refer to the layout's clock
   latency once ``clock_tree_built`` is set. The read-back sets it, as
   sign-off does.
