@@ -246,7 +246,7 @@ partitions' 20,568 flops beside the top's 3,749, while the sign-off, which
 sees each partition as a Liberty cell, takes the top's registers alone. The
 flow aims the top's registers at the middle of the partitions' flops, so the
 two references stay close (route 4: a mean of 4.356 ns over every sink
-against 4.347 ns over the top's own, slow corner), and port paths are judged
+against 4.346 ns over the top's own, slow corner), and port paths are judged
 like the others. They are listed in rows of their own (``clk_core ports``),
 so that a port budget shows apart. The lanes are covered by the lane report.
 The hclk registers are all in the top, so the hclk port rows have the
@@ -296,11 +296,10 @@ corner and the other clocks' trees are left to each level's sign-off.
 Last runs
 ---------
 
-The X checks and the partition's scan shift ran on the synthesized netlists
-and on the partition placed through scan stitching. The other runs took the
-routed top (``6_final.odb``, extracted by a sign-off run limited to the
-``parasitics`` check) with the partition of an older RTL (the
-``layout/final.odb`` and the two SPEF of its own sign-off run).
+The last runs took the partition's route 5 (the ``layout/final.odb`` and
+SPEF of its complete sign-off run) and the top's route 4 (those of its
+partial sign-off run ``build/rwv_top/signoff_a``, which extracted the
+ECO layout), with the X checks on both levels' synthesized netlists.
 
 .. list-table::
    :header-rows: 1
@@ -310,117 +309,56 @@ routed top (``6_final.odb``, extracted by a sign-off run limited to the
      - result
    * - X check, partition
      - ``rwv_group`` ``1_2_yosys.v``
-     - pass, 428 clk_core cycles, no X on ``rpt_valid`` or ``scan_out``
+     - pass, 428 clk_core cycles
    * - X check, top
-     - ``rwv_top`` ``1_2_yosys.v`` with the partition's ``1_2_yosys.v``
-     - pass, 428 clk_core and 214 hclk cycles, no X on any control output
+     - ``rwv_top`` ``1_2_yosys.v`` with the partition's
+     - pass, 428 clk_core and 214 hclk cycles
    * - scan shift, partition
-     - ``3_place.odb``
-     - pass, chains of 1,398, 1,398, 1,398 and 1,396 flops (5,590), one
-       lockup latch in chain 0, no edge on any of the 1,117 reset nets
+     - partition route 5, ECO layout
+     - pass, 4 chains, 1,716 scan_clk cycles, no reset edge
    * - scan shift, top
-     - routed top with the routed partition
-     - pass, 16 chains of 1,650 to 1,710 flops (27,289 in all), 20 lockup
-       latches, no edge on any of the 5,442 reset nets, 1,966 scan_clk cycles
+     - top route 4 with partition route 5
+     - pass, 16 chains, 27,289 scan flops, 1,966 scan_clk cycles, no edge on
+       any of the 5,451 reset nets
    * - lane report, partition
-     - routed partition
-     - fail at the slow corner (32 of 32 flops out of window), pass at the
-       fast corner
+     - partition route 5
+     - pass, -0.036 to +0.150 ns slow, +0.002 to +0.067 ns fast, rck
+       insertion 0.567 to 0.596 ns
    * - lane report, top
-     - routed top with the routed partition
-     - fail at the slow corner (128 of 128 out of window), pass at the fast
-       corner
+     - top route 4 with partition route 5
+     - pass, +0.058 to +0.257 ns slow, +0.041 to +0.111 ns fast, rck
+       insertion 0.565 to 0.593 ns (``doc/lane_report.rst``)
    * - flat timing
-     - routed top with the routed partition
-     - fail, clock tree targets met, negative slack at both corners
+     - top route 4 with partition route 5
+     - pass at both corners
 
-The lanes arrive too early at the slow corner on both levels, by up to
-0.33 ns beyond the window on the rising-edge flops. The rck insertion is
-within its limit. The partition's own figures match the sign-off's hold
-report of the same layout within 15 ps (for ``rd_data[0]`` into
-``data_rise[0]`` an rck insertion of 0.904 against 0.894 ns).
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - corner
-     - flops
-     - skew (ns)
-     - insertion (ns)
-   * - partition
-     - slow
-     - rising edge
-     - -0.80 to -0.67
-     - 0.90
-   * - partition
-     - slow
-     - falling edge
-     - -0.48 to -0.39
-     - 0.58
-   * - partition
-     - fast
-     - rising edge
-     - -0.30 to -0.24
-     - 0.34
-   * - partition
-     - fast
-     - falling edge
-     - -0.20 to -0.16
-     - 0.24
-   * - top
-     - slow
-     - rising edge
-     - -0.73 to -0.55
-     - 0.90 to 0.91
-   * - top
-     - slow
-     - falling edge
-     - -0.44 to -0.27
-     - 0.61 to 0.63
-   * - top
-     - fast
-     - rising edge
-     - -0.27 to -0.20
-     - 0.34 to 0.35
-   * - top
-     - fast
-     - falling edge
-     - -0.18 to -0.11
-     - 0.24 to 0.26
-
-Flat, the core tree meets its targets at both corners, and the top's own
-sinks lie within the partitions' range:
+Flat timing, by level (late arrivals, ns):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - top sinks (ns)
-     - partition sinks (ns)
-     - insertion (ns)
-     - spread (ns)
-     - pair skew, setup and hold (ns)
+     - top sinks
+     - partition sinks
+     - insertion
+     - spread, late and early
+     - least slack
    * - slow
-     - 4.48 to 4.86
-     - 4.24 to 4.86
-     - 4.86
-     - 0.62
-     - 0.37, 0.37
+     - 4.374 to 4.718
+     - 4.376 to 4.792
+     - 4.792
+     - 0.418, 0.378
+     - setup +0.038 (hclk port), +0.203 (clk_core)
    * - fast
-     - 1.90 to 2.10
-     - 1.89 to 2.24
-     - 2.24
-     - 0.35
-     - 0.22, 0.22
+     - 1.850 to 2.036
+     - 1.975 to 2.169
+     - 2.169
+     - 0.319, 0.289
+     - hold +0.051 (clk_core), +0.052 (rck, inside the partitions)
 
-The slack does not. Port paths aside, the slow corner misses setup on
-clk_core (-0.314 ns, 280 endpoints), worst from ``symbol_update[2]`` to
-``u_syndrome_a.state[12]`` inside ``u_group2``. The partition's own sign-off
-has the same path at -0.140 ns, so the partition misses it already. The fast
-corner misses hold on clk_core (-0.011 ns, 8 endpoints) and on rck3
-(-0.001 ns, 1 endpoint). Of the port paths, which are left to the sign-off,
-hclk setup is at -0.162 ns at the slow corner.
+On the top's route 3 the flat check failed on the spread (0.754 ns), and,
+with the kit's later Liberty, on an hclk port path and a partition hold
+path. The route 4 record gives the causes.
 
 Each script was also seen to fail on a bad input. The two bad top netlists
 were derived from the top after its clock tree, in the build folder, with the
@@ -487,6 +425,6 @@ not fail the X check. The verdict and report registers clear within the
 first clock cycles of reset while ``cfg_enable`` is 0, so the X never reaches
 ``rpt_valid``.
 
-The top's checks have run only with the partition of an older RTL, and its
-figures should be taken again once the partition's current run is routed
-and signed off.
+The top's checks read the extraction of a partial sign-off run of route 4,
+since no complete run of route 4 has been made. A complete run extracts the
+same layout with the same command.

@@ -292,9 +292,13 @@ double-spaced Metal4 and Metal5 from the middle of the north edge.
 
 The rck capture tree is kept apart from the rest of the rck domain: the pin,
 the mux and one or two buffers reach the 32 capture flops within 1.0 ns, and
-the lanes are delayed so that data arrive about 0.15 ns before the clock. That
-leaves at least 0.3 ns to either end of the 0.4 ns window at both corners. The
-FIFO storage hangs on a deeper branch of the same clock.
+each lane's input buffer is a delay cell, placed with its capture flops by the
+lane pins. The plan was data about 0.15 ns before the clock, with 0.3 ns to
+either end of the 0.4 ns window. Routed, the data arrive after the clock, by
++0.06 to +0.26 ns at the slow corner and +0.04 to +0.11 ns at the fast
+corner (top route 4, own lane report), which leaves at least 0.14 ns to the
+late end of the window. The FIFO storage hangs on a deeper branch of the same
+clock.
 
 Power
 -----
@@ -310,7 +314,7 @@ Scan and size
 -------------
 
 Every flop becomes a scan flop (sg13g2_sdfrbp). A partition has four chains of
-about 1,400 flops (1,398, 1,398, 1,398 and 1,396 in the first placement), and top chain k runs through partition k/4's chain k mod 4
+about 1,460 flops (1,460, 1,460, 1,460 and 1,458 after routing), and top chain k runs through partition k/4's chain k mod 4
 and then a segment of the top's own flops. Lockup latches join domains, and
 no chain ends on a synchronizer's first stage. The estimates were 16,000 cells
 per partition and 10,000 at the top, about 74,000 placed. The first synthesis
