@@ -27,7 +27,7 @@ did not produce the figure.
      - -
      - -
      - -
-     - 1,285,484 (51.9% with banks)
+     - 1,285,484 with banks, after placement and repair (50.3% of the core at the floorplan)
    * - rwv_top_place_1
      - rwv_top
      - detailed placement, ideal clocks
@@ -109,3 +109,30 @@ did not produce the figure.
      - 0
      - 0 (sign-off drc)
      - 39,046 cells placed (sign-off figure)
+   * - rwv_group_route_5
+     - rwv_group
+     - route 4's routed database through a new ECO (sign-off's extraction, fast hold at 0.05 ns), views from sign-off's extraction; complete recorded sign-off run, SIGNOFF PASS
+     - +0.242 (sign-off)
+     - 0
+     - +0.051 func, +0.039 shift (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 838,793 (sign-off cell area)
+   * - rwv_top_route_4
+     - rwv_top
+     - GDS from synthesis on partition route 5's views, clock model with the late derate, ECO with clock legs, setup and bank slews; partial sign-off runs (all but drc and mutants) pass, own checks pass; no complete run
+     - +0.038 (sign-off, partial run)
+     - 0
+     - +0.066 func, +0.087 shift (sign-off, fast)
+     - 0
+     - not run on this layout (router: 0)
+     - 39,123 cells placed (sign-off figure)
+   * - handoff_1
+     - both
+     - hand-off views of top route 4 and partition route 5, read back as an integrator would: 21 steps passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
