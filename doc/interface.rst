@@ -605,7 +605,10 @@ Resets
      - partitions (capture and FIFO write sides through their own
        synchronizer once rck runs), scheduler, queue, counters, shadows
      - ``req_valid`` is low. AHB configuration writes are taken and sent
-       after the reset. Counter reads end with ERROR. STATUS reads give
+       after the reset. Counter reads end with ERROR, but a read whose
+       last two hclk cycles meet the assertion of ``rst_n`` can end OKAY
+       with the value taken before the reset, since the reset reaches
+       the hclk side through a two-flop synchronizer. STATUS reads give
        CORE_RESET = 1
    * - hresetn
      - 16 hclk cycles

@@ -474,12 +474,12 @@ Mutants
 -------
 
 Each level draws 30 mutants over all modules and 20 more in control logic.
-The bars are 26 of 30 and 14 of 20. The last complete sign-off runs caught
-20 of 30 at the top and 23 of 30 in the partition. Each of their survivors
-was then run alone against the same mutant netlists with this version. From
-those runs the top should catch 24 of 30 and the partition 26 of 30 and 18
-of 20 in control logic. The full runs below were not finished when this was
-written.
+The bars are 26 of 30 and 14 of 20. The top figures below come from the
+full run named in the table, in which two control mutants (queue bank
+enable, framer position) were set aside by rule and redrawn. The
+partition's figures come from its complete sign-off run on route 5, made
+with the bench before the two cases of the arbitration run's end (below)
+were added; its draw has not been run with them.
 
 .. list-table::
    :header-rows: 1
@@ -489,13 +489,13 @@ written.
      - control logic
      - run
    * - rwv_top
-     - 24 of 30 expected
-     - 17 of 20 or more
-     - ``build/verif/t_final``
+     - 26 of 30
+     - 17 of 20
+     - ``signoff run signoff/rwv_top.toml --only design,bench,coverage,mutants -j 2 --out build/mutants_work/top_2``
    * - rwv_group
-     - 26 of 30 expected
-     - 18 of 20 expected
-     - ``build/verif/g_final``
+     - 26 of 30
+     - 19 of 20
+     - complete sign-off run of rwv_group route 5
 
 Mutants that earlier runs left alive are now caught by these cases:
 
@@ -519,28 +519,52 @@ Mutants that earlier runs left alive are now caught by these cases:
   15 requests no longer leave one per cycle.
 - The framer's search after a missed header, its set increment with bit 7
   forced and its choice of the data window on a relock: the slips.
+- Bit 2 of a report age in the verdict's grant mux of group 3. The stuck bit
+  is in the mux stage of track 1, so only a report of track 24 taken at a
+  pending age of 4 to 7 leaves the partition 4 cycles too young. In the
+  arbitration run's third burst track 24 is taken at age 7, but the row of
+  s + F was already full from the second burst, and the search went on to
+  the slot that s + F + 1 gives anyway. The run now ends with a burst of
+  group 3 alone (set 26, F = 6), again with track 24 an entry late, onto
+  rows that nothing has booked. Track 24 is allocated at age 12 and must
+  take 33/25, and the mutant gives 32/25.
+- The counter fetch's value flag stuck at 1. The holding register then
+  loads the counter port in every cycle, and rst_n clears that port, so a
+  read whose acknowledge has already crossed when the core enters reset
+  returns 0. The arbitration run ends with two reads of FAIL_COUNT[24]. The
+  first gives the value and the number of wait states, and in the second
+  rst_n falls a quarter core cycle after the hclk edge before the one that
+  ends the read, too late for CORE_RESET to turn it into an ERROR. It must end with ERROR or with the
+  first read's value, because the holding register keeps its value through
+  rst_n (Lavender-RWV specification, section Resets). The design gives OKAY
+  with the value, and the mutant OKAY with 0.
 
-The survivors change nothing that the ports can show, or only outside what
-the interface defines:
+The survivors change nothing that the ports can show, or only what the
+interface leaves open:
 
-- A lost reset on the syndrome state of a track. A pair's first symbol
-  starts the state from zero, and a truncated pair carries SYNDROME in any
-  case.
+- A lost reset on the syndrome state of a track. Byte pair 0 of every pair
+  starts the state from zero in place of the stored value, and a truncated
+  pair carries SYNDROME whatever its state, so the reset value never
+  reaches a verdict.
 - A lost reset on a falling-edge data capture flop. Its value is replaced at
   the first falling rck edge, before the first entry is written, and it
   counts only where its valid flop, which is reset, is high.
-- An inverted bit in the comparator's read arbiter pointer. It only changes
-  the order of the bank reads, which run far ahead of the bytes.
-- A lost reset on the valid flag of a report buffer head at the top. After a
-  core reset the buffer grants a few all-zero count-only reports, which
-  allocate nothing and add nothing to any counter.
-- The counter fetch's value flag stuck at 1. The acknowledge rises one core
-  cycle early, but the holding register has the value before hclk samples
-  it, so only the number of wait states moves, within 4 to 8.
-- Bit 2 of a report age in the verdict's grant mux of group 3. The
-  arbitration run takes track 24's report at a pending age of 7 and
-  allocates it at age 12, yet the mutant leaves every request unchanged,
-  which is not understood yet.
+- An inverted bit in the comparator's read arbiter pointer (track 6 of
+  group 3). Track 6 is then passed over until tracks 0 to 5 and 7 are
+  served, so it waits at most one more round of eight reads. Each track
+  holds its next word about 38 cycles before it needs it, and with the echo
+  at least one pair ahead of the readback, as the interface requires, every
+  word is written long before its bytes arrive. Only an echo that falls
+  behind the readback would show the order, and the interface does not
+  define that case.
+- A lost reset on the valid flag of a report buffer head at the top. A flag
+  that is set when rst_n falls keeps itself set through the reset, because
+  the head is granted in every cycle and the count wraps. After the reset
+  the buffer grants four all-zero count-only reports, which allocate
+  nothing and add 0 to the mismatch counter of the partition's track 0.
+  They also move the round robin pointer, so the first contention after
+  the reset may start at another partition. The interface does not fix
+  where the round robin starts, so the bench does not test it.
 - The rck clock mux of the partition stuck on rck in scan mode. It shows
   only in how lanes are sampled while scan_mode is 1, which the interface
   does not define.

@@ -13,7 +13,7 @@ module rwv_tb;
   localparam int WATCHDOG_ALLOCATION = 280;
   localparam int WATCHDOG_BACKPRESSURE = 210;
   localparam int WATCHDOG_DEAD_TRACK = 255;
-  localparam int WATCHDOG_ARBITRATION = 195;
+  localparam int WATCHDOG_ARBITRATION = 225;
   localparam int WATCHDOG_RESET = 190;
   localparam int WATCHDOG_SCAN = 80;
   localparam int WATCHDOG_OTHER = 170;
@@ -2514,6 +2514,51 @@ module rwv_tb;
     window_flights.delete();
   endtask
 
+  // Counter read cut by a core reset. A plain read of the same counter gives
+  // its value and its wait states w, and the second read has rst_n fall a
+  // quarter core cycle after the hclk edge before the one that would end it.
+  // That is too late for CORE_RESET to turn the read into an ERROR, and the
+  // holding register keeps its value through rst_n, so the read must give
+  // ERROR or the value from before the reset.
+  task automatic counter_read_cut(logic [11:0] address);
+    logic [31:0] earlier;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int plain_waits;
+    bit aborted;
+    longint start_ps;
+    longint fall_ps;
+    string response;
+    ahb_access(1'b0, address, 32'h0, 3'd2, earlier, error, plain_waits, aborted);
+    if (aborted || error || earlier == 32'h0) begin
+      fail($sformatf("counter %03h for the cut read reads %08h%s, expected a value above 0", address, earlier,
+                     error ? " with ERROR" : ""));
+      return;
+    end
+    fork
+      ahb_access(1'b0, address, 32'h0, 3'd2, value, error, waits, aborted);
+      begin
+        @(negedge hclk);
+        start_ps = now_ps();
+        fall_ps = start_ps + hclk_period_ps / 2 + (plain_waits - 1) * hclk_period_ps + core_period_ps / 4;
+        wait_until(fall_ps);
+        assert_core_reset();
+        core_cycles(32);
+        release_core_reset();
+      end
+    join
+    response = error ? "ERROR" : "OKAY";
+    $display("counter %03h read with rst_n falling %0d ps after its start: %s %08h after %0d wait states",
+             address, fall_ps - start_ps, response, value, waits);
+    if (aborted || (!error && value !== earlier))
+      fail($sformatf("counter %03h read cut by a core reset gives %08h, expected ERROR or %08h", address, value,
+                     earlier));
+    wait (cycle >= core_accept_cycle);
+    wait_config();
+    expect_read(address, 32'h0, "counter after the cut read");
+  endtask
+
   // -------- dead track: the readback of one track dies in mid-pair and returns later
 
   // Replaces the lane bits of a record by idle slots, so only its echo is sent.
@@ -2712,6 +2757,14 @@ module rwv_tb;
           if (track == 6 && n >= 4)
             cut_start[n - 4] = records[record].end_ps;
         end
+
+        // group 3 alone, track 24 an entry late, onto rows that are still free
+        if (g == 3) begin
+          spec = clean_spec();
+          spec.read_errors = 1;
+          void'(add_pair(track, first_slot + 6 * PAIR_BITS + 256 + lane_delay(track, 6), first_set + 8'd6, lag,
+                         spec));
+        end
       end
 
     start_lanes();
@@ -2740,9 +2793,17 @@ module rwv_tb;
     cut_transfer(cut_start[0], 1, 11);
     configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
     cut_transfer(cut_start[1], 6, 11);
+
+    // Group 3 fails alone with track 24 an entry late, so its report waits
+    // four cycles behind the seven others and is allocated at age 12. The
+    // rows of s + F and s + F + 1 are free, so the target shows the age.
+    configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
     wait_until(latest_end_ps() + 2000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, 0);
+
+    // the last read of FAIL_COUNT[24] meets a core reset
+    counter_read_cut(ADDR_FAIL_COUNT + 12'd96);
   endtask
 
   // -------- refrepeat: a set number repeats two pairs later at a readback lag of 1.1 pairs
