@@ -34,10 +34,12 @@ second ECO) ended a complete, recorded run with `SIGNOFF PASS rwv_group:
 29 passed`. The top is not signed off. Its route 4 has no complete sign-off
 run yet: two partial runs passed every check they ran (all but `drc` and
 `mutants`; see the route 4 record), and the project's own checks pass on
-it. The top's last complete run, on route 3, ended `SIGNOFF OPEN rwv_top:
-29 passed; open: mutants`. The top's mutant bar (24 of 30 against 26)
-stands in `signoff/pending`. A complete `make signoff` from an empty
-`build/` has not been run on the current flow.
+it. `drc` has not run on route 4. The top's mutant bar is met since two
+bench cases were added: 26 of 30 and 17 of 20 in a `signoff run --only
+design,bench,coverage,mutants` (doc/verification.rst, Mutants), so
+`signoff/pending` is empty. The top's last complete run, on route 3, ended
+`SIGNOFF OPEN rwv_top: 29 passed; open: mutants`. A complete `make
+signoff` from an empty `build/` has not been run on the current flow.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -60,7 +62,7 @@ stands in `signoff/pending`. A complete `make signoff` from an empty
 | partition power, workload | | 45.9 mW | rwv_group_route_5 |
 | top power, workload (its own cells and banks; the partitions by their own runs) | | 225.5 mW | rwv_top_route_4, partial run |
 | line and branch coverage | 90% | pass at both levels (sign-off coverage) | rwv_group_route_5, rwv_top_route_4 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 24 of 30 (pending) and 17 of 20 | rwv_group_route_5, rwv_top_route_3 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | rwv_group_route_5; top: `--only` run of the bench of commit 4a16f27 (doc/verification.rst) |
 
 FIFO_DEPTH is 8. Figures in this table come from the runs named, made from
 the commits that carry their run records. "Partial run" means a
