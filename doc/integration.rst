@@ -12,24 +12,29 @@ sizes and margins were derived is in the Lavender-RWV specification. These
 notes give what the chip needs to place, power, clock, time and test the
 block.
 
-The layout is that of the top's routing run 3 (``rwv_top_route_3``), built
-on the partition's routing run 4 (``rwv_group_route_4``). Every figure below
-names the run that made it. Figures marked as measured were read from the
-layout databases of these runs, and timing figures in OpenSTA from both
-levels' netlists with the sign-off extraction of these runs and the SDC's 5%
-derates.
+The layout is the ECO layout of the top's routing run 4
+(``rwv_top_route_4``), built on the partition's routing run 5
+(``rwv_group_route_5``). The partition's layout is signed off. The top's is
+not, because no complete sign-off run of it has been made and DRC has not
+been run on it (see "Status and known limits"). Every figure below names the
+run that made it, and ``handoff_1`` is the run that wrote and read back the
+hand-off views. Figures marked as measured were read from the layout
+databases of these runs. Timing figures were taken in OpenSTA from both
+levels' netlists with sign-off's extraction of these layouts, the platform's
+cell Liberty and the SDC's 5% derates. For the top that extraction comes
+from its partial sign-off run, for the partition from its complete one.
 
 Placement
 ---------
 
 The block is placed with its south edge against the channel block, and the
 channel block's pin order fixes the order of the south pins (below). Measured
-on ``rwv_top_route_3``, the die is 9,273.60 x 1,674.12 um, the rows start
-10.08 um inside the west and east edges and 11.34 um inside the south and
-north edges, and the partitions are placed unrotated, group 3 at the west,
-with 39.84 um channels between them.
+on ``rwv_top_route_4``, the die is 9,273.60 x 1,674.12 um. The rows start
+10.08 um inside the west and east edges, 11.34 um above the south edge and
+14.70 um below the north edge. The partitions are placed unrotated, group 3
+at the west, with 39.84 um channels between them.
 
-.. list-table:: Macros inside the block, measured on ``rwv_top_route_3``
+.. list-table:: Macros inside the block, measured on ``rwv_top_route_4``
    :header-rows: 1
 
    * - instance
@@ -61,19 +66,26 @@ with 39.84 um channels between them.
      - 1,455.30 to 1,646.64
      - R0
 
-Both levels route signals on Metal1 to Metal5. The partitions carry their
+Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and
+TopMetal2 carry no signal wire (sign-off's wire lengths by layer,
+``rwv_group_route_5`` and ``rwv_top_route_4``). The partitions carry their
 supply up to TopMetal1 and the top adds TopMetal2, so every layer of the stack
 is taken inside the outline and the chip routes nothing over the block. The
-abstract LEF is written with ``write_abstract_lef -bloat_occupied_layers``,
-which blocks each used layer over the whole outline.
+top's abstract LEF, written with ``write_abstract_lef -bloat_occupied_layers``,
+blocks all seven layers from x = 10.08 um to 9,263.52 um over the full height
+(``handoff_1``). The 10.08 um strips along the west and east edges are left
+open in the LEF, and the GDS has no metal in them, only NWell and pSD shapes
+(measured on ``rwv_top_route_4``).
 
 Pins
 ----
 
 Every signal pin is on Metal4, 0.30 um wide and 1.00 um deep, at the die edge
-and on the 0.42 um Metal4 track grid (``flow/rwv_top/place_pins.tcl``).
+and with its centre on the 0.42 um Metal4 track grid
+(``flow/rwv_top/place_pins.tcl``). Pin count, order and positions were
+measured on ``rwv_top_route_4`` and are the same as on route 3.
 
-.. list-table:: Signal pins, measured on ``rwv_top_route_3``
+.. list-table:: Signal pins, measured on ``rwv_top_route_4``
    :header-rows: 1
 
    * - edge
@@ -99,11 +111,12 @@ and on the 0.42 um Metal4 track grid (``flow/rwv_top/place_pins.tcl``).
      - 2.10 um, centred on the edge, from ``clk_core`` at x = 4,461.24 um to
        ``scan_out[0]`` at x = 4,809.84 um
 
-Each south pin sits directly under the partition pin that it feeds, so the
-four groups repeat at the partition pitch of 2,288.16 um. The x positions are
-pin centres.
+Each south pin sits directly under the partition pin that it feeds (the
+partition's ``rd_data[7]`` is at x = 39.90 um in its own frame, and 77.28 um
+further east in the top's), so the four groups repeat at the partition pitch
+of 2,288.16 um. The x positions are pin centres.
 
-.. list-table:: South pins of each group, x in um, measured on ``rwv_top_route_3``
+.. list-table:: South pins of each group, x in um, measured on ``rwv_top_route_4``
    :header-rows: 1
 
    * - group
@@ -143,12 +156,14 @@ Supply
 The block has one supply pair, ``VDD`` and ``VSS``. Both are pins on
 horizontal straps on TopMetal2, the uppermost metal of the kit, so the chip
 grid joins them on TopMetal2. Inside, the top's grid has Metal1 rails,
-vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch) and the TopMetal2
-straps across them. The partitions bring their own grid up to TopMetal1 pins,
-and the TopMetal2 straps drop vias onto them. The queue banks are reached by
-Metal5 straps over their Metal4 supply pins (``flow/rwv_top/pdn.tcl``).
+vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch for each net, measured
+on ``rwv_top_route_4``) and the TopMetal2 straps across them. The
+partitions bring their own grid up to TopMetal1 pins (4.0 um wide, 75.6 um
+pitch, measured on ``rwv_group_route_5``), and the TopMetal2 straps drop vias
+onto them. The queue banks are reached by Metal5
+straps over their Metal4 supply pins (``flow/rwv_top/pdn.tcl``).
 
-.. list-table:: Supply pins, measured on ``rwv_top_route_3``
+.. list-table:: Supply pins, measured on ``rwv_top_route_4``
    :header-rows: 1
 
    * - net
@@ -168,22 +183,41 @@ Metal5 straps over their Metal4 supply pins (``flow/rwv_top/pdn.tcl``).
      - 10.08 to 9,263.52 um
 
 The specification's static drop of 3% is shared out as 2% inside the
-partition and 1% at the top, because the drops of the two levels add. Both
-levels pass sign-off's ``ir`` check against those limits
-(``rwv_group_route_4``, ``rwv_top_route_3``). That uses up the whole 3%, and
-the repository leaves no share of it to the chip grid. Any drop in the chip's
-own grid up to the straps comes on top. The drop figures themselves are not
-recorded, only the pass.
+partition and 1% at the top, because the drops of the two levels add. The
+limits use up the whole 3% and leave no share to the chip grid, so any drop
+in the chip's own grid up to the straps comes on top of them. The drops
+that sign-off's ``ir`` check reads are far below the limits:
 
-In the bench's workload a partition takes 45.9 mW (``rwv_group_route_4``)
-and the top's own cells and banks 225.6 mW (``rwv_top_route_3``). The block
-as a whole therefore takes about 409 mW in that workload, the sum of the top
-and four partitions.
+.. list-table:: Static drop from sign-off's ``ir`` check
+   :header-rows: 1
+
+   * - level, run
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - partition, ``rwv_group_route_5``
+     - 0.076% (0.92 mV)
+     - 0.049% (0.58 mV)
+     - 2%
+   * - top, ``rwv_top_route_4`` (partial run)
+     - 0.181% (2.18 mV)
+     - 0.148% (1.78 mV)
+     - 1%
+
+Added up, the block drops 0.26% on ``VDD`` and 0.20% on ``VSS``. If the
+chip's budget is set on these figures rather than on the limits, its grid
+can take about 2.7% of the 3%.
+
+In the bench's workload a partition takes 45.93 mW (``rwv_group_route_5``)
+and the top's own cells and banks 225.5 mW (``rwv_top_route_4``), both from
+sign-off's ``power`` check at the typical corner. The block as a whole
+therefore takes about 409 mW in that workload, the sum of the top and four
+partitions.
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Clocks of the top's SDCs
    :header-rows: 1
 
    * - clock
@@ -217,47 +251,88 @@ are bounded by ``set_max_delay`` with a hold false path, and no clock groups
 are declared.
 
 ``clk_core`` enters at the north pin and passes the scan mux
-``u_core_clock_mux``. From there a balanced trunk of ``sg13g2_buf_16`` on
-Metal4 and Metal5 runs along the north strip to the four partitions'
-``clk_core`` pins, with the same length and the same buffers on every leg
-(``flow/rwv_top/clock_trunk.tcl``). A second trunk of the same shape carries
-``scan_clk`` to the partitions' ``scan_clk`` pins. The top's own registers
-hang on a separate root, delayed so that they meet the partitions' flops.
-``hclk`` passes ``u_ahb_clock_mux`` and a tree that follows the core flops,
-since in shift both trees carry ``scan_clk``.
+``u_core_clock_mux``. From there a balanced trunk of ``sg13g2_buf_16`` runs
+along the north strip to the four partitions' ``clk_core`` pins, with the
+same length and the same buffers on every leg
+(``flow/rwv_top/clock_trunk.tcl``). At the first buffer behind the
+partitions' ``clk_core`` pins, groups 0 to 3 read 2.390, 2.447, 2.412 and
+2.417 ns at the slow corner and 1.072 to 1.100 ns at the fast corner (late
+arrivals, measured on ``rwv_top_route_4``). A second trunk of the same
+shape carries ``scan_clk`` from a port buffer to the partitions' ``scan_clk``
+pins, without the mux. The top's own registers hang on a separate root,
+delayed so that their mean meets the middle of the partitions' flops.
+``hclk`` passes ``u_ahb_clock_mux`` and a tree whose root is delayed the
+same way, since in shift both trees carry ``scan_clk``.
 
 The chip's clock tree sees each clock pin as one sink with the block's own
 tree behind it. The late arrivals from the pin are:
 
-.. list-table:: Clock arrival behind the pin (ns), measured on ``rwv_top_route_3``
+.. list-table:: Late clock arrival behind the pin (ns), measured on ``rwv_top_route_4``
    :header-rows: 1
 
    * - clock, sinks
      - slow corner
      - fast corner
    * - ``clk_core``, the top's 3,749 flops and banks
-     - 4.527 to 5.046
-     - 1.929 to 2.210
+     - 4.374 to 4.718
+     - 1.850 to 2.036
    * - ``clk_core``, the partitions' 5,142 flops and banks each
-     - 4.292 to 4.875
-     - 1.925 to 2.235
-   * - ``hclk``, the AHB flops
-     - 4.871 to 4.916
-     - 2.082 to 2.106
+     - 4.376 to 4.792
+     - 1.975 to 2.169
+   * - ``hclk``, the 190 AHB flops
+     - 4.606 to 4.654
+     - 1.965 to 1.994
    * - ``scan_clk`` in shift, all 27,307 scan flops and banks
-     - 2.736 to 5.411
-     - 1.221 to 2.363
+     - 2.667 to 5.151
+     - 1.161 to 2.297
 
-The lockup latches are left out, as in our flat timing check
-(``scripts/flat_timing``), whose slow-corner ``clk_core`` figures in the run
-record are the same. In shift the 32 capture flops of each partition take
-``scan_clk`` through the rck muxes beside the partition's pins, and they make
-the early end of the ``scan_clk`` range. The limits across the hierarchy are
-5.1 ns of insertion and 0.7 ns of spread between any two ``clk_core`` sinks.
-At the slow corner the spread is 0.754 ns and misses it (see "Status"). The
-mean late arrival at the top's own ``clk_core`` sinks is 4.821 ns at the slow
-corner and 2.067 ns at the fast corner, and at the AHB flops 4.882 ns and
-2.093 ns.
+The lockup latches and clock gates are left out, as in our flat timing check
+(``scripts/flat_timing``), and the ``clk_core`` figures are the same as that
+check's in the run record. In shift the rck side of each partition (the
+lane capture flops and the FIFO write sides, 700 flops) takes ``scan_clk``
+through the rck mux beside the partition's pins. Those flops make the early
+end of the ``scan_clk`` range.
+
+The limits across the hierarchy are 5.1 ns of insertion and 0.7 ns of spread
+between any two ``clk_core`` sinks. At the slow corner the insertion is
+4.792 ns and the spread 0.418 ns late and 0.378 ns early, and at the fast
+corner 2.169 ns and 0.319 ns, so both limits are met (``rwv_top_route_4``).
+
+For the chip's clock balancing, the latency that matters is the mean arrival
+at the block's registers. The top's own registers are aimed at the middle of
+the partitions' flops, so their mean stands for the whole block. Midway
+between early and late, it is 4.346 ns over the top's sinks and 4.356 ns
+over every sink at the slow corner (measured on ``rwv_top_route_4``). The
+port budgets (below) count from the same reference, which sign-off takes
+midway between the early and late arrival and over the top's flops without
+the banks.
+
+.. list-table:: Mean clock arrival at the top's own registers (ns), ``rwv_top_route_4``
+   :header-rows: 1
+
+   * - clock
+     - mean late arrival, slow
+     - mean late arrival, fast
+     - port reference, slow
+     - port reference, fast
+   * - ``clk_core``
+     - 4.564
+     - 1.951
+     - 4.338
+     - 1.854
+   * - ``hclk``
+     - 4.621
+     - 1.981
+     - 4.400
+     - 1.886
+   * - ``scan_clk``, shift
+     - 4.925
+     - 2.079
+     - 4.682
+     - 1.977
+
+The mean late arrivals were measured over the top's flops and banks. The
+port references are sign-off's figures from the partial run.
 
 Readback lanes and the channel block
 ------------------------------------
@@ -279,30 +354,32 @@ tree only, and the board's skew and the channel's eye are outside it. Our
 lane report (``doc/lane_report.rst``, from ``scripts/lane_report``) gives
 every lane at both corners:
 
-.. list-table:: Lane report on ``rwv_top_route_3``, 128 capture flops
+.. list-table:: Lane report on ``rwv_top_route_4``, 128 capture flops
    :header-rows: 1
 
    * - corner
      - data minus rck (ns)
      - rck insertion (ns)
    * - slow
-     - +0.039 to +0.272
-     - 0.571 to 0.600
+     - +0.058 to +0.257
+     - 0.565 to 0.593
    * - fast
-     - +0.033 to +0.118
-     - 0.235 to 0.245
+     - +0.041 to +0.111
+     - 0.231 to 0.241
 
-The FIFO write side hangs on a deeper branch of the same rck, 1.728 ns from
-the partition pin at the slow corner and 0.756 ns at the fast corner
-(``rwv_group_route_4``, partition alone). rck may stop at any time, but the
-rck domain leaves reset only on rck edges (see "Resets").
+The FIFO write sides hang on a deeper branch of the same rck. Their 632
+flops sit 1.713 to 1.833 ns behind the partition's rck pin at the slow corner
+and 0.718 to 0.770 ns at the fast corner (measured on ``rwv_group_route_5``,
+partition alone, rising edge).
+rck may stop at any time, but the rck domain leaves reset only on rck edges
+(see "Resets").
 
 For chip timing we hand over a black box of the channel block, written by
 ``make handoff-channel`` into ``build/handoff/channel/``
 (``flow/handoff/channel_model.py`` and ``flow/handoff/channel_view.tcl``). It
 states the channel block's side of the budgets above and nothing more.
 
-.. list-table:: Channel block views
+.. list-table:: Channel block views (``handoff_1``)
    :header-rows: 1
 
    * - file
@@ -318,10 +395,11 @@ states the channel block's side of the budgets above and nothing more.
        and the write-echo outputs likewise at the ends of their budget
        (below) after the rising edge of ``clk_core``
    * - ``rwv_channel.lef``
-     - an outline as wide as our die with its 148 pins directly under our
-       south pins, on the same layer. Only those pins are known, so the
-       height (``CHANNEL_HEIGHT``, 100 um) is a placeholder and the body is
-       an obstruction on Metal1
+     - an outline 9,273.60 um wide, as wide as our die, with its 148 pins on
+       Metal4 directly under our south pins. Only those pins are known, so
+       the height (``CHANNEL_HEIGHT``, 100 um) is a placeholder and the body
+       is an obstruction on Metal1. The inputs ``clk_core`` and
+       ``line_clk0`` to ``line_clk3`` have no pin
 
 Port budgets
 ------------
@@ -331,8 +409,8 @@ output a load of 10 fF. The write-echo, request and AHB-Lite budgets count
 from the mean clock arrival at the block's registers, not from the clock pin
 (Lavender-RWV design review, finding R14), so the block's insertion does not
 eat into them. A chip flop that launches into these ports or captures from
-them must therefore be timed against that arrival, which "Clocks" gives for
-the top's registers.
+them must therefore be timed against that arrival, the port reference that
+"Clocks" gives for the top's registers.
 
 .. list-table:: Functional budgets (``constraints/rwv_top.func.sdc``)
    :header-rows: 1
@@ -364,7 +442,7 @@ delay of one period of their clock without clock latency, and hold is not
 checked on them.
 
 Sign-off times the top with the partitions as their Liberty views. Its worst
-slack on ``rwv_top_route_3``, port paths included:
+slack on ``rwv_top_route_4``, port paths included, from the partial run:
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +451,17 @@ slack on ``rwv_top_route_3``, port paths included:
      - setup, slow corner
      - hold, fast corner
    * - func
-     - +0.072 ns
-     - +0.068 ns
+     - +0.038 ns
+     - +0.066 ns
    * - shift
-     - +16.496 ns
-     - +0.105 ns
+     - +16.397 ns
+     - +0.087 ns
+
+The least setup slack is on an AHB-Lite port path. Flat timing of both
+levels in ``func`` passes at both corners (``rwv_top_route_4``). It reads
++0.038 ns of setup on the hclk port paths and +0.203 ns on ``clk_core`` at
+the slow corner, and at the fast corner +0.051 ns of hold on ``clk_core`` and
++0.052 ns on rck inside the partitions.
 
 Resets
 ------
@@ -423,7 +507,7 @@ the partition's ``scan_out`` pin, and ends in a segment of the top's own
 flops at ``scan_out[k]``. The segment of chain 0 holds the AHB flops, and
 those of chains 1 to 15 hold core flops, so no segment mixes domains.
 
-.. list-table:: Chain lengths, measured on ``rwv_top_route_3`` and ``rwv_group_route_4``
+.. list-table:: Chain lengths, measured on ``rwv_top_route_4`` and ``rwv_group_route_5``
    :header-rows: 1
 
    * - chains
@@ -434,7 +518,7 @@ those of chains 1 to 15 hold core flops, so no segment mixes domains.
      - 1,460
      - 190
      - 1,650
-   * - 1, 2
+   * - 1, 2, 4, 6, 8, 9, 12, 13, 14
      - 1,460
      - 250
      - 1,710
@@ -442,10 +526,6 @@ those of chains 1 to 15 hold core flops, so no segment mixes domains.
      - 1,460
      - 249
      - 1,709
-   * - 4, 6, 8, 9, 12, 13, 14
-     - 1,460
-     - 250
-     - 1,710
    * - 3, 7, 11
      - 1,458
      - 250
@@ -455,14 +535,15 @@ those of chains 1 to 15 hold core flops, so no segment mixes domains.
      - 249
      - 1,707
 
-The 16 chains hold 27,289 scan flops. There are 20 lockup latches
-(``sg13g2_dllrq_1`` with ``RESET_B`` tied high): one at each of the 16
-partition exits, clocked by that partition's leg of the core trunk and open
-while its clock is low, and one in chain 0 of each partition
-(``scan_lockup_0``), where the chain passes from the rck capture flops to the
-core flops. Our scan shift check (``scripts/scan_shift``) shifts through all
-16 chains on ``rwv_top_route_3`` in 1,966 ``scan_clk`` cycles without an edge
-on any reset pin.
+The 16 chains hold 27,289 scan flops, 5,838 in each partition and 3,937 in
+the top. There are 20 lockup latches (``sg13g2_dllrq_1`` with ``RESET_B``
+tied high). One sits at each of the 16 partition exits, clocked by that
+partition's leg of the core trunk and open while its clock is low. The
+other four are ``scan_lockup_0`` in chain 0 of each partition, where the
+chain passes from the rck side to the core flops. Our scan shift check
+(``scripts/scan_shift``) shifts through all 16 chains on ``rwv_top_route_4``
+in 1,966 ``scan_clk`` cycles, with the first bit out of each chain after
+exactly its length and no edge on any of the 5,451 reset nets.
 
 To shift, ``scan_mode`` and ``scan_en`` are 1, ``rst_n`` and ``hresetn`` are
 held high and ``rck0`` to ``rck3`` are held low. Every flop then runs on the
@@ -472,6 +553,14 @@ straight through, so that a shifted 0 clears no domain. The tester's budget
 is 10.0 ns each way on ``scan_in`` and ``scan_out``, a quarter of the
 ``scan_clk`` period, and the functional ports are held still with the same
 budget.
+
+Flat timing of both levels under the shift SDC (measured on
+``rwv_top_route_4`` with ``rwv_group_route_5``) reaches every scan flop,
+the lane inputs and ``scan_in[4g]`` among them, and leaves no endpoint
+unconstrained at the slow corner. It finds no setup miss
+(+16.396 ns at the slow corner, +18.313 ns at the fast corner), and its hold
+misses are all on D inputs, which a shift does not use (see "Status and
+known limits").
 
 Modes and constraints
 ---------------------
@@ -495,44 +584,164 @@ The block has two modes, ``func`` and ``shift``, with one SDC each:
      - ``scan_mode``, ``scan_en``, ``rst_n`` and ``hresetn`` at 1, ``rck0``
        to ``rck3`` at 0
 
-The partition's files also source ``constraints/rwv_group.common.tcl``
-(derates, drivers and loads). ``make handoff`` copies each level's SDC next
-to its views. The top's files time the partitions through their Liberty
-views, so the partition's own SDC is needed only to time a partition alone.
+The partition's files source ``constraints/rwv_group.common.tcl`` (derates,
+drivers and loads), and the hand-off copies of them carry that file inline.
+The top's files time the partitions through their Liberty views, so the
+partition's own SDC is needed only to time a partition alone.
 
 To apply an SDC, read it after the netlist is linked and the parasitics are
 read. Once the clock tree exists, set the Tcl variable ``clock_tree_built`` to
 1 and read the SDC again with propagated clocks, so that the port budgets take
-the mean clock arrival at the registers as their reference. Our flow does the
-same after its tree. The SDC gets ``at_mean_arrival`` from the sign-off
-command's SDC procedures (``source /opt/signoff/sdc.tcl``), so a chip flow without
-that file must replace those lines. Two switches serve our own flow only.
-``abstract_view`` set to 1 leaves the driving cells out, for the Liberty view
-of the block. The environment variable ``RWV_SCAN_EN_FREE`` set to 1 leaves
-``scan_en`` free in ``func``, so that repair sees the net, while sign-off
-holds it at 0. At chip level the block's board-side drivers and loads give way
-to the chip's nets, and the lane and write-echo budgets become paths from the
-channel block's view.
+the mean clock arrival at the registers as their reference. Our flow and the
+hand-off read-back do the same. Both levels' SDCs get ``at_mean_arrival``
+from the sign-off command's SDC procedures (``source /opt/signoff/sdc.tcl``),
+so a chip flow without that file must replace those lines by an input or
+output delay against the port reference given in "Clocks". Two switches serve
+our own flow only. ``abstract_view`` set to 1 leaves the driving cells out,
+for the Liberty view of the block. The environment variable
+``RWV_SCAN_EN_FREE`` set to 1 leaves ``scan_en`` free in ``func``, so that
+repair sees the net, while sign-off holds it at 0. At chip level the block's
+board-side drivers and loads give way to the chip's nets, and the lane and
+write-echo budgets become paths from the channel block's view.
+
+Hand-off views
+--------------
+
+``make handoff`` writes both levels and the channel block's black box into
+``build/handoff``, with a ``SHA256SUMS`` over every file, and ``make
+handoff-readback`` reads each file back in the tools. On these layouts the
+read-back passed 21 of 21 steps (``handoff_1``).
+
+.. list-table:: Hand-off views, ``handoff_1``
+   :header-rows: 1
+
+   * - view
+     - ``rwv_group``
+     - ``rwv_top``
+   * - layout
+     - GDS of ``rwv_group_route_5``
+     - GDS of ``rwv_top_route_4``, the partitions merged in
+   * - abstract
+     - LEF
+     - LEF, 315 signal pins on Metal4, ``VDD`` and ``VSS`` on TopMetal2
+   * - timing
+     - Liberty at the slow, typ and fast corners
+     - Liberty at the slow, typ and fast corners
+   * - netlist and parasitics
+     - Verilog, SPEF at the slow, typ and fast corners
+     - Verilog, SPEF at the slow, typ and fast corners
+   * - constraints
+     - ``rwv_group.func.sdc``, ``rwv_group.shift.sdc``
+     - ``rwv_top.func.sdc``, ``rwv_top.shift.sdc``
+
+Each level's netlist and SPEF come from a sign-off extraction of its ECO
+layout, one SPEF per corner, and read together they leave no loaded net
+without parasitics. The netlist holds the antenna diodes that the SPEF
+connects and leaves out the fill, decap and tap cells. We compared the
+hand-off files with the sign-off runs that these notes quote. The
+partition's netlist is byte for byte the export of its complete sign-off
+run, and its slow and fast SPEF differ from that run's only in the date
+line. The same holds for the top's netlist and its slow and fast SPEF
+against the partial run.
+
+The read-back timed the top on the partition's views at both corners and in
+both modes, and its worst slacks agree with those of sign-off's partial run
+within 3 ps (``handoff_1``):
+
+.. list-table:: ``rwv_top`` on the hand-off views (ns), ``handoff_1``
+   :header-rows: 1
+
+   * - corner and mode
+     - setup
+     - hold
+     - unconstrained endpoints
+   * - slow, func
+     - +0.038
+     - +0.326
+     - 4
+   * - slow, shift
+     - +16.397
+     - +0.293
+     - 68
+   * - fast, func
+     - +0.678
+     - +0.066
+     - 4
+   * - fast, shift
+     - +18.308
+     - +0.086
+     - 68
+
+The four in ``func`` are the partitions' ``rst_n`` pins, whose view has a
+setup arc for the rising edge only, and their release is bounded by the
+top's ``set_max_delay``. The 68 in ``shift`` are each partition's 16 lane
+inputs and the ``scan_in`` of its chain 0. Their arcs in the view refer to
+rck, which is held at 0 in ``shift``, so only flat timing reaches them.
+
+The views have these known limits (``handoff_1``):
+
+* The ``clk_core`` clock tree path arcs in the top's Liberty views do not
+  bound the top's own registers. At the slow corner the view gives 2.23 to
+  2.28 ns for the rising edge, while the registers sit 2.15 to 4.72 ns behind
+  the pin on the same netlist and SPEF. The chip's tree must not be balanced
+  on these arcs. Use the arrivals in "Clocks" instead.
+* Every Liberty view, the partition's and the top's, gives ``VDD`` and
+  ``VSS`` as plain input pins, not as ``pg_pin`` groups. A chip flow that
+  checks pins against the netlist must leave them out.
+* The channel block's LEF has pins for its 148 outputs only. Its clock
+  inputs ``clk_core`` and ``line_clk0`` to ``line_clk3`` are in the stub and
+  in the Liberty views but have no pin.
+* The SDCs of both levels source the sign-off command's SDC procedures for
+  ``at_mean_arrival`` (see "Modes and constraints").
+* In the top's GDS, 188 cells that both the partition's GDS and the top's
+  other sources define hold both definitions. In 186 of them the two are
+  equal, so every shape is there twice. In ``RM_IHPSG13_1P_COLCTRL2`` and
+  ``RSC_IHPSG13_CDLYX1`` the two SRAMs of the kit differ in one boundary box
+  on a layer that the kit's layer map does not name.
+* No power-aware netlist and no power view is handed off.
+
+DRC, LVS and a check of the GDS against the netlist were not part of the
+read-back, and the channel block's views have not been timed against the top.
 
 Status and known limits
 -----------------------
 
-The partition is signed off (``SIGNOFF PASS``, ``rwv_group_route_4``). The
-top is not. Its recorded sign-off run ended ``SIGNOFF OPEN`` with every check
-passed except the mutants, 24 of 30 caught against a bar of 26
-(``rwv_top_route_3``). Beside that, these are open on ``rwv_top_route_3``:
+The partition is signed off. Its complete sign-off run on
+``rwv_group_route_5`` ended ``SIGNOFF PASS`` with all 29 applicable checks
+passed, DRC and the mutant bar (26 of 30 caught) among them.
 
-* The ``clk_core`` spread across the hierarchy misses its limit at the slow
-  corner (above). A scratch layout with the top's registers aimed 0.2 ns
-  earlier read 0.619 ns, and the next run takes that aim.
-* Flat, the fast corner misses hold by 0.004 ns at the scan input of
-  ``u_fifo0.u_rd_gray_sync.q[2]`` inside each partition, and the slow corner
-  misses setup by 0.053 ns on one hclk port path, which sign-off reads at
-  +0.042 ns on the top alone.
-* The hand-off targets have not been run on this layout, so none of its
-  views (GDS, LEF, Liberty, netlist, SPEF, channel views) has been written
-  or checked yet.
-* No SDC times capture in test (``scan_mode`` at 1 with ``scan_en`` at 0).
+The top is not signed off. No complete sign-off run of ``rwv_top_route_4``
+has been made. Two partial runs passed every check that they ran, 24 and 4
+checks (``SIGNOFF PARTIAL``), while DRC and the mutant check were not run on
+this layout. The router and the antenna check ended clean after the ECO,
+but that does not stand in for DRC. These are open on ``rwv_top_route_4``:
+
+* A complete sign-off run, DRC above all, and the top's mutant bar.
+* Flat timing under the shift SDC misses hold on the D input of 314 flops at
+  the slow corner (worst -0.465 ns) and of 384 at the fast corner (worst
+  -0.326 ns), measured on ``rwv_top_route_4`` with ``rwv_group_route_5``.
+  Every one is a ``clk_core`` flop on the read side of a partition's FIFO
+  (the framers' ``bit_data`` and ``bit_valid``, the first stage of the
+  write-pointer synchronizers), launched by the FIFO's write side, for
+  example ``u_group2/u_fifo7.g_entry[2].entry_word[6]`` to
+  ``u_group2/u_framer7.bit_data[1]``. In ``func`` these paths are
+  asynchronous crossings, and in a shift the flops take their scan input. In
+  a capture cycle in test both sides run on ``scan_clk`` and the paths are
+  live. The rck side then takes ``scan_clk`` from the partition's
+  ``scan_clk`` pin, which the scan trunk reaches 0.80 to 0.93 ns before the
+  core trunk reaches the ``clk_core`` pin at the slow corner and 0.32 to
+  0.37 ns before it at the fast corner, because only the core trunk passes
+  the clock mux. The partition alone
+  sees both pins at the same time, and sign-off times the top through the
+  partition's views, so neither sees these paths.
+* No SDC times capture in test (``scan_mode`` at 1 with ``scan_en`` at 0), so
+  nothing yet bounds the paths above.
+* The partition's least hold slack is in ``shift`` at the fast corner,
+  +0.039 ns (``rwv_group_route_5``). Its ECO repaired hold in ``func`` with
+  ``scan_en`` free, not at the shift mode's own clock arrivals.
+* The hand-off views have the limits listed in "Hand-off views". Above all,
+  the chip's clock tree must not be balanced on the ``clk_core`` arcs of the
+  top's Liberty views.
 
 The specification's own limits, which the chip and the formatter must live
 with:
