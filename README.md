@@ -37,7 +37,11 @@ run yet: two partial runs passed every check they ran (all but `drc` and
 it. `drc` has not run on route 4. The top's mutant bar is met since two
 bench cases were added: 26 of 30 and 17 of 20 in a `signoff run --only
 design,bench,coverage,mutants` (doc/verification.rst, Mutants), so
-`signoff/pending` is empty. The top's last complete run, on route 3, ended
+`signoff/pending` holds no sign-off row. It holds one row of the
+project's own: flat timing under the shift SDC misses hold on the
+partitions' FIFO read sides (-0.465 ns slow), paths that are live only in a
+test capture cycle, which no SDC times yet (doc/integration.rst, Status and
+known limits). The top's last complete run, on route 3, ended
 `SIGNOFF OPEN rwv_top: 29 passed; open: mutants`. A complete `make
 signoff` from an empty `build/` has not been run on the current flow.
 
