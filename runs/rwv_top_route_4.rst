@@ -203,6 +203,14 @@ reference, is 4.356 ns at the slow corner against 4.346 ns over the top's
 own sinks. Route 3's flat figures in the first column were read with the
 kit's later Liberty; with the platform's the spread was 0.749 ns.
 
+The stricter antenna deck of the sign-off command's closing notes (not part
+of ``make signoff``; klayout, 20 minutes) flagged two gates in route 4's GDS,
+where route 3 had none: both at x = 5,079 um inside queue bank 1, next to its
+``A_CLK`` pin, with a cumulative ratio of 210.3 through Metal3 (153.9 of it
+on Metal3) against 200 and no diode. The flow's antenna check passed that
+net. It is listed here as a weakness; a diode beside the pin in the ECO
+would clear it.
+
 .. image:: rwv_top_route_4.png
 
 Before and after
