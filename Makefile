@@ -60,6 +60,7 @@ top-own-checks: top-signoff
 	scripts/scan_shift/scan_shift.sh build/rwv_top/eco/results/6_final.odb build/rwv_group/eco/results/6_final.odb
 	scripts/lane_report/lane_report.sh top $(TOP_FLAT) $(GROUP_FLAT)
 	scripts/flat_timing/flat_timing.sh $(TOP_FLAT) $(GROUP_FLAT)
+	FLAT_MODE=capture scripts/flat_timing/flat_timing.sh $(TOP_FLAT) $(GROUP_FLAT)
 
 # Lane report table of the top into doc/lane_report.rst, from the files of
 # the last sign-off runs of both levels; LANE_RUN names the run in its first

@@ -290,8 +290,30 @@ which shows at once whether the top's tree is balanced against the
 partitions' insertion. ``FLAT_INSERTION`` and ``FLAT_SKEW`` change the
 limits.
 
-Limit: only the functional mode is timed flat. Shift mode, the typical
-corner and the other clocks' trees are left to each level's sign-off.
+Test capture
+~~~~~~~~~~~~
+
+``FLAT_MODE=capture`` times a capture cycle of scan test flat, with
+``constraints/rwv_top.capture.sdc``: the shift constraints with ``scan_en``
+at 0, so that every flop takes its D input on ``scan_clk``. It is not one of
+the sign-off's two modes, and only this check reads it. In capture both
+sides of each partition's FIFOs run on ``scan_clk``: the rck side from the
+partition's ``scan_clk`` pin and the core side from its ``clk_core`` pin,
+which ``scan_clk`` reaches through the top's core clock mux. Paths that are
+crossings in ``func`` (the FIFO entries into the framers, the read pointer
+into its synchronizer) are then paths of one clock across two trunks of the
+top. The partition alone sees both pins at the same time and cannot show
+them, and the sign-off sees the partition as a Liberty cell. The check
+judges setup and hold slack by capture clock, port rows apart, as in
+``func``; the clock tree figures above are not taken in this mode. Its
+output goes to ``flat_timing_capture/``.
+
+The scan inputs are timed in the same run, since OpenSTA checks each scan
+flop's scan input whatever ``scan_en`` holds (route 5 lists them at
++0.051 ns at the fast corner), so the run covers shift too.
+
+Limit: the typical corner is not timed flat, and the hclk and rck trees in
+``func`` are left to each level's sign-off and the lane report.
 
 Last runs
 ---------

@@ -1,4 +1,5 @@
-# ECO on the routed top: scan_mode buffering, load repair and fast-corner hold
+# ECO on the routed top: clock legs, scan clock legs, scan_mode buffering,
+# load repair and fast-corner hold
 
 # Route 3's first sign-off read three kinds of miss that the flow left:
 # - scan_mode is held by case analysis in every mode, so the flow never
@@ -160,6 +161,173 @@ foreach pin [get_pins u_group*/clk_core] {
         [get_full_name $pin] $before [leg_arrival $pin] $latest]
 }
 unset_case_analysis [get_ports scan_mode]
+
+# Scan clock legs
+# In a test capture cycle (scan_mode 1, scan_en 0) both sides of each
+# partition's FIFOs run on scan_clk: the rck side from the partition's
+# scan_clk pin and the core side from its clk_core pin, which scan_clk
+# reaches through the core clock mux. The partition alone sees both pins at
+# the same time. On route 4 the scan trunk, which passes no mux, reached the
+# scan_clk pins 0.85 to 0.90 ns (slow) and 0.33 to 0.35 ns (fast) before the
+# clk_core pins. Flat timing of capture (scripts/flat_timing, FLAT_MODE
+# capture) then missed hold from the rck side to the core side by 0.465 ns
+# (slow) and 0.326 ns (fast).
+# So the scan trunk gets a copy of the core clock mux at its root, both data
+# inputs on the scan clock and the select on the core mux's select, so that
+# it passes the scan clock in every mode and times as the core mux does, and
+# a delay cell after it. Each leg then gets a buffer beside its pin where
+# that brings the pin nearer to the aim: 0.03 ns after its clk_core pin at
+# the fast corner, and not more than 0.05 ns after it at the slow corner.
+# Flat timing of capture on a first trial of this stage (aim 0.07 ns fast,
+# limit 0.10 ns slow, which gave three legs a buffer) held 0.013 ns (fast)
+# and 0.042 ns (slow) from the core side to the rck side of the latest leg,
+# at 0.06 and 0.10 ns, and 0.040 ns (fast) the other way at the earliest,
+# at 0.02 ns: the window's middle lies near 0.03 ns at the fast corner, and
+# the slow corner wants the scan pin no later.
+set scan_aim_fast 0.03
+set scan_limit_slow 0.05
+unset_case_analysis [get_ports scan_clk]
+set_case_analysis 1 [get_ports scan_mode]
+create_clock -name eco_scan_clk -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks eco_scan_clk]
+
+# Rising arrival of the scan clock at a pin at one corner, from the path
+# report, since a pin's arrival property holds the worst corner only
+proc scan_arrival {pin corner} {
+    set ::scan_pin $pin
+    set ::scan_corner $corner
+    sta::with_output_to_variable ::scan_report {
+        report_checks -unconstrained -path_delay max -rise_to $::scan_pin -corner $::scan_corner \
+            -format full -digits 4
+    }
+    if {![regexp {(-?[0-9.]+)\s+data arrival time} $::scan_report -> arrival]} {
+        error "no scan clock arrival at [get_full_name $pin], $corner corner:\n$::scan_report"
+    }
+    return $arrival
+}
+# Scan pin minus clk_core pin, fast and slow
+proc scan_offsets {partition} {
+    set offsets {}
+    foreach corner {fast slow} {
+        lappend offsets [expr {[scan_arrival [get_pins $partition/scan_clk] $corner]
+                               - [scan_arrival [get_pins $partition/clk_core] $corner]}]
+    }
+    return $offsets
+}
+proc scan_offsets_text {partition} {
+    return [format "%.3f ns fast, %.3f ns slow" {*}[scan_offsets $partition]]
+}
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rwv_group"} {
+        lappend partitions [$inst getName]
+    }
+}
+set partitions [lsort $partitions]
+foreach partition $partitions {
+    puts "scan leg $partition before: [scan_offsets_text $partition] after clk_core"
+}
+
+set scan_clock [$block findNet scan_clock]
+set scan_trunk_root ""
+foreach iterm [$scan_clock getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]]} {
+        set scan_trunk_root $iterm
+    }
+}
+if {$scan_trunk_root eq ""} {
+    error "no trunk buffer on net scan_clock"
+}
+set core_select [[[$block findInst u_core_clock_mux.u_mux] findITerm S] getNet]
+lassign [[$scan_trunk_root getInst] getLocation] root_x root_y
+set scan_mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_2] eco_scan_clock_mux]
+set scan_mux_out [odb::dbNet_create $block eco_scan_clock_mux_out]
+$scan_mux_out setSigType CLOCK
+[$scan_mux findITerm A0] connect $scan_clock
+[$scan_mux findITerm A1] connect $scan_clock
+[$scan_mux findITerm S] connect $core_select
+[$scan_mux findITerm X] connect $scan_mux_out
+$scan_mux setLocation $root_x [expr {$root_y + round(10 * $units)}]
+$scan_mux setPlacementStatus PLACED
+set scan_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] eco_scan_clock_delay]
+set scan_delayed [odb::dbNet_create $block eco_scan_clock_delayed]
+$scan_delayed setSigType CLOCK
+[$scan_delay findITerm A] connect $scan_mux_out
+[$scan_delay findITerm X] connect $scan_delayed
+$scan_delay setLocation [expr {$root_x + round(8 * $units)}] [expr {$root_y + round(10 * $units)}]
+$scan_delay setPlacementStatus PLACED
+$scan_trunk_root disconnect
+$scan_trunk_root connect $scan_delayed
+
+# Distance from the aim, or a large one past the slow limit
+proc scan_error {offsets} {
+    lassign $offsets fast slow
+    if {$slow > $::scan_limit_slow} {
+        return 1e3
+    }
+    return [expr {abs($fast - $::scan_aim_fast)}]
+}
+set scan_leg_count 0
+foreach partition $partitions {
+    set pin [get_pins $partition/scan_clk]
+    puts "scan leg $partition with the root mux and delay: [scan_offsets_text $partition] after clk_core"
+    set bare_error [scan_error [scan_offsets $partition]]
+    set db_pin [sta::sta_to_db_pin $pin]
+    set old_net [$db_pin getNet]
+    set loads [list $pin]
+    set box [$db_pin getBBox]
+    foreach diode [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {[string match partition_antenna_* [get_full_name $diode]]} {
+            set diode_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $diode]] getLocation] 0]
+            if {abs($diode_x - [$box xMin]) < 5 * $units} {
+                lappend loads $diode
+            }
+        }
+    }
+    set x [expr {[$box xMin] / double($units) + 6.0}]
+    set y [expr {[$box yMax] / double($units) + 14.0}]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -location [list $x $y] -buffer_name eco_scan_leg_buffer_$scan_leg_count \
+        -net_name eco_scan_leg_$scan_leg_count
+    set new_net [$db_pin getNet]
+    $new_net setSigType CLOCK
+    set buffer ""
+    foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set best ""
+    set best_error $bare_error
+    foreach master $leg_masters {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set error [scan_error [scan_offsets $partition]]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        # No buffer comes nearer: the pin and its diode go back to the leg.
+        foreach iterm [$new_net getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $old_net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        puts "scan leg $partition: no buffer"
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        puts "scan leg $partition: $best beside the pin"
+        incr scan_leg_count
+    }
+    puts "scan leg $partition after: [scan_offsets_text $partition] after clk_core"
+}
+delete_clock [get_clocks eco_scan_clk]
+unset_case_analysis [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_clk]
 
 # Setup, only where sign-off's extraction leaves less than 0.02 ns. Resized
 # cells are unlocked, so that legalisation can make room for them.
@@ -332,4 +500,4 @@ global_connect
 
 write_db $eco/6_1_fill.odb
 file copy -force $results/6_final.sdc $eco/6_1_fill.sdc
-puts "eco: $leg_count clock leg buffers, $bank_count bank input buffers, $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"
+puts "eco: $leg_count clock leg buffers, $scan_leg_count scan leg buffers, $bank_count bank input buffers, $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"

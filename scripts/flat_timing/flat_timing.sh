@@ -3,6 +3,7 @@
 #   flat_timing.sh TOP.v TOP_SLOW.spef TOP_FAST.spef GROUP.v GROUP_SLOW.spef GROUP_FAST.spef
 # A database (.odb) may stand in for either netlist.
 # FLAT_INSERTION (5.1 ns) and FLAT_SKEW (0.7 ns) set the clk_core limits.
+# FLAT_MODE=capture times test capture (the capture SDC) and judges slack alone.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -11,11 +12,18 @@ if [ $# -ne 6 ]; then
   sed -n '3,4p' "$0" >&2
   exit 2
 fi
-out=${OWN_CHECKS_DIR:-$root/build/own_checks}/flat_timing
+export FLAT_MODE=${FLAT_MODE:-func}
+case $FLAT_MODE in
+  func) out=${OWN_CHECKS_DIR:-$root/build/own_checks}/flat_timing
+        default_sdc=constraints/rwv_top.func.sdc ;;
+  capture) out=${OWN_CHECKS_DIR:-$root/build/own_checks}/flat_timing_capture
+        default_sdc=constraints/rwv_top.capture.sdc ;;
+  *) echo "FLAT FAIL: FLAT_MODE $FLAT_MODE is neither func nor capture"; exit 1 ;;
+esac
 time_limit=${FLAT_TIMEOUT:-3600}
 export FLAT_INSERTION=${FLAT_INSERTION:-5.1}
 export FLAT_SKEW=${FLAT_SKEW:-0.7}
-export FLAT_SDC=${FLAT_SDC:-constraints/rwv_top.func.sdc}
+export FLAT_SDC=${FLAT_SDC:-$default_sdc}
 export FLAT_GROUP_SDC=${FLAT_GROUP_SDC:-constraints/rwv_group.func.sdc}
 
 fail() { echo "FLAT FAIL: $*"; exit 1; }

@@ -2,6 +2,13 @@
 # Run from the project root by flat_timing.sh, which sets the FLAT_* variables.
 
 set corner $env(FLAT_CORNER)
+# func: the functional SDC, with the clk_core tree judged too; capture: test
+# capture (scan_mode 1, scan_en 0), where slack alone is judged
+set mode $env(FLAT_MODE)
+if {$mode ni {func capture}} {
+    puts "FLAT FAIL: mode $mode is neither func nor capture"
+    exit 1
+}
 set insertion_limit $env(FLAT_INSERTION)
 set skew_limit $env(FLAT_SKEW)
 
@@ -63,7 +70,7 @@ foreach line [split $annotation \n] {
     }
 }
 
-# The top's functional SDC, with clocks propagated
+# The top's SDC of the mode, with clocks propagated
 set clock_tree_built 1
 source $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -79,7 +86,7 @@ if {![regexp -line {^set crossing_max ([0-9.]+)} $group_sdc -> crossing_max]} {
     puts "FLAT FAIL: no crossing_max in $env(FLAT_GROUP_SDC)"
     exit 1
 }
-foreach rck [get_clocks rck*] {
+foreach rck [get_clocks -quiet rck*] {
     set_max_delay $crossing_max -ignore_clock_latency -from $rck -to [get_clocks clk_core]
     set_false_path -hold -from $rck -to [get_clocks clk_core]
     set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_core] -to $rck
@@ -145,65 +152,67 @@ proc tcl::mathfunc::sum {args} {
     return $total
 }
 
-# clk_core arrival at every flop and macro clock pin, by level. Every core
-# sink is a rising-edge one, which the latency report below confirms. The
-# scan lockup latches hang early on the tree on purpose and are left out, as
-# are the clock gates.
-set regions [dict create top {}]
-foreach partition $partitions {
-    dict set regions $partition {}
-}
-set unclocked {}
-set arrivals [dict create]
-foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
-    set name [get_full_name $pin]
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]
-        || abs($late) > 1e6 || abs($early) > 1e6} {
-        lappend unclocked $name
-        continue
-    }
-    set region top
+if {$mode eq "func"} {
+    # clk_core arrival at every flop and macro clock pin, by level. Every core
+    # sink is a rising-edge one, which the latency report below confirms. The
+    # scan lockup latches hang early on the tree on purpose and are left out, as
+    # are the clock gates.
+    set regions [dict create top {}]
     foreach partition $partitions {
-        if {[string match $partition/* $name]} {
-            set region $partition
-        }
+        dict set regions $partition {}
     }
-    dict lappend regions $region [list $late $early $name]
-    dict set arrivals [file dirname $name] [list $late $early]
-}
-with_output_to_variable latency_report { report_clock_latency -clock clk_core }
-if {![string match "*Clock clk_core*" $latency_report]} {
-    puts "FLAT FAIL: no clock latency report for clk_core"
-    exit 1
-}
-set inverted [regexp {rise -> fall|fall -> rise} $latency_report]
-
-# Pair skew on the worst path to each flop and macro, from the same
-# arrivals. Paths from or to a port, a clock gate or a lockup latch are left
-# out.
-proc worst_pair {pairs arrivals} {
-    set worst {}
-    foreach pair $pairs {
-        lassign $pair launch capture
-        if {![dict exists $arrivals $launch] || ![dict exists $arrivals $capture]} continue
-        foreach side {0 1} {
-            set skew [expr {abs([lindex [dict get $arrivals $capture] $side]
-                                - [lindex [dict get $arrivals $launch] $side])}]
-            if {$worst eq "" || $skew > [lindex $worst 0]} {
-                set worst [list $skew $launch $capture]
+    set unclocked {}
+    set arrivals [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]
+            || abs($late) > 1e6 || abs($early) > 1e6} {
+            lappend unclocked $name
+            continue
+        }
+        set region top
+        foreach partition $partitions {
+            if {[string match $partition/* $name]} {
+                set region $partition
             }
         }
+        dict lappend regions $region [list $late $early $name]
+        dict set arrivals [file dirname $name] [list $late $early]
     }
-    return $worst
+    with_output_to_variable latency_report { report_clock_latency -clock clk_core }
+    if {![string match "*Clock clk_core*" $latency_report]} {
+        puts "FLAT FAIL: no clock latency report for clk_core"
+        exit 1
+    }
+    set inverted [regexp {rise -> fall|fall -> rise} $latency_report]
+
+    # Pair skew on the worst path to each flop and macro, from the same
+    # arrivals. Paths from or to a port, a clock gate or a lockup latch are left
+    # out.
+    proc worst_pair {pairs arrivals} {
+        set worst {}
+        foreach pair $pairs {
+            lassign $pair launch capture
+            if {![dict exists $arrivals $launch] || ![dict exists $arrivals $capture]} continue
+            foreach side {0 1} {
+                set skew [expr {abs([lindex [dict get $arrivals $capture] $side]
+                                    - [lindex [dict get $arrivals $launch] $side])}]
+                if {$worst eq "" || $skew > [lindex $worst 0]} {
+                    set worst [list $skew $launch $capture]
+                }
+            }
+        }
+        return $worst
+    }
+    set pairs [dict create setup [worst_pair $setup_pairs $arrivals] hold [worst_pair $hold_pairs $arrivals]]
 }
-set pairs [dict create setup [worst_pair $setup_pairs $arrivals] hold [worst_pair $hold_pairs $arrivals]]
 
 # report
 set misses {}
 puts ""
-puts "flat timing, $corner corner: rwv_top with [llength $partitions] partitions ([join $partitions {, }]), functional mode"
+puts "flat timing, $corner corner: rwv_top with [llength $partitions] partitions ([join $partitions {, }]), [dict get {func {functional mode} capture {test capture}} $mode]"
 if {[llength $unannotated] > 0} {
     puts "[llength $unannotated] driven nets without parasitics, e.g. [join [lrange $unannotated 0 4] {, }]"
     lappend misses "parasitics missing on [llength $unannotated] nets"
@@ -237,70 +246,72 @@ foreach line $worst_ends {
     puts $line
 }
 
-puts ""
-puts "clk_core arrival from the clk_core pin (ns), late and early"
-puts [format "%-10s %7s %9s %9s %9s %9s %9s" level sinks "late min" "late max" "early min" "early max" "mean"]
-set all_late {}
-set all_early {}
-set latest {}
-dict for {region sinks} $regions {
-    if {[llength $sinks] == 0} {
-        puts [format "%-10s %7d" $region 0]
-        lappend misses "no clk_core sink in $region"
-        continue
-    }
-    set late [lmap sink $sinks {lindex $sink 0}]
-    set early [lmap sink $sinks {lindex $sink 1}]
-    lappend all_late {*}$late
-    lappend all_early {*}$early
-    set last [lindex [lsort -real -index 0 $sinks] end]
-    if {$latest eq "" || [lindex $last 0] > [lindex $latest 0]} {
-        set latest $last
-    }
-    set mean [expr {([tcl::mathfunc::sum {*}$late] + [tcl::mathfunc::sum {*}$early]) / (2.0 * [llength $sinks])}]
-    puts [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f %9.3f" $region [llength $sinks] \
-              [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-              [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $mean]
-}
-if {[llength $all_late] > 0} {
-    puts [format "mean over every sink %.3f ns, the port reference here" \
-              [expr {([tcl::mathfunc::sum {*}$all_late] + [tcl::mathfunc::sum {*}$all_early]) / (2.0 * [llength $all_late])}]]
-}
-if {[llength $unclocked] > 0} {
-    puts "[llength $unclocked] clk_core sinks without an arrival, e.g. [join [lrange $unclocked 0 4] {, }]"
-    lappend misses "clk_core reaches no arrival at [llength $unclocked] sinks"
-}
-if {$inverted} {
-    puts $latency_report
-    lappend misses "clk_core reaches some sinks inverted, which this report does not measure"
-}
-
-if {[llength $all_late] > 0} {
-    set insertion [tcl::mathfunc::max {*}$all_late]
-    set late_spread [expr {$insertion - [tcl::mathfunc::min {*}$all_late]}]
-    set early_spread [expr {[tcl::mathfunc::max {*}$all_early] - [tcl::mathfunc::min {*}$all_early]}]
-    set spread [expr {max($late_spread, $early_spread)}]
+if {$mode eq "func"} {
     puts ""
-    puts [format "insertion %.3f ns at %s (limit %.3f)" $insertion [lindex $latest 2] $insertion_limit]
-    puts [format "spread of the arrivals %.3f ns late, %.3f ns early (limit %.3f)" \
-              $late_spread $early_spread $skew_limit]
-    if {$insertion > $insertion_limit} {
-        lappend misses [format "insertion %.3f ns" $insertion]
+    puts "clk_core arrival from the clk_core pin (ns), late and early"
+    puts [format "%-10s %7s %9s %9s %9s %9s %9s" level sinks "late min" "late max" "early min" "early max" "mean"]
+    set all_late {}
+    set all_early {}
+    set latest {}
+    dict for {region sinks} $regions {
+        if {[llength $sinks] == 0} {
+            puts [format "%-10s %7d" $region 0]
+            lappend misses "no clk_core sink in $region"
+            continue
+        }
+        set late [lmap sink $sinks {lindex $sink 0}]
+        set early [lmap sink $sinks {lindex $sink 1}]
+        lappend all_late {*}$late
+        lappend all_early {*}$early
+        set last [lindex [lsort -real -index 0 $sinks] end]
+        if {$latest eq "" || [lindex $last 0] > [lindex $latest 0]} {
+            set latest $last
+        }
+        set mean [expr {([tcl::mathfunc::sum {*}$late] + [tcl::mathfunc::sum {*}$early]) / (2.0 * [llength $sinks])}]
+        puts [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f %9.3f" $region [llength $sinks] \
+                  [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+                  [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $mean]
     }
-    if {$spread > $skew_limit} {
-        lappend misses [format "arrival spread %.3f ns" $spread]
+    if {[llength $all_late] > 0} {
+        puts [format "mean over every sink %.3f ns, the port reference here" \
+                  [expr {([tcl::mathfunc::sum {*}$all_late] + [tcl::mathfunc::sum {*}$all_early]) / (2.0 * [llength $all_late])}]]
     }
-}
-dict for {check pair} $pairs {
-    if {$pair eq ""} {
-        puts "no clk_core $check path between two flops or macros"
-        lappend misses "no $check pair skew"
-        continue
+    if {[llength $unclocked] > 0} {
+        puts "[llength $unclocked] clk_core sinks without an arrival, e.g. [join [lrange $unclocked 0 4] {, }]"
+        lappend misses "clk_core reaches no arrival at [llength $unclocked] sinks"
     }
-    lassign $pair skew launch_pin capture_pin
-    puts [format "worst %s pair skew %.3f ns, %s to %s (limit %.3f)" $check $skew $launch_pin $capture_pin $skew_limit]
-    if {$skew > $skew_limit} {
-        lappend misses [format "%s pair skew %.3f ns" $check $skew]
+    if {$inverted} {
+        puts $latency_report
+        lappend misses "clk_core reaches some sinks inverted, which this report does not measure"
+    }
+
+    if {[llength $all_late] > 0} {
+        set insertion [tcl::mathfunc::max {*}$all_late]
+        set late_spread [expr {$insertion - [tcl::mathfunc::min {*}$all_late]}]
+        set early_spread [expr {[tcl::mathfunc::max {*}$all_early] - [tcl::mathfunc::min {*}$all_early]}]
+        set spread [expr {max($late_spread, $early_spread)}]
+        puts ""
+        puts [format "insertion %.3f ns at %s (limit %.3f)" $insertion [lindex $latest 2] $insertion_limit]
+        puts [format "spread of the arrivals %.3f ns late, %.3f ns early (limit %.3f)" \
+                  $late_spread $early_spread $skew_limit]
+        if {$insertion > $insertion_limit} {
+            lappend misses [format "insertion %.3f ns" $insertion]
+        }
+        if {$spread > $skew_limit} {
+            lappend misses [format "arrival spread %.3f ns" $spread]
+        }
+    }
+    dict for {check pair} $pairs {
+        if {$pair eq ""} {
+            puts "no clk_core $check path between two flops or macros"
+            lappend misses "no $check pair skew"
+            continue
+        }
+        lassign $pair skew launch_pin capture_pin
+        puts [format "worst %s pair skew %.3f ns, %s to %s (limit %.3f)" $check $skew $launch_pin $capture_pin $skew_limit]
+        if {$skew > $skew_limit} {
+            lappend misses [format "%s pair skew %.3f ns" $check $skew]
+        }
     }
 }
 
