@@ -47,6 +47,8 @@ Commands
      - ``scripts/lane_report/lane_report.sh top TOP.odb TOP_SLOW.spef TOP_FAST.spef GROUP.odb GROUP_SLOW.spef GROUP_FAST.spef``
    * - flat timing
      - ``scripts/flat_timing/flat_timing.sh TOP.odb TOP_SLOW.spef TOP_FAST.spef GROUP.odb GROUP_SLOW.spef GROUP_FAST.spef``
+   * - flat timing, test capture
+     - ``FLAT_MODE=capture scripts/flat_timing/flat_timing.sh`` with the same arguments
 
 Wherever a SPEF is given, a netlist (``.v``) can stand in for the database.
 The netlist and the SPEF of a level must come from the same layout, and the
@@ -309,8 +311,8 @@ judges setup and hold slack by capture clock, port rows apart, as in
 output goes to ``flat_timing_capture/``.
 
 The scan inputs are timed in the same run, since OpenSTA checks each scan
-flop's scan input whatever ``scan_en`` holds (route 5 lists them at
-+0.051 ns at the fast corner), so the run covers shift too.
+flop's scan input whatever ``scan_en`` holds (its hold report on route 5
+lists scan input endpoints), so the run covers shift too.
 
 Limit: the typical corner is not timed flat, and the hclk and rck trees in
 ``func`` are left to each level's sign-off and the lane report.
@@ -436,6 +438,13 @@ were derived from the top after its clock tree, in the build folder, with the
        budget 8.5 ns in place of 8.3), route 4
      - fail, hclk port setup -0.155 ns on 3 endpoints at the slow corner;
        the same layout passes with the real SDC
+   * - flat timing, test capture
+     - top route 4, whose scan trunk reaches the partitions' ``scan_clk``
+       pins 0.33 to 0.35 ns (fast) before the core trunk reaches their
+       ``clk_core`` pins
+     - fail, hold -0.465 ns on 314 endpoints (slow) and -0.326 ns on 384
+       (fast), the framers' inputs from the FIFO entries; route 5, with the
+       trunk balanced, passes
    * - lane report, top
      - ``lane_top_slow_data5.sed``, a delay cell in place of the input
        buffer of ``rd_data[5]``, route 3
