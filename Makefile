@@ -19,16 +19,19 @@ model:
 # Every level from a clean checkout, the sign-off command and the project's own
 # checks. Once the partition's views exist, its sign-off and own checks run
 # beside the top's flow, each in a make of its own, so that the flow's stages
-# stay in order. GROUP_CORES and TOP_CORES threads run side by side, then the
-# top's sign-off takes TOP_SIGNOFF_CORES.
+# stay in order. The partition's sign-off (GROUP_SIGNOFF_CORES) and the top's
+# flow (TOP_CORES) run side by side on 15 cores, then the top's sign-off takes
+# TOP_SIGNOFF_CORES. Both sign-off runs write their figures to runs/signoff.csv
+# (--record), which the record check of a later run compares with.
 TOP_SIGNOFF_CORES ?= 14
+SIGNOFF_GROUP_SIDE_CORES ?= 9
 signoff:
 	mkdir -p build && echo "$$(date -u +%FT%TZ) make signoff start" >> build/stage_times.log
 	$(MAKE) group-abstract
-	$(MAKE) group-signoff own-checks & partition=$$!; \
+	$(MAKE) group-signoff own-checks GROUP_SIGNOFF_CORES=$(SIGNOFF_GROUP_SIDE_CORES) SIGNOFF_FLAGS=--record & partition=$$!; \
 	$(MAKE) top-eco; top=$$?; \
 	wait $$partition && [ $$top -eq 0 ]
-	$(MAKE) top-signoff top-own-checks
+	$(MAKE) top-signoff top-own-checks SIGNOFF_FLAGS=--record
 	echo "$$(date -u +%FT%TZ) make signoff end" >> build/stage_times.log
 
 SIGNOFF_SLOW := parasitics/slow_1p08V_125C.spef
@@ -50,7 +53,7 @@ $(GROUP_SO)/report.json:
 	$(MAKE) group-signoff
 
 top-signoff: top-eco $(GROUP_SO)/report.json
-	start=$$(date +%s); signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(TOP_SIGNOFF_CORES); \
+	start=$$(date +%s); signoff run signoff/rwv_top.toml --out $(TOP_SO) -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	status=$$?; echo "$$(date -u +%FT%TZ) rwv_top signoff $$(( $$(date +%s) - start ))" >> build/rwv_top/stage_times.log; \
 	exit $$status
 

@@ -138,9 +138,11 @@ group-eco: group-final
 			OBJECTS_DIR=$(GROUP_ECO)/objects REPORTS_DIR=$(GROUP_ECO)/reports NUM_CORES=$(GROUP_CORES) \
 			do-6_report do-gds)
 
-# every check of sign-off on the final layout
+# every check of sign-off on the final layout; its -j changes no layout, so
+# it may differ from the flow's GROUP_CORES. SIGNOFF_FLAGS may add --record.
+GROUP_SIGNOFF_CORES ?= $(GROUP_CORES)
 group-signoff: group-eco
-	start=$$(date +%s); signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j $(GROUP_CORES); \
+	start=$$(date +%s); signoff run signoff/rwv_group.toml --out build/rwv_group/signoff -j $(GROUP_SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	status=$$?; echo "$$(date -u +%FT%TZ) rwv_group signoff $$(( $$(date +%s) - start ))" >> $(GROUP_BUILD)/stage_times.log; \
 	exit $$status
 
