@@ -117,3 +117,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through the two reset synchronizers"
+
+# The kit's extra rule decks are left out of this run, as sign-off's release
+# leaves them out of a block over 10,000 cells; every run prints that. They
+# take about 3 hours on the top (the latch-up deck alone), which kept
+# 'make signoff' over six hours. The README lists them as not run.
+[decks]
+extra_rules = false

@@ -114,3 +114,10 @@ reason = "CORE_RESET status into hclk, which ends a counter read with ERROR"
 scheme = "qualified"
 from = ["u_ahb_regs.hold_*", "u_ahb_regs.count_select", "u_ahb_regs.u_counter_fetch.hold"]
 reason = "holding registers, loaded only while their handshake is idle and read after the synchronized request or acknowledge"
+
+# The kit's extra rule decks are left out of this run, as sign-off's release
+# leaves them out of a block over 10,000 cells; every run prints that. They
+# take about 3 hours on the top (the latch-up deck alone), which kept
+# 'make signoff' over six hours. The README lists them as not run.
+[decks]
+extra_rules = false
