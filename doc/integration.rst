@@ -12,17 +12,23 @@ sizes and margins were derived is in the Lavender-RWV specification. These
 notes give what the chip needs to place, power, clock, time and test the
 block.
 
-The layout is the ECO layout of the top's routing run 4
-(``rwv_top_route_4``), built on the partition's routing run 5
-(``rwv_group_route_5``). The partition's layout is signed off. The top's is
-not, because no complete sign-off run of it has been made and DRC has not
-been run on it (see "Status and known limits"). Every figure below names the
-run that made it, and ``handoff_1`` is the run that wrote and read back the
-hand-off views. Figures marked as measured were read from the layout
-databases of these runs. Timing figures were taken in OpenSTA from both
-levels' netlists with sign-off's extraction of these layouts, the platform's
-cell Liberty and the SDC's 5% derates. For the top that extraction comes
-from its partial sign-off run, for the partition from its complete one.
+The layout is the ECO layout of the top's routing run 5
+(``rwv_top_route_5``), built on the partition's routing run 5
+(``rwv_group_route_5``). ``make signoff`` from an empty build at commit
+a675d68 (``make_signoff_1``) rebuilt both layouts unchanged and signed
+them off; its figures equal route 5's. Route 5 is route 4's routed database with the ECO
+stage run again, which now also balances the scan trunk for test capture
+(see "Clocks"): the same placed cells, two cells more at the scan trunk's
+root, and 29 nets routed again against route 4's 24. See "Status and known
+limits" for what is signed off. Every figure below names the run that made
+it. Figures that were measured on route 4 are marked so. The ECO that made
+route 5 differs from route 4's only at the scan trunk, and route 5's figures
+that were measured again equal route 4's (flat ``clk_core`` timing) or are
+named. ``handoff_1`` is the run that wrote and read back the hand-off views,
+on route 4. Figures marked as measured were read from the layout databases
+of these runs. Timing figures were taken in OpenSTA from both levels'
+netlists with sign-off's extraction of these layouts, the platform's cell
+Liberty and the SDC's 5% derates.
 
 Placement
 ---------
@@ -259,7 +265,15 @@ partitions' ``clk_core`` pins, groups 0 to 3 read 2.390, 2.447, 2.412 and
 2.417 ns at the slow corner and 1.072 to 1.100 ns at the fast corner (late
 arrivals, measured on ``rwv_top_route_4``). A second trunk of the same
 shape carries ``scan_clk`` from a port buffer to the partitions' ``scan_clk``
-pins, without the mux. The top's own registers hang on a separate root,
+pins. Since that trunk passes no clock mux, the ECO puts a copy of the core
+clock mux (``eco_scan_clock_mux``, both data inputs on the scan clock, so
+that it passes it in either mode) and a delay cell
+(``eco_scan_clock_delay``) at its root. In a capture cycle of scan test the
+partitions' ``scan_clk`` pins then see ``scan_clk`` at the same time as
+their ``clk_core`` pins, +0.005 to +0.023 ns later at the fast corner and
+-0.027 to +0.018 ns at the slow corner, where route 4 had them 0.33 to
+0.35 ns and 0.87 to 0.91 ns early (ECO log of ``rwv_top_route_5``, on the
+extraction of the routed database before the ECO). The top's own registers hang on a separate root,
 delayed so that their mean meets the middle of the partitions' flops.
 ``hclk`` passes ``u_ahb_clock_mux`` and a tree whose root is delayed the
 same way, since in shift both trees carry ``scan_clk``.
@@ -557,10 +571,25 @@ budget.
 Flat timing of both levels under the shift SDC (measured on
 ``rwv_top_route_4`` with ``rwv_group_route_5``) reaches every scan flop,
 the lane inputs and ``scan_in[4g]`` among them, and leaves no endpoint
-unconstrained at the slow corner. It finds no setup miss
-(+16.396 ns at the slow corner, +18.313 ns at the fast corner), and its hold
-misses are all on D inputs, which a shift does not use (see "Status and
-known limits").
+unconstrained at the slow corner.
+
+A capture cycle keeps ``scan_mode`` at 1 and drops ``scan_en`` to 0, so
+that each flop takes its D input on ``scan_clk``. Paths that are crossings
+in ``func`` are then live: the FIFO entries into the framers and the read
+pointer into its synchronizer, between the rck side of each partition, on
+its ``scan_clk`` pin, and the core side, on its ``clk_core`` pin.
+``constraints/rwv_top.capture.sdc`` (the shift SDC with ``scan_en`` at 0)
+times them, in our flat timing check alone, since the specification's modes
+are ``func`` and ``shift``. On ``rwv_top_route_4`` capture missed hold by
+0.465 ns (slow) and 0.326 ns (fast) on the framers' inputs, with the scan
+trunk 0.87 to 0.91 ns early. On ``rwv_top_route_5``, with the scan trunk
+balanced, it passes: no setup miss (+16.394 ns slow, +18.313 ns fast) and
+hold +0.166 ns (slow) and +0.027 ns (fast) beyond the 0.05 ns hold
+uncertainty. At the fast corner the least is from a FIFO entry into
+``u_group2/u_framer7``, and the other way, read pointer into its
+synchronizer, holds more than +0.05 ns. A tester that applies capture
+cycles must hold ``scan_mode`` at 1 and ``rck0`` to ``rck3`` low, as in a
+shift.
 
 Modes and constraints
 ---------------------
@@ -610,9 +639,10 @@ Hand-off views
 ``make handoff`` writes both levels and the channel block's black box into
 ``build/handoff``, with a ``SHA256SUMS`` over every file, and ``make
 handoff-readback`` reads each file back in the tools. On these layouts the
-read-back passed 21 of 21 steps (``handoff_1``).
+read-back passed 21 of 21 steps (``handoff_2``; ``handoff_1`` did the same
+on top route 4).
 
-.. list-table:: Hand-off views, ``handoff_1``
+.. list-table:: Hand-off views, ``handoff_2``
    :header-rows: 1
 
    * - view
@@ -620,7 +650,7 @@ read-back passed 21 of 21 steps (``handoff_1``).
      - ``rwv_top``
    * - layout
      - GDS of ``rwv_group_route_5``
-     - GDS of ``rwv_top_route_4``, the partitions merged in
+     - GDS of ``rwv_top_route_5``, the partitions merged in
    * - abstract
      - LEF
      - LEF, 315 signal pins on Metal4, ``VDD`` and ``VSS`` on TopMetal2
@@ -641,14 +671,13 @@ connects and leaves out the fill, decap and tap cells. We compared the
 hand-off files with the sign-off runs that these notes quote. The
 partition's netlist is byte for byte the export of its complete sign-off
 run, and its slow and fast SPEF differ from that run's only in the date
-line. The same holds for the top's netlist and its slow and fast SPEF
-against the partial run.
+line. The same holds for the top's netlist and its SPEF at all three
+corners against its complete sign-off run on ``rwv_top_route_5``.
 
-The read-back timed the top on the partition's views at both corners and in
-both modes, and its worst slacks agree with those of sign-off's partial run
-within 3 ps (``handoff_1``):
+The read-back timed the top on the partition's views at every corner and in
+both modes (``handoff_2``):
 
-.. list-table:: ``rwv_top`` on the hand-off views (ns), ``handoff_1``
+.. list-table:: ``rwv_top`` on the hand-off views (ns), ``handoff_2``
    :header-rows: 1
 
    * - corner and mode
@@ -656,11 +685,11 @@ within 3 ps (``handoff_1``):
      - hold
      - unconstrained endpoints
    * - slow, func
-     - +0.038
+     - +0.004
      - +0.326
      - 4
    * - slow, shift
-     - +16.397
+     - +16.396
      - +0.293
      - 68
    * - fast, func
@@ -678,7 +707,8 @@ top's ``set_max_delay``. The 68 in ``shift`` are each partition's 16 lane
 inputs and the ``scan_in`` of its chain 0. Their arcs in the view refer to
 rck, which is held at 0 in ``shift``, so only flat timing reaches them.
 
-The views have these known limits (``handoff_1``):
+The views have these known limits (``handoff_1``, and again in
+``handoff_2``):
 
 * The ``clk_core`` clock tree path arcs in the top's Liberty views do not
   bound the top's own registers. At the slow corner the view gives 2.23 to
@@ -706,39 +736,32 @@ read-back, and the channel block's views have not been timed against the top.
 Status and known limits
 -----------------------
 
-The partition is signed off. Its complete sign-off run on
-``rwv_group_route_5`` ended ``SIGNOFF PASS`` with all 29 applicable checks
-passed, DRC and the mutant bar (26 of 30 caught) among them.
+Both levels are signed off by ``make signoff`` from an empty build at
+commit a675d68 (``make_signoff_1``): ``SIGNOFF PASS rwv_group: 29 passed``
+and ``SIGNOFF PASS rwv_top: 30 passed``, each with its mutant bar and DRC
+of the kit's main deck, and the project's own checks passed on the same
+build. Neither run had the kit's extra DRC rule decks
+(``decks.extra_rules = false``, as the release bars leave them out above
+10,000 cells). On these layouts the partition passed them in its route 5
+run; the top's latch-up deck has no result (see the README's status).
 
-The top is not signed off. No complete sign-off run of ``rwv_top_route_4``
-has been made. Two partial runs passed every check that they ran, 24 and 4
-checks (``SIGNOFF PARTIAL``), while DRC and the mutant check were not run on
-this layout. The router and the antenna check ended clean after the ECO,
-but that does not stand in for DRC. These are open on ``rwv_top_route_4``:
-
-* A complete sign-off run, DRC above all, and the top's mutant bar.
-* Flat timing under the shift SDC misses hold on the D input of 314 flops at
-  the slow corner (worst -0.465 ns) and of 384 at the fast corner (worst
-  -0.326 ns), measured on ``rwv_top_route_4`` with ``rwv_group_route_5``.
-  Every one is a ``clk_core`` flop on the read side of a partition's FIFO
-  (the framers' ``bit_data`` and ``bit_valid``, the first stage of the
-  write-pointer synchronizers), launched by the FIFO's write side, for
-  example ``u_group2/u_fifo7.g_entry[2].entry_word[6]`` to
-  ``u_group2/u_framer7.bit_data[1]``. In ``func`` these paths are
-  asynchronous crossings, and in a shift the flops take their scan input. In
-  a capture cycle in test both sides run on ``scan_clk`` and the paths are
-  live. The rck side then takes ``scan_clk`` from the partition's
-  ``scan_clk`` pin, which the scan trunk reaches 0.80 to 0.93 ns before the
-  core trunk reaches the ``clk_core`` pin at the slow corner and 0.32 to
-  0.37 ns before it at the fast corner, because only the core trunk passes
-  the clock mux. The partition alone
-  sees both pins at the same time, and sign-off times the top through the
-  partition's views, so neither sees these paths.
-* No SDC times capture in test (``scan_mode`` at 1 with ``scan_en`` at 0), so
-  nothing yet bounds the paths above.
+* The least setup slack of the top is +0.004 ns at the slow corner, on the
+  AHB-Lite port path from ``ahb_haddr[10]`` into
+  ``u_ahb_regs.write_threshold``, which carries six hold delay cells from
+  the flow. It read +0.038 ns on route 4; the 0.034 ns went to the wiring
+  that the ECO's detailed route left around that path and to the hclk
+  reference register's arrival.
+* Test capture is timed only by our flat check (see "Scan"). Its least hold
+  slack is +0.027 ns at the fast corner beyond the 0.05 ns uncertainty, on
+  the FIFO entries into ``u_group2/u_framer7``.
 * The partition's least hold slack is in ``shift`` at the fast corner,
   +0.039 ns (``rwv_group_route_5``). Its ECO repaired hold in ``func`` with
   ``scan_en`` free, not at the shift mode's own clock arrivals.
+* A stricter copy of the kit's antenna deck, which sign-off does not run,
+  flags two gates next to queue bank 1's ``A_CLK`` pin at a cumulative
+  ratio of 210.3 against 200, with no diode, on route 4 and on route 5
+  alike. The sign-off command's guide "closing" (section ihp-sg13g2) gives
+  that deck and lets a ratio of up to 220 stand.
 * The hand-off views have the limits listed in "Hand-off views". Above all,
   the chip's clock tree must not be balanced on the ``clk_core`` arcs of the
   top's Liberty views.

@@ -136,3 +136,30 @@ did not produce the figure.
      - -
      - -
      - -
+   * - rwv_top_route_5
+     - rwv_top
+     - route 4's routed database through the ECO stage again, with the scan trunk balanced for test capture; own checks pass, test capture among them; its complete recorded sign-off run's report was lost
+     - +0.004 (sign-off, hclk port; figure from that run's record)
+     - 0
+     - +0.066 func, +0.087 shift (hand-off read-back, fast)
+     - 0
+     - extra decks clean but latch-up, which had not ended
+     - 39,122 cells placed
+   * - handoff_2
+     - both
+     - hand-off views of top route 5 and partition route 5, read back: 21 steps passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - make_signoff_1
+     - both
+     - ``make signoff`` from an empty build at commit a675d68, 2 h 41 min: both levels rebuilt to route 5's layouts, SIGNOFF PASS at both (extra DRC decks not run), every own check passes, hand-off read back (21 passed)
+     - +0.242 partition, +0.004 top (sign-off)
+     - 0
+     - partition +0.051 func, +0.039 shift; top +0.066 func, +0.087 shift (sign-off, fast)
+     - 0
+     - 0 (sign-off drc, main deck)
+     - partition 838,793, top 609,544 (sign-off cell area)

@@ -127,3 +127,16 @@ mean hclk register arrival) moved 0.008 ns later and a NOR2 on it,
 cells on the path and their places are the same in both layouts, so the
 difference is in the wiring that the ECO's detailed route left around them.
 The path carries six hold delay cells from the flow.
+
+Sign-off
+--------
+
+``signoff run signoff/rwv_top.toml --record -j 11`` on this layout, from a
+worktree of commit 735bed6, passed every check that had ended when it was
+last looked at (slack, lvs, power, ir with VDD 0.18% and VSS 0.15%,
+coverage, mutants after 4,808 s, and every DRC deck but the latch-up deck
+of the kit's extra rules, which was still running). Its figures reached
+that worktree's runs/signoff.csv, which the command writes at the end of a
+run, but the build folder was lost with its report and verdict. The clean
+run ``make_signoff_1`` rebuilt this layout and signed it off, with the same
+figures.

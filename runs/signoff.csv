@@ -19,16 +19,16 @@ rwv_top,bench_fail_latency_cycles,9
 rwv_top,bench_rewrite_cycles,1
 rwv_top,bench_toggle_burst0_cycles,2.167
 rwv_top,bench_toggle_burst2_cycles,2.071
-rwv_top,cell_area_um2,608499
+rwv_top,cell_area_um2,609544
 rwv_top,core_area_um2,1.52504e+07
 rwv_top,die_area_um2,1.55251e+07
 rwv_top,excepted_endpoints,230
 rwv_top,exceptions,15
-rwv_top,hold_slack_ns,0.067828
+rwv_top,hold_slack_ns,0.066194
 rwv_top,max_delays_ns,25
 rwv_top,period_ns,8.333
-rwv_top,power_mw,225.571
-rwv_top,setup_slack_ns,0.071912
+rwv_top,power_mw,225.481
+rwv_top,setup_slack_ns,0.004032
 rwv_top,synth_cells,36866
 rwv_top,timed_endpoints,20275
-rwv_top,wire_length_um,2.57242e+06
+rwv_top,wire_length_um,2.58741e+06

@@ -10,10 +10,11 @@ times. The top `rwv_top` holds the four partitions, the report arbiter, the
 slot allocator, the rewrite queue with its two SRAM banks, the request port
 to the formatter and an AHB-Lite register port.
 
-![routed top](runs/rwv_top_route_4.png)
+![routed top](runs/make_signoff_1.png)
 
-The routed top (route 4): the four partitions along the south edge, the top
-logic and the two queue banks in the north strip.
+The routed top of `make_signoff_1` (route 5's layout): the four
+partitions along the south edge, the top logic and the two queue banks in
+the north strip.
 
 ## Status
 
@@ -29,49 +30,55 @@ which the specification's limits now hold as area goals:
 | partition `rwv_group` | 2,248.32 | 1,134.00 | 2.550 |
 | top `rwv_top` (die) | 9,273.60 | 1,674.12 | 15.525 |
 
-The partition is signed off: its route 5 (route 4's layout after the
-second ECO) ended a complete, recorded run with `SIGNOFF PASS rwv_group:
-29 passed`. The top is not signed off. Its route 4 has no complete sign-off
-run yet: two partial runs passed every check they ran (all but `drc` and
-`mutants`; see the route 4 record), and the project's own checks pass on
-it. `drc` has not run on route 4. The top's mutant bar is met since two
-bench cases were added: 26 of 30 and 17 of 20 in a `signoff run --only
-design,bench,coverage,mutants` (doc/verification.rst, Mutants), so
-`signoff/pending` holds no sign-off row. It holds one row of the
-project's own: flat timing under the shift SDC misses hold on the
-partitions' FIFO read sides (-0.465 ns slow), paths that are live only in a
-test capture cycle, which no SDC times yet (doc/integration.rst, Status and
-known limits). The top's last complete run, on route 3, ended
-`SIGNOFF OPEN rwv_top: 29 passed; open: mutants`. A complete `make
-signoff` from an empty `build/` has not been run on the current flow.
+Both levels are signed off by one `make signoff` from a fresh clone of
+commit a675d68 with an empty `build/`, which took 2 hours 41 minutes on
+this machine's 15 cores (run `make_signoff_1`, runs/make_signoff_1.rst):
+`SIGNOFF PASS rwv_group: 29 passed` and `SIGNOFF PASS rwv_top: 30 passed`,
+with every own check passing and both runs' figures in runs/signoff.csv.
+It rebuilt the layouts of the partition's route 5 and the top's route 5
+(the partition's database by SHA-256, the top's by its ECO log, its
+sign-off figures and its picture). `signoff/pending` is empty.
+
+Not run: the kit's extra DRC rule decks. Both levels' sign-off
+configurations leave them out (`decks.extra_rules = false`), as the
+command's release bars do above 10,000 cells, because on the top the
+latch-up deck alone took about three hours and `make signoff` has to fit
+in six. On these layouts the partition passed them (route 5); the top
+passed every extra deck but the latch-up deck, which has no result
+(route 5, whose report was lost). DRC density is not checked either.
+
+Known weaknesses (doc/integration.rst, "Status and known limits"): the
+top's least setup slack is +0.004 ns, on an AHB-Lite port path; test
+capture is timed only by the project's flat check (+0.027 ns of hold at the
+fast corner); a stricter antenna deck than sign-off's flags two gates by
+queue bank 1 at a ratio of 210.3 against 200.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | bench, `test=workload` |
-| burst of failed pairs | 1.0 cycle per request | 1.0 | bench, `test=workload` |
-| clk_core setup, partition (sign-off, slow) | 0 | +0.242 ns | rwv_group_route_5 |
-| hold, partition (sign-off, fast) | 0 | +0.051 ns func, +0.039 ns shift | rwv_group_route_5 |
-| clk_core setup, top (sign-off, slow) | 0 | +0.038 ns | rwv_top_route_4, partial run |
-| hold, top (sign-off, fast) | 0 | +0.066 ns func, +0.087 ns shift | rwv_top_route_4, partial run |
-| clk_core insertion, flat across both levels | 5.1 ns | 4.792 ns slow | own flat timing, rwv_top_route_4 |
-| clk_core skew across the hierarchy | 0.7 ns | 0.418 ns slow, 0.319 ns fast | own flat timing, rwv_top_route_4 |
-| setup and hold, flat across both levels | 0 | +0.038 ns setup (hclk port, slow), +0.051 ns hold (clk_core, fast) | own flat timing, rwv_top_route_4 |
-| rck insertion to the capture flops | 1.0 ns | 0.593 ns at the top (slow) | own lane report, rwv_top_route_4 |
-| lane data minus rck at the capture flops | within +/-0.4 ns | +0.058 to +0.257 ns slow, +0.041 to +0.111 ns fast, all 128 | own lane report, rwv_top_route_4 |
-| partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 44,946 | rwv_group_route_5 (sign-off figure) |
+| failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | sign-off bench, `test=workload` (make_signoff_1) |
+| burst of failed pairs | 1.0 cycle per request | 1.0 | sign-off bench, `test=workload` (make_signoff_1) |
+| clk_core setup, partition (sign-off, slow) | 0 | +0.242 ns | make_signoff_1 |
+| hold, partition (sign-off, fast) | 0 | +0.051 ns func, +0.039 ns shift | make_signoff_1 |
+| setup, top (sign-off, slow) | 0 | +0.004 ns, on the hclk port path `ahb_haddr[10]` to `u_ahb_regs.write_threshold`; clk_core +0.203 ns in flat timing | make_signoff_1 |
+| hold, top (sign-off, fast) | 0 | +0.066 ns func, +0.087 ns shift | make_signoff_1 |
+| clk_core insertion, flat across both levels | 5.1 ns | 4.791 ns slow | own flat timing, make_signoff_1 |
+| clk_core skew across the hierarchy | 0.7 ns | 0.417 ns slow, 0.319 ns fast | own flat timing, make_signoff_1 |
+| setup and hold, flat across both levels | 0 | +0.004 ns setup (hclk port, slow), +0.051 ns hold (clk_core, fast); test capture +0.027 ns hold (fast) | own flat timing, make_signoff_1 |
+| rck insertion to the capture flops | 1.0 ns | 0.593 ns at the top (slow) | own lane report, make_signoff_1 |
+| lane data minus rck at the capture flops | within +/-0.4 ns | +0.058 to +0.257 ns slow, +0.041 to +0.111 ns fast, all 128 | own lane report, make_signoff_1 (doc/lane_report.rst) |
+| partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 44,946 | make_signoff_1 (sign-off figure) |
 | partition starting utilization (standard cells and banks over the core, scan netlist at the floorplan) | 52% | 50.3% | rwv_group_place_1 |
 | channels between partitions | at most 40 um | 39.84 um | rwv_top_place_2 |
-| static IR drop, partition | 2% | VDD 0.076% (0.92 mV), VSS 0.049% (0.58 mV) | rwv_group_route_5 |
-| static IR drop, top | 1% | VDD 0.181% (2.18 mV), VSS 0.148% (1.78 mV) | rwv_top_route_4, partial run |
-| partition power, workload | | 45.9 mW | rwv_group_route_5 |
-| top power, workload (its own cells and banks; the partitions by their own runs) | | 225.5 mW | rwv_top_route_4, partial run |
-| line and branch coverage | 90% | pass at both levels (sign-off coverage) | rwv_group_route_5, rwv_top_route_4 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | rwv_group_route_5; top: `--only` run of the bench of commit 4a16f27 (doc/verification.rst) |
+| static IR drop, partition | 2% | VDD 0.076% (0.92 mV), VSS 0.049% (0.58 mV) | make_signoff_1 |
+| static IR drop, top | 1% | VDD 0.181% (2.18 mV), VSS 0.149% (1.78 mV) | make_signoff_1 |
+| partition power, workload (typical corner) | | 45.9 mW | make_signoff_1 |
+| top power, workload (typical corner; each partition counted with its own run's) | | 225.5 mW | make_signoff_1 |
+| line and branch coverage | 90% | partition 99.8% and 99.6%, top 99.7% and 99.6% | make_signoff_1 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | make_signoff_1 |
 
 FIFO_DEPTH is 8. Figures in this table come from the runs named, made from
-the commits that carry their run records. "Partial run" means a
-`signoff run --only` of the checks named in the record, which counts as no
-sign-off.
+the commits that carry their run records; `make_signoff_1` is the clean
+run of commit a675d68.
 
 Sign-off's checks are the project's sign-off. Beside them the project runs
 its own checks (doc/own_checks.rst) for what the command does not measure:
@@ -85,13 +92,15 @@ finding with its test.
 | command | what it does |
 |---|---|
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
-| `make signoff` | every level from synthesis to GDS, `signoff run` on each and the project's own checks (X check, scan shift, lane report, flat timing); the partition's sign-off runs beside the top's flow, and each stage's wall time goes to `build/*/stage_times.log` |
+| `make signoff` | every level from synthesis to GDS, `signoff run --record` on each (figures into runs/signoff.csv) and the project's own checks (X check, scan shift, lane report, flat timing in `func` and in test capture); the partition's sign-off (`-j 9`) runs beside the top's flow (six threads), and each stage's wall time goes to `build/*/stage_times.log`. From an empty `build/` it took 2 h 41 min on 15 cores (make_signoff_1) |
+| `signoff run signoff/NAME.toml --release --out build/NAME/signoff_release` | after `make signoff`, a level's run with the release bars, which compares its figures with runs/signoff.csv |
+| `make top-route-picture` | the routed top's picture, `build/rwv_top/reports/layout_routed.png` |
 | `make handoff` | hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) and the channel block's black box, from sign-off's extractions, in `build/handoff` |
 | `make handoff-readback` | every hand-off view read back in KLayout, OpenROAD and OpenSTA as an integrator would, ending `readback: N passed, N failed` |
 | `make lane-doc LANE_RUN=NAME` | the lane report's table of the last sign-off runs into `doc/lane_report.rst` |
 | `make group-place`, `make top-place` | a level's flow through placement (ORFS, databases under `build/`) |
 | `make group-abstract` | LEF and one Liberty view per corner of the partition for the top, from sign-off's extraction of its ECO layout |
-| `make group-eco`, `make top-eco` | a level's scripted ECO on its routed database, on sign-off's own extraction (partition: bank input slews and fast hold; top: clock leg balance, setup, bank input slews, scan_mode buffering, load and hold), whose layout sign-off reads |
+| `make group-eco`, `make top-eco` | a level's scripted ECO on its routed database, on sign-off's own extraction (partition: bank input slews and fast hold; top: clock leg balance, the scan trunk's balance for test capture, setup, bank input slews, scan_mode buffering, load and hold), whose layout sign-off reads |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; outside CI) |
 | `tests/unit/run*.sh DIR` | unit testbenches of single units |
 
