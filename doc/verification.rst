@@ -474,12 +474,12 @@ Mutants
 -------
 
 Each level draws 30 mutants over all modules and 20 more in control logic.
-The bars are 26 of 30 and 14 of 20. The top figures below come from the
-full run named in the table, in which two control mutants (queue bank
-enable, framer position) were set aside by rule and redrawn. The
-partition's figures come from its complete sign-off run on route 5, made
-with the bench before the two cases of the arbitration run's end (below)
-were added; its draw has not been run with them.
+The bars are 26 of 30 and 14 of 20. The figures below come from the
+complete sign-off runs of ``make signoff`` at commit a675d68
+(``make_signoff_1``), with the bench of that commit. At the top two
+control mutants (a queue bank's idle pins, scan mode) were set aside by
+rule and redrawn; at the partition one mutant was proved equivalent and one
+was set aside.
 
 .. list-table::
    :header-rows: 1
@@ -491,11 +491,11 @@ were added; its draw has not been run with them.
    * - rwv_top
      - 26 of 30
      - 17 of 20
-     - ``signoff run signoff/rwv_top.toml --only design,bench,coverage,mutants -j 2 --out build/mutants_work/top_2``
+     - complete sign-off run of rwv_top in ``make_signoff_1``
    * - rwv_group
      - 26 of 30
      - 19 of 20
-     - complete sign-off run of rwv_group route 5
+     - complete sign-off run of rwv_group in ``make_signoff_1``
 
 Mutants that earlier runs left alive are now caught by these cases:
 
@@ -574,6 +574,20 @@ interface leaves open:
 - The framer's history clock gate enable stuck at 1, and its data window
   test that ignores the lock. The history does not change without a valid
   bit, and the position is 0 whenever the track is unlocked.
+
+These survivors of ``make_signoff_1`` have not been analysed yet. Each is
+a weakness of the bench until a case catches it or the interface is shown
+to leave its effect open:
+
+- Top, control: the comparator's ``held`` (``rtl/rwv_comparator.sv``, line
+  77, in ``u_group2``) stuck at 0, so that a pair is taken as no longer
+  holding its written copy.
+- Top, control: the framer's ``decision_good`` (``rtl/rwv_framer.sv``, line
+  192, ``u_group2.u_framer0``) inverted at a header decision.
+- Top, control: bit 2 of the echo writer's ``tag_set`` update
+  (``rtl/rwv_echo_writer.sv``, line 291) stuck at 1 in its condition.
+- Partition, control: the framer's ``bit_count == 3'd0`` in the logic of
+  ``u_framer7.dead_open`` (``rtl/rwv_framer.sv``, line 256) stuck at 1.
 
 Run time
 --------
