@@ -388,7 +388,7 @@ partition alone, rising edge).
 rck may stop at any time, but the rck domain leaves reset only on rck edges
 (see "Resets").
 
-For chip timing we hand over a black box of the channel block, written by
+For chip timing the hand-off has a black box of the channel block, written by
 ``make handoff-channel`` into ``build/handoff/channel/``
 (``flow/handoff/channel_model.py`` and ``flow/handoff/channel_view.tcl``). It
 states the channel block's side of the budgets above and nothing more.
@@ -667,8 +667,8 @@ on top route 4).
 Each level's netlist and SPEF come from a sign-off extraction of its ECO
 layout, one SPEF per corner, and read together they leave no loaded net
 without parasitics. The netlist holds the antenna diodes that the SPEF
-connects and leaves out the fill, decap and tap cells. We compared the
-hand-off files with the sign-off runs that these notes quote. The
+connects and leaves out the fill, decap and tap cells. The
+hand-off files were compared with the sign-off runs that these notes quote. The
 partition's netlist is byte for byte the export of its complete sign-off
 run, and its slow and fast SPEF differ from that run's only in the date
 line. The same holds for the top's netlist and its SPEF at all three

@@ -6,7 +6,7 @@ depends on: that every control output is defined after reset, that the scan
 chains shift end to end without touching a reset, that the readback lanes
 meet their skew window at the capture flops, and that the chip meets timing
 and its core clock tree targets when the top and its partitions are timed as
-one netlist. We run one short script for each as part of ``make signoff``.
+one netlist. One short script runs for each as part of ``make signoff``.
 Each takes its inputs as arguments, so that it can be pointed at any level's
 files, and exits non-zero when anything is missed or when it cannot run (a
 missing tool, file or report line, a crash or a time-out). Results go to
@@ -53,7 +53,7 @@ Commands
 Wherever a SPEF is given, a netlist (``.v``) can stand in for the database.
 The netlist and the SPEF of a level must come from the same layout, and the
 sign-off run renames a few instances when it exports the layout that it
-extracts. So we take the database that the sign-off run of each level wrote
+extracts. So each check takes the database that the sign-off run of each level wrote
 beside its SPEF:
 
 .. list-table::
@@ -204,7 +204,7 @@ At the top the partition's rck pin has no timing node of its own, so the
 insertion is counted from the first pin behind it on the flop's clock path,
 the input of ``rck_port_buffer``. The short wire from the pin to that buffer
 is left out. Both arrivals are late ones. The falling-edge flops are on an
-inverted branch, so of the two edges at the entry pin we take the one that
+inverted branch, so of the two edges at the entry pin the check takes the one that
 lies less than half an rck period before the flop's clock. ``LANE_WINDOW``
 and ``LANE_INSERTION`` change the limits.
 
@@ -253,7 +253,7 @@ like the others. They are listed in rows of their own (``clk_core ports``),
 so that a port budget shows apart. The lanes are covered by the lane report.
 The hclk registers are all in the top, so the hclk port rows have the
 sign-off's reference exactly. The top's SDC sees the partitions through
-their abstract and holds none of their internal exceptions. We add the one that matters flat: the FIFO crossings between
+their abstract and holds none of their internal exceptions. The check adds the one that matters flat: the FIFO crossings between
 each rck and clk_core get the partition's bound (``crossing_max`` read from
 the partition's functional SDC, 8.0 ns, as a max delay without clock latency
 and a hold false path, both ways). Without it the Gray pointers are timed as

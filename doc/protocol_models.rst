@@ -5,7 +5,7 @@ A failed pair is rewritten on another track a flight delay or more ahead,
 and the formatter commits each set's track map about 12 cycles after the
 pair's last byte. The scheduler therefore has to give every slot (set, track)
 to at most one live request, keep the failed pair's data, keep order, and
-never stall the report path. We check this with two small Murphi models in
+never stall the report path. Two small Murphi models check this in
 ``model/murphi/``, which ``make model`` runs with rumur. One model moves whole
 messages and counts time in set times. The other steps the allocation
 pipeline cycle by cycle with all its tables. Both follow the Lavender-RWV

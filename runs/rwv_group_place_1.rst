@@ -86,8 +86,8 @@ above the west column.
      - 51.9%
 
 The last RTL snapshot lands at 50.3% instead of 52%. At 52% it would need a
-core of 2,189 x 1,095 um. We kept the outline, because the top is being
-floorplanned around it, and will size it once more at RTL freeze.
+core of 2,189 x 1,095 um. The outline stays, because the top is being
+floorplanned around it; it is to be sized once more at RTL freeze.
 
 .. image:: rwv_group_place_1.png
    :alt: placed partition, banks in two rows, cells in the west column and the central band

@@ -22,8 +22,8 @@ flop that drives the clock-gate enables of both syndrome units::
        8   92.2336    1.3476    1.0627    9.7019 ^ _72847_/Y (sg13g2_xnor2_1)
                                           -0.1404   slack (VIOLATED)
 
-We timed the same path on run 2's routed database with the flow's
-placement estimate and got +0.689 ns. The capacitances differ by 4 to 25%,
+The same path, timed on run 2's routed database with the flow's
+placement estimate, read +0.689 ns. The capacitances differ by 4 to 25%,
 but with edges of 1.3 to 1.85 ns the delays grow much faster than that: the
 nets were never repaired, since Liberty allows 2.5 ns. Part of the rest is
 skew, because the gated syndrome flops are clocked 0.42 ns before the launch

@@ -47,11 +47,11 @@ The top logic goes into a block ``TOP_LOGIC_WIDTH`` = 2,400 um wide, centred
 under the north pins. It spans the strip's rows from the partition tops
 (y = 1,175.58) to the core edge (1,662.78), which gives 2,400 x 487 um. After
 the banks and their halos (0.18 mm2) are taken out, 0.99 mm2 of rows remain,
-and the 505,000 um2 of placed top logic fills them to 51%. We use no region
+and the 505,000 um2 of placed top logic fills them to 51%. No region is used
 for this. ``place_macros.tcl`` puts a hard keep-out over the north strip on
 each side of the block. ``global_place_done.tcl`` removes the two keep-outs
 after global placement, so that later buffers can sit along the wires to the
-outer partitions. We used a keep-out and not a fence because buffers added by
+outer partitions. A keep-out and not a fence serves here because buffers added by
 repair and the clock tree join no group. Legalization would then have pushed
 them out of a fence.
 
@@ -187,7 +187,7 @@ The closest clk_core paths of the final run:
 A global route of the final placement (Metal2 to Metal5, adjustment 0.3)
 has no overflow. Its usage is 8.5% on Metal2 and 14.1% on Metal3.
 
-We also ran ``repair_timing -setup`` on a copy of the final placement in a
+``repair_timing -setup`` also ran on a copy of the final placement in a
 scratch session (slow corner only, ideal clocks, placement parasitics, then
 ``detailed_placement``). The flow itself does not run it, since ORFS's place
 stage ends with ``repair_design``, so these figures are only an estimate.
