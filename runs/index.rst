@@ -163,3 +163,12 @@ did not produce the figure.
      - 0
      - 0 (sign-off drc, main deck)
      - partition 838,793, top 609,544 (sign-off cell area)
+   * - ci_trial_1
+     - both
+     - ``.ci/run`` from a fresh clone of b0dd047 with an empty HOME and five cores on a busy machine: 6 steps passed, exit 0 in 3,099 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
