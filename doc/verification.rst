@@ -568,6 +568,14 @@ interface leaves open:
 - The rck clock mux of the partition stuck on rck in scan mode. It shows
   only in how lanes are sampled while scan_mode is 1, which the interface
   does not define.
+- The comparator's ``held`` stuck at 0 (top, control draw,
+  ``rtl/rwv_comparator.sv`` line 77, in ``u_group2``), read from the RTL
+  and not tested: a write into the bank of the pair's own slot, in its
+  track's words not read yet, then counts as an overwrite, and reads no
+  longer wait for the echo's words. Both need the echo of the pair that is
+  being read back to be still under way. With the echo at least one pair
+  ahead, as the interface requires, it writes the next pair's slot, which
+  is another bank.
 - The comparator's word flag that is not cleared after a word's last byte
   pair (partition). The next word is always read long before its bytes
   arrive unless the echo falls behind the readback of its own pair.
@@ -579,9 +587,6 @@ These survivors of ``make_signoff_1`` have not been analysed yet. Each is
 a weakness of the bench until a case catches it or the interface is shown
 to leave its effect open:
 
-- Top, control: the comparator's ``held`` (``rtl/rwv_comparator.sv``, line
-  77, in ``u_group2``) stuck at 0, so that a pair is taken as no longer
-  holding its written copy.
 - Top, control: the framer's ``decision_good`` (``rtl/rwv_framer.sv``, line
   192, ``u_group2.u_framer0``) inverted at a header decision.
 - Top, control: bit 2 of the echo writer's ``tag_set`` update
