@@ -744,6 +744,9 @@ build. Neither run had the kit's extra DRC rule decks
 (``decks.extra_rules = false``, as the release bars leave them out above
 10,000 cells). On these layouts the partition passed them in its route 5
 run; the top's latch-up deck has no result (see the README's status).
+Runs of the same build with the release bars ended ``SIGNOFF PASS
+rwv_group: 30 passed`` and ``SIGNOFF PASS rwv_top: 31 passed``; that build
+is release 1.0 (Lavender-RWV release notes).
 
 * The least setup slack of the top is +0.004 ns at the slow corner, on the
   AHB-Lite port path from ``ahb_haddr[10]`` into

@@ -156,7 +156,7 @@ did not produce the figure.
      - -
    * - make_signoff_1
      - both
-     - ``make signoff`` from an empty build at commit a675d68, 2 h 41 min: both levels rebuilt to route 5's layouts, SIGNOFF PASS at both (extra DRC decks not run), every own check passes, hand-off read back (21 passed)
+     - ``make signoff`` from an empty build at commit a675d68, 2 h 41 min: both levels rebuilt to route 5's layouts, SIGNOFF PASS at both (extra DRC decks not run), every own check passes, hand-off read back (21 passed); release bars on the same build: SIGNOFF PASS at both (release 1.0)
      - +0.242 partition, +0.004 top (sign-off)
      - 0
      - partition +0.051 func, +0.039 shift; top +0.066 func, +0.087 shift (sign-off, fast)

@@ -186,3 +186,20 @@ Layout
 (byte for byte).
 
 .. image:: make_signoff_1.png
+
+Release bars
+------------
+
+After the run, in the same checkout and on the same build, each level ran
+``signoff run signoff/NAME.toml --release --out
+build/NAME/signoff_release``, the partition on four cores from 18:52 and the
+top on ten from 19:45, beside each other and the hand-off. Each compared its
+figures with the runs/signoff.csv that this run had written::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rwv_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rwv_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's took 8,188 s and the top's 3,882 s. This build is
+release 1.0 (doc/release_notes.rst).

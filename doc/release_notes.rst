@@ -1,0 +1,81 @@
+Lavender-RWV release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that carries these notes. Its RTL, constraints,
+flow scripts and sign-off configuration are those of commit a675d68, as
+built by ``make signoff`` from an empty ``build/`` (run ``make_signoff_1``,
+runs/make_signoff_1.rst); the later commits add that run's records, among
+them the figures in runs/signoff.csv that the release runs compared with,
+and change documents only.
+
+It holds the SystemVerilog RTL of both levels, the constraints of the
+``func`` and ``shift`` modes, the flow scripts that build the partition
+``rwv_group`` and the top ``rwv_top`` from that RTL to GDS, and the
+scripts that write the hand-off views (``make handoff``). No view, database
+or GDS is committed; each is rebuilt from the commit.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off run (``make signoff``, with ``--record``)
+     - run with the release bars (``--release``)
+   * - ``rwv_group``
+     - ``SIGNOFF PASS rwv_group: 29 passed``
+     - ``SIGNOFF PASS rwv_group: 30 passed`` (8,188 s, ``-j 4``)
+   * - ``rwv_top``
+     - ``SIGNOFF PASS rwv_top: 30 passed``
+     - ``SIGNOFF PASS rwv_top: 31 passed`` (3,882 s, ``-j 10``)
+
+Both kinds of run left out the kit's extra DRC rule decks: the release
+bars leave them out of a block of over 10,000 cells, and the sign-off
+configuration of both levels sets ``decks.extra_rules = false`` so that
+``make signoff`` fits in six hours. Every run prints that. On the same
+layouts, the partition's route 5 run passed the extra decks; the top's
+route 5 run passed each extra deck but the latch-up deck, which had not
+ended after 2 h 34 min, and that run's report was lost.
+
+The project's own checks passed on the same build: the X check and scan
+shift on both levels, the lane report at both corners on both levels, and
+flat timing of both levels in ``func`` and in test capture.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. These limits and weaknesses stand (figures
+from ``make_signoff_1``):
+
+* The kit's extra DRC rule decks did not run in the release build's
+  sign-off runs. The top's latch-up deck has no result on this layout.
+  DRC density is not checked.
+* The top's least setup slack is +0.004 ns at the slow corner, on the
+  AHB-Lite port path from ``ahb_haddr[10]`` into
+  ``u_ahb_regs.write_threshold``.
+* Test capture (``scan_mode`` 1, ``scan_en`` 0) is timed only by the
+  project's flat check: least hold +0.027 ns at the fast corner.
+* The partition's least hold slack is +0.039 ns, in ``shift`` at the fast
+  corner.
+* A stricter antenna deck than sign-off's flags two gates next to queue
+  bank 1's ``A_CLK`` pin at a ratio of 210.3 against 200 (route 5; the
+  sign-off command's guide lets up to 220 stand).
+* Four control mutants survive without analysis (doc/verification.rst,
+  Mutants); both levels pass the mutant bars.
+* One bench run is a listed miss (``+test=backpressure +seed=4
+  +hclk_ps=16500``, doc/verification.rst, Known misses).
+* The hand-off views' limits of doc/integration.rst ("Hand-off views"):
+  above all, the chip's clock tree must not be balanced on the
+  ``clk_core`` arcs of the top's Liberty views.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` on the release build writes the views listed in the
+README, and ``make handoff-readback`` read every one back
+(``make_signoff_1``, section Hand-off: 21 passed, 0 failed). doc/integration.rst gives the
+figures that the chip needs and the views' known limits.

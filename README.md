@@ -39,6 +39,14 @@ It rebuilt the layouts of the partition's route 5 and the top's route 5
 (the partition's database by SHA-256, the top's by its ECO log, its
 sign-off figures and its picture). `signoff/pending` is empty.
 
+Release 1.0 is the commit that carries this paragraph, whose design,
+constraints, flow and sign-off configuration are those of a675d68. Runs
+with the release bars (`signoff run --release`) on the build of
+`make_signoff_1` ended `SIGNOFF PASS rwv_group: 30 passed` and
+`SIGNOFF PASS rwv_top: 31 passed`, each comparing its figures with
+runs/signoff.csv. What stays open is listed below and in
+doc/release_notes.rst; `signoff/pending` has no row.
+
 Not run: the kit's extra DRC rule decks. Both levels' sign-off
 configurations leave them out (`decks.extra_rules = false`), as the
 command's release bars do above 10,000 cells, because on the top the
@@ -137,6 +145,7 @@ present. `build/` may be a link to a folder outside the checkout.
 | doc/verification.rst | the testbench, its runs and what is not checked |
 | doc/own_checks.rst | the project's own checks beside sign-off |
 | doc/integration.rst | integration notes for the chip: placement, pins, supplies, clocks, budgets, resets, scan, modes |
+| doc/release_notes.rst | release 1.0: what is signed off and what stays open |
 | doc/lane_report.rst | the lane report's table of all 128 capture flops (generated) |
 | doc/notes/ | design decisions of each group of units |
 | runs/ | the runs table and a record of each run that decided something |
