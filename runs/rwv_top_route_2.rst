@@ -250,7 +250,7 @@ A partial sign-off run on it (``-D top_results=build/rwv_top_r3/results
 
 The new hold misses are scan paths that the free ``scan_en`` now times in
 the functional SDC, and the slews sit on nets into the partition pins that
-the pin diodes load. Neither was looked into further this session.
+the pin diodes load. Neither was looked into further with this run.
 
 Not run or not checked
 ----------------------

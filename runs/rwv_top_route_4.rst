@@ -118,9 +118,8 @@ writing it. The top's drc and lvs read the partition's report, so a top run
 must start after the partition's has ended (``make signoff`` now orders
 them so).
 
-A complete run of this layout was not made in this session: the top's drc
-took 3 hours 20 minutes on route 3, which would have ended after the
-session's last safe landing. Two partial runs, from a clean worktree of the
+No complete run of this layout was made: the top's drc took 3 hours 20
+minutes on route 3, longer than the time that was left for it. Two partial runs, from a clean worktree of the
 record's commit, cover every other check but mutants, whose bench changes
 were in progress::
 
