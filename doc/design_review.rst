@@ -177,3 +177,76 @@ Second review
        directions.
      - run ``test=reset_sweep``: hresetn in each cycle of a configuration
        transfer
+
+Release 1.1 review
+------------------
+
+Release 1.1 is a functional ECO on release 1.0's routed databases. Its cases
+were worked through the release 1.0 design and its interface document in the
+same way. The cost figures are those of the ECO runs named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A locked track whose valid bits stop exactly at a pair boundary times
+       out with no pair open, so no truncated pair is closed, the dead count
+       never starts and every later set written to the track gets no
+       verdict. The formatter takes those pairs as verified and never
+       rewrites them.
+     - serious
+     - Owed verdicts. The echo writer marks every tagged pair as owing a
+       verdict and the framer clears the mark when it opens the set. A
+       time-out between pairs closes a truncated pair of previous + 1 when
+       that set owes its verdict, and starts the dead count as a truncation
+       does.
+     - bench cases of a stop at a pair boundary on one track and on all
+       eight tracks of a group
+   * - E2
+     - A track that never locks, or a readback that comes back in the middle
+       of a set, leaves sets with no verdict: release 1.0 reported only what
+       the framer opened, and its dead count ended at the first returning
+       valid bit.
+     - serious
+     - The echo side knows what was written and the framer what was read.
+       A set that still owes its verdict when the echo of set s + 4 retags
+       its slot, or when its track's echo stops for a period, is reported
+       as a missed pair. The dead count now ends only at a relock or at a
+       set that owes nothing, and a relock onto a later set closes the set
+       in progress at once. A framer-only fix (a dead count from every
+       time-out) could not serve a track that never locks, and a fix on the
+       echo side alone would report a dead track's pairs up to three pairs
+       after their readback time, once the formatter had committed s + F.
+       The verdict stage takes a missed pair in a cycle with no close of its
+       track, so the report port and the 12-cycle path are as before.
+     - bench cases of a track that never locks, a readback resuming in the
+       middle of a set and a stop in the middle of a pair
+   * - E3
+     - At the end of a recording whose readback stops in the middle of the
+       last pair, release 1.0's dead count goes on reporting sets that were
+       never echoed, so the formatter gets a failed report every pair time
+       until the next reset. A slip of a few bits gave one set two verdicts,
+       the cut count-opened pair and the real pair.
+     - minor
+     - Only a set that owes its verdict is opened by count, so a set never
+       echoed gets no verdict, and a recording whose echo and readback end
+       together gives no report. A header of the open pair's own set found in
+       its data replaces that pair, whose close then makes no verdict.
+     - bench cases of echo and readback ending together, and the slips of
+       the refrepeat run
+   * - E4
+     - When the core enters reset, STATUS.CONFIG_BUSY rises one hclk cycle
+       after CORE_RESET, so a STATUS read in that cycle gives 0x1 while the
+       shadows already hold reset values. The interface means CONFIG_BUSY = 0
+       to say that the shadows hold what the registers read.
+     - minor
+     - The RTL is wrong, not the text: the synchronized core-in-reset status
+       counts as busy. One gate in the STATUS read path at the top.
+     - bench case reading STATUS in each hclk cycle around a core reset's
+       start

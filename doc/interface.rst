@@ -86,14 +86,31 @@ port never stalls.
 The partition holds four written pairs per track (slots 0 to 3, slot = set
 mod 4). After a core reset the echo writer finds each track's next header
 again, so an echo stream that restarts at a pair boundary is taken up at once
-and a partial pair is ignored. The readback of a pair must start between one and just under four
-pairs after its echo starts (the readback lag). A written copy is
-lost word by word as the echo of set s+4 overwrites slot s mod 4.
+and a partial pair is ignored. The readback of a pair must start between one
+and just under four pairs after its echo starts (the readback lag). Exactly,
+the last bit of the header of set s must reach the lanes at least 100 ns
+before the first word of the echo of set s + 4 reaches the echo port. With
+one echoed pair per pair time, that allows a lag of up to 4 pairs less
+0.42 us (78.1 us at the nominal rate). A written copy is lost word by word as
+the echo of set s+4 overwrites slot s mod 4.
+
+An echo header is accepted when its four words have been taken: the sync mark,
+the set and track word whose track field is the port's global track, and a
+right header check. It is accepted in the second clk_core cycle after the
+cycle that takes its check word (word 3).
 
 Verdicts
 --------
 
-Each track's framer finds every pair in its readback and gives it one verdict.
+Every pair whose echo header was accepted since the last core reset gets
+exactly one verdict, whether its readback arrives, arrives in part, stops or
+never locks. A set that was never echoed gets none. The framer of each track
+finds the pairs in its readback and gives most of the verdicts. A pair that
+the framer never opened gets its verdict from the echo side as a missed pair.
+
+Owed verdicts. A pair owes its verdict from its echo header's acceptance
+until the framer opens a pair of its set, or until it is reported as missed.
+A core reset clears every debt, so pairs echoed before it get no verdict.
 
 A pair passes when all twelve syndromes are zero, its header was read, its
 written copy is held, and its mismatched byte count is at most
@@ -111,26 +128,69 @@ still opened at that bit, with set number previous + 1 and the flag
 HEADER_LOST, and it closes at its expected last bit. Meanwhile the framer
 searches every other bit position. A header accepted there (all four tests)
 closes the open pair at once as truncated, and a new pair starts at the found
-header.
+header. When the found header has the open pair's own set number, as after a
+slip of a few bits, it replaces the open pair: that pair is closed without a
+verdict, and the new pair gives the set's verdict. A set is opened by count (previous + 1 with HEADER_LOST) only while it
+owes its verdict. When the header fails at the expected bit and set
+previous + 1 owes nothing (it was never echoed, or its verdict was given), no
+pair is opened and the track is unlocked.
+
+Quiet pairs. A pair opened from an accepted header whose set owes nothing is
+framed as usual but gives no verdict. This happens when a readback comes back
+to a set after its verdict was given, for instance after its slot was retired
+by the echo period while the tag still holds it.
 
 Truncation. A pair that receives no valid bit for 64 clk_core cycles is closed
-as truncated (flag TRUNCATED), and the track is unlocked.
+as truncated (flag TRUNCATED), and the track is unlocked. When a locked track
+times out between pairs (at a pair boundary or inside a header) and set
+previous + 1 owes its verdict, that pair is opened and closed at once with the
+flags HEADER_LOST and TRUNCATED (and SYNDROME, as for any truncated pair).
+When it owes nothing, no pair is made, as at
+the end of a recording whose echo and readback stop together.
 
 Dead track. Once a locked track has had a pair closed as truncated by the
-time-out, the framer goes on counting pair periods. Each time a whole pair
-period passes with no valid bit on the lane, it opens and closes one pair
-numbered previous + 1 with the flags HEADER_LOST and TRUNCATED (and SYNDROME,
-as for any truncated pair). Its reference follows the tag test of that set
-number, and its mismatch count is 0. Cycle 0 of such a pair is the cycle in
-which its period ends, so the k-th one has its cycle 0 exactly k periods after
-cycle 0 of the truncated pair. This goes on until a valid bit arrives (the
-unlocked search then goes on as usual) or until ``rst_n``. The pair period is
-the number of clk_core cycles between the last two pair opens of the locked
-track that lie one pair apart, 2,342 or 2,343 at the nominal rate. If the
-track has opened only one pair since it locked, 2,342 is used. Periods longer
-than 4,096 cycles count as 4,096. A time-out that closes no pair starts no
-count, and the set during which valid bits return is usually not reported,
-because its header is missed and its own dead pair is not yet due.
+time-out, the framer goes on counting pair periods. Each time a pair period
+has passed since the last such pair, it opens and closes one pair numbered
+previous + 1 with the flags HEADER_LOST and TRUNCATED (and SYNDROME, as for
+any truncated pair), provided that set owes its verdict. Its reference
+follows the tag test of that set number, and its mismatch count is 0. Cycle 0
+of such a pair is the cycle in which its period ends, so the k-th one has its
+cycle 0 exactly k periods after cycle 0 of the truncated pair. The count ends
+at the first set that owes nothing, at a relock or at ``rst_n``. Valid bits
+that come back without a header do not end it. When the search accepts a
+header of a set one to three sets after previous + 1, set previous + 1 is
+closed in that cycle as a dead pair, since the readback came back in its
+middle, and the found header opens the next pair a cycle later. The pair
+period is the number of clk_core cycles between the last two pair opens of the
+locked track that lie one pair apart, 2,342 or 2,343 at the nominal rate. If
+the track has opened only one pair since it locked, 2,342 is used. Periods
+longer than 4,096 cycles count as 4,096.
+
+Missed pairs. When the echo writer accepts a header of set s + 4, the slot of
+set s is retired. If set s still owes its verdict, it is reported as a missed
+pair: flags SYNDROME, NO_REFERENCE, HEADER_LOST and TRUNCATED (FAILED set,
+``rpt_flags`` 0x3D), mismatch count 0. A header that retags a slot with the
+same set number, as when a set is echoed again, retires the earlier echo in
+the same way, so each echo of the set gets its verdict. Cycle 0 of a missed pair is the cycle
+of its retirement, here the cycle in which the header of set s + 4 is
+accepted. A readback within the lag bound is always opened before its slot
+retires. One that comes later is not framed, since its header no longer
+passes the tag test, and its pair is the missed one. The echo writer also keeps each
+track's echo period, the number of clk_core cycles between its last two
+accepted headers (2,342 until there are two, at most 4,095). When 256 cycles
+more than that period pass with no header, the slot that the next header
+would have taken is retired in the same way, and the next one after each
+further period plus 256 cycles, until a header comes. The 256 cycles allow for
+echo words of the other tracks that delay a header. This gives the last four
+pairs of a recording their verdicts when their readback never comes. The
+period is measured again only between two headers with no such retirement
+between them. A missed pair goes to the report port like any verdict, so its
+request leaves by cycle 9 with no other report waiting.
+
+Known limit. A retirement that comes within a few cycles of another one on the
+same track, while the first missed pair still waits for the report register,
+loses a verdict. It needs an echo that skips set numbers just as its echo
+period runs out, and an assertion in the RTL flags it.
 
 Reference. The written copy of set s on track t is held while the echo tag of
 slot s mod 4 holds s when the pair's header is accepted, and no word of that
@@ -177,11 +237,32 @@ them.
 Latency
 -------
 
-Cycle 0 is the clk_core cycle in which the FIFO entry holding a pair's last
-data bit is read. For a truncated pair it is the cycle in which the time-out
-expires, 64 cycles after the read of the last entry that held a valid bit. With no other report competing, the queue empty and ``req_ready``
-high, ``req_valid`` for the pair's rewrite is high by cycle 12. The design
-gives cycle 9 (Lavender-RWV specification, "Latency").
+Cycle 0 of a verdict depends on how its pair ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - cycle 0
+   * - read to its last bit
+     - the cycle in which the FIFO entry holding its last data bit is read
+   * - cut by a header found in its data
+     - the cycle in which the entry holding that header's last bit is read
+   * - truncated by the time-out, or made by a time-out between pairs
+     - the cycle in which the time-out expires, 64 cycles after the read of
+       the last entry that held a valid bit
+   * - dead pair due by count
+     - the cycle in which its pair period ends
+   * - dead pair closed by a relock
+     - the cycle in which the entry holding the found header's last bit is
+       read
+   * - missed pair
+     - the cycle of its slot's retirement
+
+With no other report competing, the queue empty and ``req_ready`` high,
+``req_valid`` for the pair's rewrite is high by cycle 12. The design gives
+cycle 9 (Lavender-RWV specification, "Latency"). Since every kind reaches the
+allocator at the same age, the first candidate set is s + F for each of them.
 
 Seen from the ports, cycle 0 is found as follows. The capture logic gathers
 two rck cycles (four bit times) into one FIFO entry. The rck domain leaves

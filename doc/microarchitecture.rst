@@ -154,6 +154,13 @@ Framer events (per track t, clk_core, registered in the framer):
    * - byte_next
      - a byte pair will be complete in the next cycle, which raises the
        engine request a cycle early so that the grant can be registered
+   * - pair_quiet
+     - the open pair gives no verdict at its close, because its set owed
+       none when it opened. Registered with pair_open
+   * - open_claim, open_set[7:0]
+     - a pair was opened or an open was deferred in the last cycle, for set
+       open_set (the framer's last set). The echo writer clears that set's
+       owed bit
 
 The framer registers each entry that it pops, so byte pair 239 and
 pair_close are seen in cycle 2 of the latency table, and the last compares,
@@ -189,6 +196,13 @@ Echo writer to comparator and framer (per track t and slot b):
    * - echo_words[t][b][5:0]
      - bank words of the tagged set written so far (0 to 60), cleared at the
        retag
+   * - tag_owed[t][b]
+     - the set in slot b still owes its verdict. Set with the tag, cleared by
+       a framer open of the set (pair_open or open_claim) or when the slot
+       retires
+   * - miss_valid[t], miss_set[t][7:0]
+     - a missed pair of set miss_set waits for the verdict stage, which
+       answers with miss_taken[t]
    * - bank_write[b], bank_write_address[b][8:0], bank_write_data[b][63:0]
      - write request to bank b, from registers. At most one per cycle over
        all banks
@@ -205,11 +219,28 @@ pair's compare is done per track in the close cycle, and the comparator hands
 the verdict the count before that compare and the compare's own result, so
 that the threshold test does not wait for the adder.
 
+Owed verdicts. The echo writer keeps per track an owed bit for each slot, the
+echo period (cycles between the last two accepted headers, 12 bits), a
+13-bit count of cycles since the last header or retirement, the slot that the
+next header would take, and one missed-pair register. A slot retires when a
+header retags it, or when the count reaches the period plus 255, which
+retires the slot that the next header would take. If the retiring set still
+owes its verdict, its set number moves to the missed-pair register. It waits
+there one cycle, in which a framer claim of that set (decided in the
+retirement cycle) cancels it, and then it is offered to the verdict stage.
+The framer tests a set for an owed verdict with its tag and owed bit, and
+with its own claim of the last cycle, because the echo writer clears the bit
+a cycle after the claim.
+
 Verdict. In cycle 2 the verdict for track t is formed from the twelve last
 compares, the mismatch count against cfg_threshold, the reference and the
 framer flags, and it is registered in cycle 3 as the track's pending verdict.
 The report register takes the oldest waiting failed verdict (ties to the
 lower track), else the oldest count-only one, and drives rpt_* from cycle 4.
+A missed pair of the track is loaded into the pending register in a cycle with
+no pair_close of that track and with the register empty, with
+the flags 0x3D and a mismatch count of 0, so it leaves with rpt_age = 4 when
+nothing waits. A quiet pair's close loads nothing.
 When cfg_enable falls, the pending verdicts are cleared, and a report already
 in the report register stays until it is taken. Age counts from
 cycle 0 (the report leaves with rpt_age = 4 when nothing waits).

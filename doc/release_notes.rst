@@ -64,10 +64,19 @@ from ``make_signoff_1``):
 * A stricter antenna deck than sign-off's flags two gates next to queue
   bank 1's ``A_CLK`` pin at a ratio of 210.3 against 200 (route 5; the
   sign-off command's guide lets up to 220 stand).
-* Four control mutants survive without analysis (doc/verification.rst,
-  Mutants); both levels pass the mutant bars.
-* One bench run is a listed miss (``+test=backpressure +seed=4
-  +hclk_ps=16500``, doc/verification.rst, Known misses).
+* These notes said that four control mutants survive without analysis.
+  Once the top's ``held`` survivor was read from the RTL, three were left
+  (doc/verification.rst, Mutants), and they have been analysed since
+  (doc/verification.rst, "Survivors"). Both levels pass the mutant bars.
+* These notes listed ``+test=backpressure +seed=4 +hclk_ps=16500`` as a
+  failing bench run. That was out of date: the release 1.0 bench passes all
+  ten runs on release 1.0's RTL, that one included (bench run
+  ``bench_base10``, runs/release_1_1_bench.rst), as the sign-off bench of
+  ``make_signoff_1`` did.
+* A track whose readback stops exactly at a pair boundary gets no verdict
+  for the sets written to it afterwards, and a track that never locks gets
+  none at all. STATUS.CONFIG_BUSY rises one hclk cycle after CORE_RESET.
+  Release 1.1 changes both (below).
 * The hand-off views' limits of doc/integration.rst ("Hand-off views"):
   above all, the chip's clock tree must not be balanced on the
   ``clk_core`` arcs of the top's Liberty views.

@@ -56,6 +56,17 @@ the request register when the queue is empty. Otherwise it waits in the
 rewrite queue, which drops it at the head once its target set has been
 committed.
 
+Every echoed pair gets exactly one verdict. The echo side knows what was
+written and the framer knows what was read, so the two share the work. The
+echo writer marks each tagged pair as owing a verdict, and the framer clears
+the mark when it opens a pair of that set. When the readback stops, the
+framer goes on counting pair periods and closes one failed pair for each set
+that still owes a verdict, which keeps the timing of a readback that it has
+seen. A pair that the framer never opens, because the track never locked or
+the readback came back after it, is reported by the echo writer when its
+slot is retagged by set s + 4, or when the echo of its track stops. The
+interface document gives the rules ("Verdicts").
+
 Example. Track 13 (group 1, track 5) fails in set 40 with F = 4. The report
 leaves the partition in cycle 4 with age 4 and is granted in cycle 6. The
 allocator finds row 44 mod 16 = 12 empty for set 44, rotates it to start at
@@ -344,6 +355,12 @@ Known limits
   longer carries a deadline later than its set's commit by the excess.
 * Deadlines are kept modulo 2^24 clk_core cycles, so a request held in the
   queue for more than 2^23 cycles (69.9 ms) is misjudged.
-* A track whose valid bits stop exactly at a pair boundary closes no pair by
-  time-out, so its dead-track count does not start and the sets written to
-  it afterwards get no verdict.
+* Two slot retirements of one track within a few cycles, which need an echo
+  that skips set numbers just as its echo period runs out, lose one missed
+  pair. An assertion in the echo writer flags it.
+
+Release 1.0 had one more limit, which release 1.1 removes: a track whose
+valid bits stopped exactly at a pair boundary closed no pair by time-out, so
+its dead-track count did not start and the sets written to it afterwards got
+no verdict. Its dead pairs also went on for sets that were never echoed, and
+a track that never locked gave no verdict at all.

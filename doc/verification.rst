@@ -6,13 +6,15 @@ its ports and checks every result against the reference model in
 ``model/rwv_model_pkg.sv``. Both were written from the Lavender-RWV interface
 document alone. The model holds the GF(256) arithmetic, the RS(240,234)
 encoder and syndromes, the CRC-16/CCITT-FALSE header check, the pair and
-header builder, the expected flags of a pair, the request format and the
-occupancy table of the scheduler with its first-candidate rule and deadlines.
+header builder, the expected flags of a pair, the request format, the
+occupancy table of the scheduler with its first-candidate rule and deadlines,
+and the owed verdicts of the echo side (the four slots of each track, the
+echo period and the retirements that make missed pairs).
 The bench runs the model's self-test at the start of every run (CRC check
 value 0x29B1 of "123456789", encode then zero syndromes, one flipped byte
 gives non-zero syndromes).
 
-The same bench signs off the partition. Its sign-off runs five of the ten
+The same bench signs off the partition. Its sign-off runs six of the eleven
 runs and finds rwv_group as ``rwv_tb.dut.u_group0`` (and the three other
 instances).
 
@@ -54,7 +56,9 @@ real pair each track carries one pair whose set was never echoed, which the
 framer must not accept.
 
 The write-echo words of a pair are paced at the line rate (16 bit times per
-word) and start a chosen lag before the pair's readback. The four echo ports
+word) and start a chosen lag before the pair's readback. Pairs that are
+echoed but never read, and short pairs, have their words sent one every one
+to eight cycles. The four echo ports
 pick the most overdue track in every cycle. When the core enters reset, each
 track's echo stream drops the rest of the pair it was sending and starts again
 at the next pair boundary, because a partial pair after a reset cannot be
@@ -91,6 +95,16 @@ later. Latency is the first cycle in which ``req_valid`` is high with the
 pair's request minus cycle 0. Edges that fall on the same picosecond are
 resolved as "not after".
 
+Pairs that have no lane bits of their own take their cycle 0 from the same
+sources. A pair made by a time-out between pairs has it 64 cycles after the
+read cycle of the last entry that held a valid bit. A dead pair due by count
+has it k periods after cycle 0 of the truncated pair, and one closed by a
+relock in the read cycle of the entry that holds the found header's last bit.
+A missed pair has it in the cycle in which its slot is retired, which is two
+cycles after the cycle in which the bench drives the check word of the
+retiring header, or the echo period plus 256 cycles after the track's last
+accepted header or retirement.
+
 As an example, if rst_n rises at 400.0 ns and rck0 rises at 401.1, 411.1,
 421.1 ns and so on, R2 is at 411.1 ns. The first entry holds the bits at
 421.1, 426.1, 431.1 and 436.1 ns and is written at 441.1 ns. With clk_core
@@ -105,14 +119,60 @@ uncontended when no other report is expected within 16 cycles of its cycle 0,
 req_valid was low in cycle 0 and req_ready stayed high from cycle 0 on. The
 worst one of the workload run is printed as ``FIGURE fail_latency_cycles``.
 
+Owed verdicts
+-------------
+
+Every pair whose echo header is accepted owes one verdict, and the bench
+keeps the debts as the echo side does. The model's ``owed_model`` holds each
+track's four slots with their tags and debts, the echo period and the next
+retirement. The bench feeds it three kinds of event: an accepted echo header
+(two cycles after the cycle in which its check word is driven), an open (the
+read cycle of the entry that holds a header's last bit, or the expected
+header position of a count open) and the close of a pair read to its last
+bit. It takes the events of each cycle three cycles late, when every event
+of that cycle is known, in the order opens, closes, headers, then the echo
+time-out, the dead count and the time-out between pairs.
+
+From these the bench predicts the 1.1 verdicts:
+
+- An open of a set that owes its verdict takes it. A pair opened from a good
+  header whose set owes nothing is quiet and must give no report. A count
+  open (lost sync mark or a header that fails the tag test) of a set that owes
+  nothing opens no pair, and the track is unlocked.
+- A header of the set just opened by count, found a few bits on (a slip),
+  replaces the count-opened pair, which gives no report, and the slipped
+  pair gives the set's verdict.
+- A locked track that times out between pairs or inside a header makes a pair
+  of set previous + 1 if that set owes its verdict (HEADER_LOST and
+  TRUNCATED), and then counts pair periods as after a truncated pair.
+- A dead count makes one pair per period while the next set owes its
+  verdict, with flags 0x19 in the request, and ends at the first set that
+  owes nothing, at a header accepted by the search or at a core reset. Valid
+  bits without a header do not end it. A header one to three sets past the
+  set in progress closes that set as a dead pair in the header's read cycle.
+- An accepted header of set s + 4 retires set s, and an echo that stops
+  retires one slot per echo period plus 256 cycles, starting with the slot
+  the next header would take. A retired set that still owes its verdict is a
+  missed pair, with flags 0x1D in the request and no mismatches.
+- A core reset clears every debt, count and pending event.
+
+An open and a retirement of the same set within 6 cycles of each other, and
+a dead pair that falls due within 6 cycles of a relock, may go either way.
+Both outcomes are then optional. None of the directed cases comes that
+close. At the end of each run the bench waits until no set owes a verdict
+(at most five echo periods) before it reads the counters, and fails the run
+if one is still owed.
+
 Checks
 ------
 
 Every request is matched to the oldest expected failed pair of the same set
 and track whose deadline still allows it. The bench then checks:
 
-- the mismatch count and flags exactly (SYNDROME is not checked on a
-  truncated pair, whose partial syndromes are not defined)
+- the mismatch count and flags exactly. SYNDROME is not checked on a pair
+  truncated in its data, whose partial syndromes are not defined, nor on a
+  pair made by a time-out between pairs, for which the interface names only
+  HEADER_LOST and TRUNCATED. It is checked on dead and missed pairs
 - that the target track is not the failed track and is set in TRACK_ENABLE,
   and that the target set lies within s + F to s + F + 16
 - that a request presented after cycle 12 with the port free does not target
@@ -197,8 +257,9 @@ Runs
        Corrupted sync marks on two pairs in a row (HEADER_LOST, sets
        previous + 1 and + 2, latency), a lane going quiet in mid-pair and
        rck0 stopped for 2 us in mid-pair (TRUNCATED), an old recording in
-       place of a pair whose echo was not sent (HEADER_LOST and NO_REFERENCE
-       with set previous + 1), THRESHOLD 3 with count-only pairs and a
+       place of a pair whose echo was not sent (set previous + 1 owes
+       nothing, so no pair is opened, no report is made and the next header
+       is found by the search), THRESHOLD 3 with count-only pairs and a
        syndrome failure below the threshold. Every other pair must pass
      - R2, R7, R12, R13, old recording
    * - ``+test=allocation +seed=3``
@@ -211,55 +272,71 @@ Runs
        Track 12 carries 470 echo-only differences in every pair, so
        MISMATCH_COUNT[12] ends above 2,560. Then the search window cases of
        the protocol models, a retag of a row with older marks and a double
-       retag (see below). Set 70 fails twice on track 12, 42 set times
-       apart, and both must get slot 74/13. Last, the queue head case at
-       SET_TIME 8300 (see below)
+       retag (see below). A set that fails twice on one track is echoed
+       again 0.8 us after its first short pair, so that the second one owes
+       its verdict too. Set 70 fails twice on track 12, 42 set times apart,
+       and both must get slot 74/13. Last, the queue head case at SET_TIME
+       8300 (see below)
      - R3, R8, enable mask, DROP_NO_SLOT, row age, search window, retags
    * - ``+test=backpressure +seed=4 +hclk_ps=16500``
-     - SET_TIME 64 and FLIGHT 0 (taken as 1). Bursts of 8 and 16 with
-       req_ready toggling every cycle, and one of 8 with a single low cycle.
-       Then SET_TIME goes to 65535 and req_ready is held low for about 27 us,
-       with one high cycle near the end, while every track sends short pairs
-       that each close by time-out (about 600 failed pairs). Even tracks send
-       set 121 and odd ones set 129, whose windows retag each other's rows,
-       so the queue fills and DROP_QUEUE_FULL must count. After release about
-       500 queued requests leave, each checked for its failed pair, flags,
-       window and deadline, with no slot given twice. DROP_EXPIRED must
-       count, and every failed pair must be counted in FAIL_COUNT and either
-       leave or be counted as a drop. Normal pairs after the table has aged
-       at SET_TIME 64 are checked against the model again. Last, the counter
-       reads beside reports (see below)
-     - R6, R11, queue banks, full queue, counter read port
+     - SET_TIME 64 and FLIGHT 0 (taken as 1). The first round of the flood
+       (set 94) is read back as bursts of 8 and 16 with req_ready toggling
+       every cycle, and one of 8 with a single low cycle. Then SET_TIME goes
+       to 65535 and req_ready is held low for about 310 us, with one high
+       cycle near the end, while 31 tracks echo sets 99 to 121 with no
+       readback, one round of eight pairs per group every 1,952 cycles (see
+       "Full queue"). From the sixth round on, each round gives 31 missed
+       pairs, about 590 in all, and the queue fills, so DROP_QUEUE_FULL must
+       count. Track 31 reads on through the flood and stops at a pair
+       boundary while the queue is full, with its echo going on for two
+       sets: its time-out pair and dead pair must be dropped. After release
+       about 470 queued requests leave, each checked for its failed pair,
+       flags, window and deadline. DROP_EXPIRED must count, and every failed
+       pair must be counted in FAIL_COUNT and either leave or be counted as
+       a drop. Sets 119 and 120 are then missed by the echo period after the
+       table has aged at SET_TIME 64, and these pairs are checked against
+       the model again. Last, the counter reads beside reports (see below)
+     - R6, R11, queue banks, full queue, a stop meeting a full queue,
+       counter read port
    * - ``+test=reset +seed=5``
      - Both resets, then a write sampled at the second hclk edge after
        hresetn rises (ignored), one at the third (taken), and an echo pair
        starting in the first cycle that takes echo words. hresetn alone in
        mid-traffic (registers back to reset values, reports stop because
        ENABLE is 0). rst_n alone in mid-traffic with a request held in the
-       output register (req_ready low): STATUS reads CORE_RESET and
-       CONFIG_BUSY, a counter read ends with ERROR, a write taken during the
+       output register (req_ready low): STATUS is read in every hclk cycle
+       around the start of the reset (see "STATUS around a core reset"), a
+       counter read ends with ERROR, a write taken during the
        reset is then used by the core, counters are cleared, no request comes
        from before the reset, an echo pair starts in the first cycle, and
        the tracks relock. After this reset, track 11's echo carries sixteen
        words of false header starts ahead of its next pair, which must be
-       taken up as usual
+       taken up as usual. Track 26 stops in mid-pair of set 60 and track 27
+       is never read (see "Stops"), so both owe verdicts when rst_n falls,
+       and none of these may be reported after it
      - R4, resets in traffic, first access after each reset, echo header
-       search
+       search, a stop meeting a core reset, CONFIG_BUSY
    * - ``+test=reset_sweep +seed=6 +hclk_ps=16500``
      - From random traffic and AHB writes, both resets at their minimum
        lengths together. rst_n (32 cycles) started in each of 24 clk_core
        cycles of a configuration transfer and in each of 12 hclk cycles of a
        counter read. hresetn (16 cycles) in each of 12 hclk cycles of a
        counter read, and in every second clk_core cycle of a configuration
-       transfer. Afterwards the registers, STATUS and the core's behaviour
-       (no reports with ENABLE 0, then targets and flags with the reset values
-       of FLIGHT, TRACK_ENABLE and THRESHOLD) are checked
-     - R4, resets at minimum length, hresetn during a configuration transfer
+       transfer. STATUS in every hclk cycle around eight core resets, with
+       rst_n falling at eight phases of hclk. Afterwards the registers,
+       STATUS and the core's behaviour (no reports with ENABLE 0, then targets
+       and flags with the reset values of FLIGHT, TRACK_ENABLE and THRESHOLD)
+       are checked
+     - R4, resets at minimum length, hresetn during a configuration
+       transfer, CONFIG_BUSY
    * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
      - All groups on one rck phase (``+rck_phase_ps``, 1.113 ns here, which
        puts an entry's write edge 0.1 ns after a clk_core edge) with FLIGHT 6
-       and THRESHOLD 2. A lone failure on track 9 gives the uncontended
-       latency. Then group 0 fails on tracks 4 to 7 and, an entry later,
+       and THRESHOLD 2. Group 3 starts with set 26 in place of set 20 and
+       fails alone, with track 24 an entry after the seven others, onto rows
+       that nothing has booked yet. It closes 256 bit times before the lone
+       failure on track 9, which gives the uncontended latency. Then group 0
+       fails on tracks 4 to 7 and, an entry later,
        track 0, while every other track sends a count-only report. All 32
        tracks fail together, with group 0's tracks spread over four entries.
        Group 3 fails while the others send count-only reports, with track 24
@@ -270,7 +347,10 @@ Runs
        and latency, allocations at ages 11 and 12. A write with ``ahb_hsel``
        low must be ignored. Two FLIGHT writes (6 to 11) are cut by hresetn
        after 1 and 6 hclk cycles while 32 failures close about 5 cycles
-       apart
+       apart. Their pairs follow a gap of 8t bit times on track t, so on
+       tracks 14 to 31 the gap is longer than 64 cycles: the time-out makes
+       the pair by count (HEADER_LOST and TRUNCATED) and the pair read after
+       the gap is quiet
      - report arbitration, rpt_age, hresetn during a transfer, a write edge
        close to a clk_core edge
    * - ``+test=refrepeat +seed=8``
@@ -279,7 +359,8 @@ Runs
        track and a tape error on the second set 49 of every fourth track.
        Every pair must keep its reference. The tracks start at every bit
        position of a FIFO entry, and tracks 1, 2 and 4 of every group slip
-       before their second pair (see "Slips"). Set 51 fails on every track
+       before their second pair, which must then give its own verdict (see
+       "Slips"). Set 51 fails on every track
        of group 0 and, an entry later, on group 1's tracks but its clean
        track 7, with tracks 1 and 9 later still. Their 15 requests must
        leave one per cycle, and tracks 1 and 9 are allocated past the age
@@ -300,11 +381,24 @@ Runs
      - scan clock muxes, reset synchronizer bypass
    * - ``+test=dead_track +seed=10``
      - Tracks 5 and 13 die in mid-pair of set 18 and return at set 22, track
-       13 with its echo stopped after set 19 (see "Dead tracks")
-     - dead track
+       13 with its echo stopped after set 19 (see "Dead tracks"). Groups 2
+       and 3 are not needed for this, so they carry two cases of the stops
+       table with THRESHOLD 2: group 2 at a readback lag of 4 pairs less
+       0.5 us, and track 25, whose sync marks are all corrupted while its
+       echo runs (see "Stops")
+     - dead track, lag bound, missed pairs
+   * - ``+test=stops +seed=11``
+     - Readback that stops at a pair boundary on one track and on all eight
+       tracks of group 0, inside a header, in mid-pair for good, and in
+       mid-pair with valid bits back in the middle of a later set. A track
+       that never sees a valid bit while its echo runs. Echo and readback
+       that end together. Every echoed set gets one verdict of the kind the
+       interface gives it (see "Stops")
+     - time-out between pairs, dead count, relock during a dead count,
+       missed pairs
 
-The partition's sign-off runs workload, framing, reset, refrepeat and
-dead_track.
+The partition's sign-off runs workload, framing, reset, refrepeat, dead_track
+and stops.
 
 Slips
 -----
@@ -312,40 +406,34 @@ Slips
 A slip is a few extra valid bits on a lane just before a header, as when a
 bit is read twice. The framer misses the header where it expects it and
 opens a pair by count (set previous + 1, HEADER_LOST). The header found one
-to three bits later closes that pair at once as truncated, and its own pair
-starts there. The bench expects a failed report with flags HEADER_LOST and
-TRUNCATED (SYNDROME not checked), no mismatch and the reference of set
-previous + 1, which is the slipped pair's own set. Its cycle 0 is taken as
-the read cycle of the entry that holds the found header's last bit, for the
-deadline check only, since the interface gives no latency rule for this
-close. The slipped pair itself must then pass as usual, and so must every
-later pair on the new bit alignment.
+to three bits later has that pair's own set number, so it replaces the pair:
+the count-opened pair closes with no report, and the slipped pair gives the
+set's verdict and must pass or fail on its own data and written copy. So
+must every later pair on the new bit alignment.
 
 In the refrepeat run each track's pairs start at their own bit position
 within a FIFO entry, so that every alignment of a byte pair against an entry
 occurs. Tracks 1, 2 and 4 of every group slip by one to three bits before
 set 50, from a start that puts the missed header's last bit in the second
-place of an entry.
+place of an entry. With a slip of one or two bits the found header ends in
+the same entry as the missed one, and with three bits in the next entry.
 
 Dead tracks
 -----------
 
-When a truncated pair closes by time-out, the bench starts counting pair
-periods for its track, as the framer does. The k-th dead pair has set number
-s + k, the flags HEADER_LOST and TRUNCATED (SYNDROME is not checked, as for
-any truncated pair), a mismatch count of 0, and its cycle 0 is k periods
-after cycle 0 of the truncated pair. NO_REFERENCE follows the echo tag of set
-s + k, which the bench tracks from the first word of every echo pair it
-sends. A dead pair within 300 cycles of a tag change may carry either value.
+When a pair is truncated by the time-out, or made by a time-out between
+pairs, the bench starts counting pair periods for its track, as the framer
+does. The k-th dead pair has set number s + k, the flags SYNDROME,
+HEADER_LOST and TRUNCATED, a mismatch count of 0 and the reference of its
+set, and its cycle 0 is k periods after cycle 0 of the first pair. It is
+made only while set s + k owes its verdict. The count ends at the first set
+that owes nothing, at a header that the search accepts, or at a core reset.
 
 The period is the distance between the bench's opens of the last two pairs
 since lock, each timed by the read cycle of the entry that holds the pair's
 first bit, or 2,342 cycles if only one pair was seen. Periods above 4,096
-count as 4,096. Counting stops at the read cycle of the first valid bit after
-the truncated pair. A dead pair due within 2 cycles of that read is optional.
-Dead pairs whose period is not 2,342 or 2,343 (a gap in the valid bits before
-the truncated pair) are optional and not timed, and so are the ones that fall
-due while the counters are read at the end of a run.
+count as 4,096. Dead pairs whose period is not 2,342 or 2,343 (a gap in the
+valid bits before the truncated pair) are optional and not timed.
 
 The dead-track run checks the rule directly. Groups 0 and 1 carry sets 16 to
 23 at rck 10.00 ns with the echo leading by 1.5 pairs. Track 5 reads sets 16
@@ -354,13 +442,113 @@ rises again at the first header bit of set 22. Track 5 must leave exactly
 four requests: set 18 with flags 0x11, then sets 19 to 21 with flags 0x19,
 whose ``req_valid`` must come 1 to 12 cycles after cycle 0 of set 18 plus
 k x P, with one P (2,342 or 2,343) for all three. Track 13 does the same, but
-its echo stops after set 19, so its sets 20 and 21 carry 0x1D. Its sets 22
-and 23 have no echo and must give nothing. Every request also goes through
-the common checks, so its target follows the allocation rule.
+its echo stops after set 19, so it must leave exactly two requests: set 18
+with 0x11 and set 19 with 0x19. Set 20 was never echoed, so the count ends
+there, and the pairs of sets 22 and 23 on its lane have no echo and must give
+nothing. Every request also goes through the common checks, so its target
+follows the allocation rule.
 
-In the allocation run the short pairs of the protocol model cases leave
-their tracks dead, and their dead pairs are checked as above until a few
-valid bits end the counts, 20 us after the cases start.
+Stops
+-----
+
+The stops run (``+test=stops +seed=11``) gathers the cases in which the
+readback of a track stops, comes back or never starts while its echo goes
+on. FLIGHT is 5 and THRESHOLD 2, and req_ready stays high. Each case names
+the requests that its track must leave, in set order, and for a pair with no
+other report within 16 cycles ``req_valid`` must come 1 to 12 cycles after its
+cycle 0 and target s + F. The flags below are those of the request, and
+SYNDROME is left open on pairs truncated in their data (0x11) and on pairs
+made by a time-out between pairs (0x18).
+
+Two cases of the table, group 2 (tracks 16 to 23) and track 25, run in the
+dead_track run, whose groups 2 and 3 are otherwise idle. They keep their lane
+and echo timing there, and that run has FLIGHT 4 and THRESHOLD 2. Placed in
+the stops run, group 2 would set its length, and track 25 would then do so,
+since its last missed pair comes four echo periods after its last header.
+The stops run waits for the last valid lane bit and then for every owed
+verdict, and not for the nominal end of the silenced pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tracks
+     - case
+     - requests
+   * - 0 to 7
+     - At a lag of 2.5 pairs all eight tracks of group 0 read sets 36 to 39
+       and stop at the same pair boundary, and the echo goes on to 41. The
+       eight time-out pairs of set 40 close in one cycle, and so do the eight
+       dead pairs of 41 one period later, and each burst must leave one
+       request per cycle from the lone failure's latency on
+     - 40 (0x18), 41 (0x19) on every track
+   * - 8
+     - Sets 40 to 43 read, stop at the boundary, echo on to 46
+     - 44 (0x18), 45 and 46 (0x19)
+   * - 9
+     - Stop 32 bits into the header of 44, echo on to 45
+     - 44 (0x18), 45 (0x19)
+   * - 10
+     - Stop after bit 2,000 of set 42 for good, echo on to 45
+     - 42 (0x11), 43 to 45 (0x19)
+   * - 11
+     - Stop after bit 1,664 of 41, valid bits back 800 bits into 43, before
+       its dead pair is due, then 44 and 45 read (45 with a tape error). The
+       returning bits must not end the count
+     - 41 (0x11), 42 and 43 by count (0x19), 45 (0x01)
+   * - 12
+     - Stop after bit 3,896 of 41, valid bits back 2,000 bits into 43. The
+       header of 44 is found about 18 cycles before the dead pair of 43 is
+       due, so it closes 43 as a dead pair
+     - 41 (0x11), 42 by count and 43 by the relock (0x19), 45 (0x01)
+   * - 13, 14
+     - Echo and readback end together after set 43, all clean
+     - none
+   * - 15
+     - The same, with a tape error in 41
+     - 41 (0x01)
+   * - 16 to 23
+     - Lag of 4 pairs less 0.5 us, which leaves 0.19 us between the last
+       header bit of set s and the first echo word of s + 4. Five sets with
+       tape errors, echo-only differences under and over the threshold and
+       clean pairs. One idle bit time before each pair moves its header's
+       last bit through all four places of a FIFO entry
+     - exactly one request for each failed pair, no missed pair
+   * - 24
+     - No valid bit at all. The echo sends sets 40 to 45 at one word every
+       five cycles (a 1,220-cycle echo period)
+     - 40 and 41 when 44 and 45 are accepted, 42 to 45 by the echo period,
+       all 0x1D
+   * - 25
+     - Sets 40 to 44 read with every sync mark corrupted, echo at the line
+       rate
+     - 40 to 44 (0x1D), the last four an echo period plus 256 cycles
+       apart
+   * - 26 to 31
+     - Sets 40 to 43 read, tape errors on one pair of tracks 28 to 31
+     - the failed pairs only
+
+Every other echoed set must be read without a report, and the counters must
+match at the end. Two more stops are placed in other runs. In the reset run
+track 26 stops after bit 1,000 of set 60 with its echo going on to 62, and
+track 27 is never read while a fast echo (one word every four cycles) sends
+sets 60 to 66 ending just before rst_n falls. Track 26 must leave 60 (0x11)
+and the dead pair of 61 (0x19), and track 27 the missed pairs of 60 and 61.
+Set 62 of track 27 is missed while hresetn has cleared ENABLE, so it is
+discarded, and sets 62 of track 26 and 63 to 66 of track 27, still owed when
+rst_n falls, must never be reported. In the backpressure run track 31 stops
+at a pair boundary while the queue is full (see "Full queue").
+
+STATUS around a core reset
+--------------------------
+
+The reset run and the reset sweep read STATUS back to back, one read in
+every hclk cycle, from three cycles before rst_n falls to ten after. rst_n
+falls a quarter core cycle after an hclk falling edge in the reset run, and
+at eight phases an eighth of an hclk period apart in the reset sweep, where
+hclk slides against clk_core. The reads before the fall must give 0, every
+read that shows CORE_RESET must show CONFIG_BUSY as well (0x3), CORE_RESET
+must show within four reads of the fall and stay, and between the fall and
+CORE_RESET a read may give 0 or 0x2.
 
 Protocol model counterexamples and scheduler cases
 --------------------------------------------------
@@ -403,12 +591,31 @@ second (185/31, deadline about 8,300 cycles ahead) at the head of the queue,
 where its deadline passes 8,192 cycles ahead. Both must leave once req_ready
 rises.
 
-Full queue. In the backpressure run the queue fills while the flood goes on,
-and one cycle of req_ready makes room for a single entry. The interface
-states that the queue may report full a few entries early and that a pair
-that finds it full is dropped into DROP_QUEUE_FULL and marks nothing, so the
-bench requires DROP_QUEUE_FULL to count and every failed pair to leave
-either a request with its own data or a drop.
+Full queue. Since every verdict needs an accepted echo header, and a group's
+echo port carries one word per cycle, the four ports give at most one verdict
+per 61 cycles, and about 32,000 cycles are needed to fill the 520 entries.
+The flood of the backpressure run therefore uses missed pairs. Each of 31
+tracks echoes a new set in every round of 1,952 cycles, with the words of a
+group's tracks interleaved so that their headers are accepted in eight
+consecutive cycles. The flood starts 1 us after time zero. Its first round
+(set 94) is read back on tracks 0 to 30 at lags of 1.1 to 1.7 pairs and
+gives the three bursts, so the port time that the bursts need is spent
+inside the flood. Set 95 is never echoed, so these readbacks end with no
+time-out pair and no dead count, which would otherwise take the flood's
+debts one period at a time. The next rounds carry sets 99 to 121, and from
+the sixth round on each header retires the set echoed four rounds before. The 31 missed pairs of a round are granted one per cycle, so most are
+allocated late and target s + F + 1, whose deadline lies a SET_TIME of 65535
+cycles ahead, and the few that target s + F expire at the head of the queue.
+One cycle of req_ready makes room for a single entry about three rounds
+before the end. The interface states that the queue may report full a few
+entries early and that a pair that finds it full is dropped into
+DROP_QUEUE_FULL and marks nothing, so the bench requires DROP_QUEUE_FULL to
+count and every failed pair to leave either a request with its own data or
+a drop. Track 31 reads sets 181 on through the flood and stops at a pair
+boundary in round 23 of 24, when the queue has been full for about a round,
+with its echo going on for two sets. Its time-out pair and its dead pair, one
+period later, must leave no request, and they must be counted in
+FAIL_COUNT[31] and in the drops.
 
 Failed verdict held over a set time. This needs ``rpt_ready`` held low for a
 whole pair, which only a partition testbench can do. At the top the
@@ -423,9 +630,11 @@ ports do not show.
 Counter reads beside reports
 ----------------------------
 
-At the end of the backpressure run, tracks 16 to 31 each send one short pair
-of set 122, whose tag is still held, 1.2 us apart, so every report is
-counted alone. For the k-th of them the bench starts a read of the counter of
+At the end of the backpressure run, tracks 16 to 30 each send one short pair
+of set 121, the last set of the flood, which still owes its verdict, 1 us
+apart and between two bursts of missed pairs from the echo period, so every
+report is counted alone. Tracks 0 to 15 then read set 121 as short pairs in
+one burst, and the run ends with the third retirement by the echo period. For the k-th of them the bench starts a read of the counter of
 track k (16 lower) k / 2 cycles after its cycle 0. Together with hclk
 sliding against clk_core, this sweeps the read's core cycle over the cycle
 in which the report is counted. Each read must give
@@ -440,9 +649,11 @@ their own list. Before the runs of this version were added, the top reached
 98.67% of lines (1,334 of 1,352) and 98.14% of branches (474 of 483), and the
 partition 97.49% of lines (621 of 637) and 96.09% of branches (221 of 230),
 in ``signoff run ... --only design,bench,coverage --out build/verif/t_cov``
-and ``build/verif/g_cov``. The runs below were started with this version.
-At the top the coverage check gives no figure, because the backpressure run
-fails on a design assertion (see "Known misses").
+and ``build/verif/g_cov``. The runs below were made with the bench of
+release 1.0, and in them the top's coverage check gave no figure, because
+the backpressure run then failed on a design assertion. Coverage and the
+mutant draw have not been run with the bench of release 1.1 or on the 1.1
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -524,9 +735,9 @@ Mutants that earlier runs left alive are now caught by these cases:
   pending age of 4 to 7 leaves the partition 4 cycles too young. In the
   arbitration run's third burst track 24 is taken at age 7, but the row of
   s + F was already full from the second burst, and the search went on to
-  the slot that s + F + 1 gives anyway. The run now ends with a burst of
-  group 3 alone (set 26, F = 6), again with track 24 an entry late, onto
-  rows that nothing has booked. Track 24 is allocated at age 12 and must
+  the slot that s + F + 1 gives anyway. Group 3 therefore starts the run
+  with a burst of its own (set 26, F = 6) in place of set 20, again with
+  track 24 an entry late, onto rows that nothing has booked yet. Track 24 is allocated at age 12 and must
   take 33/25, and the mutant gives 32/25.
 - The counter fetch's value flag stuck at 1. The holding register then
   loads the counter port in every cycle, and rst_n clears that port, so a
@@ -583,43 +794,198 @@ interface leaves open:
   test that ignores the lock. The history does not change without a valid
   bit, and the position is 0 whenever the track is unlocked.
 
-These survivors of ``make_signoff_1`` have not been analysed yet. Each is
-a weakness of the bench until a case catches it or the interface is shown
-to leave its effect open:
+Three more survivors of ``make_signoff_1`` are now analysed. Two were
+caught by the stops run, and the third has no counterpart in release 1.1.
+Each catch was shown in a scratch copy of the 1.1 RTL, with the mutation
+switched on by a plusarg for the one track it sits on, built like the bench
+at ``-O0``. With the mutation off the stops run passes there.
 
-- Top, control: the framer's ``decision_good`` (``rtl/rwv_framer.sv``, line
-  192, ``u_group2.u_framer0``) inverted at a header decision.
-- Top, control: bit 2 of the echo writer's ``tag_set`` update
-  (``rtl/rwv_echo_writer.sv``, line 291) stuck at 1 in its condition.
+- Top, control: the framer's ``decision_good`` inverted at a header decision
+  (line 192 of the 1.0 framer, ``u_group2.u_framer0``, track 16). The
+  mutation sits in one of the four copies of the bit loop, so it acts only
+  on a header whose last bit falls in one place of a FIFO entry, and every
+  earlier run put track 16's headers in the last place. A good header at
+  the expected bit is then taken as lost, so its pair is opened by count
+  with HEADER_LOST, and a failed one is taken as good. The group 2 case of
+  the stops table moves group 2's headers through all four places. With the
+  inversion in place 0, 1, 2 or 3 the stops run failed, for place 0 with
+  ``request for no failed pair: target 46/17 failed 41/16 mismatches 1 flags
+  08``. The case now runs in the dead_track run with the same lane and echo
+  timing, and the catch has not been repeated there.
+- Top, control: bit 2 of the echo writer's ``tag_set`` update stuck at 1 in
+  its condition (line 291 of the 1.0 echo writer, ``u_group0``, bit 19 of
+  one track's tags, which is bit 3 of the tag of slot 2). That bit then
+  follows bit 3 of every header candidate of the track, so the tag of a set
+  s of slot 2 changes when a later header differs from s in bit 3. Before
+  the header of s is read this needs the echo of s + 2, that is a readback
+  lag over two pairs, with s + 2 a multiple of 8. Group 0 ran at lags of 1
+  to 1.5 pairs in every earlier run. The stops run reads group 0 at 2.5
+  pairs through set 38. With the bit stuck on track 3 the run fails with
+  ``request for no failed pair: target 51/4 failed 46/3 mismatches 0 flags
+  1d``, since the echo side holds set 46 in slot 2 and reports it missed.
+  All eight tracks of group 0 carry the same sets, so the case covers the
+  track of the drawn mutant whichever it is.
 - Partition, control: the framer's ``bit_count == 3'd0`` in the logic of
-  ``u_framer7.dead_open`` (``rtl/rwv_framer.sv``, line 256) stuck at 1.
+  ``u_framer7.dead_open`` stuck at 1 (line 256 of the 1.0 framer). In 1.0
+  the term kept a dead pair from being made in the cycle in which an entry
+  with valid bits is read, because the valid bits ended the count a cycle
+  later, and the mutant makes that one dead pair. The 1.0 interface ended
+  the count at a valid bit on the lane, which reaches the framer two to
+  three cycles later through the FIFO crossing, so it did not fix a dead
+  pair due in the read cycle of the returning bit, and the 1.0 bench made
+  such pairs optional. The 1.1 interface keeps the count through valid bits
+  without a header, and the 1.1 framer has no such term, so the mutant has
+  no counterpart in 1.1.
 
 Run time
 --------
 
-The ten runs take 1,444 us of simulated time together, against 1,643 us
-before the dead-track run, the allocation run's 262 set times and the
-backpressure run's late pairs were shortened. With the clocks on shared time
-steps the simulator runs at 36 to 62 us/s, against 29 to 36 us/s before.
-On a build like the sign-off's (``-O1``) on a loaded machine the ten runs
-took 29 s in all, against 55 s before.
+The eleven runs take 1,999 us of simulated time together, against 1,444 us
+for the ten runs of release 1.0. Most of the increase is the backpressure
+run, whose flood must echo about 750 pairs to fill the queue (see "Full
+queue"), and the stops run. On the sign-off build (``-O1``) the runs took
+43.3 s in all in ``signoff run signoff/rwv_top.toml --only design,bench -j 3
+--out build/bench_final11b``, which is over the 40 s that the sign-off asks
+for. The machine also carried layout jobs, and the ten runs of the release
+1.0 bench took 28.3 s on release 1.0's RTL in the same way
+(``build/bench_base10``). The six runs of the partition took 19.2 s in
+``signoff run signoff/rwv_group.toml --only design,bench -j 3 --out
+build/bench_final11g``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall time
+   * - ``+test=workload +seed=1``
+     - 133 us
+     - 3.1 s
+   * - ``+test=framing +seed=2``
+     - 124 us
+     - 3.3 s
+   * - ``+test=allocation +seed=3``
+     - 222 us
+     - 5.1 s
+   * - ``+test=backpressure +seed=4 +hclk_ps=16500``
+     - 494 us
+     - 11.5 s
+   * - ``+test=reset +seed=5``
+     - 150 us
+     - 3.0 s
+   * - ``+test=reset_sweep +seed=6 +hclk_ps=16500``
+     - 132 us
+     - 2.6 s
+   * - ``+test=refrepeat +seed=8``
+     - 115 us
+     - 2.3 s
+   * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
+     - 176 us
+     - 3.5 s
+   * - ``+test=scan +seed=9``
+     - 58 us
+     - 1.5 s
+   * - ``+test=dead_track +seed=10``
+     - 202 us
+     - 3.7 s
+   * - ``+test=stops +seed=11``
+     - 193 us
+     - 3.7 s
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run folder
+     - RTL
+     - result
+   * - ``build/bench_final11b``
+     - release 1.1, the RTL under review
+     - all 11 runs pass, DROP_QUEUE_FULL 96, DROP_EXPIRED 93 in the
+       backpressure run, uncontended latency 9
+   * - ``build/bench_final11g``
+     - release 1.1, partition configuration
+     - all 6 runs pass
+   * - ``build/bench_final11``
+     - an earlier state of the 1.1 framer
+     - refrepeat fails on slips within one FIFO entry (see "Known misses"),
+       the other 10 runs pass
+   * - ``build/bench_final10``
+     - release 1.0
+     - workload and scan pass, the other 9 runs fail on 1.1 rules
+   * - ``build/bench_base10``
+     - release 1.0, with the release 1.0 bench
+     - all 10 runs pass
+
+The first failure of each run on release 1.0 (``build/bench_final10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first failure
+   * - framing
+     - ``request for no failed pair: target 205/30 failed 201/29 mismatches
+       0 flags 0c``, the old recording opened by count although set 201
+       was never echoed
+   * - allocation
+     - ``request for no failed pair: target 104/21 failed 100/20 mismatches
+       0 flags 1d``, a dead pair of a set that was never echoed
+   * - backpressure
+     - ``DROP_QUEUE_FULL reads 0 after the stall, so the queue never
+       filled``, since 1.0 makes no missed pairs
+   * - reset
+     - ``STATUS read 5 after rst_n falls gives 00000001, CONFIG_BUSY must be
+       1 with CORE_RESET`` in cycle 8,999
+   * - reset_sweep
+     - the same in cycle 2,107
+   * - refrepeat
+     - ``request for no failed pair: target 54/2 failed 50/1 mismatches 0
+       flags 19``, the count-opened pair of a slip
+   * - arbitration
+     - ``request target 30/15 failed 24/14 mismatches 1 flags 01, expected
+       mismatches 0 flags 19``, no pair made by the time-out between pairs
+   * - dead_track
+     - ``request for no failed pair: target 24/14 failed 20/13 mismatches 0
+       flags 1d``, track 13's dead pair of set 20, never echoed
+   * - stops
+     - ``request for no failed pair: target 51/10 failed 46/9 mismatches 0
+       flags 1d``, track 9's dead pair of set 46, never echoed
 
 Known misses
 ------------
 
-``+test=backpressure +seed=4 +hclk_ps=16500`` fails on the design's
-assertion at line 599 of ``rtl/rwv_allocator.sv`` (row 11) in cycle 17,554,
-one cycle after the allocation of track 24's short pair of set 122 (request
-123/25). Every request and counter of the run matched the reference model up
-to there, and the run passes on the netlist without assertions. The
-assertion compares the prepared first track of a row with a search of the
-table as it stands, and it fails only with hclk sliding against clk_core,
-which moves the set-time divider against the allocations.
+No run fails on the RTL of ``build/bench_final11b``.
 
-When the core enters reset, STATUS.CONFIG_BUSY
-rises one hclk cycle after CORE_RESET, so a STATUS read in that cycle gives
-0x1, although the interface has CONFIG_BUSY at 1 while the core is in reset.
-The reset run reads STATUS eight cycles into the reset and expects 0x3.
+Slips within one FIFO entry failed on an earlier state of the 1.1 framer. In
+``+test=refrepeat +seed=8`` of ``build/bench_final11`` the framer reported
+the pair that it had opened by count before a slip, with ``request for no
+failed pair: target 54/2 failed 50/1 mismatches 0 flags 19`` in cycle 5,329
+and the same for set 50 of tracks 10, 17, 25, 4, 12, 18, 28 and 20 in cycles
+5,330 to 5,337. These are the nine tracks whose slip of one or two bits puts
+the found header's last bit in the same FIFO entry as the missed one. The
+interface has the found header replace the count-opened pair, which then
+gives no verdict. Tracks 2, 9 and 26, whose three-bit slips put the found
+header in the next entry, gave no such request. Release 1.0 gives the same
+first line (``build/bench_final10``). The framer of ``build/bench_final11b``
+passes the run.
+
+The earlier miss of ``+test=backpressure +seed=4 +hclk_ps=16500`` on the
+allocator's assertion at line 599 is gone. With the release 1.0 bench the run
+passes on release 1.0's RTL, as do the other nine runs
+(``build/bench_base10``). With this bench it passes on release 1.1's RTL
+(``build/bench_final11b``), and on release 1.0's RTL it fails only because 1.0
+makes no missed pairs, so the queue never fills (``build/bench_final10``). No
+design assertion fires in any of these runs.
+
+CONFIG_BUSY at the start of a core reset. Release 1.0 raised CONFIG_BUSY one
+hclk cycle after CORE_RESET. The STATUS reads around a core reset (see
+"STATUS around a core reset") catch it in the reset run and the reset sweep
+(``build/bench_final10``, first failures above). Release 1.1 passes both runs
+(``build/bench_final11b``). There every read with CORE_RESET gives 0x3, and
+CORE_RESET shows two or three reads after the fall.
 
 What is not checked
 -------------------
@@ -629,12 +995,21 @@ What is not checked
 - The report ports of the partitions are seen only through requests and
   counters. A passing pair with no mismatch must give no report, and only a
   partition testbench sees one that does.
-- The SYNDROME flag of a truncated pair, and the latency of a pair closed by
-  a slip.
+- The SYNDROME flag of a pair truncated in its data or made by a time-out
+  between pairs.
 - That an uncontended latency equals the 9 cycles the design gives. Only
   the limit of 12 is checked.
-- The exact period of a dead track after a gap in the valid bits, and dead
-  pairs that fall due within 2 cycles of the returning valid bit.
+- The exact period of a dead track after a gap in the valid bits, and an
+  open and a retirement of one set, or a relock and a dead pair, within 6
+  cycles of each other, which are optional.
+- The lag bound itself. The dead_track run leaves 0.19 us between the last
+  header bit of set s and the first echo word of set s + 4, against the
+  100 ns that the interface allows.
+- The known limit of two retirements a few cycles apart on one track, which
+  needs an echo that skips set numbers as its echo period runs out.
+- An echo of a set whose earlier echo still owes its verdict. The interface
+  retires a slot only for the header of s + 4 or by the echo period, so the
+  bench echoes a set again only after its pair was opened.
 - Counter saturation at 0xFFFF. A track takes at least 2.6 ms of readback
   (about 70 s of simulation) to collect 65,535 mismatched bytes, and the drop
   counters need a similar time.
