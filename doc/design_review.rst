@@ -206,8 +206,8 @@ same way. The cost figures are those of the ECO runs named in the README.
        time-out between pairs closes a truncated pair of previous + 1 when
        that set owes its verdict, and starts the dead count as a truncation
        does.
-     - bench cases of a stop at a pair boundary on one track and on all
-       eight tracks of a group
+     - run ``test=stops``: tracks 8 (a pair boundary) and 9 (inside a
+       header), and all eight tracks of group 0 at once
    * - E2
      - A track that never locks, or a readback that comes back in the middle
        of a set, leaves sets with no verdict: release 1.0 reported only what
@@ -224,9 +224,15 @@ same way. The cost figures are those of the ECO runs named in the README.
        echo side alone would report a dead track's pairs up to three pairs
        after their readback time, once the formatter had committed s + F.
        The verdict stage takes a missed pair in a cycle with no close of its
-       track, so the report port and the 12-cycle path are as before.
-     - bench cases of a track that never locks, a readback resuming in the
-       middle of a set and a stop in the middle of a pair
+       track, so the report port and the 12-cycle path are as before. Cost:
+       360 flops, and synthesis of the partition gives 51,785 cells against
+       44,950. The framer's event paths lose about 0.9 ns of slack on the
+       synthesis netlist (runs/release_1_1_eco_1.rst). The ECO on the routed
+       database has not been completed.
+     - run ``test=stops``: tracks 10 (a stop in mid-pair), 11 and 12 (a
+       readback resuming in mid-set) and 24 (never locked, with the last four
+       sets after the echo stops); run ``test=dead_track``: track 25 (every
+       sync mark corrupted) and group 2 (a lag of 4 pairs less 0.5 us)
    * - E3
      - At the end of a recording whose readback stops in the middle of the
        last pair, release 1.0's dead count goes on reporting sets that were
@@ -238,8 +244,9 @@ same way. The cost figures are those of the ECO runs named in the README.
        echoed gets no verdict, and a recording whose echo and readback end
        together gives no report. A header of the open pair's own set found in
        its data replaces that pair, whose close then makes no verdict.
-     - bench cases of echo and readback ending together, and the slips of
-       the refrepeat run
+     - run ``test=stops``: tracks 13 to 15 (echo and readback end
+       together); run ``test=refrepeat``: the slips; run ``test=framing``:
+       the old recording
    * - E4
      - When the core enters reset, STATUS.CONFIG_BUSY rises one hclk cycle
        after CORE_RESET, so a STATUS read in that cycle gives 0x1 while the
@@ -248,5 +255,5 @@ same way. The cost figures are those of the ECO runs named in the README.
      - minor
      - The RTL is wrong, not the text: the synchronized core-in-reset status
        counts as busy. One gate in the STATUS read path at the top.
-     - bench case reading STATUS in each hclk cycle around a core reset's
-       start
+     - runs ``test=reset`` and ``test=reset_sweep``: STATUS read in each
+       hclk cycle around a core reset's start

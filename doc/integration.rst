@@ -748,6 +748,16 @@ Runs of the same build with the release bars ended ``SIGNOFF PASS
 rwv_group: 30 passed`` and ``SIGNOFF PASS rwv_top: 31 passed``; that build
 is release 1.0 (Lavender-RWV release notes).
 
+Release 1.1 changes the verdicts that the partition reports and the
+STATUS register (Lavender-RWV interface, "Verdicts" and "AHB-Lite
+registers"). Its pins, pin order, outline and report format are release
+1.0's, so the integration figures of this document stay as they are. It is
+not signed off: its first ECO did not finish routing, so its scan chain
+lengths, timing views and hand-off views do not exist yet. In that run the
+partition's four chains grew from 1,460, 1,460, 1,460 and 1,458 flops to
+1,548, 1,550, 1,550 and 1,550 (release_1_1_eco_1), and a chip that takes
+release 1.1 must take the chain lengths of its signed-off run.
+
 * The least setup slack of the top is +0.004 ns at the slow corner, on the
   AHB-Lite port path from ``ahb_haddr[10]`` into
   ``u_ahb_regs.write_threshold``, which carries six hold delay cells from

@@ -1,6 +1,24 @@
 Lavender-RWV release notes
 ==========================
 
+Release 1.1 (not released)
+--------------------------
+
+Release 1.1 is a functional ECO on release 1.0's routed databases. Every
+pair echoed since the last core reset gets exactly one verdict, a set never
+echoed gets none, and STATUS.CONFIG_BUSY reads 1 in every cycle in which
+CORE_RESET does (doc/interface.rst, "Verdicts" and "AHB-Lite registers";
+doc/design_review.rst, "Release 1.1 review"). The partition keeps its pins;
+the report format is unchanged.
+
+Its RTL, model, bench and design-description changes are
+eco/release_1_1.patch on release 1.0's files. The bench passes on the 1.1
+RTL, and its new cases fail on release 1.0's (runs/release_1_1_bench.rst).
+No 1.1 layout exists yet: the partition's first ECO did not finish routing
+(runs/release_1_1_eco_1.rst), so neither level of 1.1 has been signed off,
+and the hand-off views, the lane report and the extra DRC decks have not
+been run on 1.1.
+
 Release 1.0
 -----------
 

@@ -707,6 +707,26 @@ was set aside.
      - 26 of 30
      - 19 of 20
      - complete sign-off run of rwv_group in ``make_signoff_1``
+   * - rwv_top, release 1.1
+     - 24 of 30 (bar 26, open)
+     - 18 of 20
+     - ``--only mutants`` of the CI trial ``ci_trial_2`` on the committed
+       1.1 RTL and bench
+
+Release 1.1's RTL changes the draw, and its top falls two short of the bar
+for all modules, which stands in signoff/pending. Four of its six survivors
+are release 1.0's, read from the RTL below: ``track_state`` and
+``data_fall`` that are never reset, ``above_next`` of a comparator's read
+arbiter, and ``head_valid`` of the report arbiter. Two are new and not
+analysed yet: address bit 6 of queue bank 1 stuck at 0 at its A_ADDR pin
+(bank 1 holds the upper half of each queue word, which no output reads, so
+the effect may be left to the rule for unused reads) and ``own_copy`` of the
+comparator's track 7 of group 2 stuck at 0. The two control survivors are
+the ``held`` term that release 1.0 already left alive (see below) and the
+framer's claim compare in ``next_expected`` stuck at 1, which only acts
+when a count open follows an open in the next cycle, a case that the framer
+may never make. Each needs a case that catches it, or a reading of the
+interface that leaves its effect open.
 
 Mutants that earlier runs left alive are now caught by these cases:
 
@@ -840,17 +860,42 @@ at ``-O0``. With the mutation off the stops run passes there.
 Run time
 --------
 
-The eleven runs take 1,999 us of simulated time together, against 1,444 us
-for the ten runs of release 1.0. Most of the increase is the backpressure
-run, whose flood must echo about 750 pairs to fill the queue (see "Full
-queue"), and the stops run. On the sign-off build (``-O1``) the runs took
-43.3 s in all in ``signoff run signoff/rwv_top.toml --only design,bench -j 3
---out build/bench_final11b``, which is over the 40 s that the sign-off asks
-for. The machine also carried layout jobs, and the ten runs of the release
-1.0 bench took 28.3 s on release 1.0's RTL in the same way
-(``build/bench_base10``). The six runs of the partition took 19.2 s in
-``signoff run signoff/rwv_group.toml --only design,bench -j 3 --out
-build/bench_final11g``.
+The eleven runs take 1,831 us of simulated time together in
+``build/bench_trim_1``, against 1,999 us in ``build/bench_final11b`` and
+1,444 us for the ten runs of release 1.0. The backpressure run is still the
+longest. Its queue needs about 520 failed verdicts while req_ready is low,
+and every verdict needs 244 echo words on its group's port, so the stall
+alone takes at least 264 us (see "Full queue"). Every other run starts with a
+readback lag of at least one pair (19.5 us) and ends with the 67 counter
+reads, which take about 10 us at 4 to 8 wait states each.
+
+The time was cut in these places:
+
+- The backpressure flood starts 1 us after time zero, and its first round is
+  read back as the three bursts. The last set of the flood is read as short
+  pairs, so the run ends with the third retirement by the echo period.
+- The allocation run's set 70 pairs follow track 12's fourth pair and overlap
+  the search window cases, which start 6 us after the fourth pairs.
+- The arbitration run's group 3 burst of set 26 takes the place of set 20.
+- Group 2 and track 25 of the stops table run in the dead_track run, and the
+  stops run waits for the last valid lane bit.
+- The first echo starts 1 us after time zero in the workload, framing,
+  allocation and dead_track runs, and 1.5 us after it in the reset run.
+  Groups 0 and 1 of the stops run start 2 us earlier. The arbitration,
+  refrepeat and scan runs keep their timing against clk_core.
+- Most runs wait 1 us after the last lane bit before the counter reads, and
+  the framing run keeps 3 us for its stopped rck.
+
+On the sign-off build (``-O1``) the runs took 44.2 s in all in ``signoff run
+signoff/rwv_top.toml --only design,bench -j 4 --out build/bench_trim_1``,
+which ran beside the partition's build and the layout jobs, at a load
+average of 10 to 12. Repeated from their .cmd files three at a time under
+the same load, the runs of ``build/bench_trim_1`` took 41.2 s and 38.1 s,
+and those of ``build/bench_final11b`` 46.3 s and 46.4 s. The six runs of the
+partition take 877 us and took 19.7 s in ``signoff run
+signoff/rwv_group.toml --only design,bench -j 2 --out
+build/bench_trim_group``, against 917 us and 19.2 s in
+``build/bench_final11g``.
 
 .. list-table::
    :header-rows: 1
@@ -859,38 +904,40 @@ build/bench_final11g``.
      - simulated
      - wall time
    * - ``+test=workload +seed=1``
-     - 133 us
-     - 3.1 s
+     - 130 us
+     - 2.9 s
    * - ``+test=framing +seed=2``
-     - 124 us
-     - 3.3 s
+     - 122 us
+     - 4.7 s
    * - ``+test=allocation +seed=3``
-     - 222 us
-     - 5.1 s
+     - 167 us
+     - 3.8 s
    * - ``+test=backpressure +seed=4 +hclk_ps=16500``
-     - 494 us
-     - 11.5 s
+     - 441 us
+     - 10.2 s
    * - ``+test=reset +seed=5``
-     - 150 us
-     - 3.0 s
+     - 147 us
+     - 3.5 s
    * - ``+test=reset_sweep +seed=6 +hclk_ps=16500``
      - 132 us
-     - 2.6 s
+     - 3.6 s
    * - ``+test=refrepeat +seed=8``
      - 115 us
-     - 2.3 s
+     - 3.3 s
    * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
-     - 176 us
-     - 3.5 s
+     - 156 us
+     - 3.0 s
    * - ``+test=scan +seed=9``
      - 58 us
-     - 1.5 s
+     - 1.2 s
    * - ``+test=dead_track +seed=10``
-     - 202 us
-     - 3.7 s
+     - 198 us
+     - 4.3 s
    * - ``+test=stops +seed=11``
-     - 193 us
-     - 3.7 s
+     - 165 us
+     - 3.9 s
+
+The wall times are those of ``build/bench_trim_1``.
 
 Results
 -------
@@ -901,10 +948,17 @@ Results
    * - run folder
      - RTL
      - result
+   * - ``build/bench_trim_1``
+     - release 1.1, the RTL under review
+     - all 11 runs pass, DROP_QUEUE_FULL 65, DROP_EXPIRED 94 in the
+       backpressure run, uncontended latency 9
+   * - ``build/bench_trim_group``
+     - release 1.1, partition configuration
+     - all 6 runs pass
    * - ``build/bench_final11b``
      - release 1.1, the RTL under review
-     - all 11 runs pass, DROP_QUEUE_FULL 96, DROP_EXPIRED 93 in the
-       backpressure run, uncontended latency 9
+     - all 11 runs pass with the earlier run timing, DROP_QUEUE_FULL 96,
+       DROP_EXPIRED 93 in the backpressure run, uncontended latency 9
    * - ``build/bench_final11g``
      - release 1.1, partition configuration
      - all 6 runs pass
@@ -957,7 +1011,7 @@ The first failure of each run on release 1.0 (``build/bench_final10``):
 Known misses
 ------------
 
-No run fails on the RTL of ``build/bench_final11b``.
+No run fails on the RTL of ``build/bench_final11b`` and ``build/bench_trim_1``.
 
 Slips within one FIFO entry failed on an earlier state of the 1.1 framer. In
 ``+test=refrepeat +seed=8`` of ``build/bench_final11`` the framer reported

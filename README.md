@@ -47,6 +47,41 @@ with the release bars (`signoff run --release`) on the build of
 runs/signoff.csv. What stays open is listed below and in
 doc/release_notes.rst; `signoff/pending` has no row.
 
+Release 1.1 is a functional ECO on release 1.0, not signed off yet. It
+gives every pair echoed since the last core reset exactly one verdict:
+release 1.0 gave no verdict to the sets written to a track whose readback
+stopped exactly at a pair boundary, or to a track that never locked, and
+reported dead pairs of sets that were never echoed. The echo writer now
+marks each echoed pair as owing its verdict, the framer clears the mark when
+it opens the set, a time-out between pairs closes the next owed set, and a
+pair that the framer never opens is reported as missed when its slot is
+retagged or its track's echo stops. STATUS.CONFIG_BUSY also reads 1 in every
+cycle in which CORE_RESET does (doc/interface.rst, "Verdicts";
+doc/design_review.rst, "Release 1.1 review"). Release 1.0's RTL and scripts
+stay as they are. The RTL, model, bench and design-description changes are
+eco/release_1_1.patch, which `make release-source` applies to a copy in
+`build/release_1_1/src`, and the ECO stages (`make release-group-eco`,
+`make release-top-eco`) copy the changed logic into release 1.0's routed
+databases. The sign-off configurations are signoff/rwv_group_1_1.toml and
+signoff/rwv_top_1_1.toml, with the same locked limits.
+
+Where it stands: the 1.1 bench passes its eleven runs on the 1.1 RTL, and
+nine of them fail on release 1.0's (runs/release_1_1_bench.rst); CI runs
+the 1.1 function checks and mutants. Together the eleven runs take 38 to
+44 s of wall time depending on the machine's load, near or above the 40 s
+that sign-off asks for, because every failed pair of the full-queue case now
+needs an echoed pair. At release 1.1's top the mutants check catches 24 of
+30 against the bar of 26 (18 of 20 in control logic), which stands in
+signoff/pending until better tests catch the new survivors
+(doc/verification.rst, Mutants). The partition's first ECO
+(runs/release_1_1_eco_1.rst) did not finish routing. It added 12,448 cells
+to the 45,470 of release 1.0, crowding the west half, so that global
+routing needed twice the wire length with 17,223 overflow, and setup after
+repair was -1.34 ns by placement estimate. The committed RTL has shorter
+framer paths than that run's, and its ECO has not been run. No 1.1 layout,
+sign-off run or targets table exists yet, and the 1.1 configurations have no
+[frozen] table until the ECO gives its lists of added and removed cells.
+
 Not run: the kit's extra DRC rule decks. Both levels' sign-off
 configurations leave them out (`decks.extra_rules = false`), as the
 command's release bars do above 10,000 cells, because on the top the
@@ -99,7 +134,7 @@ finding with its test.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels of both releases and `--only mutants` at release 1.1's top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels and on release 1.1's synthesized partition |
 | `make signoff` | every level from synthesis to GDS, `signoff run --record` on each (figures into runs/signoff.csv) and the project's own checks (X check, scan shift, lane report, flat timing in `func` and in test capture); the partition's sign-off (`-j 9`) runs beside the top's flow (six threads), and each stage's wall time goes to `build/*/stage_times.log`. From an empty `build/` it took 2 h 41 min on 15 cores (make_signoff_1) |
 | `signoff run signoff/NAME.toml --release --out build/NAME/signoff_release` | after `make signoff`, a level's run with the release bars, which compares its figures with runs/signoff.csv |
 | `make top-route-picture` | the routed top's picture, `build/rwv_top/reports/layout_routed.png` |
@@ -109,6 +144,9 @@ finding with its test.
 | `make group-place`, `make top-place` | a level's flow through placement (ORFS, databases under `build/`) |
 | `make group-abstract` | LEF and one Liberty view per corner of the partition for the top, from sign-off's extraction of its ECO layout |
 | `make group-eco`, `make top-eco` | a level's scripted ECO on its routed database, on sign-off's own extraction (partition: bank input slews and fast hold; top: clock leg balance, the scan trunk's balance for test capture, setup, bank input slews, scan_mode buffering, load and hold), whose layout sign-off reads |
+| `make release-source` | release 1.1's sources: release 1.0's RTL, model, bench and design descriptions with eco/release_1_1.patch applied, in `build/release_1_1/src` |
+| `make release-group-eco`, `make release-top-eco` | release 1.1's functional ECO on release 1.0's routed databases (synthesis of the patched RTL, the changed cones copied in, new flops in the scan chains, placement of the new cells only, routing, report) |
+| `make release-signoff` | both levels of release 1.1 from release 1.0's databases, `signoff run --record` on each 1.1 configuration and the own checks, under `build/release_1_1` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; outside CI) |
 | `tests/unit/run*.sh DIR` | unit testbenches of single units |
 
@@ -145,7 +183,7 @@ present. `build/` may be a link to a folder outside the checkout.
 | doc/verification.rst | the testbench, its runs and what is not checked |
 | doc/own_checks.rst | the project's own checks beside sign-off |
 | doc/integration.rst | integration notes for the chip: placement, pins, supplies, clocks, budgets, resets, scan, modes |
-| doc/release_notes.rst | release 1.0: what is signed off and what stays open |
+| doc/release_notes.rst | release 1.0: what is signed off and what stays open; release 1.1 |
 | doc/lane_report.rst | the lane report's table of all 128 capture flops (generated) |
 | doc/notes/ | design decisions of each group of units |
 | runs/ | the runs table and a record of each run that decided something |
