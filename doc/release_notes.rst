@@ -14,8 +14,9 @@ the report format is unchanged.
 Its RTL, model, bench and design-description changes are
 eco/release_1_1.patch on release 1.0's files. The bench passes on the 1.1
 RTL, and its new cases fail on release 1.0's (runs/release_1_1_bench.rst).
-No 1.1 layout exists yet: the partition's first ECO did not finish routing
-(runs/release_1_1_eco_1.rst), so neither level of 1.1 has been signed off,
+No 1.1 layout exists yet: the partition's ECO runs did not finish routing
+(runs/release_1_1_eco_1.rst and runs/release_1_1_eco_2.rst), so neither
+level of 1.1 has been signed off,
 and the hand-off views, the lane report and the extra DRC decks have not
 been run on 1.1.
 

@@ -172,3 +172,21 @@ did not produce the figure.
      - -
      - -
      - -
+   * - release_1_1_eco_1
+     - rwv_group, release 1.1
+     - cone-copy ECO through global route of every net; detailed route not finished
+     - -1.343 (placement estimate after repair)
+     - -
+     - -0.123 (same)
+     - 17,223
+     - -
+     - -
+   * - release_1_1_eco_2
+     - rwv_group, release 1.1
+     - cone-copy ECO of the committed RTL through global route; stopped at detailed route
+     - -1.028 (the ECO's session after repair); -5.12 in a session of its own, behind a 19-buffer chain
+     - -7.6
+     - -0.078
+     - 26,135
+     - -
+     - -

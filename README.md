@@ -78,7 +78,9 @@ signoff/pending until better tests catch the new survivors
 to the 45,470 of release 1.0, crowding the west half, so that global
 routing needed twice the wire length with 17,223 overflow, and setup after
 repair was -1.34 ns by placement estimate. The committed RTL has shorter
-framer paths than that run's, and its ECO has not been run. No 1.1 layout,
+framer paths: its ECO (runs/release_1_1_eco_2.rst) read +0.296 ns before
+repair, but repair strung buffer chains on the new nets and global routing
+overflowed again, so it was stopped before detailed routing. No 1.1 layout,
 sign-off run or targets table exists yet, and the 1.1 configurations have no
 [frozen] table until the ECO gives its lists of added and removed cells.
 
