@@ -190,3 +190,12 @@ did not produce the figure.
      - 26,135
      - -
      - -
+   * - ci_trial_2
+     - both
+     - ``.ci/run`` from a fresh clone of fdcf6b0 with an empty HOME and eight cores: 10 steps passed, release 1.1's top mutants failed (24 of 30, now pending), 3,244 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
