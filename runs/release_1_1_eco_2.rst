@@ -63,11 +63,17 @@ then lost it again. Timed in a session of its own on the repaired database
 
 None of these buffers is in release 1.0's database. The sign-off command's
 closing notes warn of this trap: ``repair_timing`` can string dozens of
-rebuffer cells on a side path and then fail on it.
+rebuffer cells on a side path and then fail on it. Here the chain is not the
+cause, though: with all 805 rebuffer cells of the ECO removed
+(``remove_buffers`` on their names) the same session read -5.636 ns, so the
+added cells' wires themselves are too long.
 
-What this leaves for the ECO stage: the added cells must be spread over the
-free east half instead of being legalized into the crowded west half, the
-ECO's repair must not string buffer chains (remove them and repair again,
-or repair with buffering limited), and more nets of the new cones must be
-found in the database (nets behind release 1.0's repair buffers). No
+What this leaves for the ECO stage: the added cells must be placed by their
+connections with room to spread (the pictures show them legalized into the
+crowded west half while the east half of the central band is nearly empty),
+the ECO's repair must not string buffer chains, and more nets of the new
+cones must be found in the database (nets behind release 1.0's repair
+buffers). An incremental global placement of the added cells alone, with
+every kept cell locked, was tried on ``release_1_1_eco_1``'s patched
+database and diverged (GPL-0305) at a target density of 0.70. No
 detailed route, extraction, DRC or sign-off run was made.
