@@ -37,7 +37,8 @@ this machine's 15 cores (run `make_signoff_1`, runs/make_signoff_1.rst):
 with every own check passing and both runs' figures in runs/signoff.csv.
 It rebuilt the layouts of the partition's route 5 and the top's route 5
 (the partition's database by SHA-256, the top's by its ECO log, its
-sign-off figures and its picture). `signoff/pending` is empty.
+sign-off figures and its picture). `signoff/pending` has no row for
+release 1.0's configurations.
 
 Release 1.0 is the commit that carries this paragraph, whose design,
 constraints, flow and sign-off configuration are those of a675d68. Runs
@@ -45,7 +46,7 @@ with the release bars (`signoff run --release`) on the build of
 `make_signoff_1` ended `SIGNOFF PASS rwv_group: 30 passed` and
 `SIGNOFF PASS rwv_top: 31 passed`, each comparing its figures with
 runs/signoff.csv. What stays open is listed below and in
-doc/release_notes.rst; `signoff/pending` has no row.
+doc/release_notes.rst.
 
 Release 1.1 is a functional ECO on release 1.0, not signed off yet. It
 gives every pair echoed since the last core reset exactly one verdict:
@@ -79,8 +80,9 @@ to the 45,470 of release 1.0, crowding the west half, so that global
 routing needed twice the wire length with 17,223 overflow, and setup after
 repair was -1.34 ns by placement estimate. The committed RTL has shorter
 framer paths: its ECO (runs/release_1_1_eco_2.rst) read +0.296 ns before
-repair, but repair strung buffer chains on the new nets and global routing
-overflowed again, so it was stopped before detailed routing. No 1.1 layout,
+repair, but the added cells' wires in the crowded west half left about
+-5 ns that repair could not recover, and global routing overflowed again,
+so it was stopped before detailed routing. No 1.1 layout,
 sign-off run or targets table exists yet, and the 1.1 configurations have no
 [frozen] table until the ECO gives its lists of added and removed cells.
 
