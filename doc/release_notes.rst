@@ -67,7 +67,7 @@ flat timing of both levels in ``func`` and in test capture.
 What stays open
 ~~~~~~~~~~~~~~~
 
-``signoff/pending`` is empty. These limits and weaknesses stand (figures
+``signoff/pending`` had no row at release 1.0. These limits and weaknesses stand (figures
 from ``make_signoff_1``):
 
 * The kit's extra DRC rule decks did not run in the release build's
