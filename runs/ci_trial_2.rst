@@ -31,7 +31,16 @@ doc/verification.rst (Mutants). The miss now stands in signoff/pending as
 until better tests catch the survivors; the key names the 1.1 configuration
 alone. A trial of the key form on a check that fails at once (``--only
 equiv`` with no netlist) gave ``OPEN`` for ``rwv_top-1.1`` and ``FAIL`` for
-release 1.0's ``rwv_top``.
+release 1.0's ``rwv_top``. The CI step of the 1.1 top, run again on a fresh
+clone of 3615d34 (which adds the row) with an empty HOME, drew the same
+mutants and gave::
+
+    PASS  bench        20 of 20 items passed, 1386 s
+            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+    OPEN  mutants      1 of 2 items passed, 2375 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent); ... [open: 24 of 30 caught against the bar of 26 ...]
+
+Its coverage had not ended when this record was written.
 
 Coverage of the four function runs:
 
