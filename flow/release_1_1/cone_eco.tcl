@@ -1,10 +1,9 @@
 # Functional ECO on a routed database from cone_diff.py's patch
 #
 # The level's script has read the libraries, the database, sign-off's
-# extraction and the SDC, and set eco_parasitics, eco_patch (the folder of
-# patch.tsv), eco_objects, eco_reports, eco_prefix, route_layers,
-# route_adjustments, reroute_all, route_iterations, fill_cells and
-# hold_margin.
+# extraction and the SDC, and set eco_patch (the folder of patch.tsv),
+# eco_objects, eco_reports, eco_prefix, placement_density, route_layers,
+# route_adjustments, reroute_all, route_iterations and hold_margin.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -687,25 +686,12 @@ foreach entry $new_flops {
 puts "scan chains after: [chain_lengths [trace_chains]] flops ($inserted new flops)"
 write_step eco_2_scan
 
-# Legalization: only the new cells move.
-set locked {}
-set kept_master [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-        dict set kept_master $inst [[$inst getMaster] getName]
-    }
-}
-detailed_placement
-check_placement
-write_step eco_3_place
-
-# Repair of the new and touched nets
-# Nets whose pins stay as they were are dont_touch, so the resizer buffers
-# only the nets that the ECO made or touched. Kept cells can't be dont_touch,
-# since the resizer then fails to buffer a touched net in front of them
-# (RSZ-3006), so it may size them too.
+# Placement of the new cells
+# Unchanged nets are dont_touch from here to the end of repair, so that the
+# placer's timing-driven sizing and the resizer work only on the nets that
+# the ECO made or touched. Kept cells can't be dont_touch, since the resizer
+# then fails to buffer a touched net in front of them (RSZ-3006), so it may
+# size them too.
 set held_nets {}
 set unchanged {}
 set touched {}
@@ -722,24 +708,44 @@ foreach net [$block getNets] {
         lappend touched $name
     }
 }
-puts "repair: [llength $touched] new or touched nets"
+puts "placement: [llength $touched] new or touched nets"
 
-# The resizer estimates new and touched nets from placement, and reads the
-# unchanged ones from sign-off's extraction, which has the touched nets with
-# their old pins.
-set handle [open $eco_objects/unchanged_nets.txt w]
-puts $handle [join $unchanged "\n"]
-close $handle
-estimate_parasitics -placement
-foreach {corner spef} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-    puts [exec python3 [file dirname [info script]]/spef_filter.py $eco_parasitics/$spef.spef \
-        $eco_objects/$spef.spef $eco_objects/unchanged_nets.txt]
-    read_spef -corner $corner $eco_objects/$spef.spef
+# Only the new cells move. Legalizing the connection targets alone packed
+# the new cells into the crowded framer area and stretched their nets, so
+# a global placement spreads them first, with every kept cell fixed.
+set locked {}
+set kept_master [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        dict set kept_master $inst [[$inst getMaster] getName]
+    }
 }
+estimate_parasitics -placement
+global_placement -skip_initial_place -timing_driven -density $placement_density
+
+# The placer's timing-driven sizing also grows kept cells, which are fixed
+# and would overlap their neighbours: they get their own size back.
+foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [dict get $kept_master $inst]} {
+        $inst swapMaster [$db findMaster [dict get $kept_master $inst]]
+    }
+}
+detailed_placement
+check_placement
+write_step eco_3_place
+
+# Repair of the new and touched nets
+# Every net is estimated from placement. Sign-off's extraction read after
+# the estimate leaves the new nets without parasitics, and the resizer then
+# takes them as ideal wires. Rebuffering strung chains of a dozen buffers
+# on the new cones' side paths, so setup repair sizes and swaps only.
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -skip_buffer_removal -verbose
 foreach net $held_nets {
     $net setDoNotTouch 0
@@ -890,22 +896,4 @@ global_route -congestion_iterations 30 -allow_congestion -verbose
 
 set route_args [list -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args -output_drc $eco_reports/eco_route_drc.rpt
-# New long wires can break the antenna rule: repair and route again.
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    if {![string is integer -strict $violations]} {
-        error "check_antennas gave no count: $violations"
-    }
-    puts "antenna round $round: $violations violating nets"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas
-    detailed_route {*}$route_args -output_drc $eco_reports/eco_route_drc_$round.rpt
-}
-
-filler_placement $fill_cells
-check_placement
-global_connect
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+write_step eco_5_route

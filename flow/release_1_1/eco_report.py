@@ -1,15 +1,23 @@
 #!/usr/bin/env python3
 """Report of a cone-copy ECO, and the cell lists for a [frozen] except list.
 
-usage: eco_report.py DESIGN ECO_FOLDER
+usage: eco_report.py DESIGN ECO_FOLDER [RESULT_FOLDER]
+
+RESULT_FOLDER holds a later fix of the ECO's layout, whose database, cell
+lists and timing the report then reads.
 """
 import re
 import sys
 from pathlib import Path
 
 design, folder = sys.argv[1], Path(sys.argv[2])
-reports = folder / "reports"
-log = (folder / "logs" / "6_1_eco.log").read_text()
+result = Path(sys.argv[3]) if len(sys.argv) > 3 else folder
+reports = result / "reports"
+log = (folder / "logs" / "6_1_eco.log").read_text() + (folder / "logs" / "6_1_finish.log").read_text()
+timing_log = "6_3_timing"
+if result != folder:
+    timing_log = "6_5_timing"
+    log += (result / "logs" / "6_4_fix.log").read_text() + (result / "logs" / "6_4_finish.log").read_text()
 
 
 def plain(name):
@@ -22,7 +30,7 @@ boxes = {}
 
 def cells(side):
     found = {}
-    for line in (folder / "objects" / f"{side}_cells.tsv").read_text().splitlines():
+    for line in (result / "objects" / f"{side}_cells.tsv").read_text().splitlines():
         name, master, x, y, orient, *box = line.split("\t")
         if master == "die":
             boxes["die"] = box
@@ -34,7 +42,7 @@ def cells(side):
 
 def wires(side):
     found = {}
-    for line in (folder / "objects" / f"{side}_nets.tsv").read_text().splitlines():
+    for line in (result / "objects" / f"{side}_nets.tsv").read_text().splitlines():
         name, shape = line.split("\t")
         found[name] = shape
     return found
@@ -60,7 +68,7 @@ fill_after = sum(fill(master) for master, _ in final.values())
 base_wires, final_wires = wires("base"), wires("final")
 rerouted = sorted(name for name in base_wires.keys() | final_wires.keys()
                   if base_wires.get(name, "none") != final_wires.get(name, "none"))
-destroyed = len((reports / "rerouted_nets.txt").read_text().split())
+destroyed = len((folder / "reports" / "rerouted_nets.txt").read_text().split())
 
 
 def counted(names, side):
@@ -94,6 +102,11 @@ lines.append(f"  nets whose pins changed, or whose cells moved or were resized: 
 if routed:
     lines.append(f"  nets whose wires were removed for routing again: {routed.group(1)}")
 lines.append(f"  nets whose wires differ from the start: {len(rerouted)}")
+fix = re.search(r"fix: (\d+) buffers at bank inputs, (\d+) hold buffers, (\d+) nets routed again", log)
+if fix:
+    lines.append("")
+    lines.append("Timing fix on the routed ECO")
+    lines.append(f"  bank input buffers {fix.group(1)}, hold buffers {fix.group(2)}, nets routed again {fix.group(3)}")
 
 before = re.search(r"scan chains before: ([\d ]+) flops", log)
 after = re.search(r"scan chains after: ([\d ]+) flops \((\d+) new flops\)", log)
@@ -116,6 +129,9 @@ if violations:
     lines.append(f"  DRC violations after the last pass: {violations[-1]}")
 for round_number, count in antenna:
     lines.append(f"  antenna check, round {round_number}: {count} nets")
+final_antenna = re.search(r"antenna check after repair: (\d+) violating nets", log)
+if final_antenna:
+    lines.append(f"  antenna check after repair: {final_antenna.group(1)} nets")
 
 timing = {}
 for corner in ("slow", "fast"):
@@ -140,7 +156,7 @@ for group in sorted(timing, key=lambda g: min(number(timing[g].get("slow", ("-",
     fast = row.get("fast", ("-", "-"))
     lines.append(f"  {group:{width}s} {row['count']:>6s} {slow[0]:>11s} {fast[0]:>11s} {slow[1]:>10s} {fast[1]:>10s}")
 for corner in ("slow", "fast"):
-    path_log = (folder / "logs" / f"6_3_timing_{corner}.log").read_text()
+    path_log = (result / "logs" / f"{timing_log}_{corner}.log").read_text()
     for kind, value in re.findall(r"worst slack (max|min) (-?[\d.]+)", path_log)[:2]:
         lines.append(f"  whole design, {corner} corner, {'setup' if kind == 'max' else 'hold'}: {value}")
 
@@ -151,7 +167,7 @@ lines += [f"  {line}" for line in changes[1:]]
 (reports / "eco_report.txt").write_text("\n".join(lines) + "\n")
 
 # boxes for eco_picture.py: kept cells, then removed and added ones on top
-with open(folder / "objects" / "picture_boxes.txt", "w") as handle:
+with open(result / "objects" / "picture_boxes.txt", "w") as handle:
     handle.write("die " + " ".join(boxes["die"]) + "\n")
     for name in sorted(kept):
         kind = "macro" if not base[name][0].startswith("sg13g2_") else "kept"

@@ -18,18 +18,14 @@ set ::clock_tree_built 1
 set ::env(RWV_SCAN_EN_FREE) 1
 read_sdc constraints/rwv_group.func.sdc
 
-set eco_parasitics $::env(ECO_PARASITICS)
 set eco_patch $::env(ECO_PATCH)
 set eco_objects $::env(ECO_OBJECTS)
 set eco_reports $::env(ECO_REPORTS)
 set eco_prefix eco11_
+set placement_density 0.75
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set reroute_all 1
-set route_iterations 10
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_iterations 20
 set hold_margin 0.05
 source flow/release_1_1/cone_eco.tcl
-
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
-file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
