@@ -708,25 +708,79 @@ was set aside.
      - 19 of 20
      - complete sign-off run of rwv_group in ``make_signoff_1``
    * - rwv_top, release 1.1
-     - 24 of 30 (bar 26, open)
+     - 24 of 30 (bar 26, failed)
      - 18 of 20
-     - ``--only mutants`` of the CI trial ``ci_trial_2`` on the committed
-       1.1 RTL and bench
+     - ``--only mutants`` of the CI trial ``ci_trial_2`` on the first 1.1
+       bench
+   * - rwv_top, release 1.1
+     - 26 of 30
+     - 20 of 20
+     - ``--only mutants`` run ``mutants_1_1`` (runs/release_1_1_mutants.rst)
+       on the 1.1 bench with the cases below
 
-Release 1.1's RTL changes the draw, and its top falls two short of the bar
-for all modules, which stands in signoff/pending. Four of its six survivors
-are release 1.0's, read from the RTL below: ``track_state`` and
-``data_fall`` that are never reset, ``above_next`` of a comparator's read
-arbiter, and ``head_valid`` of the report arbiter. Two are new and not
-analysed yet: address bit 6 of queue bank 1 stuck at 0 at its A_ADDR pin
-(bank 1 holds the upper half of each queue word, which no output reads, so
-the effect may be left to the rule for unused reads) and ``own_copy`` of the
-comparator's track 7 of group 2 stuck at 0. The two control survivors are
-the ``held`` term that release 1.0 already left alive (see below) and the
-framer's claim compare in ``next_expected`` stuck at 1, which only acts
-when a count open follows an open in the next cycle, a case that the framer
-may never make. Each needs a case that catches it, or a reading of the
-interface that leaves its effect open.
+Release 1.1's RTL changes the draw. The first 1.1 bench caught 24 of 30,
+two short of the bar. Four of the six survivors are release 1.0's, read
+from the RTL below: ``track_state`` and ``data_fall`` that are never reset,
+``above_next`` of a comparator's read arbiter, and ``head_valid`` of the
+report arbiter. The other two, and two control survivors, now have cases.
+
+Only the bench changed, so the mutants run of the 1.1 top draws the same 30
+and 20 mutants as the CI trial ``ci_trial_2``. The queue bank's catch was
+first shown in a scratch copy of the 1.1 RTL with the mutation applied by
+hand, and the other three are the catches of the full ``--only mutants`` run
+``mutants_1_1``, in which the unchanged RTL passes every run. That run
+caught 26 of 30 (bar 26) and all 20 in control logic (bar 14), each of the
+four in the run named below. Nothing
+fails under the row ``rwv_top-1.1:mutants:all`` any more, so the row is
+removed from signoff/pending.
+
+- ``u_rewrite_queue.u_queue_bank1.address[6]`` stuck at 0 at pin A_ADDR
+  (all modules). Bank 1 holds bits 63 to 32 of each queue entry, which are
+  the deadline and the target set, so the target set of a request does pass
+  through it. With bit 6 stuck, the entries at bank addresses with bit 6
+  clear are overwritten by the entries 64 places later before they are read.
+  Only a queue that holds more than 64 entries in the banks shows this, and
+  the backpressure run is the only one that fills the banks. Its flood
+  retires the 31 pairs of one set in each burst, and the burst before leaves
+  at least one slot in the row of s + F, so every missed pair of the flood
+  targets s + F or s + F + 1. The run now checks this for every request of a
+  missed pair that leaves while the queue is full or draining. With the
+  mutation it fails at the first drained request from a bank address with
+  bit 6 clear, ``missed pair of the flood past s + F + 1: target 103/12
+  failed 99/11 mismatches 0 flags 1d``.
+- ``u_group2.u_comparator.g_track[7].own_copy`` stuck at 0 (all modules),
+  and ``own_copy && !retag && tag_valid`` stuck at 0 in ``held`` of
+  ``u_group3.u_comparator.g_track[2]`` (control). Both leave ``held`` at 0
+  for one track, which matters only while the echo of the pair being read
+  back still writes its own slot. The interface bounds only the start of the
+  readback against the start of the echo, so the last pair of a recording
+  may be read back while its echo is still under way. In the stops run
+  track 23 reads set 41 and track 26 reads set 43 with their echo sent one
+  word every 12 cycles from 1.05 pairs ahead, slower than the line rate, so
+  that the last 40 words arrive after the pair opens. Track 23's pair has one
+  read error and must give SYNDROME with one mismatch, and track 26's pair is
+  clean. Without ``held`` the late words count as an overwrite of the
+  written copy, and the pairs fail with NO_REFERENCE. With track 23's
+  ``own_copy`` stuck the stops run fails with ``request target 46/24 failed
+  41/23 mismatches 0 flags 05, expected mismatches 1 flags 01``, and with
+  track 26's ``held`` term stuck with ``request for no failed pair: target
+  48/27 failed 43/26 mismatches 0 flags 04``.
+- ``claimed_set == set_number`` stuck at 1 in ``next_expected`` of
+  ``u_group2.u_framer0`` (control). The claim of an open is the set just
+  opened, and a count always opens the set after it, so the compare is never
+  true and the mutant clears ``next_expected`` in every cycle after an open.
+  That cycle reads ``next_expected`` only when a dead count is running and
+  the search accepts a header of a later set. In the stops run track 16
+  reads 40 and 41, then only the first 63 bits of the header of 44, and 42
+  and 43 are echoed and never read. The time-out inside the header makes
+  the pair of 42, and the header's last bit is placed so that its entry is
+  read in the next cycle. The relock must then close 43 as a dead pair in
+  the same cycle, and the run checks that the two pairs come one cycle
+  apart. The function ``entry_read`` finds the number of idle bit times
+  from the entry timing after the initial reset. With the mutation 43 is
+  not closed by the relock and is reported as missed when its slot retires,
+  and the stops run fails with ``request target 48/17 failed 43/16
+  mismatches 0 flags 1d, expected mismatches 0 flags 19``.
 
 Mutants that earlier runs left alive are now caught by these cases:
 

@@ -9,7 +9,7 @@ design = "build/release_1_1/src/designs/rwv_group.json"
 # to release 1.0's database is added with the ECO's layout, from the ECO's
 # own list of added and removed cells.
 [vars]
-layout = "build/release_1_1/rwv_group/fix/results"
+layout = "build/release_1_1/rwv_group/fix_2/results"
 
 [files]
 synth = "build/release_1_1/rwv_group/results/1_2_yosys.v"

@@ -79,7 +79,11 @@ for {set round 1} {$round <= 3} {incr round} {
             # beside the pin itself, which on a bank lies far from its origin
             set box [$pin getBBox]
             incr diodes
-            set diode [odb::dbInst_create $block $diode_master eco11_antenna_$diodes]
+            set name eco11_antenna_$diodes
+            for {set suffix 1} {[$block findInst $name] ne "NULL"} {incr suffix} {
+                set name eco11_antenna_${diodes}_$suffix
+            }
+            set diode [odb::dbInst_create $block $diode_master $name]
             [$diode findITerm A] connect $net
             $diode setLocation [$box xMin] [$box yMin]
             $diode setPlacementStatus PLACED

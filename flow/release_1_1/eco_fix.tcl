@@ -1,10 +1,9 @@
 # Timing fix on the routed ECO database, on sign-off's extraction
 #
-# Setup repair sizes the cells that the ECO added and nothing else, so that
-# no kept cell changes. Hold repair may buffer any net, since every wire was
-# routed again by the ECO and hold can move on unchanged paths too. The bank
-# inputs get release 1.0's slew fix. Only new and resized cells move, and
-# only the touched nets are routed again.
+# Repair may buffer any net, since every wire was routed again by the ECO
+# and timing can move on unchanged paths too. The bank inputs get release
+# 1.0's slew fix. Only new cells move, and only the touched nets are routed
+# again.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 set reports $::env(ECO_REPORTS)
@@ -59,6 +58,45 @@ foreach inst [$block getInsts] {
     dict set placement [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Buffers that drive a single load less than 120 um from the buffer's own
+# driver go first when they sit on a failing path: the ECO lengthened those
+# paths by the new cones, and such a buffer's delay is worth more than the
+# short wire it drives. Longer ones stay, since their driver would then
+# drive the whole wire (removing a 900 um repeater chain cost 1.2 ns). The
+# resizer can't judge a removal here, because the merged net keeps only the
+# extracted part of its input net. Their nets' wires go too, before the
+# incremental global route starts.
+set single_load_buffers [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^sg13g2_buf_} [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] != 1} continue
+        set drivers [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]
+        if {[llength $drivers] != 1} continue
+        lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found driver_x driver_y
+        lassign [[sta::sta_to_db_pin $loads] getAvgXY] found load_x load_y
+        if {abs($driver_x - $load_x) + abs($driver_y - $load_y) > 120 * $units} continue
+        dict set single_load_buffers [get_full_name $cell] 1
+    }
+}
+puts "fix: [dict size $single_load_buffers] single-load buffers removed from failing paths: [lsort [dict keys $single_load_buffers]]"
+if {[dict size $single_load_buffers]} {
+    remove_buffers {*}[dict keys $single_load_buffers]
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $signature $name] || [dict get $signature $name] ne [net_signature $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 remove_fillers
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
@@ -91,9 +129,10 @@ foreach name $targets {
     puts "[get_full_name $driver] -> eco11_bank_buffer_$count for [llength $loads] loads"
 }
 
-# Kept cells, those of the start database, are fixed, and dont_touch while
-# setup repair sizes. Hold repair then runs without dont_touch, since the
-# resizer can't buffer a net in front of a dont_touch cell (RSZ-3006).
+# Kept cells, those of the start database, are fixed. Repair may size them,
+# and each keeps its new size where it fits in place beside the other
+# cells, or gets its own master back where it doesn't, so that no kept cell
+# moves.
 set start [dict create]
 set handle [open $::env(FIX_START_CELLS)]
 while {[gets $handle line] >= 0} {
@@ -101,36 +140,86 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set locked {}
-set free 0
+set kept_master [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {[dict exists $start [$inst getName]]} {
         $inst setPlacementStatus LOCKED
-        $inst setDoNotTouch 1
         lappend locked $inst
-    } else {
-        incr free
+        dict set kept_master $inst [[$inst getMaster] getName]
     }
 }
-puts "fix: [llength $locked] kept cells fixed, $free added cells free"
 
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-foreach inst $locked {
-    $inst setDoNotTouch 0
-}
-set masters [dict create]
-foreach inst $locked {
-    dict set masters $inst [[$inst getMaster] getName]
-}
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_buffer_removal -verbose
+
+set bucket_width [expr {20 * $units}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc bucket_keys {box} {
+    set keys {}
+    for {set i [expr {[$box xMin] / $::bucket_width}]} {$i <= ([$box xMax] - 1) / $::bucket_width} {incr i} {
+        for {set j [expr {[$box yMin] / $::row_height}]} {$j <= ([$box yMax] - 1) / $::row_height} {incr j} {
+            lappend keys $i,$j
+        }
+    }
+    return $keys
+}
+set buckets [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} continue
+    foreach key [bucket_keys [$inst getBBox]] {
+        dict lappend buckets $key $inst
+    }
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+# With FIX_MOVE_KEPT set, a kept cell whose new size doesn't fit keeps it
+# and is legalized like a new cell, and [frozen] lists it as moved.
+set move_kept [expr {[info exists ::env(FIX_MOVE_KEPT)] && $::env(FIX_MOVE_KEPT)}]
+set moved_kept {}
+set resized_in_place 0
 set restored 0
 foreach inst $locked {
-    if {[[$inst getMaster] getName] ne [dict get $masters $inst]} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $inst]]
+    set master [dict get $kept_master $inst]
+    if {[[$inst getMaster] getName] eq $master} continue
+    set box [$inst getBBox]
+    set fits 0
+    if {[dict exists $row_spans [$box yMin]]} {
+        foreach span [dict get $row_spans [$box yMin]] {
+            if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+                set fits 1
+            }
+        }
+    }
+    foreach key [bucket_keys $box] {
+        if {!$fits || ![dict exists $buckets $key]} continue
+        foreach other [dict get $buckets $key] {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                set fits 0
+                break
+            }
+        }
+    }
+    if {$fits} {
+        incr resized_in_place
+    } elseif {$move_kept} {
+        $inst setPlacementStatus PLACED
+        lappend moved_kept [$inst getName]
+    } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
         incr restored
     }
 }
-puts "fix: $restored kept cells that hold repair sized got their own size back"
+puts "fix: $resized_in_place kept cells sized in place, $restored back to their own size"
+if {$move_kept} {
+    puts "fix: [llength $moved_kept] kept cells sized and moved by legalization: [lsort $moved_kept]"
+}
 detailed_placement
 check_placement
 foreach inst $locked {

@@ -1,23 +1,23 @@
 #!/usr/bin/env python3
 """Report of a cone-copy ECO, and the cell lists for a [frozen] except list.
 
-usage: eco_report.py DESIGN ECO_FOLDER [RESULT_FOLDER]
+usage: eco_report.py DESIGN ECO_FOLDER [FIX_FOLDER ...]
 
-RESULT_FOLDER holds a later fix of the ECO's layout, whose database, cell
-lists and timing the report then reads.
+Each FIX_FOLDER holds a timing fix of the layout before it, and the report
+reads the database, cell lists and timing of the last.
 """
 import re
 import sys
 from pathlib import Path
 
 design, folder = sys.argv[1], Path(sys.argv[2])
-result = Path(sys.argv[3]) if len(sys.argv) > 3 else folder
+fixes = [Path(name) for name in sys.argv[3:]]
+result = fixes[-1] if fixes else folder
 reports = result / "reports"
 log = (folder / "logs" / "6_1_eco.log").read_text() + (folder / "logs" / "6_1_finish.log").read_text()
-timing_log = "6_3_timing"
-if result != folder:
-    timing_log = "6_5_timing"
-    log += (result / "logs" / "6_4_fix.log").read_text() + (result / "logs" / "6_4_finish.log").read_text()
+timing_log = "6_5_timing" if fixes else "6_3_timing"
+for fix_folder in fixes:
+    log += (fix_folder / "logs" / "6_4_fix.log").read_text() + (fix_folder / "logs" / "6_4_finish.log").read_text()
 
 
 def plain(name):
@@ -102,11 +102,17 @@ lines.append(f"  nets whose pins changed, or whose cells moved or were resized: 
 if routed:
     lines.append(f"  nets whose wires were removed for routing again: {routed.group(1)}")
 lines.append(f"  nets whose wires differ from the start: {len(rerouted)}")
-fix = re.search(r"fix: (\d+) buffers at bank inputs, (\d+) hold buffers, (\d+) nets routed again", log)
-if fix:
+rounds = re.findall(r"fix: (\d+) buffers at bank inputs, (\d+) hold buffers, (\d+) nets routed again", log)
+removals = re.findall(r"fix: (\d+) single-load buffers removed", log)
+sizings = re.findall(r"fix: (\d+) kept cells sized in place, (\d+) back", log)
+if rounds:
     lines.append("")
-    lines.append("Timing fix on the routed ECO")
-    lines.append(f"  bank input buffers {fix.group(1)}, hold buffers {fix.group(2)}, nets routed again {fix.group(3)}")
+    lines.append("Timing fixes on the routed ECO, on sign-off's extraction of the layout before each")
+    for index, (banks, holds, nets) in enumerate(rounds):
+        removed_buffers = removals[index] if index < len(removals) else "-"
+        sized = sizings[index][0] if index < len(sizings) else "-"
+        lines.append(f"  round {index + 1}: {removed_buffers} single-load buffers removed, {sized} kept cells sized in place, "
+                     f"{banks} bank input buffers, {holds} hold buffers, {nets} nets routed again")
 
 before = re.search(r"scan chains before: ([\d ]+) flops", log)
 after = re.search(r"scan chains after: ([\d ]+) flops \((\d+) new flops\)", log)
