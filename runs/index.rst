@@ -199,3 +199,21 @@ did not produce the figure.
      - -
      - -
      - -
+   * - release_1_1_eco_3
+     - rwv_group, release 1.1
+     - cone-copy ECO with timing-driven placement of the added cells, routed, two fix rounds on sign-off's extraction
+     - -0.244 (sign-off extraction, slow)
+     - -0.86
+     - +0.050
+     - 0
+     - 0 (detailed router)
+     - -
+   * - mutants_1_1
+     - rwv_top, release 1.1
+     - ``--only mutants`` with the bench cases for the new survivors: 26 of 30, 20 of 20 in control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
