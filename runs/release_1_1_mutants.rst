@@ -25,4 +25,7 @@ machine at a load average near 10, and ``rwv_group-1.1`` 11 of 11 items. The
 cases add no simulated time to the stops run (165 us), and the eleven runs
 still simulate 1,830 us, so the bench's wall time stays at the 43 s of
 ``ci_trial_2`` on a quiet machine, above the 40 s that sign-off notes.
-Coverage of the new bench was not measured in this run.
+``--only coverage`` of ``rwv_top-1.1`` with the same patch passed with
+lines at 99.718% (1,415 of 1,419) and branches at 99.422% (516 of 519), the
+figures of ``ci_trial_2``. The partition's 1.1 coverage with the new bench
+was not measured.
