@@ -1,8 +1,8 @@
 release_1_1_eco_3: the partition ECO routed, with two timing fixes
 ==================================================================
 
-``make release-group-eco RELEASE_CORES=8`` (``RELEASE_CORES=10`` for the
-second fix) on release 1.0's routed partition with the committed RTL of
+``make release-group-eco RELEASE_CORES=8`` (12 for the second fix round),
+with the flow of commit 88678df, on release 1.0's routed partition with the committed RTL of
 eco/release_1_1.patch, the same patch as ``release_1_1_eco_2``
 (runs/release_1_1_eco_2.rst): 608 changed endpoints, 362 new flops, 13,348
 cone cells added and 4,894 cells swept. The ECO now places the added cells
@@ -122,7 +122,14 @@ then 25 levels of the new cone. The verdict's paths start at
 
 What this leaves. The layout is routed with no DRC marker or antenna
 violation from the router's and OpenROAD's checks, and hold is met at both
-corners, but slow-corner setup misses by 0.244 ns on 15 endpoints, so it
-can't be signed off. A third fix round without buffer removal (sizing,
-kept cells moved where needed) reads true; the partition's sign-off run on
-this layout (``release_1_1_signoff_1``) lists what else stands.
+corners, but slow-corner setup misses by 0.244 ns on 10 endpoints, so it
+can't be signed off. The partition's sign-off run on this layout
+(runs/release_1_1_signoff_1.rst) also found clock leaves that drive up to
+41 sinks: the ECO hung each new flop on the clock leaf of its nearest kept
+flop, and where every leaf near it was full it took the nearest full one.
+cone_eco.tcl now takes the nearest leaf of the same clock with room within
+80 um, or else adds a twin of the nearest leaf on the same parent net. On
+this ECO's patched database that step alone added 46 leaf buffers and left
+no leaf above 8 sinks; the whole ECO has not been run again with it. A fix
+round that only sizes reads true before routing, where removing a buffer
+does not, so the next rounds should size and move kept cells only.

@@ -580,9 +580,14 @@ foreach inst $added {
 }
 
 # Clock, reset and scan enable of new flops
-# Each takes the nets of the nearest kept flop on the same clock and reset
-# whose clock leaf has fewer than 8 sinks, the Liberty fanout limit that the
-# tree was built to.
+# Reset and scan enable come from the nearest kept flop on the same clock
+# and reset, and repair buffers them where they grow too wide. The clock
+# comes from the nearest leaf of the same clock that has fewer than 8 sinks,
+# the Liberty fanout limit that the tree was built to, within 80 um. Most
+# leaves are full (212 of 317), and the first ECO that hung new flops on the
+# nearest full leaf gave leaves of 41 sinks, so where no such leaf is near,
+# the nearest leaf of that clock gets a twin: a buffer of its size on the
+# same parent net, beside the flop, if the parent drives fewer than 8.
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -592,6 +597,21 @@ proc sink_count {net} {
     }
     return $count
 }
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match "clkbuf_leaf_*" [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set sink ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set sink [$iterm getInst]
+            break
+        }
+    }
+    if {$sink eq ""} continue
+    lappend leaves [list $inst [scan_domain $sink]]
+}
+set twins 0
 foreach entry $new_flops {
     lassign $entry flop group
     lassign [center $flop] x y
@@ -602,18 +622,54 @@ foreach entry $new_flops {
         if {$sibling eq "NULL"} continue
         lassign [center $sibling] sibling_x sibling_y
         set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
-        if {[sink_count [[$sibling findITerm CLK] getNet]] >= 8} {
-            set distance [expr {$distance + 1e12}]
-        }
         if {$distance < $best_distance} {
             set best $sibling
             set best_distance $distance
         }
     }
-    foreach pin {CLK RESET_B SCE} {
+    foreach pin {RESET_B SCE} {
         [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
     }
+
+    set domain [scan_domain $best]
+    set free_leaf ""
+    set free_distance [expr {80 * $units}]
+    set near_leaf ""
+    set near_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf buffer leaf_domain
+        if {$leaf_domain ne $domain} continue
+        lassign [center $buffer] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        set parent [[$buffer findITerm A] getNet]
+        if {$distance < $near_distance && [sink_count $parent] < 8} {
+            set near_leaf $buffer
+            set near_distance $distance
+        }
+        if {$distance < $free_distance && [sink_count [[$buffer findITerm X] getNet]] < 8} {
+            set free_leaf $buffer
+            set free_distance $distance
+        }
+    }
+    if {$free_leaf eq ""} {
+        if {$near_leaf eq ""} {
+            error "no clock leaf of $domain with room for [$flop getName]"
+        }
+        set free_leaf [odb::dbInst_create $block [$near_leaf getMaster] "${eco_prefix}clock_leaf_$twins"]
+        set leaf_net [odb::dbNet_create $block "${eco_prefix}clock_leaf_$twins"]
+        $leaf_net setSigType CLOCK
+        [$free_leaf findITerm A] connect [[$near_leaf findITerm A] getNet]
+        [$free_leaf findITerm X] connect $leaf_net
+        $free_leaf setLocation [expr {int($x)}] [expr {int($y)}]
+        $free_leaf setPlacementStatus PLACED
+        lappend added $free_leaf
+        dict set new_names [$free_leaf getName] 1
+        lappend leaves [list $free_leaf $domain]
+        incr twins
+    }
+    [$flop findITerm CLK] connect [[$free_leaf findITerm X] getNet]
 }
+puts "clock: $twins leaf buffers added beside new flops"
 
 # Scan chains
 # A chain runs from scan_in[k] through SCD pins, delay cells and the lockup
