@@ -86,7 +86,7 @@ remove single-load buffers from failing paths and size cells, three of
 them kept cells that had to move. Hold is met at both corners, but
 slow-corner setup misses by 0.244 ns at framer 3's `pair_set`, so nothing
 of 1.1 is signed off yet. Sign-off's first run on it
-(`release_1_1_signoff_1`) also fails the electrical check: the ECO hangs
+(runs/release_1_1_signoff_1.rst, not finished) passes LVS, the main DRC deck and equivalence, and also fails the electrical check: the ECO hangs
 new flops on the nearest kept flop's clock leaf, and where those leaves are
 full (212 of 317 hold eight sinks) some now drive up to 41. The partition's
 [frozen] table in signoff/rwv_group_1_1.toml holds its pins, pin order,
