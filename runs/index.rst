@@ -219,7 +219,7 @@ did not produce the figure.
      - -
    * - release_1_1_signoff_1
      - rwv_group, release 1.1
-     - full sign-off run on release_1_1_eco_3's layout, not finished: lvs, drc, routing, equiv pass; slack, electrical (clock leaf fanout), clocks (leaf slew) and frozen (one stale name) fail
+     - full sign-off run on release_1_1_eco_3's layout, not finished: lvs, drc, routing, equiv, bench, coverage, rtl, power, ir, mutants pass; slack, electrical (clock leaf fanout), clocks (leaf slew) and frozen (one stale name) fail
      - -0.244 (sign-off)
      - -0.86
      - -0.004 shift, fast

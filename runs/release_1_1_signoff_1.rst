@@ -48,6 +48,15 @@ The four failures have three causes:
   ``--only frozen`` with the regenerated list passed on this layout (``7 of
   7 items passed``).
 
-Not finished when the work stopped: bench, coverage, gatesim, mutants, rtl,
-power, ir, levels, goals, faults and record. The kit's extra DRC decks are
-off in this configuration, as in release 1.0's.
+Later in the same run the function and power checks passed as well::
+
+    PASS  bench        11 of 11 items passed, 3476 s
+    PASS  coverage     3 of 3 items passed, 3478 s
+    PASS  rtl          6 of 6 items passed, 3505 s
+    PASS  power        4 of 4 items passed, 3544 s
+    PASS  ir           2 of 2 items passed, 3637 s
+    PASS  mutants      2 of 2 items passed, 3744 s
+
+Not finished when the work stopped: gatesim, levels, goals, faults and
+record. The kit's extra DRC decks are off in this configuration, as in
+release 1.0's.
