@@ -87,10 +87,10 @@ RELEASE_GROUP_ECO_INPUTS = $(RELEASE_STAMPS)/group_synth $(RELEASE_GROUP_BASE)/6
 RELEASE_GROUP_ROUTE = ECO_ROUTE_LAYERS=Metal2-Metal5 ECO_ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15"
 RELEASE_GROUP_FIX := $(RELEASE_GROUP)/fix
 RELEASE_GROUP_FINISH_INPUTS = $(RELEASE_STAMPS)/group_eco $(RELEASE_FLOW)/eco_finish.tcl
-RELEASE_GROUP_FIX_INPUTS = $(RELEASE_STAMPS)/group_eco_finish $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_finish.tcl)
+RELEASE_GROUP_FIX_INPUTS = $(RELEASE_STAMPS)/group_eco_finish $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_finish.tcl shift_hold_pins.tcl)
 # The second round may move kept cells that its sizing grows (FIX_MOVE_KEPT).
 RELEASE_GROUP_FIX_2 := $(RELEASE_GROUP)/fix_2
-RELEASE_GROUP_FIX_2_INPUTS = $(RELEASE_STAMPS)/group_fix $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_finish.tcl)
+RELEASE_GROUP_FIX_2_INPUTS = $(RELEASE_STAMPS)/group_fix $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_finish.tcl shift_hold_pins.tcl)
 RELEASE_GROUP_REPORT_INPUTS = $(RELEASE_STAMPS)/group_fix_2 \
 	$(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
 RELEASE_GROUP_ECO_ORFS = $(RELEASE_GROUP_ORFS) WORK_HOME=$(RELEASE_GROUP_ECO) RESULTS_DIR=$(RELEASE_GROUP_ECO)/results \
@@ -141,7 +141,11 @@ release-group-eco: release-group-synth
 		ECO_DATABASE=$(RELEASE_GROUP_BASE)/6_final.odb ECO_DUMP=$(RELEASE_GROUP_FIX)/objects/start \
 			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_GROUP_FIX)/logs/6_4_cells.log && \
 		FIX_DATABASE=$(RELEASE_GROUP_ECO)/results/6_final.odb FIX_PARASITICS=$(RELEASE_GROUP_FIX)/extraction/parasitics \
-			FIX_START_CELLS=$(RELEASE_GROUP_FIX)/objects/start_cells.tsv \
+			FIX_SHIFT_HOLD=$(RELEASE_GROUP_FIX)/objects/shift_hold.tsv \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/shift_hold_pins.tcl > $(RELEASE_GROUP_FIX)/logs/6_4_shift_hold.log && \
+		FIX_DATABASE=$(RELEASE_GROUP_ECO)/results/6_final.odb FIX_PARASITICS=$(RELEASE_GROUP_FIX)/extraction/parasitics \
+			FIX_START_CELLS=$(RELEASE_GROUP_FIX)/objects/start_cells.tsv FIX_REMOVE_BUFFERS=1 \
+			FIX_SHIFT_HOLD=$(RELEASE_GROUP_FIX)/objects/shift_hold.tsv \
 			ECO_REPORTS=$(RELEASE_GROUP_FIX)/reports ECO_OBJECTS=$(RELEASE_GROUP_FIX)/objects \
 			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_fix.tcl > $(RELEASE_GROUP_FIX)/logs/6_4_fix.log && \
 		ECO_BASE=$(RELEASE_GROUP_ECO)/results ECO_RESULTS=$(RELEASE_GROUP_FIX)/results \
@@ -158,7 +162,11 @@ release-group-eco: release-group-synth
 		ECO_DATABASE=$(RELEASE_GROUP_BASE)/6_final.odb ECO_DUMP=$(RELEASE_GROUP_FIX_2)/objects/start \
 			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_GROUP_FIX_2)/logs/6_4_cells.log && \
 		FIX_DATABASE=$(RELEASE_GROUP_FIX)/results/6_final.odb FIX_PARASITICS=$(RELEASE_GROUP_FIX_2)/extraction/parasitics \
+			FIX_SHIFT_HOLD=$(RELEASE_GROUP_FIX_2)/objects/shift_hold.tsv \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/shift_hold_pins.tcl > $(RELEASE_GROUP_FIX_2)/logs/6_4_shift_hold.log && \
+		FIX_DATABASE=$(RELEASE_GROUP_FIX)/results/6_final.odb FIX_PARASITICS=$(RELEASE_GROUP_FIX_2)/extraction/parasitics \
 			FIX_START_CELLS=$(RELEASE_GROUP_FIX_2)/objects/start_cells.tsv FIX_MOVE_KEPT=1 \
+			FIX_SHIFT_HOLD=$(RELEASE_GROUP_FIX_2)/objects/shift_hold.tsv \
 			ECO_REPORTS=$(RELEASE_GROUP_FIX_2)/reports ECO_OBJECTS=$(RELEASE_GROUP_FIX_2)/objects \
 			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_fix.tcl > $(RELEASE_GROUP_FIX_2)/logs/6_4_fix.log && \
 		ECO_BASE=$(RELEASE_GROUP_FIX)/results ECO_RESULTS=$(RELEASE_GROUP_FIX_2)/results \

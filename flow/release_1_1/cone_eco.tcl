@@ -310,7 +310,7 @@ proc reference_net {reference} {
             set master [expr {[lindex $reference 1] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             set pin [expr {[lindex $reference 1] ? "L_HI" : "L_LO"}]
             set tie [odb::dbInst_create $::block [$::db findMaster $master] "$::eco_prefix${::tie_count}_tie"]
-            set net [odb::dbNet_create $::block "$::eco_prefix${::tie_count}_tie"]
+            set net [odb::dbNet_create $::block "$::eco_prefix${::tie_count}_tie_net"]
             [$tie findITerm $pin] connect $net
             incr ::tie_count
             lappend ::added $tie
@@ -656,7 +656,9 @@ foreach entry $new_flops {
             error "no clock leaf of $domain with room for [$flop getName]"
         }
         set free_leaf [odb::dbInst_create $block [$near_leaf getMaster] "${eco_prefix}clock_leaf_$twins"]
-        set leaf_net [odb::dbNet_create $block "${eco_prefix}clock_leaf_$twins"]
+        # A net named as its driver shares that name in the SPEF name map,
+        # and sign-off then finds the net without parasitics.
+        set leaf_net [odb::dbNet_create $block "${eco_prefix}clock_leaf_net_$twins"]
         $leaf_net setSigType CLOCK
         [$free_leaf findITerm A] connect [[$near_leaf findITerm A] getNet]
         [$free_leaf findITerm X] connect $leaf_net

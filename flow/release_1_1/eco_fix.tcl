@@ -58,19 +58,21 @@ foreach inst [$block getInsts] {
     dict set placement [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Buffers that drive a single load less than 120 um from the buffer's own
-# driver go first when they sit on a failing path: the ECO lengthened those
-# paths by the new cones, and such a buffer's delay is worth more than the
-# short wire it drives. Longer ones stay, since their driver would then
-# drive the whole wire (removing a 900 um repeater chain cost 1.2 ns). The
-# resizer can't judge a removal here, because the merged net keeps only the
-# extracted part of its input net. Their nets' wires go too, before the
+# In the first round, buffers that drive a single load less than 120 um
+# from the buffer's own driver go first when they sit on a failing path:
+# the ECO lengthened those paths by the new cones, and such a buffer's delay
+# is worth more than the short wire it drives. Longer ones stay, since their
+# driver would then drive the whole wire (removing a 900 um repeater chain
+# cost 1.2 ns). The resizer can't judge a removal here, because the merged
+# net keeps only the extracted part of its input net, so the next round
+# starts from a new extraction. Their nets' wires go too, before the
 # incremental global route starts.
 set single_load_buffers [dict create]
+set remove_buffers [expr {[info exists ::env(FIX_REMOVE_BUFFERS)] && $::env(FIX_REMOVE_BUFFERS)}]
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
+        if {!$remove_buffers || [get_property $pin direction] ne "output"} continue
         set cell [get_cells -of_objects $pin]
         if {![regexp {^sg13g2_buf_} [get_property [get_lib_cells -of_objects $cell] name]]} continue
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -129,6 +131,28 @@ foreach name $targets {
     puts "[get_full_name $driver] -> eco11_bank_buffer_$count for [llength $loads] loads"
 }
 
+# Shift-mode hold misses from shift_hold_pins.tcl, each with a delay cell at
+# the pin where the functional setup slack leaves room for it
+set shift_count 0
+set handle [open $::env(FIX_SHIFT_HOLD)]
+while {[gets $handle line] >= 0} {
+    lassign [split $line "\t"] name slack
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 1.0} {
+        puts [format "shift: %s hold %.4f ns, functional setup %.3f ns leaves no room" $name $slack $setup]
+        continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    incr shift_count
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
+        -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+        -buffer_name eco11_shift_hold_$shift_count -net_name eco11_shift_hold_net_$shift_count
+    puts [format "shift: %s hold %.4f ns, delay cell eco11_shift_hold_%d" $name $slack $shift_count]
+}
+close $handle
+puts "shift: $shift_count delay cells"
+
 # Kept cells, those of the start database, are fixed. Repair may size them,
 # and each keeps its new size where it fits in place beside the other
 # cells, or gets its own master back where it doesn't, so that no kept cell
@@ -151,6 +175,119 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+
+# Useful skew
+# A flop that still misses setup after sizing gets a later clock from
+# buffers behind its leaf, where the paths that it starts and the hold at
+# its data inputs leave room, and where it is on no port path. Hold at
+# the scan input is left to the hold repair that follows. No flop's clock
+# goes more than 0.2 ns past the latest arrival of the tree, which keeps the
+# spread well inside the specification's 0.7 ns. A kept flop on such a
+# buffer counts as a clock tree change.
+set skew_margin 0.08
+set latest 0.0
+foreach pin [get_pins */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+        set latest $arrival
+    }
+}
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $skew_margin] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set skew_groups [dict create]
+foreach end $ends {
+    lassign $end name slack
+    set cell [get_cells -of_objects [get_pins $name]]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set room [expr {$latest + 0.2 - [get_property $clock_pin arrival_max_rise]}]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set room [expr {min($room, [get_property $pin slack_max] - 0.15)}]
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {CLK SCD}} continue
+        set hold [get_property $pin slack_min]
+        if {$hold ne ""} {
+            set room [expr {min($room, $hold - 0.05)}]
+        }
+    }
+    set port_path 0
+    foreach start_point [get_fanin -to [get_pins $name] -startpoints_only] {
+        if {[string first / [get_full_name $start_point]] < 0} {
+            set port_path 1
+        }
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach end_point [get_fanout -from $pin -endpoints_only] {
+            if {[string first / [get_full_name $end_point]] < 0} {
+                set port_path 1
+            }
+        }
+    }
+    set need [expr {$skew_margin - $slack}]
+    puts [format "skew: %s slack %.3f needs %.3f, room %.3f%s" [$inst getName] $slack $need $room \
+              [expr {$port_path ? ", on a port path" : ""}]]
+    if {$port_path || $room < 0.05} continue
+    dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $need $room]
+}
+
+set skew_count 0
+dict for {leaf members} $skew_groups {
+    # Each stage goes in front of the flops that still need more delay and
+    # have room for another stage, so that one flop's need doesn't take its
+    # neighbours on the leaf past their own room.
+    set state [dict create]
+    foreach member $members {
+        lassign $member pin need room
+        dict set state [get_full_name $pin] [list $need $room [get_property $pin arrival_max_rise] $leaf]
+    }
+    set step 0.1
+    for {set stage 1} {$stage <= 4} {incr stage} {
+        set nets [dict create]
+        dict for {name entry} $state {
+            lassign $entry need room before net
+            set added [expr {[get_property [get_pins $name] arrival_max_rise] - $before}]
+            if {$added < $need - 0.005 && $added + $step <= $room} {
+                dict lappend nets $net $name
+            }
+        }
+        if {![dict size $nets]} break
+        dict for {net names} $nets {
+            set x 0
+            set y 0
+            set pins {}
+            foreach name $names {
+                set pin [get_pins $name]
+                lappend pins $pin
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set location [list [expr {$x / [llength $pins] / double($units)}] [expr {$y / [llength $pins] / double($units)}]]
+            set first [lindex $names 0]
+            set start_arrival [get_property [get_pins $first] arrival_max_rise]
+            incr skew_count
+            insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell [expr {[llength $pins] > 3 ? "sg13g2_buf_2" : "sg13g2_buf_1"}] \
+                -location $location -buffer_name eco11_skew_buffer_$skew_count -net_name eco11_skew_net_$skew_count
+            set step [expr {max($step, [get_property [get_pins $first] arrival_max_rise] - $start_arrival)}]
+            foreach name $names {
+                dict set state $name [lreplace [dict get $state $name] 3 3 eco11_skew_net_$skew_count]
+            }
+        }
+    }
+    dict for {name entry} $state {
+        lassign $entry need room before net
+        if {$net eq $leaf} continue
+        set added [expr {[get_property [get_pins $name] arrival_max_rise] - $before}]
+        puts [format "skew: flop %s behind %s, %.3f ns later (wanted %.3f, room %.3f)" \
+                  [[[sta::sta_to_db_pin [get_pins $name]] getInst] getName] $net $added $need $room]
+    }
+}
+puts "skew: $skew_count buffers"
+report_worst_slack -max -digits 3
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_buffer_removal -verbose
 
 set bucket_width [expr {20 * $units}]
