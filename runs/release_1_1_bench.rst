@@ -87,3 +87,52 @@ loaded one. The backpressure run takes most of it (440.9 us of the
 an accepted echo header, and filling the 520-entry rewrite queue needs about
 264 us of stall at 244 echo words a verdict on each group's port. This stays
 open.
+
+A later ``signoff run signoff/rwv_top_1_1.toml --only bench -j 3`` (signoff
+1.6d, commit 76e9bbb, the same bench as ``release_1_1_mutants``), run while
+an eight-thread ECO shared the machine, passed 20 of 20 items without the
+over-40 s note. Its eleven runs took 35.7 s of wall time together, by the
+simulator's own report in each log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall time
+   * - test=backpressure,seed=4,hclk_ps=16500
+     - 441 us
+     - 9.35 s
+   * - test=dead_track,seed=10
+     - 198 us
+     - 3.55 s
+   * - test=allocation,seed=3
+     - 167 us
+     - 3.22 s
+   * - test=framing,seed=2
+     - 122 us
+     - 3.11 s
+   * - test=stops,seed=11
+     - 165 us
+     - 2.97 s
+   * - test=arbitration,seed=7,rck_phase_ps=1113
+     - 156 us
+     - 2.82 s
+   * - test=reset,seed=5
+     - 147 us
+     - 2.80 s
+   * - test=reset_sweep,seed=6,hclk_ps=16500
+     - 132 us
+     - 2.50 s
+   * - test=workload,seed=1
+     - 130 us
+     - 2.32 s
+   * - test=refrepeat,seed=8
+     - 114 us
+     - 2.14 s
+   * - test=scan,seed=9
+     - 58 us
+     - 0.95 s
+
+The same bench took 43 s in ``ci_trial_2``, so whether the total is under
+the 40 s depends on the load on the machine.

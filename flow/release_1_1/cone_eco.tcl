@@ -611,27 +611,9 @@ foreach inst [$block getInsts] {
     if {$sink eq ""} continue
     lappend leaves [list $inst [scan_domain $sink]]
 }
-set twins 0
-foreach entry $new_flops {
-    lassign $entry flop group
+proc hang_on_leaf {flop domain} {
+    global block units leaves eco_prefix twins twin_buffers new_names
     lassign [center $flop] x y
-    set best ""
-    set best_distance 1e18
-    foreach name [dict get $siblings $group] {
-        set sibling [$block findInst $name]
-        if {$sibling eq "NULL"} continue
-        lassign [center $sibling] sibling_x sibling_y
-        set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $sibling
-            set best_distance $distance
-        }
-    }
-    foreach pin {RESET_B SCE} {
-        [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
-    }
-
-    set domain [scan_domain $best]
     set free_leaf ""
     set free_distance [expr {80 * $units}]
     set near_leaf ""
@@ -660,16 +642,46 @@ foreach entry $new_flops {
         # and sign-off then finds the net without parasitics.
         set leaf_net [odb::dbNet_create $block "${eco_prefix}clock_leaf_net_$twins"]
         $leaf_net setSigType CLOCK
-        [$free_leaf findITerm A] connect [[$near_leaf findITerm A] getNet]
+        set parent [[$near_leaf findITerm A] getNet]
+        $parent setDoNotTouch 0
+        [$free_leaf findITerm A] connect $parent
         [$free_leaf findITerm X] connect $leaf_net
         $free_leaf setLocation [expr {int($x)}] [expr {int($y)}]
         $free_leaf setPlacementStatus PLACED
-        lappend added $free_leaf
+        lappend twin_buffers $free_leaf
         dict set new_names [$free_leaf getName] 1
         lappend leaves [list $free_leaf $domain]
         incr twins
     }
-    [$flop findITerm CLK] connect [[$free_leaf findITerm X] getNet]
+    # After placement, unchanged nets are dont_touch until repair ends.
+    set leaf_net [[$free_leaf findITerm X] getNet]
+    $leaf_net setDoNotTouch 0
+    [$flop findITerm CLK] connect $leaf_net
+}
+
+set twins 0
+set twin_buffers {}
+set flop_domains [dict create]
+foreach entry $new_flops {
+    lassign $entry flop group
+    lassign [center $flop] x y
+    set best ""
+    set best_distance 1e18
+    foreach name [dict get $siblings $group] {
+        set sibling [$block findInst $name]
+        if {$sibling eq "NULL"} continue
+        lassign [center $sibling] sibling_x sibling_y
+        set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $sibling
+            set best_distance $distance
+        }
+    }
+    foreach pin {RESET_B SCE} {
+        [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
+    }
+    dict set flop_domains [$flop getName] [scan_domain $best]
+    hang_on_leaf $flop [scan_domain $best]
 }
 puts "clock: $twins leaf buffers added beside new flops"
 
@@ -782,6 +794,30 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 global_placement -skip_initial_place -timing_driven -density $placement_density
+
+# Clock leaves again
+# The placer takes new flops far from the places that their leaves were
+# chosen for (one twin leaf drove flops 500 um apart, at a clock slew of
+# 645 ps), so each new flop takes its leaf again where it now stands, and
+# the twins of the first choice go.
+foreach entry $new_flops {
+    [[lindex $entry 0] findITerm CLK] disconnect
+}
+set first_twins [llength $twin_buffers]
+foreach twin $twin_buffers {
+    set net [[$twin findITerm X] getNet]
+    dict unset new_names [$twin getName]
+    odb::dbInst_destroy $twin
+    odb::dbNet_destroy $net
+}
+set leaves [lrange $leaves 0 end-$first_twins]
+set twins 0
+set twin_buffers {}
+foreach entry $new_flops {
+    set flop [lindex $entry 0]
+    hang_on_leaf $flop [dict get $flop_domains [$flop getName]]
+}
+puts "clock: $twins leaf buffers added beside the placed new flops, $first_twins before placement"
 
 # The placer's timing-driven sizing also grows kept cells, which are fixed
 # and would overlap their neighbours: they get their own size back.

@@ -179,12 +179,15 @@ repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 # Useful skew
 # A flop that still misses setup after sizing gets a later clock from
 # buffers behind its leaf, where the paths that it starts and the hold at
-# its data inputs leave room, and where it is on no port path. Hold at
-# the scan input is left to the hold repair that follows. No flop's clock
-# goes more than 0.2 ns past the latest arrival of the tree, which keeps the
-# spread well inside the specification's 0.7 ns. A kept flop on such a
-# buffer counts as a clock tree change.
+# its data inputs leave room. Hold at the scan input is left to the hold
+# repair that follows. No flop's clock goes more than 0.2 ns past the
+# latest arrival of the tree, which keeps the spread well inside the
+# specification's 0.7 ns, and a register on a port path stays within 0.4 ns
+# of the mean arrival that the port budgets count from, where sign-off
+# allows 0.5 ns. A kept flop on such a buffer counts as a clock tree change.
 set skew_margin 0.08
+set port_limit [expr {[mean_clock_arrival clk_core slow] + 0.4}]
+puts [format "skew: port registers up to %.3f ns" $port_limit]
 set latest 0.0
 foreach pin [get_pins */CLK] {
     set arrival [get_property $pin arrival_max_rise]
@@ -192,20 +195,36 @@ foreach pin [get_pins */CLK] {
         set latest $arrival
     }
 }
-set ends {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $skew_margin] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-set skew_groups [dict create]
-foreach end $ends {
-    lassign $end name slack
-    set cell [get_cells -of_objects [get_pins $name]]
-    set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
-    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
-    set room [expr {$latest + 0.2 - [get_property $clock_pin arrival_max_rise]}]
+proc port_path {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {CLK SCD SCE RESET_B}} continue
+        foreach start_point [get_fanin -to $pin -startpoints_only] {
+            if {[string first / [get_full_name $start_point]] < 0} {
+                return 1
+            }
+        }
+    }
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        set room [expr {min($room, [get_property $pin slack_max] - 0.15)}]
+        foreach end_point [get_fanout -from $pin -endpoints_only] {
+            if {[string first / [get_full_name $end_point]] < 0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Delay that a flop's clock can take: the paths that it starts, hold at its
+# data inputs, the latest arrival and, on a port path, the port budgets' mean
+proc skew_room {cell on_port_path} {
+    global latest port_limit
+    set arrival [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+    set room [expr {$latest + 0.2 - $arrival}]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne ""} {
+            set room [expr {min($room, $slack - 0.15)}]
+        }
     }
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin lib_pin_name] in {CLK SCD}} continue
@@ -214,23 +233,66 @@ foreach end $ends {
             set room [expr {min($room, $hold - 0.05)}]
         }
     }
-    set port_path 0
-    foreach start_point [get_fanin -to [get_pins $name] -startpoints_only] {
-        if {[string first / [get_full_name $start_point]] < 0} {
-            set port_path 1
-        }
+    if {$on_port_path || [port_path $cell]} {
+        set room [expr {min($room, $port_limit - $arrival)}]
     }
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        foreach end_point [get_fanout -from $pin -endpoints_only] {
-            if {[string first / [get_full_name $end_point]] < 0} {
-                set port_path 1
+    return $room
+}
+
+# registers that a clock pin drives through buffers
+proc clock_sinks {pin} {
+    set sinks {}
+    set queue [list $pin]
+    while {[llength $queue]} {
+        set queue [lassign $queue driver]
+        foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[regexp {^sg13g2_buf_} [get_property [get_lib_cells -of_objects $cell] name]]} {
+                lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+            } elseif {[get_property $load lib_pin_name] eq "CLK"} {
+                lappend sinks $cell
             }
         }
     }
+    return $sinks
+}
+
+# A clock gate takes the delay for every flop behind it.
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $skew_margin] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set skew_groups [dict create]
+foreach end $ends {
+    lassign $end name slack
+    set cell [get_cells -of_objects [get_pins $name]]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[regexp {^sg13g2_sdf} $master]} {
+        set room [skew_room $cell 0]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+        set on_port_path [port_path $cell]
+        set room 1e9
+        set flops 0
+        foreach other [clock_sinks [get_pins -of_objects $cell -filter "name == GCLK"]] {
+            if {![regexp {^sg13g2_sdf} [get_property [get_lib_cells -of_objects $other] name]]} continue
+            set room [expr {min($room, [skew_room $other $on_port_path])}]
+            incr flops
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} continue
+            set hold [get_property $pin slack_min]
+            if {$hold ne ""} {
+                set room [expr {min($room, $hold - 0.05)}]
+            }
+        }
+        if {!$flops} continue
+    } else {
+        continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
     set need [expr {$skew_margin - $slack}]
-    puts [format "skew: %s slack %.3f needs %.3f, room %.3f%s" [$inst getName] $slack $need $room \
-              [expr {$port_path ? ", on a port path" : ""}]]
-    if {$port_path || $room < 0.05} continue
+    puts [format "skew: %s slack %.3f needs %.3f, room %.3f" [get_full_name $cell] $slack $need $room]
+    if {$room < 0.05} continue
     dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $need $room]
 }
 
@@ -282,7 +344,7 @@ dict for {leaf members} $skew_groups {
         lassign $entry need room before net
         if {$net eq $leaf} continue
         set added [expr {[get_property [get_pins $name] arrival_max_rise] - $before}]
-        puts [format "skew: flop %s behind %s, %.3f ns later (wanted %.3f, room %.3f)" \
+        puts [format "skew: cell %s behind %s, %.3f ns later (wanted %.3f, room %.3f)" \
                   [[[sta::sta_to_db_pin [get_pins $name]] getInst] getName] $net $added $need $room]
     }
 }
