@@ -300,7 +300,8 @@ set skew_count 0
 dict for {leaf members} $skew_groups {
     # Each stage goes in front of the flops that still need more delay and
     # have room for another stage, so that one flop's need doesn't take its
-    # neighbours on the leaf past their own room.
+    # neighbours on the leaf past their own room. A last stage may pass the
+    # room by a fifth of a stage, which the margins in it cover.
     set state [dict create]
     foreach member $members {
         lassign $member pin need room
@@ -312,7 +313,7 @@ dict for {leaf members} $skew_groups {
         dict for {name entry} $state {
             lassign $entry need room before net
             set added [expr {[get_property [get_pins $name] arrival_max_rise] - $before}]
-            if {$added < $need - 0.005 && $added + $step <= $room} {
+            if {$added < $need - 0.005 && $added + 0.8 * $step <= $room} {
                 dict lappend nets $net $name
             }
         }
