@@ -35,7 +35,7 @@ $(R11_GROUP_SO)/report.json:
 
 release-own-checks: $(R11_GROUP_SO)/report.json
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/xcheck/xcheck.sh group $(R11)/rwv_group/results/1_2_yosys.v
-	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_group/fix_3/results/6_final.odb
+	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_group/fix_2/results/6_final.odb
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/lane_report/lane_report.sh group $(R11_GROUP_FLAT)
 
 release-top-signoff: release-top-eco $(R11_GROUP_SO)/report.json
@@ -45,7 +45,7 @@ release-top-signoff: release-top-eco $(R11_GROUP_SO)/report.json
 
 release-top-own-checks: release-top-signoff
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/xcheck/xcheck.sh top $(R11)/rwv_top/results/1_2_yosys.v $(R11)/rwv_group/results/1_2_yosys.v
-	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_top/eco/results/6_final.odb $(R11)/rwv_group/fix_3/results/6_final.odb
+	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_top/eco/results/6_final.odb $(R11)/rwv_group/fix_2/results/6_final.odb
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/lane_report/lane_report.sh top $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/flat_timing/flat_timing.sh $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
 	OWN_CHECKS_DIR=$(R11_OWN) FLAT_MODE=capture scripts/flat_timing/flat_timing.sh $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
