@@ -226,3 +226,12 @@ did not produce the figure.
      - -
      - 0 (sign-off drc, main deck)
      - -
+   * - release_1_1_eco_4
+     - rwv_group, release 1.1
+     - cone-copy ECO with clock leaves taken after placement, routed, two fix rounds with useful skew and shift hold cells (a third round, -1.867 ns, dropped)
+     - -0.251 (sign-off extraction, slow)
+     - -
+     - +0.051
+     - 0
+     - 0 (detailed router)
+     - -
