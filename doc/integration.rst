@@ -751,12 +751,13 @@ is release 1.0 (Lavender-RWV release notes).
 Release 1.1 changes the verdicts that the partition reports and the
 STATUS register (Lavender-RWV interface, "Verdicts" and "AHB-Lite
 registers"). Its pins, pin order, outline and report format are release
-1.0's, so the integration figures of this document stay as they are. It is
-not signed off: its first ECO did not finish routing, so its scan chain
-lengths, timing views and hand-off views do not exist yet. In that run the
-partition's four chains grew from 1,460, 1,460, 1,460 and 1,458 flops to
-1,548, 1,550, 1,550 and 1,550 (release_1_1_eco_1), and a chip that takes
-release 1.1 must take the chain lengths of its signed-off run.
+1.0's, so the integration figures of this document stay as they are. The
+partition's ECO is routed (release_1_1_eco_4), and its four chains grew
+from 1,460, 1,460, 1,460 and 1,458 flops to 1,550, 1,550, 1,549 and 1,549,
+so each top chain is 89 to 91 flops longer in its partition's part. Release 1.1 is not signed off: the partition misses setup by
+0.251 ns at the slow corner on the verdict's ``cfg_threshold`` paths, and
+its hand-off views have not been written. A chip that takes release 1.1
+must take the chain lengths of its signed-off run.
 
 * The least setup slack of the top is +0.004 ns at the slow corner, on the
   AHB-Lite port path from ``ahb_haddr[10]`` into

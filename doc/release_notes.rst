@@ -14,11 +14,11 @@ the report format is unchanged.
 Its RTL, model, bench and design-description changes are
 eco/release_1_1.patch on release 1.0's files. The bench passes on the 1.1
 RTL, and its new cases fail on release 1.0's (runs/release_1_1_bench.rst).
-No 1.1 layout exists yet: the partition's ECO runs did not finish routing
-(runs/release_1_1_eco_1.rst and runs/release_1_1_eco_2.rst), so neither
-level of 1.1 has been signed off,
-and the hand-off views, the lane report and the extra DRC decks have not
-been run on 1.1.
+The partition's ECO is routed (runs/release_1_1_eco_4.rst), with clean
+detailed routing, antennas and hold, but it misses setup by 0.251 ns at the
+slow corner on the verdict's ``cfg_threshold`` paths, after three ECOs
+(signoff/pending). Neither level of 1.1 is signed off, and the hand-off
+views, the lane report and the extra DRC decks have not been run on 1.1.
 
 Release 1.0
 -----------
