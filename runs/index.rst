@@ -235,3 +235,12 @@ did not produce the figure.
      - 0
      - 0 (detailed router)
      - -
+   * - release_1_1_top_eco_1
+     - rwv_top, release 1.1
+     - cone-copy ECO of STATUS.CONFIG_BUSY (36 cells added) on the 1.1 partition's views, routed; no fix round
+     - -0.423 (sign-off extraction, slow, AHB-Lite port path into ``hrdata[1]``)
+     - -
+     - +0.066
+     - 0
+     - 0 (detailed router)
+     - -
