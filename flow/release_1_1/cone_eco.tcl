@@ -582,12 +582,36 @@ foreach inst $added {
 # Clock, reset and scan enable of new flops
 # Reset and scan enable come from the nearest kept flop on the same clock
 # and reset, and repair buffers them where they grow too wide. The clock
-# comes from the nearest leaf of the same clock that has fewer than 8 sinks,
-# the Liberty fanout limit that the tree was built to, within 80 um. Most
-# leaves are full (212 of 317), and the first ECO that hung new flops on the
-# nearest full leaf gave leaves of 41 sinks, so where no such leaf is near,
-# the nearest leaf of that clock gets a twin: a buffer of its size on the
-# same parent net, beside the flop, if the parent drives fewer than 8.
+# comes from the nearest leaf behind the same clock gate, mux or port as
+# that flop's, that has fewer than 8 sinks, the Liberty fanout limit that
+# the tree was built to, within 80 um. Most leaves are full (212 of 317),
+# and the first ECO that hung new flops on the nearest full leaf gave leaves
+# of 41 sinks, so where no such leaf is near, the nearest leaf of that
+# source gets a twin: a buffer of its size on the same parent net, beside
+# the flop, if the parent drives fewer than 8. A leaf of the same scan
+# domain is not enough: two new flops of a framer's history once landed on
+# ungated leaves, and sign-off's equivalence check failed them.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 30} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "clock trace from [$net getName] is too deep"
+}
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -597,21 +621,24 @@ proc sink_count {net} {
     }
     return $count
 }
+# Leaves are the buffers that drive flops' clock pins.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*" [$inst getName]]} continue
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
     set sink ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
             set sink [$iterm getInst]
             break
         }
     }
     if {$sink eq ""} continue
-    lappend leaves [list $inst [scan_domain $sink]]
+    lappend leaves [list $inst [clock_source $net]]
 }
-proc hang_on_leaf {flop domain} {
+proc hang_on_leaf {flop domain sibling} {
     global block units leaves eco_prefix twins twin_buffers new_names
     lassign [center $flop] x y
     set free_leaf ""
@@ -633,10 +660,14 @@ proc hang_on_leaf {flop domain} {
             set free_distance $distance
         }
     }
+    if {$free_leaf eq "" && $near_leaf eq ""} {
+        # no buffer behind this source: the flop joins its sibling's net
+        set leaf_net [[$sibling findITerm CLK] getNet]
+        $leaf_net setDoNotTouch 0
+        [$flop findITerm CLK] connect $leaf_net
+        return
+    }
     if {$free_leaf eq ""} {
-        if {$near_leaf eq ""} {
-            error "no clock leaf of $domain with room for [$flop getName]"
-        }
         set free_leaf [odb::dbInst_create $block [$near_leaf getMaster] "${eco_prefix}clock_leaf_$twins"]
         # A net named as its driver shares that name in the SPEF name map,
         # and sign-off then finds the net without parasitics.
@@ -661,7 +692,7 @@ proc hang_on_leaf {flop domain} {
 
 set twins 0
 set twin_buffers {}
-set flop_domains [dict create]
+set flop_sources [dict create]
 foreach entry $new_flops {
     lassign $entry flop group
     lassign [center $flop] x y
@@ -680,8 +711,8 @@ foreach entry $new_flops {
     foreach pin {RESET_B SCE} {
         [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
     }
-    dict set flop_domains [$flop getName] [scan_domain $best]
-    hang_on_leaf $flop [scan_domain $best]
+    dict set flop_sources [$flop getName] [list [clock_source [[$best findITerm CLK] getNet]] $best]
+    hang_on_leaf $flop {*}[dict get $flop_sources [$flop getName]]
 }
 puts "clock: $twins leaf buffers added beside new flops"
 
@@ -815,7 +846,7 @@ set twins 0
 set twin_buffers {}
 foreach entry $new_flops {
     set flop [lindex $entry 0]
-    hang_on_leaf $flop [dict get $flop_domains [$flop getName]]
+    hang_on_leaf $flop {*}[dict get $flop_sources [$flop getName]]
 }
 puts "clock: $twins leaf buffers added beside the placed new flops, $first_twins before placement"
 
