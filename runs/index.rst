@@ -244,3 +244,12 @@ did not produce the figure.
      - 0
      - 0 (detailed router)
      - -
+   * - release_1_1_signoff_2
+     - rwv_group, release 1.1
+     - full sign-off run on release_1_1_eco_4's layout, not finished: frozen, routing, antenna, grid, crossings, macros pass; slack (setup, pending), electrical (one bank input slew, two flop outputs' capacitance) and equiv (two new flops on ungated clock leaves) fail
+     - -0.251 (sign-off)
+     - -6.11
+     - pass in both modes
+     - -
+     - not finished
+     - -

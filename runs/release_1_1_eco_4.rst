@@ -129,3 +129,9 @@ every net again, and some of release 1.0's long nets come out two to three
 times longer. The next attempt keeps the wires of the nets that the ECO
 doesn't touch, as a metal-only ECO does, and routes only the new and
 changed nets.
+
+Sign-off on this layout (runs/release_1_1_signoff_2.rst) then found two of
+framer 2's new ``check_low`` flops on ungated clock leaves, which the
+equivalence check fails: the leaf search of this run matched scan domains,
+which reach through clock gates. Commit f4f13cd fixes the search, so this
+layout is superseded by the next run of the ECO.
