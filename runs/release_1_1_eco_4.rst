@@ -133,5 +133,6 @@ changed nets.
 Sign-off on this layout (runs/release_1_1_signoff_2.rst) then found two of
 framer 2's new ``check_low`` flops on ungated clock leaves, which the
 equivalence check fails: the leaf search of this run matched scan domains,
-which reach through clock gates. Commit f4f13cd fixes the search, so this
-layout is superseded by the next run of the ECO.
+which reach through clock gates. Commit f4f13cd fixes the search, and
+sign-off's equivalence check passes on the ECO rebuilt with it, so this
+layout is superseded by that run.

@@ -49,8 +49,16 @@ leaves (``clkbuf_leaf_13_clk_core_regs`` and the new
 ``eco11_clock_leaf_46``) and would load every cycle. Commit f4f13cd keys
 the leaves by the first cell other than a buffer behind them. In the ECO
 run started from that commit, both flops sit behind
-``u_framer2.u_history_gate`` again (its ``eco_3_place`` database). That
-run's fix rounds and its sign-off had not ended when this was written.
+``u_framer2.u_history_gate`` again (its ``eco_3_place`` database), and
+``signoff run signoff/rwv_group_1_1.toml --only equiv`` on that ECO's
+routed database, before its fix rounds (which only size, buffer and skew),
+proved every register equal::
+
+    FAIL  equiv        6 of 7 items passed, 18 s
+            fail pending/registers: nothing fails under the pending row rwv_group-1.1:equiv:registers: remove the row
+
+so the row is gone. That run's fix rounds and its full sign-off had not
+ended when this was written.
 
 Electrical. The bank input is buffered by the fix rounds from their own
 reading of the layout before routing, and two of the echo writer's new

@@ -98,8 +98,9 @@ flow/release_1_1/eco_report.py, as the exceptions. The partition's
 sign-off run on this layout (runs/release_1_1_signoff_2.rst, not finished)
 passes [frozen], routing, antennas, the grid and crossings, and fails
 equivalence on two new flops that the ECO had hung on ungated clock
-leaves; commit f4f13cd fixes that, and the layout has to be built and
-signed off again. Its electrical misses (a bank input's slew, two new
+leaves. Commit f4f13cd fixes that: on the ECO rebuilt with it, sign-off's
+equivalence check proves every register equal, and that layout's fix
+rounds and sign-off are the next run. Its electrical misses (a bank input's slew, two new
 flops' load) are listed in signoff/pending. The top's ECO on this
 partition routes clean but misses setup by 0.423 ns on an AHB-Lite port
 path, where its hold repair put delay cells (runs/release_1_1_top_eco_1.rst).
