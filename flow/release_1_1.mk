@@ -80,17 +80,17 @@ RELEASE_GROUP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_sl
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 RELEASE_GROUP_ECO_INPUTS = $(RELEASE_STAMPS)/group_synth $(RELEASE_GROUP_BASE)/6_final.odb \
 	$(RELEASE_GROUP_BASE)/6_1_fill.sdc $(GROUP_RESULTS)/1_2_yosys.v \
-	$(addprefix $(RELEASE_FLOW)/,netlist.py cone_diff.py database_netlist.tcl cone_eco.tcl group_eco.tcl) \
+	$(addprefix $(RELEASE_FLOW)/,netlist.py cone_diff.py database_netlist.tcl cone_eco.tcl group_eco.tcl eco_rc.tcl) \
 	$(GROUP_FLOW)/config.mk $(GROUP_FLOW)/layer_rc.tcl $(GROUP_FLOW)/slew_limit.tcl $(GROUP_SDC) \
 	signoff/rwv_group.toml signoff/rwv_group.limits.toml
 # routing layers and global-route adjustments of the diode rounds, as the ECO's
 RELEASE_GROUP_ROUTE = ECO_ROUTE_LAYERS=Metal2-Metal5 ECO_ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15"
 RELEASE_GROUP_FIX := $(RELEASE_GROUP)/fix
 RELEASE_GROUP_FINISH_INPUTS = $(RELEASE_STAMPS)/group_eco $(RELEASE_FLOW)/eco_finish.tcl
-RELEASE_GROUP_FIX_INPUTS = $(RELEASE_STAMPS)/group_eco_finish $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_finish.tcl shift_hold_pins.tcl)
+RELEASE_GROUP_FIX_INPUTS = $(RELEASE_STAMPS)/group_eco_finish $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_rc.tcl eco_finish.tcl shift_hold_pins.tcl)
 # The second round may move kept cells that its sizing grows (FIX_MOVE_KEPT).
 RELEASE_GROUP_FIX_2 := $(RELEASE_GROUP)/fix_2
-RELEASE_GROUP_FIX_2_INPUTS = $(RELEASE_STAMPS)/group_fix $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_finish.tcl shift_hold_pins.tcl)
+RELEASE_GROUP_FIX_2_INPUTS = $(RELEASE_STAMPS)/group_fix $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_rc.tcl eco_finish.tcl shift_hold_pins.tcl)
 RELEASE_GROUP_REPORT_INPUTS = $(RELEASE_STAMPS)/group_fix_2 \
 	$(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
 RELEASE_GROUP_ECO_ORFS = $(RELEASE_GROUP_ORFS) WORK_HOME=$(RELEASE_GROUP_ECO) RESULTS_DIR=$(RELEASE_GROUP_ECO)/results \
@@ -251,9 +251,15 @@ RELEASE_TOP_ECO_INPUTS = $(RELEASE_STAMPS)/top_synth $(RELEASE_TOP_BASE)/6_final
 	$(TOP_CONFIG) $(TOP_HOOKS)/layer_rc.tcl constraints/rwv_top.func.sdc signoff/rwv_top.toml signoff/rwv_top.limits.toml
 RELEASE_TOP_ROUTE = ECO_ROUTE_LAYERS=Metal2-Metal5 ECO_ROUTE_ADJUSTMENTS="Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3"
 RELEASE_TOP_FINISH_INPUTS = $(RELEASE_STAMPS)/top_eco $(RELEASE_FLOW)/eco_finish.tcl
-RELEASE_TOP_REPORT_INPUTS = $(RELEASE_STAMPS)/top_eco_finish $(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
+# One fix round on sign-off's extraction, as the partition's
+RELEASE_TOP_FIX := $(RELEASE_TOP)/fix
+RELEASE_TOP_FIX_INPUTS = $(RELEASE_STAMPS)/top_eco_finish $(addprefix $(RELEASE_FLOW)/,top_fix.tcl eco_finish.tcl)
+RELEASE_TOP_REPORT_INPUTS = $(RELEASE_STAMPS)/top_fix $(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
 RELEASE_TOP_ECO_ORFS = $(RELEASE_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_ECO) RESULTS_DIR=$(RELEASE_TOP_ECO)/results \
 	LOG_DIR=$(RELEASE_TOP_ECO)/logs REPORTS_DIR=$(RELEASE_TOP_ECO)/reports OBJECTS_DIR=$(RELEASE_TOP_ECO)/objects \
+	PARTITION_GDS=$(RELEASE_GROUP_FIX_2)/results/6_final.gds
+RELEASE_TOP_FIX_ORFS = $(RELEASE_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_FIX) RESULTS_DIR=$(RELEASE_TOP_FIX)/results \
+	LOG_DIR=$(RELEASE_TOP_FIX)/logs REPORTS_DIR=$(RELEASE_TOP_FIX)/reports OBJECTS_DIR=$(RELEASE_TOP_FIX)/objects \
 	PARTITION_GDS=$(RELEASE_GROUP_FIX_2)/results/6_final.gds
 release-top-eco: release-top-synth
 	$(call release_stage,top_eco,$(RELEASE_TOP_ECO_INPUTS),\
@@ -289,28 +295,44 @@ release-top-eco: release-top-synth
 			ECO_REPORTS=$(RELEASE_TOP_ECO)/reports ECO_OBJECTS=$(RELEASE_TOP_ECO)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_TOP_ROUTE) \
 			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_finish.tcl > $(RELEASE_TOP_ECO)/logs/6_1_finish.log && \
 		$(RELEASE_TOP_ECO_ORFS) do-6_report && $(RELEASE_TOP_ECO_ORFS) do-gds)
-	$(call release_stage,top_eco_report,$(RELEASE_TOP_REPORT_INPUTS),\
+	$(call release_stage,top_fix,$(RELEASE_TOP_FIX_INPUTS),\
+		rm -rf $(RELEASE_TOP_FIX) && \
+		mkdir -p $(addprefix $(RELEASE_TOP_FIX)/,results logs reports objects) && \
 		cd $(PROJECT_ROOT) && \
 		{ signoff run signoff/rwv_top.toml -D top_layout=$(RELEASE_TOP_ECO)/results $(RELEASE_TOP_VIEWS) --only parasitics \
-			--out $(RELEASE_TOP_ECO)/final_extraction -j $(RELEASE_CORES) > $(RELEASE_TOP_ECO)/logs/6_2_extraction.log; \
-		  grep -q '^PASS  parasitics' $(RELEASE_TOP_ECO)/logs/6_2_extraction.log; } && \
-		for corner in slow fast; do \
-			ECO_CORNER=$$corner ECO_LEVEL=top ECO_DATABASE=$(RELEASE_TOP_ECO)/results/6_final.odb \
-			ECO_PARASITICS=$(RELEASE_TOP_ECO)/final_extraction/parasitics \
-			ECO_ENDPOINTS=$(RELEASE_TOP_ECO)/patch/endpoints.tsv ECO_REPORTS=$(RELEASE_TOP_ECO)/reports \
+			--out $(RELEASE_TOP_FIX)/extraction -j $(RELEASE_CORES) > $(RELEASE_TOP_FIX)/logs/6_4_extraction.log; \
+		  grep -q '^PASS  parasitics' $(RELEASE_TOP_FIX)/logs/6_4_extraction.log; } && \
+		FIX_DATABASE=$(RELEASE_TOP_ECO)/results/6_final.odb FIX_PARASITICS=$(RELEASE_TOP_FIX)/extraction/parasitics \
+			ECO_REPORTS=$(RELEASE_TOP_FIX)/reports ECO_OBJECTS=$(RELEASE_TOP_FIX)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_TOP_ROUTE) \
 			PARTITION_LIB_SLOW=$(RELEASE_GROUP_ABSTRACT)/rwv_group_slow.lib \
 			PARTITION_LIB_FAST=$(RELEASE_GROUP_ABSTRACT)/rwv_group_fast.lib \
-				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_timing.tcl > $(RELEASE_TOP_ECO)/logs/6_3_timing_$$corner.log || exit 1; \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/top_fix.tcl > $(RELEASE_TOP_FIX)/logs/6_4_fix.log && \
+		ECO_BASE=$(RELEASE_TOP_ECO)/results ECO_RESULTS=$(RELEASE_TOP_FIX)/results \
+			ECO_REPORTS=$(RELEASE_TOP_FIX)/reports ECO_OBJECTS=$(RELEASE_TOP_FIX)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_TOP_ROUTE) \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_finish.tcl > $(RELEASE_TOP_FIX)/logs/6_4_finish.log && \
+		$(RELEASE_TOP_FIX_ORFS) do-6_report && $(RELEASE_TOP_FIX_ORFS) do-gds)
+	$(call release_stage,top_eco_report,$(RELEASE_TOP_REPORT_INPUTS),\
+		cd $(PROJECT_ROOT) && \
+		{ signoff run signoff/rwv_top.toml -D top_layout=$(RELEASE_TOP_FIX)/results $(RELEASE_TOP_VIEWS) --only parasitics \
+			--out $(RELEASE_TOP_FIX)/final_extraction -j $(RELEASE_CORES) > $(RELEASE_TOP_FIX)/logs/6_5_extraction.log; \
+		  grep -q '^PASS  parasitics' $(RELEASE_TOP_FIX)/logs/6_5_extraction.log; } && \
+		for corner in slow fast; do \
+			ECO_CORNER=$$corner ECO_LEVEL=top ECO_DATABASE=$(RELEASE_TOP_FIX)/results/6_final.odb \
+			ECO_PARASITICS=$(RELEASE_TOP_FIX)/final_extraction/parasitics \
+			ECO_ENDPOINTS=$(RELEASE_TOP_ECO)/patch/endpoints.tsv ECO_REPORTS=$(RELEASE_TOP_FIX)/reports \
+			PARTITION_LIB_SLOW=$(RELEASE_GROUP_ABSTRACT)/rwv_group_slow.lib \
+			PARTITION_LIB_FAST=$(RELEASE_GROUP_ABSTRACT)/rwv_group_fast.lib \
+				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_timing.tcl > $(RELEASE_TOP_FIX)/logs/6_5_timing_$$corner.log || exit 1; \
 		done && \
 		for side in base final; do \
-			ECO_DATABASE=$$([ $$side = base ] && echo $(RELEASE_TOP_BASE) || echo $(RELEASE_TOP_ECO)/results)/6_final.odb \
-			ECO_DUMP=$(RELEASE_TOP_ECO)/objects/$$side \
-				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_TOP_ECO)/logs/6_3_cells_$$side.log || exit 1; \
+			ECO_DATABASE=$$([ $$side = base ] && echo $(RELEASE_TOP_BASE) || echo $(RELEASE_TOP_FIX)/results)/6_final.odb \
+			ECO_DUMP=$(RELEASE_TOP_FIX)/objects/$$side \
+				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_TOP_FIX)/logs/6_5_cells_$$side.log || exit 1; \
 		done && \
-		python3 $(RELEASE_FLOW)/eco_report.py rwv_top $(RELEASE_TOP_ECO) && \
-		klayout -b -r $(RELEASE_FLOW)/eco_picture.py -rd boxes=$(RELEASE_TOP_ECO)/objects/picture_boxes.txt \
-			-rd png=$(RELEASE_TOP_ECO)/reports/eco_placement.png -rd width=2000 && \
-		cat $(RELEASE_TOP_ECO)/reports/eco_report.txt)
+		python3 $(RELEASE_FLOW)/eco_report.py rwv_top $(RELEASE_TOP_ECO) $(RELEASE_TOP_FIX) && \
+		klayout -b -r $(RELEASE_FLOW)/eco_picture.py -rd boxes=$(RELEASE_TOP_FIX)/objects/picture_boxes.txt \
+			-rd png=$(RELEASE_TOP_FIX)/reports/eco_placement.png -rd width=2000 && \
+		cat $(RELEASE_TOP_FIX)/reports/eco_report.txt)
 
 release-clean:
 	rm -rf $(RELEASE_BUILD)

@@ -13,7 +13,7 @@ partition_views = "build/release_1_1/rwv_group/abstract"
 partition_gds = "build/release_1_1/rwv_group/fix_2/results/6_final.gds"
 partition_report = "build/release_1_1/rwv_group/signoff/report.json"
 top_results = "build/release_1_1/rwv_top/results"
-top_layout = "build/release_1_1/rwv_top/eco/results"
+top_layout = "build/release_1_1/rwv_top/fix/results"
 
 [files]
 synth = "$top_results/1_2_yosys.v"

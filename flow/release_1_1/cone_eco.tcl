@@ -3,7 +3,9 @@
 # The level's script has read the libraries, the database, sign-off's
 # extraction and the SDC, and set eco_patch (the folder of patch.tsv),
 # eco_objects, eco_reports, eco_prefix, placement_density, route_layers,
-# route_adjustments, reroute_all, route_iterations and hold_margin.
+# route_adjustments, reroute_all, route_iterations, setup_margin, hold_margin
+# and move_kept (whether a kept cell that repair grew may move rather than
+# get its own size back).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -254,14 +256,20 @@ proc pin_net {inst_name pin} {
     return $net
 }
 
-# An input port's net past the buffer that the flow put at the port
+# An input port's net past the buffer that the flow put at the port, and
+# past the delay cells that hold repair put ahead of that buffer, so that
+# new logic reads the port where release 1.0's logic does
 proc port_net {name} {
     set net [[$::block findBTerm $name] getNet]
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1} {
-        set inst [[lindex $iterms 0] getInst]
-        if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
-            return [[$inst findITerm X] getNet]
+    while {[llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "sg13g2_buf_*" $master]} {
+            set net [[$inst findITerm X] getNet]
+        } elseif {[string match "sg13g2_dlygate*" $master]} {
+            set net [[$inst findITerm X] getNet]
+        } else {
+            break
         }
     }
     return $net
@@ -827,27 +835,35 @@ estimate_parasitics -placement
 global_placement -skip_initial_place -timing_driven -density $placement_density
 
 # Clock leaves again
-# The placer takes new flops far from the places that their leaves were
-# chosen for (one twin leaf drove flops 500 um apart, at a clock slew of
-# 645 ps), so each new flop takes its leaf again where it now stands, and
-# the twins of the first choice go.
-foreach entry $new_flops {
-    [[lindex $entry 0] findITerm CLK] disconnect
+# Each new flop takes its leaf again where it now stands, and the twins of
+# the earlier choice go. This runs after global placement, for the repair's
+# timing, and once more after the last legalization, which moved new flops
+# far enough that one twin leaf drove flops 470 um apart (509 ps of clock
+# slew at the typical corner).
+proc hang_again {} {
+    global new_flops twin_buffers new_names leaves twins flop_sources
+    foreach entry $new_flops {
+        [[lindex $entry 0] findITerm CLK] disconnect
+    }
+    set count [llength $twin_buffers]
+    foreach twin $twin_buffers {
+        set net [[$twin findITerm X] getNet]
+        dict unset new_names [$twin getName]
+        odb::dbInst_destroy $twin
+        odb::dbNet_destroy $net
+    }
+    if {$count} {
+        set leaves [lrange $leaves 0 end-$count]
+    }
+    set twins 0
+    set twin_buffers {}
+    foreach entry $new_flops {
+        set flop [lindex $entry 0]
+        hang_on_leaf $flop {*}[dict get $flop_sources [$flop getName]]
+    }
+    return $count
 }
-set first_twins [llength $twin_buffers]
-foreach twin $twin_buffers {
-    set net [[$twin findITerm X] getNet]
-    dict unset new_names [$twin getName]
-    odb::dbInst_destroy $twin
-    odb::dbNet_destroy $net
-}
-set leaves [lrange $leaves 0 end-$first_twins]
-set twins 0
-set twin_buffers {}
-foreach entry $new_flops {
-    set flop [lindex $entry 0]
-    hang_on_leaf $flop {*}[dict get $flop_sources [$flop getName]]
-}
+set first_twins [hang_again]
 puts "clock: $twins leaf buffers added beside the placed new flops, $first_twins before placement"
 
 # The placer's timing-driven sizing also grows kept cells, which are fixed
@@ -870,7 +886,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -skip_buffer_removal -verbose
 foreach net $held_nets {
     $net setDoNotTouch 0
@@ -903,6 +919,7 @@ foreach row [$block getRows] {
 }
 set resized_in_place 0
 set restored 0
+set moved_kept {}
 foreach inst $locked {
     set master [dict get $kept_master $inst]
     if {[[$inst getMaster] getName] eq $master} continue
@@ -932,17 +949,39 @@ foreach inst $locked {
             dict lappend buckets $key $inst
         }
         incr resized_in_place
+    } elseif {$move_kept} {
+        $inst setPlacementStatus PLACED
+        lappend moved_kept [$inst getName]
     } else {
         $inst swapMaster [$db findMaster $master]
         incr restored
     }
 }
 puts "repair: $resized_in_place kept cells sized in place, $restored back to their own size"
+if {$move_kept} {
+    puts "repair: [llength $moved_kept] kept cells sized and moved by legalization: [lsort $moved_kept]"
+}
 detailed_placement
 check_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# Final clock leaves, legalized with every other cell fixed
+set placed_twins [hang_again]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $twin_buffers $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+detailed_placement
+check_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+puts "clock: $twins leaf buffers beside the legalized new flops, $placed_twins before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_step eco_4_repair

@@ -15,6 +15,7 @@ foreach {corner cells sram_view} {slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V
 }
 read_db $::env(FIX_DATABASE)
 source flow/rwv_group/layer_rc.tcl
+source flow/release_1_1/eco_rc.tcl
 source flow/rwv_group/slew_limit.tcl
 read_spef -corner slow $::env(FIX_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(FIX_PARASITICS)/fast_1p32V_m40C.spef
@@ -174,6 +175,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Slew and capacitance misses on the extraction (a new flop drove 328 fF at
+# the first sign-off of the ECO), with some margin for the new routes
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 
 # Useful skew

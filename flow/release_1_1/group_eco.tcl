@@ -10,6 +10,7 @@ foreach {corner cells sram_view} {slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V
 }
 read_db $::env(ECO_BASE)/6_final.odb
 source flow/rwv_group/layer_rc.tcl
+source flow/release_1_1/eco_rc.tcl
 source flow/rwv_group/slew_limit.tcl
 read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
@@ -27,5 +28,7 @@ set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set reroute_all 1
 set route_iterations 20
+set setup_margin 0.0
 set hold_margin 0.05
+set move_kept 0
 source flow/release_1_1/cone_eco.tcl

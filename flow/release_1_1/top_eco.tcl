@@ -29,5 +29,9 @@ set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set reroute_all 0
 set route_iterations 20
+# Placement estimates read this level's AHB-Lite paths up to 0.09 ns better
+# than sign-off's extraction, and a kept cell that repair grows may move.
+set setup_margin 0.1
 set hold_margin 0.05
+set move_kept 1
 source flow/release_1_1/cone_eco.tcl
