@@ -59,3 +59,18 @@ R11_HANDOFF = HANDOFF_DIR=$(CURDIR)/$(R11)/handoff HANDOFF_WORK=$(CURDIR)/$(R11)
 .PHONY: release-handoff
 release-handoff:
 	$(MAKE) handoff handoff-readback $(R11_HANDOFF)
+
+# The kit's extra DRC rule decks on release 1.1's layouts, which the sign-off
+# configurations leave out, in runs of their own: each level's configuration
+# with extra_rules set, written under build/
+EXTRA_DECK_CORES ?= 12
+.PHONY: release-extra-decks-group release-extra-decks-top
+release-extra-decks-group: $(R11_GROUP_SO)/report.json
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rwv_group_1_1.toml > $(R11)/rwv_group_1_1_extra_decks.toml
+	grep -q '^extra_rules = true$$' $(R11)/rwv_group_1_1_extra_decks.toml
+	signoff run $(R11)/rwv_group_1_1_extra_decks.toml --only drc --out $(R11)/rwv_group/extra_decks -j $(EXTRA_DECK_CORES)
+
+release-extra-decks-top: release-top-signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rwv_top_1_1.toml > $(R11)/rwv_top_1_1_extra_decks.toml
+	grep -q '^extra_rules = true$$' $(R11)/rwv_top_1_1_extra_decks.toml
+	signoff run $(R11)/rwv_top_1_1_extra_decks.toml --only drc --out $(R11)/rwv_top/extra_decks -j $(EXTRA_DECK_CORES)

@@ -253,3 +253,12 @@ did not produce the figure.
      - -
      - not finished
      - -
+   * - release_1_1_eco_5
+     - rwv_group, release 1.1
+     - cone-copy ECO with clock leaves taken after the last legalization and ECO wire capacitance in the estimates, routed, two fix rounds with slew and capacitance repair
+     - -0.230 (sign-off extraction, slow)
+     - -3.32
+     - +0.006
+     - 0
+     - 0 (detailed router)
+     - -
