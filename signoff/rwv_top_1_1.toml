@@ -5,9 +5,9 @@ design = "build/release_1_1/src/design.json"
 # Release 1.1: the top's functional ECO on release 1.0's routed top, with the
 # partition of release 1.1 (its views, GDS and sign-off report). The design
 # description, RTL and bench are release 1.0's with eco/release_1_1.patch
-# applied (make release-source). The [frozen] table that holds the layout
-# to release 1.0's top is added with the ECO's layout, from the ECO's own
-# list of added and removed cells.
+# applied (make release-source), and the layout is the ECO'd top after its
+# timing fix (make release-top-eco). The [frozen] table holds it to release
+# 1.0's top.
 [vars]
 partition_views = "build/release_1_1/rwv_group/abstract"
 partition_gds = "build/release_1_1/rwv_group/fix_2/results/6_final.gds"
@@ -19,6 +19,28 @@ top_layout = "build/release_1_1/rwv_top/fix/results"
 synth = "$top_results/1_2_yosys.v"
 odb = "$top_layout/6_final.odb"
 gds = "$top_layout/6_final.gds"
+
+# Release 1.0's routed top is the start. The except list is
+# flow/release_1_1/eco_report.py's frozen_except.toml from the report stage
+# of make release-top-eco, pasted unchanged: the cells of release 1.0 that
+# the ECO removed or moved, diodes aside.
+[frozen]
+start = "build/rwv_top/eco/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1's functional ECO of STATUS.CONFIG_BUSY: the sweep removes the old read cone's cells, and the ECO's repair moves a kept buffer whose new size didn't fit in place"
+except = [
+  "_52408_",
+  "_52409_",
+  "_52410_",
+  "_52412_",
+  "_52413_",
+  "_52414_",
+  "_52415_",
+  "_52417_",
+  "_52418_",
+  "hold14678",
+  "wire14239",
+]
 
 [[mode]]
 name = "func"
