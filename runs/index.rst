@@ -262,3 +262,12 @@ did not produce the figure.
      - 0
      - 0 (detailed router)
      - -
+   * - release_1_1_top_eco_2
+     - rwv_top, release 1.1
+     - cone-copy ECO of STATUS.CONFIG_BUSY with port taps past release 1.0's hold cells, routed, one fix round on sign-off's extraction (two delay cells shortened)
+     - +0.051 on flop and port paths, 0 at the lockup latches (sign-off extraction, slow)
+     - 0
+     - +0.066
+     - 0
+     - 0 (detailed router)
+     - -
