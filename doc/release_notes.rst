@@ -14,11 +14,33 @@ the report format is unchanged.
 Its RTL, model, bench and design-description changes are
 eco/release_1_1.patch on release 1.0's files. The bench passes on the 1.1
 RTL, and its new cases fail on release 1.0's (runs/release_1_1_bench.rst).
-The partition's ECO is routed (runs/release_1_1_eco_4.rst), with clean
-detailed routing, antennas and hold, but it misses setup by 0.251 ns at the
-slow corner on the verdict's ``cfg_threshold`` paths, after three ECOs
-(signoff/pending). Neither level of 1.1 is signed off, and the hand-off
-views, the lane report and the extra DRC decks have not been run on 1.1.
+The ECOs copy the changed cones into release 1.0's routed databases,
+place only the new cells, stitch the 362 new flops into the partition's
+chains and route (runs/release_1_1_eco_5.rst,
+runs/release_1_1_top_eco_2.rst).
+
+Release 1.1 is not signed off, and ``--release`` was not run on its
+configurations. These stay open (run release_1_1_signoff_3 unless named):
+
+* The partition misses setup by 0.230 ns at the slow corner, on 31
+  endpoints from ``cfg_threshold`` into the verdict's registers, after
+  four ECOs (signoff/pending).
+* Two new cells of the partition drive 321.9 and 319.5 fF against the
+  300 fF limit (signoff/pending).
+* Our flat timing of the 1.1 top reads a ``clk_core`` insertion of 5.104 ns
+  against 5.1 ns and an arrival spread of 0.728 ns against 0.7 ns at the
+  slow corner, at flops that the partition's timing fix put behind clock
+  skew buffers, and in test capture a hold miss of 0.007 ns at the fast
+  corner on two FIFO-to-framer endpoints (signoff/pending,
+  ``flat_timing-1.1``).
+* The kit's extra DRC rule decks passed on the 1.1 partition (862 rules,
+  1,681 s on four threads). On the 1.1 top they have no result
+  (runs/release_1_1_signoff_3.rst says how far they got).
+
+The hand-off views of 1.1 are written by ``make release-handoff``, which
+read every one back (21 passed, 0 failed). Its lane report is
+doc/lane_report_1_1.rst: all 128 capture flops within the window at both
+corners.
 
 Release 1.0
 -----------

@@ -74,3 +74,9 @@ release-extra-decks-top: release-top-signoff
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rwv_top_1_1.toml > $(R11)/rwv_top_1_1_extra_decks.toml
 	grep -q '^extra_rules = true$$' $(R11)/rwv_top_1_1_extra_decks.toml
 	signoff run $(R11)/rwv_top_1_1_extra_decks.toml --only drc --out $(R11)/rwv_top/extra_decks -j $(EXTRA_DECK_CORES)
+
+# The lane report's table of release 1.1's sign-off runs
+.PHONY: release-lane-doc
+release-lane-doc: $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
+	LANE_RUN="$(LANE_RUN)" LANE_COPY=doc/lane_report_1_1.rst OWN_CHECKS_DIR=$(R11_OWN) \
+		scripts/lane_report/lane_report.sh top $(R11_TOP_FLAT) $(R11_GROUP_FLAT)

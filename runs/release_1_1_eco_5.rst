@@ -133,5 +133,13 @@ cells. Each round's timing reads the extraction of the layout before it,
 and its own detailed route (1,370 to 1,601 nets, 17 passes in round 1)
 moves the wires that it timed.
 
-Not done here: a round that only adds clock skew buffers, whose delay the
-estimate reads well, on the registers that the extraction still fails.
+A third round that only adds clock skew buffers, whose delay the estimate
+reads well, was tried in a scratch folder on this layout and its
+extraction: it read -0.273 ns in OpenROAD, put 44 skew buffers in and
+still read -0.219 ns before routing, because the registers' room (the
+paths they start, their hold, 0.2 ns past the latest arrival) ran out. It
+was stopped before routing. The flat timing of the 1.1 top
+(release_1_1_signoff_3) then showed that the skew buffers of the two
+rounds already take ``clk_core`` to 5.104 ns of insertion and 0.728 ns of
+spread across the hierarchy, so a skew round needs a budget from the top's
+insertion, not the partition's own latest arrival.
