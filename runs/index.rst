@@ -271,3 +271,12 @@ did not produce the figure.
      - 0
      - 0 (detailed router)
      - -
+   * - release_1_1_signoff_3
+     - both levels, release 1.1
+     - sign-off of release_1_1_eco_5 and release_1_1_top_eco_2 with --record: partition SIGNOFF OPEN (28 passed; slack, electrical pending); top SIGNOFF FAIL (macros, gatesim; drc, lvs, levels without result); own checks pass but flat timing; hand-off read back; extra decks pass on the partition
+     - -0.230 partition, 0 top (latches; +0.051 on flops)
+     - -3.32 partition
+     - +0.006 partition (shift), +0.066 top
+     - -
+     - 0 partition (main and extra decks); top not finished
+     - 969,641 partition, 609,753 top
