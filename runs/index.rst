@@ -273,10 +273,10 @@ did not produce the figure.
      - -
    * - release_1_1_signoff_3
      - both levels, release 1.1
-     - sign-off of release_1_1_eco_5 and release_1_1_top_eco_2 with --record: partition SIGNOFF OPEN (28 passed; slack, electrical pending); top SIGNOFF FAIL (macros, gatesim; drc, lvs, levels without result); own checks pass but flat timing; hand-off read back; extra decks pass on the partition
+     - sign-off of release_1_1_eco_5 and release_1_1_top_eco_2 with --record: partition SIGNOFF OPEN (28 passed; slack, electrical pending); top SIGNOFF FAIL (macros, gatesim; drc, lvs, power, ir pass in a second run, levels open); own checks pass but flat timing; hand-off read back; extra decks pass on the partition
      - -0.230 partition, 0 top (latches; +0.051 on flops)
      - -3.32 partition
      - +0.006 partition (shift), +0.066 top
      - -
-     - 0 partition (main and extra decks); top not finished
+     - 0 partition (main and extra decks), 0 top (main deck)
      - 969,641 partition, 609,753 top

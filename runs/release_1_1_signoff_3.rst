@@ -117,9 +117,11 @@ of both runs:
     second run (signoff_rerun):
     PASS  power        8 of 8 items passed, 1857 s
     PASS  ir           2 of 2 items passed, 2644 s
-
-The second run's drc, lvs and levels had not ended when this record was
-written; they have no result here.
+    PASS  drc          3 of 3 items passed, 3046 s
+    PASS  lvs          11 of 11 items passed, 3349 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail rwv_group: build/release_1_1/rwv_group/signoff/report.json says OPEN [open: listed at the block's level]
+    figures: power_mw=249.78
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +149,7 @@ written; they have no result here.
      - VDD 0.17% (2.02 mV), VSS 0.15% (1.78 mV)
    * - power, workload, typical corner
      - 225.5 mW
-     - 249.8 mW (41.8 mW in the top's own cells, from the second run's instance table, and 52.0 mW for each partition)
+     - 249.8 mW (second run's figure)
    * - line and branch coverage
      - 99.7%, 99.6%
      - 99.7% (1,415 of 1,419), 99.4% (516 of 519)
@@ -156,7 +158,7 @@ written; they have no result here.
      - 26 of 30, 20 of 20 in control
 
 
-Two checks fail on the 1.1 top, both now in signoff/pending:
+Two checks fail on the 1.1 top, both now in signoff/pending, and levels is open because the partition's report is:
 
 * ``macros``: ``lef/rwv_group: 6 differences from the LEF that the layout
   was made with: the obstructions on Metal1, ... Metal5 and 1 more``. The

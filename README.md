@@ -126,7 +126,7 @@ cells to the partition and remove 4,961, stitch its 362 new flops into the
 chains (1,550, 1,550, 1,549 and 1,549 flops), and route clean with no
 antenna violation; the top's ECO adds 34 cells and removes 10. The
 partition's sign-off ends `SIGNOFF OPEN rwv_group-1.1 (not signed off): 28
-passed; open: slack, electrical`, and the top's `SIGNOFF FAIL rwv_top-1.1 (not signed off): 24 passed; failed: gatesim, macros, power, ir, drc, lvs, levels`, where power, ir, drc, lvs and levels had stopped for want of the partition's report, which was not written yet when the top's run started; power and ir then passed in a second run, whose drc, lvs and levels had not ended when this was written
+passed; open: slack, electrical`, and the top's `SIGNOFF FAIL rwv_top-1.1 (not signed off): 24 passed; failed: gatesim, macros, power, ir, drc, lvs, levels`, where power, ir, drc, lvs and levels had stopped for want of the partition's report, which was not written yet when the top's run started; in a second run power, ir, drc and lvs passed and levels is open, since the partition's report is
 (runs/release_1_1_signoff_3.rst). The [frozen] tables of both levels pass,
 so pins, pin order, outline, placement and clock tree are release 1.0's
 but for the listed cells. `--release` was not run on either 1.1
@@ -156,7 +156,7 @@ configurations of commit 7a14093), own checks included.
 | static IR drop, partition | 2% | VDD 0.076%, VSS 0.049% | VDD 0.081%, VSS 0.052% |
 | static IR drop, top | 1% | VDD 0.181%, VSS 0.149% | VDD 0.17% (2.02 mV), VSS 0.15% (1.78 mV) |
 | partition power, workload (typical corner) | | 45.9 mW | 52.0 mW |
-| top power, workload (typical corner) | | 225.5 mW | 249.8 mW (the top's own cells 41.8 mW, each partition 52.0 mW) |
+| top power, workload (typical corner) | | 225.5 mW | 249.8 mW (sign-off's figure, each partition counted with its own run's 52.0 mW) |
 | line and branch coverage | 90% | partition 99.8% and 99.6%, top 99.7% and 99.6% | partition 99.9% and 99.2%, top 99.7% and 99.4% |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 20 of 20 |
 
@@ -178,8 +178,6 @@ What stays open in 1.1 (signoff/pending has a row for each miss):
 - the top's gate-level `stops` run fails with one of Verilator's random
   initial states (a rewrite request for a pair that the model passes), so
   some state that reset does not clear reaches a verdict; not yet traced
-- the top's drc, lvs and levels on 1.1 have no result yet (second run not
-  ended)
 - the kit's extra DRC rule decks passed on the 1.1 partition (862 rules);
   on the 1.1 top they had not ended when this was written (two of six decks done, with no marker; runs/release_1_1_signoff_3.rst)
 
