@@ -126,7 +126,7 @@ cells to the partition and remove 4,961, stitch its 362 new flops into the
 chains (1,550, 1,550, 1,549 and 1,549 flops), and route clean with no
 antenna violation; the top's ECO adds 34 cells and removes 10. The
 partition's sign-off ends `SIGNOFF OPEN rwv_group-1.1 (not signed off): 28
-passed; open: slack, electrical`, and the top's `SIGNOFF FAIL rwv_top-1.1 (not signed off): 24 passed; failed: gatesim, macros, power, ir, drc, lvs, levels`, where power, ir, drc, lvs and levels had stopped for want of the partition's report, which was not written yet when the top's run started; in a second run power, ir, drc and lvs passed and levels is open, since the partition's report is
+passed; open: slack, electrical`, and the top's `SIGNOFF FAIL rwv_top-1.1 (not signed off): 24 passed; failed: gatesim, macros, power, ir, drc, lvs, levels`, where power, ir, drc, lvs and levels had stopped for want of the partition's report, which was not written yet when the top's run started; in a second run power, ir, drc and lvs passed and levels is open, since the partition's report is OPEN
 (runs/release_1_1_signoff_3.rst). The [frozen] tables of both levels pass,
 so pins, pin order, outline, placement and clock tree are release 1.0's
 but for the listed cells. `--release` was not run on either 1.1
