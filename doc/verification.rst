@@ -69,13 +69,20 @@ All inputs are driven at the falling edge of their clock, and all outputs are
 sampled there, so the bench has no races with the design's rising edges.
 ``ahb_hready`` is tied to ``ahb_hreadyout``.
 
-Both resets start high and fall at time zero, and both clocks start low.
-Gate simulation starts every flop from a random value or from all ones, and
-a reset that starts low has no falling edge, so the flops behind it would
-keep that value until the first clock edge, where the design's assertions
-sample it. The falling edge at time zero clears them as the reset level does
-in silicon. Every assertion in the RTL is also disabled while its reset is
-asserted.
+Both resets start high, and both clocks start low. Gate simulation starts
+every flop from a random value or from all ones. A reset that starts low has
+no falling edge, and Verilator then applies an asynchronous reset only at a
+clock edge, where the flop sees the reset level. In the release 1.1 bench
+both resets fall 24 ns after time zero, once clk_core, hclk and every rck
+have risen at least twice, so that the design's reset synchronizers have
+risen as well and their outputs fall with the resets. That edge clears every
+flop behind them as the reset level does in silicon, also a flop whose clock
+is gated off during reset. Until the resets fall, the design runs from its
+initial state, so the bench turns the design's assertions off and checks no
+port before then. Every assertion in the RTL is also disabled while its
+reset is asserted. The release 1.0 bench lowers both resets at time zero,
+which gives no edge behind a synchronizer whose output starts low (see
+"Known misses").
 
 How cycle 0 is measured
 -----------------------
@@ -1026,6 +1033,11 @@ Results
    * - ``build/bench_base10``
      - release 1.0, with the release 1.0 bench
      - all 10 runs pass
+   * - ``build/bench_power_up``
+     - release 1.1, with the resets falling at 24 ns
+     - all 11 runs pass, and so do the same 11 runs from Verilator's
+       random initial state (``+verilator+rand+reset+2``) with seeds 2
+       to 5
 
 The first failure of each run on release 1.0 (``build/bench_final10``):
 
@@ -1087,6 +1099,26 @@ passes on release 1.0's RTL, as do the other nine runs
 (``build/bench_final11b``), and on release 1.0's RTL it fails only because 1.0
 makes no missed pairs, so the queue never fills (``build/bench_final10``). No
 design assertion fires in any of these runs.
+
+Reset from a random initial state. In release_1_1_signoff_3 the top's
+gate-level run of ``+test=stops +seed=11`` failed on both netlists with
+Verilator's random initial state 2 (``request for no failed pair: target
+42/5 failed 37/4 mismatches 477 flags 03``) and passed with all ones and
+with random states 1 and 3. The RTL bench of that run fails the same way
+with random seed 295 (``target 41/4 failed 36/3 mismatches 479``), and
+passes with the 398 other seeds from 2 to 400. Framer 3 of group 0 kept
+the random content of its header history through the first reset and,
+four valid bits into the readback of an unechoed pair, locked onto a
+header of set 36 made of it. Its history is clocked through a clock gate
+that is off while no valid bits arrive, and the core reset reaches it
+through the partition's reset synchronizer, whose output started low. With
+no falling edge, Verilator applies the reset only at a clock edge, and the
+gated clock gave none. In silicon the reset level clears the flop, so the
+RTL is not changed. The release 1.1 bench now lowers both resets at 24 ns
+(see "Clocks and stimulus") and passes that seed (``build/bench_power_up``).
+The release 1.0 bench keeps its start, so its gate-level runs can miss this
+way as well, although its sign-off runs passed with the initial states
+that they used.
 
 CONFIG_BUSY at the start of a core reset. Release 1.0 raised CONFIG_BUSY one
 hclk cycle after CORE_RESET. The STATUS reads around a core reset (see
