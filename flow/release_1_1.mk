@@ -91,7 +91,14 @@ RELEASE_GROUP_FIX_INPUTS = $(RELEASE_STAMPS)/group_eco_finish $(addprefix $(RELE
 # The second round may move kept cells that its sizing grows (FIX_MOVE_KEPT).
 RELEASE_GROUP_FIX_2 := $(RELEASE_GROUP)/fix_2
 RELEASE_GROUP_FIX_2_INPUTS = $(RELEASE_STAMPS)/group_fix $(addprefix $(RELEASE_FLOW)/,eco_cells.tcl eco_fix.tcl eco_rc.tcl eco_finish.tcl shift_hold_pins.tcl)
-RELEASE_GROUP_REPORT_INPUTS = $(RELEASE_STAMPS)/group_fix_2 \
+# The third sizes in place and skews clocks, and moves no placed cell.
+RELEASE_GROUP_FIX_3 := $(RELEASE_GROUP)/fix_3
+RELEASE_GROUP_FIX_3_INPUTS = $(RELEASE_STAMPS)/group_fix_2 $(addprefix $(RELEASE_FLOW)/,eco_fix_3.tcl eco_rc.tcl eco_finish.tcl)
+# The fourth buffers the weak drivers of the paths that still fail.
+RELEASE_GROUP_FIX_4 := $(RELEASE_GROUP)/fix_4
+RELEASE_GROUP_FIX_4_INPUTS = $(RELEASE_STAMPS)/group_fix_3 $(addprefix $(RELEASE_FLOW)/,eco_fix_4.tcl eco_rc.tcl eco_finish.tcl)
+RELEASE_GROUP_FINAL := $(RELEASE_GROUP_FIX_4)
+RELEASE_GROUP_REPORT_INPUTS = $(RELEASE_STAMPS)/group_fix_4 \
 	$(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
 RELEASE_GROUP_ECO_ORFS = $(RELEASE_GROUP_ORFS) WORK_HOME=$(RELEASE_GROUP_ECO) RESULTS_DIR=$(RELEASE_GROUP_ECO)/results \
 	LOG_DIR=$(RELEASE_GROUP_ECO)/logs OBJECTS_DIR=$(RELEASE_GROUP_ECO)/objects REPORTS_DIR=$(RELEASE_GROUP_ECO)/reports
@@ -99,6 +106,10 @@ RELEASE_GROUP_FIX_ORFS = $(RELEASE_GROUP_ORFS) WORK_HOME=$(RELEASE_GROUP_FIX) RE
 	LOG_DIR=$(RELEASE_GROUP_FIX)/logs OBJECTS_DIR=$(RELEASE_GROUP_FIX)/objects REPORTS_DIR=$(RELEASE_GROUP_FIX)/reports
 RELEASE_GROUP_FIX_2_ORFS = $(RELEASE_GROUP_ORFS) WORK_HOME=$(RELEASE_GROUP_FIX_2) RESULTS_DIR=$(RELEASE_GROUP_FIX_2)/results \
 	LOG_DIR=$(RELEASE_GROUP_FIX_2)/logs OBJECTS_DIR=$(RELEASE_GROUP_FIX_2)/objects REPORTS_DIR=$(RELEASE_GROUP_FIX_2)/reports
+RELEASE_GROUP_FIX_3_ORFS = $(RELEASE_GROUP_ORFS) WORK_HOME=$(RELEASE_GROUP_FIX_3) RESULTS_DIR=$(RELEASE_GROUP_FIX_3)/results \
+	LOG_DIR=$(RELEASE_GROUP_FIX_3)/logs OBJECTS_DIR=$(RELEASE_GROUP_FIX_3)/objects REPORTS_DIR=$(RELEASE_GROUP_FIX_3)/reports
+RELEASE_GROUP_FIX_4_ORFS = $(RELEASE_GROUP_ORFS) WORK_HOME=$(RELEASE_GROUP_FIX_4) RESULTS_DIR=$(RELEASE_GROUP_FIX_4)/results \
+	LOG_DIR=$(RELEASE_GROUP_FIX_4)/logs OBJECTS_DIR=$(RELEASE_GROUP_FIX_4)/objects REPORTS_DIR=$(RELEASE_GROUP_FIX_4)/reports
 release-group-eco: release-group-synth
 	$(call release_stage,group_eco,$(RELEASE_GROUP_ECO_INPUTS),\
 		rm -rf $(RELEASE_GROUP_ECO) && \
@@ -173,26 +184,54 @@ release-group-eco: release-group-synth
 			ECO_REPORTS=$(RELEASE_GROUP_FIX_2)/reports ECO_OBJECTS=$(RELEASE_GROUP_FIX_2)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_GROUP_ROUTE) \
 			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_finish.tcl > $(RELEASE_GROUP_FIX_2)/logs/6_4_finish.log && \
 		$(RELEASE_GROUP_FIX_2_ORFS) do-6_report do-gds)
-	$(call release_stage,group_eco_report,$(RELEASE_GROUP_REPORT_INPUTS),\
+	$(call release_stage,group_fix_3,$(RELEASE_GROUP_FIX_3_INPUTS),\
+		rm -rf $(RELEASE_GROUP_FIX_3) && \
+		mkdir -p $(addprefix $(RELEASE_GROUP_FIX_3)/,results logs reports objects) && \
 		cd $(PROJECT_ROOT) && \
 		{ signoff run signoff/rwv_group.toml -D layout=$(RELEASE_GROUP_FIX_2)/results --only parasitics \
-			--out $(RELEASE_GROUP_FIX_2)/final_extraction -j $(RELEASE_CORES) > $(RELEASE_GROUP_FIX_2)/logs/6_5_extraction.log; \
-		  grep -q '^PASS  parasitics' $(RELEASE_GROUP_FIX_2)/logs/6_5_extraction.log; } && \
+			--out $(RELEASE_GROUP_FIX_3)/extraction -j $(RELEASE_CORES) > $(RELEASE_GROUP_FIX_3)/logs/6_4_extraction.log; \
+		  grep -q '^PASS  parasitics' $(RELEASE_GROUP_FIX_3)/logs/6_4_extraction.log; } && \
+		FIX_DATABASE=$(RELEASE_GROUP_FIX_2)/results/6_final.odb FIX_PARASITICS=$(RELEASE_GROUP_FIX_3)/extraction/parasitics \
+			ECO_REPORTS=$(RELEASE_GROUP_FIX_3)/reports ECO_OBJECTS=$(RELEASE_GROUP_FIX_3)/objects \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_fix_3.tcl > $(RELEASE_GROUP_FIX_3)/logs/6_4_fix.log && \
+		ECO_BASE=$(RELEASE_GROUP_FIX_2)/results ECO_RESULTS=$(RELEASE_GROUP_FIX_3)/results \
+			ECO_REPORTS=$(RELEASE_GROUP_FIX_3)/reports ECO_OBJECTS=$(RELEASE_GROUP_FIX_3)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_GROUP_ROUTE) \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_finish.tcl > $(RELEASE_GROUP_FIX_3)/logs/6_4_finish.log && \
+		$(RELEASE_GROUP_FIX_3_ORFS) do-6_report do-gds)
+	$(call release_stage,group_fix_4,$(RELEASE_GROUP_FIX_4_INPUTS),\
+		rm -rf $(RELEASE_GROUP_FIX_4) && \
+		mkdir -p $(addprefix $(RELEASE_GROUP_FIX_4)/,results logs reports objects) && \
+		cd $(PROJECT_ROOT) && \
+		{ signoff run signoff/rwv_group.toml -D layout=$(RELEASE_GROUP_FIX_3)/results --only parasitics \
+			--out $(RELEASE_GROUP_FIX_4)/extraction -j $(RELEASE_CORES) > $(RELEASE_GROUP_FIX_4)/logs/6_4_extraction.log; \
+		  grep -q '^PASS  parasitics' $(RELEASE_GROUP_FIX_4)/logs/6_4_extraction.log; } && \
+		FIX_DATABASE=$(RELEASE_GROUP_FIX_3)/results/6_final.odb FIX_PARASITICS=$(RELEASE_GROUP_FIX_4)/extraction/parasitics \
+			ECO_REPORTS=$(RELEASE_GROUP_FIX_4)/reports ECO_OBJECTS=$(RELEASE_GROUP_FIX_4)/objects \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_fix_4.tcl > $(RELEASE_GROUP_FIX_4)/logs/6_4_fix.log && \
+		ECO_BASE=$(RELEASE_GROUP_FIX_3)/results ECO_RESULTS=$(RELEASE_GROUP_FIX_4)/results \
+			ECO_REPORTS=$(RELEASE_GROUP_FIX_4)/reports ECO_OBJECTS=$(RELEASE_GROUP_FIX_4)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_GROUP_ROUTE) \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_finish.tcl > $(RELEASE_GROUP_FIX_4)/logs/6_4_finish.log && \
+		$(RELEASE_GROUP_FIX_4_ORFS) do-6_report do-gds)
+	$(call release_stage,group_eco_report,$(RELEASE_GROUP_REPORT_INPUTS),\
+		cd $(PROJECT_ROOT) && \
+		{ signoff run signoff/rwv_group.toml -D layout=$(RELEASE_GROUP_FINAL)/results --only parasitics \
+			--out $(RELEASE_GROUP_FINAL)/final_extraction -j $(RELEASE_CORES) > $(RELEASE_GROUP_FINAL)/logs/6_5_extraction.log; \
+		  grep -q '^PASS  parasitics' $(RELEASE_GROUP_FINAL)/logs/6_5_extraction.log; } && \
 		for corner in slow fast; do \
-			ECO_CORNER=$$corner ECO_LEVEL=group ECO_DATABASE=$(RELEASE_GROUP_FIX_2)/results/6_final.odb \
-			ECO_PARASITICS=$(RELEASE_GROUP_FIX_2)/final_extraction/parasitics \
-			ECO_ENDPOINTS=$(RELEASE_GROUP_ECO)/patch/endpoints.tsv ECO_REPORTS=$(RELEASE_GROUP_FIX_2)/reports \
-				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_timing.tcl > $(RELEASE_GROUP_FIX_2)/logs/6_5_timing_$$corner.log || exit 1; \
+			ECO_CORNER=$$corner ECO_LEVEL=group ECO_DATABASE=$(RELEASE_GROUP_FINAL)/results/6_final.odb \
+			ECO_PARASITICS=$(RELEASE_GROUP_FINAL)/final_extraction/parasitics \
+			ECO_ENDPOINTS=$(RELEASE_GROUP_ECO)/patch/endpoints.tsv ECO_REPORTS=$(RELEASE_GROUP_FINAL)/reports \
+				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_timing.tcl > $(RELEASE_GROUP_FINAL)/logs/6_5_timing_$$corner.log || exit 1; \
 		done && \
 		for side in base final; do \
-			ECO_DATABASE=$$([ $$side = base ] && echo $(RELEASE_GROUP_BASE) || echo $(RELEASE_GROUP_FIX_2)/results)/6_final.odb \
-			ECO_DUMP=$(RELEASE_GROUP_FIX_2)/objects/$$side \
-				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_GROUP_FIX_2)/logs/6_5_cells_$$side.log || exit 1; \
+			ECO_DATABASE=$$([ $$side = base ] && echo $(RELEASE_GROUP_BASE) || echo $(RELEASE_GROUP_FINAL)/results)/6_final.odb \
+			ECO_DUMP=$(RELEASE_GROUP_FINAL)/objects/$$side \
+				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_GROUP_FINAL)/logs/6_5_cells_$$side.log || exit 1; \
 		done && \
-		python3 $(RELEASE_FLOW)/eco_report.py rwv_group $(RELEASE_GROUP_ECO) $(RELEASE_GROUP_FIX) $(RELEASE_GROUP_FIX_2) && \
-		klayout -b -r $(RELEASE_FLOW)/eco_picture.py -rd boxes=$(RELEASE_GROUP_FIX_2)/objects/picture_boxes.txt \
-			-rd png=$(RELEASE_GROUP_FIX_2)/reports/eco_placement.png -rd width=2000 && \
-		cat $(RELEASE_GROUP_FIX_2)/reports/eco_report.txt)
+		python3 $(RELEASE_FLOW)/eco_report.py rwv_group $(RELEASE_GROUP_ECO) $(RELEASE_GROUP_FIX) $(RELEASE_GROUP_FIX_2) $(RELEASE_GROUP_FIX_3) $(RELEASE_GROUP_FINAL) && \
+		klayout -b -r $(RELEASE_FLOW)/eco_picture.py -rd boxes=$(RELEASE_GROUP_FINAL)/objects/picture_boxes.txt \
+			-rd png=$(RELEASE_GROUP_FINAL)/reports/eco_placement.png -rd width=2000 && \
+		cat $(RELEASE_GROUP_FINAL)/reports/eco_report.txt)
 
 # Partition views for the top
 # abstract.tcl reads the routed database and the SDC from fixed paths under
@@ -206,11 +245,11 @@ release-group-abstract: release-group-eco
 		rm -rf $(RELEASE_GROUP_ABSTRACT) $(RELEASE_GROUP)/abstract_root && \
 		mkdir -p $(RELEASE_GROUP_ABSTRACT) $(RELEASE_GROUP)/abstract_root/build/rwv_group/eco && \
 		ln -s $(PROJECT_ROOT)/constraints $(RELEASE_GROUP)/abstract_root/constraints && \
-		ln -s $(RELEASE_GROUP_FIX_2)/results $(RELEASE_GROUP)/abstract_root/build/rwv_group/eco/results && \
+		ln -s $(RELEASE_GROUP_FINAL)/results $(RELEASE_GROUP)/abstract_root/build/rwv_group/eco/results && \
 		cd $(RELEASE_GROUP)/abstract_root && \
 		for corner in slow fast typ; do \
 			ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(RELEASE_GROUP_ABSTRACT) \
-			ABSTRACT_PARASITICS=$(RELEASE_GROUP_FIX_2)/final_extraction/parasitics \
+			ABSTRACT_PARASITICS=$(RELEASE_GROUP_FINAL)/final_extraction/parasitics \
 				$(RELEASE_OPENROAD) $(GROUP_FLOW)/abstract.tcl > $(RELEASE_GROUP_ABSTRACT)/abstract_$$corner.log || exit 1; \
 		done && \
 		python3 $(RELEASE_FLOW)/same_lef.py $(GROUP_BUILD)/abstract/rwv_group.lef $(RELEASE_GROUP_ABSTRACT)/rwv_group.lef \
@@ -244,8 +283,8 @@ RELEASE_TOP_ECO := $(RELEASE_TOP)/eco
 RELEASE_TOP_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(RELEASE_GROUP_ABSTRACT)/rwv_group_slow.lib
-RELEASE_TOP_VIEWS = -D partition_views=$(RELEASE_GROUP_ABSTRACT) -D partition_gds=$(RELEASE_GROUP_FIX_2)/results/6_final.gds
-RELEASE_TOP_ECO_INPUTS = $(RELEASE_STAMPS)/top_synth $(RELEASE_TOP_BASE)/6_final.odb $(RELEASE_TOP_BASE)/6_1_fill.sdc \
+RELEASE_TOP_VIEWS = -D partition_views=$(RELEASE_GROUP_ABSTRACT) -D partition_gds=$(RELEASE_GROUP_FINAL)/results/6_final.gds
+RELEASE_TOP_ECO_INPUTS = $(RELEASE_STAMPS)/top_synth $(RELEASE_TOP_BASE)/6_final.odb $(RELEASE_TOP_BASE)/6_1_fill.sdc $(RELEASE_GROUP_ABSTRACT)/rwv_group.lef \
 	$(TOP_WORK)/results/1_2_yosys.v \
 	$(addprefix $(RELEASE_FLOW)/,netlist.py cone_diff.py database_netlist.tcl cone_eco.tcl top_eco.tcl) \
 	$(TOP_CONFIG) $(TOP_HOOKS)/layer_rc.tcl constraints/rwv_top.func.sdc signoff/rwv_top.toml signoff/rwv_top.limits.toml
@@ -257,10 +296,10 @@ RELEASE_TOP_FIX_INPUTS = $(RELEASE_STAMPS)/top_eco_finish $(addprefix $(RELEASE_
 RELEASE_TOP_REPORT_INPUTS = $(RELEASE_STAMPS)/top_fix $(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
 RELEASE_TOP_ECO_ORFS = $(RELEASE_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_ECO) RESULTS_DIR=$(RELEASE_TOP_ECO)/results \
 	LOG_DIR=$(RELEASE_TOP_ECO)/logs REPORTS_DIR=$(RELEASE_TOP_ECO)/reports OBJECTS_DIR=$(RELEASE_TOP_ECO)/objects \
-	PARTITION_GDS=$(RELEASE_GROUP_FIX_2)/results/6_final.gds
+	PARTITION_GDS=$(RELEASE_GROUP_FINAL)/results/6_final.gds
 RELEASE_TOP_FIX_ORFS = $(RELEASE_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_FIX) RESULTS_DIR=$(RELEASE_TOP_FIX)/results \
 	LOG_DIR=$(RELEASE_TOP_FIX)/logs REPORTS_DIR=$(RELEASE_TOP_FIX)/reports OBJECTS_DIR=$(RELEASE_TOP_FIX)/objects \
-	PARTITION_GDS=$(RELEASE_GROUP_FIX_2)/results/6_final.gds
+	PARTITION_GDS=$(RELEASE_GROUP_FINAL)/results/6_final.gds
 release-top-eco: release-top-synth
 	$(call release_stage,top_eco,$(RELEASE_TOP_ECO_INPUTS),\
 		rm -rf $(RELEASE_TOP_ECO) && \
@@ -280,6 +319,7 @@ release-top-eco: release-top-synth
 			ECO_PATCH=$(RELEASE_TOP_ECO)/patch ECO_RESULTS=$(RELEASE_TOP_ECO)/results \
 			ECO_REPORTS=$(RELEASE_TOP_ECO)/reports ECO_OBJECTS=$(RELEASE_TOP_ECO)/objects \
 			ECO_REROUTE_PINS=$(RELEASE_TOP_ECO)/reroute_pins.txt \
+			PARTITION_LEF=$(RELEASE_GROUP_ABSTRACT)/rwv_group.lef \
 			PARTITION_LIB_SLOW=$(RELEASE_GROUP_ABSTRACT)/rwv_group_slow.lib \
 			PARTITION_LIB_FAST=$(RELEASE_GROUP_ABSTRACT)/rwv_group_fast.lib \
 				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/top_eco.tcl > $(RELEASE_TOP_ECO)/logs/6_1_eco.log && break; \

@@ -35,7 +35,7 @@ $(R11_GROUP_SO)/report.json:
 
 release-own-checks: $(R11_GROUP_SO)/report.json
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/xcheck/xcheck.sh group $(R11)/rwv_group/results/1_2_yosys.v
-	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_group/fix_2/results/6_final.odb
+	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_group/fix_4/results/6_final.odb
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/lane_report/lane_report.sh group $(R11_GROUP_FLAT)
 
 release-top-signoff: release-top-eco $(R11_GROUP_SO)/report.json
@@ -45,7 +45,7 @@ release-top-signoff: release-top-eco $(R11_GROUP_SO)/report.json
 
 release-top-own-checks: release-top-signoff
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/xcheck/xcheck.sh top $(R11)/rwv_top/results/1_2_yosys.v $(R11)/rwv_group/results/1_2_yosys.v
-	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_top/fix/results/6_final.odb $(R11)/rwv_group/fix_2/results/6_final.odb
+	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_top/fix/results/6_final.odb $(R11)/rwv_group/fix_4/results/6_final.odb
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/lane_report/lane_report.sh top $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/flat_timing/flat_timing.sh $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
 	OWN_CHECKS_DIR=$(R11_OWN) FLAT_MODE=capture scripts/flat_timing/flat_timing.sh $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
@@ -53,7 +53,7 @@ release-top-own-checks: release-top-signoff
 # Hand-off views of release 1.1, from the ECO'd layouts and their final
 # extractions, with their read-back
 R11_HANDOFF = HANDOFF_DIR=$(CURDIR)/$(R11)/handoff HANDOFF_WORK=$(CURDIR)/$(R11)/handoff_work \
-	HANDOFF_GROUP_LAYOUT=$(R11)/rwv_group/fix_2/results HANDOFF_GROUP_EXTRACTION=$(R11)/rwv_group/fix_2/final_extraction \
+	HANDOFF_GROUP_LAYOUT=$(R11)/rwv_group/fix_4/results HANDOFF_GROUP_EXTRACTION=$(R11)/rwv_group/fix_4/final_extraction \
 	HANDOFF_GROUP_VIEWS=$(R11)/rwv_group/abstract \
 	HANDOFF_TOP_LAYOUT=$(R11)/rwv_top/fix/results HANDOFF_TOP_EXTRACTION=$(R11)/rwv_top/fix/final_extraction
 .PHONY: release-handoff

@@ -280,3 +280,30 @@ did not produce the figure.
      - -
      - 0 partition (main and extra decks), 0 top (main deck)
      - 969,641 partition, 609,753 top
+   * - release_1_1_eco_6
+     - rwv_group, release 1.1
+     - third fix round on release_1_1_eco_5: sizing in place or up to 20 um away with the extraction read again after each pass, skew capped at the latest clk_core arrival, capacitance repair, routed
+     - -0.219 (sign-off extraction, slow, clock gate of track 1's verdict)
+     - -1.08
+     - +0.044
+     - 0
+     - 0 (detailed router)
+     - -
+   * - release_1_1_eco_7
+     - rwv_group, release 1.1
+     - fourth fix round on release_1_1_eco_6: a buffer beside each weak driver (slew over 0.3 ns) of the paths under 0.1 ns and at the one pin over its capacitance limit, 22 nets routed again
+     - +0.109 (sign-off extraction, slow)
+     - 0
+     - +0.051
+     - 0
+     - 0 (detailed router)
+     - -
+   * - release_1_1_top_eco_3
+     - rwv_top, release 1.1
+     - release_1_1_top_eco_2's ECO with the 1.1 partition abstract swapped into the top's database, on release_1_1_eco_7's views
+     - +0.051 on flop and port paths, 0 at the lockup latches (sign-off extraction, slow)
+     - 0
+     - +0.066
+     - 0
+     - 0 (detailed router)
+     - -
