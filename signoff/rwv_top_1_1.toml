@@ -10,7 +10,7 @@ design = "build/release_1_1/src/design.json"
 # 1.0's top.
 [vars]
 partition_views = "build/release_1_1/rwv_group/abstract"
-partition_gds = "build/release_1_1/rwv_group/fix_2/results/6_final.gds"
+partition_gds = "build/release_1_1/rwv_group/fix_4/results/6_final.gds"
 partition_report = "build/release_1_1/rwv_group/signoff/report.json"
 top_results = "build/release_1_1/rwv_top/results"
 top_layout = "build/release_1_1/rwv_top/fix/results"

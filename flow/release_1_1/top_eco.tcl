@@ -13,6 +13,23 @@ foreach {corner cells sram_view partition_lib} [list \
     read_liberty -corner $corner $partition_lib
 }
 read_db $::env(ECO_BASE)/6_final.odb
+
+# Partition abstract of 1.1
+# Its pins and outline are those of 1.0, and its obstructions start 0.48 um
+# further east. The 1.0 master goes once the four instances use the new one.
+# read_lef names a library after its file, so the LEF is read from a copy.
+set db [ord::get_db]
+set old_library [[$db findMaster rwv_group] getLib]
+file copy -force $::env(PARTITION_LEF) $::env(ECO_OBJECTS)/rwv_group_1_1.lef
+read_lef -library $::env(ECO_OBJECTS)/rwv_group_1_1.lef
+set partition [[$db findLib rwv_group_1_1] findMaster rwv_group]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getLib] ne $old_library} continue
+    if {![$inst swapMaster $partition]} {
+        error "[$inst getName] does not take the 1.1 partition abstract"
+    }
+}
+odb::dbLib_destroy $old_library
 source flow/rwv_top/layer_rc.tcl
 read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
