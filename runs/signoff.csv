@@ -16,19 +16,19 @@ rwv_group,timed_endpoints,29871
 rwv_group,wire_length_um,2.77046e+06
 rwv_group-1.1,bench_fail_latency_cycles,9
 rwv_group-1.1,bench_rewrite_cycles,1
-rwv_group-1.1,cell_area_um2,969641
+rwv_group-1.1,cell_area_um2,970336
 rwv_group-1.1,core_area_um2,2.4762e+06
 rwv_group-1.1,die_area_um2,2.54959e+06
 rwv_group-1.1,excepted_endpoints,346
 rwv_group-1.1,exceptions,15
-rwv_group-1.1,hold_slack_ns,0.006428
+rwv_group-1.1,hold_slack_ns,0.004615
 rwv_group-1.1,max_delays_ns,28
 rwv_group-1.1,period_ns,8.333
-rwv_group-1.1,power_mw,51.9986
-rwv_group-1.1,setup_slack_ns,-0.229786
+rwv_group-1.1,power_mw,52.0585
+rwv_group-1.1,setup_slack_ns,0.108545
 rwv_group-1.1,synth_cells,51781
 rwv_group-1.1,timed_endpoints,31671
-rwv_group-1.1,wire_length_um,3.60709e+06
+rwv_group-1.1,wire_length_um,3.60756e+06
 rwv_top,bench_drop_burst_idle_cycles,0
 rwv_top,bench_fail_latency_cycles,9
 rwv_top,bench_rewrite_cycles,1
