@@ -16,26 +16,31 @@ eco/release_1_1.patch on release 1.0's files. The bench passes on the 1.1
 RTL, and its new cases fail on release 1.0's (runs/release_1_1_bench.rst).
 The ECOs copy the changed cones into release 1.0's routed databases,
 place only the new cells, stitch the 362 new flops into the partition's
-chains and route (runs/release_1_1_eco_5.rst,
-runs/release_1_1_top_eco_2.rst).
+chains and route (runs/release_1_1_eco_7.rst,
+runs/release_1_1_top_eco_3.rst). The partition's four timing fix rounds
+end at +0.109 ns of setup at the slow corner, and its sign-off ends
+``SIGNOFF PASS rwv_group-1.1: 30 passed`` (run release_1_1_signoff_4).
+The bench lowers both resets 24 ns after time zero, so that a flop behind a
+gated clock is cleared from any initial state in simulation too
+(doc/verification.rst, "Known misses").
 
-Release 1.1 is not signed off, and ``--release`` was not run on its
-configurations. These stay open (run release_1_1_signoff_3 unless named):
+Release 1.1 is not signed off, since the top's sign-off on these layouts
+is not recorded yet, and ``--release`` was not run on its configurations.
+These stay open:
 
-* The partition misses setup by 0.230 ns at the slow corner, on 31
-  endpoints from ``cfg_threshold`` into the verdict's registers, after
-  four ECOs (signoff/pending).
-* Two new cells of the partition drive 321.9 and 319.5 fF against the
-  300 fF limit (signoff/pending).
-* Our flat timing of the 1.1 top reads a ``clk_core`` insertion of 5.104 ns
-  against 5.1 ns and an arrival spread of 0.728 ns against 0.7 ns at the
-  slow corner, at flops that the partition's timing fix put behind clock
-  skew buffers, and in test capture a hold miss of 0.007 ns at the fast
-  corner on two FIFO-to-framer endpoints (signoff/pending,
-  ``flat_timing-1.1``).
-* The kit's extra DRC rule decks passed on the 1.1 partition (862 rules,
-  1,681 s on four threads). On the 1.1 top they have no result
-  (runs/release_1_1_signoff_3.rst says how far they got).
+* The top's last recorded sign-off, release_1_1_signoff_3 on the earlier
+  partition, failed ``macros`` (the top's database kept release 1.0's
+  partition abstract) and ``gatesim`` (the reset start above). Both pass on
+  the new layouts in a run of those two checks alone.
+* Our flat timing of the 1.1 top (release_1_1_signoff_3) reads a
+  ``clk_core`` insertion of 5.104 ns against 5.1 ns and an arrival spread
+  of 0.728 ns against 0.7 ns at the slow corner, at flops that the
+  partition's timing fix put behind clock skew buffers, and in test capture
+  a hold miss of 0.007 ns at the fast corner on two FIFO-to-framer
+  endpoints (signoff/pending, ``flat_timing-1.1``).
+* The kit's extra DRC rule decks passed on the partition of
+  release_1_1_eco_5 (862 rules, 1,681 s on four threads). They were not run
+  on the later layouts of either level.
 
 The hand-off views of 1.1 are written by ``make release-handoff``, which
 read every one back (21 passed, 0 failed). Its lane report is
