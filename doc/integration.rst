@@ -752,15 +752,15 @@ Release 1.1 changes the verdicts that the partition reports and the
 STATUS register (Lavender-RWV interface, "Verdicts" and "AHB-Lite
 registers"). Its pins, pin order, outline and report format are release
 1.0's, so the integration figures of this document stay as they are, but
-for the scan chains. The partition's ECO (release_1_1_eco_5) grew its four
+for the scan chains. The partition's ECO (release_1_1_eco_7) grew its four
 chains from 1,460, 1,460, 1,460 and 1,458 flops to 1,550, 1,550, 1,549 and
 1,549, so each top chain is 89 to 91 flops longer in its partition's part.
 Our scan shift check shifts all 16 chains of the 1.1 top
-(release_1_1_top_eco_2 on that partition) in 2,056 ``scan_clk`` cycles,
+(release_1_1_top_eco_3 on that partition) in 2,056 ``scan_clk`` cycles,
 with the first bit out of each chain after exactly its length and no edge
 on any of the 5,855 reset nets.
 
-.. list-table:: Release 1.1 chain lengths, from our scan shift check on release_1_1_top_eco_2
+.. list-table:: Release 1.1 chain lengths, from our scan shift check on release_1_1_top_eco_3
    :header-rows: 1
 
    * - chains
@@ -775,14 +775,13 @@ on any of the 5,855 reset nets.
      - 1,798
 
 The 16 chains of release 1.1 hold 28,729 scan flops. Release 1.1 is not
-signed off. The partition misses setup by 0.230 ns at the slow corner on
-the verdict's ``cfg_threshold`` paths and the capacitance limit on two new
-nets, and our flat timing of the 1.1 top reads a ``clk_core`` insertion of
-5.104 ns against 5.1 ns and an arrival spread of 0.728 ns against 0.7 ns,
-both at flops that the partition's timing fix put behind clock skew
-buffers, and test capture misses hold by 0.007 ns at the fast corner on
-two FIFO-to-framer endpoints. A chip that takes release 1.1 must take the chain lengths above
-and the clock figures of the views of its signed-off run.
+signed off. Its partition is (release_1_1_signoff_4), but our flat timing
+of the 1.1 top reads an arrival spread of 0.723 ns against 0.7 ns at the
+slow corner, up to a flop that the partition's timing fix put behind clock
+skew buffers, and test capture misses hold by 0.009 ns at the fast corner
+on two FIFO-to-framer endpoints. A chip that takes release 1.1 must take
+the chain lengths above and the clock figures of the views of its
+signed-off run.
 
 * The least setup slack of the top is +0.004 ns at the slow corner, on the
   AHB-Lite port path from ``ahb_haddr[10]`` into

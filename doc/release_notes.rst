@@ -32,12 +32,12 @@ These stay open:
   partition, failed ``macros`` (the top's database kept release 1.0's
   partition abstract) and ``gatesim`` (the reset start above). Both pass on
   the new layouts in a run of those two checks alone.
-* Our flat timing of the 1.1 top (release_1_1_signoff_3) reads a
-  ``clk_core`` insertion of 5.104 ns against 5.1 ns and an arrival spread
-  of 0.728 ns against 0.7 ns at the slow corner, at flops that the
-  partition's timing fix put behind clock skew buffers, and in test capture
-  a hold miss of 0.007 ns at the fast corner on two FIFO-to-framer
-  endpoints (signoff/pending, ``flat_timing-1.1``).
+* Our flat timing of the 1.1 top (release_1_1_signoff_4) reads an arrival
+  spread of 0.723 ns against 0.7 ns at the slow corner, up to a flop that
+  the partition's timing fix put behind clock skew buffers (the insertion,
+  5.098 ns, is within 5.1 ns), and in test capture a hold miss of 0.009 ns
+  at the fast corner on two FIFO-to-framer endpoints that the partition
+  alone meets by +0.005 ns (signoff/pending, ``flat_timing-1.1``).
 * The kit's extra DRC rule decks passed on the partition of
   release_1_1_eco_5 (862 rules, 1,681 s on four threads). They were not run
   on the later layouts of either level.

@@ -138,10 +138,10 @@ but for the listed cells.
 
 Before and after, for every figure of the targets table above. Release
 1.0's figures are make_signoff_1's (commit a675d68). Release 1.1's
-partition figures come from release_1_1_signoff_4 (layout of
-release_1_1_eco_7, commit b7b123b), and its top and flat figures from
-release_1_1_signoff_3 (layouts of commit a255789, sign-off configurations
-of commit 7a14093), own checks included.
+partition figures and our own checks come from release_1_1_signoff_4
+(layouts of release_1_1_eco_7 and release_1_1_top_eco_3, commits b7b123b
+and c8bf86f), and the top's sign-off figures from release_1_1_signoff_3
+(layouts of commit a255789, sign-off configurations of commit 7a14093).
 
 | target | the specification's limit | release 1.0 | release 1.1 |
 |---|---|---|---|
@@ -151,9 +151,9 @@ of commit 7a14093), own checks included.
 | hold, partition (sign-off, fast) | 0 | +0.051 ns func, +0.039 ns shift | +0.051 ns func, +0.005 ns shift |
 | setup, top (sign-off, slow) | 0 | +0.004 ns | 0 at the four lockup latches that borrow 0.008 ns; +0.051 ns on flop and port paths (`ahb_haddr[2]` to `u_ahb_regs.count_select[3]`) |
 | hold, top (sign-off, fast) | 0 | +0.066 ns func, +0.087 ns shift | +0.066 ns func, +0.081 ns shift |
-| clk_core insertion, flat across both levels | 5.1 ns | 4.791 ns slow | 5.104 ns slow (pending) |
-| clk_core skew across the hierarchy | 0.7 ns | 0.417 ns slow, 0.319 ns fast | 0.728 ns slow (pending), 0.482 ns fast |
-| setup and hold, flat across both levels | 0 | +0.004 ns setup, +0.051 ns hold; test capture +0.027 ns hold | -0.068 ns setup on clk_core (the partition's miss), +0.051 ns on hclk ports, +0.030 ns hold (fast); test capture -0.007 ns hold at the fast corner on two FIFO-to-framer endpoints (pending) |
+| clk_core insertion, flat across both levels | 5.1 ns | 4.791 ns slow | 5.098 ns slow |
+| clk_core skew across the hierarchy | 0.7 ns | 0.417 ns slow, 0.319 ns fast | 0.723 ns slow (pending), 0.481 ns fast |
+| setup and hold, flat across both levels | 0 | +0.004 ns setup, +0.051 ns hold; test capture +0.027 ns hold | 0 setup at the lockup latches, +0.051 ns on hclk ports, +0.051 ns hold (fast); test capture -0.009 ns hold at the fast corner on two FIFO-to-framer endpoints (pending) |
 | rck insertion to the capture flops | 1.0 ns | 0.593 ns at the top (slow) | 0.593 ns (slow) |
 | lane data minus rck at the capture flops | within +/-0.4 ns | +0.058 to +0.257 ns slow, +0.041 to +0.111 ns fast | +0.057 to +0.262 ns slow, +0.041 to +0.112 ns fast, all 128 (doc/lane_report_1_1.rst) |
 | partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 44,946 | 51,781 (sign-off's size check: 40,395 buffers and ties aside) |
@@ -170,10 +170,12 @@ What stays open in 1.1 (signoff/pending has a row for each miss):
 
 - the top's sign-off on the layouts of release_1_1_eco_7 and
   release_1_1_top_eco_3 is not recorded yet
-- our flat timing of the top at the slow corner (release_1_1_signoff_3):
-  the clock skew buffers of the partition's fix rounds take the `clk_core`
-  insertion to 5.104 ns and the spread to 0.728 ns; and in test capture at
-  the fast corner, hold misses by 0.007 ns on two FIFO-to-framer endpoints
+- our flat timing of the top (release_1_1_signoff_4): at the slow corner
+  the `clk_core` arrivals spread over 0.723 ns against 0.7 ns, up to a new
+  flop of the partition behind the clock skew buffers of its fix rounds
+  (insertion 5.098 ns, within 5.1 ns); and in test capture at the fast
+  corner, hold misses by 0.009 ns on two FIFO-to-framer endpoints, which
+  the partition alone meets by +0.005 ns
 - the kit's extra DRC rule decks passed on the partition of
   release_1_1_eco_5 (862 rules); they were not run on the later layouts
   of either level
