@@ -307,3 +307,12 @@ did not produce the figure.
      - 0
      - 0 (detailed router)
      - -
+   * - release_1_1_signoff_4
+     - both levels, release 1.1
+     - sign-off of release_1_1_eco_7 and release_1_1_top_eco_3 with --record: SIGNOFF PASS rwv_group-1.1 (30 passed) and SIGNOFF PASS rwv_top-1.1 (31 passed); own checks pass but flat timing (spread 0.723 ns, capture hold -0.009 ns); hand-off read back; extra decks pass on the partition
+     - +0.109 partition, 0 top (latches; +0.051 on flops)
+     - 0
+     - +0.005 partition (shift), +0.066 top
+     - -
+     - 0 partition (main and extra decks), 0 top (main deck)
+     - 970,336 partition, 609,753 top

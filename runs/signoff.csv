@@ -60,6 +60,7 @@ rwv_top-1.1,exceptions,15
 rwv_top-1.1,hold_slack_ns,0.066152
 rwv_top-1.1,max_delays_ns,25
 rwv_top-1.1,period_ns,8.333
+rwv_top-1.1,power_mw,250.023
 rwv_top-1.1,setup_slack_ns,0
 rwv_top-1.1,synth_cells,36772
 rwv_top-1.1,timed_endpoints,20275
