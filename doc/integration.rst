@@ -774,9 +774,9 @@ on any of the 5,855 reset nets.
    * - 10, 15
      - 1,798
 
-The 16 chains of release 1.1 hold 28,729 scan flops. Release 1.1 is not
-signed off. Its partition is (release_1_1_signoff_4), but our flat timing
-of the 1.1 top reads an arrival spread of 0.723 ns against 0.7 ns at the
+The 16 chains of release 1.1 hold 28,729 scan flops. Both levels of
+release 1.1 give ``SIGNOFF PASS`` (release_1_1_signoff_4), but it is not
+signed off as a whole, since our flat timing of the 1.1 top reads an arrival spread of 0.723 ns against 0.7 ns at the
 slow corner, up to a flop that the partition's timing fix put behind clock
 skew buffers, and test capture misses hold by 0.009 ns at the fast corner
 on two FIFO-to-framer endpoints. A chip that takes release 1.1 must take

@@ -18,29 +18,25 @@ The ECOs copy the changed cones into release 1.0's routed databases,
 place only the new cells, stitch the 362 new flops into the partition's
 chains and route (runs/release_1_1_eco_7.rst,
 runs/release_1_1_top_eco_3.rst). The partition's four timing fix rounds
-end at +0.109 ns of setup at the slow corner, and its sign-off ends
-``SIGNOFF PASS rwv_group-1.1: 30 passed`` (run release_1_1_signoff_4).
+end at +0.109 ns of setup at the slow corner. The sign-offs end ``SIGNOFF
+PASS rwv_group-1.1: 30 passed`` and ``SIGNOFF PASS rwv_top-1.1: 31
+passed`` (run release_1_1_signoff_4).
 The bench lowers both resets 24 ns after time zero, so that a flop behind a
 gated clock is cleared from any initial state in simulation too
 (doc/verification.rst, "Known misses").
 
-Release 1.1 is not signed off, since the top's sign-off on these layouts
-is not recorded yet, and ``--release`` was not run on its configurations.
-These stay open:
+Release 1.1 is not signed off as a whole, since our flat timing check
+still misses, and ``--release`` was not run on its configurations. These
+stay open:
 
-* The top's last recorded sign-off, release_1_1_signoff_3 on the earlier
-  partition, failed ``macros`` (the top's database kept release 1.0's
-  partition abstract) and ``gatesim`` (the reset start above). Both pass on
-  the new layouts in a run of those two checks alone.
 * Our flat timing of the 1.1 top (release_1_1_signoff_4) reads an arrival
   spread of 0.723 ns against 0.7 ns at the slow corner, up to a flop that
   the partition's timing fix put behind clock skew buffers (the insertion,
   5.098 ns, is within 5.1 ns), and in test capture a hold miss of 0.009 ns
   at the fast corner on two FIFO-to-framer endpoints that the partition
   alone meets by +0.005 ns (signoff/pending, ``flat_timing-1.1``).
-* The kit's extra DRC rule decks passed on the partition of
-  release_1_1_eco_5 (862 rules, 1,681 s on four threads). They were not run
-  on the later layouts of either level.
+* The kit's extra DRC rule decks passed on the final partition (862
+  rules, 1,722 s on four threads). On the final top they have no result.
 
 The hand-off views of 1.1 are written by ``make release-handoff``, which
 read every one back (21 passed, 0 failed). Its lane report is

@@ -48,8 +48,9 @@ with the release bars (`signoff run --release`) on the build of
 runs/signoff.csv. What stays open is listed below and in
 doc/release_notes.rst.
 
-Release 1.1, a functional ECO on release 1.0, is not signed off: see
-"Release 1.1" below.
+Release 1.1, a functional ECO on release 1.0, gives `SIGNOFF PASS` at
+both levels, but our flat timing check still misses, so it is not signed
+off as a whole: see "Release 1.1" below.
 
 Not run: the kit's extra DRC rule decks. Both levels' sign-off
 configurations leave them out (`decks.extra_rules = false`), as the
@@ -126,22 +127,19 @@ cells to the partition and remove 4,961, stitch its 362 new flops into the
 chains (1,550, 1,550, 1,549 and 1,549 flops), and route clean with no
 antenna violation; the top's ECO adds 34 cells and removes 10 and now
 carries the 1.1 partition abstract. The partition's four timing fix rounds
-end at +0.109 ns, and its sign-off ends `SIGNOFF PASS rwv_group-1.1: 30
-passed` (runs/release_1_1_signoff_4.rst). The top's last recorded sign-off
-is release_1_1_signoff_3 on the earlier partition, `SIGNOFF FAIL
-rwv_top-1.1 (not signed off)` on `macros` and `gatesim`; the first now
-passes with the 1.1 abstract and the second with the bench's new reset
-start (doc/verification.rst, "Known misses"), both in a run of those two
-checks alone on the new layouts. The [frozen] tables of both levels pass,
+end at +0.109 ns. Both sign-offs pass: `SIGNOFF PASS rwv_group-1.1: 30
+passed` and `SIGNOFF PASS rwv_top-1.1: 31 passed`
+(runs/release_1_1_signoff_4.rst); the top's `macros` and `gatesim`, which
+failed in release_1_1_signoff_3, pass with the 1.1 abstract in its
+database and the bench's new reset start (doc/verification.rst, "Known
+misses"). The [frozen] tables of both levels pass,
 so pins, pin order, outline, placement and clock tree are release 1.0's
 but for the listed cells.
 
 Before and after, for every figure of the targets table above. Release
 1.0's figures are make_signoff_1's (commit a675d68). Release 1.1's
-partition figures and our own checks come from release_1_1_signoff_4
-(layouts of release_1_1_eco_7 and release_1_1_top_eco_3, commits b7b123b
-and c8bf86f), and the top's sign-off figures from release_1_1_signoff_3
-(layouts of commit a255789, sign-off configurations of commit 7a14093).
+come from release_1_1_signoff_4 (layouts of release_1_1_eco_7 and
+release_1_1_top_eco_3, commits b7b123b and c8bf86f), own checks included.
 
 | target | the specification's limit | release 1.0 | release 1.1 |
 |---|---|---|---|
@@ -150,7 +148,7 @@ and c8bf86f), and the top's sign-off figures from release_1_1_signoff_3
 | clk_core setup, partition (sign-off, slow) | 0 | +0.242 ns | +0.109 ns |
 | hold, partition (sign-off, fast) | 0 | +0.051 ns func, +0.039 ns shift | +0.051 ns func, +0.005 ns shift |
 | setup, top (sign-off, slow) | 0 | +0.004 ns | 0 at the four lockup latches that borrow 0.008 ns; +0.051 ns on flop and port paths (`ahb_haddr[2]` to `u_ahb_regs.count_select[3]`) |
-| hold, top (sign-off, fast) | 0 | +0.066 ns func, +0.087 ns shift | +0.066 ns func, +0.081 ns shift |
+| hold, top (sign-off, fast) | 0 | +0.066 ns func, +0.087 ns shift | +0.066 ns func, +0.078 ns shift |
 | clk_core insertion, flat across both levels | 5.1 ns | 4.791 ns slow | 5.098 ns slow |
 | clk_core skew across the hierarchy | 0.7 ns | 0.417 ns slow, 0.319 ns fast | 0.723 ns slow (pending), 0.481 ns fast |
 | setup and hold, flat across both levels | 0 | +0.004 ns setup, +0.051 ns hold; test capture +0.027 ns hold | 0 setup at the lockup latches, +0.051 ns on hclk ports, +0.051 ns hold (fast); test capture -0.009 ns hold at the fast corner on two FIFO-to-framer endpoints (pending) |
@@ -162,23 +160,21 @@ and c8bf86f), and the top's sign-off figures from release_1_1_signoff_3
 | static IR drop, partition | 2% | VDD 0.076%, VSS 0.049% | VDD 0.081%, VSS 0.052% |
 | static IR drop, top | 1% | VDD 0.181%, VSS 0.149% | VDD 0.17% (2.02 mV), VSS 0.15% (1.78 mV) |
 | partition power, workload (typical corner) | | 45.9 mW | 52.1 mW |
-| top power, workload (typical corner) | | 225.5 mW | 249.8 mW (sign-off's figure, each partition counted with its own run's 52.0 mW) |
+| top power, workload (typical corner) | | 225.5 mW | 250.0 mW (sign-off's figure, each partition counted with its own run's 52.1 mW) |
 | line and branch coverage | 90% | partition 99.8% and 99.6%, top 99.7% and 99.6% | partition 99.9% and 99.2%, top 99.7% and 99.4% |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 20 of 20 |
 
 What stays open in 1.1 (signoff/pending has a row for each miss):
 
-- the top's sign-off on the layouts of release_1_1_eco_7 and
-  release_1_1_top_eco_3 is not recorded yet
 - our flat timing of the top (release_1_1_signoff_4): at the slow corner
   the `clk_core` arrivals spread over 0.723 ns against 0.7 ns, up to a new
   flop of the partition behind the clock skew buffers of its fix rounds
   (insertion 5.098 ns, within 5.1 ns); and in test capture at the fast
   corner, hold misses by 0.009 ns on two FIFO-to-framer endpoints, which
   the partition alone meets by +0.005 ns
-- the kit's extra DRC rule decks passed on the partition of
-  release_1_1_eco_5 (862 rules); they were not run on the later layouts
-  of either level
+- `--release` was not run on either 1.1 configuration
+- the kit's extra DRC rule decks passed on the final partition (862 rules,
+  runs/release_1_1_signoff_4.rst); on the final top they have no result
 
 The hand-off views of 1.1 (`make release-handoff`, in
 `build/release_1_1/handoff`) were written from these layouts and read back
