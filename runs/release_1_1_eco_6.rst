@@ -1,5 +1,5 @@
 release_1_1_eco_6: a third fix round that sizes in place and reads the extraction again
-======================================================================================
+=======================================================================================
 
 ``make release-group-eco RELEASE_CORES=8`` with the new stage
 ``group_fix_3`` (flow/release_1_1/eco_fix_3.tcl) on the result of

@@ -1,5 +1,5 @@
 release_1_1_signoff_4: sign-off of both 1.1 levels after the third and fourth fix rounds
-=======================================================================================
+========================================================================================
 
 Sign-off of release_1_1_eco_7 (partition) and release_1_1_top_eco_3 (top),
 with the bench of commit b50df76 (both resets fall at 24 ns). Both runs
