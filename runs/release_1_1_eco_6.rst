@@ -43,7 +43,7 @@ What the round does
 
 ::
 
-    worst slack max -0.273                    (start, this session)
+    worst slack max -0.273                    (start, in OpenROAD)
     fix: 8 cells from repair_design           (46 slew and 1 capacitance pins near or over)
     sizing pass 1: worst slack max -0.170, tns max -1.109
     sizing pass 2: worst slack max -0.158, tns max -0.985

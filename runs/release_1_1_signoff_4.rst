@@ -148,5 +148,5 @@ Also run: ``make release-handoff`` on these layouts (read-back 21 passed,
 kit's extra DRC decks on the partition (``make release-extra-decks-group
 EXTRA_DECK_CORES=4``: 862 rules, no marker, 1,722 s). Not run: ``--release``
 on either 1.1 configuration (the partition's run was started and stopped
-after 36 minutes, since it would not have ended in this session), and the
+after 36 minutes, since it would not have ended in the time left), and the
 top's extra decks, started at the end of this work with no result.
