@@ -164,7 +164,7 @@ release_1_1_top_eco_3, commits b7b123b and c8bf86f), own checks included.
 | line and branch coverage | 90% | partition 99.8% and 99.6%, top 99.7% and 99.6% | partition 99.9% and 99.2%, top 99.7% and 99.4% |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 20 of 20 |
 
-What stays open in 1.1 (signoff/pending has a row for each miss):
+What stays open in 1.1 (signoff/pending has the row of the flat timing miss):
 
 - our flat timing of the top (release_1_1_signoff_4): at the slow corner
   the `clk_core` arrivals spread over 0.723 ns against 0.7 ns, up to a new
