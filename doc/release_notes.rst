@@ -36,7 +36,9 @@ stay open:
   at the fast corner on two FIFO-to-framer endpoints that the partition
   alone meets by +0.005 ns (signoff/pending, ``flat_timing-1.1``).
 * The kit's extra DRC rule decks passed on the final partition (862
-  rules, 1,722 s on four threads). On the final top they have no result.
+  rules, 1,722 s on four threads). On the final top three of six decks
+  ended with no marker and the rest had not ended, so they have no
+  verdict.
 
 The hand-off views of 1.1 are written by ``make release-handoff``, which
 read every one back (21 passed, 0 failed). Its lane report is

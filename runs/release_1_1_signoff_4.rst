@@ -149,4 +149,8 @@ kit's extra DRC decks on the partition (``make release-extra-decks-group
 EXTRA_DECK_CORES=4``: 862 rules, no marker, 1,722 s). Not run: ``--release``
 on either 1.1 configuration (the partition's run was started and stopped
 after 36 minutes, since it would not have ended in the time left), and the
-top's extra decks, started at the end of this work with no result.
+top's extra decks (``release-extra-decks-top``'s commands with ``-j 4``,
+started once the top's sign-off was done): three of their six decks had
+ended with no marker (``Number of DRC errors for maximum rule set: 0``)
+and three were still running when this was written, so they have no
+verdict.

@@ -174,7 +174,8 @@ What stays open in 1.1 (signoff/pending has the row of the flat timing miss):
   the partition alone meets by +0.005 ns
 - `--release` was not run on either 1.1 configuration
 - the kit's extra DRC rule decks passed on the final partition (862 rules,
-  runs/release_1_1_signoff_4.rst); on the final top they have no result
+  runs/release_1_1_signoff_4.rst); on the final top three of six decks
+  ended with no marker and the rest had not ended, so they have no verdict
 
 The hand-off views of 1.1 (`make release-handoff`, in
 `build/release_1_1/handoff`) were written from these layouts and read back
