@@ -293,12 +293,20 @@ RELEASE_TOP_FINISH_INPUTS = $(RELEASE_STAMPS)/top_eco $(RELEASE_FLOW)/eco_finish
 # One fix round on sign-off's extraction, as the partition's
 RELEASE_TOP_FIX := $(RELEASE_TOP)/fix
 RELEASE_TOP_FIX_INPUTS = $(RELEASE_STAMPS)/top_eco_finish $(addprefix $(RELEASE_FLOW)/,top_fix.tcl eco_finish.tcl)
-RELEASE_TOP_REPORT_INPUTS = $(RELEASE_STAMPS)/top_fix $(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
+# Clock balance against the 1.1 partition's trees: the queue banks' clock
+# buffers and a buffer beside each partition's scan_clk pin
+RELEASE_TOP_CLOCK := $(RELEASE_TOP)/clock
+RELEASE_TOP_CLOCK_INPUTS = $(RELEASE_STAMPS)/top_fix $(addprefix $(RELEASE_FLOW)/,top_clock.tcl eco_finish.tcl)
+RELEASE_TOP_FINAL := $(RELEASE_TOP_CLOCK)
+RELEASE_TOP_REPORT_INPUTS = $(RELEASE_STAMPS)/top_clock $(addprefix $(RELEASE_FLOW)/,eco_timing.tcl eco_cells.tcl eco_report.py eco_picture.py)
 RELEASE_TOP_ECO_ORFS = $(RELEASE_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_ECO) RESULTS_DIR=$(RELEASE_TOP_ECO)/results \
 	LOG_DIR=$(RELEASE_TOP_ECO)/logs REPORTS_DIR=$(RELEASE_TOP_ECO)/reports OBJECTS_DIR=$(RELEASE_TOP_ECO)/objects \
 	PARTITION_GDS=$(RELEASE_GROUP_FINAL)/results/6_final.gds
 RELEASE_TOP_FIX_ORFS = $(RELEASE_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_FIX) RESULTS_DIR=$(RELEASE_TOP_FIX)/results \
 	LOG_DIR=$(RELEASE_TOP_FIX)/logs REPORTS_DIR=$(RELEASE_TOP_FIX)/reports OBJECTS_DIR=$(RELEASE_TOP_FIX)/objects \
+	PARTITION_GDS=$(RELEASE_GROUP_FINAL)/results/6_final.gds
+RELEASE_TOP_CLOCK_ORFS = $(RELEASE_TOP_ORFS) WORK_HOME=$(RELEASE_TOP_CLOCK) RESULTS_DIR=$(RELEASE_TOP_CLOCK)/results \
+	LOG_DIR=$(RELEASE_TOP_CLOCK)/logs REPORTS_DIR=$(RELEASE_TOP_CLOCK)/reports OBJECTS_DIR=$(RELEASE_TOP_CLOCK)/objects \
 	PARTITION_GDS=$(RELEASE_GROUP_FINAL)/results/6_final.gds
 release-top-eco: release-top-synth
 	$(call release_stage,top_eco,$(RELEASE_TOP_ECO_INPUTS),\
@@ -351,28 +359,44 @@ release-top-eco: release-top-synth
 			ECO_REPORTS=$(RELEASE_TOP_FIX)/reports ECO_OBJECTS=$(RELEASE_TOP_FIX)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_TOP_ROUTE) \
 			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_finish.tcl > $(RELEASE_TOP_FIX)/logs/6_4_finish.log && \
 		$(RELEASE_TOP_FIX_ORFS) do-6_report && $(RELEASE_TOP_FIX_ORFS) do-gds)
-	$(call release_stage,top_eco_report,$(RELEASE_TOP_REPORT_INPUTS),\
+	$(call release_stage,top_clock,$(RELEASE_TOP_CLOCK_INPUTS),\
+		rm -rf $(RELEASE_TOP_CLOCK) && \
+		mkdir -p $(addprefix $(RELEASE_TOP_CLOCK)/,results logs reports objects) && \
 		cd $(PROJECT_ROOT) && \
 		{ signoff run signoff/rwv_top.toml -D top_layout=$(RELEASE_TOP_FIX)/results $(RELEASE_TOP_VIEWS) --only parasitics \
-			--out $(RELEASE_TOP_FIX)/final_extraction -j $(RELEASE_CORES) > $(RELEASE_TOP_FIX)/logs/6_5_extraction.log; \
-		  grep -q '^PASS  parasitics' $(RELEASE_TOP_FIX)/logs/6_5_extraction.log; } && \
-		for corner in slow fast; do \
-			ECO_CORNER=$$corner ECO_LEVEL=top ECO_DATABASE=$(RELEASE_TOP_FIX)/results/6_final.odb \
-			ECO_PARASITICS=$(RELEASE_TOP_FIX)/final_extraction/parasitics \
-			ECO_ENDPOINTS=$(RELEASE_TOP_ECO)/patch/endpoints.tsv ECO_REPORTS=$(RELEASE_TOP_FIX)/reports \
+			--out $(RELEASE_TOP_CLOCK)/extraction -j $(RELEASE_CORES) > $(RELEASE_TOP_CLOCK)/logs/6_4_extraction.log; \
+		  grep -q '^PASS  parasitics' $(RELEASE_TOP_CLOCK)/logs/6_4_extraction.log; } && \
+		CLOCK_DATABASE=$(RELEASE_TOP_FIX)/results/6_final.odb CLOCK_PARASITICS=$(RELEASE_TOP_CLOCK)/extraction/parasitics \
+			ECO_REPORTS=$(RELEASE_TOP_CLOCK)/reports ECO_OBJECTS=$(RELEASE_TOP_CLOCK)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_TOP_ROUTE) \
 			PARTITION_LIB_SLOW=$(RELEASE_GROUP_ABSTRACT)/rwv_group_slow.lib \
 			PARTITION_LIB_FAST=$(RELEASE_GROUP_ABSTRACT)/rwv_group_fast.lib \
-				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_timing.tcl > $(RELEASE_TOP_FIX)/logs/6_5_timing_$$corner.log || exit 1; \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/top_clock.tcl > $(RELEASE_TOP_CLOCK)/logs/6_4_fix.log && \
+		ECO_BASE=$(RELEASE_TOP_FIX)/results ECO_RESULTS=$(RELEASE_TOP_CLOCK)/results \
+			ECO_REPORTS=$(RELEASE_TOP_CLOCK)/reports ECO_OBJECTS=$(RELEASE_TOP_CLOCK)/objects ECO_ROUTE_ITERATIONS=20 $(RELEASE_TOP_ROUTE) \
+			$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_finish.tcl > $(RELEASE_TOP_CLOCK)/logs/6_4_finish.log && \
+		$(RELEASE_TOP_CLOCK_ORFS) do-6_report && $(RELEASE_TOP_CLOCK_ORFS) do-gds)
+	$(call release_stage,top_eco_report,$(RELEASE_TOP_REPORT_INPUTS),\
+		cd $(PROJECT_ROOT) && \
+		{ signoff run signoff/rwv_top.toml -D top_layout=$(RELEASE_TOP_FINAL)/results $(RELEASE_TOP_VIEWS) --only parasitics \
+			--out $(RELEASE_TOP_FINAL)/final_extraction -j $(RELEASE_CORES) > $(RELEASE_TOP_FINAL)/logs/6_5_extraction.log; \
+		  grep -q '^PASS  parasitics' $(RELEASE_TOP_FINAL)/logs/6_5_extraction.log; } && \
+		for corner in slow fast; do \
+			ECO_CORNER=$$corner ECO_LEVEL=top ECO_DATABASE=$(RELEASE_TOP_FINAL)/results/6_final.odb \
+			ECO_PARASITICS=$(RELEASE_TOP_FINAL)/final_extraction/parasitics \
+			ECO_ENDPOINTS=$(RELEASE_TOP_ECO)/patch/endpoints.tsv ECO_REPORTS=$(RELEASE_TOP_FINAL)/reports \
+			PARTITION_LIB_SLOW=$(RELEASE_GROUP_ABSTRACT)/rwv_group_slow.lib \
+			PARTITION_LIB_FAST=$(RELEASE_GROUP_ABSTRACT)/rwv_group_fast.lib \
+				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_timing.tcl > $(RELEASE_TOP_FINAL)/logs/6_5_timing_$$corner.log || exit 1; \
 		done && \
 		for side in base final; do \
-			ECO_DATABASE=$$([ $$side = base ] && echo $(RELEASE_TOP_BASE) || echo $(RELEASE_TOP_FIX)/results)/6_final.odb \
-			ECO_DUMP=$(RELEASE_TOP_FIX)/objects/$$side \
-				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_TOP_FIX)/logs/6_5_cells_$$side.log || exit 1; \
+			ECO_DATABASE=$$([ $$side = base ] && echo $(RELEASE_TOP_BASE) || echo $(RELEASE_TOP_FINAL)/results)/6_final.odb \
+			ECO_DUMP=$(RELEASE_TOP_FINAL)/objects/$$side \
+				$(RELEASE_OPENROAD) $(RELEASE_FLOW)/eco_cells.tcl > $(RELEASE_TOP_FINAL)/logs/6_5_cells_$$side.log || exit 1; \
 		done && \
-		python3 $(RELEASE_FLOW)/eco_report.py rwv_top $(RELEASE_TOP_ECO) $(RELEASE_TOP_FIX) && \
-		klayout -b -r $(RELEASE_FLOW)/eco_picture.py -rd boxes=$(RELEASE_TOP_FIX)/objects/picture_boxes.txt \
-			-rd png=$(RELEASE_TOP_FIX)/reports/eco_placement.png -rd width=2000 && \
-		cat $(RELEASE_TOP_FIX)/reports/eco_report.txt)
+		python3 $(RELEASE_FLOW)/eco_report.py rwv_top $(RELEASE_TOP_ECO) $(RELEASE_TOP_FIX) $(RELEASE_TOP_FINAL) && \
+		klayout -b -r $(RELEASE_FLOW)/eco_picture.py -rd boxes=$(RELEASE_TOP_FINAL)/objects/picture_boxes.txt \
+			-rd png=$(RELEASE_TOP_FINAL)/reports/eco_placement.png -rd width=2000 && \
+		cat $(RELEASE_TOP_FINAL)/reports/eco_report.txt)
 
 release-clean:
 	rm -rf $(RELEASE_BUILD)

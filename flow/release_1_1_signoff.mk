@@ -45,7 +45,7 @@ release-top-signoff: release-top-eco $(R11_GROUP_SO)/report.json
 
 release-top-own-checks: release-top-signoff
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/xcheck/xcheck.sh top $(R11)/rwv_top/results/1_2_yosys.v $(R11)/rwv_group/results/1_2_yosys.v
-	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_top/fix/results/6_final.odb $(R11)/rwv_group/fix_4/results/6_final.odb
+	OWN_CHECKS_DIR=$(R11_OWN) scripts/scan_shift/scan_shift.sh $(R11)/rwv_top/clock/results/6_final.odb $(R11)/rwv_group/fix_4/results/6_final.odb
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/lane_report/lane_report.sh top $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
 	OWN_CHECKS_DIR=$(R11_OWN) scripts/flat_timing/flat_timing.sh $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
 	OWN_CHECKS_DIR=$(R11_OWN) FLAT_MODE=capture scripts/flat_timing/flat_timing.sh $(R11_TOP_FLAT) $(R11_GROUP_FLAT)
@@ -55,7 +55,7 @@ release-top-own-checks: release-top-signoff
 R11_HANDOFF = HANDOFF_DIR=$(CURDIR)/$(R11)/handoff HANDOFF_WORK=$(CURDIR)/$(R11)/handoff_work \
 	HANDOFF_GROUP_LAYOUT=$(R11)/rwv_group/fix_4/results HANDOFF_GROUP_EXTRACTION=$(R11)/rwv_group/fix_4/final_extraction \
 	HANDOFF_GROUP_VIEWS=$(R11)/rwv_group/abstract \
-	HANDOFF_TOP_LAYOUT=$(R11)/rwv_top/fix/results HANDOFF_TOP_EXTRACTION=$(R11)/rwv_top/fix/final_extraction
+	HANDOFF_TOP_LAYOUT=$(R11)/rwv_top/clock/results HANDOFF_TOP_EXTRACTION=$(R11)/rwv_top/clock/final_extraction
 .PHONY: release-handoff
 release-handoff:
 	$(MAKE) handoff handoff-readback $(R11_HANDOFF)

@@ -316,3 +316,12 @@ did not produce the figure.
      - -
      - 0 partition (main and extra decks), 0 top (main deck)
      - 970,336 partition, 609,753 top
+   * - release_1_1_top_eco_4
+     - rwv_top, release 1.1
+     - clock balance stage on release_1_1_top_eco_3: the queue banks' clock buffers to a delay cell (A_CLK no earlier than the top's earliest flop) and a buffer beside each partition's scan_clk pin (fast offset after clk_core nearest 0.12 ns), 12 nets routed again
+     - +0.051 on flop and port paths, 0 at the lockup latches (sign-off extraction, slow)
+     - 0
+     - +0.066
+     - 0
+     - 0 (detailed router)
+     - -

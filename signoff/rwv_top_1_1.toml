@@ -13,7 +13,7 @@ partition_views = "build/release_1_1/rwv_group/abstract"
 partition_gds = "build/release_1_1/rwv_group/fix_4/results/6_final.gds"
 partition_report = "build/release_1_1/rwv_group/signoff/report.json"
 top_results = "build/release_1_1/rwv_top/results"
-top_layout = "build/release_1_1/rwv_top/fix/results"
+top_layout = "build/release_1_1/rwv_top/clock/results"
 
 [files]
 synth = "$top_results/1_2_yosys.v"
@@ -23,11 +23,12 @@ gds = "$top_layout/6_final.gds"
 # Release 1.0's routed top is the start. The except list is
 # flow/release_1_1/eco_report.py's frozen_except.toml from the report stage
 # of make release-top-eco, pasted unchanged: the cells of release 1.0 that
-# the ECO removed or moved, diodes aside.
+# the ECO removed or moved, diodes aside, and the kept clock buffers that
+# its clock balance stage (flow/release_1_1/top_clock.tcl) resized.
 [frozen]
 start = "build/rwv_top/eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1's functional ECO of STATUS.CONFIG_BUSY: the sweep removes the old read cone's cells, and the ECO's repair moves a kept buffer whose new size didn't fit in place"
+reason = "release 1.1's functional ECO of STATUS.CONFIG_BUSY: the sweep removes the old read cone's cells, the ECO's repair moves a kept buffer whose new size didn't fit in place, and the clock balance stage gives the two queue banks' clock buffers a delay cell for the clk_core spread"
 except = [
   "_52408_",
   "_52409_",
@@ -39,6 +40,8 @@ except = [
   "_52417_",
   "_52418_",
   "hold14678",
+  "u_rewrite_queue.u_queue_bank0.u_sram_clock_buffer",
+  "u_rewrite_queue.u_queue_bank1.u_sram_clock_buffer",
   "wire14239",
 ]
 

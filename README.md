@@ -197,7 +197,7 @@ sign-off; they carry the misses above.
 | `make group-abstract` | LEF and one Liberty view per corner of the partition for the top, from sign-off's extraction of its ECO layout |
 | `make group-eco`, `make top-eco` | a level's scripted ECO on its routed database, on sign-off's own extraction (partition: bank input slews and fast hold; top: clock leg balance, the scan trunk's balance for test capture, setup, bank input slews, scan_mode buffering, load and hold), whose layout sign-off reads |
 | `make release-source` | release 1.1's sources: release 1.0's RTL, model, bench and design descriptions with eco/release_1_1.patch applied, in `build/release_1_1/src` |
-| `make release-group-eco`, `make release-top-eco` | release 1.1's functional ECO on release 1.0's routed databases (synthesis of the patched RTL, the changed cones copied in, new flops in the scan chains, global placement of the new cells with every kept cell locked, routing, antenna diodes by script; timing fix rounds on sign-off's extraction, four for the partition, build/release_1_1/rwv_group/fix_4, and one for the top, build/release_1_1/rwv_top/fix; report) |
+| `make release-group-eco`, `make release-top-eco` | release 1.1's functional ECO on release 1.0's routed databases (synthesis of the patched RTL, the changed cones copied in, new flops in the scan chains, global placement of the new cells with every kept cell locked, routing, antenna diodes by script; timing fix rounds on sign-off's extraction, four for the partition, build/release_1_1/rwv_group/fix_4, and one for the top, build/release_1_1/rwv_top/fix, then the top's clock balance against the 1.1 partition, build/release_1_1/rwv_top/clock; report) |
 | `make release-signoff` | both levels of release 1.1 from release 1.0's databases, `signoff run --record` on each 1.1 configuration and the own checks, under `build/release_1_1` |
 | `make release-handoff` | release 1.1's hand-off views and their read-back, as `make handoff` and `make handoff-readback`, in `build/release_1_1/handoff` |
 | `make release-extra-decks-group`, `make release-extra-decks-top` | the kit's extra DRC rule decks on a level's 1.1 layout, which its sign-off configuration leaves out (`signoff run --only drc` on a copy of the configuration with `extra_rules = true`) |
