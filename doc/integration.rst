@@ -774,14 +774,40 @@ on any of the 5,855 reset nets.
    * - 10, 15
      - 1,798
 
-The 16 chains of release 1.1 hold 28,729 scan flops. Both levels of
-release 1.1 give ``SIGNOFF PASS`` (release_1_1_signoff_4), but it is not
-signed off as a whole, since our flat timing of the 1.1 top reads an arrival spread of 0.723 ns against 0.7 ns at the
-slow corner, up to a flop that the partition's timing fix put behind clock
-skew buffers, and test capture misses hold by 0.009 ns at the fast corner
-on two FIFO-to-framer endpoints. A chip that takes release 1.1 must take
-the chain lengths above and the clock figures of the views of its
-signed-off run.
+The 16 chains of release 1.1 hold 28,729 scan flops.
+
+Release 1.1's top has a clock balance stage of its own after its ECO
+(flow/release_1_1/top_clock.tcl, run release_1_1_top_eco_4), since the
+partition's ECO put new flops behind later clock leaves and changed the
+timing between the rck and core sides of its FIFOs:
+
+* Each queue bank's own clock buffer is a delay cell
+  (``sg13g2_dlygate4sd1_1``) instead of ``sg13g2_buf_4``, so that its
+  ``A_CLK`` (4.461 and 4.471 ns late at the slow corner) is no earlier than
+  the top's earliest flop (4.427 ns). Release 1.0 set the banks about 0.2 ns
+  before the top's flops; they had become the earliest ``clk_core`` sinks
+  (4.376 ns) and set the spread. The read path keeps 1.05 ns of setup slack.
+* Each partition's ``scan_clk`` pin has a buffer beside it, which puts the
+  pin 0.105 to 0.133 ns after its ``clk_core`` pin at the fast corner and
+  0.144 to 0.220 ns at the slow corner, where release 1.0's ECO aimed at
+  0.03 ns. In a test capture cycle the 1.1 partition's FIFO-to-framer
+  paths want the scan pin later, its FIFO read pointer synchronizers want
+  it earlier, and at the fast corner the window of both is widest near
+  0.12 ns.
+
+Our flat timing of the 1.1 top on the layouts of release_1_1_signoff_5
+then reads an insertion of 5.098 ns and a spread of 0.671 ns late at the
+slow corner (2.332 and 0.456 ns at the fast corner), and test capture holds
++0.045 ns (slow) and +0.037 ns (fast); every setup and hold row of the
+functional mode reads as on release_1_1_signoff_4's layout.
+
+Both levels of release 1.1 give ``SIGNOFF PASS`` on these layouts
+(release_1_1_signoff_4 for the partition, release_1_1_signoff_5 for the
+top), the partition also with the release bars; the top's run with the
+release bars had not ended when this was written. A chip that takes
+release 1.1 must take the chain lengths above and the clock figures of the
+views of its signed-off run. The known limits below are release 1.0's;
+release 1.1's figures are in the README's "Release 1.1".
 
 * The least setup slack of the top is +0.004 ns at the slow corner, on the
   AHB-Lite port path from ``ahb_haddr[10]`` into

@@ -17,28 +17,33 @@ RTL, and its new cases fail on release 1.0's (runs/release_1_1_bench.rst).
 The ECOs copy the changed cones into release 1.0's routed databases,
 place only the new cells, stitch the 362 new flops into the partition's
 chains and route (runs/release_1_1_eco_7.rst,
-runs/release_1_1_top_eco_3.rst). The partition's four timing fix rounds
-end at +0.109 ns of setup at the slow corner. The sign-offs end ``SIGNOFF
-PASS rwv_group-1.1: 30 passed`` and ``SIGNOFF PASS rwv_top-1.1: 31
-passed`` (run release_1_1_signoff_4).
+runs/release_1_1_top_eco_4.rst). The partition's four timing fix rounds
+end at +0.109 ns of setup at the slow corner. The top's last stage
+balances its clocks against the 1.1 partition: the queue banks' clock
+buffers become delay cells, so that no bank clocks before the top's
+earliest flop, and each partition's ``scan_clk`` pin gets a buffer that
+puts it 0.105 to 0.133 ns after its ``clk_core`` pin at the fast corner
+(doc/integration.rst, "Status and known limits"). The sign-offs end
+``SIGNOFF PASS rwv_group-1.1: 30 passed`` (run release_1_1_signoff_4) and
+``SIGNOFF PASS rwv_top-1.1: 31 passed`` (run release_1_1_signoff_5), and
+the partition's run with the release bars ``SIGNOFF PASS rwv_group-1.1:
+31 passed``. Our own checks pass on the final layouts: X check, scan
+shift, lane report, and flat timing (insertion 5.098 ns and spread
+0.671 ns at the slow corner; test capture hold +0.037 ns at the fast
+corner).
 The bench lowers both resets 24 ns after time zero, so that a flop behind a
 gated clock is cleared from any initial state in simulation too
 (doc/verification.rst, "Known misses").
 
-Release 1.1 is not signed off as a whole, since our flat timing check
-still misses, and ``--release`` was not run on its configurations. These
-stay open:
+Release 1.1 is not released yet. These stay open:
 
-* Our flat timing of the 1.1 top (release_1_1_signoff_4) reads an arrival
-  spread of 0.723 ns against 0.7 ns at the slow corner, up to a flop that
-  the partition's timing fix put behind clock skew buffers (the insertion,
-  5.098 ns, is within 5.1 ns), and in test capture a hold miss of 0.009 ns
-  at the fast corner on two FIFO-to-framer endpoints that the partition
-  alone meets by +0.005 ns (signoff/pending, ``flat_timing-1.1``).
+* The top's run with the release bars (``--release``) was started on the
+  final top and had not ended when these notes were written
+  (runs/release_1_1_signoff_5.rst).
 * The kit's extra DRC rule decks passed on the final partition (862
-  rules, 1,722 s on four threads). On the final top three of six decks
-  ended with no marker and the rest had not ended, so they have no
-  verdict.
+  rules, 1,722 s on four threads). On the final top one of six decks
+  ended with no marker before the run was stopped, so they have no
+  verdict on the top.
 
 The hand-off views of 1.1 are written by ``make release-handoff``, which
 read every one back (21 passed, 0 failed). Its lane report is

@@ -325,3 +325,12 @@ did not produce the figure.
      - 0
      - 0 (detailed router)
      - -
+   * - release_1_1_signoff_5
+     - both levels, release 1.1
+     - sign-off of release_1_1_top_eco_4 with --record: SIGNOFF PASS rwv_top-1.1 (31 passed); own checks all pass (flat spread 0.671 ns, capture hold +0.037 ns); hand-off read back; the partition with --release: SIGNOFF PASS rwv_group-1.1 (31 passed)
+     - 0 top (latches; +0.051 on flops)
+     - 0
+     - +0.066 top (func), +0.078 (shift)
+     - -
+     - 0 top (main deck)
+     - 609,816 top

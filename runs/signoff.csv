@@ -52,7 +52,7 @@ rwv_top-1.1,bench_fail_latency_cycles,9
 rwv_top-1.1,bench_rewrite_cycles,1
 rwv_top-1.1,bench_toggle_burst0_cycles,2.167
 rwv_top-1.1,bench_toggle_burst2_cycles,2.071
-rwv_top-1.1,cell_area_um2,609753
+rwv_top-1.1,cell_area_um2,609816
 rwv_top-1.1,core_area_um2,1.52504e+07
 rwv_top-1.1,die_area_um2,1.55251e+07
 rwv_top-1.1,excepted_endpoints,230
@@ -60,8 +60,8 @@ rwv_top-1.1,exceptions,15
 rwv_top-1.1,hold_slack_ns,0.066152
 rwv_top-1.1,max_delays_ns,25
 rwv_top-1.1,period_ns,8.333
-rwv_top-1.1,power_mw,250.023
+rwv_top-1.1,power_mw,250.017
 rwv_top-1.1,setup_slack_ns,0
 rwv_top-1.1,synth_cells,36772
 rwv_top-1.1,timed_endpoints,20275
-rwv_top-1.1,wire_length_um,2.58861e+06
+rwv_top-1.1,wire_length_um,2.58865e+06

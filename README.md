@@ -49,8 +49,9 @@ runs/signoff.csv. What stays open is listed below and in
 doc/release_notes.rst.
 
 Release 1.1, a functional ECO on release 1.0, gives `SIGNOFF PASS` at
-both levels, but our flat timing check still misses, so it is not signed
-off as a whole: see "Release 1.1" below.
+both levels, and our own checks pass on it, flat timing included; the
+top's run with the release bars and its extra DRC decks are still open:
+see "Release 1.1" below.
 
 Not run: the kit's extra DRC rule decks. Both levels' sign-off
 configurations leave them out (`decks.extra_rules = false`), as the
@@ -122,24 +123,30 @@ signoff/rwv_top_1_1.toml, with the same locked limits.
 
 Where it stands. The 1.1 bench passes its eleven runs on the 1.1 RTL, and
 nine of them fail on release 1.0's (runs/release_1_1_bench.rst). The ECOs
-(runs/release_1_1_eco_7.rst, runs/release_1_1_top_eco_3.rst) add 16,771
+(runs/release_1_1_eco_7.rst, runs/release_1_1_top_eco_4.rst) add 16,771
 cells to the partition and remove 4,961, stitch its 362 new flops into the
 chains (1,550, 1,550, 1,549 and 1,549 flops), and route clean with no
-antenna violation; the top's ECO adds 34 cells and removes 10 and now
-carries the 1.1 partition abstract. The partition's four timing fix rounds
-end at +0.109 ns. Both sign-offs pass: `SIGNOFF PASS rwv_group-1.1: 30
-passed` and `SIGNOFF PASS rwv_top-1.1: 31 passed`
-(runs/release_1_1_signoff_4.rst); the top's `macros` and `gatesim`, which
-failed in release_1_1_signoff_3, pass with the 1.1 abstract in its
-database and the bench's new reset start (doc/verification.rst, "Known
-misses"). The [frozen] tables of both levels pass,
-so pins, pin order, outline, placement and clock tree are release 1.0's
-but for the listed cells.
+antenna violation; the top's ECO adds 39 cells and removes 10 and carries
+the 1.1 partition abstract. The partition's four timing fix rounds end at
++0.109 ns. The top's last stage balances its clocks against the 1.1
+partition: the queue banks' clock buffers become delay cells so that no
+bank clocks before the top's earliest flop, and each partition's
+`scan_clk` pin gets a buffer that puts it 0.105 to 0.133 ns after its
+`clk_core` pin at the fast corner, for test capture between the rck and
+core sides of the FIFOs. Both sign-offs pass: `SIGNOFF PASS
+rwv_group-1.1: 30 passed` (runs/release_1_1_signoff_4.rst) and `SIGNOFF
+PASS rwv_top-1.1: 31 passed` (runs/release_1_1_signoff_5.rst), and with
+the release bars `SIGNOFF PASS rwv_group-1.1: 31 passed`. Our own checks
+pass on these layouts, flat timing included. The [frozen] tables of both
+levels pass, so pins, pin order, outline, placement and clock tree are
+release 1.0's but for the listed cells.
 
 Before and after, for every figure of the targets table above. Release
 1.0's figures are make_signoff_1's (commit a675d68). Release 1.1's
-come from release_1_1_signoff_4 (layouts of release_1_1_eco_7 and
-release_1_1_top_eco_3, commits b7b123b and c8bf86f), own checks included.
+partition figures come from release_1_1_signoff_4 (layout of
+release_1_1_eco_7, commit b7b123b), and its top and flat figures from
+release_1_1_signoff_5 (layout of release_1_1_top_eco_4, commit fe9e3f3),
+own checks included.
 
 | target | the specification's limit | release 1.0 | release 1.1 |
 |---|---|---|---|
@@ -150,8 +157,8 @@ release_1_1_top_eco_3, commits b7b123b and c8bf86f), own checks included.
 | setup, top (sign-off, slow) | 0 | +0.004 ns | 0 at the four lockup latches that borrow 0.008 ns; +0.051 ns on flop and port paths (`ahb_haddr[2]` to `u_ahb_regs.count_select[3]`) |
 | hold, top (sign-off, fast) | 0 | +0.066 ns func, +0.087 ns shift | +0.066 ns func, +0.078 ns shift |
 | clk_core insertion, flat across both levels | 5.1 ns | 4.791 ns slow | 5.098 ns slow |
-| clk_core skew across the hierarchy | 0.7 ns | 0.417 ns slow, 0.319 ns fast | 0.723 ns slow (pending), 0.481 ns fast |
-| setup and hold, flat across both levels | 0 | +0.004 ns setup, +0.051 ns hold; test capture +0.027 ns hold | 0 setup at the lockup latches, +0.051 ns on hclk ports, +0.051 ns hold (fast); test capture -0.009 ns hold at the fast corner on two FIFO-to-framer endpoints (pending) |
+| clk_core skew across the hierarchy | 0.7 ns | 0.417 ns slow, 0.319 ns fast | 0.671 ns slow, 0.456 ns fast |
+| setup and hold, flat across both levels | 0 | +0.004 ns setup, +0.051 ns hold; test capture +0.027 ns hold | 0 setup at the lockup latches, +0.051 ns on hclk ports, +0.051 ns hold (fast); test capture +0.045 ns hold (slow), +0.037 ns (fast) |
 | rck insertion to the capture flops | 1.0 ns | 0.593 ns at the top (slow) | 0.593 ns (slow) |
 | lane data minus rck at the capture flops | within +/-0.4 ns | +0.058 to +0.257 ns slow, +0.041 to +0.111 ns fast | +0.057 to +0.262 ns slow, +0.041 to +0.112 ns fast, all 128 (doc/lane_report_1_1.rst) |
 | partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 44,946 | 51,781 (sign-off's size check: 40,395 buffers and ties aside) |
@@ -160,27 +167,23 @@ release_1_1_top_eco_3, commits b7b123b and c8bf86f), own checks included.
 | static IR drop, partition | 2% | VDD 0.076%, VSS 0.049% | VDD 0.081%, VSS 0.052% |
 | static IR drop, top | 1% | VDD 0.181%, VSS 0.149% | VDD 0.17% (2.02 mV), VSS 0.15% (1.78 mV) |
 | partition power, workload (typical corner) | | 45.9 mW | 52.1 mW |
-| top power, workload (typical corner) | | 225.5 mW | 250.0 mW (sign-off's figure, each partition counted with its own run's 52.1 mW) |
+| top power, workload (typical corner) | | 225.5 mW | 250.0 mW (sign-off's figure, each partition counted with its partition run's 52.1 mW) |
 | line and branch coverage | 90% | partition 99.8% and 99.6%, top 99.7% and 99.6% | partition 99.9% and 99.2%, top 99.7% and 99.4% |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | partition 26 of 30 and 19 of 20; top 26 of 30 and 20 of 20 |
 
-What stays open in 1.1 (signoff/pending has the row of the flat timing miss):
+What stays open in 1.1 (signoff/pending is empty):
 
-- our flat timing of the top (release_1_1_signoff_4): at the slow corner
-  the `clk_core` arrivals spread over 0.723 ns against 0.7 ns, up to a new
-  flop of the partition behind the clock skew buffers of its fix rounds
-  (insertion 5.098 ns, within 5.1 ns); and in test capture at the fast
-  corner, hold misses by 0.009 ns on two FIFO-to-framer endpoints, which
-  the partition alone meets by +0.005 ns
-- `--release` was not run on either 1.1 configuration
+- the top's run with the release bars (`--release`) was started on the
+  final top (runs/release_1_1_signoff_5.rst) and had not ended when this
+  was written
 - the kit's extra DRC rule decks passed on the final partition (862 rules,
-  runs/release_1_1_signoff_4.rst); on the final top three of six decks
-  ended with no marker and the rest had not ended, so they have no verdict
+  runs/release_1_1_signoff_4.rst); on the final top one of six decks
+  ended with no marker before the run was stopped for the top's
+  `--release` run, so they have no verdict on the top
 
 The hand-off views of 1.1 (`make release-handoff`, in
 `build/release_1_1/handoff`) were written from these layouts and read back
-(21 passed, 0 failed), for a chip team that wants to integrate ahead of
-sign-off; they carry the misses above.
+(21 passed, 0 failed; runs/release_1_1_signoff_5.rst).
 
 ## Using it
 
