@@ -756,11 +756,12 @@ for the scan chains. The partition's ECO (release_1_1_eco_7) grew its four
 chains from 1,460, 1,460, 1,460 and 1,458 flops to 1,550, 1,550, 1,549 and
 1,549, so each top chain is 89 to 91 flops longer in its partition's part.
 Our scan shift check shifts all 16 chains of the 1.1 top
-(release_1_1_top_eco_3 on that partition) in 2,056 ``scan_clk`` cycles,
-with the first bit out of each chain after exactly its length and no edge
-on any of the 5,855 reset nets.
+(release_1_1_top_eco_3 on that partition, and again on the final
+release_1_1_top_eco_4 in release_1_1_signoff_5) in 2,056 ``scan_clk``
+cycles, with the first bit out of each chain after exactly its length and
+no edge on any of the 5,855 reset nets.
 
-.. list-table:: Release 1.1 chain lengths, from our scan shift check on release_1_1_top_eco_3
+.. list-table:: Release 1.1 chain lengths, from our scan shift check on release_1_1_top_eco_3 and release_1_1_top_eco_4
    :header-rows: 1
 
    * - chains
@@ -803,8 +804,7 @@ functional mode reads as on release_1_1_signoff_4's layout.
 
 Both levels of release 1.1 give ``SIGNOFF PASS`` on these layouts
 (release_1_1_signoff_4 for the partition, release_1_1_signoff_5 for the
-top), the partition also with the release bars; the top's run with the
-release bars had not ended when this was written. A chip that takes
+top), and both also with the release bars. A chip that takes
 release 1.1 must take the chain lengths above and the clock figures of the
 views of its signed-off run. The known limits below are release 1.0's;
 release 1.1's figures are in the README's "Release 1.1".

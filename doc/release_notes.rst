@@ -26,8 +26,8 @@ puts it 0.105 to 0.133 ns after its ``clk_core`` pin at the fast corner
 (doc/integration.rst, "Status and known limits"). The sign-offs end
 ``SIGNOFF PASS rwv_group-1.1: 30 passed`` (run release_1_1_signoff_4) and
 ``SIGNOFF PASS rwv_top-1.1: 31 passed`` (run release_1_1_signoff_5), and
-the partition's run with the release bars ``SIGNOFF PASS rwv_group-1.1:
-31 passed``. Our own checks pass on the final layouts: X check, scan
+the runs with the release bars ``SIGNOFF PASS rwv_group-1.1: 31 passed``
+and ``SIGNOFF PASS rwv_top-1.1: 32 passed`` (the same record). Our own checks pass on the final layouts: X check, scan
 shift, lane report, and flat timing (insertion 5.098 ns and spread
 0.671 ns at the slow corner; test capture hold +0.037 ns at the fast
 corner).
@@ -37,13 +37,15 @@ gated clock is cleared from any initial state in simulation too
 
 Release 1.1 is not released yet. These stay open:
 
-* The top's run with the release bars (``--release``) was started on the
-  final top and had not ended when these notes were written
-  (runs/release_1_1_signoff_5.rst).
 * The kit's extra DRC rule decks passed on the final partition (862
-  rules, 1,722 s on four threads). On the final top one of six decks
-  ended with no marker before the run was stopped, so they have no
-  verdict on the top.
+  rules, 1,722 s on four threads). On the final top four of six decks
+  ended with no marker, and the other two, the latch-up deck among them,
+  had not ended after 85 minutes, so they have no verdict on the top
+  (runs/release_1_1_signoff_5.rst).
+* The databases come from an empty-build run of the ECO stages as they
+  stood then, with the later fix rounds and the top's clock balance run on
+  that build as stages of their own; one rebuild of the final stages from
+  an empty ``build/`` has not been run.
 
 The hand-off views of 1.1 are written by ``make release-handoff``, which
 read every one back (21 passed, 0 failed). Its lane report is

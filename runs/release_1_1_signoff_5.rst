@@ -113,8 +113,23 @@ on the layout of release_1_1_eco_7, 7,849 s::
     SIGNOFF PASS rwv_group-1.1: 31 passed; not applicable: rebuilt, levels, faults
 
 The top: ``signoff run signoff/rwv_top_1_1.toml --release -j 7`` on the
-layout of release_1_1_top_eco_4, started beside the end of the top's
-sign-off run above; it had not ended when this was written.
+layout of release_1_1_top_eco_4, started beside the last 17 minutes of the
+top's sign-off run above, 5,958 s::
+
+    PASS  frozen       7 of 7 items passed, 230 s
+    PASS  lvs          11 of 11 items passed, 3481 s
+    PASS  drc          3 of 3 items passed, 3794 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  macros       11 of 11 items passed, 5342 s
+    PASS  bench        20 of 20 items passed, 5405 s
+    PASS  gatesim      22 of 22 items passed, 5455 s
+    PASS  mutants      2 of 2 items passed, 5951 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rwv_top-1.1: 32 passed; not applicable: rebuilt, faults
+
+Its ``record`` check compared the run's figures with the ones that the
+sign-off run above had written to runs/signoff.csv.
 
 The kit's extra DRC decks on the top
 ------------------------------------
@@ -122,5 +137,10 @@ The kit's extra DRC decks on the top
 ``release-extra-decks-top``'s commands with ``-j 3`` on this layout, started
 beside the last hour of the top's sign-off and stopped after 30 minutes to
 give the top's ``--release`` run the cores: one of the six decks had ended
-(``Number of DRC errors for maximum rule set: 0``, 903 s), three were
-running and two had not started. They have no verdict on this layout.
+(``Number of DRC errors for maximum rule set: 0``, 903 s). A second run
+with ``-j 7``, started once the top's sign-off had ended, ran the kit's
+main deck again (its ``front``, ``back`` and ``wells`` parts, no marker in
+their reports) and four of the six extra decks to their end with ``Number
+of DRC errors for maximum rule set: 0`` (403 to 815 s each); the other two, the latch-up deck among them, had
+run for 85 minutes and had not ended when this was written. The top's
+extra decks have no verdict on this layout.

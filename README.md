@@ -49,9 +49,9 @@ runs/signoff.csv. What stays open is listed below and in
 doc/release_notes.rst.
 
 Release 1.1, a functional ECO on release 1.0, gives `SIGNOFF PASS` at
-both levels, and our own checks pass on it, flat timing included; the
-top's run with the release bars and its extra DRC decks are still open:
-see "Release 1.1" below.
+both levels, with the release bars too, and our own checks pass on it,
+flat timing included; the top's extra DRC decks are still open: see
+"Release 1.1" below.
 
 Not run: the kit's extra DRC rule decks. Both levels' sign-off
 configurations leave them out (`decks.extra_rules = false`), as the
@@ -136,7 +136,8 @@ bank clocks before the top's earliest flop, and each partition's
 core sides of the FIFOs. Both sign-offs pass: `SIGNOFF PASS
 rwv_group-1.1: 30 passed` (runs/release_1_1_signoff_4.rst) and `SIGNOFF
 PASS rwv_top-1.1: 31 passed` (runs/release_1_1_signoff_5.rst), and with
-the release bars `SIGNOFF PASS rwv_group-1.1: 31 passed`. Our own checks
+the release bars `SIGNOFF PASS rwv_group-1.1: 31 passed` and `SIGNOFF PASS
+rwv_top-1.1: 32 passed` (the same record). Our own checks
 pass on these layouts, flat timing included. The [frozen] tables of both
 levels pass, so pins, pin order, outline, placement and clock tree are
 release 1.0's but for the listed cells.
@@ -173,13 +174,15 @@ own checks included.
 
 What stays open in 1.1 (signoff/pending is empty):
 
-- the top's run with the release bars (`--release`) was started on the
-  final top (runs/release_1_1_signoff_5.rst) and had not ended when this
-  was written
 - the kit's extra DRC rule decks passed on the final partition (862 rules,
-  runs/release_1_1_signoff_4.rst); on the final top one of six decks
-  ended with no marker before the run was stopped for the top's
-  `--release` run, so they have no verdict on the top
+  runs/release_1_1_signoff_4.rst); on the final top four of six decks
+  ended with no marker, and the other two, the latch-up deck among them,
+  had not ended after 85 minutes, so they have no verdict on the top
+  (runs/release_1_1_signoff_5.rst)
+- the databases of 1.1 come from an empty-build run of the ECO stages as
+  they stood then, with the later fix rounds and the top's clock balance
+  run on that build as stages of their own; one rebuild of the final
+  stages from an empty `build/` has not been run
 
 The hand-off views of 1.1 (`make release-handoff`, in
 `build/release_1_1/handoff`) were written from these layouts and read back
