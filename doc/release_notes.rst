@@ -38,9 +38,9 @@ gated clock is cleared from any initial state in simulation too
 Release 1.1 is not released yet. These stay open:
 
 * The kit's extra DRC rule decks passed on the final partition (862
-  rules, 1,722 s on four threads). On the final top four of six decks
-  ended with no marker, and the other two, the latch-up deck among them,
-  had not ended after 85 minutes, so they have no verdict on the top
+  rules, 1,722 s on four threads). On the final top five of six decks
+  ended with no marker, and the latch-up deck had not ended after 110
+  minutes, so they have no verdict on the top
   (runs/release_1_1_signoff_5.rst).
 * The databases come from an empty-build run of the ECO stages as they
   stood then, with the later fix rounds and the top's clock balance run on

@@ -327,7 +327,7 @@ did not produce the figure.
      - -
    * - release_1_1_signoff_5
      - both levels, release 1.1
-     - sign-off of release_1_1_top_eco_4 with --record: SIGNOFF PASS rwv_top-1.1 (31 passed); own checks all pass (flat spread 0.671 ns, capture hold +0.037 ns); hand-off read back; with --release: SIGNOFF PASS rwv_group-1.1 (31 passed) and SIGNOFF PASS rwv_top-1.1 (32 passed); top extra decks 4 of 6 ended with no marker, 2 not ended
+     - sign-off of release_1_1_top_eco_4 with --record: SIGNOFF PASS rwv_top-1.1 (31 passed); own checks all pass (flat spread 0.671 ns, capture hold +0.037 ns); hand-off read back; with --release: SIGNOFF PASS rwv_group-1.1 (31 passed) and SIGNOFF PASS rwv_top-1.1 (32 passed); top extra decks 5 of 6 ended with no marker, the latch-up deck not ended
      - 0 top (latches; +0.051 on flops)
      - 0
      - +0.066 top (func), +0.078 (shift)

@@ -140,7 +140,8 @@ give the top's ``--release`` run the cores: one of the six decks had ended
 (``Number of DRC errors for maximum rule set: 0``, 903 s). A second run
 with ``-j 7``, started once the top's sign-off had ended, ran the kit's
 main deck again (its ``front``, ``back`` and ``wells`` parts, no marker in
-their reports) and four of the six extra decks to their end with ``Number
-of DRC errors for maximum rule set: 0`` (403 to 815 s each); the other two, the latch-up deck among them, had
-run for 85 minutes and had not ended when this was written. The top's
-extra decks have no verdict on this layout.
+their reports) and five of the six extra decks to their end with
+``Number of DRC errors for maximum rule set: 0`` (four in 403 to 815 s,
+the fifth in 4,768 s). The sixth, the latch-up deck (its ``LU`` rules),
+had run for 110 minutes and had not ended when this was written. The
+top's extra decks have no verdict on this layout.

@@ -175,9 +175,9 @@ own checks included.
 What stays open in 1.1 (signoff/pending is empty):
 
 - the kit's extra DRC rule decks passed on the final partition (862 rules,
-  runs/release_1_1_signoff_4.rst); on the final top four of six decks
-  ended with no marker, and the other two, the latch-up deck among them,
-  had not ended after 85 minutes, so they have no verdict on the top
+  runs/release_1_1_signoff_4.rst); on the final top five of six decks
+  ended with no marker, and the latch-up deck had not ended after 110
+  minutes, so they have no verdict on the top
   (runs/release_1_1_signoff_5.rst)
 - the databases of 1.1 come from an empty-build run of the ECO stages as
   they stood then, with the later fix rounds and the top's clock balance
