@@ -327,10 +327,19 @@ did not produce the figure.
      - -
    * - release_1_1_signoff_5
      - both levels, release 1.1
-     - sign-off of release_1_1_top_eco_4 with --record: SIGNOFF PASS rwv_top-1.1 (31 passed); own checks all pass (flat spread 0.671 ns, capture hold +0.037 ns); hand-off read back; with --release: SIGNOFF PASS rwv_group-1.1 (31 passed) and SIGNOFF PASS rwv_top-1.1 (32 passed); top extra decks 5 of 6 ended with no marker, the latch-up deck not ended
+     - sign-off of release_1_1_top_eco_4 with --record: SIGNOFF PASS rwv_top-1.1 (31 passed); own checks all pass (flat spread 0.671 ns, capture hold +0.037 ns); hand-off read back; with --release: SIGNOFF PASS rwv_group-1.1 (31 passed) and SIGNOFF PASS rwv_top-1.1 (32 passed); top extra decks pass (all six, latch-up deck 6,803 s)
      - 0 top (latches; +0.051 on flops)
      - 0
      - +0.066 top (func), +0.078 (shift)
      - -
      - 0 top (main deck)
      - 609,816 top
+   * - ci_trial_3
+     - CI
+     - .ci/run on a fresh clone of 2620c37 with an empty HOME: 11 passed, 0 failed, 2,149 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -142,6 +142,12 @@ with ``-j 7``, started once the top's sign-off had ended, ran the kit's
 main deck again (its ``front``, ``back`` and ``wells`` parts, no marker in
 their reports) and five of the six extra decks to their end with
 ``Number of DRC errors for maximum rule set: 0`` (four in 403 to 815 s,
-the fifth in 4,768 s). The sixth, the latch-up deck (its ``LU`` rules),
-had run for 110 minutes and had not ended when this was written. The
-top's extra decks have no verdict on this layout.
+the fifth in 4,768 s), and the sixth, the latch-up deck (its ``LU``
+rules), in 6,803 s with no marker either. The run ended in 7,566 s::
+
+    PASS  drc          3 of 3 items passed, 7563 s
+            note: density was not checked
+    SIGNOFF PARTIAL rwv_top-1.1 (not signed off): 1 passed; not run: ...
+
+So the kit's extra decks pass on the final top, as on the final
+partition (release_1_1_signoff_4); DRC density is not checked.

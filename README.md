@@ -49,9 +49,9 @@ runs/signoff.csv. What stays open is listed below and in
 doc/release_notes.rst.
 
 Release 1.1, a functional ECO on release 1.0, gives `SIGNOFF PASS` at
-both levels, with the release bars too, and our own checks pass on it,
-flat timing included; the top's extra DRC decks are still open: see
-"Release 1.1" below.
+both levels, with the release bars too, our own checks pass on it, flat
+timing included, and the kit's extra DRC decks pass on both final
+layouts: see "Release 1.1" below.
 
 Not run: the kit's extra DRC rule decks. Both levels' sign-off
 configurations leave them out (`decks.extra_rules = false`), as the
@@ -174,10 +174,10 @@ own checks included.
 
 What stays open in 1.1 (signoff/pending is empty):
 
-- the kit's extra DRC rule decks passed on the final partition (862 rules,
-  runs/release_1_1_signoff_4.rst); on the final top five of six decks
-  ended with no marker, and the latch-up deck had not ended after 110
-  minutes, so they have no verdict on the top
+- DRC density is not checked; the kit's extra DRC rule decks passed on
+  the final partition (862 rules, runs/release_1_1_signoff_4.rst) and on
+  the final top (all six decks, the latch-up deck in 6,803 s,
+  runs/release_1_1_signoff_5.rst)
   (runs/release_1_1_signoff_5.rst)
 - the databases of 1.1 come from an empty-build run of the ECO stages as
   they stood then, with the later fix rounds and the top's clock balance
