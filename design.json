@@ -98,7 +98,8 @@
       "+test=refrepeat +seed=8",
       "+test=arbitration +seed=7 +rck_phase_ps=1113",
       "+test=scan +seed=9",
-      "+test=dead_track +seed=10"
+      "+test=dead_track +seed=10",
+      "+test=stops +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

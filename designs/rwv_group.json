@@ -67,7 +67,8 @@
       "+test=framing +seed=2",
       "+test=reset +seed=5",
       "+test=refrepeat +seed=8",
-      "+test=dead_track +seed=10"
+      "+test=dead_track +seed=10",
+      "+test=stops +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

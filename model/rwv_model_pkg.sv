@@ -12,6 +12,11 @@ package rwv_model_pkg;
   localparam int TRACKS = 32;
   localparam int LATENCY_LIMIT = 12;
   localparam int LAST_SET_OFFSET = 14;
+  localparam int PAIR_CYCLES = 2342;
+  localparam int TIMEOUT_CYCLES = 64;
+  localparam int ECHO_PERIOD_LIMIT = 4095;
+  localparam int ECHO_SLACK = 256;
+  localparam logic [5:0] MISSED_FLAGS = 6'h3D;
 
   // flag bits
   localparam int FLAG_SYNDROME = 0;
@@ -333,6 +338,107 @@ package rwv_model_pkg;
       return allocation_cycle + longint'(LATENCY_LIMIT - age - 1) + longint'(distance) * longint'(set_time);
     endfunction
   endclass
+
+  // Owed verdicts as the echo side keeps them. Each track has four slots
+  // (set mod 4) with the echo tag and whether its set still owes a verdict.
+  // A header retires the set its slot held, and an echo that stops retires
+  // one slot per echo period plus ECHO_SLACK cycles, starting with the slot
+  // the next header would take. The period is measured only between two
+  // headers with no such retirement between them.
+  class owed_model;
+    bit owed[TRACKS][4];
+    int tag[TRACKS][4];
+    longint last_accept[TRACKS];
+    longint period[TRACKS];
+    bit running[TRACKS];
+    int next_slot[TRACKS];
+    longint due[TRACKS];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int t = 0; t < TRACKS; t++) begin
+        for (int k = 0; k < 4; k++) begin
+          owed[t][k] = 1'b0;
+          tag[t][k] = -1;
+        end
+        last_accept[t] = -1;
+        period[t] = PAIR_CYCLES;
+        running[t] = 1'b0;
+        next_slot[t] = 0;
+        due[t] = 64'h7FFF_FFFF_FFFF;
+      end
+    endfunction
+
+    // tag test of the framer
+    function bit held(int track, logic [7:0] set_number);
+      return tag[track][set_number[1:0]] == int'(set_number);
+    endfunction
+
+    function bit owes(int track, logic [7:0] set_number);
+      return held(track, set_number) && owed[track][set_number[1:0]];
+    endfunction
+
+    // an open of the set takes its verdict; returns whether it was owed
+    function bit take(int track, logic [7:0] set_number);
+      if (!owes(track, set_number))
+        return 1'b0;
+      owed[track][set_number[1:0]] = 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit any_owed();
+      for (int t = 0; t < TRACKS; t++)
+        for (int k = 0; k < 4; k++)
+          if (owed[t][k])
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Accepted header. Returns the set retired as missed, or -1.
+    function int accept(int track, logic [7:0] set_number, longint cycle);
+      int slot;
+      int missed;
+      slot = int'(set_number[1:0]);
+      missed = owed[track][slot] ? tag[track][slot] : -1;
+      owed[track][slot] = 1'b1;
+      tag[track][slot] = int'(set_number);
+      if (running[track])
+        period[track] = (cycle - last_accept[track] > ECHO_PERIOD_LIMIT) ? ECHO_PERIOD_LIMIT
+                                                                         : cycle - last_accept[track];
+      running[track] = 1'b1;
+      last_accept[track] = cycle;
+      next_slot[track] = (slot + 1) % 4;
+      due[track] = cycle + period[track] + ECHO_SLACK;
+      return missed;
+    endfunction
+
+    // Echo time-out, in a cycle with no accepted header. Returns the set
+    // retired as missed, or -1. The retired slot's tag stays.
+    function int time_out(int track, longint cycle, output int slot);
+      int missed;
+      slot = -1;
+      if (cycle != due[track])
+        return -1;
+      slot = next_slot[track];
+      missed = owed[track][slot] ? tag[track][slot] : -1;
+      owed[track][slot] = 1'b0;
+      next_slot[track] = (slot + 1) % 4;
+      running[track] = 1'b0;
+      due[track] = cycle + period[track] + ECHO_SLACK;
+      return missed;
+    endfunction
+  endclass
+
+  // A header found during a dead count one to three sets past the set in
+  // progress closes that set as a dead pair.
+  function automatic bit relock_closes(logic [7:0] found_set, logic [7:0] in_progress);
+    logic [7:0] ahead;
+    ahead = found_set - in_progress;
+    return ahead >= 8'd1 && ahead <= 8'd3;
+  endfunction
 
   // expected report of a pair from what was written and what was read
   function automatic logic [5:0] verdict_flags(bit syndrome, int mismatches, int threshold, bit no_reference,

@@ -285,10 +285,11 @@ module rwv_ahb_regs
     end
   end
 
-  // The resend during and after a core reset counts as busy, so that 0
-  // always means the shadows hold what the registers read.
+  // The core's reset and the resend after it count as busy, so that 0
+  // always means the shadows hold what the registers read. The pending
+  // flag takes the reset a cycle late, so the reset status counts itself.
   assign config_busy = config_pending || config_write || config_phase == CONFIG_LOAD
-                       || config_phase == CONFIG_REQUEST;
+                       || config_phase == CONFIG_REQUEST || core_in_reset;
 
   // Holding register, loaded one cycle before the request rises. hresetn
   // must not clear it: the core may be loading from it when hresetn falls.

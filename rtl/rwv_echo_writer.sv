@@ -4,6 +4,9 @@
 // is accepted, the slot of set mod 4 is retagged and the 240 data words that
 // follow are packed four at a time into bank words, written to bank (set mod 4)
 // at {track, word}. The next header is expected right after them.
+// Each tagged pair owes a verdict until the framer opens a pair of its set.
+// When its slot is retagged, or its track's echo has stopped for a period,
+// a pair that still owes one is passed to the verdict stage as missed.
 module rwv_echo_writer
   import rwv_pkg::*;
 (
@@ -20,7 +23,15 @@ module rwv_echo_writer
   output logic [7:0][3:0][5:0] echo_words,
   output logic [3:0]           bank_write,
   output logic [3:0][8:0]      bank_write_address,
-  output logic [3:0][63:0]     bank_write_data
+  output logic [3:0][63:0]     bank_write_data,
+  input  logic [7:0]           pair_open,
+  input  logic [7:0][7:0]      pair_set,
+  input  logic [7:0]           open_claim,
+  input  logic [7:0][7:0]      open_set,
+  output logic [7:0][3:0]      tag_owed,
+  output logic [7:0]           miss_valid,
+  output logic [7:0][7:0]      miss_set,
+  input  logic [7:0]           miss_taken
 );
 
   localparam int BANK_WORDS = DATA_PAIRS / 4;
@@ -310,6 +321,108 @@ module rwv_echo_writer
         end
       end
     end
+  end
+
+  // Owed verdicts. A slot is retired when a new header retags it, or when
+  // the track's echo period has passed by 256 cycles with no header, which
+  // retires the slot after the last one in set order. The retired set waits
+  // one cycle in miss_set, because a framer open claimed in that cycle
+  // still takes it, and then goes to the verdict stage.
+  localparam int PAIR_CYCLES = 2342;
+  localparam int PERIOD_SLACK = 255;
+
+  for (genvar track = 0; track < 8; track++) begin : g_owed
+    logic [3:0]  owed;
+    logic        retire;
+    logic        check;
+    logic        missed;
+    logic [7:0]  missed_set;
+    logic [3:0]  opened;
+    logic [12:0] echo_idle;
+    logic [11:0] echo_period;
+    logic        echo_running;
+    logic [1:0]  virtual_slot;
+    logic        echo_due;
+    logic [1:0]  retire_slot;
+    logic        cancel;
+
+    always_comb begin
+      for (int slot = 0; slot < 4; slot++) begin
+        opened[slot] = tag_valid[track][slot]
+                       && (pair_open[track] && pair_set[track] == tag_set[track][slot]
+                           || open_claim[track] && open_set[track] == tag_set[track][slot]);
+      end
+    end
+
+    assign echo_due = !accept[track] && echo_idle == 13'(echo_period) + 13'(PERIOD_SLACK);
+    assign retire_slot = accept[track] ? candidate_set[track][1:0] : virtual_slot;
+    assign retire = (accept[track] || echo_due) && owed[retire_slot] && !opened[retire_slot];
+    assign cancel = pair_open[track] && pair_set[track] == missed_set
+                    || open_claim[track] && open_set[track] == missed_set;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        echo_idle <= '0;
+        echo_period <= 12'(PAIR_CYCLES);
+        echo_running <= 1'b0;
+        virtual_slot <= '0;
+      end else if (accept[track]) begin
+        echo_idle <= '0;
+        if (echo_running) begin
+          echo_period <= echo_idle[12] || &echo_idle[11:0] ? '1 : echo_idle[11:0] + 1'b1;
+        end
+        echo_running <= 1'b1;
+        virtual_slot <= candidate_set[track][1:0] + 1'b1;
+      end else if (echo_due) begin
+        echo_idle <= '0;
+        echo_running <= 1'b0;
+        virtual_slot <= virtual_slot + 1'b1;
+      end else begin
+        echo_idle <= echo_idle + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        owed <= '0;
+      end else begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (accept[track] && candidate_set[track][1:0] == 2'(slot)) begin
+            owed[slot] <= 1'b1;
+          end else if (opened[slot] || echo_due && virtual_slot == 2'(slot)) begin
+            owed[slot] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        check <= 1'b0;
+        missed <= 1'b0;
+        missed_set <= '0;
+      end else begin
+        check <= retire;
+        if (retire) begin
+          missed_set <= tag_set[track][retire_slot];
+        end
+
+        if (check && !cancel) begin
+          missed <= 1'b1;
+        end else if (miss_taken[track]) begin
+          missed <= 1'b0;
+        end
+      end
+    end
+
+    assign tag_owed[track] = owed;
+    assign miss_valid[track] = missed;
+    assign miss_set[track] = missed_set;
+
+    // The verdict stage takes a missed pair within a few cycles, and slots
+    // retire a pair time apart.
+    miss_not_lost: assert property (@(posedge clk) disable iff (!rst_n)
+      !(retire && (check || missed)));
   end
 
   written_words_in_range: assert property (@(posedge clk) disable iff (!rst_n) written_words[word_track] <= 6'(BANK_WORDS));

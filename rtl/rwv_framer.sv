@@ -3,8 +3,10 @@
 // header. Unlocked, or after a lost header, any window that passes starts a
 // pair; locked, the header is expected 3,904 bits after the previous one,
 // and a failed one still opens a pair numbered previous + 1 with HEADER_LOST.
+// Only a set that still owes its verdict is opened by count, and a pair
+// framed again from a header of a set that already has its verdict is quiet.
 // When a locked track times out, one truncated pair per measured pair period
-// is sent for the sets still written to it, until a valid bit comes back.
+// is sent for the sets that still owe their verdicts, until a relock.
 module rwv_framer
   import rwv_pkg::*;
 (
@@ -17,6 +19,7 @@ module rwv_framer
   output logic            entry_pop,
   input  logic [3:0]      tag_valid,
   input  logic [3:0][7:0] tag_set,
+  input  logic [3:0]      tag_owed,
   output logic            pair_open,
   output logic [7:0]      pair_set,
   output logic            pair_header_lost,
@@ -27,7 +30,10 @@ module rwv_framer
   output logic [7:0]      byte_a,
   output logic [7:0]      byte_b,
   output logic            pair_close,
-  output logic            pair_truncated
+  output logic            pair_truncated,
+  output logic            pair_quiet,
+  output logic            open_claim,
+  output logic [7:0]      open_set
 );
 
   localparam int HEADER_BITS = 64;
@@ -222,6 +228,43 @@ module rwv_framer
     end
   end
 
+  // Verdict owed for a set held in a tag. The claim of the last cycle counts
+  // too, since the echo writer clears the owed bit a cycle later.
+  function automatic logic owes(input logic [7:0] set_number, input logic [3:0] valid,
+                                input logic [3:0][7:0] sets, input logic [3:0] owed,
+                                input logic claimed, input logic [7:0] claimed_set);
+    return valid[set_number[1:0]] && sets[set_number[1:0]] == set_number && owed[set_number[1:0]]
+           && !(claimed && claimed_set == set_number);
+  endfunction
+
+  // the set that a count would open next
+  logic [7:0] next_set;
+  logic       next_reference;
+  logic       next_expected;
+
+  assign next_set = last_set + 1'b1;
+  assign next_reference = tag_valid[next_set[1:0]] && tag_set[next_set[1:0]] == next_set;
+  assign next_expected = owes(next_set, tag_valid, tag_set, tag_owed, open_claim, open_set);
+
+  // Tests of each header window against the count, made before the search
+  // picks a window, so that only a select waits for the search. A window
+  // that is accepted has passed its tag test, so its owed bit alone decides
+  // whether it is quiet.
+  logic [3:0] window_ahead;
+  logic [3:0] window_next;
+  logic [3:0] window_last;
+  logic [3:0] window_quiet;
+
+  for (genvar q = 0; q < 4; q++) begin : g_window_count
+    logic [7:0] ahead;
+
+    assign ahead = window_set[q] - next_set;
+    assign window_ahead[q] = ahead != '0 && ahead[7:2] == '0;
+    assign window_next[q] = window_set[q] == next_set;
+    assign window_last[q] = window_set[q] == last_set;
+    assign window_quiet[q] = !tag_owed[window_set[q][1:0]] || open_claim && open_set == window_set[q];
+  end
+
   // time-out
   logic expire;
   logic expire_close;
@@ -229,7 +272,7 @@ module rwv_framer
 
   assign expire = bit_count == 3'd0 && idle_cycles == 7'(TRUNCATE_CYCLES - 1);
   assign expire_close = expire && in_data[0];
-  assign expire_header = expire && locked && !in_data[0] && position != '0;
+  assign expire_header = expire && locked && !in_data[0] && next_expected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,8 +287,11 @@ module rwv_framer
   // Dead track. The period counter restarts on the registered open and
   // truncated close, to keep the header logic out of its load. A flywheel open
   // is stored a cycle late as well, so the stored count is the period minus
-  // one, and a dead pair is due when count_next reaches it.
+  // one, and a dead pair is due when count_next reaches it. A relock onto a
+  // later set closes the set in progress at once, since its own dead pair
+  // may not be due before the relock ends the count.
   logic        dead;
+  logic        dead_due;
   logic        dead_open;
   logic        flywheel_open;
   logic [11:0] period_count;
@@ -253,7 +299,8 @@ module rwv_framer
   logic [11:0] count_next;
 
   assign count_next = period_count + 1'b1;
-  assign dead_open = dead && bit_count == 3'd0 && count_next == period_last;
+  assign dead_due = dead && count_next == period_last;
+  assign dead_open = dead && next_expected && (relock ? window_ahead[relock_window] : dead_due);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,11 +309,11 @@ module rwv_framer
       period_count <= '0;
       period_last <= 12'(PAIR_CYCLES - 1);
     end else begin
-      flywheel_open <= decision;
+      flywheel_open <= decision_open;
 
       if (expire_close || expire_header) begin
         dead <= 1'b1;
-      end else if (bit_count != 3'd0) begin
+      end else if (relock || dead_due && !next_expected) begin
         dead <= 1'b0;
       end
 
@@ -276,7 +323,7 @@ module rwv_framer
         period_count <= count_next;
       end
 
-      if (!locked && bit_count != 3'd0) begin
+      if (!locked && !dead && bit_count != 3'd0) begin
         period_last <= 12'(PAIR_CYCLES - 1);
       end else if (flywheel_open) begin
         period_last <= period_count;
@@ -285,19 +332,27 @@ module rwv_framer
   end
 
   // events of this entry
-  logic [7:0] next_set;
-  logic       next_reference;
+  logic       decision_open;
+  logic       decision_drop;
   logic       close_now;
   logic       truncate_now;
   logic       open_now;
   logic       defer_open;
+  logic       decision_quiet;
+  logic       relock_quiet;
+  logic       relock_cut;
+  logic       relock_same;
 
-  assign next_set = last_set + 1'b1;
-  assign next_reference = tag_valid[next_set[1:0]] && tag_set[next_set[1:0]] == next_set;
-  assign close_now = last_bit || (relock && relock_in_data) || expire_close || expire_header || dead_open;
-  assign truncate_now = (relock && relock_in_data) || expire_close || expire_header || dead_open;
-  assign defer_open = relock && (last_bit || relock_in_data);
-  assign open_now = decision || (relock && !defer_open) || expire_header || dead_open;
+  assign decision_open = decision && (decision_good || next_expected);
+  assign decision_drop = decision && !decision_good && !next_expected;
+  assign decision_quiet = window_quiet[decision_window];
+  assign relock_quiet = window_quiet[relock_window];
+  assign relock_cut = relock && relock_in_data && !decision_drop;
+  assign relock_same = relock_cut && (decision_open ? window_next[relock_window] : window_last[relock_window]);
+  assign close_now = last_bit || relock_cut || expire_close || expire_header || dead_open;
+  assign truncate_now = relock_cut || expire_close || expire_header || dead_open;
+  assign defer_open = relock && (last_bit || relock_cut || dead_open);
+  assign open_now = decision_open || (relock && !defer_open) || expire_header || dead_open;
 
   // frame state
   logic [2:0]  bits_after_relock;
@@ -319,7 +374,7 @@ module rwv_framer
       if (relock) begin
         locked <= 1'b1;
         position <= 12'(HEADER_BITS) + 12'(bits_after_relock);
-      end else if (expire) begin
+      end else if (expire || decision_drop) begin
         locked <= 1'b0;
         position <= '0;
       end else if (locked && position_sum >= 13'(PAIR_BITS)) begin
@@ -338,9 +393,28 @@ module rwv_framer
         last_set <= window_set[relock_window];
       end else if (decision && decision_good) begin
         last_set <= window_set[decision_window];
-      end else if (decision || expire_header || dead_open) begin
+      end else if (decision_open || expire_header || dead_open) begin
         last_set <= next_set;
       end
+    end
+  end
+
+  // Every open claims its set, so the echo writer clears its owed bit. A
+  // quiet pair's close makes no verdict. The quiet bit of a deferred open is
+  // taken with its tag test. A header of the open pair's own set found in its
+  // data (a slip after an open by count) replaces that pair, so the cut pair
+  // is closed quietly and the new one gives the verdict.
+  logic quiet_deferred;
+
+  assign open_set = last_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_claim <= 1'b0;
+      quiet_deferred <= 1'b0;
+    end else begin
+      open_claim <= open_now || defer_open;
+      quiet_deferred <= relock_quiet && !relock_same;
     end
   end
 
@@ -375,6 +449,7 @@ module rwv_framer
       pair_reference <= 1'b0;
       pair_close <= 1'b0;
       pair_truncated <= 1'b0;
+      pair_quiet <= 1'b0;
       byte_valid <= 1'b0;
     end else begin
       pair_open <= open_now || open_deferred;
@@ -390,7 +465,7 @@ module rwv_framer
         pair_set <= window_set[decision_window];
         pair_header_lost <= 1'b0;
         pair_reference <= 1'b1;
-      end else if (decision || expire_header || dead_open) begin
+      end else if (decision_open || expire_header || dead_open) begin
         pair_set <= next_set;
         pair_header_lost <= 1'b1;
         pair_reference <= next_reference;
@@ -398,6 +473,18 @@ module rwv_framer
         pair_set <= window_set[relock_window];
         pair_header_lost <= 1'b0;
         pair_reference <= 1'b1;
+      end
+
+      if (open_deferred) begin
+        pair_quiet <= quiet_deferred;
+      end else if (relock_same) begin
+        pair_quiet <= 1'b1;
+      end else if (decision && decision_good) begin
+        pair_quiet <= decision_quiet;
+      end else if (decision_open || expire_header || dead_open) begin
+        pair_quiet <= 1'b0;
+      end else if (relock && !defer_open) begin
+        pair_quiet <= relock_quiet;
       end
     end
   end

@@ -234,7 +234,27 @@ module rwv_group
     .scan_en(scan_en)
   );
 
+  // framer events
+  logic [7:0]      pair_open;
+  logic [7:0][7:0] pair_set;
+  logic [7:0]      pair_header_lost;
+  logic [7:0]      pair_reference;
+  logic [7:0]      byte_next;
+  logic [7:0]      byte_valid;
+  logic [7:0][7:0] byte_index;
+  logic [7:0][7:0] byte_a;
+  logic [7:0][7:0] byte_b;
+  logic [7:0]      pair_close;
+  logic [7:0]      pair_truncated;
+  logic [7:0]      pair_quiet;
+  logic [7:0]      open_claim;
+  logic [7:0][7:0] open_set;
+
   // echo writer
+  logic [7:0][3:0]      tag_owed;
+  logic [7:0]           miss_valid;
+  logic [7:0][7:0]      miss_set;
+  logic [7:0]           miss_taken;
   logic [7:0][3:0]      tag_valid;
   logic [7:0][3:0][7:0] tag_set;
   logic [7:0][3:0]      tag_load;
@@ -257,21 +277,18 @@ module rwv_group
     .echo_words(echo_words),
     .bank_write(bank_write),
     .bank_write_address(bank_write_address),
-    .bank_write_data(bank_write_data)
+    .bank_write_data(bank_write_data),
+    .pair_open(pair_open),
+    .pair_set(pair_set),
+    .open_claim(open_claim),
+    .open_set(open_set),
+    .tag_owed(tag_owed),
+    .miss_valid(miss_valid),
+    .miss_set(miss_set),
+    .miss_taken(miss_taken)
   );
 
   // framers
-  logic [7:0]      pair_open;
-  logic [7:0][7:0] pair_set;
-  logic [7:0]      pair_header_lost;
-  logic [7:0]      pair_reference;
-  logic [7:0]      byte_next;
-  logic [7:0]      byte_valid;
-  logic [7:0][7:0] byte_index;
-  logic [7:0][7:0] byte_a;
-  logic [7:0][7:0] byte_b;
-  logic [7:0]      pair_close;
-  logic [7:0]      pair_truncated;
 
   rwv_framer u_framer0 (
     .clk(clk_core),
@@ -283,6 +300,7 @@ module rwv_group
     .entry_pop(fifo_pop[0]),
     .tag_valid(tag_valid[0]),
     .tag_set(tag_set[0]),
+    .tag_owed(tag_owed[0]),
     .pair_open(pair_open[0]),
     .pair_set(pair_set[0]),
     .pair_header_lost(pair_header_lost[0]),
@@ -293,7 +311,10 @@ module rwv_group
     .byte_a(byte_a[0]),
     .byte_b(byte_b[0]),
     .pair_close(pair_close[0]),
-    .pair_truncated(pair_truncated[0])
+    .pair_truncated(pair_truncated[0]),
+    .pair_quiet(pair_quiet[0]),
+    .open_claim(open_claim[0]),
+    .open_set(open_set[0])
   );
 
   rwv_framer u_framer1 (
@@ -306,6 +327,7 @@ module rwv_group
     .entry_pop(fifo_pop[1]),
     .tag_valid(tag_valid[1]),
     .tag_set(tag_set[1]),
+    .tag_owed(tag_owed[1]),
     .pair_open(pair_open[1]),
     .pair_set(pair_set[1]),
     .pair_header_lost(pair_header_lost[1]),
@@ -316,7 +338,10 @@ module rwv_group
     .byte_a(byte_a[1]),
     .byte_b(byte_b[1]),
     .pair_close(pair_close[1]),
-    .pair_truncated(pair_truncated[1])
+    .pair_truncated(pair_truncated[1]),
+    .pair_quiet(pair_quiet[1]),
+    .open_claim(open_claim[1]),
+    .open_set(open_set[1])
   );
 
   rwv_framer u_framer2 (
@@ -329,6 +354,7 @@ module rwv_group
     .entry_pop(fifo_pop[2]),
     .tag_valid(tag_valid[2]),
     .tag_set(tag_set[2]),
+    .tag_owed(tag_owed[2]),
     .pair_open(pair_open[2]),
     .pair_set(pair_set[2]),
     .pair_header_lost(pair_header_lost[2]),
@@ -339,7 +365,10 @@ module rwv_group
     .byte_a(byte_a[2]),
     .byte_b(byte_b[2]),
     .pair_close(pair_close[2]),
-    .pair_truncated(pair_truncated[2])
+    .pair_truncated(pair_truncated[2]),
+    .pair_quiet(pair_quiet[2]),
+    .open_claim(open_claim[2]),
+    .open_set(open_set[2])
   );
 
   rwv_framer u_framer3 (
@@ -352,6 +381,7 @@ module rwv_group
     .entry_pop(fifo_pop[3]),
     .tag_valid(tag_valid[3]),
     .tag_set(tag_set[3]),
+    .tag_owed(tag_owed[3]),
     .pair_open(pair_open[3]),
     .pair_set(pair_set[3]),
     .pair_header_lost(pair_header_lost[3]),
@@ -362,7 +392,10 @@ module rwv_group
     .byte_a(byte_a[3]),
     .byte_b(byte_b[3]),
     .pair_close(pair_close[3]),
-    .pair_truncated(pair_truncated[3])
+    .pair_truncated(pair_truncated[3]),
+    .pair_quiet(pair_quiet[3]),
+    .open_claim(open_claim[3]),
+    .open_set(open_set[3])
   );
 
   rwv_framer u_framer4 (
@@ -375,6 +408,7 @@ module rwv_group
     .entry_pop(fifo_pop[4]),
     .tag_valid(tag_valid[4]),
     .tag_set(tag_set[4]),
+    .tag_owed(tag_owed[4]),
     .pair_open(pair_open[4]),
     .pair_set(pair_set[4]),
     .pair_header_lost(pair_header_lost[4]),
@@ -385,7 +419,10 @@ module rwv_group
     .byte_a(byte_a[4]),
     .byte_b(byte_b[4]),
     .pair_close(pair_close[4]),
-    .pair_truncated(pair_truncated[4])
+    .pair_truncated(pair_truncated[4]),
+    .pair_quiet(pair_quiet[4]),
+    .open_claim(open_claim[4]),
+    .open_set(open_set[4])
   );
 
   rwv_framer u_framer5 (
@@ -398,6 +435,7 @@ module rwv_group
     .entry_pop(fifo_pop[5]),
     .tag_valid(tag_valid[5]),
     .tag_set(tag_set[5]),
+    .tag_owed(tag_owed[5]),
     .pair_open(pair_open[5]),
     .pair_set(pair_set[5]),
     .pair_header_lost(pair_header_lost[5]),
@@ -408,7 +446,10 @@ module rwv_group
     .byte_a(byte_a[5]),
     .byte_b(byte_b[5]),
     .pair_close(pair_close[5]),
-    .pair_truncated(pair_truncated[5])
+    .pair_truncated(pair_truncated[5]),
+    .pair_quiet(pair_quiet[5]),
+    .open_claim(open_claim[5]),
+    .open_set(open_set[5])
   );
 
   rwv_framer u_framer6 (
@@ -421,6 +462,7 @@ module rwv_group
     .entry_pop(fifo_pop[6]),
     .tag_valid(tag_valid[6]),
     .tag_set(tag_set[6]),
+    .tag_owed(tag_owed[6]),
     .pair_open(pair_open[6]),
     .pair_set(pair_set[6]),
     .pair_header_lost(pair_header_lost[6]),
@@ -431,7 +473,10 @@ module rwv_group
     .byte_a(byte_a[6]),
     .byte_b(byte_b[6]),
     .pair_close(pair_close[6]),
-    .pair_truncated(pair_truncated[6])
+    .pair_truncated(pair_truncated[6]),
+    .pair_quiet(pair_quiet[6]),
+    .open_claim(open_claim[6]),
+    .open_set(open_set[6])
   );
 
   rwv_framer u_framer7 (
@@ -444,6 +489,7 @@ module rwv_group
     .entry_pop(fifo_pop[7]),
     .tag_valid(tag_valid[7]),
     .tag_set(tag_set[7]),
+    .tag_owed(tag_owed[7]),
     .pair_open(pair_open[7]),
     .pair_set(pair_set[7]),
     .pair_header_lost(pair_header_lost[7]),
@@ -454,7 +500,10 @@ module rwv_group
     .byte_a(byte_a[7]),
     .byte_b(byte_b[7]),
     .pair_close(pair_close[7]),
-    .pair_truncated(pair_truncated[7])
+    .pair_truncated(pair_truncated[7]),
+    .pair_quiet(pair_quiet[7]),
+    .open_claim(open_claim[7]),
+    .open_set(open_set[7])
   );
 
   // Syndrome engine arbitration. A byte pair requests an engine in the cycle
@@ -637,6 +686,7 @@ module rwv_group
     .scan_en(scan_en),
     .pair_close(pair_close),
     .pair_truncated(pair_truncated),
+    .pair_quiet(pair_quiet),
     .pair_set(pair_set),
     .pair_header_lost(pair_header_lost),
     .byte_a(byte_a),
@@ -646,6 +696,9 @@ module rwv_group
     .close_count(close_count),
     .close_added(close_added),
     .close_reference(close_reference),
+    .miss_valid(miss_valid),
+    .miss_set(miss_set),
+    .miss_taken(miss_taken),
     .cfg_enable(cfg_enable),
     .cfg_threshold(cfg_threshold),
     .rpt_valid(rpt_valid),

@@ -3,7 +3,8 @@
 // mismatch count, the reference and the framer's flags, and is kept as the
 // track's pending verdict. The report register takes the oldest pending
 // failed verdict, else the oldest count-only one, so a report leaves in
-// cycle 4 of its pair when nothing else waits.
+// cycle 4 of its pair when nothing else waits. A missed pair from the echo
+// writer takes the pending register in a cycle with no close of its track.
 module rwv_verdict
   import rwv_pkg::*;
 (
@@ -12,6 +13,7 @@ module rwv_verdict
   input  logic                 scan_en,
   input  logic [7:0]           pair_close,
   input  logic [7:0]           pair_truncated,
+  input  logic [7:0]           pair_quiet,
   input  logic [7:0][7:0]      pair_set,
   input  logic [7:0]           pair_header_lost,
   input  logic [7:0][7:0]      byte_a,
@@ -21,6 +23,9 @@ module rwv_verdict
   input  logic [7:0][8:0]      close_count,
   input  logic [7:0][1:0]      close_added,
   input  logic [7:0]           close_reference,
+  input  logic [7:0]           miss_valid,
+  input  logic [7:0][7:0]      miss_set,
+  output logic [7:0]           miss_taken,
   input  logic                 cfg_enable,
   input  logic [8:0]           cfg_threshold,
   output logic                 rpt_valid,
@@ -33,6 +38,7 @@ module rwv_verdict
 );
 
   localparam logic [3:0] AGE_PENDING = 4'd3;
+  localparam logic [5:0] MISSED_FLAGS = 6'b111101;
 
   // report selection results, used by the pending registers
   logic [7:0] taken;
@@ -92,7 +98,22 @@ module rwv_verdict
     assign flags[FLAG_TRUNCATED] = pair_truncated[track];
     assign counted = close_reference[track] && (count != '0 || close_added[track] != '0);
     assign total = close_reference[track] ? count + 9'(close_added[track]) : '0;
-    assign load[track] = pair_close[track] && cfg_enable && (|flags || counted);
+
+    // A missed pair waits for a cycle without a close and for an empty
+    // pending register, and is dropped like any verdict while reports are
+    // disabled. It does not wait on this cycle's report selection, which
+    // would put the selection in front of the payload gate's enable.
+    logic       close_load;
+    logic       miss_load;
+    logic       pending_free;
+    logic       valid;
+    logic [3:0] age;
+
+    assign close_load = pair_close[track] && !pair_quiet[track] && cfg_enable && (|flags || counted);
+    assign pending_free = !valid;
+    assign miss_load = miss_valid[track] && !pair_close[track] && cfg_enable && pending_free;
+    assign miss_taken[track] = miss_valid[track] && !pair_close[track] && (!cfg_enable || pending_free);
+    assign load[track] = close_load || miss_load;
 
     // pending verdict, payload gated by its load
     logic       payload_clk;
@@ -113,9 +134,9 @@ module rwv_verdict
         flag_bits <= '0;
         mismatch <= '0;
       end else begin
-        set <= pair_set[track];
-        flag_bits <= {|flags, flags};
-        mismatch <= total;
+        set <= miss_load ? miss_set[track] : pair_set[track];
+        flag_bits <= miss_load ? MISSED_FLAGS : {|flags, flags};
+        mismatch <= miss_load ? '0 : total;
       end
     end
 
@@ -123,9 +144,6 @@ module rwv_verdict
     assign pending_set[track] = set;
     assign pending_flags[track] = flag_bits;
     assign pending_count[track] = mismatch;
-
-    logic       valid;
-    logic [3:0] age;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -10,27 +10,46 @@ module rwv_tb;
   localparam int ERROR_PRINT_LIMIT = 40;
 
   // watchdogs in us of simulated time
-  localparam int WATCHDOG_ALLOCATION = 280;
-  localparam int WATCHDOG_BACKPRESSURE = 210;
-  localparam int WATCHDOG_DEAD_TRACK = 255;
-  localparam int WATCHDOG_ARBITRATION = 225;
+  localparam int WATCHDOG_ALLOCATION = 210;
+  localparam int WATCHDOG_BACKPRESSURE = 550;
+  localparam int WATCHDOG_DEAD_TRACK = 250;
+  localparam int WATCHDOG_STOPS = 210;
+  localparam int WATCHDOG_ARBITRATION = 195;
   localparam int WATCHDOG_RESET = 190;
   localparam int WATCHDOG_SCAN = 80;
   localparam int WATCHDOG_OTHER = 170;
   localparam int NO_RECORD = -1;
+  localparam longint RESET_FALL_PS = 24 * 1000;
+  localparam longint RESET_END_PS = 400 * 1000;
 
-  // slot word on a lane queue: {record + 1, stop, last, valid, data}
+  // slot word on a lane queue: {record + 1, header end, first, stop, last, valid, data}
   localparam int SLOT_DATA = 0;
   localparam int SLOT_VALID = 1;
   localparam int SLOT_LAST = 2;
   localparam int SLOT_STOP = 3;
   localparam int SLOT_FIRST = 4;
+  localparam int SLOT_HEADER = 5;
 
   // dead track
-  localparam int PAIR_PERIOD = 2342;
   localparam int PERIOD_LIMIT = 4096;
-  localparam int DEAD_MARGIN = 2;
-  localparam int TAG_MARGIN = 300;
+
+  // owed verdicts
+  localparam int EVENT_DELAY = 3;
+  localparam int CLAIM_MARGIN = 6;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
+  localparam longint FLOOD_ROUND = 8 * ECHO_WORDS;
+
+  // event kinds, in their order within one cycle
+  localparam int EVENT_CLAIM = 0;
+  localparam int EVENT_CLOSE = 1;
+  localparam int EVENT_ACCEPT = 2;
+
+  // how a record's pair ends
+  localparam int KIND_READ = 0;
+  localparam int KIND_DEAD = 1;
+  localparam int KIND_BOUNDARY = 2;
+  localparam int KIND_MISSED = 3;
+  localparam int KIND_NONE = 4;
 
   // req_ready policies
   localparam int READY_HIGH = 0;
@@ -80,8 +99,23 @@ module rwv_tb;
     bit reference_either;
     longint open_cycle;
     logic [4:0] seen_flags;
+    logic [7:0] seen_target;
+    int seen_flight;
     bit relocked;
+    int kind;
+    bit count_open;
+    bit fixed_quiet;
+    bit quiet;
+    bit dropped;
+    bit maybe;
   } pair_record_t;
+
+  typedef struct {
+    longint cycle;
+    int kind;
+    int record;
+    int set_number;
+  } track_event_t;
 
   typedef struct {
     longint due;
@@ -102,10 +136,12 @@ module rwv_tb;
   } pair_spec_t;
 
   // DUT ports
-  // Both resets start high and fall at time zero, so that the falling edge
-  // clears every flop as the reset level does at power-up. A reset that
-  // starts low from a random initial value gives no edge, and the flops
-  // then keep that value until the first clock edge. The clocks start low,
+  // Both resets start high and fall once every clock has risen twice, so
+  // that the design's reset synchronizers have risen too and their outputs
+  // fall with the resets. That falling edge clears every flop behind them as
+  // the reset level does at power-up. A reset that starts low from a random
+  // initial value gives no edge, and a flop whose clock is gated off during
+  // reset then keeps its random value after the reset. The clocks start low,
   // so that no monitor sees a falling clock edge at time zero.
   logic clk_core = 1'b0;
   logic rst_n = 1'b1;
@@ -211,7 +247,8 @@ module rwv_tb;
   longint hclk_cycle;
 
   // reset tracking
-  longint core_accept_cycle;
+  longint core_accept_cycle = 64'h7FFF_FFFF_FFFF;
+  bit resets_applied = 1'b0;
   longint last_core_reset_cycle;
   longint core_reset_assert_cycle;
   int rise_count[4];
@@ -232,10 +269,25 @@ module rwv_tb;
   longint dead_period[32];
   bit dead_exact[32];
   int dead_count[32];
-  int dead_valid_end[32];
-  longint dead_valid_cycle[32];
-  int tag_set[32][4];
-  longint tag_change[32][4];
+
+  // echo side: owed verdicts, and the opens and retirements near each other
+  owed_model owed;
+  track_event_t track_events[32][$];
+  int claimed_set[32][4];
+  longint claimed_cycle[32][4];
+  int claimed_record[32][4];
+  int retired_set[32][4];
+  longint retired_cycle[32][4];
+  int retired_record[32][4];
+
+  // framer side: valid bits and the time-out between pairs
+  int valid_entry_end[32][$];
+  longint valid_reads[32][$];
+  longint last_valid_read[32];
+  bit boundary_pending[32];
+  int boundary_record[32];
+  int pending_header_end[4][$];
+  int pending_header_record[4][$];
 
   // core configuration as the bench expects it
   bit core_enable;
@@ -278,6 +330,9 @@ module rwv_tb;
   bit transfer_ring[4096];
 
   int counter_waits[16];
+
+  // targets of the flood's missed pairs while the queue is full
+  bit flood_targets;
 
   // first-candidate rule around the age limit
   int allocated_at_limit;
@@ -420,6 +475,8 @@ module rwv_tb;
     if (!rst_n) begin
       pending_open_end[group].delete();
       pending_open_record[group].delete();
+      pending_header_end[group].delete();
+      pending_header_record[group].delete();
       while (pending_entry_end[group].size() > 0) begin
         void'(pending_entry_end[group].pop_front());
         record = pending_entry_record[group].pop_front();
@@ -430,8 +487,13 @@ module rwv_tb;
       track = 8 * group + i;
       slot = slot_now[track];
       record = int'(slot[31:8]) - 1;
-      if (rst_n && rise_count[group] >= 3 && slot[SLOT_VALID] && dead_active[track] && dead_valid_end[track] < 0)
-        dead_valid_end[track] = 5 + 2 * ((rise_count[group] - 3) / 2);
+      if (!rst_n)
+        valid_entry_end[track].delete();
+      if (rst_n && rise_count[group] >= 3 && slot[SLOT_VALID]) begin
+        entry = 5 + 2 * ((rise_count[group] - 3) / 2);
+        if (valid_entry_end[track].size() == 0 || valid_entry_end[track][$] != entry)
+          valid_entry_end[track].push_back(entry);
+      end
       if (record < 0)
         continue;
       if (!rst_n || rise_count[group] < 3) begin
@@ -445,6 +507,11 @@ module rwv_tb;
         entry = (rise_count[group] - 3) / 2;
         pending_open_end[group].push_back(5 + 2 * entry);
         pending_open_record[group].push_back(record);
+      end
+      if (slot[SLOT_HEADER]) begin
+        entry = (rise_count[group] - 3) / 2;
+        pending_header_end[group].push_back(5 + 2 * entry);
+        pending_header_record[group].push_back(record);
       end
       if (slot[SLOT_LAST]) begin
         entry = (rise_count[group] - 3) / 2;
@@ -462,17 +529,27 @@ module rwv_tb;
       end
       for (int i = 0; i < 8; i++) begin
         track = 8 * group + i;
-        if (dead_active[track] && dead_valid_end[track] >= 0 && dead_valid_end[track] <= rise_count[group]
-            && dead_valid_cycle[track] < 0)
-          dead_valid_cycle[track] = read_cycle;
+        while (valid_entry_end[track].size() > 0 && valid_entry_end[track][0] <= rise_count[group]) begin
+          void'(valid_entry_end[track].pop_front());
+          if (valid_reads[track].size() == 0 || valid_reads[track][$] != read_cycle)
+            valid_reads[track].push_back(read_cycle);
+        end
+      end
+      while (pending_header_end[group].size() > 0 && pending_header_end[group][0] <= rise_count[group]) begin
+        void'(pending_header_end[group].pop_front());
+        record = pending_header_record[group].pop_front();
+        push_event(records[record].track, read_cycle, EVENT_CLAIM, record, records[record].set_number);
       end
       while (pending_entry_end[group].size() > 0 && pending_entry_end[group][0] <= rise_count[group]) begin
         void'(pending_entry_end[group].pop_front());
         record = pending_entry_record[group].pop_front();
         records[record].timed = !records[record].relocked;
-        records[record].cycle0 = records[record].truncated && !records[record].relocked ? read_cycle + 64 : read_cycle;
+        records[record].cycle0 = records[record].truncated && !records[record].relocked ? read_cycle + TIMEOUT_CYCLES
+                                                                                         : read_cycle;
         finalize(record);
-        if (records[record].truncated && !records[record].relocked)
+        if (!records[record].truncated)
+          push_event(records[record].track, read_cycle, EVENT_CLOSE, record, records[record].set_number);
+        else if (!records[record].relocked && !records[record].dropped)
           start_dead_count(record);
       end
     end
@@ -491,7 +568,7 @@ module rwv_tb;
     // Opens of one lock lie a pair period apart, stretched by less than 64
     // cycles for each quiet stretch, since 64 idle cycles unlock the track. A
     // longer gap means the track was unlocked, so this open starts a new lock.
-    if (opens_since_lock[track] > 0 && open_cycle - last_open[track] > PAIR_PERIOD + PAIR_PERIOD / 16 + 64)
+    if (opens_since_lock[track] > 0 && open_cycle - last_open[track] > PAIR_CYCLES + PAIR_CYCLES / 16 + 64)
       opens_since_lock[track] = 0;
     if (opens_since_lock[track] > 0)
       open_period[track] = open_cycle - last_open[track];
@@ -505,82 +582,297 @@ module rwv_tb;
     dead_active[track] = 1'b1;
     dead_parent[track] = record;
     dead_base[track] = records[record].cycle0;
-    dead_period[track] = (opens_since_lock[track] >= 2) ? open_period[track] : PAIR_PERIOD;
+    dead_period[track] = (opens_since_lock[track] >= 2) ? open_period[track] : PAIR_CYCLES;
     if (dead_period[track] > PERIOD_LIMIT)
       dead_period[track] = PERIOD_LIMIT;
-    dead_exact[track] = opens_since_lock[track] < 2 || open_period[track] == PAIR_PERIOD
-                        || open_period[track] == PAIR_PERIOD + 1;
+    dead_exact[track] = opens_since_lock[track] < 2 || open_period[track] == PAIR_CYCLES
+                        || open_period[track] == PAIR_CYCLES + 1;
     dead_count[track] = 1;
-    dead_valid_end[track] = -1;
-    dead_valid_cycle[track] = -1;
     opens_since_lock[track] = 0;
     if (verbose)
       $display("track %0d dead count from cycle %0d, period %0d", track, dead_base[track], dead_period[track]);
   endfunction
 
+  // a core reset clears every debt, count and event
   function automatic void stop_dead_counts();
+    owed.clear();
     foreach (dead_active[t]) begin
       dead_active[t] = 1'b0;
       opens_since_lock[t] = 0;
+      track_events[t].delete();
+      valid_reads[t].delete();
+      boundary_pending[t] = 1'b0;
+      boundary_record[t] = NO_RECORD;
+      last_valid_read[t] = -1;
       for (int k = 0; k < 4; k++) begin
-        tag_set[t][k] = -1;
-        tag_change[t][k] = cycle;
+        claimed_set[t][k] = -1;
+        claimed_cycle[t][k] = -1;
+        claimed_record[t][k] = NO_RECORD;
+        retired_set[t][k] = -1;
+        retired_cycle[t][k] = -1;
+        retired_record[t][k] = NO_RECORD;
       end
     end
   endfunction
 
-  // Adds the dead pairs of a track that are due by the horizon. One that
-  // closes near the returning valid bit may or may not come, so it is optional.
-  function automatic void add_dead_pairs(int track, longint horizon, bit force_optional);
-    longint due;
-    longint valid;
-    int parent;
-    int record;
-    int slot;
+  // --------------------------------------------------------------------
+  // owed verdicts
+
+  function automatic pair_record_t new_record(int track, logic [7:0] set_number, int kind);
     pair_record_t r;
-    while (dead_active[track]) begin
-      due = dead_base[track] + dead_count[track] * dead_period[track];
-      valid = dead_valid_cycle[track];
-      if (valid >= 0 && valid < due - DEAD_MARGIN) begin
-        dead_active[track] = 1'b0;
-        return;
-      end
-      if (due > horizon)
-        return;
-      parent = dead_parent[track];
-      r = records[parent];
-      r.set_number = records[parent].set_number + 8'(dead_count[track]);
-      r.syndrome = 1'b1;
-      r.mismatches = 0;
-      r.header_lost = 1'b1;
-      r.truncated = 1'b1;
-      slot = int'(r.set_number) % 4;
-      r.no_reference = tag_set[track][slot] != int'(r.set_number);
-      r.reference_either = tag_change[track][slot] + TAG_MARGIN > due && tag_change[track][slot] < due + TAG_MARGIN;
-      r.echo_broken = 1'b0;
-      r.readback_broken = 1'b0;
-      r.timed = dead_exact[track];
-      r.cycle0 = due;
-      r.matched = 1'b0;
-      r.burst = -1;
-      r.echo_first = 64'h7FFF_FFFF_FFFF;
-      r.end_ps = now_ps();
-      r.open_cycle = due;
-      records.push_back(r);
-      record = records.size() - 1;
-      finalize(record);
-      if (records[parent].optional || force_optional || !dead_exact[track] || valid >= 0)
-        records[record].optional = 1'b1;
-      dead_count[track]++;
-      if (valid >= 0)
-        dead_active[track] = 1'b0;
+    r.track = track;
+    r.group = track / 8;
+    r.set_number = set_number;
+    r.syndrome = 1'b0;
+    r.mismatches = 0;
+    r.header_lost = 1'b0;
+    r.no_reference = 1'b0;
+    r.truncated = 1'b0;
+    r.echo_broken = 1'b0;
+    r.readback_broken = 1'b0;
+    r.timed = 1'b0;
+    r.cycle0 = 0;
+    r.finalized = 1'b0;
+    r.optional = 1'b0;
+    r.expect_failed = 1'b0;
+    r.expect_count_only = 1'b0;
+    r.flags = 6'h00;
+    r.matched = 1'b0;
+    r.first_valid = 0;
+    r.transfer_cycle = 0;
+    r.burst = -1;
+    r.end_ps = 0;
+    r.echo_first = NEVER;
+    r.reference_either = 1'b0;
+    r.open_cycle = -1;
+    r.seen_flags = 5'h00;
+    r.seen_target = 8'h00;
+    r.seen_flight = 0;
+    r.relocked = 1'b0;
+    r.kind = kind;
+    r.count_open = 1'b0;
+    r.fixed_quiet = 1'b0;
+    r.quiet = 1'b0;
+    r.dropped = 1'b0;
+    r.maybe = 1'b0;
+    return r;
+  endfunction
+
+  function automatic void push_event(int track, longint event_cycle, int kind, int record, int set_number);
+    track_event_t item;
+    int position;
+    item.cycle = event_cycle;
+    item.kind = kind;
+    item.record = record;
+    item.set_number = set_number;
+    position = track_events[track].size();
+    while (position > 0 && (track_events[track][position - 1].cycle > event_cycle
+                            || track_events[track][position - 1].cycle == event_cycle
+                               && track_events[track][position - 1].kind > kind))
+      position--;
+    track_events[track].insert(position, item);
+  endfunction
+
+  // A verdict made by the framer without lane bits of its own: a dead pair,
+  // a pair made by a time-out between pairs, or a missed pair.
+  function automatic int add_made_pair(int track, logic [7:0] set_number, int kind, longint cycle0, bit timed);
+    pair_record_t r;
+    int record;
+    r = new_record(track, set_number, kind);
+    r.syndrome = 1'b1;
+    r.header_lost = 1'b1;
+    r.truncated = 1'b1;
+    r.no_reference = (kind == KIND_MISSED) || !owed.held(track, set_number);
+    r.timed = timed;
+    r.cycle0 = cycle0;
+    r.open_cycle = cycle0;
+    r.end_ps = now_ps();
+    records.push_back(r);
+    record = records.size() - 1;
+    finalize(record);
+    return record;
+  endfunction
+
+  // Takes the verdict of a set. Returns 1 when it was owed, 0 when not, and
+  // 2 when a retirement came so close that either can win.
+  function automatic int claim(int track, logic [7:0] set_number, longint claim_cycle, int record);
+    int slot;
+    slot = int'(set_number[1:0]);
+    if (owed.take(track, set_number)) begin
+      claimed_set[track][slot] = int'(set_number);
+      claimed_cycle[track][slot] = claim_cycle;
+      claimed_record[track][slot] = record;
+      return 1;
+    end
+    if (retired_set[track][slot] == int'(set_number) && claim_cycle - retired_cycle[track][slot] <= CLAIM_MARGIN
+        && retired_record[track][slot] != NO_RECORD) begin
+      records[retired_record[track][slot]].maybe = 1'b1;
+      settle(retired_record[track][slot]);
+      return 2;
+    end
+    return 0;
+  endfunction
+
+  // A retired slot whose set still owed its verdict gives a missed pair. One
+  // that was opened a few cycles before may have been retired first.
+  function automatic void retired(int track, int slot, int held_set, int missed_set, longint retire_cycle);
+    int record;
+    if (missed_set >= 0) begin
+      record = add_made_pair(track, 8'(missed_set), KIND_MISSED, retire_cycle, 1'b1);
+      retired_set[track][slot] = missed_set;
+      retired_cycle[track][slot] = retire_cycle;
+      retired_record[track][slot] = record;
+      if (verbose)
+        $display("track %0d set %0d missed in cycle %0d", track, missed_set, retire_cycle);
+    end else if (held_set >= 0 && claimed_set[track][slot] == held_set && claimed_record[track][slot] != NO_RECORD
+                 && retire_cycle - claimed_cycle[track][slot] <= CLAIM_MARGIN) begin
+      record = add_made_pair(track, 8'(held_set), KIND_MISSED, retire_cycle, 1'b1);
+      records[record].maybe = 1'b1;
+      settle(record);
+      records[claimed_record[track][slot]].maybe = 1'b1;
+      settle(claimed_record[track][slot]);
     end
   endfunction
 
-  always @(negedge clk_core) begin : dead_pairs
-    if (rst_n)
+  function automatic void accept_header(int track, logic [7:0] set_number, longint accept_cycle);
+    int slot;
+    int held_set;
+    int missed_set;
+    slot = int'(set_number[1:0]);
+    held_set = owed.tag[track][slot];
+    missed_set = owed.accept(track, set_number, accept_cycle);
+    retired(track, slot, held_set, missed_set, accept_cycle);
+    claimed_record[track][slot] = NO_RECORD;
+    if (verbose)
+      $display("track %0d header of set %0d accepted in cycle %0d, echo period %0d", track, set_number, accept_cycle,
+               owed.period[track]);
+  endfunction
+
+  // A header accepted by the search ends a dead count. When it is one to
+  // three sets past the set in progress, that set is closed as a dead pair.
+  function automatic void relock(int track, logic [7:0] found_set, longint found_cycle);
+    logic [7:0] in_progress;
+    longint due;
+    int record;
+    int taken;
+    in_progress = records[dead_parent[track]].set_number + 8'(dead_count[track]);
+    due = dead_base[track] + dead_count[track] * dead_period[track];
+    if (due <= found_cycle + CLAIM_MARGIN && owed.owes(track, in_progress)) begin
+      record = add_made_pair(track, in_progress, KIND_DEAD, due, 1'b0);
+      taken = claim(track, in_progress, due, record);
+      records[record].maybe = 1'b1;
+      settle(record);
+      in_progress++;
+    end
+    if (relock_closes(found_set, in_progress) && owed.owes(track, in_progress)) begin
+      record = add_made_pair(track, in_progress, KIND_DEAD, found_cycle, 1'b1);
+      taken = claim(track, in_progress, found_cycle, record);
+      if (verbose)
+        $display("track %0d relocks onto set %0d, set %0d closed as dead", track, found_set, in_progress);
+    end
+    dead_active[track] = 1'b0;
+  endfunction
+
+  function automatic void claim_event(int track, int record, longint claim_cycle);
+    int taken;
+
+    // A header found a few bits after a count open of its own set replaces
+    // that pair, which closes without a verdict. The slipped pair, added
+    // just before it, takes the set's verdict.
+    if (records[record].relocked) begin
+      records[record].quiet = 1'b1;
+      settle(record);
+      record--;
+    end
+    if (records[record].fixed_quiet) begin
+      records[record].quiet = 1'b1;
+      settle(record);
+      return;
+    end
+    if (dead_active[track] && !records[record].count_open && owed.held(track, records[record].set_number))
+      relock(track, records[record].set_number, claim_cycle);
+    boundary_pending[track] = 1'b0;
+    taken = claim(track, records[record].set_number, claim_cycle, record);
+    records[record].open_cycle = claim_cycle;
+    if (taken == 0) begin
+      records[record].quiet = 1'b1;
+      records[record].dropped = records[record].count_open || !owed.held(track, records[record].set_number);
+    end
+    if (taken == 2)
+      records[record].maybe = 1'b1;
+    settle(record);
+  endfunction
+
+  // events of one track in one cycle: opens, closes and accepted headers
+  // first, then the echo time-out, the dead count and the time-out between pairs
+  function automatic void track_cycle(int track, longint now);
+    track_event_t item;
+    bit accepted;
+    longint due;
+    logic [7:0] set_number;
+    int record;
+    int taken;
+    int slot;
+    int missed_set;
+    accepted = 1'b0;
+    while (valid_reads[track].size() > 0 && valid_reads[track][0] <= now)
+      last_valid_read[track] = valid_reads[track].pop_front();
+    while (track_events[track].size() > 0 && track_events[track][0].cycle <= now) begin
+      item = track_events[track].pop_front();
+      case (item.kind)
+        EVENT_CLAIM: claim_event(track, item.record, item.cycle);
+        EVENT_CLOSE: if (!records[item.record].dropped) begin
+          boundary_pending[track] = 1'b1;
+          boundary_record[track] = item.record;
+        end
+        default: begin
+          accept_header(track, 8'(item.set_number), item.cycle);
+          accepted = 1'b1;
+        end
+      endcase
+    end
+
+    if (!accepted) begin
+      missed_set = owed.time_out(track, now, slot);
+      if (slot >= 0)
+        retired(track, slot, owed.tag[track][slot], missed_set, now);
+    end
+
+    if (dead_active[track]) begin
+      due = dead_base[track] + dead_count[track] * dead_period[track];
+      if (now == due) begin
+        set_number = records[dead_parent[track]].set_number + 8'(dead_count[track]);
+        if (owed.owes(track, set_number)) begin
+          record = add_made_pair(track, set_number, KIND_DEAD, due, dead_exact[track]);
+          taken = claim(track, set_number, due, record);
+          if (records[dead_parent[track]].optional || !dead_exact[track]) begin
+            records[record].maybe = 1'b1;
+            settle(record);
+          end
+          dead_count[track]++;
+        end else begin
+          dead_active[track] = 1'b0;
+        end
+      end
+    end
+
+    if (boundary_pending[track] && now == last_valid_read[track] + TIMEOUT_CYCLES) begin
+      boundary_pending[track] = 1'b0;
+      set_number = records[boundary_record[track]].set_number + 8'd1;
+      if (owed.owes(track, set_number)) begin
+        record = add_made_pair(track, set_number, KIND_BOUNDARY, now, 1'b1);
+        taken = claim(track, set_number, now, record);
+        start_dead_count(record);
+      end
+    end
+  endfunction
+
+  // Events are taken three cycles late, by when the lanes and the echo
+  // ports have announced every event of that cycle.
+  always @(negedge clk_core) begin : verdict_events
+    if (rst_n && cycle >= core_accept_cycle + EVENT_DELAY)
       for (int t = 0; t < 32; t++)
-        add_dead_pairs(t, cycle - DEAD_MARGIN - 1, 1'b0);
+        track_cycle(t, cycle - EVENT_DELAY);
   end
 
   // expected outcome of a pair, fixed once its cycle 0 is known
@@ -596,10 +888,25 @@ module rwv_tb;
                  || window_release_cycle > 0 && r.cycle0 + 16 >= window_release_cycle
                     && r.cycle0 <= window_end_cycle;
     records[record] = r;
-    if (verbose && (r.expect_failed || r.expect_count_only || r.optional))
+    settle(record);
+    if (verbose && (records[record].expect_failed || records[record].expect_count_only || records[record].optional))
       $display("pair track %0d set %0d cycle 0 at %0d: flags %02h mismatches %0d%s%s", r.track, r.set_number,
                r.cycle0, r.flags, r.mismatches, r.expect_failed ? " failed" : " count-only",
-               r.optional ? " optional" : "");
+               records[record].optional ? " optional" : "");
+  endfunction
+
+  // A quiet pair gives no verdict, and one that met a retirement or a dead
+  // count within a few cycles may or may not.
+  function automatic void settle(int record);
+    if (!records[record].finalized)
+      return;
+    if (records[record].maybe) begin
+      records[record].optional = 1'b1;
+    end else if (records[record].quiet) begin
+      records[record].expect_failed = 1'b0;
+      records[record].expect_count_only = 1'b0;
+      records[record].optional = 1'b0;
+    end
   endfunction
 
   // --------------------------------------------------------------------
@@ -653,12 +960,12 @@ module rwv_tb;
         item = echo_queue[8 * g + best].pop_front();
         if (item.index == 0 && records[item.record].echo_first < 0)
           records[item.record].echo_first = cycle;
-        if (item.index == 0 && core_accepts()) begin
-          tag_set[8 * g + best][records[item.record].set_number % 4] = int'(records[item.record].set_number);
-          tag_change[8 * g + best][records[item.record].set_number % 4] = cycle;
-        end
         if (!core_accepts())
           records[item.record].echo_broken = 1'b1;
+
+        // the header is accepted in the second cycle after its check word
+        if (item.index == 3 && !records[item.record].echo_broken)
+          push_event(8 * g + best, cycle + 2, EVENT_ACCEPT, item.record, int'(records[item.record].set_number));
         we_valid[g] = 1'b1;
         we_track[g] = 3'(best);
         we_data[g] = item.word;
@@ -700,8 +1007,10 @@ module rwv_tb;
   endfunction
 
   // Appends one pair to a track: lane bits from slot start_slot, echo words
-  // paced at the line rate and leading by lag pairs. Returns the record.
-  function automatic int add_pair(int track, longint start_slot, logic [7:0] set_number, real lag, pair_spec_t spec);
+  // paced at the line rate and leading by lag pairs, or with a spacing, one
+  // word every spacing cycles from echo_ps. Returns the record.
+  function automatic int add_pair(int track, longint start_slot, logic [7:0] set_number, real lag, pair_spec_t spec,
+                                  longint echo_ps = -1, int spacing = 0);
     pair_record_t r;
     data_bytes_t written;
     data_bytes_t readback;
@@ -741,31 +1050,16 @@ module rwv_tb;
     if (spec.bad_sync)
       read_pair[1] ^= 8'h10;
 
-    r.track = track;
-    r.group = group;
-    r.set_number = set_number;
+    r = new_record(track, set_number, (spec.truncate_bits > 0 && spec.truncate_bits < 64) ? KIND_NONE : KIND_READ);
     r.syndrome = !data_good(readback);
     r.mismatches = spec.old_header ? 0 : spec.read_errors + spec.echo_errors;
     r.header_lost = spec.bad_sync || spec.old_header;
+    r.count_open = spec.bad_sync || spec.old_header;
     r.no_reference = spec.old_header;
     r.truncated = spec.truncate_bits > 0;
-    r.echo_broken = 1'b0;
-    r.readback_broken = 1'b0;
-    r.timed = 1'b0;
-    r.cycle0 = 0;
-    r.finalized = 1'b0;
-    r.optional = 1'b0;
-    r.expect_failed = 1'b0;
-    r.expect_count_only = 1'b0;
-    r.flags = 6'h00;
-    r.matched = 1'b0;
-    r.first_valid = 0;
-    r.transfer_cycle = 0;
     r.burst = spec.burst;
-    r.echo_first = spec.old_header ? 64'h7FFF_FFFF_FFFF : -1;
-    r.reference_either = 1'b0;
-    r.open_cycle = -1;
-    r.relocked = 1'b0;
+    r.echo_first = spec.old_header ? NEVER : -1;
+
     last_bit = (spec.truncate_bits > 0) ? spec.truncate_bits - 1 : PAIR_BITS - 1;
     push_idle(track, start_slot);
     r.end_ps = slot_time(group, next_slot(track) + spec.slip_bits + last_bit);
@@ -773,8 +1067,8 @@ module rwv_tb;
 
     // A slip of a few bits before the header: the header is missed where it
     // is expected, a pair set previous + 1 is opened by count, and the header
-    // found a few bits on closes it at once as truncated. That pair has no
-    // data byte yet, and it ends at the found header's last bit.
+    // of the same set found a few bits on replaces it. That pair closes with
+    // no verdict at the found header's last bit.
     lost = NO_RECORD;
     if (spec.slip_bits > 0) begin
       r.header_lost = 1'b1;
@@ -783,7 +1077,8 @@ module rwv_tb;
       r.mismatches = 0;
       r.no_reference = 1'b0;
       r.relocked = 1'b1;
-      r.echo_first = 64'h7FFF_FFFF_FFFF;
+      r.count_open = 1'b1;
+      r.echo_first = NEVER;
       r.end_ps = slot_time(group, next_slot(track) + spec.slip_bits + 63);
       records.push_back(r);
       lost = records.size() - 1;
@@ -796,9 +1091,10 @@ module rwv_tb;
       slot = 32'h0;
       slot[SLOT_DATA] = read_pair[b / 8][7 - b % 8];
       slot[SLOT_VALID] = 1'b1;
-      slot[SLOT_LAST] = (b == last_bit);
+      slot[SLOT_LAST] = (b == last_bit) && r.kind != KIND_NONE;
       slot[SLOT_STOP] = (b == last_bit) && spec.stop_rck;
       slot[SLOT_FIRST] = (b == 0);
+      slot[SLOT_HEADER] = (b == 63);
       slot[31:8] = 24'(record + 1);
       if (lost != NO_RECORD && b == 63) begin
         slot[SLOT_LAST] = 1'b1;
@@ -813,7 +1109,7 @@ module rwv_tb;
       word_ps = 16 * rck_half_ps[group];
       echo_start_ps = slot_time(group, start_slot) - longint'(lag * real'(PAIR_BITS * rck_half_ps[group]));
       for (int w = 0; w < ECHO_WORDS; w++) begin
-        item.due = core_edge_after(echo_start_ps + w * word_ps);
+        item.due = (spacing > 0) ? core_edge_after(echo_ps) + w * spacing : core_edge_after(echo_start_ps + w * word_ps);
         item.word = echo_word(echo_pair, w);
         item.index = w;
         item.record = record;
@@ -853,7 +1149,7 @@ module rwv_tb;
   always @(negedge clk_core) begin : request_monitor
     bit ready;
     if (!rst_n || cycle < core_accept_cycle) begin
-      if (req_valid === 1'b1)
+      if (req_valid === 1'b1 && resets_applied)
         fail("req_valid high while the core is in reset");
       presented = 1'b0;
       req_ready = 1'(ready_value());
@@ -1003,6 +1299,8 @@ module rwv_tb;
       fail($sformatf("request from before the core reset: %s", request_text(request)));
     r.matched = 1'b1;
     r.seen_flags = flags;
+    r.seen_target = target_set;
+    r.seen_flight = model.effective_flight();
     requests_by_track[failed_track]++;
     r.first_valid = first_valid;
     r.transfer_cycle = transfer;
@@ -1010,7 +1308,7 @@ module rwv_tb;
 
     // report contents
     expected_flags = r.flags[4:0];
-    if (r.truncated)
+    if (r.truncated && r.kind != KIND_DEAD && r.kind != KIND_MISSED)
       expected_flags[FLAG_SYNDROME] = flags[FLAG_SYNDROME];
     if (r.reference_either)
       expected_flags[FLAG_NO_REFERENCE] = flags[FLAG_NO_REFERENCE];
@@ -1039,6 +1337,8 @@ module rwv_tb;
       fail($sformatf("target track disabled in TRACK_ENABLE: %s", request_text(request)));
     if (8'(target_set - failed_set - 8'(model.effective_flight())) > 8'd16)
       fail($sformatf("target set outside the search window: %s", request_text(request)));
+    if (flood_targets && r.kind == KIND_MISSED && 8'(target_set - failed_set - 8'(model.effective_flight())) > 8'd1)
+      fail($sformatf("missed pair of the flood past s + F + 1: %s", request_text(request)));
     if (target_set == failed_set + 8'(model.effective_flight()) && latency > LATENCY_LIMIT
         && last_ready_low_cycle < first_valid - 20)
       fail($sformatf("target set s+F for a request that left in cycle %0d: %s", latency, request_text(request)));
@@ -1257,11 +1557,11 @@ module rwv_tb;
   // --------------------------------------------------------------------
   // resets
 
-  // Releases rst_n away from any rck edge and notes the first cycle that takes an echo word.
-  task automatic release_core_reset();
+  // first time after time_ps that lies away from every rck and core edge
+  function automatic longint release_time(longint time_ps);
     longint release_ps;
     bit clash;
-    release_ps = now_ps() + 1;
+    release_ps = time_ps + 1;
     do begin
       clash = 1'b0;
       for (int g = 0; g < 4; g++)
@@ -1272,6 +1572,13 @@ module rwv_tb;
       if (clash)
         release_ps += 7;
     end while (clash);
+    return release_ps;
+  endfunction
+
+  // Releases rst_n away from any rck edge and notes the first cycle that takes an echo word.
+  task automatic release_core_reset();
+    longint release_ps;
+    release_ps = release_time(now_ps());
     wait_until(release_ps);
     rst_n = 1'b1;
     core_accept_cycle = core_edge_after(release_ps) + 1;
@@ -1366,6 +1673,27 @@ module rwv_tb;
     end
   endtask
 
+  // Every owed verdict is given within four echo periods of the last
+  // header, so the counters are read once none is left.
+  function automatic bit verdicts_open();
+    if (owed.any_owed())
+      return 1'b1;
+    foreach (track_events[t])
+      if (track_events[t].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic settle_verdicts();
+    longint limit;
+    limit = cycle + 5 * (ECHO_PERIOD_LIMIT + ECHO_SLACK);
+    while (verdicts_open() && cycle < limit)
+      @(negedge clk_core);
+    if (verdicts_open())
+      fail("owed verdicts left at the end of the run");
+    core_cycles(EVENT_DELAY + 32);
+  endtask
+
   task automatic check_counters(logic [31:0] tracks, int drops_expected);
     int fail_min;
     int fail_max;
@@ -1378,9 +1706,7 @@ module rwv_tb;
     int failed_total;
     failed_total = 0;
 
-    // dead pairs that may close while the counters are read
-    for (int t = 0; t < 32; t++)
-      add_dead_pairs(t, cycle + 4000, 1'b1);
+    settle_verdicts();
     for (int t = 0; t < 32; t++) begin
       expected_counts(t, fail_min, fail_max, mismatch_min, mismatch_max);
       failed_total += fail_min;
@@ -1456,10 +1782,19 @@ module rwv_tb;
     join_none
   endtask
 
-  task automatic initial_reset();
+  // The design's assertions and the port checks hold from the first reset on.
+  task automatic power_up_reset();
+    $assertoff;
+    wait_until(RESET_FALL_PS);
     rst_n = 1'b0;
     hresetn = 1'b0;
-    wait_until(400 * 1000);
+    resets_applied = 1'b1;
+    $asserton;
+  endtask
+
+  task automatic initial_reset();
+    power_up_reset();
+    wait_until(RESET_END_PS);
     hresetn = 1'b1;
     release_core_reset();
     hclk_cycles(3);
@@ -1545,6 +1880,22 @@ module rwv_tb;
     return latest;
   endfunction
 
+  // Time of the last valid bit queued on any lane, taken before the lanes
+  // start. Silenced pairs keep their records, so latest_end_ps() can lie
+  // well past it.
+  function automatic longint last_valid_ps();
+    longint latest;
+    latest = 0;
+    for (int t = 0; t < 32; t++)
+      for (int k = lane_queue[t].size() - 1; k >= 0; k--)
+        if (lane_queue[t][k][SLOT_VALID]) begin
+          if (slot_time(t / 8, k) > latest)
+            latest = slot_time(t / 8, k);
+          break;
+        end
+    return latest;
+  endfunction
+
   function automatic longint slots_for_us(real microseconds);
     return longint'(microseconds * 1000.0 * 1000.0 / 5000.0);
   endfunction
@@ -1592,7 +1943,7 @@ module rwv_tb;
     pairs = 4;
     first_set = 8'd10;
     figures_wanted = 1'b1;
-    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    first_slot = slots_for_us(lag * 19.52 + 1.0);
     for (int g = 0; g < 4; g++) begin
       offset = g * 976;
       for (int i = 0; i < 8; i++) begin
@@ -1634,7 +1985,7 @@ module rwv_tb;
       for (int g = 0; g < 4; g++)
         ready_window(window_end[g] - 1500 * 1000, window_end[g] + 1500 * 1000, READY_RANDOM, 80);
     join
-    wait_until(latest_end_ps() + 2000 * 1000);
+    wait_until(latest_end_ps() + 1000 * 1000);
     ready_policy = READY_HIGH;
     core_cycles(64);
 
@@ -1660,7 +2011,7 @@ module rwv_tb;
     // rck periods 9.92 to 10.08 ns sweep each group's phase against clk_core
     rck_half_ps = '{4960, 4980, 5020, 5040};
     for (int g = 0; g < 4; g++) begin
-      first_slot = longint'((lag[g] * 19.52 + 3.0) * 1000.0 * 1000.0 / real'(rck_half_ps[g]));
+      first_slot = longint'((lag[g] * 19.52 + 1.0) * 1000.0 * 1000.0 / real'(rck_half_ps[g]));
       for (int i = 0; i < 8; i++) begin
         track = 8 * g + i;
         push_idle(track, first_slot - PAIR_BITS - 16 - 4 * i);
@@ -1707,9 +2058,50 @@ module rwv_tb;
     return (time_ps - rck_phase_ps[group] + rck_half_ps[group] - 1) / rck_half_ps[group];
   endfunction
 
-  // The echo of one set on a track, one word per cycle from echo_start_ps,
-  // then short pairs of that set that end at the given times and close by
-  // time-out. Each is a failed pair with TRUNCATED and SYNDROME. With a
+  // Cycle that reads the FIFO entry holding a lane slot, after the initial
+  // reset. Entry j holds the four slots from R(3 + 2j) and is written at
+  // R(5 + 2j), where R1 is the first rising rck edge after rst_n rises.
+  function automatic longint entry_read(int group, longint slot);
+    longint first_rise;
+    longint entry;
+    first_rise = 0;
+    while (slot_time(group, first_rise) <= release_time(RESET_END_PS))
+      first_rise += 2;
+    entry = (slot - first_rise - 4) / 4;
+    return core_edge_after(slot_time(group, first_rise + 8 + 4 * entry)) + 1;
+  endfunction
+
+  // Echo words of a pair, one every 12 cycles from 1.05 pairs before its
+  // readback. Slower than the line rate, so its last words come after the
+  // pair opens.
+  function automatic int add_late_echo_pair(int track, longint start_slot, logic [7:0] set_number,
+                                            pair_spec_t spec);
+    int group;
+    longint echo_ps;
+    group = track / 8;
+    echo_ps = slot_time(group, start_slot) - longint'(1.05 * real'(PAIR_BITS * rck_half_ps[group]));
+    return add_pair(track, start_slot, set_number, 1.05, spec, echo_ps, 12);
+  endfunction
+
+  // echo words of a pair, one every spacing cycles
+  function automatic void push_fast_echo(int track, ref pair_bytes_t pair, input longint start_ps, input int spacing);
+    echo_item_t item;
+    int record;
+    records.push_back(new_record(track, pair[4], KIND_NONE));
+    record = records.size() - 1;
+    for (int w = 0; w < ECHO_WORDS; w++) begin
+      item.due = core_edge_after(start_ps) + w * spacing;
+      item.word = echo_word(pair, w);
+      item.index = w;
+      item.record = record;
+      echo_queue[track].push_back(item);
+    end
+  endfunction
+
+  // Short pairs of one set that end at the given times and close by
+  // time-out, each a failed pair with TRUNCATED and SYNDROME. The set is
+  // echoed one word per cycle from echo_start_ps, and again 0.8 us after
+  // each short pair, so that every one of them owes its verdict. With a
   // negative echo_start_ps no echo is sent and the short pairs carry the
   // pair last echoed on the track. Returns the record of the last one.
   function automatic int add_short_pairs(int track, logic [7:0] set_number, longint echo_start_ps,
@@ -1717,9 +2109,7 @@ module rwv_tb;
     data_bytes_t data;
     pair_bytes_t pair;
     pair_record_t r;
-    echo_item_t item;
     int group;
-    int record;
     longint last_slot;
     logic [31:0] slot;
     group = track / 8;
@@ -1727,41 +2117,15 @@ module rwv_tb;
     build_pair(pair, set_number, 8'(track), data);
     if (echo_start_ps < 0)
       pair = echoed_pair[track];
-    records.push_back(records[0]);
-    record = records.size() - 1;
-    records[record].track = track;
-    records[record].set_number = set_number;
-    records[record].finalized = 1'b0;
-    records[record].end_ps = 0;
-    records[record].burst = -1;
-    for (int w = 0; w < ECHO_WORDS && echo_start_ps >= 0; w++) begin
-      item.due = core_edge_after(echo_start_ps) + w;
-      item.word = echo_word(pair, w);
-      item.index = w;
-      item.record = record;
-      echo_queue[track].push_back(item);
-    end
 
     foreach (end_ps[k]) begin
+      if (echo_start_ps >= 0)
+        push_fast_echo(track, pair, (k == 0) ? echo_start_ps : end_ps[k - 1] + 800 * 1000, 1);
       last_slot = slot_at(group, end_ps[k]);
       push_idle(track, last_slot - 95);
-      r = records[0];
-      r.track = track;
-      r.group = group;
-      r.set_number = set_number;
+      r = new_record(track, set_number, KIND_READ);
       r.syndrome = 1'b1;
-      r.mismatches = 0;
-      r.header_lost = 1'b0;
-      r.no_reference = 1'b0;
       r.truncated = 1'b1;
-      r.echo_broken = 1'b0;
-      r.readback_broken = 1'b0;
-      r.timed = 1'b0;
-      r.finalized = 1'b0;
-      r.matched = 1'b0;
-      r.burst = -1;
-      r.echo_first = 64'h7FFF_FFFF_FFFF;
-      r.relocked = 1'b0;
       r.end_ps = slot_time(group, last_slot);
       records.push_back(r);
       for (int b = 0; b < 96; b++) begin
@@ -1770,6 +2134,7 @@ module rwv_tb;
         slot[SLOT_VALID] = 1'b1;
         slot[SLOT_LAST] = (b == 95);
         slot[SLOT_FIRST] = (b == 0);
+        slot[SLOT_HEADER] = (b == 63);
         lane_queue[track].push_back(slot);
       end
     end
@@ -1792,7 +2157,7 @@ module rwv_tb;
     int no_slot_before;
     longint queue_case_ps;
     lag = 1.1;
-    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    first_slot = slots_for_us(lag * 19.52 + 1.0);
     for (int g = 0; g < 4; g++)
       for (int i = 0; i < 8; i++) begin
         track = 8 * g + i;
@@ -1828,7 +2193,7 @@ module rwv_tb;
     // set 99 fails on track 20, then set 100 on 18 tracks at once, so that the
     // late ones search from s + F + 1, and set 99 again on track 21. Then
     // track 29 fails set 130 twice with every track enabled.
-    case_start_ps = phase_end[3] + 14000 * 1000;
+    case_start_ps = phase_end[3] + 6000 * 1000;
     for (int t = 0; t < 22; t++)
       if (t != 12 && t != 13)
         void'(add_short_pairs(t, (t >= 20) ? 8'd99 : 8'd100, phase_end[3] + 1000 * 1000,
@@ -1843,20 +2208,14 @@ module rwv_tb;
                     '{case_start_ps + 14000 * 1000, case_start_ps + 16000 * 1000}));
     void'(add_short_pairs(2, 8'd163, case_start_ps + 11000 * 1000, '{case_start_ps + 16000 * 1000}));
 
-    // A few valid bits end the dead-track counts of the short pairs' tracks
-    for (int t = 0; t < 30; t++)
-      if (t < 22 && t != 12 && t != 13 || t == 29) begin
-        push_idle(t, slot_at(t / 8, case_start_ps + 20000 * 1000));
-        repeat (8)
-          lane_queue[t].push_back({30'h0, 1'b1, 1'(source.next())});
-      end
-
-    // set 70 fails twice on track 12, 42 set times apart
+    // Set 70 fails twice on track 12, the first pair closing after the cases
+    // above. The second starts six set times after the first ends, so that
+    // its echo trails the first pair's compare, and closes 42 set times later.
     spec = clean_spec();
     spec.read_errors = 1;
     spec.echo_errors = 470;
-    void'(add_pair(12, slot_at(1, case_start_ps + 25000 * 1000), 8'd70, lag, spec));
-    void'(add_pair(12, next_slot(12) + 42 * 64 * core_period_ps / rck_half_ps[1], 8'd70, lag, spec));
+    void'(add_pair(12, slot_at(1, case_start_ps - 500 * 1000), 8'd70, lag, spec));
+    void'(add_pair(12, next_slot(12) + 6 * 64 * core_period_ps / rck_half_ps[1], 8'd70, lag, spec));
 
     // Two failures of set 180 with only track 31 enabled and SET_TIME 8300.
     // The second one targets 185 and waits at the queue head while req_ready
@@ -1900,7 +2259,6 @@ module rwv_tb;
     // Set 130 retags the row of 118 to 134 with track 30, and the second pair
     // must find track 31 free there.
     configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
-    wait_until(case_start_ps + 12000 * 1000);
 
     // The row of set 74 ages out in 42 set times, so the second failure of
     // set 70 gets slot 74/13 again.
@@ -1910,12 +2268,26 @@ module rwv_tb;
     ready_policy = READY_LOW;
     wait_until(queue_case_ps + 3000 * 1000);
     ready_policy = READY_HIGH;
-    wait_until(latest_end_ps() + 2000 * 1000);
+    wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     expect_requests(24, 8'd180, 1);
     expect_requests(25, 8'd180, 1);
     check_counters(32'hFFFF_FFFF, -1);
   endtask
+
+  // A case needs exactly one predicted pair of the given kind, so that a
+  // change of the prediction cannot pass unseen.
+  function automatic void expect_made(int track, logic [7:0] set_number, int kind);
+    int seen;
+    seen = 0;
+    foreach (records[i])
+      if (records[i].track == track && records[i].set_number == set_number && records[i].kind == kind
+          && records[i].finalized && !records[i].maybe)
+        seen++;
+    if (seen != 1)
+      fail($sformatf("track %0d set %0d: %0d expected verdicts of kind %0d, the case needs one", track, set_number,
+                     seen, kind));
+  endfunction
 
   function automatic void expect_requests(int track, logic [7:0] set_number, int count);
     int seen;
@@ -1929,91 +2301,52 @@ module rwv_tb;
 
   // -------- backpressure: bursts with req_ready toggling, long stall with a flood
 
-  task automatic add_flood(int track, longint start_slot, longint end_slot, logic [7:0] set_number,
-                           longint echo_start_ps);
+  // Echo-only pairs of consecutive sets, one round of a group's tracks
+  // every FLOOD_ROUND cycles. The words of the eight tracks interleave, so
+  // their headers are accepted in consecutive cycles, and from the fifth
+  // round on every header retires set s - 4 as a missed pair.
+  function automatic void add_flood(int track, longint start_ps, logic [7:0] first_set, int rounds);
     data_bytes_t data;
     pair_bytes_t pair;
-    pair_record_t r;
-    echo_item_t item;
-    int record;
-    logic [31:0] slot;
-    longint word_ps;
-    random_data(source, data);
-    build_pair(pair, set_number, 8'(track), data);
-
-    // the echo of the set, once
-    word_ps = 16 * rck_half_ps[track / 8];
-    records.push_back(records[0]);
-    record = records.size() - 1;
-    records[record].track = track;
-    records[record].set_number = set_number;
-    records[record].finalized = 1'b0;
-    records[record].end_ps = 0;
-    records[record].burst = -1;
-    for (int w = 0; w < ECHO_WORDS; w++) begin
-      item.due = core_edge_after(echo_start_ps + w * word_ps);
-      item.word = echo_word(pair, w);
-      item.index = w;
-      item.record = record;
-      echo_queue[track].push_back(item);
+    for (int n = 0; n < rounds; n++) begin
+      random_data(source, data);
+      build_pair(pair, first_set + 8'(n), 8'(track), data);
+      push_fast_echo(track, pair, start_ps + (longint'(n) * FLOOD_ROUND + track % 8) * core_period_ps, 8);
     end
-
-    // short pairs of that set, each closed by a gap of more than 64 cycles
-    while (next_slot(track) + 96 + 160 < end_slot) begin
-      push_idle(track, (next_slot(track) < start_slot) ? start_slot : next_slot(track));
-      r = records[0];
-      r.track = track;
-      r.group = track / 8;
-      r.set_number = set_number;
-      r.syndrome = 1'b1;
-      r.mismatches = 0;
-      r.header_lost = 1'b0;
-      r.no_reference = 1'b0;
-      r.truncated = 1'b1;
-      r.echo_broken = 1'b0;
-      r.readback_broken = 1'b0;
-      r.timed = 1'b0;
-      r.finalized = 1'b0;
-      r.matched = 1'b0;
-      r.burst = -1;
-      r.echo_first = 64'h7FFF_FFFF_FFFF;
-      r.relocked = 1'b0;
-      r.end_ps = slot_time(track / 8, next_slot(track) + 95);
-      records.push_back(r);
-      record = records.size() - 1;
-      for (int b = 0; b < 96; b++) begin
-        slot = {24'(record + 1), 4'h0, 4'h0};
-        slot[SLOT_DATA] = pair[b / 8][7 - b % 8];
-        slot[SLOT_VALID] = 1'b1;
-        slot[SLOT_LAST] = (b == 95);
-        slot[SLOT_FIRST] = (b == 0);
-        lane_queue[track].push_back(slot);
-      end
-      push_idle(track, next_slot(track) + 150 + source.below(16));
-    end
-  endtask
+    echoed_pair[track] = pair;
+  endfunction
 
   task automatic test_backpressure();
     real lag;
     longint first_slot;
-    longint flood_slot;
-    longint flood_end_slot;
-    longint late_slot;
+    longint stop_slot;
     int track;
     int record;
     pair_spec_t spec;
     longint burst_end[4];
     longint flood_start_ps;
     longint flood_end_ps;
+    longint stall_start_ps;
     longint probe_start_ps;
     int probes[$];
     logic [31:0] value;
     bit error;
+    int rounds;
+    logic [7:0] last_set;
+    logic [7:0] stop_set;
     lag = 1.1;
-    first_slot = slots_for_us(lag * 19.52 + 3.0);
-    flood_slot = first_slot + 2 * PAIR_BITS;
-    flood_end_slot = flood_slot + slots_for_us(24.0);
-    late_slot = flood_end_slot + slots_for_us(12.0);
+    rounds = 24;
+    last_set = 8'd121;
+    flood_start_ps = 1000 * 1000;
+    first_slot = slot_at(0, flood_start_ps) + slots_for_us(lag * 19.52);
+    flood_end_ps = flood_start_ps + longint'(rounds) * FLOOD_ROUND * core_period_ps;
+    stall_start_ps = flood_start_ps + longint'(5 * FLOOD_ROUND - 200) * core_period_ps;
+    stop_slot = slot_at(3, flood_end_ps - 30000 * 1000);
+
+    // The flood's first round is set 94, read back as the three bursts, so
+    // round 4 retires nothing and the stall begins before round 5. Set 95 is
+    // never echoed, so the readback ends there with no time-out pair and no
+    // dead count. Track 31 has its own burst pair, echoed at the line rate.
     for (int g = 0; g < 4; g++)
       for (int i = 0; i < 8; i++) begin
         track = 8 * g + i;
@@ -2022,23 +2355,41 @@ module rwv_tb;
         spec = clean_spec();
         spec.read_errors = 1 + source.below(2);
         spec.burst = (g < 2) ? g : 2;
-        record = add_pair(track, first_slot + ((g == 1) ? 1200 : (g >= 2) ? 2400 : 0), 8'd120 + 8'(20 * g), lag,
-                          spec);
+        if (track == 31)
+          record = add_pair(track, first_slot + 2400, 8'd180, lag, spec);
+        else
+          record = add_pair(track, first_slot + ((g == 1) ? 1200 : (g >= 2) ? 2400 : 0), 8'd94, lag, spec,
+                            flood_start_ps + longint'(track % 8) * core_period_ps, 8);
         if (i == 0)
           burst_end[g] = records[record].end_ps;
-        add_flood(track, flood_slot, flood_end_slot, (i % 2 == 0) ? 8'd121 : 8'd129, slot_time(g, first_slot));
-        spec = clean_spec();
-        if (i == 2 || i == 7)
-          spec.read_errors = 1;
-        record = add_pair(track, late_slot + 1000 * g, 8'd122, 1.5, spec);
+        if (track != 31)
+          add_flood(track, flood_start_ps + FLOOD_ROUND * core_period_ps, last_set + 8'd2 - 8'(rounds), rounds - 1);
       end
 
-    // lone short pairs of set 122, whose tag is still held, on tracks 16 to 31
-    probe_start_ps = slot_time(3, late_slot + 3000 + PAIR_BITS) + 2000 * 1000;
-    for (int k = 0; k < 16; k++)
-      probes.push_back(add_short_pairs(16 + k, 8'd122, -1, '{probe_start_ps + k * 1200 * 1000}));
-    flood_start_ps = slot_time(0, flood_slot);
-    flood_end_ps = slot_time(0, flood_end_slot);
+    // Track 31 reads on through the flood and stops at a pair boundary while
+    // the queue is full. Its echo goes on for two sets, so the time-out makes
+    // set s + 1 and the dead count set s + 2, and both are dropped.
+    stop_set = 8'd180;
+    while (next_slot(31) + PAIR_BITS <= stop_slot) begin
+      stop_set++;
+      void'(add_pair(31, next_slot(31), stop_set, 1.5, clean_spec()));
+    end
+    for (int n = 1; n <= 2; n++) begin
+      void'(add_pair(31, next_slot(31), stop_set + 8'(n), 1.5, clean_spec()));
+      silence_lane(31, next_slot(31) - PAIR_BITS);
+    end
+
+    // Lone short pairs of the flood's last set on tracks 16 to 30, which
+    // still owes its verdict. They fall between the second and the third
+    // retirement by the echo period, whose missed pairs come in bursts.
+    probe_start_ps = flood_end_ps + 22000 * 1000;
+    for (int k = 0; k < 15; k++)
+      probes.push_back(add_short_pairs(16 + k, last_set, -1, '{probe_start_ps + k * 1000 * 1000}));
+
+    // Tracks 0 to 15 read the last set as short pairs after the probes, so
+    // the run ends with the third retirement by the echo period.
+    for (int t = 0; t < 16; t++)
+      void'(add_short_pairs(t, last_set, -1, '{probe_start_ps + 15000 * 1000}));
 
     start_lanes();
     initial_reset();
@@ -2055,19 +2406,27 @@ module rwv_tb;
     measure_burst_rate(2, 1'b1);
 
     // Stall through the flood with SET_TIME at its maximum, so that only
-    // requests for s + F expire. Sets 121 and 129 retag each other's rows,
-    // which frees slots beyond the table's 512 and fills the queue. One cycle
-    // of req_ready makes room while the flood goes on. The allocation
-    // reference is off until every row has aged.
+    // requests for s + F expire. The bursts of missed pairs are granted one
+    // per cycle, so most are allocated late and target s + F + 1, and the
+    // queue fills. One cycle of req_ready makes room while the flood goes
+    // on. The allocation reference is off until every row has aged.
+    //
+    // A burst holds the 31 missed pairs of one set, and the burst before
+    // it leaves at least one slot in the row of s + F, so every pair finds
+    // its slot in s + F or s + F + 1. A later target read back from the
+    // queue belongs to another entry, as when the upper queue bank mixes
+    // up its rows.
     configure(1'b1, 0, 65535, 0, 32'hFFFF_FFFF);
-    wait_until(flood_start_ps - 2000 * 1000);
+    wait_until(stall_start_ps);
     ready_policy = READY_LOW;
-    model_valid_from = 64'h7FFF_FFFF_FFFF;
-    wait_until(flood_end_ps - 4000 * 1000);
+    model_valid_from = NEVER;
+    flood_targets = 1'b1;
+    wait_until(flood_end_ps - 40000 * 1000);
     ready_policy = READY_PULSE;
     wait_until(flood_end_ps + 1000 * 1000);
     ready_policy = READY_HIGH;
     wait_until(flood_end_ps + 8000 * 1000);
+    flood_targets = 1'b0;
     configure(1'b1, 0, 64, 0, 32'hFFFF_FFFF);
     core_cycles(17 * 64 + 16);
     model.clear();
@@ -2079,8 +2438,14 @@ module rwv_tb;
     if (error || value == 0)
       fail($sformatf("DROP_QUEUE_FULL reads %0d after the stall, so the queue never filled", value));
 
+    // the stop met the full queue, so its two pairs are dropped
+    expect_requests(31, stop_set + 8'd1, 0);
+    expect_requests(31, stop_set + 8'd2, 0);
+    for (int n = 1; n <= 2; n++)
+      expect_made(31, stop_set + 8'(n), n == 1 ? KIND_BOUNDARY : KIND_DEAD);
+
     probe_counters(probes, 0);
-    wait_until(latest_end_ps() + 2000 * 1000);
+    wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, -1);
   endtask
@@ -2162,6 +2527,55 @@ module rwv_tb;
     reg_flight = flight & 32'hF;
   endtask
 
+  // Back-to-back STATUS reads, one in every hclk cycle, with rst_n falling
+  // offset_ps after the falling hclk edge that drives read number lead.
+  // Earlier reads give 0. CORE_RESET must show within four reads of the
+  // fall, and every read that shows it must show CONFIG_BUSY as well.
+  task automatic status_around_reset(int lead, int trail, longint offset_ps);
+    logic [31:0] values[$];
+    int first_reset;
+    string text;
+    for (int k = 0; k <= lead + trail; k++) begin
+      @(negedge hclk);
+      if (k > 0) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("STATUS read %0d around the core reset is not answered OKAY at once", k - 1));
+        values.push_back(ahb_hrdata);
+      end
+      ahb_hsel = (k < lead + trail);
+      ahb_htrans = (k < lead + trail) ? 2'b10 : 2'b00;
+      ahb_haddr = ADDR_STATUS;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      if (k == lead)
+        fork
+          begin
+            #(real'(offset_ps) / 1000.0);
+            assert_core_reset();
+          end
+        join_none
+    end
+    first_reset = -1;
+    text = "";
+    foreach (values[k]) begin
+      text = {text, $sformatf(" %0h", values[k])};
+      if (k < lead && values[k] !== 32'h0)
+        fail($sformatf("STATUS read %0d before the core reset gives %08h", k, values[k]));
+      if (first_reset < 0 && values[k][0] === 1'b1)
+        first_reset = k;
+      if (values[k][0] === 1'b1 && values[k] !== 32'h3)
+        fail($sformatf("STATUS read %0d after rst_n falls gives %08h, CONFIG_BUSY must be 1 with CORE_RESET", k,
+                       values[k]));
+      if (first_reset >= 0 && values[k][0] !== 1'b1)
+        fail($sformatf("STATUS read %0d gives %08h, CORE_RESET fell during the core reset", k, values[k]));
+      if (k >= lead && first_reset < 0 && values[k] !== 32'h0 && values[k] !== 32'h2)
+        fail($sformatf("STATUS read %0d after rst_n falls gives %08h", k, values[k]));
+    end
+    if (first_reset < 0 || first_reset > lead + 4)
+      fail($sformatf("CORE_RESET shows in STATUS read %0d, rst_n fell in read %0d", first_reset, lead));
+    $display("STATUS reads around the core reset (rst_n falls %0d ps into read %0d):%s", offset_ps, lead, text);
+  endtask
+
   task automatic core_reset_pulse(int cycles);
     echo_junk = 1'b1;
     assert_core_reset();
@@ -2175,6 +2589,8 @@ module rwv_tb;
     real lag;
     longint first_slot;
     longint offset;
+    longint silent_from;
+    longint reset_ps;
     int track;
     int record;
     pair_spec_t spec;
@@ -2184,7 +2600,7 @@ module rwv_tb;
     int waits;
     bit aborted;
     lag = 1.1;
-    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    first_slot = slots_for_us(lag * 19.52 + 1.5);
     for (int g = 0; g < 4; g++) begin
       offset = g * 976;
       for (int i = 0; i < 8; i++) begin
@@ -2195,19 +2611,34 @@ module rwv_tb;
           spec = clean_spec();
           if (i == 1 || i == 6)
             spec.read_errors = 1 + source.below(2);
-          if (i == 3)
+          if (i == 3 && g < 3)
             spec.echo_errors = 2 + n % 3;
+          if (track == 26 && n == 0)
+            spec.truncate_bits = 1000;
+          if (track == 27 || track == 26 && n >= 3)
+            continue;
+          silent_from = next_slot(track);
           record = add_pair(track, first_slot + offset + n * PAIR_BITS, 8'd60 + 8'(n), lag, spec);
+          if (track == 26 && n >= 1)
+            silence_lane(track, silent_from);
           if (track == 0)
             pair_end[n] = records[record].end_ps;
         end
       end
     end
+
+    // Track 26 stops in set 60 and its echo ends with 62, which still owes
+    // its verdict when the core reset comes. Track 27 is never read, and its
+    // fast echo of 60 to 66 ends just before the reset, with 63 to 66 owed.
+    // Set 62 is missed while hresetn has cleared ENABLE, so it is discarded.
+    reset_ps = pair_end[1] + 2 * 976 * 5000 + 1500 * 1000;
+    for (int n = 0; n < 7; n++)
+      echo_only(27, 8'd60 + 8'(n), reset_ps - longint'(6 * 4 * ECHO_WORDS + 600 - 4 * ECHO_WORDS * n) * core_period_ps,
+                4);
     start_lanes();
 
     // both resets, then an access in the first cycle after each
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    power_up_reset();
     echo_junk = 1'b1;
     wait_until(400 * 1000);
     release_ahb_reset(32'h9);
@@ -2238,12 +2669,11 @@ module rwv_tb;
     // core reset alone in mid-traffic
     wait_until(pair_end[1] + 2 * 976 * 5000 - 500 * 1000);
     ready_policy = READY_LOW;
-    wait_until(pair_end[1] + 2 * 976 * 5000 + 1500 * 1000);
+    wait_until(reset_ps);
     if (req_valid !== 1'b1)
       fail("no request held in the output register before the core reset");
     echo_junk = 1'b1;
-    assert_core_reset();
-    core_cycles(8);
+    status_around_reset(3, 10, core_period_ps / 4);
     expect_read(ADDR_STATUS, 32'h3, "STATUS in the core reset");
     ahb_access(1'b0, ADDR_FAIL_COUNT + 12'd4, 32'h0, 3'd2, value, error, waits, aborted);
     if (!error || waits > 4)
@@ -2269,9 +2699,13 @@ module rwv_tb;
     if (model.flight != 9 || core_threshold != 1)
       fail("configuration images lost over the core reset");
 
-    wait_until(latest_end_ps() + 2000 * 1000);
+    wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, 0);
+
+    // nothing owed at the core reset is reported after it
+    expect_track(26, '{60, 61}, '{'h111, 'h19});
+    expect_track(27, '{60, 61}, '{'h1D, 'h1D});
   endtask
 
   // random traffic and AHB writes before a reset
@@ -2338,6 +2772,17 @@ module rwv_tb;
       wait_config();
       expect_read(ADDR_STATUS, 32'h0, "STATUS after the core reset");
       expect_read(ADDR_THRESHOLD, 32'(k + 1), "THRESHOLD after the core reset");
+    end
+
+    // STATUS in every hclk cycle around the start of a core reset, at eight phases of rst_n
+    for (int k = 0; k < 8; k++) begin
+      echo_junk = 1'b1;
+      status_around_reset(3, 10, k * hclk_period_ps / 8);
+      core_cycles(32);
+      release_core_reset();
+      wait (cycle >= core_accept_cycle);
+      echo_junk = 1'b0;
+      wait_config();
     end
 
     // core reset in each cycle of a counter read
@@ -2411,7 +2856,7 @@ module rwv_tb;
     end
     wait_until(pair_end[1] + 1000 * 1000);
     configure(1'b1, 4, 2342, 0, 32'hFFFF_FFFF);
-    wait_until(latest_end_ps() + 2000 * 1000);
+    wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, 0);
   endtask
@@ -2562,8 +3007,8 @@ module rwv_tb;
   // -------- dead track: the readback of one track dies in mid-pair and returns later
 
   // Replaces the lane bits of a record by idle slots, so only its echo is sent.
-  function automatic void silence_lane(int track, longint from_slot);
-    for (longint k = from_slot; k < lane_queue[track].size(); k++)
+  function automatic void silence_lane(int track, longint from_slot, int bits = -1);
+    for (longint k = from_slot; k < lane_queue[track].size() && (bits < 0 || k < from_slot + bits); k++)
       lane_queue[track][k] = 32'h0 | (source.next() & 32'h1);
   endfunction
 
@@ -2609,8 +3054,8 @@ module rwv_tb;
     fits = '{1'b1, 1'b1};
     for (int p = 0; p < 2; p++)
       foreach (first_valid[i])
-        if (first_valid[i] <= base + (i + 1) * (PAIR_PERIOD + p)
-            || first_valid[i] > base + (i + 1) * (PAIR_PERIOD + p) + LATENCY_LIMIT)
+        if (first_valid[i] <= base + (i + 1) * (PAIR_CYCLES + p)
+            || first_valid[i] > base + (i + 1) * (PAIR_CYCLES + p) + LATENCY_LIMIT)
           fits[p] = 1'b0;
     if (!fits[0] && !fits[1])
       foreach (first_valid[i])
@@ -2624,16 +3069,21 @@ module rwv_tb;
 
   task automatic test_dead_track();
     real lag;
+    real near_lag;
     longint first_slot;
+    longint near_first;
     longint start_slot;
     longint silent_from;
     int track;
     int record;
     pair_spec_t spec;
     logic [7:0] first_set;
+    logic [7:0] near_set;
     lag = 1.5;
+    near_lag = 4.0 - 100.0 / real'(PAIR_BITS);
     first_set = 8'd16;
-    first_slot = slots_for_us(lag * 19.52 + 3.0);
+    near_set = 8'd40;
+    first_slot = slots_for_us(lag * 19.52 + 1.0);
 
     // track 5 dies in set 18 and returns with set 22; track 13 also loses its echo after set 19
     for (int g = 0; g < 2; g++)
@@ -2660,13 +3110,51 @@ module rwv_tb;
         end
       end
 
+    // Group 2 at a readback lag just under four pairs, sets 40 to 44. One
+    // idle bit time before each pair moves its header's last bit to the next
+    // place in a FIFO entry.
+    near_first = slots_for_us(near_lag * 19.52 + 1.0);
+    for (int i = 0; i < 8; i++) begin
+      track = 16 + i;
+      push_idle(track, near_first + 100 * i - PAIR_BITS - 16);
+      push_unechoed_pair(track, near_set - 8'd2);
+      for (int n = 0; n < 5; n++) begin
+        spec = clean_spec();
+        if ((i + n) % 3 == 0)
+          spec.read_errors = 1;
+        else if ((i + n) % 3 == 1)
+          spec.echo_errors = 1 + 2 * (i % 2);
+        void'(add_pair(track, near_first + 100 * i + n * (PAIR_BITS + 1), near_set + 8'(n), near_lag, spec));
+      end
+    end
+
+    // Track 25 reads sets 40 to 44 with every sync mark corrupted, echoed at
+    // the line rate, so every one of them is missed.
+    start_slot = slots_for_us(lag * 19.52 + 2.0) + 150;
+    push_idle(25, start_slot - PAIR_BITS - 16);
+    push_unechoed_pair(25, near_set - 8'd2);
+    for (int n = 0; n < 5; n++) begin
+      spec = clean_spec();
+      spec.bad_sync = 1'b1;
+      record = add_pair(25, start_slot + n * PAIR_BITS, near_set + 8'(n), lag, spec);
+      records[record].fixed_quiet = 1'b1;
+    end
+
+    // THRESHOLD 2 lies between group 2's echo-only differences of 1 and 3
     start_lanes();
     initial_reset();
-    configure(1'b1, 4, 2342, 0, 32'hFFFF_FFFF);
-    wait_until(latest_end_ps() + 3000 * 1000);
+    configure(1'b1, 4, 2342, 2, 32'hFFFF_FFFF);
+    wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     check_dead_track(5, first_set + 8'd2, 3, 3);
-    check_dead_track(13, first_set + 8'd2, 3, 1);
+    check_dead_track(13, first_set + 8'd2, 1, 1);
+
+    // exactly one request for each failed pair of group 2, no missed pair
+    for (int t = 16; t < 24; t++)
+      for (int n = 0; n < 5; n++)
+        if ((t - 16 + n) % 3 == 0 || (t - 16 + n) % 3 == 1 && t % 2 == 1)
+          expect_requests(t, near_set + 8'(n), 1);
+    expect_track(25, '{40, 41, 42, 43, 44}, '{'h1D, 'h1D, 'h1D, 'h1D, 'h1D});
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
@@ -2721,12 +3209,21 @@ module rwv_tb;
     for (int g = 0; g < 4; g++)
       for (int i = 0; i < 8; i++) begin
         track = 8 * g + i;
-        push_idle(track, first_slot - PAIR_BITS - 16);
+        push_idle(track, first_slot - ((g == 3) ? 256 : 0) - PAIR_BITS - 16);
         push_unechoed_pair(track, first_set - 8'd2);
         for (int n = 0; n < 6; n++) begin
           spec = clean_spec();
           start_slot = first_slot + n * PAIR_BITS;
           start_slot += lane_delay(track, n);
+
+          // Group 3 fails set 26 alone in place of set 20, track 24 an entry
+          // late, onto rows that nothing has booked. It closes 256 bit times
+          // ahead of the lone failure.
+          if (g == 3 && n == 0) begin
+            spec.read_errors = 1;
+            void'(add_pair(track, first_slot - 256 + lane_delay(track, 6), first_set + 8'd6, lag, spec));
+            continue;
+          end
           case (n)
             0: if (track == 9)
               spec.read_errors = 2;
@@ -2757,14 +3254,6 @@ module rwv_tb;
           if (track == 6 && n >= 4)
             cut_start[n - 4] = records[record].end_ps;
         end
-
-        // group 3 alone, track 24 an entry late, onto rows that are still free
-        if (g == 3) begin
-          spec = clean_spec();
-          spec.read_errors = 1;
-          void'(add_pair(track, first_slot + 6 * PAIR_BITS + 256 + lane_delay(track, 6), first_set + 8'd6, lag,
-                         spec));
-        end
       end
 
     start_lanes();
@@ -2793,12 +3282,7 @@ module rwv_tb;
     cut_transfer(cut_start[0], 1, 11);
     configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
     cut_transfer(cut_start[1], 6, 11);
-
-    // Group 3 fails alone with track 24 an entry late, so its report waits
-    // four cycles behind the seven others and is allocated at age 12. The
-    // rows of s + F and s + F + 1 are free, so the target shows the age.
-    configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
-    wait_until(latest_end_ps() + 2000 * 1000);
+    wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, 0);
 
@@ -2884,9 +3368,262 @@ module rwv_tb;
     start_lanes();
     initial_reset();
     configure(1'b1, 4, 2342, 1, 32'hFFFF_FFFF);
-    wait_until(latest_end_ps() + 2000 * 1000);
+    wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     measure_bursts(1);
+    check_counters(32'hFFFF_FFFF, 0);
+  endtask
+
+  // -------- stops: readback that stops, resumes or never locks while the echo goes on
+
+  // The requests of one track against a list of sets and flags, in set
+  // order. A flags value above 0xFF leaves SYNDROME open. A request of an
+  // uncontended pair must come by cycle 12 and target s + F.
+  function automatic void expect_track(int track, int sets[$], int flags[$]);
+    int found;
+    int latency;
+    logic [4:0] mask;
+    if (requests_by_track[track] != sets.size())
+      fail($sformatf("track %0d left %0d requests, expected %0d", track, requests_by_track[track], sets.size()));
+    foreach (sets[k]) begin
+      found = NO_RECORD;
+      foreach (records[i])
+        if (records[i].track == track && records[i].set_number == 8'(sets[k]) && records[i].matched)
+          found = i;
+      if (found == NO_RECORD) begin
+        fail($sformatf("track %0d: no request for set %0d", track, sets[k]));
+        continue;
+      end
+      mask = (flags[k] > 'hFF) ? 5'h1E : 5'h1F;
+      if ((records[found].seen_flags & mask) != (5'(flags[k]) & mask))
+        fail($sformatf("track %0d set %0d: flags %02h, expected %02h", track, sets[k], records[found].seen_flags,
+                       flags[k] & 'h1F));
+      latency = int'(records[found].first_valid - records[found].cycle0);
+      if (!contended(found) && records[found].timed && !records[found].optional) begin
+        if (latency < 1 || latency > LATENCY_LIMIT)
+          fail($sformatf("track %0d set %0d: req_valid %0d cycles after cycle 0", track, sets[k], latency));
+        if (records[found].seen_target != 8'(sets[k]) + 8'(records[found].seen_flight))
+          fail($sformatf("track %0d set %0d: target set %0d, expected s + F", track, sets[k],
+                         records[found].seen_target));
+      end
+      $display("track %0d set %0d: flags %02h, req_valid %0d cycles after cycle 0 %0d, target %0d", track, sets[k],
+               records[found].seen_flags, latency, records[found].cycle0, records[found].seen_target);
+    end
+  endfunction
+
+  // marks the made pairs of a list of tracks and sets as one burst
+  function automatic void tag_burst(int burst, int tracks[$], logic [7:0] set_number);
+    foreach (tracks[k])
+      foreach (records[i])
+        if (records[i].track == tracks[k] && records[i].set_number == set_number && records[i].kind != KIND_READ
+            && records[i].finalized)
+          records[i].burst = burst;
+  endfunction
+
+  // Echo words of a pair whose readback never comes
+  function automatic void echo_only(int track, logic [7:0] set_number, longint start_ps, int spacing);
+    data_bytes_t data;
+    pair_bytes_t pair;
+    random_data(source, data);
+    build_pair(pair, set_number, 8'(track), data);
+    push_fast_echo(track, pair, start_ps, spacing);
+  endfunction
+
+  task automatic test_stops();
+    real lag;
+    longint first_slot;
+    longint start_slot;
+    longint silent_from;
+    int track;
+    int record;
+    pair_spec_t spec;
+    logic [7:0] first_set;
+    int group0[$];
+    int base_latency;
+    longint valid_end_ps;
+    longint header_slot;
+    int gap;
+    int timeout_pair;
+    int relock_pair;
+    lag = 1.5;
+    first_set = 8'd40;
+    first_slot = slots_for_us(lag * 19.52 + 1.0);
+
+    // Group 0, at a lag of 2.5 pairs: every track stops at the boundary
+    // after set 39, and the echo goes on to 41. The header of 38 is read
+    // after the echo header of 40.
+    start_slot = slots_for_us(2.5 * 19.52 + 1.0);
+    for (int i = 0; i < 8; i++) begin
+      push_idle(i, start_slot - PAIR_BITS - 16);
+      push_unechoed_pair(i, first_set - 8'd6);
+      for (int n = 0; n < 6; n++) begin
+        silent_from = next_slot(i);
+        void'(add_pair(i, start_slot + n * PAIR_BITS, first_set - 8'd4 + 8'(n), 2.5, clean_spec()));
+        if (n >= 4)
+          silence_lane(i, silent_from);
+      end
+      group0.push_back(i);
+    end
+
+    // group 1, a microsecond apart and away from group 0
+    for (int i = 0; i < 8; i++) begin
+      track = 8 + i;
+      start_slot = first_slot + 200 * (i + 1);
+      push_idle(track, start_slot - PAIR_BITS - 16);
+      push_unechoed_pair(track, first_set - 8'd2);
+      for (int n = 0; n < 7; n++) begin
+        spec = clean_spec();
+        silent_from = next_slot(track);
+        case (i)
+          0: begin
+            // stop at the boundary after 43, echo on to 46
+            record = add_pair(track, start_slot + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+            if (n >= 4)
+              silence_lane(track, silent_from);
+          end
+          1: begin
+            // stop 32 bits into the header of 44, echo on to 45
+            if (n == 4)
+              spec.truncate_bits = 32;
+            if (n <= 5)
+              record = add_pair(track, start_slot + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+            if (n == 5)
+              silence_lane(track, silent_from);
+          end
+          2: begin
+            // stop in mid-pair of 42 for good, echo on to 45
+            if (n == 2)
+              spec.truncate_bits = 2000;
+            if (n <= 5)
+              record = add_pair(track, start_slot + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+            if (n >= 3 && n <= 5)
+              silence_lane(track, silent_from);
+          end
+          3, 4: begin
+            // stop in 41, valid bits back in the middle of 43, read on from 44
+            if (n == 1)
+              spec.truncate_bits = (i == 3) ? 1664 : 3896;
+            if (n == 5)
+              spec.read_errors = 1;
+            if (n <= 5)
+              record = add_pair(track, start_slot + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+            if (n == 2)
+              silence_lane(track, silent_from);
+            if (n == 3) begin
+              silence_lane(track, silent_from, (i == 3) ? 800 : 2000);
+              for (longint k = silent_from; k < next_slot(track); k++)
+                lane_queue[track][k] &= 32'h3;
+            end
+          end
+          default: begin
+            // echo and readback end together after 43
+            if (n == 1 && i == 7)
+              spec.read_errors = 1;
+            if (n <= 3)
+              record = add_pair(track, start_slot + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+          end
+        endcase
+      end
+    end
+
+    // Track 16 reads 40 and 41 at a lag of 3.2 pairs, then the first 63 bits
+    // of the header of 44, while 42 and 43 are echoed and never read. The
+    // time-out in the header makes 42, and the header's last bit comes in
+    // the next cycle, so that the relock closes 43 as a dead pair one cycle
+    // after the open of 42.
+    start_slot = slots_for_us(3.2 * 19.52 + 1.0);
+    push_idle(16, start_slot - PAIR_BITS - 16);
+    push_unechoed_pair(16, first_set - 8'd2);
+    for (int n = 0; n < 2; n++)
+      void'(add_pair(16, start_slot + n * PAIR_BITS, first_set + 8'(n), 3.2, clean_spec()));
+    for (int n = 2; n < 4; n++)
+      echo_only(16, first_set + 8'(n),
+                slot_time(2, start_slot) - longint'((3.2 - real'(n)) * real'(PAIR_BITS * rck_half_ps[2])), 8);
+    record = add_pair(16, start_slot + 2 * PAIR_BITS, first_set + 8'd4, 1.2, clean_spec());
+    header_slot = start_slot + 2 * PAIR_BITS + 62;
+    gap = 4 * 26;
+    while (entry_read(2, header_slot + gap + 1) - entry_read(2, header_slot) != TIMEOUT_CYCLES + 1)
+      gap++;
+    repeat (gap)
+      lane_queue[16].insert(header_slot + 1, 32'h0);
+    records[record].end_ps += gap * rck_half_ps[2];
+
+    // Track 23 reads 41, and track 26 below reads 43, while the pair's own
+    // echo is still under way.
+    start_slot = first_slot + 1200;
+    push_idle(23, start_slot - PAIR_BITS - 16);
+    push_unechoed_pair(23, first_set - 8'd2);
+    void'(add_pair(23, start_slot, first_set, lag, clean_spec()));
+    spec = clean_spec();
+    spec.read_errors = 1;
+    void'(add_late_echo_pair(23, start_slot + PAIR_BITS, first_set + 8'd1, spec));
+
+    // group 3: a track that never sees a valid bit, and six that read 40 to
+    // 43. Track 25 runs in the dead_track run.
+    first_slot = slots_for_us(lag * 19.52 + 2.0);
+    for (int n = 0; n < 6; n++)
+      echo_only(24, first_set + 8'(n), 5000 * 1000 + n * 5 * ECHO_WORDS * core_period_ps, 5);
+    for (int i = 2; i < 8; i++) begin
+      track = 24 + i;
+      push_idle(track, first_slot + 150 * i - PAIR_BITS - 16);
+      push_unechoed_pair(track, first_set - 8'd2);
+      for (int n = 0; n < 4; n++) begin
+        spec = clean_spec();
+        if (i >= 4 && n == i - 4)
+          spec.read_errors = 2;
+        if (i == 2 && n == 3)
+          record = add_late_echo_pair(track, first_slot + 150 * i + n * PAIR_BITS, first_set + 8'(n), spec);
+        else
+          record = add_pair(track, first_slot + 150 * i + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+      end
+    end
+
+    // the dead and missed pairs after the last lane bit are owed verdicts
+    valid_end_ps = last_valid_ps();
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 5, 2342, 2, 32'hFFFF_FFFF);
+    wait_until(valid_end_ps + 1000 * 1000);
+    settle_verdicts();
+    core_cycles(64);
+
+    // one pair per echoed set, each with its own kind of verdict
+    base_latency = worst_latency > 0 ? worst_latency : 9;
+    tag_burst(0, group0, first_set);
+    tag_burst(1, group0, first_set + 8'd1);
+    check_burst_order(0, base_latency, 1'b0);
+    check_burst_order(1, base_latency, 1'b0);
+    foreach (group0[k])
+      expect_track(group0[k], '{40, 41}, '{'h118, 'h19});
+    expect_track(8, '{44, 45, 46}, '{'h118, 'h19, 'h19});
+    expect_track(9, '{44, 45}, '{'h118, 'h19});
+    expect_track(10, '{42, 43, 44, 45}, '{'h111, 'h19, 'h19, 'h19});
+    expect_track(11, '{41, 42, 43, 45}, '{'h111, 'h19, 'h19, 'h01});
+    expect_track(12, '{41, 42, 43, 45}, '{'h111, 'h19, 'h19, 'h01});
+    expect_made(11, first_set + 8'd3, KIND_DEAD);
+    expect_made(12, first_set + 8'd3, KIND_DEAD);
+    expect_track(13, '{}, '{});
+    expect_track(14, '{}, '{});
+    expect_track(15, '{41}, '{'h01});
+    expect_track(24, '{40, 41, 42, 43, 44, 45}, '{'h1D, 'h1D, 'h1D, 'h1D, 'h1D, 'h1D});
+
+    // time-out pair and relock in consecutive cycles
+    expect_track(16, '{42, 43}, '{'h118, 'h19});
+    expect_made(16, first_set + 8'd2, KIND_BOUNDARY);
+    expect_made(16, first_set + 8'd3, KIND_DEAD);
+    timeout_pair = NO_RECORD;
+    relock_pair = NO_RECORD;
+    foreach (records[i])
+      if (records[i].track == 16 && records[i].kind == KIND_BOUNDARY)
+        timeout_pair = i;
+      else if (records[i].track == 16 && records[i].kind == KIND_DEAD)
+        relock_pair = i;
+    if (timeout_pair != NO_RECORD && relock_pair != NO_RECORD
+        && records[relock_pair].cycle0 != records[timeout_pair].cycle0 + 1)
+      fail($sformatf("track 16: relock in cycle %0d, the case needs the cycle after the time-out in %0d",
+                     records[relock_pair].cycle0, records[timeout_pair].cycle0));
+    expect_track(23, '{41}, '{'h01});
+    expect_track(26, '{}, '{});
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
@@ -3043,8 +3780,6 @@ module rwv_tb;
       we_data[g] = 16'h0;
       we_track[g] = 3'h0;
     end
-    rst_n = 1'b0;
-    hresetn = 1'b0;
     scan_clk = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -3082,6 +3817,7 @@ module rwv_tb;
     false_start_track = -1;
     allocated_at_limit = 0;
     allocated_past_limit = 0;
+    flood_targets = 1'b0;
     window_flights.delete();
     window_start_cycle = 0;
     window_release_cycle = 0;
@@ -3105,6 +3841,7 @@ module rwv_tb;
         "allocation": watchdog_us = WATCHDOG_ALLOCATION;
         "backpressure": watchdog_us = WATCHDOG_BACKPRESSURE;
         "dead_track": watchdog_us = WATCHDOG_DEAD_TRACK;
+        "stops": watchdog_us = WATCHDOG_STOPS;
         "arbitration": watchdog_us = WATCHDOG_ARBITRATION;
         "reset": watchdog_us = WATCHDOG_RESET;
         "scan": watchdog_us = WATCHDOG_SCAN;
@@ -3113,6 +3850,7 @@ module rwv_tb;
     verbose = $test$plusargs("verbose");
     source = new(seed);
     model = new();
+    owed = new();
     stop_dead_counts();
     if (self_test(source) != 0)
       errors++;
@@ -3137,6 +3875,7 @@ module rwv_tb;
       "refrepeat": test_refrepeat();
       "scan": test_scan();
       "dead_track": test_dead_track();
+      "stops": test_stops();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
