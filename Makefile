@@ -9,8 +9,6 @@ all: signoff
 include flow/rwv_group.mk
 include flow/rwv_top.mk
 include flow/handoff.mk
-include flow/release_1_1.mk
-include flow/release_1_1_signoff.mk
 
 test:
 	scripts/ci_test.sh

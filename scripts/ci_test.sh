@@ -61,18 +61,12 @@ collect() {
   count "$name" "$status" "$seconds"
 }
 
-# Function checks and bench coverage at both levels of both releases.
-# Release 1.1's sources are release 1.0's with eco/release_1_1.patch
-# applied. Mutants run on release 1.1's top, whose RTL holds the
-# partition's too, because each level's mutant run rebuilds the bench;
-# release 1.0's RTL and bench are frozen, and its mutants were judged at its
-# sign-off.
+# Function checks and bench coverage at both levels. Mutants run on the
+# top, whose RTL holds the partition's too, because each level's mutant run
+# rebuilds the bench.
 rm -f "$logs"/*.status
-step release-source make release-source
 background group-function signoff run signoff/rwv_group.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci-group
-background top-function signoff run signoff/rwv_top.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci-top
-background release-group-function signoff run signoff/rwv_group_1_1.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci-group-1-1
-background release-top-function signoff run signoff/rwv_top_1_1.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top-1-1
+background top-function signoff run signoff/rwv_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top
 
 # partition flow through global placement, with its own stop conditions
 step group-place make group-place
@@ -88,16 +82,9 @@ step top-synth make top-synth NUM_CORES="$jobs" TOP_PARTITION_TARGET=group-abstr
 step top-early signoff run signoff/rwv_top.toml --early build/rwv_top/results/1_2_yosys.v -D partition_views=$placed \
   -j "$jobs" --out build/signoff/ci-top-early
 
-# release 1.1's partition netlist before layout
-step release-group-synth make release-group-synth
-step release-group-early signoff run signoff/rwv_group_1_1.toml --early build/release_1_1/rwv_group/results/1_2_yosys.v \
-  -j "$jobs" --out build/signoff/ci-group-1-1-early
-
 wait
 collect group-function
 collect top-function
-collect release-group-function
-collect release-top-function
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

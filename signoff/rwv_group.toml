@@ -1,4 +1,5 @@
 include = "signoff/rwv_group.limits.toml"
+name = "rwv_group-1.2"
 design = "designs/rwv_group.json"
 
 # The layout is the routed database after the bank input ECO (make group-eco);
