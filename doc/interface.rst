@@ -578,7 +578,8 @@ AHB-Lite registers
 The port is an AHB-Lite slave on hclk with 12 address bits. Only word
 transfers (``ahb_hsize`` = 2) to word-aligned addresses are defined. Any other
 size gives an ERROR response (two cycles, ``ahb_hreadyout`` low in the first).
-Addresses not listed read as 0 and ignore writes, with an OKAY response.
+Addresses not listed read as 0 and ignore writes, with a zero-wait OKAY
+response.
 Writes to read-only registers are ignored.
 
 .. list-table::
@@ -649,7 +650,7 @@ Writes to read-only registers are ignored.
 Configuration and status registers answer with zero wait states. Counter
 registers (0x020 to 0x028, 0x100 to 0x17C, 0x200 to 0x27C) are read from the
 core through a request and acknowledge handshake: ``ahb_hreadyout`` stays low
-until the value arrives, 4 to 8 wait states. Unused bits of every register
+until the value arrives, 4 to 9 wait states. Unused bits of every register
 read as 0. A word access to an address that is not word-aligned is treated as
 an unlisted address. FLIGHT reads back the value written, and the core takes
 0 as 1. A counter read while
@@ -662,8 +663,9 @@ shadow registers. A write during a transfer is sent by the next transfer. The
 core uses the new values from the cycle after the transfer arrives, which is
 at most 12 clk_core cycles plus 4 hclk cycles after the write's data phase
 when no transfer is under way, and up to 9 hclk and 9 clk_core cycles more
-when one is. CONFIG_BUSY is 1 from the write until the core holds the values,
-and it stays 1 while the core is in reset and until the resend after the
+when one is. CONFIG_BUSY is 1 from the write until the core holds the values
+and falls at most three hclk cycles after that, when no other write or reset
+keeps it. It stays 1 while the core is in reset and until the resend after the
 reset has arrived. CORE_RESET follows ``rst_n`` two to three hclk cycles
 late, so a counter read in the first four hclk cycles after the core's reset
 ends can still end with ERROR.
@@ -690,7 +692,8 @@ Resets
        last two hclk cycles meet the assertion of ``rst_n`` can end OKAY
        with the value taken before the reset, since the reset reaches
        the hclk side through a two-flop synchronizer. STATUS reads give
-       CORE_RESET = 1
+       CORE_RESET = 1 (0 in the first two hclk cycles after the AHB side's
+       reset ends)
    * - hresetn
      - 16 hclk cycles
      - AHB registers (back to reset values) and the hclk side of both

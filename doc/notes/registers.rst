@@ -130,8 +130,10 @@ acknowledge reaches hclk, the holding register goes into ``hrdata`` and the
 request falls. The holding register has no reset, so that a core reset that
 falls while hclk takes the value cannot change it under the sampling flops.
 A counter read that follows straight behind another waits for the first
-handshake to return to idle. We measured 4 to 8 wait states in the unit
-testbench.
+handshake to return to idle. A lone read takes 4 wait states and one straight
+behind another 8. Because hclk and clk_core are asynchronous, now and then
+the acknowledge just misses an hclk edge and a read takes one more, so the
+range is 4 to 9.
 
 The synchronized core status ends a waiting read. Once it shows the core in
 reset, the read gets the two-cycle ERROR, even if the acknowledge arrives in
