@@ -121,12 +121,14 @@ report. A failed pair gives a failed report.
 Header acceptance. While a track is unlocked, the framer searches every bit
 position for the sync mark and takes a header whose check is right, whose
 track number equals the lane's global track, and whose set number is held in
-one of the track's four echo tags. It is then locked. While locked, it expects
+one of the track's four echo tags. It is then locked. After a core reset the
+search starts from an all-zero bit history. While locked, it expects
 the next sync mark exactly 3,904 valid bits after the previous one. If the
 mark, the check, the track number or the tag test fails there, the pair is
 still opened at that bit, with set number previous + 1 and the flag
-HEADER_LOST, and it closes at its expected last bit. Meanwhile the framer
-searches every other bit position. A header accepted there (all four tests)
+HEADER_LOST, and it closes at its expected last bit. While a pair opened by
+count is open, the framer searches every other bit position (a pair opened
+from an accepted header is not searched). A header accepted there (all four tests)
 closes the open pair at once as truncated, and a new pair starts at the found
 header. When the found header has the open pair's own set number, as after a
 slip of a few bits, it replaces the open pair: that pair is closed without a
@@ -149,7 +151,8 @@ When it owes nothing, no pair is made, as at
 the end of a recording whose echo and readback stop together.
 
 Dead track. Once a locked track has had a pair closed as truncated by the
-time-out, the framer goes on counting pair periods. Each time a pair period
+time-out, the framer goes on counting pair periods. A quiet pair that the
+time-out closes starts the count too. Each time a pair period
 has passed since the last such pair, it opens and closes one pair numbered
 previous + 1 with the flags HEADER_LOST and TRUNCATED (and SYNDROME, as for
 any truncated pair), provided that set owes its verdict. Its reference
@@ -157,12 +160,16 @@ follows the tag test of that set number, and its mismatch count is 0. Cycle 0
 of such a pair is the cycle in which its period ends, so the k-th one has its
 cycle 0 exactly k periods after cycle 0 of the truncated pair. The count ends
 at the first set that owes nothing, at a relock or at ``rst_n``. Valid bits
-that come back without a header do not end it. When the search accepts a
+that come back without a header do not end it. Whether a header that a
+time-out interrupts is joined across the gap is not specified. When the search accepts a
 header of a set one to three sets after previous + 1, set previous + 1 is
 closed in that cycle as a dead pair, since the readback came back in its
 middle, and the found header opens the next pair a cycle later. The pair
 period is the number of clk_core cycles between the last two pair opens of the
-locked track that lie one pair apart, 2,342 or 2,343 at the nominal rate. If
+locked track that lie one pair apart, counted between the reads of the FIFO
+entries that hold the two headers' last bits. It is 2,342 or 2,343 at the
+nominal rate, and a dead pair's cycle 0 can fall one cycle before the count
+gives. If
 the track has opened only one pair since it locked, 2,342 is used. Periods
 longer than 4,096 cycles count as 4,096.
 
@@ -199,7 +206,9 @@ closes. A pair without its written copy has the flag NO_REFERENCE and a
 mismatch count of 0.
 
 Mismatches. Every data byte is compared with the written byte. The count is
-0 to 480.
+0 to 480. A pair that closes early counts the byte pairs that it received in
+full. Whether a byte pair received in part, or a byte of a header found in its
+data, is counted is not specified.
 
 Disable. While ``cfg_enable`` (register CTRL.ENABLE) is 0, verdicts are
 discarded and no report is made. Framing and echo tracking go on.
@@ -231,8 +240,8 @@ Report flags (``rpt_flags``, and the low five bits in ``req_data``):
      - FAILED
      - any of bits 0 to 4; 0 marks a count-only report
 
-A truncated pair also carries SYNDROME and MISMATCH as its partial data give
-them.
+A truncated pair always carries SYNDROME, and MISMATCH as its partial data
+give it.
 
 Latency
 -------
@@ -491,7 +500,8 @@ number is r modulo 16, with 32 track bits, an 8-bit set tag and an age in set
 times. A row counts as empty for set x when its tag is not x or its age is 16
 set times or more. The age of every row counts up by one each ``SET_TIME``
 clk_core cycles (a free-running divider that ``rst_n`` clears), and saturates
-at 16.
+at 16. A new SET_TIME applies to the count in progress: the ages step when the
+count reaches it, at once if the count has passed it.
 
 Failed reports are granted one per cycle. For a failed pair of set s on global
 track t, with age a (in clk_core cycles since cycle 0) in the cycle of its
