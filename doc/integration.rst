@@ -840,6 +840,6 @@ with:
 * A request left in the request register while ``req_ready`` stays low for
   about 256 set times names a live set again. The formatter must discard a
   request for a set that it has already committed.
-* A track whose valid bits stop exactly at a pair boundary closes no pair by
-  time-out, so its dead-track count does not start and the sets written to it
-  afterwards get no verdict.
+* Two slot retirements of one track within a few cycles lose one missed
+  pair. This needs an echo that skips set numbers just as its echo period
+  runs out, and an assertion in the echo writer flags it.

@@ -128,7 +128,8 @@ mark, the check, the track number or the tag test fails there, the pair is
 still opened at that bit, with set number previous + 1 and the flag
 HEADER_LOST, and it closes at its expected last bit. While a pair opened by
 count is open, the framer searches every other bit position (a pair opened
-from an accepted header is not searched). A header accepted there (all four tests)
+from an accepted header is not searched). A header accepted there
+(all four tests)
 closes the open pair at once as truncated, and a new pair starts at the found
 header. When the found header has the open pair's own set number, as after a
 slip of a few bits, it replaces the open pair: that pair is closed without a
@@ -161,7 +162,8 @@ of such a pair is the cycle in which its period ends, so the k-th one has its
 cycle 0 exactly k periods after cycle 0 of the truncated pair. The count ends
 at the first set that owes nothing, at a relock or at ``rst_n``. Valid bits
 that come back without a header do not end it. Whether a header that a
-time-out interrupts is joined across the gap is not specified. When the search accepts a
+time-out interrupts is joined across the gap is not specified. When the
+search accepts a
 header of a set one to three sets after previous + 1, set previous + 1 is
 closed in that cycle as a dead pair, since the readback came back in its
 middle, and the found header opens the next pair a cycle later. The pair

@@ -123,10 +123,12 @@ from ``make_signoff_1``):
   ten runs on release 1.0's RTL, that one included (bench run
   ``bench_base10``, runs/release_1_1_bench.rst), as the sign-off bench of
   ``make_signoff_1`` did.
-* A track whose readback stops exactly at a pair boundary gets no verdict
-  for the sets written to it afterwards, and a track that never locks gets
-  none at all. STATUS.CONFIG_BUSY rises one hclk cycle after CORE_RESET.
-  Release 1.1 changes both (below).
+* A track whose readback stops exactly at a pair boundary closes no pair by
+  time-out, so its dead-track count does not start and the sets written to
+  it afterwards get no verdict. Dead pairs go on for sets that were never
+  echoed, and a track that never locks gets no verdict at all.
+  STATUS.CONFIG_BUSY rises one hclk cycle after CORE_RESET. Release 1.1
+  removes these limits.
 * The hand-off views' limits of doc/integration.rst ("Hand-off views"):
   above all, the chip's clock tree must not be balanced on the
   ``clk_core`` arcs of the top's Liberty views.

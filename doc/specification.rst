@@ -358,9 +358,3 @@ Known limits
 * Two slot retirements of one track within a few cycles, which need an echo
   that skips set numbers just as its echo period runs out, lose one missed
   pair. An assertion in the echo writer flags it.
-
-Release 1.0 had one more limit, which release 1.1 removes: a track whose
-valid bits stopped exactly at a pair boundary closed no pair by time-out, so
-its dead-track count did not start and the sets written to it afterwards got
-no verdict. Its dead pairs also went on for sets that were never echoed, and
-a track that never locked gave no verdict at all.

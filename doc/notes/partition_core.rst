@@ -145,10 +145,10 @@ report, because no pair is open there.
 
 The time-out counts cycles without a valid bit and acts in the 64th. It
 closes an open pair as truncated and unlocks the track, also when no pair is
-open. If the track is locked and 1 to 63 bits of the next frame have arrived,
-that frame counts as an opened pair with set previous + 1 and HEADER_LOST,
-sent as a pair that opens and closes in the same cycle, flagged TRUNCATED.
-With no bit of the next frame, nothing is reported.
+open. A locked track that times out between pairs, at a pair boundary or
+inside a header, opens and closes set previous + 1 in the same cycle with
+HEADER_LOST and TRUNCATED, provided that set still owes its verdict.
+Otherwise nothing is reported.
 
 Dead track
 ----------
@@ -156,31 +156,38 @@ Dead track
 When a lane's valid bit stops for good, the sets still written to that track
 find no header, so without extra logic they would get no verdict at all. We
 therefore keep counting pair periods after a time-out that closed a pair of a
-locked track, whether in data or in the next header. Every time a whole
-period passes with no valid bit, the framer sends a dead pair: set previous +
-1, HEADER_LOST and TRUNCATED, opened and closed in the same cycle, with the
-reference from the tag test of that set. The first dead pair closes one
-period after the truncated close, and the next ones follow a period apart,
-until a valid bit arrives or reset. A valid bit ends the dead track, and the
-unlocked search goes on as usual. A time-out that closes no pair (the lane
-stopped exactly at the end of a pair) does not start one.
+locked track, in data or between pairs, quiet pairs included. Every time a
+period passes, the framer sends a dead pair: set previous + 1, HEADER_LOST
+and TRUNCATED, opened and closed in the same cycle, with the reference from
+the tag test of that set. The first dead pair closes one period after the
+truncated close, and the next ones follow a period apart. The count ends at
+the first set that owes nothing, at a relock or at reset. Valid bits that
+come back without a header do not end it, and the unlocked search runs on
+them meanwhile. A relock onto a header one to three sets after previous + 1
+closes set previous + 1 as a dead pair in the relock cycle, and the found
+header opens its pair a cycle later.
 
 The partition does not see the configured set time, so the framer measures
 the period itself. A 12-bit counter restarts on the registered ``pair_open``
 and on a registered truncated close. Each open at bit 63 of an expected frame
 stores the count reached since the open before it, which is the period minus
-one. Until the track has made such an open since it locked, the nominal
-2,342 cycles are used (a local parameter of the framer), and any valid bit
-while unlocked loads the nominal value again. The counter saturates at
-4,095, so a line slower than that sends a dead pair every 4,096 cycles.
+one. An open deferred after a relock restarts the counter a cycle late, so
+the period stored one pair later is one cycle short. Reset and every valid
+bit while the track is unlocked and not counting dead pairs load the nominal
+2,342 cycles (a local parameter of the framer), so a track that times out
+before such an open uses them. A relock that ends
+a dead track keeps the period measured before it until the next such open.
+The counter saturates at 4,095, so a line slower than that sends a dead pair
+every 4,096 cycles.
 
 Take track 5 at the nominal rate, locked, with its valid lane going low in
 the middle of set 20. Set 20 closes truncated 64 cycles after its last valid
 bit. Sets 21, 22 and so on then close 2,342 or 2,343 cycles apart (the
 measured value depends on the entry phase at the last two opens), and each
-reports HEADER_LOST, TRUNCATED and SYNDROME, plus NO_REFERENCE once its set
-has no echo tag. The comparator gives a count of 0 for these pairs, as for
-any pair that opens and closes in one cycle.
+reports HEADER_LOST, TRUNCATED and SYNDROME. The count stops at the first set
+that was never echoed or already has its verdict. The comparator gives a
+count of 0 for these pairs, as for any pair that opens and closes in one
+cycle.
 
 Syndrome engines
 ----------------
