@@ -290,16 +290,23 @@ module rwv_framer
   // one, and a dead pair is due when count_next reaches it. A relock onto a
   // later set closes the set in progress at once, since its own dead pair
   // may not be due before the relock ends the count.
+  //
+  // In the cycle of a restart the count still runs from the event before.
+  // A time-out sets dead in that same cycle, so a time-out one cycle before
+  // the period ends would find a dead pair due at once. No dead pair is due
+  // while the count restarts.
   logic        dead;
   logic        dead_due;
   logic        dead_open;
   logic        flywheel_open;
+  logic        count_restart;
   logic [11:0] period_count;
   logic [11:0] period_last;
   logic [11:0] count_next;
 
+  assign count_restart = pair_open || pair_truncated;
   assign count_next = period_count + 1'b1;
-  assign dead_due = dead && count_next == period_last;
+  assign dead_due = dead && !count_restart && count_next == period_last;
   assign dead_open = dead && next_expected && (relock ? window_ahead[relock_window] : dead_due);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -317,7 +324,7 @@ module rwv_framer
         dead <= 1'b0;
       end
 
-      if (pair_open || pair_truncated) begin
+      if (count_restart) begin
         period_count <= '0;
       end else if (period_count != '1) begin
         period_count <= count_next;

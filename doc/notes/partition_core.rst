@@ -167,7 +167,10 @@ stopped exactly at the end of a pair) does not start one.
 
 The partition does not see the configured set time, so the framer measures
 the period itself. A 12-bit counter restarts on the registered ``pair_open``
-and on a registered truncated close. Each open at bit 63 of an expected frame
+and on a registered truncated close. In the cycle of a restart the counter
+still holds the count since the event before, so no dead pair is due in that
+cycle. Otherwise a time-out one cycle before the period ends would send a dead
+pair at once, behind the truncated pair's verdict. Each open at bit 63 of an expected frame
 stores the count reached since the open before it, which is the period minus
 one. Until the track has made such an open since it locked, the nominal
 2,342 cycles are used (a local parameter of the framer), and any valid bit
