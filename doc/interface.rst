@@ -373,8 +373,11 @@ Partition rwv_group ports
 The partition drives the report port from a register. It holds one pending
 verdict per track. Failed verdicts are sent before count-only ones, and among
 equals the lowest track number waiting longest goes first (round robin). A
-report's age counts on while it waits. ``rpt_ready`` may be low for any time,
-and a verdict that finds its track's pending verdict still unsent replaces it
+report's age counts on while it waits. A count-only report that waits for
+``rpt_ready`` is an exception to the valid/ready rule: a failed verdict takes
+its place on the port, and the count-only report is sent later.
+``rpt_ready`` may be low for any time, and a verdict that finds its track's
+pending verdict still unsent replaces it
 and is lost (the top keeps ``rpt_ready`` low for at most a few cycles, so this
 does not arise in use).
 
@@ -552,14 +555,17 @@ Report arbitration
 
 The top takes each partition's reports into a buffer of two entries, so that
 ``rpt_ready`` can come from a register and a partition can still send one
-report per cycle. Only the head of each buffer competes, so a count-only
-report at the head holds a failed report of the same partition behind it for
-one cycle. The top counts a report's age on from ``rpt_age`` in four bits,
+report per cycle. A failed report enters the buffer ahead of a count-only one,
+and only the head of each buffer competes. When a failed report waits at a
+buffer that holds two count-only reports, that buffer's head is granted before
+any other report, so the failed report enters in the next cycle.
+The top counts a report's age on from ``rpt_age`` in four bits,
 saturating at 15, so the deadline of a report that waited more than 15
 cycles in all is later than its set's real commit by the excess. One report is granted per cycle over all four partitions:
 failed reports before count-only ones, round robin among partitions of equal
 kind. The time from ``rpt_valid`` to grant is at most four cycles for a failed
-report when fewer than four failed reports wait.
+report when fewer than four failed reports wait, counting one that waits at a
+full buffer as two.
 
 Error counters
 --------------

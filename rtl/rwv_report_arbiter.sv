@@ -1,9 +1,10 @@
 // Report arbiter for the four partitions.
 // Each report port feeds a two-entry buffer whose ready is registered, so a
-// partition can still send one report per cycle. One buffer head is granted
-// per cycle, failed reports before count-only ones, round robin among the
-// partitions of the same kind. Ages count on in the buffers and the grant
-// register, saturating at 15.
+// partition can still send one report per cycle. A failed report is put
+// ahead of a count-only one, so the head is failed whenever the buffer holds
+// a failed report. One buffer head is granted per cycle, failed reports
+// before count-only ones, round robin among the partitions of the same kind.
+// Ages count on in the buffers and the grant register, saturating at 15.
 module rwv_report_arbiter (
   input  logic            clk,
   // verilator lint_off SYNCASYNCNET
@@ -71,6 +72,7 @@ module rwv_report_arbiter (
     report_t   incoming;
     logic      push;
     logic      pop;
+    logic      overtake;
     logic [1:0] count_next;
 
     assign incoming = aged('{set: rpt_set[p], track: rpt_track[p], mismatch: rpt_mismatch[p],
@@ -78,6 +80,11 @@ module rwv_report_arbiter (
     assign push = rpt_valid[p] && rpt_ready[p];
     assign pop = grant_select[p];
     assign count_next = count[p] + {1'b0, push} - {1'b0, pop};
+
+    // a failed report pushed behind a single count-only one goes ahead of it
+    assign overtake = push && incoming.flags[rwv_pkg::FLAG_FAILED]
+                      && (pop ? count[p] == 2'd2 && !tail[p].flags[rwv_pkg::FLAG_FAILED]
+                              : count[p] == 2'd1 && !head_failed[p]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -98,7 +105,10 @@ module rwv_report_arbiter (
         end
         tail[p] <= aged(tail[p]);
 
-        if (push) begin
+        if (overtake) begin
+          head[p] <= incoming;
+          tail[p] <= pop ? aged(tail[p]) : aged(head[p]);
+        end else if (push) begin
           if (count[p] == 2'd0 || (count[p] == 2'd1 && pop)) begin
             head[p] <= incoming;
           end else begin
@@ -115,11 +125,29 @@ module rwv_report_arbiter (
       count[p] != 2'd3);
   end
 
-  // grant
+  // Grant. A failed report that waits at a buffer full of count-only reports
+  // has its partition's head go first of all, so that the failed report is
+  // taken in the next cycle. rpt_ready is low exactly while the buffer is
+  // full.
+  logic [3:0] blocked;
   logic [3:0] candidates;
   logic [3:0] after_last;
 
-  assign candidates = (|(head_valid & head_failed)) ? (head_valid & head_failed) : head_valid;
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      blocked[p] = rpt_valid[p] && !rpt_ready[p] && rpt_flags[p][rwv_pkg::FLAG_FAILED] && !head_failed[p];
+    end
+  end
+
+  always_comb begin
+    if (|blocked) begin
+      candidates = blocked;
+    end else if (|(head_valid & head_failed)) begin
+      candidates = head_valid & head_failed;
+    end else begin
+      candidates = head_valid;
+    end
+  end
 
   always_comb begin
     if (|(candidates & after_last)) begin
@@ -170,5 +198,11 @@ module rwv_report_arbiter (
     (grant_select & ~head_valid) == 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid == {count[3] != 2'd0, count[2] != 2'd0, count[1] != 2'd0, count[0] != 2'd0});
+
+  // a failed report in a buffer is at its head
+  for (genvar p = 0; p < 4; p++) begin : g_order
+    failed_at_head: assert property (@(posedge clk) disable iff (!rst_n)
+      count[p] != 2'd2 || !tail[p].flags[rwv_pkg::FLAG_FAILED] || head_failed[p]);
+  end
 
 endmodule

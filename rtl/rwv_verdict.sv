@@ -3,8 +3,10 @@
 // mismatch count, the reference and the framer's flags, and is kept as the
 // track's pending verdict. The report register takes the oldest pending
 // failed verdict, else the oldest count-only one, so a report leaves in
-// cycle 4 of its pair when nothing else waits. A missed pair from the echo
-// writer takes the pending register in a cycle with no close of its track.
+// cycle 4 of its pair when nothing else waits. A count-only report that
+// waits for rpt_ready gives way to a failed verdict and stays pending until
+// it is sent. A missed pair from the echo writer takes the pending register
+// in a cycle with no close of its track.
 module rwv_verdict
   import rwv_pkg::*;
 (
@@ -42,6 +44,9 @@ module rwv_verdict
 
   // report selection results, used by the pending registers
   logic [7:0] taken;
+  logic       take;
+  logic       sent;
+  logic [7:0] in_report;
 
   // per-track close and verdict
   logic [7:0]      pending_valid;
@@ -145,6 +150,8 @@ module rwv_verdict
     assign pending_flags[track] = flag_bits;
     assign pending_count[track] = mismatch;
 
+    // A count-only verdict in the report register stays pending until it is
+    // sent, so that a failed verdict can take its place on the port.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid <= 1'b0;
@@ -152,10 +159,22 @@ module rwv_verdict
       end else if (load[track]) begin
         valid <= 1'b1;
         age <= AGE_PENDING;
-      end else if (!cfg_enable || taken[track]) begin
+      end else if (!cfg_enable || taken[track] && pending_failed[track] || sent && in_report[track]) begin
         valid <= 1'b0;
       end else if (valid && age != 4'hF) begin
         age <= age + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_report[track] <= 1'b0;
+      end else if (load[track] || !cfg_enable) begin
+        in_report[track] <= 1'b0;
+      end else if (take) begin
+        in_report[track] <= taken[track] && !pending_failed[track];
+      end else if (sent) begin
+        in_report[track] <= 1'b0;
       end
     end
 
@@ -165,7 +184,7 @@ module rwv_verdict
     // The top holds rpt_ready low for a few cycles at most, so a track's next
     // verdict, a pair time later, always finds the previous one sent.
     pending_not_lost: assert property (@(posedge clk) disable iff (!rst_n)
-      !(load[track] && valid && !taken[track]));
+      !(load[track] && valid && !taken[track] && !in_report[track]));
   end
 
   // Age order of the pending verdicts. older[i][j] (i < j) is set when track
@@ -189,13 +208,19 @@ module rwv_verdict
     end
   end
 
-  // report selection, failed first
+  // Report selection, failed first. A failed verdict replaces a count-only
+  // report that rpt_ready holds on the port, as long as that report is still
+  // pending to be sent later.
+  logic [7:0] failed_waiting;
   logic [7:0] candidates;
   logic [7:0] grant;
-  logic       take;
+  logic       replace;
 
-  assign candidates = |(pending_valid & pending_failed) ? pending_valid & pending_failed : pending_valid;
-  assign take = cfg_enable && |candidates && (!rpt_valid || rpt_ready);
+  assign failed_waiting = pending_valid & pending_failed;
+  assign candidates = |failed_waiting ? failed_waiting : pending_valid & ~in_report;
+  assign replace = !rpt_flags[FLAG_FAILED] && |failed_waiting && |in_report;
+  assign take = cfg_enable && |candidates && (!rpt_valid || rpt_ready || replace);
+  assign sent = rpt_valid && rpt_ready;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -252,7 +277,7 @@ module rwv_verdict
       rpt_mismatch <= report_mismatch;
       rpt_flags <= report_flags;
       rpt_age <= report_age == 4'hF ? report_age : report_age + 1'b1;
-    end else if (rpt_valid && rpt_ready) begin
+    end else if (sent) begin
       rpt_valid <= 1'b0;
     end else if (rpt_valid && rpt_age != 4'hF) begin
       rpt_age <= rpt_age + 1'b1;
@@ -260,5 +285,12 @@ module rwv_verdict
   end
 
   one_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
+
+  // the report register holds at most one pending count-only verdict, and a
+  // replaced report is one of them
+  one_in_report: assert property (@(posedge clk) disable iff (!rst_n)
+    (in_report & (in_report - 1'b1)) == '0);
+  replace_count_only: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && rpt_valid && !rpt_ready) || !rpt_flags[FLAG_FAILED] && |in_report);
 
 endmodule

@@ -256,8 +256,16 @@ tracks finishing together and one of them failing, that one leaves in cycle
 4 whatever its track number.
 
 ``cfg_enable`` is sampled when a verdict is formed. While it is 0, new
-verdicts are dropped and pending ones are cleared. A report already in the
-report register stays until it is taken, as the valid/ready rule requires.
+verdicts are dropped and pending ones are cleared. A failed report already in
+the report register stays until it is taken, as the valid/ready rule requires.
+
+A count-only report in the report register stays pending (``in_report``) until
+it is sent. While ``rpt_ready`` is low, a failed verdict that comes in takes
+its place in the report register, and the count-only verdict competes again
+later with the age it has reached. So a failed verdict never waits behind a
+count-only report for more than the cycle in which that report is sent, and
+the top sees it at once. The interface allows this exception to the
+valid/ready rule for count-only reports only.
 
 A verdict that finds its track's pending verdict unsent replaces it, as the
 interface allows. The assertion ``pending_not_lost`` flags this, because at

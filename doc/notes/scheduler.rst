@@ -288,8 +288,12 @@ at the start of the allocation cycle.
 
 Arbitration. The arbiter keeps one round-robin pointer, moved past every
 granted partition. While failed reports wait only they are granted, so the
-pointer then rotates among them. Only buffer heads compete, so a failed report
-behind a count-only one in the same buffer waits one grant. The buffer's
+pointer then rotates among them. Only buffer heads compete. A failed report
+is written ahead of a count-only one, so it never waits behind one in the
+buffer. A failed report on a partition's port while its buffer holds two
+count-only reports makes that head the first choice, and rpt_ready is high
+in the next cycle. This costs one grant of a count-only report ahead of the
+other failed reports, once per blocked failed report. The buffer's
 valid flag is a register of its own, the heads are aged before the grant mux,
 and the pointer is loaded from the grant select directly, which keeps the
 round robin and the grant mux short.
