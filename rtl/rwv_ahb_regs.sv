@@ -235,6 +235,7 @@ module rwv_ahb_regs
   logic          config_pending;
   logic          config_request;
   logic          config_start;
+  logic          config_load;
   logic          config_busy;
 
   // A core in reset keeps the transfer pending, so the whole configuration
@@ -251,11 +252,15 @@ module rwv_ahb_regs
     end
   end
 
+  // LOAD lasts two cycles. The holding register loads at the end of the
+  // first, and the request rises at the end of the second.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       config_phase <= CONFIG_IDLE;
       config_request <= 1'b0;
+      config_load <= 1'b0;
     end else begin
+      config_load <= config_start;
       case (config_phase)
         CONFIG_IDLE: begin
           if (config_start) begin
@@ -263,11 +268,11 @@ module rwv_ahb_regs
           end
         end
         CONFIG_LOAD: begin
-          if (core_running) begin
+          if (!core_running) begin
+            config_phase <= CONFIG_IDLE;
+          end else if (!config_load) begin
             config_phase <= CONFIG_REQUEST;
             config_request <= 1'b1;
-          end else begin
-            config_phase <= CONFIG_IDLE;
           end
         end
         CONFIG_REQUEST: begin
@@ -294,7 +299,10 @@ module rwv_ahb_regs
   // Holding register, loaded one cycle before the request rises. hresetn
   // must not clear it: the core may be loading from it when hresetn falls.
   // The gap to the request means that a reset meeting the load edge can
-  // only leave the request low.
+  // only leave the request low. The load enable is the flop config_load
+  // alone, which a reset can only clear. config_start is decoded from flops
+  // that hresetn clears with some skew between them, so it can pulse while
+  // the reset falls, and must not reach an unreset register.
   logic        hold_enable;
   logic [3:0]  hold_flight;
   logic [15:0] hold_set_time;
@@ -302,7 +310,7 @@ module rwv_ahb_regs
   logic [31:0] hold_track_enable;
 
   always_ff @(posedge hclk) begin
-    if (config_start) begin
+    if (config_load) begin
       hold_enable <= reg_enable;
       hold_flight <= reg_flight;
       hold_set_time <= reg_set_time;
@@ -465,7 +473,7 @@ module rwv_ahb_regs
 
   // handshake invariants
   holding_loads_when_idle: assert property (@(posedge hclk) disable iff (!hresetn)
-    !config_start || (config_phase == CONFIG_IDLE && !config_request && !config_ack));
+    !config_load || (config_phase == CONFIG_LOAD && !config_request && !config_ack));
 
   config_request_in_phase: assert property (@(posedge hclk) disable iff (!hresetn)
     config_request == (config_phase == CONFIG_REQUEST));

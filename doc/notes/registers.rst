@@ -76,11 +76,12 @@ pending flag. The hclk side runs four phases:
    * - IDLE
      - 0
      - a transfer is pending, the core is seen running and the acknowledge is
-       low. The holding register loads from the configuration registers and
-       the pending flag clears
+       low. The pending flag clears and the load flag is set
    * - LOAD
      - 0
-     - always, to REQUEST (back to IDLE if the core is seen in reset)
+     - after two cycles, to REQUEST (back to IDLE if the core is seen in
+       reset). The holding register loads from the configuration registers
+       at the end of the first
    * - REQUEST
      - 1
      - the acknowledge is high, or the core is seen in reset
@@ -88,10 +89,16 @@ pending flag. The hclk side runs four phases:
      - 0
      - the acknowledge is low
 
-The holding register has no reset. It loads one cycle before the request
-rises, so an ``hresetn`` that falls on the load edge can disturb the holding
-register only while the request is still low, and one that falls on the
-request edge finds the holding register already settled. The core loads all
+The holding register has no reset. Its load enable is a flop of its own
+(``config_load``), set in the cycle after the start and cleared by
+``hresetn``, so a reset can only stop a load. The start condition is decoded
+from the phase, the pending flag and the core status, which ``hresetn``
+clears with some skew between them, and it can pulse while the reset falls.
+That pulse reaches only flops that the same reset holds. The holding register
+loads one cycle before the request rises, so an ``hresetn`` that falls on the
+load edge can disturb the holding register only while the request is still
+low, and one that falls on the request edge finds the holding register
+already settled. The core loads all
 shadows in the cycle its synchronized request rises. Its acknowledge is the
 request delayed by one cycle, so it rises on the edge that loads the shadows.
 A write that comes while a transfer runs keeps the flag set and is sent by
@@ -114,8 +121,8 @@ that dropped the resend while the core is in reset would read 0 for the two
 or three hclk cycles after the core leaves reset, before the hclk side has
 seen it leave, and a poll of CONFIG_BUSY alone would end too early.
 
-With the handshake idle, the shadows change at most 2 hclk cycles plus 3
-clk_core cycles after the data phase of the write (about 58 ns). A write that
+With the handshake idle, the shadows change at most 3 hclk cycles plus 3
+clk_core cycles after the data phase of the write (about 75 ns). A write that
 finds a transfer under way waits for its round trip first, which can take
 about 9 hclk cycles plus 9 clk_core cycles in all.
 
@@ -227,7 +234,7 @@ Assertions
 
 The Yosys SystemVerilog frontend takes only plain Boolean bodies in
 concurrent assertions, so each invariant is written as one cycle condition:
-the holding register loads only in IDLE with the request and acknowledge low,
+the holding register loads only in LOAD with the request and acknowledge low,
 the configuration request flop matches the REQUEST phase, the counter request
 is high only while a read waits, no address phase is taken while it is high,
 the shadows load only on a request rise, and the counter holding register
