@@ -169,7 +169,10 @@ header opens its pair a cycle later.
 
 The partition does not see the configured set time, so the framer measures
 the period itself. A 12-bit counter restarts on the registered ``pair_open``
-and on a registered truncated close. Each open at bit 63 of an expected frame
+and on a registered truncated close. In the cycle of a restart the counter
+still holds the count since the event before, so no dead pair is due in that
+cycle. Otherwise a time-out one cycle before the period ends would send a dead
+pair at once, behind the truncated pair's verdict. Each open at bit 63 of an expected frame
 stores the count reached since the open before it, which is the period minus
 one. An open deferred after a relock restarts the counter a cycle late, so
 the period stored one pair later is one cycle short. Reset and every valid
@@ -260,8 +263,16 @@ tracks finishing together and one of them failing, that one leaves in cycle
 4 whatever its track number.
 
 ``cfg_enable`` is sampled when a verdict is formed. While it is 0, new
-verdicts are dropped and pending ones are cleared. A report already in the
-report register stays until it is taken, as the valid/ready rule requires.
+verdicts are dropped and pending ones are cleared. A failed report already in
+the report register stays until it is taken, as the valid/ready rule requires.
+
+A count-only report in the report register stays pending (``in_report``) until
+it is sent. While ``rpt_ready`` is low, a failed verdict that comes in takes
+its place in the report register, and the count-only verdict competes again
+later with the age it has reached. So a failed verdict never waits behind a
+count-only report for more than the cycle in which that report is sent, and
+the top sees it at once. The interface allows this exception to the
+valid/ready rule for count-only reports only.
 
 A verdict that finds its track's pending verdict unsent replaces it, as the
 interface allows. The assertion ``pending_not_lost`` flags this, because at
