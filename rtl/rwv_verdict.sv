@@ -114,7 +114,11 @@ module rwv_verdict
     logic       valid;
     logic [3:0] age;
 
-    assign close_load = pair_close[track] && !pair_quiet[track] && cfg_enable && (|flags || counted);
+    // A mismatch flag comes only with a nonzero count, so the load leaves it
+    // out and the payload gate's enable doesn't wait on the threshold compares.
+    assign close_load = pair_close[track] && !pair_quiet[track] && cfg_enable
+                        && (flags[FLAG_SYNDROME] || flags[FLAG_NO_REFERENCE] || flags[FLAG_HEADER_LOST]
+                            || flags[FLAG_TRUNCATED] || counted);
     assign pending_free = !valid;
     assign miss_load = miss_valid[track] && !pair_close[track] && cfg_enable && pending_free;
     assign miss_taken[track] = miss_valid[track] && !pair_close[track] && (!cfg_enable || pending_free);
