@@ -220,9 +220,9 @@ package rwv_model_pkg;
 
   // Occupancy table of the rewrite scheduler. Row ages are kept as the set
   // times elapsed at the last retag, since the set-time divider's phase is
-  // not visible at the ports; a row counts as empty from 16 set times after
-  // its retag, and a look-up within one set time of that edge is counted as
-  // ambiguous. Set times are summed over changes of SET_TIME.
+  // not visible at the ports; a row ages out 16 set times after its retag,
+  // and a look-up within one set time of that edge is counted as ambiguous.
+  // Set times are summed over changes of SET_TIME.
   class allocation_model;
     logic [31:0] row_tracks[ROWS];
     logic [7:0] row_tag[ROWS];
@@ -268,9 +268,9 @@ package rwv_model_pkg;
       return (flight % 16 == 0) ? 1 : flight % 16;
     endfunction
 
-    function bit row_empty(int row, logic [7:0] set_number, longint cycle);
+    function bit row_aged(int row, longint cycle);
       real age;
-      if (!row_used[row] || row_tag[row] != set_number)
+      if (!row_used[row])
         return 1'b1;
       age = set_times(cycle) - row_retag[row];
       if (age > 15.0 && age < 17.0)
@@ -278,30 +278,58 @@ package rwv_model_pkg;
       return age >= 16.0;
     endfunction
 
-    function logic [7:0] first_candidate(logic [7:0] failed_set, int age);
-      return failed_set + 8'(effective_flight()) + ((age + 1 <= LATENCY_LIMIT) ? 8'd0 : 8'd1);
+    // A row holds set x while its tag is x and it has not aged out
+    function bit row_holds(int row, logic [7:0] set_number, longint cycle);
+      return row_tag[row] == set_number && !row_aged(row, cycle);
     endfunction
 
-    // The rows of s + F - 1 and s + F may still hold live bookings, so no
-    // search goes past s + F + 14.
-    function logic [7:0] last_searched(logic [7:0] failed_set);
-      return failed_set + 8'(effective_flight()) + 8'(LAST_SET_OFFSET);
+    // Set x may take over a row that has aged out, or one that holds x - 16
+    // when x - 16 is not after the failed set, which has been written.
+    function bit row_empty(int row, logic [7:0] set_number, logic [7:0] failed_set, longint cycle);
+      if (row_aged(row, cycle))
+        return 1'b1;
+      return row_tag[row] == set_number - 8'd16 && 8'(set_number - failed_set) <= 8'd16;
+    endfunction
+
+    // missed pairs (flags 0x3D) start from s + 3 + F, at least s + 5
+    function int base_offset(logic [4:0] flags);
+      if (flags[FLAG_NO_REFERENCE] && flags[FLAG_HEADER_LOST] && flags[FLAG_TRUNCATED])
+        return (effective_flight() == 1) ? 5 : effective_flight() + 3;
+      return effective_flight();
+    endfunction
+
+    function logic [7:0] first_candidate(logic [7:0] failed_set, int age, logic [4:0] flags = 5'h00);
+      return failed_set + 8'(base_offset(flags)) + ((age + 1 <= LATENCY_LIMIT) ? 8'd0 : 8'd1);
+    endfunction
+
+    // Every deadline then lies within 14 set times of its allocation, before
+    // the row can age out.
+    function logic [7:0] last_searched(logic [7:0] failed_set, logic [4:0] flags = 5'h00);
+      return failed_set + 8'(base_offset(flags)) + 8'(LAST_SET_OFFSET);
     endfunction
 
     // first free slot from the first candidate set
     function bit search(logic [7:0] failed_set, int failed_track, int age, longint cycle,
-                        output logic [7:0] target_set, output int target_track);
+                        output logic [7:0] target_set, output int target_track,
+                        input logic [4:0] flags = 5'h00);
       logic [7:0] start;
       logic [7:0] span;
       logic [31:0] taken;
+      int row;
       int u;
-      start = first_candidate(failed_set, age);
+      start = first_candidate(failed_set, age, flags);
       target_set = start;
       target_track = 0;
-      span = last_searched(failed_set) - start;
+      span = last_searched(failed_set, flags) - start;
       for (int i = 0; i <= int'(span); i++) begin
         target_set = start + 8'(i);
-        taken = row_empty(int'(target_set[3:0]), target_set, cycle) ? 32'h0 : row_tracks[target_set[3:0]];
+        row = int'(target_set[3:0]);
+        if (row_empty(row, target_set, failed_set, cycle))
+          taken = 32'h0;
+        else if (row_holds(row, target_set, cycle))
+          taken = row_tracks[row];
+        else
+          taken = 32'hFFFF_FFFF;
         for (int k = 1; k < TRACKS; k++) begin
           u = (failed_track + k) % TRACKS;
           if (!taken[u] && track_enable[u]) begin
@@ -316,7 +344,7 @@ package rwv_model_pkg;
     function void mark(logic [7:0] target_set, int target_track, longint cycle);
       int row;
       row = int'(target_set[3:0]);
-      if (row_empty(row, target_set, cycle)) begin
+      if (!row_holds(row, target_set, cycle)) begin
         row_tag[row] = target_set;
         row_tracks[row] = 32'h0;
         row_retag[row] = set_times(cycle);
@@ -328,13 +356,14 @@ package rwv_model_pkg;
     function bit slot_taken(logic [7:0] target_set, int target_track, longint cycle);
       int row;
       row = int'(target_set[3:0]);
-      return !row_empty(row, target_set, cycle) && row_tracks[row][target_track];
+      return row_holds(row, target_set, cycle) && row_tracks[row][target_track];
     endfunction
 
     // commit deadline of a request, in clk_core cycles
-    function longint deadline(longint allocation_cycle, int age, logic [7:0] failed_set, logic [7:0] target_set);
+    function longint deadline(longint allocation_cycle, int age, logic [7:0] failed_set, logic [7:0] target_set,
+                              logic [4:0] flags = 5'h00);
       logic [7:0] distance;
-      distance = target_set - failed_set - 8'(effective_flight());
+      distance = target_set - failed_set - 8'(base_offset(flags));
       return allocation_cycle + longint'(LATENCY_LIMIT - age - 1) + longint'(distance) * longint'(set_time);
     endfunction
   endclass

@@ -5,7 +5,10 @@
 // table for its first free track, both as the table stands and as it will
 // stand if the allocation in progress takes its slot in that row. The
 // allocation cycle then only picks the earliest candidate row and marks the
-// slot, so the next allocation sees the mark without a stall.
+// slot, so the next allocation sees the mark without a stall. A row tagged
+// with another set is taken over only once it has aged out, or when it holds
+// the set 16 before the candidate and that set is not after the failed one,
+// which has already been written.
 module rwv_allocator (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
@@ -158,12 +161,18 @@ module rwv_allocator (
 
   // report stage, in the grant cycle
   logic [3:0]           flight;
+  logic [4:0]           flight_missed;
+  logic                 grant_missed;
+  logic [4:0]           grant_offset;
   logic [3:0]           grant_alloc_age;
   logic                 grant_late;
   logic [7:0]           grant_first_set;
   logic [7:0]           grant_start_set;
+  logic [7:0]           grant_older_set;
+  logic [4:0]           grant_reach;
   logic [ROWS-1:0]      grant_searched;
   logic [ROWS-1:0]      grant_from_start;
+  logic [ROWS-1:0]      grant_written;
   logic [TRACKS-1:0]    grant_allowed;
   logic [TRACKS-1:0]    grant_after;
 
@@ -172,12 +181,23 @@ module rwv_allocator (
   assign flight = (cfg_flight == 4'd0) ? 4'd1 : cfg_flight;
   assign grant_alloc_age = (grant_age >= 4'd13) ? 4'd15 : grant_age + 4'd2;
   assign grant_late = ({1'b0, grant_alloc_age} + 5'd1) > 5'(rwv_pkg::REPORT_LIMIT);
-  assign grant_first_set = grant_set + {4'd0, flight};
-  assign grant_start_set = grant_first_set + {7'd0, grant_late};
 
-  // The search ends at s + F + 14. Its rows then never alias the row of
-  // s + F - 1 or s + F, which can still hold live bookings of reports from
-  // the set before or of earlier reports of this set.
+  // A missed pair's cycle 0 is the echo of s + 4, as for a readback of
+  // s + 3 at lag 0, so its base is s + 3 + F, and at least s + 5 because
+  // s + 4 is already being written.
+  assign flight_missed = (flight == 4'd1) ? 5'd5 : {1'b0, flight} + 5'd3;
+  assign grant_missed = grant_flags[rwv_pkg::FLAG_NO_REFERENCE] && grant_flags[rwv_pkg::FLAG_HEADER_LOST]
+                        && grant_flags[rwv_pkg::FLAG_TRUNCATED];
+  assign grant_offset = grant_missed ? flight_missed : {1'b0, flight};
+  assign grant_first_set = grant_set + {3'd0, grant_offset};
+  assign grant_start_set = grant_first_set + {7'd0, grant_late};
+  assign grant_older_set = grant_start_set - 8'd16;
+  assign grant_reach = grant_offset + {4'd0, grant_late};
+
+  // The search ends at base + 14, so a request that retags a row has its
+  // deadline at most 14 set times and 3 cycles later, before the row can age
+  // out. Rows from the start up to the row of s hold the candidates x whose
+  // x - 16 is not after s.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       grant_searched[r] = 4'(r) != (grant_first_set[3:0] - 4'd1);
@@ -185,6 +205,14 @@ module rwv_allocator (
         grant_searched[r] = 1'b0;
       end
       grant_from_start[r] = (4'(r) >= grant_start_set[3:0]);
+      if (grant_start_set[3:0] <= grant_set[3:0]) begin
+        grant_written[r] = (4'(r) >= grant_start_set[3:0]) && (4'(r) <= grant_set[3:0]);
+      end else begin
+        grant_written[r] = (4'(r) >= grant_start_set[3:0]) || (4'(r) <= grant_set[3:0]);
+      end
+      if (grant_reach > 5'd16) begin
+        grant_written[r] = 1'b0;
+      end
     end
     for (int u = 0; u < TRACKS; u++) begin
       grant_allowed[u] = cfg_track_enable[u] && grant_track != 5'(u);
@@ -200,6 +228,8 @@ module rwv_allocator (
   logic [7:0]           prep_first_set;
   logic [23:0]          prep_deadline_base;
   logic [ROWS-1:0][3:0] prep_row_set;
+  logic [ROWS-1:0][3:0] prep_row_older;
+  logic [ROWS-1:0]      prep_written;
   logic [ROWS-1:0]      prep_searched;
   logic [ROWS-1:0]      prep_from_start;
   logic [TRACKS-1:0]    prep_allowed;
@@ -215,6 +245,8 @@ module rwv_allocator (
       prep_first_set <= '0;
       prep_deadline_base <= '0;
       prep_row_set <= '0;
+      prep_row_older <= '0;
+      prep_written <= '0;
       prep_searched <= '0;
       prep_from_start <= '0;
       prep_allowed <= '0;
@@ -228,6 +260,8 @@ module rwv_allocator (
       prep_first_set <= grant_first_set;
       prep_deadline_base <= cycle_count + 24'(rwv_pkg::REPORT_LIMIT + 1) - {20'd0, grant_alloc_age};
       prep_row_set <= row_sets(grant_start_set);
+      prep_row_older <= row_sets(grant_older_set);
+      prep_written <= grant_written;
       prep_searched <= grant_searched;
       prep_from_start <= grant_from_start;
       prep_allowed <= grant_allowed;
@@ -244,12 +278,15 @@ module rwv_allocator (
   logic [7:0]             stage_first_set;
   logic [23:0]            stage_deadline_base;
   logic [ROWS-1:0][3:0]   stage_row_set;
+  logic [ROWS-1:0][3:0]   stage_row_older;
+  logic [ROWS-1:0]        stage_written;
   logic [ROWS-1:0]        stage_searched;
   logic [ROWS-1:0]        stage_from_start;
   logic [TRACKS-1:0]      stage_allowed;
   logic [TRACKS-1:0]      stage_after;
   logic [ROWS-1:0]        stage_empty;
   logic [ROWS-1:0]        stage_same;
+  logic [ROWS-1:0]        stage_older;
   logic [ROWS-1:0][5:0]   stage_first;
   logic [ROWS-1:0][5:0]   stage_first_marked;
   logic [5:0]             stage_first_empty;
@@ -271,9 +308,10 @@ module rwv_allocator (
 
   // The table stage sees the table before the allocation now in progress.
   // That allocation changes at most the row it marks, so in the allocation
-  // cycle each row chooses among three answers prepared here: the table as
-  // it was, the row with this allocation's slot taken (same candidate set),
-  // and the row emptied by a retag to another set (all allowed tracks).
+  // cycle each row chooses among the answers prepared here: the table as it
+  // was, the row with this allocation's slot taken (same candidate set), and
+  // for a retag to another set either no free track or, when that set is
+  // the written one 16 before the candidate, all allowed tracks.
   // A row marked without a retag in the cycle its age steps to 16 is empty
   // for the next allocation, mark included, so it keeps the first answer.
   function automatic logic [5:0] first_free(input logic [TRACKS-1:0] free,
@@ -286,12 +324,16 @@ module rwv_allocator (
   endfunction
 
   logic [ROWS-1:0][4:0]        age_kept;
+  logic [ROWS-1:0]             aged_kept;
+  logic [ROWS-1:0]             match_kept;
   logic [ROWS-1:0]             empty_kept;
   logic [ROWS-1:0][TRACKS-1:0] free_kept;
+  logic [ROWS-1:0][TRACKS-1:0] free_retagged;
   logic [ROWS-1:0][TRACKS-1:0] taken_now;
   logic [ROWS-1:0][5:0]        next_first;
   logic [ROWS-1:0][5:0]        next_first_marked;
   logic [ROWS-1:0]             next_same;
+  logic [ROWS-1:0]             next_older;
   logic [ROWS-1:0]             next_candidate;
   logic [ROWS-1:0]             next_pick;
   logic [ROWS-1:0]             next_pick_second;
@@ -304,16 +346,23 @@ module rwv_allocator (
       end else begin
         age_kept[r] = row_age[r];
       end
-      empty_kept[r] = (row_gone[r] && !last_retag[r]) || (row_tag[r] != prep_row_set[r]);
-      free_kept[r] = (empty_kept[r] ? {TRACKS{1'b1}} : ~slot_busy[r]) & prep_allowed;
+      aged_kept[r] = row_gone[r] && !last_retag[r];
+      match_kept[r] = (row_tag[r] == prep_row_set[r]);
+      empty_kept[r] = aged_kept[r] || (prep_written[r] && row_tag[r] == prep_row_older[r]);
+      free_kept[r] = (empty_kept[r] ? {TRACKS{1'b1}} : (match_kept[r] ? ~slot_busy[r] : {TRACKS{1'b0}}))
+                     & prep_allowed;
       for (int u = 0; u < TRACKS; u++) begin
         taken_now[r][u] = (row_track[r] == 5'(u));
       end
       next_first[r] = first_free(free_kept[r], prep_after);
-      next_first_marked[r] = first_free(free_kept[r] & ~taken_now[r], prep_after);
+      // A retag for the same set leaves only the slot taken now, also where
+      // this report would not have taken the row over itself.
+      free_retagged[r] = row_empty[r] ? prep_allowed : free_kept[r];
+      next_first_marked[r] = first_free(free_retagged[r] & ~taken_now[r], prep_after);
       next_same[r] = (prep_row_set[r] == stage_row_set[r]);
+      next_older[r] = prep_written[r] && (prep_row_older[r] == stage_row_set[r]);
       next_candidate[r] = prep_searched[r]
-                          && (empty_kept[r] ? |prep_allowed : |(~slot_busy[r] & prep_allowed));
+                          && (empty_kept[r] ? |prep_allowed : match_kept[r] && |(~slot_busy[r] & prep_allowed));
     end
   end
 
@@ -368,12 +417,15 @@ module rwv_allocator (
       stage_first_set <= '0;
       stage_deadline_base <= '0;
       stage_row_set <= '0;
+      stage_row_older <= '0;
+      stage_written <= '0;
       stage_searched <= '0;
       stage_from_start <= '0;
       stage_allowed <= '0;
       stage_after <= '0;
       stage_empty <= '1;
       stage_same <= '0;
+      stage_older <= '0;
       stage_first <= '0;
       stage_first_marked <= '0;
       stage_first_empty <= '0;
@@ -391,12 +443,15 @@ module rwv_allocator (
       stage_first_set <= prep_first_set;
       stage_deadline_base <= prep_deadline_base;
       stage_row_set <= prep_row_set;
+      stage_row_older <= prep_row_older;
+      stage_written <= prep_written;
       stage_searched <= prep_searched;
       stage_from_start <= prep_from_start;
       stage_allowed <= prep_allowed;
       stage_after <= prep_after;
       stage_empty <= empty_kept;
       stage_same <= next_same;
+      stage_older <= next_older;
       stage_first <= next_first;
       stage_first_marked <= next_first_marked;
       stage_first_empty <= first_free(prep_allowed, prep_after);
@@ -412,7 +467,7 @@ module rwv_allocator (
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       if (last_retag[r] && !stage_same[r]) begin
-        row_first[r] = stage_first_empty;
+        row_first[r] = stage_older[r] ? stage_first_empty : 6'd0;
       end else if (last_mark[r] && stage_same[r] && (last_retag[r] || !stage_empty[r])) begin
         row_first[r] = stage_first_marked[r];
       end else begin
@@ -420,7 +475,7 @@ module rwv_allocator (
       end
       row_any[r] = stage_searched[r] && row_first[r][5];
       row_track[r] = row_first[r][4:0];
-      row_empty[r] = last_retag[r] ? !stage_same[r] : stage_empty[r];
+      row_empty[r] = last_retag[r] ? (!stage_same[r] && stage_older[r]) : stage_empty[r];
     end
   end
 
@@ -564,8 +619,11 @@ module rwv_allocator (
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      check_empty[r] = (row_age[r] == AGE_EMPTY) || (row_tag[r] != stage_row_set[r]);
-      check_free[r] = (check_empty[r] ? {TRACKS{1'b1}} : ~slot_busy[r]) & stage_allowed;
+      check_empty[r] = (row_age[r] == AGE_EMPTY)
+                       || (stage_written[r] && row_tag[r] == stage_row_older[r]);
+      check_free[r] = (check_empty[r] ? {TRACKS{1'b1}}
+                       : (row_tag[r] == stage_row_set[r]) ? ~slot_busy[r] : {TRACKS{1'b0}})
+                      & stage_allowed;
       check_first[r] = first_free(check_free[r], stage_after);
       check_any[r] = stage_searched[r] && check_first[r][5];
       row_gone_check[r] = (age_kept[r] == AGE_EMPTY);
