@@ -261,8 +261,9 @@ Cycle 0 of a verdict depends on how its pair ended:
 
 With no other report competing, the queue empty and ``req_ready`` high,
 ``req_valid`` for the pair's rewrite is high by cycle 12. The design gives
-cycle 9 (Lavender-RWV specification, "Latency"). Since every kind reaches the
-allocator at the same age, the first candidate set is s + F for each of them.
+cycle 9 (Lavender-RWV specification, "Latency"). Every kind reaches the
+allocator at the same age. A missed pair is counted from the echo of s + 4, so
+its first candidate lies three sets further on (see "Allocation").
 
 Seen from the ports, cycle 0 is found as follows. The capture logic gathers
 two rck cycles (four bit times) into one FIFO entry. The rck domain leaves
@@ -488,43 +489,51 @@ Allocation
 
 The scheduler keeps an occupancy table of 16 rows, row r for the sets whose
 number is r modulo 16, with 32 track bits, an 8-bit set tag and an age in set
-times. A row counts as empty for set x when its tag is not x or its age is 16
-set times or more. The age of every row counts up by one each ``SET_TIME``
-clk_core cycles (a free-running divider that ``rst_n`` clears), and saturates
-at 16.
+times. The age of every row counts up by one each ``SET_TIME`` clk_core cycles
+(a free-running divider that ``rst_n`` clears), saturates at 16 and restarts
+at 0 when the row is retagged. A row whose age is 16 has aged out.
 
 Failed reports are granted one per cycle. For a failed pair of set s on global
 track t, with age a (in clk_core cycles since cycle 0) in the cycle of its
 allocation:
 
-#. The first candidate set is x0 = s + F if a + 1 <= 12, else s + F + 1.
-   F is ``FLIGHT``.
-#. For x = x0, x0 + 1, ..., s + F + 14 (15 sets for a report in time, 14 for a
-   late one), a slot (x, u) is free when row x mod 16 is empty for x or its
-   bit u is 0, u is not t, and u is set in ``TRACK_ENABLE``. The search stops
-   at s + F + 14 because the rows of s + F - 1 and s + F can still hold live
-   bookings of the reports of the set before and of this set, and a search
-   that reached them would retag them (Lavender-RWV protocol models,
-   counterexamples 1 and 2).
+#. The base set b is s + F, where F is ``FLIGHT``. For a missed pair (flags
+   0x3D) it is s + 3 + F, and at least s + 5: its cycle 0 is the acceptance
+   of the echo of s + 4, as for a readback of s + 3 at lag 0, and s + 4 is
+   already being written. The first candidate set is x0 = b if a + 1 <= 12,
+   else b + 1.
+#. For x = x0, x0 + 1, ..., b + 14 (15 sets for a report in time, 14 for a
+   late one), row x mod 16 is free for x when it has aged out, or when its
+   tag is x - 16 and x - 16 is not after s. It holds x when its tag is x and
+   it has not aged out. Any other row counts as full. A slot (x, u) is free
+   when its row is free for x or holds x with bit u at 0, u is not t, and u
+   is set in ``TRACK_ENABLE``.
 #. In the first x that has a free slot, the track u chosen is the first free
    one in the order t+1, t+2, ..., 31, 0, ..., t-1.
-#. The slot is marked in the same cycle. A row that was empty for x is retagged
-   to x, cleared, given age 0 and then marked.
+#. The slot is marked in the same cycle. A row that was free for x is
+   retagged to x, cleared, given age 0 and then marked.
+
+Set s has been echoed, so a set x - 16 that is not after s has been written
+and its bookings are spent. A row that holds any other set keeps it until it
+ages out, which is at least 15 set times and one cycle after its retag. The
+search ends at b + 14 so that the deadline of a request that retags a row
+lies at most 14 set times and 3 cycles after the retag, before the row can
+age out.
 
 A later allocation in the next cycle sees the mark. After ``rst_n`` every row
-is empty. A failed pair with no free
+has aged out. A failed pair with no free
 slot in the 16 sets is dropped and counted in DROP_NO_SLOT. A failed pair
 that finds the queue full is dropped and counted in DROP_QUEUE_FULL, and
 marks nothing. Count-only reports allocate nothing.
 
 Each request carries a deadline: the cycle by which set x is committed, which
-is the allocation cycle plus (12 - a - 1) plus (x - s - F) times SET_TIME
+is the allocation cycle plus (12 - a - 1) plus (x - b) times SET_TIME
 clk_core cycles. A queued request is presented on ``req_valid`` only if its
 deadline has not passed in the first cycle of its presentation. Otherwise it
 is dropped at the head of the queue and counted in DROP_EXPIRED, one request
 per cycle, also while ``req_ready`` is low. Once presented, a request holds
 until it is taken, even past its deadline. A request that takes the bypass
-of an empty queue is not tested, so one allocated at age 11 for s + F is
+of an empty queue is not tested, so one allocated at age 11 for b is
 presented in cycle 12, one cycle past its deadline, as the latency rule
 allows. The request register is reloaded in every cycle in which ``req_ready``
 takes a request and another one waits, so a burst loses no cycle after

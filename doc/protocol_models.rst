@@ -45,7 +45,9 @@ Results
 -------
 
 Both models pass with two threads. Rumur's deadlock check (no state without
-a successor other than itself) is on in both runs.
+a successor other than itself) is on in both runs. The figures below were
+taken with the earlier retag rule, under which any row tagged with another
+set was taken over. The models with the present rule have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +209,10 @@ that has not failed in the present set. In each cycle, in this order:
 #. The queue head is dropped when past its deadline (DROP_EXPIRED), or else
    moved to a free request register.
 #. The grant register is allocated: first candidate by age, search, and mark
-   (a retag clears the row and sets its age to 0). The new request goes
+   (a retag clears the row and sets its age to 0). As in the interface, a
+   row is taken over only when it has aged out or holds the set ROWS before
+   the candidate with that set not after the failed one, and a row that holds
+   another set counts as full. The new request goes
    straight to the request register when the queue is empty and the register
    is free, else to the flop entry when the SRAM part holds and reads
    nothing, else to the SRAM part, whose port it then takes. With the SRAM

@@ -123,7 +123,7 @@ that far ahead. The plan of the architecture had the allocation in cycle 7,
 but its search did not fit one cycle at the slow corner once placed, so a
 second preparation stage was added and three cycles are left for registers
 that the long top wires may need. A report that waits carries its age, and the allocator starts
-at s + F + 1 when the request can no longer leave by cycle 12.
+one set later when the request can no longer leave by cycle 12.
 
 Elastic FIFO depth
 ------------------

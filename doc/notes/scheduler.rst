@@ -51,7 +51,7 @@ Signals between the units
        the ``req_data`` format
    * - alloc_deadline_base[23:0], alloc_first_set[7:0]
      - allocator, queue
-     - allocation cycle + 11 - a, and s + F, from which the queue forms the
+     - allocation cycle + 11 - a, and the base set b, from which the queue forms the
        deadline
    * - cycle_count[23:0]
      - allocator, queue
@@ -73,19 +73,24 @@ Allocation
 The table has 16 rows of 32 busy bits, a tag and an age. The low four bits of
 a row's tag always equal the row number, because row r only ever holds sets
 with x mod 16 = r. We keep only the high four bits. Ages are five bits and
-stop at 16, which means empty. Reset sets every age to 16.
+stop at 16, which means aged out. Reset sets every age to 16.
 
 The allocation is split over three cycles. In the grant cycle the report
 stage forms, from the grant register alone, the age in the allocation cycle
-(grant age + 2), the first candidate set x0, s + F, the deadline base, each
-row's candidate set (the set in x0 to x0 + 15 that falls in that row), the
-rows searched, the row order as a mask of the rows from x0 mod 16 upwards,
+(grant age + 2), the base set b (s + F, or s + 3 + F and at least s + 5 for
+a missed pair, told apart by NO_REFERENCE, HEADER_LOST and TRUNCATED all set),
+the first candidate set x0, the deadline base, each row's candidate set x
+(the set in x0 to x0 + 15 that falls in that row) and the set x - 16, the
+rows searched, the rows whose x - 16 is not after s, the row order as a mask
+of the rows from x0 mod 16 upwards,
 the mask of the tracks above the failing one and the mask of allowed tracks
 (enabled and not the failing one).
 
 In the next cycle the table stage searches every row in parallel, against the
 table as it stands at the start of that cycle. A slot is free where the row
-is empty for its candidate set or its bit is 0, and the track is allowed.
+is free for its candidate set (aged out, or tagged x - 16 with x - 16 not
+after s), or holds that set with the bit at 0, and the track is allowed. A
+row that holds any other set has no free slot.
 Each row finds its lowest free track above the failing track and its lowest
 free track overall with two binary priority trees, and takes the first if
 there is one, so that the order is t+1, ..., 31, 0, ..., t-1 without a
@@ -109,7 +114,8 @@ registered mark and retag of the cycle before:
      - the row with that allocation's slot taken (each row's choice of
        track is known early in the cycle, so the search can run on it)
    * - retagged to another set
-     - an empty row (all allowed tracks, shared by all rows)
+     - no free slot, or all allowed tracks (shared by all rows) when that
+       set is x - 16 and not after s
 
 Only the marked row can differ from the prepared row pick. It is taken if it
 comes before the prepared first row, or is that row, and still has a free
@@ -117,19 +123,20 @@ slot. If it was the first row and has no free slot left, the second row is
 taken. Otherwise the prepared first row is taken. The allocation cycle thus
 holds no priority chain, only 16-input AND-OR terms and a three-way choice.
 The request fields of the three possible rows are formed beside that choice
-and selected at the end. The mark, the clear and retag of an empty row and
+and selected at the end. The mark, the clear and retag of a free row and
 the new age are written at the end of the cycle.
 
 For example, track 13 fails in set 40 with F = 4 and is granted with age 6.
 The allocation cycle sees a = 8, and 8 + 1 <= 12, so x0 = 44 and the search
-starts in row 12. If row 12 is tagged 28, it is empty for set 44, so track 14
+starts in row 12. If row 12 is tagged 28, which is 44 - 16 and not after 40,
+it is free for set 44, so track 14
 is free, the row is retagged 44 with age 0 and bit 14 set, and the request
 carries target set 44, track 14. If the next report fails on track 12 of
 set 40 and track 13 is disabled, its table stage ran while row 12 still held
 tag 28 and found track 14 first. The allocation cycle takes the answer with
 slot (44, 14) taken instead, which is track 15.
 
-Whether a row is old enough to be empty (age 16 after this cycle's step) is
+Whether a row has aged out (age 16 after this cycle's step) is
 registered a cycle early, so that the step flag does not fan out into the
 table stage. A retag in the cycle before overrides the flag.
 
@@ -145,7 +152,7 @@ written as five shifted partial products of SET_TIME, one per bit of the set
 offset, so that they and the deadline base add up in one carry-save tree with
 a single carry chain. The late-test margin is formed the same way. The queue
 has a two-register input pipeline: the first register holds the request with
-the deadline base and s + F, the second the finished 64-bit entry (deadline in
+the deadline base and b, the second the finished 64-bit entry (deadline in
 bits 63:40, request in bits 39:0). The second register drives the bank pins
 directly. The first register loads in every cycle and only its valid flag
 waits for the allocation result, so the mark's late found flag does not reach
@@ -179,7 +186,7 @@ stands and counted, one drop per cycle, also while ``req_ready`` is low. A
 request already in the request register holds until it is taken, as the
 valid/ready rule requires, even after its deadline has passed. Requests that
 take the bypass are not tested. They reach ``req_valid`` in the cycle after
-the allocation, which is one cycle past the deadline only for set s + F at
+the allocation, which is one cycle past the deadline only for set b at
 age 11, and that is still cycle 12.
 
 For example, a request is allocated in cycle 100 with deadline 103 while
@@ -201,7 +208,7 @@ carry chain follows the multiplier.
 
 The first pipeline register has no finished deadline yet, so it is loaded
 from there only when its deadline base alone is in time, or when the target
-lies at least one set after s + F, the base is less than 64 cycles late and
+lies at least one set after b, the base is less than 64 cycles late and
 SET_TIME is at least 64. An entry that fails this test moves on to the second
 register and is tested exactly there, one cycle later. With the allocator's
 base of allocation cycle + 11 - a this only happens for an entry allocated at

@@ -122,9 +122,18 @@ begin
   return t / 2;
 end;
 
-function row_empty(r: RowId; x: SetNumber): boolean;
+-- A row is taken over for set x once it has aged out, or when it holds the
+-- set ROWS before x and that set is not after the failed set s. A row that
+-- holds another set and has not aged out counts as full.
+function row_empty(r: RowId; x: SetNumber; s: SetNumber): boolean;
 begin
-  return table[r].tag != x | table[r].age = ROW_AGE_LIMIT;
+  return table[r].age = ROW_AGE_LIMIT
+         | (table[r].tag = (x + SETS - ROWS) % SETS & (x + SETS - s) % SETS <= ROWS);
+end;
+
+function row_holds(r: RowId; x: SetNumber): boolean;
+begin
+  return table[r].tag = x & table[r].age < ROW_AGE_LIMIT;
 end;
 
 function queue_count(): 0..QUEUE_DEPTH;
@@ -313,9 +322,8 @@ begin
       x0 := (grant.set + FLIGHT + 1) % SETS;
     end;
 
-    -- The search ends at s + F + ROWS - 2 for every report. Bookings of
-    -- s + F - 1 can still be live, and a late report that searched on to
-    -- s + F + ROWS - 1 would retag that row.
+    -- The search ends at s + F + ROWS - 2 for every report, so that every
+    -- deadline falls before the row it books can age out.
     found := false;
     for i: 0..LAST_OFFSET do
       for j: 1..TRACKS-1 do
@@ -323,7 +331,8 @@ begin
           x := (x0 + i) % SETS;
           r := x % ROWS;
           u := (grant.track + j) % TRACKS;
-          if track_enable[u] & (row_empty(r, x) | !table[r].marks[u]) then
+          if track_enable[u]
+             & (row_empty(r, x, grant.set) | (row_holds(r, x) & !table[r].marks[u])) then
             found := true;
             k := i;
             chosen_track := u;
@@ -345,7 +354,7 @@ begin
       u := chosen_track;
 
       -- mark in the allocation cycle
-      if row_empty(r, x) then
+      if !row_holds(r, x) then
         table[r].tag := x;
         table[r].age := 0;
         for v: TrackId do

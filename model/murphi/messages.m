@@ -103,9 +103,18 @@ begin
   return 1 + (s + t) % 3;
 end;
 
-function row_empty(r: RowId; x: SetNumber): boolean;
+-- A row is taken over for set x once it has aged out, or when it holds the
+-- set ROWS before x and that set is not after the failed set s. A row that
+-- holds another set and has not aged out counts as full.
+function row_empty(r: RowId; x: SetNumber; s: SetNumber): boolean;
 begin
-  return table[r].tag != x | table[r].age = ROW_AGE_LIMIT;
+  return table[r].age = ROW_AGE_LIMIT
+         | (table[r].tag = (x + SETS - ROWS) % SETS & (x + SETS - s) % SETS <= ROWS);
+end;
+
+function row_holds(r: RowId; x: SetNumber): boolean;
+begin
+  return table[r].tag = x & table[r].age < ROW_AGE_LIMIT;
 end;
 
 function failed_waiting(p: PartitionId): boolean;
@@ -210,16 +219,15 @@ begin
   else
     x0 := (r.set + FLIGHT) % SETS;
   end;
-  -- The search ends at s + F + WINDOW - 1 for every report. A late report
-  -- that searched on to x0 + WINDOW - 1 would reach the row of s + F, whose
-  -- marks can still be live for tracks running at a later phase.
+  -- The search ends at s + F + WINDOW - 1 for every report, so that every
+  -- deadline falls before the row it books can age out.
   for i: 0..WINDOW-1 do
     x := (x0 + i) % SETS;
     row := x % ROWS;
     for j: 1..TRACKS-1 do
       u := (r.track + j) % TRACKS;
       if !found & !(r.late & i = WINDOW - 1) & track_enable[u]
-         & (row_empty(row, x) | !table[row].marks[u]) then
+         & (row_empty(row, x, r.set) | (row_holds(row, x) & !table[row].marks[u])) then
         found := true;
         chosen_set := x;
         chosen_track := u;
@@ -235,7 +243,7 @@ begin
 
   -- mark
   row := chosen_set % ROWS;
-  if row_empty(row, chosen_set) then
+  if !row_holds(row, chosen_set) then
     table[row].tag := chosen_set;
     table[row].age := 0;
     for v: TrackId do
