@@ -84,7 +84,7 @@ First review
    * - R8
      - A row tagged 20 and left alone for 256 sets matches set 276 again.
      - minor
-     - Rows age in set times and are empty after 16 set times.
+     - Rows age in set times and are empty after 24 set times.
      - run ``test=allocation``: a row left for 72 set times with its set
        number repeated is found free (not yet 256)
    * - R9

@@ -490,8 +490,8 @@ Allocation
 The scheduler keeps an occupancy table of 16 rows, row r for the sets whose
 number is r modulo 16, with 32 track bits, an 8-bit set tag and an age in set
 times. The age of every row counts up by one each ``SET_TIME`` clk_core cycles
-(a free-running divider that ``rst_n`` clears), saturates at 16 and restarts
-at 0 when the row is retagged. A row whose age is 16 has aged out.
+(a free-running divider that ``rst_n`` clears), saturates at 24 and restarts
+at 0 when the row is retagged. A row whose age is 24 has aged out.
 
 Failed reports are granted one per cycle. For a failed pair of set s on global
 track t, with age a (in clk_core cycles since cycle 0) in the cycle of its
@@ -515,10 +515,12 @@ allocation:
 
 Set s has been echoed, so a set x - 16 that is not after s has been written
 and its bookings are spent. A row that holds any other set keeps it until it
-ages out, which is at least 15 set times and one cycle after its retag. The
-search ends at b + 14 so that the deadline of a request that retags a row
-lies at most 14 set times and 3 cycles after the retag, before the row can
-age out.
+ages out, which is at least 23 set times and one cycle after its retag. The
+search ends at b + 14, so the deadline of a request that retags a row lies at
+most 14 set times and 3 cycles after the retag. A later booking of the same
+set from a track that reads back k pairs later carries a deadline up to k
+set times later, so bookings outlive no row while the tracks read back
+within 7 pairs of each other.
 
 A later allocation in the next cycle sees the mark. After ``rst_n`` every row
 has aged out. A failed pair with no free

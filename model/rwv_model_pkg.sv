@@ -220,7 +220,7 @@ package rwv_model_pkg;
 
   // Occupancy table of the rewrite scheduler. Row ages are kept as the set
   // times elapsed at the last retag, since the set-time divider's phase is
-  // not visible at the ports; a row ages out 16 set times after its retag,
+  // not visible at the ports; a row ages out 24 set times after its retag,
   // and a look-up within one set time of that edge is counted as ambiguous.
   // Set times are summed over changes of SET_TIME.
   class allocation_model;
@@ -273,9 +273,9 @@ package rwv_model_pkg;
       if (!row_used[row])
         return 1'b1;
       age = set_times(cycle) - row_retag[row];
-      if (age > 15.0 && age < 17.0)
+      if (age > 23.0 && age < 25.0)
         ambiguous++;
-      return age >= 16.0;
+      return age >= 24.0;
     endfunction
 
     // A row holds set x while its tag is x and it has not aged out

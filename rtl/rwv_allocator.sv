@@ -44,7 +44,7 @@ module rwv_allocator (
 
   localparam int ROWS = 16;
   localparam int TRACKS = 32;
-  localparam logic [4:0] AGE_EMPTY = 5'd16;
+  localparam logic [4:0] AGE_EMPTY = 5'd24;
 
   // Lowest set bit as {any, index}, by a tree of two-way merges
   function automatic logic [5:0] lowest_track(input logic [TRACKS-1:0] bits);

@@ -73,7 +73,7 @@ Allocation
 The table has 16 rows of 32 busy bits, a tag and an age. The low four bits of
 a row's tag always equal the row number, because row r only ever holds sets
 with x mod 16 = r. We keep only the high four bits. Ages are five bits and
-stop at 16, which means aged out. Reset sets every age to 16.
+stop at 24, which means aged out. Reset sets every age to 24.
 
 The allocation is split over three cycles. In the grant cycle the report
 stage forms, from the grant register alone, the age in the allocation cycle
@@ -136,7 +136,7 @@ set 40 and track 13 is disabled, its table stage ran while row 12 still held
 tag 28 and found track 14 first. The allocation cycle takes the answer with
 slot (44, 14) taken instead, which is track 15.
 
-Whether a row has aged out (age 16 after this cycle's step) is
+Whether a row has aged out (age 24 after this cycle's step) is
 registered a cycle early, so that the step flag does not fan out into the
 table stage. A retag in the cycle before overrides the flag.
 
