@@ -99,7 +99,8 @@
       "+test=arbitration +seed=7 +rck_phase_ps=1113",
       "+test=scan +seed=9",
       "+test=dead_track +seed=10",
-      "+test=stops +seed=11"
+      "+test=stops +seed=11",
+      "+test=slot_reuse +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,7 @@ The bench runs the model's self-test at the start of every run (CRC check
 value 0x29B1 of "123456789", encode then zero syndromes, one flipped byte
 gives non-zero syndromes).
 
-The same bench signs off the partition. Its sign-off runs six of the eleven
+The same bench signs off the partition. Its sign-off runs six of the twelve
 runs and finds rwv_group as ``rwv_tb.dut.u_group0`` (and the three other
 instances).
 
@@ -194,6 +194,21 @@ and track whose deadline still allows it. The bench then checks:
   low while the core is in reset, and that no request of a pair read before
   a core reset appears after it
 - that every counter read that ends OKAY takes 4 to 8 wait states
+
+Two rules of the scheduler are checked on every request without the
+model's search, so they hold whatever order the search takes. First, a slot
+must not be given again while its set is still to be committed. A set is
+committed by the time its echo header is accepted on any track, and for a
+pair that the framer closed also by the request's deadline. A missed pair's
+cycle 0 comes four pairs after its own echo, so its deadline is not used,
+and its booking lasts until the echo or until 15 set times after the first
+live booking of the set. A core reset ends every booking. Second, a request
+must not name a set whose echo header was accepted on the failed track after
+the failed pair's own echo header and by the cycle in which the request is
+presented, because that set is already being written. Other tracks are not
+used for this, since some runs echo them with sets out of step with the
+failed track. This needs the allocation cycle, so it is checked only when
+req_ready was high for the 20 cycles before.
 
 The model keeps row ages in set times summed over every change of SET_TIME,
 so a row booked at SET_TIME 64 has aged out when SET_TIME later goes to 8300.
@@ -403,6 +418,17 @@ Runs
        interface gives it (see "Stops")
      - time-out between pairs, dead count, relock during a dead count,
        missed pairs
+   * - ``+test=slot_reuse +seed=12``
+     - FLIGHT 8, THRESHOLD 0 and only tracks 0 and 1 enabled, readback 1.1
+       pairs behind the echo. Tracks 11 and 23 are echoed with sets 144 to
+       148, have no valid bits in 144 and lock at 145, track 23 0.3 pair
+       behind track 11. Set 144 is missed on both when 148 is accepted, and
+       track 11's miss books a slot of set 152. The other 30 tracks are
+       echoed with 144 to 146 and fail 146 about 0.1 pair after that miss,
+       so their 30 reports book two slots in each set up to 168, whose row
+       is that of 152. Track 23's miss must not be given track 11's slot.
+       Drops are allowed if the drop counters count them
+     - slot bookings of sets four apart
 
 The partition's sign-off runs workload, framing, reset, refrepeat, dead_track
 and stops.
@@ -1000,6 +1026,14 @@ build/bench_trim_group``, against 917 us and 19.2 s in
 
 The wall times are those of ``build/bench_trim_1``.
 
+The slot_reuse run's last pair ends at about 126 us. On the 1.1 RTL the run
+stops at 90 us, after 3.0 s. In
+``build/so_1`` (``signoff run signoff/rwv_top.toml --only design,bench
+--out build/so_1 -j 2``) the twelve runs took 52 s in all at a load average
+of about 9, with dead_track and backpressure stopped early by their
+failures. The eleven runs of the bench before these checks took 51 s under
+the same load in ``build/so_base``.
+
 Results
 -------
 
@@ -1009,6 +1043,16 @@ Results
    * - run folder
      - RTL
      - result
+   * - ``build/so_1``
+     - release 1.1, with the checks of booked slots and written targets
+     - slot_reuse fails with ``slot 152/0 given again, still booked by the
+       request presented in cycle 9530: target 152/0 failed 144/23
+       mismatches 0 flags 1d``. dead_track fails with ``target set 44
+       already echoed when the request is presented in cycle 9741: target
+       44/26 failed 40/25 mismatches 0 flags 1d`` (track 25's missed pair at
+       FLIGHT 4), and backpressure with ``target set 101 already echoed``
+       for the flood's missed pairs of set 99 at FLIGHT 1 from cycle 47,108.
+       The other 9 runs pass
    * - ``build/bench_trim_1``
      - release 1.1, the RTL under review
      - all 11 runs pass, DROP_QUEUE_FULL 65, DROP_EXPIRED 94 in the

@@ -966,6 +966,8 @@ module rwv_tb;
         // the header is accepted in the second cycle after its check word
         if (item.index == 3 && !records[item.record].echo_broken)
           push_event(8 * g + best, cycle + 2, EVENT_ACCEPT, item.record, int'(records[item.record].set_number));
+        if (item.index == 3 && !records[item.record].echo_broken)
+          note_echo_header(8 * g + best, records[item.record].set_number, cycle + 2);
         we_valid[g] = 1'b1;
         we_track[g] = 3'(best);
         we_data[g] = item.word;
@@ -1350,6 +1352,8 @@ module rwv_tb;
       fail($sformatf("request presented in cycle %0d after its deadline %0d: %s", first_valid, deadline,
                      request_text(request)));
 
+    check_booking(request, record, first_valid, deadline);
+
     // allocation reference
     if (first_valid < model_valid_from)
       return;
@@ -1375,6 +1379,106 @@ module rwv_tb;
     if (model.slot_taken(target_set, target_track, first_valid - 1))
       fail($sformatf("slot given twice: %s", request_text(request)));
     model.mark(target_set, 5'(target_track), first_valid - 1);
+  endfunction
+
+  // --------------------------------------------------------------------
+  // booked slots and written sets
+
+  typedef struct {
+    longint cycle;
+    int track;
+  } echo_header_t;
+
+  // A booking is made between the failed pair's cycle 0 and the cycle
+  // before its request is presented. It stays in the set's epoch, which
+  // starts with the first booking of the set that is still live.
+  typedef struct {
+    int track;
+    longint earliest;
+    longint latest;
+    longint epoch;
+    longint deadline;
+    bit missed;
+  } booking_t;
+
+  echo_header_t echo_headers[256][$];
+  booking_t bookings[256][$];
+
+  function automatic void note_echo_header(int track, logic [7:0] set_number, longint accept_cycle);
+    echo_header_t header;
+    header.cycle = accept_cycle;
+    header.track = track;
+    echo_headers[set_number].push_back(header);
+  endfunction
+
+  // An echo header of the set accepted after one cycle and up to another,
+  // on one track or on any track (-1).
+  function automatic bit echo_started(logic [7:0] set_number, longint after, longint through, int track = -1);
+    foreach (echo_headers[set_number][k])
+      if (echo_headers[set_number][k].cycle > after && echo_headers[set_number][k].cycle <= through
+          && (track < 0 || echo_headers[set_number][k].track == track))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // the last acceptance of a set's echo header on one track up to a cycle, or -1
+  function automatic longint own_echo(int track, logic [7:0] set_number, longint through);
+    longint found;
+    found = -1;
+    foreach (echo_headers[set_number][k])
+      if (echo_headers[set_number][k].track == track && echo_headers[set_number][k].cycle <= through)
+        found = echo_headers[set_number][k].cycle;
+    return found;
+  endfunction
+
+  // A set is committed before it is written, so at the latest when its echo
+  // header is accepted on any track. A pair that the framer closed also
+  // commits its target by the request's deadline. A missed pair's deadline
+  // is not used, because its cycle 0 comes four pairs after its own echo,
+  // and its booking lasts until the echo or until the row's age limit.
+  function automatic bit booking_live(booking_t booking, logic [7:0] set_number, longint now);
+    if (booking.latest <= core_reset_assert_cycle)
+      return 1'b0;
+    if (echo_started(set_number, booking.earliest, now))
+      return 1'b0;
+    if (!booking.missed && now > booking.deadline)
+      return 1'b0;
+    return model.set_times(now) - model.set_times(booking.epoch) < real'(ROWS - 1);
+  endfunction
+
+  // Two rules that hold whatever the search order: no slot is given again
+  // while its set is still to be committed, and no request names a set
+  // whose echo has already started. The second needs the allocation cycle,
+  // so it is checked only with req_ready high for the 20 cycles before. It
+  // looks at the failed track's own echo, because some runs echo other
+  // tracks with sets that are out of step with it.
+  function automatic void check_booking(logic [39:0] request, int record, longint first_valid, longint deadline);
+    logic [7:0] target_set;
+    booking_t booking;
+    longint own;
+    target_set = request[39:32];
+    booking.track = int'(request[31:27]);
+    booking.earliest = records[record].cycle0;
+    booking.latest = first_valid - 1;
+    booking.epoch = booking.earliest;
+    booking.deadline = deadline;
+    booking.missed = records[record].kind == KIND_MISSED;
+
+    foreach (bookings[target_set][k])
+      if (booking_live(bookings[target_set][k], target_set, booking.latest)) begin
+        if (bookings[target_set][k].epoch < booking.epoch)
+          booking.epoch = bookings[target_set][k].epoch;
+        if (bookings[target_set][k].track == booking.track)
+          fail($sformatf("slot %0d/%0d given again, still booked by the request presented in cycle %0d: %s",
+                         target_set, booking.track, bookings[target_set][k].latest + 1, request_text(request)));
+      end
+    bookings[target_set].push_back(booking);
+
+    own = own_echo(int'(request[18:14]), request[26:19], records[record].cycle0);
+    if (last_ready_low_cycle < first_valid - 20 && own >= 0
+        && echo_started(target_set, own, first_valid, int'(request[18:14])))
+      fail($sformatf("target set %0d already echoed when the request is presented in cycle %0d: %s", target_set,
+                     first_valid, request_text(request)));
   endfunction
 
   // --------------------------------------------------------------------
@@ -3158,6 +3262,58 @@ module rwv_tb;
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 
+  // -------- slot reuse: bookings of sets up to four apart in flight together
+
+  // FLIGHT 8 with only tracks 0 and 1 as targets. Tracks 11 and 23 lock at
+  // set 145, so set 144 is missed when the header of 148 is accepted, on
+  // track 23 0.3 pair after track 11. Track 11's miss books a slot of set 152
+  // in row 8. The other 30 tracks fail set 146 about 0.1 pair later and need
+  // 15 sets of two slots, up to 168, which shares row 8 with 152. Track 23's
+  // miss must then find another slot than track 11's.
+  task automatic test_slot_reuse();
+    real lag;
+    longint first_slot;
+    longint start_slot;
+    longint silent_from;
+    int record;
+    pair_spec_t spec;
+    logic [7:0] first_set;
+    lag = 1.1;
+    first_set = 8'd144;
+    first_slot = slots_for_us(lag * 19.52 + 1.0);
+    for (int track = 0; track < 32; track++) begin
+      if (track == 11 || track == 23) begin
+        start_slot = first_slot + ((track == 23) ? PAIR_BITS * 3 / 10 : 0);
+        for (int n = 0; n < 5; n++) begin
+          silent_from = next_slot(track);
+          record = add_pair(track, start_slot + n * PAIR_BITS, first_set + 8'(n), lag, clean_spec());
+          if (n == 0)
+            silence_lane(track, silent_from);
+        end
+      end else begin
+        for (int n = 0; n < 3; n++) begin
+          spec = clean_spec();
+          if (n == 2)
+            spec.read_errors = 1;
+          record = add_pair(track, first_slot + n * PAIR_BITS, first_set + 8'(n), lag, spec);
+        end
+      end
+    end
+
+    start_lanes();
+    initial_reset();
+    configure(1'b1, 8, 2342, 0, 32'h0000_0003);
+    wait_until(latest_end_ps() + 1000 * 1000);
+    core_cycles(64);
+    expect_made(11, first_set, KIND_MISSED);
+    expect_made(23, first_set, KIND_MISSED);
+    expect_requests(11, first_set, 1);
+    expect_requests(23, first_set, 1);
+
+    // the two missed pairs and the 30 failures share two tracks, so drops are allowed if counted
+    check_counters(32'h0080_0803, 1);
+  endtask
+
   // -------- arbitration: report order, waiting ages, configuration cut by hresetn
 
   // Lane delays in bit times. From the third pair on, group 0's tracks close
@@ -3868,6 +4024,7 @@ module rwv_tb;
       "workload": test_workload();
       "framing": test_framing();
       "allocation": test_allocation();
+      "slot_reuse": test_slot_reuse();
       "backpressure": test_backpressure();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
