@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all test model signoff own-checks top-signoff top-own-checks lane-doc clean
+.PHONY: all test model signoff own-checks top-signoff top-own-checks lane-doc extra-decks-group extra-decks-top clean
 all: signoff
 
 include flow/rwv_group.mk
@@ -70,6 +70,20 @@ top-own-checks: top-signoff
 # line. It reads those files and starts no sign-off run.
 lane-doc: $(TOP_FLAT) $(GROUP_FLAT)
 	LANE_RUN="$(LANE_RUN)" LANE_COPY=doc/lane_report.rst scripts/lane_report/lane_report.sh top $(TOP_FLAT) $(GROUP_FLAT)
+
+# The kit's extra DRC rule decks, which the sign-off configurations leave
+# out, in runs of their own on the signed-off layouts: each level's
+# configuration with extra_rules set, written under build/
+EXTRA_DECK_CORES ?= 12
+extra-decks-group: $(GROUP_SO)/report.json
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rwv_group.toml > build/rwv_group_extra_decks.toml
+	grep -q '^extra_rules = true$$' build/rwv_group_extra_decks.toml
+	signoff run build/rwv_group_extra_decks.toml --only drc --out build/rwv_group/extra_decks -j $(EXTRA_DECK_CORES)
+
+extra-decks-top: $(TOP_SO)/report.json
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rwv_top.toml > build/rwv_top_extra_decks.toml
+	grep -q '^extra_rules = true$$' build/rwv_top_extra_decks.toml
+	signoff run build/rwv_top_extra_decks.toml --only drc --out build/rwv_top/extra_decks -j $(EXTRA_DECK_CORES)
 
 clean:
 	rm -rf build/rwv_group build/rwv_top build/signoff

@@ -192,7 +192,7 @@ The hand-off views of 1.1 (`make release-handoff`, in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels of both releases and `--only mutants` at release 1.1's top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels and on release 1.1's synthesized partition |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
 | `make signoff` | every level from synthesis to GDS, `signoff run --record` on each (figures into runs/signoff.csv) and the project's own checks (X check, scan shift, lane report, flat timing in `func` and in test capture); the partition's sign-off (`-j 9`) runs beside the top's flow (six threads), and each stage's wall time goes to `build/*/stage_times.log`. From an empty `build/` it took 2 h 41 min on 15 cores (make_signoff_1) |
 | `signoff run signoff/NAME.toml --release --out build/NAME/signoff_release` | after `make signoff`, a level's run with the release bars, which compares its figures with runs/signoff.csv |
 | `make top-route-picture` | the routed top's picture, `build/rwv_top/reports/layout_routed.png` |
@@ -201,12 +201,8 @@ The hand-off views of 1.1 (`make release-handoff`, in
 | `make lane-doc LANE_RUN=NAME` | the lane report's table of the last sign-off runs into `doc/lane_report.rst` |
 | `make group-place`, `make top-place` | a level's flow through placement (ORFS, databases under `build/`) |
 | `make group-abstract` | LEF and one Liberty view per corner of the partition for the top, from sign-off's extraction of its ECO layout |
-| `make group-eco`, `make top-eco` | a level's scripted ECO on its routed database, on sign-off's own extraction (partition: bank input slews and fast hold; top: clock leg balance, the scan trunk's balance for test capture, setup, bank input slews, scan_mode buffering, load and hold), whose layout sign-off reads |
-| `make release-source` | release 1.1's sources: release 1.0's RTL, model, bench and design descriptions with eco/release_1_1.patch applied, in `build/release_1_1/src` |
-| `make release-group-eco`, `make release-top-eco` | release 1.1's functional ECO on release 1.0's routed databases (synthesis of the patched RTL, the changed cones copied in, new flops in the scan chains, global placement of the new cells with every kept cell locked, routing, antenna diodes by script; timing fix rounds on sign-off's extraction, four for the partition, build/release_1_1/rwv_group/fix_4, and one for the top, build/release_1_1/rwv_top/fix, then the top's clock balance against the 1.1 partition, build/release_1_1/rwv_top/clock; report) |
-| `make release-signoff` | both levels of release 1.1 from release 1.0's databases, `signoff run --record` on each 1.1 configuration and the own checks, under `build/release_1_1` |
-| `make release-handoff` | release 1.1's hand-off views and their read-back, as `make handoff` and `make handoff-readback`, in `build/release_1_1/handoff` |
-| `make release-extra-decks-group`, `make release-extra-decks-top` | the kit's extra DRC rule decks on a level's 1.1 layout, which its sign-off configuration leaves out (`signoff run --only drc` on a copy of the configuration with `extra_rules = true`) |
+| `make group-eco`, `make top-eco` | a level's scripted ECO on its routed database, on sign-off's own extraction (partition: setup sizing, bank input slews and fast hold; top: clock leg balance, the scan trunk's balance for test capture, setup, bank input slews, scan_mode buffering, load and hold), whose layout sign-off reads |
+| `make extra-decks-group`, `make extra-decks-top` | the kit's extra DRC rule decks on a level's signed-off layout, which its sign-off configuration leaves out (`signoff run --only drc` on a copy of the configuration with `extra_rules = true`) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; outside CI) |
 | `tests/unit/run*.sh DIR` | unit testbenches of single units |
 
