@@ -211,6 +211,10 @@ four consecutive requests must come from four different partitions. As an
 example, with the lone failure at latency 9 and 32 tracks failing together,
 the last request is due by cycle 40.
 
+A failed report that finds count-only reports of its own partition ahead of
+it at the top may wait one cycle behind them and four more for its grant, so
+in the arbitration run's set 24 its ``req_valid`` must come by cycle 15.
+
 The rpt_age of the partitions is seen through the first candidate set. The
 bench counts the requests allocated at age 11 (which must target s + F) and
 at age 12 (which must target s + F + 1), and the arbitration run fails if
@@ -226,7 +230,10 @@ reset value of ENABLE is 0.
 
 At the end of a run every counter is read over AHB and compared with the sum
 over the expected reports since the last core reset. The number of failed
-pairs that left no request must equal the sum of the three drop counters. In
+pairs that left no request must equal the sum of the three drop counters.
+Where drops are allowed, the sum must lie between that number and that number
+plus the optional failed pairs that left no request, so that a verdict lost
+before the queue still fails the run. In
 the framing, reset and sweep runs, where req_ready stays high, every failed
 pair must have left a request. A request for set s + F allocated with little
 slack can expire legitimately when req_ready is low, so the workload and
@@ -351,15 +358,18 @@ Runs
        allocated at age 12. Meanwhile group 0's count-only reports of tracks
        4 to 6, then 2, then 0 an entry apart wait behind the failed ones, so
        tracks 2 and 0 wait together with the higher one older. Burst order
-       and latency, allocations at ages 11 and 12. A write with ``ahb_hsel``
+       and latency, allocations at ages 11 and 12. Set 24 at THRESHOLD 10
+       gives count-only reports with 1 to 10 echo-only differences on every
+       track but 13 and 20, whose failed pairs close two entries after the
+       others, and their requests must come by cycle 15. A write with ``ahb_hsel``
        low must be ignored. Two FLIGHT writes (6 to 11) are cut by hresetn
        after 1 and 6 hclk cycles while 32 failures close about 5 cycles
        apart. Their pairs follow a gap of 8t bit times on track t, so on
        tracks 14 to 31 the gap is longer than 64 cycles: the time-out makes
        the pair by count (HEADER_LOST and TRUNCATED) and the pair read after
        the gap is quiet
-     - report arbitration, rpt_age, hresetn during a transfer, a write edge
-       close to a clk_core edge
+     - report arbitration, failed reports behind count-only ones, rpt_age,
+       hresetn during a transfer, a write edge close to a clk_core edge
    * - ``+test=refrepeat +seed=8``
      - Sets 49, 50, 49 and 51 on every track with the echo leading by 1.1
        pairs and THRESHOLD 1, with two, one or no echo-only differences per
@@ -397,12 +407,13 @@ Runs
    * - ``+test=stops +seed=11``
      - Readback that stops at a pair boundary on one track and on all eight
        tracks of group 0, inside a header, in mid-pair for good, and in
-       mid-pair with valid bits back in the middle of a later set. A track
+       mid-pair with valid bits back in the middle of a later set. A time-out
+       one cycle before the pair period ends. A track
        that never sees a valid bit while its echo runs. Echo and readback
        that end together. Every echoed set gets one verdict of the kind the
        interface gives it (see "Stops")
      - time-out between pairs, dead count, relock during a dead count,
-       missed pairs
+       time-out at the period end, missed pairs
 
 The partition's sign-off runs workload, framing, reset, refrepeat, dead_track
 and stops.
@@ -473,7 +484,8 @@ and echo timing there, and that run has FLIGHT 4 and THRESHOLD 2. Placed in
 the stops run, group 2 would set its length, and track 25 would then do so,
 since its last missed pair comes four echo periods after its last header.
 The stops run waits for the last valid lane bit and then for every owed
-verdict, and not for the nominal end of the silenced pairs.
+verdict, and not for the nominal end of the silenced pairs. Tracks 16, 17
+and 23 of group 2 carry cases of their own in the stops run.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +525,13 @@ verdict, and not for the nominal end of the silenced pairs.
    * - 15
      - The same, with a tape error in 41
      - 41 (0x01)
+   * - 17
+     - Sets 40 and 41 read, then 42 stops so that its time-out expires in
+       cycle O + P - 1 (O its open, P the period between the opens of 41
+       and 42). The lane returns about 500 cycles later with the header of
+       43, which must be read from its data, and no dead pair may come. The
+       run checks that the time-out met that cycle
+     - 42 (0x11)
    * - 16 to 23
      - Lag of 4 pairs less 0.5 us, which leaves 0.19 us between the last
        header bit of set s and the first echo word of s + 4. Five sets with
@@ -986,7 +1005,7 @@ build/bench_trim_group``, against 917 us and 19.2 s in
      - 115 us
      - 3.3 s
    * - ``+test=arbitration +seed=7 +rck_phase_ps=1113``
-     - 156 us
+     - 176 us
      - 3.0 s
    * - ``+test=scan +seed=9``
      - 58 us
@@ -998,7 +1017,13 @@ build/bench_trim_group``, against 917 us and 19.2 s in
      - 165 us
      - 3.9 s
 
-The wall times are those of ``build/bench_trim_1``.
+The wall times are those of ``build/bench_trim_1``, where the arbitration
+run took 156 us. Set 24 with its count-only reports adds one pair time to
+that run, so the eleven runs take 1,851 us once they pass. In
+``build/so_1`` the arbitration and stops runs fail on the release 1.1 RTL
+and stop 5 us after their first error (at 128 us and 97 us), and the eleven
+runs took 51 s in all at a load average of 9 to 10, against 46 s for the
+unchanged bench in ``build/so_0`` at a load average of 12 to 13.
 
 Results
 -------
@@ -1009,6 +1034,14 @@ Results
    * - run folder
      - RTL
      - result
+   * - ``build/so_1``
+     - release 1.1, the RTL under review, with the cases of set 24 in the
+       arbitration run and track 17 in the stops run
+     - arbitration fails with ``set 24 track 13: req_valid in cycle 19
+       behind count-only reports, limit 15`` (track 20 gives cycle 15), and
+       stops with ``request for no failed pair: target 48/18 failed 43/17
+       mismatches 0 flags 19``, the dead pair of 43 made one cycle after
+       the time-out of 42. The other nine runs pass
    * - ``build/bench_trim_1``
      - release 1.1, the RTL under review
      - all 11 runs pass, DROP_QUEUE_FULL 65, DROP_EXPIRED 94 in the

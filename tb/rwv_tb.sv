@@ -14,13 +14,14 @@ module rwv_tb;
   localparam int WATCHDOG_BACKPRESSURE = 550;
   localparam int WATCHDOG_DEAD_TRACK = 250;
   localparam int WATCHDOG_STOPS = 210;
-  localparam int WATCHDOG_ARBITRATION = 195;
+  localparam int WATCHDOG_ARBITRATION = 220;
   localparam int WATCHDOG_RESET = 190;
   localparam int WATCHDOG_SCAN = 80;
   localparam int WATCHDOG_OTHER = 170;
   localparam int NO_RECORD = -1;
   localparam longint RESET_FALL_PS = 24 * 1000;
   localparam longint RESET_END_PS = 400 * 1000;
+  localparam int BEHIND_COUNT_ONLY_LIMIT = 15;
 
   // slot word on a lane queue: {record + 1, header end, first, stop, last, valid, data}
   localparam int SLOT_DATA = 0;
@@ -1744,7 +1745,24 @@ module rwv_tb;
     $display("DROP_EXPIRED %0d", value);
     if (drops_expected >= 0 && drops != unmatched)
       fail($sformatf("%0d failed pairs left no request, drop counters sum to %0d", unmatched, drops));
+    if (drops_expected < 0)
+      check_drops_cover(unmatched, drops);
   endtask
+
+  // Where drops are allowed, every failed pair without a request must still
+  // have been counted as a drop, so a verdict lost before the queue shows.
+  // Optional failed pairs may have been dropped or never reported.
+  function automatic void check_drops_cover(int unmatched, int drops);
+    int optional_left;
+    optional_left = 0;
+    foreach (records[i])
+      if (records[i].finalized && records[i].optional && records[i].flags[FLAG_FAILED] && !records[i].matched
+          && records[i].cycle0 >= last_core_reset_cycle)
+        optional_left++;
+    if (drops < unmatched || drops > unmatched + optional_left)
+      fail($sformatf("%0d failed pairs (and %0d optional ones) left no request, drop counters sum to %0d",
+                     unmatched, optional_left, drops));
+  endfunction
 
   // --------------------------------------------------------------------
   // run control
@@ -3185,6 +3203,45 @@ module rwv_tb;
     endcase
   endfunction
 
+  // A set at THRESHOLD 10 in which every track but two has 1 to 10
+  // echo-only differences, and the failed pairs of tracks 13 and 20 close
+  // two entries after the count-only pairs of their partitions, so their
+  // reports find count-only reports ahead of them at the top.
+  function automatic pair_spec_t count_only_spec(int track, ref longint start_slot);
+    pair_spec_t spec;
+    spec = clean_spec();
+    if (behind_count_only(track)) begin
+      spec.read_errors = 1;
+      start_slot += 8;
+    end else begin
+      spec.echo_errors = 1 + source.below(10);
+    end
+    return spec;
+  endfunction
+
+  function automatic bit behind_count_only(int track);
+    return track == 13 || track == 20;
+  endfunction
+
+  // The failed report may wait one cycle behind a count-only head and at
+  // most four cycles for its grant, so its request leaves by cycle 15.
+  function automatic void check_behind_count_only(int failed[$]);
+    int latency;
+    foreach (failed[k]) begin
+      if (!records[failed[k]].matched) begin
+        fail($sformatf("set %0d: no request for failed track %0d", records[failed[k]].set_number,
+                       records[failed[k]].track));
+        continue;
+      end
+      latency = int'(records[failed[k]].first_valid - records[failed[k]].cycle0);
+      $display("set %0d: failed track %0d behind count-only reports, req_valid in cycle %0d after cycle 0 %0d",
+               records[failed[k]].set_number, records[failed[k]].track, latency, records[failed[k]].cycle0);
+      if (latency > BEHIND_COUNT_ONLY_LIMIT)
+        fail($sformatf("set %0d track %0d: req_valid in cycle %0d behind count-only reports, limit %0d",
+                       records[failed[k]].set_number, records[failed[k]].track, latency, BEHIND_COUNT_ONLY_LIMIT));
+    end
+  endfunction
+
   task automatic test_arbitration();
     real lag;
     longint first_slot;
@@ -3193,10 +3250,11 @@ module rwv_tb;
     int record;
     int base_latency;
     pair_spec_t spec;
-    longint pair_end[6];
+    longint pair_end[7];
     longint cut_start[2];
     logic [7:0] first_set;
     int common_phase;
+    int behind_pairs[$];
     lag = 1.1;
     first_set = 8'd20;
 
@@ -3211,10 +3269,12 @@ module rwv_tb;
         track = 8 * g + i;
         push_idle(track, first_slot - ((g == 3) ? 256 : 0) - PAIR_BITS - 16);
         push_unechoed_pair(track, first_set - 8'd2);
-        for (int n = 0; n < 6; n++) begin
+        for (int n = 0; n < 7; n++) begin
           spec = clean_spec();
           start_slot = first_slot + n * PAIR_BITS;
           start_slot += lane_delay(track, n);
+          if (n == 4)
+            spec = count_only_spec(track, start_slot);
 
           // Group 3 fails set 26 alone in place of set 20, track 24 an entry
           // late, onto rows that nothing has booked. It closes 256 bit times
@@ -3243,6 +3303,7 @@ module rwv_tb;
             end else if (i % 2 == 0 || track == 5) begin
               spec.echo_errors = 2;
             end
+            4: ;
             default: begin
               spec.read_errors = 1;
               start_slot += 8 * track;
@@ -3251,8 +3312,10 @@ module rwv_tb;
           record = add_pair(track, start_slot, first_set + 8'(n), lag, spec);
           if (track == 0)
             pair_end[n] = records[record].end_ps;
-          if (track == 6 && n >= 4)
-            cut_start[n - 4] = records[record].end_ps;
+          if (n == 4 && behind_count_only(track))
+            behind_pairs.push_back(record);
+          if (track == 6 && n >= 5)
+            cut_start[n - 5] = records[record].end_ps;
         end
       end
 
@@ -3277,6 +3340,11 @@ module rwv_tb;
              allocated_past_limit);
     if (allocated_at_limit == 0 || allocated_past_limit == 0)
       fail("the bursts gave no allocation on both sides of the age limit");
+
+    // failed reports behind count-only ones of their partitions
+    configure(1'b1, 6, 2342, 10, 32'hFFFF_FFFF);
+    wait_until(pair_end[4] + 1000 * 1000);
+    check_behind_count_only(behind_pairs);
 
     // hresetn cuts a FLIGHT transfer while the pairs close four to five cycles apart
     cut_transfer(cut_start[0], 1, 11);
@@ -3429,6 +3497,79 @@ module rwv_tb;
     push_fast_echo(track, pair, start_ps, spacing);
   endfunction
 
+  // A locked track reads three sets at the line rate, and the readback of
+  // the third stops so that its time-out expires in cycle O + P - 1, where O
+  // is that set's open and P the period between the last two opens. The
+  // lane comes back about 500 cycles later with the header of the next set,
+  // which must be read from its data, so the only verdict besides the clean
+  // pairs is the truncated one. Returns the truncated pair's record.
+  function automatic int add_period_end_stop(int track, longint first_slot, logic [7:0] first_set, real lag);
+    int group;
+    int kept;
+    longint start;
+    longint open_previous;
+    longint open_stopped;
+    longint target;
+    pair_spec_t spec;
+    int record;
+    group = track / 8;
+    kept = 0;
+
+    // Entries are read 2 or 3 cycles apart, so try a few starts until the
+    // read cycle of some last entry meets the target exactly.
+    for (int shift = 0; shift < 16 && kept == 0; shift++) begin
+      start = first_slot + shift;
+      open_previous = entry_read(group, start + PAIR_BITS + 63);
+      open_stopped = entry_read(group, start + 2 * PAIR_BITS + 63);
+      target = 2 * open_stopped - open_previous - 1 - TIMEOUT_CYCLES;
+      for (int bits = PAIR_BITS - 200; bits < PAIR_BITS && kept == 0; bits++)
+        if (entry_read(group, start + 2 * PAIR_BITS + bits - 1) == target)
+          kept = bits;
+    end
+    if (kept == 0) begin
+      fail($sformatf("track %0d: no lane timing puts the time-out one cycle before the period end", track));
+      return NO_RECORD;
+    end
+
+    push_idle(track, start - PAIR_BITS - 16);
+    push_unechoed_pair(track, first_set - 8'd2);
+    void'(add_pair(track, start, first_set, lag, clean_spec()));
+    void'(add_pair(track, start + PAIR_BITS, first_set + 8'd1, lag, clean_spec()));
+    spec = clean_spec();
+    spec.truncate_bits = kept;
+    record = add_pair(track, start + 2 * PAIR_BITS, first_set + 8'd2, lag, spec);
+    void'(add_pair(track, start + 2 * PAIR_BITS + kept + slots_for_us(500 * 8.333 / 1000.0), first_set + 8'd3, lag,
+                   clean_spec()));
+    return record;
+  endfunction
+
+  // The truncated pair must have met the period end as planned, and only
+  // it may leave a request.
+  function automatic void check_period_end_stop(int record);
+    int track;
+    int previous;
+    longint period;
+    if (record == NO_RECORD)
+      return;
+    track = records[record].track;
+    previous = NO_RECORD;
+    foreach (records[i])
+      if (records[i].track == track && records[i].set_number == records[record].set_number - 8'd1
+          && records[i].open_cycle >= 0)
+        previous = i;
+    if (previous == NO_RECORD || records[record].open_cycle < 0) begin
+      fail($sformatf("track %0d: the pairs before the stop were not opened", track));
+      return;
+    end
+    period = records[record].open_cycle - records[previous].open_cycle;
+    $display("track %0d: set %0d opened in cycle %0d, period %0d, time-out in cycle %0d", track,
+             records[record].set_number, records[record].open_cycle, period, records[record].cycle0);
+    if (records[record].cycle0 != records[record].open_cycle + period - 1)
+      fail($sformatf("track %0d: time-out in cycle %0d, the case needs cycle %0d", track, records[record].cycle0,
+                     records[record].open_cycle + period - 1));
+    expect_track(track, '{int'(records[record].set_number)}, '{'h111});
+  endfunction
+
   task automatic test_stops();
     real lag;
     longint first_slot;
@@ -3445,6 +3586,7 @@ module rwv_tb;
     int gap;
     int timeout_pair;
     int relock_pair;
+    int period_end_pair;
     lag = 1.5;
     first_set = 8'd40;
     first_slot = slots_for_us(lag * 19.52 + 1.0);
@@ -3558,6 +3700,9 @@ module rwv_tb;
     spec.read_errors = 1;
     void'(add_late_echo_pair(23, start_slot + PAIR_BITS, first_set + 8'd1, spec));
 
+    // track 17 times out one cycle before its pair period ends
+    period_end_pair = add_period_end_stop(17, first_slot + 600, first_set, lag);
+
     // group 3: a track that never sees a valid bit, and six that read 40 to
     // 43. Track 25 runs in the dead_track run.
     first_slot = slots_for_us(lag * 19.52 + 2.0);
@@ -3624,6 +3769,7 @@ module rwv_tb;
                      records[relock_pair].cycle0, records[timeout_pair].cycle0));
     expect_track(23, '{41}, '{'h01});
     expect_track(26, '{}, '{});
+    check_period_end_stop(period_end_pair);
     check_counters(32'hFFFF_FFFF, 0);
   endtask
 

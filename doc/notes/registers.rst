@@ -233,8 +233,8 @@ is high only while a read waits, no address phase is taken while it is high,
 the shadows load only on a request rise, and the counter holding register
 loads only before the acknowledge rises. The unit testbench adds the checks
 that span cycles: the holding register does not change between a request
-rise and the shadow load, and the shadows always hold one complete
-configuration.
+rise and the shadow load, nor while either side of the handshake is busy,
+and the shadows always hold one complete configuration.
 
 Unit tests
 ----------
@@ -284,6 +284,13 @@ a model taken at the core's read cycle.
        transfers: the shadows hold an old or a new complete configuration,
        the reset values only after the reset ends, and end with the reset
        values
+   * - ahb_reset_skew
+     - ``hresetn`` with reset-tree skew, modelled by forces, in four
+       transfers whose request the core's synchronizer holds: the phase,
+       request and pending flops and one register field reach their reset
+       values 0.2 ns before an hclk edge and the rest 0.2 ns after it. The
+       holding register must not change and the shadows must take the
+       transfer's complete configuration
    * - ahb_reset_in_read
      - ``hresetn`` from each of 16 hclk cycles of a counter read, then a
        counter read in the first cycle after the reset

@@ -191,6 +191,31 @@ module rwv_ahb_regs_tb;
     end
   end
 
+  // The holding register may change only while both sides of the
+  // configuration handshake are idle, judged from one hclk fall to the next.
+  config_t hold_seen;
+  logic    handshake_busy = 1'b0;
+
+  always @(negedge hclk) begin
+    config_t hold_now;
+    hold_now = {dut.hold_enable, dut.hold_flight, dut.hold_set_time, dut.hold_threshold,
+                dut.hold_track_enable};
+    if (hold_now !== hold_seen && handshake_busy) begin
+      fail($sformatf("holding register changed from %h to %h during a transfer", hold_seen, hold_now));
+    end
+    hold_seen = hold_now;
+    handshake_busy = dut.config_request || dut.u_config_shadow.u_request_sync.stage1
+                     || dut.u_config_shadow.u_request_sync.q || dut.u_config_shadow.acknowledge;
+  end
+
+  realtime hclk_rise = 0;
+  realtime hclk_period = 0;
+
+  always @(posedge hclk) begin
+    hclk_period = $realtime - hclk_rise;
+    hclk_rise = $realtime;
+  end
+
   // counter model and traffic
   int   count_model [67];
   logic traffic = 1'b0;
@@ -884,6 +909,69 @@ module rwv_ahb_regs_tb;
     end
   endtask
 
+  // hresetn while the core takes a transfer. The forces model reset-tree
+  // skew: config_phase, config_request, config_pending and one register field
+  // reach their reset values 0.2 ns before an hclk edge, and core_running and
+  // every other flop 0.2 ns after it. The core's request synchronizer already
+  // holds the request, so the core loads its shadows within two clk_core
+  // edges, and it must load the transfer's own value.
+  task automatic test_ahb_reset_skew();
+    config_t old_config;
+    config_t new_config;
+    realtime edge_time;
+    int      polls;
+    test_name = "ahb_reset_skew";
+    for (int k = 0; k < 4; k++) begin
+      reset_both();
+      old_config = distinct_config(DEFAULTS, DEFAULTS);
+      new_config = distinct_config(old_config, DEFAULTS);
+      write_config(old_config);
+      wait_config_done(polls);
+      check_shadows(old_config);
+      allowed = {old_config};
+      regs_model = old_config;
+      shadow_monitor = 1'b1;
+      fork
+        write_config(new_config);
+        begin
+          repeat (k / 2 + 1) @(posedge dut.config_request);
+          wait (dut.u_config_shadow.u_request_sync.stage1 === 1'b1);
+          edge_time = hclk_rise + hclk_period;
+          #(edge_time - $realtime - 0.2ns);
+          force dut.config_phase = dut.CONFIG_IDLE;
+          force dut.config_request = 1'b0;
+          force dut.config_pending = 1'b1;
+          if (k % 2 == 0) begin
+            force dut.reg_track_enable = 32'hFFFF_FFFF;
+          end else begin
+            force dut.reg_flight = 4'd4;
+          end
+          @(posedge hclk);
+          #0.2ns;
+          bus_stop = 1'b1;
+          fork
+            hreset(16);
+            begin
+              #0.1ns;
+              release dut.config_phase;
+              release dut.config_request;
+              release dut.config_pending;
+              release dut.reg_track_enable;
+              release dut.reg_flight;
+            end
+          join
+        end
+      join
+      bus_stop = 1'b0;
+      allowed.push_back(DEFAULTS);
+      wait_config_done(polls);
+      check_shadows(DEFAULTS);
+      check_registers(DEFAULTS);
+      check_handshakes_idle();
+      shadow_monitor = 1'b0;
+    end
+  endtask
+
   // hresetn during a counter read, then a read in the first cycle after it
   task automatic test_ahb_reset_in_read();
     logic okay;
@@ -975,6 +1063,7 @@ module rwv_ahb_regs_tb;
     end
     if (only == "all" || only == "ahb_reset") begin
       test_ahb_reset_in_transfer();
+      test_ahb_reset_skew();
       reset_both();
       test_ahb_reset_in_read();
     end
