@@ -329,8 +329,9 @@ model with ``FUNCTIONAL`` defined.
    * - ``rwv_allocator_tb``
      - the allocation rule against a plain model that allocates two cycles
        after the grant: the example above, 32
-       failures of one set back to back, late reports, 20,000 cycles of random
-       reports with random enable masks, FLIGHT values and full flags, a table
+       failures of one set back to back, late reports, missed pairs at F = 0,
+       1, 4 and 15, 20,000 cycles of random reports at SET_TIME = 32 with
+       random flags, enable masks, FLIGHT values and full flags, a table
        filled until DROP_NO_SLOT, and rows aged out with SET_TIME = 64,
        including a set 256 later than a stale tag
    * - ``rwv_rewrite_queue_tb``

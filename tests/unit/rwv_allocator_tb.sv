@@ -63,13 +63,27 @@ module rwv_allocator_tb;
   int          full_drops;
   int          retags;
 
-  function automatic bit row_empty(int row, int set);
-    return age[row] >= 16 || tag[row] != set;
+  // A row is free for set x once aged out, or while it holds x - 16 and
+  // x - 16 is not after the failed set s.
+  function automatic bit row_free(int row, int set, int failed_set);
+    return age[row] >= 24 || (tag[row] == (set + 240) % 256 && (set - failed_set + 256) % 256 <= 16);
+  endfunction
+
+  function automatic bit row_holds(int row, int set);
+    return age[row] < 24 && tag[row] == set;
+  endfunction
+
+  // missed pairs start from s + 3 + F, at least s + 5
+  function automatic int base_offset(int flags, int flight);
+    if ((flags & 5'h1C) == 5'h1C)
+      return (flight == 1) ? 5 : flight + 3;
+    return flight;
   endfunction
 
   // One model cycle, evaluated just before the rising edge that ends it
   task automatic model_cycle();
     bit          found;
+    int          offset;
     int          x0;
     int          target_set;
     int          target_track;
@@ -82,9 +96,10 @@ module rwv_allocator_tb;
     target_track = 0;
     foreach (retagged[r]) retagged[r] = 0;
 
+    offset = base_offset(pending_flags, pending_flight);
     if (pending_valid) begin
-      x0 = (pending_set + pending_flight + ((pending_age + 1 <= LIMIT) ? 0 : 1)) % 256;
-      // the search ends at s + F + 14
+      x0 = (pending_set + offset + ((pending_age + 1 <= LIMIT) ? 0 : 1)) % 256;
+      // the search ends at b + 14
       for (int i = 0; i < ((pending_age + 1 <= LIMIT) ? 15 : 14) && !found; i++) begin
         int x;
         x = (x0 + i) % 256;
@@ -92,7 +107,8 @@ module rwv_allocator_tb;
         for (int j = 1; j < 32 && !found; j++) begin
           int u;
           u = (pending_track + j) % 32;
-          if (pending_enable[u] && (row_empty(row, x) || !busy[row][u])) begin
+          if (pending_enable[u]
+              && (row_free(row, x, pending_set) || (row_holds(row, x) && !busy[row][u]))) begin
             found = 1;
             target_set = x;
             target_track = u;
@@ -119,7 +135,7 @@ module rwv_allocator_tb;
                  cycle + LIMIT - 1 - pending_age);
         errors++;
       end
-      if (alloc_first_set !== 8'(pending_set + pending_flight)) begin
+      if (alloc_first_set !== 8'(pending_set + offset)) begin
         $display("ERROR cycle %0d: first set %0d", cycle, alloc_first_set);
         errors++;
       end
@@ -139,7 +155,7 @@ module rwv_allocator_tb;
     if (pending_valid && found && !queue_full) begin
       allocations++;
       row = target_set % 16;
-      if (row_empty(row, target_set)) begin
+      if (!row_holds(row, target_set)) begin
         retags++;
         tag[row] = target_set;
         age[row] = 0;
@@ -152,7 +168,7 @@ module rwv_allocator_tb;
     // ages step once per set time, in the cycle after the divider wraps
     if (tick) begin
       for (int r = 0; r < 16; r++) begin
-        if (!retagged[r] && age[r] < 16) age[r]++;
+        if (!retagged[r] && age[r] < 24) age[r]++;
       end
     end
     tick = (divider + 1 >= cfg_set_time);
@@ -186,14 +202,16 @@ module rwv_allocator_tb;
   end
 
   // stimulus, applied after the rising edge
-  task automatic grant(int set, int track, bit failed, int report_age);
+  task automatic grant(int set, int track, bit failed, int report_age, int flags = -1);
     @(posedge clk);
     #0.5;
     grant_valid = 1'b1;
     grant_set = 8'(set);
     grant_track = 5'(track);
     grant_mismatch = 9'($urandom_range(0, 480));
-    grant_flags = failed ? {1'b1, 5'($urandom_range(1, 31))} : 6'd0;
+    if (!failed) grant_flags = 6'd0;
+    else if (flags >= 0) grant_flags = {1'b1, 5'(flags)};
+    else grant_flags = {1'b1, 5'($urandom_range(1, 31))};
     grant_age = 4'(report_age);
   endtask
 
@@ -207,9 +225,11 @@ module rwv_allocator_tb;
 
   initial begin
     string name;
+    int flights[4] = '{0, 1, 4, 15};
+    int fill_drops;
     foreach (tag[r]) begin
       tag[r] = 0;
-      age[r] = 16;
+      age[r] = 24;
     end
     errors = 0;
     cycle = 0;
@@ -235,7 +255,18 @@ module rwv_allocator_tb;
     for (int t = 0; t < 8; t++) grant(90, t, 1, 10 + t % 4);
     idle(2);
 
-    // random traffic with random masks, flights and a full queue now and then
+    // missed pairs start from s + 5 with F = 1, else from s + 3 + F
+    foreach (flights[k]) begin
+      cfg_flight = 4'(flights[k]);
+      for (int t = 0; t < 4; t++) grant(70 + 40 * k, t, 1, 6, 'h1D);
+      grant(70 + 40 * k, 4, 1, 11, 'h1D);
+      idle(2);
+    end
+    cfg_flight = 4'd4;
+
+    // Random traffic with random masks, flights and a full queue now and
+    // then. A short set time lets rows age out, else the table stays full.
+    cfg_set_time = 16'd32;
     for (int n = 0; n < 20000; n++) begin
       if (n % 1000 == 0) begin
         cfg_track_enable = $urandom() | $urandom();
@@ -253,27 +284,29 @@ module rwv_allocator_tb;
     queue_full = 1'b0;
     cfg_track_enable = '1;
     cfg_flight = 4'd4;
-    idle(2);
+    idle(25 * 32);
+    cfg_set_time = 16'd2342;
 
     // table filling up: three enabled tracks, one set, until no slot is left
     cfg_track_enable = 32'h0000_0007;
+    fill_drops = no_slot_drops;
     for (int n = 0; n < 60; n++) grant(150, n % 3, 1, 5);
     idle(2);
-    if (no_slot_drops == 0) begin
+    if (no_slot_drops == fill_drops) begin
       $display("ERROR fill: no DROP_NO_SLOT seen");
       errors++;
     end
 
-    // rows age out after 16 set times with a short set time
+    // rows age out after 24 set times with a short set time
     cfg_set_time = 16'd64;
     idle(70);
     for (int n = 0; n < 40; n++) grant(150, n % 3, 1, 5);
-    idle(16 * 64 + 70);
+    idle(24 * 64 + 70);
     for (int n = 0; n < 40; n++) grant(150, n % 3, 1, 5);
     idle(2);
     // a row tagged long ago must not match a set 256 later
     for (int n = 0; n < 40; n++) grant(150 + 256, n % 3, 1, 5);
-    idle(17 * 64 + 10);
+    idle(25 * 64 + 10);
     for (int n = 0; n < 3000; n++) begin
       if ($urandom_range(0, 1) != 0) grant($urandom_range(0, 255), $urandom_range(0, 2), 1,
                                            $urandom_range(4, 15));
