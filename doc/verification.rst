@@ -181,11 +181,13 @@ and track whose deadline still allows it. The bench then checks:
   pair made by a time-out between pairs, for which the interface names only
   HEADER_LOST and TRUNCATED. It is checked on dead and missed pairs
 - that the target track is not the failed track and is set in TRACK_ENABLE,
-  and that the target set lies within s + F to s + F + 16
+  and that the target set lies within b to b + 14, where b is the base set
+  of the interface (s + F, and for a missed pair s + 3 + F and at least
+  s + 5)
 - that a request presented after cycle 12 with the port free does not target
-  set s + F
+  set b
 - that the request enters the output register no later than one cycle after
-  its deadline, cycle 0 + 11 + (x - s - F) x SET_TIME
+  its deadline, cycle 0 + 11 + (x - b) x SET_TIME
 - the exact target against the occupancy table. When req_ready has been high
   for 20 cycles the request was allocated in the cycle before it appeared, so
   its age a is known and the single expected target is checked. Otherwise
@@ -208,7 +210,10 @@ the failed pair's own echo header and by the cycle in which the request is
 presented, because that set is already being written. Other tracks are not
 used for this, since some runs echo them with sets out of step with the
 failed track. This needs the allocation cycle, so it is checked only when
-req_ready was high for the 20 cycles before.
+req_ready was high for the 20 cycles before and since the failed pair's
+cycle 0. A request that waited in the queue through a stall is not checked,
+because the backpressure run holds its flood's requests far longer than its
+SET_TIME of 65535 suggests.
 
 The model keeps row ages in set times summed over every change of SET_TIME,
 so a row booked at SET_TIME 64 has aged out when SET_TIME later goes to 8300.
@@ -231,8 +236,8 @@ it at the top may wait one cycle behind them and four more for its grant, so
 in the arbitration run's set 24 its ``req_valid`` must come by cycle 15.
 
 The rpt_age of the partitions is seen through the first candidate set. The
-bench counts the requests allocated at age 11 (which must target s + F) and
-at age 12 (which must target s + F + 1), and the arbitration run fails if
+bench counts the requests allocated at age 11 (which must target b) and
+at age 12 (which must target b + 1), and the arbitration run fails if
 either count is zero.
 
 While a configuration transfer is cut by hresetn, a request allocated
@@ -250,7 +255,7 @@ Where drops are allowed, the sum must lie between that number and that number
 plus the optional failed pairs that left no request, so that a verdict lost
 before the queue still fails the run. In
 the framing, reset and sweep runs, where req_ready stays high, every failed
-pair must have left a request. A request for set s + F allocated with little
+pair must have left a request. A request for set b allocated with little
 slack can expire legitimately when req_ready is low, so the workload and
 backpressure runs allow drops as long as they are counted. Pairs that end
 while the configuration is changing or around a core reset may or may not be
@@ -299,32 +304,33 @@ Runs
        Twenty failures of set 52 with only track 31 enabled and F = 15 take
        the fifteen slots of the window, and DROP_NO_SLOT counts the rest.
        Track 12 carries 470 echo-only differences in every pair, so
-       MISMATCH_COUNT[12] ends above 2,560. Then the search window cases of
-       the protocol models, a retag of a row with older marks and a double
-       retag (see below). A set that fails twice on one track is echoed
+       MISMATCH_COUNT[12] ends above 2,560. Then, once the rows of the
+       FLIGHT 15 case have aged out, the search window cases of the protocol
+       models, a take-over of a row with older marks and a double retag (see
+       below). A set that fails twice on one track is echoed
        again 0.8 us after its first short pair, so that the second one owes
        its verdict too. Set 70 fails twice on track 12, 42 set times apart,
        and both must get slot 74/13. Last, the queue head case at SET_TIME
        8300 (see below)
      - R3, R8, enable mask, DROP_NO_SLOT, row age, search window, retags
    * - ``+test=backpressure +seed=4 +hclk_ps=16500``
-     - SET_TIME 64 and FLIGHT 0 (taken as 1). The first round of the flood
-       (set 94) is read back as bursts of 8 and 16 with req_ready toggling
-       every cycle, and one of 8 with a single low cycle. Then SET_TIME goes
-       to 65535 and req_ready is held low for about 310 us, with one high
-       cycle near the end, while 31 tracks echo sets 99 to 121 with no
-       readback, one round of eight pairs per group every 1,952 cycles (see
-       "Full queue"). From the sixth round on, each round gives 31 missed
-       pairs, about 590 in all, and the queue fills, so DROP_QUEUE_FULL must
-       count. Track 31 reads on through the flood and stops at a pair
-       boundary while the queue is full, with its echo going on for two
-       sets: its time-out pair and dead pair must be dropped. After release
-       about 470 queued requests leave, each checked for its failed pair,
-       flags, window and deadline. DROP_EXPIRED must count, and every failed
-       pair must be counted in FAIL_COUNT and either leave or be counted as
-       a drop. Sets 119 and 120 are then missed by the echo period after the
-       table has aged at SET_TIME 64, and these pairs are checked against
-       the model again. Last, the counter reads beside reports (see below)
+     - SET_TIME 64 and FLIGHT 0 (taken as 1). The first round of the flood (set
+       94) is read back as bursts of 8 and 16 with req_ready toggling every
+       cycle, and one of 8 with a single low cycle. Once the bursts' rows have
+       aged out, SET_TIME goes to 65535 and req_ready is held low for about 310
+       us, with one high cycle near the end, while 31 tracks echo sets 99 to
+       121 with no readback, one round of eight pairs per group every 1,952
+       cycles (see "Full queue"). From the sixth round on, each round gives 31
+       missed pairs, about 590 in all, and the queue fills, so DROP_QUEUE_FULL
+       must count. Track 31 reads on through the flood and stops at a pair
+       boundary while the queue is full, with its echo going on for two sets:
+       its time-out pair and dead pair must be dropped. After release about 470
+       queued requests leave, each checked for its failed pair, flags, window
+       and deadline. DROP_EXPIRED must count, and every failed pair must be
+       counted in FAIL_COUNT and either leave or be counted as a drop. Sets 119
+       and 120 are then missed by the echo period after the table has aged at
+       SET_TIME 64, and these pairs are checked against the model again. Last,
+       the counter reads beside reports (see below)
      - R6, R11, queue banks, full queue, a stop meeting a full queue,
        counter read port
    * - ``+test=reset +seed=5``
@@ -415,8 +421,8 @@ Runs
      - Tracks 5 and 13 die in mid-pair of set 18 and return at set 22, track
        13 with its echo stopped after set 19 (see "Dead tracks"). Groups 2
        and 3 are not needed for this, so they carry two cases of the stops
-       table with THRESHOLD 2: group 2 at a readback lag of 4 pairs less
-       0.5 us, and track 25, whose sync marks are all corrupted while its
+       table with THRESHOLD 2 and FLIGHT 5: group 2 at a readback lag of 4
+       pairs less 0.5 us, and track 25, whose sync marks are all corrupted while its
        echo runs (see "Stops")
      - dead track, lag bound, missed pairs
    * - ``+test=stops +seed=11``
@@ -434,11 +440,11 @@ Runs
        pairs behind the echo. Tracks 11 and 23 are echoed with sets 144 to
        148, have no valid bits in 144 and lock at 145, track 23 0.3 pair
        behind track 11. Set 144 is missed on both when 148 is accepted, and
-       track 11's miss books a slot of set 152. The other 30 tracks are
-       echoed with 144 to 146 and fail 146 about 0.1 pair after that miss,
-       so their 30 reports book two slots in each set up to 168, whose row
-       is that of 152. Track 23's miss must not be given track 11's slot.
-       Drops are allowed if the drop counters count them
+       track 11's miss books 155/0 (s + 3 + F). The other 30 tracks are
+       echoed with 144 to 146 and fail 146 about 0.1 pair after that miss.
+       Their window 154 to 168 holds 29 free slots, so DROP_NO_SLOT must
+       read exactly 1. Track 23's miss then finds 155 to 168 full and must
+       take 169/0
      - slot bookings of sets four apart
 
 The partition's sign-off runs workload, framing, reset, refrepeat, dead_track
@@ -500,13 +506,13 @@ readback of a track stops, comes back or never starts while its echo goes
 on. FLIGHT is 5 and THRESHOLD 2, and req_ready stays high. Each case names
 the requests that its track must leave, in set order, and for a pair with no
 other report within 16 cycles ``req_valid`` must come 1 to 12 cycles after its
-cycle 0 and target s + F. The flags below are those of the request, and
-SYNDROME is left open on pairs truncated in their data (0x11) and on pairs
+cycle 0 and target its base set b. The flags below are those of the request,
+and SYNDROME is left open on pairs truncated in their data (0x11) and on pairs
 made by a time-out between pairs (0x18).
 
 Two cases of the table, group 2 (tracks 16 to 23) and track 25, run in the
 dead_track run, whose groups 2 and 3 are otherwise idle. They keep their lane
-and echo timing there, and that run has FLIGHT 4 and THRESHOLD 2. Placed in
+and echo timing there, and that run has FLIGHT 5 and THRESHOLD 2. Placed in
 the stops run, group 2 would set its length, and track 25 would then do so,
 since its last missed pair comes four echo periods after its last header.
 The stops run waits for the last valid lane bit and then for every owed
@@ -607,9 +613,12 @@ Protocol model counterexamples and scheduler cases
 
 The counterexamples of the protocol models in ``model/murphi/`` are directed
 cases of the allocation and backpressure runs, checked against the
-interface's present rules. Every search ends at s + F + 14, so an in-time
+interface's present rules. Every search ends at b + 14, so an in-time
 report searches 15 sets and a late one 14, and the reference model searches
-the same window.
+the same window. The cases start 18 us after the allocation run's FLIGHT 15
+case, so that the rows it booked (sets 67 to 81) have aged out. A row tagged
+with another set stays full until then unless that set is x - 16 and not
+after s.
 
 Late search and previous-set row. With F = 4, SET_TIME 64 and only track 31
 enabled, short pairs close by time-out: set 99 on track 20, two microseconds
@@ -617,24 +626,25 @@ later set 100 on 18 tracks at once, and two microseconds after that set 99 on
 track 21. Track 20 takes slot 103/31. The 18 reports of set 100 are granted
 one per cycle, so the later ones are allocated past the age limit and search
 from 105. Together they fill 104 to 118, and three find no slot. A late
-search that went on to 119 or 120 would retag the row of 103 or of the live
-104, and the model would see a request it does not expect. The second pair of
-set 99 searches 103 to 117 and must find nothing, because the row of 103 still
-holds the first booking. DROP_NO_SLOT must grow by exactly 4 over these
-cases. Every request is checked for its exact target, since req_ready stays
-high.
+search that went on to 119 or 120 would take over the row of 103 or of the
+live 104, and the model would see a request it does not expect. The second
+pair of set 99 searches 103 to 117 and must find nothing, because the row of
+103 still holds the first booking. DROP_NO_SLOT must grow by exactly 4 over
+these cases. Every request is checked for its exact target, since req_ready
+stays high.
 
 Retag with old marks. Then, with every track enabled, track 29 fails set 130
-twice. Its first candidate 134 shares the row of 118, which holds track 31,
-so the first pair retags the row and takes 134/30, and the second must take
-134/31. A retag that kept the old marks would give 134/0.
+twice. Its first candidate 134 shares the row of 118, which holds track 31.
+Set 118 is 134 - 16 and not after 130, so the first pair takes the row over
+and takes 134/30, and the second must take 134/31. A retag that kept the old
+marks would give 134/0.
 
 Double retag. Set 147 fails on track 3 and books 151/4 in row 7. Two
 microseconds later set 163 on track 2 and set 147 on track 3 close together
-and are allocated in consecutive cycles. The first retags row 7 to 167 and
-takes 167/3, and the second finds the row tagged 167, retags it back to 151
-with no marks and must take 151/4 again. A search that used the row as it
-stood before the first retag would give 151/5.
+and are allocated in consecutive cycles. The first takes row 7 over for 167,
+since 151 is not after 163, and takes 167/3. The second finds the row tagged
+167, which it may not take over, and must take 152/4. A search that used the
+row as it stood before the retag would give 151/5.
 
 Queue head deadline. With SET_TIME 8300, F = 4 and only track 31 enabled,
 set 180 fails on tracks 24 and 25 in the same cycle while req_ready is low
@@ -656,8 +666,9 @@ inside the flood. Set 95 is never echoed, so these readbacks end with no
 time-out pair and no dead count, which would otherwise take the flood's
 debts one period at a time. The next rounds carry sets 99 to 121, and from
 the sixth round on each header retires the set echoed four rounds before. The 31 missed pairs of a round are granted one per cycle, so most are
-allocated late and target s + F + 1, whose deadline lies a SET_TIME of 65535
-cycles ahead, and the few that target s + F expire at the head of the queue.
+allocated late and target b + 1 (b is s + 5 at FLIGHT 0), whose deadline
+lies a SET_TIME of 65535 cycles ahead, and the few that target b expire at
+the head of the queue.
 One cycle of req_ready makes room for a single entry about three rounds
 before the end. The interface states that the queue may report full a few
 entries early and that a pair that finds it full is dropped into
@@ -674,7 +685,7 @@ whole pair, which only a partition testbench can do. At the top the
 partitions' reports wait at most about 32 cycles (all tracks failing at
 once), and the arbitration and scan runs check that none of them is lost.
 
-The short row age limit is not tested. The interface keeps a limit of 16
+The short row age limit is not tested. The interface keeps a limit of 24
 set times, and a case that books a row just before a divider step and again
 at the end of the set time 14 later needs the divider's phase, which the
 ports do not show.
@@ -794,8 +805,8 @@ removed from signoff/pending.
   Only a queue that holds more than 64 entries in the banks shows this, and
   the backpressure run is the only one that fills the banks. Its flood
   retires the 31 pairs of one set in each burst, and the burst before leaves
-  at least one slot in the row of s + F, so every missed pair of the flood
-  targets s + F or s + F + 1. The run now checks this for every request of a
+  at least one slot in the row of b, so every missed pair of the flood
+  targets b or b + 1. The run now checks this for every request of a
   missed pair that leaves while the queue is full or draining. With the
   mutation it fails at the first drained request from a bank address with
   bit 6 clear, ``missed pair of the flood past s + F + 1: target 103/12

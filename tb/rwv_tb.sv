@@ -101,7 +101,7 @@ module rwv_tb;
     longint open_cycle;
     logic [4:0] seen_flags;
     logic [7:0] seen_target;
-    int seen_flight;
+    int seen_offset;
     bit relocked;
     int kind;
     bit count_open;
@@ -648,7 +648,7 @@ module rwv_tb;
     r.open_cycle = -1;
     r.seen_flags = 5'h00;
     r.seen_target = 8'h00;
-    r.seen_flight = 0;
+    r.seen_offset = 0;
     r.relocked = 1'b0;
     r.kind = kind;
     r.count_open = 1'b0;
@@ -1245,7 +1245,8 @@ module rwv_tb;
       model.flight = candidates[i];
       for (int age = 0; age <= LATENCY_LIMIT; age += LATENCY_LIMIT)
         if (chosen < 0
-            && model.search(request[26:19], int'(request[18:14]), age, first_valid - 1, expected_set, expected_track)
+            && model.search(request[26:19], int'(request[18:14]), age, first_valid - 1, expected_set, expected_track,
+                            request[4:0])
             && expected_set == request[39:32] && expected_track == int'(request[31:27]))
           chosen = candidates[i];
     end
@@ -1280,6 +1281,7 @@ module rwv_tb;
     logic [4:0] expected_flags;
     longint deadline;
     int latency;
+    int offset;
 
     target_set = request[39:32];
     target_track = int'(request[31:27]);
@@ -1291,8 +1293,9 @@ module rwv_tb;
     if (verbose)
       $display("request cycle %0d (presented %0d): %s", transfer, first_valid, request_text(request));
 
+    offset = model.base_offset(flags);
     record = find_record(failed_set, failed_track, first_valid,
-                         longint'(8'(target_set - failed_set - 8'(model.effective_flight()))) * model.set_time);
+                         longint'(8'(target_set - failed_set - 8'(offset))) * model.set_time);
     if (record == NO_RECORD) begin
       fail($sformatf("request for no failed pair: %s", request_text(request)));
       return;
@@ -1303,7 +1306,7 @@ module rwv_tb;
     r.matched = 1'b1;
     r.seen_flags = flags;
     r.seen_target = target_set;
-    r.seen_flight = model.effective_flight();
+    r.seen_offset = offset;
     requests_by_track[failed_track]++;
     r.first_valid = first_valid;
     r.transfer_cycle = transfer;
@@ -1338,17 +1341,15 @@ module rwv_tb;
       fail($sformatf("target on the failed track: %s", request_text(request)));
     if (!model.track_enable[target_track])
       fail($sformatf("target track disabled in TRACK_ENABLE: %s", request_text(request)));
-    if (8'(target_set - failed_set - 8'(model.effective_flight())) > 8'd16)
+    if (8'(target_set - failed_set - 8'(offset)) > 8'(LAST_SET_OFFSET))
       fail($sformatf("target set outside the search window: %s", request_text(request)));
-    if (flood_targets && r.kind == KIND_MISSED && 8'(target_set - failed_set - 8'(model.effective_flight())) > 8'd1)
-      fail($sformatf("missed pair of the flood past s + F + 1: %s", request_text(request)));
-    if (target_set == failed_set + 8'(model.effective_flight()) && latency > LATENCY_LIMIT
-        && last_ready_low_cycle < first_valid - 20)
-      fail($sformatf("target set s+F for a request that left in cycle %0d: %s", latency, request_text(request)));
+    if (flood_targets && r.kind == KIND_MISSED && 8'(target_set - failed_set - 8'(offset)) > 8'd1)
+      fail($sformatf("missed pair of the flood past b + 1: %s", request_text(request)));
+    if (target_set == failed_set + 8'(offset) && latency > LATENCY_LIMIT && last_ready_low_cycle < first_valid - 20)
+      fail($sformatf("target set b for a request that left in cycle %0d: %s", latency, request_text(request)));
 
     // commit deadline; a request already in the output register is held there
-    deadline = r.cycle0 + LATENCY_LIMIT - 1
-               + longint'(8'(target_set - failed_set - 8'(model.effective_flight()))) * model.set_time;
+    deadline = model.deadline(r.cycle0, 0, failed_set, target_set, flags);
     if (check_stale && first_valid > deadline + 1)
       fail($sformatf("request presented in cycle %0d after its deadline %0d: %s", first_valid, deadline,
                      request_text(request)));
@@ -1361,7 +1362,7 @@ module rwv_tb;
     direct = (last_ready_low_cycle < first_valid - 20);
     age = int'(first_valid - 1 - r.cycle0);
     if (direct) begin
-      found = model.search(failed_set, failed_track, age, first_valid - 1, expected_set, expected_track);
+      found = model.search(failed_set, failed_track, age, first_valid - 1, expected_set, expected_track, flags);
       if (!found || expected_set != target_set || expected_track != target_track)
         fail($sformatf("%s, reference target %0d/%0d (age %0d)%s", request_text(request), expected_set,
                        expected_track, age, found ? "" : " none free"));
@@ -1370,8 +1371,9 @@ module rwv_tb;
       if (age == LATENCY_LIMIT)
         allocated_past_limit++;
     end else begin
-      found = model.search(failed_set, failed_track, 0, first_valid - 1, expected_set, expected_track);
-      other_found = model.search(failed_set, failed_track, LATENCY_LIMIT, first_valid - 1, other_set, other_track);
+      found = model.search(failed_set, failed_track, 0, first_valid - 1, expected_set, expected_track, flags);
+      other_found = model.search(failed_set, failed_track, LATENCY_LIMIT, first_valid - 1, other_set, other_track,
+                                 flags);
       if (!((found && expected_set == target_set && expected_track == target_track)
             || (other_found && other_set == target_set && other_track == target_track)))
         fail($sformatf("%s, reference target %0d/%0d or %0d/%0d", request_text(request), expected_set,
@@ -1450,9 +1452,11 @@ module rwv_tb;
   // Two rules that hold whatever the search order: no slot is given again
   // while its set is still to be committed, and no request names a set
   // whose echo has already started. The second needs the allocation cycle,
-  // so it is checked only with req_ready high for the 20 cycles before. It
-  // looks at the failed track's own echo, because some runs echo other
-  // tracks with sets that are out of step with it.
+  // so it is checked only with req_ready high for the 20 cycles before and
+  // since the failed pair's cycle 0, which keeps out requests that waited in
+  // the queue through a stall. It looks at the failed track's own echo,
+  // because some runs echo other tracks with sets that are out of step with
+  // it.
   function automatic void check_booking(logic [39:0] request, int record, longint first_valid, longint deadline);
     logic [7:0] target_set;
     booking_t booking;
@@ -1476,7 +1480,7 @@ module rwv_tb;
     bookings[target_set].push_back(booking);
 
     own = own_echo(int'(request[18:14]), request[26:19], records[record].cycle0);
-    if (last_ready_low_cycle < first_valid - 20 && own >= 0
+    if (last_ready_low_cycle < first_valid - 20 && last_ready_low_cycle < records[record].cycle0 && own >= 0
         && echo_started(target_set, own, first_valid, int'(request[18:14])))
       fail($sformatf("target set %0d already echoed when the request is presented in cycle %0d: %s", target_set,
                      first_valid, request_text(request)));
@@ -2313,9 +2317,11 @@ module rwv_tb;
 
     // Short pairs for the protocol model cases, with only track 31 enabled:
     // set 99 fails on track 20, then set 100 on 18 tracks at once, so that the
-    // late ones search from s + F + 1, and set 99 again on track 21. Then
-    // track 29 fails set 130 twice with every track enabled.
-    case_start_ps = phase_end[3] + 6000 * 1000;
+    // late ones search from b + 1, and set 99 again on track 21. Then track 29
+    // fails set 130 twice with every track enabled. The cases start 18 us
+    // after the FLIGHT 15 case, so that its rows (sets 67 to 81) have aged
+    // out, which takes 24 set times of 64 cycles (12.8 us).
+    case_start_ps = phase_end[3] + 18000 * 1000;
     for (int t = 0; t < 22; t++)
       if (t != 12 && t != 13)
         void'(add_short_pairs(t, (t >= 20) ? 8'd99 : 8'd100, phase_end[3] + 1000 * 1000,
@@ -2324,8 +2330,9 @@ module rwv_tb;
                     '{case_start_ps + 8000 * 1000, case_start_ps + 10000 * 1000}));
 
     // Sets 16 apart in consecutive cycles. Set 147 books 151/4, then set 163
-    // on track 2 retags that row to 167, and set 147 again on track 3, granted
-    // in the next cycle, must retag it back with no old marks and take 151/4.
+    // on track 2 takes that row over for 167, since 151 is not after 163. Set
+    // 147 again on track 3, granted in the next cycle, must find the row full
+    // and take 152/4.
     void'(add_short_pairs(3, 8'd147, case_start_ps + 11000 * 1000,
                     '{case_start_ps + 14000 * 1000, case_start_ps + 16000 * 1000}));
     void'(add_short_pairs(2, 8'd163, case_start_ps + 11000 * 1000, '{case_start_ps + 16000 * 1000}));
@@ -2366,9 +2373,9 @@ module rwv_tb;
     wait_until(phase_end[3] + 3000 * 1000);
 
     // Slots 103 to 118 of track 31 fill up. A late search never reaches the
-    // live row of s + F, and no search retags the row of s + F - 1 that set
-    // 99 holds, so three pairs of set 100 and the second pair of set 99 find
-    // no slot.
+    // live row of b, and no search takes over the row of b - 1 that set 99
+    // holds, so three pairs of set 100 and the second pair of set 99 find no
+    // slot.
     configure(1'b1, 4, 64, 0, 32'h8000_0000);
     ahb_read(ADDR_DROP_NO_SLOT, value, error);
     no_slot_before = int'(value);
@@ -2528,17 +2535,23 @@ module rwv_tb;
     measure_burst_rate(2, 1'b1);
 
     // Stall through the flood with SET_TIME at its maximum, so that only
-    // requests for s + F expire. The bursts of missed pairs are granted one
-    // per cycle, so most are allocated late and target s + F + 1, and the
-    // queue fills. One cycle of req_ready makes room while the flood goes
-    // on. The allocation reference is off until every row has aged.
+    // requests for the base set b expire, which is s + 5 for these missed
+    // pairs. The bursts of missed pairs are granted one per cycle, so most
+    // are allocated late and target b + 1, and the queue fills. One cycle of
+    // req_ready makes room while the flood goes on. The allocation reference
+    // is off until every row has aged.
     //
     // A burst holds the 31 missed pairs of one set, and the burst before
-    // it leaves at least one slot in the row of s + F, so every pair finds
-    // its slot in s + F or s + F + 1. A later target read back from the
-    // queue belongs to another entry, as when the upper queue bank mixes
-    // up its rows.
+    // it leaves at least one slot in the row of b, so every pair finds its
+    // slot in b or b + 1. The row of b + 1 last held b - 15, which is not
+    // after s, so it is taken over. A later target read back from the queue
+    // belongs to another entry, as when the upper queue bank mixes up its
+    // rows. The bursts' rows age out first at SET_TIME 64, else track 31's
+    // booking of 182 would hold row 6 through the flood.
+    core_cycles(25 * 64);
     configure(1'b1, 0, 65535, 0, 32'hFFFF_FFFF);
+    if (now_ps() > stall_start_ps)
+      fail("the bursts' rows aged out after the stall was due");
     wait_until(stall_start_ps);
     ready_policy = READY_LOW;
     model_valid_from = NEVER;
@@ -2550,7 +2563,7 @@ module rwv_tb;
     wait_until(flood_end_ps + 8000 * 1000);
     flood_targets = 1'b0;
     configure(1'b1, 0, 64, 0, 32'hFFFF_FFFF);
-    core_cycles(17 * 64 + 16);
+    core_cycles(25 * 64 + 16);
     model.clear();
     model_valid_from = cycle;
     ahb_read(ADDR_DROP_EXPIRED, value, error);
@@ -3262,10 +3275,12 @@ module rwv_tb;
       records[record].fixed_quiet = 1'b1;
     end
 
-    // THRESHOLD 2 lies between group 2's echo-only differences of 1 and 3
+    // THRESHOLD 2 lies between group 2's echo-only differences of 1 and 3.
+    // FLIGHT 5 because group 2 reads back almost four pairs late, so with 4
+    // the echo of s + F has started when the verdict of s is given.
     start_lanes();
     initial_reset();
-    configure(1'b1, 4, 2342, 2, 32'hFFFF_FFFF);
+    configure(1'b1, 5, 2342, 2, 32'hFFFF_FFFF);
     wait_until(latest_end_ps() + 1000 * 1000);
     core_cycles(64);
     check_dead_track(5, first_set + 8'd2, 3, 3);
@@ -3284,10 +3299,10 @@ module rwv_tb;
 
   // FLIGHT 8 with only tracks 0 and 1 as targets. Tracks 11 and 23 lock at
   // set 145, so set 144 is missed when the header of 148 is accepted, on
-  // track 23 0.3 pair after track 11. Track 11's miss books a slot of set 152
-  // in row 8. The other 30 tracks fail set 146 about 0.1 pair later and need
-  // 15 sets of two slots, up to 168, which shares row 8 with 152. Track 23's
-  // miss must then find another slot than track 11's.
+  // track 23 0.3 pair after track 11. Track 11's miss books 155/0, its base
+  // set s + 3 + F. The other 30 tracks fail set 146 about 0.1 pair later and
+  // search 154 to 168, which hold 29 free slots, so one of them is dropped.
+  // Track 23's miss then finds 155 to 168 full and must take 169/0.
   task automatic test_slot_reuse();
     real lag;
     longint first_slot;
@@ -3296,6 +3311,8 @@ module rwv_tb;
     int record;
     pair_spec_t spec;
     logic [7:0] first_set;
+    logic [31:0] value;
+    bit error;
     lag = 1.1;
     first_set = 8'd144;
     first_slot = slots_for_us(lag * 19.52 + 1.0);
@@ -3327,9 +3344,15 @@ module rwv_tb;
     expect_made(23, first_set, KIND_MISSED);
     expect_requests(11, first_set, 1);
     expect_requests(23, first_set, 1);
+    foreach (records[i])
+      if (records[i].track == 23 && records[i].set_number == first_set && records[i].matched
+          && records[i].seen_target != 8'd169)
+        fail($sformatf("track 23 set %0d: target set %0d, expected 169", first_set, records[i].seen_target));
 
-    // the two missed pairs and the 30 failures share two tracks, so drops are allowed if counted
     check_counters(32'h0080_0803, 1);
+    ahb_read(ADDR_DROP_NO_SLOT, value, error);
+    if (error || value != 1)
+      fail($sformatf("DROP_NO_SLOT reads %0d, expected 1", value));
   endtask
 
   // -------- arbitration: report order, waiting ages, configuration cut by hresetn
@@ -3602,7 +3625,7 @@ module rwv_tb;
 
   // The requests of one track against a list of sets and flags, in set
   // order. A flags value above 0xFF leaves SYNDROME open. A request of an
-  // uncontended pair must come by cycle 12 and target s + F.
+  // uncontended pair must come by cycle 12 and target its base set b.
   function automatic void expect_track(int track, int sets[$], int flags[$]);
     int found;
     int latency;
@@ -3626,9 +3649,9 @@ module rwv_tb;
       if (!contended(found) && records[found].timed && !records[found].optional) begin
         if (latency < 1 || latency > LATENCY_LIMIT)
           fail($sformatf("track %0d set %0d: req_valid %0d cycles after cycle 0", track, sets[k], latency));
-        if (records[found].seen_target != 8'(sets[k]) + 8'(records[found].seen_flight))
-          fail($sformatf("track %0d set %0d: target set %0d, expected s + F", track, sets[k],
-                         records[found].seen_target));
+        if (records[found].seen_target != 8'(sets[k]) + 8'(records[found].seen_offset))
+          fail($sformatf("track %0d set %0d: target set %0d, expected the base set %0d", track, sets[k],
+                         records[found].seen_target, 8'(sets[k]) + 8'(records[found].seen_offset)));
       end
       $display("track %0d set %0d: flags %02h, req_valid %0d cycles after cycle 0 %0d, target %0d", track, sets[k],
                records[found].seen_flags, latency, records[found].cycle0, records[found].seen_target);
