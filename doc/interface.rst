@@ -172,7 +172,9 @@ locked track that lie one pair apart, counted between the reads of the FIFO
 entries that hold the two headers' last bits. It is 2,342 or 2,343 at the
 nominal rate, and a dead pair's cycle 0 can fall one cycle before the count
 gives. If
-the track has opened only one pair since it locked, 2,342 is used. Periods
+the track has opened only one pair since it locked, 2,342 is used, except
+after a relock that ends a dead-track count, which keeps the period measured
+before the count. Periods
 longer than 4,096 cycles count as 4,096.
 
 Missed pairs. When the echo writer accepts a header of set s + 4, the slot of

@@ -1,55 +1,28 @@
 Lavender-RWV release notes
 ==========================
 
-Release 1.1 (not released)
---------------------------
+Release 1.2
+-----------
 
-Release 1.1 is a functional ECO on release 1.0's routed databases. Every
-pair echoed since the last core reset gets exactly one verdict, a set never
-echoed gets none, and STATUS.CONFIG_BUSY reads 1 in every cycle in which
-CORE_RESET does (doc/interface.rst, "Verdicts" and "AHB-Lite registers";
-doc/design_review.rst, "Release 1.1 review"). The partition keeps its pins;
-the report format is unchanged.
+{RELEASE_1_2}
 
-Its RTL, model, bench and design-description changes are
-eco/release_1_1.patch on release 1.0's files. The bench passes on the 1.1
-RTL, and its new cases fail on release 1.0's (runs/release_1_1_bench.rst).
-The ECOs copy the changed cones into release 1.0's routed databases,
-place only the new cells, stitch the 362 new flops into the partition's
-chains and route (runs/release_1_1_eco_7.rst,
-runs/release_1_1_top_eco_4.rst). The partition's four timing fix rounds
-end at +0.109 ns of setup at the slow corner. The top's last stage
-balances its clocks against the 1.1 partition: the queue banks' clock
-buffers become delay cells, so that no bank clocks before the top's
-earliest flop, and each partition's ``scan_clk`` pin gets a buffer that
-puts it 0.105 to 0.133 ns after its ``clk_core`` pin at the fast corner
-(doc/integration.rst, "Status and known limits"). The sign-offs end
+Release 1.1
+-----------
+
+Release 1.1 was a functional ECO on release 1.0's routed databases. Every
+pair echoed since the last core reset got exactly one verdict, a set never
+echoed got none, and STATUS.CONFIG_BUSY read 1 in every cycle in which
+CORE_RESET did (Lavender-RWV interface, "Verdicts" and "AHB-Lite
+registers"; design review, "Release 1.1 review"). Its RTL, model, bench and
+design-description changes were a patch on release 1.0's files, and the
+ECOs copied the changed cones into release 1.0's routed databases (runs
+release_1_1_eco_7 and release_1_1_top_eco_4). The sign-offs ended
 ``SIGNOFF PASS rwv_group-1.1: 30 passed`` (run release_1_1_signoff_4) and
-``SIGNOFF PASS rwv_top-1.1: 31 passed`` (run release_1_1_signoff_5), and
-the runs with the release bars ``SIGNOFF PASS rwv_group-1.1: 31 passed``
-and ``SIGNOFF PASS rwv_top-1.1: 32 passed`` (the same record). Our own checks pass on the final layouts: X check, scan
-shift, lane report, and flat timing (insertion 5.098 ns and spread
-0.671 ns at the slow corner; test capture hold +0.037 ns at the fast
-corner).
-The bench lowers both resets 24 ns after time zero, so that a flop behind a
-gated clock is cleared from any initial state in simulation too
-(doc/verification.rst, "Known misses").
-
-Release 1.1 is not released yet. These stay open:
-
-* DRC density is not checked. The kit's extra DRC rule decks passed on
-  the final partition (862 rules, 1,722 s on four threads) and on the
-  final top (all six decks, 7,566 s on seven threads;
-  runs/release_1_1_signoff_5.rst).
-* The databases come from an empty-build run of the ECO stages as they
-  stood then, with the later fix rounds and the top's clock balance run on
-  that build as stages of their own; one rebuild of the final stages from
-  an empty ``build/`` has not been run.
-
-The hand-off views of 1.1 are written by ``make release-handoff``, which
-read every one back (21 passed, 0 failed). Its lane report is
-doc/lane_report_1_1.rst: all 128 capture flops within the window at both
-corners.
+``SIGNOFF PASS rwv_top-1.1: 31 passed`` (run release_1_1_signoff_5), and the
+runs with the release bars 31 and 32 passed. Its patch, ECO scripts, make
+files and sign-off configurations are kept in eco/release_1_1, outside the
+build and CI, and run at commit 3392719. Release 1.1 was not released:
+release 1.2 holds its functional changes with five mends, in a new layout.
 
 Release 1.0
 -----------
@@ -57,7 +30,7 @@ Release 1.0
 Release 1.0 is the commit that carries these notes. Its RTL, constraints,
 flow scripts and sign-off configuration are those of commit a675d68, as
 built by ``make signoff`` from an empty ``build/`` (run ``make_signoff_1``,
-runs/make_signoff_1.rst); the later commits add that run's records, among
+run make_signoff_1); the later commits add that run's records, among
 them the figures in runs/signoff.csv that the release runs compared with,
 and change documents only.
 
@@ -116,12 +89,12 @@ from ``make_signoff_1``):
   sign-off command's guide lets up to 220 stand).
 * These notes said that four control mutants survive without analysis.
   Once the top's ``held`` survivor was read from the RTL, three were left
-  (doc/verification.rst, Mutants), and they have been analysed since
-  (doc/verification.rst, "Survivors"). Both levels pass the mutant bars.
+  (verification document, "Mutants"), and they have been analysed since
+  (verification document, "Survivors"). Both levels pass the mutant bars.
 * These notes listed ``+test=backpressure +seed=4 +hclk_ps=16500`` as a
   failing bench run. That was out of date: the release 1.0 bench passes all
   ten runs on release 1.0's RTL, that one included (bench run
-  ``bench_base10``, runs/release_1_1_bench.rst), as the sign-off bench of
+  ``bench_base10``, run record release_1_1_bench), as the sign-off bench of
   ``make_signoff_1`` did.
 * A track whose readback stops exactly at a pair boundary closes no pair by
   time-out, so its dead-track count does not start and the sets written to
@@ -129,7 +102,7 @@ from ``make_signoff_1``):
   echoed, and a track that never locks gets no verdict at all.
   STATUS.CONFIG_BUSY rises one hclk cycle after CORE_RESET. Release 1.1
   removes these limits.
-* The hand-off views' limits of doc/integration.rst ("Hand-off views"):
+* The hand-off views' limits in the integration notes ("Hand-off views"):
   above all, the chip's clock tree must not be balanced on the
   ``clk_core`` arcs of the top's Liberty views.
 
@@ -138,5 +111,5 @@ Hand-off
 
 ``make handoff`` on the release build writes the views listed in the
 README, and ``make handoff-readback`` read every one back
-(``make_signoff_1``, section Hand-off: 21 passed, 0 failed). doc/integration.rst gives the
+(``make_signoff_1``, section Hand-off: 21 passed, 0 failed). The integration notes give the
 figures that the chip needs and the views' known limits.

@@ -1208,6 +1208,20 @@ The release 1.0 bench keeps its start, so its gate-level runs can miss this
 way as well, although its sign-off runs passed with the initial states
 that they used.
 
+Counter reads of 9 wait states. The interface allows 4 to 9 wait states
+for a counter read, and a read straight behind another takes 9 when the
+acknowledge just misses an hclk edge. The bench still fails any read
+outside 4 to 8, so a run whose hclk and clk_core phases drift onto that
+case would fail on a correct design. No run of the sign-off bench has met
+it.
+
+Unit benches of the partition core. ``tests/unit/run_partition_core.sh``
+fails five runs on release 1.1's RTL and on release 1.2's alike: the framer
+bench (seeds 1 to 3) does not drive the echo writer's owed marks, and the
+group bench's ``+dead_track`` runs (with and without ``+random_ready``)
+expect release 1.0's dead pairs. These benches are outside the sign-off
+bench and CI, and were not brought up to release 1.1.
+
 CONFIG_BUSY at the start of a core reset. Release 1.0 raised CONFIG_BUSY one
 hclk cycle after CORE_RESET. The STATUS reads around a core reset (see
 "STATUS around a core reset") catch it in the reset run and the reset sweep
