@@ -1027,7 +1027,7 @@ build/bench_trim_group``, against 917 us and 19.2 s in
      - 122 us
      - 4.7 s
    * - ``+test=allocation +seed=3``
-     - 167 us
+     - 179 us
      - 3.8 s
    * - ``+test=backpressure +seed=4 +hclk_ps=16500``
      - 441 us
@@ -1079,6 +1079,12 @@ Results
    * - run folder
      - RTL
      - result
+   * - ``build/so_top_1``, ``build/so_group_1``
+     - release 1.1 with the mends of the allocation base set and the row
+       take-over rule, and the bench that follows them
+     - all twelve top runs and all six partition runs pass (bench 21 of 21
+       and 11 of 11 items). The top runs took 61 s and the partition runs
+       27 s, at a load average of 8 to 9 with both levels building together
    * - ``build/so_1`` of the slot checks
      - release 1.1, with the checks of booked slots and written targets
      - slot_reuse fails with ``slot 152/0 given again, still booked by the
@@ -1220,6 +1226,8 @@ What is not checked
 
 - The order of reports that do not close in the same cycle, and the order
   among count-only reports, which leave no request.
+- Whether a request that waited in the queue through a req_ready stall
+  names a set that is already being written. Only its deadline is checked.
 - The report ports of the partitions are seen only through requests and
   counters. A passing pair with no mismatch must give no report, and only a
   partition testbench sees one that does.
