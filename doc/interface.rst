@@ -531,6 +531,11 @@ allocation:
 #. The slot is marked in the same cycle. A row that was free for x is
    retagged to x, cleared, given age 0 and then marked.
 
+A framer verdict of set s comes about L + 1 pairs after the echo of s
+began, where L is the track's readback lag in pairs, so FLIGHT must exceed
+L + 1 for s + F to be a set whose writing has not started. The reset value
+4 serves lags below 3 pairs.
+
 Set s has been echoed, so a set x - 16 that is not after s has been written
 and its bookings are spent. A row that holds any other set keeps it until it
 ages out, which is at least 23 set times and one cycle after its retag. The
@@ -542,7 +547,7 @@ within 7 pairs of each other.
 
 A later allocation in the next cycle sees the mark. After ``rst_n`` every row
 has aged out. A failed pair with no free
-slot in the 16 sets is dropped and counted in DROP_NO_SLOT. A failed pair
+slot in its search window is dropped and counted in DROP_NO_SLOT. A failed pair
 that finds the queue full is dropped and counted in DROP_QUEUE_FULL, and
 marks nothing. Count-only reports allocate nothing.
 
