@@ -4,7 +4,37 @@ Lavender-RWV release notes
 Release 1.2
 -----------
 
-{RELEASE_1_2}
+Release 1.2 is the design in the tree, laid out anew by the flow. It holds
+release 1.1's functional changes and mends five defects of release 1.1:
+
+* A slot that holds a live booking is no longer given to a second rewrite.
+  A row tagged with another set is taken over only when it has aged out,
+  now after 24 set times, or when it holds the set 16 before the candidate
+  and that set is not after the failed set.
+* A missed pair's first candidate set is s + 3 + F, and at least s + 5, so
+  its request never names a set whose writing has started.
+* A time-out one cycle before the pair period ends keeps the truncated
+  pair's verdict; no dead pair is due in the cycle in which the period
+  count restarts.
+* A failed report waits at most one cycle behind a count-only report of its
+  partition, at the partition's report register and in the top's buffer.
+* The configuration holding register loads only from a registered flag that
+  hresetn clears.
+
+The rules are in the interface document ("Allocation", "Latency",
+"Verdicts", "Report arbitration"), and each mend has a bench case that
+failed on release 1.1's RTL (verification document, "Results"). The
+partition's pins and the report and request formats are unchanged.
+
+Release 1.2 is not signed off. Its first layout (run release_1_2_signoff_1,
+from an empty ``build/``) {GROUP_NOTE} The top misses setup by 2.758 ns on
+the AHB-Lite read path at the slow corner, the slew limit at three pins and
+the clock slew limit at five hclk clock pins at the typical corner
+(``signoff/pending``), so its full sign-off run has not been made. The
+project's own checks pass on the top where they ran (X check, scan shift
+through 16 chains, lane report at both corners); flat timing fails on the
+same hclk port paths. Runs with the release bars, the kit's extra DRC
+decks, DRC density and the hand-off views are not run on release 1.2.
 
 Release 1.1
 -----------

@@ -1080,8 +1080,8 @@ Results
      - RTL
      - result
    * - ``build/so_top_1``, ``build/so_group_1``
-     - release 1.1 with the mends of the allocation base set and the row
-       take-over rule, and the bench that follows them
+     - release 1.2 (release 1.1 with the five mends), and the bench that
+       follows them
      - all twelve top runs and all six partition runs pass (bench 21 of 21
        and 11 of 11 items). The top runs took 61 s and the partition runs
        27 s, at a load average of 8 to 9 with both levels building together

@@ -343,3 +343,21 @@ did not produce the figure.
      - -
      - -
      - -
+   * - release_1_2_trial_1
+     - rwv_group, release 1.1's RTL in the tree
+     - trial layout through the ECO and views (top stopped in detailed route): flow final -0.03 ns, sign-off extraction -0.206 ns on five endpoints (framer buf_1 chain, cfg_threshold into the verdict's clock gate)
+     - -0.206 (sign-off extraction, slow)
+     - -
+     - +0.009 before the ECO's hold repair
+     - 0
+     - 0 (detailed router)
+     - 1,525,539 with banks (62%)
+   * - release_1_2_signoff_1
+     - both levels, release 1.2
+     - layouts from an empty build/ (2 h 34 min) and the partition's sign-off with --record; the top's sign-off checks of logic, timing, layout and decks fail setup on the AHB read path, slew at three pins and hclk clock slew
+     - +0.192 partition; -2.758 top (hclk; clk_core +0.085)
+     - -93.13 top (hclk, 46 endpoints)
+     - +0.051 partition (func), +0.071 top (func)
+     - 0
+     - 0 partition (detailed router and sign-off's drc)
+     - 1,517,063 partition with banks (61%)
