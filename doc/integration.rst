@@ -748,66 +748,36 @@ Runs of the same build with the release bars ended ``SIGNOFF PASS
 rwv_group: 30 passed`` and ``SIGNOFF PASS rwv_top: 31 passed``; that build
 is release 1.0 (Lavender-RWV release notes).
 
-Release 1.1 changes the verdicts that the partition reports and the
-STATUS register (Lavender-RWV interface, "Verdicts" and "AHB-Lite
-registers"). Its pins, pin order, outline and report format are release
-1.0's, so the integration figures of this document stay as they are, but
-for the scan chains. The partition's ECO (release_1_1_eco_7) grew its four
-chains from 1,460, 1,460, 1,460 and 1,458 flops to 1,550, 1,550, 1,549 and
-1,549, so each top chain is 89 to 91 flops longer in its partition's part.
-Our scan shift check shifts all 16 chains of the 1.1 top
-(release_1_1_top_eco_3 on that partition, and again on the final
-release_1_1_top_eco_4 in release_1_1_signoff_5) in 2,056 ``scan_clk``
-cycles, with the first bit out of each chain after exactly its length and
-no edge on any of the 5,855 reset nets.
+Release 1.2 is a new layout of the whole design from the RTL in the tree
+(release 1.1's functional changes with five mends; Lavender-RWV release
+notes). Its pins, pin order, outlines and report format are release 1.0's,
+so the integration figures of this document stay as they are but for the
+scan chains and the clock figures of its views. The partition's four chains
+hold 1,552, 1,552, 1,552 and 1,550 flops, and our scan shift check shifts
+the 16 chains of the 1.2 top (release_1_2_signoff_1) in 2,065 ``scan_clk``
+cycles, with the first bit out of each chain after exactly its length.
 
-.. list-table:: Release 1.1 chain lengths, from our scan shift check on release_1_1_top_eco_3 and release_1_1_top_eco_4
+.. list-table:: Release 1.2 chain lengths, from our scan shift check on release_1_2_signoff_1
    :header-rows: 1
 
    * - chains
      - flops
    * - 0
-     - 1,740
-   * - 1, 4, 8, 9, 12, 13
-     - 1,800
-   * - 2, 3, 5, 6, 7, 11, 14
-     - 1,799
-   * - 10, 15
-     - 1,798
+     - 1,743
+   * - 1, 6
+     - 1,809
+   * - 2, 4, 5, 8, 9, 10, 12, 13, 14
+     - 1,808
+   * - 11
+     - 1,807
+   * - 3, 7, 15
+     - 1,806
 
-The 16 chains of release 1.1 hold 28,729 scan flops.
-
-Release 1.1's top has a clock balance stage of its own after its ECO
-(flow/release_1_1/top_clock.tcl, run release_1_1_top_eco_4), since the
-partition's ECO put new flops behind later clock leaves and changed the
-timing between the rck and core sides of its FIFOs:
-
-* Each queue bank's own clock buffer is a delay cell
-  (``sg13g2_dlygate4sd1_1``) instead of ``sg13g2_buf_4``, so that its
-  ``A_CLK`` (4.461 and 4.471 ns late at the slow corner) is no earlier than
-  the top's earliest flop (4.427 ns). Release 1.0 set the banks about 0.2 ns
-  before the top's flops; they had become the earliest ``clk_core`` sinks
-  (4.376 ns) and set the spread. The read path keeps 1.05 ns of setup slack.
-* Each partition's ``scan_clk`` pin has a buffer beside it, which puts the
-  pin 0.105 to 0.133 ns after its ``clk_core`` pin at the fast corner and
-  0.144 to 0.220 ns at the slow corner, where release 1.0's ECO aimed at
-  0.03 ns. In a test capture cycle the 1.1 partition's FIFO-to-framer
-  paths want the scan pin later, its FIFO read pointer synchronizers want
-  it earlier, and at the fast corner the window of both is widest near
-  0.12 ns.
-
-Our flat timing of the 1.1 top on the layouts of release_1_1_signoff_5
-then reads an insertion of 5.098 ns and a spread of 0.671 ns late at the
-slow corner (2.332 and 0.456 ns at the fast corner), and test capture holds
-+0.045 ns (slow) and +0.037 ns (fast); every setup and hold row of the
-functional mode reads as on release_1_1_signoff_4's layout.
-
-Both levels of release 1.1 give ``SIGNOFF PASS`` on these layouts
-(release_1_1_signoff_4 for the partition, release_1_1_signoff_5 for the
-top), and both also with the release bars. A chip that takes
-release 1.1 must take the chain lengths above and the clock figures of the
-views of its signed-off run. The known limits below are release 1.0's;
-release 1.1's figures are in the README's "Release 1.1".
+The 16 chains of release 1.2 hold 28,858 scan flops. Our flat timing of the
+1.2 layouts reads a ``clk_core`` insertion of 4.869 ns and a spread of
+0.531 ns late at the slow corner. Release 1.2's top is not signed off: its
+AHB-Lite read path misses setup by 2.758 ns at the slow corner (README,
+"Status"). The known limits below are release 1.0's.
 
 * The least setup slack of the top is +0.004 ns at the slow corner, on the
   AHB-Lite port path from ``ahb_haddr[10]`` into

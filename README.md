@@ -126,7 +126,7 @@ release holds.
 | command | what it does |
 |---|---|
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
-| `make signoff` | every level from synthesis to GDS, `signoff run --record` on each (figures into runs/signoff.csv) and the project's own checks (X check, scan shift, lane report, flat timing in `func` and in test capture); the partition's sign-off (`-j 9`) runs beside the top's flow (six threads), and each stage's wall time goes to `build/*/stage_times.log`. From an empty `build/` it took 2 h 41 min on 15 cores (make_signoff_1) |
+| `make signoff` | every level from synthesis to GDS, `signoff run --record` on each (figures into runs/signoff.csv) and the project's own checks (X check, scan shift, lane report, flat timing in `func` and in test capture); the partition's sign-off (`-j 9`) runs beside the top's flow (six threads), and each stage's wall time goes to `build/*/stage_times.log`. Release 1.0's took 2 h 41 min from an empty `build/` (make_signoff_1); release 1.2's layouts took 2 h 34 min beside other work (release_1_2_signoff_1) |
 | `signoff run signoff/NAME.toml --release --out build/NAME/signoff_release` | after `make signoff`, a level's run with the release bars, which compares its figures with runs/signoff.csv |
 | `make top-route-picture` | the routed top's picture, `build/rwv_top/reports/layout_routed.png` |
 | `make handoff` | hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) and the channel block's black box, from sign-off's extractions, in `build/handoff` |
