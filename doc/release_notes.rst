@@ -33,7 +33,8 @@ the clock slew limit at five hclk clock pins at the typical corner
 (``signoff/pending``), so its full sign-off run has not been made. The
 project's own checks pass on the top where they ran (X check, scan shift
 through 16 chains, lane report at both corners); flat timing fails on the
-same hclk port paths. Runs with the release bars, the kit's extra DRC
+same hclk port paths and on hold in test capture (-0.068 ns at the fast
+corner, at the partitions' FIFO read pointer synchronizers). Runs with the release bars, the kit's extra DRC
 decks, DRC density and the hand-off views are not run on release 1.2.
 
 Release 1.1

@@ -95,7 +95,32 @@ logic,timing,layout,decks``, build/signoff/top_screen), misses two::
         fail setup/func/slow_1p08V_125C: -2.7579 ns (at least 0), ahb_htrans[1] to
         u_ahb_regs.hrdata[11]$_DFF_PN0_/D; 46 of 8383 endpoints miss, by 93.13 ns in all
 
-{TOP_SCREEN}
+It also failed the hclk tree's clock slew at the typical corner (171.93 ps
+against 150 ps at ``u_ahb_regs.count_select[2]/CLK``, 5 of 4,050 pins).
+Size, structure, crossings, placement, equivalence, antenna, grid,
+parasitics, corners, macros, constrained, exceptions, sdc, rtl and routing
+passed; drc, lvs, power and ir had not ended at this record. Setup by clock
+at the slow corner: clk_core +0.085 ns, rck0 to rck3 +0.388 ns, hclk
+-2.758 ns; hold +0.071 ns (func) and +0.156 ns (shift) at the fast corner.
+
+Our own checks on the top, on the screen run's extraction and the
+partition's sign-off extraction:
+
+* X check: ``XCHECK PASS: 428 clk_core and 214 hclk cycles checked``.
+* Scan shift: ``SCAN PASS: 16 chains, 2065 scan_clk cycles``, 28,858 scan
+  flops, chains of 1,743 to 1,809 flops.
+* Lane report: ``LANES PASS`` at both corners, data minus rck +0.037 to
+  +0.225 ns slow and +0.034 to +0.101 ns fast, rck insertion at most
+  0.613 ns.
+* Flat timing, functional mode: fails at the slow corner on the hclk port
+  paths only (-2.758 ns, 46 endpoints); clk_core +0.151 ns setup, insertion
+  4.869 ns, spread 0.531 ns late. The fast corner passes (hold +0.052 ns,
+  spread 0.319 ns).
+* Flat timing, test capture: hold fails at the partitions' FIFO read
+  pointer synchronizers, -0.049 ns on 22 endpoints slow and -0.068 ns on
+  103 fast (``u_group0/u_fifo2.u_rd_gray_sync.stage1[1]``). The top's ECO
+  sets each partition's scan_clk leg for release 1.0's partition; release
+  1.1 needed a clock balance stage of its own for the same paths.
 
 The path starts at ``ahb_htrans[1]`` with its 8.3 ns input budget after
 the hclk tree's latency (4.89 ns, of which 3.6 ns is the tree's delay

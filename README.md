@@ -45,9 +45,11 @@ is not signed off. On sign-off's extraction its layout misses setup by
 three pins and the clock slew limit at five hclk clock pins at the typical
 corner. Every other check of sign-off's logic, timing, layout and deck
 groups that had ended passes there, so the top's full sign-off run was not
-started; signoff/pending has the three rows. On the same layouts our lane
-report passes at both corners, and our flat timing fails on the same hclk
-port paths while clk_core meets its insertion and spread limits. Runs with
+started; signoff/pending has the three rows and one for flat timing. On the same layouts our lane
+report passes at both corners, X check and scan shift pass, and our flat
+timing fails on the same hclk port paths (clk_core meets its insertion and
+spread limits) and on hold in test capture, -0.068 ns at the partitions'
+FIFO read pointer synchronizers at the fast corner. Runs with
 the release bars, the kit's extra DRC decks and the hand-off views were not
 run on release 1.2.
 
@@ -69,6 +71,7 @@ release 1.0's:
 | hold, top (sign-off's extraction, fast) | 0 | +0.071 ns func, +0.156 ns shift | release_1_2_signoff_1 (the same run) |
 | slew, top (slow) | 2.507 ns | 2.597 ns at three pins, not met | release_1_2_signoff_1 (the same run) |
 | clk_core insertion and skew, flat across both levels | 5.1 ns, 0.7 ns | 4.869 ns, spread 0.531 ns (slow) | own flat timing on release_1_2_signoff_1's extractions |
+| setup and hold, flat across both levels | 0 | -2.758 ns setup (hclk ports, slow), clk_core +0.151 ns setup and +0.052 ns hold (fast); test capture hold -0.049 ns (slow), -0.068 ns (fast), not met | own flat timing, release_1_2_signoff_1 |
 | rck insertion to the capture flops | 1.0 ns | 0.613 ns at the top (slow) | own lane report, release_1_2_signoff_1 |
 | lane data minus rck at the capture flops | within +/-0.4 ns | +0.037 to +0.225 ns slow, +0.034 to +0.101 ns fast, all 128 | own lane report, release_1_2_signoff_1 |
 | partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 51,421 (the flow's synthesis count; sign-off's size check passes) | release_1_2_signoff_1 |
@@ -83,7 +86,8 @@ release 1.0's:
 What stays open in release 1.2:
 
 - the top's setup on the AHB-Lite read path (-2.758 ns), its slew at three
-  pins and its hclk clock slew at the typical corner, then its full sign-off
+  pins, its hclk clock slew at the typical corner and test capture hold in
+  flat timing, then its full sign-off
   run and the runs with the release bars on both levels
 - the kit's extra DRC rule decks, which both sign-off configurations leave
   out (`decks.extra_rules = false`) so that `make signoff` fits in six
