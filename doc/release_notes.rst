@@ -27,7 +27,7 @@ failed on release 1.1's RTL (verification document, "Results"). The
 partition's pins and the report and request formats are unchanged.
 
 Release 1.2 is not signed off. Its first layout (run release_1_2_signoff_1,
-from an empty ``build/``) {GROUP_NOTE} The top misses setup by 2.758 ns on
+from an empty ``build/``) gives a partition that passes every check of its sign-off run that had ended (timing +0.192 ns setup and +0.051 ns hold, electrical, routing, LVS, and DRC in an earlier run), but whose bench, gate-level, coverage, mutant, power and IR checks had no result when these notes were written. The top misses setup by 2.758 ns on
 the AHB-Lite read path at the slow corner, the slew limit at three pins and
 the clock slew limit at five hclk clock pins at the typical corner
 (``signoff/pending``), so its full sign-off run has not been made. The

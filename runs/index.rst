@@ -354,7 +354,7 @@ did not produce the figure.
      - 1,525,539 with banks (62%)
    * - release_1_2_signoff_1
      - both levels, release 1.2
-     - layouts from an empty build/ (2 h 34 min) and the partition's sign-off with --record; the top's sign-off checks of logic, timing, layout and decks fail setup on the AHB read path, slew at three pins and hclk clock slew
+     - layouts from an empty build/ (2 h 34 min); the partition's sign-off with --record had not ended (every check that ended passed, bench, gatesim, coverage, mutants, power and ir without result); the top's sign-off checks of logic, timing, layout and decks fail setup on the AHB read path, slew at three pins and hclk clock slew
      - +0.192 partition; -2.758 top (hclk; clk_core +0.085)
      - -93.13 top (hclk, 46 endpoints)
      - +0.051 partition (func), +0.071 top (func)

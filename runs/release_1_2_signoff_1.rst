@@ -78,7 +78,46 @@ Clock tree at the slow corner (flow's report on the routed database)::
   clk_core registers  5506 pins  min 2.019  mean 2.217  max 2.467  spread 0.448 ns
   rck capture, rise     16 pins  min 0.600  mean 0.601  max 0.602  spread 0.002 ns
 
-{GROUP_SIGNOFF}
+Partition sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make group-signoff own-checks GROUP_SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``
+started at 06:28 UTC. It had not ended when this record was written
+(08:05): the bench builds of this design took 45 to 55 minutes each on
+this machine under load (Verilator writes 129 MB of C++ for the bench), and
+the bench, gate-level, coverage and mutant builds ran one after another on
+single compiler processes. Checks that had ended::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed
+  PASS  placement    3 of 3 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  antenna      1 of 1 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  macros       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  corners      12 of 12 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          22 of 22 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          10 of 10 items passed
+
+An earlier run of the logic, timing, layout and deck groups on the same
+layout (build/signoff/group_screen, stopped once these had ended) also
+passed ``drc 3 of 3`` and ``rtl 6 of 6``. Setup +0.192 ns at the slow
+corner, hold +0.051 ns (func) and +0.052 ns (shift) at the fast corner.
+The bench, gatesim, coverage, mutants, power and ir checks, the partition's
+own checks that follow the run, and the record of its figures in
+runs/signoff.csv have no result. The sign-off bench of the same RTL and
+bench passed all six partition runs in ``build/so_group_1`` (verification
+document, "Results").
 
 Top
 ---

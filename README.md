@@ -37,21 +37,31 @@ The rules are in the interface document ("Allocation", "Latency",
 "Verdicts", "Report arbitration") and the bench cases in the verification
 document. Each case failed on release 1.1's RTL and passes on this one.
 
-Release 1.2 was laid out from an empty `build/` by `make group-abstract`
-and `make top-eco` at commit 646443e, whose RTL, constraints and flow are
-this commit's, in 2 h 34 min (run release_1_2_signoff_1). {GROUP} The top
-is not signed off. On sign-off's extraction its layout misses setup by
-2.758 ns on 46 hclk endpoints of the AHB-Lite read path, the slew limit at
-three pins and the clock slew limit at five hclk clock pins at the typical
-corner. Every other check of sign-off's logic, timing, layout and deck
-groups that had ended passes there, so the top's full sign-off run was not
-started; signoff/pending has the three rows and one for flat timing. On the same layouts our lane
-report passes at both corners, X check and scan shift pass, and our flat
-timing fails on the same hclk port paths (clk_core meets its insertion and
-spread limits) and on hold in test capture, -0.068 ns at the partitions'
-FIFO read pointer synchronizers at the fast corner. Runs with
-the release bars, the kit's extra DRC decks and the hand-off views were not
-run on release 1.2.
+Release 1.2 is not signed off at either level. Its layouts were made from
+an empty `build/` by `make group-abstract` and `make top-eco` at commit
+646443e, whose RTL, constraints and flow are this commit's, in 2 h 34 min
+(run release_1_2_signoff_1).
+
+The partition's sign-off run with `--record` (started at 06:28 UTC on eight
+threads) had not ended when this commit was made. Its lock, design, size,
+placement, structure, antenna, grid, crossings, macros, equivalence,
+parasitics, electrical, corners, slack, clocks, constraint, routing and LVS
+checks had passed, and an earlier run of its logic, timing, layout and deck
+groups also passed DRC and the RTL comparison. Its bench, gate-level,
+coverage, mutant, power and IR checks had no result.
+
+The top misses, on sign-off's extraction, setup by 2.758 ns on 46 hclk
+endpoints of the AHB-Lite read path, the slew limit at three pins and the
+clock slew limit at five hclk clock pins at the typical corner. The other
+checks of sign-off's logic, timing, layout and deck groups that had ended
+pass, and the top's full sign-off run was not started. signoff/pending has
+the three rows and one for flat timing. On the same layouts our lane report
+passes at both corners, X check and scan shift pass, and our flat timing
+fails on the same hclk port paths (clk_core meets its insertion and spread
+limits) and on hold in test capture, -0.068 ns at the partitions' FIFO
+read pointer synchronizers at the fast corner. Runs with the release bars,
+the kit's extra DRC decks and the hand-off views were not run on release
+1.2.
 
 The outlines, which the specification's limits hold as area goals, are
 release 1.0's:
@@ -77,11 +87,11 @@ release 1.0's:
 | partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 51,421 (the flow's synthesis count; sign-off's size check passes) | release_1_2_signoff_1 |
 | partition starting utilization (standard cells and banks over the core, scan netlist at the floorplan) | 52% | 54.4% (the flow's check allows 52% +/- 3%) | release_1_2_signoff_1 |
 | channels between partitions | at most 40 um | 39.84 um (release 1.0's floorplan) | rwv_top_place_2 |
-| static IR drop, partition | 2% | {G_IR} | release_1_2_signoff_1 |
+| static IR drop, partition | 2% | no result (the run had not ended) | release_1_2_signoff_1 |
 | static IR drop, top | 1% | not run | |
-| partition power, workload (typical corner) | | {G_POWER} | release_1_2_signoff_1 |
-| line and branch coverage | 90% | {G_COV} | release_1_2_signoff_1 |
-| mutants caught | 26 of 30, 14 of 20 in control | {G_MUT} | release_1_2_signoff_1 |
+| partition power, workload (typical corner) | | no result (the run had not ended) | release_1_2_signoff_1 |
+| line and branch coverage | 90% | no result (the run had not ended) | release_1_2_signoff_1 |
+| mutants caught | 26 of 30, 14 of 20 in control | no result (the run had not ended) | release_1_2_signoff_1 |
 
 What stays open in release 1.2:
 
