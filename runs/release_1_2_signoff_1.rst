@@ -83,7 +83,7 @@ Partition sign-off
 
 ``make group-signoff own-checks GROUP_SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``
 started at 06:28 UTC. It had not ended when this record was written
-(08:05): the bench builds of this design took 45 to 55 minutes each on
+(08:35): the bench builds of this design took 45 to 55 minutes each on
 this machine under load (Verilator writes 129 MB of C++ for the bench), and
 the bench, gate-level, coverage and mutant builds ran one after another on
 single compiler processes. Checks that had ended::
@@ -108,6 +108,7 @@ single compiler processes. Checks that had ended::
   PASS  sdc          22 of 22 items passed
   PASS  routing      6 of 6 items passed
   PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
 
 An earlier run of the logic, timing, layout and deck groups on the same
 layout (build/signoff/group_screen, stopped once these had ended) also
@@ -138,7 +139,10 @@ It also failed the hclk tree's clock slew at the typical corner (171.93 ps
 against 150 ps at ``u_ahb_regs.count_select[2]/CLK``, 5 of 4,050 pins).
 Size, structure, crossings, placement, equivalence, antenna, grid,
 parasitics, corners, macros, constrained, exceptions, sdc, rtl and routing
-passed; drc, lvs, power and ir had not ended at this record. Setup by clock
+passed; drc, lvs, power and ir ended in an error (``macro.report: there is
+no file build/rwv_group/signoff/report.json``), since they read the
+partition's sign-off report, which its running sign-off had not yet written.
+The run ended ``SIGNOFF FAIL rwv_top-1.2 (not signed off): 15 passed``. Setup by clock
 at the slow corner: clk_core +0.085 ns, rck0 to rck3 +0.388 ns, hclk
 -2.758 ns; hold +0.071 ns (func) and +0.156 ns (shift) at the fast corner.
 

@@ -45,9 +45,9 @@ an empty `build/` by `make group-abstract` and `make top-eco` at commit
 The partition's sign-off run with `--record` (started at 06:28 UTC on eight
 threads) had not ended when this commit was made. Its lock, design, size,
 placement, structure, antenna, grid, crossings, macros, equivalence,
-parasitics, electrical, corners, slack, clocks, constraint, routing and LVS
-checks had passed, and an earlier run of its logic, timing, layout and deck
-groups also passed DRC and the RTL comparison. Its bench, gate-level,
+parasitics, electrical, corners, slack, clocks, constraint, routing, LVS
+and DRC checks had passed, and an earlier run of its logic, timing, layout
+and deck groups also passed the RTL comparison. Its bench, gate-level,
 coverage, mutant, power and IR checks had no result.
 
 The top misses, on sign-off's extraction, setup by 2.758 ns on 46 hclk
