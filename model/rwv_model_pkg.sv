@@ -1,4 +1,7 @@
 // Reference model of the Lavender-RWV block, as seen at the ports of rwv_top
+// Functions that touch no class state carry Verilator's no_inline_task
+// comment. Inlined at each call site, they made the bench's C++ ten times
+// larger, and one file of it took most of an hour to compile.
 package rwv_model_pkg;
 
   localparam int PAIR_BYTES = 488;
@@ -34,6 +37,7 @@ package rwv_model_pkg;
   // GF(256) over x^8 + x^4 + x^3 + x^2 + 1
 
   function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+    /*verilator no_inline_task*/
     logic [7:0] product;
     product = 8'h00;
     for (int i = 0; i < 8; i++) begin
@@ -45,6 +49,7 @@ package rwv_model_pkg;
   endfunction
 
   function automatic logic [7:0] alpha_power(int exponent);
+    /*verilator no_inline_task*/
     logic [7:0] result;
     result = 8'h01;
     exponent = exponent % 255;
@@ -57,6 +62,7 @@ package rwv_model_pkg;
 
   // generator coefficients, g[6] = 1 is the leading term
   function automatic void generator(output logic [7:0] g[PARITY_SYMBOLS + 1]);
+    /*verilator no_inline_task*/
     logic [7:0] root;
     foreach (g[k])
       g[k] = 8'h00;
@@ -72,6 +78,7 @@ package rwv_model_pkg;
   // RS(240,234) systematic encoder
 
   function automatic void rs_encode(ref codeword_t codeword);
+    /*verilator no_inline_task*/
     logic [7:0] g[PARITY_SYMBOLS + 1];
     logic [7:0] remainder[PARITY_SYMBOLS];
     logic [7:0] feedback;
@@ -90,6 +97,7 @@ package rwv_model_pkg;
 
   // symbol 0 is the highest-order coefficient
   function automatic void rs_syndromes(ref codeword_t codeword, output syndromes_t syndromes);
+    /*verilator no_inline_task*/
     logic [7:0] root;
     for (int j = 0; j < PARITY_SYMBOLS; j++) begin
       root = alpha_power(j);
@@ -100,6 +108,7 @@ package rwv_model_pkg;
   endfunction
 
   function automatic bit codeword_good(ref codeword_t codeword);
+    /*verilator no_inline_task*/
     syndromes_t syndromes;
     rs_syndromes(codeword, syndromes);
     foreach (syndromes[j])
@@ -110,6 +119,7 @@ package rwv_model_pkg;
 
   // both codewords of a pair's data bytes
   function automatic bit data_good(ref data_bytes_t data);
+    /*verilator no_inline_task*/
     codeword_t codeword_a;
     codeword_t codeword_b;
     for (int k = 0; k < CODE_SYMBOLS; k++) begin
@@ -122,6 +132,7 @@ package rwv_model_pkg;
   // CRC-16/CCITT-FALSE
 
   function automatic logic [15:0] crc16_update(logic [15:0] crc, logic [7:0] data);
+    /*verilator no_inline_task*/
     crc ^= {data, 8'h00};
     for (int i = 0; i < 8; i++)
       crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
@@ -129,6 +140,7 @@ package rwv_model_pkg;
   endfunction
 
   function automatic logic [15:0] header_check(logic [7:0] set_number, logic [7:0] track);
+    /*verilator no_inline_task*/
     logic [15:0] crc;
     crc = crc16_update(16'hFFFF, set_number);
     return crc16_update(crc, track);
@@ -137,6 +149,7 @@ package rwv_model_pkg;
   // pair and header
 
   function automatic void build_header(ref pair_bytes_t pair, input logic [7:0] set_number, input logic [7:0] track);
+    /*verilator no_inline_task*/
     logic [15:0] check;
     check = header_check(set_number, track);
     pair[0] = 8'h1A;
@@ -151,12 +164,14 @@ package rwv_model_pkg;
 
   function automatic void build_pair(ref pair_bytes_t pair, input logic [7:0] set_number, input logic [7:0] track,
                                      ref data_bytes_t data);
+    /*verilator no_inline_task*/
     build_header(pair, set_number, track);
     for (int i = 0; i < DATA_BYTES; i++)
       pair[8 + i] = data[i];
   endfunction
 
   function automatic logic [15:0] echo_word(ref pair_bytes_t pair, input int index);
+    /*verilator no_inline_task*/
     return {pair[2 * index], pair[2 * index + 1]};
   endfunction
 
@@ -210,10 +225,12 @@ package rwv_model_pkg;
   function automatic logic [39:0] make_request(logic [7:0] target_set, logic [4:0] target_track,
                                                logic [7:0] failed_set, logic [4:0] failed_track,
                                                logic [8:0] mismatches, logic [4:0] flags);
+    /*verilator no_inline_task*/
     return {target_set, target_track, failed_set, failed_track, mismatches, flags};
   endfunction
 
   function automatic string request_text(logic [39:0] request);
+    /*verilator no_inline_task*/
     return $sformatf("target %0d/%0d failed %0d/%0d mismatches %0d flags %02h",
                      request[39:32], request[31:27], request[26:19], request[18:14], request[13:5], request[4:0]);
   endfunction
@@ -464,6 +481,7 @@ package rwv_model_pkg;
   // A header found during a dead count one to three sets past the set in
   // progress closes that set as a dead pair.
   function automatic bit relock_closes(logic [7:0] found_set, logic [7:0] in_progress);
+    /*verilator no_inline_task*/
     logic [7:0] ahead;
     ahead = found_set - in_progress;
     return ahead >= 8'd1 && ahead <= 8'd3;
@@ -472,6 +490,7 @@ package rwv_model_pkg;
   // expected report of a pair from what was written and what was read
   function automatic logic [5:0] verdict_flags(bit syndrome, int mismatches, int threshold, bit no_reference,
                                                bit header_lost, bit truncated);
+    /*verilator no_inline_task*/
     logic [5:0] flags;
     flags = 6'h00;
     flags[FLAG_SYNDROME] = syndrome;
