@@ -306,10 +306,10 @@ Runs
        Track 12 carries 470 echo-only differences in every pair, so
        MISMATCH_COUNT[12] ends above 2,560. Then, once the rows of the
        FLIGHT 15 case have aged out, the search window cases of the protocol
-       models, a take-over of a row with older marks and a double retag (see
-       below). A set that fails twice on one track is echoed
-       again 0.8 us after its first short pair, so that the second one owes
-       its verdict too. Set 70 fails twice on track 12, 42 set times apart,
+       models, a take-over of a row with older marks, a double retag and a
+       take-over at FLIGHT 1 (see below). A set that fails twice on one
+       track is echoed again 0.8 us after its first short pair, so that the
+       second one owes its verdict too. Set 70 fails twice on track 12, 42 set times apart,
        and both must get slot 74/13. Last, the queue head case at SET_TIME
        8300 (see below)
      - R3, R8, enable mask, DROP_NO_SLOT, row age, search window, retags
@@ -372,7 +372,9 @@ Runs
        that nothing has booked yet. It closes 256 bit times before the lone
        failure on track 9, which gives the uncontended latency. Then group 0
        fails on tracks 4 to 7 and, an entry later,
-       track 0, while every other track sends a count-only report. All 32
+       track 0, while groups 1 and 2 send count-only reports on every track.
+       Group 3 sends one count-only report (track 24) and, an entry later, a
+       failed one (track 28), which must pass it at the top. All 32
        tracks fail together, with group 0's tracks spread over four entries.
        Group 3 fails while the others send count-only reports, with track 24
        an entry after the seven others, so that it waits four cycles and is
@@ -645,6 +647,14 @@ and are allocated in consecutive cycles. The first takes row 7 over for 167,
 since 151 is not after 163, and takes 167/3. The second finds the row tagged
 167, which it may not take over, and must take 152/4. A search that used the
 row as it stood before the retag would give 151/5.
+
+Take-over at FLIGHT 1. With F = 1 and every track enabled, set 145 fails on
+track 22 and books 146/23 in row 2. Two microseconds later set 161 fails on
+track 23. Its first candidate 162 shares row 2, and 146 is 162 - 16 and not
+after 161, so the row is taken over and the request must be 162/24. In the
+other take-over cases the first candidate lies four or more sets past the
+failed one. A search that refused the row would give 163/24. FLIGHT goes
+back to 4 before the second pair of set 70 closes.
 
 Queue head deadline. With SET_TIME 8300, F = 4 and only track 31 enabled,
 set 180 fails on tracks 24 and 25 in the same cycle while req_ready is low

@@ -2337,6 +2337,12 @@ module rwv_tb;
                     '{case_start_ps + 14000 * 1000, case_start_ps + 16000 * 1000}));
     void'(add_short_pairs(2, 8'd163, case_start_ps + 11000 * 1000, '{case_start_ps + 16000 * 1000}));
 
+    // The same takeover at FLIGHT 1, one set past the failed one. Set 145
+    // books 146/23, and set 161 on track 23 must take that row over for
+    // 162/24, since 146 is not after 161.
+    void'(add_short_pairs(22, 8'd145, case_start_ps + 19000 * 1000, '{case_start_ps + 22000 * 1000}));
+    void'(add_short_pairs(23, 8'd161, case_start_ps + 19000 * 1000, '{case_start_ps + 24000 * 1000}));
+
     // Set 70 fails twice on track 12, the first pair closing after the cases
     // above. The second starts six set times after the first ends, so that
     // its echo trails the first pair's compare, and closes 42 set times later.
@@ -2389,6 +2395,12 @@ module rwv_tb;
     // must find track 31 free there.
     configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
 
+    // FLIGHT 1 only while sets 145 and 161 close
+    wait_until(case_start_ps + 20000 * 1000);
+    configure(1'b1, 1, 64, 0, 32'hFFFF_FFFF);
+    wait_until(case_start_ps + 26000 * 1000);
+    configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
+
     // The row of set 74 ages out in 42 set times, so the second failure of
     // set 70 gets slot 74/13 again.
     wait_until(queue_case_ps - 3000 * 1000);
@@ -2401,6 +2413,11 @@ module rwv_tb;
     core_cycles(64);
     expect_requests(24, 8'd180, 1);
     expect_requests(25, 8'd180, 1);
+    expect_requests(23, 8'd161, 1);
+    foreach (records[i])
+      if (records[i].track == 23 && records[i].set_number == 8'd161 && records[i].matched
+          && records[i].seen_target != 8'd162)
+        fail($sformatf("track 23 set 161: target set %0d, expected 162", records[i].seen_target));
     check_counters(32'hFFFF_FFFF, -1);
   endtask
 
@@ -3357,7 +3374,8 @@ module rwv_tb;
 
   // -------- arbitration: report order, waiting ages, configuration cut by hresetn
 
-  // Lane delays in bit times. From the third pair on, group 0's tracks close
+  // Lane delays in bit times. In the first burst tracks 0 and 28 close an
+  // entry after the others. From the third pair on, group 0's tracks close
   // in four steps an entry apart (4 to 6, 2, 0, then 1, 3 and 7), so that
   // while group 3's burst holds the count-only reports back, track 2 and
   // track 0 wait together with the higher one older. In group 3's burst,
@@ -3365,7 +3383,7 @@ module rwv_tb;
   // is allocated at age 12.
   function automatic int lane_delay(int track, int n);
     if (n == 1)
-      return (track == 0) ? 4 : 0;
+      return (track == 0 || track == 28) ? 4 : 0;
     if (n < 2)
       return 0;
     case (track)
@@ -3466,10 +3484,13 @@ module rwv_tb;
           case (n)
             0: if (track == 9)
               spec.read_errors = 2;
-            1: if (g == 0 && (i >= 4 || i == 0)) begin
+            // Group 3 sends a lone count-only report (track 24), which
+            // waits at the top behind group 0's failed reports, so that
+            // track 28's failed report arrives behind it and must go ahead.
+            1: if ((g == 0 && (i >= 4 || i == 0)) || track == 28) begin
               spec.read_errors = 1;
               spec.burst = 0;
-            end else begin
+            end else if (g < 3 || track == 24) begin
               spec.echo_errors = 1 + source.below(2);
             end
             2: begin
