@@ -361,3 +361,12 @@ did not produce the figure.
      - 0
      - 0 partition (detailed router and sign-off's drc)
      - 1,517,063 partition with banks (61%)
+   * - ci_release_1_2_1
+     - CI
+     - .ci/run on a clean checkout of 331b951: 4 passed, 2 failed, 4,106 s (coverage builds past sign-off's one-hour limit on both levels, top mutants 25 of 30 against 26)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
