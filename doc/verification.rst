@@ -374,7 +374,8 @@ Runs
        fails on tracks 4 to 7 and, an entry later,
        track 0, while groups 1 and 2 send count-only reports on every track.
        Group 3 sends one count-only report (track 24) and, an entry later, a
-       failed one (track 28), which must pass it at the top. All 32
+       failed one (track 28), which the report arbiter lets pass. No check
+       of the run looks at the order of these two yet. All 32
        tracks fail together, with group 0's tracks spread over four entries.
        Group 3 fails while the others send count-only reports, with track 24
        an entry after the seven others, so that it waits four cycles and is
