@@ -792,6 +792,18 @@ was set aside.
      - ``--only mutants`` run ``mutants_1_1`` (runs/release_1_1_mutants.rst)
        on the 1.1 bench with the cases below
 
+Release 1.2's RTL changes the draw again. CI's mutant run on the first 1.2
+bench (ci_release_1_2_1, runs/ci_release_1_2_1.rst) caught 25 of 30 at the
+top, one short of the bar, and passed control logic. Of the five survivors,
+three are those of release 1.1 below (``track_state``, ``data_fall``,
+``above_next``). The other two are release 1.2's row take-over
+(``grant_set[1]`` stuck at 1 where ``grant_written`` compares it with
+``grant_start_set``) and the failed report's overtake in the report arbiter
+(``count[p] == 2'd1`` stuck at 0). The allocation run's take-over at FLIGHT 1
+answers the first, shown on a copy of the RTL with the mutation applied by
+hand. The second has no catching case yet. Sign-off's mutant run has not been
+repeated on the new bench.
+
 Release 1.1's RTL changes the draw. The first 1.1 bench caught 24 of 30,
 two short of the bar. Four of the six survivors are release 1.0's, read
 from the RTL below: ``track_state`` and ``data_fall`` that are never reset,
