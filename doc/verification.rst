@@ -234,6 +234,11 @@ the last request is due by cycle 40.
 A failed report that finds count-only reports of its own partition ahead of
 it at the top may wait one cycle behind them and four more for its grant, so
 in the arbitration run's set 24 its ``req_valid`` must come by cycle 15.
+A failed report that enters behind a single count-only report goes ahead of
+it, which leaves only the grant wait of at most four cycles. In the
+arbitration run's first burst, track 28 of set 21 meets track 24's
+count-only report while group 0's failed reports are being granted, so its
+``req_valid`` must come by the uncontended latency plus 4 (cycle 13).
 
 The rpt_age of the partitions is seen through the first candidate set. The
 bench counts the requests allocated at age 11 (which must target b) and
@@ -309,9 +314,9 @@ Runs
        models, a take-over of a row with older marks, a double retag and a
        take-over at FLIGHT 1 (see below). A set that fails twice on one
        track is echoed again 0.8 us after its first short pair, so that the
-       second one owes its verdict too. Set 70 fails twice on track 12, 42 set times apart,
-       and both must get slot 74/13. Last, the queue head case at SET_TIME
-       8300 (see below)
+       second one owes its verdict too. Set 70 fails twice on track 12, 42
+       set times apart, and both must get slot 74/13. Last, the queue head
+       case at SET_TIME 8300 (see below)
      - R3, R8, enable mask, DROP_NO_SLOT, row age, search window, retags
    * - ``+test=backpressure +seed=4 +hclk_ps=16500``
      - SET_TIME 64 and FLIGHT 0 (taken as 1). The first round of the flood (set
@@ -371,12 +376,12 @@ Runs
        fails alone, with track 24 an entry after the seven others, onto rows
        that nothing has booked yet. It closes 256 bit times before the lone
        failure on track 9, which gives the uncontended latency. Then group 0
-       fails on tracks 4 to 7 and, an entry later,
-       track 0, while groups 1 and 2 send count-only reports on every track.
-       Group 3 sends one count-only report (track 24) and, an entry later, a
-       failed one (track 28), which the report arbiter lets pass. No check
-       of the run looks at the order of these two yet. All 32
-       tracks fail together, with group 0's tracks spread over four entries.
+       fails on tracks 4 to 7 and, an entry later, track 0, while tracks 1
+       to 3 and all of groups 1 and 2 send count-only reports. Group 3 sends
+       one count-only report (track 24) and, an entry later, a failed one
+       (track 28), which must pass it at the top and leave by cycle 13. All
+       32 tracks fail together, with group 0's tracks spread over four
+       entries.
        Group 3 fails while the others send count-only reports, with track 24
        an entry after the seven others, so that it waits four cycles and is
        allocated at age 12. Meanwhile group 0's count-only reports of tracks
@@ -792,18 +797,6 @@ was set aside.
      - ``--only mutants`` run ``mutants_1_1`` (runs/release_1_1_mutants.rst)
        on the 1.1 bench with the cases below
 
-Release 1.2's RTL changes the draw again. CI's mutant run on the first 1.2
-bench (ci_release_1_2_1, runs/ci_release_1_2_1.rst) caught 25 of 30 at the
-top, one short of the bar, and passed control logic. Of the five survivors,
-three are those of release 1.1 below (``track_state``, ``data_fall``,
-``above_next``). The other two are release 1.2's row take-over
-(``grant_set[1]`` stuck at 1 where ``grant_written`` compares it with
-``grant_start_set``) and the failed report's overtake in the report arbiter
-(``count[p] == 2'd1`` stuck at 0). The allocation run's take-over at FLIGHT 1
-answers the first, shown on a copy of the RTL with the mutation applied by
-hand. The second has no catching case yet. Sign-off's mutant run has not been
-repeated on the new bench.
-
 Release 1.1's RTL changes the draw. The first 1.1 bench caught 24 of 30,
 two short of the bar. Four of the six survivors are release 1.0's, read
 from the RTL below: ``track_state`` and ``data_fall`` that are never reset,
@@ -909,6 +902,37 @@ Mutants that earlier runs left alive are now caught by these cases:
   first read's value, because the holding register keeps its value through
   rst_n (Lavender-RWV specification, section Resets). The design gives OKAY
   with the value, and the mutant OKAY with 0.
+
+The top's draw on the release 1.2 RTL caught 25 of 30 over all modules.
+Two of its five survivors now have cases. We showed each catch in a scratch
+copy of the RTL with the mutation switched on by a plusarg and the RTL's
+assertions left out, as the mutant runs leave them out. The report
+arbiter's ``failed_at_head`` assertion would otherwise stop the run first.
+With the mutation off every run passes. A full mutants run has not been
+made with these cases. The other three survivors are the lost resets of a
+syndrome state and of a falling-edge capture flop and the read arbiter
+pointer bit, described below. With the pointer bit inverted, a byte pair
+of group 3 waited at most 5 cycles for its word in the arbitration run,
+against 3 without it and about 9.6 cycles to the next byte pair.
+
+- ``count[p] == 2'd1`` stuck at 0 in ``overtake`` of the report arbiter's
+  buffer for partition 3. A failed report pushed behind a single count-only
+  head, with no pop in that cycle, then stays behind it. In the
+  arbitration run's first burst track 24 sends a count-only report and
+  track 28, an entry later, a failed one, while group 0's failed reports
+  hold the grant. With the mutation track 28 waits until the count-only
+  heads of groups 1 to 3 have gone, and the run fails with ``set 21 track
+  28: req_valid in cycle 14 behind count-only reports, limit 13``. The
+  design gives cycle 9.
+- Bit 1 of the failed set stuck at 1 in the allocator's test
+  ``grant_start_set[3:0] <= grant_set[3:0]``, which decides whether the
+  rows from the first candidate to the failed set's row wrap
+  (``grant_written``). It shows only when the first candidate is one or
+  two sets past the failed one and bit 1 of the failed set is 0. No row is
+  then taken as written, so a take-over is refused. Every earlier
+  take-over case ran at FLIGHT 4 or more. The take-over at FLIGHT 1 of the
+  allocation run fails with ``target 163/24 failed 161/23 mismatches 0
+  flags 11, reference target 162/24 (age 8)``.
 
 The survivors change nothing that the ports can show, or only what the
 interface leaves open:

@@ -42,8 +42,12 @@ The last is release 1.2's failed-report overtake, and the first its
 row take-over rule. The allocation run gains a take-over at FLIGHT 1, where
 the first candidate shares its row with a booking of the set 16 earlier,
 and the arbitration run a lone count-only report of group 3 with a failed
-one an entry behind it (verification document, "Runs"). With the first of
-these the bench fails on a hand-applied copy of the first mutant
-(``target 163/24 failed 161/23 ... reference target 162/24``). Sign-off's
-mutant run was not repeated on the new bench before this landing, so the
-catch count of the next CI is not yet measured.
+one an entry behind it, whose request must come by the uncontended latency
+plus the four-cycle grant wait (verification document, "Mutants"). On
+scratch copies of the RTL with each mutation applied, the allocation run
+fails with ``target 163/24 failed 161/23 ... reference target 162/24`` and
+the arbitration run with ``set 21 track 28: req_valid in cycle 14 behind
+count-only reports, limit 13``. On the unchanged RTL sign-off's bench passes
+21 of 21 items with these cases. Sign-off's mutant run was not repeated on
+the new bench before this landing, so the catch count of the next CI is
+not yet measured.

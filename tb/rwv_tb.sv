@@ -22,6 +22,7 @@ module rwv_tb;
   localparam longint RESET_FALL_PS = 24 * 1000;
   localparam longint RESET_END_PS = 400 * 1000;
   localparam int BEHIND_COUNT_ONLY_LIMIT = 15;
+  localparam int GRANT_WAIT_LIMIT = 4;
 
   // slot word on a lane queue: {record + 1, header end, first, stop, last, valid, data}
   localparam int SLOT_DATA = 0;
@@ -2337,12 +2338,6 @@ module rwv_tb;
                     '{case_start_ps + 14000 * 1000, case_start_ps + 16000 * 1000}));
     void'(add_short_pairs(2, 8'd163, case_start_ps + 11000 * 1000, '{case_start_ps + 16000 * 1000}));
 
-    // The same takeover at FLIGHT 1, one set past the failed one. Set 145
-    // books 146/23, and set 161 on track 23 must take that row over for
-    // 162/24, since 146 is not after 161.
-    void'(add_short_pairs(22, 8'd145, case_start_ps + 19000 * 1000, '{case_start_ps + 22000 * 1000}));
-    void'(add_short_pairs(23, 8'd161, case_start_ps + 19000 * 1000, '{case_start_ps + 24000 * 1000}));
-
     // Set 70 fails twice on track 12, the first pair closing after the cases
     // above. The second starts six set times after the first ends, so that
     // its echo trails the first pair's compare, and closes 42 set times later.
@@ -2351,6 +2346,12 @@ module rwv_tb;
     spec.echo_errors = 470;
     void'(add_pair(12, slot_at(1, case_start_ps - 500 * 1000), 8'd70, lag, spec));
     void'(add_pair(12, next_slot(12) + 6 * 64 * core_period_ps / rck_half_ps[1], 8'd70, lag, spec));
+
+    // Take-over at FLIGHT 1, where the first candidate is one set past the
+    // failed one. Set 145 books 146/23, then set 161 on track 23 must take
+    // that row over for 162/24, since 146 is not after 161.
+    void'(add_short_pairs(22, 8'd145, case_start_ps + 19000 * 1000, '{case_start_ps + 22000 * 1000}));
+    void'(add_short_pairs(23, 8'd161, case_start_ps + 19000 * 1000, '{case_start_ps + 24000 * 1000}));
 
     // Two failures of set 180 with only track 31 enabled and SET_TIME 8300.
     // The second one targets 185 and waits at the queue head while req_ready
@@ -2414,10 +2415,6 @@ module rwv_tb;
     expect_requests(24, 8'd180, 1);
     expect_requests(25, 8'd180, 1);
     expect_requests(23, 8'd161, 1);
-    foreach (records[i])
-      if (records[i].track == 23 && records[i].set_number == 8'd161 && records[i].matched
-          && records[i].seen_target != 8'd162)
-        fail($sformatf("track 23 set 161: target set %0d, expected 162", records[i].seen_target));
     check_counters(32'hFFFF_FFFF, -1);
   endtask
 
@@ -3420,9 +3417,11 @@ module rwv_tb;
     return track == 13 || track == 20;
   endfunction
 
-  // The failed report may wait one cycle behind a count-only head and at
-  // most four cycles for its grant, so its request leaves by cycle 15.
-  function automatic void check_behind_count_only(int failed[$]);
+  // Behind two count-only reports of its partition a failed report waits a
+  // cycle for the head to go and at most four for its grant, so its request
+  // leaves by cycle 15. A single one it passes on entry, which leaves only
+  // the grant wait.
+  function automatic void check_behind_count_only(int failed[$], int limit);
     int latency;
     foreach (failed[k]) begin
       if (!records[failed[k]].matched) begin
@@ -3433,9 +3432,9 @@ module rwv_tb;
       latency = int'(records[failed[k]].first_valid - records[failed[k]].cycle0);
       $display("set %0d: failed track %0d behind count-only reports, req_valid in cycle %0d after cycle 0 %0d",
                records[failed[k]].set_number, records[failed[k]].track, latency, records[failed[k]].cycle0);
-      if (latency > BEHIND_COUNT_ONLY_LIMIT)
+      if (latency > limit)
         fail($sformatf("set %0d track %0d: req_valid in cycle %0d behind count-only reports, limit %0d",
-                       records[failed[k]].set_number, records[failed[k]].track, latency, BEHIND_COUNT_ONLY_LIMIT));
+                       records[failed[k]].set_number, records[failed[k]].track, latency, limit));
     end
   endfunction
 
@@ -3452,6 +3451,7 @@ module rwv_tb;
     logic [7:0] first_set;
     int common_phase;
     int behind_pairs[$];
+    int passing_pair[$];
     lag = 1.1;
     first_set = 8'd20;
 
@@ -3514,6 +3514,8 @@ module rwv_tb;
             pair_end[n] = records[record].end_ps;
           if (n == 4 && behind_count_only(track))
             behind_pairs.push_back(record);
+          if (n == 1 && track == 28)
+            passing_pair.push_back(record);
           if (track == 6 && n >= 5)
             cut_start[n - 5] = records[record].end_ps;
         end
@@ -3541,10 +3543,13 @@ module rwv_tb;
     if (allocated_at_limit == 0 || allocated_past_limit == 0)
       fail("the bursts gave no allocation on both sides of the age limit");
 
+    // track 28 passes the count-only report of track 24
+    check_behind_count_only(passing_pair, base_latency + GRANT_WAIT_LIMIT);
+
     // failed reports behind count-only ones of their partitions
     configure(1'b1, 6, 2342, 10, 32'hFFFF_FFFF);
     wait_until(pair_end[4] + 1000 * 1000);
-    check_behind_count_only(behind_pairs);
+    check_behind_count_only(behind_pairs, BEHIND_COUNT_ONLY_LIMIT);
 
     // hresetn cuts a FLIGHT transfer while the pairs close four to five cycles apart
     cut_transfer(cut_start[0], 1, 11);

@@ -91,7 +91,7 @@ release 1.0's:
 | static IR drop, top | 1% | not run | |
 | partition power, workload (typical corner) | | no result (the run had not ended) | release_1_2_signoff_1 |
 | line and branch coverage | 90% | no result: the run had not ended in release_1_2_signoff_1, and in CI the coverage build passed sign-off's one-hour limit on both levels, which the model's out-of-line functions address (not yet measured) | release_1_2_signoff_1, ci_release_1_2_1 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 (failed) in CI before the new allocation and arbitration cases, whose catches sign-off has not yet measured; partition no result | ci_release_1_2_1, release_1_2_signoff_1 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 (failed) in CI before the new allocation and arbitration cases, which catch two of the five survivors on hand-mutated copies; sign-off has not yet measured them; partition no result | ci_release_1_2_1, release_1_2_signoff_1 |
 
 What stays open in release 1.2:
 
