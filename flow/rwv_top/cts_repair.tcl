@@ -96,7 +96,52 @@ report_clock_groups clk_core
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair puts its delay cells on the driver nearest the endpoint that
+# still has setup slack, which on the AHB ports is the port itself: a 0.5 ns
+# hold uncertainty on hclk against a 0 ns minimum input delay. Ahead of the
+# fork that left the delay on the read path too (release_1_2_signoff_1:
+# 1.8 ns of delay cells on ahb_htrans[1] to hrdata, -2.76 ns). The nets of
+# hclk paths with less than ahb_reserve of setup slack are held while hold
+# is repaired, so the delay goes on the short branches after the fork. With
+# the wider gap between the queue banks (place_macros.tcl) no hclk path was
+# that near on release_1_2_signoff_2, and no net was held.
+set ahb_reserve 2.0
+set held_nets {}
+foreach path [find_timing_paths -path_delay max -path_group hclk -sort_by_slack \
+    -slack_max $ahb_reserve -group_path_count 20000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+  if {$path eq "NULL"} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    if {$point eq "NULL"} {
+      continue
+    }
+    set pin [get_property $point pin]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      lappend held_nets [get_full_name $net]
+    }
+  }
+}
+set held_nets [lsort -unique $held_nets]
+puts "hold repair: [llength $held_nets] nets of hclk paths within $ahb_reserve ns of setup held"
+set_dont_touch [get_nets $held_nets]
+repair_timing_helper -hold
+unset_dont_touch [get_nets $held_nets]
+report_worst_slack -max
+repair_timing_helper -setup
+detailed_placement
+# Legalisation of the hold cells moves cells in the block under the north
+# pins (release_1_2_signoff_2: up to 132 um, -1.79 ns after it), so setup is
+# repaired once more on the legal placement (0.00 ns after it).
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_connect

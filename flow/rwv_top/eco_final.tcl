@@ -175,17 +175,21 @@ unset_case_analysis [get_ports scan_mode]
 # So the scan trunk gets a copy of the core clock mux at its root, both data
 # inputs on the scan clock and the select on the core mux's select, so that
 # it passes the scan clock in every mode and times as the core mux does, and
-# a delay cell after it. Each leg then gets a buffer beside its pin where
-# that brings the pin nearer to the aim: 0.03 ns after its clk_core pin at
-# the fast corner, and not more than 0.05 ns after it at the slow corner.
-# Flat timing of capture on a first trial of this stage (aim 0.07 ns fast,
-# limit 0.10 ns slow, which gave three legs a buffer) held 0.013 ns (fast)
-# and 0.042 ns (slow) from the core side to the rck side of the latest leg,
-# at 0.06 and 0.10 ns, and 0.040 ns (fast) the other way at the earliest,
-# at 0.02 ns: the window's middle lies near 0.03 ns at the fast corner, and
-# the slow corner wants the scan pin no later.
-set scan_aim_fast 0.03
-set scan_limit_slow 0.05
+# a delay cell after it, the one of delay_masters that brings the legs
+# nearest the aim. Each leg then gets a buffer beside its pin where that
+# brings the pin nearer still.
+# The aim comes from flat timing of capture on the partition as laid out.
+# On release 1.2's first layouts (release_1_2_signoff_1, legs 0.03 ns after
+# clk_core fast and 0.05 to 0.12 ns before it slow) each partition read the
+# core-to-rck hold (its FIFO read pointer synchronizers) at about -0.04 ns
+# less the fast offset and -0.11 ns less the slow offset, and the rck-to-core
+# hold (the write pointer synchronizers) at the fast offset plus 0.24 ns and
+# the slow offset plus 0.80 ns. The window's middle lies at -0.14 ns fast,
+# and the slow offset must stay between -0.75 and -0.15 ns. Release 1.0's
+# partition wanted 0.03 ns fast and release 1.1's 0.12 ns.
+set scan_aim_fast -0.14
+set scan_limit_slow -0.15
+set scan_floor_slow -0.75
 unset_case_analysis [get_ports scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 create_clock -name eco_scan_clk -period 40.0 [get_ports scan_clk]
@@ -259,14 +263,31 @@ $scan_delay setPlacementStatus PLACED
 $scan_trunk_root disconnect
 $scan_trunk_root connect $scan_delayed
 
-# Distance from the aim, or a large one past the slow limit
+# Distance from the aim, or a large one outside the slow window
 proc scan_error {offsets} {
     lassign $offsets fast slow
-    if {$slow > $::scan_limit_slow} {
+    if {$slow > $::scan_limit_slow || $slow < $::scan_floor_slow} {
         return 1e3
     }
     return [expr {abs($fast - $::scan_aim_fast)}]
 }
+set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set best_delay ""
+set best_total 1e9
+foreach master $delay_masters {
+    $scan_delay swapMaster [[ord::get_db] findMaster $master]
+    set total 0.0
+    foreach partition $partitions {
+        set total [expr {$total + [scan_error [scan_offsets $partition]]}]
+    }
+    puts [format "scan root delay %s: summed error %.3f ns" $master $total]
+    if {$total < $best_total} {
+        set best_delay $master
+        set best_total $total
+    }
+}
+$scan_delay swapMaster [[ord::get_db] findMaster $best_delay]
+puts "scan root delay: $best_delay"
 set scan_leg_count 0
 foreach partition $partitions {
     set pin [get_pins $partition/scan_clk]
@@ -365,6 +386,43 @@ foreach line [split $violations "\n"] {
         lappend repair_nets $net
     }
 }
+
+# A violating net that a cell drives gets a buffer beside its driver, which
+# then drives the wire. Release 1.2's first top layout read an o21ai_1 at
+# 2.597 ns against 2.507 on a 516 um net to the rewrite queue's flops, a net
+# that repair_net on the placement estimate below had read inside its margin.
+set driver_count 0
+set driven_nets {}
+foreach name $repair_nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+        lappend driven_nets $name
+        continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    regsub -all {([\[\]])} $name {\\\1} pattern
+    insert_buffer -net [get_nets $pattern] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+        -buffer_name eco_driver_buffer_$driver_count -net_name eco_driver_net_$driver_count
+    set buffer [[lindex [[$block findNet $name] getITerms] end] getInst]
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set wire [[[$buffer findITerm X] getNet] getName]
+    puts "violating net $name: a buffer beside [[$driver getInst] getName], which drives $wire"
+    lappend driven_nets $wire
+    incr driver_count
+}
+set repair_nets $driven_nets
 
 # Queue bank inputs within 15% of the banks' 0.595 ns slew limit get a
 # buffer beside the pin. Route 4 read A_DIN[18] of bank 1 at 0.610 ns on
@@ -500,4 +558,4 @@ global_connect
 
 write_db $eco/6_1_fill.odb
 file copy -force $results/6_final.sdc $eco/6_1_fill.sdc
-puts "eco: $leg_count clock leg buffers, $scan_leg_count scan leg buffers, $bank_count bank input buffers, $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"
+puts "eco: $leg_count clock leg buffers, $scan_leg_count scan leg buffers, $driver_count driver buffers, $bank_count bank input buffers, $count scan_mode buffers, [rsz::repair_design_buffer_count] repair buffers, [rsz::hold_buffer_count] hold buffers"

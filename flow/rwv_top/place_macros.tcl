@@ -52,9 +52,19 @@ foreach entry [lsort -decreasing -index 0 $partitions] {
 set partition_top [expr {$partition_y + [[[lindex $partitions 0 1] getMaster] getHeight]}]
 
 # Queue banks against the north edge on both sides of the middle, pins down.
-# The gap between them holds the top logic under the north pins.
+# The gap between them holds the top logic under the north pins: the AHB
+# registers, their read multiplexer and the hold delay cells of the AHB
+# ports, which the 0.5 ns hold uncertainty of hclk calls for on every input
+# and register path. With 480 um, release 1.2's first layout
+# (release_1_2_signoff_1) filled the rows under the pins: 40 um windows there
+# held 0.9 to 1.05 of their area in cells after the clock tree stage's
+# repair, legalisation moved cells up to 197 um out of the gap, and the AHB
+# read path missed setup by 2.758 ns at sign-off. Trials of the clock tree
+# stage gave -1.20 ns with 720 um and 0.00 ns with 960 um, with a setup
+# estimate of +0.41 ns on hclk after global route (run record
+# release_1_2_signoff_2).
 set middle [expr {$die_x1 / 2}]
-set bank_gap [expr {round(480 * $micron)}]
+set bank_gap [expr {round(960 * $micron)}]
 set bank_top [expr {$core_y1 - round(10.0 * $micron)}]
 foreach entry [lsort -index 0 $queue_banks] east {0 1} {
   set inst [lindex $entry 1]
