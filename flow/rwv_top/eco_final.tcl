@@ -401,7 +401,14 @@ foreach name $repair_nets {
             set driver $iterm
         }
     }
-    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+    # Queue bank inputs get their buffer beside the pin below.
+    set bank_load 0
+    foreach iterm [$net getITerms] {
+        if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+            set bank_load 1
+        }
+    }
+    if {$driver eq "" || $bank_load || [[[$driver getInst] getMaster] getType] ne "CORE"} {
         lappend driven_nets $name
         continue
     }
@@ -411,11 +418,14 @@ foreach name $repair_nets {
     regsub -all {([\[\]])} $name {\\\1} pattern
     insert_buffer -net [get_nets $pattern] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
         -buffer_name eco_driver_buffer_$driver_count -net_name eco_driver_net_$driver_count
-    set buffer [[lindex [[$block findNet $name] getITerms] end] getInst]
-    foreach iterm [[$block findNet $name] getITerms] {
-        if {[$iterm isInputSignal]} {
+    set buffer ""
+    foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match eco_driver_buffer_${driver_count}* [[$iterm getInst] getName]]} {
             set buffer [$iterm getInst]
         }
+    }
+    if {$buffer eq ""} {
+        error "no buffer eco_driver_buffer_$driver_count on the net of [[$driver getInst] getName]"
     }
     set wire [[[$buffer findITerm X] getNet] getName]
     puts "violating net $name: a buffer beside [[$driver getInst] getName], which drives $wire"
