@@ -330,6 +330,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   # walk back from the scan output to the partition
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set flops 0
+  set lockups 0
   set reached ""
   for {set step 0} {$step < 100000} {incr step} {
     set driver [driver_of $net]
@@ -346,6 +347,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$scan_input ne "NULL"} {
       incr flops
       set net [$scan_input getNet]
+    } elseif {[string match scan_lockup_* [$inst getName]]} {
+      # the lockup latch after the partition's scan output (stitch_scan.tcl)
+      incr lockups
+      set net [[$inst findITerm D] getNet]
     } else {
       set input ""
       foreach iterm [$inst getITerms] {
@@ -368,6 +373,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {$flops == 0} {
     miss "chain $chain has no top flops"
   }
+  if {$lockups != 1} {
+    miss "chain $chain passes $lockups lockup latches, expected 1"
+  }
   incr chained $flops
 }
 set scan_flops 0
@@ -379,6 +387,9 @@ foreach inst [$block getInsts] {
 set plain_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
   if {[string match sg13g2_dfr* $name] || [string match sg13g2_dl* $name]} {
     incr plain_flops
   }
