@@ -29,6 +29,21 @@ rwv_group-1.1,setup_slack_ns,0.108545
 rwv_group-1.1,synth_cells,51781
 rwv_group-1.1,timed_endpoints,31671
 rwv_group-1.1,wire_length_um,3.60756e+06
+rwv_group-1.2,bench_fail_latency_cycles,9
+rwv_group-1.2,bench_rewrite_cycles,1
+rwv_group-1.2,cell_area_um2,917020
+rwv_group-1.2,core_area_um2,2.4762e+06
+rwv_group-1.2,die_area_um2,2.54959e+06
+rwv_group-1.2,excepted_endpoints,346
+rwv_group-1.2,exceptions,15
+rwv_group-1.2,hold_slack_ns,0.050726
+rwv_group-1.2,max_delays_ns,28
+rwv_group-1.2,period_ns,8.333
+rwv_group-1.2,power_mw,50.5914
+rwv_group-1.2,setup_slack_ns,0.19212
+rwv_group-1.2,synth_cells,51417
+rwv_group-1.2,timed_endpoints,31711
+rwv_group-1.2,wire_length_um,3.13715e+06
 rwv_top,bench_drop_burst_idle_cycles,0
 rwv_top,bench_fail_latency_cycles,9
 rwv_top,bench_rewrite_cycles,1

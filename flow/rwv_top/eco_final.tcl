@@ -178,18 +178,20 @@ unset_case_analysis [get_ports scan_mode]
 # a delay cell after it, the one of delay_masters that brings the legs
 # nearest the aim. Each leg then gets a buffer beside its pin where that
 # brings the pin nearer still.
-# The aim comes from flat timing of capture on the partition as laid out.
-# On release 1.2's first layouts (release_1_2_signoff_1, legs 0.03 ns after
-# clk_core fast and 0.05 to 0.12 ns before it slow) each partition read the
-# core-to-rck hold (its FIFO read pointer synchronizers) at about -0.04 ns
-# less the fast offset and -0.11 ns less the slow offset, and the rck-to-core
-# hold (the write pointer synchronizers) at the fast offset plus 0.24 ns and
-# the slow offset plus 0.80 ns. The window's middle lies at -0.14 ns fast,
-# and the slow offset must stay between -0.75 and -0.15 ns. Release 1.0's
-# partition wanted 0.03 ns fast and release 1.1's 0.12 ns.
-set scan_aim_fast -0.14
-set scan_limit_slow -0.15
-set scan_floor_slow -0.75
+# The aim comes from flat timing of capture on the partition as laid out,
+# whose tightest paths are, at the fast corner, the FIFO entries into the
+# framers (rck to core) against the FIFO read pointer synchronizers (core
+# to rck). On release_1_2_signoff_2's first ECO, with the legs 0.11 to
+# 0.14 ns before clk_core fast and 0.37 to 0.43 ns before it slow, those
+# read -0.050 to -0.079 ns and +0.120 to +0.153 ns fast, and +0.055 to
+# +0.102 ns and +0.31 to +0.37 ns slow: each partition's window is about
+# 0.07 ns wide at the fast corner, with its middle at -0.008 to -0.026 ns.
+# The slow offset must stay between -0.44 and -0.10 ns. (On release
+# 1.2's first layout the legs sat at +0.03 ns fast and the read pointer
+# synchronizers missed by 0.068 ns.)
+set scan_aim_fast -0.02
+set scan_limit_slow -0.10
+set scan_floor_slow -0.44
 unset_case_analysis [get_ports scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 create_clock -name eco_scan_clk -period 40.0 [get_ports scan_clk]
