@@ -190,6 +190,10 @@ unset_case_analysis [get_ports scan_mode]
 # 1.2's first layout the legs sat at +0.03 ns fast and the read pointer
 # synchronizers missed by 0.068 ns.)
 set scan_aim_fast -0.02
+# A leg's buffer can only make its pin later, and the first ECO with
+# buffers alone left u_group3 0.05 ns before the aim, so delay gates are
+# tried too.
+set scan_leg_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set scan_limit_slow -0.10
 set scan_floor_slow -0.44
 unset_case_analysis [get_ports scan_clk]
@@ -322,7 +326,7 @@ foreach partition $partitions {
     }
     set best ""
     set best_error $bare_error
-    foreach master $leg_masters {
+    foreach master $scan_leg_masters {
         $buffer swapMaster [[ord::get_db] findMaster $master]
         set error [scan_error [scan_offsets $partition]]
         if {$error < $best_error} {
