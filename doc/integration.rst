@@ -754,10 +754,10 @@ notes). Its pins, pin order, outlines and report format are release 1.0's,
 so the integration figures of this document stay as they are but for the
 scan chains and the clock figures of its views. The partition's four chains
 hold 1,552, 1,552, 1,552 and 1,550 flops, and our scan shift check shifts
-the 16 chains of the 1.2 top (release_1_2_signoff_1) in 2,065 ``scan_clk``
+the 16 chains of the 1.2 top (release_1_2_signoff_2) in 2,065 ``scan_clk``
 cycles, with the first bit out of each chain after exactly its length.
 
-.. list-table:: Release 1.2 chain lengths, from our scan shift check on release_1_2_signoff_1
+.. list-table:: Release 1.2 chain lengths, from our scan shift check on release_1_2_signoff_2
    :header-rows: 1
 
    * - chains
@@ -774,10 +774,25 @@ cycles, with the first bit out of each chain after exactly its length.
      - 1,806
 
 The 16 chains of release 1.2 hold 28,858 scan flops. Our flat timing of the
-1.2 layouts reads a ``clk_core`` insertion of 4.869 ns and a spread of
-0.531 ns late at the slow corner. Release 1.2's top is not signed off: its
-AHB-Lite read path misses setup by 2.758 ns at the slow corner (README,
-"Status"). The known limits below are release 1.0's.
+1.2 layouts (release_1_2_signoff_2) reads a ``clk_core`` insertion of
+4.813 ns and a spread of 0.533 ns late at the slow corner. Release 1.2's
+limits differ from release 1.0's, listed below, in these points:
+
+* The least setup slack of the 1.2 top is +0.085 ns at the slow corner, on
+  the AHB-Lite port path from ``ahb_haddr[11]`` into
+  ``u_ahb_regs.hrdata[27]``.
+* Test capture holds +0.005 ns at the fast corner beyond the 0.05 ns
+  uncertainty and +0.012 ns at the slow corner. The 1.2 partition's window
+  for its ``scan_clk`` pin against its ``clk_core`` pin is about 0.07 ns
+  wide at the fast corner, between its FIFO entries into the framers and
+  its FIFO read pointer synchronizers; the top's ECO puts the four pins
+  0.009 to 0.036 ns before their ``clk_core`` pins (fast). A chip that
+  drives ``scan_clk`` to the partitions by another tree must keep each pin
+  within that window.
+* The partition's least hold slack is +0.051 ns in ``func`` and +0.052 ns
+  in ``shift`` at the fast corner.
+
+The known limits below are release 1.0's.
 
 * The least setup slack of the top is +0.004 ns at the slow corner, on the
   AHB-Lite port path from ``ahb_haddr[10]`` into

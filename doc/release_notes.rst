@@ -26,16 +26,19 @@ The rules are in the interface document ("Allocation", "Latency",
 failed on release 1.1's RTL (verification document, "Results"). The
 partition's pins and the report and request formats are unchanged.
 
-Release 1.2 is not signed off. Its first layout (run release_1_2_signoff_1,
-from an empty ``build/``) gives a partition that passes every check of its sign-off run that had ended (timing +0.192 ns setup and +0.051 ns hold, electrical, routing, LVS, and DRC in an earlier run), but whose bench, gate-level, coverage, mutant, power and IR checks had no result when these notes were written. The top misses setup by 2.758 ns on
-the AHB-Lite read path at the slow corner, the slew limit at three pins and
-the clock slew limit at five hclk clock pins at the typical corner
-(``signoff/pending``), so its full sign-off run has not been made. The
-project's own checks pass on the top where they ran (X check, scan shift
-through 16 chains, lane report at both corners); flat timing fails on the
-same hclk port paths and on hold in test capture (-0.068 ns at the fast
-corner, at the partitions' FIFO read pointer synchronizers). Runs with the release bars, the kit's extra DRC
-decks, DRC density and the hand-off views are not run on release 1.2.
+Release 1.2 is signed off at both levels (run release_1_2_signoff_2):
+``SIGNOFF PASS rwv_group-1.2: 29 passed`` and ``SIGNOFF PASS rwv_top-1.2:
+30 passed``, and the partition's run with the release bars ``SIGNOFF PASS
+rwv_group-1.2: 30 passed``. The partition's layout is release 1.2's first
+(run release_1_2_signoff_1, from an empty ``build/``). The top's first
+layout missed setup by 2.758 ns on the AHB-Lite read path, since the hold
+delay cells of the AHB ports filled the 480 um between the queue banks, and
+the top was laid out again with the banks 960 um apart: setup +0.085 ns,
+hold +0.053 ns, 245 mW on the workload. The project's own checks pass on
+both levels, test capture in flat timing by +0.005 ns at the fast corner.
+Still open: sign-off's mutant 7 on the top (the allocator's
+``grant_written`` test) survives, and DRC density is not checked (README,
+"Status").
 
 Release 1.1
 -----------

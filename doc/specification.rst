@@ -282,9 +282,12 @@ the lanes of tracks 7 down to 0 (``rd_data[t]`` then ``rd_valid[t]``) with
 
 The top die holds the four partitions in a row along the south edge, group 3
 at the west, with 40 um channels between them and a north strip. The queue
-banks sit in that strip on either side of its middle, pins down towards the
-top logic, which lies under the request and AHB pins in the middle of the
-north edge. The plan had a strip of about 250 um and a die of about
+banks sit in that strip 960 um apart on either side of its middle, pins down
+towards the top logic, which lies under the request and AHB pins in the middle
+of the north edge. The gap holds the AHB registers, their read multiplexer and
+the hold delay cells that the AHB ports need; at 480 um it filled once release
+1.2 added the configuration holding register, and the AHB read path missed
+setup (run records release_1_2_signoff_1 and release_1_2_signoff_2). The plan had a strip of about 250 um and a die of about
 8,120 x 1,270 um. The top logic came out at more than twice its estimate, and
 spread along a 250 um strip its allocator paths crossed 4 mm of wire, so the
 strip is 500 um tall and the top logic is held to a block 2,400 um wide

@@ -903,8 +903,18 @@ Mutants that earlier runs left alive are now caught by these cases:
   rst_n (Lavender-RWV specification, section Resets). The design gives OKAY
   with the value, and the mutant OKAY with 0.
 
-The top's draw on the release 1.2 RTL caught 25 of 30 over all modules.
-Two of its five survivors now have cases. We showed each catch in a scratch
+The top's draw on the release 1.2 RTL caught 25 of 30 over all modules in
+CI (ci_release_1_2_1). Two of its five survivors then got cases, and
+sign-off's run on release_1_2_signoff_2's top caught 26 of 30 and 19 of 20
+in control: the report arbiter's overtake mutant is caught, but the
+allocator's ``grant_written`` mutant (survivor 7) still survives, although
+the same change in a hand-mutated copy fails the allocation run (below).
+Sign-off's mutant 7 passes the allocation run (``+signoff_mutant=7`` on the
+mutant bench of that run, ``BENCH PASS``); why it does not act as the
+hand-made copy does is not yet found, and survivor 7 is a listed miss.
+Sign-off's other survivors on that top are the three below and, in control,
+the framer's decision flag stuck at 0 after ``bit_valid && !relock``
+(``u_group1.u_framer5``), which was not analysed. We showed each catch in a scratch
 copy of the RTL with the mutation switched on by a plusarg and the RTL's
 assertions left out, as the mutant runs leave them out. The report
 arbiter's ``failed_at_head`` assertion would otherwise stop the run first.
@@ -1217,6 +1227,12 @@ The first failure of each run on release 1.0 (``build/bench_final10``):
 
 Known misses
 ------------
+
+Sign-off's mutant 7 on the top (bit 1 of the failed set stuck at 1 in the
+allocator's ``grant_written`` test) survives every run of sign-off's
+mutant bench on release_1_2_signoff_2, though the allocation run's
+take-over at FLIGHT 1 fails on a hand-mutated copy of the RTL with that
+change. The cause is not yet found, so no test catches it yet.
 
 No run fails on the RTL of ``build/bench_final11b`` and ``build/bench_trim_1``.
 

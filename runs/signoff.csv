@@ -80,3 +80,21 @@ rwv_top-1.1,setup_slack_ns,0
 rwv_top-1.1,synth_cells,36772
 rwv_top-1.1,timed_endpoints,20275
 rwv_top-1.1,wire_length_um,2.58865e+06
+rwv_top-1.2,bench_drop_burst_idle_cycles,0
+rwv_top-1.2,bench_fail_latency_cycles,9
+rwv_top-1.2,bench_rewrite_cycles,1
+rwv_top-1.2,bench_toggle_burst0_cycles,2.167
+rwv_top-1.2,bench_toggle_burst2_cycles,2.071
+rwv_top-1.2,cell_area_um2,637246
+rwv_top-1.2,core_area_um2,1.52504e+07
+rwv_top-1.2,die_area_um2,1.55251e+07
+rwv_top-1.2,excepted_endpoints,230
+rwv_top-1.2,exceptions,15
+rwv_top-1.2,hold_slack_ns,0.053105
+rwv_top-1.2,max_delays_ns,25
+rwv_top-1.2,period_ns,8.333
+rwv_top-1.2,power_mw,244.956
+rwv_top-1.2,setup_slack_ns,0.084833
+rwv_top-1.2,synth_cells,38244
+rwv_top-1.2,timed_endpoints,20760
+rwv_top-1.2,wire_length_um,2.76735e+06

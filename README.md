@@ -10,9 +10,9 @@ times. The top `rwv_top` holds the four partitions, the report arbiter, the
 slot allocator, the rewrite queue with its two SRAM banks, the request port
 to the formatter and an AHB-Lite register port.
 
-![routed top](runs/release_1_2_signoff_1.png)
+![routed top](runs/release_1_2_signoff_2.png)
 
-The routed top of release_1_2_signoff_1: the four partitions along the south
+The routed top of release_1_2_signoff_2: the four partitions along the south
 edge, the top logic and the two queue banks in the north strip.
 
 ## Status
@@ -37,31 +37,26 @@ The rules are in the interface document ("Allocation", "Latency",
 "Verdicts", "Report arbitration") and the bench cases in the verification
 document. Each case failed on release 1.1's RTL and passes on this one.
 
-Release 1.2 is not signed off at either level. Its layouts were made from
-an empty `build/` by `make group-abstract` and `make top-eco` at commit
-646443e, whose RTL, constraints and flow are this commit's, in 2 h 34 min
-(run release_1_2_signoff_1).
+Release 1.2 is signed off at both levels: `SIGNOFF PASS rwv_group-1.2:
+29 passed` and `SIGNOFF PASS rwv_top-1.2: 30 passed` with `--record`,
+and the partition's run with the release bars `SIGNOFF PASS rwv_group-1.2:
+30 passed` (run release_1_2_signoff_2). The partition's layout comes from
+an empty `build/` at commit 646443e (release_1_2_signoff_1). The top was
+laid out again from its floorplan at commit 69fe999, with the queue banks
+960 um apart in place of 480 um, since the hold delay cells of the AHB
+ports filled the rows under the north pins and the AHB read path missed
+setup by 2.758 ns; its ECO (flow/rwv_top/eco_final.tcl) is the one at the
+commit that carries the run record. TOPRELEASE
 
-The partition's sign-off run with `--record` (started at 06:28 UTC on eight
-threads) had not ended when this commit was made. Its lock, design, size,
-placement, structure, antenna, grid, crossings, macros, equivalence,
-parasitics, electrical, corners, slack, clocks, constraint, routing, LVS
-and DRC checks had passed, and an earlier run of its logic, timing, layout
-and deck groups also passed the RTL comparison. Its bench, gate-level,
-coverage, mutant, power and IR checks had no result.
-
-The top misses, on sign-off's extraction, setup by 2.758 ns on 46 hclk
-endpoints of the AHB-Lite read path, the slew limit at three pins and the
-clock slew limit at five hclk clock pins at the typical corner. The other
-checks of sign-off's logic, timing, layout and deck groups that had ended
-pass, and the top's full sign-off run was not started. signoff/pending has
-the three rows and one for flat timing. On the same layouts our lane report
-passes at both corners, X check and scan shift pass, and our flat timing
-fails on the same hclk port paths (clk_core meets its insertion and spread
-limits) and on hold in test capture, -0.068 ns at the partitions' FIFO
-read pointer synchronizers at the fast corner. Runs with the release bars,
-the kit's extra DRC decks and the hand-off views were not run on release
-1.2.
+The project's own checks pass on both levels' final layouts: X check, scan
+shift (16 chains, 28,858 scan flops at the top), the lane report at both
+corners, flat timing in functional mode and in test capture, and the flow's
+floorplan and scan target checks. Test capture passes with little to
+spare: +0.012 ns of hold at the slow corner and +0.005 ns at the fast
+corner, where each partition's window between its FIFO entries into the
+framers and its read pointer synchronizers is about 0.07 ns wide. The kit's
+extra DRC rule decks pass on the partition TOPDECKS. signoff/pending is
+empty.
 
 The outlines, which the specification's limits hold as area goals, are
 release 1.0's:
@@ -73,39 +68,44 @@ release 1.0's:
 
 | target | the specification's limit | release 1.2 | run |
 |---|---|---|---|
-| failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | sign-off bench, `test=workload` (`build/so_top_1` in the verification document's results) |
-| burst of failed pairs | 1.0 cycle per request | 1.0 | sign-off bench, `test=workload` (`build/so_top_1` in the verification document's results) |
-| clk_core setup, partition (sign-off, slow) | 0 | +0.192 ns | release_1_2_signoff_1 |
-| hold, partition (sign-off, fast) | 0 | +0.051 ns func, +0.052 ns shift | release_1_2_signoff_1 |
-| setup, top (sign-off's extraction, slow) | 0 | -2.758 ns, not met: hclk, `ahb_htrans[1]` to `u_ahb_regs.hrdata[11]` (46 endpoints); clk_core +0.085 ns, rck +0.388 ns | release_1_2_signoff_1 (sign-off's `--only logic,timing,layout,decks`) |
-| hold, top (sign-off's extraction, fast) | 0 | +0.071 ns func, +0.156 ns shift | release_1_2_signoff_1 (the same run) |
-| slew, top (slow) | 2.507 ns | 2.597 ns at three pins, not met | release_1_2_signoff_1 (the same run) |
-| clk_core insertion and skew, flat across both levels | 5.1 ns, 0.7 ns | 4.869 ns, spread 0.531 ns (slow) | own flat timing on release_1_2_signoff_1's extractions |
-| setup and hold, flat across both levels | 0 | -2.758 ns setup (hclk ports, slow), clk_core +0.151 ns setup and +0.052 ns hold (fast); test capture hold -0.049 ns (slow), -0.068 ns (fast), not met | own flat timing, release_1_2_signoff_1 |
-| rck insertion to the capture flops | 1.0 ns | 0.613 ns at the top (slow) | own lane report, release_1_2_signoff_1 |
-| lane data minus rck at the capture flops | within +/-0.4 ns | +0.037 to +0.225 ns slow, +0.034 to +0.101 ns fast, all 128 | own lane report, release_1_2_signoff_1 |
-| partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 51,421 (the flow's synthesis count; sign-off's size check passes) | release_1_2_signoff_1 |
+| failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | sign-off bench figure `bench_fail_latency_cycles`, release_1_2_signoff_2 (both levels) |
+| burst of failed pairs | 1.0 cycle per request | 1.0 | sign-off bench figure `bench_rewrite_cycles`, release_1_2_signoff_2 |
+| clk_core setup, partition (sign-off, slow) | 0 | +0.192 ns | release_1_2_signoff_2 |
+| hold, partition (sign-off, fast) | 0 | +0.051 ns func, +0.052 ns shift | release_1_2_signoff_2 |
+| setup, top (sign-off, slow) | 0 | +0.085 ns, `ahb_haddr[11]` to `u_ahb_regs.hrdata[27]` | release_1_2_signoff_2 |
+| hold, top (sign-off, fast) | 0 | +0.053 ns func, +0.135 ns shift | release_1_2_signoff_2 |
+| slew, top (slow) | 2.507 ns (the queue banks' pins 0.595 ns) | 0 pins over; worst 0.505 ns at a bank input | release_1_2_signoff_2 |
+| hclk clock slew, top (typical) | 150 ps | 71.1 ps | release_1_2_signoff_2 |
+| clk_core insertion and skew, flat across both levels | 5.1 ns, 0.7 ns | 4.813 ns, spread 0.533 ns late (slow) | own flat timing on release_1_2_signoff_2's extractions |
+| setup and hold, flat across both levels | 0 | clk_core +0.192 ns setup (slow) and +0.052 ns hold (fast), hclk ports +0.085 ns setup; test capture hold +0.012 ns (slow), +0.005 ns (fast) | own flat timing, release_1_2_signoff_2 |
+| rck insertion to the capture flops | 1.0 ns | 0.613 ns at the top (slow) | own lane report, release_1_2_signoff_2 |
+| lane data minus rck at the capture flops | within +/-0.4 ns | +0.037 to +0.225 ns slow, +0.034 to +0.101 ns fast, all 128 | own lane report, release_1_2_signoff_2 |
+| partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 51,417 (sign-off's size check passes) | release_1_2_signoff_2 |
 | partition starting utilization (standard cells and banks over the core, scan netlist at the floorplan) | 52% | 54.4% (the flow's check allows 52% +/- 3%) | release_1_2_signoff_1 |
-| channels between partitions | at most 40 um | 39.84 um (release 1.0's floorplan) | rwv_top_place_2 |
-| static IR drop, partition | 2% | no result (the run had not ended) | release_1_2_signoff_1 |
-| static IR drop, top | 1% | not run | |
-| partition power, workload (typical corner) | | no result (the run had not ended) | release_1_2_signoff_1 |
-| line and branch coverage | 90% | no result: the run had not ended in release_1_2_signoff_1, and in CI the coverage build passed sign-off's one-hour limit on both levels, which the model's out-of-line functions address (not yet measured) | release_1_2_signoff_1, ci_release_1_2_1 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 (failed) in CI before the new allocation and arbitration cases, which catch two of the five survivors on hand-mutated copies; sign-off has not yet measured them; partition no result | ci_release_1_2_1, release_1_2_signoff_1 |
+| channels between partitions | at most 40 um | 39.84 um | the flow's target check on release_1_2_signoff_2 |
+| static IR drop, partition | 2% | 0.074% VDD, 0.065% VSS | release_1_2_signoff_2 |
+| static IR drop, top | 1% | 0.106% VDD, 0.129% VSS | release_1_2_signoff_2 |
+| power, workload (typical corner) | | partition 50.59 mW, top 245 mW (the partitions included) | release_1_2_signoff_2 |
+| line and branch coverage | 90% | partition 99.86% and 99.26%, top 99.59% and 98.89% | release_1_2_signoff_2 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 | release_1_2_signoff_2 |
 
 What stays open in release 1.2:
 
-- the top's setup on the AHB-Lite read path (-2.758 ns), its slew at three
-  pins, its hclk clock slew at the typical corner and test capture hold in
-  flat timing, then its full sign-off
-  run and the runs with the release bars on both levels
-- the kit's extra DRC rule decks, which both sign-off configurations leave
-  out (`decks.extra_rules = false`) so that `make signoff` fits in six
-  hours (`make extra-decks-group`, `make extra-decks-top`); DRC density is
-  not checked either
-- the hand-off views of release 1.2 and their read-back
-- the bench's runs take 61 s on the top under load, over the 40 s that the
-  sign-off command asks for, which makes gate-level runs and mutants slow
+- mutant 7 of sign-off's draw on the top (bit 1 of the failed set stuck at 1
+  in the allocator's `grant_written` test) survives, though the allocation
+  run's take-over at FLIGHT 1 failed on a hand-mutated copy of the RTL with
+  the same change; why sign-off's mutant passes that run is not yet found
+- test capture holds only +0.005 ns (fast) and +0.012 ns (slow) in our flat
+  timing: the partition's window between its FIFO entries into the framers
+  and its read pointer synchronizers is about 0.07 ns wide at the fast
+  corner, and the top's ECO sets each scan clock leg inside it
+- DRC density is not checked
+- no rebuild of the final commit from an empty `build/` was run: the top's
+  stages from the floorplan on ran again in the build of
+  release_1_2_signoff_1, whose synthesis and partition stages read up to
+  date
+- the bench's runs take 58 s on the top, over the 40 s that the sign-off
+  command asks for, which makes gate-level runs and mutants slow
 
 FIFO_DEPTH is 8. Figures in this table come from the runs named, made from
 the commits that carry their run records.
