@@ -46,7 +46,8 @@ laid out again from its floorplan at commit 69fe999, with the queue banks
 960 um apart in place of 480 um, since the hold delay cells of the AHB
 ports filled the rows under the north pins and the AHB read path missed
 setup by 2.758 ns; its ECO (flow/rwv_top/eco_final.tcl) is the one at the
-commit that carries the run record. TOPRELEASE
+commit that carries the run record.
+The top's run with the release bars has no result yet.
 
 The project's own checks pass on both levels' final layouts: X check, scan
 shift (16 chains, 28,858 scan flops at the top), the lane report at both
@@ -55,7 +56,7 @@ floorplan and scan target checks. Test capture passes with little to
 spare: +0.012 ns of hold at the slow corner and +0.005 ns at the fast
 corner, where each partition's window between its FIFO entries into the
 framers and its read pointer synchronizers is about 0.07 ns wide. The kit's
-extra DRC rule decks pass on the partition TOPDECKS. signoff/pending is
+extra DRC rule decks pass on the partition; on the top they have no result yet. signoff/pending is
 empty.
 
 The outlines, which the specification's limits hold as area goals, are
