@@ -910,15 +910,13 @@ in control: the report arbiter's overtake mutant is caught, but the
 allocator's ``grant_written`` mutant (survivor 7) still survives, although
 the same change in a hand-mutated copy fails the allocation run (below).
 Sign-off's mutant 7 passes the allocation run (``+signoff_mutant=7`` on the
-mutant bench of that run, ``BENCH PASS``). Its netlist (the mutant
-netlist of sign-off's run) sets bit 1 of the failed set only in the test
-``grant_start_set[3:0] <= grant_set[3:0]``, and not in the range test
-behind it, so for set 161 at FLIGHT 1 the rows taken as written shrink from
-all sixteen to rows 2 and 3. The take-over row of the case, row 2 (162, the
-first candidate), lies inside both, so the case cannot see it; the
-hand-made copy must have changed more than that test. A case whose
-take-over row lies outside rows s + 1 to (s with bit 1 set), with bit 1 of
-s at 0, is needed; survivor 7 is a listed miss until then.
+mutant bench of that run, ``BENCH PASS``), and with ``+verbose`` its
+request for set 161 of track 23 names 162/24 in cycle 17,183, as the
+unmutated netlist does: the take-over still happens. In sign-off's mutant
+netlist the mutated bit feeds only the wrap test ``grant_start_set[3:0] <=
+grant_set[3:0]``. Why the take-over survives that change, while the
+hand-made copy gave 163/24, is not yet found, and survivor 7 is a listed
+miss.
 Sign-off's other survivors on that top are the three below and, in control,
 the framer's decision flag stuck at 0 after ``bit_valid && !relock``
 (``u_group1.u_framer5``), which was not analysed. We showed each catch in a scratch
@@ -1239,9 +1237,8 @@ Sign-off's mutant 7 on the top (bit 1 of the failed set stuck at 1 in the
 allocator's ``grant_written`` test) survives every run of sign-off's
 mutant bench on release_1_2_signoff_2, though the allocation run's
 take-over at FLIGHT 1 fails on a hand-mutated copy of the RTL with that
-change: the mutation acts only on rows outside s + 1 to (s with bit 1
-set), and the case's take-over row (162 for failed set 161) lies inside.
-No test catches it yet.
+change; with the mutation the run still gives 162/24 for set 161 of
+track 23. The cause is not yet found, so no test catches it yet.
 
 No run fails on the RTL of ``build/bench_final11b`` and ``build/bench_trim_1``.
 

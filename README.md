@@ -94,10 +94,9 @@ What stays open in release 1.2:
 
 - mutant 7 of sign-off's draw on the top (bit 1 of the failed set stuck at 1
   in the allocator's `grant_written` test) survives, though the allocation
-  run's take-over at FLIGHT 1 failed on a hand-mutated copy of the RTL:
-  sign-off's mutation acts only on rows outside s + 1 to (s with bit 1
-  set), and that case's take-over row lies inside, so a case with its
-  take-over row further out is still to be written
+  run's take-over at FLIGHT 1 failed on a hand-mutated copy of the RTL;
+  with sign-off's mutation that run still gives the same target, and why
+  is not yet found
 - test capture holds only +0.005 ns (fast) and +0.012 ns (slow) in our flat
   timing: the partition's window between its FIFO entries into the framers
   and its read pointer synchronizers is about 0.07 ns wide at the fast
