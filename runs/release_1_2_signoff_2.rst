@@ -225,3 +225,9 @@ Open after this run: sign-off's mutant 7 survives on the top (verification
 document, "Known misses"); test capture passes by +0.005 ns only; DRC
 density is not checked; no rebuild of this commit from an empty
 ``build/``.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-readback`` on these layouts (about
+7 minutes): ``readback: 21 passed, 0 failed``.

@@ -56,8 +56,10 @@ floorplan and scan target checks. Test capture passes with little to
 spare: +0.012 ns of hold at the slow corner and +0.005 ns at the fast
 corner, where each partition's window between its FIFO entries into the
 framers and its read pointer synchronizers is about 0.07 ns wide. The kit's
-extra DRC rule decks pass on the partition; on the top they have no result yet. signoff/pending is
-empty.
+extra DRC rule decks pass on the partition; on the top they have no result yet. `make handoff`
+wrote the hand-off views of both levels from these layouts, and `make
+handoff-readback` read them back: `readback: 21 passed, 0 failed`.
+signoff/pending is empty.
 
 The outlines, which the specification's limits hold as area goals, are
 release 1.0's:
