@@ -28,8 +28,8 @@ partition's pins and the report and request formats are unchanged.
 
 Release 1.2 is signed off at both levels (run release_1_2_signoff_2):
 ``SIGNOFF PASS rwv_group-1.2: 29 passed`` and ``SIGNOFF PASS rwv_top-1.2:
-30 passed``, and the partition's run with the release bars ``SIGNOFF PASS
-rwv_group-1.2: 30 passed``. The partition's layout is release 1.2's first
+30 passed``, and with the release bars ``SIGNOFF PASS rwv_group-1.2: 30
+passed`` and ``SIGNOFF PASS rwv_top-1.2: 31 passed``. The partition's layout is release 1.2's first
 (run release_1_2_signoff_1, from an empty ``build/``). The top's first
 layout missed setup by 2.758 ns on the AHB-Lite read path, since the hold
 delay cells of the AHB ports filled the 480 um between the queue banks, and

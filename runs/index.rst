@@ -372,7 +372,7 @@ did not produce the figure.
      - -
    * - release_1_2_signoff_2
      - both levels, release 1.2
-     - the top laid out again from its floorplan with the queue banks 960 um apart (clock tree trials of 720 and 960 um beside it), three ECO runs for the scan clock legs; SIGNOFF PASS rwv_group-1.2 (29 passed, --record; 30 with --release) and SIGNOFF PASS rwv_top-1.2 (30 passed, --record); own checks pass, test capture hold +0.005 ns (fast)
+     - the top laid out again from its floorplan with the queue banks 960 um apart (clock tree trials of 720 and 960 um beside it), three ECO runs for the scan clock legs; SIGNOFF PASS rwv_group-1.2 (29 passed, --record; 30 with --release) and SIGNOFF PASS rwv_top-1.2 (30 passed, --record; 31 with --release); own checks pass, test capture hold +0.005 ns (fast)
      - +0.192 partition; +0.085 top (worst of all clocks, on hclk)
      - 0
      - +0.051 partition (func), +0.053 top (func)

@@ -221,6 +221,17 @@ partition:
 
 signoff/pending is empty.
 
+The release bars on the top: ``signoff run signoff/rwv_top.toml --release
+--out build/rwv_top/release -j 8`` on this layout, beside the top's extra
+decks, 2,934 s::
+
+  PASS  drc          3 of 3 items passed, 2501 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  lvs          11 of 11 items passed, 2602 s
+  PASS  mutants      2 of 2 items passed, 2925 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rwv_top-1.2: 31 passed; not applicable: frozen, rebuilt, faults
+
 Open after this run: sign-off's mutant 7 survives on the top (verification
 document, "Known misses"); test capture passes by +0.005 ns only; DRC
 density is not checked; no rebuild of this commit from an empty

@@ -39,15 +39,14 @@ document. Each case failed on release 1.1's RTL and passes on this one.
 
 Release 1.2 is signed off at both levels: `SIGNOFF PASS rwv_group-1.2:
 29 passed` and `SIGNOFF PASS rwv_top-1.2: 30 passed` with `--record`,
-and the partition's run with the release bars `SIGNOFF PASS rwv_group-1.2:
-30 passed` (run release_1_2_signoff_2). The partition's layout comes from
+and with the release bars `SIGNOFF PASS rwv_group-1.2: 30 passed` and
+`SIGNOFF PASS rwv_top-1.2: 31 passed` (run release_1_2_signoff_2). The partition's layout comes from
 an empty `build/` at commit 646443e (release_1_2_signoff_1). The top was
 laid out again from its floorplan at commit 69fe999, with the queue banks
 960 um apart in place of 480 um, since the hold delay cells of the AHB
 ports filled the rows under the north pins and the AHB read path missed
 setup by 2.758 ns; its ECO (flow/rwv_top/eco_final.tcl) is the one at the
 commit that carries the run record.
-The top's run with the release bars has no result yet.
 
 The project's own checks pass on both levels' final layouts: X check, scan
 shift (16 chains, 28,858 scan flops at the top), the lane report at both
