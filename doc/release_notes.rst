@@ -36,8 +36,8 @@ delay cells of the AHB ports filled the 480 um between the queue banks, and
 the top was laid out again with the banks 960 um apart: setup +0.085 ns,
 hold +0.053 ns, 245 mW on the workload. The project's own checks pass on
 both levels, test capture in flat timing by +0.005 ns at the fast corner.
-Still open: sign-off's mutant 7 on the top (the allocator's
-``grant_written`` test) survives (the cause is not yet found), and DRC density is not checked (README,
+Sign-off's mutant 7 on the top (the allocator's ``grant_written`` test)
+survived; a bench case added after the sign-off runs catches it. DRC density is not checked (README,
 "Status").
 
 Release 1.1

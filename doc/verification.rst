@@ -909,14 +909,18 @@ sign-off's run on release_1_2_signoff_2's top caught 26 of 30 and 19 of 20
 in control: the report arbiter's overtake mutant is caught, but the
 allocator's ``grant_written`` mutant (survivor 7) still survives, although
 the same change in a hand-mutated copy fails the allocation run (below).
-Sign-off's mutant 7 passes the allocation run (``+signoff_mutant=7`` on the
-mutant bench of that run, ``BENCH PASS``), and with ``+verbose`` its
-request for set 161 of track 23 names 162/24 in cycle 17,183, as the
-unmutated netlist does: the take-over still happens. In sign-off's mutant
-netlist the mutated bit feeds only the wrap test ``grant_start_set[3:0] <=
-grant_set[3:0]``. Why the take-over survives that change, while the
-hand-made copy gave 163/24, is not yet found, and survivor 7 is a listed
-miss.
+Sign-off's mutant 7 passed that case: its netlist unrolls the test
+``grant_start_set[3:0] <= grant_set[3:0]`` once for each of the 16 rows,
+and the mutation sits in the copy of row 9 alone, while the case's
+take-over is on row 2 (with ``+signoff_mutant=7`` and ``+verbose`` the run
+still gave 162/24 for set 161 of track 23). The allocation run now has the
+same take-over on row 9: set 152 of track 20 books 153/21, and set 168 of
+track 21 must take that row over for 169/22. Sign-off's mutant bench of
+release_1_2_signoff_2, built again with this bench, fails with mutant 7
+(``target 171/22 failed 168/21 ... reference target 169/22 (age 8)``) and
+passes without it, and sign-off's bench on the RTL passes 21 of 21 items
+(51 s of runs). A sign-off mutants run with this case has not been made
+yet.
 Sign-off's other survivors on that top are the three below and, in control,
 the framer's decision flag stuck at 0 after ``bit_valid && !relock``
 (``u_group1.u_framer5``), which was not analysed. We showed each catch in a scratch
@@ -1232,13 +1236,6 @@ The first failure of each run on release 1.0 (``build/bench_final10``):
 
 Known misses
 ------------
-
-Sign-off's mutant 7 on the top (bit 1 of the failed set stuck at 1 in the
-allocator's ``grant_written`` test) survives every run of sign-off's
-mutant bench on release_1_2_signoff_2, though the allocation run's
-take-over at FLIGHT 1 fails on a hand-mutated copy of the RTL with that
-change; with the mutation the run still gives 162/24 for set 161 of
-track 23. The cause is not yet found, so no test catches it yet.
 
 No run fails on the RTL of ``build/bench_final11b`` and ``build/bench_trim_1``.
 

@@ -242,3 +242,26 @@ Hand-off views
 
 ``make handoff`` and ``make handoff-readback`` on these layouts (about
 7 minutes): ``readback: 21 passed, 0 failed``.
+
+After the sign-off runs: survivor 7
+-----------------------------------
+
+Sign-off's mutant 7 on the top (bit 1 of the failed set stuck at 1 in the
+allocator's ``grant_written`` wrap test) survived both top runs, though the
+allocation run's take-over at FLIGHT 1 had failed on a hand-mutated copy.
+Its mutant netlist unrolls the test once per row, and the mutation sits in
+row 9's copy alone; the case's take-over is on row 2, and with
+``+signoff_mutant=7 +verbose`` the run still gave ``target 162/24 failed
+161/23``. The allocation run gained the same take-over on row 9 (set 152 of
+track 20 books 153/21, then set 168 of track 21 must get 169/22). Sign-off's
+mutant bench of this run, rebuilt with the new bench from its own build
+command::
+
+  mutant 7:   BENCH FAIL 143691085 ns cycle 17243: target 171/22 failed 168/21 mismatches 0 flags 11, reference target 169/22 (age 8)
+  no mutant:  request cycle 17243 (presented 17243): target 169/22 failed 168/21 mismatches 0 flags 11
+              BENCH PASS
+
+``signoff run signoff/rwv_top.toml --only bench -j 2`` with the new bench
+on the RTL: ``PASS  bench  21 of 21 items passed`` (51 s of runs). The
+sign-off runs above were made with the bench before this case; no sign-off
+mutants run has been made with it.

@@ -2352,6 +2352,11 @@ module rwv_tb;
     // that row over for 162/24, since 146 is not after 161.
     void'(add_short_pairs(22, 8'd145, case_start_ps + 19000 * 1000, '{case_start_ps + 22000 * 1000}));
     void'(add_short_pairs(23, 8'd161, case_start_ps + 19000 * 1000, '{case_start_ps + 24000 * 1000}));
+    // The same on row 9, whose wrap test the netlist keeps apart from the
+    // other rows': set 152 books 153/21, then set 168 on track 21 must take
+    // that row over for 169/22.
+    void'(add_short_pairs(20, 8'd152, case_start_ps + 19000 * 1000, '{case_start_ps + 22500 * 1000}));
+    void'(add_short_pairs(21, 8'd168, case_start_ps + 19000 * 1000, '{case_start_ps + 24500 * 1000}));
 
     // Two failures of set 180 with only track 31 enabled and SET_TIME 8300.
     // The second one targets 185 and waits at the queue head while req_ready
@@ -2396,7 +2401,7 @@ module rwv_tb;
     // must find track 31 free there.
     configure(1'b1, 4, 64, 0, 32'hFFFF_FFFF);
 
-    // FLIGHT 1 only while sets 145 and 161 close
+    // FLIGHT 1 only while sets 145, 152, 161 and 168 close
     wait_until(case_start_ps + 20000 * 1000);
     configure(1'b1, 1, 64, 0, 32'hFFFF_FFFF);
     wait_until(case_start_ps + 26000 * 1000);
@@ -2415,6 +2420,7 @@ module rwv_tb;
     expect_requests(24, 8'd180, 1);
     expect_requests(25, 8'd180, 1);
     expect_requests(23, 8'd161, 1);
+    expect_requests(21, 8'd168, 1);
     check_counters(32'hFFFF_FFFF, -1);
   endtask
 

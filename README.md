@@ -93,11 +93,11 @@ release 1.0's:
 
 What stays open in release 1.2:
 
-- mutant 7 of sign-off's draw on the top (bit 1 of the failed set stuck at 1
-  in the allocator's `grant_written` test) survives, though the allocation
-  run's take-over at FLIGHT 1 failed on a hand-mutated copy of the RTL;
-  with sign-off's mutation that run still gives the same target, and why
-  is not yet found
+- the allocation run's take-over on row 9, which catches sign-off's
+  surviving mutant 7 on the top (shown on sign-off's mutant bench rebuilt
+  with it), came after release_1_2_signoff_2: sign-off's bench on the RTL
+  passes with it (21 of 21), but its mutant, coverage and release runs
+  were made with the bench before it
 - test capture holds only +0.005 ns (fast) and +0.012 ns (slow) in our flat
   timing: the partition's window between its FIFO entries into the framers
   and its read pointer synchronizers is about 0.07 ns wide at the fast
