@@ -919,8 +919,9 @@ track 21 must take that row over for 169/22. Sign-off's mutant bench of
 release_1_2_signoff_2, built again with this bench, fails with mutant 7
 (``target 171/22 failed 168/21 ... reference target 169/22 (age 8)``) and
 passes without it, and sign-off's bench on the RTL passes 21 of 21 items
-(51 s of runs). A sign-off mutants run with this case has not been made
-yet.
+(51 s of runs). Sign-off's mutants check in a CI run on a fresh clone of
+fa48ff3 (ci_trial_4) then caught 27 of 30 on the top, mutant 7 among them,
+and 19 of 20 in control.
 Sign-off's other survivors on that top are the three below and, in control,
 the framer's decision flag stuck at 0 after ``bit_valid && !relock``
 (``u_group1.u_framer5``), which was not analysed. We showed each catch in a scratch

@@ -379,3 +379,12 @@ did not produce the figure.
      - 0
      - 0 (sign-off's drc on both levels; the partition's extra decks too)
      - 637,250 top (sign-off's cell area)
+   * - ci_trial_4
+     - CI
+     - .ci/run on a fresh clone of fa48ff3 with an empty HOME: 6 passed, 0 failed, about 22 min; top mutants 27 of 30 with the row 9 take-over
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

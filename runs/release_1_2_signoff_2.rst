@@ -263,5 +263,6 @@ command::
 
 ``signoff run signoff/rwv_top.toml --only bench -j 2`` with the new bench
 on the RTL: ``PASS  bench  21 of 21 items passed`` (51 s of runs). The
-sign-off runs above were made with the bench before this case; no sign-off
-mutants run has been made with it.
+sign-off runs above were made with the bench before this case. A CI run
+of sign-off's mutants check with it (ci_trial_4) caught 27 of 30 on the
+top, mutant 7 among them.

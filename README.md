@@ -96,8 +96,9 @@ What stays open in release 1.2:
 - the allocation run's take-over on row 9, which catches sign-off's
   surviving mutant 7 on the top (shown on sign-off's mutant bench rebuilt
   with it), came after release_1_2_signoff_2: sign-off's bench on the RTL
-  passes with it (21 of 21), but its mutant, coverage and release runs
-  were made with the bench before it
+  passes with it (21 of 21) and a CI run of sign-off's mutants check
+  caught 27 of 30 on the top with it (ci_trial_4), but the mutant,
+  coverage and release figures in the table come from the bench before it
 - test capture holds only +0.005 ns (fast) and +0.012 ns (slow) in our flat
   timing: the partition's window between its FIFO entries into the framers
   and its read pointer synchronizers is about 0.07 ns wide at the fast
