@@ -45,8 +45,9 @@ an empty `build/` at commit 646443e (release_1_2_signoff_1). The top was
 laid out again from its floorplan at commit 69fe999, with the queue banks
 960 um apart in place of 480 um, since the hold delay cells of the AHB
 ports filled the rows under the north pins and the AHB read path missed
-setup by 2.758 ns; its ECO (flow/rwv_top/eco_final.tcl) is the one at the
-commit that carries the run record.
+setup by 2.758 ns. Its last ECO ran with flow/rwv_top/eco_final.tcl as at
+commit df0601d, where the top's sign-off with `--record` was run; the flow
+and RTL have not changed since.
 
 The project's own checks pass on both levels' final layouts: X check, scan
 shift (16 chains, 28,858 scan flops at the top), the lane report at both
