@@ -232,10 +232,16 @@ decks, 2,934 s::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS rwv_top-1.2: 31 passed; not applicable: frozen, rebuilt, faults
 
-Open after this run: sign-off's mutant 7 survives on the top (verification
-document, "Known misses"); test capture passes by +0.005 ns only; DRC
-density is not checked; no rebuild of this commit from an empty
-``build/``.
+The kit's extra DRC decks on the top (``make extra-decks-top
+EXTRA_DECK_CORES=7``, started at 18:57 UTC beside the release run): when
+this record was written (21:25 UTC) five of the six decks had ended, each
+log closing with ``Number of DRC errors for maximum rule set: 0``, and the
+sixth had run for 2 h 6 min; sign-off gave no verdict, so the top's extra
+decks have no result on this layout.
+
+Open after this run: test capture passes by +0.005 ns only; DRC density is
+not checked; the top's extra decks have no verdict; no rebuild of this
+commit from an empty ``build/``.
 
 Hand-off views
 --------------

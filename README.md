@@ -56,7 +56,10 @@ floorplan and scan target checks. Test capture passes with little to
 spare: +0.012 ns of hold at the slow corner and +0.005 ns at the fast
 corner, where each partition's window between its FIFO entries into the
 framers and its read pointer synchronizers is about 0.07 ns wide. The kit's
-extra DRC rule decks pass on the partition; on the top they have no result yet. `make handoff`
+extra DRC rule decks pass on the partition. On the top their run (`make
+extra-decks-top`) had no verdict when this commit was made: five of its six
+decks had ended with no error in their own logs, and the sixth was still
+running after 2 h. `make handoff`
 wrote the hand-off views of both levels from these layouts, and `make
 handoff-readback` read them back: `readback: 21 passed, 0 failed`.
 signoff/pending is empty.
@@ -104,7 +107,8 @@ What stays open in release 1.2:
   timing: the partition's window between its FIFO entries into the framers
   and its read pointer synchronizers is about 0.07 ns wide at the fast
   corner, and the top's ECO sets each scan clock leg inside it
-- DRC density is not checked
+- DRC density is not checked, and the top's extra DRC decks have no
+  sign-off verdict on this layout
 - no rebuild of the final commit from an empty `build/` was run: the top's
   stages from the floorplan on ran again in the build of
   release_1_2_signoff_1, whose synthesis and partition stages read up to
