@@ -720,6 +720,110 @@ in which the report is counted. Each read must give
 track k's own value. FAIL_COUNT is read unless the two tracks' values could
 be mistaken for each other, and then MISMATCH_COUNT.
 
+Report grant bound
+------------------
+
+The Lavender-RWV interface (Report arbitration) allows at most four cycles
+from ``rpt_valid`` to grant for a failed report when fewer than four failed
+reports wait. We prove this for rwv_report_arbiter alone with SymbiYosys, in
+``tests/formal/report_bound/``. The harness ``rwv_report_bound`` drives the
+four report ports and watches one failed report chosen by the solver. Its
+partition, set and track are free inputs that stay fixed for the run, and the
+``watch`` input marks its first valid cycle. The report is found again on
+``grant_*`` by its group (``grant_track[4:3]``), track and set, with FAILED
+set. Since the registered grant shows one cycle after the selection, the
+property is that ``grant_valid`` carries the watched report no later than five
+cycles after its first valid cycle. An uncontended failed report shows after
+two.
+
+A failed report waits from its first valid cycle to the cycle in which it is
+selected. "Fewer than four wait" is read over the whole wait: the watched
+report and every failed report whose wait overlaps its own are at most three.
+The harness counts them at the ports, from the failed reports on the ports
+and those taken but not yet granted when the watched report arrives, plus
+every failed report that arrives while it waits.
+
+The environment is that of the partition report port:
+
+- ``rst_n`` is low in the first cycle and high after it, and ``rpt_valid`` is
+  low during reset.
+- A report stays on its port (valid, same fields) until ``rpt_valid`` and
+  ``rpt_ready`` are high together. A count-only report that waits may be
+  replaced by a failed report.
+- Set, track, mismatch count and age are free otherwise, and so is all
+  count-only traffic.
+- While the watched report waits, no other failed report of its partition,
+  set and track is in the arbiter or arrives on its port.
+
+``run.sh`` takes an output folder under ``build/`` and runs three tasks of
+``report_bound.sby`` with yices. It prints one PASS or FAIL line and exits
+non-zero on a failure, a missing tool or an undecided proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - mode
+     - shows
+   * - ``bmc``
+     - BMC, 12 cycles from reset
+     - the bound and the arbiter's own assertions, with the harness alone
+   * - ``prove``
+     - k-induction, depth 6
+     - the same in every reachable state
+   * - ``reach``
+     - cover, 10 cycles
+     - a watched report that shows exactly at the limit, so the
+       assumptions leave the worst case reachable
+   * - ``moment``
+     - cover, 10 cycles
+     - the per-moment reading below (not run by ``run.sh``)
+
+The induction needs helper invariants, which the harness asserts when
+INVARIANTS is defined and which are proved with the rest. The count of
+failed reports taken and not yet granted must equal the failed entries of
+the buffers plus a failed grant in the output register, and a buffer that
+holds three reports must have a failed report at its head and count-only
+ones behind it. With three more (the same count for the watched identity,
+the watch timer between 1 and 5, and the overlap count covering every
+failed report still waiting), depth 6 is enough instead of 8. The helpers
+name the buffer registers (``entry`` and ``count``), so the ``prove`` task
+reads only an arbiter with three-entry buffers, while ``bmc`` runs on any
+arbiter with these ports.
+
+The per-moment reading (at most three failed reports waiting in each cycle)
+is not met by a round robin among four partitions, and the ``moment`` task
+covers a report that shows six cycles after its first valid cycle. In its
+witness the watched report arrives at partition 3 in the first cycle after
+reset, while ``rpt_ready`` is still low, and enters its buffer one cycle
+later. Failed reports arriving at partitions 0, 1 and 2 in the next three
+cycles each win the round robin before it, with at most three waiting at any
+time. A report held at a buffer of two count-only reports loses the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run folder
+     - arbiter
+     - result
+   * - ``build/report_bound_1``
+     - three-entry buffers
+     - ``PASS report_bound: bmc 12 cycles, k-induction at depth 6, grant at
+       the limit covered, in 5 s``. The ``moment`` cover is reached in
+       cycle 6
+   * - ``build/report_bound_base``
+     - two-entry buffers of 1df5f1f
+     - ``bmc`` fails. A failed report in the first cycle after reset finds
+       ``rpt_ready`` low and gets its empty buffer granted (assertion at
+       line 197 in cycle 2, count 3 in cycle 3), and the bound fails in
+       cycle 6. ``prove`` does not elaborate, since the helpers name
+       registers that this arbiter does not have
+
+The reset is taken as synchronous by the tool, so a reset in the middle of
+a run is not covered. Only the arbiter is checked. The order in which a
+partition sends its reports is not used, so the proof holds for any traffic
+that keeps the port rule.
+
 Coverage
 --------
 
