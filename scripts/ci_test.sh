@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Project test: sign-off function checks, the partition's flow through global
-# placement, early constraint checks on both levels and the floorplan targets.
+# Project test: sign-off function checks, the report arbiter's grant bound, the
+# partition's flow through global placement, early constraint checks on both
+# levels and the floorplan targets.
 #
 # The two function checks each compile the bench, a single large C++ file
 # that one compiler process builds, so they run beside the flow steps, each
@@ -67,6 +68,9 @@ collect() {
 rm -f "$logs"/*.status
 background group-function signoff run signoff/rwv_group.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci-group
 background top-function signoff run signoff/rwv_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top
+
+# the report arbiter's grant bound, proved on its RTL
+step report-bound tests/formal/report_bound/run.sh build/formal/report_bound
 
 # partition flow through global placement, with its own stop conditions
 step group-place make group-place
