@@ -231,9 +231,16 @@ four consecutive requests must come from four different partitions. As an
 example, with the lone failure at latency 9 and 32 tracks failing together,
 the last request is due by cycle 40.
 
-A failed report that finds count-only reports of its own partition ahead of
-it at the top may wait one cycle behind them and four more for its grant, so
-in the arbitration run's set 24 its ``req_valid`` must come by cycle 15.
+The interface allows a failed report at most four cycles from ``rpt_valid``
+to its grant while fewer than four failed reports wait, and this also holds
+for a report that finds its top buffer full of count-only reports. A lone
+failed report is granted in the cycle after its ``rpt_valid`` (the grant is
+registered in cycle 6), so such a request must come by the uncontended
+latency plus 3 (cycle 12). It is then allocated by age 11, so it must target
+b. The arbitration run checks the latency in set 24, where tracks 13 and 20
+fail alone in their partitions behind count-only reports, and the latency
+and the target in sets 28 to 39, where groups 0 to 2 each have a failed
+report waiting at a buffer of two count-only reports.
 A failed report that enters behind a single count-only report goes ahead of
 it, which leaves only the grant wait of at most four cycles. In the
 arbitration run's first burst, track 28 of set 21 meets track 24's
@@ -390,15 +397,26 @@ Runs
        and latency, allocations at ages 11 and 12. Set 24 at THRESHOLD 10
        gives count-only reports with 1 to 10 echo-only differences on every
        track but 13 and 20, whose failed pairs close two entries after the
-       others, and their requests must come by cycle 15. A write with ``ahb_hsel``
+       others, and their requests must come by cycle 12. A write with ``ahb_hsel``
        low must be ignored. Two FLIGHT writes (6 to 11) are cut by hresetn
        after 1 and 6 hclk cycles while 32 failures close about 5 cycles
        apart. Their pairs follow a gap of 8t bit times on track t, so on
        tracks 14 to 31 the gap is longer than 64 cycles: the time-out makes
        the pair by count (HEADER_LOST and TRUNCATED) and the pair read after
-       the gap is quiet
-     - report arbitration, failed reports behind count-only ones, rpt_age,
-       hresetn during a transfer, a write edge close to a clk_core edge
+       the gap is quiet.
+       Last, sets 28 to 39 at FLIGHT 4 and THRESHOLD 10, read back 1.5 pairs
+       behind their echo after a gap of 0.4 pair (set 27 is never echoed, so
+       the time-out in the gap makes no pair). In every set tracks 2, 13 and
+       20 fail together with one byte error. The other tracks have 1 to 10
+       echo-only differences and end two entries (groups 0 to 2) or three
+       entries (group 3) before them, so group 3 is granted just before the
+       failed reports arrive and groups 0 to 2 each hold two count-only
+       reports at the top. The clock phase of the entries moves from set to
+       set, and in sets 28 and 38 one of these buffers has room. Every
+       request of the failed pairs must come by cycle 12 and target b
+     - report arbitration, failed reports behind count-only ones, three
+       failed reports at full buffers, rpt_age, hresetn during a transfer,
+       a write edge close to a clk_core edge
    * - ``+test=refrepeat +seed=8``
      - Sets 49, 50, 49 and 51 on every track with the echo leading by 1.1
        pairs and THRESHOLD 1, with two, one or no echo-only differences per
@@ -1227,7 +1245,9 @@ build/bench_trim_group``, against 917 us and 19.2 s in
 
 The wall times are those of ``build/bench_trim_1``, where the arbitration
 run took 156 us. Set 24 with its count-only reports adds one pair time to
-that run, so the eleven runs take 1,851 us once they pass. In
+that run, so the eleven runs take 1,851 us once they pass. Sets 28 to 39
+add 242 us, and the arbitration run then takes 418 us. Run alone one after
+the other on one machine, it took 3.2 s before them and 8.3 s with them. In
 ``build/so_1`` the arbitration and stops runs fail on the release 1.1 RTL
 and stop 5 us after their first error (at 128 us and 97 us), and the eleven
 runs took 51 s in all at a load average of 9 to 10, against 46 s for the
@@ -1250,6 +1270,27 @@ Results
    * - run folder
      - RTL
      - result
+   * - ``build/so_i32_mended``
+     - release 1.2 with a report arbiter that takes a failed report waiting
+       at two count-only reports into a third buffer entry
+     - all twelve top runs pass (bench 21 of 21 items, 44 s of runs at a
+       load average of about 4). In the arbitration run set 24 gives cycles
+       11 and 10, and sets 28 to 39 give cycles 10, 11 and 12 to tracks 20,
+       2 and 13 (9, 10 and 11 in sets 28 and 38), all with target b
+   * - ``build/so_i32_base``
+     - release 1.2, with the checks of the full buffers
+     - arbitration fails with ``set 29 track 20: req_valid in cycle 13
+       behind count-only reports, limit 12`` and ``set 29 track 20: target
+       set 34, expected b = 33``, and the same for sets 30 to 37 and 39. Set
+       24 gives cycles 10 and 11 and passes. The other eleven runs pass
+   * - ``build/dbg``
+     - release 1.2 with the release 1.1 report arbiter, the arbitration run
+       alone from a scratch copy of the bench that does not stop after its
+       first error
+     - set 21 fails as before (cycle 14, limit 13), set 24 fails with ``set
+       24 track 13: req_valid in cycle 14 behind count-only reports, limit
+       12`` (track 20 in cycle 16), and sets 28 to 39 give requests as
+       late as cycle 17
    * - ``build/so_top_1``, ``build/so_group_1``
      - release 1.2 (release 1.1 with the five mends), and the bench that
        follows them
@@ -1409,6 +1450,11 @@ CORE_RESET shows two or three reads after the fall.
 What is not checked
 -------------------
 
+- Whether the arbitration run's sets 28 to 39 meet three full buffers at
+  the top. The bench sees this only through the requests, and the round
+  robin's position in each set depends on the arbiter's timing. Ten of the
+  twelve sets meet it on the release 1.2 arbiter and on the one with a
+  third buffer entry.
 - The order of reports that do not close in the same cycle, and the order
   among count-only reports, which leave no request.
 - Whether a request that waited in the queue through a req_ready stall

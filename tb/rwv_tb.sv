@@ -14,14 +14,14 @@ module rwv_tb;
   localparam int WATCHDOG_BACKPRESSURE = 550;
   localparam int WATCHDOG_DEAD_TRACK = 250;
   localparam int WATCHDOG_STOPS = 210;
-  localparam int WATCHDOG_ARBITRATION = 220;
+  localparam int WATCHDOG_ARBITRATION = 530;
   localparam int WATCHDOG_RESET = 190;
   localparam int WATCHDOG_SCAN = 80;
   localparam int WATCHDOG_OTHER = 170;
   localparam int NO_RECORD = -1;
   localparam longint RESET_FALL_PS = 24 * 1000;
   localparam longint RESET_END_PS = 400 * 1000;
-  localparam int BEHIND_COUNT_ONLY_LIMIT = 15;
+  localparam int BEHIND_COUNT_ONLY_WAIT = 3;
   localparam int GRANT_WAIT_LIMIT = 4;
 
   // slot word on a lane queue: {record + 1, header end, first, stop, last, valid, data}
@@ -3423,10 +3423,11 @@ module rwv_tb;
     return track == 13 || track == 20;
   endfunction
 
-  // Behind two count-only reports of its partition a failed report waits a
-  // cycle for the head to go and at most four for its grant, so its request
-  // leaves by cycle 15. A single one it passes on entry, which leaves only
-  // the grant wait.
+  // A failed report that finds its top buffer full of count-only reports
+  // still has the grant bound of the interface while fewer than four failed
+  // reports wait, so its request leaves by the uncontended latency plus 3.
+  // A single count-only report it passes on entry, which leaves the grant
+  // wait alone.
   function automatic void check_behind_count_only(int failed[$], int limit);
     int latency;
     foreach (failed[k]) begin
@@ -3444,6 +3445,42 @@ module rwv_tb;
     end
   endfunction
 
+  // In the sets after the cut transfers tracks 2, 13 and 20 fail together,
+  // and every other track has 1 to 10 echo-only differences. The count-only
+  // pairs of groups 0 to 2 end two entries before the failed ones and those
+  // of group 3 three entries before. Group 3's reports then reach the top
+  // first, so the round robin comes to group 3 just before the failed
+  // reports come, and each of groups 0 to 2 has two count-only reports in
+  // its buffer. The clock phase of the entries moves from set to set, and
+  // in some sets one partition's buffer has room.
+  function automatic bit fails_at_full_buffer(int track);
+    return track == 2 || track == 13 || track == 20;
+  endfunction
+
+  function automatic void add_full_buffer_set(int track, longint set_slot, logic [7:0] set_number,
+                                              ref int failed[$]);
+    pair_spec_t spec;
+    spec = clean_spec();
+    if (fails_at_full_buffer(track)) begin
+      spec.read_errors = 1;
+      failed.push_back(add_pair(track, set_slot + 12, set_number, 1.5, spec));
+    end else begin
+      spec.echo_errors = 1 + source.below(10);
+      void'(add_pair(track, set_slot + ((track < 24) ? 4 : 0), set_number, 1.5, spec));
+    end
+  endfunction
+
+  // allocated by age 11, so the search starts at b
+  function automatic void check_first_candidate(int failed[$]);
+    pair_record_t r;
+    foreach (failed[k]) begin
+      r = records[failed[k]];
+      if (r.matched && r.seen_target != r.set_number + 8'(r.seen_offset))
+        fail($sformatf("set %0d track %0d: target set %0d, expected b = %0d", r.set_number, r.track, r.seen_target,
+                       r.set_number + 8'(r.seen_offset)));
+    end
+  endfunction
+
   task automatic test_arbitration();
     real lag;
     longint first_slot;
@@ -3458,6 +3495,8 @@ module rwv_tb;
     int common_phase;
     int behind_pairs[$];
     int passing_pair[$];
+    int full_buffer_pairs[$];
+    longint full_buffer_slot;
     lag = 1.1;
     first_set = 8'd20;
 
@@ -3527,6 +3566,15 @@ module rwv_tb;
         end
       end
 
+    // Twelve sets from 28 at a lag of 1.5 pairs. Their readback starts 0.4
+    // pair after set 26 ends, so that the echo of set 28 follows that of set
+    // 26. Set 27 is never echoed, so the time-out in the gap makes no pair
+    // and the tracks lock onto set 28 by the search.
+    full_buffer_slot = first_slot + 7 * PAIR_BITS + 2 * PAIR_BITS / 5 + 320;
+    for (int k = 0; k < 12; k++)
+      for (int t = 0; t < 32; t++)
+        add_full_buffer_set(t, full_buffer_slot + k * (PAIR_BITS + 12), first_set + 8'(8 + k), full_buffer_pairs);
+
     start_lanes();
     initial_reset();
     configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
@@ -3555,13 +3603,18 @@ module rwv_tb;
     // failed reports behind count-only ones of their partitions
     configure(1'b1, 6, 2342, 10, 32'hFFFF_FFFF);
     wait_until(pair_end[4] + 1000 * 1000);
-    check_behind_count_only(behind_pairs, BEHIND_COUNT_ONLY_LIMIT);
+    check_behind_count_only(behind_pairs, base_latency + BEHIND_COUNT_ONLY_WAIT);
 
     // hresetn cuts a FLIGHT transfer while the pairs close four to five cycles apart
     cut_transfer(cut_start[0], 1, 11);
     configure(1'b1, 6, 2342, 2, 32'hFFFF_FFFF);
     cut_transfer(cut_start[1], 6, 11);
+
+    // three partitions' failed reports, each at a buffer of two count-only reports
+    configure(1'b1, 4, 2342, 10, 32'hFFFF_FFFF);
     wait_until(latest_end_ps() + 1000 * 1000);
+    check_behind_count_only(full_buffer_pairs, base_latency + BEHIND_COUNT_ONLY_WAIT);
+    check_first_candidate(full_buffer_pairs);
     core_cycles(64);
     check_counters(32'hFFFF_FFFF, 0);
 
