@@ -1,10 +1,12 @@
 // Report arbiter for the four partitions.
-// Each report port feeds a two-entry buffer whose ready is registered, so a
-// partition can still send one report per cycle. A failed report is put
-// ahead of a count-only one, so the head is failed whenever the buffer holds
-// a failed report. One buffer head is granted per cycle, failed reports
-// before count-only ones, round robin among the partitions of the same kind.
-// Ages count on in the buffers and the grant register, saturating at 15.
+// Each report port feeds a buffer of three entries, kept with failed reports
+// ahead of count-only ones. rpt_ready is registered and is high while the
+// buffer holds fewer than two reports, so a partition can still send one
+// report per cycle. The third entry takes a failed report that waits at a
+// buffer of two count-only reports: ready is raised for it in the next cycle.
+// One buffer head is granted per cycle, failed reports before count-only
+// ones, round robin among the partitions of the same kind. Ages count on in
+// the buffers and the grant register, saturating at 15.
 module rwv_report_arbiter (
   input  logic            clk,
   // verilator lint_off SYNCASYNCNET
@@ -55,94 +57,102 @@ module rwv_report_arbiter (
   endfunction
 
   // input buffers
-  report_t [3:0]    head;
-  report_t [3:0]    tail;
-  logic [3:0][1:0]  count;
-  logic [3:0]       head_valid;
-  logic [3:0]       head_failed;
-  logic [3:0]       grant_select;
+  report_t [3:0][2:0] entry;
+  logic [3:0][1:0]    count;
+  logic [3:0]         head_valid;
+  logic [3:0]         head_failed;
+  logic [3:0]         grant_select;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head_failed[p] = head[p].flags[rwv_pkg::FLAG_FAILED];
+      head_failed[p] = entry[p][0].flags[rwv_pkg::FLAG_FAILED];
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_buffer
-    report_t   incoming;
-    logic      push;
-    logic      pop;
-    logic      overtake;
-    logic [1:0] count_next;
+    report_t        incoming;
+    logic           incoming_failed;
+    logic           push;
+    logic           pop;
+    report_t [2:0]  kept;
+    logic [1:0]     kept_count;
+    logic [1:0]     kept_failed;
+    logic [1:0]     slot;
+    report_t [2:0]  entry_next;
+    logic [1:0]     count_next;
+    logic           failed_waits;
 
     assign incoming = aged('{set: rpt_set[p], track: rpt_track[p], mismatch: rpt_mismatch[p],
                              flags: rpt_flags[p], age: rpt_age[p]});
+    assign incoming_failed = rpt_flags[p][rwv_pkg::FLAG_FAILED];
     assign push = rpt_valid[p] && rpt_ready[p];
     assign pop = grant_select[p];
-    assign count_next = count[p] + {1'b0, push} - {1'b0, pop};
 
-    // a failed report pushed behind a single count-only one goes ahead of it
-    assign overtake = push && incoming.flags[rwv_pkg::FLAG_FAILED]
-                      && (pop ? count[p] == 2'd2 && !tail[p].flags[rwv_pkg::FLAG_FAILED]
-                              : count[p] == 2'd1 && !head_failed[p]);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        head[p] <= '0;
-        tail[p] <= '0;
-        count[p] <= '0;
-        head_valid[p] <= 1'b0;
-        rpt_ready[p] <= 1'b0;
-      end else begin
-        count[p] <= count_next;
-        head_valid[p] <= (count_next != 2'd0);
-        rpt_ready[p] <= (count_next != 2'd2);
-
-        if (pop) begin
-          head[p] <= aged(tail[p]);
-        end else begin
-          head[p] <= aged(head[p]);
+    // entries left after the pop, aged
+    always_comb begin
+      kept[0] = aged(pop ? entry[p][1] : entry[p][0]);
+      kept[1] = aged(pop ? entry[p][2] : entry[p][1]);
+      kept[2] = aged(entry[p][2]);
+      kept_count = count[p] - {1'b0, pop};
+      kept_failed = 2'd0;
+      for (int k = 0; k < 3; k++) begin
+        if (2'(k) < kept_count && kept[k].flags[rwv_pkg::FLAG_FAILED]) begin
+          kept_failed = kept_failed + 2'd1;
         end
-        tail[p] <= aged(tail[p]);
+      end
+    end
 
-        if (overtake) begin
-          head[p] <= incoming;
-          tail[p] <= pop ? aged(tail[p]) : aged(head[p]);
-        end else if (push) begin
-          if (count[p] == 2'd0 || (count[p] == 2'd1 && pop)) begin
-            head[p] <= incoming;
-          end else begin
-            tail[p] <= incoming;
+    // a failed report goes behind the failed ones, a count-only one last
+    assign slot = incoming_failed ? kept_failed : kept_count;
+
+    always_comb begin
+      entry_next = kept;
+      if (push) begin
+        for (int k = 0; k < 3; k++) begin
+          if (2'(k) == slot) begin
+            entry_next[k] = incoming;
+          end else if (2'(k) > slot) begin
+            entry_next[k] = kept[k - 1];
           end
         end
       end
     end
 
-    // ready is low whenever the buffer could fill
+    assign count_next = kept_count + {1'b0, push};
+
+    // A failed report held at a buffer of two count-only reports is let in
+    // at once, to the third entry, so its wait does not cost a count-only
+    // grant first.
+    assign failed_waits = rpt_valid[p] && !rpt_ready[p] && incoming_failed
+                          && !entry_next[0].flags[rwv_pkg::FLAG_FAILED];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[p] <= '0;
+        count[p] <= '0;
+        head_valid[p] <= 1'b0;
+        rpt_ready[p] <= 1'b0;
+      end else begin
+        entry[p] <= entry_next;
+        count[p] <= count_next;
+        head_valid[p] <= (count_next != 2'd0);
+        rpt_ready[p] <= (count_next < 2'd2) || (count_next == 2'd2 && failed_waits);
+      end
+    end
+
+    // ready is low whenever a report could find no room
     assert property (@(posedge clk) disable iff (!rst_n)
-      count[p] != 2'd2 || !rpt_ready[p]);
+      count[p] != 2'd3 || !rpt_ready[p]);
     assert property (@(posedge clk) disable iff (!rst_n)
-      count[p] != 2'd3);
+      count[p] != 2'd2 || !rpt_ready[p] || !head_failed[p]);
   end
 
-  // Grant. A failed report that waits at a buffer full of count-only reports
-  // has its partition's head go first of all, so that the failed report is
-  // taken in the next cycle. rpt_ready is low exactly while the buffer is
-  // full.
-  logic [3:0] blocked;
+  // grant
   logic [3:0] candidates;
   logic [3:0] after_last;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      blocked[p] = rpt_valid[p] && !rpt_ready[p] && rpt_flags[p][rwv_pkg::FLAG_FAILED] && !head_failed[p];
-    end
-  end
-
-  always_comb begin
-    if (|blocked) begin
-      candidates = blocked;
-    end else if (|(head_valid & head_failed)) begin
+    if (|(head_valid & head_failed)) begin
       candidates = head_valid & head_failed;
     end else begin
       candidates = head_valid;
@@ -165,7 +175,7 @@ module rwv_report_arbiter (
     chosen = '0;
     chosen_group = '0;
     for (int p = 0; p < 4; p++) begin
-      chosen = chosen | ({$bits(report_t){grant_select[p]}} & aged(head[p]));
+      chosen = chosen | ({$bits(report_t){grant_select[p]}} & aged(entry[p][0]));
       chosen_group = chosen_group | ({2{grant_select[p]}} & 2'(p));
     end
   end
@@ -199,10 +209,13 @@ module rwv_report_arbiter (
   assert property (@(posedge clk) disable iff (!rst_n)
     head_valid == {count[3] != 2'd0, count[2] != 2'd0, count[1] != 2'd0, count[0] != 2'd0});
 
-  // a failed report in a buffer is at its head
+  // failed reports ahead of count-only ones
   for (genvar p = 0; p < 4; p++) begin : g_order
-    failed_at_head: assert property (@(posedge clk) disable iff (!rst_n)
-      count[p] != 2'd2 || !tail[p].flags[rwv_pkg::FLAG_FAILED] || head_failed[p]);
+    for (genvar k = 1; k < 3; k++) begin : g_entry
+      failed_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+        2'(k) >= count[p] || !entry[p][k].flags[rwv_pkg::FLAG_FAILED]
+        || entry[p][k - 1].flags[rwv_pkg::FLAG_FAILED]);
+    end
   end
 
 endmodule
