@@ -34,7 +34,7 @@ TOP_SYNTH_INPUTS := $(TOP_RTL_FILES) $(PARTITION_LIB_SLOW) $(TOP_CONFIG) \
 TOP_FLOORPLAN_INPUTS := $(PARTITION_LEF) $(addprefix $(TOP_HOOKS)/,place_macros.tcl place_pins.tcl \
   macro_place_done.tcl place_read_registers.tcl \
   scan_replace.tcl pdn.tcl pdn_release.tcl make_tracks.tcl fastroute.tcl)
-TOP_PLACE_INPUTS := $(PARTITION_LIB_FAST) $(addprefix $(TOP_HOOKS)/,global_place_done.tcl \
+TOP_PLACE_INPUTS := $(PARTITION_LIB_FAST) $(addprefix $(TOP_HOOKS)/,global_place_start.tcl global_place_done.tcl \
   port_buffers.tcl stitch_scan.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing \

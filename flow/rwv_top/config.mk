@@ -77,6 +77,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place_done.tcl
 # Global placement leaves a few cells over the partitions, and the nearest
 # row can be 570 um away from the middle of one.

@@ -99,37 +99,50 @@ report_worst_slack -min
 repair_timing_helper -setup
 
 # Hold repair puts its delay cells on the driver nearest the endpoint that
-# still has setup slack, which on the AHB ports is the port itself: a 0.5 ns
-# hold uncertainty on hclk against a 0 ns minimum input delay. Ahead of the
-# fork that left the delay on the read path too (release_1_2_signoff_1:
-# 1.8 ns of delay cells on ahb_htrans[1] to hrdata, -2.76 ns). The nets of
-# hclk paths with less than ahb_reserve of setup slack are held while hold
-# is repaired, so the delay goes on the short branches after the fork. With
-# the wider gap between the queue banks (place_macros.tcl) no hclk path was
-# that near on release_1_2_signoff_2, and no net was held.
-set ahb_reserve 2.0
-set held_nets {}
-foreach path [find_timing_paths -path_delay max -path_group hclk -sort_by_slack \
-    -slack_max $ahb_reserve -group_path_count 20000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-  if {$path eq "NULL"} {
-    continue
-  }
-  foreach point [get_property $path points] {
-    if {$point eq "NULL"} {
+# still has setup slack, which on an input port is often the port itself:
+# the minimum input delay is 0 ns against a 0.5 ns hold uncertainty on hclk,
+# and in shift against a 0.2 ns margin on the quiet inputs. Ahead of the
+# fork that leaves the delay on the long paths too (release_1_2_signoff_1:
+# 1.8 ns of delay cells on ahb_htrans[1] to hrdata, -2.76 ns;
+# release_1_3_layout_1: 0.67 ns from shift_hold.tcl on req_ready to the
+# queue's count, -0.84 ns after global route). The nets of hclk paths and of
+# clk_core paths from input ports with less than port_reserve of setup
+# slack are held while hold is repaired here and in shift_hold.tcl, which
+# reads their list, so the delay goes on the short branches after the fork.
+proc path_nets {paths} {
+  set nets {}
+  foreach path $paths {
+    if {$path eq "NULL"} {
       continue
     }
-    set pin [get_property $point pin]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && $net ne "NULL"} {
-      lappend held_nets [get_full_name $net]
+    foreach point [get_property $path points] {
+      if {$point eq "NULL"} {
+        continue
+      }
+      set pin [get_property $point pin]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && $net ne "NULL"} {
+        lappend nets [get_full_name $net]
+      }
     }
   }
+  return $nets
 }
-set held_nets [lsort -unique $held_nets]
-puts "hold repair: [llength $held_nets] nets of hclk paths within $ahb_reserve ns of setup held"
+set port_reserve 2.0
+set ahb_nets [path_nets [find_timing_paths -path_delay max -path_group hclk -sort_by_slack \
+  -slack_max $port_reserve -group_path_count 20000 -endpoint_path_count 20 -unique_paths_to_endpoint]]
+set core_port_nets [path_nets [find_timing_paths -path_delay max -from [all_inputs] -path_group clk_core \
+  -sort_by_slack -slack_max $port_reserve -group_path_count 20000 -endpoint_path_count 20 \
+  -unique_paths_to_endpoint]]
+set held_nets [lsort -unique [concat $ahb_nets $core_port_nets]]
+puts "hold repair: [llength [lsort -unique $ahb_nets]] nets of hclk paths and\
+  [llength [lsort -unique $core_port_nets]] of clk_core port paths within $port_reserve ns of setup held"
+set held_file [open $::env(RESULTS_DIR)/4_held_nets.txt w]
+puts $held_file [join $held_nets "\n"]
+close $held_file
 set_dont_touch [get_nets $held_nets]
 repair_timing_helper -hold
 unset_dont_touch [get_nets $held_nets]
@@ -143,6 +156,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing_helper -setup
 detailed_placement
+
 check_placement -verbose
 global_connect
 

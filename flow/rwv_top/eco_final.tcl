@@ -356,22 +356,6 @@ delete_clock [get_clocks eco_scan_clk]
 unset_case_analysis [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_clk]
 
-# Setup, only where sign-off's extraction leaves less than 0.02 ns. Resized
-# cells are unlocked, so that legalisation can make room for them.
-set setup_margin 0.02
-if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
-    foreach inst $locked {
-        if {[lindex [dict get $placement [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
-
-# Hold, on sign-off's extraction of the nets as they stand
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
-detailed_placement
-
 # Driver pins over their slew or load limit on that extraction
 sta::with_output_to_variable violations {
     report_check_types -max_slew -max_capacitance -violators -format end
@@ -397,6 +381,9 @@ foreach line [split $violations "\n"] {
 # then drives the wire. Release 1.2's first top layout read an o21ai_1 at
 # 2.597 ns against 2.507 on a 516 um net to the rewrite queue's flops, a net
 # that repair_net on the placement estimate below had read inside its margin.
+# This comes ahead of the setup repair, which on release_1_3_layout_1 worked
+# around a nand4_1 at 4.44 ns of slew (3.47 ns of delay) on the allocator's
+# search and ended at -0.589 ns.
 set driver_count 0
 set driven_nets {}
 foreach name $repair_nets {
@@ -439,6 +426,23 @@ foreach name $repair_nets {
     incr driver_count
 }
 set repair_nets $driven_nets
+
+# Setup, only where sign-off's extraction leaves less than 0.02 ns. Resized
+# cells are unlocked, so that legalisation can make room for them.
+set setup_margin 0.02
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+    foreach inst $locked {
+        if {[lindex [dict get $placement [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Hold, on sign-off's extraction of the nets as they stand
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+detailed_placement
+
 
 # Queue bank inputs within 15% of the banks' 0.595 ns slew limit get a
 # buffer beside the pin. Route 4 read A_DIN[18] of bank 1 at 0.610 ns on

@@ -31,7 +31,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
 # and these paths have over 14 ns of setup slack in shift, so the margin
 # is wide.
 report_worst_slack -min
+set held_file [open $work/results/4_held_nets.txt]
+set held_nets [get_nets -quiet [split [string trim [read $held_file]] "\n"]]
+close $held_file
+puts "[llength $held_nets] nets of port paths near setup held"
+set_dont_touch $held_nets
 repair_timing -hold -hold_margin 0.2
+unset_dont_touch $held_nets
 
 # slews after the delay cells
 estimate_parasitics -placement
