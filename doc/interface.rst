@@ -584,19 +584,22 @@ allocation.
 Report arbitration
 ------------------
 
-The top takes each partition's reports into a buffer of two entries, so that
-``rpt_ready`` can come from a register and a partition can still send one
-report per cycle. A failed report enters the buffer ahead of a count-only one,
-and only the head of each buffer competes. When a failed report waits at a
-buffer that holds two count-only reports, that buffer's head is granted before
-any other report, so the failed report enters in the next cycle.
-The top counts a report's age on from ``rpt_age`` in four bits,
-saturating at 15, so the deadline of a report that waited more than 15
-cycles in all is later than its set's real commit by the excess. One report is granted per cycle over all four partitions:
-failed reports before count-only ones, round robin among partitions of equal
-kind. The time from ``rpt_valid`` to grant is at most four cycles for a failed
-report when fewer than four failed reports wait, counting one that waits at a
-full buffer as two.
+The top takes each partition's reports into a buffer of three entries, in
+which failed reports stand ahead of count-only ones, and only the head of
+each buffer competes. ``rpt_ready`` comes from a register and is high while
+the buffer holds fewer than two reports, so a partition can still send one
+report per cycle. When a failed report waits at a buffer that holds two
+count-only reports, ``rpt_ready`` rises in the next cycle and the failed
+report takes the third entry, ahead of them. One report is granted per
+cycle over all four partitions: failed reports before count-only ones,
+round robin among partitions of equal kind. The time from ``rpt_valid`` to
+grant is at most four cycles for a failed report when fewer than four
+failed reports wait. The failed reports counted here are the report itself
+and every other one that waits at some time during its wait, since a later
+report of another partition can be granted first in the round robin. The
+top counts a report's age on from ``rpt_age`` in four bits, saturating at
+15, so the deadline of a report that waited more than 15 cycles in all is
+later than its set's real commit by the excess.
 
 Error counters
 --------------

@@ -268,7 +268,7 @@ Top rwv_top
        chain k mod 4
    * - u_report_arbiter
      - rwv_report_arbiter
-     - two-entry buffer per partition, registered rpt_ready, one grant per
+     - three-entry buffer per partition, registered rpt_ready, one grant per
        cycle, failed first, round robin. Ages count on while waiting
    * - u_allocator
      - rwv_allocator

@@ -818,24 +818,10 @@ later. Failed reports arriving at partitions 0, 1 and 2 in the next three
 cycles each win the round robin before it, with at most three waiting at any
 time. A report held at a buffer of two count-only reports loses the same way.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run folder
-     - arbiter
-     - result
-   * - ``build/report_bound_1``
-     - three-entry buffers
-     - ``PASS report_bound: bmc 12 cycles, k-induction at depth 6, grant at
-       the limit covered, in 5 s``. The ``moment`` cover is reached in
-       cycle 6
-   * - ``build/report_bound_base``
-     - two-entry buffers of 1df5f1f
-     - ``bmc`` fails. A failed report in the first cycle after reset finds
-       ``rpt_ready`` low and gets its empty buffer granted (assertion at
-       line 197 in cycle 2, count 3 in cycle 3), and the bound fails in
-       cycle 6. ``prove`` does not elaborate, since the helpers name
-       registers that this arbiter does not have
+On the arbiter in the tree ``run.sh`` ends ``PASS report_bound: bmc 12
+cycles, k-induction at depth 6, grant at the limit covered, in 5 s``, and
+the ``moment`` cover is reached in cycle 6 (run record
+release_1_3_signoff_1).
 
 The reset is taken as synchronous by the tool, so a reset in the middle of
 a run is not covered. Only the arbiter is checked. The order in which a
@@ -1270,20 +1256,20 @@ Results
    * - run folder
      - RTL
      - result
-   * - ``build/so_i32_mended``
+   * - ``build/so_report_bound``
      - release 1.2 with a report arbiter that takes a failed report waiting
        at two count-only reports into a third buffer entry
      - all twelve top runs pass (bench 21 of 21 items, 44 s of runs at a
        load average of about 4). In the arbitration run set 24 gives cycles
        11 and 10, and sets 28 to 39 give cycles 10, 11 and 12 to tracks 20,
        2 and 13 (9, 10 and 11 in sets 28 and 38), all with target b
-   * - ``build/so_i32_base``
+   * - ``build/so_report_bound_base``
      - release 1.2, with the checks of the full buffers
      - arbitration fails with ``set 29 track 20: req_valid in cycle 13
        behind count-only reports, limit 12`` and ``set 29 track 20: target
        set 34, expected b = 33``, and the same for sets 30 to 37 and 39. Set
        24 gives cycles 10 and 11 and passes. The other eleven runs pass
-   * - ``build/dbg``
+   * - ``build/so_report_bound_1_1``
      - release 1.2 with the release 1.1 report arbiter, the arbitration run
        alone from a scratch copy of the bench that does not stop after its
        first error

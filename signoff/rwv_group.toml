@@ -1,5 +1,5 @@
 include = "signoff/rwv_group.limits.toml"
-name = "rwv_group-1.2"
+name = "rwv_group-1.3"
 design = "designs/rwv_group.json"
 
 # The layout is the routed database after the bank input ECO (make group-eco);

@@ -1,5 +1,5 @@
 include = "signoff/rwv_top.limits.toml"
-name = "rwv_top-1.2"
+name = "rwv_top-1.3"
 design = "design.json"
 
 # The partition's views, GDS and sign-off report, the top's synthesis and

@@ -17,8 +17,8 @@ in cycle 6, prepared in cycle 7, allocated and marked in cycle 8, and
      - role
    * - ``rwv_report_arbiter``
      - ``u_report_arbiter``
-     - two-entry buffer per partition, registered ``rpt_ready``, one grant per
-       cycle into the grant register
+     - three-entry buffer per partition, registered ``rpt_ready``, one grant
+       per cycle into the grant register
    * - ``rwv_allocator``
      - ``u_allocator``
      - report and table stages, occupancy table, one row pick and mark per
@@ -296,14 +296,17 @@ at the start of the allocation cycle.
 Arbitration. The arbiter keeps one round-robin pointer, moved past every
 granted partition. While failed reports wait only they are granted, so the
 pointer then rotates among them. Only buffer heads compete. A failed report
-is written ahead of a count-only one, so it never waits behind one in the
-buffer. A failed report on a partition's port while its buffer holds two
-count-only reports makes that head the first choice, and rpt_ready is high
-in the next cycle. This costs one grant of a count-only report ahead of the
-other failed reports, once per blocked failed report. The buffer's
-valid flag is a register of its own, the heads are aged before the grant mux,
-and the pointer is loaded from the grant select directly, which keeps the
-round robin and the grant mux short.
+is written behind the failed reports of its buffer and ahead of every
+count-only one, so it never waits behind a count-only report in the buffer.
+``rpt_ready`` is registered as "fewer than two entries", or exactly two
+count-only entries while a failed report waits on the port. That failed
+report then enters the third entry in the next cycle and is the head one
+cycle later, with no grant spent on the count-only reports, so three such
+buffers at once give three failed heads two cycles after ``rpt_valid``. A
+failed report that waits behind a failed head enters once that head is
+granted. The buffer's valid flag is a register of its own, the heads are
+aged before the grant mux, and the pointer is loaded from the grant select
+directly, which keeps the round robin and the grant mux short.
 
 Request register. ``req_data`` loads whenever the register can take a
 request, valid or not, so that the late valid of a bypassed allocation only
