@@ -44,6 +44,21 @@ rwv_group-1.2,setup_slack_ns,0.19212
 rwv_group-1.2,synth_cells,51417
 rwv_group-1.2,timed_endpoints,31711
 rwv_group-1.2,wire_length_um,3.13715e+06
+rwv_group-1.3,bench_fail_latency_cycles,9
+rwv_group-1.3,bench_rewrite_cycles,1
+rwv_group-1.3,cell_area_um2,917020
+rwv_group-1.3,core_area_um2,2.4762e+06
+rwv_group-1.3,die_area_um2,2.54959e+06
+rwv_group-1.3,excepted_endpoints,346
+rwv_group-1.3,exceptions,15
+rwv_group-1.3,hold_slack_ns,0.050726
+rwv_group-1.3,max_delays_ns,28
+rwv_group-1.3,period_ns,8.333
+rwv_group-1.3,power_mw,50.5914
+rwv_group-1.3,setup_slack_ns,0.19212
+rwv_group-1.3,synth_cells,51417
+rwv_group-1.3,timed_endpoints,31711
+rwv_group-1.3,wire_length_um,3.13715e+06
 rwv_top,bench_drop_burst_idle_cycles,0
 rwv_top,bench_fail_latency_cycles,9
 rwv_top,bench_rewrite_cycles,1
