@@ -748,9 +748,11 @@ Runs of the same build with the release bars ended ``SIGNOFF PASS
 rwv_group: 30 passed`` and ``SIGNOFF PASS rwv_top: 31 passed``; that build
 is release 1.0 (Lavender-RWV release notes).
 
-Release 1.2 is a new layout of the whole design from the RTL in the tree
-(release 1.1's functional changes with five mends; Lavender-RWV release
-notes). Its pins, pin order, outlines and report format are release 1.0's,
+Release 1.2 is a new layout of the whole design from release 1.1's
+functional changes with five mends (Lavender-RWV release notes). Release
+1.3, the RTL in the tree, changes only the top's report buffers and has no
+signed-off top layout yet, so the views and figures below are release
+1.2's. Its pins, pin order, outlines and report format are release 1.0's,
 so the integration figures of this document stay as they are but for the
 scan chains and the clock figures of its views. The partition's four chains
 hold 1,552, 1,552, 1,552 and 1,550 flops, and our scan shift check shifts

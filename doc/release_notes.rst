@@ -1,6 +1,35 @@
 Lavender-RWV release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends the one defect of release 1.2's report arbitration. A
+failed report that waited at a top buffer full of count-only reports entered
+only after that buffer's count-only head had been granted, and such buffers
+were granted first of all, so three of them at once took six grants before
+the last failed report. Its request then left in cycle 13 and named the set
+after s + F. Each buffer now has a third entry. While a failed report waits
+at a buffer of two count-only reports, ``rpt_ready`` rises in the next cycle
+and the report takes the third entry ahead of them, so no count-only grant
+comes first. A failed report is granted at most four cycles after its
+``rpt_valid`` when fewer than four failed reports wait (Lavender-RWV
+interface, "Report arbitration"), and a burst of three leaves by cycle 12
+with targets from s + F. The bound is proved on the arbiter (verification
+document, "Report grant bound"), and the arbitration run's sets 28 to 39
+check it at the ports. Both failed on release 1.2's arbiter. The partition,
+its pins and the report and request formats are unchanged.
+
+The partition is signed off as release 1.3 on release 1.2's layout, which
+its flow rebuilt unchanged: ``SIGNOFF PASS rwv_group-1.3: 29 passed`` with
+``--record`` and ``SIGNOFF PASS rwv_group-1.3: 30 passed`` with the release
+bars (run release_1_3_signoff_1). The top of release 1.3 is not signed off.
+Its two layouts missed setup after their ECO by 0.589 ns and 0.540 ns
+(release_1_3_layout_1 and release_1_3_signoff_1), on ``req_ready`` into the
+rewrite queue's count and on the allocator's search. Sign-off's function
+checks of the 1.3 top pass (bench 21 of 21, coverage 99.59% and 99.07%,
+mutants 27 of 30 and 19 of 20).
+
 Release 1.2
 -----------
 
@@ -17,7 +46,9 @@ release 1.1's functional changes and mends five defects of release 1.1:
   pair's verdict; no dead pair is due in the cycle in which the period
   count restarts.
 * A failed report waits at most one cycle behind a count-only report of its
-  partition, at the partition's report register and in the top's buffer.
+  partition, at the partition's report register and in the top's buffer,
+  when it is the only failed report at a full buffer (release 1.3 mends the
+  case of several).
 * The configuration holding register loads only from a registered flag that
   hresetn clears.
 

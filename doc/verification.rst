@@ -904,6 +904,15 @@ was set aside.
      - 20 of 20
      - ``--only mutants`` run ``mutants_1_1`` (runs/release_1_1_mutants.rst)
        on the 1.1 bench with the cases below
+   * - rwv_top, release 1.3
+     - 27 of 30
+     - 19 of 20
+     - ``--only lock,design,bench,coverage,mutants`` on the 1.3 RTL and
+       bench (release_1_3_signoff_1)
+   * - rwv_group, release 1.3
+     - 26 of 30
+     - 19 of 20
+     - sign-off of rwv_group-1.3 with ``--record`` (release_1_3_signoff_1)
 
 Release 1.1's RTL changes the draw. The first 1.1 bench caught 24 of 30,
 two short of the bar. Four of the six survivors are release 1.0's, read

@@ -388,3 +388,21 @@ did not produce the figure.
      - -
      - -
      - -
+   * - release_1_3_layout_1
+     - rwv_top, release 1.3
+     - first top layout of the three-entry report buffers; five clock tree tries (port paths held in hold repair, a GRT-0183 crash in global route's antenna repair until shift hold kept off the port nets); ECO
+     - -0.763 after global route, -0.589 after the ECO's setup repair
+     - -21.7 after global route
+     - +0.05 (estimate)
+     - 0
+     - -
+     - -
+   * - release_1_3_signoff_1
+     - both levels, release 1.3
+     - top laid out again with raised port budgets in global placement and the ECO's slew buffers ahead of its setup repair; SIGNOFF PASS rwv_group-1.3 (29 passed, --record; 30 with --release); top function checks pass (mutants 27 of 30); the top misses setup
+     - +0.192 partition; -0.540 top (our STA on sign-off's extraction of the ECO's layout)
+     - -6.4 top after global route
+     - +0.051 partition
+     - 0
+     - -
+     - -

@@ -17,39 +17,40 @@ edge, the top logic and the two queue banks in the north strip.
 
 ## Status
 
-Release 1.2 is the design in this tree, laid out anew by the flow from its
-RTL. The RTL holds release 1.1's functional changes (every pair echoed since
-the last core reset gets exactly one verdict, and STATUS.CONFIG_BUSY reads 1
-in every cycle in which CORE_RESET does) and five mends of release 1.1:
+Release 1.3 is the RTL in this tree. It is release 1.2 with one mend of the
+report arbitration at the top: each partition's report buffer has a third
+entry, and a failed report that waits at a buffer of two count-only reports
+is let in there in the next cycle, ahead of them, so no count-only grant
+comes first. A failed report is granted at most four cycles after its
+`rpt_valid` when fewer than four failed reports wait (Lavender-RWV
+interface, "Report arbitration"), so a burst of up to three failed pairs
+leaves by cycle 12 with targets from s + F. The bound is proved on the
+arbiter (`tests/formal/report_bound`, part of `make test`) and checked at the
+ports by the arbitration run's sets 28 to 39; both failed on release 1.2's
+arbiter (run record release_1_3_signoff_1).
 
-- a slot that holds a live booking is no longer given to a second rewrite,
-  and rows age out after 24 set times
-- a missed pair's first candidate set is s + 3 + F (at least s + 5), a set
-  still to be committed when its request leaves
-- a time-out one cycle before the pair period ends keeps the truncated
-  pair's verdict
-- a failed report waits at most one cycle behind a count-only report of its
-  partition
-- the configuration holding register loads only from a registered flag
-  that hresetn clears
+The partition is signed off as release 1.3 on the layout of release 1.2,
+which its flow rebuilt unchanged: `SIGNOFF PASS rwv_group-1.3: 29 passed`
+with `--record` and `SIGNOFF PASS rwv_group-1.3: 30 passed` with the release
+bars (release_1_3_signoff_1). Sign-off's function checks of the 1.3 top pass:
+bench 21 of 21, coverage, and mutants 27 of 30 and 19 of 20
+(release_1_3_signoff_1).
 
-The rules are in the interface document ("Allocation", "Latency",
-"Verdicts", "Report arbitration") and the bench cases in the verification
-document. Each case failed on release 1.1's RTL and passes on this one.
+The top of release 1.3 is not signed off. Two layouts were run
+(release_1_3_layout_1 and release_1_3_signoff_1), and both miss setup after
+their ECO: by 0.589 ns in the first ECO's own repair on sign-off's
+extraction, and by 0.540 ns in our STA of the second one's layout on
+sign-off's extraction, on `req_ready` into the rewrite queue's count (and on
+the allocator's search in the first).
+The flow gained three fixes on the way (hold repair in shift keeps off the
+port paths near setup, global placement weighs the clk_core port paths
+with the tree's cost, and the ECO buffers slew violators before its setup
+repair), and the placement of the queue's count far from its head logic
+remains. The last signed-off top is release 1.2's layout of the earlier RTL
+(release_1_2_signoff_2), whose figures the tables below give for the top.
 
-Release 1.2 is signed off at both levels: `SIGNOFF PASS rwv_group-1.2:
-29 passed` and `SIGNOFF PASS rwv_top-1.2: 30 passed` with `--record`,
-and with the release bars `SIGNOFF PASS rwv_group-1.2: 30 passed` and
-`SIGNOFF PASS rwv_top-1.2: 31 passed` (run release_1_2_signoff_2). The partition's layout comes from
-an empty `build/` at commit 646443e (release_1_2_signoff_1). The top was
-laid out again from its floorplan at commit 69fe999, with the queue banks
-960 um apart in place of 480 um, since the hold delay cells of the AHB
-ports filled the rows under the north pins and the AHB read path missed
-setup by 2.758 ns. Its last ECO ran with flow/rwv_top/eco_final.tcl as at
-commit df0601d, where the top's sign-off with `--record` was run; the flow
-and RTL have not changed since.
-
-The project's own checks pass on both levels' final layouts: X check, scan
+On release 1.2's layouts (release_1_2_signoff_2) the project's own checks
+pass on both levels: X check, scan
 shift (16 chains, 28,858 scan flops at the top), the lane report at both
 corners, flat timing in functional mode and in test capture, and the flow's
 floorplan and scan target checks. Test capture passes with little to
@@ -57,12 +58,12 @@ spare: +0.012 ns of hold at the slow corner and +0.005 ns at the fast
 corner, where each partition's window between its FIFO entries into the
 framers and its read pointer synchronizers is about 0.07 ns wide. The kit's
 extra DRC rule decks pass on the partition. On the top their run (`make
-extra-decks-top`) had no verdict when this commit was made: five of its six
-decks had ended with no error in their own logs, and the sixth was still
-running after 2 h. `make handoff`
-wrote the hand-off views of both levels from these layouts, and `make
-handoff-readback` read them back: `readback: 21 passed, 0 failed`.
-signoff/pending is empty.
+extra-decks-top`) had no verdict: five of its six decks had ended with no
+error in their own logs, and the sixth was still running after 2 h. `make
+handoff` wrote the hand-off views of both levels from those layouts, and
+`make handoff-readback` read them back: `readback: 21 passed, 0 failed`. On
+the partition's 1.3 sign-off run its own checks pass again (X check, scan
+shift of 4 chains, lane report). signoff/pending is empty.
 
 The outlines, which the specification's limits hold as area goals, are
 release 1.0's:
@@ -95,26 +96,29 @@ release 1.0's:
 | line and branch coverage | 90% | partition 99.86% and 99.26%, top 99.59% and 98.89% | release_1_2_signoff_2 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 | release_1_2_signoff_2 |
 
-What stays open in release 1.2:
+What stays open:
 
-- the allocation run's take-over on row 9, which catches sign-off's
-  surviving mutant 7 on the top (shown on sign-off's mutant bench rebuilt
-  with it), came after release_1_2_signoff_2: sign-off's bench on the RTL
-  passes with it (21 of 21) and a CI run of sign-off's mutants check
-  caught 27 of 30 on the top with it (ci_trial_4), but the mutant,
-  coverage and release figures in the table come from the bench before it
+- the top of release 1.3 is not signed off: its two layouts miss setup by
+  0.589 ns and 0.540 ns after their ECO (release_1_3_layout_1,
+  release_1_3_signoff_1), and the top figures in the table are release
+  1.2's, whose RTL has the two-entry report buffers
+- the partition's figures in the table are release 1.2's run; release
+  1.3's sign-off of the same layout read the same setup, hold, power, IR,
+  coverage and mutant figures (release_1_3_signoff_1)
 - test capture holds only +0.005 ns (fast) and +0.012 ns (slow) in our flat
-  timing: the partition's window between its FIFO entries into the framers
-  and its read pointer synchronizers is about 0.07 ns wide at the fast
-  corner, and the top's ECO sets each scan clock leg inside it
+  timing on release 1.2's layouts: the partition's window between its FIFO
+  entries into the framers and its read pointer synchronizers is about
+  0.07 ns wide at the fast corner, and the top's ECO sets each scan clock
+  leg inside it
 - DRC density is not checked, and the top's extra DRC decks have no
-  sign-off verdict on this layout
-- no rebuild of the final commit from an empty `build/` was run: the top's
-  stages from the floorplan on ran again in the build of
-  release_1_2_signoff_1, whose synthesis and partition stages read up to
-  date
-- the bench's runs take 58 s on the top, over the 40 s that the sign-off
-  command asks for, which makes gate-level runs and mutants slow
+  sign-off verdict
+- no rebuild of the final commit from an empty `build/` was run
+- the bench's runs take 44 s to 58 s on the top (release_1_3_signoff_1), over
+  the 40 s that the sign-off command asks for, which makes gate-level runs
+  and mutants slow
+- sign-off's surviving mutants 9, 11 and 12 (never-reset state and a read
+  arbiter term, analysed as not observable at the ports) and 106 (a
+  framer's decision flag) on the top
 
 FIFO_DEPTH is 8. Figures in this table come from the runs named, made from
 the commits that carry their run records.
@@ -141,14 +145,20 @@ they stand in eco/, flow/release_1_1, flow/release_1_1*.mk and signoff/
 and `SIGNOFF PASS rwv_top-1.1: 31 passed`, and with the release bars 31 and
 32 passed (runs release_1_1_signoff_4 and release_1_1_signoff_5).
 Release 1.2 replaces its layouts with a new layout run of the same
-functional changes and the five mends. The release notes give what each
-release holds.
+functional changes and five mends (a slot with a live booking is not given
+twice, a missed pair's first candidate set, a time-out one cycle before the
+pair period ends, a single failed report behind count-only reports, and the
+configuration holding register's load). It is signed off at both levels:
+`SIGNOFF PASS rwv_group-1.2: 29 passed` and `SIGNOFF PASS rwv_top-1.2: 30
+passed` with `--record`, and 30 and 31 passed with the release bars
+(release_1_2_signoff_2). Its top layout ran with flow/rwv_top/eco_final.tcl
+as at commit df0601d. The release notes give what each release holds.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage` on both levels and `--only mutants` at the top (whose RTL holds the partition's), the formal proof of the report arbiter's grant bound (`tests/formal/report_bound/run.sh`), the partition's flow through placement with its stop checks and target check, and `signoff run --early` on both levels |
 | `make signoff` | every level from synthesis to GDS, `signoff run --record` on each (figures into runs/signoff.csv) and the project's own checks (X check, scan shift, lane report, flat timing in `func` and in test capture); the partition's sign-off (`-j 9`) runs beside the top's flow (six threads), and each stage's wall time goes to `build/*/stage_times.log`. Release 1.0's took 2 h 41 min from an empty `build/` (make_signoff_1); release 1.2's layouts took 2 h 34 min beside other work (release_1_2_signoff_1) |
 | `signoff run signoff/NAME.toml --release --out build/NAME/signoff_release` | after `make signoff`, a level's run with the release bars, which compares its figures with runs/signoff.csv |
 | `make top-route-picture` | the routed top's picture, `build/rwv_top/reports/layout_routed.png` |
@@ -179,7 +189,8 @@ Required tools: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts at `$FLOW_HOME`, the
 IHP SG13G2 kit at `$PDK_ROOT` (cells and the SRAM views in
 `$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram`), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`. `.ci/run`
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys with yices-smt2 for the
+formal proof, and rumur for `make model`. `.ci/run`
 installs the Debian packages the scripts use and checks that the rest is
 present. `build/` may be a link to a folder outside the checkout.
 
