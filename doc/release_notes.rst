@@ -26,7 +26,9 @@ its flow rebuilt unchanged: ``SIGNOFF PASS rwv_group-1.3: 29 passed`` with
 bars (run release_1_3_signoff_1). The top of release 1.3 is not signed off.
 Its two layouts missed setup after their ECO by 0.589 ns and 0.540 ns
 (release_1_3_layout_1 and release_1_3_signoff_1), on ``req_ready`` into the
-rewrite queue's count and on the allocator's search. Sign-off's function
+rewrite queue's count and on the allocator's search. Sign-off's size check
+fails too: 30,942 cells against the specification's 30,000 (release 1.2:
+29,686), since the third entries add about 1,250 cells. Sign-off's function
 checks of the 1.3 top pass (bench 21 of 21, coverage 99.59% and 99.07%,
 mutants 27 of 30 and 19 of 20).
 

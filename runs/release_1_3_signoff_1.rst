@@ -6,8 +6,8 @@ with the flow of commit b117571: ``make top-eco NUM_CORES=8`` from synthesis
 in the build of release_1_3_layout_1, the partition's sign-off with
 ``--record`` and with the release bars, sign-off's function checks of the
 top, and the formal proof of the report grant bound. The top's sign-off on
-this layout was started after it was known to miss setup, to see what else
-it finds; its result is in the section at the end.
+this layout was run after it was known to miss setup, to see what else it
+finds (section at the end).
 
 .. image:: release_1_3_signoff_1.png
 
@@ -143,6 +143,30 @@ head logic that decides a removal at x = 4,990 um, as on the first layout:
 the raised port budgets moved it 90 um. What remains open is that placement,
 and the count's early clock (4.161 ns under the early derate against the
 port side's 4.540 ns).
+
+Top sign-off
+------------
+
+``signoff run signoff/rwv_top.toml --out build/rwv_top/signoff -j 12``,
+without ``--record``, since the layout was known to miss setup:
+
+::
+
+   FAIL  size         1 of 2 items passed
+           fail cells: 30942 cells (at most 30000), buffers and ties aside; 20000 planned
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst scan_lockup_12/Q 307.6 fF (at most 300)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.53995 ns (at least 0), req_ready to u_rewrite_queue.held[4]$_DFFE_PN0P_/D; 16 of 8624 endpoints miss, by 3.744 ns in all
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for rwv_top-1.3: run once with --record, and commit it
+   SIGNOFF FAIL rwv_top-1.3 (not signed off): 27 passed; failed: size, slack, electrical, record; not applicable: frozen, rebuilt, faults
+
+Hold, DRC, LVS, IR, power, gate simulation and the rest pass. The size
+check counts 30,942 top cells against release 1.2's 29,686 (release
+1.2's run with the release bars), so the third entries and their insertion
+muxes cost about 1,250 cells and the top had 314 cells of room. The lockup
+latch's load is 2.5% over its limit.
 
 Not run: the project's own checks on the top, the release bars on the top,
 the extra DRC decks.

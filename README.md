@@ -42,6 +42,11 @@ their ECO: by 0.589 ns in the first ECO's own repair on sign-off's
 extraction, and by 0.540 ns in our STA of the second one's layout on
 sign-off's extraction, on `req_ready` into the rewrite queue's count (and on
 the allocator's search in the first).
+Sign-off's size check fails on the 1.3 top as well: 30,942 cells against
+the specification's 30,000, buffers and ties aside (release 1.2: 29,686),
+because the third entries and their insertion muxes add about 1,250 cells.
+A form of the mend that fits in the 314 cells that release 1.2 left under
+the limit is needed before the top can be signed off.
 The flow gained three fixes on the way (hold repair in shift keeps off the
 port paths near setup, global placement weighs the clk_core port paths
 with the tree's cost, and the ECO buffers slew violators before its setup
@@ -102,6 +107,10 @@ What stays open:
   0.589 ns and 0.540 ns after their ECO (release_1_3_layout_1,
   release_1_3_signoff_1), and the top figures in the table are release
   1.2's, whose RTL has the two-entry report buffers
+- the 1.3 top has 30,942 cells in sign-off's size check, over the
+  specification's 30,000 (release_1_3_signoff_1)
+- on release_1_3_signoff_1's top, sign-off also finds `scan_lockup_12/Q`
+  at 307.6 fF against its 300 fF limit
 - the partition's figures in the table are release 1.2's run; release
   1.3's sign-off of the same layout read the same setup, hold, power, IR,
   coverage and mutant figures (release_1_3_signoff_1)
