@@ -406,3 +406,12 @@ did not produce the figure.
      - 0
      - -
      - -
+   * - ci_trial_5
+     - CI
+     - .ci/run on a fresh clone of 58acfe8 with an empty HOME and NUM_CORES=3: 7 passed, 0 failed, about 51 min; top mutants 27 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
