@@ -83,9 +83,21 @@ module rwv_error_counters (
   logic [15:0] track_fail;
   logic [15:0] track_mismatch;
 
+  logic [15:0] read_fail;
+  logic [15:0] read_mismatch;
+
+  always_comb begin
+    read_fail = '0;
+    read_mismatch = '0;
+    for (int t = 0; t < TRACKS; t++) begin
+      read_fail = read_fail | ({16{report_track == 5'(t)}} & fail_count[t]);
+      read_mismatch = read_mismatch | ({16{report_track == 5'(t)}} & mismatch_count[t]);
+    end
+  end
+
   assign forward = stage_valid && stage_track == report_track;
-  assign track_fail = forward ? fail_next : fail_count[report_track];
-  assign track_mismatch = forward ? mismatch_next : mismatch_count[report_track];
+  assign track_fail = forward ? fail_next : read_fail;
+  assign track_mismatch = forward ? mismatch_next : read_mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,12 +1,13 @@
 // Report arbiter for the four partitions.
-// Each report port feeds a buffer of three entries, kept with failed reports
-// ahead of count-only ones. rpt_ready is registered and is high while the
-// buffer holds fewer than two reports, so a partition can still send one
-// report per cycle. The third entry takes a failed report that waits at a
-// buffer of two count-only reports: ready is raised for it in the next cycle.
+// Each report port feeds two buffers of two entries, one for failed reports
+// and one for count-only reports, so a failed report never stands behind a
+// count-only one. rpt_ready is registered and is high while both buffers have
+// room, and also while a failed report waits and the failed buffer has room.
 // One buffer head is granted per cycle, failed reports before count-only
-// ones, round robin among the partitions of the same kind. Ages count on in
-// the buffers and the grant register, saturating at 15.
+// ones, round robin among the partitions of the same kind. A count-only
+// report keeps only its track and mismatch count, which is all that the error
+// counters take from it. Ages count on in the failed buffers and the grant
+// register, saturating at 15.
 module rwv_report_arbiter (
   input  logic            clk,
   // verilator lint_off SYNCASYNCNET
@@ -32,16 +33,22 @@ module rwv_report_arbiter (
   output logic [3:0]      grant_age
 );
 
+  // A failed report's flags leave out FLAG_FAILED, the top bit.
   typedef struct packed {
     logic [7:0] set;
     logic [2:0] track;
     logic [8:0] mismatch;
-    logic [5:0] flags;
+    logic [4:0] flags;
     logic [3:0] age;
-  } report_t;
+  } failed_t;
 
-  function automatic report_t aged(input report_t entry);
-    report_t result;
+  typedef struct packed {
+    logic [2:0] track;
+    logic [8:0] mismatch;
+  } count_t;
+
+  function automatic failed_t aged(input failed_t entry);
+    failed_t result;
     result = entry;
     if (entry.age != 4'd15) begin
       result.age = entry.age + 4'd1;
@@ -57,107 +64,102 @@ module rwv_report_arbiter (
   endfunction
 
   // input buffers
-  report_t [3:0][2:0] entry;
-  logic [3:0][1:0]    count;
-  logic [3:0]         head_valid;
-  logic [3:0]         head_failed;
+  failed_t [3:0][1:0] failed_entry;
+  count_t [3:0][1:0]  count_entry;
+  logic [3:0][1:0]    failed_count;
+  logic [3:0][1:0]    count_count;
+  logic [3:0]         failed_valid;
+  logic [3:0]         count_valid;
+  logic               grant_failed;
   logic [3:0]         grant_select;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      head_failed[p] = entry[p][0].flags[rwv_pkg::FLAG_FAILED];
-    end
-  end
-
   for (genvar p = 0; p < 4; p++) begin : g_buffer
-    report_t        incoming;
-    logic           incoming_failed;
-    logic           push;
-    logic           pop;
-    report_t [2:0]  kept;
-    logic [1:0]     kept_count;
-    logic [1:0]     kept_failed;
-    logic [1:0]     slot;
-    report_t [2:0]  entry_next;
-    logic [1:0]     count_next;
-    logic           failed_waits;
+    logic          incoming_failed;
+    logic          push_failed;
+    logic          push_count;
+    logic          pop_failed;
+    logic          pop_count;
+    failed_t [1:0] failed_kept;
+    logic [1:0]    failed_kept_count;
+    logic [1:0]    failed_count_next;
+    count_t [1:0]  count_kept;
+    logic [1:0]    count_kept_count;
+    logic [1:0]    count_count_next;
+    failed_t       failed_incoming;
+    count_t        count_incoming;
+    logic          failed_waits;
 
-    assign incoming = aged('{set: rpt_set[p], track: rpt_track[p], mismatch: rpt_mismatch[p],
-                             flags: rpt_flags[p], age: rpt_age[p]});
     assign incoming_failed = rpt_flags[p][rwv_pkg::FLAG_FAILED];
-    assign push = rpt_valid[p] && rpt_ready[p];
-    assign pop = grant_select[p];
+    assign failed_incoming = aged('{set: rpt_set[p], track: rpt_track[p], mismatch: rpt_mismatch[p],
+                                    flags: rpt_flags[p][4:0], age: rpt_age[p]});
+    assign count_incoming = '{track: rpt_track[p], mismatch: rpt_mismatch[p]};
+    assign push_failed = rpt_valid[p] && rpt_ready[p] && incoming_failed;
+    assign push_count = rpt_valid[p] && rpt_ready[p] && !incoming_failed;
+    assign pop_failed = grant_select[p] && grant_failed;
+    assign pop_count = grant_select[p] && !grant_failed;
 
-    // entries left after the pop, aged
-    always_comb begin
-      kept[0] = aged(pop ? entry[p][1] : entry[p][0]);
-      kept[1] = aged(pop ? entry[p][2] : entry[p][1]);
-      kept[2] = aged(entry[p][2]);
-      kept_count = count[p] - {1'b0, pop};
-      kept_failed = 2'd0;
-      for (int k = 0; k < 3; k++) begin
-        if (2'(k) < kept_count && kept[k].flags[rwv_pkg::FLAG_FAILED]) begin
-          kept_failed = kept_failed + 2'd1;
-        end
-      end
-    end
+    // failed buffer, aged
+    assign failed_kept[0] = aged(pop_failed ? failed_entry[p][1] : failed_entry[p][0]);
+    assign failed_kept[1] = aged(failed_entry[p][1]);
+    assign failed_kept_count = failed_count[p] - {1'b0, pop_failed};
+    assign failed_count_next = failed_kept_count + {1'b0, push_failed};
 
-    // a failed report goes behind the failed ones, a count-only one last
-    assign slot = incoming_failed ? kept_failed : kept_count;
+    // count-only buffer
+    assign count_kept[0] = pop_count ? count_entry[p][1] : count_entry[p][0];
+    assign count_kept[1] = count_entry[p][1];
+    assign count_kept_count = count_count[p] - {1'b0, pop_count};
+    assign count_count_next = count_kept_count + {1'b0, push_count};
 
-    always_comb begin
-      entry_next = kept;
-      if (push) begin
-        for (int k = 0; k < 3; k++) begin
-          if (2'(k) == slot) begin
-            entry_next[k] = incoming;
-          end else if (2'(k) > slot) begin
-            entry_next[k] = kept[k - 1];
-          end
-        end
-      end
-    end
-
-    assign count_next = kept_count + {1'b0, push};
-
-    // A failed report held at a buffer of two count-only reports is let in
-    // at once, to the third entry, so its wait does not cost a count-only
-    // grant first.
-    assign failed_waits = rpt_valid[p] && !rpt_ready[p] && incoming_failed
-                          && !entry_next[0].flags[rwv_pkg::FLAG_FAILED];
+    // A failed report held by rpt_ready low stays on the port, so it can be
+    // let in as soon as the failed buffer has room.
+    assign failed_waits = rpt_valid[p] && !rpt_ready[p] && incoming_failed;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry[p] <= '0;
-        count[p] <= '0;
-        head_valid[p] <= 1'b0;
+        failed_entry[p] <= '0;
+        count_entry[p] <= '0;
+        failed_count[p] <= '0;
+        count_count[p] <= '0;
+        failed_valid[p] <= 1'b0;
+        count_valid[p] <= 1'b0;
         rpt_ready[p] <= 1'b0;
       end else begin
-        entry[p] <= entry_next;
-        count[p] <= count_next;
-        head_valid[p] <= (count_next != 2'd0);
-        rpt_ready[p] <= (count_next < 2'd2) || (count_next == 2'd2 && failed_waits);
+        for (int k = 0; k < 2; k++) begin
+          if (push_failed && failed_kept_count == 2'(k)) begin
+            failed_entry[p][k] <= failed_incoming;
+          end else begin
+            failed_entry[p][k] <= failed_kept[k];
+          end
+          if (push_count && count_kept_count == 2'(k)) begin
+            count_entry[p][k] <= count_incoming;
+          end else begin
+            count_entry[p][k] <= count_kept[k];
+          end
+        end
+        failed_count[p] <= failed_count_next;
+        count_count[p] <= count_count_next;
+        failed_valid[p] <= (failed_count_next != 2'd0);
+        count_valid[p] <= (count_count_next != 2'd0);
+        rpt_ready[p] <= (failed_count_next != 2'd2)
+                        && (count_count_next != 2'd2 || failed_waits);
       end
     end
 
     // ready is low whenever a report could find no room
     assert property (@(posedge clk) disable iff (!rst_n)
-      count[p] != 2'd3 || !rpt_ready[p]);
+      failed_count[p] != 2'd2 || !rpt_ready[p]);
     assert property (@(posedge clk) disable iff (!rst_n)
-      count[p] != 2'd2 || !rpt_ready[p] || !head_failed[p]);
+      count_count[p] != 2'd2 || !rpt_ready[p] || !rpt_valid[p] || incoming_failed);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      failed_count[p] != 2'd3 && count_count[p] != 2'd3);
   end
 
   // grant
   logic [3:0] candidates;
   logic [3:0] after_last;
 
-  always_comb begin
-    if (|(head_valid & head_failed)) begin
-      candidates = head_valid & head_failed;
-    end else begin
-      candidates = head_valid;
-    end
-  end
+  assign grant_failed = |failed_valid;
+  assign candidates = grant_failed ? failed_valid : count_valid;
 
   always_comb begin
     if (|(candidates & after_last)) begin
@@ -168,14 +170,17 @@ module rwv_report_arbiter (
   end
 
   // The heads are aged before the grant mux, beside the round robin
-  report_t    chosen;
+  failed_t    chosen_failed;
+  count_t     chosen_count;
   logic [1:0] chosen_group;
 
   always_comb begin
-    chosen = '0;
+    chosen_failed = '0;
+    chosen_count = '0;
     chosen_group = '0;
     for (int p = 0; p < 4; p++) begin
-      chosen = chosen | ({$bits(report_t){grant_select[p]}} & aged(entry[p][0]));
+      chosen_failed = chosen_failed | ({$bits(failed_t){grant_select[p]}} & aged(failed_entry[p][0]));
+      chosen_count = chosen_count | ({$bits(count_t){grant_select[p]}} & count_entry[p][0]);
       chosen_group = chosen_group | ({2{grant_select[p]}} & 2'(p));
     end
   end
@@ -192,12 +197,18 @@ module rwv_report_arbiter (
     end else begin
       grant_valid <= |grant_select;
       if (|grant_select) begin
-        grant_set <= chosen.set;
-        grant_track <= {chosen_group, chosen.track};
-        grant_mismatch <= chosen.mismatch;
-        grant_flags <= chosen.flags;
-        grant_age <= chosen.age;
         after_last <= {|grant_select[2:0], |grant_select[1:0], grant_select[0], 1'b0};
+      end
+      if (|grant_select && grant_failed) begin
+        grant_set <= chosen_failed.set;
+        grant_track <= {chosen_group, chosen_failed.track};
+        grant_mismatch <= chosen_failed.mismatch;
+        grant_flags <= {1'b1, chosen_failed.flags};
+        grant_age <= chosen_failed.age;
+      end else if (|grant_select) begin
+        grant_track <= {chosen_group, chosen_count.track};
+        grant_mismatch <= chosen_count.mismatch;
+        grant_flags <= '0;
       end
     end
   end
@@ -205,17 +216,12 @@ module rwv_report_arbiter (
   assert property (@(posedge clk) disable iff (!rst_n)
     (grant_select & (grant_select - 4'd1)) == 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n)
-    (grant_select & ~head_valid) == 4'd0);
+    (grant_select & ~candidates) == 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid == {count[3] != 2'd0, count[2] != 2'd0, count[1] != 2'd0, count[0] != 2'd0});
-
-  // failed reports ahead of count-only ones
-  for (genvar p = 0; p < 4; p++) begin : g_order
-    for (genvar k = 1; k < 3; k++) begin : g_entry
-      failed_ahead: assert property (@(posedge clk) disable iff (!rst_n)
-        2'(k) >= count[p] || !entry[p][k].flags[rwv_pkg::FLAG_FAILED]
-        || entry[p][k - 1].flags[rwv_pkg::FLAG_FAILED]);
-    end
-  end
+    failed_valid == {failed_count[3] != 2'd0, failed_count[2] != 2'd0,
+                     failed_count[1] != 2'd0, failed_count[0] != 2'd0});
+  assert property (@(posedge clk) disable iff (!rst_n)
+    count_valid == {count_count[3] != 2'd0, count_count[2] != 2'd0,
+                    count_count[1] != 2'd0, count_count[0] != 2'd0});
 
 endmodule

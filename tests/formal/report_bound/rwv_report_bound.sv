@@ -219,13 +219,12 @@ module rwv_report_bound #(
     buffered = '0;
     buffered_same = '0;
     for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < 3; k++) begin
-        if (2'(k) < u_arbiter.count[p] && u_arbiter.entry[p][k].flags[FAILED]) begin
-          buffered = buffered + 5'd1;
-          if (2'(p) == watch_partition && u_arbiter.entry[p][k].set == watch_set
-              && u_arbiter.entry[p][k].track == watch_track) begin
-            buffered_same = buffered_same + 3'd1;
-          end
+      buffered = buffered + 5'(u_arbiter.failed_count[p]);
+      for (int k = 0; k < 2; k++) begin
+        if (2'(k) < u_arbiter.failed_count[p] && 2'(p) == watch_partition
+            && u_arbiter.failed_entry[p][k].set == watch_set
+            && u_arbiter.failed_entry[p][k].track == watch_track) begin
+          buffered_same = buffered_same + 3'd1;
         end
       end
     end
@@ -240,11 +239,7 @@ module rwv_report_bound #(
         overlap_covers: assert (waiting - ones(arrival) <= overlap);
       end
       for (int p = 0; p < 4; p++) begin
-        if (u_arbiter.count[p] == 2'd3) begin
-          assert (u_arbiter.entry[p][0].flags[FAILED]
-                  && !u_arbiter.entry[p][1].flags[FAILED]
-                  && !u_arbiter.entry[p][2].flags[FAILED]);
-        end
+        assert (u_arbiter.failed_count[p] <= 2'd2 && u_arbiter.count_count[p] <= 2'd2);
       end
     end
   end
