@@ -584,17 +584,17 @@ allocation.
 Report arbitration
 ------------------
 
-The top takes each partition's reports into a buffer of three entries, in
-which failed reports stand ahead of count-only ones, and only the head of
-each buffer competes. ``rpt_ready`` comes from a register and is high while
-the buffer holds fewer than two reports, so a partition can still send one
-report per cycle. When a failed report waits at a buffer that holds two
-count-only reports, ``rpt_ready`` rises in the next cycle and the failed
-report takes the third entry, ahead of them. One report is granted per
-cycle over all four partitions: failed reports before count-only ones,
-round robin among partitions of equal kind. The time from ``rpt_valid`` to
-grant is at most four cycles for a failed report when fewer than four
-failed reports wait. The failed reports counted here are the report itself
+The top takes each partition's reports into two buffers of two entries,
+one for failed reports and one for count-only reports, and only the head of
+each buffer competes. A failed report therefore never waits behind a
+count-only one. ``rpt_ready`` comes from a register and is high while both
+buffers have room, so a partition can still send one report per cycle.
+When a failed report waits on the port, ``rpt_ready`` rises in the next
+cycle as soon as the failed buffer has room, whatever the count-only buffer
+holds. One report is granted per cycle over all four partitions: failed
+reports before count-only ones, round robin among partitions of equal kind.
+The time from ``rpt_valid`` to grant is at most four cycles for a failed
+report when fewer than four failed reports wait. The failed reports counted here are the report itself
 and every other one that waits at some time during its wait, since a later
 report of another partition can be granted first in the round robin. The
 top counts a report's age on from ``rpt_age`` in four bits, saturating at

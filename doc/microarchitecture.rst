@@ -268,8 +268,9 @@ Top rwv_top
        chain k mod 4
    * - u_report_arbiter
      - rwv_report_arbiter
-     - three-entry buffer per partition, registered rpt_ready, one grant per
-       cycle, failed first, round robin. Ages count on while waiting
+     - failed and count-only buffers of two entries per partition, registered
+       rpt_ready, one grant per cycle, failed first, round robin. Ages of
+       failed reports count on while waiting
    * - u_allocator
      - rwv_allocator
      - occupancy table and one-cycle search and mark

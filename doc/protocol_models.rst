@@ -377,12 +377,12 @@ What the models leave out
 * Configuration changes while running. TRACK_ENABLE and FLIGHT are fixed from
   reset, and the message model tries every mask.
 * Resets in the middle of traffic.
-* The third entry of the top's report buffers and the early ``rpt_ready``
-  for a failed report held behind two count-only reports. Both models keep
-  two entries in arrival order, and the allocation model has no count-only
-  reports, so the third entry would never fill there. The grant bound is
-  proved on the arbiter itself (verification document, "Report grant
-  bound").
+* The split of each partition's report buffer at the top into a failed and
+  a count-only buffer, and the early ``rpt_ready`` for a failed report that
+  waits on the port. Both models keep one buffer of two entries in arrival
+  order, and the allocation model has no count-only reports. The grant
+  bound is proved on the arbiter itself (verification document, "Report
+  grant bound").
 * The message model grants every report within the set time in which its
   pair closed, because a set time is far longer than the report path.
 * The allocation model stops after five failed pairs, and its report sources

@@ -9,16 +9,20 @@ failed report that waited at a top buffer full of count-only reports entered
 only after that buffer's count-only head had been granted, and such buffers
 were granted first of all, so three of them at once took six grants before
 the last failed report. Its request then left in cycle 13 and named the set
-after s + F. Each buffer now has a third entry. While a failed report waits
-at a buffer of two count-only reports, ``rpt_ready`` rises in the next cycle
-and the report takes the third entry ahead of them, so no count-only grant
-comes first. A failed report is granted at most four cycles after its
-``rpt_valid`` when fewer than four failed reports wait (Lavender-RWV
-interface, "Report arbitration"), and a burst of three leaves by cycle 12
-with targets from s + F. The bound is proved on the arbiter (verification
-document, "Report grant bound"), and the arbitration run's sets 28 to 39
-check it at the ports. Both failed on release 1.2's arbiter. The partition,
-its pins and the report and request formats are unchanged.
+after s + F. Each partition now has two buffers at the top, one for failed
+reports and one for count-only reports, so a failed report never waits
+behind a count-only one. While a failed report waits on the port,
+``rpt_ready`` rises in the next cycle as soon as the failed buffer has room.
+A failed report is granted at most four cycles after its ``rpt_valid`` when
+fewer than four failed reports wait (Lavender-RWV interface, "Report
+arbitration"), and a burst of three leaves by cycle 12 with targets from
+s + F. The bound is proved on the arbiter (verification document, "Report
+grant bound"), and the arbitration run's sets 28 to 39 check it at the
+ports. Both failed on release 1.2's arbiter. The error counters read the
+reported track's counters through a one-hot AND-OR instead of an indexed
+read, with the same function, because the flat synthesis of the indexed
+read moved the top's cell count by up to 450 cells with any change
+elsewhere. The partition, its pins and the report and request formats are unchanged.
 
 The partition is signed off as release 1.3 on release 1.2's layout, which
 its flow rebuilt unchanged: ``SIGNOFF PASS rwv_group-1.3: 29 passed`` with

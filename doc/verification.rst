@@ -241,8 +241,8 @@ b. The arbitration run checks the latency in set 24, where tracks 13 and 20
 fail alone in their partitions behind count-only reports, and the latency
 and the target in sets 28 to 39, where groups 0 to 2 each have a failed
 report waiting at a buffer of two count-only reports.
-A failed report that enters behind a single count-only report goes ahead of
-it, which leaves only the grant wait of at most four cycles. In the
+A failed report never stands behind a count-only report at the top, which
+leaves only the grant wait of at most four cycles. In the
 arbitration run's first burst, track 28 of set 21 meets track 24's
 count-only report while group 0's failed reports are being granted, so its
 ``req_valid`` must come by the uncontended latency plus 4 (cycle 13).
@@ -799,15 +799,14 @@ non-zero on a failure, a missing tool or an undecided proof.
 
 The induction needs helper invariants, which the harness asserts when
 INVARIANTS is defined and which are proved with the rest. The count of
-failed reports taken and not yet granted must equal the failed entries of
-the buffers plus a failed grant in the output register, and a buffer that
-holds three reports must have a failed report at its head and count-only
-ones behind it. With three more (the same count for the watched identity,
-the watch timer between 1 and 5, and the overlap count covering every
-failed report still waiting), depth 6 is enough instead of 8. The helpers
-name the buffer registers (``entry`` and ``count``), so the ``prove`` task
-reads only an arbiter with three-entry buffers, while ``bmc`` runs on any
-arbiter with these ports.
+failed reports taken and not yet granted must equal the entries of the
+failed buffers plus a failed grant in the output register, and no buffer may
+hold more than two entries. With three more (the same count for the watched
+identity, the watch timer between 1 and 5, and the overlap count covering
+every failed report still waiting), depth 6 is enough instead of 8. The
+helpers name the buffer registers (``failed_entry``, ``failed_count`` and
+``count_count``), so the ``prove`` task reads only an arbiter with these
+buffers, while ``bmc`` runs on any arbiter with these ports.
 
 The per-moment reading (at most three failed reports waiting in each cycle)
 is not met by a round robin among four partitions, and the ``moment`` task
@@ -816,12 +815,12 @@ witness the watched report arrives at partition 3 in the first cycle after
 reset, while ``rpt_ready`` is still low, and enters its buffer one cycle
 later. Failed reports arriving at partitions 0, 1 and 2 in the next three
 cycles each win the round robin before it, with at most three waiting at any
-time. A report held at a buffer of two count-only reports loses the same way.
+time.
 
 On the arbiter in the tree ``run.sh`` ends ``PASS report_bound: bmc 12
-cycles, k-induction at depth 6, grant at the limit covered, in 5 s``, and
+cycles, k-induction at depth 6, grant at the limit covered, in 4 s``, and
 the ``moment`` cover is reached in cycle 6 (run record
-release_1_3_signoff_1).
+release_1_3_signoff_2).
 
 The reset is taken as synchronous by the tool, so a reset in the middle of
 a run is not covered. Only the arbiter is checked. The order in which a
@@ -904,11 +903,18 @@ was set aside.
      - 20 of 20
      - ``--only mutants`` run ``mutants_1_1`` (runs/release_1_1_mutants.rst)
        on the 1.1 bench with the cases below
+   * - rwv_top, release 1.3, three-entry buffers
+     - 27 of 30
+     - 19 of 20
+     - ``--only lock,design,bench,coverage,mutants`` on commit d07bb1c's RTL
+       and the 1.3 bench (release_1_3_signoff_1)
    * - rwv_top, release 1.3
      - 27 of 30
      - 19 of 20
      - ``--only lock,design,bench,coverage,mutants`` on the 1.3 RTL and
-       bench (release_1_3_signoff_1)
+       bench (release_1_3_signoff_2). Survivors: the syndrome state and
+       falling-edge capture resets, the read arbiter pointer bit and the
+       framer's decision flag, all described below
    * - rwv_group, release 1.3
      - 26 of 30
      - 19 of 20
@@ -1089,9 +1095,10 @@ interface leaves open:
   word is written long before its bytes arrive. Only an echo that falls
   behind the readback would show the order, and the interface does not
   define that case.
-- A lost reset on the valid flag of a report buffer head at the top. A flag
-  that is set when rst_n falls keeps itself set through the reset, because
-  the head is granted in every cycle and the count wraps. After the reset
+- In releases 1.0 to 1.2, a lost reset on the valid flag of a report
+  buffer head at the top. A flag that is set when rst_n falls keeps itself
+  set through the reset, because the head is granted in every cycle and the
+  count wraps. After the reset
   the buffer grants four all-zero count-only reports, which allocate
   nothing and add 0 to the mismatch counter of the partition's track 0.
   They also move the round robin pointer, so the first contention after
@@ -1265,6 +1272,13 @@ Results
    * - run folder
      - RTL
      - result
+   * - ``build/signoff/s18-top-function``
+     - release 1.3, a failed and a count-only buffer per partition
+     - all twelve top runs pass (bench 21 of 21 items, 47 s of runs beside
+       the top's layout). In the arbitration run set 24 gives cycles
+       11 and 10, and sets 28 to 39 give cycles 10, 11 and 12 to tracks 20,
+       2 and 13 (9, 10 and 11 in sets 28 and 38), all with target b
+       (release_1_3_signoff_2)
    * - ``build/so_report_bound``
      - release 1.2 with a report arbiter that takes a failed report waiting
        at two count-only reports into a third buffer entry

@@ -17,8 +17,8 @@ in cycle 6, prepared in cycle 7, allocated and marked in cycle 8, and
      - role
    * - ``rwv_report_arbiter``
      - ``u_report_arbiter``
-     - three-entry buffer per partition, registered ``rpt_ready``, one grant
-       per cycle into the grant register
+     - failed and count-only buffers of two entries per partition, registered
+       ``rpt_ready``, one grant per cycle into the grant register
    * - ``rwv_allocator``
      - ``u_allocator``
      - report and table stages, occupancy table, one row pick and mark per
@@ -44,7 +44,8 @@ Signals between the units
        grant_flags[5:0], grant_age[3:0]
      - arbiter, allocator and error counters
      - the granted report, registered, with the global track and the age in
-       the grant cycle. Count-only reports are granted too, for the counters
+       the grant cycle. Count-only reports are granted too, for the counters,
+       and carry only the track and the mismatch count
    * - alloc_valid, alloc_request[39:0]
      - allocator, queue
      - a slot was marked this cycle (late in the cycle), and the request in
@@ -295,16 +296,19 @@ at the start of the allocation cycle.
 
 Arbitration. The arbiter keeps one round-robin pointer, moved past every
 granted partition. While failed reports wait only they are granted, so the
-pointer then rotates among them. Only buffer heads compete. A failed report
-is written behind the failed reports of its buffer and ahead of every
-count-only one, so it never waits behind a count-only report in the buffer.
-``rpt_ready`` is registered as "fewer than two entries", or exactly two
-count-only entries while a failed report waits on the port. That failed
-report then enters the third entry in the next cycle and is the head one
-cycle later, with no grant spent on the count-only reports, so three such
-buffers at once give three failed heads two cycles after ``rpt_valid``. A
-failed report that waits behind a failed head enters once that head is
-granted. The buffer's valid flag is a register of its own, the heads are
+pointer then rotates among them. Only buffer heads compete. Each partition
+has a failed buffer and a count-only buffer of two entries, so a failed
+report never waits behind a count-only report at the top. A count-only entry
+keeps only the track and the mismatch count, which is all the error counters
+take from it, and its grant carries zero flags. Only failed entries age.
+``rpt_ready`` is registered as "room in both buffers", or room in the failed
+buffer while a failed report waits on the port. The partition holds a failed
+report on the port until it is taken and replaces only a waiting count-only
+one, so the failed buffer then takes it in the next cycle, whatever the
+count-only buffer holds. Three failed reports that wait at three full
+count-only buffers are failed heads two cycles after ``rpt_valid``. A failed
+report that waits at a full failed buffer enters once that buffer's head is
+granted. Each buffer's valid flag is a register of its own, the heads are
 aged before the grant mux, and the pointer is loaded from the grant select
 directly, which keeps the round robin and the grant mux short.
 
