@@ -427,6 +427,36 @@ foreach name $repair_nets {
 }
 set repair_nets $driven_nets
 
+# Hold cells on setup paths. The flow's hold repair puts dlygate4sd3 cells
+# in series on the AHB inputs, and release_1_3_signoff_2's first layout missed
+# setup from ahb_haddr[7] to count_request by 0.085 ns behind four of them,
+# two with 0.36 ns and 0.68 ns of hold slack to spare. A hold cell with less
+# than 0.05 ns of setup slack takes the fastest of the smaller cells that
+# keeps 0.05 ns of hold slack through it, before the setup repair resizes
+# and moves cells. Each is narrower, so it keeps its origin.
+set trim_margin 0.05
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || [[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} continue
+    set out [get_pins $name/X]
+    set setup [get_property $out slack_max]
+    if {$setup >= $trim_margin} continue
+    set hold [get_property $out slack_min]
+    set kept 1
+    foreach master {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+        replace_cell [get_cells $name] $master
+        if {[get_property $out slack_min] >= $trim_margin} {
+            puts [format "hold cell %s: %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" $name $master \
+                $setup [get_property $out slack_max] $hold [get_property $out slack_min]]
+            set kept 0
+            break
+        }
+    }
+    if {$kept} {
+        replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
+    }
+}
+
 # Setup, only where sign-off's extraction leaves less than 0.02 ns. Resized
 # cells are unlocked, so that legalisation can make room for them.
 set setup_margin 0.02
