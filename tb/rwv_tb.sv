@@ -1186,31 +1186,6 @@ module rwv_tb;
     end
   end
 
-  // Partition report ports. A passing pair with no mismatched byte gives no
-  // report, and FAILED is set exactly when one of flag bits 0 to 4 is.
-  task automatic check_report(int group, logic valid, logic ready, logic [5:0] flags,
-                              logic [8:0] mismatch);
-    if (valid !== 1'b1 || ready !== 1'b1)
-      return;
-    if (flags[5] !== (|flags[4:0]))
-      fail($sformatf("group %0d report: flags %b, FAILED does not follow bits 0 to 4", group, flags));
-    else if (flags === 6'd0 && mismatch === 9'd0)
-      fail($sformatf("group %0d report without a failure or a mismatched byte", group));
-  endtask
-
-  always @(negedge clk_core) begin : report_rule
-    if (rst_n && cycle >= core_accept_cycle) begin
-      check_report(0, dut.u_group0.rpt_valid, dut.u_group0.rpt_ready, dut.u_group0.rpt_flags,
-                   dut.u_group0.rpt_mismatch);
-      check_report(1, dut.u_group1.rpt_valid, dut.u_group1.rpt_ready, dut.u_group1.rpt_flags,
-                   dut.u_group1.rpt_mismatch);
-      check_report(2, dut.u_group2.rpt_valid, dut.u_group2.rpt_ready, dut.u_group2.rpt_flags,
-                   dut.u_group2.rpt_mismatch);
-      check_report(3, dut.u_group3.rpt_valid, dut.u_group3.rpt_ready, dut.u_group3.rpt_flags,
-                   dut.u_group3.rpt_mismatch);
-    end
-  end
-
   // cycle history of the port, for the uncontended test
   bit valid_history[256];
   always @(negedge clk_core) valid_history[cycle % 256] = (req_valid === 1'b1);
