@@ -213,6 +213,16 @@ module rwv_report_arbiter (
     end
   end
 
+  // A partition reports a failed pair or one with a mismatched byte, never a
+  // clean one, and sets FAILED (flag bit 5) exactly when one of flag bits 0
+  // to 4 is set.
+  for (genvar p = 0; p < 4; p++) begin : g_report_rule
+    assert property (@(posedge clk) disable iff (!rst_n)
+      rpt_valid[p] |-> rpt_flags[p][5] == (|rpt_flags[p][4:0]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      rpt_valid[p] |-> rpt_flags[p][5] || rpt_mismatch[p] != 9'd0);
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
     (grant_select & (grant_select - 4'd1)) == 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n)
