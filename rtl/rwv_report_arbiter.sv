@@ -218,9 +218,9 @@ module rwv_report_arbiter (
   // to 4 is set.
   for (genvar p = 0; p < 4; p++) begin : g_report_rule
     assert property (@(posedge clk) disable iff (!rst_n)
-      rpt_valid[p] |-> rpt_flags[p][5] == (|rpt_flags[p][4:0]));
+      !rpt_valid[p] || rpt_flags[p][5] == (|rpt_flags[p][4:0]));
     assert property (@(posedge clk) disable iff (!rst_n)
-      rpt_valid[p] |-> rpt_flags[p][5] || rpt_mismatch[p] != 9'd0);
+      !rpt_valid[p] || rpt_flags[p][5] || rpt_mismatch[p] != 9'd0);
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)

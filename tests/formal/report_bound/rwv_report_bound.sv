@@ -75,6 +75,12 @@ module rwv_report_bound #(
       assume (rpt_valid == 4'd0);
     end
     for (int p = 0; p < 4; p++) begin
+      // The port rules that the arbiter asserts: a report carries a failure
+      // or a mismatched byte, and FAILED follows flag bits 0 to 4.
+      if (rst_n && rpt_valid[p]) begin
+        assume (rpt_flags[p][FAILED] == (|rpt_flags[p][4:0]));
+        assume (rpt_flags[p][FAILED] || rpt_mismatch[p] != 9'd0);
+      end
       if (rst_n && stalled[p]) begin
         assume (rpt_valid[p]);
         assume (fields[p] == last_fields[p]
