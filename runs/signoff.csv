@@ -113,3 +113,21 @@ rwv_top-1.2,setup_slack_ns,0.084833
 rwv_top-1.2,synth_cells,38244
 rwv_top-1.2,timed_endpoints,20760
 rwv_top-1.2,wire_length_um,2.76735e+06
+rwv_top-1.3,bench_drop_burst_idle_cycles,0
+rwv_top-1.3,bench_fail_latency_cycles,9
+rwv_top-1.3,bench_rewrite_cycles,1
+rwv_top-1.3,bench_toggle_burst0_cycles,2.167
+rwv_top-1.3,bench_toggle_burst2_cycles,2.071
+rwv_top-1.3,cell_area_um2,634926
+rwv_top-1.3,core_area_um2,1.52504e+07
+rwv_top-1.3,die_area_um2,1.55251e+07
+rwv_top-1.3,excepted_endpoints,230
+rwv_top-1.3,exceptions,15
+rwv_top-1.3,hold_slack_ns,0.007874
+rwv_top-1.3,max_delays_ns,25
+rwv_top-1.3,period_ns,8.333
+rwv_top-1.3,power_mw,245.637
+rwv_top-1.3,setup_slack_ns,0.091466
+rwv_top-1.3,synth_cells,38440
+rwv_top-1.3,timed_endpoints,21260
+rwv_top-1.3,wire_length_um,2.87413e+06
