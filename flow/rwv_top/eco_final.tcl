@@ -186,15 +186,30 @@ unset_case_analysis [get_ports scan_mode]
 # read -0.050 to -0.079 ns and +0.120 to +0.153 ns fast, and +0.055 to
 # +0.102 ns and +0.31 to +0.37 ns slow: each partition's window is about
 # 0.07 ns wide at the fast corner, with its middle at -0.008 to -0.026 ns.
-# The slow offset must stay between -0.44 and -0.10 ns. (On release
+# The slow offset had to stay between -0.44 and -0.10 ns there. (On release
 # 1.2's first layout the legs sat at +0.03 ns fast and the read pointer
 # synchronizers missed by 0.068 ns.)
-set scan_aim_fast -0.02
+# On release_1_3_signoff_2's first ECO, aimed at -0.02 ns fast, the legs
+# came to -0.061, -0.030, -0.014 and -0.013 ns fast and -0.160, -0.109,
+# -0.180 and -0.152 ns slow, as this script measures them, and flat timing
+# of capture on sign-off's extraction read the read pointer synchronizers
+# at +0.036, +0.001, -0.014 and -0.005 ns fast and -0.002, -0.064, +0.040
+# and -0.015 ns slow, and the FIFO entries at +0.023 ns fast for u_group0.
+# Aimed at -0.065 ns with a slow limit of -0.165 ns, u_group0's leg came to
+# -0.098 ns fast, where its FIFO entries read -0.019 ns. Measured this way
+# the fast window runs from about -0.081 to -0.029 ns, and the slow offset
+# must be below about -0.16 ns. Each leg takes the cell, or the pair of
+# buffers, that leaves it deepest inside both, and the root delay the one
+# that brings the bare legs nearest the middle of the fast window.
+set scan_fast_low -0.081
+set scan_fast_high -0.029
+set scan_aim_fast [expr {($scan_fast_low + $scan_fast_high) / 2.0}]
 # A leg's buffer can only make its pin later, and the first ECO with
 # buffers alone left u_group3 0.05 ns before the aim, so delay gates are
 # tried too.
 set scan_leg_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set scan_limit_slow -0.10
+set scan_limit_slow -0.165
+set scan_pair_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_floor_slow -0.44
 unset_case_analysis [get_ports scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
@@ -277,6 +292,13 @@ proc scan_error {offsets} {
     }
     return [expr {abs($fast - $::scan_aim_fast)}]
 }
+# Least distance inside the fast window and the slow limits; negative
+# outside them
+proc scan_margin {offsets} {
+    lassign $offsets fast slow
+    return [tcl::mathfunc::min [expr {$fast - $::scan_fast_low}] [expr {$::scan_fast_high - $fast}] \
+        [expr {$::scan_limit_slow - $slow}] [expr {$slow - $::scan_floor_slow}]]
+}
 set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set best_delay ""
 set best_total 1e9
@@ -298,7 +320,7 @@ set scan_leg_count 0
 foreach partition $partitions {
     set pin [get_pins $partition/scan_clk]
     puts "scan leg $partition with the root mux and delay: [scan_offsets_text $partition] after clk_core"
-    set bare_error [scan_error [scan_offsets $partition]]
+    set bare_margin [scan_margin [scan_offsets $partition]]
     set db_pin [sta::sta_to_db_pin $pin]
     set old_net [$db_pin getNet]
     set loads [list $pin]
@@ -324,18 +346,54 @@ foreach partition $partitions {
             set buffer [$iterm getInst]
         }
     }
-    set best ""
-    set best_error $bare_error
+    set best {}
+    set best_margin $bare_margin
     foreach master $scan_leg_masters {
         $buffer swapMaster [[ord::get_db] findMaster $master]
-        set error [scan_error [scan_offsets $partition]]
-        if {$error < $best_error} {
-            set best $master
-            set best_error $error
+        set margin [scan_margin [scan_offsets $partition]]
+        if {$margin > $best_margin} {
+            set best [list $master]
+            set best_margin $margin
         }
     }
-    if {$best eq ""} {
-        # No buffer comes nearer: the pin and its diode go back to the leg.
+    # A second buffer between the first and the pin, for the steps between
+    # single cells
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -location [list $x [expr {$y + 8.0}]] -buffer_name eco_scan_leg_buffer_${scan_leg_count}_b \
+        -net_name eco_scan_leg_${scan_leg_count}_b
+    set second_net [$db_pin getNet]
+    $second_net setSigType CLOCK
+    set second ""
+    foreach iterm [$second_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set second [$iterm getInst]
+        }
+    }
+    foreach first_master $scan_pair_masters {
+        $buffer swapMaster [[ord::get_db] findMaster $first_master]
+        foreach second_master $scan_pair_masters {
+            $second swapMaster [[ord::get_db] findMaster $second_master]
+            set margin [scan_margin [scan_offsets $partition]]
+            if {$margin > $best_margin} {
+                set best [list $first_master $second_master]
+                set best_margin $margin
+            }
+        }
+    }
+    if {[llength $best] < 2} {
+        # The pin and its diode go back to the first buffer's net.
+        foreach iterm [$second_net getITerms] {
+            if {[$iterm getInst] ne $second} {
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+        }
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $second_net
+    }
+    if {[llength $best] == 0} {
+        # No buffer comes deeper into the window: the pin and its diode go
+        # back to the leg.
         foreach iterm [$new_net getITerms] {
             if {[$iterm getInst] ne $buffer} {
                 $iterm disconnect
@@ -346,10 +404,15 @@ foreach partition $partitions {
         odb::dbNet_destroy $new_net
         puts "scan leg $partition: no buffer"
     } else {
-        $buffer swapMaster [[ord::get_db] findMaster $best]
-        puts "scan leg $partition: $best beside the pin"
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        if {[llength $best] == 2} {
+            $second swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            incr scan_leg_count
+        }
+        puts "scan leg $partition: [join $best { then }] beside the pin"
         incr scan_leg_count
     }
+    puts [format "scan leg %s margin %.3f ns, bare %.3f ns" $partition $best_margin $bare_margin]
     puts "scan leg $partition after: [scan_offsets_text $partition] after clk_core"
 }
 delete_clock [get_clocks eco_scan_clk]
