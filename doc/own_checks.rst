@@ -320,8 +320,10 @@ Limit: the typical corner is not timed flat, and the hclk and rck trees in
 Last runs
 ---------
 
-The last runs took the partition's route 5 (the ``layout/final.odb`` and
-SPEF of its complete sign-off run) and the top's route 4 (those of its
+The table below is of release 1.0's layouts. The own checks of later
+releases are given in their run records; for release 1.3 in
+release_1_3_signoff_2. Release 1.0's runs took the partition's route 5
+(the ``layout/final.odb`` and SPEF of its complete sign-off run) and the top's route 4 (those of its
 partial sign-off run ``build/rwv_top/signoff_a``, which extracted the
 ECO layout), with the X checks on both levels' synthesized netlists.
 

@@ -22,19 +22,28 @@ ports. Both failed on release 1.2's arbiter. The error counters read the
 reported track's counters through a one-hot AND-OR instead of an indexed
 read, with the same function, because the flat synthesis of the indexed
 read moved the top's cell count by up to 450 cells with any change
-elsewhere. The partition, its pins and the report and request formats are unchanged.
+elsewhere. The partition, its pins and the report and request formats
+are unchanged.
+
+The partition reports a pair only when it failed or has a mismatched byte,
+and sets FAILED exactly when one of flag bits 0 to 4 is; the report arbiter
+now asserts both rules on each report port (verification document,
+"Checks").
 
 The partition is signed off as release 1.3 on release 1.2's layout, which
-its flow rebuilt unchanged: ``SIGNOFF PASS rwv_group-1.3: 29 passed`` with
-``--record`` and ``SIGNOFF PASS rwv_group-1.3: 30 passed`` with the release
-bars (run release_1_3_signoff_1). The top of release 1.3 is not signed off.
-Its two layouts missed setup after their ECO by 0.589 ns and 0.540 ns
-(release_1_3_layout_1 and release_1_3_signoff_1), on ``req_ready`` into the
-rewrite queue's count and on the allocator's search. Sign-off's size check
-fails too: 30,942 cells against the specification's 30,000 (release 1.2:
-29,686), since the third entries add about 1,250 cells. Sign-off's function
-checks of the 1.3 top pass (bench 21 of 21, coverage 99.59% and 99.07%,
-mutants 27 of 30 and 19 of 20).
+its flow rebuilt unchanged: ``SIGNOFF PASS rwv_group-1.3: 30 passed`` with
+the release bars on the final RTL (run release_1_3_signoff_2). The top was
+laid out again with the split buffers (29,734 cells in sign-off's size
+check, against 30,942 for the three-entry buffers of the first form of the
+mend, run release_1_3_size_1) and is signed off: ``SIGNOFF PASS
+rwv_top-1.3: 30 passed`` with ``--record`` and ``SIGNOFF PASS rwv_top-1.3:
+31 passed`` with the release bars, setup +0.092 ns, hold +0.008 ns and
+245.6 mW on the workload. Its ECO now trims hold delay cells that the clock
+tree stage's hold repair put on setup-critical AHB input paths, and places
+each scan clock leg inside the window that test capture allows at both
+corners; the project's own checks pass on both levels, test capture by
++0.009 ns at the fast corner. Sign-off's mutants catch 26 of 30 and 19 of
+20 on the partition and 27 of 30 and 19 of 20 on the top.
 
 Release 1.2
 -----------

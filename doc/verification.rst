@@ -247,6 +247,20 @@ arbitration run's first burst, track 28 of set 21 meets track 24's
 count-only report while group 0's failed reports are being granted, so its
 ``req_valid`` must come by the uncontended latency plus 4 (cycle 13).
 
+The report arbiter asserts two rules of each partition's report port in the
+RTL (Lavender-RWV interface, the pass rule and the flag table): a report
+carries a failure or a mismatched byte, since a passing pair with no
+mismatched byte gives none, and FAILED is set exactly when one of flag bits
+0 to 4 is. The bench reads only the top's ports, so the rules stand as
+assertions of rwv_report_arbiter, which every run of the bench checks. In
+sign-off's mutant runs of the partition the top's modules are simulated as
+written, with their assertions; in the top's mutant runs the mutated top
+modules lose theirs. A mutant that sets ``close_added`` for track 7 in
+rwv_verdict gives count-only reports with no mismatched byte for clean
+pairs of track 7, which change no port of the top; in a scratch copy of the
+RTL with that change the workload run stops at 44,983 ns on the first of
+these assertions (run record release_1_3_signoff_2).
+
 The rpt_age of the partitions is seen through the first candidate set. The
 bench counts the requests allocated at age 11 (which must target b) and
 at age 12 (which must target b + 1), and the arbitration run fails if
@@ -768,6 +782,12 @@ The environment is that of the partition report port:
 - A report stays on its port (valid, same fields) until ``rpt_valid`` and
   ``rpt_ready`` are high together. A count-only report that waits may be
   replaced by a failed report.
+- A valid report carries a failure or a mismatched byte, and its FAILED
+  flag is set exactly when one of flag bits 0 to 4 is: the port rules that
+  the arbiter asserts on its inputs. The arbiter reads only FAILED to tell
+  the two kinds apart, and treats a count-only report the same whatever its
+  count, so these assumptions remove no order of grants. Without them the
+  ``bmc`` task fails on the arbiter's own assertions of these rules.
 - Set, track, mismatch count and age are free otherwise, and so is all
   count-only traffic.
 - While the watched report waits, no other failed report of its partition,
@@ -919,6 +939,18 @@ was set aside.
      - 26 of 30
      - 19 of 20
      - sign-off of rwv_group-1.3 with ``--record`` (release_1_3_signoff_1)
+   * - rwv_group, release 1.3, split buffers (commit 80a9a20)
+     - 25 of 30 (bar 26, failed)
+     - 19 of 20
+     - sign-off of rwv_group-1.3 with the release bars; the new RTL draws
+       new mutants, and mutant 0 (``close_added`` set for track 7) survived
+       (release_1_3_signoff_2)
+   * - rwv_group, release 1.3
+     - 26 of 30
+     - 19 of 20
+     - sign-off of rwv_group-1.3 with the release bars on commit cbe38dc,
+       whose report arbiter asserts the report-port rules; survivors 12, 22,
+       23, 24 and 93 in control, not analysed (release_1_3_signoff_2)
 
 Release 1.1's RTL changes the draw. The first 1.1 bench caught 24 of 30,
 two short of the bar. Four of the six survivors are release 1.0's, read

@@ -415,3 +415,30 @@ did not produce the figure.
      - -
      - -
      - -
+   * - release_1_3_size_1
+     - rwv_top, release 1.3
+     - synthesis only: the top's cell count for four report arbiters and two reads of the error counters; the split buffers with the one-hot read give 29,734 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release_1_3_signoff_2
+     - both levels, release 1.3
+     - new top layout of the split report buffers; ECO with hold cell trim and scan legs set for test capture; SIGNOFF PASS rwv_group-1.3 (30 passed, --release), SIGNOFF PASS rwv_top-1.3 (30 passed, --record; 31 with --release); own checks pass
+     - -0.063 top after global route; +0.092 top, +0.192 partition at sign-off
+     - -13.2 top after global route
+     - +0.008 top, +0.051 partition
+     - 0
+     - 0 (sign-off's drc on both levels)
+     - 635,030 top (sign-off's cell area)
+   * - ci_trial_6
+     - CI
+     - .ci/run on a fresh clone of bbb8b0f with an empty HOME and NUM_CORES=3: 7 passed, 0 failed, about 47 min; top mutants 27 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

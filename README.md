@@ -10,65 +10,47 @@ times. The top `rwv_top` holds the four partitions, the report arbiter, the
 slot allocator, the rewrite queue with its two SRAM banks, the request port
 to the formatter and an AHB-Lite register port.
 
-![routed top](runs/release_1_2_signoff_2.png)
+![routed top](runs/release_1_3_signoff_2.png)
 
-The routed top of release_1_2_signoff_2: the four partitions along the south
+The routed top of release_1_3_signoff_2: the four partitions along the south
 edge, the top logic and the two queue banks in the north strip.
 
 ## Status
 
 Release 1.3 is the RTL in this tree. It is release 1.2 with one mend of the
-report arbitration at the top: each partition's report buffer has a third
-entry, and a failed report that waits at a buffer of two count-only reports
-is let in there in the next cycle, ahead of them, so no count-only grant
-comes first. A failed report is granted at most four cycles after its
-`rpt_valid` when fewer than four failed reports wait (Lavender-RWV
-interface, "Report arbitration"), so a burst of up to three failed pairs
-leaves by cycle 12 with targets from s + F. The bound is proved on the
-arbiter (`tests/formal/report_bound`, part of `make test`) and checked at the
-ports by the arbitration run's sets 28 to 39; both failed on release 1.2's
-arbiter (run record release_1_3_signoff_1).
+report arbitration at the top: each partition has a failed and a count-only
+buffer of two entries, so a failed report never waits behind a count-only
+one, and while a failed report waits on the port `rpt_ready` rises as soon
+as the failed buffer has room. A failed report is granted at most four
+cycles after its `rpt_valid` when fewer than four failed reports wait
+(Lavender-RWV interface, "Report arbitration"), so a burst of up to three
+failed pairs leaves by cycle 12 with targets from s + F. The bound is proved
+on the arbiter (`tests/formal/report_bound`, part of `make test`) and
+checked at the ports by the arbitration run's sets 28 to 39; both failed on
+release 1.2's arbiter (run record release_1_3_signoff_1). The error counters
+read the reported track's counters through a one-hot AND-OR, which keeps the
+top at 29,734 cells in sign-off's size check against the specification's
+30,000 (release_1_3_size_1). The report arbiter also asserts the partition's
+report-port rules (a report carries a failure or a mismatched byte, and
+FAILED follows flag bits 0 to 4).
 
-The partition is signed off as release 1.3 on the layout of release 1.2,
-which its flow rebuilt unchanged: `SIGNOFF PASS rwv_group-1.3: 29 passed`
-with `--record` and `SIGNOFF PASS rwv_group-1.3: 30 passed` with the release
-bars (release_1_3_signoff_1). Sign-off's function checks of the 1.3 top pass:
-bench 21 of 21, coverage, and mutants 27 of 30 and 19 of 20
-(release_1_3_signoff_1).
+Both levels are signed off as release 1.3 (release_1_3_signoff_2):
+`SIGNOFF PASS rwv_group-1.3: 30 passed` with the release bars on the
+partition's layout of release 1.2, which its flow rebuilt unchanged, and
+`SIGNOFF PASS rwv_top-1.3: 30 passed` with `--record` and `SIGNOFF PASS
+rwv_top-1.3: 31 passed` with the release bars on a new top layout. The
+`--record` run read the layout before the ECO's last change, which moved
+only the scan clock legs for test capture; the run with the release bars
+read the final one.
 
-The top of release 1.3 is not signed off. Two layouts were run
-(release_1_3_layout_1 and release_1_3_signoff_1), and both miss setup after
-their ECO: by 0.589 ns in the first ECO's own repair on sign-off's
-extraction, and by 0.540 ns in our STA of the second one's layout on
-sign-off's extraction, on `req_ready` into the rewrite queue's count (and on
-the allocator's search in the first).
-Sign-off's size check fails on the 1.3 top as well: 30,942 cells against
-the specification's 30,000, buffers and ties aside (release 1.2: 29,686),
-because the third entries and their insertion muxes add about 1,250 cells.
-A form of the mend that fits in the 314 cells that release 1.2 left under
-the limit is needed before the top can be signed off.
-The flow gained three fixes on the way (hold repair in shift keeps off the
-port paths near setup, global placement weighs the clk_core port paths
-with the tree's cost, and the ECO buffers slew violators before its setup
-repair), and the placement of the queue's count far from its head logic
-remains. The last signed-off top is release 1.2's layout of the earlier RTL
-(release_1_2_signoff_2), whose figures the tables below give for the top.
-
-On release 1.2's layouts (release_1_2_signoff_2) the project's own checks
-pass on both levels: X check, scan
-shift (16 chains, 28,858 scan flops at the top), the lane report at both
-corners, flat timing in functional mode and in test capture, and the flow's
-floorplan and scan target checks. Test capture passes with little to
-spare: +0.012 ns of hold at the slow corner and +0.005 ns at the fast
-corner, where each partition's window between its FIFO entries into the
-framers and its read pointer synchronizers is about 0.07 ns wide. The kit's
-extra DRC rule decks pass on the partition. On the top their run (`make
-extra-decks-top`) had no verdict: five of its six decks had ended with no
-error in their own logs, and the sixth was still running after 2 h. `make
-handoff` wrote the hand-off views of both levels from those layouts, and
-`make handoff-readback` read them back: `readback: 21 passed, 0 failed`. On
-the partition's 1.3 sign-off run its own checks pass again (X check, scan
-shift of 4 chains, lane report). signoff/pending is empty.
+The project's own checks pass on release 1.3's layouts (release_1_3_signoff_2):
+X check, scan shift (4 chains on the partition, 16 at the top), the lane
+report at both corners, flat timing in functional mode and in test capture,
+where hold holds by +0.056 ns at the slow corner and +0.009 ns at the fast
+corner. The window between each partition's FIFO entries into the framers
+and its read pointer synchronizers is about 0.05 ns wide at the fast corner,
+and the top's ECO sets each scan clock leg inside it. The kit's extra DRC
+rule decks were not run on the 1.3 layouts. signoff/pending is empty.
 
 The outlines, which the specification's limits hold as area goals, are
 release 1.0's:
@@ -78,56 +60,53 @@ release 1.0's:
 | partition `rwv_group` | 2,248.32 | 1,134.00 | 2.550 |
 | top `rwv_top` (die) | 9,273.60 | 1,674.12 | 15.525 |
 
-| target | the specification's limit | release 1.2 | run |
+| target | the specification's limit | release 1.3 | run |
 |---|---|---|---|
-| failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | sign-off bench figure `bench_fail_latency_cycles`, release_1_2_signoff_2 (both levels) |
-| burst of failed pairs | 1.0 cycle per request | 1.0 | sign-off bench figure `bench_rewrite_cycles`, release_1_2_signoff_2 |
-| clk_core setup, partition (sign-off, slow) | 0 | +0.192 ns | release_1_2_signoff_2 |
-| hold, partition (sign-off, fast) | 0 | +0.051 ns func, +0.052 ns shift | release_1_2_signoff_2 |
-| setup, top (sign-off, slow) | 0 | +0.085 ns, `ahb_haddr[11]` to `u_ahb_regs.hrdata[27]` | release_1_2_signoff_2 |
-| hold, top (sign-off, fast) | 0 | +0.053 ns func, +0.135 ns shift | release_1_2_signoff_2 |
-| slew, top (slow) | 2.507 ns (the queue banks' pins 0.595 ns) | 0 pins over; worst 0.505 ns at a bank input | release_1_2_signoff_2 |
-| hclk clock slew, top (typical) | 150 ps | 71.1 ps | release_1_2_signoff_2 |
-| clk_core insertion and skew, flat across both levels | 5.1 ns, 0.7 ns | 4.813 ns, spread 0.533 ns late (slow) | own flat timing on release_1_2_signoff_2's extractions |
-| setup and hold, flat across both levels | 0 | clk_core +0.192 ns setup (slow) and +0.052 ns hold (fast), hclk ports +0.085 ns setup; test capture hold +0.012 ns (slow), +0.005 ns (fast) | own flat timing, release_1_2_signoff_2 |
-| rck insertion to the capture flops | 1.0 ns | 0.613 ns at the top (slow) | own lane report, release_1_2_signoff_2 |
-| lane data minus rck at the capture flops | within +/-0.4 ns | +0.037 to +0.225 ns slow, +0.034 to +0.101 ns fast, all 128 | own lane report, release_1_2_signoff_2 |
-| partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 51,417 (sign-off's size check passes) | release_1_2_signoff_2 |
-| partition starting utilization (standard cells and banks over the core, scan netlist at the floorplan) | 52% | 54.4% (the flow's check allows 52% +/- 3%) | release_1_2_signoff_1 |
-| channels between partitions | at most 40 um | 39.84 um | the flow's target check on release_1_2_signoff_2 |
-| static IR drop, partition | 2% | 0.074% VDD, 0.065% VSS | release_1_2_signoff_2 |
-| static IR drop, top | 1% | 0.106% VDD, 0.129% VSS | release_1_2_signoff_2 |
-| power, workload (typical corner) | | partition 50.59 mW, top 245 mW (the partitions included) | release_1_2_signoff_2 |
-| line and branch coverage | 90% | partition 99.86% and 99.26%, top 99.59% and 98.89% | release_1_2_signoff_2 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 | release_1_2_signoff_2 |
+| failed pair to `req_valid`, uncontended | 12 clk_core cycles | 9 | sign-off bench figure `bench_fail_latency_cycles`, release_1_3_signoff_2 (both levels) |
+| burst of failed pairs | 1.0 cycle per request | 1.0 | sign-off bench figure `bench_rewrite_cycles`, release_1_3_signoff_2 |
+| top cells, synthesis (buffers and ties aside) | 30,000 | 29,734 | sign-off's size check, release_1_3_signoff_2 |
+| clk_core setup, partition (sign-off, slow) | 0 | +0.192 ns | release_1_3_signoff_2 |
+| hold, partition (sign-off, fast) | 0 | +0.051 ns func | release_1_3_signoff_2 |
+| setup, top (sign-off, slow) | 0 | +0.092 ns, `ahb_htrans[1]` to `u_ahb_regs.hrdata[19]` | release_1_3_signoff_2 |
+| hold, top (sign-off, fast) | 0 | +0.008 ns func (`u_ahb_regs.hold_set_time[6]` onto itself), +0.098 ns shift | release_1_3_signoff_2 |
+| slew, top (slow) | 2.507 ns (the queue banks' pins 0.595 ns) | 0 pins over; worst 0.521 ns at a bank input | release_1_3_signoff_2 |
+| hclk clock slew, top (typical) | 150 ps | 102.8 ps | release_1_3_signoff_2 |
+| clk_core insertion and skew, flat across both levels | 5.1 ns, 0.7 ns | 4.881 ns, spread 0.611 ns late (slow) | own flat timing, release_1_3_signoff_2 |
+| setup and hold, flat across both levels | 0 | clk_core +0.192 ns setup (slow) and +0.052 ns hold (fast), hclk ports +0.092 ns setup; test capture hold +0.056 ns (slow), +0.009 ns (fast) | own flat timing, release_1_3_signoff_2 |
+| rck insertion to the capture flops | 1.0 ns | 0.594 to 0.613 ns at the top (slow) | own lane report, release_1_3_signoff_2 |
+| lane data minus rck at the capture flops | within +/-0.4 ns | +0.037 to +0.225 ns slow, +0.034 to +0.101 ns fast, all 128 | own lane report, release_1_3_signoff_2 |
+| partition cells, synthesis | 32,000 in the limits (48,000 allowed) | 51,417 (sign-off's size check passes) | release_1_3_signoff_2 |
+| partition starting utilization (standard cells and banks over the core, scan netlist at the floorplan) | 52% | 54.4% (the flow's check allows 52% +/- 3%) | release_1_2_signoff_1 (the same partition layout) |
+| channels between partitions | at most 40 um | 39.84 um | the flow's target check on release_1_2_signoff_2 (the same floorplan) |
+| static IR drop, partition | 2% | 0.074% VDD, 0.065% VSS | release_1_3_signoff_2 |
+| static IR drop, top | 1% | 0.134% VDD, 0.158% VSS | release_1_3_signoff_2 |
+| power, workload (typical corner) | | partition 50.59 mW, top 245.6 mW (the partitions included) | release_1_3_signoff_2 |
+| line and branch coverage | 90% | partition 99.86% and 99.26%, top 99.59% and 99.07% | release_1_3_signoff_2 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | release_1_3_signoff_2 |
 
 What stays open:
 
-- the top of release 1.3 is not signed off: its two layouts miss setup by
-  0.589 ns and 0.540 ns after their ECO (release_1_3_layout_1,
-  release_1_3_signoff_1), and the top figures in the table are release
-  1.2's, whose RTL has the two-entry report buffers
-- the 1.3 top has 30,942 cells in sign-off's size check, over the
-  specification's 30,000 (release_1_3_signoff_1)
-- on release_1_3_signoff_1's top, sign-off also finds `scan_lockup_12/Q`
-  at 307.6 fF against its 300 fF limit
-- the partition's figures in the table are release 1.2's run; release
-  1.3's sign-off of the same layout read the same setup, hold, power, IR,
-  coverage and mutant figures (release_1_3_signoff_1)
-- test capture holds only +0.005 ns (fast) and +0.012 ns (slow) in our flat
-  timing on release 1.2's layouts: the partition's window between its FIFO
-  entries into the framers and its read pointer synchronizers is about
-  0.07 ns wide at the fast corner, and the top's ECO sets each scan clock
-  leg inside it
-- DRC density is not checked, and the top's extra DRC decks have no
-  sign-off verdict
-- no rebuild of the final commit from an empty `build/` was run
-- the bench's runs take 44 s to 58 s on the top (release_1_3_signoff_1), over
-  the 40 s that the sign-off command asks for, which makes gate-level runs
-  and mutants slow
-- sign-off's surviving mutants 9, 11 and 12 (never-reset state and a read
-  arbiter term, analysed as not observable at the ports) and 106 (a
-  framer's decision flag) on the top
+- the top's fast hold in functional mode is +0.008 ns, on the AHB-Lite
+  holding register's own enable loop (`hold_set_time[6]`), and test
+  capture holds by +0.009 ns at the fast corner in our flat timing
+  (release_1_3_signoff_2)
+- the `--record` run of the top read the layout before the ECO's last
+  change (scan clock legs only); its figures agree with the run with the
+  release bars within sign-off's 2% (release_1_3_signoff_2)
+- DRC density is not checked, and the kit's extra DRC decks were not run on
+  the 1.3 layouts (release 1.2's top run had no verdict after 2 h)
+- no rebuild of the final commit from an empty `build/` was run; the top's
+  layout was made with `TOP_CORES=8`, while `make signoff` runs the top's
+  flow at its default of six threads
+- `doc/lane_report.rst` is release 1.2's table; the 1.3 lane report gave the
+  same ranges (release_1_3_signoff_2)
+- the bench's runs take 50 s to 60 s on the top (release_1_3_signoff_2, ci_trial_6), over the
+  40 s that the sign-off command asks for, which makes gate-level runs and
+  mutants slow
+- sign-off's surviving mutants on the top: 10 and 12 (never-reset state of
+  a syndrome track and a lane capture flop) and 13 (a read arbiter term),
+  analysed as not observable at the ports, and 107 (a framer's decision
+  flag); on the partition 12, 22, 23, 24 and 93, not analysed
 
 FIFO_DEPTH is 8. Figures in this table come from the runs named, made from
 the commits that carry their run records.
