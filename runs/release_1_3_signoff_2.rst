@@ -264,5 +264,9 @@ fast) and in test capture (above). These ran with the script commands of
 ``make top-own-checks`` on those files, not through make, whose target
 would first run the top's sign-off again.
 
-Not run: the kit's extra DRC decks on either level, a rebuild from an empty
+The kit's extra DRC rule decks on the partition (``make extra-decks-group
+EXTRA_DECK_CORES=12``, 1,563 s): ``PASS  drc  3 of 3 items passed``;
+density was not checked.
+
+Not run: the kit's extra DRC decks on the top, a rebuild from an empty
 ``build/``, the hand-off views and their read-back.

@@ -50,7 +50,8 @@ where hold holds by +0.056 ns at the slow corner and +0.009 ns at the fast
 corner. The window between each partition's FIFO entries into the framers
 and its read pointer synchronizers is about 0.05 ns wide at the fast corner,
 and the top's ECO sets each scan clock leg inside it. The kit's extra DRC
-rule decks were not run on the 1.3 layouts. signoff/pending is empty.
+rule decks pass on the partition and were not run on the 1.3 top.
+signoff/pending is empty.
 
 The outlines, which the specification's limits hold as area goals, are
 release 1.0's:
@@ -94,7 +95,8 @@ What stays open:
   change (scan clock legs only); its figures agree with the run with the
   release bars within sign-off's 2% (release_1_3_signoff_2)
 - DRC density is not checked, and the kit's extra DRC decks were not run on
-  the 1.3 layouts (release 1.2's top run had no verdict after 2 h)
+  the 1.3 top (release 1.2's top run had no verdict after 2 h); on the
+  partition they pass (release_1_3_signoff_2)
 - no rebuild of the final commit from an empty `build/` was run; the top's
   layout was made with `TOP_CORES=8`, while `make signoff` runs the top's
   flow at its default of six threads
