@@ -29,9 +29,12 @@ The framer of each track pops its FIFO whenever it holds an entry, drops the
 invalid bits, finds the sync mark and checks the header. It then counts the
 480 data bytes of the pair and hands each byte pair (one symbol of codeword A
 and one of codeword B) to the syndrome engines and the comparator. Once
-locked, it expects the next sync mark exactly 3,904 bits on. A failed header
-at that point still opens a pair, numbered previous + 1 and flagged, so that a
-lost mark is reported when the pair would have ended and not a pair later.
+locked, it expects the next sync mark exactly 3,904 bits on, and while each
+header is found there it looks for no other, so a valid header inside the
+data is taken as data. A failed header at that point still opens a pair,
+numbered previous + 1 and flagged, so that a lost mark is reported when the
+pair would have ended and not a pair later, and the search for a header
+starts again until one is found.
 
 Two syndrome engines, one per codeword, update six syndromes each for the
 track that a round-robin arbiter picks, one byte per cycle. The state is kept

@@ -46,8 +46,10 @@ with a correct header. A pair can then be changed on the tape side (byte
 errors, so the syndromes and the compare both fail), on the echo side only
 (the tape holds a good codeword but the written copy differs, so only the
 compare fails), in its sync mark, in its header (an old recording with a
-valid header of set s - 100, whose echo is never sent), cut short, or moved
-by a slip of one to three bits (see "Slips"). The bench knows the expected
+valid header of set s - 100, whose echo is never sent), cut short, moved
+by a slip of one to three bits (see "Slips"), or given a whole valid header
+inside its data, which a framer locked on the expected header must not
+take. The bench knows the expected
 flags and mismatch count of every pair before the run starts.
 
 The framing run uses rck periods of 9.92, 9.96, 10.04 and 10.08 ns, so that
@@ -320,8 +322,12 @@ Runs
        place of a pair whose echo was not sent (set previous + 1 owes
        nothing, so no pair is opened, no report is made and the next header
        is found by the search), THRESHOLD 3 with count-only pairs and a
-       syndrome failure below the threshold. Every other pair must pass
-     - R2, R7, R12, R13, old recording
+       syndrome failure below the threshold. Track 4's first pair carries
+       the header of the next set (already being echoed) at data byte 420,
+       and track 3's second pair the header of its own set at data byte
+       301: the locked framer expects headers only 3,904 bits apart, so
+       both pairs pass. Every other pair must pass
+     - R2, R7, R12, R13, old recording, headers in data
    * - ``+test=allocation +seed=3``
      - SET_TIME 64. Track 5 fails with track 6 disabled (target track 7), and
        track 29 with tracks 30, 31 and 0 disabled. Set 50 fails on all 32
@@ -1038,6 +1044,16 @@ Mutants that earlier runs left alive are now caught by these cases:
   15 requests no longer leave one per cycle.
 - The framer's search after a missed header, its set increment with bit 7
   forced and its choice of the data window on a relock: the slips.
+- The framer's search armed after every cycle without a header decision
+  (``else if (decision)`` of ``search_armed`` inverted), so that a locked
+  track relocks on any header it meets. The headers inside the data of the
+  framing run: with the mutation the header of set 201 in track 4's pair
+  of set 200 cuts that pair short, and the framing run fails with
+  ``request for no failed pair: target 204/5 failed 200/4 mismatches 0
+  flags 11``. With track 4's case left out, the header of set 201 in
+  track 3's own pair of set 201 starts a new pair of that set in the data,
+  and the run fails with ``request for no failed pair: target 205/4 failed
+  201/3 mismatches 178 flags 13``.
 - Bit 2 of a report age in the verdict's grant mux of group 3. The stuck bit
   is in the mux stage of track 1, so only a report of track 24 taken at a
   pending age of 4 to 7 leaves the partition 4 cycles too young. In the

@@ -442,3 +442,12 @@ did not produce the figure.
      - -
      - -
      - -
+   * - bench_headers_in_data_1
+     - bench, both levels
+     - framing run with whole headers inside the data of two pairs; sign-off's bench, coverage and mutants pass (top mutants 27 of 30 and 19 of 20), and a copy with the framer's search armed outside header decisions fails the framing run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -135,6 +135,8 @@ module rwv_tb;
     bit stop_rck;
     int burst;
     int slip_bits;
+    int header_in_data;
+    logic [7:0] header_in_data_set;
   } pair_spec_t;
 
   // DUT ports
@@ -1002,7 +1004,33 @@ module rwv_tb;
     spec.stop_rck = 1'b0;
     spec.burst = -1;
     spec.slip_bits = 0;
+    spec.header_in_data = -1;
+    spec.header_in_data_set = 8'd0;
     return spec;
+  endfunction
+
+  // A whole header (sync mark, set, track, check) written as eight data
+  // bytes from byte at, with the codewords' check symbols made again. A
+  // locked framer whose header was found where it was expected looks for
+  // no header inside the data, so such a pair passes as any other.
+  function automatic void place_header(ref data_bytes_t data, input logic [7:0] set_number,
+                                       input logic [7:0] track, input int at);
+    pair_bytes_t header;
+    codeword_t codeword_a;
+    codeword_t codeword_b;
+    build_header(header, set_number, track);
+    for (int i = 0; i < 8; i++)
+      data[at + i] = header[i];
+    for (int k = 0; k < CODE_SYMBOLS; k++) begin
+      codeword_a[k] = data[2 * k];
+      codeword_b[k] = data[2 * k + 1];
+    end
+    rs_encode(codeword_a);
+    rs_encode(codeword_b);
+    for (int k = 0; k < CODE_SYMBOLS; k++) begin
+      data[2 * k] = codeword_a[k];
+      data[2 * k + 1] = codeword_b[k];
+    end
   endfunction
 
   function automatic void push_idle(int track, longint until_slot);
@@ -1034,6 +1062,8 @@ module rwv_tb;
     group = track / 8;
     record = records.size();
     random_data(source, written);
+    if (spec.header_in_data >= 0)
+      place_header(written, spec.header_in_data_set, 8'(track), spec.header_in_data);
     readback = written;
     foreach (used[i])
       used[i] = 1'b0;
@@ -2155,6 +2185,16 @@ module rwv_tb;
             spec.echo_errors = 2;
           if (g == 0 && i == 6 && n == 1)
             spec.read_errors = 3;
+          // headers in the data: of the pair's own set, and of the next set,
+          // whose echo has begun
+          if (g == 0 && i == 3 && n == 1) begin
+            spec.header_in_data = 301;
+            spec.header_in_data_set = first_set + 8'(n);
+          end
+          if (g == 0 && i == 4 && n == 0) begin
+            spec.header_in_data = 420;
+            spec.header_in_data_set = first_set + 8'(n + 1);
+          end
           if (g == 1 && i == 3 && n == 1)
             spec.truncate_bits = 64 + 16 * 50;
           if (g == 1 && i == 4 && n == 0)
