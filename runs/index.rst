@@ -451,3 +451,12 @@ did not produce the figure.
      - -
      - -
      - -
+   * - ci_trial_7
+     - CI
+     - .ci/run on a fresh clone of 6892a75 with an empty HOME and NUM_CORES=12: 7 passed, 0 failed, about 27 min; top mutants 27 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
